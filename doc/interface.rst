@@ -1,0 +1,420 @@
+Interface
+=========
+
+miryang-tdma is the tensor-DMA cluster of a shared-virtual-memory training
+accelerator. It takes 4-D tile descriptors from software over a register
+ring, translates their virtual addresses through an IOMMU, reads the lines
+from memory over two AXI4 read ports and writes each tile, in order, to the
+scratchpad of one of eight compute tiles. This page gives every port and
+register of both levels, fully enough to write a testbench from. The
+architecture and its derivations are in the plan (doc/plan.rst).
+
+Every number here is binding. Addresses are byte addresses. A field written
+``[a:b]`` holds bits a down to b.
+
+Clocks and resets
+-----------------
+
+=============== ===== ============================================================
+Port            Dir   Description
+=============== ===== ============================================================
+``clk``         in    Core clock, 900 MHz (1.111 ns). Every channel, the AXI,
+                      IOMMU and scratchpad ports and all top logic except the
+                      ring.
+``rst_n``       in    Core reset, active low. The far sides of the AXI, IOMMU and
+                      scratchpad ports share it, as an AXI ARESETn is shared.
+``ring_clk``    in    Register ring clock, 200 MHz (5.0 ns), asynchronous to
+                      ``clk``.
+``ring_rst_n``  in    Ring reset, active low.
+``scan_clk``    in    Scan shift clock, 100 MHz (10.0 ns). Used only while
+                      ``test_mode`` is 1.
+=============== ===== ============================================================
+
+Each reset must be held low for at least two cycles of its own clock. Both are
+synchronized inside the cluster, and every flip-flop uses a synchronous reset.
+
+Core reset alone
+   Every channel and all core logic of the top return to their reset state.
+   Descriptor queues, staging, micro-TLBs, the event queue and any invalidation
+   in progress are emptied, and an access in flight on the core register bus is
+   dropped. While ``rst_n`` is low, every valid and ready that leaves the
+   cluster on a core-domain port (``axiN_arvalid``, ``axiN_rready``,
+   ``iommu_req_valid``, ``iommu_rsp_ready``, ``iommu_inv_ready``,
+   ``iommu_inv_done``, ``spN_valid``) is 0, combinationally from the pin. The
+   internal reset ends some cycles after ``rst_n`` rises. The ports stay at 0
+   until it has ended, and ``core_ready`` in the ring head then rises (see
+   below). The ring keeps moving. Ring accesses to core registers during a core
+   reset, and until it has ended, get an error response.
+
+Ring reset alone
+   The ring node and the ring side of the asynchronous FIFOs return to their
+   reset state and ``ring_out_valid`` is 0. DMA traffic continues, and queued
+   events stay queued. A register access that the ring head had accepted and
+   not yet answered is lost with no response, and software repeats it after
+   its time-out. A reset of either domain resets both sides of every FIFO of
+   the ring head: each side stays in reset until the other side has
+   acknowledged the reset, so the pointers never restart on one side alone,
+   however short the pulse.
+
+An access that was lost in a reset is safe to repeat. Reads have no side
+effect. A descriptor push is the only write that is not idempotent, and the
+queue count in ``STATUS`` tells whether it landed. An event pop names the
+sequence number of the event that it removes (see ``EVT_POP``).
+
+Test access
+-----------
+
+=================== ===== ======================================================
+Port                Dir   Description
+=================== ===== ======================================================
+``test_mode``       in    1 selects ``scan_clk`` at the root of every core and
+                          ring clock tree and bypasses the reset synchronizers.
+``scan_en``         in    1 shifts every scan chain.
+``scan_in[17:0]``   in    Chain inputs. Chain ``2c+k`` is chain ``k`` of channel
+                          ``c``. Chains 16 and 17 are the top's own.
+``scan_out[17:0]``  out   Chain outputs, in the same order.
+``bist_start``      in    Rising edge, synchronized into ``clk``, starts the
+                          memory BIST of all 24 macros.
+``bist_done``       out   1 once the BIST run has ended, until the next start or
+                          a core reset.
+``bist_fail``       out   1 with ``bist_done`` if any macro failed.
+``node_id[1:0]``    in    The cluster's number on the register ring. Static.
+=================== ===== ======================================================
+
+The BIST starts only while every channel is idle (no queued descriptor, no line
+in flight). A start while a channel is busy waits until all are idle. During
+the run the channels refuse descriptor pushes with an error. The run writes and
+reads every word of each macro with a march of four passes (write 0, read 0 and
+write 1 ascending, read 1 and write 0 descending, read 0), on every bit at
+once. It takes about 1,700 cycles and leaves every descriptor queue empty.
+
+AXI4 read ports
+---------------
+
+Port 0 serves channels 0 to 3 and port 1 serves channels 4 to 7. The ports
+(prefix ``axi0_`` and ``axi1_``) carry only the read channels.
+
+================== ===== =========================================================
+Port               Dir   Description
+================== ===== =========================================================
+``arvalid``        out   Request valid
+``arready``        in    Request ready
+``arid[8:0]``      out   ``{channel within the port [1:0], line tag [6:0]}``
+``araddr[47:0]``   out   Physical line address, low 6 bits 0
+``arlen[7:0]``     out   Always 1 (two beats)
+``arsize[2:0]``    out   Always 5 (32 bytes a beat)
+``arburst[1:0]``   out   Always 1 (INCR)
+``rvalid``         in    Read data valid
+``rready``         out   1 whenever the cluster is out of reset
+``rid[8:0]``       in    As ``arid`` of the request
+``rdata[255:0]``   in    Beat 0 carries line bytes 0 to 31, beat 1 bytes 32 to 63
+``rresp[1:0]``     in    Anything but OKAY (0) is a read error
+``rlast``          in    1 on beat 1
+================== ===== =========================================================
+
+Lines of different IDs may return in any order, and their beats may
+interleave. The two beats of one line come in order. The cluster never
+deasserts ``rready`` out of reset. Every line tag is unique among the lines
+that a channel has in flight, so no two outstanding requests share an ID.
+
+A beat accepted at a port is marked landed in its channel's staging within
+five ``clk`` cycles.
+
+Scratchpad write ports
+----------------------
+
+Each channel ``c`` has a scratchpad port with the prefix ``spc_`` (``sp0_`` to
+``sp7_``).
+
+================= ===== =========================================================
+Port              Dir   Description
+================= ===== =========================================================
+``valid``         out   Beat valid
+``ready``         in    Beat accepted when both are 1
+``data[255:0]``   out   Beat data, byte ``i`` on ``data[8i+7:8i]``
+``strb[31:0]``    out   Byte enables, bit ``i`` for byte ``i``
+================= ===== =========================================================
+
+The port has no address. A tile is the exact sequence of beats that its
+descriptor defines (see Tile layout), and the tile counts beats to place them.
+Tiles follow each other in descriptor order with no gap or marker.
+
+IOMMU port
+----------
+
+The top merges the channels' micro-TLB misses onto one request port, and
+broadcasts every response and invalidation to the channels.
+
+===================== ===== ======================================================
+Port                  Dir   Description
+===================== ===== ======================================================
+``iommu_req_valid``   out   Translation request valid
+``iommu_req_ready``   in    Request accepted when both are 1
+``iommu_req_vpn[35:0]`` out Virtual page number, VA[47:12]
+``iommu_req_chan[2:0]`` out Requesting channel
+``iommu_rsp_valid``   in    Response valid, at most one per request
+``iommu_rsp_ready``   out   1 whenever the cluster is out of reset
+``iommu_rsp_chan[2:0]`` in  Channel of the request answered
+``iommu_rsp_ppn[35:0]`` in  Physical page number, PA[47:12]
+``iommu_rsp_huge``    in    1 for a 2 MB page: PA is ``{ppn[35:9], VA[20:0]}``
+``iommu_rsp_fault``   in    1 if the page is not mapped; ``ppn`` is then unused
+``iommu_inv_valid``   in    Invalidation valid
+``iommu_inv_ready``   out   Invalidation accepted when both are 1
+``iommu_inv_vpn[35:0]`` in  Page to invalidate
+``iommu_inv_all``     in    1 invalidates every entry, ``vpn`` unused
+``iommu_inv_done``    out   One-cycle pulse when the accepted invalidation is complete
+===================== ===== ======================================================
+
+Each channel has at most one request outstanding, so responses may come in any
+order across channels. An invalidation removes every micro-TLB entry whose page
+holds the named 4 KB page (a 2 MB entry is removed if ``vpn[35:9]`` matches).
+``iommu_inv_done`` is given once every channel has removed its entries and
+every line that was issued before the invalidation was accepted has landed.
+No line issued after it uses an old translation. ``iommu_inv_ready`` is 0 from
+acceptance until ``iommu_inv_done``, so at most one invalidation is in
+progress. A response and an invalidation that the cluster accepts in the same
+cycle take effect in that order: the response fills its entry, and the
+invalidation then removes it if it matches. A request that was outstanding
+when the invalidation was accepted keeps its response, which the IOMMU must
+give from its updated tables.
+
+Register ring
+-------------
+
+The ring is a chain of nodes on ``ring_clk`` with no back-pressure. Each ring
+cycle a node takes one flit in and passes one flit on.
+
+===================== ===== ======================================================
+Port                  Dir   Description
+===================== ===== ======================================================
+``ring_in_valid``     in    Flit valid
+``ring_in_data[63:0]`` in   Flit
+``ring_out_valid``    out   Flit valid
+``ring_out_data[63:0]`` out Flit
+===================== ===== ======================================================
+
+============ ========================================================================
+Flit field   Meaning
+============ ========================================================================
+``[63:62]``  Kind: 0 read request, 1 write request, 2 read response, 3 write response
+``[61]``     Error, in a response
+``[60:59]``  Node: the cluster addressed (requests) or answering (responses)
+``[58:48]``  Tag, returned unchanged in the response
+``[47:32]``  Register address
+``[31:0]``   Write data, or read data in a read response
+============ ========================================================================
+
+A request whose node equals ``node_id`` is taken off the ring. Every other
+flit, and every response, is passed on unchanged one ring cycle later. Each
+ring cycle the node sends, in this order of priority, a flit that it passes on,
+else its oldest response, else nothing. A response therefore takes the ring
+slot of a request that the node removed, or any empty slot. Software may have
+at most four requests outstanding to one node. A request that reaches the node
+while four of its requests are still unanswered is dropped with no response
+and not executed.
+
+Responses leave the node in request order. A read of an unmapped address, a
+write to a read-only register and any access to a core register while the core
+is in reset are answered with the error bit set and no effect.
+
+Registers
+---------
+
+The register bus behind the ring head is on ``clk`` and executes one access at
+a time, in ring order. Address bits ``[15:12]`` select the target: 0 to 7 a
+channel, 8 the top. Registers are 32 bits wide and word aligned. A field that
+is not listed reads 0 and ignores writes.
+
+Top registers
+~~~~~~~~~~~~~
+
+=========== ============ ===== =============================================================
+Address     Name         Type  Fields
+=========== ============ ===== =============================================================
+``0x8000``  ``ID``       R     ``0x7D4A0100``
+``0x8004``  ``EVT_INFO`` R     ``[31]`` valid, ``[23:16]`` sequence number, ``[13:12]`` kind,
+                               ``[10:8]`` channel, ``[5:0]`` descriptor index
+``0x8008``  ``EVT_VA_LO`` R    Event VA[31:0]
+``0x800C``  ``EVT_VA_HI`` R    ``[15:0]`` event VA[47:32]
+``0x8010``  ``EVT_POP``  W     ``[7:0]`` sequence number of the event to remove
+``0x8014``  ``BIST``     R     ``[0]`` done, ``[1]`` fail, ``[2]`` running,
+                               ``[31:8]`` failed macros, bit ``3c+m`` for macro ``m`` of channel
+                               ``c`` (0 the queue, 1 and 2 the staging halves)
+=========== ============ ===== =============================================================
+
+Event kinds are 0 completion, 1 translation fault and 2 read error. ``EVT_INFO``
+and the VA registers show the oldest event, with valid 0 when the queue is
+empty. The VA is the faulting virtual address for a fault, and the
+descriptor's base for the others.
+
+A write to ``EVT_POP`` removes the oldest event only if the queue is not empty
+and the written number equals that event's sequence number. Any other pop has
+no effect, and both get an OK response, so a pop that is repeated after a lost
+response never removes a second event. Sequence numbers count events as they
+enter the queue, from 0 after a core reset, and wrap at 256.
+
+The queue holds 16 events. While it is full, channels hold their events back,
+and a channel with a held event does not start its next descriptor.
+
+Channel registers
+~~~~~~~~~~~~~~~~~
+
+Channel ``c`` is at ``0x0000 + 0x1000*c``.
+
+=========== ============== ===== =============================================================
+Offset      Name           Type  Fields
+=========== ============== ===== =============================================================
+``0x000``   ``DESC0`` to   RW    Descriptor assembly words 0 to 7 (bits ``[32w+31:32w]``
+to ``0x01C`` ``DESC7``            of the descriptor)
+``0x020``   ``PUSH``       W     Writes the assembled descriptor into the queue. An error
+                                 response, and no effect, if the queue is full or BIST runs
+``0x024``   ``STATUS``     R     ``[6:0]`` descriptors queued, including the active one;
+                                 ``[8]`` active; ``[9]`` waiting on a fault;
+                                 ``[10]`` idle; ``[21:16]`` index of the next push
+``0x028``   ``RESUME``     W     Retries the faulting span. No effect unless waiting on a fault
+``0x02C``   ``FAULT_VA_LO`` R    Faulting VA[31:0] of the last fault
+``0x030``   ``FAULT_VA_HI`` R    ``[15:0]`` faulting VA[47:32]
+``0x034``   ``LINES``      R     Lines retired since reset, wrapping
+=========== ============== ===== =============================================================
+
+The descriptor index of a push is its queue position, counted from 0 after a
+core reset and wrapping at 64. Pushes and the channel's own pops of the queue
+meet on the queue SRAM. A push wins, and the start of the next descriptor waits
+one cycle.
+
+Descriptors
+-----------
+
+============== ========================================================================
+Bits           Field
+============== ========================================================================
+``[47:0]``     ``base``: VA of the first byte. Bits ``[5:0]`` are ignored (taken as 0)
+``[63:48]``    ``len0``: row length in bytes, minus one
+``[79:64]``    ``count1``: rows in a plane, minus one
+``[95:80]``    ``count2``: planes in a cube, minus one
+``[111:96]``   ``count3``: cubes, minus one
+``[159:112]``  ``stride1``: VA step between rows
+``[207:160]``  ``stride2``: VA step between planes
+``[255:208]``  ``stride3``: VA step between cubes
+============== ========================================================================
+
+Strides are added modulo 2^48, so a two's-complement stride walks backwards.
+Their bits ``[5:0]`` are ignored. The row with indices ``(i1, i2, i3)`` starts
+at ``base + i1*stride1 + i2*stride2 + i3*stride3``. Rows are walked with ``i1``
+fastest, then ``i2``, then ``i3``.
+
+Tile layout
+~~~~~~~~~~~
+
+Each row of ``L = len0 + 1`` bytes is read as ``ceil(L/64)`` lines from its
+start, and each line gives two beats to the scratchpad. Beat ``b`` of line
+``l`` of a row carries the row's bytes ``64l + 32b`` to ``64l + 32b + 31``,
+and its strobe bit ``i`` is 1 exactly when byte ``64l + 32b + i`` is below
+``L``. A tile therefore has ``2*ceil(L/64)*(count1+1)*(count2+1)*(count3+1)``
+beats, some with all strobes 0 at a row end.
+
+A row is split into spans that end at the row end or at a 4 KB boundary, so no
+span crosses a page of either size. Every line of a span is translated by the
+span's page.
+
+After a read error, the rest of the tile is still sent beat by beat, every
+beat with all strobes 0, and no line of it that was not yet issued is read.
+The tile therefore receives its full beat count, and the next tile starts in
+its place. The strobes of a line that returned an error are all 0 on both
+beats, whichever beat carried the error.
+
+Events
+~~~~~~
+
+A channel posts a completion event when the last beat of a tile has left on
+its scratchpad port, a read error event in its place if any line of the tile
+returned an error, and a fault event when a span's translation faults. The
+next descriptor starts once the event has entered the top's queue.
+
+Translation faults
+~~~~~~~~~~~~~~~~~~
+
+On a fault, the channel stops translating and issuing at the faulting span.
+Lines already issued land and retire, spans behind the fault stay queued in
+order, and the cursor stops once the span queue is full. ``STATUS[9]`` is 1
+until software writes ``RESUME``, and the channel then translates the faulting
+span again and goes on in order. A span faults again if its page is still not
+mapped. Nothing fetched before a fault is fetched twice.
+
+Throughput
+----------
+
+A channel issues one line every four cycles (``FIGURE issue_cycles_per_line``
+at most 4.0) when all of these hold: its spans hit the micro-TLB, the memory
+returns each line within 480 cycles of its request being accepted at the port,
+its port is offered at most one beat per cycle, and its scratchpad port
+deasserts ``ready`` for at most 8 cycles in any 32. With all eight channels
+streaming, each port carries one beat in every cycle of the steady window
+(``FIGURE port0_beat_pct`` and ``port1_beat_pct`` at 100).
+
+Channel partition ports
+-----------------------
+
+The channel ``tdma_channel`` is hardened once and placed eight times. Its
+ports, all on ``clk``, are listed for integration and for the channel's own
+constraints. Each valid and ready pair follows the usual handshake. Ports
+without a ready are accepted in every cycle.
+
+====================== ===== =================================================================
+Port                   Dir   Description
+====================== ===== =================================================================
+``clk``                in    Clock, from the top's clock mux
+``rst_n``              in    Registered copy of the synchronized core reset, active low
+``chan_id[2:0]``       in    Channel number, tied by the top
+``test_mode``          in    Test mode, for the clock gates' test enable
+``scan_en``            in    Scan enable
+``scan_in[1:0]``       in    Scan chain inputs
+``scan_out[1:0]``      out   Scan chain outputs
+``ar_valid``           out   Line request valid (south edge)
+``ar_ready``           in    Line request accepted
+``ar_addr[47:6]``      out   Physical line address
+``ar_tag[6:0]``        out   Line tag
+``rd_valid``           in    Read beat for this channel (south edge)
+``rd_tag[6:0]``        in    Line tag of the beat
+``rd_last``            in    1 on beat 1 of the line
+``rd_err``             in    1 if the beat's ``rresp`` was not OKAY
+``rd_data[255:0]``     in    Beat data
+``sp_valid``           out   Scratchpad beat valid (north edge)
+``sp_ready``           in    Scratchpad beat accepted
+``sp_data[255:0]``     out   Scratchpad beat data
+``sp_strb[31:0]``      out   Scratchpad byte enables
+``tr_req_valid``       out   Translation request valid (north edge)
+``tr_req_ready``       in    Translation request accepted
+``tr_req_vpn[35:0]``   out   Virtual page number
+``tr_rsp_valid``       in    Broadcast response valid
+``tr_rsp_chan[2:0]``   in    Channel answered; a channel takes only its own
+``tr_rsp_ppn[35:0]``   in    Physical page number
+``tr_rsp_huge``        in    2 MB page
+``tr_rsp_fault``       in    Fault
+``inv_valid``          in    Broadcast invalidation, one cycle
+``inv_vpn[35:0]``      in    Page to invalidate
+``inv_all``            in    Invalidate every entry
+``inv_done``           out   Entries removed and every line issued before ``inv_valid`` landed
+``reg_req_valid``      in    Register access for this channel, one cycle (north edge)
+``reg_req_write``      in    1 write, 0 read
+``reg_req_addr[11:2]`` in    Register offset
+``reg_req_wdata[31:0]`` in   Write data
+``reg_rsp_valid``      out   Response, one cycle, at most 4 cycles after the request
+``reg_rsp_err``        out   Error response
+``reg_rsp_rdata[31:0]`` out  Read data
+``ev_valid``           out   Event valid (north edge)
+``ev_ready``           in    Event accepted by the top's queue
+``ev_kind[1:0]``       out   Event kind
+``ev_desc[5:0]``       out   Descriptor index
+``ev_va[47:0]``        out   Event VA
+``bist_run``           in    1 for the whole BIST run; the channel tests its macros
+``bist_done``          out   The channel's run has ended
+``bist_fail[2:0]``     out   Failed macros, as in the top's ``BIST`` register
+``idle``               out   No queued descriptor and no line in flight
+====================== ===== =================================================================
+
+``inv_done`` is a level: 1 when no invalidation is pending in the channel. It
+falls in the cycle after ``inv_valid`` and rises again once the channel's
+entries are removed and its in-flight count has reached zero. The channel
+issues no line while it is low. ``bist_done`` is a level that falls when
+``bist_run`` rises and rises when the channel's march has ended.
