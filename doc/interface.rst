@@ -278,7 +278,7 @@ to ``0x01C`` ``DESC7``            of the descriptor)
 =========== ============== ===== =============================================================
 
 The descriptor index of a push is its queue position, counted from 0 after a
-core reset and wrapping at 64. Pushes and the channel's own pops of the queue
+core reset or a BIST run and wrapping at 64. Pushes and the channel's own pops of the queue
 meet on the queue SRAM. A push wins, and the start of the next descriptor waits
 one cycle.
 
