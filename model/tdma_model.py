@@ -1,0 +1,527 @@
+# Channel reference model
+
+import random
+from dataclasses import dataclass, field
+
+VA_MASK = (1 << 48) - 1
+LINE_BYTES = 64
+BEAT_BYTES = 32
+PAGE_SHIFT = 12
+HUGE_SHIFT = 21
+TAG_COUNT = 128
+SLOT_COUNT = 128
+
+EVENT_DONE = 0
+EVENT_FAULT = 1
+EVENT_READ_ERROR = 2
+
+# Resume attempts before the model gives up on a fault
+RESUME_LIMIT = 8
+
+
+@dataclass(frozen=True)
+class Descriptor:
+    base: int
+    len0: int
+    count1: int = 0
+    count2: int = 0
+    count3: int = 0
+    stride1: int = 0
+    stride2: int = 0
+    stride3: int = 0
+
+    def to_int(self):
+        value = self.base & VA_MASK
+        value |= (self.len0 & 0xFFFF) << 48
+        value |= (self.count1 & 0xFFFF) << 64
+        value |= (self.count2 & 0xFFFF) << 80
+        value |= (self.count3 & 0xFFFF) << 96
+        value |= (self.stride1 & VA_MASK) << 112
+        value |= (self.stride2 & VA_MASK) << 160
+        value |= (self.stride3 & VA_MASK) << 208
+        return value
+
+    def words(self):
+        value = self.to_int()
+        return [(value >> (32 * word)) & 0xFFFFFFFF for word in range(8)]
+
+    @classmethod
+    def from_int(cls, value):
+        return cls(
+            base=value & VA_MASK,
+            len0=(value >> 48) & 0xFFFF,
+            count1=(value >> 64) & 0xFFFF,
+            count2=(value >> 80) & 0xFFFF,
+            count3=(value >> 96) & 0xFFFF,
+            stride1=(value >> 112) & VA_MASK,
+            stride2=(value >> 160) & VA_MASK,
+            stride3=(value >> 208) & VA_MASK,
+        )
+
+    @classmethod
+    def from_words(cls, words):
+        value = 0
+        for index, word in enumerate(words):
+            value |= (word & 0xFFFFFFFF) << (32 * index)
+        return cls.from_int(value)
+
+    @property
+    def row_bytes(self):
+        return self.len0 + 1
+
+    @property
+    def lines_per_row(self):
+        return -(-self.row_bytes // LINE_BYTES)
+
+    @property
+    def row_count(self):
+        return (self.count1 + 1) * (self.count2 + 1) * (self.count3 + 1)
+
+    @property
+    def line_count(self):
+        return self.lines_per_row * self.row_count
+
+    @property
+    def beat_count(self):
+        return 2 * self.line_count
+
+    @property
+    def event_va(self):
+        return self.base & VA_MASK & ~(LINE_BYTES - 1)
+
+
+class PageTable:
+    """IOMMU tables with 4 KB and 2 MB pages."""
+
+    def __init__(self):
+        self.small = {}
+        self.huge = {}
+
+    def map_small(self, vpn, ppn):
+        if (vpn >> 9) in self.huge:
+            raise ValueError(f"page {vpn:#x} lies in a mapped 2 MB page")
+        self.small[vpn] = ppn
+
+    def map_huge(self, vpn, ppn):
+        region = vpn >> 9
+        if any((page >> 9) == region for page in self.small):
+            raise ValueError(f"2 MB page {vpn:#x} holds mapped 4 KB pages")
+        self.huge[region] = ppn & ~0x1FF
+
+    def unmap(self, vpn):
+        self.small.pop(vpn, None)
+        self.huge.pop(vpn >> 9, None)
+
+    def lookup(self, vpn):
+        """Returns (ppn, huge) as the IOMMU answers, or None for a fault."""
+        if vpn in self.small:
+            return self.small[vpn], False
+        if (vpn >> 9) in self.huge:
+            return self.huge[vpn >> 9], True
+        return None
+
+    def translate(self, va):
+        answer = self.lookup(va >> PAGE_SHIFT)
+        if answer is None:
+            return None
+        ppn, huge = answer
+        if huge:
+            return ((ppn >> 9) << HUGE_SHIFT) | (va & ((1 << HUGE_SHIFT) - 1))
+        return (ppn << PAGE_SHIFT) | (va & ((1 << PAGE_SHIFT) - 1))
+
+
+def default_memory(pa):
+    """Line data as a function of its physical address."""
+    seed = (pa >> 6) * 0x9E3779B97F4A7C15
+    data = bytearray()
+    for word in range(8):
+        mixed = (seed + word * 0xBF58476D1CE4E5B9) & ((1 << 64) - 1)
+        mixed ^= mixed >> 31
+        mixed = (mixed * 0x94D049BB133111EB) & ((1 << 64) - 1)
+        mixed ^= mixed >> 29
+        data += mixed.to_bytes(8, "little")
+    return bytes(data)
+
+
+@dataclass(frozen=True)
+class Span:
+    va: int
+    page: int
+    lines: int
+    first_line: int
+
+
+@dataclass(frozen=True)
+class LineRequest:
+    pa: int
+    tag: int
+    index: int
+
+
+@dataclass(frozen=True)
+class Beat:
+    data: int
+    strb: int
+
+
+@dataclass(frozen=True)
+class Event:
+    kind: int
+    desc: int
+    va: int
+
+
+@dataclass
+class Tile:
+    spans: list
+    requests: list
+    optional_requests: list
+    beats: list
+    events: list
+    complete: bool
+    next_tag: int = None
+    notes: list = field(default_factory=list)
+
+
+def row_starts(desc):
+    """Row start VAs in walk order, i1 fastest."""
+    base = desc.base & VA_MASK & ~(LINE_BYTES - 1)
+    stride1 = desc.stride1 & VA_MASK & ~(LINE_BYTES - 1)
+    stride2 = desc.stride2 & VA_MASK & ~(LINE_BYTES - 1)
+    stride3 = desc.stride3 & VA_MASK & ~(LINE_BYTES - 1)
+    for i3 in range(desc.count3 + 1):
+        for i2 in range(desc.count2 + 1):
+            for i1 in range(desc.count1 + 1):
+                yield (base + i1 * stride1 + i2 * stride2 + i3 * stride3) & VA_MASK
+
+
+def line_vas(desc):
+    for start in row_starts(desc):
+        for line in range(desc.lines_per_row):
+            yield (start + line * LINE_BYTES) & VA_MASK
+
+
+def split_spans(desc):
+    """Spans end at the row end or at a 4 KB boundary."""
+    spans = []
+    index = 0
+    for start in row_starts(desc):
+        remaining = desc.lines_per_row
+        va = start
+        while remaining:
+            to_boundary = ((1 << PAGE_SHIFT) - (va & ((1 << PAGE_SHIFT) - 1))) // LINE_BYTES
+            count = min(remaining, to_boundary)
+            spans.append(Span(va=va, page=va >> PAGE_SHIFT, lines=count, first_line=index))
+            index += count
+            remaining -= count
+            va = (va + count * LINE_BYTES) & VA_MASK
+    return spans
+
+
+def beat_strobe(desc, line_in_row, beat):
+    strobe = 0
+    for byte in range(BEAT_BYTES):
+        if LINE_BYTES * line_in_row + BEAT_BYTES * beat + byte < desc.row_bytes:
+            strobe |= 1 << byte
+    return strobe
+
+
+def run_tile(desc, table, memory=default_memory, read_errors=(), index=0,
+             first_tag=0, resume=None):
+    """Walks one descriptor as the channel does.
+
+    read_errors holds tile line indices whose read returns an error. resume is
+    called as resume(table, span) on each fault and must return True to write
+    RESUME; it may map pages first.
+    """
+    spans = split_spans(desc)
+    first_error = min(read_errors) if read_errors else None
+    requests = []
+    optional = []
+    events = []
+    notes = []
+    pas = {}
+    complete = True
+    tag = first_tag
+
+    # Translate and issue span by span
+    for span in spans:
+        certain = first_error is None or span.first_line <= first_error
+        attempts = 0
+        while True:
+            answer = table.lookup(span.page)
+            if answer is not None:
+                break
+            if not certain:
+                notes.append(f"span at {span.va:#x} after the error line may fault")
+                break
+            events.append(Event(EVENT_FAULT, index, span.va))
+            attempts += 1
+            if resume is None or attempts > RESUME_LIMIT or not resume(table, span):
+                complete = False
+                break
+        if not complete:
+            break
+        for offset in range(span.lines):
+            line = span.first_line + offset
+            va = (span.va + offset * LINE_BYTES) & VA_MASK
+            pa = table.translate(va)
+            if pa is None:
+                continue
+            pas[line] = pa
+            if first_error is None or line <= first_error:
+                requests.append(LineRequest(pa=pa, tag=tag % TAG_COUNT, index=line))
+                tag += 1
+            else:
+                optional.append(LineRequest(pa=pa, tag=None, index=line))
+
+    # Retire in tile order
+    beats = []
+    retired_lines = len(requests) if not complete else desc.line_count
+    for line in range(retired_lines):
+        line_in_row = line % desc.lines_per_row
+        dead = first_error is not None and line >= first_error
+        if dead:
+            beats.append(Beat(0, 0))
+            beats.append(Beat(0, 0))
+            continue
+        data = memory(pas[line])
+        for beat in range(2):
+            chunk = data[BEAT_BYTES * beat:BEAT_BYTES * (beat + 1)]
+            beats.append(Beat(int.from_bytes(chunk, "little"), beat_strobe(desc, line_in_row, beat)))
+
+    if complete:
+        kind = EVENT_DONE if first_error is None else EVENT_READ_ERROR
+        events.append(Event(kind, index, desc.event_va))
+    next_tag = tag % TAG_COUNT if first_error is None else None
+    return Tile(spans, requests, optional, beats, events, complete, next_tag, notes)
+
+
+def masked_equal(expected, actual):
+    """Compares beats under the expected strobes alone."""
+    if expected.strb != actual.strb:
+        return False
+    mask = 0
+    for byte in range(BEAT_BYTES):
+        if expected.strb >> byte & 1:
+            mask |= 0xFF << (8 * byte)
+    return (expected.data & mask) == (actual.data & mask)
+
+
+# Staging cycle model
+
+def ready_pattern(name):
+    """Scratchpad ready as a function of the cycle."""
+    if name == "always":
+        return lambda cycle: True
+    if name == "burst8in32":
+        return lambda cycle: cycle % 32 >= 8
+    if name == "spread8in32":
+        return lambda cycle: cycle % 4 != 0
+    if name == "burst8in80":
+        return lambda cycle: cycle % 80 >= 8
+    raise ValueError(name)
+
+
+@dataclass
+class StagingResult:
+    cycles_per_line: float
+    peak_held: int
+    admission_stalls: int
+    bypass_fraction: float
+    stalls_before_full: int
+    max_round_trip: int
+    retired_lines: int
+
+
+class StagingSim:
+    """One channel's staging, cycle by cycle, on an endless descriptor.
+
+    bypass is "any" (a landing line takes a free entry), "head" (only the
+    retire head, when the entry is empty) or "none"; bypass_lines is the
+    entry count in lines.
+    """
+
+    ISSUE_INTERVAL = 4
+    REQUEST_DELAY = 5
+    LAND_DELAY = 3
+    RETIRE_DEPTH = 2
+
+    def __init__(self, round_trip=480, min_latency=None, ready="always",
+                 bypass="any", bypass_lines=4, slots=SLOT_COUNT, seed=1,
+                 order="random"):
+        self.round_trip = round_trip
+        self.min_latency = round_trip // 4 if min_latency is None else min_latency
+        self.ready = ready_pattern(ready) if isinstance(ready, str) else ready
+        self.bypass = bypass
+        self.bypass_lines = bypass_lines
+        self.slots = slots
+        self.order = order
+        self.random = random.Random(seed)
+
+    def run(self, cycles=40000, warmup=8000):
+        port_busy = set()
+        arrivals = {}
+        latency_seen = 0
+        issued = 0
+        freed = 0
+        last_issue = -self.ISSUE_INTERVAL
+        free_slots = list(range(self.slots))
+        location = {}
+        landed = {}
+        remaining = {}
+        bypass_used = 0
+        bypass_total = 0
+        head = 0
+        head_beat = 0
+        retire_queue = []
+        in_read = []
+        peak_held = 0
+        admission_stalls = 0
+        window_issues = 0
+        stall_count = 0
+        stalls_before_full = -1
+        was_ready = True
+        expected = 0
+        allocate_at = {}
+        write_at = {}
+
+        for cycle in range(cycles):
+            # Return beats one per cycle, each line's beats in order
+            beat = arrivals.pop(cycle, None)
+            if beat is not None:
+                allocate_at[cycle + self.LAND_DELAY - 1] = beat
+                write_at[cycle + self.LAND_DELAY] = beat
+
+            # Allocate on the first beat (E2)
+            beat = allocate_at.pop(cycle, None)
+            if beat is not None and beat[1] == 0:
+                tag = beat[0]
+                take_bypass = False
+                if self.bypass == "any":
+                    take_bypass = bypass_used < self.bypass_lines
+                elif self.bypass == "head":
+                    take_bypass = tag == head and head_beat == 0 and bypass_used < self.bypass_lines
+                if take_bypass:
+                    location[tag] = "bypass"
+                    bypass_used += 1
+                    bypass_total += 1
+                else:
+                    if not free_slots:
+                        raise AssertionError(f"cycle {cycle}: no free slot for line {tag}")
+                    location[tag] = free_slots.pop(0)
+                remaining[tag] = 2
+                landed[tag] = 0
+
+            # Write the landing beat (E3), which wins the port
+            port_taken = False
+            beat = write_at.pop(cycle, None)
+            if beat is not None:
+                tag = beat[0]
+                if location[tag] != "bypass":
+                    port_taken = True
+                landed_now = tag
+            else:
+                landed_now = None
+
+            # Send one beat to the scratchpad
+            ready = self.ready(cycle)
+            if retire_queue and ready:
+                line, beat_index = retire_queue.pop(0)
+                if line != expected // 2 or beat_index != expected % 2:
+                    raise AssertionError(f"cycle {cycle}: beat {line}.{beat_index} out of order")
+                expected += 1
+            if not ready and was_ready:
+                stall_count += 1
+            was_ready = ready
+
+            # Read the head line once both beats have landed
+            retire_queue.extend(in_read)
+            in_read = []
+            if head in landed and landed[head] == 2 and len(retire_queue) < self.RETIRE_DEPTH:
+                from_bypass = location[head] == "bypass"
+                if from_bypass or not port_taken:
+                    in_read.append((head, head_beat))
+                    remaining[head] -= 1
+                    head_beat += 1
+                    if remaining[head] == 0:
+                        if from_bypass:
+                            bypass_used -= 1
+                        else:
+                            free_slots.append(location[head])
+                        del location[head], landed[head], remaining[head]
+                        freed += 1
+                        head += 1
+                        head_beat = 0
+
+            if landed_now is not None:
+                landed[landed_now] += 1
+
+            # Issue one line every four cycles under the admission limit
+            held = issued - freed
+            peak_held = max(peak_held, held)
+            if cycle - last_issue >= self.ISSUE_INTERVAL:
+                if held < self.slots:
+                    accepted = cycle + self.REQUEST_DELAY
+                    if self.order == "fixed":
+                        latency = self.round_trip - 2
+                    else:
+                        latency = self.random.randint(self.min_latency, self.round_trip - 2)
+                    first = accepted + latency
+                    while first in port_busy:
+                        first += 1
+                    second = first + 1
+                    while second in port_busy:
+                        second += 1
+                    port_busy.add(first)
+                    port_busy.add(second)
+                    arrivals[first] = (issued, 0)
+                    arrivals[second] = (issued, 1)
+                    latency_seen = max(latency_seen, second + 1 - accepted)
+                    issued += 1
+                    last_issue = cycle
+                    if cycle >= warmup:
+                        window_issues += 1
+                else:
+                    if stalls_before_full < 0:
+                        stalls_before_full = stall_count
+                    if cycle >= warmup:
+                        admission_stalls += 1
+            port_busy.discard(cycle)
+
+        window = cycles - warmup
+        return StagingResult(
+            cycles_per_line=window / window_issues if window_issues else float("inf"),
+            peak_held=peak_held,
+            admission_stalls=admission_stalls,
+            bypass_fraction=bypass_total / issued if issued else 0.0,
+            stalls_before_full=stalls_before_full,
+            max_round_trip=latency_seen,
+            retired_lines=freed,
+        )
+
+
+def throughput_table(seeds=(1, 2, 3)):
+    """Cycles per line for the cases the throughput rule names."""
+    cases = [
+        ("in order, 480, always ready", dict(round_trip=480, order="fixed", ready="always")),
+        ("random, 480, always ready", dict(round_trip=480, ready="always")),
+        ("random, 480, 8 in 32 burst", dict(round_trip=480, ready="burst8in32")),
+        ("random, 480, 8 in 32 spread", dict(round_trip=480, ready="spread8in32")),
+        ("random, 480, 8 in 80 burst", dict(round_trip=480, ready="burst8in80")),
+        ("in order, 480, 8 in 32 burst", dict(round_trip=480, order="fixed", ready="burst8in32")),
+    ]
+    rows = []
+    for label, settings in cases:
+        for bypass, lines in (("any", 4), ("head", 1), ("none", 0)):
+            figures = [StagingSim(bypass=bypass, bypass_lines=lines, seed=seed, **settings).run()
+                       for seed in seeds]
+            rows.append((label, bypass, lines,
+                         max(result.cycles_per_line for result in figures),
+                         max(result.peak_held for result in figures)))
+    return rows
+
+
+if __name__ == "__main__":
+    for label, bypass, lines, rate, peak in throughput_table():
+        print(f"{label:32s} bypass {bypass:4s} {lines}  {rate:6.3f} cycles/line  peak held {peak}")

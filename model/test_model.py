@@ -1,0 +1,182 @@
+# Reference model self-test
+
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import tdma_model as model
+
+failures = []
+
+
+def check(name, condition, detail=""):
+    status = "ok" if condition else "FAIL"
+    print(f"  {status:4s} {name}" + (f" ({detail})" if detail and not condition else ""))
+    if not condition:
+        failures.append(name)
+
+
+def mapped_table(first_page, pages, ppn_base=0x80000):
+    table = model.PageTable()
+    for offset in range(pages):
+        table.map_small(first_page + offset, ppn_base + offset)
+    return table
+
+
+def test_descriptor():
+    print("descriptor fields")
+    desc = model.Descriptor(base=0x123456789ABC, len0=0x1FF, count1=3, count2=1, count3=2,
+                            stride1=0x1000, stride2=(-0x40) & model.VA_MASK, stride3=0x200000)
+    words = desc.words()
+    check("eight words", len(words) == 8)
+    check("word 1 holds len0 above base", words[1] == (0x1FF << 16) | 0x1234)
+    check("round trip through words", model.Descriptor.from_words(words) == desc)
+    check("line count", desc.line_count == 8 * 4 * 2 * 3)
+    check("beat count", desc.beat_count == 2 * desc.line_count)
+
+
+def test_walk_and_spans():
+    print("walk and span split")
+    desc = model.Descriptor(base=0x10F80, len0=255, count1=1, stride1=0x2000)
+    spans = model.split_spans(desc)
+    check("row split at 4 KB", [(span.va, span.lines) for span in spans]
+          == [(0x10F80, 2), (0x11000, 2), (0x12F80, 2), (0x13000, 2)])
+    check("span pages", [span.page for span in spans] == [0x10, 0x11, 0x12, 0x13])
+    check("first line index", [span.first_line for span in spans] == [0, 2, 4, 6])
+
+    backwards = model.Descriptor(base=0x5000, len0=63, count1=2, stride1=(-0x1000) & model.VA_MASK)
+    check("negative stride walks back", list(model.row_starts(backwards)) == [0x5000, 0x4000, 0x3000])
+
+    low_bits = model.Descriptor(base=0x1007F, len0=63, count1=1, stride1=0x7F)
+    check("base and stride low bits ignored", list(model.row_starts(low_bits)) == [0x10040, 0x10080])
+
+    wrap = model.Descriptor(base=model.VA_MASK & ~0x3F, len0=127)
+    check("walk wraps at 2^48", list(model.line_vas(wrap)) == [model.VA_MASK & ~0x3F, 0])
+    check("wrap splits the span", len(model.split_spans(wrap)) == 2)
+
+    order = model.Descriptor(base=0, len0=63, count1=1, count2=1, count3=1,
+                             stride1=0x100, stride2=0x1000, stride3=0x10000)
+    check("i1 fastest, then i2, then i3", list(model.row_starts(order))
+          == [0x0, 0x100, 0x1000, 0x1100, 0x10000, 0x10100, 0x11000, 0x11100])
+
+
+def test_translation():
+    print("translation")
+    table = model.PageTable()
+    table.map_small(0x12345, 0xABCDE)
+    table.map_huge(0x40200, 0x77E00 | 0x1FF)
+    check("4 KB page", table.translate(0x12345678) == 0xABCDE678)
+    check("2 MB page takes VA[20:0]", table.translate(0x40212340) == (0x77E00 << 12) | 0x12340)
+    check("unmapped page faults", table.translate(0x99999000) is None)
+    try:
+        table.map_small(0x40201, 1)
+        check("4 KB page inside a 2 MB page refused", False)
+    except ValueError:
+        check("4 KB page inside a 2 MB page refused", True)
+
+    desc = model.Descriptor(base=0x401FF000, len0=8191)
+    table.map_small(0x401FF, 0x5000)
+    spans = model.split_spans(desc)
+    check("a 2 MB page still splits at 4 KB", len(spans) == 2 and spans[1].va == 0x40200000)
+    tile = model.run_tile(desc, table)
+    check("lines of both page sizes", tile.requests[0].pa == 0x5000000
+          and tile.requests[64].pa == 0x77E00000)
+
+
+def test_lines_and_beats():
+    print("line issue and beats")
+    table = mapped_table(0x10, 4)
+    desc = model.Descriptor(base=0x10000, len0=99, count1=2, stride1=0x100)
+    tile = model.run_tile(desc, table, first_tag=126, index=5)
+    tags = [request.tag for request in tile.requests]
+    check("tags in issue order wrap at 128", tags == [126, 127, 0, 1, 2, 3])
+    check("next tag", tile.next_tag == 4)
+    check("PAs follow the rows", [request.pa for request in tile.requests]
+          == [0x80000000, 0x80000040, 0x80000100, 0x80000140, 0x80000200, 0x80000240])
+    check("beat count", len(tile.beats) == desc.beat_count == 12)
+    strobes = [beat.strb for beat in tile.beats[:4]]
+    check("row end strobes", strobes == [0xFFFFFFFF, 0xFFFFFFFF, 0xFFFFFFFF, 0xF], f"{strobes}")
+    data = model.default_memory(0x80000040)
+    check("beat 1 carries bytes 32 to 63", tile.beats[3].data == int.from_bytes(data[32:], "little"))
+    check("completion event", tile.events == [model.Event(model.EVENT_DONE, 5, 0x10000)])
+
+    short = model.Descriptor(base=0x10000, len0=0)
+    tile = model.run_tile(short, table)
+    check("one byte row gives one line", [beat.strb for beat in tile.beats] == [1, 0])
+
+
+def test_read_error():
+    print("read error")
+    table = mapped_table(0x20, 2)
+    desc = model.Descriptor(base=0x20000, len0=511)
+    tile = model.run_tile(desc, table, read_errors={3, 6})
+    check("lines up to the error are fetched", [request.index for request in tile.requests]
+          == [0, 1, 2, 3])
+    check("later lines are optional", [request.index for request in tile.optional_requests]
+          == [4, 5, 6, 7])
+    check("full beat count", len(tile.beats) == 16)
+    check("strobes zero from the error line", all(beat.strb == 0 for beat in tile.beats[6:])
+          and all(beat.strb == 0xFFFFFFFF for beat in tile.beats[:6]))
+    check("read error event ends the tile",
+          tile.events == [model.Event(model.EVENT_READ_ERROR, 0, 0x20000)])
+    check("next tag left to the bench", tile.next_tag is None)
+
+
+def test_fault_and_resume():
+    print("fault and resume")
+    desc = model.Descriptor(base=0x30F00, len0=511)
+    mapped = mapped_table(0x30, 2)
+    reference = model.run_tile(desc, mapped)
+
+    table = mapped_table(0x30, 1)
+    calls = []
+
+    def resume(pages, span):
+        calls.append(span.va)
+        if len(calls) == 2:
+            pages.map_small(span.page, 0x80001)
+        return True
+
+    tile = model.run_tile(desc, table, resume=resume, index=9)
+    fault = model.Event(model.EVENT_FAULT, 9, 0x31000)
+    check("a fault per attempt", tile.events[:2] == [fault, fault])
+    check("completion after resume", tile.events[2] == model.Event(model.EVENT_DONE, 9, 0x30F00))
+    check("nothing fetched twice", tile.requests == reference.requests)
+    check("beats as without the fault", tile.beats == reference.beats)
+
+    stuck = model.run_tile(desc, mapped_table(0x30, 1))
+    check("no resume leaves the tile open", not stuck.complete and len(stuck.requests) == 4
+          and len(stuck.beats) == 8)
+
+
+def test_masked_compare():
+    print("masked compare")
+    expected = model.Beat(0x1122, 0x1)
+    check("bytes under a 0 strobe ignored", model.masked_equal(expected, model.Beat(0xFF22, 0x1)))
+    check("wrong byte caught", not model.masked_equal(expected, model.Beat(0x1123, 0x1)))
+    check("wrong strobe caught", not model.masked_equal(expected, model.Beat(0x1122, 0x3)))
+
+
+def test_staging():
+    print("staging cycle model")
+    result = model.StagingSim(round_trip=480, order="fixed", ready="burst8in32").run()
+    check("in order at 480 with 8 in 32", result.cycles_per_line == 4.0, f"{result.cycles_per_line}")
+    check("no admission stall", result.admission_stalls == 0)
+    result = model.StagingSim(round_trip=400, ready="burst8in80", bypass="head", bypass_lines=1,
+                              order="fixed").run()
+    check("head bypass fills under 8 in 80", result.cycles_per_line > 4.1
+          and 0 < result.stalls_before_full < 40, f"{result.stalls_before_full}")
+    result = model.StagingSim(round_trip=480, ready="always", slots=4000).run()
+    check("128 slots short at 480 in random order", result.peak_held > model.SLOT_COUNT,
+          f"{result.peak_held}")
+
+
+if __name__ == "__main__":
+    for test in (test_descriptor, test_walk_and_spans, test_translation, test_lines_and_beats,
+                 test_read_error, test_fault_and_resume, test_masked_compare, test_staging):
+        test()
+    if failures:
+        print(f"FAILED: {len(failures)} checks: {', '.join(failures)}")
+        sys.exit(1)
+    print("model self-test passed")
