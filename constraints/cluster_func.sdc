@@ -1,0 +1,95 @@
+# Cluster functional mode
+
+source /opt/signoff/sdc.tcl
+
+# Core clock
+create_clock -name clk -period 1111 [get_ports clk]
+set_clock_uncertainty -setup 33 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# Ring clock
+create_clock -name ring_clk -period 5000 [get_ports ring_clk]
+set_clock_uncertainty -setup 33 [get_clocks ring_clk]
+set_clock_uncertainty -hold 10 [get_clocks ring_clk]
+
+# Hold the test controls off, so that the clock muxes pass clk and ring_clk
+# and the scan multiplexers take functional data.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# Variation
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+
+# Derate the SRAMs by 10% where they are seen, because they have only a
+# typical view. In the hierarchical run the channels hide them behind their
+# own slow and fast views, so the lines find nothing there and are skipped.
+foreach sram {fakeram_256x128 fakeram7_64x256} {
+  set cells [get_lib_cells -quiet */$sram]
+  if {[llength $cells]} {
+    set_timing_derate -early 0.90 -cell_delay $cells
+    set_timing_derate -late 1.10 -cell_delay $cells
+  }
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
+set_load 5.0 [all_outputs]
+
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+
+# AXI4 read ports
+set axi_inputs [get_ports {axi*_arready axi*_rvalid axi*_rid[*] axi*_rdata[*] axi*_rresp[*] axi*_rlast}]
+set axi_outputs [get_ports {axi*_arvalid axi*_arid[*] axi*_araddr[*] axi*_arlen[*] axi*_arsize[*] axi*_arburst[*] axi*_rready}]
+set_input_delay {*}$core -max 555 $axi_inputs
+set_input_delay {*}$core -min 0 $axi_inputs
+set_output_delay {*}$core -max 555 $axi_outputs
+set_output_delay {*}$core -min 0 $axi_outputs
+
+# Scratchpad write ports
+set_input_delay {*}$core -max 445 [get_ports sp*_ready]
+set_input_delay {*}$core -min 0 [get_ports sp*_ready]
+set sp_outputs [get_ports {sp*_valid sp*_data[*] sp*_strb[*]}]
+set_output_delay {*}$core -max 445 $sp_outputs
+set_output_delay {*}$core -min 0 $sp_outputs
+
+# IOMMU port
+set iommu_inputs [get_ports {iommu_req_ready iommu_rsp_* iommu_inv_valid iommu_inv_vpn[*] iommu_inv_all}]
+set iommu_outputs [get_ports {iommu_req_valid iommu_req_vpn[*] iommu_req_chan[*] iommu_rsp_ready iommu_inv_ready iommu_inv_done}]
+set_input_delay {*}$core -max 610 $iommu_inputs
+set_input_delay {*}$core -min 0 $iommu_inputs
+set_output_delay {*}$core -max 610 $iommu_outputs
+set_output_delay {*}$core -min 0 $iommu_outputs
+
+# Register ring
+set_input_delay {*}$ring -max 2000 [get_ports ring_in_*]
+set_input_delay {*}$ring -min 0 [get_ports ring_in_*]
+set_output_delay {*}$ring -max 2000 [get_ports ring_out_*]
+set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
+
+# Test access
+# The scan pins share each chain's ends with functional logic, so they are
+# timed against clk here with no outside budget. Shift mode gives them theirs.
+set_input_delay {*}$core -max 0 [get_ports scan_in[*]]
+set_input_delay {*}$core -min 0 [get_ports scan_in[*]]
+set test_outputs [get_ports {scan_out[*] bist_done bist_fail}]
+set_output_delay {*}$core -max 0 $test_outputs
+set_output_delay {*}$core -min 0 $test_outputs
+
+# Asynchronous inputs
+# The resets, bist_start and the static node_id reach only synchronizers,
+# the reset bypass muxes and the port gates. Bound them to one core cycle
+# and drop hold, because no clock launches them.
+set async_inputs [get_ports {rst_n ring_rst_n bist_start node_id[*]}]
+set_max_delay -ignore_clock_latency 1111 -from $async_inputs
+set_false_path -hold -from $async_inputs
+
+# Clock crossings
+# clk and ring_clk are asynchronous. Only Gray pointers and synchronized
+# handshakes cross, so bound each direction to one core cycle to keep the
+# pointer bits within a cycle of each other, and drop hold.
+set_max_delay -ignore_clock_latency 1111 -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency 1111 -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
