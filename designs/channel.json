@@ -1,0 +1,48 @@
+{
+  "top": "tdma_channel",
+  "files": [
+    "rtl/tdma_pkg.sv",
+    "rtl/tdma_clock_gate.sv",
+    "rtl/tdma_sram_64x256.sv",
+    "rtl/tdma_sram_256x128.sv",
+    "rtl/tdma_mbist.sv",
+    "rtl/tdma_staging*.sv",
+    "rtl/tdma_stg_*.sv",
+    "rtl/tdma_ch_*.sv",
+    "rtl/tdma_channel.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "tdma_tb",
+    "instance": "dut.u_chan0",
+    "files": [
+      "rtl/tdma_sync.sv",
+      "rtl/tdma_reset_sync.sv",
+      "rtl/tdma_clock_mux.sv",
+      "rtl/tdma_port_gate.sv",
+      "rtl/tdma_top_*.sv",
+      "rtl/tdma_cluster.sv",
+      "tb/tdma_tb_*.sv",
+      "tb/tdma_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 10,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/tdma_model.py",
+  "macros": ["fakeram_256x128", "fakeram7_64x256"],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/channel/config.mk",
+    "sdc": ["constraints/channel_func.sdc", "constraints/channel_shift.sdc"]
+  },
+  "goal": {"figure": "ir_drop_pct", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
