@@ -21,17 +21,21 @@ def open_text(path):
 
 def statements(text):
     """Split LEF or DEF text into statements, each a list of words ending before ';'."""
-    words = []
+    statement = []
     for line in text.splitlines():
         line = re.sub(r"#.*", "", line)
-        words.extend(re.findall(r'"[^"]*"|\(|\)|;|[^\s();]+', line))
-    statement = []
-    for word in words:
-        if word == ";":
-            yield statement
-            statement = []
-        else:
-            statement.append(word)
+        words = re.findall(r'"[^"]*"|\(|\)|;|[^\s();]+', line)
+
+        # END lines carry no semicolon
+        if words and words[0] == "END" and not statement:
+            yield words
+            continue
+        for word in words:
+            if word == ";":
+                yield statement
+                statement = []
+            else:
+                statement.append(word)
     if statement:
         yield statement
 
