@@ -1,0 +1,1474 @@
+// Cluster testbench
+`timescale 1ns / 1ps
+
+module tdma_tb;
+  import tdma_tb_common::*;
+
+  // Clocks and resets
+  logic clk = 0;
+  logic ring_clk = 0;
+  logic scan_clk = 0;
+  logic rst_n = 0;
+  logic ring_rst_n = 0;
+  real period_ns = 1.111;
+
+  // Test access
+  logic        test_mode = 0;
+  logic        scan_en = 0;
+  logic [17:0] scan_in = '0;
+  logic [17:0] scan_out;
+  logic        bist_start = 0;
+  logic        bist_done;
+  logic        bist_fail;
+  logic [1:0]  node_id = 2'd2;
+
+  // AXI read ports
+  logic         axi0_arvalid, axi1_arvalid;
+  logic         axi0_arready, axi1_arready;
+  logic [8:0]   axi0_arid, axi1_arid;
+  logic [47:0]  axi0_araddr, axi1_araddr;
+  logic [7:0]   axi0_arlen, axi1_arlen;
+  logic [2:0]   axi0_arsize, axi1_arsize;
+  logic [1:0]   axi0_arburst, axi1_arburst;
+  logic         axi0_rvalid, axi1_rvalid;
+  logic         axi0_rready, axi1_rready;
+  logic [8:0]   axi0_rid, axi1_rid;
+  logic [255:0] axi0_rdata, axi1_rdata;
+  logic [1:0]   axi0_rresp, axi1_rresp;
+  logic         axi0_rlast, axi1_rlast;
+
+  // Scratchpad ports
+  logic [7:0]   sp_valid;
+  logic [7:0]   sp_ready;
+  logic [255:0] sp_data [8];
+  logic [31:0]  sp_strb [8];
+
+  // IOMMU port
+  logic        iommu_req_valid;
+  logic        iommu_req_ready;
+  logic [35:0] iommu_req_vpn;
+  logic [2:0]  iommu_req_chan;
+  logic        iommu_rsp_valid;
+  logic        iommu_rsp_ready;
+  logic [2:0]  iommu_rsp_chan;
+  logic [35:0] iommu_rsp_ppn;
+  logic        iommu_rsp_huge;
+  logic        iommu_rsp_fault;
+  logic        iommu_inv_valid;
+  logic        iommu_inv_ready;
+  logic [35:0] iommu_inv_vpn;
+  logic        iommu_inv_all;
+  logic        iommu_inv_done;
+
+  // Register ring
+  logic        ring_in_valid;
+  logic [63:0] ring_in_data;
+  logic        ring_out_valid;
+  logic [63:0] ring_out_data;
+
+  tdma_cluster dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .ring_clk         (ring_clk),
+    .ring_rst_n       (ring_rst_n),
+    .scan_clk         (scan_clk),
+    .test_mode        (test_mode),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out),
+    .bist_start       (bist_start),
+    .bist_done        (bist_done),
+    .bist_fail        (bist_fail),
+    .node_id          (node_id),
+    .axi0_arvalid     (axi0_arvalid),
+    .axi0_arready     (axi0_arready),
+    .axi0_arid        (axi0_arid),
+    .axi0_araddr      (axi0_araddr),
+    .axi0_arlen       (axi0_arlen),
+    .axi0_arsize      (axi0_arsize),
+    .axi0_arburst     (axi0_arburst),
+    .axi0_rvalid      (axi0_rvalid),
+    .axi0_rready      (axi0_rready),
+    .axi0_rid         (axi0_rid),
+    .axi0_rdata       (axi0_rdata),
+    .axi0_rresp       (axi0_rresp),
+    .axi0_rlast       (axi0_rlast),
+    .axi1_arvalid     (axi1_arvalid),
+    .axi1_arready     (axi1_arready),
+    .axi1_arid        (axi1_arid),
+    .axi1_araddr      (axi1_araddr),
+    .axi1_arlen       (axi1_arlen),
+    .axi1_arsize      (axi1_arsize),
+    .axi1_arburst     (axi1_arburst),
+    .axi1_rvalid      (axi1_rvalid),
+    .axi1_rready      (axi1_rready),
+    .axi1_rid         (axi1_rid),
+    .axi1_rdata       (axi1_rdata),
+    .axi1_rresp       (axi1_rresp),
+    .axi1_rlast       (axi1_rlast),
+    .sp0_valid        (sp_valid[0]),
+    .sp0_ready        (sp_ready[0]),
+    .sp0_data         (sp_data[0]),
+    .sp0_strb         (sp_strb[0]),
+    .sp1_valid        (sp_valid[1]),
+    .sp1_ready        (sp_ready[1]),
+    .sp1_data         (sp_data[1]),
+    .sp1_strb         (sp_strb[1]),
+    .sp2_valid        (sp_valid[2]),
+    .sp2_ready        (sp_ready[2]),
+    .sp2_data         (sp_data[2]),
+    .sp2_strb         (sp_strb[2]),
+    .sp3_valid        (sp_valid[3]),
+    .sp3_ready        (sp_ready[3]),
+    .sp3_data         (sp_data[3]),
+    .sp3_strb         (sp_strb[3]),
+    .sp4_valid        (sp_valid[4]),
+    .sp4_ready        (sp_ready[4]),
+    .sp4_data         (sp_data[4]),
+    .sp4_strb         (sp_strb[4]),
+    .sp5_valid        (sp_valid[5]),
+    .sp5_ready        (sp_ready[5]),
+    .sp5_data         (sp_data[5]),
+    .sp5_strb         (sp_strb[5]),
+    .sp6_valid        (sp_valid[6]),
+    .sp6_ready        (sp_ready[6]),
+    .sp6_data         (sp_data[6]),
+    .sp6_strb         (sp_strb[6]),
+    .sp7_valid        (sp_valid[7]),
+    .sp7_ready        (sp_ready[7]),
+    .sp7_data         (sp_data[7]),
+    .sp7_strb         (sp_strb[7]),
+    .iommu_req_valid  (iommu_req_valid),
+    .iommu_req_ready  (iommu_req_ready),
+    .iommu_req_vpn    (iommu_req_vpn),
+    .iommu_req_chan   (iommu_req_chan),
+    .iommu_rsp_valid  (iommu_rsp_valid),
+    .iommu_rsp_ready  (iommu_rsp_ready),
+    .iommu_rsp_chan   (iommu_rsp_chan),
+    .iommu_rsp_ppn    (iommu_rsp_ppn),
+    .iommu_rsp_huge   (iommu_rsp_huge),
+    .iommu_rsp_fault  (iommu_rsp_fault),
+    .iommu_inv_valid  (iommu_inv_valid),
+    .iommu_inv_ready  (iommu_inv_ready),
+    .iommu_inv_vpn    (iommu_inv_vpn),
+    .iommu_inv_all    (iommu_inv_all),
+    .iommu_inv_done   (iommu_inv_done),
+    .ring_in_valid    (ring_in_valid),
+    .ring_in_data     (ring_in_data),
+    .ring_out_valid   (ring_out_valid),
+    .ring_out_data    (ring_out_data)
+  );
+
+  // Bench models
+  tdma_tb_memory u_mem0 (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .port_index (1'b0),
+    .arvalid    (axi0_arvalid),
+    .arready    (axi0_arready),
+    .arid       (axi0_arid),
+    .araddr     (axi0_araddr),
+    .arlen      (axi0_arlen),
+    .arsize     (axi0_arsize),
+    .arburst    (axi0_arburst),
+    .rvalid     (axi0_rvalid),
+    .rready     (axi0_rready),
+    .rid        (axi0_rid),
+    .rdata      (axi0_rdata),
+    .rresp      (axi0_rresp),
+    .rlast      (axi0_rlast)
+  );
+
+  tdma_tb_memory u_mem1 (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .port_index (1'b1),
+    .arvalid    (axi1_arvalid),
+    .arready    (axi1_arready),
+    .arid       (axi1_arid),
+    .araddr     (axi1_araddr),
+    .arlen      (axi1_arlen),
+    .arsize     (axi1_arsize),
+    .arburst    (axi1_arburst),
+    .rvalid     (axi1_rvalid),
+    .rready     (axi1_rready),
+    .rid        (axi1_rid),
+    .rdata      (axi1_rdata),
+    .rresp      (axi1_rresp),
+    .rlast      (axi1_rlast)
+  );
+
+  tdma_tb_iommu u_iommu (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .req_valid  (iommu_req_valid),
+    .req_ready  (iommu_req_ready),
+    .req_vpn    (iommu_req_vpn),
+    .req_chan   (iommu_req_chan),
+    .rsp_valid  (iommu_rsp_valid),
+    .rsp_ready  (iommu_rsp_ready),
+    .rsp_chan   (iommu_rsp_chan),
+    .rsp_ppn    (iommu_rsp_ppn),
+    .rsp_huge   (iommu_rsp_huge),
+    .rsp_fault  (iommu_rsp_fault),
+    .inv_valid  (iommu_inv_valid),
+    .inv_ready  (iommu_inv_ready),
+    .inv_vpn    (iommu_inv_vpn),
+    .inv_all    (iommu_inv_all),
+    .inv_done   (iommu_inv_done)
+  );
+
+  tdma_tb_ring u_ring (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .node_id        (node_id),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_sp
+    tdma_tb_scratchpad u_sp (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .channel (3'(c)),
+      .valid   (sp_valid[c]),
+      .ready   (sp_ready[c]),
+      .data    (sp_data[c]),
+      .strb    (sp_strb[c])
+    );
+  end
+
+  // Drive the clocks, asynchronous to each other
+  initial begin
+    real high_ns;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = $rtoi(period_ns * 500.0 + 0.5) / 1000.0;
+    #0.213;
+    forever begin
+      clk = 1;
+      #(high_ns);
+      clk = 0;
+      #(period_ns - high_ns);
+    end
+  end
+
+  initial begin
+    #0.371;
+    forever begin
+      ring_clk = 1;
+      #2.5;
+      ring_clk = 0;
+      #2.5;
+    end
+  end
+
+  initial begin
+    #1.234;
+    forever begin
+      scan_clk = 1;
+      #5.0;
+      scan_clk = 0;
+      #5.0;
+    end
+  end
+
+  // Core cycle count and port beats
+  longint cycle = 0;
+  int unsigned port_beats [2] = '{0, 0};
+  int unsigned beat_history [2][$];
+  longint first_beat [2] = '{-1, -1};
+  bit record_beats = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (rst_n && axi0_rvalid && axi0_rready) begin
+      port_beats[0]++;
+      if (first_beat[0] < 0) begin
+        first_beat[0] = cycle;
+      end
+    end
+    if (rst_n && axi1_rvalid && axi1_rready) begin
+      port_beats[1]++;
+      if (first_beat[1] < 0) begin
+        first_beat[1] = cycle;
+      end
+    end
+    if (record_beats) begin
+      beat_history[0].push_back(port_beats[0]);
+      beat_history[1].push_back(port_beats[1]);
+    end
+  end
+
+  // Check that every valid and ready leaving a core port is low while rst_n is low
+  function automatic void check_quiet();
+    logic [15:0] outputs;
+    outputs = {axi0_arvalid, axi0_rready, axi1_arvalid, axi1_rready, iommu_req_valid, iommu_rsp_ready,
+               iommu_inv_ready, iommu_inv_done, sp_valid};
+    if (outputs !== 16'h0) begin
+      fail($sformatf("valid or ready %b out of the cluster while rst_n is low", outputs));
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    if (!rst_n) begin
+      check_quiet();
+    end
+  end
+
+  initial begin
+    forever begin
+      @(negedge rst_n);
+      #0.05;
+      check_quiet();
+    end
+  end
+
+  // Check that an invalidation completes only after the lines requested before it have returned
+  always @(posedge clk) begin
+    if (rst_n && iommu_inv_done === 1'b1 && u_iommu.inv_pending) begin
+      if (u_mem0.oldest_accepted() < u_iommu.inv_accepted || u_mem1.oldest_accepted() < u_iommu.inv_accepted) begin
+        fail("inv_done while a line requested before the invalidation is still out");
+      end
+    end
+  end
+
+  // Stop a run that hangs
+  initial begin
+    longint limit_ns;
+    limit_ns = 200000;
+    void'($value$plusargs("watchdog_ns=%d", limit_ns));
+    #(limit_ns * 1.0);
+    fail($sformatf("watchdog: run still going after %0d ns", limit_ns));
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // Stop early once errors pile up
+  initial begin
+    wait (errors >= 20);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // Register access
+  function automatic logic [15:0] channel_reg(input int channel, input logic [11:0] offset);
+    return 16'(channel * 'h1000) | 16'(offset);
+  endfunction
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
+    bit error;
+    bit was_lost;
+    u_ring.access(0, address, '0, error, data, was_lost);
+    if (error) begin
+      fail($sformatf("read of %h got an error response", address));
+    end
+  endtask
+
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
+    bit error;
+    bit was_lost;
+    logic [31:0] unused;
+    u_ring.access(1, address, data, error, unused, was_lost);
+    if (error) begin
+      fail($sformatf("write of %h to %h got an error response", data, address));
+    end
+  endtask
+
+  task automatic expect_read(input logic [15:0] address, input logic [31:0] expected,
+                             input logic [31:0] mask = '1);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("read of %h gave %h, expected %h under mask %h", address, data, expected, mask));
+    end
+  endtask
+
+  task automatic expect_error(input bit write, input logic [15:0] address, input logic [31:0] wdata = '0);
+    bit error;
+    bit was_lost;
+    logic [31:0] data;
+    u_ring.access(write, address, wdata, error, data, was_lost);
+    if (!error || was_lost) begin
+      fail($sformatf("%s of %h: expected an error response (error %0b lost %0b)",
+                     write ? "write" : "read", address, error, was_lost));
+    end
+  endtask
+
+  // Wait for the core registers to answer after a core reset
+  task automatic wait_core_ready();
+    bit error;
+    bit was_lost;
+    logic [31:0] data;
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      u_ring.access(0, REG_ID, '0, error, data, was_lost);
+      if (!error && !was_lost) begin
+        if (data !== ID_VALUE) begin
+          fail($sformatf("ID reads %h", data));
+        end
+        return;
+      end
+      wait_cycles(20);
+    end
+    fail("core registers still refused 200 reads after reset");
+  endtask
+
+  task automatic start_up();
+    rst_n = 0;
+    ring_rst_n = 0;
+    repeat (4) @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_rst_n = 1;
+    repeat (24) @(negedge clk);
+    rst_n = 1;
+    wait_cycles(8);
+    if (bist_done !== 1'b0 || bist_fail !== 1'b0) begin
+      fail($sformatf("bist_done %b bist_fail %b after reset", bist_done, bist_fail));
+    end
+    wait_core_ready();
+    note("reset done, core registers answer");
+  endtask
+
+  // Address plan: each channel has its own VA region and its own 2 MB PA region
+  logic [35:0] next_ppn = 36'h4_0000_0000;
+
+  function automatic logic [47:0] channel_va(input int channel);
+    return 48'h1000_0000_0000 + (48'(channel) << 36);
+  endfunction
+
+  function automatic logic [47:0] huge_pa(input int channel, input int page = 0);
+    return 48'h0800_0000_0000 + (48'(channel) << 32) + (48'(page) << 21);
+  endfunction
+
+  function automatic logic [35:0] fresh_ppn();
+    next_ppn = next_ppn + 36'h101;
+    return next_ppn;
+  endfunction
+
+  function automatic void map_huge(input logic [47:0] va, input logic [47:0] pa);
+    map_2m(va[47:12], pa[47:12]);
+  endfunction
+
+  // Map every 4 KB page that a tile touches and that has no mapping yet
+  function automatic void map_tile_small(input tile_t tile);
+    logic [35:0] vpn;
+    logic [35:0] ppn;
+    bit huge;
+    for (int unsigned line = 0; line < tile_lines(tile); line++) begin
+      vpn = line_va(tile, line) >> 12;
+      if (!lookup(vpn, ppn, huge)) begin
+        map_4k(vpn, fresh_ppn());
+      end
+    end
+  endfunction
+
+  // Push descriptors, queueing their expectations before they can take effect
+  task automatic push_many(input tile_t tiles [$], input bit expect_refused = 0);
+    int ids [$];
+    int c;
+    bit error;
+    bit was_lost;
+    logic [31:0] data;
+
+    foreach (tiles[k]) begin
+      c = tiles[k].channel;
+      tiles[k].index = next_index[c];
+      tiles[k].serial = tiles_pushed[c];
+      tiles[k].first_error_line = first_error(tiles[k]);
+      next_index[c] = (next_index[c] + 1) % 64;
+      tiles_pushed[c]++;
+      beat_tiles[c].push_back(tiles[k]);
+      event_tiles[c].push_back(tiles[k]);
+      for (int w = 0; w < 8; w++) begin
+        ids.push_back(u_ring.post(1, channel_reg(c, REG_DESC0 + 12'(4 * w)), descriptor_word(tiles[k], w)));
+      end
+      ids.push_back(u_ring.post(1, channel_reg(c, REG_PUSH), '0));
+    end
+
+    foreach (tiles[k]) begin
+      c = tiles[k].channel;
+      for (int w = 0; w < 9; w++) begin
+        u_ring.wait_result(ids[9 * k + w], error, data, was_lost);
+        if (w < 8 && (error || was_lost)) begin
+          fail($sformatf("channel %0d: DESC%0d write refused", c, w));
+        end
+      end
+      if (error && !expect_refused) begin
+        fail($sformatf("channel %0d: push of descriptor %0d refused", c, tiles[k].index));
+      end
+      if (!error && !was_lost && expect_refused) begin
+        fail($sformatf("channel %0d: push of descriptor %0d accepted, expected a refusal", c, tiles[k].index));
+      end
+      if (error || was_lost) begin
+        void'(beat_tiles[c].pop_back());
+        void'(event_tiles[c].pop_back());
+        next_index[c] = (next_index[c] + 63) % 64;
+        tiles_pushed[c]--;
+      end
+    end
+  endtask
+
+  task automatic push_tile(input tile_t tile, input bit expect_refused = 0);
+    tile_t tiles [$];
+    tiles.push_back(tile);
+    push_many(tiles, expect_refused);
+  endtask
+
+  // Events
+  bit events_auto = 0;
+  bit poller_busy = 0;
+  int resume_delay = 100;
+  int faults_seen = 0;
+  logic [35:0] fault_maps [logic [35:0]];
+  int fault_refusals [logic [35:0]];
+
+  task automatic read_event(output bit valid, output logic [31:0] info, output logic [47:0] va);
+    int ids [3];
+    bit error [3];
+    bit was_lost;
+    logic [31:0] data [3];
+    ids[0] = u_ring.post(0, REG_EVT_INFO, '0);
+    ids[1] = u_ring.post(0, REG_EVT_VA_LO, '0);
+    ids[2] = u_ring.post(0, REG_EVT_VA_HI, '0);
+    for (int i = 0; i < 3; i++) begin
+      u_ring.wait_result(ids[i], error[i], data[i], was_lost);
+      if (error[i]) begin
+        fail("event register read got an error response");
+      end
+    end
+    info = data[0];
+    valid = data[0][31] === 1'b1 && !error[0];
+    va = {data[2][15:0], data[1]};
+  endtask
+
+  // Check an event against the channel's oldest tile
+  function automatic void check_event(input logic [31:0] info, input logic [47:0] va);
+    int c;
+    int kind;
+    int expected_kind;
+    tile_t head;
+    logic [47:0] pa;
+    c = int'(info[10:8]);
+    kind = int'(info[13:12]);
+    note($sformatf("event %0d: kind %0d channel %0d descriptor %0d va %h", info[23:16], kind, c, info[5:0], va));
+    if (info[23:16] !== 8'(event_sequence)) begin
+      fail($sformatf("event sequence number %0d, expected %0d", info[23:16], event_sequence % 256));
+    end
+    event_sequence++;
+    if (event_tiles[c].size() == 0) begin
+      fail($sformatf("event from channel %0d with no descriptor pending", c));
+      return;
+    end
+    head = event_tiles[c][0];
+    if (info[5:0] !== 6'(head.index)) begin
+      fail($sformatf("channel %0d event for descriptor %0d, expected %0d", c, info[5:0], head.index));
+    end
+    if (kind == KIND_FAULT) begin
+      faults_seen++;
+      if (translate(va, pa)) begin
+        fail($sformatf("channel %0d fault on mapped va %h", c, va));
+      end
+      if (!is_span_start(head, va)) begin
+        fail($sformatf("channel %0d fault va %h is not the start of a span of descriptor %0d", c, va, head.index));
+      end
+      return;
+    end
+    expected_kind = head.first_error_line >= 0 ? KIND_READ_ERROR : KIND_DONE;
+    if (kind != expected_kind) begin
+      fail($sformatf("channel %0d descriptor %0d event kind %0d, expected %0d", c, head.index, kind, expected_kind));
+    end
+    if (va !== {head.base[47:6], 6'h0}) begin
+      fail($sformatf("channel %0d descriptor %0d event va %h, expected %h", c, head.index, va, head.base));
+    end
+    if (tiles_done[c] <= head.serial) begin
+      fail($sformatf("channel %0d descriptor %0d event before its last scratchpad beat", c, head.index));
+    end
+    void'(event_tiles[c].pop_front());
+  endfunction
+
+  task automatic pop_event(input logic [7:0] sequence_number);
+    reg_write(REG_EVT_POP, {24'h0, sequence_number});
+  endtask
+
+  // Map the faulting page unless the test refuses it once more, then resume
+  task automatic handle_fault(input logic [31:0] info, input logic [47:0] va);
+    int c;
+    logic [35:0] vpn;
+    c = int'(info[10:8]);
+    vpn = va[47:12];
+    expect_read(channel_reg(c, REG_STATUS), 32'h200, 32'h200);
+    expect_read(channel_reg(c, REG_FAULT_VA_LO), va[31:0]);
+    expect_read(channel_reg(c, REG_FAULT_VA_HI), {16'h0, va[47:32]}, 32'hFFFF);
+    if (fault_refusals.exists(vpn) && fault_refusals[vpn] > 0) begin
+      fault_refusals[vpn]--;
+      note($sformatf("channel %0d resumes with page %h still unmapped", c, vpn));
+    end else if (fault_maps.exists(vpn)) begin
+      map_4k(vpn, fault_maps[vpn]);
+      fault_maps.delete(vpn);
+    end else begin
+      fail($sformatf("channel %0d faulted on page %h, which the test left unmapped for no fault", c, vpn));
+    end
+    pop_event(info[23:16]);
+    wait_cycles(resume_delay);
+    reg_write(channel_reg(c, REG_RESUME), '0);
+  endtask
+
+  task automatic service_events();
+    bit valid;
+    logic [31:0] info;
+    logic [47:0] va;
+    forever begin
+      read_event(valid, info, va);
+      if (!valid) begin
+        return;
+      end
+      check_event(info, va);
+      if (int'(info[13:12]) == KIND_FAULT) begin
+        handle_fault(info, va);
+      end else begin
+        pop_event(info[23:16]);
+      end
+      if (!events_auto) begin
+        return;
+      end
+    end
+  endtask
+
+  initial begin
+    forever begin
+      if (events_auto && rst_n) begin
+        poller_busy = 1;
+        service_events();
+        poller_busy = 0;
+      end
+      wait_cycles(40);
+    end
+  end
+
+  task automatic stop_poller();
+    events_auto = 0;
+    while (poller_busy) begin
+      wait_cycles(1);
+    end
+  endtask
+
+  // Wait until every pushed tile has arrived and its event has been read
+  task automatic wait_all(input int limit = 60000);
+    int waited;
+    waited = 0;
+    events_auto = 1;
+    while (!all_tiles_done() && waited < limit) begin
+      wait_cycles(32);
+      waited += 32;
+    end
+    if (!all_tiles_done()) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (beat_tiles[c].size() != 0 || event_tiles[c].size() != 0) begin
+          fail($sformatf("channel %0d: %0d tiles still due, %0d events, at line %0d beat %0d",
+                         c, beat_tiles[c].size(), event_tiles[c].size(), tiles_done[c], 0));
+        end
+      end
+    end
+  endtask
+
+  task automatic finish_run();
+    bit valid;
+    logic [31:0] info;
+    logic [47:0] va;
+    wait_all();
+    stop_poller();
+    read_event(valid, info, va);
+    if (valid) begin
+      fail($sformatf("event %h left in the queue", info));
+    end
+    if (u_mem0.pending.size() != 0 || u_mem1.pending.size() != 0) begin
+      fail($sformatf("lines still out at the end: %0d on port 0, %0d on port 1",
+                     u_mem0.pending.size(), u_mem1.pending.size()));
+    end
+  endtask
+
+  // Cycles per line between two line requests of a channel
+  function automatic real issue_rate(input int channel, input int first, input int last);
+    if (ar_cycles[channel].size() <= last) begin
+      fail($sformatf("channel %0d: only %0d line requests seen", channel, ar_cycles[channel].size()));
+      return 99.0;
+    end
+    return real'(ar_cycles[channel][last] - ar_cycles[channel][first]) / real'(last - first);
+  endfunction
+
+  task automatic set_latency(input int port, input int minimum, input int maximum, input int window);
+    if (port == 0) begin
+      u_mem0.latency_min = minimum;
+      u_mem0.latency_max = maximum;
+      u_mem0.reorder_window = window;
+    end else begin
+      u_mem1.latency_min = minimum;
+      u_mem1.latency_max = maximum;
+      u_mem1.reorder_window = window;
+    end
+  endtask
+
+  // Sustained workload: all channels, both ports busy
+  task automatic test_workload();
+    int lines;
+    int order [8] = '{0, 4, 1, 5, 2, 6, 3, 7};
+    tile_t tiles [$];
+    tile_t tile;
+    longint window_start;
+    longint window_end;
+    longint history_start;
+    real percent;
+
+    lines = 1024;
+    void'($value$plusargs("lines=%d", lines));
+    set_latency(0, 100, 200, 4);
+    set_latency(1, 100, 200, 4);
+    u_iommu.latency_min = 20;
+    u_iommu.latency_max = 60;
+
+    foreach (order[i]) begin
+      int c;
+      c = order[i];
+      tile = make_tile(c, channel_va(c), c == 3 ? 4000 : 4096, lines / 128, c % 2 ? 8192 : 4096);
+      tile.count2 = 1;
+      tile.stride2 = 48'h10_0000;
+      if (c < 6) begin
+        map_huge(channel_va(c), huge_pa(c));
+      end else begin
+        map_tile_small(tile);
+      end
+      tiles.push_back(tile);
+    end
+
+    history_start = cycle;
+    record_beats = 1;
+    events_auto = 1;
+    push_many(tiles);
+    note("workload: all descriptors pushed");
+    wait_all();
+    record_beats = 0;
+
+    // Steady window: from 256 cycles after both ports and every channel have started
+    // to the last line request of the first channel to finish issuing
+    window_start = first_beat[0] > first_beat[1] ? first_beat[0] : first_beat[1];
+    window_end = cycle;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (ar_cycles[c].size() == 0) begin
+        fail($sformatf("channel %0d sent no line request", c));
+        return;
+      end
+      if (ar_cycles[c][0] > window_start) begin
+        window_start = ar_cycles[c][0];
+      end
+      if (ar_cycles[c][ar_cycles[c].size() - 1] < window_end) begin
+        window_end = ar_cycles[c][ar_cycles[c].size() - 1];
+      end
+    end
+    window_start += 256;
+    note($sformatf("workload: steady window cycles %0d to %0d", window_start, window_end));
+    if (window_end - window_start < 1000) begin
+      fail("workload: steady window shorter than 1000 cycles");
+      return;
+    end
+    for (int port = 0; port < 2; port++) begin
+      percent = 100.0 * real'(beat_history[port][window_end - history_start - 1] -
+                              beat_history[port][window_start - history_start - 1]) /
+                real'(window_end - window_start);
+      $display("FIGURE port%0d_beat_pct %.2f", port, percent);
+    end
+    $display("FIGURE steady_start_ns %.1f", 0.213 + period_ns * real'(window_start));
+    $display("FIGURE steady_end_ns %.1f", 0.213 + period_ns * real'(window_end));
+  endtask
+
+  // One channel alone on micro-TLB hits
+  task automatic test_single();
+    tile_t tile;
+    int requests;
+    real rate;
+    set_latency(0, 400, 470, 4);
+    map_huge(channel_va(2), huge_pa(2));
+    push_tile(make_tile(2, channel_va(2), 4096, 1, 4096));
+    wait_all();
+    note("single: micro-TLB warm");
+
+    ar_cycles[2].delete();
+    requests = u_iommu.requests;
+    push_tile(make_tile(2, channel_va(2) + 48'h1_0000, 4096, 10, 4096));
+    wait_all();
+    rate = issue_rate(2, 128, 639);
+    note($sformatf("single: %0d translations during the measured tile", u_iommu.requests - requests));
+    $display("FIGURE issue_cycles_per_line %.3f", rate);
+  endtask
+
+  // Two channels streaming on each port
+  task automatic test_pairs();
+    int channels [4] = '{0, 1, 4, 5};
+    tile_t tiles [$];
+    real rate;
+    set_latency(0, 380, 420, 4);
+    set_latency(1, 380, 420, 4);
+    foreach (channels[i]) begin
+      map_huge(channel_va(channels[i]), huge_pa(channels[i]));
+      tiles.push_back(make_tile(channels[i], channel_va(channels[i]), 2048, 1, 0));
+    end
+    push_many(tiles);
+    wait_all();
+
+    tiles.delete();
+    foreach (channels[i]) begin
+      ar_cycles[channels[i]].delete();
+      tiles.push_back(make_tile(channels[i], channel_va(channels[i]) + 48'h2_0000, 4096, 8, 4096));
+    end
+    push_many(tiles);
+    wait_all();
+    foreach (channels[i]) begin
+      rate = issue_rate(channels[i], 128, 511);
+      note($sformatf("pairs: channel %0d issues %.3f cycles per line", channels[i], rate));
+      if (rate > 4.0) begin
+        fail($sformatf("pairs: channel %0d at %.3f cycles per line, above 4.0", channels[i], rate));
+      end
+    end
+  endtask
+
+  // One-line rows at a round trip near 480 cycles
+  task automatic test_short_rows();
+    tile_t tiles [$];
+    tile_t tile;
+    real rate;
+    set_latency(0, 440, 470, 4);
+    set_latency(1, 440, 470, 4);
+    map_huge(channel_va(5), huge_pa(5));
+    map_huge(channel_va(1), huge_pa(1));
+    tiles.push_back(make_tile(5, channel_va(5), 64, 16, 128));
+    tiles.push_back(make_tile(1, channel_va(1), 64, 16, 128));
+    push_many(tiles);
+    wait_all();
+
+    // Walk channel 1 backwards with a negative stride
+    tiles.delete();
+    ar_cycles[5].delete();
+    ar_cycles[1].delete();
+    tiles.push_back(make_tile(5, channel_va(5) + 48'h1000, 64, 640, 128));
+    tile = make_tile(1, channel_va(1) + 48'h1F_0000, 64, 640, -48'sd192);
+    tiles.push_back(tile);
+    push_many(tiles);
+    wait_all();
+    foreach (tiles[i]) begin
+      rate = issue_rate(tiles[i].channel, 128, 639);
+      note($sformatf("short_rows: channel %0d issues %.3f cycles per line", tiles[i].channel, rate));
+      if (rate > 4.0) begin
+        fail($sformatf("short_rows: channel %0d at %.3f cycles per line, above 4.0", tiles[i].channel, rate));
+      end
+    end
+  endtask
+
+  // Translation misses, faults with resume, and invalidation
+  task automatic test_faults();
+    tile_t tile;
+    tile_t tiles [$];
+    logic [35:0] vpn;
+    logic [47:0] va;
+    int cycles;
+
+    set_latency(0, 60, 200, 4);
+    set_latency(1, 60, 200, 4);
+    u_mem0.read_once = 1;
+    u_mem1.read_once = 1;
+    events_auto = 1;
+
+    // Sub-page rows at an 8 KB stride, with row 10 unmapped and row 16 refused once
+    tile = make_tile(3, channel_va(3), 256, 24, 8192);
+    map_tile_small(tile);
+    vpn = row_va(tile, 10) >> 12;
+    fault_maps[vpn] = pages_4k[vpn];
+    unmap_4k(vpn);
+    vpn = row_va(tile, 16) >> 12;
+    fault_maps[vpn] = pages_4k[vpn];
+    fault_refusals[vpn] = 1;
+    unmap_4k(vpn);
+    tiles.push_back(tile);
+
+    // Rows that start mid-page and cross 4 KB pages, the first page unmapped
+    tile = make_tile(6, channel_va(6) + 48'h840, 8192, 4, 12288);
+    tile.count2 = 1;
+    tile.stride2 = -48'sd262144;
+    map_tile_small(tile);
+    vpn = tile.base >> 12;
+    fault_maps[vpn] = pages_4k[vpn];
+    unmap_4k(vpn);
+    tiles.push_back(tile);
+
+    // Rows that cross 2 MB pages mapped out of order
+    for (int page = 0; page < 4; page++) begin
+      map_huge(channel_va(7) + (48'(page) << 21), huge_pa(7, 3 - page));
+    end
+    tile = make_tile(7, channel_va(7) + 48'h1F_F040, 8192, 3, 48'h20_0000);
+    tiles.push_back(tile);
+    push_many(tiles);
+    wait_all();
+    if (faults_seen != 4) begin
+      fail($sformatf("faults: %0d fault events, expected 4", faults_seen));
+    end
+    note($sformatf("faults: fault runs done, %0d translations", u_iommu.requests));
+
+    // Remap a 4 KB page under two channels' micro-TLBs, with traffic in flight
+    u_mem0.read_once = 0;
+    u_mem1.read_once = 0;
+    va = channel_va(0) + 48'h5000;
+    map_4k(va[47:12], fresh_ppn());
+    tiles.delete();
+    tiles.push_back(make_tile(0, va, 1024, 1, 0));
+    tiles.push_back(make_tile(5, va, 1024, 1, 0));
+    push_many(tiles);
+    wait_all();
+    map_4k(va[47:12], fresh_ppn());
+    map_huge(channel_va(2), huge_pa(2));
+    push_tile(make_tile(2, channel_va(2), 4096, 4, 4096));
+    wait_cycles(300);
+    u_iommu.invalidate(va[47:12], 0, cycles);
+    note($sformatf("faults: page invalidated in %0d cycles", cycles));
+    push_many(tiles);
+    wait_all();
+
+    // Remap a 2 MB page, invalidated through one of its 4 KB pages
+    va = channel_va(4);
+    map_huge(va, huge_pa(4, 0));
+    push_tile(make_tile(4, va + 48'h3000, 512, 1, 0));
+    wait_all();
+    map_huge(va, huge_pa(4, 1));
+    u_iommu.invalidate(va[47:12] + 36'h7, 0, cycles);
+    note($sformatf("faults: 2 MB page invalidated in %0d cycles", cycles));
+    push_tile(make_tile(4, va + 48'h3000, 512, 1, 0));
+    wait_all();
+
+    // Remap both again and invalidate everything
+    map_huge(va, huge_pa(4, 2));
+    map_4k((channel_va(0) + 48'h5000) >> 12, fresh_ppn());
+    u_iommu.invalidate('0, 1, cycles);
+    note($sformatf("faults: all entries invalidated in %0d cycles", cycles));
+    tiles.delete();
+    tiles.push_back(make_tile(4, va + 48'h3000, 512, 1, 0));
+    tiles.push_back(make_tile(0, channel_va(0) + 48'h5000, 1024, 1, 0));
+    push_many(tiles);
+    wait_all();
+    if (u_iommu.inv_count != 3) begin
+      fail($sformatf("faults: %0d invalidations completed, expected 3", u_iommu.inv_count));
+    end
+  endtask
+
+  // Read errors in the middle, at the start and at the end of a tile
+  task automatic test_read_error();
+    tile_t tile;
+    tile_t tiles [$];
+    logic [47:0] pa;
+    set_latency(0, 40, 120, 4);
+    set_latency(1, 40, 120, 4);
+    for (int c = 0; c < CHANNELS; c++) begin
+      map_huge(channel_va(c), huge_pa(c));
+    end
+
+    // Line 20 of 40, on beat 1
+    tile = make_tile(1, channel_va(1), 640, 4, 1024);
+    void'(translate(line_va(tile, 20), pa));
+    error_lines[pa[47:6]] = 2'b10;
+    tiles.push_back(tile);
+    tiles.push_back(make_tile(1, channel_va(1) + 48'h2_0000, 1000, 6, 1024));
+
+    // Line 5 of 30, on beat 0, through 4 KB pages
+    tile = make_tile(6, channel_va(6) + 48'h40_0000, 1920, 1, 0);
+    map_tile_small(tile);
+    void'(translate(line_va(tile, 5), pa));
+    error_lines[pa[47:6]] = 2'b01;
+    tiles.push_back(tile);
+    tile = make_tile(6, channel_va(6) + 48'h40_8000, 1920, 2, 4096);
+    map_tile_small(tile);
+    tiles.push_back(tile);
+
+    // The last line, on both beats
+    tile = make_tile(3, channel_va(3), 768, 1, 0);
+    void'(translate(line_va(tile, 11), pa));
+    error_lines[pa[47:6]] = 2'b11;
+    tiles.push_back(tile);
+    tiles.push_back(make_tile(3, channel_va(3) + 48'h1000, 768, 2, 1024));
+
+    // The first line
+    tile = make_tile(4, channel_va(4), 2048, 2, 4096);
+    void'(translate(line_va(tile, 0), pa));
+    error_lines[pa[47:6]] = 2'b01;
+    tiles.push_back(tile);
+    tiles.push_back(make_tile(4, channel_va(4) + 48'h4_0000, 2048, 2, 4096));
+
+    push_many(tiles);
+    wait_all();
+  endtask
+
+  // Full staging under scratchpad backpressure and reordering
+  task automatic test_backpressure();
+    tile_t tile;
+    tile_t tiles [$];
+    real rate;
+    set_latency(1, 360, 400, 8);
+    ready_mode[4] = READY_BURST;
+    burst_low[4] = 8;
+    burst_period[4] = 80;
+    map_huge(channel_va(4), huge_pa(4));
+    push_tile(make_tile(4, channel_va(4), 4096, 1, 0));
+    wait_all();
+    ar_cycles[4].delete();
+    push_tile(make_tile(4, channel_va(4) + 48'h1_0000, 4096, 10, 4096));
+    wait_all();
+    rate = issue_rate(4, 128, 639);
+    note($sformatf("backpressure: channel 4 issues %.3f cycles per line with ready low 8 in 80", rate));
+    if (rate > 4.0) begin
+      fail($sformatf("backpressure: channel 4 at %.3f cycles per line, above 4.0", rate));
+    end
+
+    // Harsher: ready 30% and wide reordering, and long ready gaps on a 4-D tile
+    set_latency(0, 50, 700, 16);
+    set_latency(1, 50, 700, 16);
+    ready_mode[0] = READY_RANDOM;
+    ready_percent[0] = 30;
+    ready_mode[7] = READY_BURST;
+    burst_low[7] = 40;
+    burst_period[7] = 60;
+    map_huge(channel_va(0), huge_pa(0));
+    map_huge(channel_va(7), huge_pa(7));
+    tiles.push_back(make_tile(0, channel_va(0), 3000, 6, 4096));
+    tile = make_tile(7, channel_va(7) + 48'h10_0000, 512, 5, 1024);
+    tile.count2 = 2;
+    tile.stride2 = 8192;
+    tile.count3 = 1;
+    tile.stride3 = -48'sd65536;
+    tiles.push_back(tile);
+    push_many(tiles);
+    wait_all();
+    ready_mode[0] = READY_ALWAYS;
+    ready_mode[4] = READY_ALWAYS;
+    ready_mode[7] = READY_ALWAYS;
+  endtask
+
+  // Core reset alone, in mid-traffic
+  task automatic core_reset_assert();
+    @(negedge clk);
+    rst_n = 0;
+    clear_core_state();
+  endtask
+
+  task automatic traffic(input int lines, input logic [47:0] offset);
+    int channels [4] = '{0, 3, 4, 6};
+    tile_t tiles [$];
+    foreach (channels[i]) begin
+      tiles.push_back(make_tile(channels[i], channel_va(channels[i]) + offset, 4096, lines / 64, 4096));
+    end
+    push_many(tiles);
+  endtask
+
+  task automatic check_quiet_after_reset();
+    wait_cycles(200);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (ar_cycles[c].size() != 0) begin
+        fail($sformatf("channel %0d requested a line after the core reset with nothing queued", c));
+      end
+      expect_read(channel_reg(c, REG_STATUS), 32'h0000_0400, 32'h003F_077F);
+    end
+  endtask
+
+  task automatic test_core_reset();
+    int ids [$];
+    bit error;
+    bit was_lost;
+    logic [31:0] data;
+    int first;
+    set_latency(0, 60, 200, 4);
+    set_latency(1, 60, 200, 4);
+    u_ring.passthrough_percent = 20;
+    for (int c = 0; c < CHANNELS; c++) begin
+      map_huge(channel_va(c), huge_pa(c));
+    end
+    traffic(384, 0);
+    events_auto = 1;
+    wait_cycles(1500);
+
+    // Two-cycle pulse, and an access in the first ring cycle after it
+    stop_poller();
+    while (!u_ring.idle()) begin
+      wait_cycles(1);
+    end
+    @(posedge ring_clk);
+    #1.0;
+    core_reset_assert();
+    repeat (2) @(negedge clk);
+    rst_n = 1;
+    first = u_ring.post(0, REG_ID, '0);
+    u_ring.wait_result(first, error, data, was_lost);
+    note($sformatf("core_reset: access after the two-cycle pulse: error %0b data %h", error, data));
+    if (!error && data !== ID_VALUE) begin
+      fail($sformatf("ID reads %h after the two-cycle pulse", data));
+    end
+    wait_core_ready();
+    check_quiet_after_reset();
+    note("core_reset: quiet after the two-cycle pulse, traffic restarts");
+
+    traffic(256, 48'h10_0000);
+    events_auto = 1;
+    wait_cycles(1200);
+
+    // Long pulse, with accesses to core registers all through it
+    stop_poller();
+    while (!u_ring.idle()) begin
+      wait_cycles(1);
+    end
+    core_reset_assert();
+    repeat (4) @(posedge ring_clk);
+    for (int i = 0; i < 12; i++) begin
+      u_ring.access(0, i % 2 ? REG_ID : channel_reg(i % 8, REG_STATUS), '0, error, data, was_lost);
+      if (!error) begin
+        fail($sformatf("core_reset: access %0d during reset answered without an error", i));
+      end
+    end
+    @(posedge ring_clk);
+    #3.5;
+    @(negedge clk);
+    rst_n = 1;
+    first = u_ring.post(0, REG_ID, '0);
+    u_ring.wait_result(first, error, data, was_lost);
+    note($sformatf("core_reset: access in the first ring cycle after the long pulse: error %0b data %h", error, data));
+    if (!error && data !== ID_VALUE) begin
+      fail($sformatf("ID reads %h after the long pulse", data));
+    end
+    wait_core_ready();
+    check_quiet_after_reset();
+
+    traffic(256, 48'h18_0000);
+    wait_all();
+    expect_read(channel_reg(0, REG_STATUS), 32'h0001_0400, 32'h003F_077F);
+  endtask
+
+  // Ring reset alone, in mid-traffic
+  task automatic ring_reset_pulse(input int cycles);
+    @(negedge ring_clk);
+    ring_rst_n = 0;
+    repeat (cycles) @(negedge ring_clk);
+    ring_rst_n = 1;
+  endtask
+
+  function automatic longint total_beats();
+    return g_sp[0].u_sp.beats + g_sp[1].u_sp.beats + g_sp[2].u_sp.beats + g_sp[3].u_sp.beats +
+           g_sp[4].u_sp.beats + g_sp[5].u_sp.beats + g_sp[6].u_sp.beats + g_sp[7].u_sp.beats;
+  endfunction
+
+  task automatic test_ring_reset();
+    tile_t tiles [$];
+    int ids [$];
+    int first;
+    bit error;
+    bit was_lost;
+    bit valid;
+    logic [31:0] data;
+    logic [31:0] info;
+    logic [47:0] va;
+    longint beats;
+    int delays [2] = '{1, 6};
+
+    set_latency(0, 60, 200, 4);
+    set_latency(1, 60, 200, 4);
+    u_ring.passthrough_percent = 20;
+    for (int c = 0; c < CHANNELS; c++) begin
+      map_huge(channel_va(c), huge_pa(c));
+    end
+    for (int i = 0; i < 4; i++) begin
+      tiles.push_back(make_tile(7, channel_va(7) + 48'(i * 'h1000), 512, 1, 0));
+    end
+    tiles.push_back(make_tile(1, channel_va(1), 4096, 10, 4096));
+    tiles.push_back(make_tile(2, channel_va(2), 4096, 10, 4096));
+    tiles.push_back(make_tile(5, channel_va(5), 4096, 10, 4096));
+    push_many(tiles);
+    while (tiles_done[7] < 4) begin
+      wait_cycles(32);
+    end
+
+    // Reset with accesses in flight; DMA goes on meanwhile
+    for (int i = 0; i < 3; i++) begin
+      ids.push_back(u_ring.post(0, channel_reg(i, REG_STATUS), '0, 1));
+    end
+    while (u_ring.to_send.size() != 0) begin
+      @(posedge ring_clk);
+    end
+    beats = total_beats();
+    ring_reset_pulse(40);
+    first = u_ring.post(0, REG_ID, '0, 1);
+    if (total_beats() == beats) begin
+      fail("ring_reset: no scratchpad beat during a 40-cycle ring reset");
+    end
+    u_ring.wait_result(first, error, data, was_lost);
+    note($sformatf("ring_reset: access in the first ring cycle after reset: error %0b lost %0b data %h",
+                   error, was_lost, data));
+    if (!was_lost && (error || data !== ID_VALUE)) begin
+      fail($sformatf("ring_reset: first access answered with error %0b data %h", error, data));
+    end
+    foreach (ids[i]) begin
+      u_ring.wait_result(ids[i], error, data, was_lost);
+    end
+    expect_read(REG_ID, ID_VALUE);
+
+    // Events queued before the reset are still there
+    read_event(valid, info, va);
+    if (!valid) begin
+      fail("ring_reset: event queue empty after the ring reset");
+      return;
+    end
+    check_event(info, va);
+    pop_event(info[23:16]);
+
+    // A pop whose response is lost, then repeated, removes one event
+    foreach (delays[d]) begin
+      read_event(valid, info, va);
+      if (!valid) begin
+        fail("ring_reset: event queue empty before a lost pop");
+        return;
+      end
+      check_event(info, va);
+      first = u_ring.post(1, REG_EVT_POP, {24'h0, info[23:16]}, 1);
+      repeat (delays[d]) @(posedge ring_clk);
+      ring_reset_pulse(3);
+      u_ring.wait_result(first, error, data, was_lost);
+      note($sformatf("ring_reset: pop of event %0d after %0d ring cycles: lost %0b", info[23:16], delays[d], was_lost));
+      repeat (8) @(posedge ring_clk);
+      pop_event(info[23:16]);
+      read_event(valid, info, va);
+      if (!valid || info[23:16] !== 8'(event_sequence)) begin
+        fail($sformatf("ring_reset: after a repeated pop the oldest event is %h, expected number %0d", info, event_sequence));
+      end
+    end
+    wait_all();
+  endtask
+
+  // Every register, a full descriptor queue and a full event queue
+  task automatic test_registers();
+    int ids [$];
+    bit error;
+    bit was_lost;
+    logic [31:0] data;
+    logic [31:0] pattern [8][8];
+    logic [31:0] values [5];
+    logic [15:0] unmapped [6] = '{16'h8018, 16'h8FFC, 16'h9000, 16'hF000, 16'h3038, 16'h7FFC};
+    logic [15:0] read_only [9] = '{REG_ID, REG_EVT_INFO, REG_EVT_VA_LO, REG_EVT_VA_HI, REG_BIST,
+                                   16'h5024, 16'h5034, 16'h502C, 16'h5030};
+    tile_t tile;
+    tile_t tiles [$];
+    bit valid;
+    logic [31:0] info;
+    logic [47:0] va;
+    logic [35:0] vpn;
+
+    expect_read(REG_ID, ID_VALUE);
+    expect_read(REG_EVT_INFO, 32'h0, 32'h8000_0000);
+    expect_read(REG_BIST, 32'h0);
+
+    // Descriptor words read back on every channel
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int w = 0; w < 8; w++) begin
+        pattern[c][w] = $urandom;
+        ids.push_back(u_ring.post(1, channel_reg(c, REG_DESC0 + 12'(4 * w)), pattern[c][w]));
+      end
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int w = 0; w < 8; w++) begin
+        ids.push_back(u_ring.post(0, channel_reg(c, REG_DESC0 + 12'(4 * w)), '0));
+      end
+    end
+    foreach (ids[i]) begin
+      u_ring.wait_result(ids[i], error, data, was_lost);
+      if (error) begin
+        fail($sformatf("DESC access %0d got an error response", i));
+      end
+      if (i >= 64 && data !== pattern[(i - 64) / 8][(i - 64) % 8]) begin
+        fail($sformatf("channel %0d DESC%0d reads %h, wrote %h", (i - 64) / 8, (i - 64) % 8, data,
+                       pattern[(i - 64) / 8][(i - 64) % 8]));
+      end
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      expect_read(channel_reg(c, REG_STATUS), 32'h0000_0400, 32'h003F_077F);
+      expect_read(channel_reg(c, REG_LINES), 32'h0);
+    end
+    note("registers: descriptor words and status read back");
+
+    // Errors with no effect
+    foreach (read_only[i]) begin
+      expect_error(1, read_only[i], 32'hFFFF_FFFF);
+    end
+    foreach (unmapped[i]) begin
+      expect_error(0, unmapped[i]);
+    end
+    expect_read(REG_ID, ID_VALUE);
+    expect_read(REG_BIST, 32'h0);
+    expect_read(16'h5024, 32'h0000_0400, 32'h003F_077F);
+
+    // A fifth request while four are unanswered is dropped and not executed
+    u_ring.max_outstanding = 5;
+    ids.delete();
+    for (int i = 0; i < 5; i++) begin
+      values[i] = $urandom;
+      ids.push_back(u_ring.post(1, channel_reg(3, REG_DESC0), values[i], i == 4));
+    end
+    foreach (ids[i]) begin
+      u_ring.wait_result(ids[i], error, data, was_lost);
+      if (i == 4 && !was_lost) begin
+        fail("registers: a fifth outstanding request was answered");
+      end
+    end
+    u_ring.max_outstanding = 4;
+    expect_read(channel_reg(3, REG_DESC0), values[3]);
+    note("registers: fifth request dropped");
+
+    // Fill the queue behind a fault
+    map_huge(channel_va(2), huge_pa(2));
+    tile = make_tile(2, channel_va(2) + 48'h20_0000, 64, 1, 0);
+    map_tile_small(tile);
+    vpn = tile.base >> 12;
+    fault_maps[vpn] = pages_4k[vpn];
+    unmap_4k(vpn);
+    push_tile(tile);
+    do begin
+      wait_cycles(50);
+      reg_read(channel_reg(2, REG_STATUS), data);
+    end while (!data[9]);
+    for (int i = 0; i < 63; i++) begin
+      tiles.push_back(make_tile(2, channel_va(2) + 48'(i * 'h200), 64 + 16 * (i % 5), 1, 0));
+    end
+    push_many(tiles);
+    expect_read(channel_reg(2, REG_STATUS), 32'h0000_0340, 32'h003F_077F);
+    push_tile(make_tile(2, channel_va(2) + 48'h8000, 64, 1, 0), 1);
+    expect_read(channel_reg(2, REG_STATUS), 32'h0000_0340, 32'h003F_077F);
+    expect_read(channel_reg(2, REG_FAULT_VA_LO), tile.base[31:0]);
+    expect_read(channel_reg(2, REG_FAULT_VA_HI), {16'h0, tile.base[47:32]}, 32'hFFFF);
+    expect_read(channel_reg(2, REG_LINES), 32'h0);
+    note("registers: 64 descriptors queued, the 65th refused");
+
+    // Resume and fill the event queue: the fault and 15 completions, one more held back
+    read_event(valid, info, va);
+    if (!valid || int'(info[13:12]) != KIND_FAULT) begin
+      fail($sformatf("registers: oldest event %h is not the fault", info));
+      return;
+    end
+    check_event(info, va);
+    map_4k(vpn, fault_maps[vpn]);
+    reg_write(channel_reg(2, REG_RESUME), '0);
+    while (tiles_done[2] < 16) begin
+      wait_cycles(50);
+    end
+    wait_cycles(600);
+    if (tiles_done[2] != 16) begin
+      fail($sformatf("registers: %0d tiles done with the event queue full, expected 16", tiles_done[2]));
+    end
+    expect_read(channel_reg(2, REG_LINES), 32'd16);
+    pop_event(info[23:16] + 8'd1);
+    expect_read(REG_EVT_INFO, {1'b1, 7'h0, info[23:16], 16'h0}, 32'h80FF_0000);
+    pop_event(info[23:16]);
+    note("registers: event queue filled and held back, now draining");
+    wait_all();
+    expect_read(channel_reg(2, REG_LINES), 32'd64);
+    expect_read(channel_reg(2, REG_STATUS), 32'h0000_0400, 32'h0000_077F);
+  endtask
+
+  // Memory BIST, started while a channel is busy
+  task automatic test_bist();
+    tile_t tiles [$];
+    logic [31:0] data;
+    int waited;
+    set_latency(1, 40, 100, 4);
+    map_huge(channel_va(4), huge_pa(4));
+    push_tile(make_tile(4, channel_va(4), 4096, 3, 4096));
+    wait_cycles(50);
+    @(negedge clk);
+    bist_start = 1;
+    wait_cycles(10);
+    @(negedge clk);
+    bist_start = 0;
+    events_auto = 1;
+    wait_all();
+    note("bist: tile done while the start waited");
+
+    // Pushes are refused while the run goes on
+    waited = 0;
+    do begin
+      reg_read(REG_BIST, data);
+      waited++;
+    end while (!data[2] && !data[0] && waited < 100);
+    if (data[2]) begin
+      push_tile(make_tile(1, channel_va(1), 64, 1, 0), 1);
+    end else begin
+      fail($sformatf("bist: BIST register %h, never seen running", data));
+    end
+
+    waited = 0;
+    while (bist_done !== 1'b1 && waited < 20000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    note($sformatf("bist: done %b fail %b", bist_done, bist_fail));
+    if (bist_done !== 1'b1 || bist_fail !== 1'b0) begin
+      fail($sformatf("bist: bist_done %b bist_fail %b", bist_done, bist_fail));
+    end
+    expect_read(REG_BIST, 32'h1);
+
+    // Queues are empty and indices restart
+    for (int c = 0; c < CHANNELS; c++) begin
+      next_index[c] = 0;
+      expect_read(channel_reg(c, REG_STATUS), 32'h0000_0400, 32'h003F_077F);
+    end
+    map_huge(channel_va(0), huge_pa(0));
+    map_huge(channel_va(7), huge_pa(7));
+    tiles.push_back(make_tile(0, channel_va(0), 1000, 4, 2048));
+    tiles.push_back(make_tile(7, channel_va(7), 4096, 2, 8192));
+    push_many(tiles);
+    wait_all();
+    if (bist_done !== 1'b1) begin
+      fail("bist: bist_done fell without a start or reset");
+    end
+  endtask
+
+  // Run the test named on the command line
+  initial begin
+    string test_name;
+    int seed;
+    test_name = "workload";
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    note($sformatf("test %s seed %0d period %.3f ns", test_name, seed, period_ns));
+
+    start_up();
+    case (test_name)
+      "workload": test_workload();
+      "single": test_single();
+      "pairs": test_pairs();
+      "short_rows": test_short_rows();
+      "faults": test_faults();
+      "read_error": test_read_error();
+      "backpressure": test_backpressure();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "registers": test_registers();
+      "bist": test_bist();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+
+    note($sformatf("%0d core cycles, %0d ring responses, %0d flits passed on, %0d translations, %0d errors",
+                   cycle, u_ring.responses, u_ring.passed_flits, u_iommu.requests, errors));
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,270 @@
+// Bench types, shared state and reference functions
+`timescale 1ns / 1ps
+
+package tdma_tb_common;
+
+  localparam int CHANNELS = 8;
+
+  // Register map
+  localparam logic [15:0] REG_ID = 16'h8000;
+  localparam logic [15:0] REG_EVT_INFO = 16'h8004;
+  localparam logic [15:0] REG_EVT_VA_LO = 16'h8008;
+  localparam logic [15:0] REG_EVT_VA_HI = 16'h800C;
+  localparam logic [15:0] REG_EVT_POP = 16'h8010;
+  localparam logic [15:0] REG_BIST = 16'h8014;
+  localparam logic [11:0] REG_DESC0 = 12'h000;
+  localparam logic [11:0] REG_PUSH = 12'h020;
+  localparam logic [11:0] REG_STATUS = 12'h024;
+  localparam logic [11:0] REG_RESUME = 12'h028;
+  localparam logic [11:0] REG_FAULT_VA_LO = 12'h02C;
+  localparam logic [11:0] REG_FAULT_VA_HI = 12'h030;
+  localparam logic [11:0] REG_LINES = 12'h034;
+  localparam logic [31:0] ID_VALUE = 32'h7D4A0100;
+
+  localparam int KIND_DONE = 0;
+  localparam int KIND_FAULT = 1;
+  localparam int KIND_READ_ERROR = 2;
+
+  // One pushed descriptor as the bench sees it
+  typedef struct {
+    int unsigned channel;
+    int unsigned index;
+    int unsigned serial;
+    logic [47:0] base;
+    int unsigned length;
+    int unsigned count1;
+    int unsigned count2;
+    int unsigned count3;
+    logic [47:0] stride1;
+    logic [47:0] stride2;
+    logic [47:0] stride3;
+    int first_error_line;
+  } tile_t;
+
+  // Error count and messages
+  int errors = 0;
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("BENCH ERROR at %.3f ns: %s", $realtime, message);
+  endfunction
+
+  function automatic void note(input string message);
+    $display("[%.1f ns] %s", $realtime, message);
+  endfunction
+
+  // Page table, keyed by 4 KB page and by 2 MB page
+  logic [35:0] pages_4k [logic [35:0]];
+  logic [35:0] pages_2m [logic [26:0]];
+
+  function automatic void map_4k(input logic [35:0] vpn, input logic [35:0] ppn);
+    pages_4k[vpn] = ppn;
+  endfunction
+
+  function automatic void map_2m(input logic [35:0] vpn, input logic [35:0] ppn);
+    pages_2m[vpn[35:9]] = ppn;
+  endfunction
+
+  function automatic void unmap_4k(input logic [35:0] vpn);
+    if (pages_4k.exists(vpn)) begin
+      pages_4k.delete(vpn);
+    end
+  endfunction
+
+  // Look a page up as the IOMMU does, 4 KB entries first
+  function automatic bit lookup(input logic [35:0] vpn, output logic [35:0] ppn, output bit huge);
+    huge = 0;
+    ppn = '0;
+    if (pages_4k.exists(vpn)) begin
+      ppn = pages_4k[vpn];
+      return 1;
+    end
+    if (pages_2m.exists(vpn[35:9])) begin
+      ppn = pages_2m[vpn[35:9]];
+      huge = 1;
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic bit translate(input logic [47:0] va, output logic [47:0] pa);
+    logic [35:0] ppn;
+    bit huge;
+    bit mapped;
+    mapped = lookup(va[47:12], ppn, huge);
+    if (huge) begin
+      pa = {ppn[35:9], va[20:0]};
+    end else begin
+      pa = {ppn, va[11:0]};
+    end
+    return mapped;
+  endfunction
+
+  // Memory contents, a hash of the physical byte address
+  function automatic logic [31:0] memory_word(input logic [47:0] address);
+    logic [63:0] product;
+    product = {16'h0, address} * 64'h9E3779B97F4A7C15;
+    return product[63:32] ^ product[31:0] ^ {16'h0, address[47:32]};
+  endfunction
+
+  function automatic logic [255:0] memory_beat(input logic [47:0] line_address, input int beat);
+    logic [255:0] data;
+    for (int word = 0; word < 8; word++) begin
+      data[32*word +: 32] = memory_word({line_address[47:6], 6'h0} + 48'(32 * beat + 4 * word));
+    end
+    return data;
+  endfunction
+
+  // Lines that answer with SLVERR, with the beats that carry it (bit 0 beat 0, bit 1 beat 1)
+  logic [1:0] error_lines [logic [41:0]];
+
+  // Tile walk
+  function automatic int unsigned lines_per_row(input tile_t tile);
+    return (tile.length + 63) / 64;
+  endfunction
+
+  function automatic int unsigned tile_rows(input tile_t tile);
+    return (tile.count1 + 1) * (tile.count2 + 1) * (tile.count3 + 1);
+  endfunction
+
+  function automatic int unsigned tile_lines(input tile_t tile);
+    return lines_per_row(tile) * tile_rows(tile);
+  endfunction
+
+  function automatic logic [47:0] row_va(input tile_t tile, input int unsigned row);
+    int unsigned i1;
+    int unsigned i2;
+    int unsigned i3;
+    logic [47:0] address;
+    i1 = row % (tile.count1 + 1);
+    i2 = (row / (tile.count1 + 1)) % (tile.count2 + 1);
+    i3 = row / ((tile.count1 + 1) * (tile.count2 + 1));
+    address = {tile.base[47:6], 6'h0};
+    address = address + 48'(i1) * {tile.stride1[47:6], 6'h0};
+    address = address + 48'(i2) * {tile.stride2[47:6], 6'h0};
+    address = address + 48'(i3) * {tile.stride3[47:6], 6'h0};
+    return address;
+  endfunction
+
+  function automatic logic [47:0] line_va(input tile_t tile, input int unsigned line);
+    int unsigned per_row;
+    per_row = lines_per_row(tile);
+    return row_va(tile, line / per_row) + 48'(64 * (line % per_row));
+  endfunction
+
+  // Strobe of beat b of line l within a row of L bytes
+  function automatic logic [31:0] beat_strobe(input tile_t tile, input int unsigned line, input int beat);
+    int unsigned first_byte;
+    logic [31:0] strobe;
+    first_byte = 64 * (line % lines_per_row(tile)) + 32 * beat;
+    for (int i = 0; i < 32; i++) begin
+      strobe[i] = (first_byte + i) < tile.length;
+    end
+    return strobe;
+  endfunction
+
+  // Find the first line of a tile that the memory answers with an error
+  function automatic int first_error(input tile_t tile);
+    logic [47:0] pa;
+    if (error_lines.num() == 0) begin
+      return -1;
+    end
+    for (int unsigned line = 0; line < tile_lines(tile); line++) begin
+      if (translate(line_va(tile, line), pa) && error_lines.exists(pa[47:6])) begin
+        return int'(line);
+      end
+    end
+    return -1;
+  endfunction
+
+  // A span starts at a row start or at a 4 KB boundary inside a row
+  function automatic bit is_span_start(input tile_t tile, input logic [47:0] va);
+    logic [47:0] address;
+    for (int unsigned line = 0; line < tile_lines(tile); line++) begin
+      address = line_va(tile, line);
+      if (address == va && ((line % lines_per_row(tile)) == 0 || address[11:0] == 12'h0)) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Descriptor word w of a tile
+  function automatic logic [31:0] descriptor_word(input tile_t tile, input int word);
+    logic [255:0] descriptor;
+    descriptor = '0;
+    descriptor[47:0] = tile.base;
+    descriptor[63:48] = 16'(tile.length - 1);
+    descriptor[79:64] = 16'(tile.count1);
+    descriptor[95:80] = 16'(tile.count2);
+    descriptor[111:96] = 16'(tile.count3);
+    descriptor[159:112] = tile.stride1;
+    descriptor[207:160] = tile.stride2;
+    descriptor[255:208] = tile.stride3;
+    return descriptor[32*word +: 32];
+  endfunction
+
+  function automatic tile_t make_tile(input int unsigned channel, input logic [47:0] base,
+                                      input int unsigned length, input int unsigned rows,
+                                      input logic [47:0] stride1);
+    tile_t tile;
+    tile.channel = channel;
+    tile.index = 0;
+    tile.serial = 0;
+    tile.base = base;
+    tile.length = length;
+    tile.count1 = rows - 1;
+    tile.count2 = 0;
+    tile.count3 = 0;
+    tile.stride1 = stride1;
+    tile.stride2 = '0;
+    tile.stride3 = '0;
+    tile.first_error_line = -1;
+    return tile;
+  endfunction
+
+  // Scratchpad ready patterns, by channel
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_BURST = 2;
+
+  int ready_mode [CHANNELS] = '{default: READY_ALWAYS};
+  int ready_percent [CHANNELS] = '{default: 50};
+  int burst_low [CHANNELS] = '{default: 8};
+  int burst_period [CHANNELS] = '{default: 80};
+
+  // Per-channel expectations, emptied by a core reset
+  tile_t beat_tiles [CHANNELS][$];
+  tile_t event_tiles [CHANNELS][$];
+  int unsigned tiles_pushed [CHANNELS];
+  int unsigned tiles_done [CHANNELS];
+  int unsigned lines_done [CHANNELS];
+  int unsigned next_index [CHANNELS];
+  int unsigned event_sequence = 0;
+
+  // Line requests seen per channel, as core cycle numbers
+  longint ar_cycles [CHANNELS][$];
+
+  function automatic void clear_core_state();
+    for (int c = 0; c < CHANNELS; c++) begin
+      beat_tiles[c].delete();
+      event_tiles[c].delete();
+      tiles_pushed[c] = 0;
+      tiles_done[c] = 0;
+      lines_done[c] = 0;
+      next_index[c] = 0;
+      ar_cycles[c].delete();
+    end
+    event_sequence = 0;
+  endfunction
+
+  function automatic bit all_tiles_done();
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (beat_tiles[c].size() != 0 || event_tiles[c].size() != 0) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+endpackage
