@@ -520,9 +520,9 @@ M6 to signals.
 
 At its west end the north channel carries the translation chain (41 wires),
 the broadcast bus (44), the register bus out (48) and back (34), the event
-chain (35), the done, idle and memory-test lines (4), the scan chains with
+chain (35), the done, idle and memory-test lines (5), the scan chains with
 ``test_mode`` and ``scan_en`` (34) and the ring output on its way to the east
-edge (65), 305 in all. The top's grid there follows the same rule.
+edge (65), 306 in all. The top's grid there follows the same rule.
 
 About 1,400 um2 of the top's cells belong at the west end (estimate), which
 is three quarters of the 1,858 um2 of the west channel. The event queue is
