@@ -432,7 +432,9 @@ to M4. They are never rotated by 90 degrees, because their M4 pins would then
 run against the layer's direction.
 
 Every channel pin is on M5, on the north or south edge, within the channel's
-own width so that the top's wires to it run straight.
+own width so that the top's wires to it run straight. Along each edge the
+pins keep the bit order of the cluster pins they lead to (see *Integration*),
+so that no two of those wires cross.
 
 .. list-table::
    :header-rows: 1
