@@ -40,7 +40,7 @@
   "macros": ["fakeram_256x128", "fakeram7_64x256"],
   "platform": "asap7",
   "flow": {
-    "config": "flow/channel/config.mk",
+    "config": "flow/channel/channel.mk",
     "sdc": ["constraints/channel_func.sdc", "constraints/channel_shift.sdc"]
   },
   "goal": {"figure": "ir_drop_pct", "claimed": null},
