@@ -84,7 +84,12 @@ of lost beats:
 
 In steady in-order streaming every line passes through the bypass buffer and
 the SRAM port stays idle, so the port is free to drain the backlog that
-reordering or a scratchpad stall leaves in the SRAMs.
+reordering or a scratchpad stall leaves in the SRAMs. The buffer replaced a
+two-beat bypass for the retire head alone, which could not drain such a
+backlog (*Design review*, R2-4).
+
+A line retires only once both of its beats have landed, because an error on
+the second beat clears the strobes of the first (see Read errors).
 
 Translation and invalidation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -135,8 +140,9 @@ carries one access at a time, so a channel needs no queue for them.
 
 The memory test runs a march of four passes on the channel's three macros
 through the mux in each SRAM wrapper. A pass takes one or two operations on
-each of 256 words, 6 x 256 = 1,536 cycles in all, and the run takes about
-1,700 cycles with its control. It runs only while every channel is idle, and
+each of the 256 words of a staging SRAM, 6 x 256 = 1,536 cycles in all, with
+the queue SRAM's 64 words alongside, and the run takes about 1,700 cycles with
+its control. It runs only while every channel is idle, and
 it leaves the descriptor queue empty.
 
 
