@@ -23,7 +23,7 @@ and low where an estimate or margin may not hold.
      - Fix, or reason for none
      - Covered by
    * - DR1
-     - With 32 group slots shared out ahead of time, groups G2 to G32 take 31
+     - With 32 group slots handed out ahead of time, groups G2 to G32 take 31
        slots and the last is kept for G0. G0 retires and its slot goes to
        G33, so G1, now the retire head, finds every slot held by younger
        groups and can never land.
@@ -162,7 +162,7 @@ and low where an estimate or margin may not hold.
        while an entry is free, counted within the 128 slots.
      - ``backpressure``, cycle model in the reference model
    * - R2-5
-     - The IR budget was fully shared out (0.5% + 1.9% = 2.4%), but the
+     - The IR budget was fully split (0.5% + 1.9% = 2.4%), but the
        lateral drop along a channel's M6 straps between the top's M7 vias
        was counted at neither level, so both levels could pass with the real
        drop over the limit.

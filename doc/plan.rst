@@ -439,7 +439,7 @@ run against the layer's direction.
 
 Every channel pin is on M5, on the north or south edge, within the channel's
 own width so that the top's wires to it run straight. Along each edge the
-pins keep the bit order of the cluster pins they lead to (see *Integration*),
+pins keep the bit order of the cluster pins they connect to (see *Integration*),
 so that no two of those wires cross.
 
 .. list-table::
@@ -597,7 +597,7 @@ the lateral drop along its M6 straps between the top's vias.
 The requirement is a static drop of at most 3% per rail at 1.25 times peak
 power. Peak is the workload run with all eight channels streaming. Drop
 scales with current, so this is 3% / 1.25 = 2.4% at the workload's power. The
-two levels' drops add, so the 2.4% is shared out: 0.5% inside a channel, from
+two levels' drops add, so the 2.4% is split: 0.5% inside a channel, from
 its M6 supply pins, and 1.9% in the top, from the bumps to the channels' pins
 and the top's own cells. The SRAM models carry no power, so the sign-off
 configuration adds 4 mW for each 256x128 and 2 mW for each 64x256.
