@@ -41,9 +41,8 @@ Core reset alone
    cluster on a core-domain port (``axiN_arvalid``, ``axiN_rready``,
    ``iommu_req_valid``, ``iommu_rsp_ready``, ``iommu_inv_ready``,
    ``iommu_inv_done``, ``spN_valid``) is 0, combinationally from the pin. The
-   internal reset ends some cycles after ``rst_n`` rises. The ports stay at 0
-   until it has ended, and ``core_ready`` in the ring head then rises (see
-   below). The ring keeps moving. Ring accesses to core registers during a core
+   internal reset ends some cycles after ``rst_n`` rises, and the ports stay
+   at 0 until it has ended. The ring keeps moving. Ring accesses to core registers during a core
    reset, and until it has ended, get an error response.
 
 Ring reset alone
@@ -166,7 +165,8 @@ Port                  Dir   Description
 ===================== ===== ======================================================
 
 Each channel has at most one request outstanding, so responses may come in any
-order across channels. An invalidation removes every micro-TLB entry whose page
+order across channels. The IOMMU must answer every request that it accepts,
+because the requesting channel waits for the answer. An invalidation removes every micro-TLB entry whose page
 holds the named 4 KB page (a 2 MB entry is removed if ``vpn[35:9]`` matches).
 ``iommu_inv_done`` is given once every channel has removed its entries and
 every line that was issued before the invalidation was accepted has landed.
@@ -317,11 +317,13 @@ A row is split into spans that end at the row end or at a 4 KB boundary, so no
 span crosses a page of either size. Every line of a span is translated by the
 span's page.
 
-After a read error, the rest of the tile is still sent beat by beat, every
-beat with all strobes 0, and no line of it that was not yet issued is read.
-The tile therefore receives its full beat count, and the next tile starts in
-its place. The strobes of a line that returned an error are all 0 on both
-beats, whichever beat carried the error.
+After a read error, the rest of the tile is still sent beat by beat, and no
+line of it that was not yet issued is read. The first line in tile order that
+returned an error, and every line after it in the tile, is sent with all
+strobes 0 on both beats, whichever beat carried the error and in whatever
+order the lines returned. Lines before it are written normally. The tile
+therefore receives its full beat count, and the next tile starts in its
+place.
 
 Events
 ~~~~~~
