@@ -1,0 +1,142 @@
+Testbench
+=========
+
+The cluster's testbench (``tdma_tb``) drives ``tdma_cluster`` through its
+ports alone and checks every beat, event and register response against the
+interface specification (doc/interface.rst). It was written from the
+specification, not from the RTL. Each run is chosen with ``+test=NAME`` and
+``+seed=N``, and ends with ``BENCH PASS`` or ``BENCH FAIL`` as its last line.
+A watchdog ends a run that hangs after 200 us of simulated time
+(``+watchdog_ns=N`` changes it).
+
+The core clock takes its period from ``+period_ns`` (1.111 ns by default).
+The ring clock runs at 5.0 ns and the scan clock at 10 ns, with phase offsets
+that keep the three clocks from lining up. ``test_mode`` and ``scan_en`` stay
+at 0 and ``node_id`` is 2. Both resets are held low at the start, and no
+output is judged until the reset has acted.
+
+Bench models
+------------
+
+=================== ======================== ===============================================
+Model               File                     Work
+=================== ======================== ===============================================
+Memory              ``tdma_tb_memory.sv``    one per AXI port, returns data that is a hash of
+                                             the physical byte address, after a latency drawn
+                                             from a range, with reordering and optional
+                                             SLVERR lines
+IOMMU               ``tdma_tb_iommu.sv``     4 KB and 2 MB pages and unmapped pages, answers
+                                             from its table as it stands at answer time,
+                                             sends invalidations and checks their done pulse
+Scratchpad          ``tdma_tb_scratchpad.sv`` one per channel with its own ready pattern,
+                                             compares each beat with the tile layout
+Ring master         ``tdma_tb_ring.sv``      sends request flits, matches responses by tag
+                                             and order, times out lost accesses and sends
+                                             flits for other nodes that must pass unchanged
+Shared state        ``tdma_tb_common.sv``    page table, data function, tile walk, expected
+                                             tiles and events per channel
+Runs                ``tdma_tb.sv``           the cluster, clocks, protocol checks and runs
+=================== ======================== ===============================================
+
+Expected beats are computed when each beat arrives, from the pushed
+descriptor, the page table at that moment and the memory's data function.
+A test only changes a mapping while no tile reads the page, so a late
+computation gives the same answer as an early one, and a page that is mapped
+after a fault is seen at its new address. For every beat the checker
+compares the strobe exactly and the data under the strobe. A tile with a
+read error must give zero strobes from its first failing line to its end.
+Lines before that line may retire with their data or with zero strobes,
+because the bytes of a failed tile are undefined.
+
+Checks in every run
+-------------------
+
+=================================================== ==================================
+Check                                               Where
+=================================================== ==================================
+no valid or ready leaves a core port while ``rst_n`` top, at every falling clock edge
+is low                                              and just after ``rst_n`` falls
+``arvalid``, ``iommu_req_valid`` and ``spN_valid``  each model
+held with a stable payload until accepted
+``arlen`` 1, ``arsize`` 5, ``arburst`` 1, line      memory
+aligned, every AXI ID unique among the outstanding
+one translation request at most per channel         IOMMU
+``rready`` and ``iommu_rsp_ready`` at 1 from 32     memory, IOMMU
+cycles after the core reset
+every beat, its strobe and the tile's beat count    scratchpad
+every event: sequence number, kind, channel,        top
+descriptor index and VA, and a completion only
+after the tile's last beat
+register responses in request order, with the      ring master
+right kind and node, and no response lost outside
+a reset
+flits for other nodes passed on one ring cycle      ring master
+later, unchanged
+``iommu_inv_done`` only with an invalidation        IOMMU and top
+pending, ``iommu_inv_ready`` low until it, and no
+line requested before the invalidation still out
+=================================================== ==================================
+
+At the end of each run every pushed tile must have arrived, its event must
+have been read and popped, the event queue must be empty and no line may be
+outstanding at either memory.
+
+Runs
+----
+
+============== ============================================================================
+Run            What it does and checks
+============== ============================================================================
+workload       All eight channels stream one tile each (16 rows of 4 KB in two planes,
+               1,024 lines, channel 3 with 4,000-byte rows) with memory latency 100 to 200
+               cycles and reordering. Six channels use 2 MB pages and two use 4 KB pages.
+               Prints ``port0_beat_pct`` and ``port1_beat_pct``.
+single         Channel 2 alone on a 2 MB page, warmed by one tile, then a 640-line tile at a
+               latency of 400 to 470 cycles. Prints ``issue_cycles_per_line``.
+pairs          Channels 0 and 1 on port 0 and 4 and 5 on port 1, each with a 512-line tile
+               at a latency of 380 to 420 cycles. Fails if any channel is above 4.0 cycles
+               per line.
+short_rows     640 rows of 64 bytes on channels 5 and 1 (the latter with a negative stride)
+               at a latency of 440 to 470 cycles. Fails above 4.0 cycles per line.
+faults         256-byte rows at an 8 KB stride with row 10's page unmapped and row 16's
+               page refused once; rows that start mid-page with their first page unmapped;
+               rows that cross 2 MB pages mapped out of order. Every line is read once.
+               Then a 4 KB page, a 2 MB page and all entries are remapped and invalidated,
+               with traffic in flight, and the new data must arrive.
+read_error     SLVERR on beat 1 of line 20 of 40, beat 0 of line 5, both beats of the last
+               line and beat 0 of the first line, each followed by a good tile.
+backpressure   Channel 4 alone at a latency of 360 to 400 cycles with its scratchpad ready
+               low 8 cycles in every 80 must hold 4.0 cycles per line. Then 30% random
+               ready and a 40-in-60 gap with latency 50 to 700 cycles.
+core_reset     A two-cycle and a long core reset in mid-traffic, accesses to core registers
+               during the long one (error responses), an access in the first ring cycle
+               after each (error or the right data), then quiet ports and empty queues,
+               and new traffic from descriptor index 0 and event number 0.
+ring_reset     A 40-cycle ring reset with accesses in flight while DMA goes on, an access in
+               its first ring cycle after, queued events still there, and two event pops
+               whose responses are lost in a ring reset and repeated.
+registers      ID, DESC0 to DESC7 on every channel, STATUS, LINES, FAULT_VA, errors on
+               unmapped addresses and on writes to read-only registers, a fifth outstanding
+               request dropped, 64 descriptors queued behind a fault with the 65th refused,
+               the event queue filled to 16 with the channel held back, then drained.
+bist           BIST started while a channel is busy, the tile completing first, pushes
+               refused while it runs, ``bist_done`` with ``bist_fail`` 0, empty queues and
+               indices from 0, then two tiles.
+============== ============================================================================
+
+Figures
+-------
+
+``port0_beat_pct`` and ``port1_beat_pct`` count the cycles of the steady window
+in which a beat was accepted on the port. The window starts 256 cycles after the
+latest of these: the first beat on port 0, the first beat on port 1 and the first
+line request of every channel. It ends at the last line request of the channel
+that finishes issuing first, because that channel's share of the port falls
+after it. The run also prints ``steady_start_ns`` and ``steady_end_ns``, the
+window's times, so that power can be taken over it.
+
+``issue_cycles_per_line`` is the number of cycles between the line requests
+accepted for lines 128 and 639 of the measured tile, divided by 511. Lines
+before 128 are left out because staging starts empty and the 128-slot limit
+only binds once the first lines are in flight. The pairs, short_rows and
+backpressure runs measure each channel in the same way.
