@@ -24,7 +24,7 @@ module tdma_ch_line_issue
 
   output logic             ar_valid,
   input  logic             ar_ready,
-  output logic [47:6]      ar_addr,
+  output logic [PA_W-1:6]  ar_addr,
   output logic [TAG_W-1:0] ar_tag,
 
   output logic             line_valid,
@@ -40,7 +40,7 @@ module tdma_ch_line_issue
   logic             issue;
   logic             span_end;
   logic [11:6]      line_offset;
-  logic [47:6]      line_addr;
+  logic [PA_W-1:6]  line_addr;
 
   // Admit a line
   // Lines need a translation, unless a read error has turned the rest of

@@ -2,32 +2,32 @@
 module tdma_ch_regs
   import tdma_pkg::*;
 (
-  input  logic              clk,
-  input  logic              rst_n,
-  input  logic              test_mode,
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  test_mode,
 
-  input  logic              reg_req_valid,
-  input  logic              reg_req_write,
-  input  logic [11:2]       reg_req_addr,
-  input  logic [31:0]       reg_req_wdata,
-  output logic              reg_rsp_valid,
-  output logic              reg_rsp_err,
-  output logic [31:0]       reg_rsp_rdata,
+  input  logic                  reg_req_valid,
+  input  logic                  reg_req_write,
+  input  logic [11:2]           reg_req_addr,
+  input  logic [REG_DATA_W-1:0] reg_req_wdata,
+  output logic                  reg_rsp_valid,
+  output logic                  reg_rsp_err,
+  output logic [REG_DATA_W-1:0] reg_rsp_rdata,
 
-  output logic              push,
-  output logic [DESC_W-1:0] push_desc,
-  input  logic              push_ok,
-  input  logic [6:0]        queue_count,
-  input  logic [QIDX_W-1:0] push_index,
-  input  logic              active,
-  input  logic              idle,
+  output logic                  push,
+  output logic [DESC_W-1:0]     push_desc,
+  input  logic                  push_ok,
+  input  logic [6:0]            queue_count,
+  input  logic [QIDX_W-1:0]     push_index,
+  input  logic                  active,
+  input  logic                  idle,
 
-  input  logic              fault_waiting,
-  input  logic              fault_posted,
-  input  logic [VA_W-1:0]   fault_va,
-  output logic              resume,
+  input  logic                  fault_waiting,
+  input  logic                  fault_posted,
+  input  logic [VA_W-1:0]       fault_va,
+  output logic                  resume,
 
-  input  logic              line_retired
+  input  logic                  line_retired
 );
 
   localparam logic [9:0] OFFSET_PUSH = 10'd8;

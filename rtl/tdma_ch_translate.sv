@@ -241,7 +241,7 @@ module tdma_ch_translate
   end
 
   always_ff @(posedge clk) begin
-    if (state == RESULT) begin
+    if (state == RESULT && !hit) begin
       tr_req_vpn <= lookup_vpn;
     end
   end
