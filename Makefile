@@ -1,0 +1,54 @@
+# miryang-tdma build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+export FLOW_HOME ?= /opt/orfs/flow
+BUILD := build
+
+.PHONY: all ci-flow bench model signoff FORCE
+all:
+
+include tools/tools.mk
+include flow/common/platform.mk
+
+# content_key: key file, input files, settings text.
+# The key holds a hash of the inputs and is rewritten only when that hash
+# changes, so a stage that depends on its key is redone on content alone.
+define content_key
+mkdir -p $(dir $1)
+{ sha256sum $2; echo '$(strip $3)'; } | sha256sum > $1.new
+if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; echo "inputs of $1 changed"; fi
+endef
+
+include flow/channel/channel.mk
+-include flow/cluster/cluster.mk
+-include model/model.mk
+-include tb/bench.mk
+
+all: $(ALL_TARGETS)
+
+# What CI runs of the flow: the channel through global placement with
+# its checks, then the equivalence of that netlist with the RTL
+ci-flow: place-channel equiv-channel
+
+# Testbench runs as listed in the cluster's design file
+BENCH_DIR := $(BUILD)/bench
+BENCH_FILELIST := tb/bench.f
+BENCH_DESIGN := designs/cluster.json
+
+ifeq ($(filter bench,$(ALL_TARGETS)),)
+bench: $(BENCH_FILELIST) $(BENCH_DESIGN)
+	@mkdir -p $(BENCH_DIR)
+	top=$$(python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $(BENCH_DESIGN)); \
+	python3 -c 'import json,sys; [print(p) for p in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' $(BENCH_DESIGN) > $(BENCH_DIR)/runs.txt; \
+	seed=1; \
+	while read -r plusargs; do \
+	  echo "bench run: $$plusargs"; \
+	  $(call sim_run,$(BENCH_FILELIST),$$top,$$seed,$$plusargs,$(BENCH_DIR)); \
+	  grep -q '^BENCH PASS' $(BENCH_DIR)/sim-$$seed.log || { echo "bench run $$plusargs did not pass"; exit 1; }; \
+	  seed=$$((seed + 1)); \
+	done < $(BENCH_DIR)/runs.txt
+endif

@@ -1,0 +1,124 @@
+# Channel floorplan
+
+source flow/common/stage.tcl
+source flow/common/grid.tcl
+source flow/channel/settings.tcl
+
+set out [env_setting OUT_DIR]
+file mkdir $out
+
+# Read the netlist
+read_views slow
+read_verilog [env_setting NETLIST]
+link_design tdma_channel
+read_constraints [env_setting SDC_FILES]
+
+# Size the core from the synthesized area
+set report [open [env_setting CELL_AREA_REPORT]]
+set areas [dict create]
+foreach line [split [read $report] "\n"] {
+    if {[llength $line] == 2} { dict set areas {*}$line }
+}
+close $report
+set cell_area [dict get $areas std_cell_area_um2]
+set macro_area [dict get $areas macro_area_um2]
+
+foreach lib [[ord::get_db] getLibs] {
+    set found [$lib findSite $site]
+    if {$found ne "NULL"} { set site_width [expr {[$found getWidth] / double([[ord::get_db_tech] getDbUnitsPerMicron])}] }
+}
+set rows [expr {int(ceil($macro_column_height / $row_height))}]
+set core_height [expr {$rows * $row_height}]
+set core_width [expr {($cell_area + $macro_area) / ($utilization * $core_height)}]
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+figure core_width_um [format %.3f $core_width]
+figure core_height_um [format %.3f $core_height]
+
+# A narrow margin round the core keeps the edge rails' vias inside the die
+set die_width [expr {$core_width + 2 * $core_margin_x}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
+set core_top [expr {$core_margin_y + $core_height}]
+set core_right [expr {$core_margin_x + $core_width}]
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin_x $core_margin_y $core_right $core_top]
+figure die_width_um [format %.3f $die_width]
+figure die_height_um [format %.3f $die_height]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# Find the macros by their masters
+set block [ord::get_db_block]
+set queue_sram {}
+set staging_srams {}
+foreach inst [$block getInsts] {
+    switch [[$inst getMaster] getName] {
+        fakeram7_64x256 { lappend queue_sram $inst }
+        fakeram_256x128 { lappend staging_srams $inst }
+    }
+}
+if {[llength $queue_sram] != 1 || [llength $staging_srams] != 2} {
+    error "floorplan: expected one queue SRAM and two staging SRAMs"
+}
+
+# The staging half that holds the low 128 bits of a beat goes west, under
+# the queue SRAM, so that the low bits of rd_data and sp_data sit west too
+set staging_low [lsearch -inline -all -glob [lmap inst $staging_srams { $inst getName }] *low*]
+if {[llength $staging_low] != 1} { error "floorplan: no single staging SRAM for the low half" }
+foreach inst $staging_srams {
+    if {[$inst getName] eq $staging_low} { set west_staging $inst } else { set east_staging $inst }
+}
+set queue_sram [lindex $queue_sram 0]
+
+proc master_size {inst} {
+    set master [$inst getMaster]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
+}
+lassign [master_size $queue_sram] queue_width queue_height
+lassign [master_size $west_staging] staging_width staging_height
+
+# West column: staging SRAM flush with the south edge, queue SRAM flush
+# with the north edge, both mirrored so that their pins face east. The
+# SRAMs' M4 pins stay on track only on the M4 pitch, so the queue SRAM
+# steps down to it and ends less than one pitch under the core's edge.
+set m4_pitch [expr {[[[ord::get_db_tech] findLayer M4] getPitchY] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+set queue_y [expr {floor(($core_top - $queue_height) / $m4_pitch + 1e-6) * $m4_pitch}]
+place_macro -macro_name [$west_staging getName] -location [list $core_margin_x $core_margin_y] -orientation MY
+place_macro -macro_name [$queue_sram getName] -location [list $core_margin_x $queue_y] -orientation MY
+
+# East staging SRAM level with its twin, unmirrored, pins facing west
+place_macro -macro_name [$east_staging getName] -location [list [expr {$core_right - $staging_width}] $core_margin_y] -orientation R0
+
+foreach inst [list $west_staging $queue_sram $east_staging] {
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    puts [format "macro %s %s at %.3f %.3f" [$inst getName] [$inst getOrient] \
+        [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
+}
+
+# Cut rows round the macros, wider on the pin side for the buffers that
+# hold time into the SRAM pins, then add taps and end caps
+tapcell -distance $tap_distance -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
+    -halo_width_x $macro_pin_halo -halo_width_y $macro_halo
+
+# Pins and power grid
+source flow/channel/pins.tcl
+source flow/channel/pdn.tcl
+
+# Scan flops in place of plain ones
+source flow/channel/scan_swap.tcl
+
+# Report the starting utilization
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set used 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set used [expr {$used + [$master getWidth] / double($dbu) * [$master getHeight] / double($dbu)}]
+}
+figure utilization_pct [format %.1f [expr {100.0 * $used / ($core_width * $core_height)}]]
+figure std_cell_area_um2 [format %.1f $cell_area]
+figure macro_area_um2 [format %.1f $macro_area]
+
+write_db $out/floorplan.odb
+write_def $out/floorplan.def
+finish_checks
