@@ -23,7 +23,6 @@ module tdma_ch_regs
   input  logic                  idle,
 
   input  logic                  fault_waiting,
-  input  logic                  fault_posted,
   input  logic [VA_W-1:0]       fault_va,
   output logic                  resume,
 
@@ -45,7 +44,6 @@ module tdma_ch_regs
   logic        desc_write;
   logic        error;
   logic [31:0] rdata;
-  logic [VA_W-1:0] last_fault_va;
   logic [31:0] lines_retired;
 
   // Register the request
@@ -119,11 +117,11 @@ module tdma_ch_regs
           error = !write;
         end
         OFFSET_FAULT_VA_LO: begin
-          rdata = last_fault_va[31:0];
+          rdata = fault_va[31:0];
           error = write;
         end
         OFFSET_FAULT_VA_HI: begin
-          rdata = {16'b0, last_fault_va[47:32]};
+          rdata = {16'b0, fault_va[47:32]};
           error = write;
         end
         OFFSET_LINES: begin
@@ -147,15 +145,6 @@ module tdma_ch_regs
       reg_rsp_valid <= request;
       reg_rsp_err <= request && error;
       reg_rsp_rdata <= (request && !write) ? rdata : '0;
-    end
-  end
-
-  // Track the last fault
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      last_fault_va <= '0;
-    end else if (fault_posted) begin
-      last_fault_va <= fault_va;
     end
   end
 

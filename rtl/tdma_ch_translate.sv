@@ -69,7 +69,7 @@ module tdma_ch_translate
   logic [2:0]       count;
   logic [2:0]       translated;
   logic [1:0]       next;
-  logic             restart;
+  logic             stale;
   logic [VPN_W-1:0] lookup_vpn;
 
   logic [47:6]      slot_va [SLOTS];
@@ -169,7 +169,7 @@ module tdma_ch_translate
       tail <= '0;
       count <= '0;
       translated <= '0;
-      restart <= 1'b0;
+      stale <= 1'b0;
       tr_req_valid <= 1'b0;
     end else begin
       if (push) begin
@@ -211,8 +211,8 @@ module tdma_ch_translate
         end
         WAIT: begin
           if (rsp_valid) begin
-            restart <= 1'b0;
-            if (rsp_fault && !restart && !stg_error && !inv) begin
+            stale <= 1'b0;
+            if (rsp_fault && !stale && !discard) begin
               state <= FAULT;
             end else begin
               state <= IDLE;
@@ -234,8 +234,10 @@ module tdma_ch_translate
         end
       endcase
 
-      if (inv && (state == REQUEST || (state == WAIT && !rsp_valid))) begin
-        restart <= 1'b1;
+      // Distrust the answer to a request that an invalidation or a read
+      // error overtook, because its span may be gone or looked up again.
+      if (discard && (state == REQUEST || (state == WAIT && !rsp_valid))) begin
+        stale <= 1'b1;
       end
     end
   end
@@ -268,7 +270,17 @@ module tdma_ch_translate
   // Fault handshake
   assign fault_stop = (state == FAULT) || (state == STOPPED);
   assign fault_post = (state == FAULT);
-  assign fault_va = slot_va[next];
+
+  // Hold the faulting address
+  // An invalidation during the fault moves the lookup back to the head, so
+  // the address is kept apart from the span slots.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fault_va <= '0;
+    end else if (state == WAIT && rsp_valid && rsp_fault && !stale && !discard) begin
+      fault_va <= slot_va[next];
+    end
+  end
   assign fault_waiting = (state == STOPPED);
 
   // Invalidation

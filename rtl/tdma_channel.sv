@@ -165,7 +165,6 @@ module tdma_channel
     .active        (active),
     .idle          (idle),
     .fault_waiting (fault_waiting),
-    .fault_posted  (fault_posted),
     .fault_va      ({fault_va, 6'b0}),
     .resume        (resume),
     .line_retired  (stg_retired)
