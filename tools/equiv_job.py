@@ -20,7 +20,9 @@ def main():
 
     held = dict(item.split("=") for item in args.hold.split())
     lines = [
-        "input_paths: [['in/ref.v', 'in/ref.v.boxes'], ['in/net.v', 'in/ref.v.boxes']]",
+        "input_paths:",
+        "  - ['in/ref.v', 'in/ref.v.boxes']",
+        "  - ['in/net.v', 'in/ref.v.boxes']",
         "verilog_design1_top: '%s'" % args.top,
         "verilog_design2_top: '%s'" % args.top,
         "liberty_files: %s" % quoted(args.libs.split()),

@@ -7,6 +7,7 @@ THREADS ?= 4
 
 OPENROAD ?= openroad
 STA ?= sta
+KLAYOUT ?= klayout
 
 SYNTH_TIMEOUT ?= 3600
 PNR_TIMEOUT ?= 5400
@@ -75,4 +76,10 @@ define equiv_run
 (cd "$$(realpath $2)" && timeout $(EQUIV_TIMEOUT) eqcheck --config $(notdir $1) > equiv.log 2>&1) \
   || { tail -40 $2/equiv.log; echo "equivalence check failed, log in $2/equiv.log"; exit 1; }; \
 tail -5 $2/equiv.log
+endef
+
+# picture_run: script, log. OpenROAD's save_image writes no file on this
+# machine, headless or not, so layout pictures come from KLayout.
+define picture_run
+timeout 600 $(KLAYOUT) -zz -r $1 > $2 2>&1 || { tail -20 $2; echo "picture failed, log in $2"; exit 1; }
 endef
