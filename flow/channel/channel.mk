@@ -77,9 +77,8 @@ $(CHANNEL)/place/place.odb: $(CHANNEL)/place.key
 # Picture of the placed channel, from its DEF
 $(CHANNEL)/place/place.png: export DEF_FILE = $(CHANNEL)/place/place.def
 $(CHANNEL)/place/place.png: export IMAGE = $(CHANNEL)/place/place.png
-$(CHANNEL)/place/place.png: $(CHANNEL)/place/place.odb flow/common/picture.tcl
-	QT_QPA_PLATFORM=offscreen timeout 600 $(OPENROAD) -no_init -no_splash -gui -exit flow/common/picture.tcl > $(CHANNEL)/place/picture.log 2>&1 \
-	  || { tail -20 $(CHANNEL)/place/picture.log; exit 1; }
+$(CHANNEL)/place/place.png: $(CHANNEL)/place/place.odb flow/common/picture.py
+	$(call picture_run,flow/common/picture.py,$(CHANNEL)/place/picture.log)
 
 # Abstract and timing views, one corner a session, from the SDC without
 # the driving cells
