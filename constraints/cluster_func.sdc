@@ -55,7 +55,8 @@ set_output_delay {*}$core -max 445 $sp_outputs
 set_output_delay {*}$core -min 0 $sp_outputs
 
 # IOMMU port
-set iommu_inputs [get_ports {iommu_req_ready iommu_rsp_* iommu_inv_valid iommu_inv_vpn[*] iommu_inv_all}]
+set iommu_inputs [get_ports {iommu_req_ready iommu_rsp_valid iommu_rsp_chan[*] iommu_rsp_ppn[*]
+  iommu_rsp_huge iommu_rsp_fault iommu_inv_valid iommu_inv_vpn[*] iommu_inv_all}]
 set iommu_outputs [get_ports {iommu_req_valid iommu_req_vpn[*] iommu_req_chan[*] iommu_rsp_ready iommu_inv_ready iommu_inv_done}]
 set_input_delay {*}$core -max 610 $iommu_inputs
 set_input_delay {*}$core -min 0 $iommu_inputs
@@ -78,12 +79,19 @@ set_output_delay {*}$core -max 0 $test_outputs
 set_output_delay {*}$core -min 0 $test_outputs
 
 # Asynchronous inputs
-# The resets, bist_start and the static node_id reach only synchronizers,
-# the reset bypass muxes and the port gates. Bound them to one core cycle
-# and drop hold, because no clock launches them.
-set async_inputs [get_ports {rst_n ring_rst_n bist_start node_id[*]}]
+# bist_start, ring_rst_n and the static node_id reach only synchronizers
+# and the reset bypass muxes. Bound them to one core cycle and drop hold,
+# because no clock launches them.
+set async_inputs [get_ports {ring_rst_n bist_start node_id[*]}]
 set_max_delay -ignore_clock_latency 1111 -from $async_inputs
 set_false_path -hold -from $async_inputs
+
+# The raw rst_n also forces every core-domain valid and ready low at the
+# port gates, across the whole strip. The far sides take the same pin, so
+# the gates only need to act before the synchronized reset does, which is
+# two cycles at the least. Bound it to two core cycles and drop hold.
+set_max_delay -ignore_clock_latency 2222 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
 
 # Clock crossings
 # clk and ring_clk are asynchronous. Only Gray pointers and synchronized

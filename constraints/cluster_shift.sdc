@@ -44,10 +44,12 @@ set_output_delay {*}$tester -min 0 [get_ports scan_out[*]]
 # Other pins
 # The tester drives and strobes every other pin on scan_clk while it shifts,
 # the resets included, which test_mode takes past the synchronizers.
-set other_inputs [get_ports {rst_n ring_rst_n bist_start node_id[*] axi*_arready axi*_rvalid axi*_rid[*]
-  axi*_rdata[*] axi*_rresp[*] axi*_rlast sp*_ready iommu_req_ready iommu_rsp_* iommu_inv_valid
-  iommu_inv_vpn[*] iommu_inv_all ring_in_*}]
-set other_outputs [get_ports {axi*_ar* axi*_rready sp*_valid sp*_data[*] sp*_strb[*] iommu_req_*
+set other_inputs [get_ports {rst_n ring_rst_n bist_start node_id[*]
+  axi*_arready axi*_rvalid axi*_rid[*] axi*_rdata[*] axi*_rresp[*] axi*_rlast sp*_ready
+  iommu_req_ready iommu_rsp_valid iommu_rsp_chan[*] iommu_rsp_ppn[*] iommu_rsp_huge iommu_rsp_fault
+  iommu_inv_valid iommu_inv_vpn[*] iommu_inv_all ring_in_*}]
+set other_outputs [get_ports {axi*_arvalid axi*_arid[*] axi*_araddr[*] axi*_arlen[*] axi*_arsize[*] axi*_arburst[*]
+  axi*_rready sp*_valid sp*_data[*] sp*_strb[*] iommu_req_valid iommu_req_vpn[*] iommu_req_chan[*]
   iommu_rsp_ready iommu_inv_ready iommu_inv_done ring_out_* bist_done bist_fail}]
 set_input_delay {*}$tester -max 2000 $other_inputs
 set_input_delay {*}$tester -min 0 $other_inputs

@@ -1,0 +1,75 @@
+# Cluster top
+
+CLUSTER := $(BUILD)/cluster
+CLUSTER_SDC := constraints/cluster_func.sdc
+CLUSTER_NETLIST ?= $(CLUSTER)/synth/netlist.v
+
+# The channel's abstract and slow view. Before the channel has views,
+# CHANNEL_ABSTRACT=rough takes an outline written from its RTL ports.
+CHANNEL_ABSTRACT ?= views
+ifeq ($(CHANNEL_ABSTRACT),rough)
+CLUSTER_CHANNEL_LEF := $(CLUSTER)/rough/tdma_channel.lef
+CLUSTER_CHANNEL_LIBS :=
+else
+CLUSTER_CHANNEL_LEF := $(CHANNEL)/views/tdma_channel.lef
+CLUSTER_CHANNEL_LIBS := $(CHANNEL)/views/tdma_channel_slow.lib
+endif
+
+CLUSTER_FLOW := flow/common/grid.tcl flow/common/stage.tcl flow/cluster/settings.tcl
+CLUSTER_FLOORPLAN_SCRIPTS := $(CLUSTER_FLOW) flow/cluster/floorplan.tcl flow/cluster/pins.tcl flow/cluster/pdn.tcl
+CLUSTER_PLACE_SCRIPTS := $(CLUSTER_FLOW) flow/cluster/place.tcl
+
+ALL_TARGETS += place-cluster
+.PHONY: floorplan-cluster place-cluster bumps-cluster check-cluster
+
+floorplan-cluster: $(CLUSTER)/floorplan/floorplan.odb $(CLUSTER)/floorplan/floorplan.png
+place-cluster: $(CLUSTER)/place/place.odb $(CLUSTER)/place/place.png
+bumps-cluster: $(CLUSTER)/floorplan/bumps.csv
+
+# Outline of the channel from its ports, for bringing the top up early
+$(CLUSTER)/rough/tdma_channel.lef: rtl/tdma_channel.sv rtl/tdma_pkg.sv flow/cluster/rough_channel_lef.py
+	python3 flow/cluster/rough_channel_lef.py --rtl rtl/tdma_channel.sv --out $@
+
+# Floorplan: channels, pins, taps and supply grid
+$(CLUSTER)/floorplan.key: $(CLUSTER_NETLIST) $(CLUSTER_CHANNEL_LEF) FORCE
+	@$(call content_key,$@,$(CLUSTER_NETLIST) $(CLUSTER_CHANNEL_LEF) $(CLUSTER_CHANNEL_LIBS) $(CLUSTER_SDC) $(CLUSTER_FLOORPLAN_SCRIPTS) flow/common/platform.mk,$(PNR_VERSION))
+
+$(CLUSTER)/floorplan/floorplan.odb: export NETLIST = $(CLUSTER_NETLIST)
+$(CLUSTER)/floorplan/floorplan.odb: export CHANNEL_LEF = $(CLUSTER_CHANNEL_LEF)
+$(CLUSTER)/floorplan/floorplan.odb: export CHANNEL_LIBS = $(CLUSTER_CHANNEL_LIBS)
+$(CLUSTER)/floorplan/floorplan.odb: export SDC_FILES = $(CLUSTER_SDC)
+$(CLUSTER)/floorplan/floorplan.odb: export OUT_DIR = $(CLUSTER)/floorplan
+$(CLUSTER)/floorplan/floorplan.odb: $(CLUSTER)/floorplan.key
+	$(call pnr_run,flow/cluster/floorplan.tcl,$(CLUSTER)/floorplan/floorplan.log)
+
+# Bump map and the sign-off feed points on each bump's own M9 straps
+$(CLUSTER)/floorplan/bumps.csv: $(CLUSTER)/floorplan/floorplan.odb flow/cluster/bump_map.py flow/cluster/settings.tcl
+	python3 flow/cluster/bump_map.py --def $(CLUSTER)/floorplan/floorplan.def --settings flow/cluster/settings.tcl \
+	  --csv $@ --sources $(CLUSTER)/floorplan/sources.toml
+
+# Global placement of the top's own cells, timing and a first global route
+$(CLUSTER)/place.key: $(CLUSTER)/floorplan/floorplan.odb FORCE
+	@$(call content_key,$@,$(CLUSTER)/floorplan/floorplan.def $(CLUSTER_SDC) $(CLUSTER_PLACE_SCRIPTS) flow/common/platform.mk,$(PNR_VERSION))
+
+$(CLUSTER)/place/place.odb: export IN_DB = $(CLUSTER)/floorplan/floorplan.odb
+$(CLUSTER)/place/place.odb: export CHANNEL_LEF = $(CLUSTER_CHANNEL_LEF)
+$(CLUSTER)/place/place.odb: export CHANNEL_LIBS = $(CLUSTER_CHANNEL_LIBS)
+$(CLUSTER)/place/place.odb: export SDC_FILES = $(CLUSTER_SDC)
+$(CLUSTER)/place/place.odb: export OUT_DIR = $(CLUSTER)/place
+$(CLUSTER)/place/place.odb: THREADS = 8
+$(CLUSTER)/place/place.odb: $(CLUSTER)/place.key
+	$(call pnr_run,flow/cluster/place.tcl,$(CLUSTER)/place/place.log)
+
+# Pictures from the DEF. The GUI's image writer fails headless here, so
+# KLayout draws them.
+PYTHON_EXE ?= /opt/eda/bin/python3
+CLUSTER_PICTURE_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(abspath $(CLUSTER_CHANNEL_LEF))
+
+$(CLUSTER)/%.png: $(CLUSTER)/%.odb flow/cluster/picture.py
+	$(PYTHON_EXE) flow/cluster/picture.py --def $(CLUSTER)/$*.def --image $@ --lef $(CLUSTER_PICTURE_LEFS) > $(CLUSTER)/$*.picture.log 2>&1 \
+	  || { tail -20 $(CLUSTER)/$*.picture.log; exit 1; }
+
+# Floorplan targets of the placed strip and the channel widths
+check-cluster: $(CLUSTER)/place/place.odb
+	python3 scripts/check_floorplan.py cluster --def $(CLUSTER)/place/place.def \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(CLUSTER_CHANNEL_LEF) --settings flow/cluster/settings.tcl

@@ -1,0 +1,45 @@
+# Cluster supply grid
+
+# Connect every supply pin, the channels' included
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails and vertical straps of the top's cells in the 12 um channels. M4
+# and M6 stay free for the read-data and request buses of the south channel.
+define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid top -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid top -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid top -layer M3 -width $m3_width -pitch $m3_pitch -offset $m3_offset
+add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
+
+# One M7 pair in each vertical channel, at the channel pitch
+add_pdn_stripe -grid top -layer M7 -width $top_m7_width -spacing $gap_m7_spacing -pitch $channel_step -offset $gap_m7_offset
+
+# Mesh under the bumps
+set m9_offset [expr {$bump_offset - $m9_from_column}]
+set m9_spacing [expr {2 * $m9_from_column - $m9_width}]
+add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
+add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_spacing -pitch $bump_pitch -offset $m9_offset
+
+# Vias. Stacks through V6 and V8 get a wider cut pitch, because the
+# default arrays break those layers' via spacing rules.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M3}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# M7 straps over each channel, drawn from that channel's own origin so
+# that they land on its M6 supply pins in every copy. Offsets are to the
+# strap's centre line.
+set m7_offset $top_m7_vdd_offset
+set m7_spacing [expr {$top_m7_vss_offset - $top_m7_vdd_offset - $top_m7_width}]
+define_pdn_grid -name channels -voltage_domains CORE -macro -cells {tdma_channel} -grid_over_boundary -starts_with POWER
+add_pdn_stripe -grid channels -layer M7 -width $top_m7_width -spacing $m7_spacing -pitch $top_m7_pitch -offset $m7_offset
+add_pdn_connect -grid channels -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid channels -layers {M7 M8}
+
+pdngen
