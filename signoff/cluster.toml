@@ -3,8 +3,8 @@ design = "designs/cluster.json"
 
 [files]
 synth = "build/cluster/synth/tdma_cluster.v"
-def = "build/cluster/final/tdma_cluster.def"
-gds = "build/cluster/final/tdma_cluster.gds"
+def = "build/cluster/final/final.def"
+gds = "build/cluster/final/final.gds"
 
 # Modes
 [[mode]]
@@ -37,3 +37,231 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after the first global placement, and the RTL ties each scan output low"
+
+# Crossings
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["axi0_arvalid", "axi0_rready", "axi1_arvalid", "axi1_rready", "iommu_req_valid", "iommu_rsp_ready",
+      "iommu_inv_ready", "iommu_inv_done", "sp*_valid"]
+modes = ["func"]
+reason = "the raw core reset forces every core-domain valid and ready low at the port gates, so that none stays high into the far side's reset, which takes the same pin"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "outside pins, each synchronized in its own domain by u_core_reset and u_ring_reset"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode takes both resets past their synchronizers, and the tester drives them on scan_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_head*u_req_fifo*wr_gray*", "u_ring_head*u_rsp_fifo*wr_gray*"]
+reason = "Gray write pointers of the ring head's FIFOs, of which one bit changes a write"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_head*u_req_fifo*storage*", "u_ring_head*u_rsp_fifo*storage*"]
+reason = "FIFO words, written before the Gray pointer that covers them moves and read only behind the synchronized pointer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_head*core_want*", "u_ring_head*core_state*", "u_ring_head*ring_state*"]
+reason = "the reset round between the ring and core sides of the ring head, each level held until the other side answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_start"]
+reason = "outside pin, whose rising edge is taken after u_test.u_start_sync"
+
+[[crossing]]
+scheme = "static"
+from = ["node_id"]
+reason = "the cluster's ring address, tied on the die"
+
+# Power at the sustained workload, fed at the bumps. Each feed point lies
+# on the bump's own rail's M9 strap inside its 20 um pad, as written by
+# flow/cluster/bump_map.py from the floorplan.
+[power]
+workload = "test=workload"
+
+[power.sources]
+VDD = [
+  ["M9", 20.000, 17.000],
+  ["M9", 20.000, 25.000],
+  ["M9", 20.000, 33.000],
+  ["M9", 20.000, 117.000],
+  ["M9", 20.000, 125.000],
+  ["M9", 70.000, 67.000],
+  ["M9", 70.000, 75.000],
+  ["M9", 70.000, 83.000],
+  ["M9", 120.000, 17.000],
+  ["M9", 120.000, 25.000],
+  ["M9", 120.000, 33.000],
+  ["M9", 120.000, 117.000],
+  ["M9", 120.000, 125.000],
+  ["M9", 170.000, 67.000],
+  ["M9", 170.000, 75.000],
+  ["M9", 170.000, 83.000],
+  ["M9", 220.000, 17.000],
+  ["M9", 220.000, 25.000],
+  ["M9", 220.000, 33.000],
+  ["M9", 220.000, 117.000],
+  ["M9", 220.000, 125.000],
+  ["M9", 270.000, 67.000],
+  ["M9", 270.000, 75.000],
+  ["M9", 270.000, 83.000],
+  ["M9", 320.000, 17.000],
+  ["M9", 320.000, 25.000],
+  ["M9", 320.000, 33.000],
+  ["M9", 320.000, 117.000],
+  ["M9", 320.000, 125.000],
+  ["M9", 370.000, 67.000],
+  ["M9", 370.000, 75.000],
+  ["M9", 370.000, 83.000],
+  ["M9", 420.000, 17.000],
+  ["M9", 420.000, 25.000],
+  ["M9", 420.000, 33.000],
+  ["M9", 420.000, 117.000],
+  ["M9", 420.000, 125.000],
+  ["M9", 470.000, 67.000],
+  ["M9", 470.000, 75.000],
+  ["M9", 470.000, 83.000],
+  ["M9", 520.000, 17.000],
+  ["M9", 520.000, 25.000],
+  ["M9", 520.000, 33.000],
+  ["M9", 520.000, 117.000],
+  ["M9", 520.000, 125.000],
+  ["M9", 570.000, 67.000],
+  ["M9", 570.000, 75.000],
+  ["M9", 570.000, 83.000],
+  ["M9", 620.000, 17.000],
+  ["M9", 620.000, 25.000],
+  ["M9", 620.000, 33.000],
+  ["M9", 620.000, 117.000],
+  ["M9", 620.000, 125.000],
+  ["M9", 670.000, 67.000],
+  ["M9", 670.000, 75.000],
+  ["M9", 670.000, 83.000],
+  ["M9", 720.000, 17.000],
+  ["M9", 720.000, 25.000],
+  ["M9", 720.000, 33.000],
+  ["M9", 720.000, 117.000],
+  ["M9", 720.000, 125.000],
+  ["M9", 770.000, 67.000],
+  ["M9", 770.000, 75.000],
+  ["M9", 770.000, 83.000],
+  ["M9", 820.000, 17.000],
+  ["M9", 820.000, 25.000],
+  ["M9", 820.000, 33.000],
+  ["M9", 820.000, 117.000],
+  ["M9", 820.000, 125.000],
+  ["M9", 870.000, 67.000],
+  ["M9", 870.000, 75.000],
+  ["M9", 870.000, 83.000],
+  ["M9", 920.000, 17.000],
+  ["M9", 920.000, 25.000],
+  ["M9", 920.000, 33.000],
+  ["M9", 920.000, 117.000],
+  ["M9", 920.000, 125.000],
+  ["M9", 970.000, 67.000],
+  ["M9", 970.000, 75.000],
+  ["M9", 970.000, 83.000],
+]
+VSS = [
+  ["M9", 30.000, 67.000],
+  ["M9", 30.000, 75.000],
+  ["M9", 30.000, 83.000],
+  ["M9", 80.000, 17.000],
+  ["M9", 80.000, 25.000],
+  ["M9", 80.000, 33.000],
+  ["M9", 80.000, 117.000],
+  ["M9", 80.000, 125.000],
+  ["M9", 80.000, 133.000],
+  ["M9", 130.000, 67.000],
+  ["M9", 130.000, 75.000],
+  ["M9", 130.000, 83.000],
+  ["M9", 180.000, 17.000],
+  ["M9", 180.000, 25.000],
+  ["M9", 180.000, 33.000],
+  ["M9", 180.000, 117.000],
+  ["M9", 180.000, 125.000],
+  ["M9", 180.000, 133.000],
+  ["M9", 230.000, 67.000],
+  ["M9", 230.000, 75.000],
+  ["M9", 230.000, 83.000],
+  ["M9", 280.000, 17.000],
+  ["M9", 280.000, 25.000],
+  ["M9", 280.000, 33.000],
+  ["M9", 280.000, 117.000],
+  ["M9", 280.000, 125.000],
+  ["M9", 280.000, 133.000],
+  ["M9", 330.000, 67.000],
+  ["M9", 330.000, 75.000],
+  ["M9", 330.000, 83.000],
+  ["M9", 380.000, 17.000],
+  ["M9", 380.000, 25.000],
+  ["M9", 380.000, 33.000],
+  ["M9", 380.000, 117.000],
+  ["M9", 380.000, 125.000],
+  ["M9", 380.000, 133.000],
+  ["M9", 430.000, 67.000],
+  ["M9", 430.000, 75.000],
+  ["M9", 430.000, 83.000],
+  ["M9", 480.000, 17.000],
+  ["M9", 480.000, 25.000],
+  ["M9", 480.000, 33.000],
+  ["M9", 480.000, 117.000],
+  ["M9", 480.000, 125.000],
+  ["M9", 480.000, 133.000],
+  ["M9", 530.000, 67.000],
+  ["M9", 530.000, 75.000],
+  ["M9", 530.000, 83.000],
+  ["M9", 580.000, 17.000],
+  ["M9", 580.000, 25.000],
+  ["M9", 580.000, 33.000],
+  ["M9", 580.000, 117.000],
+  ["M9", 580.000, 125.000],
+  ["M9", 580.000, 133.000],
+  ["M9", 630.000, 67.000],
+  ["M9", 630.000, 75.000],
+  ["M9", 630.000, 83.000],
+  ["M9", 680.000, 17.000],
+  ["M9", 680.000, 25.000],
+  ["M9", 680.000, 33.000],
+  ["M9", 680.000, 117.000],
+  ["M9", 680.000, 125.000],
+  ["M9", 680.000, 133.000],
+  ["M9", 730.000, 67.000],
+  ["M9", 730.000, 75.000],
+  ["M9", 730.000, 83.000],
+  ["M9", 780.000, 17.000],
+  ["M9", 780.000, 25.000],
+  ["M9", 780.000, 33.000],
+  ["M9", 780.000, 117.000],
+  ["M9", 780.000, 125.000],
+  ["M9", 780.000, 133.000],
+  ["M9", 830.000, 67.000],
+  ["M9", 830.000, 75.000],
+  ["M9", 830.000, 83.000],
+  ["M9", 880.000, 17.000],
+  ["M9", 880.000, 25.000],
+  ["M9", 880.000, 33.000],
+  ["M9", 880.000, 117.000],
+  ["M9", 880.000, 125.000],
+  ["M9", 880.000, 133.000],
+  ["M9", 930.000, 67.000],
+  ["M9", 930.000, 75.000],
+  ["M9", 930.000, 83.000],
+  ["M9", 980.000, 17.000],
+  ["M9", 980.000, 25.000],
+  ["M9", 980.000, 33.000],
+  ["M9", 980.000, 117.000],
+  ["M9", 980.000, 125.000],
+  ["M9", 980.000, 133.000],
+]
