@@ -113,10 +113,10 @@ module tdma_staging (
   // Write the beat and mark it landed (E3)
   assign land_sram = land_valid && !land_buffer;
 
-  // Registered line issue
+  // Registered line issue, keeping the index of the line's last byte
   logic         issue_valid;
   logic [6:0]   issue_tag;
-  logic [6:0]   issue_bytes;
+  logic [5:0]   issue_final;
   logic         issue_nofetch;
   logic         issue_last;
 
@@ -130,7 +130,7 @@ module tdma_staging (
 
   always_ff @(posedge clk) begin
     issue_tag <= line_tag;
-    issue_bytes <= line_bytes;
+    issue_final <= 6'(line_bytes - 7'd1);
     issue_nofetch <= line_nofetch;
     issue_last <= line_last;
   end
@@ -139,7 +139,7 @@ module tdma_staging (
   logic         look_fresh;
   logic         look_done;
   logic         look_blank;
-  logic [6:0]   look_bytes;
+  logic [5:0]   look_final;
   logic         look_last;
   logic         look_hit;
   logic [EW-1:0] look_entry;
@@ -151,7 +151,7 @@ module tdma_staging (
   logic         line_buffer;
   logic         line_hit;
   logic [EW-1:0] line_entry;
-  logic [6:0]   line_bytes_read;
+  logic [5:0]   line_final;
   logic         line_blank;
   logic         line_end_tile;
 
@@ -171,7 +171,7 @@ module tdma_staging (
     .test_mode     (test_mode),
     .issue_valid   (issue_valid),
     .issue_tag     (issue_tag),
-    .issue_bytes   (issue_bytes),
+    .issue_final   (issue_final),
     .issue_nofetch (issue_nofetch),
     .issue_last    (issue_last),
     .mark_valid    (land_valid),
@@ -182,7 +182,7 @@ module tdma_staging (
     .head_take     (take),
     .look_done     (look_done),
     .look_blank    (look_blank),
-    .look_bytes    (look_bytes),
+    .look_final    (look_final),
     .look_last     (look_last)
   );
 
@@ -247,7 +247,7 @@ module tdma_staging (
       line_buffer <= !look_blank && look_hit;
       line_hit <= look_hit;
       line_entry <= look_entry;
-      line_bytes_read <= look_bytes;
+      line_final <= look_final;
       line_blank <= look_blank;
       line_end_tile <= look_last;
     end
@@ -328,7 +328,7 @@ module tdma_staging (
     .sram_data   (sram_rdata),
     .buffer_data (buffer_data),
     .fill_beat   (fill_beat),
-    .fill_bytes  (line_bytes_read),
+    .fill_final  (line_final),
     .fill_blank  (line_blank),
     .fill_last   (line_end_tile),
     .sp_valid    (sp_valid),
@@ -371,6 +371,10 @@ module tdma_staging (
   assign stg_retired = line_sent;
   assign stg_tile_done = tile_sent;
   assign stg_tile_error = tile_sent && error_seen;
+
+  // Check that line issue keeps to the room it was given
+  a_line_room: assert property (@(posedge clk) disable iff (!rst_n) line_valid |-> stg_room)
+    else $error("staging: line of tag %0d issued without room", line_tag);
 
   // Check that every beat taken at the input is written and marked within
   // four cycles. A beat dropped on the way fails the same check.

@@ -6,7 +6,7 @@ module tdma_stg_lines (
 
   input  logic       issue_valid,
   input  logic [6:0] issue_tag,
-  input  logic [6:0] issue_bytes,
+  input  logic [5:0] issue_final,
   input  logic       issue_nofetch,
   input  logic       issue_last,
 
@@ -19,20 +19,20 @@ module tdma_stg_lines (
   input  logic       head_take,
   output logic       look_done,
   output logic       look_blank,
-  output logic [6:0] look_bytes,
+  output logic [5:0] look_final,
   output logic       look_last
 );
 
   logic [127:0] done;
   logic [127:0] blank;
-  logic [7:0]   info [128];
+  logic [6:0]   info [128];
 
   for (genvar t = 0; t < 128; t++) begin : g_line
     logic issue_hit;
     logic mark_hit;
     logic take_hit;
     logic info_clk;
-    logic [7:0] info_entry;
+    logic [6:0] info_entry;
 
     assign issue_hit = issue_valid && issue_tag == 7'(t);
     assign mark_hit = mark_valid && mark_tag == 7'(t);
@@ -60,7 +60,7 @@ module tdma_stg_lines (
       end
     end
 
-    // Keep byte count and tile end, loaded once per line
+    // Keep the last byte and tile end, loaded once per line
     tdma_clock_gate u_info_gate (
       .clk         (clk),
       .enable      (issue_hit),
@@ -69,7 +69,7 @@ module tdma_stg_lines (
     );
 
     always_ff @(posedge info_clk) begin
-      info_entry <= {issue_last, issue_bytes};
+      info_entry <= {issue_last, issue_final};
     end
 
     assign info[t] = info_entry;
@@ -86,7 +86,7 @@ module tdma_stg_lines (
 
   always_ff @(posedge clk) begin
     look_blank <= blank[head_tag];
-    {look_last, look_bytes} <= info[head_tag];
+    {look_last, look_final} <= info[head_tag];
   end
 
 endmodule

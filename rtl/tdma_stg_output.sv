@@ -13,7 +13,7 @@ module tdma_stg_output (
   input  logic [255:0] sram_data,
   input  logic [255:0] buffer_data,
   input  logic         fill_beat,
-  input  logic [6:0]   fill_bytes,
+  input  logic [5:0]   fill_final,
   input  logic         fill_blank,
   input  logic         fill_last,
 
@@ -70,7 +70,7 @@ module tdma_stg_output (
   // Form the strobes of the beat being read
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      fill_strb[i] = !fill_blank && 7'({fill_beat, 5'(i)}) < fill_bytes;
+      fill_strb[i] = !fill_blank && {fill_beat, 5'(i)} <= fill_final;
     end
   end
 
