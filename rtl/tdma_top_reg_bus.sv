@@ -1,0 +1,196 @@
+// Core register bus
+module tdma_top_reg_bus (
+  input  logic              clk,
+  input  logic              rst_n,
+
+  // Ring head: write, word address, data in; error, read data out
+  input  logic              core_run,
+  input  logic              req_valid,
+  input  logic [46:0]       req_data,
+  output logic              req_pop,
+  output logic              rsp_push,
+  output logic [32:0]       rsp_data,
+  output logic              bus_busy,
+
+  // Channels
+  output logic [7:0]        chan_req_valid,
+  output logic [7:0]        chan_req_write,
+  output logic [7:0][11:2]  chan_req_addr,
+  output logic [7:0][31:0]  chan_req_wdata,
+  input  logic [7:0]        chan_rsp_valid,
+  input  logic [7:0]        chan_rsp_err,
+  input  logic [7:0][31:0]  chan_rsp_rdata,
+
+  // Top registers
+  input  logic              hold_channels,
+  input  logic              event_valid,
+  input  logic [7:0]        event_seq,
+  input  logic [1:0]        event_kind,
+  input  logic [2:0]        event_chan,
+  input  logic [5:0]        event_desc,
+  input  logic [47:0]       event_va,
+  output logic              event_pop,
+  output logic [7:0]        event_pop_seq,
+  input  logic              bist_done,
+  input  logic              bist_fail,
+  input  logic              bist_running,
+  input  logic [23:0]       bist_failed
+);
+
+  localparam logic [31:0] ID_VALUE = 32'h7D4A_0100;
+
+  logic        req_write;
+  logic [3:0]  req_target;
+  logic [9:0]  req_offset;
+  logic [31:0] req_wdata;
+  logic        to_channel;
+  logic        to_top;
+  logic        issue;
+  logic        waiting;
+  logic        waiting_write;
+  logic [7:0]  stage_valid;
+  logic [7:0][2:0] stage_target;
+  logic [8:0]  rsp_chain_valid;
+  logic [8:0]  rsp_chain_err;
+  logic [8:0][31:0] rsp_chain_rdata;
+  logic        top_err;
+  logic [31:0] top_rdata;
+
+  // Decode the oldest request
+  assign {req_write, req_target, req_offset} = req_data[46:32];
+  assign req_wdata = req_data[31:0];
+  assign to_channel = !req_target[3];
+  assign to_top = req_target == 4'd8;
+
+  // Take one access at a time; channel accesses wait while BIST is starting
+  assign issue = req_valid && !waiting && !(to_channel && hold_channels);
+  assign req_pop = issue;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting <= 1'b0;
+    end else if (issue && to_channel) begin
+      waiting <= 1'b1;
+    end else if (rsp_chain_valid[0]) begin
+      waiting <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      waiting_write <= req_write;
+    end
+  end
+
+  assign bus_busy = waiting || rsp_push;
+
+  // Request pipeline eastward along the channels
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+      chan_req_valid <= '0;
+    end else begin
+      stage_valid <= {stage_valid[6:0], issue && to_channel};
+      chan_req_valid[0] <= issue && to_channel && req_target[2:0] == 3'd0;
+      for (int c = 1; c < 8; c++) begin
+        chan_req_valid[c] <= stage_valid[c-1] && stage_target[c-1] == 3'(c);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_target <= {stage_target[6:0], req_target[2:0]};
+    chan_req_write <= {chan_req_write[6:0], req_write};
+    chan_req_addr <= {chan_req_addr[6:0], req_offset};
+    chan_req_wdata <= {chan_req_wdata[6:0], req_wdata};
+  end
+
+  // Response pipeline westward; only the addressed channel answers
+  assign rsp_chain_valid[8] = 1'b0;
+  assign rsp_chain_err[8] = 1'b0;
+  assign rsp_chain_rdata[8] = '0;
+
+  for (genvar c = 0; c < 8; c++) begin : g_rsp
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        rsp_chain_valid[c] <= 1'b0;
+      end else begin
+        rsp_chain_valid[c] <= chan_rsp_valid[c] || rsp_chain_valid[c+1];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      rsp_chain_err[c] <= chan_rsp_valid[c] ? chan_rsp_err[c] : rsp_chain_err[c+1];
+      rsp_chain_rdata[c] <= chan_rsp_valid[c] ? chan_rsp_rdata[c] : rsp_chain_rdata[c+1];
+    end
+  end
+
+  // Top registers
+  always_comb begin
+    top_err = 1'b0;
+    top_rdata = '0;
+    event_pop = 1'b0;
+    case (req_offset)
+      10'd0: begin
+        top_err = req_write;
+        top_rdata = ID_VALUE;
+      end
+      10'd1: begin
+        top_err = req_write;
+        if (event_valid) begin
+          top_rdata = {1'b1, 7'd0, event_seq, 2'd0, event_kind, 1'b0, event_chan, 2'd0, event_desc};
+        end
+      end
+      10'd2: begin
+        top_err = req_write;
+        if (event_valid) begin
+          top_rdata = event_va[31:0];
+        end
+      end
+      10'd3: begin
+        top_err = req_write;
+        if (event_valid) begin
+          top_rdata = {16'd0, event_va[47:32]};
+        end
+      end
+      10'd4: begin
+        event_pop = issue && to_top && req_write;
+      end
+      10'd5: begin
+        top_err = req_write;
+        top_rdata = {bist_failed, 5'd0, bist_running, bist_fail, bist_done};
+      end
+      default: begin
+        top_err = 1'b1;
+      end
+    endcase
+  end
+
+  assign event_pop_seq = req_wdata[7:0];
+
+  // Register every response for the ring head
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsp_push <= 1'b0;
+    end else begin
+      rsp_push <= (issue && !to_channel) || rsp_chain_valid[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rsp_chain_valid[0]) begin
+      rsp_data <= {rsp_chain_err[0], rsp_chain_err[0] || waiting_write ? 32'd0 : rsp_chain_rdata[0]};
+    end else if (to_top) begin
+      rsp_data <= {top_err, top_err || req_write ? 32'd0 : top_rdata};
+    end else begin
+      rsp_data <= {1'b1, 32'd0};
+    end
+  end
+
+  // Bus rules
+  assert property (@(posedge clk) disable iff (!rst_n) chan_req_valid != '0 |-> $onehot(chan_req_valid))
+    else $error("register bus: two channels addressed at once");
+  assert property (@(posedge clk) disable iff (!rst_n) req_pop |-> core_run)
+    else $error("register bus: request taken while the core side is frozen");
+
+endmodule
