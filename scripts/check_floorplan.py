@@ -8,7 +8,7 @@ import sys
 import tomllib
 from pathlib import Path
 
-from layout_files import ROTATED, ReadError, edge_of, pin_side, placed_box, read_def, read_lef, read_sites, turned_side
+from layout_files import ROTATED, ReadError, edge_of, netlist_cells, pin_side, placed_box, read_def, read_lef, read_sites, turned_side
 
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 SCAN_FLOP = re.compile(r"^SDF")
@@ -66,26 +66,41 @@ def check_settings(findings, targets, settings):
             findings.item(f"settings/{key}", False, "no rule for this key")
 
 
-def check_utilization(findings, targets, design, lef):
+def macro_boxes(design, lef):
+    return [placed_box(component, lef[component.master]) for component in design.components.values()
+            if lef[component.master].kind.startswith("BLOCK")]
+
+
+def check_utilization(findings, targets, design, lef, netlist=None):
+    """The share of the core that the synthesized netlist fills, which sized the floorplan; the placed share is printed."""
     if "utilization_pct" not in targets:
         return
-    core = design.core()
+    core = design.core(macro_boxes(design, lef))
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    cells = macros = 0.0
+    placed = macros = 0.0
     for component in design.components.values():
-        master = lef.get(component.master)
-        if master is None:
-            raise ReadError(f"{component.master} of {component.name} is in no LEF given")
+        master = lef[component.master]
         area = master.width * master.height
         if master.kind.startswith("BLOCK"):
             macros += area
         elif not re.match(r"(FILLER|DECAP)", component.master):
-            cells += area
+            placed += area
+    print(f"floorplan: placed cells and taps fill {100.0 * (placed + macros) / core_area:.1f}% of the core")
+    if netlist is None:
+        findings.item("utilization", False, "the synthesized netlist, which sized the floorplan, was not given")
+        return
+    cells = 0.0
+    for module in netlist_cells(netlist).values():
+        for cell in module.values():
+            if cell in lef and not lef[cell].kind.startswith("BLOCK"):
+                cells += lef[cell].width * lef[cell].height
+            elif cell not in lef and not cell.startswith("tdma_"):
+                raise ReadError(f"{cell} of {netlist} is in no LEF given")
     share = 100.0 * (cells + macros) / core_area
     tolerance = targets.get("utilization_tolerance_pct", 1.0)
     good = abs(share - targets["utilization_pct"]) <= tolerance
-    findings.item("utilization", good, f"{share:.1f}% of a {core_area:.0f} um2 core ({cells:.0f} um2 cells, {macros:.0f} um2 macros), "
-                  f"target {targets['utilization_pct']:g} +- {tolerance:g}")
+    findings.item("utilization", good, f"{share:.1f}% of a {core_area:.0f} um2 core at the start ({cells:.0f} um2 synthesized cells, "
+                  f"{macros:.0f} um2 macros), target {targets['utilization_pct']:g} +- {tolerance:g}")
 
 
 def check_pins(findings, targets, design, lef):
@@ -143,7 +158,7 @@ def check_macros(findings, targets, design, lef):
     rules = targets.get("macros")
     if not rules:
         return
-    core = design.core()
+    core = design.core(macro_boxes(design, lef))
     slack = rules.get("flush_um", 0.5)
     placed = [component for component in design.components.values() if lef[component.master].kind.startswith("BLOCK")]
     if len(placed) != rules["count"]:
@@ -184,7 +199,7 @@ def check_channels(findings, targets, design, lef):
     rules = targets.get("channels")
     if not rules:
         return
-    core = design.core()
+    core = design.core(macro_boxes(design, lef))
     blocks = sorted((component for component in design.components.values() if fnmatch.fnmatchcase(component.name, rules["instances"])),
                     key=lambda component: component.x)
     if len(blocks) != rules["count"]:
@@ -294,7 +309,8 @@ def check_scan(findings, targets, design):
                     broken.append(f"{instance}/{out_pin} drives nothing")
                     break
             elif ports_next:
-                end = ports_next[0][1]
+                outs = [pin for _, pin in ports_next if pin.startswith("scan_out")]
+                end = outs[0] if outs else ports_next[0][1]
                 break
             else:
                 broken.append(f"chain {index} stops after {length} flops")
@@ -320,6 +336,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then cells and macros")
     parser.add_argument("--settings", nargs="*", default=[], help="make includes or Tcl files of the flow's settings")
+    parser.add_argument("--netlist", help="the synthesized netlist that sized the floorplan")
     parser.add_argument("--targets", default=str(Path(__file__).with_name("floorplan_targets.toml")))
     parser.add_argument("--skip", nargs="*", default=[], help="groups left out, such as scan before the chains are stitched")
     args = parser.parse_args()
@@ -343,7 +360,7 @@ def main():
             raise ReadError(f"masters in no LEF given: {', '.join(missing[:5])}")
         print(f"floorplan: {design.name}, {len(design.components)} instances, {len(design.pins)} pins, {len(design.nets)} nets")
         groups = [("settings", lambda: check_settings(findings, targets, read_settings(args.settings))),
-                  ("utilization", lambda: check_utilization(findings, targets, design, lef)),
+                  ("utilization", lambda: check_utilization(findings, targets, design, lef, args.netlist)),
                   ("pins", lambda: check_pins(findings, targets, design, lef)),
                   ("macros", lambda: check_macros(findings, targets, design, lef)),
                   ("channels", lambda: check_channels(findings, targets, design, lef)),

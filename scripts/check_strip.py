@@ -13,6 +13,7 @@ from layout_files import ReadError, read_def, read_lef, read_sites
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--channel-def", required=True, help="the channel's floorplan or placed DEF")
+    parser.add_argument("--channel-netlist", required=True, help="the channel's synthesized netlist, which sized its floorplan")
     parser.add_argument("--cluster-def", required=True, help="the cluster's DEF, with the channels placed")
     parser.add_argument("--lef", nargs="+", required=True, help="technology and cell LEF, the SRAMs and the channel's abstract")
     parser.add_argument("--targets", default=str(Path(__file__).with_name("floorplan_targets.toml")))
@@ -34,7 +35,7 @@ def main():
             if missing:
                 raise ReadError(f"masters in no LEF given: {', '.join(missing[:5])}")
             if level == "channel":
-                check_utilization(findings, targets[level], design, lef)
+                check_utilization(findings, targets[level], design, lef, args.channel_netlist)
             else:
                 check_channels(findings, targets[level], design, lef)
     except (ReadError, KeyError, ValueError, OSError) as error:

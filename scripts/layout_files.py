@@ -151,11 +151,13 @@ class Design:
     nets: dict = field(default_factory=dict)  # name: [(instance or 'PIN', pin)]
     blockages: list = field(default_factory=list)  # (kind, x1, y1, x2, y2)
 
-    def core(self):
+    def core(self, macros=()):
+        """Bounding box of the rows and the given macro boxes, which rows are cut around."""
         if not self.rows:
             raise ReadError("the DEF has no ROW, so its core is unknown")
-        return (min(row[0] for row in self.rows), min(row[1] for row in self.rows),
-                max(row[2] for row in self.rows), max(row[3] for row in self.rows))
+        boxes = list(self.rows) + list(macros)
+        return (min(box[0] for box in boxes), min(box[1] for box in boxes),
+                max(box[2] for box in boxes), max(box[3] for box in boxes))
 
 
 def _numbers(words, count, where):
@@ -369,7 +371,7 @@ def netlist_cells(path):
             statement = statement.strip()
             if not statement or re.match(r"(input|output|inout|wire|reg|assign|supply[01]|tri|parameter|localparam)\b", statement):
                 continue
-            found = re.match(r"(\\\S+|\w+)\s*(?:#\s*\(.*?\)\s*)?(\\\S+|\w+)\s*(?:\[[^\]]*\]\s*)?\(", statement, flags=re.S)
+            found = re.match(r"(\\\S+|[\w$]+)\s*(?:#\s*\(.*?\)\s*)?(\\\S+|[\w$]+)\s*(?:\[[^\]]*\]\s*)?\(", statement, flags=re.S)
             if not found:
                 if re.match(r"\(", statement) or re.fullmatch(r"[\w\s,\[\]:]*\)?", statement):
                     continue

@@ -34,14 +34,14 @@ expect fail python3 scripts/check_slvt.py tests/cases/slvt_unknown.v --top tdma_
 
 # Floorplan and scan targets
 expect pass python3 scripts/check_floorplan.py channel --def tests/cases/floorplan_channel_good.def \
-    --lef $lefs --settings tests/cases/floorplan_channel_settings.tcl
+    --lef $lefs --settings tests/cases/floorplan_channel_settings.tcl --netlist tests/cases/floorplan_channel.v
 expect fail python3 scripts/check_floorplan.py channel --def tests/cases/floorplan_channel_bad.def \
-    --lef $lefs --settings tests/cases/floorplan_channel_settings.tcl
+    --lef $lefs --settings tests/cases/floorplan_channel_settings.tcl --netlist tests/cases/floorplan_channel.v
 
 # Channel utilization and widths of the top's channels
-expect pass python3 scripts/check_strip.py --channel-def tests/cases/floorplan_channel_good.def \
+expect pass python3 scripts/check_strip.py --channel-def tests/cases/floorplan_channel_good.def --channel-netlist tests/cases/floorplan_channel.v \
     --cluster-def tests/cases/strip_good.def --lef $lefs tests/cases/strip_channel.lef
-expect fail python3 scripts/check_strip.py --channel-def tests/cases/floorplan_channel_good.def \
+expect fail python3 scripts/check_strip.py --channel-def tests/cases/floorplan_channel_good.def --channel-netlist tests/cases/floorplan_channel.v \
     --cluster-def tests/cases/strip_wide.def --lef $lefs tests/cases/strip_channel.lef
 
 echo "selftest: $passed passed, $failed failed"
