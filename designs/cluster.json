@@ -21,7 +21,7 @@
   "clocks": [
     {"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
     {"port": "ring_clk", "period_ns": 5.0, "target_ns": 5.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [
