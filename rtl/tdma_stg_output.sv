@@ -187,6 +187,10 @@ module tdma_stg_output (
   assign sp_data = entry_data[0];
   assign sp_strb = entry_strb[0];
 
+  // Check that the room count never lets a read overwrite a waiting beat
+  a_read_kept: assert property (@(posedge clk) disable iff (!rst_n) fill_valid |-> !read_valid || read_move)
+    else $error("staging: retire read arrived with the read register held");
+
   // Report lines and tiles that left the port
   always_ff @(posedge clk) begin
     if (!rst_n) begin
