@@ -222,6 +222,18 @@ module tdma_staging (
   assign send = has_room && (first_go || second_go);
   assign read_sram = has_room && (line_open ? second_go && line_sram : first_go && head_sram);
 
+  // Blank every line of a tile from its first failed line in tag order, so
+  // the strobes don't depend on the order in which lines returned.
+  logic retire_blanking;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retire_blanking <= 1'b0;
+    end else if (take) begin
+      retire_blanking <= !look_last && (retire_blanking || look_blank);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_tag <= 7'd0;
@@ -248,7 +260,7 @@ module tdma_staging (
       line_hit <= look_hit;
       line_entry <= look_entry;
       line_final <= look_final;
-      line_blank <= look_blank;
+      line_blank <= look_blank || retire_blanking;
       line_end_tile <= look_last;
     end
   end
