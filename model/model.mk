@@ -4,7 +4,7 @@ MODEL_DIR ?= model
 MODEL_BUILD ?= build/model
 MODEL_THREADS ?= 4
 MODEL_TIMEOUT ?= 300
-MURPHI_MODELS := staging
+MURPHI_MODELS := staging messages
 
 .PHONY: model model-test
 .PRECIOUS: $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%.bin
