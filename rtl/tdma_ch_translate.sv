@@ -90,7 +90,6 @@ module tdma_ch_translate
   logic             rsp_fault;
   logic             inv;
   logic             inv_all_q;
-  logic [VPN_W-1:0] inv_vpn_q;
 
   logic             hit;
   logic [PPN_W-1:0] hit_ppn;
@@ -117,7 +116,6 @@ module tdma_ch_translate
     end
     if (inv_valid) begin
       inv_all_q <= inv_all;
-      inv_vpn_q <= inv_vpn;
     end
   end
 
@@ -156,8 +154,14 @@ module tdma_ch_translate
   assign start_lookup = (state == IDLE) && !discard && (translated != count);
   assign translate_done = (state == RESULT) && !discard && hit;
 
+  // Load the page to compare
+  // An invalidation takes the micro-TLB comparators for one cycle. Its page
+  // goes into the same register, which keeps a select out of the compare
+  // path, and any lookup that it overlaps is discarded.
   always_ff @(posedge clk) begin
-    if (start_lookup) begin
+    if (inv_valid) begin
+      lookup_vpn <= inv_vpn;
+    end else if (start_lookup) begin
       lookup_vpn <= slot_va[next][47:12];
     end
   end
@@ -263,8 +267,7 @@ module tdma_ch_translate
     .fill_ppn   (rsp_ppn),
     .fill_huge  (rsp_huge),
     .inv        (inv),
-    .inv_all    (inv_all_q),
-    .inv_vpn    (inv_vpn_q)
+    .inv_all    (inv_all_q)
   );
 
   // Fault handshake

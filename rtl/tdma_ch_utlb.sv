@@ -19,8 +19,7 @@ module tdma_ch_utlb
   input  logic             fill_huge,
 
   input  logic             inv,
-  input  logic             inv_all,
-  input  logic [VPN_W-1:0] inv_vpn
+  input  logic             inv_all
 );
 
   localparam int INDEX_W = $clog2(ENTRIES);
@@ -29,16 +28,10 @@ module tdma_ch_utlb
   logic [PPN_W-1:0]   masked_ppn [ENTRIES];
   logic [ENTRIES-1:0] masked_huge;
   logic [INDEX_W-1:0] victim;
-  logic [VPN_W-1:0]   compare_vpn;
   logic [ENTRIES-1:0] match;
   logic [PPN_W-1:0]   select_ppn;
   logic               select_huge;
   logic               fill_removed;
-
-  // Share the comparators
-  // An invalidation borrows the lookup comparators for its cycle. The
-  // translate unit discards any lookup that overlaps it.
-  assign compare_vpn = inv ? inv_vpn : lookup_vpn;
 
   // Select the hit
   always_comb begin
@@ -64,8 +57,9 @@ module tdma_ch_utlb
   end
 
   // Remove a fill that the same cycle's invalidation names
+  // During an invalidation lookup_vpn holds the invalidated page.
   assign fill_removed = inv_all
-                        || ((fill_vpn[35:9] == inv_vpn[35:9]) && (fill_huge || fill_vpn[8:0] == inv_vpn[8:0]));
+                        || ((fill_vpn[35:9] == lookup_vpn[35:9]) && (fill_huge || fill_vpn[8:0] == lookup_vpn[8:0]));
 
   // Valid bits
   always_ff @(posedge clk) begin
@@ -109,7 +103,7 @@ module tdma_ch_utlb
     end
 
     // Compare the page
-    assign match[i] = valid[i] && (vpn[35:9] == compare_vpn[35:9]) && (huge || vpn[8:0] == compare_vpn[8:0]);
+    assign match[i] = valid[i] && (vpn[35:9] == lookup_vpn[35:9]) && (huge || vpn[8:0] == lookup_vpn[8:0]);
     assign masked_ppn[i] = {PPN_W{match[i]}} & ppn;
     assign masked_huge[i] = match[i] && huge;
   end
