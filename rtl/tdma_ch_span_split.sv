@@ -27,7 +27,8 @@ module tdma_ch_span_split (
   logic        push;
 
   // Cut the span at the row end or the 4 KB boundary
-  assign page_room = 7'd64 - {1'b0, va[11:6]};
+  // The lines left in the page are kept in a register of their own, so the
+  // subtraction stays off the path from here into the cursor's step.
   assign fits = (lines_left <= {4'b0, page_room});
 
   assign span_valid = busy;
@@ -52,10 +53,12 @@ module tdma_ch_span_split (
   always_ff @(posedge clk) begin
     if (row_take) begin
       va <= row_va;
+      page_room <= 7'd64 - {1'b0, row_va[11:6]};
       lines_left <= {1'b0, len0} + 1'b1;
       tile_last_row <= row_last;
     end else if (push && !fits) begin
       va <= {va[47:12] + 1'b1, 6'b0};
+      page_room <= 7'd64;
       lines_left <= lines_left - {4'b0, page_room};
     end
   end
