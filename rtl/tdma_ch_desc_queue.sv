@@ -40,7 +40,7 @@ module tdma_ch_desc_queue
   // A push takes the SRAM port first, so the read waits a cycle.
   assign read = !active && (count != '0) && !push && !bist_run;
 
-  // Pointers and count
+  // Move the pointers and count
   always_ff @(posedge clk) begin
     if (!rst_n || bist_run) begin
       head <= '0;

@@ -45,7 +45,7 @@ module tdma_ch_events
     end
   end
 
-  // Event register
+  // Load and hold the event
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ev_valid <= 1'b0;

@@ -79,7 +79,7 @@ module tdma_ch_line_issue
     end
   end
 
-  // Line request and staging handshake
+  // Drive the request and the staging
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ar_valid <= 1'b0;

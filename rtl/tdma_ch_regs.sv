@@ -66,7 +66,7 @@ module tdma_ch_regs
   assign desc_access = (offset[9:3] == '0);
   assign desc_write = request && write && desc_access;
 
-  // Descriptor assembly words
+  // Assemble the descriptor
   // Each word has its own clock gate because the words load only on their
   // own writes. Reset is part of the enable so that reset reaches the words.
   for (genvar w = 0; w < 8; w++) begin : g_word

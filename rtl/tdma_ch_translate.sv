@@ -119,7 +119,7 @@ module tdma_ch_translate
     end
   end
 
-  // Span slots
+  // Store the spans
   assign span_ready = (count != 3'(SLOTS));
   assign push = span_valid && span_ready;
   assign next = head + translated[1:0];
@@ -270,7 +270,7 @@ module tdma_ch_translate
     .inv_all    (inv_all_q)
   );
 
-  // Fault handshake
+  // Post faults
   assign fault_stop = (state == FAULT) || (state == STOPPED);
   assign fault_post = (state == FAULT);
 
@@ -286,7 +286,7 @@ module tdma_ch_translate
   end
   assign fault_waiting = (state == STOPPED);
 
-  // Invalidation
+  // Wait out an invalidation
   // The channel stops issuing in the cycle after inv_valid. The last line
   // issued before that can take three cycles to show in stg_empty, so the
   // wait for stg_empty starts only after that settle time.

@@ -61,7 +61,7 @@ module tdma_ch_utlb
   assign fill_removed = inv_all
                         || ((fill_vpn[35:9] == lookup_vpn[35:9]) && (fill_huge || fill_vpn[8:0] == lookup_vpn[8:0]));
 
-  // Valid bits
+  // Set and clear the valid bits
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= '0;
@@ -80,7 +80,7 @@ module tdma_ch_utlb
     end
   end
 
-  // Entries
+  // Store the entries
   // Each entry loads only on its own fill, so it has its own clock gate.
   // The entry fields hold no reset because the valid bit guards them.
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry

@@ -139,7 +139,7 @@ module tdma_channel
   logic              unused_inputs;
   logic              unused_desc;
 
-  // Scan chains are stitched in the layout
+  // Leave the scan chains to the layout
   assign scan_out = '0;
   assign unused_inputs = ^{scan_en, scan_in};
 
@@ -350,7 +350,7 @@ module tdma_channel
     .ev_va        (ev_va)
   );
 
-  // Idle state for the BIST start
+  // Report idle for the BIST start
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       idle <= 1'b0;

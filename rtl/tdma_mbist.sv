@@ -45,7 +45,7 @@ module tdma_mbist #(
 
   assign start = run && !run_q;
 
-  // March sequence
+  // Step through the march
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       run_q <= 1'b0;
