@@ -40,7 +40,8 @@ module tdma_tb_memory
   bit read_once = 0;
 
   line_t pending [$];
-  bit outstanding [logic [8:0]];
+  longint outstanding [logic [8:0]];
+  longint longest_return = 0;
   bit lines_read [logic [41:0]];
   longint cycle = 0;
   int reset_cycles = 0;
@@ -134,7 +135,7 @@ module tdma_tb_memory
           fail($sformatf("port %0d: line %h read twice", port_index, araddr));
         end
         lines_read[araddr[47:6]] = 1;
-        outstanding[arid] = 1;
+        outstanding[arid] = cycle;
         ar_cycles[4 * port_index + int'(arid[8:7])].push_back(cycle);
         line.id = arid;
         line.address = araddr;
@@ -146,6 +147,9 @@ module tdma_tb_memory
 
       // Free the ID once its last beat is taken
       if (rvalid && rready && rlast) begin
+        if (cycle - outstanding[rid] > longest_return) begin
+          longest_return = cycle - outstanding[rid];
+        end
         outstanding.delete(rid);
       end
       arready <= ($urandom_range(99, 0) < arready_percent);

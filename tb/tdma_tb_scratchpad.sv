@@ -54,7 +54,10 @@ module tdma_tb_scratchpad
     end else begin
       strobe_ok = (seen_strb === strobe);
     end
-    if (!strobe_ok) begin
+    if (!strobe_ok && tile.first_error_line >= 0 && int'(line) >= tile.first_error_line) begin
+      fail($sformatf("channel %0d tile %0d line %0d beat %0d (va %h): strb %h, expected 0 from line %0d on after its read error",
+                     channel, tile.index, line, beat, va, seen_strb, tile.first_error_line));
+    end else if (!strobe_ok) begin
       fail($sformatf("channel %0d tile %0d line %0d beat %0d (va %h): strb %h, expected %h",
                      channel, tile.index, line, beat, va, seen_strb, strobe));
     end
