@@ -46,9 +46,9 @@ set_input_delay {*}$outside -max 260 [get_ports {rd_valid rd_tag* rd_last rd_err
 set_input_delay {*}$outside -min 0 [get_ports {rd_valid rd_tag* rd_last rd_err rd_data*}]
 
 # Scratchpad port, through the north channel to the cluster pins
-set_output_delay {*}$outside -max 530 [get_ports {sp_valid sp_data* sp_strb*}]
+set_output_delay {*}$outside -max 555 [get_ports {sp_valid sp_data* sp_strb*}]
 set_output_delay {*}$outside -min 0 [get_ports {sp_valid sp_data* sp_strb*}]
-set_input_delay {*}$outside -max 510 [get_ports sp_ready]
+set_input_delay {*}$outside -max 525 [get_ports sp_ready]
 set_input_delay {*}$outside -min 0 [get_ports sp_ready]
 
 # Translation chain and broadcast, north edge

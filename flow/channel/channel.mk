@@ -17,14 +17,15 @@ CHANNEL_FLOW := flow/common/grid.tcl flow/common/stage.tcl flow/channel/settings
 CHANNEL_FLOORPLAN_SCRIPTS := $(CHANNEL_FLOW) flow/channel/floorplan.tcl flow/channel/pins.tcl flow/channel/pdn.tcl flow/channel/scan_swap.tcl
 CHANNEL_PLACE_SCRIPTS := $(CHANNEL_FLOW) flow/channel/place.tcl flow/channel/scan_stitch.tcl flow/channel/checks.tcl
 
-ALL_TARGETS += views-channel equiv-channel
-.PHONY: synth-channel floorplan-channel place-channel views-channel equiv-channel synth-channel-sweep
+ALL_TARGETS += views-channel equiv-channel congestion-channel
+.PHONY: synth-channel floorplan-channel place-channel views-channel equiv-channel congestion-channel synth-channel-sweep
 
 synth-channel: $(CHANNEL)/synth/netlist.v
 floorplan-channel: $(CHANNEL)/floorplan/floorplan.odb
 place-channel: $(CHANNEL)/place/place.odb $(CHANNEL)/place/place.png
 views-channel: $(CHANNEL)/views/tdma_channel.lef
 equiv-channel: $(CHANNEL)/equiv/equiv.pass
+congestion-channel: $(CHANNEL)/congestion/congestion.rpt
 
 # File list
 $(CHANNEL)/rtl.f: FORCE
@@ -39,7 +40,8 @@ $(CHANNEL)/synth.key: $(CHANNEL)/rtl.f FORCE
 $(CHANNEL)/synth/netlist.v: SYNTH_PARAMS = UTLB_ENTRIES=$(UTLB_ENTRIES)
 $(CHANNEL)/synth/netlist.v: SYNTH_REF_REMOVE = scan_out
 $(CHANNEL)/synth/netlist.v: $(CHANNEL)/synth.key
-	$(call synth_run,$(CHANNEL_TOP),$(CHANNEL)/rtl.f,$(CHANNEL_SDC) $(CHANNEL_DRIVERS_SDC),$(CHANNEL)/synth,)
+	@echo "synthesis of $(CHANNEL_TOP) into $(@D)"
+	@$(call synth_run,$(CHANNEL_TOP),$(CHANNEL)/rtl.f,$(CHANNEL_SDC) $(CHANNEL_DRIVERS_SDC),$(CHANNEL)/synth,)
 
 # Cell count against the micro-TLB depth
 CHANNEL_SWEEP := 8 16 32
@@ -51,7 +53,8 @@ $(CHANNEL)/sweep/utlb%.key: $(CHANNEL)/rtl.f FORCE
 
 $(CHANNEL)/sweep/utlb%/netlist.v: SYNTH_PARAMS = UTLB_ENTRIES=$*
 $(CHANNEL)/sweep/utlb%/netlist.v: $(CHANNEL)/sweep/utlb%.key
-	$(call synth_run,$(CHANNEL_TOP),$(CHANNEL)/rtl.f,$(CHANNEL_SDC) $(CHANNEL_DRIVERS_SDC),$(CHANNEL)/sweep/utlb$*,)
+	@echo "synthesis of $(CHANNEL_TOP) into $(@D)"
+	@$(call synth_run,$(CHANNEL_TOP),$(CHANNEL)/rtl.f,$(CHANNEL_SDC) $(CHANNEL_DRIVERS_SDC),$(CHANNEL)/sweep/utlb$*,)
 
 # Floorplan, pins, power grid and scan flops
 $(CHANNEL)/floorplan.key: $(CHANNEL)/synth/netlist.v FORCE
@@ -62,7 +65,8 @@ $(CHANNEL)/floorplan/floorplan.odb: export CELL_AREA_REPORT = $(CHANNEL)/synth/a
 $(CHANNEL)/floorplan/floorplan.odb: export SDC_FILES = $(CHANNEL_SDC) $(CHANNEL_DRIVERS_SDC)
 $(CHANNEL)/floorplan/floorplan.odb: export OUT_DIR = $(CHANNEL)/floorplan
 $(CHANNEL)/floorplan/floorplan.odb: $(CHANNEL)/floorplan.key
-	$(call pnr_run,flow/channel/floorplan.tcl,$(CHANNEL)/floorplan/floorplan.log)
+	@echo "router stage $(notdir $(@D)) of the channel"
+	@$(call pnr_run,flow/channel/floorplan.tcl,$(CHANNEL)/floorplan/floorplan.log)
 
 # Global placement, scan chains, repair and checks
 $(CHANNEL)/place.key: $(CHANNEL)/floorplan/floorplan.odb FORCE
@@ -72,13 +76,25 @@ $(CHANNEL)/place/place.odb: export IN_DB = $(CHANNEL)/floorplan/floorplan.odb
 $(CHANNEL)/place/place.odb: export SDC_FILES = $(CHANNEL_SDC) $(CHANNEL_DRIVERS_SDC)
 $(CHANNEL)/place/place.odb: export OUT_DIR = $(CHANNEL)/place
 $(CHANNEL)/place/place.odb: $(CHANNEL)/place.key
-	$(call pnr_run,flow/channel/place.tcl,$(CHANNEL)/place/place.log)
+	@echo "router stage $(notdir $(@D)) of the channel"
+	@$(call pnr_run,flow/channel/place.tcl,$(CHANNEL)/place/place.log)
 
 # Picture of the placed channel, from its DEF
 $(CHANNEL)/place/place.png: export DEF_FILE = $(CHANNEL)/place/place.def
 $(CHANNEL)/place/place.png: export IMAGE = $(CHANNEL)/place/place.png
 $(CHANNEL)/place/place.png: $(CHANNEL)/place/place.odb flow/common/picture.py
-	$(call picture_run,flow/common/picture.py,$(CHANNEL)/place/picture.log)
+	@$(call picture_run,flow/common/picture.py,$(CHANNEL)/place/picture.log)
+
+# Global route of the placed channel, for its congestion only
+$(CHANNEL)/congestion.key: $(CHANNEL)/place/place.odb FORCE
+	@$(call content_key,$@,$(CHANNEL)/place/place.def flow/channel/congestion.tcl $(CHANNEL_FLOW),$(PNR_VERSION))
+
+$(CHANNEL)/congestion/congestion.rpt: export IN_DB = $(CHANNEL)/place/place.odb
+$(CHANNEL)/congestion/congestion.rpt: export OUT_DIR = $(CHANNEL)/congestion
+$(CHANNEL)/congestion/congestion.rpt: $(CHANNEL)/congestion.key
+	@echo "global route of the placed channel"
+	@$(call pnr_run,flow/channel/congestion.tcl,$(CHANNEL)/congestion/congestion.log)
+	@touch $@
 
 # Abstract and timing views, one corner a session, from the SDC without
 # the driving cells
@@ -90,7 +106,8 @@ $(CHANNEL)/views/tdma_channel.lef: export IN_DB = $(CHANNEL)/place/place.odb
 $(CHANNEL)/views/tdma_channel.lef: export SDC_FILES = $(CHANNEL_SDC)
 $(CHANNEL)/views/tdma_channel.lef: export OUT_DIR = $(CHANNEL)/views
 $(CHANNEL)/views/tdma_channel.lef: $(CHANNEL)/views.key
-	for corner in $(CHANNEL_CORNERS); do \
+	@for corner in $(CHANNEL_CORNERS); do \
+	  echo "timing view of the channel at the $$corner corner"; \
 	  export VIEW_CORNER=$$corner; $(call pnr_run,flow/channel/views.tcl,$(CHANNEL)/views/views-$$corner.log); \
 	done
 
@@ -99,6 +116,7 @@ $(CHANNEL)/equiv.key: $(CHANNEL)/place/place.odb FORCE
 	@$(call content_key,$@,$(CHANNEL)/place/place.v $(CHANNEL)/synth/ref.v tools/equiv_job.py tools/strip_ports.py,$(EQUIV_VERSION) $(EQUIV_BUDGET_S))
 
 $(CHANNEL)/equiv/equiv.pass: $(CHANNEL)/equiv.key
-	$(call equiv_job,$(CHANNEL_TOP),$(CHANNEL)/synth,$(CHANNEL)/place/place.v,$(CHANNEL)/equiv,clk,scan_en=0,scan_out)
-	$(call equiv_run,$(CHANNEL)/equiv/job.yaml,$(CHANNEL)/equiv)
+	@echo "equivalence of the placed channel with its RTL"
+	@$(call equiv_job,$(CHANNEL_TOP),$(CHANNEL)/synth,$(CHANNEL)/place/place.v,$(CHANNEL)/equiv,clk,scan_en=0,scan_out)
+	@$(call equiv_run,$(CHANNEL)/equiv/job.yaml,$(CHANNEL)/equiv)
 	touch $@

@@ -13,7 +13,7 @@ read_verilog [env_setting NETLIST]
 link_design tdma_channel
 read_constraints [env_setting SDC_FILES]
 
-# Size the core from the synthesized area
+# Size the core from the synthesized cell area and the macros' outlines
 set report [open [env_setting CELL_AREA_REPORT]]
 set areas [dict create]
 foreach line [split [read $report] "\n"] {
@@ -21,7 +21,14 @@ foreach line [split [read $report] "\n"] {
 }
 close $report
 set cell_area [dict get $areas std_cell_area_um2]
-set macro_area [dict get $areas macro_area_um2]
+
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set macro_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    set macro_area [expr {$macro_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+}
 
 foreach lib [[ord::get_db] getLibs] {
     set found [$lib findSite $site]

@@ -21,6 +21,7 @@ set pin_tracks_apart 2
 # Routing
 set signal_layers M2-M6
 set clock_layers M4-M6
+set routing_adjustment 0.25
 
 # Placement
 set place_density 0.70

@@ -1,0 +1,289 @@
+Implementation
+==============
+
+The channel partition ``tdma_channel`` is synthesized, floorplanned and
+placed once, and the top places its views eight times. This guide gives the
+flow that builds it, the floorplan and its numbers, the port budgets and
+the results of the latest placement. The tools behind each step, their
+versions and the make functions that call them are described in
+``tools/README.rst``.
+
+Flow
+----
+
+Every result is rebuilt from the committed files by ``make``, and each
+stage is redone only when the content of its inputs changes. Outputs go
+under ``build/channel/``.
+
+===================== ======================================= =========================================
+Target                Work                                    Outputs
+===================== ======================================= =========================================
+``synth-channel``     synthesis at the slow corner            ``synth/netlist.v``, ``cells.rpt``,
+                                                              ``area.rpt``, equivalence reference
+``floorplan-channel`` outline, macros, pins, taps, power      ``floorplan/floorplan.odb`` and ``.def``
+                      grid, scan flops
+``place-channel``     placement, scan chains, repair,         ``place/place.odb``, ``.def``, ``.v``,
+                      timing, checks, picture                 ``setup.rpt``, ``hold.rpt``, ``place.png``
+``congestion-channel`` global route of the placed channel     ``congestion/congestion.rpt``
+``views-channel``     abstract and one timing view a corner   ``views/tdma_channel.lef``,
+                                                              ``tdma_channel_{slow,typical,fast}.lib``
+``equiv-channel``     placed netlist against the RTL          ``equiv/equiv.log``
+``ci-flow``           ``place-channel`` then ``equiv-channel``
+===================== ======================================= =========================================
+
+The stage scripts are OpenROAD Tcl in ``flow/channel/``, and the settings
+of each stage are in ``flow/channel/settings.tcl``. Settings that the top
+must match, such as the M7 strap pitch, are in ``flow/common/grid.tcl``.
+
+The place stage fails on an unconstrained endpoint, on a constraint that
+matches no object, on a macro that lies outside the die, off the
+manufacturing grid, over another macro or turned by 90 degrees, and on a
+supply pin that is not on its net or a supply net that is not whole from
+the channel's pins. Each check has been seen to fail on a bad input
+(``runs/003-place-checks.rst``).
+
+Constraints
+-----------
+
+The SDC files are in ps and fF and are arranged by clock and interface.
+
+============================== ================================================
+File                           Contents
+============================== ================================================
+``channel_func.sdc``           ``clk`` at 1111 ps, port budgets, ``test_mode``
+                               and ``scan_en`` held at 0
+``channel_shift.sdc``          ``scan_clk`` at 10000 ps on the ``clk`` port,
+                               ``test_mode`` and ``scan_en`` held at 1
+``channel_drivers.sdc``        a BUFx4_ASAP7_75t_R driving every input
+============================== ================================================
+
+Both modes carry 33 ps of setup and 10 ps of hold uncertainty, 5% early
+and late derates on cells and nets, and 10% on the SRAMs, whose Liberty has
+a typical view only. Every output drives 5 fF. The driving cells stay in
+their own file because a timing view written with them counts the driver's
+delay into every arc. The flow and synthesis read both files, and the
+views are written from the functional file alone.
+
+Placement reads the functional SDC and then frees ``test_mode`` and
+``scan_en`` with a north-edge budget of 200 ps. The scan enable tree and
+the shift paths (QN to SI) are then timed and repaired for hold in the
+flow, although the functional mode holds them at 0.
+
+Port budgets
+~~~~~~~~~~~~
+
+A port budget is the time spent outside the channel, counted from the mean
+clock arrival at the channel's registers. Each figure is built from these
+slow-corner estimates: a top register's clock-to-output of 60 ps, its
+setup of 40 ps, 30 ps a gate, 25 ps a buffer and 0.3 ps/um of repeated
+wire on M4 and M5, with 50 ps allowed for the clock offset between a top
+register and the channel's mean, which is half of the 100 ps skew target
+of both levels.
+
+=============================== ====== ====== =========================================================
+Ports                           Dir    Budget Derivation
+=============================== ====== ====== =========================================================
+``rst_n``                       in     200    reset copy register in the south channel: 60 + 25 + 5
+                                              (15 um) + 50 = 140, rounded up for the copy's buffer
+``ar_valid``, ``ar_addr``,      out    200    request chain stage at the south edge: 5 (15 um) + 60
+``ar_tag``                                    (priority mux, 2 gates) + 25 + 40 + 50 = 180
+``ar_ready``                    in     200    from that stage's state: 60 + 30 + 25 + 5 + 50 = 170
+``rd_*``                        in     260    port register E0 up to 190 um away: 60 + 50 (fan-out to
+                                              four channels) + 57 (190 um) + 50 = 217, plus a fifth for
+                                              the route, which the top has not placed yet
+``sp_valid``, ``sp_data``,      out    555    cluster pin budget 445 + 30 (reset gate at the port) + 25
+``sp_strb``                                   (port buffer) + 5 (12 um across the north channel) + 50
+``sp_ready``                    in     525    445 + 25 + 5 + 50
+``tr_*``, ``inv_*``, ``reg_*``, in/out 200    stage registers of the translation chain, register bus
+``ev_*``, ``bist_*``, ``idle``                and event chain at the north edge, as for ``ar_*``
+``chan_id``                     in     200    tied in the top; an ordinary north-edge budget needs no
+                                              exception
+``scan_in``, ``scan_out``       in/out 200    functional mode, where they are quiet
+``scan_in``, ``scan_out``       in/out 2000   shift mode: up to 1,000 um of wire to the test access
+                                              (300) and its own logic, given a fifth of the period
+other ports                     in/out 2000   shift mode, so that no path is left untimed
+=============================== ====== ====== =========================================================
+
+Minimum budgets are 0 ps for every port. All figures are estimates until a
+placed top gives the real paths, and the top's constraints must hold its
+side of each budget.
+
+Synthesis and size
+------------------
+
+Synthesis reads the slow Liberty of LVT, RVT and SLVT cells and the SRAM
+Liberty, keeps every register by its RTL name and polarity, and keeps the
+instantiated clock gates. The flops without a scan twin (``DFFHQx4`` and
+``DFFLQx4``) and the scan flops themselves are barred, so that every flop
+is a ``DFFHQNx1`` to ``DFFHQNx3`` and can be swapped later.
+
+The micro-TLB depth moves the cell count by about 150 cells an entry:
+
+============== ========== ================ ======
+UTLB_ENTRIES   Cells      Cell area (um2)  SLVT
+============== ========== ================ ======
+8              20,647     3,495            0.5%
+16             21,922     3,748            0.4%
+32             24,361     4,261            0.4%
+============== ========== ================ ======
+
+The planned 26,000 cells lie beyond the accepted range, so 32 entries
+bring the channel nearest to the plan. The RTL's default is still 16, and
+the flow below was run at 16.
+
+Floorplan
+---------
+
+The core is sized from the synthesized cell area and the SRAM outlines at
+a starting utilization of 54%:
+
+================================== =====================================
+Item                               Value
+================================== =====================================
+Cell area at 16 entries            3,748 um2
+SRAM outlines                      1,556 + 2 x 1,404 = 4,365 um2
+Core height                        485 rows of 0.27 um = 130.95 um
+Core width                         (3,748 + 4,365) / (0.54 x 130.95)
+                                   = 114.73 um, 114.75 um on the
+                                   0.054 um site
+Die                                115.83 x 135.27 um
+Die margin                         0.54 um in x, 2.16 um in y
+================================== =====================================
+
+The core is as tall as the west macro column allows. The staging SRAM
+holding the low half of each beat stands flush with the core's south edge,
+and the queue SRAM stands on it, ending within one M4 pitch of the north
+edge. Both are mirrored (MY), so their pins on M4 face east. The other
+staging SRAM stands against the east edge level with its twin, unmirrored,
+with its pins facing west. The landing and retire logic fills the space
+between the staging halves, and the register and queue logic the space
+east of the queue SRAM. No macro is turned by 90 degrees, because its M4
+pins would then run against the layer's direction.
+
+The die margin in y is 2.16 um, the least common multiple of the row height
+and the M4 pitch. The core's south edge and the SRAM pins then both lie on
+their grids, and the outer rails keep their vias inside the die.
+
+Rows are cut 3.0 um from the pin side of each SRAM, which leaves room for
+the hold buffers in front of the SRAM inputs, and 1.5 um from the other
+sides. Taps are placed 25 um apart, and the early sign-off run finds every
+placed cell within the kit's 30 um of a tap. No row beside a macro is
+shorter than 14 um, so every row gets its taps.
+
+Pins
+~~~~
+
+All pins are on M5, on the north and south edges, two tracks apart at
+least, so that the top's wires leave them straight. The order is written
+out in ``flow/channel/pins.tcl``.
+
+======== ========= =========================================================
+Edge     Pins      Order from west to east
+======== ========= =========================================================
+south    319       ``rd_data[127:0]`` beside the west staging SRAM; then
+                   ``rd_*`` control, ``clk``, ``rst_n`` and ``ar_*`` in the
+                   middle; then ``rd_data[255:128]``
+north    560       test, scan, ``chan_id``, BIST, ``idle``, ``reg_*``,
+                   ``ev_*``, ``inv_*`` and ``tr_*`` over the queue SRAM,
+                   then ``sp_data[127:0]``, ``sp_valid``, ``sp_ready``,
+                   ``sp_strb``, ``sp_data[255:128]`` across the rest
+======== ========= =========================================================
+
+``clk`` and ``rst_n`` enter at the middle of the south edge. The top's clock
+mux and reset synchronizers sit in the south channel between the two AXI
+ports, so its clock tree and reset copies run along the south channel and
+reach each channel there by the shortest branch, and the channel's own
+tree grows from the middle of its landing logic.
+
+Power grid
+~~~~~~~~~~
+
+================ ========= ========== ========= =================================
+Layer            Width     Pitch      Offset    Use
+================ ========= ========== ========= =================================
+M1, M2           0.018     0.54       0         rails on the rows
+M5               0.120     5.4        0.300     straps, over the SRAMs too
+M6               0.288     5.4        0.513     straps
+M4 (SRAM)        as drawn  0.768      as drawn  SRAM stripes, tied to the M5 straps
+================ ========= ========== ========= =================================
+
+The channel's supply pins are short M6 shapes, each as wide as a top M7
+strap (0.544 um), only where the top's M7 straps cross the channel's M6
+straps. The M7 straps lie at 10.88 um pitch, VDD at 2.56 um and VSS at
+8.00 um from the channel's left die edge, on the M7 track grid. The top
+must lay its M7 straps at these places over every channel.
+
+The pins sit only under the M7 straps so that the drop along each M6 strap
+between two M7 vias is counted in the channel's own IR analysis. At an
+estimated 33 mA a channel (1.5 W/mm2 at 0.7 V), one M6 strap carries a
+5.4 um band, 11.8 uA/um along its length. M6 has about 0.38 ohm a square,
+so a 0.288 um strap has 1.32 ohm/um. Fed from both ends 10.88 um apart,
+the drop along a strap is 11.8 uA/um x 1.32 ohm/um x 10.88^2 um^2 / 8 =
+0.23 mV, or 0.03% of the supply, against the channel's 0.5%. Fed only at
+the channel's edges, 115 um apart, it would be 26 mV, which is why the
+pins follow the M7 straps.
+
+Scan
+----
+
+Synthesis leaves plain flops, and the floorplan stage swaps each
+``DFFHQNxN`` for the ``SDFHxN`` of the same drive and Vt, with SE on
+``scan_en``. After a first global placement, the flops are split by x into
+two chains of equal length, and each chain snakes through bands of 5.4 um
+from south to north. ``scan_in[k]`` feeds chain k, and the last flop drives
+``scan_out[k]`` through a buffer. A chain never ends on a synchronizer's
+first stage. ``SDFH`` has only QN, so each hop inverts the shifted data.
+The test enables of the clock gates are wired to ``test_mode`` in the RTL.
+
+Placement
+---------
+
+Placement is timing-driven at density 0.70, with a second global
+placement after the chains are stitched, then ``repair_design`` with a
+fan-out limit of 24, which builds the ``scan_en`` tree, and detailed
+placement. Signals route on M2 to M6 and clocks on M4 to M6.
+
+Results at 16 entries, before the clock tree, at the slow corner with 5%
+OCV and 33 ps of uncertainty:
+
+================================= =================================
+Figure                            Value
+================================= =================================
+Cells after repair                23,540
+Scan flops                        8,388 in two chains of 4,194
+Scan enable tree                  592 buffers, 8 levels
+Utilization with taps and SRAMs   59.2%
+Worst setup slack                 +0.108 ns (WNS 0, TNS 0)
+Worst hold slack                  -0.008 ns, before hold repair
+SLVT                              0.4% of cells
+Global route overflow             2 gcell edges, 2 tracks over the
+                                  0.25-adjusted capacity, at the
+                                  north edge beside the queue SRAM
+================================= =================================
+
+The latest paths run inside the span splitter, from ``u_split.va[12]`` to
+the upper bits of ``u_split.va``, through a chain of 31 cells, most of them
+OR2 gates, with 108 ps to spare. The translate-ahead unit's
+``u_translate.head`` to ``u_translate.translated`` paths come next with
+113 ps, and the paths from ``sp_ready`` under its 525 ps budget keep
+143 ps.
+
+These figures rest on the SRAMs' typical-only Liberty and on ideal clocks,
+so they are estimates. The clock tree, hold repair and routing follow in
+later stages.
+
+Views
+-----
+
+``views-channel`` writes the LEF abstract and one Liberty timing model a
+corner, each in a session with only that corner's Liberty loaded, so that
+the fast view keeps its own clock-to-output. The views come from the
+placed database and the functional SDC without the driving cells, and the
+top can be placed with them until the routed channel replaces them.
+
+Equivalence
+-----------
+
+The placed netlist is proved equal to the RTL in functional mode, with
+``scan_en`` held at 0 and ``scan_out`` left out of both designs, and the
+SRAMs compared at their pins.

@@ -1,0 +1,10 @@
+run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,result
+001-synth-utlb,channel,synthesis UTLB_ENTRIES=8,,,,,,3495 cells 20647,pass
+001-synth-utlb,channel,synthesis UTLB_ENTRIES=16,,,,,,3748 cells 21922,pass
+001-synth-utlb,channel,synthesis UTLB_ENTRIES=32,,,,,,4261 cells 24361,pass
+002-place-first,channel,placement (grid check failed),0.000,0.000,-0.008,,,core 15217,fail: SRAM M4 stripes not on the grid
+002-place-first,channel,placement,0.000,0.000,-0.008,,,core 15217,pass
+003-place-checks,channel,placement with bad inputs,,,,,,,each check failed as intended
+004-place,channel,placement,0.000,0.000,-0.008,2,,core 15027 at 59.2%,pass
+004-place,channel,equivalence of the placed netlist,,,,,,,pass
+005-early-signoff,channel,early sign-off on the placed DEF,,,,,,,fail: shift-mode port entries missing in the configuration
