@@ -338,8 +338,8 @@ class StagingSim:
     """One channel's staging, cycle by cycle, on an endless descriptor.
 
     bypass is "any" (a landing line takes a free entry), "head" (only the
-    retire head, when the entry is empty) or "none"; bypass_lines is the
-    entry count in lines.
+    retire head, when the entry is free), "next" (the head or the line
+    behind it) or "none"; bypass_lines is the entry count in lines.
     """
 
     ISSUE_INTERVAL = 4
@@ -402,6 +402,10 @@ class StagingSim:
                     take_bypass = bypass_used < self.bypass_lines
                 elif self.bypass == "head":
                     take_bypass = tag == head and head_beat == 0 and bypass_used < self.bypass_lines
+                elif self.bypass == "next":
+                    # The head may still be reading its last beat when the next line's
+                    # first beat is allocated, so this also admits the line behind it.
+                    take_bypass = tag - head <= 1 and bypass_used < self.bypass_lines
                 if take_bypass:
                     location[tag] = "bypass"
                     bypass_used += 1
@@ -513,7 +517,7 @@ def throughput_table(seeds=(1, 2, 3)):
     ]
     rows = []
     for label, settings in cases:
-        for bypass, lines in (("any", 4), ("head", 1), ("none", 0)):
+        for bypass, lines in (("any", 4), ("head", 1), ("next", 1), ("none", 0)):
             figures = [StagingSim(bypass=bypass, bypass_lines=lines, seed=seed, **settings).run()
                        for seed in seeds]
             rows.append((label, bypass, lines,
@@ -522,6 +526,58 @@ def throughput_table(seeds=(1, 2, 3)):
     return rows
 
 
+# Directed tiles for the testbench
+
+def directed_tiles():
+    """Tiles whose spans, requests, strobes and events the testbench checks."""
+    cases = []
+
+    def add(name, desc, table, **options):
+        tile = run_tile(desc, table, **options)
+        cases.append({
+            "name": name,
+            "descriptor": {key: hex(value) for key, value in vars(desc).items()},
+            "pages": {hex(vpn): hex(ppn) for vpn, ppn in sorted(table.small.items())},
+            "huge_pages": {hex(region << 9): hex(ppn) for region, ppn in sorted(table.huge.items())},
+            "read_error_lines": sorted(options.get("read_errors", ())),
+            "spans": [[hex(span.va), hex(span.page), span.lines] for span in tile.spans],
+            "requests": [[hex(request.pa), request.tag] for request in tile.requests],
+            "optional_requests": [hex(request.pa) for request in tile.optional_requests],
+            "strobes": [f"{beat.strb:08x}" for beat in tile.beats],
+            "events": [[event.kind, event.desc, hex(event.va)] for event in tile.events],
+        })
+
+    table = PageTable()
+    for page in range(0x10, 0x14):
+        table.map_small(page, 0x80000 + page)
+    add("row end strobes", Descriptor(base=0x10000, len0=99, count1=2, stride1=0x100), table)
+    add("row across a 4 KB boundary", Descriptor(base=0x10F80, len0=255, count1=1, stride1=0x1000),
+        table, first_tag=126)
+    add("backward stride", Descriptor(base=0x13000, len0=63, count1=3, stride1=(-0x1000) & VA_MASK),
+        table)
+    add("read error mid tile", Descriptor(base=0x11000, len0=511), table, read_errors={3})
+
+    huge = PageTable()
+    huge.map_small(0x401FF, 0x5000)
+    huge.map_huge(0x40200, 0x77E00)
+    add("4 KB then 2 MB page", Descriptor(base=0x401FFF80, len0=191), huge)
+
+    cube = PageTable()
+    for page in range(0x20, 0x40):
+        cube.map_small(page, 0x90000 + page)
+    add("four dimensions", Descriptor(base=0x20000, len0=130, count1=1, count2=1, count3=1,
+                                      stride1=0x200, stride2=0x1000, stride3=0x8000), cube)
+    return cases
+
+
 if __name__ == "__main__":
-    for label, bypass, lines, rate, peak in throughput_table():
-        print(f"{label:32s} bypass {bypass:4s} {lines}  {rate:6.3f} cycles/line  peak held {peak}")
+    import json
+    import sys
+    if len(sys.argv) == 3 and sys.argv[1] == "cases":
+        with open(sys.argv[2], "w") as handle:
+            json.dump(directed_tiles(), handle, indent=1)
+            handle.write("\n")
+        print(f"wrote {sys.argv[2]}")
+    else:
+        for label, bypass, lines, rate, peak in throughput_table():
+            print(f"{label:32s} bypass {bypass:4s} {lines}  {rate:6.3f} cycles/line  peak held {peak}")

@@ -1,5 +1,6 @@
 # Reference model self-test
 
+import json
 import os
 import sys
 
@@ -172,9 +173,23 @@ def test_staging():
           f"{result.peak_held}")
 
 
+def test_directed_cases():
+    print("directed tile cases")
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases",
+                        "model_tiles.json")
+    try:
+        with open(path) as handle:
+            stored = json.load(handle)
+    except (OSError, ValueError) as problem:
+        check("case file readable", False, str(problem))
+        return
+    check("case file matches the model", stored == model.directed_tiles())
+
+
 if __name__ == "__main__":
     for test in (test_descriptor, test_walk_and_spans, test_translation, test_lines_and_beats,
-                 test_read_error, test_fault_and_resume, test_masked_compare, test_staging):
+                 test_read_error, test_fault_and_resume, test_masked_compare, test_staging,
+                 test_directed_cases):
         test()
     if failures:
         print(f"FAILED: {len(failures)} checks: {', '.join(failures)}")
