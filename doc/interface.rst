@@ -213,9 +213,10 @@ at most four requests outstanding to one node. A request that reaches the node
 while four of its requests are still unanswered is dropped with no response
 and not executed.
 
-Responses leave the node in request order. A read of an unmapped address, a
-write to a read-only register and any access to a core register while the core
-is in reset are answered with the error bit set and no effect.
+Responses leave the node in request order. An access to an unmapped address,
+a write to a read-only register, a read of a write-only register and any access
+to a core register while the core is in reset are answered with the error bit
+set and no effect.
 
 Registers
 ---------
@@ -244,8 +245,8 @@ Address     Name         Type  Fields
 
 Event kinds are 0 completion, 1 translation fault and 2 read error. ``EVT_INFO``
 and the VA registers show the oldest event, with valid 0 when the queue is
-empty. The VA is the faulting virtual address for a fault, and the
-descriptor's base for the others.
+empty. For a fault the VA is the start of the faulting span, and for the
+others it is the descriptor's base. Both have bits ``[5:0]`` at 0.
 
 A write to ``EVT_POP`` removes the oldest event only if the queue is not empty
 and the written number equals that event's sequence number. Any other pop has
@@ -278,7 +279,10 @@ to ``0x01C`` ``DESC7``            of the descriptor)
 =========== ============== ===== =============================================================
 
 The descriptor index of a push is its queue position, counted from 0 after a
-core reset or a BIST run and wrapping at 64. Pushes and the channel's own pops of the queue
+core reset or a BIST run and wrapping at 64. ``DESC0`` to ``DESC7`` keep their
+contents after a push, so one descriptor can be pushed again, and a core reset
+clears them. ``FAULT_VA`` is captured when the fault answer arrives. A channel
+answers on the register bus two cycles after the request. Pushes and the channel's own pops of the queue
 meet on the queue SRAM. A push wins, and the start of the next descriptor waits
 one cycle.
 
@@ -338,9 +342,12 @@ Translation faults
 
 On a fault, the channel stops translating and issuing at the faulting span.
 Lines already issued land and retire, spans behind the fault stay queued in
-order, and the cursor stops once the span queue is full. ``STATUS[9]`` is 1
-until software writes ``RESUME``, and the channel then translates the faulting
-span again and goes on in order. A span faults again if its page is still not
+order, and the cursor stops once the span queue is full. ``STATUS[9]`` rises
+when the fault event has entered the top's queue and stays 1 until software
+writes ``RESUME``, and the channel then translates the faulting span again and
+goes on in order. A ``RESUME`` while ``STATUS[9]`` is 0 has no effect. If a line
+of the tile returned a read error before the fault, the channel still waits for
+``RESUME`` and then sends the rest of the tile without fetching it. A span faults again if its page is still not
 mapped. Nothing fetched before a fault is fetched twice.
 
 Throughput
