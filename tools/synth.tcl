@@ -64,10 +64,18 @@ set areas [dict create]
 set flavours [dict create R 0 L 0 SL 0 other 0]
 set total 0
 set total_area 0.0
+set boxes 0
 set macro_area 0.0
 foreach cell [get_cells *] {
     set master [get_property $cell ref_name]
-    set area [get_property [lindex [get_lib_cells */$master] 0] area]
+    set lib_cell [lindex [get_lib_cells -quiet */$master] 0]
+    if {$lib_cell eq ""} {
+        dict incr counts $master
+        dict set areas $master 0.0
+        incr boxes
+        continue
+    }
+    set area [get_property $lib_cell area]
     if {[regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavour]} {
         dict incr flavours $flavour
         incr total
@@ -96,6 +104,7 @@ puts $report "std_cells $total"
 puts $report "std_cell_area_um2 [format %.2f $total_area]"
 puts $report "macros [dict get $flavours other]"
 puts $report "macro_area_um2 [format %.2f $macro_area]"
+puts $report "black_boxes $boxes"
 puts $report "lvt [dict get $flavours L]"
 puts $report "rvt [dict get $flavours R]"
 puts $report "slvt [dict get $flavours SL]"
