@@ -24,6 +24,28 @@ if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; echo "inputs of $1 chang
 endef
 
 include flow/channel/channel.mk
+
+# Cluster synthesis: the top's own logic, each channel a black box
+CLUSTER_SYNTH := $(BUILD)/cluster/synth
+CLUSTER_RTL = $(RTL_DIR)/tdma_pkg.sv $(sort $(filter-out $(RTL_DIR)/tdma_pkg.sv,$(wildcard $(RTL_DIR)/tdma_*.sv)))
+CLUSTER_SYNTH_SDC := constraints/cluster_func.sdc
+
+.PHONY: synth-cluster
+synth-cluster: $(CLUSTER_SYNTH)/netlist.v
+
+$(BUILD)/cluster/rtl.f: FORCE
+	@mkdir -p $(dir $@)
+	@printf '%s\n' $(CLUSTER_RTL) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/cluster/synth.key: $(BUILD)/cluster/rtl.f FORCE
+	@$(call content_key,$@,$(CLUSTER_RTL) $(CLUSTER_SYNTH_SDC) tools/synth.tcl flow/common/platform.mk,$(SYNTH_LEAK_PRICE) $(SYNTH_DONT_USE) $(SYNTH_VERSION))
+
+$(CLUSTER_SYNTH)/netlist.v: SYNTH_REF_REMOVE = scan_out
+$(CLUSTER_SYNTH)/netlist.v: $(BUILD)/cluster/synth.key
+	@echo "synthesis of tdma_cluster into $(@D)"
+	@$(call synth_run,tdma_cluster,$(BUILD)/cluster/rtl.f,$(CLUSTER_SYNTH_SDC),$(CLUSTER_SYNTH),tdma_channel)
+
 -include flow/cluster/cluster.mk
 -include model/model.mk
 -include tb/bench.mk
