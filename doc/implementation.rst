@@ -15,21 +15,22 @@ Every result is rebuilt from the committed files by ``make``, and each
 stage is redone only when the content of its inputs changes. Outputs go
 under ``build/channel/``.
 
-===================== ======================================= =========================================
-Target                Work                                    Outputs
-===================== ======================================= =========================================
-``synth-channel``     synthesis at the slow corner            ``synth/netlist.v``, ``cells.rpt``,
+====================== ====================================== =========================================
+Target                 Work                                   Outputs
+====================== ====================================== =========================================
+``synth-channel``      synthesis at the slow corner           ``synth/netlist.v``, ``cells.rpt``,
                                                               ``area.rpt``, equivalence reference
-``floorplan-channel`` outline, macros, pins, taps, power      ``floorplan/floorplan.odb`` and ``.def``
-                      grid, scan flops
-``place-channel``     placement, scan chains, repair,         ``place/place.odb``, ``.def``, ``.v``,
-                      timing, checks, picture                 ``setup.rpt``, ``hold.rpt``, ``place.png``
+``floorplan-channel``  outline, macros, pins, taps, power     ``floorplan/floorplan.odb`` and ``.def``
+                       grid, scan flops
+``place-channel``      placement, scan chains, repair,        ``place/place.odb``, ``.def``, ``.v``,
+                       timing, checks, picture                ``setup.rpt``, ``hold.rpt``, ``place.png``
 ``congestion-channel`` global route of the placed channel     ``congestion/congestion.rpt``
-``views-channel``     abstract and one timing view a corner   ``views/tdma_channel.lef``,
+``views-channel``      abstract and one timing view a corner  ``views/tdma_channel.lef``,
                                                               ``tdma_channel_{slow,typical,fast}.lib``
-``equiv-channel``     placed netlist against the RTL          ``equiv/equiv.log``
-``ci-flow``           ``place-channel`` then ``equiv-channel``
-===================== ======================================= =========================================
+``equiv-channel``      placed netlist against the RTL         ``equiv/equiv.log``
+``ci-flow``            ``place-channel``, then                the same
+                       ``equiv-channel``
+====================== ====================================== =========================================
 
 The stage scripts are OpenROAD Tcl in ``flow/channel/``, and the settings
 of each stage are in ``flow/channel/settings.tcl``. Settings that the top
