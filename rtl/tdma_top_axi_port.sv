@@ -1,5 +1,7 @@
 // AXI read port
-module tdma_top_axi_port (
+module tdma_top_axi_port
+  import tdma_pkg::*;
+(
   input  logic               clk,
   input  logic               rst_n,
   input  logic               rst_n_pin,
@@ -8,19 +10,19 @@ module tdma_top_axi_port (
   input  logic [3:0]         chan_ar_valid,
   output logic [3:0]         chan_ar_ready,
   input  logic [3:0][47:6]   chan_ar_addr,
-  input  logic [3:0][6:0]    chan_ar_tag,
+  input  logic [3:0][TAG_W-1:0] chan_ar_tag,
 
   // Channel read data
   output logic [3:0]         chan_rd_valid,
-  output logic [6:0]         rd_tag,
+  output logic [TAG_W-1:0]   rd_tag,
   output logic               rd_last,
   output logic               rd_err,
-  output logic [255:0]       rd_data,
+  output logic [BEAT_W-1:0]  rd_data,
 
   // AXI read address
   output logic               arvalid,
   input  logic               arready,
-  output logic [8:0]         arid,
+  output logic [AXI_ID_W-1:0] arid,
   output logic [47:0]        araddr,
   output logic [7:0]         arlen,
   output logic [2:0]         arsize,
@@ -29,13 +31,13 @@ module tdma_top_axi_port (
   // AXI read data
   input  logic               rvalid,
   output logic               rready,
-  input  logic [8:0]         rid,
-  input  logic [255:0]       rdata,
+  input  logic [AXI_ID_W-1:0] rid,
+  input  logic [BEAT_W-1:0]  rdata,
   input  logic [1:0]         rresp,
   input  logic               rlast
 );
 
-  localparam int REQ_W = 51;
+  localparam int REQ_W = AXI_ID_W + LINE_ADDR_W;
 
   logic [3:0][REQ_W-1:0] local_req;
   logic                  west_up_valid;
@@ -146,8 +148,8 @@ module tdma_top_axi_port (
   );
 
   assign port_ready = arvalid && arready;
-  assign arid = port_data[REQ_W-1 -: 9];
-  assign araddr = {port_data[41:0], 6'd0};
+  assign arid = port_data[REQ_W-1 -: AXI_ID_W];
+  assign araddr = {port_data[LINE_ADDR_W-1:0], 6'd0};
   assign arlen = 8'd1;
   assign arsize = 3'd5;
   assign arburst = 2'd1;
@@ -181,7 +183,7 @@ module tdma_top_axi_port (
   end
 
   always_ff @(posedge clk) begin
-    rd_tag <= rid[6:0];
+    rd_tag <= rid[TAG_W-1:0];
     rd_last <= rlast;
     rd_err <= (rresp != 2'd0);
     rd_data <= rdata;

@@ -210,9 +210,9 @@ module tdma_top_event_queue (
   assign {head_kind, head_chan, head_desc, head_va} = entry[head];
 
   // Queue bounds
-  assert property (@(posedge clk) disable iff (!rst_n) write |-> count < 5'd16)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) write |-> count < 5'd16)
     else $error("event queue: write to a full queue");
-  assert property (@(posedge clk) disable iff (!rst_n) (ev_ready & word_return[8:1]) == '0)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (ev_ready & word_return[8:1]) == '0)
     else $error("event queue: two event words met on the way west");
 
 endmodule

@@ -1,5 +1,7 @@
 // Core register bus
-module tdma_top_reg_bus (
+module tdma_top_reg_bus
+  import tdma_pkg::*;
+(
   input  logic              clk,
   input  logic              rst_n,
 
@@ -16,10 +18,10 @@ module tdma_top_reg_bus (
   output logic [7:0]        chan_req_valid,
   output logic [7:0]        chan_req_write,
   output logic [7:0][11:2]  chan_req_addr,
-  output logic [7:0][31:0]  chan_req_wdata,
+  output logic [7:0][REG_DATA_W-1:0] chan_req_wdata,
   input  logic [7:0]        chan_rsp_valid,
   input  logic [7:0]        chan_rsp_err,
-  input  logic [7:0][31:0]  chan_rsp_rdata,
+  input  logic [7:0][REG_DATA_W-1:0] chan_rsp_rdata,
 
   // Top registers
   input  logic              hold_channels,
@@ -41,7 +43,7 @@ module tdma_top_reg_bus (
 
   logic        req_write;
   logic [3:0]  req_target;
-  logic [9:0]  req_offset;
+  logic [REG_ADDR_W-7:0] req_offset;
   logic [31:0] req_wdata;
   logic        to_channel;
   logic        to_top;
@@ -188,9 +190,9 @@ module tdma_top_reg_bus (
   end
 
   // Bus rules
-  assert property (@(posedge clk) disable iff (!rst_n) chan_req_valid != '0 |-> $onehot(chan_req_valid))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) chan_req_valid != '0 |-> $onehot(chan_req_valid))
     else $error("register bus: two channels addressed at once");
-  assert property (@(posedge clk) disable iff (!rst_n) req_pop |-> core_run)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) req_pop |-> core_run)
     else $error("register bus: request taken while the core side is frozen");
 
 endmodule

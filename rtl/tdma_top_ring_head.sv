@@ -213,9 +213,9 @@ module tdma_top_ring_head (
   );
 
   // Handshake rules
-  assert property (@(posedge ring_clk) disable iff (!ring_rst_n) ring_req_push |-> !round_req)
+  assert property (@(posedge ring_clk) disable iff (ring_rst_n !== 1'b1) ring_req_push |-> !round_req)
     else $error("ring head: request pushed during a reset round");
-  assert property (@(posedge clk) disable iff (!rst_n) req_pop |-> core_run)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) req_pop |-> core_run)
     else $error("ring head: request popped while the core side is frozen");
 
 endmodule
