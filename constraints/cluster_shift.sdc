@@ -55,3 +55,8 @@ set_input_delay {*}$tester -max 2000 $other_inputs
 set_input_delay {*}$tester -min 0 $other_inputs
 set_output_delay {*}$tester -max 2000 $other_outputs
 set_output_delay {*}$tester -min 0 $other_outputs
+
+# clk and ring_clk reach only the unselected inputs of the clock muxes
+# here, so they are held like any other pin in place of clocks of their own
+set_input_delay {*}$tester -max 2000 [get_ports {clk ring_clk}]
+set_input_delay {*}$tester -min 0 [get_ports {clk ring_clk}]

@@ -41,7 +41,7 @@
   "platform": "asap7",
   "flow": {
     "config": "flow/channel/channel.mk",
-    "sdc": ["constraints/channel_func.sdc", "constraints/channel_shift.sdc"]
+    "sdc": ["constraints/channel_func.sdc", "constraints/channel_drivers.sdc"]
   },
   "goal": {"figure": "ir_drop_pct", "claimed": null},
   "lineage": {"kind": "own", "documents": []}

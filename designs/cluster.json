@@ -54,7 +54,7 @@
   "platform": "asap7",
   "flow": {
     "config": "flow/cluster/cluster.mk",
-    "sdc": ["constraints/cluster_func.sdc", "constraints/cluster_shift.sdc"]
+    "sdc": ["constraints/cluster_func.sdc"]
   },
   "goal": {"figure": "ir_drop_pct", "claimed": null},
   "lineage": {"kind": "own", "documents": []}

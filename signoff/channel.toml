@@ -47,8 +47,9 @@ name = "rst_n"
 modes = ["func"]
 input_ns = [0.0, 0.200]
 
+# Every pin in shift mode, a fifth of the scan_clk period outside
 [[timing.port]]
-name = "scan_*"
+name = "*"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]

@@ -31,6 +31,30 @@ lef = "build/channel/views/tdma_channel.lef"
 gds = "build/channel/final/tdma_channel.gds"
 lib = { slow = "build/channel/views/tdma_channel_slow.lib", typical = "build/channel/views/tdma_channel_typical.lib", fast = "build/channel/views/tdma_channel_fast.lib" }
 
+# Test access in functional mode, half the clk period outside
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = "bist_done"
+modes = ["func"]
+output_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = "bist_fail"
+modes = ["func"]
+output_ns = [0.0, 0.555]
+
+# Every pin in shift mode, a fifth of the scan_clk period outside
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
