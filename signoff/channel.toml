@@ -39,8 +39,8 @@ output_ns = [0.0, 0.200]
 [[timing.port]]
 name = "sp_*"
 modes = ["func"]
-input_ns = [0.0, 0.510]
-output_ns = [0.0, 0.530]
+input_ns = [0.0, 0.525]
+output_ns = [0.0, 0.555]
 
 [[timing.port]]
 name = "rst_n"
