@@ -8,7 +8,7 @@ SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 BUILD := build
 
-.PHONY: all ci-flow bench model signoff FORCE
+.PHONY: all ci-flow bench FORCE
 all:
 
 include tools/tools.mk
@@ -64,13 +64,18 @@ BENCH_DESIGN := designs/cluster.json
 ifeq ($(filter bench,$(ALL_TARGETS)),)
 bench: $(BENCH_FILELIST) $(BENCH_DESIGN)
 	@mkdir -p $(BENCH_DIR)
-	top=$$(python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $(BENCH_DESIGN)); \
+	@top=$$(python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $(BENCH_DESIGN)); \
 	python3 -c 'import json,sys; [print(p) for p in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' $(BENCH_DESIGN) > $(BENCH_DIR)/runs.txt; \
-	seed=1; \
+	seed=1; failed=""; \
 	while read -r plusargs; do \
 	  echo "bench run: $$plusargs"; \
-	  $(call sim_run,$(BENCH_FILELIST),$$top,$$seed,$$plusargs,$(BENCH_DIR)); \
-	  grep -q '^BENCH PASS' $(BENCH_DIR)/sim-$$seed.log || { echo "bench run $$plusargs did not pass"; exit 1; }; \
+	  if ($(call sim_run,$(BENCH_FILELIST),$$top,$$seed,$$plusargs,$(BENCH_DIR))) \
+	    && tail -1 $(BENCH_DIR)/sim-$$seed.log | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/sim-$$seed.log; then \
+	    echo "bench run $$plusargs passed"; \
+	  else \
+	    echo "bench run $$plusargs failed, log in $(BENCH_DIR)/sim-$$seed.log"; failed="$$failed $$plusargs"; \
+	  fi; \
 	  seed=$$((seed + 1)); \
-	done < $(BENCH_DIR)/runs.txt
+	done < $(BENCH_DIR)/runs.txt; \
+	if [ -n "$$failed" ]; then echo "bench runs failed:$$failed"; exit 1; fi
 endif

@@ -15,7 +15,7 @@ CHANNEL_DRIVERS_SDC := constraints/channel_drivers.sdc
 
 CHANNEL_FLOW := flow/common/grid.tcl flow/common/stage.tcl flow/channel/settings.tcl
 CHANNEL_FLOORPLAN_SCRIPTS := $(CHANNEL_FLOW) flow/channel/floorplan.tcl flow/channel/pins.tcl flow/channel/pdn.tcl flow/channel/scan_swap.tcl
-CHANNEL_PLACE_SCRIPTS := $(CHANNEL_FLOW) flow/channel/place.tcl flow/channel/scan_stitch.tcl flow/channel/checks.tcl
+CHANNEL_PLACE_SCRIPTS := $(CHANNEL_FLOW) flow/channel/place.tcl flow/channel/scan_stitch.tcl flow/channel/checks.tcl flow/channel/shift_check.tcl
 
 ALL_TARGETS += views-channel equiv-channel congestion-channel
 .PHONY: synth-channel floorplan-channel place-channel views-channel equiv-channel congestion-channel synth-channel-sweep
@@ -70,7 +70,7 @@ $(CHANNEL)/floorplan/floorplan.odb: $(CHANNEL)/floorplan.key
 
 # Global placement, scan chains, repair and checks
 $(CHANNEL)/place.key: $(CHANNEL)/floorplan/floorplan.odb FORCE
-	@$(call content_key,$@,$(CHANNEL)/floorplan/floorplan.def $(CHANNEL_SDC) $(CHANNEL_DRIVERS_SDC) $(CHANNEL_PLACE_SCRIPTS) flow/common/platform.mk,$(PNR_VERSION))
+	@$(call content_key,$@,$(CHANNEL)/floorplan/floorplan.def $(CHANNEL_SDC) $(CHANNEL_SHIFT_SDC) $(CHANNEL_DRIVERS_SDC) $(CHANNEL_PLACE_SCRIPTS) flow/common/platform.mk,$(PNR_VERSION))
 
 $(CHANNEL)/place/place.odb: export IN_DB = $(CHANNEL)/floorplan/floorplan.odb
 $(CHANNEL)/place/place.odb: export SDC_FILES = $(CHANNEL_SDC) $(CHANNEL_DRIVERS_SDC)
@@ -78,6 +78,9 @@ $(CHANNEL)/place/place.odb: export OUT_DIR = $(CHANNEL)/place
 $(CHANNEL)/place/place.odb: $(CHANNEL)/place.key
 	@echo "router stage $(notdir $(@D)) of the channel"
 	@$(call pnr_run,flow/channel/place.tcl,$(CHANNEL)/place/place.log)
+	@echo "shift-mode constraints of the placed channel"
+	@export IN_DB=$(CHANNEL)/place/place.odb SDC_FILES="$(CHANNEL_SHIFT_SDC) $(CHANNEL_DRIVERS_SDC)"; \
+	  $(call pnr_run,flow/channel/shift_check.tcl,$(CHANNEL)/place/shift_check.log)
 
 # Picture of the placed channel, from its DEF
 $(CHANNEL)/place/place.png: export DEF_FILE = $(CHANNEL)/place/place.def

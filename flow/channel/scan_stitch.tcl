@@ -21,7 +21,7 @@ set band [expr {int(5.4 * $dbu)}]
 # A synchronizer's first stage may take a value that is not settled, so a
 # chain must not end there
 proc first_stage {inst} {
-    return [string match *u_sync*stage1* [$inst getName]]
+    return [string match *stage1* [$inst getName]]
 }
 
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
