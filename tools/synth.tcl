@@ -20,7 +20,7 @@ set_dont_use [setting SYNTH_DONT_USE]
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
-set_reset_inputs rst_n
+set_reset_inputs [setting SYNTH_RESETS rst_n]
 
 # Price leaky Vt twins so that SLVT is used only on late paths
 set_layout_estimate -figures [list leak_price [setting SYNTH_LEAK_PRICE 0.04]]

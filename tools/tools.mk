@@ -24,14 +24,15 @@ EQUIV_VERSION := $(shell eqcheck --version 2>&1 | head -1)
 # synth_run: top, file list, SDC files, output folder, black-box modules.
 # Liberty, LEF, dont-use cells, Vt price, parameters and the outputs to
 # leave out of the equivalence reference come from SYNTH_LIBS, SYNTH_LEFS,
-# SYNTH_DONT_USE, SYNTH_LEAK_PRICE, SYNTH_PARAMS and SYNTH_REF_REMOVE.
+# SYNTH_DONT_USE, SYNTH_LEAK_PRICE, SYNTH_PARAMS and SYNTH_REF_REMOVE, and
+# the reset inputs from SYNTH_RESETS (rst_n if empty).
 define synth_run
 mkdir -p $4 && \
 SYNTH_TOP='$(strip $1)' SYNTH_FILELIST='$(strip $2)' SYNTH_SDC='$(strip $3)' \
 SYNTH_OUT='$(strip $4)' SYNTH_BLACKBOX='$(strip $5)' \
 SYNTH_LIBS='$(strip $(SYNTH_LIBS))' SYNTH_LEFS='$(strip $(SYNTH_LEFS))' \
 SYNTH_DONT_USE='$(strip $(SYNTH_DONT_USE))' SYNTH_LEAK_PRICE='$(strip $(SYNTH_LEAK_PRICE))' \
-SYNTH_PARAMS='$(strip $(SYNTH_PARAMS))' THREADS=$(THREADS) \
+SYNTH_PARAMS='$(strip $(SYNTH_PARAMS))' SYNTH_RESETS='$(strip $(SYNTH_RESETS))' THREADS=$(THREADS) \
 timeout $(SYNTH_TIMEOUT) gatesyn tools/synth.tcl > $4/synth.log 2>&1 \
   || { tail -40 $4/synth.log; echo "synthesis of $(strip $1) failed, log in $4/synth.log"; exit 1; }; \
 timeout $(SYNTH_TIMEOUT) gatesyn ref --top $(strip $1) --threads $(THREADS) \
