@@ -39,9 +39,10 @@ $(BUILD)/cluster/rtl.f: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BUILD)/cluster/synth.key: $(BUILD)/cluster/rtl.f FORCE
-	@$(call content_key,$@,$(CLUSTER_RTL) $(CLUSTER_SYNTH_SDC) tools/synth.tcl flow/common/platform.mk,$(SYNTH_LEAK_PRICE) $(SYNTH_DONT_USE) $(SYNTH_VERSION))
+	@$(call content_key,$@,$(CLUSTER_RTL) $(CLUSTER_SYNTH_SDC) tools/synth.tcl flow/common/platform.mk,resets=rst_n,ring_rst_n $(SYNTH_LEAK_PRICE) $(SYNTH_DONT_USE) $(SYNTH_VERSION))
 
 $(CLUSTER_SYNTH)/netlist.v: SYNTH_REF_REMOVE = scan_out
+$(CLUSTER_SYNTH)/netlist.v: SYNTH_RESETS = rst_n ring_rst_n
 $(CLUSTER_SYNTH)/netlist.v: $(BUILD)/cluster/synth.key
 	@echo "synthesis of tdma_cluster into $(@D)"
 	@$(call synth_run,tdma_cluster,$(BUILD)/cluster/rtl.f,$(CLUSTER_SYNTH_SDC),$(CLUSTER_SYNTH),tdma_channel)
