@@ -28,16 +28,15 @@ module tdma_top_ring_head (
   //   core to ring: core_want, core_ack, core_ready, the response FIFO's Gray write pointer
   // FIFO storage is read across the boundary only behind its write pointer.
   //
-  // The ring side runs a reset round: it raises round_req, the core side freezes and
-  // zeroes its pointers and raises core_ack, the ring side then holds its own pointers
-  // at zero, and drops round_req once neither side is still in reset. The core side
-  // leaves only after seeing round_req fall, so the ring side has been zeroed by then.
-  // A side zeroes its pointers only while the other is frozen, so no side ever sees a
-  // pointer jump, and neither restarts alone. Either reset is latched (ring_want,
-  // core_want) until a round has covered it, so a pulse of any length is seen. A ring
-  // reset in the middle of a round goes back to waiting for core_ack and never ends the
-  // round early. core_ack falls one cycle before core_ready rises, so the ring side never
-  // takes a stale core_ack for a new round's answer.
+  // The ring side runs a reset round. It raises round_req, the core side freezes, zeroes
+  // its pointers and raises core_ack, and the ring side then holds its own pointers at
+  // zero until neither side is in reset and drops round_req. The core side leaves only
+  // after round_req has fallen, so by then both sides are at zero. A side zeroes its
+  // pointers only while the other is frozen, so no side sees a pointer jump and neither
+  // restarts alone. Each reset is latched (ring_want, core_want) until a round covers it,
+  // so a pulse of any length is seen. A ring reset during a round restarts it at RING_REQ
+  // or lets it run on, and never ends it early. core_ack falls one core cycle before
+  // core_ready rises, so the ring side never takes an old core_ack as a new answer.
 
   typedef enum logic [1:0] {
     RING_IDLE,
