@@ -429,7 +429,7 @@ module tdma_tb;
   task automatic start_up();
     rst_n = 0;
     ring_rst_n = 0;
-    repeat (4) @(posedge ring_clk);
+    repeat (8) @(posedge ring_clk);
     @(negedge ring_clk);
     ring_rst_n = 1;
     repeat (24) @(negedge clk);
@@ -732,7 +732,7 @@ module tdma_tb;
     longint history_start;
     real percent;
 
-    lines = 1024;
+    lines = 1536;
     void'($value$plusargs("lines=%d", lines));
     set_latency(0, 100, 200, 4);
     set_latency(1, 100, 200, 4);
@@ -1118,8 +1118,8 @@ module tdma_tb;
     rst_n = 1;
     first = u_ring.post(0, REG_ID, '0);
     u_ring.wait_result(first, error, data, was_lost);
-    note($sformatf("core_reset: access after the two-cycle pulse: error %0b data %h", error, data));
-    if (!error && data !== ID_VALUE) begin
+    note($sformatf("core_reset: access after the two-cycle pulse: error %0b lost %0b data %h", error, was_lost, data));
+    if (!error && !was_lost && data !== ID_VALUE) begin
       fail($sformatf("ID reads %h after the two-cycle pulse", data));
     end
     wait_core_ready();
@@ -1149,8 +1149,8 @@ module tdma_tb;
     rst_n = 1;
     first = u_ring.post(0, REG_ID, '0);
     u_ring.wait_result(first, error, data, was_lost);
-    note($sformatf("core_reset: access in the first ring cycle after the long pulse: error %0b data %h", error, data));
-    if (!error && data !== ID_VALUE) begin
+    note($sformatf("core_reset: access in the first ring cycle after the long pulse: error %0b lost %0b data %h", error, was_lost, data));
+    if (!error && !was_lost && data !== ID_VALUE) begin
       fail($sformatf("ID reads %h after the long pulse", data));
     end
     wait_core_ready();

@@ -27,7 +27,7 @@ module tdma_tb_ring
   // Settings, written by the test
   int max_outstanding = 4;
   int timeout_cycles = 150;
-  int passthrough_percent = 0;
+  int passthrough_percent = 5;
   bit loss_allowed = 0;
 
   request_t to_send [$];
