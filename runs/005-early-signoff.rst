@@ -18,6 +18,12 @@ endpoint constrained, and the taps pass. In shift mode the SDC gives every
 functional port a 2000 ps budget, but the configuration has a port entry
 only for ``scan_*`` in that mode. The fix belongs in the configuration,
 which needs an entry for the other ports in shift mode (2.0 ns in and out).
-The configuration's ``sp_*`` entries (0.510 and 0.530 ns) also stand below
-the SDC's derived 0.525 and 0.555 ns, which passes but should follow the
-SDC.
+The configuration's ``sp_*`` entries (0.510 and 0.530 ns) also stood below
+the SDC's derived 0.525 and 0.555 ns.
+
+Both were then changed in the configuration, and a second early run on
+the same placement passed every check that an early run makes::
+
+   PASS  constrained  19 of 19 items passed, 65 s
+   PASS  sdc          20 of 20 items passed, 66 s
+   SIGNOFF PARTIAL channel (not signed off): 5 passed

@@ -8,3 +8,6 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,result
 004-place,channel,placement,0.000,0.000,-0.008,2,,core 15027 at 59.2%,pass
 004-place,channel,equivalence of the placed netlist,,,,,,,pass
 005-early-signoff,channel,early sign-off on the placed DEF,,,,,,,fail: shift-mode port entries missing in the configuration
+005-early-signoff,channel,early sign-off on the placed DEF,,,,,,,partial (every early check passed)
+006-synth-cluster,cluster,synthesis with the channels as black boxes,,,,,,2614 cells 16410,pass
+007-clean-checkout,channel,ci-flow from a fresh clone,0.000,0.000,-0.008,,,core 15027 at 59.2%,pass
