@@ -40,8 +40,9 @@ The place stage fails on an unconstrained endpoint, on a constraint that
 matches no object, on a macro that lies outside the die, off the
 manufacturing grid, over another macro or turned by 90 degrees, and on a
 supply pin that is not on its net or a supply net that is not whole from
-the channel's pins. Each check has been seen to fail on a bad input
-(``runs/003-place-checks.rst``).
+the channel's pins. The placed channel is then read once more with the
+shift-mode SDC, which must leave no endpoint unconstrained either. Each
+check has been seen to fail on a bad input (``runs/003-place-checks.rst``).
 
 Constraints
 -----------
