@@ -5,8 +5,8 @@ The channel partition ``tdma_channel`` is synthesized, floorplanned and
 placed once, and the top places its views eight times. This guide gives the
 flow that builds it, the floorplan and its numbers, the port budgets and
 the results of the latest placement. The tools behind each step, their
-versions and the make functions that call them are described in
-``tools/README.rst``.
+versions and the make functions that call them are described in the tool
+guide in ``tools/``.
 
 Flow
 ----
@@ -42,7 +42,7 @@ manufacturing grid, over another macro or turned by 90 degrees, and on a
 supply pin that is not on its net or a supply net that is not whole from
 the channel's pins. The placed channel is then read once more with the
 shift-mode SDC, which must leave no endpoint unconstrained either. Each
-check has been seen to fail on a bad input (``runs/003-place-checks.rst``).
+check has been seen to fail on a bad input (run 003 of the run records).
 
 Constraints
 -----------
