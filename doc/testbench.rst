@@ -77,6 +77,10 @@ pending, ``iommu_inv_ready`` low until it, and no
 line requested before the invalidation still out
 =================================================== ==================================
 
+The ring master sends a flit for another node in 5% of its idle ring cycles
+(20% in the reset runs), and checks that it comes out unchanged one ring cycle
+later.
+
 At the end of each run every pushed tile must have arrived, its event must
 have been read and popped, the event queue must be empty and no line may be
 outstanding at either memory.
@@ -87,17 +91,18 @@ Runs
 ============== ============================================================================
 Run            What it does and checks
 ============== ============================================================================
-workload       All eight channels stream one tile each (16 rows of 4 KB in two planes,
-               1,024 lines, channel 3 with 4,000-byte rows) with memory latency 100 to 200
+workload       All eight channels stream one tile each (24 rows of 4 KB in two planes,
+               1,536 lines, channel 3 with 4,000-byte rows) with memory latency 100 to 200
                cycles and reordering. Six channels use 2 MB pages and two use 4 KB pages.
-               Prints ``port0_beat_pct`` and ``port1_beat_pct``.
+               ``+lines=N`` sets the lines a channel. Prints ``port0_beat_pct`` and
+               ``port1_beat_pct``.
 single         Channel 2 alone on a 2 MB page, warmed by one tile, then a 640-line tile at a
-               latency of 400 to 470 cycles. Prints ``issue_cycles_per_line``.
+               latency of 400 to 460 cycles. Prints ``issue_cycles_per_line``.
 pairs          Channels 0 and 1 on port 0 and 4 and 5 on port 1, each with a 512-line tile
                at a latency of 380 to 420 cycles. Fails if any channel is above 4.0 cycles
                per line.
 short_rows     640 rows of 64 bytes on channels 5 and 1 (the latter with a negative stride)
-               at a latency of 440 to 470 cycles. Fails above 4.0 cycles per line.
+               at a latency of 430 to 460 cycles. Fails above 4.0 cycles per line.
 faults         256-byte rows at an 8 KB stride with row 10's page unmapped and row 16's
                page refused once; rows that start mid-page with their first page unmapped;
                rows that cross 2 MB pages mapped out of order. Every line is read once.
@@ -140,3 +145,53 @@ accepted for lines 128 and 639 of the measured tile, divided by 511. Lines
 before 128 are left out because staging starts empty and the 128-slot limit
 only binds once the first lines are in flight. The pairs, short_rows and
 backpressure runs measure each channel in the same way.
+
+The memory's latency is counted from the request's acceptance to the beat's
+selection, and two lines due in the same cycle delay one of them. Each rate
+run therefore prints the longest return that it saw, from acceptance to the
+last beat. It must stay within the 480 cycles under which the specification
+promises one line every four cycles.
+
+Interpretations
+---------------
+
+Where the specification leaves a choice, the bench accepts these answers:
+
+- A fault event's VA must be the first byte of the faulting span, which is
+  either a row start or a 4 KB boundary inside a row.
+- An access sent in the first ring cycle after a ring reset may be answered
+  correctly or lost (the node can still be in its synchronized reset). It must
+  never be answered with an error.
+- An access sent in the first ring cycle after a core reset may be answered
+  with an error or correctly, but never lost.
+- ``STATUS`` shows ``active`` (bit 8) while a channel waits on a fault.
+- ``rready`` and ``iommu_rsp_ready`` must be 1 from 32 core cycles after
+  ``rst_n`` rises.
+
+Results
+-------
+
+Measured with seed 1 at 1.111 ns, one run at a time on one core.
+
+============== ============ ========= ===================================================
+Run            Core cycles  Seconds   Result
+============== ============ ========= ===================================================
+workload       13,209       1.42      pass, ``port0_beat_pct`` 100.00 and
+                                      ``port1_beat_pct`` 100.00 over 9,934 cycles
+single         4,384        0.51      pass, ``issue_cycles_per_line`` 4.000
+pairs          4,236        0.43      pass, 4.000 on each of the four channels
+short_rows     4,375        0.45      pass, 4.000 on both channels
+faults         9,299        1.07      pass
+read_error     1,796        0.19      pass
+backpressure   7,174        0.71      pass, 4.000 with ready low 8 cycles in 80
+core_reset     about 2,100  0.21      fail, see below
+ring_reset     4,015        0.42      pass
+registers      15,352       1.68      pass
+bist           4,132        0.45      pass
+============== ============ ========= ===================================================
+
+The core_reset run fails in the cycle after the two-cycle ``rst_n`` pulse
+ends. Scratchpad beats come out on ``sp4_valid`` and ``sp6_valid`` and
+``axi1_arvalid`` returns with another request, before the cluster's own
+reset has acted, although the ports must stay at 0 until it has ended. With
+the short pulse left out, the long pulse and the restart pass.
