@@ -19,7 +19,7 @@ from the floorplan of run 002. None of these inputs is kept.
   check exited 1.
 
 The macro check first ran after detailed placement, which stopped on the
-overlapping macros (DPL-0033) before the check could report. It now runs
+overlapping macros before the check could report. It now runs
 right after the floorplan is read and stops the stage at once.
 
 Not checked on a bad input: a grid that is whole but has no pins, which
