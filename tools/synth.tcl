@@ -53,7 +53,7 @@ read_rtl {*}$options {*}$sources
 # Read constraints
 foreach sdc [setting SYNTH_SDC] { read_sdc -read_dir /opt/signoff $sdc }
 
-# Build
+# Build the netlist
 synthesize -stages $out/stages
 report_results
 write_netlist $out/netlist.v
