@@ -1,6 +1,6 @@
 # Placement checks
 
-# Unconstrained endpoints
+# Fail on unconstrained endpoints
 proc check_constraints {} {
     with_output_to_variable unconstrained { check_setup -verbose -unconstrained_endpoints }
     set unconstrained_count 0
@@ -13,7 +13,8 @@ puts $unconstrained
 check unconstrained_endpoints [expr {$unconstrained_count == 0}] "$unconstrained_count endpoints"
 }
 
-# Macros inside the die, on the grid, apart, and turned only by mirroring
+# Check that macros lie inside the die, on the grid and apart, turned only
+# by mirroring
 proc check_macros {} {
     set block [ord::get_db_block]
     set die [$block getDieArea]
@@ -45,7 +46,7 @@ check macros_legal [expr {![llength $macro_faults]}] [join $macro_faults ", "]
 check macros_found [expr {[llength $macros] == 3}] "[llength $macros] macros"
 }
 
-# Every supply pin on its net, and each grid whole from the channel's pins
+# Check every supply pin, and each grid from the channel's pins
 proc check_supplies {out} {
     set block [ord::get_db_block]
     set floating {}
@@ -62,7 +63,7 @@ foreach net {VDD VSS} {
 }
 }
 
-# Utilization and threshold mix
+# Report utilization and the threshold mix
 proc report_usage {} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

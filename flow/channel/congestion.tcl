@@ -14,7 +14,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment M2-M6 $routing_adjustment
 global_route -congestion_report_file $out/congestion.rpt -allow_congestion -verbose
 
-# Overflow from the congestion report, one line a marker
+# Count the overflow markers of the congestion report
 set overflow 0
 if {[file exists $out/congestion.rpt]} {
     set handle [open $out/congestion.rpt]

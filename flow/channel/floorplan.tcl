@@ -41,7 +41,8 @@ set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 figure core_width_um [format %.3f $core_width]
 figure core_height_um [format %.3f $core_height]
 
-# A narrow margin round the core keeps the edge rails' vias inside the die
+# Keep a narrow margin round the core, so that the edge rails' vias stay
+# inside the die
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 set core_top [expr {$core_margin_y + $core_height}]
@@ -67,7 +68,7 @@ if {[llength $queue_sram] != 1 || [llength $staging_srams] != 2} {
     error "floorplan: expected one queue SRAM and two staging SRAMs"
 }
 
-# The staging half that holds the low 128 bits of a beat goes west, under
+# Put the staging half that holds the low 128 bits of a beat west, under
 # the queue SRAM, so that the low bits of rd_data and sp_data sit west too
 set staging_low [lsearch -inline -all -glob [lmap inst $staging_srams { $inst getName }] *low*]
 if {[llength $staging_low] != 1} { error "floorplan: no single staging SRAM for the low half" }
@@ -84,8 +85,8 @@ proc master_size {inst} {
 lassign [master_size $queue_sram] queue_width queue_height
 lassign [master_size $west_staging] staging_width staging_height
 
-# West column: staging SRAM flush with the south edge, queue SRAM flush
-# with the north edge, both mirrored so that their pins face east. The
+# Stand the west column: staging SRAM flush with the south edge, queue SRAM
+# flush with the north edge, both mirrored so that their pins face east. The
 # SRAMs' M4 pins stay on track only on the M4 pitch, so the queue SRAM
 # steps down to it and ends less than one pitch under the core's edge.
 set m4_pitch [expr {[[[ord::get_db_tech] findLayer M4] getPitchY] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
@@ -93,7 +94,7 @@ set queue_y [expr {floor(($core_top - $queue_height) / $m4_pitch + 1e-6) * $m4_p
 place_macro -macro_name [$west_staging getName] -location [list $core_margin_x $core_margin_y] -orientation MY
 place_macro -macro_name [$queue_sram getName] -location [list $core_margin_x $queue_y] -orientation MY
 
-# East staging SRAM level with its twin, unmirrored, pins facing west
+# Place the east staging SRAM level with its twin, unmirrored, pins west
 place_macro -macro_name [$east_staging getName] -location [list [expr {$core_right - $staging_width}] $core_margin_y] -orientation R0
 
 foreach inst [list $west_staging $queue_sram $east_staging] {
@@ -108,11 +109,11 @@ foreach inst [list $west_staging $queue_sram $east_staging] {
 tapcell -distance $tap_distance -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
     -halo_width_x $macro_pin_halo -halo_width_y $macro_halo
 
-# Pins and power grid
+# Place pins and build the power grid
 source flow/channel/pins.tcl
 source flow/channel/pdn.tcl
 
-# Scan flops in place of plain ones
+# Swap in the scan flops
 source flow/channel/scan_swap.tcl
 
 # Report the starting utilization

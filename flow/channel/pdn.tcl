@@ -1,12 +1,12 @@
 # Channel power grid
 
-# Supply nets
+# Connect the supply nets
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Rails and straps
+# Lay rails and straps
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
@@ -16,15 +16,15 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# SRAM supply stripes on M4, tied to the core's M5 straps that cross them
+# Tie the SRAMs' M4 supply stripes to the core's M5 straps that cross them
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeram7_64x256 fakeram_256x128} \
     -orient {R0 MY} -halo {0.5 0.5 0.5 0.5}
 add_pdn_connect -grid srams -layers {M4 M5}
 
 pdngen
 
-# Supply pins: short M6 shapes only where the top's M7 straps cross the
-# channel's M6 straps. The channel's own drop analysis then starts at the
+# Make the supply pins short M6 shapes, only where the top's M7 straps cross
+# the channel's M6 straps. The channel's own drop analysis then starts at the
 # top's vias and counts the run along each M6 strap between them.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set block [ord::get_db_block]
@@ -41,7 +41,7 @@ foreach {net_name offset signal} [list VDD $top_m7_vdd_offset POWER VSS $top_m7_
     $bterm setIoType INOUT
     $bterm setSpecial
 
-    # M6 straps of this net
+    # Collect the M6 straps of this net
     set straps {}
     foreach swire [$net getSWires] {
         foreach wire [$swire getWires] {

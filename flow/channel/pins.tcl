@@ -12,7 +12,7 @@ set pin_width [expr {[$pin_layer getWidth] / double($dbu)}]
 set pin_depth 0.2
 set pin_step [expr {$pin_tracks_apart * $track_pitch}]
 
-# Ports of a pattern, buses in bit order
+# List the ports of a pattern, buses in bit order
 proc ports_of {pattern} {
     set names [lmap bterm [[ord::get_db_block] getBTerms] { $bterm getName }]
     set found [lsearch -all -inline -glob $names $pattern]
@@ -28,7 +28,7 @@ proc ports_of {pattern} {
     return [lmap item $sorted { lindex $item 2 }]
 }
 
-# Ports of several patterns, in the order given, each once
+# List the ports of several patterns in the order given, each once
 proc ports_in_order {patterns} {
     set result {}
     foreach pattern $patterns {
@@ -40,7 +40,7 @@ proc ports_in_order {patterns} {
     return $result
 }
 
-# Bits lo to hi of a bus
+# List bits lo to hi of a bus
 proc bus_bits {base lo hi} {
     set result {}
     for {set bit $lo} {$bit <= $hi} {incr bit} { lappend result "$base\[$bit\]" }
@@ -68,15 +68,16 @@ proc spread_pins {names edge from to} {
     puts [format "pins %s %d from %.2f to %.2f, %.3f um apart" $edge $count $from $to $step]
 }
 
-# Stretches of the edges that the macros leave to the logic
+# Find the stretches of the edges that the macros leave to the logic
 set west_logic [expr {$core_margin_x + $staging_width + $macro_pin_halo}]
 set east_logic [expr {$die_width - $core_margin_x - $staging_width - $macro_pin_halo}]
 set queue_logic [expr {$core_margin_x + $queue_width + $macro_pin_halo}]
 set south_middle [expr {($west_logic + $east_logic) / 2}]
 
-# South edge: the low half of each beat under the west staging half, the
-# request port and the clock and reset copy in the middle, where the top's
-# tree and reset copy run along the south channel, and the high half east
+# Order the south edge: the low half of each beat beside the west staging
+# half, the request port and the clock and reset copy in the middle, where
+# the top's tree and reset copy run along the south channel, and the high
+# half east
 set south_west [bus_bits rd_data 0 127]
 set south_middle_pins [ports_in_order {rd_valid rd_tag* rd_last rd_err clk rst_n ar_valid ar_ready ar_tag* ar_addr*}]
 set south_east [bus_bits rd_data 128 255]
@@ -86,8 +87,8 @@ spread_pins $south_west south $west_logic [expr {$south_middle - $middle_width /
 spread_pins $south_middle_pins south [expr {$south_middle - $middle_width / 2}] [expr {$south_middle + $middle_width / 2}]
 spread_pins $south_east south [expr {$south_middle + $middle_width / 2}] $east_logic
 
-# North edge: control, register, event and translation ports over the
-# queue SRAM, where the register and queue logic lies, then the
+# Order the north edge: control, register, event and translation ports over
+# the queue SRAM, where the register and queue logic lies, then the
 # scratchpad port across the rest of the width, low half west and its
 # handshake and strobes in the middle
 set north_control [ports_in_order {test_mode scan_en scan_in* scan_out* chan_id* bist_* idle reg_req_* reg_rsp_* ev_* inv_* tr_*}]
@@ -95,7 +96,7 @@ set north_scratchpad [concat [bus_bits sp_data 0 127] [ports_in_order {sp_valid 
 spread_pins $north_control north 0.5 $queue_logic
 spread_pins $north_scratchpad north $queue_logic [expr {$die_width - 0.5}]
 
-# Every port must have a place
+# Check that every port has a place
 set unplaced [lmap bterm [[ord::get_db_block] getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
     if {[llength [$bterm getBPins]]} continue

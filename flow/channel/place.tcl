@@ -23,18 +23,18 @@ set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 200 [get_ports {test_mode scan_en}]
 set_input_delay {*}$outside -min 0 [get_ports {test_mode scan_en}]
 
-# Wires and layers
+# Set wire values, layers and limits
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $::env(PNR_DONT_USE)
 set_max_fanout $max_fanout [current_design]
 
-# First placement, for the chain order
+# Place once for the chain order
 global_placement -density $place_density
 source flow/channel/scan_stitch.tcl
 
-# Timing-driven placement with the chains
+# Place again, timing-driven, with the chains
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 repair_design
@@ -42,7 +42,7 @@ detailed_placement
 improve_placement
 check_placement -verbose
 
-# Timing at the slow corner
+# Report timing at the slow corner
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {fanout cap slew} -digits 3 > $out/setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 3 > $out/hold.rpt
@@ -55,7 +55,7 @@ figure setup_worst_slack_ns [format %.3f [expr {$wns * 1e9}]]
 figure setup_tns_ns [format %.3f [expr {$tns * 1e9}]]
 figure hold_worst_slack_ns [format %.3f [expr {$hold * 1e9}]]
 
-# Checks that fail the stage
+# Run the checks that fail the stage
 check_constraints
 check_supplies $out
 report_usage

@@ -1,6 +1,6 @@
 # Scan chains by location
 
-# Scan flops, with their places from the first global placement
+# Collect the scan flops with their places from the first placement
 set block [ord::get_db_block]
 set flops {}
 foreach inst [$block getInsts] {

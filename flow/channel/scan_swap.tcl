@@ -1,7 +1,7 @@
 # Scan flops in place of plain flops
 
-# Each DFFHQN has a scan twin SDFH of the same drive and Vt with the same
-# QN polarity. The twin adds SE, tied to scan_en here, and SI, which the
+# Swap each DFFHQN for its scan twin SDFH, of the same drive, Vt and QN
+# polarity. The twin adds SE, tied to scan_en here, and SI, which the
 # stitch after the first placement connects.
 set block [ord::get_db_block]
 set db [ord::get_db]

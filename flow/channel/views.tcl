@@ -7,7 +7,7 @@ set out [env_setting OUT_DIR]
 set corner [env_setting VIEW_CORNER]
 file mkdir $out
 
-# One corner a session, so that each view keeps its own clock-to-output
+# Load one corner a session, so that each view keeps its own clock-to-output
 read_views $corner
 read_db [env_setting IN_DB]
 read_constraints [env_setting SDC_FILES]

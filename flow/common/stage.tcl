@@ -66,7 +66,7 @@ proc finish_checks {} {
     }
 }
 
-# Share of SLVT among the standard cells
+# Count the SLVT share among the standard cells
 proc slvt_share {} {
     set total 0
     set slvt 0
