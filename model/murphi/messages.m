@@ -749,7 +749,7 @@ ruleset bad: boolean do
     memory_busy[t] := false;
     lines[t].state := TAG_LANDED;
     if bad then
-      -- Stop the walk and issue; a fault wait ends with the descriptor
+      -- Stop the walk and issue, and end any fault wait
       read_errors := read_errors + 1;
       nofetch := true;
       desc_failed := true;
