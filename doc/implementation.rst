@@ -2,18 +2,19 @@ Implementation
 ==============
 
 The channel partition ``tdma_channel`` is synthesized, floorplanned and
-placed once, and the top places its views eight times. This guide gives the
-flow that builds it, the floorplan and its numbers, the port budgets and
-the results of the latest placement. The tools behind each step, their
-versions and the make functions that call them are described in the tool
-guide in ``tools/``.
+placed once, and the top places its views eight times. Its three SRAMs
+stand at the west and east edges, its read-data and request pins face the
+south channel, and every other pin faces the north channel. The tools
+behind each step, their versions and the make functions that call them
+are described in the tool guide in ``tools/``.
 
 Flow
 ----
 
-Every result is rebuilt from the committed files by ``make``, and each
+You rebuild every result from the committed files with ``make``, and each
 stage is redone only when the content of its inputs changes. Outputs go
-under ``build/channel/``.
+under ``build/channel/``. To try another micro-TLB depth, give it on the
+command line (``make ci-flow UTLB_ENTRIES=32``).
 
 ====================== ====================================== =========================================
 Target                 Work                                   Outputs
