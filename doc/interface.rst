@@ -57,7 +57,8 @@ Ring reset alone
 
 An access that was lost in a reset is safe to repeat. Reads have no side
 effect. A descriptor push is the only write that is not idempotent, and the
-queue count in ``STATUS`` tells whether it landed. An event pop names the
+index of the next push in ``STATUS[21:16]`` tells whether it landed (the queue
+count can't, because the active descriptor may finish meanwhile). An event pop names the
 sequence number of the event that it removes (see ``EVT_POP``).
 
 Test access
@@ -353,11 +354,17 @@ mapped. Nothing fetched before a fault is fetched twice.
 Throughput
 ----------
 
-A channel issues one line every four cycles (``FIGURE issue_cycles_per_line``
-at most 4.0) when all of these hold: its spans hit the micro-TLB, the memory
-returns each line within 480 cycles of its request being accepted at the port,
-its port is offered at most one beat per cycle, and its scratchpad port
-deasserts ``ready`` for at most 8 cycles in any 32. With all eight channels
+A channel issues one line every four cycles within a descriptor
+(``FIGURE issue_cycles_per_line`` at most 4.0) when all of these hold: its
+spans hit the micro-TLB, no line's round trip (from its request being accepted
+at the port to its last beat) exceeds 440 cycles, the round trips of the lines
+in flight differ by at most 80 cycles, its port is offered at most one beat per
+cycle, and its scratchpad port deasserts ``ready`` for at most 8 cycles in any
+32. Wider reordering costs rate, because the single-port staging then carries
+most lines through the SRAM (4.03 cycles per line with round trips spread
+evenly over 120 to 480 cycles in the reference model's cycle model). A
+descriptor starts once its predecessor's event has entered the top's queue, so
+each descriptor boundary costs about one round trip. With all eight channels
 streaming, each port carries one beat in every cycle of the steady window
 (``FIGURE port0_beat_pct`` and ``port1_beat_pct`` at 100).
 
