@@ -2,7 +2,7 @@
 module tdma_channel
   import tdma_pkg::*;
 #(
-  parameter int UTLB_ENTRIES = 16
+  parameter int UTLB_ENTRIES = 32
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
