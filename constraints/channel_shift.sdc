@@ -37,6 +37,10 @@ set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 2000 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
+# Test controls come from the same test access as the chains
+set_input_delay {*}$outside -max 2000 [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]
+
 # Every other port holds or toggles without a meaning while shifting. It
 # keeps the same fifth of the period so that no path is left untimed.
 set functional_inputs [get_ports {rst_n chan_id* ar_ready rd_* sp_ready tr_req_ready tr_rsp_* inv_valid inv_vpn* inv_all reg_req_* ev_ready bist_run}]

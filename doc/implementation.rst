@@ -83,29 +83,31 @@ wire on M4 and M5, with 50 ps allowed for the clock offset between a top
 register and the channel's mean, which is half of the 100 ps skew target
 of both levels.
 
-=============================== ====== ====== =========================================================
-Ports                           Dir    Budget Derivation
-=============================== ====== ====== =========================================================
-``rst_n``                       in     200    reset copy register in the south channel: 60 + 25 + 5
-                                              (15 um) + 50 = 140, rounded up for the copy's buffer
-``ar_valid``, ``ar_addr``,      out    200    request chain stage at the south edge: 5 (15 um) + 60
-``ar_tag``                                    (priority mux, 2 gates) + 25 + 40 + 50 = 180
-``ar_ready``                    in     200    from that stage's state: 60 + 30 + 25 + 5 + 50 = 170
-``rd_*``                        in     260    port register E0 up to 190 um away: 60 + 50 (fan-out to
-                                              four channels) + 57 (190 um) + 50 = 217, plus a fifth for
-                                              the route, which the top has not placed yet
-``sp_valid``, ``sp_data``,      out    555    cluster pin budget 445 + 30 (reset gate at the port) + 25
-``sp_strb``                                   (port buffer) + 5 (12 um across the north channel) + 50
-``sp_ready``                    in     525    445 + 25 + 5 + 50
-``tr_*``, ``inv_*``, ``reg_*``, in/out 200    stage registers of the translation chain, register bus
-``ev_*``, ``bist_*``, ``idle``                and event chain at the north edge, as for ``ar_*``
-``chan_id``                     in     200    tied in the top; an ordinary north-edge budget needs no
-                                              exception
-``scan_in``, ``scan_out``       in/out 200    functional mode, where they are quiet
-``scan_in``, ``scan_out``       in/out 2000   shift mode: up to 1,000 um of wire to the test access
-                                              (300) and its own logic, given a fifth of the period
-other ports                     in/out 2000   shift mode, so that no path is left untimed
-=============================== ====== ====== =========================================================
+======================================== ====== ====== ============================================================
+Ports                                    Dir    Budget Derivation
+======================================== ====== ====== ============================================================
+``rst_n``                                in     200    reset copy register in the south channel: 60 + 25 + 5 (15
+                                                       um) + 50 = 140, rounded up for the copy's buffer
+``ar_valid``, ``ar_addr``, ``ar_tag``    out    200    request chain stage at the south edge: 5 (15 um) + 60
+                                                       (priority mux, two gates) + 25 + 40 + 50 = 180
+``ar_ready``                             in     200    from that stage's state: 60 + 30 + 25 + 5 + 50 = 170
+``rd_*``                                 in     260    port register E0 up to 190 um away: 60 + 50 (fan-out to four
+                                                       channels) + 57 (190 um) + 50 = 217, plus a fifth for the
+                                                       route, which the top has not placed yet
+``sp_valid``, ``sp_data``, ``sp_strb``   out    555    cluster pin budget 445 + 30 (reset gate at the port) + 25
+                                                       (port buffer) + 5 (12 um across the north channel) + 50
+``sp_ready``                             in     525    445 + 25 + 5 + 50
+``tr_*``, ``inv_*``, ``reg_*``, ``ev_*`` in/out 200    stage registers of the translation chain, register bus and
+                                                       event chain at the north edge, as for ``ar_*``
+``bist_*``, ``idle``                     in/out 200    test access and idle chain in the north channel, as for
+                                                       ``ar_*``
+``chan_id``                              in     200    tied in the top; an ordinary north-edge budget needs no
+                                                       exception
+``scan_in``, ``scan_out``                in/out 200    functional mode, where they are quiet
+``scan_*``, ``test_mode``                in/out 2000   shift mode: up to 1,000 um of wire to the test access (300)
+                                                       and its own logic, given a fifth of the period
+other ports                              in/out 2000   shift mode, so that no path is left untimed
+======================================== ====== ====== ============================================================
 
 Minimum budgets are 0 ps for every port. All figures are estimates until a
 placed top gives the real paths, and the top's constraints must hold its
@@ -215,6 +217,10 @@ strap (0.544 um), only where the top's M7 straps cross the channel's M6
 straps. The M7 straps lie at 10.88 um pitch, VDD at 2.56 um and VSS at
 8.00 um from the channel's left die edge, on the M7 track grid. The top
 must lay its M7 straps at these places over every channel.
+
+The channel's grid ends on M6, so none of its vias needs the wider cut
+pitch that the kit's M6 to M7 vias need. The top's vias from its M7 straps
+down to these pins do.
 
 The pins sit only under the M7 straps so that the drop along each M6 strap
 between two M7 vias is counted in the channel's own IR analysis. At an
