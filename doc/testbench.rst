@@ -108,8 +108,10 @@ faults         256-byte rows at an 8 KB stride with row 10's page unmapped and r
                rows that cross 2 MB pages mapped out of order. Every line is read once.
                Then a 4 KB page, a 2 MB page and all entries are remapped and invalidated,
                with traffic in flight, and the new data must arrive.
-read_error     SLVERR on beat 1 of line 20 of 40, beat 0 of line 5, both beats of the last
-               line and beat 0 of the first line, each followed by a good tile.
+read_error     SLVERR on beat 1 of line 20 of 160, beat 0 of line 5, both beats of the last
+               line and beat 0 of the first line, each followed by a good tile. No line of
+               a failed tile may be requested more than 24 cycles after its error beat
+               was accepted.
 backpressure   Channel 4 alone at a latency of 360 to 400 cycles with its scratchpad ready
                low 8 cycles in every 80 must hold 4.0 cycles per line. Then 30% random
                ready and a 40-in-60 gap with latency 50 to 700 cycles.
@@ -118,8 +120,10 @@ core_reset     A two-cycle and a long core reset in mid-traffic, accesses to cor
                after each (error or the right data), then quiet ports and empty queues,
                and new traffic from descriptor index 0 and event number 0.
 ring_reset     A 40-cycle ring reset with accesses in flight while DMA goes on, an access in
-               its first ring cycle after, queued events still there, and two event pops
-               whose responses are lost in a ring reset and repeated.
+               its first ring cycle after, queued events still there, and four event pops
+               sent 0 to 4 ring cycles before a ring reset and repeated after it. The
+               oldest event is read between the two pops of each pair, and exactly one
+               event must have gone.
 registers      ID, DESC0 to DESC7 on every channel, STATUS, LINES, FAULT_VA, errors on
                unmapped addresses and on writes to read-only registers, a fifth outstanding
                request dropped, 64 descriptors queued behind a fault with the 65th refused,
@@ -167,6 +171,9 @@ Where the specification leaves a choice, the bench accepts these answers:
 - ``STATUS`` shows ``active`` (bit 8) while a channel waits on a fault.
 - ``rready`` and ``iommu_rsp_ready`` must be 1 from 32 core cycles after
   ``rst_n`` rises.
+- A channel stops issuing a failed tile's lines within 24 cycles of the
+  error beat's acceptance at the port (five to land, the rest for the issue
+  stage and the request chain).
 
 Results
 -------

@@ -983,8 +983,8 @@ module tdma_tb;
       map_huge(channel_va(c), huge_pa(c));
     end
 
-    // Line 20 of 40, on beat 1
-    tile = make_tile(1, channel_va(1), 640, 4, 1024);
+    // Line 20 of 160, on beat 1
+    tile = make_tile(1, channel_va(1), 640, 16, 1024);
     void'(translate(line_va(tile, 20), pa));
     error_lines[pa[47:6]] = 2'b10;
     tiles.push_back(tile);
@@ -1016,7 +1016,50 @@ module tdma_tb;
 
     push_many(tiles);
     wait_all();
+
+    // No line is requested well after the error reached the cluster
+    foreach (tiles[i]) begin
+      check_stopped_issue(tiles[i]);
+    end
   endtask
+
+  function automatic void check_stopped_issue(input tile_t tile);
+    logic [47:0] pa;
+    longint stopped;
+    int late;
+    int requested;
+    stopped = -1;
+    late = 0;
+    requested = 0;
+    for (int unsigned line = 0; line < tile_lines(tile); line++) begin
+      void'(translate(line_va(tile, line), pa));
+      if (tile.channel < 4 && u_mem0.error_cycle.exists(pa[47:6])) begin
+        stopped = u_mem0.error_cycle[pa[47:6]];
+      end
+      if (tile.channel >= 4 && u_mem1.error_cycle.exists(pa[47:6])) begin
+        stopped = u_mem1.error_cycle[pa[47:6]];
+      end
+    end
+    if (stopped < 0) begin
+      return;
+    end
+    for (int unsigned line = 0; line < tile_lines(tile); line++) begin
+      void'(translate(line_va(tile, line), pa));
+      if (tile.channel < 4 && u_mem0.request_cycle.exists(pa[47:6])) begin
+        requested++;
+        late += u_mem0.request_cycle[pa[47:6]] > stopped + 24;
+      end
+      if (tile.channel >= 4 && u_mem1.request_cycle.exists(pa[47:6])) begin
+        requested++;
+        late += u_mem1.request_cycle[pa[47:6]] > stopped + 24;
+      end
+    end
+    note($sformatf("read_error: channel %0d descriptor %0d, %0d of %0d lines read, %0d of them more than 24 cycles after its error",
+                   tile.channel, tile.index, requested, tile_lines(tile), late));
+    if (late != 0) begin
+      fail($sformatf("channel %0d kept reading descriptor %0d after its read error", tile.channel, tile.index));
+    end
+  endfunction
 
   // Full staging under scratchpad backpressure and reordering
   task automatic test_backpressure();
@@ -1185,7 +1228,8 @@ module tdma_tb;
     logic [31:0] info;
     logic [47:0] va;
     longint beats;
-    int delays [2] = '{1, 6};
+    int delays [4] = '{0, 1, 2, 4};
+    logic [7:0] popped;
 
     set_latency(0, 60, 200, 4);
     set_latency(1, 60, 200, 4);
@@ -1193,14 +1237,14 @@ module tdma_tb;
     for (int c = 0; c < CHANNELS; c++) begin
       map_huge(channel_va(c), huge_pa(c));
     end
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 7; i++) begin
       tiles.push_back(make_tile(7, channel_va(7) + 48'(i * 'h1000), 512, 1, 0));
     end
     tiles.push_back(make_tile(1, channel_va(1), 4096, 10, 4096));
     tiles.push_back(make_tile(2, channel_va(2), 4096, 10, 4096));
     tiles.push_back(make_tile(5, channel_va(5), 4096, 10, 4096));
     push_many(tiles);
-    while (tiles_done[7] < 4) begin
+    while (tiles_done[7] < 7) begin
       wait_cycles(32);
     end
 
@@ -1246,12 +1290,18 @@ module tdma_tb;
       end
       check_event(info, va);
       first = u_ring.post(1, REG_EVT_POP, {24'h0, info[23:16]}, 1);
+      while (u_ring.to_send.size() != 0) begin
+        @(posedge ring_clk);
+      end
       repeat (delays[d]) @(posedge ring_clk);
       ring_reset_pulse(3);
       u_ring.wait_result(first, error, data, was_lost);
-      note($sformatf("ring_reset: pop of event %0d after %0d ring cycles: lost %0b", info[23:16], delays[d], was_lost));
+      popped = info[23:16];
       repeat (8) @(posedge ring_clk);
-      pop_event(info[23:16]);
+      read_event(valid, info, va);
+      note($sformatf("ring_reset: pop of event %0d sent %0d ring cycles before a reset: lost %0b, oldest event now %0d",
+                     popped, delays[d], was_lost, info[23:16]));
+      pop_event(popped);
       read_event(valid, info, va);
       if (!valid || info[23:16] !== 8'(event_sequence)) begin
         fail($sformatf("ring_reset: after a repeated pop the oldest event is %h, expected number %0d", info, event_sequence));

@@ -42,6 +42,9 @@ module tdma_tb_memory
   line_t pending [$];
   longint outstanding [logic [8:0]];
   longint longest_return = 0;
+  longint request_cycle [logic [41:0]];
+  longint error_cycle [logic [41:0]];
+  logic [47:0] sent_address [logic [8:0]];
   bit lines_read [logic [41:0]];
   longint cycle = 0;
   int reset_cycles = 0;
@@ -136,6 +139,8 @@ module tdma_tb_memory
         end
         lines_read[araddr[47:6]] = 1;
         outstanding[arid] = cycle;
+        request_cycle[araddr[47:6]] = cycle;
+        sent_address[arid] = araddr;
         ar_cycles[4 * port_index + int'(arid[8:7])].push_back(cycle);
         line.id = arid;
         line.address = araddr;
@@ -143,6 +148,11 @@ module tdma_tb_memory
         line.due = cycle + longint'($urandom_range(latency_max, latency_min));
         line.beat = 0;
         insert_line(line);
+      end
+
+      // Note when an error first reaches the cluster
+      if (rvalid && rready && rresp != 2'b00 && !error_cycle.exists(sent_address[rid][47:6])) begin
+        error_cycle[sent_address[rid][47:6]] = cycle;
       end
 
       // Free the ID once its last beat is taken
