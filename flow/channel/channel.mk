@@ -3,8 +3,9 @@
 CHANNEL := $(BUILD)/channel
 CHANNEL_TOP := tdma_channel
 
-# Micro-TLB depth, the channel's sizing parameter
-UTLB_ENTRIES ?= 16
+# Micro-TLB depth, the channel's sizing parameter. Left empty, the RTL's
+# own default holds, as it does in the top, which overrides no parameter.
+UTLB_ENTRIES ?=
 
 # Sources: the package first, then every module but the top level's own
 RTL_DIR ?= rtl
@@ -37,7 +38,7 @@ $(CHANNEL)/rtl.f: FORCE
 $(CHANNEL)/synth.key: $(CHANNEL)/rtl.f FORCE
 	@$(call content_key,$@,$(CHANNEL_RTL) $(CHANNEL_SDC) $(CHANNEL_DRIVERS_SDC) tools/synth.tcl flow/common/platform.mk,UTLB_ENTRIES=$(UTLB_ENTRIES) $(SYNTH_LEAK_PRICE) $(SYNTH_DONT_USE) $(SYNTH_VERSION))
 
-$(CHANNEL)/synth/netlist.v: SYNTH_PARAMS = UTLB_ENTRIES=$(UTLB_ENTRIES)
+$(CHANNEL)/synth/netlist.v: SYNTH_PARAMS = $(if $(UTLB_ENTRIES),UTLB_ENTRIES=$(UTLB_ENTRIES))
 $(CHANNEL)/synth/netlist.v: SYNTH_REF_REMOVE = scan_out
 $(CHANNEL)/synth/netlist.v: $(CHANNEL)/synth.key
 	@echo "synthesis of $(CHANNEL_TOP) into $(@D)"
