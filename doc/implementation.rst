@@ -14,7 +14,7 @@ Flow
 You rebuild every result from the committed files with ``make``, and each
 stage is redone only when the content of its inputs changes. Outputs go
 under ``build/channel/``. To try another micro-TLB depth, give it on the
-command line (``make ci-flow UTLB_ENTRIES=32``).
+command line (``make ci-flow UTLB_ENTRIES=16``).
 
 ====================== ====================================== =========================================
 Target                 Work                                   Outputs
@@ -133,8 +133,9 @@ UTLB_ENTRIES   Cells      Cell area (um2)  SLVT
 ============== ========== ================ ======
 
 The planned 26,000 cells lie beyond the accepted range, so 32 entries
-bring the channel nearest to the plan. The RTL's default is still 16, and
-the flow below was run at 16.
+bring the channel nearest to the plan, and the RTL's default is 32. The
+flow passes no parameter to synthesis unless you give ``UTLB_ENTRIES``, so
+the channel is built as the top instantiates it.
 
 Floorplan
 ---------
@@ -145,13 +146,13 @@ a starting utilization of 54%:
 ================================== =====================================
 Item                               Value
 ================================== =====================================
-Cell area at 16 entries            3,748 um2
+Cell area at 32 entries            4,261 um2
 SRAM outlines                      1,556 + 2 x 1,404 = 4,365 um2
 Core height                        485 rows of 0.27 um = 130.95 um
-Core width                         (3,748 + 4,365) / (0.54 x 130.95)
-                                   = 114.73 um, 114.75 um on the
+Core width                         (4,261 + 4,365) / (0.54 x 130.95)
+                                   = 121.98 um, 121.99 um on the
                                    0.054 um site
-Die                                115.83 x 135.27 um
+Die                                123.07 x 135.27 um
 Die margin                         0.54 um in x, 2.16 um in y
 ================================== =====================================
 
@@ -252,30 +253,30 @@ placement after the chains are stitched, then ``repair_design`` with a
 fan-out limit of 24, which builds the ``scan_en`` tree, and detailed
 placement. Signals route on M2 to M6 and clocks on M4 to M6.
 
-Results at 16 entries, before the clock tree, at the slow corner with 5%
+Results at 32 entries, before the clock tree, at the slow corner with 5%
 OCV and 33 ps of uncertainty:
 
 ================================= =================================
 Figure                            Value
 ================================= =================================
-Cells after repair                23,540
-Scan flops                        8,388 in two chains of 4,194
-Scan enable tree                  592 buffers, 8 levels
-Utilization with taps and SRAMs   59.2%
-Worst setup slack                 +0.108 ns (WNS 0, TNS 0)
+Cells after repair                26,208
+Scan flops                        9,573 in chains of 4,787 and 4,786
+Scan enable tree                  670 buffers, 9 levels, fan-out 24
+Utilization with taps and SRAMs   59.6%
+Worst setup slack                 +0.102 ns (WNS 0, TNS 0)
 Worst hold slack                  -0.008 ns, before hold repair
-SLVT                              0.4% of cells
-Global route overflow             2 gcell edges, 2 tracks over the
+SLVT                              0.3% of cells
+Global route overflow             3 gcell edges, 3 tracks over the
                                   0.25-adjusted capacity, at the
                                   north edge beside the queue SRAM
 ================================= =================================
 
 The latest paths run inside the span splitter, from ``u_split.va[12]`` to
-the upper bits of ``u_split.va``, through a chain of 31 cells, most of them
-OR2 gates, with 108 ps to spare. The translate-ahead unit's
-``u_translate.head`` to ``u_translate.translated`` paths come next with
-113 ps, and the paths from ``sp_ready`` under its 525 ps budget keep
-143 ps.
+the upper bits of ``u_split.va``, through a chain of 33 cells, most
+of them OR2 gates, with 102 ps to spare. The cursor step comes next, from
+``u_cursor.last2`` to ``u_cursor.row_va[47]`` with 114 ps. The worst hold
+slack is on ``rd_data`` inputs, which go straight to the channel's input
+register under a minimum budget of 0 ps.
 
 These figures rest on the SRAMs' typical-only Liberty and on ideal clocks,
 so they are estimates. The clock tree, hold repair and routing follow in

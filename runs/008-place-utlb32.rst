@@ -24,3 +24,7 @@ paths are still in the span splitter (``u_split.va[12]`` to
 ``u_split.va[46]``, 102 ps to spare), followed by the cursor step
 (``u_cursor.last2`` to ``u_cursor.row_va[47]``, 114 ps). At 32 entries the
 placed channel holds 26,208 cells, within 1% of the planned 26,000.
+
+The RTL's default then moved to 32 entries, and the flow stopped passing
+the parameter unless it is given on the command line. The default build
+(run 010 in the table) gave the same figures as this run.

@@ -13,3 +13,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,result
 007-clean-checkout,channel,ci-flow from a fresh clone,0.000,0.000,-0.008,,,core 15027 at 59.2%,pass
 008-place-utlb32,channel,placement UTLB_ENTRIES=32,0.000,0.000,-0.008,,,core 15974 at 59.6%,pass
 009-place-density,channel,placement at density 0.64,0.000,0.000,-0.008,3,,core 15027 at 59.2%,kept 0.70
+010-place-default,channel,placement at the RTL's default of 32 entries,0.000,0.000,-0.008,3,,core 15974 at 59.6%,pass
