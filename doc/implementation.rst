@@ -230,7 +230,7 @@ estimated 33 mA a channel (1.5 W/mm2 at 0.7 V), one M6 strap carries a
 so a 0.288 um strap has 1.32 ohm/um. Fed from both ends 10.88 um apart,
 the drop along a strap is 11.8 uA/um x 1.32 ohm/um x 10.88^2 um^2 / 8 =
 0.23 mV, or 0.03% of the supply, against the channel's 0.5%. Fed only at
-the channel's edges, 115 um apart, it would be 26 mV, which is why the
+the channel's edges, 123 um apart, it would be 29 mV, which is why the
 pins follow the M7 straps.
 
 Scan
