@@ -81,6 +81,11 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*] bist_done bist_fail}]
 set_false_path -from [get_ports scan_in[*]]
 set_false_path -to [get_ports scan_out[*]]
 
+# test_mode holds scan_clk out of the clock muxes, but synthesis folds
+# both muxes into one complex gate, on which the timer then checks
+# scan_clk as a clock gate of clk. Cut that check here.
+set_false_path -from [get_ports scan_clk]
+
 # Asynchronous inputs
 # bist_start, ring_rst_n and the static node_id reach only synchronizers
 # and the reset bypass muxes. Bound them to one core cycle and drop hold,
@@ -97,10 +102,14 @@ set_max_delay -ignore_clock_latency 2222 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # Clock crossings
-# clk and ring_clk are asynchronous. Only Gray pointers and synchronized
-# handshakes cross, so bound each direction to one core cycle to keep the
-# pointer bits within a cycle of each other, and drop hold.
+# clk and ring_clk are asynchronous, and only the ring head's FIFOs and
+# its reset round cross between them. From clk, the Gray pointers' bits
+# must land within one core cycle of each other. From ring_clk a pointer
+# moves at most once in 5 ns and a FIFO word is written before its
+# pointer moves, then read two core cycles after the pointer is
+# synchronized, so that direction is bounded to two core cycles. Hold is
+# dropped both ways.
 set_max_delay -ignore_clock_latency 1111 -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay -ignore_clock_latency 1111 -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 2222 -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

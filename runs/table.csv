@@ -14,3 +14,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,result
 008-place-utlb32,channel,placement UTLB_ENTRIES=32,0.000,0.000,-0.008,,,core 15974 at 59.6%,pass
 009-place-density,channel,placement at density 0.64,0.000,0.000,-0.008,3,,core 15027 at 59.2%,kept 0.70
 010-place-default,channel,placement at the RTL's default of 32 entries,0.000,0.000,-0.008,3,,core 15974 at 59.6%,pass
+010-cluster-bringup,cluster,placement on a rough channel abstract,-0.041,-0.076,-0.564,0,,strip 155936 (1007.3 x 154.8),fail: rst_n bound and clock mux check
+010-cluster-bringup,cluster,placement on a rough channel abstract,-0.031,-0.035,-0.009,1421,,strip 155936 (1007.3 x 154.8),estimate: paths into the channels untimed

@@ -16,8 +16,8 @@ CLUSTER_CHANNEL_LIBS := $(CHANNEL)/views/tdma_channel_slow.lib
 endif
 
 CLUSTER_FLOW := flow/common/grid.tcl flow/common/stage.tcl flow/cluster/settings.tcl
-CLUSTER_FLOORPLAN_SCRIPTS := $(CLUSTER_FLOW) flow/cluster/floorplan.tcl flow/cluster/pins.tcl flow/cluster/pdn.tcl
-CLUSTER_PLACE_SCRIPTS := $(CLUSTER_FLOW) flow/cluster/place.tcl
+CLUSTER_FLOORPLAN_SCRIPTS := $(CLUSTER_FLOW) flow/cluster/floorplan.tcl flow/cluster/pins.tcl flow/cluster/pdn.tcl flow/channel/scan_swap.tcl
+CLUSTER_PLACE_SCRIPTS := $(CLUSTER_FLOW) flow/cluster/place.tcl flow/cluster/scan_stitch.tcl
 
 ALL_TARGETS += place-cluster
 .PHONY: floorplan-cluster place-cluster bumps-cluster check-cluster

@@ -60,6 +60,9 @@ tapcell -distance $tap_distance -tapcell_master $::env(TAP_CELL) -endcap_master 
 source flow/cluster/pins.tcl
 source flow/cluster/pdn.tcl
 
+# Scan flops in place of plain ones, as in the channel
+source flow/channel/scan_swap.tcl
+
 write_db $out/floorplan.odb
 write_def $out/floorplan.def
 finish_checks

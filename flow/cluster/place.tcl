@@ -28,6 +28,9 @@ foreach inst [$block getInsts] {
 # Spread the top's own cells through the routing channels
 global_placement -density $place_density -timing_driven -pad_left 1 -pad_right 1
 
+# Stitch the top's two chains by location
+source flow/cluster/scan_stitch.tcl
+
 # Repair slew, capacitance and fanout, then legalize
 estimate_parasitics -placement
 repair_design

@@ -39,3 +39,6 @@ set clock_layers M4-M7
 
 # Placement
 set place_density 0.60
+
+# Scan: chains 16 and 17 are the top's own
+set top_first_chain 16
