@@ -112,6 +112,8 @@ module tdma_cluster (
   logic                core_rst_n;
   logic                ring_reset_n;
   logic [7:0]          chan_rst_n;
+  logic [7:0]          sp_open;
+  logic [7:0]          sp_wait;
 
   // Channel pins
   logic [7:0]          chan_ar_valid;
@@ -632,17 +634,33 @@ module tdma_cluster (
   assign scan_out[17:16] = 2'b00;
 
   // Scratchpad ports
-  // Both the valid and the ready seen by the channel fall with rst_n, so the channel
-  // and the far side always agree on whether a beat moved.
+  // Open each port only after its channel has been through its own reset. The channel's
+  // reset comes three cycles after the pin, so a short pulse ends before it starts, and
+  // sp_wait keeps the port shut across that gap. The channel sees the ready gated the
+  // same way as its valid, so the channel and the far side agree on whether a beat moved.
+  for (genvar c = 0; c < 8; c++) begin : g_sp_open
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        sp_wait[c] <= 1'b1;
+      end else if (!chan_rst_n[c]) begin
+        sp_wait[c] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      sp_open[c] <= rst_n && chan_rst_n[c] && !sp_wait[c];
+    end
+  end
+
   tdma_port_gate #(.WIDTH(8)) u_sp_valid_gate (
     .rst_n_pin (rst_n),
-    .d         (chan_sp_valid),
+    .d         (chan_sp_valid & sp_open),
     .q         (sp_valid_gated)
   );
 
   tdma_port_gate #(.WIDTH(8)) u_sp_ready_gate (
     .rst_n_pin (rst_n),
-    .d         (chan_sp_ready_pin),
+    .d         (chan_sp_ready_pin & sp_open),
     .q         (chan_sp_ready)
   );
 

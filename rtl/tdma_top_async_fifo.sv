@@ -6,17 +6,19 @@ module tdma_top_async_fifo #(
   input  logic             wr_zero,
   input  logic             wr_en,
   input  logic [WIDTH-1:0] wr_data,
+  output logic [2:0]       wr_pointer,
 
   input  logic             rd_clk,
   input  logic             rd_zero,
   input  logic             rd_en,
   output logic [WIDTH-1:0] rd_data,
-  output logic             rd_empty
+  output logic             rd_empty,
+  output logic [2:0]       rd_pointer
 );
 
   // The writer never checks for a full FIFO: the ring node holds at most four
-  // requests, each with at most one entry in either FIFO. The read pointer therefore
-  // never crosses back, and only the write pointer is synchronized.
+  // requests, each with at most one entry in either FIFO. Only the write pointer is
+  // synchronized here. Both Gray pointers are also brought out for the reset round.
 
   logic [3:0][WIDTH-1:0] storage;
   logic [2:0]            wr_gray;
@@ -57,6 +59,8 @@ module tdma_top_async_fifo #(
     .q   (wr_gray_synced)
   );
 
+  assign wr_pointer = wr_gray;
+  assign rd_pointer = rd_gray;
   assign rd_bin = to_binary(rd_gray);
   assign rd_empty = rd_gray == wr_gray_synced;
   assign rd_data = storage[rd_bin[1:0]];

@@ -55,7 +55,7 @@ module tdma_top_axi_port
   logic                  port_valid;
   logic [REQ_W-1:0]      port_data;
   logic                  port_ready;
-  logic                  rready_q;
+  logic                  port_open;
   logic                  beat_accept;
 
   // Tag each request with its channel within the port
@@ -140,10 +140,21 @@ module tdma_top_axi_port
     .out_data    (port_data)
   );
 
+  // Open the port once the internal reset has ended
+  // port_open also falls at the pin, because the port stage is cleared only some
+  // cycles later and a short pulse can end before that.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !rst_n_pin) begin
+      port_open <= 1'b0;
+    end else begin
+      port_open <= 1'b1;
+    end
+  end
+
   // Drive the address channel from the port stage's flops
   tdma_port_gate u_arvalid_gate (
     .rst_n_pin (rst_n_pin),
-    .d         (port_valid),
+    .d         (port_valid && port_open),
     .q         (arvalid)
   );
 
@@ -155,17 +166,9 @@ module tdma_top_axi_port
   assign arburst = 2'd1;
 
   // Accept every beat once out of reset
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rready_q <= 1'b0;
-    end else begin
-      rready_q <= 1'b1;
-    end
-  end
-
   tdma_port_gate u_rready_gate (
     .rst_n_pin (rst_n_pin),
-    .d         (rready_q),
+    .d         (port_open),
     .q         (rready)
   );
 
@@ -195,7 +198,7 @@ module tdma_top_axi_port
   assert property (@(posedge clk) disable iff (!rst_n_pin)
                    arvalid && !arready |=> arvalid && $stable(arid) && $stable(araddr))
     else $error("axi port: request dropped or changed before arready");
-  assert property (@(posedge clk) disable iff (!rst_n_pin) rvalid && rready_q |-> rready)
+  assert property (@(posedge clk) disable iff (!rst_n_pin) rvalid && port_open |-> rready)
     else $error("axi port: read beat refused out of reset");
 
 endmodule

@@ -25,7 +25,8 @@ module tdma_top_ring_head (
   //
   // Crossings, each through a two-stage synchronizer:
   //   ring to core: round_req, the request FIFO's Gray write pointer
-  //   core to ring: core_want, core_ack, core_ready, the response FIFO's Gray write pointer
+  //   core to ring: core_want, core_ack, core_ready, the response FIFO's Gray write
+  //   pointer, the request FIFO's Gray read pointer
   // FIFO storage is read across the boundary only behind its write pointer.
   //
   // The ring side runs a reset round. It raises round_req, the core side freezes, zeroes
@@ -75,6 +76,13 @@ module tdma_top_ring_head (
   logic [32:0] ring_rsp_data;
   logic        ring_rsp_pop;
   logic        core_req_empty;
+  logic [2:0]  req_written;
+  logic [2:0]  req_read;
+  logic [2:0]  req_read_synced;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [2:0]  rsp_written;
+  logic [2:0]  rsp_read;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Core state into the ring clock
   tdma_sync #(.WIDTH(3)) u_core_sync (
@@ -178,6 +186,8 @@ module tdma_top_ring_head (
     .drop_core      (drop_core),
     .req_push       (ring_req_push),
     .req_data       (ring_req_data),
+    .req_written    (req_written),
+    .req_read       (req_read_synced),
     .rsp_empty      (ring_rsp_empty),
     .rsp_data       (ring_rsp_data),
     .rsp_pop        (ring_rsp_pop)
@@ -185,30 +195,41 @@ module tdma_top_ring_head (
 
   // Requests to the core
   tdma_top_async_fifo #(.WIDTH(47)) u_req_fifo (
-    .wr_clk   (ring_clk),
-    .wr_zero  (ring_zero),
-    .wr_en    (ring_req_push),
-    .wr_data  (ring_req_data),
-    .rd_clk   (clk),
-    .rd_zero  (core_zero),
-    .rd_en    (req_pop),
-    .rd_data  (req_data),
-    .rd_empty (core_req_empty)
+    .wr_clk     (ring_clk),
+    .wr_zero    (ring_zero),
+    .wr_en      (ring_req_push),
+    .wr_data    (ring_req_data),
+    .wr_pointer (req_written),
+    .rd_clk     (clk),
+    .rd_zero    (core_zero),
+    .rd_en      (req_pop),
+    .rd_data    (req_data),
+    .rd_empty   (core_req_empty),
+    .rd_pointer (req_read)
+  );
+
+  // Bring the core's read pointer back for the error answers of a reset round
+  tdma_sync #(.WIDTH(3)) u_read_sync (
+    .clk (ring_clk),
+    .d   (req_read),
+    .q   (req_read_synced)
   );
 
   assign req_valid = !core_req_empty && core_run;
 
   // Responses to the ring
   tdma_top_async_fifo #(.WIDTH(33)) u_rsp_fifo (
-    .wr_clk   (clk),
-    .wr_zero  (core_zero),
-    .wr_en    (rsp_push && core_run),
-    .wr_data  (rsp_data),
-    .rd_clk   (ring_clk),
-    .rd_zero  (ring_zero),
-    .rd_en    (ring_rsp_pop),
-    .rd_data  (ring_rsp_data),
-    .rd_empty (ring_rsp_empty)
+    .wr_clk     (clk),
+    .wr_zero    (core_zero),
+    .wr_en      (rsp_push && core_run),
+    .wr_data    (rsp_data),
+    .wr_pointer (rsp_written),
+    .rd_clk     (ring_clk),
+    .rd_zero    (ring_zero),
+    .rd_en      (ring_rsp_pop),
+    .rd_data    (ring_rsp_data),
+    .rd_empty   (ring_rsp_empty),
+    .rd_pointer (rsp_read)
   );
 
   // Handshake rules

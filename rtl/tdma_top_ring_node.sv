@@ -14,9 +14,11 @@ module tdma_top_ring_node (
   input  logic        core_open,
   input  logic        drop_core,
 
-  // Request FIFO write side: write, word address, data
+  // Request FIFO write side: write, word address, data, and both Gray pointers
   output logic        req_push,
   output logic [46:0] req_data,
+  input  logic [2:0]  req_written,
+  input  logic [2:0]  req_read,
 
   // Response FIFO read side: error, read data
   input  logic        rsp_empty,
@@ -29,6 +31,10 @@ module tdma_top_ring_node (
   logic [3:0][15:0]  order_addr;
   logic [3:0]        order_core;
   logic [3:0]        order_dropped;
+  logic [3:0][2:0]   order_slot;
+  logic [2:0]        written;
+  logic [2:0]        read;
+  logic [3:0]        unread;
   logic [1:0]        order_head;
   logic [1:0]        order_tail;
   logic [2:0]        order_count;
@@ -50,6 +56,24 @@ module tdma_top_ring_node (
   // Forward core accesses, answer the rest here with an error
   assign req_push = accept && core_open;
   assign req_data = {ring_in_data[62], ring_in_data[47:34], ring_in_data[31:0]};
+
+  // Find core accesses that the core side never took
+  // When a core reset starts a round, such an access has had no effect and is answered
+  // with an error. One that the core side took may have run, so it is lost with no
+  // response and software repeats it. A pop in the very cycle of the reset has no effect,
+  // so the slight lag of the read pointer is harmless.
+  function automatic logic [2:0] to_binary(input logic [2:0] gray);
+    return {gray[2], gray[2] ^ gray[1], gray[2] ^ gray[1] ^ gray[0]};
+  endfunction
+
+  assign written = to_binary(req_written);
+  assign read = to_binary(req_read);
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      unread[e] = (order_slot[e] - read) < (written - read);
+    end
+  end
 
   // Answer in request order
   // Entries whose core access was lost in a FIFO reset are removed without a response.
@@ -85,7 +109,7 @@ module tdma_top_ring_node (
       for (int e = 0; e < 4; e++) begin
         if (accept && order_tail == 2'(e)) begin
           order_dropped[e] <= 1'b0;
-        end else if (drop_core && order_core[e]) begin
+        end else if (drop_core && order_core[e] && !unread[e]) begin
           order_dropped[e] <= 1'b1;
         end
       end
@@ -97,7 +121,17 @@ module tdma_top_ring_node (
       order_write[order_tail] <= ring_in_data[62];
       order_tag[order_tail] <= ring_in_data[58:48];
       order_addr[order_tail] <= ring_in_data[47:32];
-      order_core[order_tail] <= core_open;
+      order_slot[order_tail] <= written;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 4; e++) begin
+      if (accept && order_tail == 2'(e)) begin
+        order_core[e] <= core_open;
+      end else if (drop_core && unread[e]) begin
+        order_core[e] <= 1'b0;
+      end
     end
   end
 

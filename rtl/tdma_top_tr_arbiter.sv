@@ -79,7 +79,7 @@ module tdma_top_tr_arbiter (
   end
 
   // Drive the request port from the west stage
-  assign req_valid_q = chain_valid[0];
+  assign req_valid_q = chain_valid[0] && ports_up;
 
   tdma_port_gate u_req_gate (
     .rst_n_pin (rst_n_pin),
@@ -91,9 +91,11 @@ module tdma_top_tr_arbiter (
   assign iommu_req_chan = chain_data[0][REQ_W-1 -: 3];
   assign iommu_req_vpn = chain_data[0][35:0];
 
-  // Open the response and invalidation ports once out of reset
+  // Open the ports once the internal reset has ended
+  // ports_up also falls at the pin, because the stages are cleared only some cycles
+  // later and a short pulse can end before that.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !rst_n_pin) begin
       ports_up <= 1'b0;
     end else begin
       ports_up <= 1'b1;
@@ -172,7 +174,7 @@ module tdma_top_tr_arbiter (
 
   tdma_port_gate u_done_gate (
     .rst_n_pin (rst_n_pin),
-    .d         (inv_done_q),
+    .d         (inv_done_q && ports_up),
     .q         (iommu_inv_done)
   );
 
