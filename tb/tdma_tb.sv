@@ -888,6 +888,7 @@ module tdma_tb;
 
     set_latency(0, 60, 200, 4);
     set_latency(1, 60, 200, 4);
+    u_iommu.req_ready_percent = 60;
     u_mem0.read_once = 1;
     u_mem1.read_once = 1;
     events_auto = 1;
@@ -979,6 +980,8 @@ module tdma_tb;
     logic [47:0] pa;
     set_latency(0, 40, 120, 4);
     set_latency(1, 40, 120, 4);
+    u_mem0.arready_percent = 80;
+    u_mem1.arready_percent = 80;
     for (int c = 0; c < CHANNELS; c++) begin
       map_huge(channel_va(c), huge_pa(c));
     end
@@ -1086,6 +1089,8 @@ module tdma_tb;
     // Harsher: ready 30% and wide reordering, and long ready gaps on a 4-D tile
     set_latency(0, 50, 700, 16);
     set_latency(1, 50, 700, 16);
+    u_mem0.arready_percent = 70;
+    u_mem1.arready_percent = 70;
     ready_mode[0] = READY_RANDOM;
     ready_percent[0] = 30;
     ready_mode[7] = READY_BURST;
@@ -1493,6 +1498,21 @@ module tdma_tb;
     if (bist_done !== 1'b1) begin
       fail("bist: bist_done fell without a start or reset");
     end
+
+    // A core reset clears the result
+    stop_poller();
+    while (!u_ring.idle()) begin
+      wait_cycles(1);
+    end
+    core_reset_assert();
+    wait_cycles(20);
+    @(negedge clk);
+    rst_n = 1;
+    wait_core_ready();
+    if (bist_done !== 1'b0 || bist_fail !== 1'b0) begin
+      fail($sformatf("bist: bist_done %b bist_fail %b after a core reset", bist_done, bist_fail));
+    end
+    expect_read(REG_BIST, 32'h0);
   endtask
 
   // Run the test named on the command line
