@@ -13,7 +13,7 @@ from layout_files import ROTATED, ReadError, edge_of, netlist_cells, pin_side, p
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 SCAN_FLOP = re.compile(r"^SDF")
 PLAIN_FLOP = re.compile(r"^(DFF|DHLx|DLLx|ASYNC_DFF)")
-PASS_THROUGH = re.compile(r"^(BUF|INV|HB\d)")
+PASS_THROUGH = re.compile(r"^(BUF|INV|CKINV|HB\d)")
 
 
 class Findings:
