@@ -28,6 +28,7 @@ rtl/tdma_top_req_stage.sv
 rtl/tdma_top_ring_head.sv
 rtl/tdma_top_ring_node.sv
 rtl/tdma_top_test_ctrl.sv
+rtl/tdma_top_tr_stage.sv
 rtl/tdma_top_tr_arbiter.sv
 rtl/tdma_cluster.sv
 tb/models/fakeram7_64x256.sv
