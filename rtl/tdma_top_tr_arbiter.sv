@@ -63,7 +63,7 @@ module tdma_top_tr_arbiter (
   assign chain_data[8] = '0;
 
   for (genvar c = 7; c >= 0; c--) begin : g_stage
-    tdma_top_req_stage #(.WIDTH(REQ_W)) u_stage (
+    tdma_top_tr_stage #(.WIDTH(REQ_W)) u_stage (
       .clk         (clk),
       .rst_n       (rst_n),
       .up_valid    (chain_valid[c+1]),
