@@ -60,6 +60,15 @@ timeout $(SIM_TIMEOUT) poppy sim -f $1 --top $2 --seed $3 --threads $(THREADS) -
 tail -3 $5/sim-$3.log
 endef
 
+# netsim_run: file list, top, seed, plusargs, build folder. Four-state,
+# with the cells' specify blocks off, so that a netlist runs from X with
+# the kit's cell models. The caller reads the verdict from the log.
+define netsim_run
+mkdir -p $5 && \
+timeout $(SIM_TIMEOUT) poppy sim -nospecify -f $1 --top $2 --seed $3 --threads $(THREADS) --cache $5/cache $4 > $5/sim-$3.log 2>&1 \
+  || { tail -40 $5/sim-$3.log; echo "simulation of $2 seed $3 failed, log in $5/sim-$3.log"; exit 1; }
+endef
+
 # equiv_job: top, synthesis folder (ref.v, ref.v.boxes, stages), netlist,
 # check folder, clocks, held inputs (name=value), outputs to leave out.
 # The checker refuses inputs in its working folder and through links, so
