@@ -108,7 +108,7 @@ module tdma_cluster (
 );
 
   logic                core_clk;
-  logic                ring_core_clk;
+  logic                ring_root_clk;
   logic                core_rst_n;
   logic                ring_reset_n;
   logic [7:0]          chan_rst_n;
@@ -196,7 +196,7 @@ module tdma_cluster (
     .func_clk  (ring_clk),
     .test_clk  (scan_clk),
     .test_mode (test_mode),
-    .clk       (ring_core_clk)
+    .clk       (ring_root_clk)
   );
 
   // Reset synchronizers
@@ -208,7 +208,7 @@ module tdma_cluster (
   );
 
   tdma_reset_sync u_ring_reset (
-    .clk       (ring_core_clk),
+    .clk       (ring_root_clk),
     .rst_n_pin (ring_rst_n),
     .test_mode (test_mode),
     .rst_n     (ring_reset_n)
@@ -810,7 +810,7 @@ module tdma_cluster (
 
   // Ring head
   tdma_top_ring_head u_ring_head (
-    .ring_clk       (ring_core_clk),
+    .ring_clk       (ring_root_clk),
     .ring_rst_n     (ring_reset_n),
     .node_id        (node_id),
     .ring_in_valid  (ring_in_valid),
