@@ -87,12 +87,17 @@ set_false_path -to [get_ports scan_out[*]]
 set_false_path -from [get_ports scan_clk]
 
 # Asynchronous inputs
-# bist_start, ring_rst_n and the static node_id reach only synchronizers
-# and the reset bypass muxes. Bound them to one core cycle and drop hold,
-# because no clock launches them.
-set async_inputs [get_ports {ring_rst_n bist_start node_id[*]}]
+# bist_start and ring_rst_n reach only synchronizers and the reset bypass
+# muxes. Bound them to one core cycle and drop hold, because no clock
+# launches them.
+set async_inputs [get_ports {ring_rst_n bist_start}]
 set_max_delay -ignore_clock_latency 1111 -from $async_inputs
 set_false_path -hold -from $async_inputs
+
+# node_id is tied on the die and read only by the ring node, so it is
+# bounded to one ring cycle, with hold dropped.
+set_max_delay -ignore_clock_latency 5000 -from [get_ports node_id[*]]
+set_false_path -hold -from [get_ports node_id[*]]
 
 # The raw rst_n also forces every core-domain valid and ready low at the
 # port gates, across the whole strip. The far sides take the same pin, so

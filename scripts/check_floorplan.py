@@ -200,7 +200,8 @@ def check_channels(findings, targets, design, lef):
     if not rules:
         return
     core = design.core(macro_boxes(design, lef))
-    blocks = sorted((component for component in design.components.values() if fnmatch.fnmatchcase(component.name, rules["instances"])),
+    blocks = sorted((component for component in design.components.values()
+                     if fnmatch.fnmatchcase(component.name, rules["instances"]) and lef[component.master].kind.startswith("BLOCK")),
                     key=lambda component: component.x)
     if len(blocks) != rules["count"]:
         findings.item("channels/count", False, f"{len(blocks)} instances match {rules['instances']}, {rules['count']} expected")
@@ -281,6 +282,7 @@ def check_scan(findings, targets, design):
             continue
         length, net, seen = 0, net_of.get(("PIN", start.name), start.net), set()
         end = None
+        through_block = False
         while True:
             steps = onward(net, seen)
             flops_next = [step for step in steps if step[0] != "PIN" and step[1] == "SI"]
@@ -302,6 +304,7 @@ def check_scan(findings, targets, design):
                     break
             elif blocks_next:
                 instance, pin = blocks_next[0]
+                through_block = True
                 out_pin = pin.replace("scan_in", "scan_out")
                 net = net_of.get((instance, out_pin))
                 length += rules.get("block_flops", 0)
@@ -320,8 +323,10 @@ def check_scan(findings, targets, design):
                 broken.append(f"chain {index} ends at {end}")
             else:
                 chains += 1
-                lengths.append(length)
-    findings.item("scan/chains", not broken and chains == rules["chains"], f"{chains} of {rules['chains']} chains traced, lengths {lengths}"
+                if not through_block:
+                    lengths.append(length)
+    findings.item("scan/chains", not broken and chains == rules["chains"], f"{chains} of {rules['chains']} chains traced, "
+                  f"{chains - len(lengths)} through blocks, own lengths {lengths}"
                   + (f": {'; '.join(broken[:4])}" if broken else ""))
     loose = sorted(flops - stitched)
     findings.item("scan/coverage", not loose, f"{len(stitched)} of {len(flops)} scan flops on a chain" + (f", not {', '.join(loose[:4])}" if loose else ""))

@@ -48,6 +48,19 @@ lassign [slvt_share] cells slvt share
 figure top_cells $cells
 figure slvt_pct [format %.1f $share]
 
+# Block M2 to M6 over every channel for the global router. It routed
+# the top's horizontal wires straight across the channels, with a
+# capacity of 35 tracks a gcell there as if the abstract's obstructions
+# were not in place.
+set tech [ord::get_db_tech]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "tdma_channel"} continue
+    set box [$inst getBBox]
+    foreach layer {M2 M3 M4 M5 M6} {
+        odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+}
+
 # First global route, for the congestion of the south channel
 global_route -congestion_iterations 30 -congestion_report_file $out/congestion.rpt -allow_congestion -verbose
 write_guides $out/route.guide
