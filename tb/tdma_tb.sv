@@ -1545,6 +1545,7 @@ module tdma_tb;
 
     note($sformatf("%0d core cycles, %0d ring responses, %0d flits passed on, %0d translations, %0d errors",
                    cycle, u_ring.responses, u_ring.passed_flits, u_iommu.requests, errors));
+    $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
