@@ -34,10 +34,12 @@ module tdma_top_ring_head (
   // zero until neither side is in reset and drops round_req. The core side leaves only
   // after round_req has fallen, so by then both sides are at zero. A side zeroes its
   // pointers only while the other is frozen, so no side sees a pointer jump and neither
-  // restarts alone. Each reset is latched (ring_want, core_want) until a round covers it,
-  // so a pulse of any length is seen. A ring reset during a round restarts it at RING_REQ
-  // or lets it run on, and never ends it early. core_ack falls one core cycle before
-  // core_ready rises, so the ring side never takes an old core_ack as a new answer.
+  // restarts alone. Each side zeroes from the cycle in which it enters its round state,
+  // so its pointers have settled a cycle before the other side can see it move on.
+  // Each reset is latched (ring_want, core_want) until a round covers it, so a pulse of
+  // any length is seen. A ring reset during a round restarts it at RING_REQ or lets it
+  // run on, and never ends it early. core_ack falls one core cycle before core_ready
+  // rises, so the ring side never takes an old core_ack as a new answer.
 
   typedef enum logic [1:0] {
     RING_IDLE,
@@ -126,7 +128,7 @@ module tdma_top_ring_head (
   end
 
   assign round_req = ring_state == RING_REQ || ring_state == RING_ZERO;
-  assign ring_zero = ring_state == RING_ZERO;
+  assign ring_zero = ring_state == RING_ZERO || (ring_state == RING_REQ && core_ack_synced);
   assign drop_core = ring_state == RING_IDLE && (ring_want || core_want_synced);
   assign core_open = ring_state == RING_IDLE && !ring_want && !core_want_synced
                      && core_ready_synced;
@@ -170,7 +172,7 @@ module tdma_top_ring_head (
 
   assign core_ack = core_state[1];
   assign core_ready = core_state[3];
-  assign core_zero = core_state[1];
+  assign core_zero = core_state[1] || round_req_synced;
   assign core_run = core_state[3];
 
   // Ring node
