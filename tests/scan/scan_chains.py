@@ -1,0 +1,164 @@
+#!/usr/bin/env python3
+# Scan chains of a netlist
+
+import argparse
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(__file__), '..', 'common'))
+from netlist import Netlist, BUFFER, INVERTER, LATCH, SCAN_FLOP, FLOP
+
+
+def sinks(netlist, net, scan_outs):
+    """Scan inputs and chain outputs that a net reaches through buffers,
+    inverters and lockup latches, each with the inversions on its way."""
+    found = []
+    seen = set()
+    stack = [(net, 0)]
+    while stack:
+        net, parity = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        if net in scan_outs:
+            found.append(('port', net, parity))
+        for inst, pin in netlist.loads.get(net, []):
+            cell = netlist.cells[inst]
+            pins = netlist.pins[inst]
+            if pin == 'SI' and SCAN_FLOP.match(cell):
+                found.append(('flop', inst, parity))
+            elif pin == 'A' and BUFFER.match(cell) and 'Y' in pins:
+                stack.append((pins['Y'], parity))
+            elif pin == 'A' and INVERTER.match(cell) and 'Y' in pins:
+                stack.append((pins['Y'], parity ^ 1))
+            elif pin == 'D' and LATCH.match(cell) and 'Q' in pins:
+                stack.append((pins['Q'], parity))
+    return found
+
+
+def trace(netlist, chain, scan_in, scan_outs):
+    """Follow one chain from its input. Returns the flops in order, the
+    inversions from scan_in to scan_out, and an error or None."""
+    members = []
+    on_chain = set()
+    inversions = 0
+    net = scan_in
+    while True:
+        reached = sinks(netlist, net, scan_outs)
+        if not reached:
+            where = f'at {members[-1]}' if members else f'at {scan_in}'
+            return members, inversions, f'broken after {len(members)} flops, {where}'
+        if len(reached) > 1:
+            names = ', '.join(name for _, name, _ in reached[:3])
+            return members, inversions, f'forks after {len(members)} flops into {names}'
+        kind, name, parity = reached[0]
+        inversions += parity
+        if kind == 'port':
+            if name != scan_outs[chain]:
+                return members, inversions, f'ends on {name} after {len(members)} flops'
+            return members, inversions, None
+        if name in on_chain:
+            return members, inversions, f'loops back to {name} after {len(members)} flops'
+        members.append(name)
+        on_chain.add(name)
+        inversions += 1
+        net = netlist.pins[name].get('QN')
+        if net is None:
+            return members, inversions, f'{name} has no QN'
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('netlist')
+    parser.add_argument('--top', required=True)
+    parser.add_argument('--stated', required=True, help='log with the FIGURE scan_chain_K_flops lines of the stitch')
+    parser.add_argument('--plusargs', required=True, help='file for the simulation\'s chain lengths')
+    args = parser.parse_args()
+
+    print(f'scan: reading {args.netlist}')
+    netlist = Netlist(args.netlist, args.top)
+    scan_ins = netlist.port_bits('scan_in')
+    scan_out_bits = netlist.port_bits('scan_out')
+    failed = False
+    if not scan_ins or len(scan_ins) != len(scan_out_bits):
+        print(f'FAIL scan ports: {len(scan_ins)} inputs and {len(scan_out_bits)} outputs')
+        sys.exit(1)
+    scan_outs = {bit: index for index, bit in enumerate(scan_out_bits)}
+    scan_outs.update({index: bit for index, bit in enumerate(scan_out_bits)})
+
+    # Lengths that the stitch stated
+    stated = {}
+    if os.path.exists(args.stated):
+        for line in open(args.stated):
+            match = re.match(r'FIGURE scan_chain_(\d+)_flops (\d+)', line)
+            if match:
+                stated[int(match.group(1))] = int(match.group(2))
+    if sorted(stated) != list(range(len(scan_ins))):
+        print(f'FAIL scan lengths: {args.stated} states chains {sorted(stated)}, the netlist has {len(scan_ins)}')
+        failed = True
+
+    # Trace each chain
+    plusargs = []
+    chained = set()
+    for chain, scan_in in enumerate(scan_ins):
+        members, inversions, error = trace(netlist, chain, scan_in, scan_outs)
+        chained.update(members)
+        length = stated.get(chain, len(members))
+        plusargs.append(f'+chain_length_{chain}={length}')
+        if error:
+            print(f'FAIL scan chain {chain}: {error}')
+            failed = True
+            continue
+        plusargs.append(f'+chain_invert_{chain}={inversions % 2}')
+        sense = 'inverting' if inversions % 2 else 'not inverting'
+        if len(members) != stated.get(chain):
+            print(f'FAIL scan chain {chain}: {len(members)} flops from {scan_in} to {scan_out_bits[chain]}, '
+                  f'{stated.get(chain)} stated')
+            failed = True
+        else:
+            print(f'PASS scan chain {chain}: {len(members)} flops from {scan_in} to {scan_out_bits[chain]}, '
+                  f'as stated, {inversions} inversions ({sense})')
+
+    # Every flop on a chain
+    flops = [name for name, cell in netlist.cells.items() if FLOP.match(cell)]
+    loose = [name for name in flops if name not in chained]
+    if loose:
+        print(f'FAIL scan coverage: {len(loose)} of {len(flops)} flops on no chain, such as {loose[0]}')
+        failed = True
+    else:
+        print(f'PASS scan coverage: all {len(flops)} flops on a chain')
+
+    # Every scan flop enabled by scan_en, through buffers and pairs of
+    # inverters
+    enabled = set()
+    stack = [(net, 0) for net in netlist.port_bits('scan_en')]
+    seen = set()
+    while stack:
+        net, parity = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for inst, pin in netlist.loads.get(net, []):
+            cell = netlist.cells[inst]
+            output = netlist.pins[inst].get('Y')
+            if pin == 'SE' and SCAN_FLOP.match(cell) and not parity:
+                enabled.add(inst)
+            elif pin == 'A' and BUFFER.match(cell) and output:
+                stack.append((output, parity))
+            elif pin == 'A' and INVERTER.match(cell) and output:
+                stack.append((output, parity ^ 1))
+    scan_flops = [name for name in flops if SCAN_FLOP.match(netlist.cells[name])]
+    if len(enabled) != len(scan_flops):
+        print(f'FAIL scan enable: {len(scan_flops) - len(enabled)} of {len(scan_flops)} scan flops not on scan_en')
+        failed = True
+    else:
+        print(f'PASS scan enable: all {len(scan_flops)} scan flops on scan_en')
+
+    with open(args.plusargs, 'w') as out:
+        out.write(' '.join(plusargs) + '\n')
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == '__main__':
+    main()

@@ -1,0 +1,123 @@
+# Own netlist simulations
+
+VERIFY := $(BUILD)/verify
+VERIFY_SRAM_MODELS := tb/models/fakeram7_64x256.sv tb/models/fakeram_256x128.sv
+VERIFY_STUCK_MODELS := tb/models/stuck/fakeram_stuck.sv
+VERIFY_RTL_MODELS := tb/models/ICGx1_ASAP7_75t_R.sv $(VERIFY_SRAM_MODELS)
+
+# The channel's final netlist once it is routed, the placed one until then.
+# The chain lengths are those that the stitch stated at placement.
+CHANNEL_FINAL_NETLIST ?= $(CHANNEL)/final/final.v
+CHANNEL_VERIFY_NETLIST ?= $(if $(wildcard $(CHANNEL_FINAL_NETLIST)),$(CHANNEL_FINAL_NETLIST),$(CHANNEL)/place/place.v)
+CHANNEL_STITCH_LOG ?= $(CHANNEL)/place/place.log
+
+.PHONY: verify verify-channel verify-cluster verify-bad
+.PHONY: verify-scan verify-xprop-rtl verify-xprop-netlist verify-bist
+.PHONY: verify-scan-channel verify-xprop-channel verify-bist-channel verify-xprop-cluster-rtl
+.PHONY: verify-scan-channel-bad verify-xprop-cluster-rtl-bad verify-bist-channel-bad
+
+verify: verify-channel verify-cluster verify-bad
+verify-channel: verify-scan-channel verify-xprop-channel verify-bist-channel
+verify-cluster: verify-xprop-cluster-rtl
+verify-bad: verify-scan-channel-bad verify-xprop-cluster-rtl-bad verify-bist-channel-bad
+
+# Scan shift through every chain of SCAN_NETLIST: the chains traced in
+# the netlist, then shifted in the simulator
+verify-scan:
+	@echo "scan check of $(SCAN_TOP) in $(SCAN_NETLIST)"
+	@rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
+	@python3 tests/common/cell_models.py $(SCAN_NETLIST) --top $(SCAN_TOP) --models $(VERIFY_SRAM_MODELS) --out $(SCAN_DIR)
+	@python3 tests/common/hookup.py $(SCAN_NETLIST) --top $(SCAN_TOP) --out $(SCAN_DIR)/hookup.svh
+	@status=0; \
+	python3 tests/scan/scan_chains.py $(SCAN_NETLIST) --top $(SCAN_TOP) --stated $(SCAN_STATED) --plusargs $(SCAN_DIR)/chains.args || status=1; \
+	{ echo "+define+SCAN_CLOCK=$(SCAN_CLOCK)"; echo "+incdir+$(SCAN_DIR)"; cat $(SCAN_DIR)/cells.f; echo $(SCAN_NETLIST); echo tests/scan/scan_tb.sv; } > $(SCAN_DIR)/sim.f; \
+	echo "scan shift simulation, log in $(SCAN_DIR)/sim-1.log"; \
+	$(call netsim_run,$(SCAN_DIR)/sim.f,scan_tb,1,$$(cat $(SCAN_DIR)/chains.args),$(SCAN_DIR)); \
+	grep -E '^(PASS|FAIL) ' $(SCAN_DIR)/sim-1.log || true; \
+	grep -qx 'SCAN PASS' $(SCAN_DIR)/sim-1.log || status=1; \
+	if [ $$status -eq 0 ]; then echo "SCAN PASS $(SCAN_TOP)"; else echo "SCAN FAIL $(SCAN_TOP)"; fi; \
+	exit $$status
+
+verify-scan-channel: $(CHANNEL_VERIFY_NETLIST)
+	@$(MAKE) --no-print-directory verify-scan SCAN_TOP=tdma_channel SCAN_NETLIST=$(CHANNEL_VERIFY_NETLIST) \
+	  SCAN_STATED=$(CHANNEL_STITCH_LOG) SCAN_CLOCK=clk SCAN_DIR=$(VERIFY)/scan-channel
+
+# Plant a cut and a swapped scan connection, each of which must fail
+verify-scan-channel-bad: $(CHANNEL_VERIFY_NETLIST)
+	@for mode in cut swap; do \
+	  python3 tests/scan/break_chain.py $(CHANNEL_VERIFY_NETLIST) --top tdma_channel --mode $$mode --out $(VERIFY)/scan-$$mode/netlist.v; \
+	  if $(MAKE) --no-print-directory verify-scan SCAN_TOP=tdma_channel SCAN_NETLIST=$(VERIFY)/scan-$$mode/netlist.v \
+	      SCAN_STATED=$(CHANNEL_STITCH_LOG) SCAN_CLOCK=clk SCAN_DIR=$(VERIFY)/scan-$$mode/check; then \
+	    echo "FAIL scan check passed the $$mode netlist in $(VERIFY)/scan-$$mode"; exit 1; \
+	  else \
+	    echo "PASS scan check fails on the $$mode netlist in $(VERIFY)/scan-$$mode"; \
+	  fi; \
+	done
+
+# Control outputs after reset, in four states. XPROP_SOURCE gives the top's
+# ports, XPROP_FILES the design, XPROP_DEFINES the harness's clocks.
+verify-xprop-rtl verify-xprop-netlist:
+	@echo "control outputs of $(XPROP_TOP) after reset, from $(XPROP_SOURCE)"
+	@rm -rf $(XPROP_DIR) && mkdir -p $(XPROP_DIR)
+	@python3 tests/common/hookup.py $(XPROP_SOURCE) --top $(XPROP_TOP) --out $(XPROP_DIR)/hookup.svh --controls $(XPROP_CONTROLS)
+	@{ $(foreach define,$(XPROP_DEFINES),echo "+define+$(define)";) echo "+incdir+$(XPROP_DIR)"; \
+	  printf '%s\n' $(XPROP_FILES) tests/xprop/xprop_tb.sv; } > $(XPROP_DIR)/sim.f
+	@echo "four-state simulation, log in $(XPROP_DIR)/sim-1.log"
+	@$(if $(filter verify-xprop-netlist,$@),$(call netsim_run,$(XPROP_DIR)/sim.f,xprop_tb,1,,$(XPROP_DIR)),$(call sim_run,$(XPROP_DIR)/sim.f,xprop_tb,1,,$(XPROP_DIR)) > /dev/null)
+	@grep -E '^(PASS|FAIL) ' $(XPROP_DIR)/sim-1.log || true
+	@if grep -qx 'XPROP PASS' $(XPROP_DIR)/sim-1.log; then echo "XPROP PASS $(XPROP_TOP)"; else echo "XPROP FAIL $(XPROP_TOP)"; exit 1; fi
+
+verify-xprop-cluster-rtl:
+	@$(MAKE) --no-print-directory verify-xprop-rtl XPROP_TOP=tdma_cluster XPROP_SOURCE=$(RTL_DIR)/tdma_cluster.sv \
+	  XPROP_FILES="$(CLUSTER_RTL) $(VERIFY_RTL_MODELS)" XPROP_DEFINES="RING_DOMAIN DUT_PACKAGE=tdma_pkg" \
+	  XPROP_CONTROLS=tests/xprop/cluster_controls.txt XPROP_DIR=$(VERIFY)/xprop-cluster-rtl
+
+# Plant an RTL copy whose BIST done flag has no reset, which must fail
+verify-xprop-cluster-rtl-bad:
+	@python3 tests/xprop/drop_reset.py --rtl $(RTL_DIR) --out $(VERIFY)/xprop-bad/rtl --file tdma_top_test_ctrl.sv --line "bist_done <= 1'b0;"
+	@if $(MAKE) --no-print-directory verify-xprop-cluster-rtl RTL_DIR=$(VERIFY)/xprop-bad/rtl VERIFY=$(VERIFY)/xprop-bad; then \
+	  echo "FAIL reset check passed an RTL copy with a reset removed"; exit 1; \
+	else \
+	  echo "PASS reset check fails on an RTL copy with a reset removed"; \
+	fi
+
+verify-xprop-channel: $(CHANNEL_VERIFY_NETLIST)
+	@mkdir -p $(VERIFY)/xprop-channel-cells
+	@python3 tests/common/cell_models.py $(CHANNEL_VERIFY_NETLIST) --top tdma_channel --models $(VERIFY_SRAM_MODELS) --out $(VERIFY)/xprop-channel-cells
+	@$(MAKE) --no-print-directory verify-xprop-netlist XPROP_TOP=tdma_channel XPROP_SOURCE=$(CHANNEL_VERIFY_NETLIST) \
+	  XPROP_FILES="$$(tr "\n" " " < $(VERIFY)/xprop-channel-cells/cells.f) $(CHANNEL_VERIFY_NETLIST)" XPROP_DEFINES= \
+	  XPROP_CONTROLS=tests/xprop/channel_controls.txt XPROP_DIR=$(VERIFY)/xprop-channel
+
+# Memory BIST of one netlist with the SRAM models in BIST_MODELS, expecting
+# the failed macros in BIST_EXPECT (bit 0 the queue, 1 and 2 the staging
+# halves)
+verify-bist:
+	@echo "memory BIST of $(BIST_TOP) in $(BIST_NETLIST), $(BIST_CASE)"
+	@rm -rf $(BIST_DIR) && mkdir -p $(BIST_DIR)
+	@python3 tests/common/cell_models.py $(BIST_NETLIST) --top $(BIST_TOP) --models $(BIST_MODELS) --out $(BIST_DIR)
+	@python3 tests/common/hookup.py $(BIST_NETLIST) --top $(BIST_TOP) --out $(BIST_DIR)/hookup.svh
+	@{ echo "+incdir+$(BIST_DIR)"; cat $(BIST_DIR)/cells.f; echo $(BIST_NETLIST); echo tests/bist/bist_tb.sv; } > $(BIST_DIR)/sim.f
+	@$(call netsim_run,$(BIST_DIR)/sim.f,bist_tb,1,+expect_fail=$(BIST_EXPECT) $(BIST_PLUSARGS),$(BIST_DIR))
+	@grep -E '^(PASS|FAIL|stuck) ' $(BIST_DIR)/sim-1.log || true
+	@if grep -qx 'BIST PASS' $(BIST_DIR)/sim-1.log; then echo "BIST PASS $(BIST_CASE)"; else echo "BIST FAIL $(BIST_CASE)"; exit 1; fi
+
+# Good SRAMs, then one stuck cell in each macro
+BIST_CHANNEL_CASES := good:000: queue:001:u_queue.u_sram low:010:u_sram_low high:100:u_sram_high
+verify-bist-channel: $(CHANNEL_VERIFY_NETLIST)
+	@for case in $(BIST_CHANNEL_CASES); do \
+	  IFS=: read -r name expect macro <<< "$$case"; \
+	  if [ -z "$$macro" ]; then models="$(VERIFY_SRAM_MODELS)"; plusargs=""; \
+	  else models="$(VERIFY_STUCK_MODELS)"; plusargs="+stuck_macro=$$macro +stuck_addr=37 +stuck_bit=93 +stuck_value=1"; fi; \
+	  $(MAKE) --no-print-directory verify-bist BIST_TOP=tdma_channel BIST_NETLIST=$(CHANNEL_VERIFY_NETLIST) BIST_CASE=$$name \
+	    BIST_MODELS="$$models" BIST_EXPECT=$$expect BIST_PLUSARGS="$$plusargs" BIST_DIR=$(VERIFY)/bist-channel-$$name || exit 1; \
+	done
+
+# A stuck cell judged against good SRAMs must fail
+verify-bist-channel-bad: $(CHANNEL_VERIFY_NETLIST)
+	@if $(MAKE) --no-print-directory verify-bist BIST_TOP=tdma_channel BIST_NETLIST=$(CHANNEL_VERIFY_NETLIST) BIST_CASE=stuck-as-good \
+	    BIST_MODELS="$(VERIFY_STUCK_MODELS)" BIST_EXPECT=000 BIST_PLUSARGS="+stuck_macro=u_sram_low +stuck_addr=200 +stuck_bit=5 +stuck_value=0" \
+	    BIST_DIR=$(VERIFY)/bist-channel-bad; then \
+	  echo "FAIL BIST check passed a netlist with a stuck SRAM cell"; exit 1; \
+	else \
+	  echo "PASS BIST check fails on a stuck SRAM cell"; \
+	fi
