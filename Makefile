@@ -50,6 +50,7 @@ $(CLUSTER_SYNTH)/netlist.v: $(BUILD)/cluster/synth.key
 -include flow/cluster/cluster.mk
 -include model/model.mk
 -include tb/bench.mk
+include tests/verify.mk
 
 all: $(ALL_TARGETS)
 
