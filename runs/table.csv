@@ -16,3 +16,6 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,result
 010-place-default,channel,placement at the RTL's default of 32 entries,0.000,0.000,-0.008,3,,core 15974 at 59.6%,pass
 010-cluster-bringup,cluster,placement on a rough channel abstract,-0.041,-0.076,-0.564,0,,strip 155936 (1007.3 x 154.8),fail: rst_n bound and clock mux check
 010-cluster-bringup,cluster,placement on a rough channel abstract,-0.031,-0.035,-0.009,1421,,strip 155936 (1007.3 x 154.8),estimate: paths into the channels untimed
+011-netlist-checks,channel,own scan shift and BIST on the placed netlist,,,,,,,pass
+011-netlist-checks,channel,own reset check on the placed netlist,,,,,,,fail: scan_out unknown after reset
+011-netlist-checks,cluster,own reset check on the RTL,,,,,,,pass

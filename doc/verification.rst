@@ -1,0 +1,180 @@
+Netlist verification
+====================
+
+Sign-off runs the testbench on the RTL and the netlists, proves the netlists
+equal to the RTL and grades the testbench with mutants. It does not shift
+the scan chains, does not look for unknown outputs after a reset from an
+unknown start, and never runs the memory BIST against a faulty SRAM. The
+project's own simulations below cover those three. Each prints one ``PASS``
+or ``FAIL`` line per item and a verdict line, and each has been seen to fail
+on a planted bad input.
+
+Running the checks
+------------------
+
+You run every check and every bad input with ``make verify``. The checks
+take the channel's routed netlist (``build/channel/final/final.v``) once it
+exists, and the placed one (``build/channel/place/place.v``) until then, so
+you build that first with ``make place-channel``. Another netlist can be
+given with ``CHANNEL_VERIFY_NETLIST=FILE``. Outputs go under
+``build/verify/``, one folder a check, with the simulator's log in
+``sim-1.log``.
+
+=============================== ==================================================
+Target                          Work
+=============================== ==================================================
+``verify-scan-channel``         traces and shifts both scan chains of the channel
+``verify-xprop-cluster-rtl``    control outputs of the cluster RTL after reset
+``verify-xprop-channel``        control outputs of the channel netlist after reset
+``verify-bist-channel``         memory BIST of the channel netlist, good SRAMs and
+                                one stuck cell in each macro
+``verify-channel``              the three checks of the channel
+``verify-cluster``              the checks of the cluster
+``verify-bad``                  every check on its bad input, which must fail
+``verify``                      all of the above
+=============================== ==================================================
+
+The rules are in ``tests/verify.mk``, the harnesses in ``tests/scan/``,
+``tests/xprop/`` and ``tests/bist/``, and the helpers that read a netlist in
+``tests/common/``. The simulator runs in four states throughout.
+
+Cell models
+~~~~~~~~~~~
+
+A netlist is simulated from X with the platform's behavioural cell models,
+read at run time from ``$FLOW_HOME/platforms/asap7/verilog/stdcell`` with
+the cells' specify blocks off. The platform models only its RVT cells, so
+``tests/common/cell_models.py`` writes a module for each LVT and SLVT cell
+that the netlist uses, holding the RVT cell of the same function, into the
+check's build folder. It fails if a cell of the netlist has no model. The
+SRAMs use the project's own models in ``tb/models/``.
+
+Scan shift
+----------
+
+``tests/scan/scan_chains.py`` first traces every chain in the netlist, from
+``scan_in[k]`` through each scan flop's ``SI`` and ``QN`` to ``scan_out[k]``,
+passing through buffers, inverters and lockup latches. It fails on a chain
+that breaks, forks, loops or ends on another chain's output, on a length
+other than the one that the stitch stated (the ``FIGURE scan_chain_K_flops``
+lines of the placement log), on any flop that is on no chain, and on a scan
+flop whose ``SE`` is not driven by ``scan_en`` through buffers and pairs of
+inverters. ``SDFH`` has only ``QN``, so it counts the inversions along each
+chain, each flop and inverter counting one.
+
+The simulation (``tests/scan/scan_tb.sv``) then holds ``test_mode`` and
+``scan_en`` at 1 and clocks the level's shift clock (``clk`` on the channel)
+at 100 MHz with every other input at 0. It flushes zeros through twice the
+longest chain, which gives each chain's inversion at its output, and then
+shifts a walking one, zeros over the longest chain, random bits for the
+longest chain and 64 cycles more, and zeros to drain. Every output bit is
+compared with the input bit of exactly the stated length before, inverted
+where the chain inverts. A chain passes when the walking one comes out after
+its stated length, every bit matches and the inversion agrees with the trace.
+
+Control outputs after reset
+---------------------------
+
+``tests/xprop/xprop_tb.sv`` starts the design from X, holds the resets low
+for 90 core cycles (20 ring cycles), releases them and lets 450 core cycles
+pass, which covers every reset synchronizer and the ring head's reset
+handshakes. It then samples the control outputs on each falling edge of
+``clk`` for 200 cycles, and an output fails if it is X or Z in any sample.
+``clk`` runs at 1.111 ns and ``ring_clk`` at 5 ns. Every other input is 0,
+``test_mode`` included. The outputs are listed in
+``tests/xprop/cluster_controls.txt`` and ``tests/xprop/channel_controls.txt``:
+
+============ ====================================================================
+Level        Control outputs
+============ ====================================================================
+Cluster RTL  ``axi0_arvalid``, ``axi0_rready``, ``axi1_arvalid``, ``axi1_rready``,
+             ``sp0_valid`` to ``sp7_valid``, ``iommu_req_valid``,
+             ``iommu_rsp_ready``, ``iommu_inv_ready``, ``iommu_inv_done``,
+             ``ring_out_valid``, ``bist_done``, ``bist_fail``, ``scan_out``
+Channel      ``ar_valid``, ``sp_valid``, ``tr_req_valid``, ``inv_done``,
+netlist      ``reg_rsp_valid``, ``reg_rsp_err``, ``ev_valid``, ``bist_done``,
+             ``bist_fail``, ``idle``, ``scan_out``
+============ ====================================================================
+
+The cluster runs as RTL with the testbench's SRAM and clock gate models, and
+the channel as its netlist.
+
+Memory BIST
+-----------
+
+``tests/bist/bist_tb.sv`` resets the channel netlist from X, raises
+``bist_run`` and waits up to 4,000 cycles for ``bist_done``, then compares
+``bist_fail`` with the expected macros. Bit 0 is the queue SRAM, and bits 1
+and 2 are the low and high staging halves. A stuck cell comes from
+``tb/models/stuck/fakeram_stuck.sv``, which only this check reads. It
+replaces both SRAM models, and the instance whose path holds
+``+stuck_macro`` keeps the cell at ``+stuck_addr`` and ``+stuck_bit`` at
+``+stuck_value``.
+
+========= ===================================== ======================
+Case      SRAM models                           Expected ``bist_fail``
+========= ===================================== ======================
+good      ``tb/models``                         000
+queue     word 37, bit 93 of the queue stuck    001
+          at 1
+low       the same cell of the low staging half 010
+high      the same cell of the high staging     100
+          half
+========= ===================================== ======================
+
+Bad inputs
+----------
+
+``make verify-bad`` plants each bad input under ``build/verify/`` and passes
+only if the check fails on it.
+
+================================ ==============================================================
+Check                            Bad input
+================================ ==============================================================
+Scan shift                       the netlist with the ``SI`` of chain 0's middle flop tied low
+                                 (``scan-cut``), and with the ``SI`` of the middle flops of
+                                 chains 0 and 1 swapped (``scan-swap``)
+Control outputs                  an RTL copy without the reset of the top's ``bist_done``
+                                 (``tdma_top_test_ctrl.sv``)
+Memory BIST                      the low staging half with word 200, bit 5 stuck at 0, judged
+                                 as if the SRAMs were good
+================================ ==============================================================
+
+Results
+-------
+
+The checks were run on the placed channel at 32 micro-TLB entries and on
+the cluster RTL (run 011 of the run records).
+
+================================ ======= =========================================================
+Check                            Result  Figures
+================================ ======= =========================================================
+Scan trace, channel              pass    chains of 4,787 (inverting) and 4,786 flops, all 9,573
+                                         flops on a chain and on ``scan_en``
+Scan shift, channel              pass    14,425 bits through each chain, walking one out after
+                                         4,787 and 4,786 cycles
+Control outputs, cluster RTL     pass    all 20 outputs known in 200 samples
+Control outputs, channel netlist fail    ``scan_out[1:0]`` unknown in every sample, the other 10
+                                         outputs known
+Memory BIST, channel netlist     pass    done after 1,540 cycles, fail 000, 001, 010 and 100 as
+                                         expected
+Bad inputs                       pass    each of the four fails its check
+================================ ======= =========================================================
+
+Both chains of the channel end on a flop without a reset
+(``u_translate.u_utlb.g_entry[13].vpn[22]`` and
+``u_staging.u_output.g_entry[4].store_strb[29]``), so ``scan_out`` stays
+unknown in functional mode until the first shift. Ending each chain on a
+flop with a synchronous reset would make it known. Until then the miss is
+listed in ``signoff/pending``.
+
+Not yet run
+-----------
+
+The cluster's scan shift and memory BIST need the cluster's netlist, which
+does not exist yet, and the channel's checks have not yet run on its routed
+netlist. Note that a netlist after the clock tree puts buffers between the
+clock pin and the flops, and a simulation without delays can then let a bit
+pass two flops of a chain in one edge. If the scan shift fails there with
+bits that arrive one cycle early, give the flops a clock-to-output delay
+before reading the result as a fault of the chain.
