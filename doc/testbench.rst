@@ -107,7 +107,9 @@ faults         256-byte rows at an 8 KB stride with row 10's page unmapped and r
                page refused once; rows that start mid-page with their first page unmapped;
                rows that cross 2 MB pages mapped out of order. Every line is read once.
                Then a 4 KB page, a 2 MB page and all entries are remapped and invalidated,
-               with traffic in flight, and the new data must arrive.
+               with traffic in flight, and the new data must arrive. One response from
+               the old table is held back and sent in the same cycle as the invalidation
+               of its page, and the line must still come from the new page.
 read_error     SLVERR on beat 1 of line 20 of 160, beat 0 of line 5, both beats of the last
                line and beat 0 of the first line, each followed by a good tile. No line of
                a failed tile may be requested more than 24 cycles after its error beat

@@ -958,7 +958,25 @@ module tdma_tb;
     push_tile(make_tile(4, va + 48'h3000, 512, 1, 0));
     wait_all();
 
+    // A response from the old table accepted in the same cycle as the invalidation
+    va = channel_va(1) + 48'h9000;
+    map_4k(va[47:12], fresh_ppn());
+    u_iommu.stale_vpn = va[47:12];
+    u_iommu.stale_armed = 1;
+    push_tile(make_tile(1, va, 1024, 1, 0));
+    while (!u_iommu.stale_waiting) begin
+      wait_cycles(1);
+    end
+    map_4k(va[47:12], fresh_ppn());
+    u_iommu.invalidate(va[47:12], 0, cycles);
+    wait_all();
+    if (u_iommu.stale_sent != 1) begin
+      fail("faults: the old response did not go out with the invalidation");
+    end
+    note("faults: old response and invalidation taken in one cycle");
+
     // Remap both again and invalidate everything
+    va = channel_va(4);
     map_huge(va, huge_pa(4, 2));
     map_4k((channel_va(0) + 48'h5000) >> 12, fresh_ppn());
     u_iommu.invalidate('0, 1, cycles);
@@ -968,8 +986,8 @@ module tdma_tb;
     tiles.push_back(make_tile(0, channel_va(0) + 48'h5000, 1024, 1, 0));
     push_many(tiles);
     wait_all();
-    if (u_iommu.inv_count != 3) begin
-      fail($sformatf("faults: %0d invalidations completed, expected 3", u_iommu.inv_count));
+    if (u_iommu.inv_count != 4) begin
+      fail($sformatf("faults: %0d invalidations completed, expected 4", u_iommu.inv_count));
     end
   endtask
 

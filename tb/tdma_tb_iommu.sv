@@ -30,12 +30,23 @@ module tdma_tb_iommu
     logic [2:0]  chan;
     logic [35:0] vpn;
     longint      due;
+    bit          stale;
+    bit          stale_mapped;
+    bit          stale_huge;
+    logic [35:0] stale_ppn;
   } request_t;
 
   // Settings, written by the test
   int latency_min = 8;
   int latency_max = 30;
   int req_ready_percent = 100;
+
+  // One request for this page is answered from the table as it was when the request
+  // came, and held until the next invalidation, which goes out in the same cycle
+  bit stale_armed = 0;
+  logic [35:0] stale_vpn;
+  bit stale_waiting = 0;
+  int stale_sent = 0;
 
   request_t pending [$];
   bit busy [8];
@@ -107,6 +118,12 @@ module tdma_tb_iommu
         request.chan = req_chan;
         request.vpn = req_vpn;
         request.due = cycle + longint'($urandom_range(latency_max, latency_min));
+        request.stale = stale_armed && req_vpn == stale_vpn;
+        if (request.stale) begin
+          request.stale_mapped = lookup(req_vpn, request.stale_ppn, request.stale_huge);
+          stale_armed = 0;
+          stale_waiting = 1;
+        end
         pending.push_back(request);
         requests++;
       end
@@ -119,9 +136,16 @@ module tdma_tb_iommu
       // Answer from the table as it is now, so a remap before an invalidation is seen
       if (!rsp_valid || rsp_ready) begin
         int chosen;
+        bit inv_launch;
         chosen = -1;
+        inv_launch = inv_request && !inv_valid && !inv_pending && inv_ready;
         foreach (pending[i]) begin
-          if (chosen < 0 && pending[i].due <= cycle) begin
+          if (chosen < 0 && pending[i].stale && inv_launch) begin
+            chosen = i;
+          end
+        end
+        foreach (pending[i]) begin
+          if (chosen < 0 && !pending[i].stale && pending[i].due <= cycle) begin
             chosen = i;
           end
         end
@@ -136,6 +160,13 @@ module tdma_tb_iommu
           pending.delete(chosen);
           busy[request.chan] = 0;
           mapped = lookup(request.vpn, ppn, huge);
+          if (request.stale) begin
+            mapped = request.stale_mapped;
+            ppn = request.stale_ppn;
+            huge = request.stale_huge;
+            stale_waiting = 0;
+            stale_sent++;
+          end
           rsp_valid <= 1;
           rsp_chan <= request.chan;
           rsp_fault <= !mapped;
@@ -172,7 +203,7 @@ module tdma_tb_iommu
         inv_all <= 0;
         inv_pending = 1;
         inv_accepted = cycle;
-      end else if (inv_request && !inv_valid && !inv_pending) begin
+      end else if (inv_request && !inv_valid && !inv_pending && inv_ready) begin
         inv_valid <= 1;
         inv_vpn <= inv_request_vpn;
         inv_all <= inv_request_all;
