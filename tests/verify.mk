@@ -5,10 +5,9 @@ VERIFY_SRAM_MODELS := tb/models/fakeram7_64x256.sv tb/models/fakeram_256x128.sv
 VERIFY_STUCK_MODELS := tb/models/stuck/fakeram_stuck.sv
 VERIFY_RTL_MODELS := tb/models/ICGx1_ASAP7_75t_R.sv $(VERIFY_SRAM_MODELS)
 
-# The channel's final netlist once it is routed, the placed one until then.
-# The chain lengths are those that the stitch stated at placement.
-CHANNEL_FINAL_NETLIST ?= $(CHANNEL)/final/final.v
-CHANNEL_VERIFY_NETLIST ?= $(if $(wildcard $(CHANNEL_FINAL_NETLIST)),$(CHANNEL_FINAL_NETLIST),$(CHANNEL)/place/place.v)
+# The channel's latest netlist: routed, else after the clock tree, else
+# placed. The chain lengths are those that the stitch stated at placement.
+CHANNEL_VERIFY_NETLIST ?= $(firstword $(wildcard $(CHANNEL)/final/final.v $(CHANNEL)/cts/cts.v) $(CHANNEL)/place/place.v)
 CHANNEL_STITCH_LOG ?= $(CHANNEL)/place/place.log
 
 .PHONY: verify verify-channel verify-cluster verify-bad
