@@ -13,10 +13,12 @@ Running the checks
 ------------------
 
 You run every check and every bad input with ``make verify``. The checks
-take the channel's routed netlist (``build/channel/final/final.v``) once it
-exists, and the placed one (``build/channel/place/place.v``) until then, so
-you build that first with ``make place-channel``. Another netlist can be
-given with ``CHANNEL_VERIFY_NETLIST=FILE``. Outputs go under
+take the channel's latest netlist: the routed one
+(``build/channel/final/final.v``), else the one after the clock tree
+(``build/channel/cts/cts.v``), else the placed one
+(``build/channel/place/place.v``), so you build at least the placement
+first with ``make place-channel``. Another netlist can be given with
+``CHANNEL_VERIFY_NETLIST=FILE``. Outputs go under
 ``build/verify/``, one folder a check, with the simulator's log in
 ``sim-1.log``.
 
@@ -143,8 +145,9 @@ Memory BIST                      the low staging half with word 200, bit 5 stuck
 Results
 -------
 
-The checks were run on the placed channel at 32 micro-TLB entries and on
-the cluster RTL (run 011 of the run records).
+The checks were run on the placed channel at 32 micro-TLB entries, on the
+same channel after its clock tree, and on the cluster RTL (run 011 of the
+run records). Both channel netlists gave the figures below.
 
 ================================ ======= =========================================================
 Check                            Result  Figures
@@ -173,8 +176,5 @@ Not yet run
 
 The cluster's scan shift and memory BIST need the cluster's netlist, which
 does not exist yet, and the channel's checks have not yet run on its routed
-netlist. Note that a netlist after the clock tree puts buffers between the
-clock pin and the flops, and a simulation without delays can then let a bit
-pass two flops of a chain in one edge. If the scan shift fails there with
-bits that arrive one cycle early, give the flops a clock-to-output delay
-before reading the result as a fault of the chain.
+netlist. The scan trace does not yet cross into a hardened channel, so the
+cluster's chains 0 to 15 will need the channel's trace joined to the top's.

@@ -3,7 +3,8 @@
 
 The project's own netlist simulations ran for the first time, on the placed
 channel at 32 micro-TLB entries (``build/channel/place/place.v``, 26,208
-cells) and on the cluster RTL, with ``make -k verify``. They took 22 seconds
+cells) and on the cluster RTL, with ``make -k verify``, and then on the
+channel after its clock tree. They took 22 seconds
 together, each simulation a second or two.
 
 The scan trace and the shift agree. Both chains are as long as the stitch
@@ -49,6 +50,11 @@ Reset of ``bist_done`` removed       fail, as    ``bist_done`` X in 200 samples
 Stuck cell judged as good            fail, as    fail 010 against 000
                                      it must
 ==================================== =========== ==================================
+
+The channel's netlist after the clock tree (``build/channel/cts/cts.v``,
+147 cell types) gave the same results in every check. Its tree buffers
+did not let a bit pass two flops of a chain in one edge, although the
+simulation has no delays.
 
 Not run: the cluster's scan shift and BIST, which need its netlist, and the
 channel's checks on a routed netlist.
