@@ -677,8 +677,8 @@ module tdma_tb;
     if (!all_tiles_done()) begin
       for (int c = 0; c < CHANNELS; c++) begin
         if (beat_tiles[c].size() != 0 || event_tiles[c].size() != 0) begin
-          fail($sformatf("channel %0d: %0d tiles still due, %0d events, at line %0d beat %0d",
-                         c, beat_tiles[c].size(), event_tiles[c].size(), tiles_done[c], 0));
+          fail($sformatf("channel %0d: %0d tiles still short of beats and %0d events unread after %0d cycles, %0d tiles done",
+                         c, beat_tiles[c].size(), event_tiles[c].size(), waited, tiles_done[c]));
         end
       end
     end
