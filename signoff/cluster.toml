@@ -121,6 +121,7 @@ VDD = [
   ["M9", 20.000, 33.000],
   ["M9", 20.000, 117.000],
   ["M9", 20.000, 125.000],
+  ["M9", 20.000, 133.000],
   ["M9", 70.000, 67.000],
   ["M9", 70.000, 75.000],
   ["M9", 70.000, 83.000],
@@ -129,6 +130,7 @@ VDD = [
   ["M9", 120.000, 33.000],
   ["M9", 120.000, 117.000],
   ["M9", 120.000, 125.000],
+  ["M9", 120.000, 133.000],
   ["M9", 170.000, 67.000],
   ["M9", 170.000, 75.000],
   ["M9", 170.000, 83.000],
@@ -137,6 +139,7 @@ VDD = [
   ["M9", 220.000, 33.000],
   ["M9", 220.000, 117.000],
   ["M9", 220.000, 125.000],
+  ["M9", 220.000, 133.000],
   ["M9", 270.000, 67.000],
   ["M9", 270.000, 75.000],
   ["M9", 270.000, 83.000],
@@ -145,6 +148,7 @@ VDD = [
   ["M9", 320.000, 33.000],
   ["M9", 320.000, 117.000],
   ["M9", 320.000, 125.000],
+  ["M9", 320.000, 133.000],
   ["M9", 370.000, 67.000],
   ["M9", 370.000, 75.000],
   ["M9", 370.000, 83.000],
@@ -153,6 +157,7 @@ VDD = [
   ["M9", 420.000, 33.000],
   ["M9", 420.000, 117.000],
   ["M9", 420.000, 125.000],
+  ["M9", 420.000, 133.000],
   ["M9", 470.000, 67.000],
   ["M9", 470.000, 75.000],
   ["M9", 470.000, 83.000],
@@ -161,6 +166,7 @@ VDD = [
   ["M9", 520.000, 33.000],
   ["M9", 520.000, 117.000],
   ["M9", 520.000, 125.000],
+  ["M9", 520.000, 133.000],
   ["M9", 570.000, 67.000],
   ["M9", 570.000, 75.000],
   ["M9", 570.000, 83.000],
@@ -169,6 +175,7 @@ VDD = [
   ["M9", 620.000, 33.000],
   ["M9", 620.000, 117.000],
   ["M9", 620.000, 125.000],
+  ["M9", 620.000, 133.000],
   ["M9", 670.000, 67.000],
   ["M9", 670.000, 75.000],
   ["M9", 670.000, 83.000],
@@ -177,6 +184,7 @@ VDD = [
   ["M9", 720.000, 33.000],
   ["M9", 720.000, 117.000],
   ["M9", 720.000, 125.000],
+  ["M9", 720.000, 133.000],
   ["M9", 770.000, 67.000],
   ["M9", 770.000, 75.000],
   ["M9", 770.000, 83.000],
@@ -185,6 +193,7 @@ VDD = [
   ["M9", 820.000, 33.000],
   ["M9", 820.000, 117.000],
   ["M9", 820.000, 125.000],
+  ["M9", 820.000, 133.000],
   ["M9", 870.000, 67.000],
   ["M9", 870.000, 75.000],
   ["M9", 870.000, 83.000],
@@ -193,9 +202,19 @@ VDD = [
   ["M9", 920.000, 33.000],
   ["M9", 920.000, 117.000],
   ["M9", 920.000, 125.000],
+  ["M9", 920.000, 133.000],
   ["M9", 970.000, 67.000],
   ["M9", 970.000, 75.000],
   ["M9", 970.000, 83.000],
+  ["M9", 1020.000, 17.000],
+  ["M9", 1020.000, 25.000],
+  ["M9", 1020.000, 33.000],
+  ["M9", 1020.000, 117.000],
+  ["M9", 1020.000, 125.000],
+  ["M9", 1020.000, 133.000],
+  ["M9", 1070.000, 67.000],
+  ["M9", 1070.000, 75.000],
+  ["M9", 1070.000, 83.000],
 ]
 VSS = [
   ["M9", 30.000, 67.000],
@@ -288,4 +307,13 @@ VSS = [
   ["M9", 980.000, 117.000],
   ["M9", 980.000, 125.000],
   ["M9", 980.000, 133.000],
+  ["M9", 1030.000, 67.000],
+  ["M9", 1030.000, 75.000],
+  ["M9", 1030.000, 83.000],
+  ["M9", 1080.000, 17.000],
+  ["M9", 1080.000, 25.000],
+  ["M9", 1080.000, 33.000],
+  ["M9", 1080.000, 117.000],
+  ["M9", 1080.000, 125.000],
+  ["M9", 1080.000, 133.000],
 ]

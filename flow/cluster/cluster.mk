@@ -69,7 +69,12 @@ $(CLUSTER)/%.png: $(CLUSTER)/%.odb flow/cluster/picture.py
 	$(PYTHON_EXE) flow/cluster/picture.py --def $(CLUSTER)/$*.def --image $@ --lef $(CLUSTER_PICTURE_LEFS) > $(CLUSTER)/$*.picture.log 2>&1 \
 	  || { tail -20 $(CLUSTER)/$*.picture.log; exit 1; }
 
-# Floorplan targets of the placed strip and the channel widths
+# Floorplan targets of the placed strip, the channel widths and the
+# sign-off feed points against the grid
+CLUSTER_CHECK_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(CLUSTER_CHANNEL_LEF)
 check-cluster: $(CLUSTER)/place/place.odb
 	python3 scripts/check_floorplan.py cluster --def $(CLUSTER)/place/place.def \
-	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(CLUSTER_CHANNEL_LEF) --settings flow/cluster/settings.tcl
+	  --lef $(CLUSTER_CHECK_LEFS) --settings flow/cluster/settings.tcl
+	python3 scripts/check_strip.py --channel-def $(CHANNEL)/place/place.def --channel-netlist $(CHANNEL)/synth/netlist.v \
+	  --cluster-def $(CLUSTER)/place/place.def --lef $(CLUSTER_CHECK_LEFS)
+	python3 flow/cluster/bump_map.py --def $(CLUSTER)/floorplan/floorplan.def --settings flow/cluster/settings.tcl --check signoff/cluster.toml

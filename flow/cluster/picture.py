@@ -22,7 +22,8 @@ def main():
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
     view.set_config("text-visible", "false")
-    view.set_config("cell-box-visible", "false")
+    view.set_config("inst-color", "#ffffff")
+    view.set_config("drop-small-cells", "false")
     view.load_layout(args.def_file, options, True)
     view.max_hier()
 
