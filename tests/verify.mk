@@ -10,26 +10,38 @@ VERIFY_RTL_MODELS := tb/models/ICGx1_ASAP7_75t_R.sv $(VERIFY_SRAM_MODELS)
 CHANNEL_VERIFY_NETLIST ?= $(firstword $(wildcard $(CHANNEL)/final/final.v $(CHANNEL)/cts/cts.v) $(CHANNEL)/place/place.v)
 CHANNEL_STITCH_LOG ?= $(CHANNEL)/place/place.log
 
+# The cluster's latest netlist, with the channel's netlist inside each copy
+CLUSTER_VERIFY_NETLIST ?= $(firstword $(wildcard $(BUILD)/cluster/final/final.v $(BUILD)/cluster/cts/cts.v) $(BUILD)/cluster/place/place.v)
+CLUSTER_STITCH_LOG ?= $(BUILD)/cluster/place/place.log
+
 .PHONY: verify verify-channel verify-cluster verify-bad
 .PHONY: verify-scan verify-xprop-rtl verify-xprop-netlist verify-bist
-.PHONY: verify-scan-channel verify-xprop-channel verify-bist-channel verify-xprop-cluster-rtl
+.PHONY: verify-scan-channel verify-xprop-channel verify-bist-channel
+.PHONY: verify-xprop-cluster-rtl verify-scan-cluster verify-xprop-cluster verify-bist-cluster
 .PHONY: verify-scan-channel-bad verify-xprop-cluster-rtl-bad verify-bist-channel-bad
 
 verify: verify-channel verify-cluster verify-bad
 verify-channel: verify-scan-channel verify-xprop-channel verify-bist-channel
-verify-cluster: verify-xprop-cluster-rtl
+verify-cluster: verify-xprop-cluster-rtl verify-scan-cluster verify-xprop-cluster verify-bist-cluster
 verify-bad: verify-scan-channel-bad verify-xprop-cluster-rtl-bad verify-bist-channel-bad
 
 # Scan shift through every chain of SCAN_NETLIST: the chains traced in
-# the netlist, then shifted in the simulator
+# the netlist, then shifted in the simulator. SCAN_BLOCKS lists hardened
+# blocks as CELL:NETLIST:LOG, whose chains are traced in their own netlist.
+SCAN_BLOCK_TOPS = $(foreach block,$(SCAN_BLOCKS),$(word 1,$(subst :, ,$(block))))
+SCAN_BLOCK_NETLISTS = $(foreach block,$(SCAN_BLOCKS),$(word 2,$(subst :, ,$(block))))
+
 verify-scan:
 	@echo "scan check of $(SCAN_TOP) in $(SCAN_NETLIST)"
 	@rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
-	@python3 tests/common/cell_models.py $(SCAN_NETLIST) --top $(SCAN_TOP) --models $(VERIFY_SRAM_MODELS) --out $(SCAN_DIR)
+	@python3 tests/common/cell_models.py $(SCAN_NETLIST) $(SCAN_BLOCK_NETLISTS) --top $(SCAN_TOP) $(SCAN_BLOCK_TOPS) \
+	  --models $(VERIFY_SRAM_MODELS) --out $(SCAN_DIR)
 	@python3 tests/common/hookup.py $(SCAN_NETLIST) --top $(SCAN_TOP) --out $(SCAN_DIR)/hookup.svh
 	@status=0; \
-	python3 tests/scan/scan_chains.py $(SCAN_NETLIST) --top $(SCAN_TOP) --stated $(SCAN_STATED) --plusargs $(SCAN_DIR)/chains.args || status=1; \
-	{ echo "+define+SCAN_CLOCK=$(SCAN_CLOCK)"; echo "+incdir+$(SCAN_DIR)"; cat $(SCAN_DIR)/cells.f; echo $(SCAN_NETLIST); echo tests/scan/scan_tb.sv; } > $(SCAN_DIR)/sim.f; \
+	python3 tests/scan/scan_chains.py $(SCAN_NETLIST) --top $(SCAN_TOP) --stated $(SCAN_STATED) --plusargs $(SCAN_DIR)/chains.args \
+	  $(foreach block,$(SCAN_BLOCKS),--block $(block)) || status=1; \
+	{ echo "+define+SCAN_CLOCK=$(SCAN_CLOCK)"; echo "+incdir+$(SCAN_DIR)"; cat $(SCAN_DIR)/cells.f; \
+	  printf '%s\n' $(SCAN_BLOCK_NETLISTS) $(SCAN_NETLIST) tests/scan/scan_tb.sv; } > $(SCAN_DIR)/sim.f; \
 	echo "scan shift simulation, log in $(SCAN_DIR)/sim-1.log"; \
 	$(call netsim_run,$(SCAN_DIR)/sim.f,scan_tb,1,$$(cat $(SCAN_DIR)/chains.args),$(SCAN_DIR)); \
 	grep -E '^(PASS|FAIL) ' $(SCAN_DIR)/sim-1.log || true; \
@@ -40,6 +52,12 @@ verify-scan:
 verify-scan-channel: $(CHANNEL_VERIFY_NETLIST)
 	@$(MAKE) --no-print-directory verify-scan SCAN_TOP=tdma_channel SCAN_NETLIST=$(CHANNEL_VERIFY_NETLIST) \
 	  SCAN_STATED=$(CHANNEL_STITCH_LOG) SCAN_CLOCK=clk SCAN_DIR=$(VERIFY)/scan-channel
+
+# The cluster shifts on scan_clk through its own chains and the channels'
+verify-scan-cluster: $(CLUSTER_VERIFY_NETLIST) $(CHANNEL_VERIFY_NETLIST)
+	@$(MAKE) --no-print-directory verify-scan SCAN_TOP=tdma_cluster SCAN_NETLIST=$(CLUSTER_VERIFY_NETLIST) \
+	  SCAN_STATED=$(CLUSTER_STITCH_LOG) SCAN_CLOCK=scan_clk SCAN_DIR=$(VERIFY)/scan-cluster \
+	  SCAN_BLOCKS=tdma_channel:$(CHANNEL_VERIFY_NETLIST):$(CHANNEL_STITCH_LOG)
 
 # Plant a cut and a swapped scan connection, each of which must fail
 verify-scan-channel-bad: $(CHANNEL_VERIFY_NETLIST)
@@ -87,15 +105,29 @@ verify-xprop-channel: $(CHANNEL_VERIFY_NETLIST)
 	  XPROP_FILES="$$(tr "\n" " " < $(VERIFY)/xprop-channel-cells/cells.f) $(CHANNEL_VERIFY_NETLIST)" XPROP_DEFINES= \
 	  XPROP_CONTROLS=tests/xprop/channel_controls.txt XPROP_DIR=$(VERIFY)/xprop-channel
 
+verify-xprop-cluster: $(CLUSTER_VERIFY_NETLIST) $(CHANNEL_VERIFY_NETLIST)
+	@mkdir -p $(VERIFY)/xprop-cluster-cells
+	@python3 tests/common/cell_models.py $(CLUSTER_VERIFY_NETLIST) $(CHANNEL_VERIFY_NETLIST) --top tdma_cluster tdma_channel \
+	  --models $(VERIFY_SRAM_MODELS) --out $(VERIFY)/xprop-cluster-cells
+	@$(MAKE) --no-print-directory verify-xprop-netlist XPROP_TOP=tdma_cluster XPROP_SOURCE=$(CLUSTER_VERIFY_NETLIST) \
+	  XPROP_FILES="$$(tr "\n" " " < $(VERIFY)/xprop-cluster-cells/cells.f) $(CHANNEL_VERIFY_NETLIST) $(CLUSTER_VERIFY_NETLIST)" \
+	  XPROP_DEFINES=RING_DOMAIN XPROP_CONTROLS=tests/xprop/cluster_controls.txt XPROP_DIR=$(VERIFY)/xprop-cluster
+
 # Memory BIST of one netlist with the SRAM models in BIST_MODELS, expecting
 # the failed macros in BIST_EXPECT (bit 0 the queue, 1 and 2 the staging
-# halves)
+# halves, or the cluster's one fail flag). BIST_BLOCKS lists hardened blocks
+# as CELL:NETLIST.
+BIST_BLOCK_TOPS = $(foreach block,$(BIST_BLOCKS),$(word 1,$(subst :, ,$(block))))
+BIST_BLOCK_NETLISTS = $(foreach block,$(BIST_BLOCKS),$(word 2,$(subst :, ,$(block))))
+
 verify-bist:
 	@echo "memory BIST of $(BIST_TOP) in $(BIST_NETLIST), $(BIST_CASE)"
 	@rm -rf $(BIST_DIR) && mkdir -p $(BIST_DIR)
-	@python3 tests/common/cell_models.py $(BIST_NETLIST) --top $(BIST_TOP) --models $(BIST_MODELS) --out $(BIST_DIR)
+	@python3 tests/common/cell_models.py $(BIST_NETLIST) $(BIST_BLOCK_NETLISTS) --top $(BIST_TOP) $(BIST_BLOCK_TOPS) \
+	  --models $(BIST_MODELS) --out $(BIST_DIR)
 	@python3 tests/common/hookup.py $(BIST_NETLIST) --top $(BIST_TOP) --out $(BIST_DIR)/hookup.svh
-	@{ echo "+incdir+$(BIST_DIR)"; cat $(BIST_DIR)/cells.f; echo $(BIST_NETLIST); echo tests/bist/bist_tb.sv; } > $(BIST_DIR)/sim.f
+	@{ $(foreach define,$(BIST_DEFINES),echo "+define+$(define)";) echo "+incdir+$(BIST_DIR)"; cat $(BIST_DIR)/cells.f; \
+	  printf '%s\n' $(BIST_BLOCK_NETLISTS) $(BIST_NETLIST) tests/bist/bist_tb.sv; } > $(BIST_DIR)/sim.f
 	@$(call netsim_run,$(BIST_DIR)/sim.f,bist_tb,1,+expect_fail=$(BIST_EXPECT) $(BIST_PLUSARGS),$(BIST_DIR))
 	@grep -E '^(PASS|FAIL|stuck) ' $(BIST_DIR)/sim-1.log || true
 	@if grep -qx 'BIST PASS' $(BIST_DIR)/sim-1.log; then echo "BIST PASS $(BIST_CASE)"; else echo "BIST FAIL $(BIST_CASE)"; exit 1; fi
@@ -109,6 +141,19 @@ verify-bist-channel: $(CHANNEL_VERIFY_NETLIST)
 	  else models="$(VERIFY_STUCK_MODELS)"; plusargs="+stuck_macro=$$macro +stuck_addr=37 +stuck_bit=93 +stuck_value=1"; fi; \
 	  $(MAKE) --no-print-directory verify-bist BIST_TOP=tdma_channel BIST_NETLIST=$(CHANNEL_VERIFY_NETLIST) BIST_CASE=$$name \
 	    BIST_MODELS="$$models" BIST_EXPECT=$$expect BIST_PLUSARGS="$$plusargs" BIST_DIR=$(VERIFY)/bist-channel-$$name || exit 1; \
+	done
+
+# The cluster tests all 24 macros, with one stuck cell in channel 5's
+# high staging half
+BIST_CLUSTER_CASES := good:0: stuck:1:u_chan5.u_staging.u_sram_high
+verify-bist-cluster: $(CLUSTER_VERIFY_NETLIST) $(CHANNEL_VERIFY_NETLIST)
+	@for case in $(BIST_CLUSTER_CASES); do \
+	  IFS=: read -r name expect macro <<< "$$case"; \
+	  if [ -z "$$macro" ]; then models="$(VERIFY_SRAM_MODELS)"; plusargs=""; \
+	  else models="$(VERIFY_STUCK_MODELS)"; plusargs="+stuck_macro=$$macro +stuck_addr=37 +stuck_bit=93 +stuck_value=1"; fi; \
+	  $(MAKE) --no-print-directory verify-bist BIST_TOP=tdma_cluster BIST_NETLIST=$(CLUSTER_VERIFY_NETLIST) BIST_CASE=cluster-$$name \
+	    BIST_BLOCKS=tdma_channel:$(CHANNEL_VERIFY_NETLIST) BIST_DEFINES="RING_DOMAIN BIST_GO=bist_start" \
+	    BIST_MODELS="$$models" BIST_EXPECT=$$expect BIST_PLUSARGS="$$plusargs" BIST_DIR=$(VERIFY)/bist-cluster-$$name || exit 1; \
 	done
 
 # A stuck cell judged against good SRAMs must fail

@@ -1,5 +1,11 @@
-// Memory BIST on a channel netlist
+// Memory BIST on a netlist
 `timescale 1ns/1ps
+
+// The channel runs while bist_run is high, and the cluster starts on a
+// rising edge of bist_start
+`ifndef BIST_GO
+`define BIST_GO bist_run
+`endif
 
 module bist_tb;
 
@@ -12,6 +18,9 @@ module bist_tb;
   int         cycles;
 
   always #(PERIOD / 2) clk = !clk;
+`ifdef RING_DOMAIN
+  always #2.5ns ring_clk = !ring_clk;
+`endif
 
   initial begin
     quiet_inputs();
@@ -19,12 +28,18 @@ module bist_tb;
       expected = '0;
     end
 
-    // Reset from an unknown start
+    // Reset from an unknown start, then let the reset synchronizers act
     $display("bist: reset for 16 cycles");
     rst_n = 1'b0;
+`ifdef RING_DOMAIN
+    ring_rst_n = 1'b0;
+`endif
     repeat (16) @(posedge clk);
     rst_n = 1'b1;
-    repeat (8) @(posedge clk);
+`ifdef RING_DOMAIN
+    ring_rst_n = 1'b1;
+`endif
+    repeat (32) @(posedge clk);
     if ($isunknown({bist_done, bist_fail})) begin
       $display("FAIL bist: done %b and fail %b after reset", bist_done, bist_fail);
       $display("BIST FAIL");
@@ -32,9 +47,9 @@ module bist_tb;
     end
 
     // Run the march and wait for done
-    $display("bist: bist_run raised, expecting fail %b", expected);
+    $display("bist: start raised, expecting fail %b", expected);
     @(negedge clk);
-    bist_run = 1'b1;
+    `BIST_GO = 1'b1;
     @(negedge clk);
     cycles = 1;
     while (bist_done !== 1'b1 && cycles < TIMEOUT_CYCLES) begin
@@ -56,7 +71,7 @@ module bist_tb;
       $display("PASS bist: done after %0d cycles with fail %b as expected", cycles, bist_fail);
       $display("BIST PASS");
     end
-    bist_run = 1'b0;
+    `BIST_GO = 1'b0;
     $finish;
   end
 

@@ -10,8 +10,8 @@ sys.path.insert(0, os.path.dirname(__file__))
 from netlist import Netlist
 
 parser = argparse.ArgumentParser()
-parser.add_argument('netlist')
-parser.add_argument('--top', required=True)
+parser.add_argument('netlists', nargs='+')
+parser.add_argument('--top', nargs='+', required=True, help='top module of each netlist')
 parser.add_argument('--models', nargs='*', default=[], help='own models of macros')
 parser.add_argument('--out', required=True, help='folder for the file list and the flavour modules')
 args = parser.parse_args()
@@ -40,11 +40,17 @@ own = set()
 for path in args.models:
     own.update(re.findall(r'^\s*module\s+(\w+)', open(path).read(), re.M))
 
-# Sort the netlist's cells into kit, flavour and own. The platform models
+# Sort the netlists' cells into kit, flavour and own. The platform models
 # its RVT cells only, and every other flavour has the same function, so
-# each gets a module of its own name that holds the RVT cell.
-netlist = Netlist(args.netlist, args.top)
-used = sorted(set(netlist.cells.values()))
+# each gets a module of its own name that holds the RVT cell. A hardened
+# block is modelled by its own netlist.
+if len(args.top) != len(args.netlists):
+    sys.exit('cell models: give one top a netlist')
+used = set()
+for path, top in zip(args.netlists, args.top):
+    used.update(Netlist(path, top).cells.values())
+    own.add(top)
+used = sorted(used)
 flavours = {}
 missing = []
 for cell in used:
@@ -77,4 +83,4 @@ with open(os.path.join(args.out, 'cells.f'), 'w') as out:
     for path in kit_files + [os.path.abspath(flavour_file)] + [os.path.abspath(path) for path in args.models]:
         out.write(path + '\n')
 
-print(f'cell models: {len(used)} cells, {len(flavours)} from RVT models, {len(own)} own models')
+print(f'cell models: {len(used)} cells, {len(flavours)} from RVT models, {len(own)} own models and netlists')

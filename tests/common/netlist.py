@@ -11,7 +11,7 @@ SCAN_FLOP = re.compile(r'^SDF')
 FLOP = re.compile(r'^(DFF|SDF)')
 
 DIRECTION = re.compile(r'^\s*(input|output|inout)\b\s*(?:(?:logic|wire|reg)\b)?\s*(\[[^\]]+\])?\s*([A-Za-z_]\w*)\s*[,;]?\s*$')
-PIN = re.compile(r'\.(\w+)\s*\(\s*((?:\\\S+\s)?[^()]*?)\s*\)')
+PIN = re.compile(r'\.(\w+)\s*\(\s*([^()]*?)\s*\)')
 ASSIGN = re.compile(r'^\s*assign\s+(\S+)\s*=\s*(\S+?)\s*;')
 
 
@@ -60,14 +60,21 @@ class Netlist:
             self.cells[name] = cell
             pins = {}
             for pin, net in PIN.findall(statement):
-                if not net or net.startswith('{'):
+                if not net:
                     continue
-                net = self.net(net)
-                pins[pin] = net
-                if pin in ('Y', 'QN', 'Q', 'GCLK', 'CON', 'SN', 'H', 'L'):
-                    self.drivers[net] = (name, pin)
+                # A bus pin lists its bits from the highest down
+                if net.startswith('{'):
+                    bits = [bit.strip() for bit in net.strip('{}').split(',')]
+                    connections = [(f'{pin}[{len(bits) - 1 - index}]', bit) for index, bit in enumerate(bits)]
                 else:
-                    self.loads.setdefault(net, []).append((name, pin))
+                    connections = [(pin, net)]
+                for pin_bit, net in connections:
+                    net = self.net(net)
+                    pins[pin_bit] = net
+                    if pin_bit in ('Y', 'QN', 'Q', 'GCLK', 'CON', 'SN', 'H', 'L'):
+                        self.drivers[net] = (name, pin_bit)
+                    else:
+                        self.loads.setdefault(net, []).append((name, pin_bit))
             self.pins[name] = pins
 
     def net(self, text):
