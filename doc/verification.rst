@@ -18,7 +18,9 @@ take the channel's latest netlist: the routed one
 (``build/channel/cts/cts.v``), else the placed one
 (``build/channel/place/place.v``), so you build at least the placement
 first with ``make place-channel``. Another netlist can be given with
-``CHANNEL_VERIFY_NETLIST=FILE``. Outputs go under
+``CHANNEL_VERIFY_NETLIST=FILE``. The cluster's checks take the cluster's
+latest netlist in the same way (``CLUSTER_VERIFY_NETLIST``), with the
+channel's netlist inside each of its eight copies. Outputs go under
 ``build/verify/``, one folder a check, with the simulator's log in
 ``sim-1.log``.
 
@@ -30,8 +32,12 @@ Target                          Work
 ``verify-xprop-channel``        control outputs of the channel netlist after reset
 ``verify-bist-channel``         memory BIST of the channel netlist, good SRAMs and
                                 one stuck cell in each macro
+``verify-scan-cluster``         traces and shifts all 18 chains of the cluster
+``verify-xprop-cluster``        control outputs of the cluster netlist after reset
+``verify-bist-cluster``         memory BIST of the cluster netlist, good SRAMs and
+                                one stuck cell
 ``verify-channel``              the three checks of the channel
-``verify-cluster``              the checks of the cluster
+``verify-cluster``              the four checks of the cluster
 ``verify-bad``                  every check on its bad input, which must fail
 ``verify``                      all of the above
 =============================== ==================================================
@@ -62,11 +68,16 @@ other than the one that the stitch stated (the ``FIGURE scan_chain_K_flops``
 lines of the placement log), on any flop that is on no chain, and on a scan
 flop whose ``SE`` is not driven by ``scan_en`` through buffers and pairs of
 inverters. ``SDFH`` has only ``QN``, so it counts the inversions along each
-chain, each flop and inverter counting one.
+chain, each flop and inverter counting one. At the cluster, a chain that
+enters a channel's ``scan_in[k]`` continues at its ``scan_out[k]`` with the
+length and inversions of chain k traced in the channel's own netlist. The
+top's stitch states chains 16 and 17, and every other chain must hold no
+flop of the top.
 
 The simulation (``tests/scan/scan_tb.sv``) then holds ``test_mode`` and
 ``scan_en`` at 1 and clocks the level's shift clock (``clk`` on the channel)
-at 100 MHz with every other input at 0. It flushes zeros through twice the
+at 100 MHz with every other input at 0. The cluster shifts on
+``scan_clk``. It flushes zeros through twice the
 longest chain, which gives each chain's inversion at its output, and then
 shifts a walking one, zeros over the longest chain, random bits for the
 longest chain and 64 cycles more, and zeros to drain. Every output bit is
@@ -98,16 +109,18 @@ netlist      ``reg_rsp_valid``, ``reg_rsp_err``, ``ev_valid``, ``bist_done``,
              ``bist_fail``, ``idle``, ``scan_out``
 ============ ====================================================================
 
-The cluster runs as RTL with the testbench's SRAM and clock gate models, and
-the channel as its netlist.
+The cluster runs both as RTL, with the testbench's SRAM and clock gate
+models, and as its netlist, and the channel as its netlist.
 
 Memory BIST
 -----------
 
-``tests/bist/bist_tb.sv`` resets the channel netlist from X, raises
-``bist_run`` and waits up to 4,000 cycles for ``bist_done``, then compares
-``bist_fail`` with the expected macros. Bit 0 is the queue SRAM, and bits 1
-and 2 are the low and high staging halves. A stuck cell comes from
+``tests/bist/bist_tb.sv`` resets the netlist from X, raises ``bist_run``
+(channel) or ``bist_start`` (cluster) and waits up to 4,000 cycles for
+``bist_done``, then compares ``bist_fail`` with the expected value. At the
+channel, bit 0 is the queue SRAM, and bits 1 and 2 are the low and high
+staging halves. At the cluster, ``bist_fail`` is one flag for all 24
+macros. A stuck cell comes from
 ``tb/models/stuck/fakeram_stuck.sv``, which only this check reads. It
 replaces both SRAM models, and the instance whose path holds
 ``+stuck_macro`` keeps the cell at ``+stuck_addr`` and ``+stuck_bit`` at
@@ -123,6 +136,9 @@ low       the same cell of the low staging half 010
 high      the same cell of the high staging     100
           half
 ========= ===================================== ======================
+
+The cluster runs the good case and a case with the same cell stuck in the
+high staging half of channel 5, which must give ``bist_fail`` 1.
 
 Bad inputs
 ----------
@@ -146,8 +162,9 @@ Results
 -------
 
 The checks were run on the placed channel at 32 micro-TLB entries, on the
-same channel after its clock tree, and on the cluster RTL (run 011 of the
-run records). Both channel netlists gave the figures below.
+same channel after its clock tree, on the cluster RTL and on the cluster's
+first placed netlist with the channel's clock-tree netlist inside (run 011
+of the run records). Both channel netlists gave the same figures.
 
 ================================ ======= =========================================================
 Check                            Result  Figures
@@ -156,11 +173,16 @@ Scan trace, channel              pass    chains of 4,787 (inverting) and 4,786 f
                                          flops on a chain and on ``scan_en``
 Scan shift, channel              pass    14,425 bits through each chain, walking one out after
                                          4,787 and 4,786 cycles
+Scan trace and shift, cluster    pass    chains 0 to 15 through the channels, 16 and 17 of 2,788
+                                         and 2,789 top flops, all 5,577 top flops on a chain
 Control outputs, cluster RTL     pass    all 20 outputs known in 200 samples
 Control outputs, channel netlist fail    ``scan_out[1:0]`` unknown in every sample, the other 10
                                          outputs known
+Control outputs, cluster netlist fail    ``scan_out[15:0]`` unknown, from the channels, the other 19
+                                         outputs known
 Memory BIST, channel netlist     pass    done after 1,540 cycles, fail 000, 001, 010 and 100 as
                                          expected
+Memory BIST, cluster netlist     pass    done after 1,590 cycles, fail 0 and 1 as expected
 Bad inputs                       pass    each of the four fails its check
 ================================ ======= =========================================================
 
@@ -174,7 +196,8 @@ listed in ``signoff/pending``.
 Not yet run
 -----------
 
-The cluster's scan shift and memory BIST need the cluster's netlist, which
-does not exist yet, and the channel's checks have not yet run on its routed
-netlist. The scan trace does not yet cross into a hardened channel, so the
-cluster's chains 0 to 15 will need the channel's trace joined to the top's.
+The checks have not yet run on routed netlists of either level. They do not
+look at clock domains along a chain, so a lockup latch that a chain needs
+between the ring and core domains is not checked. Note that in the cluster's
+first placement both top chains hold flops of both domains and neither has
+a lockup latch, while the plan keeps chain 16 to the core domain.

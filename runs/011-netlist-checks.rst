@@ -56,5 +56,26 @@ The channel's netlist after the clock tree (``build/channel/cts/cts.v``,
 did not let a bit pass two flops of a chain in one edge, although the
 simulation has no delays.
 
-Not run: the cluster's scan shift and BIST, which need its netlist, and the
-channel's checks on a routed netlist.
+The cluster's first placed netlist (from the placement on a rough channel
+abstract, run 010), with the channel's clock-tree netlist in each copy,
+shifts all 18 chains and passes its BIST with good SRAMs and flags a stuck
+cell in channel 5. Its control outputs are known after reset but for the
+16 channel chains' ``scan_out``, the same miss as the channel's::
+
+   FAIL xprop scan_out: unknown in 200 of 200 samples, now 10xxxxxxxxxxxxxxxx
+
+==================================== =========== ==================================
+Check on the cluster netlist         Result      Figure
+==================================== =========== ==================================
+Scan trace and shift                 pass        18 chains, 5,577 top flops
+Control outputs                      fail        19 of 20 known, ``scan_out[15:0]`` X
+Memory BIST                          pass        1,590 cycles, fail 0 and 1
+==================================== =========== ==================================
+
+The trace also showed that both of the top's chains hold ring-domain flops
+(the ring head's FIFO storage among them) and that the top has no lockup
+latch, where the plan keeps chain 16 to the core domain and puts a lockup
+latch in chain 17. The checks do not judge clock domains, and a simulation
+without delays cannot show the missing latch.
+
+Not run: the checks on routed netlists of either level.

@@ -20,3 +20,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,result
 011-netlist-checks,channel,own reset check on the placed netlist,,,,,,,fail: scan_out unknown after reset
 011-netlist-checks,cluster,own reset check on the RTL,,,,,,,pass
 011-netlist-checks,channel,own scan shift and reset and BIST checks after the clock tree,,,,,,,fail: scan_out unknown after reset
+011-netlist-checks,cluster,own scan shift and BIST on the first placed netlist,,,,,,,pass
+011-netlist-checks,cluster,own reset check on the first placed netlist,,,,,,,fail: scan_out of the channel chains unknown after reset
