@@ -22,6 +22,6 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,result
 011-netlist-checks,channel,own scan shift and reset and BIST checks after the clock tree,,,,,,,fail: scan_out unknown after reset
 011-netlist-checks,cluster,own scan shift and BIST on the first placed netlist,,,,,,,pass
 011-netlist-checks,cluster,own reset check on the first placed netlist,,,,,,,fail: scan_out of the channel chains unknown after reset
-011-cluster-place,cluster,placement on the channel abstract,-0.126,-0.360,-0.009,1266,,strip 174006 (1092.5 x 159.3),fail: top wires across channel 0
-011-cluster-place,cluster,placement with obstructions over the channels,-0.082,-1.126,-0.009,305,,strip 174006 (1092.5 x 159.3),estimate
-011-cluster-place,cluster,placement with node_id on a ring cycle,-0.145,-1.078,-0.009,495,,strip 174006 (1092.5 x 159.3),estimate: reset fan-out misses
+020-cluster-place,cluster,placement on the channel abstract,-0.126,-0.360,-0.009,1266,,strip 174006 (1092.5 x 159.3),fail: top wires across channel 0
+020-cluster-place,cluster,placement with obstructions over the channels,-0.082,-1.126,-0.009,305,,strip 174006 (1092.5 x 159.3),estimate
+020-cluster-place,cluster,placement with node_id on a ring cycle,-0.145,-1.078,-0.009,495,,strip 174006 (1092.5 x 159.3),estimate: reset fan-out misses

@@ -1,4 +1,4 @@
-011: cluster placement on the channel's own abstract
+020: cluster placement on the channel's own abstract
 ====================================================
 
 The channel's first views (``build/channel/views/``, written from its
