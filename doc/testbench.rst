@@ -75,6 +75,8 @@ later, unchanged
 ``iommu_inv_done`` only with an invalidation        IOMMU and top
 pending, ``iommu_inv_ready`` low until it, and no
 line requested before the invalidation still out
+at most 128 lines of a channel requested and not    top
+yet retired to its scratchpad
 =================================================== ==================================
 
 The ring master sends a flit for another node in 5% of its idle ring cycles
@@ -180,27 +182,26 @@ Where the specification leaves a choice, the bench accepts these answers:
 Results
 -------
 
-Measured with seed 1 at 1.111 ns, one run at a time on one core.
+Measured with seed 1 at 1.111 ns, one run at a time on one core, in the
+two-state build. Every run also passes in the four-state simulator.
 
 ============== ============ ========= ===================================================
 Run            Core cycles  Seconds   Result
 ============== ============ ========= ===================================================
-workload       13,209       1.42      pass, ``port0_beat_pct`` 100.00 and
+workload       13,209       1.62      pass, ``port0_beat_pct`` 100.00 and
                                       ``port1_beat_pct`` 100.00 over 9,934 cycles
-single         4,384        0.51      pass, ``issue_cycles_per_line`` 4.000
-pairs          4,236        0.43      pass, 4.000 on each of the four channels
-short_rows     4,375        0.45      pass, 4.000 on both channels
-faults         9,299        1.07      pass
-read_error     1,796        0.19      pass
-backpressure   7,174        0.71      pass, 4.000 with ready low 8 cycles in 80
-core_reset     about 2,100  0.21      fail, see below
-ring_reset     4,015        0.42      pass
-registers      15,352       1.68      pass
-bist           4,132        0.45      pass
+single         4,384        0.50      pass, ``issue_cycles_per_line`` 4.000
+pairs          4,236        0.48      pass, 4.000 on each of the four channels
+short_rows     4,375        0.53      pass, 4.000 on both channels
+faults         9,843        1.16      pass
+read_error     1,783        0.20      pass
+backpressure   7,156        0.80      pass, 4.000 with ready low 8 cycles in 80, and 127
+                                      lines in flight or staged at most
+core_reset     7,233        0.81      pass
+ring_reset     4,614        0.53      pass
+registers      15,352       1.74      pass
+bist           4,249        0.47      pass
 ============== ============ ========= ===================================================
 
-The core_reset run fails in the cycle after the two-cycle ``rst_n`` pulse
-ends. Scratchpad beats come out on ``sp4_valid`` and ``sp6_valid`` and
-``axi1_arvalid`` returns with another request, before the cluster's own
-reset has acted, although the ports must stay at 0 until it has ended. With
-the short pulse left out, the long pulse and the restart pass.
+The eleven runs take 8.8 seconds together. Seeds 2 to 6 pass as well, and so
+do random start states of the RTL's registers.

@@ -339,6 +339,21 @@ module tdma_tb;
     end
   end
 
+  // Check that a channel never holds more lines than its 128 staging slots
+  initial begin
+    forever begin
+      @(negedge clk);
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (lines_requested[c] - lines_retired[c] > most_lines_held[c]) begin
+          most_lines_held[c] = lines_requested[c] - lines_retired[c];
+          if (most_lines_held[c] > 128) begin
+            fail($sformatf("channel %0d has %0d lines requested and not retired", c, most_lines_held[c]));
+          end
+        end
+      end
+    end
+  end
+
   // Stop a run that hangs
   initial begin
     longint limit_ns;
@@ -1125,6 +1140,8 @@ module tdma_tb;
     tiles.push_back(tile);
     push_many(tiles);
     wait_all();
+    note($sformatf("backpressure: at most %0d lines in flight or staged on channel 0 and %0d on channel 7",
+                   most_lines_held[0], most_lines_held[7]));
     ready_mode[0] = READY_ALWAYS;
     ready_mode[4] = READY_ALWAYS;
     ready_mode[7] = READY_ALWAYS;

@@ -245,6 +245,11 @@ package tdma_tb_common;
   // Line requests seen per channel, as core cycle numbers
   longint ar_cycles [CHANNELS][$];
 
+  // Lines requested and lines retired per channel, for the 128-slot limit
+  longint lines_requested [CHANNELS];
+  longint lines_retired [CHANNELS];
+  longint most_lines_held [CHANNELS];
+
   function automatic void clear_core_state();
     for (int c = 0; c < CHANNELS; c++) begin
       beat_tiles[c].delete();
@@ -254,6 +259,8 @@ package tdma_tb_common;
       lines_done[c] = 0;
       next_index[c] = 0;
       ar_cycles[c].delete();
+      lines_requested[c] = 0;
+      lines_retired[c] = 0;
     end
     event_sequence = 0;
   endfunction

@@ -42,6 +42,7 @@ module tdma_tb_memory
   line_t pending [$];
   longint outstanding [logic [8:0]];
   longint longest_return = 0;
+
   longint request_cycle [logic [41:0]];
   longint error_cycle [logic [41:0]];
   logic [47:0] sent_address [logic [8:0]];
@@ -142,6 +143,7 @@ module tdma_tb_memory
         request_cycle[araddr[47:6]] = cycle;
         sent_address[arid] = araddr;
         ar_cycles[4 * port_index + int'(arid[8:7])].push_back(cycle);
+        lines_requested[4 * port_index + int'(arid[8:7])]++;
         line.id = arid;
         line.address = araddr;
         line.accepted = cycle;

@@ -82,6 +82,7 @@ module tdma_tb_scratchpad
     if (beat == 1) begin
       beat = 0;
       line++;
+      lines_retired[channel]++;
     end else begin
       beat = 1;
     end
