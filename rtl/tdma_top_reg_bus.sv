@@ -5,7 +5,7 @@ module tdma_top_reg_bus
   input  logic              clk,
   input  logic              rst_n,
 
-  // Ring head: write, word address, data in; error, read data out
+  // Ring head FIFOs
   input  logic              core_run,
   input  logic              req_valid,
   input  logic [46:0]       req_data,
@@ -64,7 +64,7 @@ module tdma_top_reg_bus
   assign to_channel = !req_target[3];
   assign to_top = req_target == 4'd8;
 
-  // Take one access at a time; channel accesses wait while BIST is starting
+  // Take one access at a time, holding channel accesses while BIST starts
   assign issue = req_valid && !waiting && !(to_channel && hold_channels);
   assign req_pop = issue;
 
@@ -107,7 +107,7 @@ module tdma_top_reg_bus
     chan_req_wdata <= {chan_req_wdata[6:0], req_wdata};
   end
 
-  // Response pipeline westward; only the addressed channel answers
+  // Response pipeline westward, where only the addressed channel answers
   assign rsp_chain_valid[8] = 1'b0;
   assign rsp_chain_err[8] = 1'b0;
   assign rsp_chain_rdata[8] = '0;
