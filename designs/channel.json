@@ -31,9 +31,21 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 10,
+    "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=single",
+      "+test=pairs",
+      "+test=short_rows",
+      "+test=faults",
+      "+test=read_error",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=registers",
+      "+test=bist"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/tdma_model.py",

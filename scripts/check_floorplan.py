@@ -12,8 +12,9 @@ from layout_files import ROTATED, ReadError, edge_of, netlist_cells, pin_side, p
 
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 SCAN_FLOP = re.compile(r"^SDF")
-PLAIN_FLOP = re.compile(r"^(DFF|DHLx|DLLx|ASYNC_DFF)")
+PLAIN_FLOP = re.compile(r"^(DFF|ASYNC_DFF)")
 PASS_THROUGH = re.compile(r"^(BUF|INV|CKINV|HB\d)")
+LOCKUP = re.compile(r"^(DLL|DHL)x")
 
 
 class Findings:
@@ -242,6 +243,8 @@ def check_scan(findings, targets, design):
         return
     masters = {component.name: component.master for component in design.components.values()}
     plain = [name for name, master in masters.items() if PLAIN_FLOP.match(master)]
+    plain += [name for name, master in masters.items()
+              if LOCKUP.match(master) and not fnmatch.fnmatchcase(name, rules.get("lockups", "-"))]
     flops = {name for name, master in masters.items() if SCAN_FLOP.match(master)}
     findings.item("scan/flops", not plain and bool(flops), f"{len(flops)} scan flops, {len(plain)} plain" + (f": {', '.join(plain[:5])}" if plain else ""))
 
@@ -267,6 +270,11 @@ def check_scan(findings, targets, design):
             elif PASS_THROUGH.match(master) and pin == "A" and instance not in seen:
                 seen.add(instance)
                 output = net_of.get((instance, "Y"))
+                if output:
+                    found += onward(output, seen)
+            elif LOCKUP.match(master) and pin == "D" and instance not in seen:
+                seen.add(instance)
+                output = net_of.get((instance, "Q"))
                 if output:
                     found += onward(output, seen)
         return found

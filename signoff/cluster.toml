@@ -62,6 +62,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after the first global placement, and the RTL ties each scan output low"
 
+# Lockup latch of chain 17
+[[allow]]
+what = "latch"
+names = ["scan_lockup_17"]
+reason = "holds the last ring-domain flop of chain 17 through the high phase of its clock, because scan_clk reaches the two clock muxes over separate wires"
+
 # Crossings
 [[crossing]]
 scheme = "other"

@@ -1,33 +1,71 @@
-# Top scan chains by location
+# Top scan chains by domain and location
 
-# The top's own scan flops, with their places from the first global
-# placement, split at the median height into two chains of equal length.
-# The channels' chains pass through the channels themselves.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set flops {}
+
+# Follow a clock net back through buffers and clock gates to the clock
+# mux at its root, and name the functional clock port that the mux takes
+proc clock_root {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} { error "scan: clock net [$net getName] has no driver" }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match OA222* $master] || [string match AO22* $master]} {
+            foreach iterm [$inst getITerms] {
+                set input [$iterm getNet]
+                if {$input eq "NULL"} continue
+                foreach bterm [$input getBTerms] {
+                    if {[$bterm getName] in {clk ring_clk}} { return [$bterm getName] }
+                }
+            }
+            error "scan: clock mux [$inst getName] takes neither clk nor ring_clk"
+        }
+        if {[string match ICG* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            error "scan: clock net [$net getName] is driven by $master"
+        }
+    }
+    error "scan: no clock root within 64 cells"
+}
+
+# The top's own scan flops by domain, with their places from the first
+# global placement. The channels' chains pass through the channels.
+set core_flops {}
+set ring_flops {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     lassign [$inst getLocation] x y
-    lappend flops [list $inst $x $y]
+    if {[clock_root [[$inst findITerm CLK] getNet]] eq "ring_clk"} {
+        lappend ring_flops [list $inst $x $y]
+    } else {
+        lappend core_flops [list $inst $x $y]
+    }
 }
-if {[llength $flops] < 2} { error "scan: the top has [llength $flops] scan flops" }
-set flops [lsort -integer -index 2 $flops]
-set half [expr {[llength $flops] / 2}]
-set south [lrange $flops 0 [expr {$half - 1}]]
-set north [lrange $flops $half end]
+set total [expr {[llength $core_flops] + [llength $ring_flops]}]
+figure scan_top_ring_flops [llength $ring_flops]
+figure scan_top_core_flops [llength $core_flops]
 
-# A synchronizer's first stage may take a value that is not settled, so a
-# chain must not end there
-proc first_stage {inst} {
-    return [string match *sync*stage1* [$inst getName]]
+# Chain 16 holds core flops only. Chain 17 holds the ring flops and then
+# the upper core flops, so that both chains are the same length.
+set core_flops [lsort -integer -index 2 $core_flops]
+set lower [expr {$total / 2}]
+if {$lower > [llength $core_flops] || [llength $ring_flops] > $total - $lower} {
+    error "scan: [llength $ring_flops] ring flops do not fit one of two equal chains"
 }
+set chain_16 [lrange $core_flops 0 [expr {$lower - 1}]]
+set chain_17_core [lrange $core_flops $lower end]
 
-# Chain 16 takes the lower half and chain 17 the upper half. Each runs
-# east along its half in windows of 20 um, snaking up and down inside
-# each window, and its last flop drives the scan output at the west edge.
-set window [expr {int(20.0 * $dbu)}]
-foreach {chain members} [list $top_first_chain $south [expr {$top_first_chain + 1}] $north] {
+# Order flops east along the strip in windows of 20 um, snaking up and
+# down inside each window
+proc snake {members} {
+    set window [expr {int(20.0 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
     set keyed [lmap item $members {
         lassign $item inst x y
         set column [expr {$x / $window}]
@@ -35,30 +73,42 @@ foreach {chain members} [list $top_first_chain $south [expr {$top_first_chain + 
     }]
     set ordered [lsort -integer -index 2 $keyed]
     set ordered [lsort -integer -index 1 $ordered]
-    set ordered [lmap item $ordered { lindex $item 0 }]
+    return [lmap item $ordered { lindex $item 0 }]
+}
 
-    while {[first_stage [lindex $ordered end]]} {
+# A synchronizer's first stage may take a value that is not settled, so a
+# chain part must not end there
+proc settled_end {ordered} {
+    while {[string match *sync*stage1* [[lindex $ordered end] getName]]} {
         set ordered [linsert [lrange $ordered 0 end-1] 0 [lindex $ordered end]]
     }
+    return $ordered
+}
 
-    # Connect scan_in, each QN to the next SI, and the last QN to scan_out
-    set scan_in [$block findNet "scan_in\[$chain\]"]
-    set scan_out_port [$block findBTerm "scan_out\[$chain\]"]
-    if {$scan_in eq "NULL" || $scan_out_port eq "NULL"} { error "scan: no scan ports for chain $chain" }
-    set previous $scan_in
-    foreach inst $ordered {
+# Join each flop's QN to the next SI, starting from a net
+proc link {start flops} {
+    set previous $start
+    foreach inst $flops {
         [$inst findITerm SI] connect $previous
         set previous [[$inst findITerm QN] getNet]
         if {$previous eq "NULL"} {
-            set previous [odb::dbNet_create $block "scan_net_${chain}_[$inst getId]"]
+            set previous [odb::dbNet_create [ord::get_db_block] "scan_net_[$inst getId]"]
             [$inst findITerm QN] connect $previous
         }
     }
+    return $previous
+}
 
-    # Take scan_out off the tie cell that the RTL gives it
-    set old_out [$scan_out_port getNet]
+# Take scan_out off the tie cell that the RTL gives it, and drive it from
+# the chain's last net through a buffer, so that the last flop's
+# functional net keeps its own load
+proc finish_chain {chain last near} {
+    set block [ord::get_db_block]
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    if {$port eq "NULL"} { error "scan: no scan_out\[$chain\]" }
+    set old_out [$port getNet]
     if {$old_out ne "NULL"} {
-        $scan_out_port disconnect
+        $port disconnect
         if {![llength [$old_out getBTerms]]} {
             foreach iterm [$old_out getITerms] {
                 set driver [$iterm getInst]
@@ -67,18 +117,43 @@ foreach {chain members} [list $top_first_chain $south [expr {$top_first_chain + 
             if {![llength [$old_out getITerms]]} { odb::dbNet_destroy $old_out }
         }
     }
-
-    # Drive scan_out through a buffer, so that the last flop's functional
-    # net keeps its own load
     set out_net [odb::dbNet_create $block "scan_out_net_$chain"]
-    $scan_out_port connect $out_net
+    $port connect $out_net
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain"]
-    [$buffer findITerm A] connect $previous
+    [$buffer findITerm A] connect $last
     [$buffer findITerm Y] connect $out_net
-    lassign [[lindex $ordered end] getLocation] x y
+    lassign [$near getLocation] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    figure scan_chain_${chain}_flops [llength $ordered]
 }
+
+foreach chain [list $top_first_chain [expr {$top_first_chain + 1}]] {
+    if {[$block findNet "scan_in\[$chain\]"] eq "NULL"} { error "scan: no scan_in\[$chain\]" }
+}
+
+# Chain 16
+set ordered [settled_end [snake $chain_16]]
+set last [link [$block findNet "scan_in\[$top_first_chain\]"] $ordered]
+finish_chain $top_first_chain $last [lindex $ordered end]
+figure scan_chain_${top_first_chain}_flops [llength $ordered]
+
+# Chain 17: ring flops, a lockup latch, then core flops. scan_clk reaches
+# the two clock muxes over separate wires, so the latch holds the last
+# ring flop's value through the high phase of its clock.
+set chain [expr {$top_first_chain + 1}]
+set ring_part [settled_end [snake $ring_flops]]
+set core_part [settled_end [snake $chain_17_core]]
+set last [link [$block findNet "scan_in\[$chain\]"] $ring_part]
+set lockup [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_R] "scan_lockup_$chain"]
+[$lockup findITerm D] connect $last
+[$lockup findITerm CLK] connect [[[lindex $ring_part end] findITerm CLK] getNet]
+set latched [odb::dbNet_create $block "scan_lockup_net_$chain"]
+[$lockup findITerm Q] connect $latched
+lassign [[lindex $ring_part end] getLocation] x y
+$lockup setLocation $x $y
+$lockup setPlacementStatus PLACED
+set last [link $latched $core_part]
+finish_chain $chain $last [lindex $core_part end]
+figure scan_chain_${chain}_flops [expr {[llength $ring_part] + [llength $core_part]}]
 
 global_connect
