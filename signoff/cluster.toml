@@ -28,7 +28,7 @@ model = ["tb/models/fakeram7_64x256.sv"]
 [[macro]]
 name = "tdma_channel"
 lef = "build/channel/views/tdma_channel.lef"
-gds = "build/channel/final/tdma_channel.gds"
+gds = "build/channel/final/final.gds"
 lib = { slow = "build/channel/views/tdma_channel_slow.lib", typical = "build/channel/views/tdma_channel_typical.lib", fast = "build/channel/views/tdma_channel_fast.lib" }
 
 # Test access in functional mode, half the clk period outside
