@@ -25,3 +25,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,result
 020-cluster-place,cluster,placement on the channel abstract,-0.126,-0.360,-0.009,1266,,strip 174006 (1092.5 x 159.3),fail: top wires across channel 0
 020-cluster-place,cluster,placement with obstructions over the channels,-0.082,-1.126,-0.009,305,,strip 174006 (1092.5 x 159.3),estimate
 020-cluster-place,cluster,placement with node_id on a ring cycle,-0.145,-1.078,-0.009,495,,strip 174006 (1092.5 x 159.3),estimate: reset fan-out misses
+021-cluster-scan,cluster,placement with chains by clock domain,-0.139,-1.029,-0.009,,,strip 174006 (1092.5 x 159.3),pass: 18 chains traced
