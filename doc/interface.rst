@@ -32,6 +32,12 @@ Port            Dir   Description
 
 Each reset must be held low for at least two cycles of its own clock. Both are
 synchronized inside the cluster, and every flip-flop uses a synchronous reset.
+A reset ends, for the ports behind it, when they accept transfers again. The
+ring node takes flits again from the third ``ring_clk`` edge after
+``ring_rst_n`` rises, and a flit in the first two ring cycles is lost as if the
+reset still held. The core-domain ports raise their readies and valids again
+at most six ``clk`` cycles after ``rst_n`` rises, and until then accept
+nothing.
 
 Core reset alone
    Every channel and all core logic of the top return to their reset state.

@@ -10,7 +10,6 @@ package tdma_pkg;
 
   // Lines, tags and beats
   localparam int TAG_W = 7;
-  localparam int LINES = 128;
   localparam int BEAT_W = 256;
   localparam int STRB_W = 32;
   localparam int AXI_ID_W = 9;
