@@ -44,10 +44,11 @@ grep -E '^SYNTH|FLOW-04[012]' $4/synth.log
 endef
 
 # pnr_run: stage script, log. The script reads its inputs from the
-# environment that the calling rule exports.
+# environment that the calling rule exports, and the router's own steps
+# from PNR_HOOKS.
 define pnr_run
 mkdir -p $(dir $2) && \
-THREADS=$(THREADS) timeout $(PNR_TIMEOUT) laypnr -no_init -no_splash -threads $(THREADS) -exit $1 > $2 2>&1 \
+THREADS=$(THREADS) PNR_HOOKS=tools/pnr_hooks.tcl timeout $(PNR_TIMEOUT) laypnr -no_init -no_splash -threads $(THREADS) -exit $1 > $2 2>&1 \
   || { tail -40 $2; echo "router stage $1 failed, log in $2"; exit 1; }; \
 grep -E '^(FIGURE|CHECK)' $2 || true
 endef

@@ -1,0 +1,26 @@
+# Router steps beyond OpenROAD's commands
+
+# Bound the tree's skew, which the tree builder would otherwise spend on
+# the data paths
+proc clock_tree_bound {} {
+    return [list -max_skew $::clock_max_skew]
+}
+
+# Even out the routed tree and repair setup and hold on extracted wires,
+# routing and extracting again after each round
+proc repair_routed_wires {rules} {
+    repair_clock_tree -max_skew $::clock_max_skew -judge_by skew -extract_args [list -ext_model_file $rules]
+    repair_routed_timing -setup_margin $::setup_margin -hold_margin $::hold_margin \
+        -extract_args [list -ext_model_file $rules]
+}
+
+# Count the router's markers on the wires as they stand
+proc route_markers {report} {
+    detailed_route -check_only -output_drc $report
+    return [count_markers $report]
+}
+
+# Count opens, dead ends and rings in the signal wiring
+proc wiring_faults {} {
+    return [check_wiring]
+}
