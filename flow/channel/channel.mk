@@ -3,10 +3,6 @@
 CHANNEL := $(BUILD)/channel
 CHANNEL_TOP := tdma_channel
 
-# Micro-TLB depth, the channel's sizing parameter. Left empty, the RTL's
-# own default holds, as it does in the top, which overrides no parameter.
-UTLB_ENTRIES ?=
-
 # Sources: the package first, then every module but the top level's own
 RTL_DIR ?= rtl
 CHANNEL_RTL = $(RTL_DIR)/tdma_pkg.sv $(sort $(filter-out $(RTL_DIR)/tdma_pkg.sv $(RTL_DIR)/tdma_cluster.sv $(RTL_DIR)/tdma_top_%.sv,$(wildcard $(RTL_DIR)/tdma_*.sv)))
@@ -17,13 +13,20 @@ CHANNEL_DRIVERS_SDC := constraints/channel_drivers.sdc
 CHANNEL_FLOW := flow/common/grid.tcl flow/common/stage.tcl flow/channel/settings.tcl
 CHANNEL_FLOORPLAN_SCRIPTS := $(CHANNEL_FLOW) flow/channel/floorplan.tcl flow/channel/pins.tcl flow/channel/pdn.tcl flow/channel/scan_swap.tcl
 CHANNEL_PLACE_SCRIPTS := $(CHANNEL_FLOW) flow/channel/place.tcl flow/channel/scan_stitch.tcl flow/channel/checks.tcl flow/channel/shift_check.tcl
+CHANNEL_STAGE_FLOW := $(CHANNEL_FLOW) flow/channel/common.tcl flow/channel/checks.tcl
 
-ALL_TARGETS += views-channel equiv-channel congestion-channel
-.PHONY: synth-channel floorplan-channel place-channel views-channel equiv-channel congestion-channel synth-channel-sweep
+ALL_TARGETS += views-channel gds-channel equiv-channel congestion-channel
+.PHONY: synth-channel floorplan-channel place-channel cts-channel grt-channel route-channel eco-channel final-channel gds-channel signoff-channel views-channel equiv-channel congestion-channel synth-channel-sweep
 
 synth-channel: $(CHANNEL)/synth/netlist.v
 floorplan-channel: $(CHANNEL)/floorplan/floorplan.odb
 place-channel: $(CHANNEL)/place/place.odb $(CHANNEL)/place/place.png
+cts-channel: $(CHANNEL)/cts/cts.odb
+grt-channel: $(CHANNEL)/grt/grt.odb
+route-channel: $(CHANNEL)/route/route.odb
+eco-channel: $(CHANNEL)/eco/eco.odb
+final-channel: $(CHANNEL)/final/final.odb $(CHANNEL)/final/final.png
+gds-channel: $(CHANNEL)/final/final.gds
 views-channel: $(CHANNEL)/views/tdma_channel.lef
 equiv-channel: $(CHANNEL)/equiv/equiv.pass
 congestion-channel: $(CHANNEL)/congestion/congestion.rpt
@@ -36,9 +39,11 @@ $(CHANNEL)/rtl.f: FORCE
 
 # Synthesis
 $(CHANNEL)/synth.key: $(CHANNEL)/rtl.f FORCE
-	@$(call content_key,$@,$(CHANNEL_RTL) $(CHANNEL_SDC) $(CHANNEL_DRIVERS_SDC) tools/synth.tcl flow/common/platform.mk,UTLB_ENTRIES=$(UTLB_ENTRIES) $(SYNTH_LEAK_PRICE) $(SYNTH_DONT_USE) $(SYNTH_VERSION))
+	@$(call content_key,$@,$(CHANNEL_RTL) $(CHANNEL_SDC) $(CHANNEL_DRIVERS_SDC) tools/synth.tcl flow/common/platform.mk,$(SYNTH_LEAK_PRICE) $(SYNTH_DONT_USE) $(SYNTH_VERSION))
 
-$(CHANNEL)/synth/netlist.v: SYNTH_PARAMS = $(if $(UTLB_ENTRIES),UTLB_ENTRIES=$(UTLB_ENTRIES))
+# The channel is built with the RTL's own parameters, as the top
+# instantiates it, so synthesis gets none
+$(CHANNEL)/synth/netlist.v: SYNTH_PARAMS =
 $(CHANNEL)/synth/netlist.v: SYNTH_REF_REMOVE = scan_out
 $(CHANNEL)/synth/netlist.v: $(CHANNEL)/synth.key
 	@echo "synthesis of $(CHANNEL_TOP) into $(@D)"
@@ -89,6 +94,56 @@ $(CHANNEL)/place/place.png: export IMAGE = $(CHANNEL)/place/place.png
 $(CHANNEL)/place/place.png: $(CHANNEL)/place/place.odb flow/common/picture.py
 	@$(call picture_run,flow/common/picture.py,$(CHANNEL)/place/picture.log)
 
+# Clock tree, global route, detailed route, repair on the routed wires and
+# the final checks. Each stage starts from the database of the one before.
+CHANNEL_ROUTING_SDC := $(CHANNEL_SDC) $(CHANNEL_DRIVERS_SDC)
+
+define channel_stage
+$(CHANNEL)/$1.key: $(CHANNEL)/$2/$2.odb FORCE
+	@$$(call content_key,$$@,$(CHANNEL)/$2/$2.def $(CHANNEL_ROUTING_SDC) $(CHANNEL_STAGE_FLOW) flow/channel/$1.tcl flow/common/platform.mk,$$(PNR_VERSION))
+
+$(CHANNEL)/$1/$1.odb: export IN_DB = $(CHANNEL)/$2/$2.odb
+$(CHANNEL)/$1/$1.odb: export SDC_FILES = $(CHANNEL_ROUTING_SDC)
+$(CHANNEL)/$1/$1.odb: export OUT_DIR = $(CHANNEL)/$1
+$(CHANNEL)/$1/$1.odb: THREADS = $3
+$(CHANNEL)/$1/$1.odb: $(CHANNEL)/$1.key
+	@echo "router stage $1 of the channel"
+	@$$(call pnr_run,flow/channel/$1.tcl,$(CHANNEL)/$1/$1.log)
+endef
+
+$(eval $(call channel_stage,cts,place,4))
+$(eval $(call channel_stage,grt,cts,4))
+$(eval $(call channel_stage,route,grt,8))
+$(eval $(call channel_stage,eco,route,8))
+$(eval $(call channel_stage,final,eco,4))
+
+# GDS, the kit's cell drawings merged into the final DEF. The SRAMs have
+# no drawing in the kit and stay empty cells.
+CHANNEL_CELL_GDS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+$(CHANNEL)/final/final.gds: export TOP = $(CHANNEL_TOP)
+$(CHANNEL)/final/final.gds: export KLAYOUT_TECH := $(KLAYOUT_TECH)
+$(CHANNEL)/final/final.gds: export DEF_FILE = $(CHANNEL)/final/final.def
+$(CHANNEL)/final/final.gds: export GDS_FILE = $(CHANNEL)/final/final.gds
+$(CHANNEL)/final/final.gds: export CELL_GDS = $(CHANNEL_CELL_GDS)
+$(CHANNEL)/final/final.gds: export EMPTY_CELLS = fakeram
+$(CHANNEL)/final/final.gds: $(CHANNEL)/final/final.odb flow/channel/gds.py
+	@echo "GDS of the channel"
+	@$(call picture_run,flow/channel/gds.py,$(CHANNEL)/final/gds.log)
+	@grep -E '^(FIGURE|CHECK)' $(CHANNEL)/final/gds.log
+
+# Picture of the routed channel
+$(CHANNEL)/final/final.png: export KLAYOUT_TECH := $(KLAYOUT_TECH)
+$(CHANNEL)/final/final.png: export DEF_FILE = $(CHANNEL)/final/final.def
+$(CHANNEL)/final/final.png: export IMAGE = $(CHANNEL)/final/final.png
+$(CHANNEL)/final/final.png: $(CHANNEL)/final/final.odb flow/channel/picture.py
+	@$(call picture_run,flow/channel/picture.py,$(CHANNEL)/final/picture.log)
+
+# Whole sign-off of the channel
+signoff-channel: $(CHANNEL)/synth/netlist.v $(CHANNEL)/final/final.odb $(CHANNEL)/final/final.gds
+	signoff run signoff/channel.toml --out $(BUILD)/signoff/channel
+
 # Global route of the placed channel, for its congestion only
 $(CHANNEL)/congestion.key: $(CHANNEL)/place/place.odb FORCE
 	@$(call content_key,$@,$(CHANNEL)/place/place.def flow/channel/congestion.tcl $(CHANNEL_FLOW),$(PNR_VERSION))
@@ -100,13 +155,13 @@ $(CHANNEL)/congestion/congestion.rpt: $(CHANNEL)/congestion.key
 	@$(call pnr_run,flow/channel/congestion.tcl,$(CHANNEL)/congestion/congestion.log)
 	@touch $@
 
-# Abstract and timing views, one corner a session, from the SDC without
-# the driving cells
+# Abstract, timing views, parasitics and netlists of the routed channel,
+# one corner a session, from the SDC without the driving cells
 CHANNEL_CORNERS := slow typical fast
-$(CHANNEL)/views.key: $(CHANNEL)/place/place.odb FORCE
-	@$(call content_key,$@,$(CHANNEL)/place/place.def $(CHANNEL_SDC) flow/channel/views.tcl $(CHANNEL_FLOW),$(PNR_VERSION))
+$(CHANNEL)/views.key: $(CHANNEL)/final/final.odb FORCE
+	@$(call content_key,$@,$(CHANNEL)/final/final.def $(CHANNEL_SDC) flow/channel/views.tcl $(CHANNEL_FLOW),$(PNR_VERSION))
 
-$(CHANNEL)/views/tdma_channel.lef: export IN_DB = $(CHANNEL)/place/place.odb
+$(CHANNEL)/views/tdma_channel.lef: export IN_DB = $(CHANNEL)/final/final.odb
 $(CHANNEL)/views/tdma_channel.lef: export SDC_FILES = $(CHANNEL_SDC)
 $(CHANNEL)/views/tdma_channel.lef: export OUT_DIR = $(CHANNEL)/views
 $(CHANNEL)/views/tdma_channel.lef: $(CHANNEL)/views.key

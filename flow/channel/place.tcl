@@ -34,6 +34,10 @@ set_max_fanout $max_fanout [current_design]
 global_placement -density $place_density
 source flow/channel/scan_stitch.tcl
 
+# Buffer every port, so that no port meets logic directly, before the
+# placement that puts the buffers between the pins and their logic
+buffer_ports -buffer_cell $port_buffer
+
 # Place again, timing-driven, with the chains
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement

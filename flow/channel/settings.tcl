@@ -27,3 +27,34 @@ set routing_adjustment 0.25
 set place_density 0.70
 set max_fanout 24
 set scan_chains 2
+set port_buffer BUFx2_ASAP7_75t_R
+
+# Clock tree
+# Clock wires are estimated on M5, whose resistance is far below the
+# platform's default clock figure
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+# Held under the channel's 40 ps share of the skew, to leave room for
+# what routing adds
+set clock_max_skew 30
+set clock_cluster_size 24
+set clock_cluster_diameter 40
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set sram_clock_buffer_offset 4.0
+
+# Repair after the tree, in ps
+set setup_margin 10
+set hold_margin 5
+
+# Global route
+# Share of each layer's tracks held back from the global router. M5 and
+# M6 keep more, since only they cross the queue SRAM from the north pins.
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.20 M6 0.15}
+
+# Detailed route
+set droute_iterations 64
+# Decap fills the rows before routing, and fillers the gaps too narrow for it
+# in each threshold flavour, since a gap takes the implant of its neighbours
+set decap_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_*}
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

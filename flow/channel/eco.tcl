@@ -1,0 +1,38 @@
+# Channel timing repair on the routed wires
+
+source flow/common/stage.tcl
+source flow/channel/settings.tcl
+source flow/channel/common.tcl
+source flow/channel/checks.tcl
+
+set out [env_setting OUT_DIR]
+file mkdir $out
+set corners {slow fast}
+
+# Read the routed channel
+read_views_corners $corners
+read_db [env_setting IN_DB]
+set ::clock_tree_built 1
+read_constraints [env_setting SDC_FILES]
+set_propagated_clock [all_clocks]
+free_test_inputs
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(PNR_DONT_USE)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+extract_wires $out/routed.spef
+report_tree routed clk
+report_corners $out routed $corners
+
+# Even out the routed tree, which was balanced on estimated clock wires,
+# then repair setup and hold on the extracted wires
+repair_routed_wires $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+figure route_violations [route_markers $out/markers.rpt]
+write_db $out/eco.odb
+write_def $out/eco.def
+
+# Report timing on the wires just routed
+extract_wires $out/eco.spef
+report_tree eco clk
+report_corners $out eco $corners
