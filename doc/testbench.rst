@@ -109,18 +109,20 @@ faults         256-byte rows at an 8 KB stride with row 10's page unmapped and r
                page refused once; rows that start mid-page with their first page unmapped;
                rows that cross 2 MB pages mapped out of order. Every line is read once.
                Then a 4 KB page, a 2 MB page and all entries are remapped and invalidated,
-               with traffic in flight, and the new data must arrive. One response from
+               with traffic in flight (one channel translating a new 4 KB page every
+               line), and the new data must arrive. One response from
                the old table is held back and sent in the same cycle as the invalidation
                of its page, and the line must still come from the new page.
-read_error     SLVERR on beat 1 of line 20 of 160, beat 0 of line 5, both beats of the last
+read_error     SLVERR on beat 1 of line 20 of 160, beat 0 of line 5 of 120, both beats of the last
                line and beat 0 of the first line, each followed by a good tile. No line of
                a failed tile may be requested more than 24 cycles after its error beat
                was accepted.
 backpressure   Channel 4 alone at a latency of 360 to 400 cycles with its scratchpad ready
                low 8 cycles in every 80 must hold 4.0 cycles per line. Then 30% random
                ready and a 40-in-60 gap with latency 50 to 700 cycles.
-core_reset     A two-cycle and a long core reset in mid-traffic, accesses to core registers
-               during the long one (error responses), an access in the first ring cycle
+core_reset     A two-cycle and a long core reset in mid-traffic, four accesses in flight as
+               the long one starts (answered or lost, but in order), accesses to core
+               registers during it (error responses), an access in the first ring cycle
                after each (error or the right data), then quiet ports and empty queues,
                and new traffic from descriptor index 0 and event number 0.
 ring_reset     A 40-cycle ring reset with accesses in flight while DMA goes on, an access in
@@ -193,16 +195,18 @@ workload       13,209       1.62      pass, ``port0_beat_pct`` 100.00 and
 single         4,384        0.50      pass, ``issue_cycles_per_line`` 4.000
 pairs          4,236        0.48      pass, 4.000 on each of the four channels
 short_rows     4,375        0.53      pass, 4.000 on both channels
-faults         9,843        1.16      pass
-read_error     1,783        0.20      pass
+faults         11,994       1.50      pass
+read_error     1,792        0.20      pass
 backpressure   7,156        0.80      pass, 4.000 with ready low 8 cycles in 80, and 127
                                       lines in flight or staged at most
-core_reset     7,233        0.81      pass
+core_reset     7,318        0.83      pass
 ring_reset     4,614        0.53      pass
 registers      15,352       1.74      pass
 bist           4,249        0.47      pass
 ============== ============ ========= ===================================================
 
-The eleven runs take 8.8 seconds together. Seeds 2 to 6 pass as well, and so
+The eleven runs take about 9.2 seconds together. Line coverage of the RTL
+over all runs leaves out only an unreachable state, the BIST fail flag (no
+macro fails in simulation) and a BIST start that a push interrupts. Seeds 2 to 6 pass as well, and so
 do random start states of the RTL's registers once the RTL's own assertions
 are switched off (one of them judges the register bus before reset).

@@ -955,7 +955,17 @@ module tdma_tb;
     wait_all();
     map_4k(va[47:12], fresh_ppn());
     map_huge(channel_va(2), huge_pa(2));
-    push_tile(make_tile(2, channel_va(2), 4096, 4, 4096));
+    tiles.delete();
+    tiles.push_back(make_tile(2, channel_va(2), 4096, 4, 4096));
+
+    // Keep channel 6 translating a new 4 KB page every line meanwhile
+    tile = make_tile(6, channel_va(6) + 48'h80_0000, 64, 80, 4096);
+    map_tile_small(tile);
+    tiles.push_back(tile);
+    push_many(tiles);
+    tiles.delete();
+    tiles.push_back(make_tile(0, va, 1024, 1, 0));
+    tiles.push_back(make_tile(5, va, 1024, 1, 0));
     wait_cycles(300);
     u_iommu.invalidate(va[47:12], 0, cycles);
     note($sformatf("faults: page invalidated in %0d cycles", cycles));
@@ -1026,8 +1036,8 @@ module tdma_tb;
     tiles.push_back(tile);
     tiles.push_back(make_tile(1, channel_va(1) + 48'h2_0000, 1000, 6, 1024));
 
-    // Line 5 of 30, on beat 0, through 4 KB pages
-    tile = make_tile(6, channel_va(6) + 48'h40_0000, 1920, 1, 0);
+    // Line 5 of 120, on beat 0, through 4 KB pages with translations still ahead
+    tile = make_tile(6, channel_va(6) + 48'h40_0000, 1920, 4, 4096);
     map_tile_small(tile);
     void'(translate(line_va(tile, 5), pa));
     error_lines[pa[47:6]] = 2'b01;
@@ -1218,7 +1228,20 @@ module tdma_tb;
     while (!u_ring.idle()) begin
       wait_cycles(1);
     end
+    // Catch four accesses in flight, whose answers may be lost
+    u_ring.loss_allowed = 1;
+    for (int i = 0; i < 4; i++) begin
+      ids.push_back(u_ring.post(0, REG_ID, '0));
+    end
+    repeat (2) @(posedge ring_clk);
     core_reset_assert();
+    foreach (ids[i]) begin
+      u_ring.wait_result(ids[i], error, data, was_lost);
+      if (!error && !was_lost && data !== ID_VALUE) begin
+        fail($sformatf("core_reset: ID read in flight at the reset gave %h", data));
+      end
+    end
+    u_ring.loss_allowed = 0;
     repeat (4) @(posedge ring_clk);
     for (int i = 0; i < 12; i++) begin
       u_ring.access(0, i % 2 ? REG_ID : channel_reg(i % 8, REG_STATUS), '0, error, data, was_lost);
