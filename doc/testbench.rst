@@ -18,25 +18,25 @@ output is judged until the reset has acted.
 Bench models
 ------------
 
-=================== ======================== ===============================================
-Model               File                     Work
-=================== ======================== ===============================================
-Memory              ``tdma_tb_memory.sv``    one per AXI port, returns data that is a hash of
-                                             the physical byte address, after a latency drawn
-                                             from a range, with reordering and optional
-                                             SLVERR lines
-IOMMU               ``tdma_tb_iommu.sv``     4 KB and 2 MB pages and unmapped pages, answers
-                                             from its table as it stands at answer time,
-                                             sends invalidations and checks their done pulse
-Scratchpad          ``tdma_tb_scratchpad.sv`` one per channel with its own ready pattern,
-                                             compares each beat with the tile layout
-Ring master         ``tdma_tb_ring.sv``      sends request flits, matches responses by tag
-                                             and order, times out lost accesses and sends
-                                             flits for other nodes that must pass unchanged
-Shared state        ``tdma_tb_common.sv``    page table, data function, tile walk, expected
-                                             tiles and events per channel
-Runs                ``tdma_tb.sv``           the cluster, clocks, protocol checks and runs
-=================== ======================== ===============================================
+=================== ========================== ===============================================
+Model               File                       Work
+=================== ========================== ===============================================
+Memory              ``tdma_tb_memory.sv``      one per AXI port, returns data that is a hash of
+                                               the physical byte address, after a latency drawn
+                                               from a range, with reordering and optional
+                                               SLVERR lines
+IOMMU               ``tdma_tb_iommu.sv``       4 KB and 2 MB pages and unmapped pages, answers
+                                               from its table as it stands at answer time,
+                                               sends invalidations and checks their done pulse
+Scratchpad          ``tdma_tb_scratchpad.sv``  one per channel with its own ready pattern,
+                                               compares each beat with the tile layout
+Ring master         ``tdma_tb_ring.sv``        sends request flits, matches responses by tag
+                                               and order, times out lost accesses and sends
+                                               flits for other nodes that must pass unchanged
+Shared state        ``tdma_tb_common.sv``      page table, data function, tile walk, expected
+                                               tiles and events per channel
+Runs                ``tdma_tb.sv``             the cluster, clocks, protocol checks and runs
+=================== ========================== ===============================================
 
 Expected beats are computed when each beat arrives, from the pushed
 descriptor, the page table at that moment and the memory's data function.
@@ -51,33 +51,30 @@ because the bytes of a failed tile are undefined.
 Checks in every run
 -------------------
 
-=================================================== ==================================
-Check                                               Where
-=================================================== ==================================
-no valid or ready leaves a core port while ``rst_n`` top, at every falling clock edge
-is low                                              and just after ``rst_n`` falls
-``arvalid``, ``iommu_req_valid`` and ``spN_valid``  each model
-held with a stable payload until accepted
-``arlen`` 1, ``arsize`` 5, ``arburst`` 1, line      memory
-aligned, every AXI ID unique among the outstanding
-one translation request at most per channel         IOMMU
-``rready`` and ``iommu_rsp_ready`` at 1 from 32     memory, IOMMU
-cycles after the core reset
-every beat, its strobe and the tile's beat count    scratchpad
-every event: sequence number, kind, channel,        top
-descriptor index and VA, and a completion only
-after the tile's last beat
-register responses in request order, with the      ring master
-right kind and node, and no response lost outside
-a reset
-flits for other nodes passed on one ring cycle      ring master
-later, unchanged
-``iommu_inv_done`` only with an invalidation        IOMMU and top
-pending, ``iommu_inv_ready`` low until it, and no
-line requested before the invalidation still out
-at most 128 lines of a channel requested and not    top
-yet retired to its scratchpad
-=================================================== ==================================
+============== =================================================================
+Where          Check
+============== =================================================================
+top            no valid or ready leaves a core port while ``rst_n`` is low, at
+               every falling clock edge and just after ``rst_n`` falls
+each model     ``arvalid``, ``iommu_req_valid`` and ``spN_valid`` held with a
+               stable payload until accepted
+memory         ``arlen`` 1, ``arsize`` 5, ``arburst`` 1, a line-aligned address,
+               and every AXI ID unique among the outstanding
+IOMMU          at most one translation request outstanding per channel
+memory, IOMMU  ``rready`` and ``iommu_rsp_ready`` at 1 from 32 cycles after the
+               core reset
+scratchpad     every beat, its strobe and the tile's beat count
+top            every event (sequence number, kind, channel, descriptor index and
+               VA), and a completion only after the tile's last beat
+ring master    register responses in request order, with the right kind and node,
+               and no response lost outside a reset
+ring master    flits for other nodes passed on one ring cycle later, unchanged
+IOMMU, top     ``iommu_inv_done`` only with an invalidation pending,
+               ``iommu_inv_ready`` low until it, and no line requested before the
+               invalidation still out
+top            at most 128 lines of a channel requested and not yet retired to
+               its scratchpad
+============== =================================================================
 
 The ring master sends a flit for another node in 5% of its idle ring cycles
 (20% in the reset runs), and checks that it comes out unchanged one ring cycle
