@@ -3,11 +3,15 @@ Testbench
 
 The cluster's testbench (``tdma_tb``) drives ``tdma_cluster`` through its
 ports alone and checks every beat, event and register response against the
-interface specification (doc/interface.rst). It was written from the
-specification, not from the RTL. Each run is chosen with ``+test=NAME`` and
-``+seed=N``, and ends with ``BENCH PASS`` or ``BENCH FAIL`` as its last line.
-A watchdog ends a run that hangs after 200 us of simulated time
-(``+watchdog_ns=N`` changes it).
+Interface page. It was written from that page, not from the RTL. You choose a
+run with ``+test=NAME`` and ``+seed=N``, and each run ends with ``BENCH PASS``
+or ``BENCH FAIL`` as its last line. A watchdog ends a run that hangs after
+200 us of simulated time (``+watchdog_ns=N`` changes it), and a run stops
+after 20 errors (``+max_errors=N``).
+
+``tb/bench.f`` lists the RTL and then the bench. ``make bench`` runs every
+run that the cluster's design file lists in the four-state simulator, and the
+sign-off command builds the same files with Verilator and runs them there.
 
 The core clock takes its period from ``+period_ns`` (1.111 ns by default).
 The ring clock runs at 5.0 ns and the scan clock at 10 ns, with phase offsets
@@ -107,13 +111,13 @@ faults         256-byte rows at an 8 KB stride with row 10's page unmapped and r
                rows that cross 2 MB pages mapped out of order. Every line is read once.
                Then a 4 KB page, a 2 MB page and all entries are remapped and invalidated,
                with traffic in flight (one channel translating a new 4 KB page every
-               line), and the new data must arrive. One response from
-               the old table is held back and sent in the same cycle as the invalidation
-               of its page, and the line must still come from the new page.
-read_error     SLVERR on beat 1 of line 20 of 160, beat 0 of line 5 of 120, both beats of the last
-               line and beat 0 of the first line, each followed by a good tile. No line of
-               a failed tile may be requested more than 24 cycles after its error beat
-               was accepted.
+               line), and the new data must arrive. One response from the old table is
+               held back and sent in the same cycle as the invalidation of its page, and
+               the line must still come from the new page.
+read_error     SLVERR on beat 1 of line 20 of 160, beat 0 of line 5 of 120, both beats
+               of the last line and beat 0 of the first line, each followed by a good
+               tile. No line of a failed tile may be requested more than 24 cycles after
+               its error beat was accepted.
 backpressure   Channel 4 alone at a latency of 360 to 400 cycles with its scratchpad ready
                low 8 cycles in every 80 must hold 4.0 cycles per line. Then 30% random
                ready and a 40-in-60 gap with latency 50 to 700 cycles.
@@ -162,7 +166,7 @@ promises one line every four cycles.
 Interpretations
 ---------------
 
-Where the specification leaves a choice, the bench accepts these answers:
+Where the Interface page leaves a choice, the bench accepts these answers:
 
 - A fault event's VA must be the first byte of the faulting span, which is
   either a row start or a 4 KB boundary inside a row.
@@ -202,8 +206,9 @@ registers      15,352       1.74      pass
 bist           4,249        0.47      pass
 ============== ============ ========= ===================================================
 
-The eleven runs take about 9.2 seconds together. Line coverage of the RTL
-over all runs leaves out only an unreachable state, the BIST fail flag (no
-macro fails in simulation) and a BIST start that a push interrupts. Seeds 2 to 6 pass as well, and so
-do random start states of the RTL's registers once the RTL's own assertions
-are switched off (one of them judges the register bus before reset).
+The eleven runs take about 9.2 seconds together. Seeds 2 to 6 pass as well,
+and so do random start states of the RTL's registers once the RTL's own
+assertions are switched off (one of them judges the register bus before
+reset). Line coverage of the RTL over all runs leaves out only an unreachable
+state, the BIST fail flag (no macro fails in simulation) and a BIST start
+that a push interrupts.
