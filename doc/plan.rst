@@ -13,18 +13,20 @@ grid, and derives the sizes and margins that the flow and the tests rely on.
 Figures that rest on the SRAM models, which have a typical corner only, are
 marked as estimates.
 
-============ ================= ============= ========================== ============================ ==================================
-Level        Module            Sign-off name Instances                  Cells                        Routing
-============ ================= ============= ========================== ============================ ==================================
-Channel      ``tdma_channel``  ``channel``   ``u_chan0`` to ``u_chan7`` 26,000 (estimate)            M1 to M6
-Top          ``tdma_cluster``  ``cluster``   1                          15,000 of its own (estimate) M1 to M7, with M8 and M9 for power
-============ ================= ============= ========================== ============================ ==================================
+============ ================= ============= ========================== ================= ================= ==================================
+Level        Module            Sign-off name Instances                  Planned cells     Built cells       Routing
+============ ================= ============= ========================== ================= ================= ==================================
+Channel      ``tdma_channel``  ``channel``   ``u_chan0`` to ``u_chan7`` 26,000            26,208 (run 008)  M1 to M6
+Top          ``tdma_cluster``  ``cluster``   1                          15,000 of its own 16,410 (run 006)  M1 to M7, with M8 and M9 for power
+============ ================= ============= ========================== ================= ================= ==================================
 
 The channel is hardened once and placed eight times with no parameter
 override. Its number comes in on ``chan_id``, which the top ties. The
 micro-TLB depth ``UTLB_ENTRIES`` (16 planned, 8 to 32 accepted) is the sizing
-parameter, and it is set after the first synthesis to bring the channel
-nearest 26,000 cells.
+parameter. Even at 32 entries the channel synthesizes to 24,361 cells, below
+the planned 26,000, so the RTL's default is 32 (*Implementation*, Synthesis
+and size). The channel's built count is after scan flops and repair, and the
+top's is its synthesized count with the channels as black boxes.
 
 
 Channel
@@ -43,19 +45,22 @@ Stage Unit             Work
                        one 48-bit add of the selected stride.
 3     Span splitter    Ends each span at the row end or the next 4 KB boundary, so that no span
                        crosses a page of either size.
-4     Translate-ahead  A queue of spans with the micro-TLB (16 entries of 4 KB or 2 MB pages, in
-                       flops), running a few spans ahead of issue. A miss sends one request to
-                       the top.
+4     Translate-ahead  A queue of four spans with the micro-TLB (32 entries of 4 KB or 2 MB
+                       pages, in flops), looking up in order ahead of issue. A miss sends one
+                       request to the top.
 5     Line issue       At most one 64-byte line every four cycles, each with a 7-bit line tag in
                        issue order, through the AR output register.
-6     Landing          Takes each returning beat through the channel input register (E1), slot
-                       lookup (E2) and the staging write (E3).
-7     Retire           Reads lines in tag order from the bypass buffer or the staging SRAMs and
-                       sends them through a two-entry output register to the scratchpad port.
+6     Landing          Takes each returning beat through the channel input register (E1), the
+                       bypass buffer lookup (E2) and the buffer or SRAM write (E3).
+7     Retire           Reads lines in tag order from the bypass buffer or the staging SRAMs into
+                       a read register, and from there into an output queue of five beats that
+                       drives the scratchpad port.
 ===== ================ ==========================================================================
 
-``sp_ready`` arrives late in the cycle (see Port budgets), so it drives only
-the enables of the two-entry output register and never the staging read.
+``sp_ready`` arrives late in the cycle (*Implementation*, Port budgets), so it
+drives only the shifts of the output queue. The queue's room count, which
+decides whether retire may start a read, is taken from flops, so
+``sp_ready`` never reaches the staging read.
 
 Staging
 ~~~~~~~
@@ -66,27 +71,54 @@ to landing and retire together. A line is two beats in and two beats out, so
 one line every four cycles is the whole bandwidth of the SRAMs. Landing writes
 always win the port, and retire reads take the free cycles.
 
-Staging holds 128 slots of one line. These rules keep it free of deadlock and
-of lost beats:
+Staging holds 128 slots of one line, and a line's slot is its tag: beat ``b``
+of the line with tag ``t`` is at SRAM address ``{t, b}``. These rules keep it
+free of deadlock and of lost beats:
 
-* Issue admits a line only while the lines in flight plus the lines held in
-  staging, bypass buffer included, are fewer than 128. A first beat therefore
-  always finds room, and no beat is dropped or fetched twice.
-* When the first beat of a line lands, the line takes a slot from the free
-  list, and the tag-to-slot map (128 entries, indexed by line tag) records
-  where it went. The slot's outstanding count starts at two and falls by one
-  for each beat retired. At zero the slot returns to the free list and the
-  tag is free.
-* A bypass buffer of four lines in flops takes any landing line while one of
-  its entries is free. Only when all four are taken does a line go to an SRAM
-  slot. Bypass lines are counted within the 128 and never use the SRAM port.
+* Issue admits a line only while fewer than 127 lines are outstanding. A line
+  is outstanding from its issue until its second beat has left on the
+  scratchpad port, whether it lies in the SRAMs or the bypass buffer, and
+  whether it was fetched or not.
+* Tags are given in issue order, modulo 128. With at most 127 lines
+  outstanding, the line that last had tag ``t`` has left the port before
+  ``t`` is given again, so the slot numbered ``t`` is always free when the
+  new line's first beat lands. No beat is dropped, overwritten or fetched
+  twice.
+* The slot is taken when the line's first beat is written, and freed when the
+  line's second beat has been retired. At that point none of the line's beats
+  is outstanding, and the channel's count of outstanding lines falls by one.
 * Retire follows the tags in issue order, from wherever each line lies.
 
-In steady in-order streaming every line passes through the bypass buffer and
-the SRAM port stays idle, so the port is free to drain the backlog that
-reordering or a scratchpad stall leaves in the SRAMs. The buffer replaced a
-two-beat bypass for the retire head alone, which could not drain such a
-backlog (*Design review*, R2-4).
+The first plan took slots from a free list and kept a 128-entry tag-to-slot
+map. With exactly one slot for each tag the list could only rename slots, so
+both were dropped, together with the map's 1,024 flops (*Design review*, S7).
+
+A bypass buffer of four lines in flops keeps lines near the retire head out
+of the SRAMs. A first beat takes the lowest free entry only if its tag is
+fewer than 16 ahead of the retire head. The line's second beat follows it into
+the same entry, and a line whose first beat went to the SRAMs stays there. An
+entry is freed when retire reads the line's second beat. Bypass lines keep
+their tags and are counted within the 127, so the buffer saves SRAM cycles,
+not room. The window of 16 tags matters because, without it, lines that
+return far ahead of the head take all four entries and hold them while the
+head's backlog drains from the SRAMs, which is the failure that the buffer is
+there to prevent (*Models*, Staging throughput).
+
+Retire takes the head line once both of its beats have landed, reads it from
+the buffer or the SRAMs and passes each beat through a read register into an
+output queue of five beats. It starts a read only while the read register and
+the queue together have room for the beat, six beats counted from the read
+until the beat leaves the port. Three entries keep one beat per cycle with the
+room count taken from flops, and the other two let SRAM reads go on through a
+scratchpad stall, which a backlog needs to drain. A line with an error on
+either beat, and a line that was never fetched, is sent as two beats with all
+strobes 0 without reading the SRAMs or the buffer.
+
+In steady in-order streaming every line lands near the head and passes
+through the bypass buffer, so the SRAM port stays idle and is free to drain
+the backlog that reordering or a scratchpad stall leaves in the SRAMs. The
+buffer replaced a two-beat bypass for the retire head alone, which could not
+drain such a backlog (*Design review*, R2-4).
 
 A line retires only once both of its beats have landed, because an error on
 the second beat clears the strobes of the first (see Read errors).
@@ -94,14 +126,23 @@ the second beat clears the strobes of the first (see Read errors).
 Translation and invalidation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A micro-TLB miss sends one request to the top, and a channel never has more
-than one outstanding. Responses reach every channel, and each takes only its
-own. An invalidation also reaches every channel. Each channel then removes
-every matching micro-TLB entry and every translation held for spans that have
-not been issued, issues no line until it is done, and reports done once its
-lines in flight have all landed. The top gives ``iommu_inv_done`` when all
-eight are done. Note that an invalidation stops issue in every channel for up
-to one memory round trip.
+The micro-TLB is looked up in span order. A miss sends one request to the
+top, and a channel never has more than one outstanding. Responses reach every
+channel, and each takes only its own. An invalidation also reaches every
+channel, and each channel then:
+
+* removes every matching micro-TLB entry and the translations of all queued
+  spans, which are looked up again;
+* discards a lookup that the invalidation overlaps, and distrusts the answer
+  to a request that it overtook, so that a fault in that answer only sends
+  the span to be looked up again;
+* issues no line until it is done, and reports done once every line that it
+  had issued has left its scratchpad port.
+
+The top gives ``iommu_inv_done`` when all eight are done. Note that an
+invalidation stops issue in every channel for up to one memory round trip,
+and that a stalled scratchpad lengthens it, because the channel waits for its
+lines to retire and not only to land.
 
 Translation faults
 ~~~~~~~~~~~~~~~~~~
@@ -109,41 +150,59 @@ Translation faults
 A fault stops translation and issue at the faulting span. The younger spans
 stay queued in order, and the cursor stops once the span queue is full. Lines
 already issued land and retire as usual, and staging is never flushed. The
-channel posts a fault event and waits for a write of ``RESUME``, after which
-it translates the faulting span again and goes on in order. Nothing fetched
-before the fault is fetched again.
+channel loads a fault event into its event register as soon as the register
+is free, and waits for a write of ``RESUME``, after which it translates the
+faulting span again and goes on in order. Nothing fetched before the fault is
+fetched again.
 
 Read errors
 ~~~~~~~~~~~
 
-A beat whose ``rresp`` is not OKAY marks its line failed. Issue stops for the
-rest of the descriptor, and the lines already in flight land and free their
-slots and tags as usual. Retire writes every line before the first failed line
-(in tile order) with its strobes. From the first failed line to the end of the
-tile it sends every beat with all strobes 0, the beats of lines that were
-never issued included, without reading memory for them. The tile therefore
-keeps its exact beat count (*Interface*, Tile layout), and the next tile
-starts in its place. The read-error event is posted after the last beat of the
-tile has left.
+A beat whose ``rresp`` is not OKAY marks its line failed when it lands (E3),
+and the channel holds the tile's error until the tile's last beat has left.
+From then on, every remaining line of the tile is still issued, one every four
+cycles, and takes a tag, but no request goes to the port. Such a line is done
+at issue and is sent as two beats with all strobes 0. The lines already in
+flight land and retire as usual.
+
+Retire writes every line before the first failed line in tag order with its
+strobes, and sends that line and every later line of the tile with all
+strobes 0 on both beats, in whatever order the lines returned. The tile
+therefore keeps its exact beat count (*Interface*, Tile layout), and the next
+tile starts in its place. The read-error event is posted after the last beat
+of the tile has left.
+
+A read error and a translation fault in the same tile meet in two ways:
+
+* If the error lands while a request of the tile is waiting for its answer,
+  the answer is ignored when it comes, so a fault in it posts no event, and
+  no further lookup starts for the tile.
+* If the fault has already been posted, the channel still waits for
+  ``RESUME``, and then sends the rest of the tile without fetching it.
 
 Events, registers and memory test
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A channel posts a completion, fault or read-error event to the top's queue and
-starts its next descriptor only once the event has entered the queue. While
-the queue is full, events are held back. Each event carries a sequence number,
-and a pop removes the oldest event only when the number written matches, so a
-pop repeated after a lost response never removes a second event.
+A channel holds one completion, fault or read-error event in its own
+register until the top's queue acknowledges it. The queue acknowledges an
+event only once it has reserved a place for it (see Top level), and the
+channel starts its next descriptor when its completion or read-error event
+is acknowledged. While the queue is full, events are held back. Each event
+carries a sequence number, and a pop removes the oldest event only when the
+number written matches, so a pop repeated after a lost response never removes
+a second event.
 
-A channel answers each register access within four cycles. The register bus
-carries one access at a time, so a channel needs no queue for them.
+A channel answers each register access two cycles after the request. The
+register bus carries one access at a time, so a channel needs no queue for
+them.
 
 The memory test runs a march of four passes on the channel's three macros
 through the mux in each SRAM wrapper. A pass takes one or two operations on
 each of the 256 words of a staging SRAM, 6 x 256 = 1,536 cycles in all, with
-the queue SRAM's 64 words alongside, and the run takes about 1,700 cycles with
-its control. It runs only while every channel is idle, and
-it leaves the descriptor queue empty.
+the queue SRAM's 64 words alongside. The channel's netlist finishes after
+1,540 cycles and the cluster's after 1,590, with the start and the chains
+(run 011). It runs only while every channel is idle, and it leaves the
+descriptor queue empty.
 
 
 Top level
@@ -159,16 +218,21 @@ Top level
    * - AXI read ports (2)
      - South channel, each under the gap between the middle two of its four
        channels
-     - Request merge chain with one registered stage at each channel's south
-       edge and rotating priority, port AR register, and port register E0
-       with per-channel valids decoded from ``rid``
+     - Request merge with a registered stage at each channel's south edge,
+       the outer channel's stage feeding the inner one's on each side, and a
+       port stage between the two sides, all with rotating priority. The
+       port stage drives ``arvalid`` from its flops. Port register E0 holds
+       the beat with per-channel valids decoded from ``rid``.
    * - Translation arbiter
      - North channel, final stage at the west end
-     - Merge chain with one registered stage at each channel's north edge,
-       and the broadcast of responses and invalidations
+     - Merge chain of one-entry stages, one at each channel's north edge.
+       Broadcast of responses and invalidations eastward, and the
+       ``inv_done`` AND chain westward, each with one register per channel
    * - Fault and completion queue
      - North channel, above channel 0
-     - 16 events with sequence numbers, read and popped over the ring
+     - 16 events with sequence numbers, read and popped over the ring. Grant
+       pipeline eastward and event word chain westward, one register per
+       channel
    * - Ring head
      - West channel
      - Ring node on ``ring_clk`` and asynchronous FIFOs to the core register
@@ -179,7 +243,8 @@ Top level
    * - Test access
      - West channel, and the clock root
      - Clock muxes, ``test_mode`` and ``scan_en`` fan-out, scan chain ends,
-       memory test start and result
+       memory test start and result. BIST run eastward, and the idle, done
+       and fail chains westward, one register per channel
    * - Clock and reset root
      - South channel, middle of the strip
      - Core clock mux, reset synchronizers and the per-channel reset
@@ -191,22 +256,34 @@ needs, and keeps one read-data bus in each half of the south channel. Each
 side of a port has two channels, and the port alternates between its sides,
 so each channel gets a quarter of the port when all four are busy.
 
-The translation chain is fair because each channel has at most one request
-outstanding, so a request waits at most for those of the seven other
-channels. Responses and invalidations from the IOMMU port share one broadcast
-bus, which runs east through one register at each channel's north edge.
-Channel ``c`` sees a broadcast ``c + 1`` cycles after the top's input
-register. A response and an invalidation accepted in the same cycle go out in
-that order on consecutive cycles, and keep that order at every channel. Each
-channel's done level returns west through an AND chain with one register per
-channel. The top ignores the returned AND for 18 cycles after it sends an
-invalidation, the chain's round trip, because until then the fall from
-channel 7 can still be on its way.
+Each stage of the translation chain holds one request and takes a new one
+only while it is empty, with rotating priority between the chain and its own
+channel. One entry is enough because each channel has at most one request
+outstanding, so the chain never holds more than eight, and a request waits at
+most for those of the seven other channels. Responses and invalidations from
+the IOMMU port share one 80-bit broadcast word, which runs east through one
+register at each channel's north edge, so channel ``c`` sees it ``c + 1``
+cycles after the port accepts it. A response and an invalidation accepted in
+the same cycle travel in the same word, and every channel applies the
+response first. Each channel's done level returns west through an AND chain
+with one register per channel. The top ignores the returned AND for 18 cycles
+after it accepts an invalidation, the chain's round trip, because until then
+the fall from channel 7 can still be on its way.
 
-Events travel west in two beats of 32 bits, and the memory-test result
-shifts in serially after the run. Both save wires along the north channel
-(see Floorplan), and neither changes a channel pin, because the chain stage
-beside each channel converts them.
+The event queue grants channels in round-robin order through a grant
+pipeline that runs east, one register per channel. A grant is offered only
+while the queue has room for every event already granted (the events held
+plus the grants still on their way), so a channel's ``ev_ready`` means that a
+place is reserved for its event. The granted channel's stage puts the event
+on a 59-bit word chain that runs west, one register per channel, and the word
+reaches the queue ``2 + 2c`` cycles after the grant was decided. Grants are
+spaced so that two words never meet on the chain. Each stage also passes west
+the pending flags of the channels east of it, which the round robin reads.
+The head's sequence number is a count of pops since the core reset, modulo
+256, which gives each event the number of its place in the order of entry.
+
+The memory test's run signal goes east, and each channel's idle, done and
+fail flags come back west, through one register per channel in the same way.
 
 
 Clocks, modes and resets
@@ -265,10 +342,15 @@ Resets
 Both resets are synchronized in the top, and every flop has a synchronous
 reset, because ASAP7 has no scan flop with an asynchronous one. Each reset
 must be held low for at least two cycles of its own clock (2.2 ns for
-``rst_n``, 10 ns for ``ring_rst_n``). Each channel gets a registered copy of
-the synchronized core reset on its ``rst_n`` pin, and the top's own core logic
-takes its reset from a register of the same depth, so that every core flop of
-both levels leaves reset on the same edge.
+``rst_n``, 10 ns for ``ring_rst_n``). The top's own core logic takes the
+synchronized core reset directly, and each channel gets a registered copy of
+it on its ``rst_n`` pin, so the channels leave reset one cycle after the top.
+The ports stay shut across that cycle. The AXI and IOMMU ports open one cycle
+after the top's reset ends, when the channels are out of reset too, and each
+scratchpad port opens only after its channel has been through its own reset,
+which a pulse shorter than the synchronizer's delay would otherwise skip.
+*Interface* (Clocks and resets) states when each port accepts transfers
+again.
 
 .. list-table::
    :header-rows: 1
@@ -291,10 +373,18 @@ both levels leaves reset on the same edge.
      - Reset. An access accepted and not yet answered is lost.
      - ``ring_out_valid`` is 0, and the ring input is ignored.
 
-A reset of either domain resets both sides of every ring-head FIFO. Each side
-stays in reset until the other side has acknowledged through its
-synchronizer, so the two pointer sets restart together however short the
-pulse, and neither side accepts a transfer while the other is still in reset.
+A reset of either domain resets both sides of every ring-head FIFO, in a
+round that the ring side runs. Each reset is latched until a round has
+covered it, so a pulse of any length is seen. The ring side raises a round
+request. The core side then stops taking requests, zeroes its FIFO pointers
+and acknowledges. The ring side zeroes its own pointers, holds them at zero
+until neither side is in reset, and withdraws the request, and the core side
+goes back to work only after it has seen the request fall. A side zeroes its
+pointers only while the other side is stopped, so neither side sees a pointer
+jump and neither restarts alone. During a round the ring node answers
+accesses to core registers with an error and keeps the ring moving. Every
+crossing of the round, and each FIFO's Gray pointers, passes through a
+two-stage synchronizer.
 
 Scan
 ~~~~
@@ -304,8 +394,24 @@ The cluster has 18 scan chains: two in each channel and two of the top. Chain
 flops first and then core-domain flops, with a lockup latch between the two
 parts, because ``scan_clk`` reaches the ring clock mux in the west channel and
 the core clock mux at the middle of the strip over separate wires about 500
-um apart. The top's chains are balanced against the channels' chains, and
-the longest chain sets the shift time.
+um apart. Every chain of a channel and of the top must end on a flop with a
+reset, so that ``scan_out`` is known after a reset in functional mode. The
+channel's chains (4,787 and 4,786 flops, run 011) are longer than the top's
+(2,788 and 2,789, run 021), so they set the shift time.
+
+Two points are still open against these rules:
+
+* Both chains of the placed channel end on flops without a reset
+  (``u_translate.u_utlb.g_entry[13].vpn[22]`` and
+  ``u_staging.u_output.g_entry[4].store_strb[29]``), so ``scan_out`` is
+  unknown after a reset until the first shift, and the project's reset check
+  fails on the channel's and the cluster's netlists (run 011). The layout's
+  stitch will end each chain on a flop with a reset.
+* The cluster's first placement split the top's flops by height and mixed
+  the two domains in both chains with no lockup latch (run 011). The stitch
+  now splits them by clock domain, and the floorplan check traces chain 17
+  through its latch (run 021). The new order has not yet been shifted in
+  simulation, and shift-mode hold across the latch waits for the clock trees.
 
 
 Latency and throughput
@@ -314,28 +420,55 @@ Latency and throughput
 Round trip covered at full rate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A line tag is taken at issue and freed when the line's second beat has left
-on the scratchpad port. At one line every four cycles, 128 tags last for
-128 x 4 = 512 cycles. The channel's and the top's own cycles come out of that.
+A line is outstanding from its issue until its second beat has left on the
+scratchpad port, and at most 127 are outstanding at once. At one line every
+four cycles, a line's tag must therefore come back within 127 x 4 = 508
+cycles. The channel's and the top's own cycles come out of that, as counted
+from the RTL:
 
-============================================================== ======
-Part of a tag's life                                           Cycles
-============================================================== ======
-Issue to the AR output register                                1
-Request chain, the channel's own stage and at most one more    2
-Wait at a merge, with two channels streaming on the port       1
-Port AR register                                               1
-Landing of the second beat, E0 to E3 (the 5-cycle budget)      5
-Retire: head select and read, output register, two beats       4
-Scratchpad ``ready`` low, at most 8 cycles in any 32           8
-Slot freed to the admission count                              1
-Margin                                                         9
-Own cycles                                                     32
-============================================================== ======
+=================================================================== ======
+Part of a line's life                                               Cycles
+=================================================================== ======
+Issue to acceptance at the port: AR register, the channel's request 4
+stage, the stage of the inner channel and the port stage
+Wait at a merge, with two channels streaming on the port            1
+Landing of the second beat, E0 to E3                                3
+Retire: head lookup, both reads, read register, output queue and    6
+both beats out
+Line count and admission flag updated                               2
+Scratchpad ``ready`` low, at most 8 cycles in any 32                8
+Own cycles                                                          24
+=================================================================== ======
 
-The channel therefore holds one line every four cycles for memory round trips
-of up to 512 - 32 = 480 cycles, counted from the request's acceptance at the
-port to the acceptance of the line's last beat.
+With lines that return in order, 128 tags would cover round trips of about
+508 - 24 = 484 cycles, counted from the request's acceptance at the port to
+the acceptance of the line's last beat. The tags are not what binds once
+lines return out of order, however. The single-port SRAMs then carry lines
+that land far from the retire head, and each of them needs two writes and two
+reads, the whole bandwidth of the port at one line every four cycles. A
+stalled cycle with no landing write is then lost for good, and lines are
+held longer than the tags cover. The reference model's cycle model
+(*Models*, Staging throughput) gives these figures:
+
+* With round trips spread evenly over 120 to 480 cycles, only about 8% of the
+  lines find a bypass entry, and the rate is 4.03 cycles per line even with
+  ``ready`` always 1.
+* With the longest round trip at 440 cycles, the rate comes back to 4.005
+  (100 to 440 cycles, ``ready`` always 1).
+* With round trips of 360 to 440 cycles and ``ready`` low for 8 cycles in
+  every 32, the rate is 4.011 with a two-beat output queue and 4.000 with
+  the six beats of the built queue (its five entries and the read register).
+
+*Interface* (Throughput) therefore states the rule at a longest round trip
+of 440 cycles, with the round trips of the lines in flight within 80 cycles
+of each other. The cycle model lets any landing line take a bypass entry,
+where the RTL admits only lines within 16 tags of the retire head, so the
+RTL's own rate under these bounds rests on the testbench's rate runs.
+
+A descriptor starts only once the previous one's event has been
+acknowledged, and the event follows the tile's last beat. Each descriptor
+boundary therefore leaves the port idle for about one round trip, and the
+rate of one line every four cycles holds within a descriptor.
 
 Throughput
 ~~~~~~~~~~
@@ -352,9 +485,10 @@ falls, and no line is lost.
      - Conditions
    * - Issue cycles per line, one channel
      - 4.0 at most
-     - Spans hit the micro-TLB, memory returns every line within 480 cycles,
-       the channel's port is offered at most one beat per cycle, and the
-       scratchpad's ``ready`` is low for at most 8 cycles in any 32
+     - Within a descriptor, under the conditions of *Interface*
+       (Throughput): spans that hit the micro-TLB, round trips and their
+       spread within its bounds, at most one beat per cycle offered to the
+       channel's port, and the scratchpad's ``ready`` within its bound
    * - Issue cycles per line, two channels on each port
      - 4.0 at most
      - As above, for each channel, with any two channels streaming on each
@@ -362,7 +496,7 @@ falls, and no line is lost.
    * - Beats per cycle at each port, all eight streaming
      - 100%
      - All eight channels streaming on micro-TLB hits, memory accepting every
-       request and returning every line within 480 cycles, and the
+       request and returning every line within the same bounds, and the
        scratchpads as above, over the steady window
 
 With all eight streaming each port is offered two beats per cycle, so each
@@ -382,19 +516,19 @@ Edge Register                                           Place
 ==== ================================================== =====================================
 E0   Port register: beat, ID and per-channel valids     South channel, at the port's pins
 E1   Channel input register                             Inside the channel, at its south pins
-E2   Slot lookup and allocation                         Channel
-E3   Staging write, landed mark and count update        Channel
+E2   Bypass buffer lookup and allocation                Channel
+E3   Buffer or SRAM write and landed mark               Channel
 ==== ================================================== =====================================
 
 E3 comes 3 cycles after acceptance, so two cycles are in hand. Each port
 sits under the gap between the middle two of its four channels, so the bus
-from E0 runs at most 1.5 channel pitches, 1.5 x 124.4 = 187 um, to the input
-registers of the outer channels, against the 300 um that one cycle was
-planned to allow. A repeated M6 wire of that length, timed at the slow corner
-with the kit's cell models and the flow's layer resistance and capacitance,
-reaches the far channel's pin about 210 ps after the E0 clock edge
-(estimate). If the first placement shows otherwise, one of the spare cycles
-becomes a bus register in the south channel.
+from E0 runs 1.5 channel pitches, 1.5 x 135.066 = 203 um, to the middle of an
+outer channel. The ``rd_data`` pins spread over nearly the channel's width,
+so the farthest pin is about 244 um from the port's centre, against the 300
+um that one cycle was planned to allow. None of the worst paths of the
+cluster's placement on the channel's abstract (run 020, ideal clocks,
+estimate) is on the read-data bus. If the routed top shows otherwise, one of
+the spare cycles becomes a bus register in the south channel.
 
 
 Floorplan
@@ -403,44 +537,49 @@ Floorplan
 Channel
 ~~~~~~~
 
-================= =========== =========================================================================
-Item              Value       Derivation
-================= =========== =========================================================================
-Cell area         3,640 um2   26,000 cells at about 0.14 um2 (estimate)
-Macro area        4,365 um2   1,556.1 for the 64x256 (33.25 x 46.8 um) and 1,404.5 for each 256x128
-                              (16.72 x 84.0 um)
-Core area at 54%  14,824 um2  (3,640 + 4,365) / 0.54
-Core height       130.8 um    Queue SRAM on one staging SRAM, 46.8 + 84.0 um, holding 484 rows of 0.27 um
-Core width        112.416 um  14,824 / 130.8 = 113.3 um, rounded so that the channel pitch is a
-                              multiple of 1.728 um
-Channel pitch     124.416 um  Width plus a 12 um channel, 72 x 1.728 um
-Utilization       54.4%       8,005 / (112.416 x 130.8)
-================= =========== =========================================================================
+The first floorplan assumed 26,000 cells of about 0.14 um2. The channel as
+built is sized from its synthesized cell area at 32 micro-TLB entries
+(*Implementation*, Floorplan):
 
-The channel's die is its core. Because 1.728 um is a common multiple of the
-M5 and M7 track pitches (48 and 64 nm) and the 54 nm site, every copy sits at
-the same offset from the top's tracks and sites. The width is corrected from
-the first synthesis, and the height, which the macros fix, stays.
+================= ================ ====================================================================
+Item              Value            Derivation
+================= ================ ====================================================================
+Cell area         4,261 um2        Synthesis at 32 entries (run 001)
+Macro area        4,365 um2        1,556.1 for the 64x256 (33.25 x 46.8 um) and 1,404.5 for each
+                                   256x128 (16.72 x 84.0 um)
+Core area at 54%  15,974 um2       (4,261 + 4,365) / 0.54
+Core height       130.95 um        485 rows of 0.27 um, the fewest that hold the queue SRAM on one
+                                   staging SRAM (46.8 + 84.0 = 130.8 um)
+Core width        121.986 um       15,974 / 130.95 = 121.98 um, on the 0.054 um site
+Die               123.066 x        Core plus 0.54 um on each side in x and 2.16 um in y
+                  135.27 um
+Utilization       54% at the start 59.6% after scan flops, taps and repair (run 008)
+================= ================ ====================================================================
+
+The die margin of 2.16 um in y is the least common multiple of the row height
+and the M4 pitch, so that the macros' M4 pins and the rows both stay on their
+grids.
 
 ===================== ================ ================================ =========== =========
-Macro                 Role             Lower left, in the channel (um)  Orientation Pins face
+Macro                 Role             Lower left, in the die (um)      Orientation Pins face
 ===================== ================ ================================ =========== =========
-``fakeram_256x128``   staging half 0   (0, 0)                           MY          east
-``fakeram7_64x256``   descriptor queue (0, 84.0)                        MY          east
-``fakeram_256x128``   staging half 1   (95.696, 0)                      R0          west
+``fakeram_256x128``   staging half 0   (0.54, 2.16)                     MY          east
+``fakeram7_64x256``   descriptor queue (0.54, 86.304)                   MY          east
+``fakeram_256x128``   staging half 1   (105.806, 2.16)                  R0          west
 ===================== ================ ================================ =========== =========
 
-The queue SRAM stands on staging half 0 along the west edge, abutted and flush
-with the core's north and south edges. Half 1 stands against the east edge.
-The landing and retire logic lies between the two halves, facing the pins of
-both. The macros' pins are on M4 along one edge, and the macros block only M1
-to M4. They are never rotated by 90 degrees, because their M4 pins would then
+Staging half 0, which holds the low half of each beat, stands flush with the
+core's south edge, and the queue SRAM stands on it and ends within one M4
+pitch of the north edge. Half 1 stands against the east edge, level with its
+twin. The landing and retire logic lies between the two halves, facing the
+pins of both, and the register and queue logic lies east of the queue SRAM.
+The macros' pins are on M4 along one edge, and the macros block only M1 to
+M4. They are never rotated by 90 degrees, because their M4 pins would then
 run against the layer's direction.
 
 Every channel pin is on M5, on the north or south edge, within the channel's
-own width so that the top's wires to it run straight. Along each edge the
-pins keep the bit order of the cluster pins they connect to (see *Integration*),
-so that no two of those wires cross.
+own width so that the top's wires to it run straight. The order along each
+edge is given in *Implementation* (Pins).
 
 .. list-table::
    :header-rows: 1
@@ -451,47 +590,49 @@ so that no two of those wires cross.
      - Count
      - Span
    * - South
-     - ``ar_*`` and ``rd_*``
-     - 317
-     - Between the staging halves (79 um)
-   * - South
-     - ``clk`` and ``rst_n``
-     - 2
-     - Middle of the edge
+     - ``rd_data[127:0]``, then ``rd_*`` control, ``clk``, ``rst_n`` and
+       ``ar_*``, then ``rd_data[255:128]``
+     - 319
+     - Between the staging halves (82.5 um)
+   * - North
+     - ``test_mode``, ``scan_*``, ``chan_id``, ``bist_*``, ``idle``,
+       ``reg_*``, ``ev_*``, ``inv_*`` and ``tr_*``
+     - 270
+     - Above the queue SRAM (36.3 um)
    * - North
      - ``sp_*``
      - 290
-     - Between the queue SRAM and half 1 (62 um)
-   * - North
-     - ``tr_*``, ``inv_*``, ``reg_*`` and ``ev_*``
-     - 255
-     - Above the queue SRAM (33 um)
-   * - North
-     - ``bist_*``, ``idle``, ``chan_id``, ``test_mode``, ``scan_en``,
-       ``scan_in`` and ``scan_out``
-     - 15
-     - Above half 1 (17 um)
+     - From the queue SRAM to the east edge (85.8 um)
 
-The north edge has 560 pins. Between the macros there are only 1,300 M5
-tracks, which the 560 pins at two tracks each would nearly fill, so only the
-scratchpad pins are placed there, and the others stand above the macros,
-where M5 is free.
+The north edge has 560 pins. Between the queue SRAM and staging half 1 there
+are only about 1,430 M5 tracks, which the 560 pins at two tracks each would
+nearly fill, so only the scratchpad pins stand east of the queue SRAM, and
+the others stand above it, where M5 is free.
 
 Strip
 ~~~~~
 
+The strip follows the channel's die width and the 12 um channels. It is
+wider than first planned (1,007.3 um for a 112.4 um channel), and the
+figures below are those of the cluster's placement (run 020).
+
 =================== ==================== ===================================
 Item                Value                Derivation
 =================== ==================== ===================================
-Die width           1,007.328 um         8 x 112.416 + 9 x 12
-Die height          154.8 um             130.8 + 2 x 12
-Aspect              6.5 to 1
+Die width           1,092.528 um         8 x 123.066 + 9 x 12
+Die height          159.27 um            135.27 + 2 x 12
+Aspect              6.9 to 1
 Channel ``c``       Lower left at        12 um channels between and around
-                    (12 + 124.416c, 12)  the partitions
-Port 0 centre       x = 254.8 um         Gap between channels 1 and 2
-Clock and reset     x = 503.7 um         Gap between channels 3 and 4
-Port 1 centre       x = 752.5 um         Gap between channels 5 and 6
+                    (12 + 135.066c, 12)  the partitions
+Port 0 centre       x = 276.1 um         Gap between channels 1 and 2
+Clock and reset     x = 546.3 um         Gap between channels 3 and 4
+Port 1 centre       x = 816.4 um         Gap between channels 5 and 6
 =================== ==================== ===================================
+
+The channel pitch of 135.066 um is no longer a multiple of 1.728 um, so the
+copies do not all sit at the same offset from the top's M7 tracks and rows.
+The top's M7 straps are drawn from each channel's own origin, so they still
+meet every copy's supply pins (*Design review*, S5).
 
 .. list-table::
    :header-rows: 1
@@ -501,16 +642,16 @@ Port 1 centre       x = 752.5 um         Gap between channels 5 and 6
      - Pins
      - Count
    * - North
-     - ``sp0_*`` to ``sp7_*``, each group straight above its channel
+     - ``sp0_*`` to ``sp7_*``, each pin straight above its channel pin
      - 2,320
    * - South
      - ``axi0_*`` at port 0, ``clk`` and ``rst_n`` at the middle, and
        ``axi1_*`` at port 1
      - 686
    * - West
-     - ``iommu_*`` (123), ``ring_in_*`` (65), ``ring_clk``, ``ring_rst_n``
+     - ``iommu_*`` (124), ``ring_in_*`` (65), ``ring_clk``, ``ring_rst_n``
        and the test access pins (44)
-     - 234
+     - 235
    * - East
      - ``ring_out_*``
      - 65
@@ -521,19 +662,42 @@ channel has 250 horizontal tracks on M4 and 187 on M6, 437 in all, and about
 three quarters of them (328) can be used.
 
 The south channel carries, past any point, one read-data bus (268 wires) and
-one request bus (53 wires), 321 in all. The request merge is a chain so that
-no more than one request bus passes any point. The top's grid there uses
-vertical straps on M3, M5 and M7 with the follow-pin rails, and leaves M4 and
-M6 to signals.
+one request bus (53 wires), 321 in all. The request merge joins the two
+sides of a port only at its port stage, so no more than one request bus
+passes any point. The top's grid there uses vertical straps on M3, M5 and M7
+with the follow-pin rails, and leaves M4 and M6 to signals.
 
-At its west end the north channel carries the translation chain (41 wires),
-the broadcast bus (44), the register bus out (48) and back (34), the event
-chain (35), the done, idle and memory-test lines (5), the scan chains with
-``test_mode`` and ``scan_en`` (34) and the ring output on its way to the east
-edge (65), 306 in all. The top's grid there follows the same rule.
+The north channel carries every chain of the top that reaches the channels.
+Just east of channel 0's stages, where each chain passes at its full width,
+the RTL gives these wires:
+
+========================================================= =====
+Path                                                      Wires
+========================================================= =====
+Translation request chain (valid, ready, channel and VPN) 41
+Broadcast word of responses and invalidations             80
+``inv_done`` AND chain                                    1
+Register bus out (valid, target, write, offset, data)     47
+Register bus back (valid, error, data)                    34
+Event grant (valid and channel)                           4
+Event word chain (return, present and 59-bit word)        61
+Event pending flags of channels 1 to 7                    7
+BIST run, idle and done chains                            3
+BIST fail flags of channels 1 to 7                        21
+Scan ends of channels 1 to 7, ``test_mode`` and           30
+``scan_en``
+Ring output on its way to the east edge                   65
+Total                                                     394
+========================================================= =====
+
+The total is over the 328 usable tracks, and it stays over them all along
+the strip (346 just west of channel 7), so the north channel does not fit as
+built (*Design review*, S1). Without the ring output it is still 329, and
+the south channel has no room for those 65 wires either. The cluster's placement already shows
+horizontal overflow in the north channel above channels 2 and 3 (run 020).
 
 About 1,400 um2 of the top's cells belong at the west end (estimate), which
-is three quarters of the 1,858 um2 of the west channel. The event queue is
+is nearly three quarters of the 1,911 um2 of the west channel. The event queue is
 therefore placed in the north channel above channel 0.
 
 The channel routes on M1 to M6. The top routes on M1 to M7, and M8 and M9
@@ -545,8 +709,8 @@ Power grid
 
 Bumps lie on a 50 um grid over the whole strip, starting 25 um in from the
 die's lower left corner, VDD and VSS alternating in both directions, with VDD
-at the first. The strip holds 20 columns (x = 25 to 975 um) and 3 rows (y =
-25, 75 and 125 um), 30 bumps of each rail. Each bump has a 20 um landing pad.
+at the first. The strip holds 22 columns (x = 25 to 1,075 um) and 3 rows (y =
+25, 75 and 125 um), 33 bumps of each rail. Each bump has a 20 um landing pad.
 The feed points for IR analysis are the pad's own rail's M9 wires inside the
 pad and nowhere else.
 
@@ -565,34 +729,37 @@ pad and nowhere else.
      - VDD and VSS straps, 2 um wide, a pair every 25 um
      - Top
    * - M7, vertical
-     - Over each channel, VDD and VSS pairs of 0.544 um every 10.8 um from
-       the channel's west edge, and in the 12 um channels, pairs for the
+     - Over each channel, VDD and VSS straps of 0.544 um every 10.88 um,
+       with their centre lines 2.56 um (VDD) and 8.00 um (VSS) from the
+       channel's west die edge, and one pair in each 12 um channel for the
        top's own cells
      - Top
    * - M5 and M3, vertical
-     - Straps down to the top's follow-pin rails in the 12 um channels
+     - Straps down to the top's follow-pin rails in the 12 um channels (M3
+       of 0.09 um every 5.4 um)
      - Top
    * - M6, horizontal
-     - VDD and VSS pairs of 0.288 um every 4.32 um, with supply pins only
-       where the top's M7 straps land
+     - VDD and VSS pairs of 0.288 um every 5.4 um, with supply pins only
+       where the top's M7 straps cross
      - Channel
    * - M5, vertical
-     - VDD and VSS pairs of 0.12 um every 4.32 um, tied to the macros' M4
-       supply stripes
+     - VDD and VSS pairs of 0.12 um every 5.4 um, also over the SRAMs, tied
+       to the macros' M4 supply stripes
      - Channel
    * - M1 and M2
      - Follow-pin rails on every row
      - Both
 
-The widths and pitches are first values, which the first IR analysis of each
-level confirms or changes.
+These are the values as built. No IR analysis of either level has run yet,
+and its result may change them.
 
 The top draws its M7 straps over each channel from that channel's own
-origin, so every copy meets them at the same place, whatever the pitch. Each
-of the channel's M6 supply pins is a short shape at one of those landing
-points (30 M6 pairs by 10 M7 pairs, 300 shapes per rail) and nowhere else
-along the strap. The channel's own analysis, fed at those pins, then includes
-the lateral drop along its M6 straps between the top's vias.
+origin, so every copy meets them at the same place, whatever the channel
+pitch. Each of the channel's M6 supply pins is a short M6 shape, as wide as
+an M7 strap, where one of those straps crosses an M6 strap of its rail, and
+nowhere else along the strap. The channel's own analysis, fed at those pins,
+then includes the lateral drop along its M6 straps between the top's vias,
+which *Implementation* (Power grid) estimates at 0.03% of the supply.
 
 The requirement is a static drop of at most 3% per rail at 1.25 times peak
 power. Peak is the workload run with all eight channels streaming. Drop
@@ -651,59 +818,12 @@ Port budgets of the channel
 The channel's input and output delays are derived from the top's paths. For
 each group of pins, the top's part is its own cell delay plus its wire delay
 between the channel pin and the top's register or cluster pin, over the
-distances of the floorplan above. Where the path continues to a cluster port,
-the cluster's budget is added. The cell and wire delays come from the kit's
-slow-corner cell models and the flow's layer resistance and capacitance, and
-they are estimates until the first placed top gives them.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 24 10 20 16
-
-   * - Channel pins
-     - Far end in the top
-     - Distance
-     - Top's part
-     - Budget
-   * - ``rst_n``, ``ar_ready``
-     - Register at the south edge
-     - 20 um
-     - 135 ps
-     - 200 ps in
-   * - ``ar_valid``, ``ar_addr``, ``ar_tag``
-     - Request chain stage at the south edge
-     - 20 um
-     - Merge and setup, 120 ps
-     - 200 ps out
-   * - ``rd_*``
-     - Port register E0
-     - 187 um
-     - 210 ps
-     - 260 ps in
-   * - ``sp_valid``, ``sp_data``, ``sp_strb``
-     - Cluster pins above the channel
-     - 15 um
-     - Port gate and buffer, 85 ps after the cluster's 445 ps
-     - 530 ps out
-   * - ``sp_ready``
-     - Cluster pin above the channel
-     - 15 um
-     - Buffer, 65 ps after the cluster's 445 ps
-     - 510 ps in
-   * - North-edge chain pins (``tr_*``, ``inv_*``, ``reg_*``, ``ev_*``,
-       ``bist_*``, ``idle``, ``chan_id``)
-     - Chain stage at the north edge
-     - 20 um
-     - 135 ps in, 120 ps out
-     - 200 ps
-   * - ``scan_in``, ``scan_out``, in shift mode
-     - Cluster scan pins on the west edge
-     - 1,000 um
-     - About 1 ns
-     - 2.0 ns
-
-In shift mode every other pin of the channel takes the same 2.0 ns, so that no
-path is left untimed.
+distances of the floorplan above, and where the path continues to a cluster
+port, the cluster's budget is added. *Implementation* (Port budgets) gives
+each budget and its derivation: 200 ps for the request and north-edge chain
+pins, 260 ps for ``rd_*``, 555 ps out and 525 ps in for the scratchpad pins,
+and 2.0 ns for every pin in shift mode. They are estimates until a routed top
+gives the real paths.
 
 
 Verification
@@ -713,10 +833,11 @@ A Python reference model states the walk, span split, translation, line
 issue, beats and strobes, read-error and fault handling, and events. It also
 holds a cycle model of one channel's staging, which gives the cycles per line
 for a given round trip and scratchpad ``ready`` pattern. The staging, fault,
-resume and read-error rules are model-checked in Murphi before their RTL is
+resume and read-error rules were model-checked in Murphi before their RTL was
 written, in two models at the smallest size at which requests collide: one of
 the staging pipeline, cycle by cycle, with its tables, bypass and admission
 rule, and one of the messages between a channel, the top and the IOMMU.
+*Models* says where the RTL as built departs from them.
 
 The self-checking top-level testbench is written from this page and
 *Interface*. Its memory model returns data that is a function of the physical
@@ -731,7 +852,8 @@ Run              Checks
                  power
 ``single``       One channel on micro-TLB hits. Prints ``issue_cycles_per_line``
 ``pairs``        Two channels streaming on each port, each at one line every four cycles
-``short_rows``   64-byte rows at a 480-cycle round trip, at one line every four cycles
+``short_rows``   64-byte rows near the longest round trip of the throughput rule, at one
+                 line every four cycles
 ``faults``       Translation misses, faults with a full translate-ahead queue and resume,
                  and invalidations with lines in flight
 ``read_error``   An error beat in mid-descriptor, the tile's beat count, and a good
@@ -746,12 +868,13 @@ Run              Checks
 ``bist``         The memory test on all 24 macros, with a channel busy at the start
 ================ ===========================================================================
 
-An RTL assertion checks that every accepted beat is marked landed within five
-cycles. Sign-off repeats every run on the synthesized and final netlists of
+An RTL assertion checks that every beat taken at the channel's input is
+written and marked within four more cycles, five after its acceptance at the
+port. Sign-off repeats every run on the synthesized and final netlists of
 both levels, and the ``bist`` run there shows the memory test working on the
 final netlist. The project's own scripts add a scan shift simulation through
-all 18 chains on the scan netlist, a short four-state simulation in which no
-control output is unknown after reset, flat timing and skew across both
-levels, the SLVT share, and the floorplan check (utilization, keep-outs, pin
-sides, macro orientation, chains and routing layers). The equivalence checker
-proves each level's netlists equal to its RTL.
+all 18 chains, a short four-state simulation in which no control output is
+unknown after reset, the SLVT share, and the floorplan checks (utilization,
+keep-outs, pin sides, macro orientation, chains and routing layers). A flat
+timing and skew script across both levels is still to be written. The
+equivalence checker proves each level's netlists equal to its RTL.
