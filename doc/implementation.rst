@@ -13,8 +13,9 @@ Flow
 
 You rebuild every result from the committed files with ``make``, and each
 stage is redone only when the content of its inputs changes. Outputs go
-under ``build/channel/``. To try another micro-TLB depth, give it on the
-command line (``make ci-flow UTLB_ENTRIES=16``).
+under ``build/channel/``. The channel is always synthesized with the RTL's
+own parameters, as the top instantiates it. Other micro-TLB depths are
+synthesized apart by ``make synth-channel-sweep``.
 
 ====================== ====================================== =========================================
 Target                 Work                                   Outputs
@@ -23,11 +24,22 @@ Target                 Work                                   Outputs
                                                               ``area.rpt``, equivalence reference
 ``floorplan-channel``  outline, macros, pins, taps, power     ``floorplan/floorplan.odb`` and ``.def``
                        grid, scan flops
-``place-channel``      placement, scan chains, repair,        ``place/place.odb``, ``.def``, ``.v``,
-                       timing, checks, picture                ``setup.rpt``, ``hold.rpt``, ``place.png``
+``place-channel``      placement, scan chains, port buffers,  ``place/place.odb``, ``.def``, ``.v``,
+                       repair, timing, checks, picture        ``setup.rpt``, ``hold.rpt``, ``place.png``
+``cts-channel``        clock tree, SRAM clock buffers, setup  ``cts/cts.odb`` and ``.def``
+                       and hold repair at both corners
+``grt-channel``        global route and repair on its routes  ``grt/grt.odb``, congestion reports
+``route-channel``      decap and fill, detailed route,        ``route/route.odb``, ``markers.rpt``,
+                       antenna check                          ``antenna.rpt``
+``eco-channel``        tree and timing repair on the routed   ``eco/eco.odb``
+                       and extracted wires
+``final-channel``      checks, final database, extracted      ``final/final.odb``, ``.def``, ``.v``,
+                       timing, picture                        timing reports, ``final.png``
+``gds-channel``        the kit's cell drawings merged into    ``final/final.gds``
+                       the final DEF
+``views-channel``      hand-off views of the routed channel   ``views/`` (see Views)
+``signoff-channel``    the whole sign-off of the channel      ``build/signoff/channel/``
 ``congestion-channel`` global route of the placed channel     ``congestion/congestion.rpt``
-``views-channel``      abstract and one timing view a corner  ``views/tdma_channel.lef``,
-                                                              ``tdma_channel_{slow,typical,fast}.lib``
 ``equiv-channel``      placed netlist against the RTL         ``equiv/equiv.log``
 ``ci-flow``            ``place-channel``, then                the same
                        ``equiv-channel``
@@ -249,9 +261,9 @@ Placement
 ---------
 
 Placement is timing-driven at density 0.70, with a second global
-placement after the chains are stitched, then ``repair_design`` with a
-fan-out limit of 24, which builds the ``scan_en`` tree, and detailed
-placement. Signals route on M2 to M6 and clocks on M4 to M6.
+placement after the chains are stitched and every port is buffered, then
+``repair_design`` with a fan-out limit of 24, which builds the ``scan_en``
+tree, and detailed placement.
 
 Results at 32 entries, before the clock tree, at the slow corner with 5%
 OCV and 33 ps of uncertainty:
@@ -259,37 +271,133 @@ OCV and 33 ps of uncertainty:
 ================================= =================================
 Figure                            Value
 ================================= =================================
-Cells after repair                26,208
+Cells after repair                26,979, with 771 port buffers
 Scan flops                        9,573 in chains of 4,787 and 4,786
-Scan enable tree                  670 buffers, 9 levels, fan-out 24
-Utilization with taps and SRAMs   59.6%
-Worst setup slack                 +0.102 ns (WNS 0, TNS 0)
-Worst hold slack                  -0.008 ns, before hold repair
+Utilization with taps and SRAMs   59.9%
+Worst setup slack                 +0.101 ns (WNS 0, TNS 0)
+Worst hold slack                  +0.021 ns, before hold repair
 SLVT                              0.3% of cells
-Global route overflow             3 gcell edges, 3 tracks over the
-                                  0.25-adjusted capacity, at the
-                                  north edge beside the queue SRAM
 ================================= =================================
 
 The latest paths run inside the span splitter, from ``u_split.va[12]`` to
-the upper bits of ``u_split.va``, through a chain of 33 cells, most
-of them OR2 gates, with 102 ps to spare. The cursor step comes next, from
-``u_cursor.last2`` to ``u_cursor.row_va[47]`` with 114 ps. The worst hold
-slack is on ``rd_data`` inputs, which go straight to the channel's input
-register under a minimum budget of 0 ps.
+the upper bits of ``u_split.va``, through a chain of 33 cells, most of
+them OR2 gates. They stay the latest after routing, with 130 ps to spare.
+The cursor step comes next, from ``u_cursor.last2`` to
+``u_cursor.row_va[47]``.
 
-These figures rest on the SRAMs' typical-only Liberty and on ideal clocks,
-so they are estimates. The clock tree, hold repair and routing follow in
-later stages.
+These figures rest on the SRAMs' typical-only Liberty and on ideal
+clocks, so they are estimates.
+
+Clock tree
+----------
+
+The tree of ``clk`` is built from BUFx12f, BUFx8 and BUFx4f cells in LVT,
+with a BUFx12f at the root, leaf clusters of at most 24 sinks within 40
+um, and a skew bound of 30 ps, which leaves room under the channel's 40
+ps share for what routing adds. The clock wires are estimated on M5,
+where they are routed, because the platform's clock figure assumes a
+resistance about 2.7 times that of M5.
+
+The SRAMs are taken off the clock before the tree is built, because the
+tree builder would otherwise give them a tree of their own and clock them
+ahead of the flops. After the tree each SRAM gets its own BUFx12f, placed
+4 um in front of its clock pin and fed from the net that feeds the
+nearest ungated leaf buffer, so it is clocked together with the flops
+around it. Hung directly on a leaf net, an SRAM's 25 fF pin slowed that
+leaf to a 124 ps slew and made its flops 30 ps late (run 012).
+
+The constraints are then read again with the tree built, so that every
+port budget counts from the registers' mean clock arrival, and setup and
+then hold are repaired at the slow and fast corners together, with 10 ps
+of setup and 5 ps of hold margin. The hold margin covers the few ps by
+which flat timing of both levels reads worse than the channel alone. As in
+placement, ``test_mode`` and ``scan_en`` are timed as inputs rather than
+held, so the shift paths from each QN to the next SI are repaired for
+hold as well. They take most of the hold buffers.
+
+Every port is buffered in placement, before the timing-driven global
+placement, so that the buffers land between the pins and their logic
+and no port meets logic directly. Buffered after placement instead, the
+buffers of the pins above the queue SRAM crowded its north-east corner
+(run 013).
+
+Routing
+-------
+
+Signals route on M2 to M6 and clocks on M4 to M6, so nothing of the
+channel lies above M6. The global router holds back a quarter of the
+tracks on M2 to M4, a fifth on M5 and 0.15 on M6. M5 and M6 keep more
+because the 255 nets of the pins above the queue SRAM can only cross it
+on those layers, and the congestion map showed them crowding the SRAM's
+north-east corner (run 014).
+
+Before detailed routing every gap in the rows is filled, with decap cells
+where they fit and fillers elsewhere, in the threshold flavour of the
+neighbouring cells. Fill placed after routing could meet a routed wire.
+``check_antennas`` is run, although the kit's LEF states no antenna rules.
+
+The tree was balanced on estimated clock wires, and the routed ones differ
+from them, so the routed channel is extracted and the tree evened out
+again. Setup and hold are then repaired on the extracted wires, and each
+changed net is routed again (run 015).
+
+Results at the slow corner with 5% OCV and 33 ps of setup uncertainty,
+and for hold at both corners with 10 ps, on the extracted wires of the
+final layout:
+
+=================================== =================================
+Figure                              Value
+=================================== =================================
+Cells, without fill and taps        31,331
+Utilization with taps and SRAMs     62.5%
+SLVT                                0.4% of cells
+Worst setup slack                   +0.130 ns
+Worst hold slack                    +0.007 ns
+Clock skew at the registers         25.1 ps slow, 16.4 ps fast
+Mean clock latency                  197 ps slow, 115 ps fast
+SRAM clocks against that mean       -2 to +10 ps slow, +1 to +7 fast
+Router markers                      0
+=================================== =================================
 
 Views
 -----
 
-``views-channel`` writes the LEF abstract and one Liberty timing model a
-corner, each in a session with only that corner's Liberty loaded, so that
-the fast view keeps its own clock-to-output. The views come from the
-placed database and the functional SDC without the driving cells, and the
-top can be placed with them until the routed channel replaces them.
+``views-channel`` writes the hand-off views of the routed channel into
+``build/channel/views/``, where the top's flow reads the abstract and the
+slow timing view. Each corner is written in a session of its own, with
+only that corner's Liberty loaded, so that every view keeps its own
+clock-to-output. The timing views are written from ``channel_func.sdc``
+alone, because a view written with the driving cells would count the
+driver's delay into every arc.
+
+=============================== =================================================
+File                            Contents
+=============================== =================================================
+``tdma_channel.lef``            abstract: outline, pins, and every layer up to M6
+                                blocked over the die
+``tdma_channel_slow.lib``       timing model at SS, with the clock tree's
+``tdma_channel_typical.lib``    insertion delay, at TT and at FF
+``tdma_channel_fast.lib``
+``tdma_channel_slow.spef``      extracted parasitics of the routed channel, one
+``tdma_channel_typical.spef``   file a corner
+``tdma_channel_fast.spef``
+``tdma_channel.v``              final netlist with the scan chains, without fill,
+                                decap and tap cells
+``tdma_channel_pg.v``           final netlist with every cell and its supply pins
+``tdma_channel_scan.chains``    order of each scan chain: chain, position, flop,
+                                and whether the flop's SI sees ``scan_in``
+                                inverted
+=============================== =================================================
+
+The GDS is ``build/channel/final/final.gds``. The kit has no drawing of
+the SRAMs, so they stay empty cells in it, as their LEF abstracts.
+
+Sign-off
+--------
+
+``make signoff-channel`` runs the whole sign-off of the channel on the
+synthesized netlist, the final DEF and the GDS, in both modes. It runs
+for about 20 minutes.
 
 Equivalence
 -----------

@@ -26,3 +26,10 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,result
 020-cluster-place,cluster,placement with obstructions over the channels,-0.082,-1.126,-0.009,305,,strip 174006 (1092.5 x 159.3),estimate
 020-cluster-place,cluster,placement with node_id on a ring cycle,-0.145,-1.078,-0.009,495,,strip 174006 (1092.5 x 159.3),estimate: reset fan-out misses
 021-cluster-scan,cluster,placement with chains by clock domain,-0.139,-1.029,-0.009,,,strip 174006 (1092.5 x 159.3),pass: 18 chains traced
+012-cts-sram-clock,channel,clock tree with the SRAMs on leaf nets,0.000,0.000,0.007,,,core 15974,fail: 44.6 ps skew at the registers
+012-cts-sram-clock,channel,clock tree with a BUFx12f per SRAM,0.000,0.000,0.007,,,core 15974 at 61.8%,pass: 18.5 ps skew
+013-port-buffers,channel,global route with ports buffered after placement,0.000,0.000,0.008,9,,core 15974 at 62.4%,fail: 108% at the queue SRAM's corner
+013-port-buffers,channel,placement with every port buffered,0.000,0.000,0.021,,,core 15974 at 59.9%,pass
+014-grt-adjustments,channel,global route at M5 0.20 and M6 0.15,0.000,0.000,0.008,3,,core 15974 at 62.2%,kept
+015-route-eco,channel,detailed route,0.000,0.000,0.002,,0,core 15974 at 62.2%,pass
+015-route-eco,channel,repair on the routed wires and final checks,0.000,0.000,0.007,,0,core 15974 at 62.5%,pass: 25.1 ps skew
