@@ -50,7 +50,7 @@ Staging throughput
 ------------------
 
 ``StagingSim`` models one channel's staging, cycle by cycle, on an endless
-descriptor:
+descriptor, as the plan first described it:
 
 * issue of one line every four cycles while fewer than 128 lines are held;
 * 5 cycles from issue to acceptance at the port, a random latency from there
@@ -82,6 +82,14 @@ random 100 to 440, always 1       4.001             4.005              4.005
 random 100 to 400, 8 in 80 burst  4.000             4.184              4.184
 ================================= ================= ================== =====================
 
+Its ``RETIRE_DEPTH`` sets the output queue, and the table was run at 2.
+The RTL differs from the model in two ways. Its bypass buffer takes a first
+beat only within 16 tags of the retire head, where the model's "any line"
+column takes every landing line while an entry is free, and its output queue
+holds five beats behind a read register, where the model holds two. The
+table therefore gives the reason for the throughput rule, and the RTL's own
+rate is measured by the testbench's rate runs.
+
 The four-line bypass that takes any landing line holds one line every four
 cycles at a 480-cycle round trip under 8 stalled cycles in any 32, as long as
 lines return in request order or within about 40 cycles of each other. Almost
@@ -96,6 +104,16 @@ a landing write is lost for good. The rate falls to 4.35 cycles per line at 8
 in 32. Even with ``sp_ready`` always 1 it is 4.03, because the backlog behind
 a late head keeps lines held for longer than the 512 cycles that 128 slots
 cover. The rate recovers (4.005) once the longest round trip is 440 cycles.
+
+The throughput rule of *Interface* was set from these figures: a longest
+round trip of 440 cycles, with the round trips of the lines in flight within
+80 cycles of each other. At those bounds, with ``sp_ready`` low for 8
+consecutive cycles in every 32, the model gives 4.011 cycles per line with its
+two-beat output queue and 4.000 with six beats, the RTL's five entries and
+its read register (worst of seeds 1 to 3, ``StagingSim(round_trip=440,
+min_latency=358, ready="burst8in32")`` run for 60,000 cycles after a warm-up
+of 10,000, with ``RETIRE_DEPTH`` set to 2 or 6). The deeper queue lets the
+SRAM reads go on through a stall, which is why the RTL has it.
 
 The two-beat bypass for the retire head alone fills the staging under 8 in 80
 at a 400-cycle round trip after 32 stall bursts with in-order returns, and
@@ -115,6 +133,14 @@ tag-to-place map, the outstanding counts, the admission count, the bypass
 entry, the retire pointer, the E2 and E3 landing stages, the retire read
 register and the two-beat output queue. Line data is the line's identity
 (tile and line index), so a stale or misplaced read shows as wrong data.
+
+The model keeps the first plan's free list and tag-to-slot map, where the
+RTL gives each line the slot numbered by its tag. The tag-indexed slot is one
+of the choices that the free list allows, and it is safe exactly when no tag
+is issued while its line is still held, which the model checks. The model
+has no window for the bypass entry and a two-beat output queue, and it
+counts up to all of its tags as outstanding, where the RTL stops one short
+of its 128.
 
 It has 3 tags, 3 SRAM slots, 1 bypass entry and tiles of 1 to 4 lines, which
 makes the tag ring wrap inside a tile and lets admission, not the tile,
@@ -216,50 +242,59 @@ above with in-order and reordered returns.
 Decisions
 ---------
 
-*Interface* leaves these points open. The models take the choice that a user
-of the block would expect, and the RTL and testbench must follow it.
+*Interface* left these points open when the models were written. The models
+took the choice that a user of the block would expect. Where the RTL took
+another, the RTL's choice is given, because it is the design of record.
 
 * The error rule works in tile order. Every line before the first failing line
   of the tile is written with its data, even if it lands after the error. From
   the failing line on, every beat has strobes 0.
-* Issue stops when the error beat lands, so which later lines are still read
-  depends on timing. The reference model lists them as optional requests, and
-  the testbench must accept any prefix of them.
-* Lines that are never read after an error take no tag and no slot. The next
-  descriptor's tags continue from the last line issued.
-* A read error ends a fault wait of the same descriptor. A translation
-  response that arrives for it afterwards is dropped and posts no fault event,
-  and the descriptor ends only once that response has come back. A later
-  ``RESUME`` has no effect.
+* Lines issued before the error beat lands are read, so which later lines are
+  still read depends on timing. The reference model lists them as optional
+  requests, and the testbench must accept any prefix of them.
+* The models let lines that are never read after an error take no tag and no
+  slot. In the RTL every remaining line of the tile is still issued, one every
+  four cycles, and takes a tag, but no request goes to the port. It is done
+  at once and retires as two beats with strobes 0, so the next descriptor's
+  tags continue from the tile's last line. The reference model still follows
+  the earlier rule, and gives no next tag after an error.
+* The models let a read error end a fault wait of the same descriptor. In the
+  RTL a read error that lands while a translation request of the tile is
+  waiting for its answer makes the channel ignore that answer, so a fault in
+  it posts no event, and no further lookup starts for the tile. Once a fault
+  event has been posted, the channel still waits for ``RESUME`` after a read
+  error, and then sends the rest of the tile without fetching it.
 * A line retires only when both its beats have landed.
-* The outstanding count of a slot falls when a beat is read out of staging,
-  not when the scratchpad accepts it. The retire queue holds the beat from
-  then on.
-* Up to 128 lines can be outstanding, so the tag ring can be full. Empty is
-  judged by the admission count and never by comparing tags.
-* Bypass lines count toward the 128 like slot lines. The bypass saves SRAM
+* The models free a slot when its second beat is read out of staging. In the
+  RTL the SRAM words are no longer needed from then on, but the line stays
+  counted until its second beat has left the scratchpad port, so its tag is
+  not given again before then.
+* Empty is judged by the count of outstanding lines and never by comparing
+  tags. The RTL admits at most 127 outstanding lines, so the tag ring is
+  never full.
+* Bypass lines count toward that limit like slot lines. The bypass saves SRAM
   cycles, not room.
-* An invalidation drops the translation of every queued span in the named page
-  as well as the micro-TLB entry, and the top delivers responses and
-  invalidations to the channels in the order that the IOMMU port accepted
-  them.
+* An invalidation removes the micro-TLB entry, and the top delivers
+  responses and invalidations to the channels in the order that the IOMMU
+  port accepted them. The models drop the translations of the queued spans
+  in the named page. The RTL drops the translations of every queued span and
+  looks them up again.
 * Line tags count from 0 after a core reset and run on across descriptors,
   modulo 128.
 * The VA of a fault event is the first line of the faulting span, with bits
   [5:0] zero. The VA of a completion or read error event is the descriptor's
   base with bits [5:0] zero.
-* After a lost push, software compares ``STATUS[21:16]`` with the index it
-  expects. *Interface* (Clocks and resets) names the queue count for this,
-  which gives a double push.
+* After a lost push, software compares ``STATUS[21:16]``, the index of the
+  next push, with the index it expects. *Interface* (Clocks and resets) now
+  names this field, where it first named the queue count, which gives a
+  double push.
 * A core reset empties every queue and restarts sequence numbers at 0. A pop
   that was lost in a core reset must be dropped by software, not repeated.
 * The memory and IOMMU models of the testbench drop their outstanding
   requests when ``rst_n`` falls, as the far sides that share the reset do.
 
-Two points need a decision in *Interface* itself. Its throughput rule names
-a 480-cycle round trip without a bound on reordering, and the staging cannot
-meet it with reordered returns (see Staging throughput). And because the next
-descriptor starts only once the last one's event has entered the queue, each
-descriptor boundary costs one round trip with no line issued, so the rate of
-one line every four cycles holds within a descriptor and not across short
-ones.
+*Interface* (Throughput) now settles the two points that the models left to
+it. The rule bounds the longest round trip and the spread of round trips
+(see Staging throughput), and it holds within a descriptor, because the next
+descriptor starts only once the last one's event has been acknowledged, which
+costs about one round trip at each descriptor boundary.
