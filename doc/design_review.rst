@@ -4,10 +4,14 @@ Design review
 The plan was broken on concrete cases before design work began, and fixed. Rows
 DR1 to DR11 come from the review of the plan as first written. Rows R2-1 to
 R2-6 come from a second review of the plan with those fixes. Rows S1 to S8
-were found while the figures of the plan were derived. Each row gives the
-failing case, the fix that the plan now takes (or the reason for none) and the
-test or run that covers it. The runs are those listed under Verification in
-the plan.
+were found while the figures of the plan were derived, and S9 when the plan
+was brought to the RTL as built. Each row gives the failing case, the fix that
+the design now takes (or the reason for none) and what covers it.
+
+The cover is a testbench run (results in *Testbench*, Results, all passing on
+the RTL with seed 1), a Murphi model or the cycle model (*Models*), one of the
+project's own netlist checks (*Netlist verification*) or a layout run of the
+run records. A row says so where its cover has not been run yet.
 
 Severity is high where the design would lose data, hang or not fit, medium
 where a stated target or rule fails in a case that the requirements allow,
@@ -15,7 +19,7 @@ and low where an estimate or margin may not hold.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 38 7 33 16
+   :widths: 6 36 7 31 20
 
    * - Case
      - Failing case
@@ -28,10 +32,13 @@ and low where an estimate or margin may not hold.
        G33, so G1, now the retire head, finds every slot held by younger
        groups and can never land.
      - High
-     - A slot holds one line, and issue admits a line only while the lines in
-       flight plus those held in staging are fewer than 128, so a first beat
-       always finds a slot.
-     - Staging model (deadlock and the admission invariant), ``backpressure``
+     - A slot holds one line and is numbered by the line's tag. Issue admits
+       a line only while fewer than 127 lines are outstanding, so a tag is
+       never given again while its slot is held, and a first beat always
+       finds its slot free.
+     - Staging model (deadlock and no tag issued while owned), which models
+       slots from a free list. ``backpressure`` (127 lines outstanding at
+       most).
    * - DR2
      - At one line every four cycles the single-port staging does two writes
        and two reads in every four cycles, so one cycle of scratchpad
@@ -41,15 +48,17 @@ and low where an estimate or margin may not hold.
      - A bypass buffer in flops keeps in-order lines out of the SRAMs, so the
        port has spare cycles to drain a backlog. Its two-beat form was
        replaced after R2-4.
-     - ``single`` (``issue_cycles_per_line`` at most 4.0), ``backpressure``
+     - ``single`` (``issue_cycles_per_line`` 4.000), ``backpressure`` (4.000
+       with ``ready`` low 8 cycles in 80)
    * - DR3
      - With tags counted per group, 64-byte rows make one-line groups, so 64
        tags allow 64 lines in flight, a round trip of only 256 cycles at full
        rate.
      - Medium
      - Tags are per line, 128 of them with a 9-bit AXI ID. The plan derives
-       the round trip covered at full rate (480 cycles).
-     - ``short_rows``
+       the round trip covered at full rate, 440 cycles with round trips
+       within 80 cycles of each other.
+     - ``short_rows`` (4.000 on both channels, latency 430 to 460 cycles)
    * - DR4
      - With channels 0 to 3 streaming and 4 to 7 idle, port 0 is offered two
        beats per cycle, each channel gets one line every eight cycles and
@@ -60,7 +69,7 @@ and low where an estimate or margin may not hold.
        (536 wires against 437 tracks), and a channel could receive two beats
        in one cycle, which its single-port staging can't take. The plan
        states the conditions under which each rate holds.
-     - ``pairs``
+     - ``pairs`` (4.000 on each of the four channels)
    * - DR5
      - A ring reset alone sets a depth-4 FIFO's write pointer to 0 while the
        read pointer stays at 6, so the core runs two old requests again (a
@@ -69,8 +78,8 @@ and low where an estimate or margin may not hold.
      - High
      - Both sides of every ring-head FIFO reset when either reset is
        asserted, and core-register accesses during a core reset get an error
-       response. The acknowledgement of R2-3 completes this.
-     - ``core_reset``, ``ring_reset``
+       response. The reset round of R2-3 completes this.
+     - ``core_reset``, ``ring_reset``, message model (``fifo_reset_one_side``)
    * - DR6
      - With 256-byte rows at an 8 KB stride, row 10 faults while rows 11 to
        14 are queued for translation and the cursor holds row 15. Resuming
@@ -79,14 +88,15 @@ and low where an estimate or margin may not hold.
      - High
      - The younger spans stay queued in order, the cursor stops once the
        queue is full, and resume translates the faulting span again.
-     - ``faults``, the Murphi models
+     - ``faults`` (every line read once), message model (fault and resume)
    * - DR7
      - An error response on line 20 of a 100-line descriptor held no rule to
        free slots and tags. Halting retire blocks every later line, and
        retiring writes undefined data.
      - Medium
-     - Issue stops, the lines in flight land and free their slots, and the
-       error event follows the tile. R2-2 fixes the beat count as well.
+     - The lines in flight land and retire, the rest of the tile is issued
+       as lines without a fetch, each with its tag, and the error event
+       follows the tile's last beat. R2-2 fixes the beat count as well.
      - ``read_error``
    * - DR8
      - The far sides take ``rst_n`` directly as their reset, but the
@@ -97,7 +107,10 @@ and low where an estimate or margin may not hold.
      - Every valid and ready that leaves a core-domain port is forced low by
        the raw ``rst_n`` in a port gate, listed as a reset crossing with its
        reason.
-     - Protocol assertions on every port in ``core_reset``
+     - Protocol assertions on every port in ``core_reset``, which passes in
+       the bench's results. Sign-off's list of misses still holds an earlier
+       failure of the AXI port's request-hold assertion in that run, which
+       sign-off has not run again since.
    * - DR9
      - The queue SRAM over both staging SRAMs is 46.8 + 84 + 84 = 214.8 um
        tall against a 136 um core. Side by side, the western staging SRAM's
@@ -106,17 +119,19 @@ and low where an estimate or margin may not hold.
      - The queue SRAM stands on one staging SRAM along the west edge (130.8
        um, pins east), and the other staging SRAM stands against the east
        edge with its pins west, the logic between them.
-     - Floorplan check in CI (orientation and pin facing), first placement
-       picture
+     - Floorplan check of orientation and pin facing, run in CI on every
+       channel placement, and the place stage's macro check, which failed as
+       it must on a turned macro (run 003)
    * - DR10
      - A star request mux at each port brings up to three 50-wire request
        buses past one point beside the 268-wire read bus, 418 wires against
        437 tracks before the routing adjustment.
      - Medium
-     - The request merge is a chain with one registered stage at each
-       channel's south edge, so one request bus passes any point, and each
-       port sits under the middle of its four channels.
-     - Top's first global route, with its congestion map in runs/
+     - The request merge joins the two sides of a port only at the port
+       stage, so one request bus passes any point, and each port sits under
+       the middle of its four channels.
+     - Cluster global routes of runs 010 and 020, with no overflow in the
+       south channel (estimate, on channel abstracts)
    * - DR11
      - A top fed by each rail's bumps 50 um apart dropped 1.3% at 1.6 W/mm2
        on this kit. The checkerboard gives each bump twice the area and the
@@ -125,16 +140,17 @@ and low where an estimate or margin may not hold.
      - Medium
      - The 2.4% is split 0.5% in a channel and 1.9% in the top. R2-5 settles
        how the levels meet.
-     - IR check at both levels, with the drop maps in runs/
+     - IR check at both levels. Not run yet.
    * - R2-1
      - Nothing invalidated the micro-TLBs. Software remaps page V from P1 to
        P2, invalidates the IOMMU and reuses P1, and a later descriptor still
        reads V at P1 with no fault.
      - High
      - An invalidation on the IOMMU port removes every matching micro-TLB
-       entry in every channel and any translation held for unissued lines,
-       and is acknowledged only when every line issued before it has landed.
-     - ``faults``
+       entry in every channel and the translations of all queued spans, and
+       is acknowledged only when every line issued before it has retired.
+     - ``faults`` (4 KB, 2 MB and full remaps with traffic in flight), message
+       model (``translate_ahead_invalidate``, ``response_before_invalidate``)
    * - R2-2
      - After a read error, lines never fetched and lines retired without a
        write left the tile short. The scratchpad places data only by
@@ -142,15 +158,16 @@ and low where an estimate or margin may not hold.
      - High
      - The rest of the tile is sent as beats with all strobes 0, without
        memory reads, so the tile keeps its exact beat count.
-     - ``read_error``
+     - ``read_error`` (errors on either beat, on the first and the last line)
    * - R2-3
      - A core reset of three core cycles can fall between two ring edges.
        The core's FIFO pointers restart while the ring's do not, and old
        register writes are repeated.
      - High
-     - Each side of a ring-head FIFO stays in reset until the other side
-       acknowledges. Each reset must last two cycles of its own clock.
-     - ``core_reset``
+     - The ring side runs a reset round that the core side must
+       acknowledge, and each reset is latched until a round covers it. Each
+       reset must last two cycles of its own clock.
+     - ``core_reset`` (a two-cycle core reset in mid-traffic)
    * - R2-4
      - The two-beat bypass for the retire head alone could not drain an SRAM
        backlog. With a 400-cycle round trip and the scratchpad stalling 8
@@ -158,9 +175,11 @@ and low where an estimate or margin may not hold.
        Later lines then needed two writes and two reads every four cycles,
        and the slots ran out after about 20 stalls.
      - High
-     - A bypass buffer of four lines in flops, which any landing line takes
-       while an entry is free, counted within the 128 slots.
-     - ``backpressure``, cycle model in the reference model
+     - A bypass buffer of four lines in flops, which a first beat takes while
+       an entry is free and its tag is within 16 of the retire head, counted
+       within the 127 lines.
+     - ``backpressure``, cycle model in the reference model (which lets any
+       line take an entry)
    * - R2-5
      - The IR budget was fully split (0.5% + 1.9% = 2.4%), but the
        lateral drop along a channel's M6 straps between the top's M7 vias
@@ -168,9 +187,9 @@ and low where an estimate or margin may not hold.
        drop over the limit.
      - Medium
      - The channel's M6 supply pins are short shapes only where the top's M7
-       straps land, so the channel's own analysis, fed at those pins,
-       includes that drop.
-     - Channel IR check
+       straps cross, every 10.88 um, so the channel's own analysis, fed at
+       those pins, includes that drop.
+     - Channel IR check. Not run yet.
    * - R2-6
      - An event pop repeated after its reply was lost in a ring reset removed
        a second event that had not been read. If that event was a fault, its
@@ -178,40 +197,43 @@ and low where an estimate or margin may not hold.
      - High
      - Every event carries a sequence number that is read with it, and a pop
        removes the oldest event only when the written number matches.
-     - ``ring_reset``
+     - ``ring_reset`` (four repeated pops), message model
+       (``repeated_event_pop``)
    * - S1
-     - At its west end the north channel carried 391 horizontal wires:
-       translation chain 41, separate response (42) and invalidation (38)
-       broadcasts, done 1, register bus 48 and 34, event chain 61,
-       memory-test results and idle 27, scan 34 and the ring output 65,
-       against 328 usable of 437 tracks.
+     - The north channel carries every chain of the top that reaches the
+       channels. Counted from the RTL, 394 horizontal wires pass just east
+       of channel 0 and 346 just west of channel 7, against 328 usable of
+       437 tracks. The first plan counted 306 by sending events in two
+       32-bit beats and the BIST result serially, which the RTL does not do.
      - Medium
-     - Responses and invalidations share one broadcast bus in acceptance
-       order, events travel in two 32-bit beats and the memory-test result
-       shifts in serially, all in the top's chain stages, which leaves the
-       channel pins as they are: 306 wires.
-     - Top's first global route, with its congestion map in runs/
+     - Open. The count is in the plan (Floorplan, Strip). Even without the
+       65 wires of the ring output it is 329.
+     - Cluster global route of run 020, with 124 overflowing edges in the
+       north channel above channels 2 and 3 (estimate). Not routed in
+       detail yet.
    * - S2
      - The channel's 560 north pins between the queue SRAM and the east
        staging SRAM (62.4 um, 1,300 M5 tracks) need 1,120 tracks at two
        tracks a pin, leaving 180 for the M5 straps (about 100) and every
        vertical route into the logic below.
      - Medium
-     - Only the 290 scratchpad pins stay between the macros. The other 270
-       stand above the queue SRAM and the east staging SRAM, where M5 is
-       free.
-     - Floorplan check (pin sides and spans), channel's first detailed route
+     - Only the 290 scratchpad pins stand east of the queue SRAM. The other
+       270 stand above it, where M5 is free.
+     - Floorplan check of pin sides. Channel global routes of runs 004 and
+       008, with 2 and 3 edges over at the north edge beside the queue SRAM.
+       Detailed route not recorded yet.
    * - S3
      - A top tree balanced to the channels' ``clk`` pins leaves every channel
        flop later than the top's flops by the channel's own insertion delay
-       (several buffer levels for about 6,000 flops), which alone can use the
-       100 ps skew budget on the E0 to E1 and chain-stage paths.
+       (several buffer levels for about 9,600 flops), which alone can use
+       the 100 ps skew budget on the E0 to E1 and chain-stage paths.
      - High
      - The channel's insertion delay from its timing view is given to the
        top's tree builder as the latency of each channel's ``clk`` pin, and
        the skew budget is split 40 ps in a channel, 40 ps in the top and 20
        ps for the levels across corners.
-     - Own flat-timing and skew script
+     - Own flat-timing and skew script. Not written yet, and the top has no
+       clock tree yet.
    * - S4
      - ``scan_clk`` reaches the ring clock mux in the west channel and the
        core clock mux at the middle of the strip over wires about 500 um
@@ -220,18 +242,21 @@ and low where an estimate or margin may not hold.
      - Medium
      - Chain 16 holds core-domain flops only. Chain 17 holds the ring-domain
        flops first, then a lockup latch, then core-domain flops.
-     - Shift-mode hold in sign-off, scan shift simulation
+     - Run 021 (chains split by domain, traced through the latch by the
+       floorplan check). The first placement mixed the domains (run 011).
+       Not run yet: a shift simulation of the new order, and shift-mode hold,
+       which needs the clock trees.
    * - S5
-     - With a die-wide M7 strap pitch of 10.8 um and a channel pitch of 125.2
-       um (the unrounded width), the straps move 6.4 um against each
-       successive copy, so the short M6 supply pins of R2-5 lie under the
-       straps in channel 0 only and the other seven channels are unfed.
+     - With a die-wide M7 strap pitch and a channel pitch that is not a
+       multiple of it, the straps move against each successive copy, so the
+       short M6 supply pins of R2-5 lie under the straps in channel 0 only
+       and the other seven channels are unfed.
      - Medium
      - The top draws its M7 straps over each channel from that channel's own
-       origin, and the channel pitch is a multiple of 1.728 um so that every
-       copy also sits on the same tracks.
-     - Floorplan check (a strap over every supply pin), grid and IR checks at
-       both levels
+       origin, so they meet every copy's pins whatever the channel pitch
+       (135.066 um as built).
+     - Run 010 (straps moved onto the pins' centre lines). No check holds
+       it yet, and the grid and IR checks have not run.
    * - S6
      - The broadcast reaches channel 7 eight cycles after the top sends it,
        and channel 7's done level falls a cycle later and returns through
@@ -239,26 +264,40 @@ and low where an estimate or margin may not hold.
        still 1, so ``iommu_inv_done`` comes while channel 7 has lines in
        flight on the old page, and R2-1's case returns.
      - High
-     - The top ignores the returned AND for 18 cycles after it sends an
+     - The top ignores the returned AND for 18 cycles after it accepts an
        invalidation, the chain's round trip.
-     - ``faults``, with lines in flight in channel 7 at the invalidation
+     - ``faults``, with lines in flight in channels 2 and 6 at the
+       invalidation. Not run yet with lines in flight in channel 7.
    * - S7
-     - The channel holds about 5,900 flops (bypass 2,048, tag-to-slot map
+     - The channel held about 5,900 flops (bypass 2,048, tag-to-slot map
        1,024, micro-TLB 1,184, output register 580, slot state 512, input
        register 266, descriptor assembly 256). As scan flops of 0.36 um2 they
        take 2,140 um2, leaving 0.075 um2 for each of the other 20,100 cells
        within the planned 3,640 um2. At 0.1 um2 the channel is 8 um wider
        and the strip 66 um longer.
      - Low
-     - None to the structure. The width follows the first synthesis, the
-       height is fixed by the macros, and the strip, bump map and strap rules
-       are stated so that they follow the width.
-     - Utilization check on the first synthesized channel
+     - None to the structure. The width follows the synthesis, the height is
+       fixed by the macros, and the strip, bump map and strap rules follow
+       the width. The tag-to-slot map was later dropped (plan, Staging).
+     - Runs 001 and 008. The channel came out 121.99 um wide (core) and the
+       strip 1,092.5 um long (run 020).
    * - S8
      - The top's cells at the west end (event queue 1,072 flops, ring head
        about 600, IOMMU side about 200, test access about 100, with about as
-       much logic) take about 1,400 um2 of the west channel's 1,858 um2
+       much logic) take about 1,400 um2 of the west channel's 1,911 um2
        before buffers.
      - Low
      - The event queue is placed in the north channel above channel 0.
-     - Top's first placement, with its density map in runs/
+     - Cluster placements of runs 010 and 020. Where the queue was placed is
+       not recorded yet.
+   * - S9
+     - At the throughput rule's bounds (round trips of 360 to 440 cycles,
+       ``sp_ready`` low 8 consecutive cycles in every 32), the cycle model
+       runs 4.011 cycles per line with a two-beat output queue, because an
+       SRAM read can't go on while the queue is full during a stall.
+     - Medium
+     - The output queue holds five beats behind its read register, and
+       retire reads while the six places have room. The cycle model then
+       runs 4.000.
+     - Cycle model (*Models*, Staging throughput). Not run in the testbench
+       yet at these bounds: ``backpressure`` stalls 8 cycles in 80.
