@@ -30,7 +30,7 @@ through its own timing views.
      - Pins on the die edges, obstructions on M1 to M7, supply on the M9
        landing pads
      - Pins on the north and south edges, obstructions on M1 to M6, supply
-       pins as short M6 shapes
+       pins as short M6 shapes under the top's M7 straps
    * - Liberty
      - One file per corner: slow (SS, 0.63 V, 100 C), typical and fast
      - One file per corner, as for the cluster
@@ -54,7 +54,7 @@ Pins
 
 Pins on the north and south edges are on M5, and pins on the west and east
 edges on M4. Positions are given from the die's lower left corner. The die is
-1,007.328 um wide and 154.8 um tall.
+1,092.528 um wide and 159.27 um tall, as placed in run 020.
 
 .. list-table::
    :header-rows: 1
@@ -64,18 +64,19 @@ edges on M4. Positions are given from the die's lower left corner. The die is
      - Order
      - Place
    * - North
-     - ``sp0_*`` to ``sp7_*``, from west to east. Within a group: ``valid``,
-       ``ready``, then for each byte ``i`` from 0 to 31, ``strb[i]`` followed
-       by ``data[8i]`` to ``data[8i+7]``
-     - Each group straight above its channel, whose lower left corner is at
-       x = 12 + 124.416c um
+     - ``sp0_*`` to ``sp7_*``, from west to east. Within a group:
+       ``data[0]`` to ``data[127]``, ``valid``, ``ready``, ``strb[0]`` to
+       ``strb[31]``, then ``data[128]`` to ``data[255]``
+     - Each pin straight above its channel's own pin. Channel ``c`` has its
+       lower left corner at x = 12 + 135.066c um, and its scratchpad pins
+       span its east 85.8 um
    * - South
      - ``axi0_*``, ``clk``, ``rst_n``, ``axi1_*``, from west to east. Within a
        port: ``arvalid``, ``arready``, ``arid``, ``araddr``, ``arlen``,
        ``arsize``, ``arburst``, ``rvalid``, ``rready``, ``rid``, ``rresp``,
        ``rlast``, ``rdata``, each bus from bit 0 upwards
-     - Port 0 centred at x = 254.8 um, ``clk`` and ``rst_n`` at x = 503.7
-       um, port 1 centred at x = 752.5 um
+     - Port 0 centred at x = 276.1 um, ``clk`` and ``rst_n`` at x = 546.3
+       um, port 1 centred at x = 816.4 um
    * - West
      - From south to north: the test access pins (``test_mode``,
        ``scan_en``, ``scan_clk``, ``scan_in``, ``scan_out``, ``bist_start``,
@@ -93,10 +94,10 @@ Power
 -----
 
 The cluster has one supply pair, VDD and VSS, and no power switch. Bumps lie on
-a 50 um grid starting 25 um in from the die's lower left corner: 20 columns at
-x = 25 to 975 um and 3 rows at y = 25, 75 and 125 um. The bump in column ``i``
-and row ``j`` (both counted from 0) is VDD when ``i + j`` is even and VSS when
-it is odd, which gives 30 bumps of each rail in a checkerboard. Each bump lands
+a 50 um grid starting 25 um in from the die's lower left corner: 22 columns at
+x = 25 to 1,075 um and 3 rows at y = 25, 75 and 125 um. The bump in column
+``i`` and row ``j`` (both counted from 0) is VDD when ``i + j`` is even and
+VSS when it is odd, which gives 33 bumps of each rail in a checkerboard. Each bump lands
 on a 20 um pad.
 
 The cluster's static drop is held to 2.4% at the sustained workload's power,
@@ -136,7 +137,8 @@ Clocks and resets
 
 Either reset may be asserted at any time, alone or with the other. The
 cluster synchronizes both, and its core-domain valids and readies are 0 from
-the pin for as long as ``rst_n`` is low. In test mode the synchronizers are
+the pin for as long as ``rst_n`` is low. *Interface* (Clocks and resets)
+states when each port accepts transfers again after its reset ends. In test mode the synchronizers are
 bypassed, so the tester must drive the resets on ``scan_clk``.
 
 The port budgets that your side must meet are those of the cluster's
@@ -152,12 +154,19 @@ The cluster has 18 scan chains. ``scan_in[2c+k]`` and ``scan_out[2c+k]`` are
 the ends of chain ``k`` of channel ``c``, and chains 16 and 17 are the top's
 own. Every chain shifts on ``scan_clk`` while ``test_mode`` and ``scan_en``
 are 1. Hold ``test_mode`` at 1 for the whole test, because it selects
-``scan_clk`` at the root of both clock trees. The chains hold about 3,000
-flops each (estimate). The scan netlist gives the exact length and order of
-each.
+``scan_clk`` at the root of both clock trees. The channel's chains hold 4,787
+and 4,786 flops (run 011). Chain 16 holds 2,788 core flops, and chain 17
+holds 421 ring flops, a lockup latch and 2,368 core flops (run 021). The
+scan netlist gives the exact length and order of each.
+
+Note that ``scan_out[15:0]`` is still unknown after a reset in functional
+mode, until the first shift, because each channel's chains end on flops
+without a reset (run 011). The channel's stitch is to end each chain on a
+flop with a reset.
 
 To run the memory test, raise ``bist_start`` while every channel is idle.
-``bist_done`` rises about 1,700 ``clk`` cycles later, with ``bist_fail`` set
+``bist_done`` rises about 1,600 ``clk`` cycles later (1,590 on the cluster's
+first placed netlist, run 011), with ``bist_fail`` set
 if any of the 24 macros failed. The ``BIST`` register tells which. A start
 while a channel is busy waits until all are idle. The run leaves every
 descriptor queue empty.
@@ -185,16 +194,19 @@ What your side must hold
        order. Once the cluster has accepted an invalidation, answer every
        request from the updated tables, including requests that were
        outstanding when it was accepted. Send the next invalidation only
-       after ``iommu_inv_done``.
+       after ``iommu_inv_done``. Note that ``iommu_inv_done`` waits until
+       every channel has retired the lines it issued before the
+       invalidation, so a stalled scratchpad delays it.
    * - AXI memory
      - Return both beats of every line, in order. Lines of different IDs may
        return in any order and interleave. The cluster never deasserts
-       ``rready`` out of reset. For the stated rate, return each line within
-       480 cycles of accepting its request.
+       ``rready`` out of reset. For the stated rate, keep the round trips of
+       the lines and their spread within the bounds of *Interface*
+       (Throughput).
    * - Scratchpad
      - Take each tile as the exact sequence of beats that its descriptor
-       defines, and place data by counting beats. For the stated rate,
-       deassert ``ready`` for at most 8 cycles in any 32.
+       defines, and place data by counting beats. For the stated rate, keep
+       ``ready`` within the bound of *Interface* (Throughput).
    * - Resets
      - Hold each reset low for at least two cycles of its own clock, and
        reset the far sides of the AXI, IOMMU and scratchpad ports with
