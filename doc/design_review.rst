@@ -219,9 +219,10 @@ and low where an estimate or margin may not hold.
      - Medium
      - Only the 290 scratchpad pins stand east of the queue SRAM. The other
        270 stand above it, where M5 is free.
-     - Floorplan check of pin sides. Channel global routes of runs 004 and
-       008, with 2 and 3 edges over at the north edge beside the queue SRAM.
-       Detailed route not recorded yet.
+     - Floorplan check of pin sides. Channel global routes of runs 004, 008
+       and 014, with 2 to 3 edges over at the north edge beside the queue
+       SRAM, and the channel's detailed route of run 015, with no router
+       marker.
    * - S3
      - A top tree balanced to the channels' ``clk`` pins leaves every channel
        flop later than the top's flops by the channel's own insertion delay
@@ -232,8 +233,9 @@ and low where an estimate or margin may not hold.
        top's tree builder as the latency of each channel's ``clk`` pin, and
        the skew budget is split 40 ps in a channel, 40 ps in the top and 20
        ps for the levels across corners.
-     - Own flat-timing and skew script. Not written yet, and the top has no
-       clock tree yet.
+     - The routed channel's own clock spread, 25.1 ps at the slow corner
+       (run 015), within its 40 ps share. The flat-timing and skew script is
+       not written yet, and the top has no clock tree yet.
    * - S4
      - ``scan_clk`` reaches the ring clock mux in the west channel and the
        core clock mux at the middle of the strip over wires about 500 um

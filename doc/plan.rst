@@ -553,7 +553,8 @@ Core height       130.95 um        485 rows of 0.27 um, the fewest that hold the
 Core width        121.986 um       15,974 / 130.95 = 121.98 um, on the 0.054 um site
 Die               123.066 x        Core plus 0.54 um on each side in x and 2.16 um in y
                   135.27 um
-Utilization       54% at the start 59.6% after scan flops, taps and repair (run 008)
+Utilization       54% at the start 59.6% after scan flops, taps and repair (run 008), 62.5% after
+                                   port buffers, the clock tree, routing and repair (run 015)
 ================= ================ ====================================================================
 
 The die margin of 2.16 um in y is the least common multiple of the row height
