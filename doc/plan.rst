@@ -129,15 +129,15 @@ Translation and invalidation
 The micro-TLB is looked up in span order. A miss sends one request to the
 top, and a channel never has more than one outstanding. Responses reach every
 channel, and each takes only its own. An invalidation also reaches every
-channel, and each channel then:
+channel, and each channel then does the following:
 
-* removes every matching micro-TLB entry and the translations of all queued
-  spans, which are looked up again;
-* discards a lookup that the invalidation overlaps, and distrusts the answer
-  to a request that it overtook, so that a fault in that answer only sends
-  the span to be looked up again;
-* issues no line until it is done, and reports done once every line that it
-  had issued has left its scratchpad port.
+* It removes every matching micro-TLB entry and the translations of all
+  queued spans, which are looked up again.
+* It discards a lookup that the invalidation overlaps, and distrusts the
+  answer to a request that it overtook, so that a fault in that answer only
+  sends the span to be looked up again.
+* It issues no line until it is done, and reports done once every line that
+  it had issued has left its scratchpad port.
 
 The top gives ``iommu_inv_done`` when all eight are done. Note that an
 invalidation stops issue in every channel for up to one memory round trip,
