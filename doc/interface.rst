@@ -7,7 +7,7 @@ ring, translates their virtual addresses through an IOMMU, reads the lines
 from memory over two AXI4 read ports and writes each tile, in order, to the
 scratchpad of one of eight compute tiles. This page gives every port and
 register of both levels, fully enough to write a testbench from. The
-architecture and its derivations are in the plan (doc/plan.rst).
+architecture and its derivations are in the Plan.
 
 Every number here is binding. Addresses are byte addresses. A field written
 ``[a:b]`` holds bits a down to b.
@@ -176,7 +176,8 @@ order across channels. The IOMMU must answer every request that it accepts,
 because the requesting channel waits for the answer. An invalidation removes every micro-TLB entry whose page
 holds the named 4 KB page (a 2 MB entry is removed if ``vpn[35:9]`` matches).
 ``iommu_inv_done`` is given once every channel has removed its entries and
-every line that was issued before the invalidation was accepted has landed.
+every line that was issued before the invalidation was accepted has left on
+its scratchpad port, so a stalled scratchpad delays it.
 No line issued after it uses an old translation. ``iommu_inv_ready`` is 0 from
 acceptance until ``iommu_inv_done``, so at most one invalidation is in
 progress. A response and an invalidation that the cluster accepts in the same
@@ -329,7 +330,8 @@ span crosses a page of either size. Every line of a span is translated by the
 span's page.
 
 After a read error, the rest of the tile is still sent beat by beat, and no
-line of it that was not yet issued is read. The first line in tile order that
+line of it that was not yet issued is read. Such lines still take line tags
+in order, so the tags of the next descriptor's lines on ``arid`` skip them. The first line in tile order that
 returned an error, and every line after it in the tile, is sent with all
 strobes 0 on both beats, whichever beat carried the error and in whatever
 order the lines returned. Lines before it are written normally. The tile
@@ -350,12 +352,14 @@ Translation faults
 On a fault, the channel stops translating and issuing at the faulting span.
 Lines already issued land and retire, spans behind the fault stay queued in
 order, and the cursor stops once the span queue is full. ``STATUS[9]`` rises
-when the fault event has entered the top's queue and stays 1 until software
-writes ``RESUME``, and the channel then translates the faulting span again and
-goes on in order. A ``RESUME`` while ``STATUS[9]`` is 0 has no effect. If a line
-of the tile returned a read error before the fault, the channel still waits for
-``RESUME`` and then sends the rest of the tile without fetching it. A span faults again if its page is still not
-mapped. Nothing fetched before a fault is fetched twice.
+when the channel has the fault event ready to post, and stays 1 until software
+writes ``RESUME``. The channel then translates the faulting span again and goes
+on in order. A ``RESUME`` while ``STATUS[9]`` is 0 has no effect. A span faults
+again if its page is still not mapped. A read error that has landed before the
+fault answer arrives takes precedence: the answer is ignored and the rest of
+the tile is sent without fetching. A read error that lands after a fault was
+posted still leaves the channel waiting for ``RESUME``, after which the rest of
+the tile is sent without fetching. Nothing fetched before a fault is fetched twice.
 
 Throughput
 ----------
@@ -416,12 +420,12 @@ Port                   Dir   Description
 ``inv_valid``          in    Broadcast invalidation, one cycle
 ``inv_vpn[35:0]``      in    Page to invalidate
 ``inv_all``            in    Invalidate every entry
-``inv_done``           out   Entries removed and every line issued before ``inv_valid`` landed
+``inv_done``           out   Entries removed and every line issued before ``inv_valid`` retired
 ``reg_req_valid``      in    Register access for this channel, one cycle (north edge)
 ``reg_req_write``      in    1 write, 0 read
 ``reg_req_addr[11:2]`` in    Register offset
 ``reg_req_wdata[31:0]`` in   Write data
-``reg_rsp_valid``      out   Response, one cycle, at most 4 cycles after the request
+``reg_rsp_valid``      out   Response, one cycle, 2 cycles after the request
 ``reg_rsp_err``        out   Error response
 ``reg_rsp_rdata[31:0]`` out  Read data
 ``ev_valid``           out   Event valid (north edge)
@@ -437,6 +441,6 @@ Port                   Dir   Description
 
 ``inv_done`` is a level: 1 when no invalidation is pending in the channel. It
 falls in the cycle after ``inv_valid`` and rises again once the channel's
-entries are removed and its in-flight count has reached zero. The channel
+entries are removed and every line that it had issued has retired. The channel
 issues no line while it is low. ``bist_done`` is a level that falls when
 ``bist_run`` rises and rises when the channel's march has ended.
