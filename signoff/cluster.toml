@@ -1,9 +1,13 @@
 include = "signoff/cluster.limits.toml"
 design = "designs/cluster.json"
 
+# The final layout. An earlier stage's DEF can stand in with -D layout=PATH.
+[vars]
+layout = "build/cluster/final/final.def"
+
 [files]
-synth = "build/cluster/synth/tdma_cluster.v"
-def = "build/cluster/final/final.def"
+synth = "build/cluster/synth/netlist.v"
+def = "$layout"
 gds = "build/cluster/final/final.gds"
 
 # Modes
@@ -68,14 +72,20 @@ what = "latch"
 names = ["scan_lockup_17"]
 reason = "holds the last ring-domain flop of chain 17 through the high phase of its clock, because scan_clk reaches the two clock muxes over separate wires"
 
+# Constants of the AXI4 read ports
+[[allow]]
+what = "constant_output"
+names = ["axi*_araddr[0]", "axi*_araddr[1]", "axi*_araddr[2]", "axi*_araddr[3]", "axi*_araddr[4]", "axi*_araddr[5]",
+         "axi*_arlen", "axi*_arsize", "axi*_arburst"]
+reason = "the interface fixes them: line addresses have their low six bits 0, and every request is two beats of 32 bytes, INCR"
+
 # Crossings
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-to = ["axi0_arvalid", "axi0_rready", "axi1_arvalid", "axi1_rready", "iommu_req_valid", "iommu_rsp_ready",
-      "iommu_inv_ready", "iommu_inv_done", "sp*_valid"]
+to = ["u_axi*", "u_translation*", "sp_open*", "sp_wait*", "u_chan*.sp_ready"]
 modes = ["func"]
-reason = "the raw core reset forces every core-domain valid and ready low at the port gates, so that none stays high into the far side's reset, which takes the same pin"
+reason = "the raw core reset forces every core-domain valid and ready low at the port gates the moment it falls, so that none stays high into the far side's reset; registers that take the gated handshakes are cleared by the synchronized reset two to three cycles later, and on release that reset holds them for two cycles after the pin"
 
 [[crossing]]
 scheme = "reset"
@@ -84,15 +94,9 @@ modes = ["func"]
 reason = "outside pins, each synchronized in its own domain by u_core_reset and u_ring_reset"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "test_mode takes both resets past their synchronizers, and the tester drives them on scan_clk"
-
-[[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_head*u_req_fifo*wr_gray*", "u_ring_head*u_rsp_fifo*wr_gray*"]
-reason = "Gray write pointers of the ring head's FIFOs, of which one bit changes a write"
+from = ["u_ring_head*u_req_fifo*wr_gray*", "u_ring_head*u_rsp_fifo*wr_gray*", "u_ring_head*u_req_fifo*rd_gray*"]
+reason = "Gray pointers of the ring head's FIFOs, of which one bit changes a step"
 
 [[crossing]]
 scheme = "qualified"
@@ -113,6 +117,16 @@ reason = "outside pin, whose rising edge is taken after u_test.u_start_sync"
 scheme = "static"
 from = ["node_id"]
 reason = "the cluster's ring address, tied on the die"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+reason = "scan inputs carry data only in shift mode, which times them on scan_clk; functional mode cuts them"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_clk"]
+reason = "test_mode holds scan_clk out of both clock muxes in functional mode"
 
 # Power at the sustained workload, fed at the bumps. Each feed point lies
 # on the bump's own rail's M9 strap inside its 20 um pad, as written by

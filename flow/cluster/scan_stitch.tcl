@@ -99,9 +99,30 @@ proc link {start flops} {
     return $previous
 }
 
-# Take scan_out off the tie cell that the RTL gives it, and drive it from
+# Remove a net that nothing reads any more, with the buffers and tie
+# cells that drove it
+proc prune {net} {
+    if {[llength [$net getBTerms]]} return
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} return
+    }
+    set inputs {}
+    foreach iterm [$net getITerms] {
+        set driver [$iterm getInst]
+        if {![regexp {^(TIE|BUF|INV|HB)} [[$driver getMaster] getName]]} return
+        foreach pin [$driver getITerms] {
+            if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} { lappend inputs [$pin getNet] }
+        }
+        odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $net
+    foreach input $inputs { prune $input }
+}
+
+# Take scan_out off the constant that the RTL gives it, and drive it from
 # the chain's last net through a buffer, so that the last flop's
-# functional net keeps its own load
+# functional net keeps its own load. The old net goes, because a net of
+# the port's name beside the port gives the written netlist two drivers.
 proc finish_chain {chain last near} {
     set block [ord::get_db_block]
     set port [$block findBTerm "scan_out\[$chain\]"]
@@ -109,13 +130,7 @@ proc finish_chain {chain last near} {
     set old_out [$port getNet]
     if {$old_out ne "NULL"} {
         $port disconnect
-        if {![llength [$old_out getBTerms]]} {
-            foreach iterm [$old_out getITerms] {
-                set driver [$iterm getInst]
-                if {[string match TIE* [[$driver getMaster] getName]]} { odb::dbInst_destroy $driver }
-            }
-            if {![llength [$old_out getITerms]]} { odb::dbNet_destroy $old_out }
-        }
+        prune $old_out
     }
     set out_net [odb::dbNet_create $block "scan_out_net_$chain"]
     $port connect $out_net
