@@ -33,3 +33,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,result
 014-grt-adjustments,channel,global route at M5 0.20 and M6 0.15,0.000,0.000,0.008,3,,core 15974 at 62.2%,kept
 015-route-eco,channel,detailed route,0.000,0.000,0.002,,0,core 15974 at 62.2%,pass
 015-route-eco,channel,repair on the routed wires and final checks,0.000,0.000,0.007,,0,core 15974 at 62.5%,pass: 25.1 ps skew
+022-cluster-crossings,cluster,crossings and structure on the placed DEF,0.009,0.000,-0.009,,,strip 174006 (1092.5 x 159.3),fail: 1 crossing in the RTL
