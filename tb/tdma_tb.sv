@@ -1174,7 +1174,12 @@ module tdma_tb;
   endtask
 
   task automatic check_quiet_after_reset();
+    int requests;
+    requests = u_iommu.requests;
     wait_cycles(200);
+    if (u_iommu.requests != requests) begin
+      fail("translation requested after the core reset with nothing queued");
+    end
     for (int c = 0; c < CHANNELS; c++) begin
       if (ar_cycles[c].size() != 0) begin
         fail($sformatf("channel %0d requested a line after the core reset with nothing queued", c));
