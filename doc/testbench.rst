@@ -113,7 +113,8 @@ faults         256-byte rows at an 8 KB stride with row 10's page unmapped and r
                with traffic in flight (one channel translating a new 4 KB page every
                line), and the new data must arrive. One response from the old table is
                held back and sent in the same cycle as the invalidation of its page, and
-               the line must still come from the new page.
+               the lines, and those of a later tile on that page, must come from the new
+               page.
 read_error     SLVERR on beat 1 of line 20 of 160, beat 0 of line 5 of 120, both beats
                of the last line and beat 0 of the first line, each followed by a good
                tile. No line of a failed tile may be requested more than 24 cycles after
@@ -132,12 +133,14 @@ ring_reset     A 40-cycle ring reset with accesses in flight while DMA goes on, 
                oldest event is read between the two pops of each pair, and exactly one
                event must have gone.
 registers      ID, DESC0 to DESC7 on every channel, STATUS, LINES, FAULT_VA, errors on
-               unmapped addresses and on writes to read-only registers, a fifth outstanding
+               unmapped addresses (among them every address one offset bit away from a
+               register) and on writes to read-only registers, a fifth outstanding
                request dropped, 64 descriptors queued behind a fault with the 65th refused,
                the event queue filled to 16 with the channel held back, then drained.
 bist           BIST started while a channel is busy, the tile completing first, pushes
-               refused while it runs, ``bist_done`` with ``bist_fail`` 0, empty queues and
-               indices from 0, then two tiles.
+               refused while it runs, ``bist_done`` with ``bist_fail`` 0 between 1,200 and
+               2,500 cycles after the channels went idle, empty queues and indices from 0,
+               two tiles, and a core reset that clears ``bist_done``.
 ============== ============================================================================
 
 Figures
@@ -196,17 +199,17 @@ workload       13,209       1.62      pass, ``port0_beat_pct`` 100.00 and
 single         4,384        0.50      pass, ``issue_cycles_per_line`` 4.000
 pairs          4,236        0.48      pass, 4.000 on each of the four channels
 short_rows     4,375        0.53      pass, 4.000 on both channels
-faults         11,994       1.50      pass
+faults         12,453       1.55      pass
 read_error     1,792        0.20      pass
 backpressure   7,156        0.80      pass, 4.000 with ready low 8 cycles in 80, and 127
                                       lines in flight or staged at most
 core_reset     7,318        0.83      pass
 ring_reset     4,614        0.53      pass
-registers      15,352       1.74      pass
-bist           4,249        0.47      pass
+registers      17,021       1.95      pass
+bist           4,249        0.47      pass, ``bist_done`` 1,607 cycles after idle
 ============== ============ ========= ===================================================
 
-The eleven runs take about 9.2 seconds together. Seeds 2 to 6 pass as well,
+The eleven runs take about 9.7 seconds together. Seeds 2 to 6 pass as well,
 and so do random start states of the RTL's registers once the RTL's own
 assertions are switched off (one of them judges the register bus before
 reset). Line coverage of the RTL over all runs leaves out only an unreachable

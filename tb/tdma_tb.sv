@@ -998,6 +998,10 @@ module tdma_tb;
     if (u_iommu.stale_sent != 1) begin
       fail("faults: the old response did not go out with the invalidation");
     end
+
+    // Read the page again, in case the old entry was left in the micro-TLB
+    push_tile(make_tile(1, va + 48'h400, 1024, 1, 0));
+    wait_all();
     note("faults: old response and invalidation taken in one cycle");
 
     // Remap both again and invalidate everything
@@ -1378,6 +1382,46 @@ module tdma_tb;
     wait_all();
   endtask
 
+  // Read every address one offset bit away from a register, which must be unmapped
+  task automatic read_aliases();
+    logic [11:0] channel_offsets [$] = '{12'h000, 12'h004, 12'h008, 12'h00C, 12'h010, 12'h014, 12'h018,
+                                         12'h01C, 12'h020, 12'h024, 12'h028, 12'h02C, 12'h030, 12'h034};
+    logic [11:0] top_offsets [$] = '{12'h000, 12'h004, 12'h008, 12'h00C, 12'h010, 12'h014};
+    logic [15:0] addresses [$];
+    int ids [$];
+    bit error;
+    bit was_lost;
+    logic [31:0] data;
+    logic [11:0] offset;
+
+    foreach (channel_offsets[i]) begin
+      for (int b = 2; b < 12; b++) begin
+        offset = channel_offsets[i] ^ 12'(1 << b);
+        if (!(offset inside {channel_offsets})) begin
+          addresses.push_back(channel_reg(5, offset));
+        end
+      end
+    end
+    foreach (top_offsets[i]) begin
+      for (int b = 2; b < 12; b++) begin
+        offset = top_offsets[i] ^ 12'(1 << b);
+        if (!(offset inside {top_offsets})) begin
+          addresses.push_back(16'h8000 | 16'(offset));
+        end
+      end
+    end
+    foreach (addresses[i]) begin
+      ids.push_back(u_ring.post(0, addresses[i], '0));
+    end
+    foreach (ids[i]) begin
+      u_ring.wait_result(ids[i], error, data, was_lost);
+      if (!error) begin
+        fail($sformatf("read of unmapped address %h answered without an error (data %h)", addresses[i], data));
+      end
+    end
+    note($sformatf("registers: %0d unmapped addresses next to registers refused", addresses.size()));
+  endtask
+
   // Every register, a full descriptor queue and a full event queue
   task automatic test_registers();
     int ids [$];
@@ -1438,6 +1482,7 @@ module tdma_tb;
     expect_read(REG_ID, ID_VALUE);
     expect_read(REG_BIST, 32'h0);
     expect_read(16'h5024, 32'h0000_0400, 32'h003F_077F);
+    read_aliases();
 
     // A fifth request while four are unanswered is dropped and not executed
     u_ring.max_outstanding = 5;
@@ -1541,7 +1586,12 @@ module tdma_tb;
       wait_cycles(1);
       waited++;
     end
-    note($sformatf("bist: done %b fail %b", bist_done, bist_fail));
+    note($sformatf("bist: done %b fail %b, %0d cycles after the last tile ended", bist_done, bist_fail,
+                   cycle - last_tile_cycle[4]));
+    if (cycle - last_tile_cycle[4] < 1200 || cycle - last_tile_cycle[4] > 2500) begin
+      fail($sformatf("bist: run ended %0d cycles after the channels went idle, expected about 1,700",
+                     cycle - last_tile_cycle[4]));
+    end
     if (bist_done !== 1'b1 || bist_fail !== 1'b0) begin
       fail($sformatf("bist: bist_done %b bist_fail %b", bist_done, bist_fail));
     end

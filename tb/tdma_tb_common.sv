@@ -239,6 +239,7 @@ package tdma_tb_common;
   int unsigned tiles_pushed [CHANNELS];
   int unsigned tiles_done [CHANNELS];
   int unsigned lines_done [CHANNELS];
+  longint last_tile_cycle [CHANNELS];
   int unsigned next_index [CHANNELS];
   int unsigned event_sequence = 0;
 

@@ -91,6 +91,7 @@ module tdma_tb_scratchpad
         lines_done[channel] += tile_lines(tile);
       end
       tiles_done[channel]++;
+      last_tile_cycle[channel] = cycle;
       void'(beat_tiles[channel].pop_front());
       line = 0;
       beat = 0;
