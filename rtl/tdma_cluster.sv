@@ -111,6 +111,8 @@ module tdma_cluster (
   logic                ring_root_clk;
   logic                core_rst_n;
   logic                ring_reset_n;
+  logic                west_rst_n;
+  logic [1:0]          axi_rst_n;
   logic [7:0]          chan_rst_n;
   logic [7:0]          sp_open;
   logic [7:0]          sp_wait;
@@ -214,14 +216,27 @@ module tdma_cluster (
     .rst_n     (ring_reset_n)
   );
 
-  // Channels
+  // Core reset copies, one for each region of the strip
+  // Every copy is one register behind the synchronizer, so the top and the channels
+  // leave reset on the same edge. The stages along the north channel take the copy of
+  // the channel they sit beside.
+  always_ff @(posedge core_clk) begin
+    west_rst_n <= core_rst_n;
+  end
+
+  for (genvar p = 0; p < 2; p++) begin : g_axi_reset
+    always_ff @(posedge core_clk) begin
+      axi_rst_n[p] <= core_rst_n;
+    end
+  end
+
   for (genvar c = 0; c < 8; c++) begin : g_chan
     always_ff @(posedge core_clk) begin
       chan_rst_n[c] <= core_rst_n;
     end
   end
 
-
+  // Channels
   tdma_channel u_chan0 (
     .clk           (core_clk),
     .rst_n         (chan_rst_n[0]),
@@ -700,8 +715,9 @@ module tdma_cluster (
   // AXI read ports
   tdma_top_axi_port u_axi0 (
     .clk           (core_clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (axi_rst_n[0]),
     .rst_n_pin     (rst_n),
+    .stage_rst_n   (chan_rst_n[3:0]),
     .chan_ar_valid (chan_ar_valid[3:0]),
     .chan_ar_ready (chan_ar_ready[3:0]),
     .chan_ar_addr  (chan_ar_addr[3:0]),
@@ -728,8 +744,9 @@ module tdma_cluster (
 
   tdma_top_axi_port u_axi1 (
     .clk           (core_clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (axi_rst_n[1]),
     .rst_n_pin     (rst_n),
+    .stage_rst_n   (chan_rst_n[7:4]),
     .chan_ar_valid (chan_ar_valid[7:4]),
     .chan_ar_ready (chan_ar_ready[7:4]),
     .chan_ar_addr  (chan_ar_addr[7:4]),
@@ -757,8 +774,9 @@ module tdma_cluster (
   // Translation arbiter
   tdma_top_tr_arbiter u_translation (
     .clk             (core_clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (west_rst_n),
     .rst_n_pin       (rst_n),
+    .stage_rst_n     (chan_rst_n),
     .chan_req_valid  (chan_tr_req_valid),
     .chan_req_ready  (chan_tr_req_ready),
     .chan_req_vpn    (chan_tr_req_vpn),
@@ -790,22 +808,23 @@ module tdma_cluster (
 
   // Fault and completion queue
   tdma_top_event_queue u_events (
-    .clk        (core_clk),
-    .rst_n      (core_rst_n),
-    .test_mode  (test_mode),
-    .ev_valid   (chan_ev_valid),
-    .ev_ready   (chan_ev_ready),
-    .ev_kind    (chan_ev_kind),
-    .ev_desc    (chan_ev_desc),
-    .ev_va      (chan_ev_va),
-    .head_valid (event_valid),
-    .head_seq   (event_seq),
-    .head_kind  (event_kind),
-    .head_chan  (event_chan),
-    .head_desc  (event_desc),
-    .head_va    (event_va),
-    .pop_valid  (event_pop),
-    .pop_seq    (event_pop_seq)
+    .clk         (core_clk),
+    .rst_n       (west_rst_n),
+    .stage_rst_n (chan_rst_n),
+    .test_mode   (test_mode),
+    .ev_valid    (chan_ev_valid),
+    .ev_ready    (chan_ev_ready),
+    .ev_kind     (chan_ev_kind),
+    .ev_desc     (chan_ev_desc),
+    .ev_va       (chan_ev_va),
+    .head_valid  (event_valid),
+    .head_seq    (event_seq),
+    .head_kind   (event_kind),
+    .head_chan   (event_chan),
+    .head_desc   (event_desc),
+    .head_va     (event_va),
+    .pop_valid   (event_pop),
+    .pop_seq     (event_pop_seq)
   );
 
   // Ring head
@@ -818,7 +837,7 @@ module tdma_cluster (
     .ring_out_valid (ring_out_valid),
     .ring_out_data  (ring_out_data),
     .clk            (core_clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (west_rst_n),
     .core_run       (core_run),
     .bus_busy       (bus_busy),
     .req_valid      (bus_req_valid),
@@ -831,7 +850,8 @@ module tdma_cluster (
   // Register bus
   tdma_top_reg_bus u_reg_bus (
     .clk            (core_clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (west_rst_n),
+    .stage_rst_n    (chan_rst_n),
     .core_run       (core_run),
     .req_valid      (bus_req_valid),
     .req_data       (bus_req_data),
@@ -864,7 +884,8 @@ module tdma_cluster (
   // Memory BIST
   tdma_top_test_ctrl u_test (
     .clk            (core_clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (west_rst_n),
+    .stage_rst_n    (chan_rst_n),
     .bist_start     (bist_start),
     .bist_done      (bist_done),
     .bist_fail      (bist_fail),

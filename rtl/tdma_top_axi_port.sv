@@ -5,6 +5,7 @@ module tdma_top_axi_port
   input  logic               clk,
   input  logic               rst_n,
   input  logic               rst_n_pin,
+  input  logic [3:0]         stage_rst_n,
 
   // Channel requests, index 0 the west channel
   input  logic [3:0]         chan_ar_valid,
@@ -55,6 +56,7 @@ module tdma_top_axi_port
   logic                  port_valid;
   logic [REQ_W-1:0]      port_data;
   logic                  port_ready;
+  logic                  port_wait;
   logic                  port_open;
   logic                  beat_accept;
 
@@ -67,7 +69,7 @@ module tdma_top_axi_port
   /* verilator lint_off PINCONNECTEMPTY */
   tdma_top_req_stage #(.WIDTH(REQ_W)) u_stage0 (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (stage_rst_n[0]),
     .up_valid    (1'b0),
     .up_ready    (),
     .up_data     ('0),
@@ -82,7 +84,7 @@ module tdma_top_axi_port
 
   tdma_top_req_stage #(.WIDTH(REQ_W)) u_stage1 (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (stage_rst_n[1]),
     .up_valid    (west_up_valid),
     .up_ready    (west_up_ready),
     .up_data     (west_up_data),
@@ -98,7 +100,7 @@ module tdma_top_axi_port
   /* verilator lint_off PINCONNECTEMPTY */
   tdma_top_req_stage #(.WIDTH(REQ_W)) u_stage3 (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (stage_rst_n[3]),
     .up_valid    (1'b0),
     .up_ready    (),
     .up_data     ('0),
@@ -113,7 +115,7 @@ module tdma_top_axi_port
 
   tdma_top_req_stage #(.WIDTH(REQ_W)) u_stage2 (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (stage_rst_n[2]),
     .up_valid    (east_up_valid),
     .up_ready    (east_up_ready),
     .up_data     (east_up_data),
@@ -141,14 +143,18 @@ module tdma_top_axi_port
   );
 
   // Open the port once the internal reset has ended
-  // port_open also falls at the pin, because the port stage is cleared only some
-  // cycles later and a short pulse can end before that.
+  // port_wait keeps it shut from the pin until the reset has reached this unit,
+  // because a two-cycle pulse ends before the synchronizer and the reset copy pass it on.
   always_ff @(posedge clk) begin
-    if (!rst_n || !rst_n_pin) begin
-      port_open <= 1'b0;
-    end else begin
-      port_open <= 1'b1;
+    if (!rst_n_pin) begin
+      port_wait <= 1'b1;
+    end else if (!rst_n) begin
+      port_wait <= 1'b0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    port_open <= rst_n_pin && rst_n && !port_wait;
   end
 
   // Drive the address channel from the port stage's flops

@@ -2,6 +2,7 @@
 module tdma_top_event_queue (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic [7:0]        stage_rst_n,
   input  logic              test_mode,
 
   // Channel events
@@ -9,7 +10,9 @@ module tdma_top_event_queue (
   output logic [7:0]        ev_ready,
   input  logic [7:0][1:0]   ev_kind,
   input  logic [7:0][5:0]   ev_desc,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0][47:0]  ev_va,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Oldest event and pop
   output logic              head_valid,
@@ -22,7 +25,8 @@ module tdma_top_event_queue (
   input  logic [7:0]        pop_seq
 );
 
-  localparam int ENTRY_W = 59;
+  // Kind, channel, descriptor and VA[47:6], since an event VA has bits [5:0] at 0
+  localparam int ENTRY_W = 53;
 
   // Grant pipeline eastward
   logic                  decide;
@@ -57,13 +61,15 @@ module tdma_top_event_queue (
 
   // Offer a grant at channel c's stage, one register per channel
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      grant_valid <= '0;
-      ev_ready <= '0;
-    end else begin
-      grant_valid <= {grant_valid[6:0], decide};
-      ev_ready[0] <= decide && decide_chan == 3'd0;
-      for (int c = 1; c < 8; c++) begin
+    for (int c = 0; c < 8; c++) begin
+      if (!stage_rst_n[c]) begin
+        grant_valid[c] <= 1'b0;
+        ev_ready[c] <= 1'b0;
+      end else if (c == 0) begin
+        grant_valid[c] <= decide;
+        ev_ready[c] <= decide && decide_chan == 3'd0;
+      end else begin
+        grant_valid[c] <= grant_valid[c-1];
         ev_ready[c] <= grant_valid[c-1] && grant_chan[c-1] == 3'(c);
       end
     end
@@ -83,7 +89,7 @@ module tdma_top_event_queue (
 
   for (genvar c = 0; c < 8; c++) begin : g_word
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!stage_rst_n[c]) begin
         word_return[c] <= 1'b0;
         word_present[c] <= 1'b0;
       end else begin
@@ -93,7 +99,7 @@ module tdma_top_event_queue (
     end
 
     always_ff @(posedge clk) begin
-      word_data[c] <= ev_ready[c] ? {ev_kind[c], 3'(c), ev_desc[c], ev_va[c]} : word_data[c+1];
+      word_data[c] <= ev_ready[c] ? {ev_kind[c], 3'(c), ev_desc[c], ev_va[c][47:6]} : word_data[c+1];
     end
   end
 
@@ -101,7 +107,7 @@ module tdma_top_event_queue (
   always_ff @(posedge clk) begin
     for (int c = 0; c < 8; c++) begin
       for (int k = c; k < 8; k++) begin
-        if (!rst_n) begin
+        if (!stage_rst_n[c]) begin
           pending[c][k] <= 1'b0;
         end else if (k == c) begin
           pending[c][k] <= ev_valid[c] && !ev_ready[c];
@@ -136,7 +142,7 @@ module tdma_top_event_queue (
   end
 
   assign arrive = word_return[0];
-  assign arrive_chan = word_data[0][56:54];
+  assign arrive_chan = word_data[0][50:48];
   assign write = arrive && word_present[0];
   assign pop = pop_valid && head_valid && pop_seq == head_seq;
 
@@ -207,7 +213,8 @@ module tdma_top_event_queue (
 
   // Show the oldest event
   assign head_valid = count != 5'd0;
-  assign {head_kind, head_chan, head_desc, head_va} = entry[head];
+  assign {head_kind, head_chan, head_desc, head_va[47:6]} = entry[head];
+  assign head_va[5:0] = '0;
 
   // Queue bounds
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) write |-> count < 5'd16)

@@ -4,6 +4,7 @@ module tdma_top_reg_bus
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic [7:0]        stage_rst_n,
 
   // Ring head FIFOs
   input  logic              core_run,
@@ -41,6 +42,12 @@ module tdma_top_reg_bus
 
   localparam logic [31:0] ID_VALUE = 32'h7D4A_0100;
 
+  // Channel accesses cross the north channel in two beats each way. The request's
+  // first beat is {target, write, offset, wdata[8:0]} and its second wdata[31:9].
+  // The response's first beat is {error, rdata[15:0]} and its second rdata[31:16].
+  localparam int REQ_BEAT_W = 23;
+  localparam int RSP_BEAT_W = 17;
+
   logic        req_write;
   logic [3:0]  req_target;
   logic [REG_ADDR_W-7:0] req_offset;
@@ -50,11 +57,17 @@ module tdma_top_reg_bus
   logic        issue;
   logic        waiting;
   logic        waiting_write;
-  logic [7:0]  stage_valid;
-  logic [7:0][2:0] stage_target;
-  logic [8:0]  rsp_chain_valid;
-  logic [8:0]  rsp_chain_err;
-  logic [8:0][31:0] rsp_chain_rdata;
+  logic        req_second;
+  logic [REQ_BEAT_W-1:0] req_high;
+  logic [7:0]  out_valid;
+  logic [7:0][REQ_BEAT_W-1:0] out_beat;
+  logic [7:0][REQ_BEAT_W-1:0] out_first;
+  logic [8:0]  back_valid;
+  logic [8:0][RSP_BEAT_W-1:0] back_beat;
+  logic [7:0]  back_second;
+  logic [7:0][15:0] back_high;
+  logic        rsp_second;
+  logic [RSP_BEAT_W-1:0] rsp_first;
   logic        top_err;
   logic [31:0] top_rdata;
 
@@ -73,7 +86,7 @@ module tdma_top_reg_bus
       waiting <= 1'b0;
     end else if (issue && to_channel) begin
       waiting <= 1'b1;
-    end else if (rsp_chain_valid[0]) begin
+    end else if (rsp_second) begin
       waiting <= 1'b0;
     end
   end
@@ -86,44 +99,116 @@ module tdma_top_reg_bus
 
   assign bus_busy = waiting || rsp_push;
 
-  // Request pipeline eastward along the channels
+  // Send the second beat in the cycle after the first
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stage_valid <= '0;
-      chan_req_valid <= '0;
+      req_second <= 1'b0;
     end else begin
-      stage_valid <= {stage_valid[6:0], issue && to_channel};
-      chan_req_valid[0] <= issue && to_channel && req_target[2:0] == 3'd0;
-      for (int c = 1; c < 8; c++) begin
-        chan_req_valid[c] <= stage_valid[c-1] && stage_target[c-1] == 3'(c);
+      req_second <= issue && to_channel;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      req_high <= req_wdata[31:9];
+    end
+  end
+
+  // Request pipeline eastward, one register at each channel
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 8; c++) begin
+      if (!stage_rst_n[c]) begin
+        out_valid[c] <= 1'b0;
+      end else if (c == 0) begin
+        out_valid[c] <= issue && to_channel;
+      end else begin
+        out_valid[c] <= out_valid[c-1];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    stage_target <= {stage_target[6:0], req_target[2:0]};
-    chan_req_write <= {chan_req_write[6:0], req_write};
-    chan_req_addr <= {chan_req_addr[6:0], req_offset};
-    chan_req_wdata <= {chan_req_wdata[6:0], req_wdata};
+    if (req_second) begin
+      out_beat[0] <= req_high;
+    end else begin
+      out_beat[0] <= {req_target[2:0], req_write, req_offset, req_wdata[8:0]};
+    end
+    for (int c = 1; c < 8; c++) begin
+      out_beat[c] <= out_beat[c-1];
+    end
+  end
+
+  // Assemble the access at the addressed channel
+  // A stage keeps every first beat that passes, and the second beat is then in its
+  // pipeline register, so the channel's pins come straight from flops.
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 8; c++) begin
+      if (!stage_rst_n[c]) begin
+        chan_req_valid[c] <= 1'b0;
+      end else begin
+        chan_req_valid[c] <= out_valid[c] && out_beat[c][22:20] == 3'(c);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 8; c++) begin
+      if (out_valid[c]) begin
+        out_first[c] <= out_beat[c];
+      end
+    end
+  end
+
+  for (genvar c = 0; c < 8; c++) begin : g_req
+    assign chan_req_write[c] = out_first[c][19];
+    assign chan_req_addr[c] = out_first[c][18:9];
+    assign chan_req_wdata[c] = {out_beat[c], out_first[c][8:0]};
   end
 
   // Response pipeline westward, where only the addressed channel answers
-  assign rsp_chain_valid[8] = 1'b0;
-  assign rsp_chain_err[8] = 1'b0;
-  assign rsp_chain_rdata[8] = '0;
+  assign back_valid[8] = 1'b0;
+  assign back_beat[8] = '0;
 
   for (genvar c = 0; c < 8; c++) begin : g_rsp
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        rsp_chain_valid[c] <= 1'b0;
+      if (!stage_rst_n[c]) begin
+        back_valid[c] <= 1'b0;
+        back_second[c] <= 1'b0;
       end else begin
-        rsp_chain_valid[c] <= chan_rsp_valid[c] || rsp_chain_valid[c+1];
+        back_valid[c] <= chan_rsp_valid[c] || back_valid[c+1];
+        back_second[c] <= chan_rsp_valid[c];
       end
     end
 
     always_ff @(posedge clk) begin
-      rsp_chain_err[c] <= chan_rsp_valid[c] ? chan_rsp_err[c] : rsp_chain_err[c+1];
-      rsp_chain_rdata[c] <= chan_rsp_valid[c] ? chan_rsp_rdata[c] : rsp_chain_rdata[c+1];
+      if (chan_rsp_valid[c]) begin
+        back_high[c] <= chan_rsp_rdata[c][31:16];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (chan_rsp_valid[c]) begin
+        back_beat[c] <= {chan_rsp_err[c], chan_rsp_rdata[c][15:0]};
+      end else if (back_second[c]) begin
+        back_beat[c] <= {1'b0, back_high[c]};
+      end else begin
+        back_beat[c] <= back_beat[c+1];
+      end
+    end
+  end
+
+  // Join the two beats of a channel's answer
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsp_second <= 1'b0;
+    end else begin
+      rsp_second <= back_valid[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (back_valid[0]) begin
+      rsp_first <= back_beat[0];
     end
   end
 
@@ -175,13 +260,13 @@ module tdma_top_reg_bus
     if (!rst_n) begin
       rsp_push <= 1'b0;
     end else begin
-      rsp_push <= (issue && !to_channel) || rsp_chain_valid[0];
+      rsp_push <= (issue && !to_channel) || rsp_second;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rsp_chain_valid[0]) begin
-      rsp_data <= {rsp_chain_err[0], rsp_chain_err[0] || waiting_write ? 32'd0 : rsp_chain_rdata[0]};
+    if (rsp_second) begin
+      rsp_data <= {rsp_first[16], rsp_first[16] || waiting_write ? 32'd0 : {back_beat[0][15:0], rsp_first[15:0]}};
     end else if (to_top) begin
       rsp_data <= {top_err, top_err || req_write ? 32'd0 : top_rdata};
     end else begin

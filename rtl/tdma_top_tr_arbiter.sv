@@ -3,6 +3,7 @@ module tdma_top_tr_arbiter (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              rst_n_pin,
+  input  logic [7:0]        stage_rst_n,
 
   // Channel requests
   input  logic [7:0]        chan_req_valid,
@@ -40,7 +41,10 @@ module tdma_top_tr_arbiter (
 
   localparam int REQ_W = 39;
 
-  // Cycles from acceptance until the inv_done chain shows every channel's fall:
+  // Broadcast word: channel, page, huge and a flag (fault or all)
+  localparam int WORD_W = 41;
+
+  // Cycles from sending until the inv_done chain shows every channel's fall:
   // broadcast to channel 7 (8), its fall (1), and the chain back west (8), plus one.
   localparam logic [4:0] INV_SETTLE = 5'd18;
 
@@ -50,9 +54,21 @@ module tdma_top_tr_arbiter (
   /* verilator lint_on UNUSEDSIGNAL */
   logic [8:0][REQ_W-1:0]  chain_data;
   logic                   req_valid_q;
+  logic                   port_wait;
   logic                   ports_up;
   logic                   rsp_accept;
   logic                   inv_accept;
+  logic [WORD_W-1:0]      rsp_word;
+  logic [WORD_W-1:0]      inv_word;
+  logic                   skid_valid;
+  logic                   skid_rsp;
+  logic [WORD_W-1:0]      skid_word;
+  logic                   send_rsp;
+  logic                   send_inv;
+  logic [WORD_W-1:0]      send_word;
+  logic [7:0]             word_rsp;
+  logic [7:0]             word_inv;
+  logic [7:0][WORD_W-1:0] word_data;
   logic [7:0]             done_chain;
   logic                   inv_busy;
   logic [4:0]             inv_wait;
@@ -65,7 +81,7 @@ module tdma_top_tr_arbiter (
   for (genvar c = 7; c >= 0; c--) begin : g_stage
     tdma_top_tr_stage #(.WIDTH(REQ_W)) u_stage (
       .clk         (clk),
-      .rst_n       (rst_n),
+      .rst_n       (stage_rst_n[c]),
       .up_valid    (chain_valid[c+1]),
       .up_ready    (chain_ready[c+1]),
       .up_data     (chain_data[c+1]),
@@ -92,61 +108,106 @@ module tdma_top_tr_arbiter (
   assign iommu_req_vpn = chain_data[0][35:0];
 
   // Open the ports once the internal reset has ended
-  // ports_up also falls at the pin, because the stages are cleared only some cycles
-  // later and a short pulse can end before that.
+  // port_wait keeps them shut from the pin until the reset has reached this unit,
+  // because a two-cycle pulse ends before the synchronizer and the reset copy pass it on.
   always_ff @(posedge clk) begin
-    if (!rst_n || !rst_n_pin) begin
-      ports_up <= 1'b0;
-    end else begin
-      ports_up <= 1'b1;
+    if (!rst_n_pin) begin
+      port_wait <= 1'b1;
+    end else if (!rst_n) begin
+      port_wait <= 1'b0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    ports_up <= rst_n_pin && rst_n && !port_wait;
   end
 
   tdma_port_gate #(.WIDTH(2)) u_ready_gate (
     .rst_n_pin (rst_n_pin),
-    .d         ({ports_up, ports_up && !inv_busy}),
+    .d         ({ports_up, ports_up && !inv_busy && !skid_valid}),
     .q         ({iommu_rsp_ready, iommu_inv_ready})
   );
 
   assign rsp_accept = iommu_rsp_valid && iommu_rsp_ready;
   assign inv_accept = iommu_inv_valid && iommu_inv_ready;
+  assign rsp_word = {iommu_rsp_chan, iommu_rsp_ppn, iommu_rsp_huge, iommu_rsp_fault};
+  assign inv_word = {3'd0, iommu_inv_vpn, 1'b0, iommu_inv_all};
 
-  // Broadcast pipeline eastward
-  // A response and an invalidation accepted together share one word, so every channel
-  // sees them in the same cycle and applies the response first.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      chan_rsp_valid <= '0;
-      chan_inv_valid <= '0;
+  // Send a response ahead of an invalidation taken in the same cycle
+  // The invalidation waits one cycle in the skid register, and responses that arrive
+  // behind it queue there until a cycle brings none. inv_ready stays low while the
+  // register is full, so it never has to hold two words.
+  always_comb begin
+    if (skid_valid) begin
+      send_rsp = skid_rsp;
+      send_inv = !skid_rsp;
+      send_word = skid_word;
+    end else if (rsp_accept) begin
+      send_rsp = 1'b1;
+      send_inv = 1'b0;
+      send_word = rsp_word;
     end else begin
-      chan_rsp_valid <= {chan_rsp_valid[6:0], rsp_accept};
-      chan_inv_valid <= {chan_inv_valid[6:0], inv_accept};
+      send_rsp = 1'b0;
+      send_inv = inv_accept;
+      send_word = inv_word;
     end
   end
 
   always_ff @(posedge clk) begin
-    chan_rsp_chan[0] <= iommu_rsp_chan;
-    chan_rsp_ppn[0] <= iommu_rsp_ppn;
-    chan_rsp_huge[0] <= iommu_rsp_huge;
-    chan_rsp_fault[0] <= iommu_rsp_fault;
-    chan_inv_vpn[0] <= iommu_inv_vpn;
-    chan_inv_all[0] <= iommu_inv_all;
-    for (int c = 1; c < 8; c++) begin
-      chan_rsp_chan[c] <= chan_rsp_chan[c-1];
-      chan_rsp_ppn[c] <= chan_rsp_ppn[c-1];
-      chan_rsp_huge[c] <= chan_rsp_huge[c-1];
-      chan_rsp_fault[c] <= chan_rsp_fault[c-1];
-      chan_inv_vpn[c] <= chan_inv_vpn[c-1];
-      chan_inv_all[c] <= chan_inv_all[c-1];
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+    end else begin
+      skid_valid <= rsp_accept && (skid_valid || inv_accept);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    skid_rsp <= skid_valid;
+    skid_word <= skid_valid ? rsp_word : inv_word;
+  end
+
+  // Broadcast pipeline eastward, one word register at each channel
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 8; c++) begin
+      if (!stage_rst_n[c]) begin
+        word_rsp[c] <= 1'b0;
+        word_inv[c] <= 1'b0;
+      end else if (c == 0) begin
+        word_rsp[c] <= send_rsp;
+        word_inv[c] <= send_inv;
+      end else begin
+        word_rsp[c] <= word_rsp[c-1];
+        word_inv[c] <= word_inv[c-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    word_data <= {word_data[6:0], send_word};
+  end
+
+  // Decode the word at each channel
+  for (genvar c = 0; c < 8; c++) begin : g_word
+    assign chan_rsp_valid[c] = word_rsp[c];
+    assign chan_rsp_chan[c] = word_data[c][40:38];
+    assign chan_rsp_ppn[c] = word_data[c][37:2];
+    assign chan_rsp_huge[c] = word_data[c][1];
+    assign chan_rsp_fault[c] = word_data[c][0];
+    assign chan_inv_valid[c] = word_inv[c];
+    assign chan_inv_vpn[c] = word_data[c][37:2];
+    assign chan_inv_all[c] = word_data[c][0];
   end
 
   // Collect inv_done westward, one register at each channel
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      done_chain <= '0;
-    end else begin
-      done_chain <= {chan_inv_done[7], chan_inv_done[6:0] & done_chain[7:1]};
+    for (int c = 0; c < 8; c++) begin
+      if (!stage_rst_n[c]) begin
+        done_chain[c] <= 1'b0;
+      end else if (c == 7) begin
+        done_chain[c] <= chan_inv_done[c];
+      end else begin
+        done_chain[c] <= chan_inv_done[c] && done_chain[c+1];
+      end
     end
   end
 
@@ -160,7 +221,7 @@ module tdma_top_tr_arbiter (
       inv_done_q <= 1'b0;
       if (inv_accept) begin
         inv_busy <= 1'b1;
-        inv_wait <= INV_SETTLE;
+        inv_wait <= INV_SETTLE + {4'd0, rsp_accept};
       end else if (inv_busy && inv_wait != 5'd0) begin
         inv_wait <= inv_wait - 5'd1;
       end else if (inv_busy && !inv_done_q && done_chain[0]) begin
