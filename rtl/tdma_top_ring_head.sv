@@ -41,11 +41,13 @@ module tdma_top_ring_head (
   // run on, and never ends it early. core_ack falls one core cycle before core_ready
   // rises, so the ring side never takes an old core_ack as a new answer.
 
+  // Step the ring side in Gray order with bit 0 as the round request, so the
+  // request reaches its synchronizer straight from a flop and can't glitch.
   typedef enum logic [1:0] {
-    RING_IDLE,
-    RING_REQ,
-    RING_ZERO,
-    RING_CLOSE
+    RING_IDLE  = 2'b00,
+    RING_REQ   = 2'b01,
+    RING_ZERO  = 2'b11,
+    RING_CLOSE = 2'b10
   } ring_state_t;
 
   typedef enum logic [3:0] {
@@ -127,7 +129,7 @@ module tdma_top_ring_head (
     end
   end
 
-  assign round_req = ring_state == RING_REQ || ring_state == RING_ZERO;
+  assign round_req = ring_state[0];
   assign ring_zero = ring_state == RING_ZERO || (ring_state == RING_REQ && core_ack_synced);
   assign drop_core = ring_state == RING_IDLE && (ring_want || core_want_synced);
   assign core_open = ring_state == RING_IDLE && !ring_want && !core_want_synced
