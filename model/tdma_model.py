@@ -227,12 +227,14 @@ def beat_strobe(desc, line_in_row, beat):
 
 
 def run_tile(desc, table, memory=default_memory, read_errors=(), index=0,
-             first_tag=0, resume=None):
+             first_tag=0, resume=None, fault_before_error=False):
     """Walks one descriptor as the channel does.
 
     read_errors holds tile line indices whose read returns an error. resume is
     called as resume(table, span) on each fault and must return True to write
-    RESUME; it may map pages first.
+    RESUME; it may map pages first. fault_before_error chooses the order of a
+    fault answer for a span after the first error line against the landing of
+    that error.
     """
     spans = split_spans(desc)
     first_error = min(read_errors) if read_errors else None
@@ -242,43 +244,54 @@ def run_tile(desc, table, memory=default_memory, read_errors=(), index=0,
     notes = []
     pas = {}
     complete = True
-    tag = first_tag
+    fetching = True
+    stop_line = desc.line_count
 
     # Translate and issue span by span
     for span in spans:
-        certain = first_error is None or span.first_line <= first_error
+        after_error = first_error is not None and span.first_line > first_error
         attempts = 0
-        while True:
+        while fetching:
             answer = table.lookup(span.page)
             if answer is not None:
                 break
-            if not certain:
-                notes.append(f"span at {span.va:#x} after the error line may fault")
+
+            # Drop the answer when the error landed first, so no event is posted
+            if after_error and not fault_before_error:
+                notes.append(f"fault at {span.va:#x} lost to the read error")
+                fetching = False
                 break
-            events.append(Event(EVENT_FAULT, index, span.va))
+
+            events.append(Event(EVENT_FAULT, index, span.va & VA_MASK & ~(LINE_BYTES - 1)))
             attempts += 1
             if resume is None or attempts > RESUME_LIMIT or not resume(table, span):
                 complete = False
+                stop_line = span.first_line
                 break
+
+            # Send the rest unfetched, since the error has landed by the RESUME
+            if after_error:
+                notes.append(f"rest of the tile from {span.va:#x} not fetched after RESUME")
+                fetching = False
         if not complete:
             break
+
+        # Give every line its tag, fetched or not
         for offset in range(span.lines):
             line = span.first_line + offset
-            va = (span.va + offset * LINE_BYTES) & VA_MASK
-            pa = table.translate(va)
-            if pa is None:
+            tag = (first_tag + line) % TAG_COUNT
+            if not fetching:
                 continue
+            pa = table.translate((span.va + offset * LINE_BYTES) & VA_MASK)
             pas[line] = pa
             if first_error is None or line <= first_error:
-                requests.append(LineRequest(pa=pa, tag=tag % TAG_COUNT, index=line))
-                tag += 1
+                requests.append(LineRequest(pa=pa, tag=tag, index=line))
             else:
-                optional.append(LineRequest(pa=pa, tag=None, index=line))
+                optional.append(LineRequest(pa=pa, tag=tag, index=line))
 
     # Retire in tile order
     beats = []
-    retired_lines = len(requests) if not complete else desc.line_count
-    for line in range(retired_lines):
+    for line in range(stop_line):
         line_in_row = line % desc.lines_per_row
         dead = first_error is not None and line >= first_error
         if dead:
@@ -290,10 +303,11 @@ def run_tile(desc, table, memory=default_memory, read_errors=(), index=0,
             chunk = data[BEAT_BYTES * beat:BEAT_BYTES * (beat + 1)]
             beats.append(Beat(int.from_bytes(chunk, "little"), beat_strobe(desc, line_in_row, beat)))
 
+    next_tag = None
     if complete:
         kind = EVENT_DONE if first_error is None else EVENT_READ_ERROR
         events.append(Event(kind, index, desc.event_va))
-    next_tag = tag % TAG_COUNT if first_error is None else None
+        next_tag = (first_tag + desc.line_count) % TAG_COUNT
     return Tile(spans, requests, optional, beats, events, complete, next_tag, notes)
 
 
@@ -533,18 +547,26 @@ def directed_tiles():
     cases = []
 
     def add(name, desc, table, **options):
-        tile = run_tile(desc, table, **options)
-        cases.append({
+        case = {
             "name": name,
             "descriptor": {key: hex(value) for key, value in vars(desc).items()},
             "pages": {hex(vpn): hex(ppn) for vpn, ppn in sorted(table.small.items())},
             "huge_pages": {hex(region << 9): hex(ppn) for region, ppn in sorted(table.huge.items())},
             "read_error_lines": sorted(options.get("read_errors", ())),
+            "resume_maps_page": options.get("resume") is not None,
+            "fault_before_error": options.get("fault_before_error", False),
+        }
+        tile = run_tile(desc, table, **options)
+        cases.append(case)
+        case.update({
             "spans": [[hex(span.va), hex(span.page), span.lines] for span in tile.spans],
+            "first_tag": options.get("first_tag", 0),
             "requests": [[hex(request.pa), request.tag] for request in tile.requests],
-            "optional_requests": [hex(request.pa) for request in tile.optional_requests],
+            "optional_requests": [[hex(request.pa), request.tag]
+                                  for request in tile.optional_requests],
             "strobes": [f"{beat.strb:08x}" for beat in tile.beats],
             "events": [[event.kind, event.desc, hex(event.va)] for event in tile.events],
+            "next_tag": tile.next_tag,
         })
 
     table = PageTable()
@@ -555,7 +577,26 @@ def directed_tiles():
         table, first_tag=126)
     add("backward stride", Descriptor(base=0x13000, len0=63, count1=3, stride1=(-0x1000) & VA_MASK),
         table)
-    add("read error mid tile", Descriptor(base=0x11000, len0=511), table, read_errors={3})
+    add("read error mid tile", Descriptor(base=0x11000, len0=511), table, read_errors={3},
+        first_tag=124)
+
+    def map_and_resume(pages, span):
+        pages.map_small(span.page, 0x80000 + span.page)
+        return True
+
+    # Map the first page only, so the second span faults after the error line
+    split = PageTable()
+    split.map_small(0x14, 0x80014)
+    add("read error before the fault answer", Descriptor(base=0x14F00, len0=511), split,
+        read_errors={1}, first_tag=10, index=3, resume=map_and_resume)
+    split = PageTable()
+    split.map_small(0x14, 0x80014)
+    add("fault posted before the read error", Descriptor(base=0x14F00, len0=511), split,
+        read_errors={1}, first_tag=10, index=3, resume=map_and_resume, fault_before_error=True)
+    split = PageTable()
+    split.map_small(0x14, 0x80014)
+    add("fault at an unaligned base", Descriptor(base=0x14F9B, len0=299), split, index=7,
+        resume=map_and_resume)
 
     huge = PageTable()
     huge.map_small(0x401FF, 0x5000)

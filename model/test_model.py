@@ -121,7 +121,55 @@ def test_read_error():
           and all(beat.strb == 0xFFFFFFFF for beat in tile.beats[:6]))
     check("read error event ends the tile",
           tile.events == [model.Event(model.EVENT_READ_ERROR, 0, 0x20000)])
-    check("next tag left to the bench", tile.next_tag is None)
+    check("optional lines keep their tags", [request.tag for request in tile.optional_requests]
+          == [4, 5, 6, 7])
+    check("next tag skips the unfetched lines", tile.next_tag == 8)
+
+    wrapped = model.run_tile(desc, table, read_errors={0}, first_tag=125)
+    check("error on the first line blanks the tile", all(beat.strb == 0 for beat in wrapped.beats)
+          and len(wrapped.beats) == 16)
+    check("tags wrap past unfetched lines", wrapped.next_tag == 5
+          and [request.tag for request in wrapped.optional_requests] == [126, 127, 0, 1, 2, 3, 4])
+    following = model.run_tile(desc, table, first_tag=wrapped.next_tag)
+    check("next descriptor starts after the skipped tags", following.requests[0].tag == 5)
+
+
+def test_error_and_fault():
+    print("read error against a fault")
+    desc = model.Descriptor(base=0x40F00, len0=511)
+
+    def map_page(pages, span):
+        pages.map_small(span.page, 0x80000 + span.page)
+        return True
+
+    early = model.run_tile(desc, mapped_table(0x40, 1), read_errors={1}, resume=map_page, index=2)
+    check("error first drops the fault", early.events
+          == [model.Event(model.EVENT_READ_ERROR, 2, 0x40F00)])
+    check("error first fetches no line past the faulting span",
+          [request.index for request in early.optional_requests] == [2, 3])
+    check("error first keeps the beat count", len(early.beats) == 16
+          and all(beat.strb == 0 for beat in early.beats[2:]))
+    check("error first ends on the tile's tag count", early.next_tag == 8)
+
+    late = model.run_tile(desc, mapped_table(0x40, 1), read_errors={1}, resume=map_page, index=2,
+                          fault_before_error=True)
+    check("posted fault stays posted", late.events
+          == [model.Event(model.EVENT_FAULT, 2, 0x41000),
+              model.Event(model.EVENT_READ_ERROR, 2, 0x40F00)])
+    check("nothing fetched after the RESUME",
+          [request.index for request in late.optional_requests] == [2, 3])
+    check("posted fault keeps the beat count", len(late.beats) == 16
+          and all(beat.strb == 0 for beat in late.beats[2:]))
+
+    waiting = model.run_tile(desc, mapped_table(0x40, 1), read_errors={1}, index=2,
+                             fault_before_error=True)
+    check("posted fault waits for RESUME", not waiting.complete and waiting.next_tag is None
+          and len(waiting.beats) == 8 and waiting.events
+          == [model.Event(model.EVENT_FAULT, 2, 0x41000)])
+
+    before = model.run_tile(desc, mapped_table(0x41, 1), read_errors={5}, resume=map_page)
+    check("fault before the error line is certain", before.events[0]
+          == model.Event(model.EVENT_FAULT, 0, 0x40F00) and len(before.requests) == 6)
 
 
 def test_fault_and_resume():
@@ -139,12 +187,27 @@ def test_fault_and_resume():
             pages.map_small(span.page, 0x80001)
         return True
 
+    def map_next(pages, span):
+        pages.map_small(span.page, 0x80000 + span.page)
+        return True
+
     tile = model.run_tile(desc, table, resume=resume, index=9)
     fault = model.Event(model.EVENT_FAULT, 9, 0x31000)
     check("a fault per attempt", tile.events[:2] == [fault, fault])
     check("completion after resume", tile.events[2] == model.Event(model.EVENT_DONE, 9, 0x30F00))
     check("nothing fetched twice", tile.requests == reference.requests)
     check("beats as without the fault", tile.beats == reference.beats)
+
+    unaligned = model.Descriptor(base=0x30F3B, len0=299)
+    tile = model.run_tile(unaligned, mapped_table(0x30, 1), resume=map_next)
+    check("fault VA is the span start", tile.events[0]
+          == model.Event(model.EVENT_FAULT, 0, 0x31000))
+    check("completion VA is the base without bits 5:0", tile.events[-1]
+          == model.Event(model.EVENT_DONE, 0, 0x30F00))
+    tile = model.run_tile(model.Descriptor(base=0x3217F, len0=63), mapped_table(0x30, 1),
+                          resume=map_next)
+    check("fault on the first span takes the line start", tile.events[0]
+          == model.Event(model.EVENT_FAULT, 0, 0x32140))
 
     stuck = model.run_tile(desc, mapped_table(0x30, 1))
     check("no resume leaves the tile open", not stuck.complete and len(stuck.requests) == 4
@@ -188,7 +251,7 @@ def test_directed_cases():
 
 if __name__ == "__main__":
     for test in (test_descriptor, test_walk_and_spans, test_translation, test_lines_and_beats,
-                 test_read_error, test_fault_and_resume, test_masked_compare, test_staging,
+                 test_read_error, test_error_and_fault, test_fault_and_resume, test_masked_compare, test_staging,
                  test_directed_cases):
         test()
     if failures:
