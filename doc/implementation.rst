@@ -341,6 +341,13 @@ from them, so the routed channel is extracted and the tree evened out
 again. Setup and hold are then repaired on the extracted wires, and each
 changed net is routed again (run 015).
 
+.. figure:: images/channel.png
+   :width: 60%
+
+   The routed channel, M3 (green) to M6 (violet). The queue SRAM stands at
+   the upper left, the staging SRAMs at the lower left and the right, under
+   the supply straps.
+
 Results at the slow corner with 5% OCV and 33 ps of setup uncertainty,
 and for hold at both corners with 10 ps, on the extracted wires of the
 final layout:
@@ -397,7 +404,10 @@ Sign-off
 
 ``make signoff-channel`` runs the whole sign-off of the channel on the
 synthesized netlist, the final DEF and the GDS, in both modes. It runs
-for about 20 minutes.
+for about 15 minutes, and its main figures are recorded in
+``runs/signoff.csv``. On the current layout every check passes but the
+gate-level simulation, which stops at time 0 in an assertion of the top's
+register bus (run 016), so the channel is not signed off yet.
 
 Equivalence
 -----------

@@ -1,0 +1,19 @@
+name,figure,value
+channel,bench_cycles,13358
+channel,bench_issue_cycles_per_line,4
+channel,bench_port0_beat_pct,100
+channel,bench_port1_beat_pct,100
+channel,bench_steady_end_ns,12399
+channel,bench_steady_start_ns,1635.6
+channel,cell_area_um2,5577.16
+channel,core_area_um2,13386
+channel,die_area_um2,16647.1
+channel,excepted_endpoints,0
+channel,exceptions,4
+channel,hold_slack_ns,0.009739
+channel,period_ns,1.111
+channel,power_mw,22.8453
+channel,setup_slack_ns,0.135626
+channel,synth_cells,24361
+channel,timed_endpoints,40690
+channel,wire_length_um,206100
