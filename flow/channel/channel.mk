@@ -27,7 +27,7 @@ route-channel: $(CHANNEL)/route/route.odb
 eco-channel: $(CHANNEL)/eco/eco.odb
 final-channel: $(CHANNEL)/final/final.odb $(CHANNEL)/final/final.png
 gds-channel: $(CHANNEL)/final/final.gds
-views-channel: $(CHANNEL)/views/tdma_channel.lef
+views-channel: $(CHANNEL)/views/tdma_channel.lef $(CHANNEL)/views/tdma_channel.gds
 equiv-channel: $(CHANNEL)/equiv/equiv.pass
 congestion-channel: $(CHANNEL)/congestion/congestion.rpt
 
@@ -169,6 +169,11 @@ $(CHANNEL)/views/tdma_channel.lef: $(CHANNEL)/views.key
 	  echo "timing view of the channel at the $$corner corner"; \
 	  export VIEW_CORNER=$$corner; $(call pnr_run,flow/channel/views.tcl,$(CHANNEL)/views/views-$$corner.log); \
 	done
+
+# The GDS beside the other views, for the top's merge
+$(CHANNEL)/views/tdma_channel.gds: $(CHANNEL)/final/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
 
 # Equivalence of the placed netlist with the RTL, in functional mode
 $(CHANNEL)/equiv.key: $(CHANNEL)/place/place.odb FORCE
