@@ -394,10 +394,11 @@ File                            Contents
 ``tdma_channel_scan.chains``    order of each scan chain: chain, position, flop,
                                 and whether the flop's SI sees ``scan_in``
                                 inverted
+``tdma_channel.gds``            the layout, a copy of ``final/final.gds``
 =============================== =================================================
 
-The GDS is ``build/channel/final/final.gds``. The kit has no drawing of
-the SRAMs, so they stay empty cells in it, as their LEF abstracts.
+The kit has no drawing of the SRAMs, so they stay empty cells in the GDS
+and are read as their LEF abstracts.
 
 Sign-off
 --------
