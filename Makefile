@@ -54,6 +54,11 @@ include tests/verify.mk
 
 all: $(ALL_TARGETS)
 
+# Every level to GDS, then its whole sign-off. Each level's include adds
+# its sign-off target to SIGNOFF_TARGETS.
+.PHONY: signoff
+signoff: $(SIGNOFF_TARGETS)
+
 # What CI runs of the flow: the channel through global placement with
 # its checks, then the equivalence of that netlist with the RTL
 ci-flow: place-channel equiv-channel

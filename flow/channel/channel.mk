@@ -16,6 +16,7 @@ CHANNEL_PLACE_SCRIPTS := $(CHANNEL_FLOW) flow/channel/place.tcl flow/channel/sca
 CHANNEL_STAGE_FLOW := $(CHANNEL_FLOW) flow/channel/common.tcl flow/channel/checks.tcl
 
 ALL_TARGETS += views-channel gds-channel equiv-channel congestion-channel
+SIGNOFF_TARGETS += signoff-channel
 .PHONY: synth-channel floorplan-channel place-channel cts-channel grt-channel route-channel eco-channel final-channel gds-channel signoff-channel views-channel equiv-channel congestion-channel synth-channel-sweep
 
 synth-channel: $(CHANNEL)/synth/netlist.v
