@@ -330,11 +330,24 @@ module tdma_tb;
     end
   end
 
-  // Check that an invalidation completes only after the lines requested before it have returned
+  // Check that an invalidation completes only after the lines requested before it have
+  // left on their scratchpad ports
+  longint requested_at_invalidation [CHANNELS];
+
   always @(posedge clk) begin
+    if (rst_n && iommu_inv_valid && iommu_inv_ready) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        requested_at_invalidation[c] = lines_requested[c];
+      end
+    end
     if (rst_n && iommu_inv_done === 1'b1 && u_iommu.inv_pending) begin
       if (u_mem0.oldest_accepted() < u_iommu.inv_accepted || u_mem1.oldest_accepted() < u_iommu.inv_accepted) begin
         fail("inv_done while a line requested before the invalidation is still out");
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (lines_retired[c] < requested_at_invalidation[c]) begin
+          fail($sformatf("inv_done while channel %0d has lines requested before the invalidation still to retire", c));
+        end
       end
     end
   end
@@ -419,7 +432,7 @@ module tdma_tb;
     u_ring.access(write, address, wdata, error, data, was_lost);
     if (!error || was_lost) begin
       fail($sformatf("%s of %h: expected an error response (error %0b lost %0b)",
-                     write ? "write" : "read", address, error, was_lost));
+                     write ? "Write" : "Read", address, error, was_lost));
     end
   endtask
 
@@ -715,6 +728,15 @@ module tdma_tb;
     end
   endtask
 
+  // The rate promise holds only for round trips within 440 cycles
+  function automatic void check_round_trip(input int port);
+    longint longest;
+    longest = port == 0 ? u_mem0.longest_return : u_mem1.longest_return;
+    if (longest > 440) begin
+      fail($sformatf("port %0d: the bench's memory took %0d cycles, beyond the 440 that the rate needs", port, longest));
+    end
+  endfunction
+
   // Cycles per line between two line requests of a channel
   function automatic real issue_rate(input int channel, input int first, input int last);
     if (ar_cycles[channel].size() <= last) begin
@@ -813,7 +835,7 @@ module tdma_tb;
     tile_t tile;
     int requests;
     real rate;
-    set_latency(0, 400, 460, 4);
+    set_latency(0, 360, 420, 4);
     map_huge(channel_va(2), huge_pa(2));
     push_tile(make_tile(2, channel_va(2), 4096, 1, 4096));
     wait_all();
@@ -827,6 +849,7 @@ module tdma_tb;
     note($sformatf("single: %0d translations during the measured tile, longest return %0d cycles",
                    u_iommu.requests - requests, u_mem0.longest_return));
     $display("FIGURE issue_cycles_per_line %.3f", rate);
+    check_round_trip(0);
   endtask
 
   // Two channels streaming on each port
@@ -834,8 +857,8 @@ module tdma_tb;
     int channels [4] = '{0, 1, 4, 5};
     tile_t tiles [$];
     real rate;
-    set_latency(0, 380, 420, 4);
-    set_latency(1, 380, 420, 4);
+    set_latency(0, 330, 380, 4);
+    set_latency(1, 330, 380, 4);
     foreach (channels[i]) begin
       map_huge(channel_va(channels[i]), huge_pa(channels[i]));
       tiles.push_back(make_tile(channels[i], channel_va(channels[i]), 2048, 1, 0));
@@ -858,15 +881,17 @@ module tdma_tb;
         fail($sformatf("pairs: channel %0d at %.3f cycles per line, above 4.0", channels[i], rate));
       end
     end
+    check_round_trip(0);
+    check_round_trip(1);
   endtask
 
-  // One-line rows at a round trip near 480 cycles
+  // One-line rows at a round trip near 440 cycles
   task automatic test_short_rows();
     tile_t tiles [$];
     tile_t tile;
     real rate;
-    set_latency(0, 430, 460, 4);
-    set_latency(1, 430, 460, 4);
+    set_latency(0, 370, 420, 4);
+    set_latency(1, 370, 420, 4);
     map_huge(channel_va(5), huge_pa(5));
     map_huge(channel_va(1), huge_pa(1));
     tiles.push_back(make_tile(5, channel_va(5), 64, 16, 128));
@@ -891,6 +916,8 @@ module tdma_tb;
         fail($sformatf("short_rows: channel %0d at %.3f cycles per line, above 4.0", tiles[i].channel, rate));
       end
     end
+    check_round_trip(0);
+    check_round_trip(1);
   endtask
 
   // Translation misses, faults with resume, and invalidation
@@ -1025,6 +1052,7 @@ module tdma_tb;
     tile_t tile;
     tile_t tiles [$];
     logic [47:0] pa;
+    int faults;
     set_latency(0, 40, 120, 4);
     set_latency(1, 40, 120, 4);
     u_mem0.arready_percent = 80;
@@ -1071,7 +1099,47 @@ module tdma_tb;
     foreach (tiles[i]) begin
       check_stopped_issue(tiles[i]);
     end
+
+    // An error that lands before a fault answer wins, and the answer is ignored
+    faults = faults_seen;
+    u_iommu.latency_min = 300;
+    u_iommu.latency_max = 300;
+    set_latency(1, 40, 60, 1);
+    tile = error_before_fault(channel_va(5) + 48'h60_0000);
+    push_tile(tile);
+    wait_all();
+    check_stopped_issue(tile);
+    if (faults_seen != faults) begin
+      fail("read_error: a fault answer after a read error was posted");
+    end
+
+    // A fault posted before the error lands still waits for RESUME, and nothing is fetched after it
+    u_iommu.latency_min = 5;
+    u_iommu.latency_max = 10;
+    set_latency(1, 400, 420, 1);
+    resume_delay = 600;
+    tile = error_before_fault(channel_va(5) + 48'h70_0000);
+    fault_refusals[line_va(tile, 64) >> 12] = 1;
+    push_tile(tile);
+    wait_all();
+    check_stopped_issue(tile);
+    if (faults_seen != faults + 1) begin
+      fail($sformatf("read_error: %0d fault events for a fault posted before a read error, expected 1", faults_seen - faults));
+    end
+    resume_delay = 100;
   endtask
+
+  // One row over a mapped page and an unmapped one, with an error on line 3
+  function automatic tile_t error_before_fault(input logic [47:0] va);
+    tile_t tile;
+    logic [47:0] pa;
+    map_4k(va >> 12, fresh_ppn());
+    unmap_4k((va >> 12) + 36'h1);
+    tile = make_tile(5, va, 5120, 1, 0);
+    void'(translate(line_va(tile, 3), pa));
+    error_lines[pa[47:6]] = 2'b01;
+    return tile;
+  endfunction
 
   function automatic void check_stopped_issue(input tile_t tile);
     logic [47:0] pa;
@@ -1104,10 +1172,10 @@ module tdma_tb;
         late += u_mem1.request_cycle[pa[47:6]] > stopped + 24;
       end
     end
-    note($sformatf("read_error: channel %0d descriptor %0d, %0d of %0d lines read, %0d of them more than 24 cycles after its error",
-                   tile.channel, tile.index, requested, tile_lines(tile), late));
+    note($sformatf("read_error: channel %0d tile at %h, %0d of %0d lines read, %0d of them more than 24 cycles after its error",
+                   tile.channel, tile.base, requested, tile_lines(tile), late));
     if (late != 0) begin
-      fail($sformatf("channel %0d kept reading descriptor %0d after its read error", tile.channel, tile.index));
+      fail($sformatf("channel %0d kept reading the tile at %h after its read error", tile.channel, tile.base));
     end
   endfunction
 
@@ -1132,6 +1200,7 @@ module tdma_tb;
     if (rate > 4.0) begin
       fail($sformatf("backpressure: channel 4 at %.3f cycles per line, above 4.0", rate));
     end
+    check_round_trip(1);
 
     // Harsher: ready 30% and wide reordering, and long ready gaps on a 4-D tile
     set_latency(0, 50, 700, 16);
@@ -1226,6 +1295,9 @@ module tdma_tb;
     end
     wait_core_ready();
     check_quiet_after_reset();
+    for (int w = 0; w < 8; w++) begin
+      expect_read(channel_reg(3, REG_DESC0 + 12'(4 * w)), 32'h0);
+    end
     note("core_reset: quiet after the two-cycle pulse, traffic restarts");
 
     traffic(256, 48'h10_0000);
@@ -1293,6 +1365,7 @@ module tdma_tb;
     tile_t tiles [$];
     int ids [$];
     int first;
+    int second;
     bit error;
     bit was_lost;
     bit valid;
@@ -1329,20 +1402,39 @@ module tdma_tb;
     end
     beats = total_beats();
     ring_reset_pulse(40);
+
+    // The node drops flits in the first two ring cycles and takes them from the third edge
     first = u_ring.post(0, REG_ID, '0, 1);
+    second = u_ring.post(0, REG_ID, '0);
     if (total_beats() == beats) begin
       fail("ring_reset: no scratchpad beat during a 40-cycle ring reset");
     end
     u_ring.wait_result(first, error, data, was_lost);
     note($sformatf("ring_reset: access in the first ring cycle after reset: error %0b lost %0b data %h",
                    error, was_lost, data));
-    if (!was_lost && (error || data !== ID_VALUE)) begin
-      fail($sformatf("ring_reset: first access answered with error %0b data %h", error, data));
+    if (!was_lost) begin
+      fail($sformatf("ring_reset: access in the first ring cycle after reset answered (error %0b data %h)", error, data));
+    end
+    u_ring.wait_result(second, error, data, was_lost);
+    note($sformatf("ring_reset: access in the second ring cycle after reset: error %0b lost %0b data %h",
+                   error, was_lost, data));
+    if (error || was_lost || data !== ID_VALUE) begin
+      fail($sformatf("ring_reset: access in the second ring cycle after reset: error %0b lost %0b data %h",
+                     error, was_lost, data));
     end
     foreach (ids[i]) begin
       u_ring.wait_result(ids[i], error, data, was_lost);
     end
-    expect_read(REG_ID, ID_VALUE);
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      u_ring.access(0, REG_ID, '0, error, data, was_lost);
+      if (!error) begin
+        note($sformatf("ring_reset: ID answers after %0d more error responses", attempt));
+        break;
+      end
+    end
+    if (error || data !== ID_VALUE) begin
+      fail($sformatf("ring_reset: ID reads %h with error %0b well after the ring reset", data, error));
+    end
 
     // Events queued before the reset are still there
     read_event(valid, info, va);
@@ -1478,7 +1570,15 @@ module tdma_tb;
     end
     foreach (unmapped[i]) begin
       expect_error(0, unmapped[i]);
+      expect_error(1, unmapped[i], 32'hFFFF_FFFF);
     end
+    expect_error(0, channel_reg(6, REG_PUSH));
+    expect_error(0, channel_reg(6, REG_RESUME));
+    expect_error(0, REG_EVT_POP);
+
+    // A RESUME with no fault has no effect
+    reg_write(channel_reg(6, REG_RESUME), '0);
+    expect_read(channel_reg(6, REG_STATUS), 32'h0000_0400, 32'h003F_077F);
     expect_read(REG_ID, ID_VALUE);
     expect_read(REG_BIST, 32'h0);
     expect_read(16'h5024, 32'h0000_0400, 32'h003F_077F);
@@ -1518,6 +1618,9 @@ module tdma_tb;
     end
     push_many(tiles);
     expect_read(channel_reg(2, REG_STATUS), 32'h0000_0340, 32'h003F_077F);
+    for (int w = 0; w < 8; w++) begin
+      expect_read(channel_reg(2, REG_DESC0 + 12'(4 * w)), descriptor_word(tiles[62], w));
+    end
     push_tile(make_tile(2, channel_va(2) + 48'h8000, 64, 1, 0), 1);
     expect_read(channel_reg(2, REG_STATUS), 32'h0000_0340, 32'h003F_077F);
     expect_read(channel_reg(2, REG_FAULT_VA_LO), tile.base[31:0]);

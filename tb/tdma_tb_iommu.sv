@@ -129,8 +129,12 @@ module tdma_tb_iommu
       end
       req_ready <= ($urandom_range(99, 0) < req_ready_percent);
 
-      if (reset_cycles > 32 && rsp_ready !== 1'b1) begin
+      // The ports open at most six cycles after rst_n rises
+      if (reset_cycles > 6 && rsp_ready !== 1'b1) begin
         fail("iommu: rsp_ready low out of reset");
+      end
+      if (reset_cycles > 6 && !inv_pending && !inv_valid && inv_ready !== 1'b1) begin
+        fail("iommu: inv_ready low with no invalidation pending");
       end
 
       // Answer from the table as it is now, so a remap before an invalidation is seen
@@ -194,7 +198,7 @@ module tdma_tb_iommu
         end else if (inv_ready) begin
           fail("iommu: inv_ready high while an invalidation is pending");
         end
-      end else if (inv_done && reset_cycles > 32) begin
+      end else if (inv_done && reset_cycles > 6) begin
         fail("iommu: inv_done with no invalidation pending");
       end
       if (inv_valid && inv_ready) begin

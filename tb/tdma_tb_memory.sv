@@ -166,8 +166,8 @@ module tdma_tb_memory
       end
       arready <= ($urandom_range(99, 0) < arready_percent);
 
-      // Check rready once the cluster's reset has ended
-      if (reset_cycles > 32 && rready !== 1'b1) begin
+      // Check rready once the port has opened, at most six cycles after rst_n rises
+      if (reset_cycles > 6 && rready !== 1'b1) begin
         fail($sformatf("port %0d: rready low out of reset", port_index));
       end
 

@@ -45,12 +45,9 @@ module tdma_tb_scratchpad
     strobe = beat_strobe(tile, line, beat);
     va = line_va(tile, line);
 
-    // A line at or after the tile's first error has no strobes. Lines before it may
-    // retire either way, because the tile's bytes are undefined once it has failed.
+    // From the tile's first failed line on, every strobe is 0
     if (tile.first_error_line >= 0 && int'(line) >= tile.first_error_line) begin
       strobe_ok = (seen_strb === 32'h0);
-    end else if (tile.first_error_line >= 0) begin
-      strobe_ok = (seen_strb === strobe) || (seen_strb === 32'h0);
     end else begin
       strobe_ok = (seen_strb === strobe);
     end
