@@ -38,4 +38,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,result
 023-top-reset-wires,cluster,synthesis with the channels as black boxes,,,,,,2361 cells 14917,pass: estimate misses 64 ps from rst_n
 016-signoff-channel,channel,whole sign-off of the final layout,0.000,0.000,0.010,,0,core 15974 at 62.5%,fail: gatesim stops at time 0 in the top's register bus assertion
 017-routed-checks,channel,final stage and GDS merge on bad inputs,,,,,,,each check failed as intended
-023-ci-signoff,both,sign-off of the sources and CI,,,,,,,open: cluster mutants 83.3%
+030-ci-signoff,both,sign-off of the sources and CI,,,,,,,open: cluster mutants 83.3%

@@ -1,4 +1,4 @@
-023: sign-off of the sources at both levels, and CI from a fresh clone
+030: sign-off of the sources at both levels, and CI from a fresh clone
 ======================================================================
 
 ``signoff run --only lock,design,bench,mutants`` was run at both levels
