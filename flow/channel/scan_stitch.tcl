@@ -18,10 +18,14 @@ set per_chain [expr {($count + $scan_chains - 1) / $scan_chains}]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set band [expr {int(5.4 * $dbu)}]
 
-# A synchronizer's first stage may take a value that is not settled, so a
-# chain must not end there
-proc first_stage {inst} {
-    return [string match *stage1* [$inst getName]]
+# A chain ends on a flop with a synchronous reset, so that scan_out is
+# known once the channel has been reset. Synthesis names such registers
+# $_SDFF_ or, where the reset wins over the enable, $_SDFFE_. A
+# synchronizer's first stage may take a value that is not settled, so a
+# chain never ends there.
+proc ends_chain {inst} {
+    set name [$inst getName]
+    return [expr {[regexp {\$_SDFFE?_} $name] && ![string match *stage1* $name]}]
 }
 
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -37,10 +41,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set ordered [lsort -integer -index 2 $ordered]
     set ordered [lmap item $ordered { lindex $item 0 }]
 
-    # Move a synchronizer's first stage away from the end of the chain
-    while {[first_stage [lindex $ordered end]]} {
-        set ordered [linsert [lrange $ordered 0 end-1] 0 [lindex $ordered end]]
-    }
+    # Move the reset flop nearest the end of the chain to its end
+    set last [llength $ordered]
+    while {[incr last -1] >= 0 && ![ends_chain [lindex $ordered $last]]} {}
+    if {$last < 0} { error "scan: chain $chain holds no flop with a reset" }
+    set ordered [concat [lreplace $ordered $last $last] [list [lindex $ordered $last]]]
 
     # Connect scan_in, each QN to the next SI, and the last QN to scan_out
     set scan_in [$block findNet "scan_in\[$chain\]"]

@@ -40,7 +40,7 @@ if {$corner eq "slow"} {
     # Follow each chain from scan_in to scan_out, searching from each net
     # through buffers and inverters for the next SI pin, since a QN also
     # feeds the logic, and count the inversions on the way
-    proc next_stage {net} {
+    proc next_stage {net chain} {
         set queue [list [list $net 0]]
         set seen {}
         while {[llength $queue]} {
@@ -52,7 +52,7 @@ if {$corner eq "slow"} {
                 if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} { return [list flop [$iterm getInst] $inverted] }
             }
             foreach bterm [$net getBTerms] {
-                if {[$bterm getIoType] eq "OUTPUT"} { return [list port $bterm $inverted] }
+                if {[$bterm getName] eq "scan_out\[$chain\]"} { return [list port $bterm $inverted] }
             }
             foreach iterm [$net getITerms] {
                 if {![$iterm isInputSignal]} continue
@@ -72,7 +72,7 @@ if {$corner eq "slow"} {
         set inverted 0
         set position 0
         while 1 {
-            lassign [next_stage $net] kind object hop
+            lassign [next_stage $net $chain] kind object hop
             if {$kind eq ""} { error "views: chain $chain ends at [$net getName]" }
             set inverted [expr {$inverted ^ $hop}]
             if {$kind eq "port"} break
