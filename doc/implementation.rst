@@ -253,8 +253,10 @@ Synthesis leaves plain flops, and the floorplan stage swaps each
 ``scan_en``. After a first global placement, the flops are split by x into
 two chains of equal length, and each chain snakes through bands of 5.4 um
 from south to north. ``scan_in[k]`` feeds chain k, and the last flop drives
-``scan_out[k]`` through a buffer. A chain never ends on a synchronizer's
-first stage. ``SDFH`` has only QN, so each hop inverts the shifted data.
+``scan_out[k]`` through a buffer. The flop with a synchronous reset that
+lies nearest the end of each chain is moved to its end, so that
+``scan_out`` is known once the channel has been reset (run 018). A chain
+never ends on a synchronizer's first stage. ``SDFH`` has only QN, so each hop inverts the shifted data.
 The test enables of the clock gates are wired to ``test_mode`` in the RTL.
 
 Placement
@@ -271,17 +273,17 @@ OCV and 33 ps of uncertainty:
 ================================= =================================
 Figure                            Value
 ================================= =================================
-Cells after repair                26,979, with 771 port buffers
+Cells after repair                26,947, with 771 port buffers
 Scan flops                        9,573 in chains of 4,787 and 4,786
-Utilization with taps and SRAMs   59.9%
-Worst setup slack                 +0.101 ns (WNS 0, TNS 0)
+Utilization with taps and SRAMs   59.8%
+Worst setup slack                 +0.106 ns (WNS 0, TNS 0)
 Worst hold slack                  +0.021 ns, before hold repair
 SLVT                              0.3% of cells
 ================================= =================================
 
 The latest paths run inside the span splitter, from ``u_split.va[12]`` to
 the upper bits of ``u_split.va``, through a chain of 33 cells, most of
-them OR2 gates. They stay the latest after routing, with 130 ps to spare.
+them OR2 gates. They stay the latest after routing, with 111 ps to spare.
 The cursor step comes next, from ``u_cursor.last2`` to
 ``u_cursor.row_va[47]``.
 
@@ -355,14 +357,14 @@ final layout:
 =================================== =================================
 Figure                              Value
 =================================== =================================
-Cells, without fill and taps        31,331
-Utilization with taps and SRAMs     62.5%
+Cells, without fill and taps        31,401
+Utilization with taps and SRAMs     62.7%
 SLVT                                0.4% of cells
-Worst setup slack                   +0.130 ns
-Worst hold slack                    +0.007 ns
-Clock skew at the registers         25.1 ps slow, 16.4 ps fast
-Mean clock latency                  197 ps slow, 115 ps fast
-SRAM clocks against that mean       -2 to +10 ps slow, +1 to +7 fast
+Worst setup slack                   +0.111 ns
+Worst hold slack                    +0.009 ns
+Clock skew at the registers         20.8 ps slow, 15.4 ps fast
+Mean clock latency                  185 ps slow, 109 ps fast
+SRAM clocks against that mean       +3 to +14 ps slow, +2 to +11 fast
 Router markers                      0
 =================================== =================================
 

@@ -39,3 +39,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,result
 016-signoff-channel,channel,whole sign-off of the final layout,0.000,0.000,0.010,,0,core 15974 at 62.5%,fail: gatesim stops at time 0 in the top's register bus assertion
 017-routed-checks,channel,final stage and GDS merge on bad inputs,,,,,,,each check failed as intended
 030-ci-signoff,both,sign-off of the sources and CI,,,,,,,open: cluster mutants 83.3%
+018-scan-out-reset,channel,chains ending on reset flops through final,0.000,0.000,0.009,6,0,core 15974 at 62.7%,pass: scan_out known after reset
