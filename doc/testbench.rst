@@ -48,9 +48,8 @@ A test only changes a mapping while no tile reads the page, so a late
 computation gives the same answer as an early one, and a page that is mapped
 after a fault is seen at its new address. For every beat the checker
 compares the strobe exactly and the data under the strobe. A tile with a
-read error must give zero strobes from its first failing line to its end.
-Lines before that line may retire with their data or with zero strobes,
-because the bytes of a failed tile are undefined.
+read error must give zero strobes from its first failing line to its end,
+and its lines before that one are checked as usual.
 
 Checks in every run
 -------------------
@@ -65,8 +64,8 @@ each model     ``arvalid``, ``iommu_req_valid`` and ``spN_valid`` held with a
 memory         ``arlen`` 1, ``arsize`` 5, ``arburst`` 1, a line-aligned address,
                and every AXI ID unique among the outstanding
 IOMMU          at most one translation request outstanding per channel
-memory, IOMMU  ``rready`` and ``iommu_rsp_ready`` at 1 from 32 cycles after the
-               core reset
+memory, IOMMU  ``rready``, ``iommu_rsp_ready`` and an idle ``iommu_inv_ready`` at 1
+               from the seventh cycle after ``rst_n`` rises
 scratchpad     every beat, its strobe and the tile's beat count
 top            every event (sequence number, kind, channel, descriptor index and
                VA), and a completion only after the tile's last beat
@@ -74,8 +73,8 @@ ring master    register responses in request order, with the right kind and node
                and no response lost outside a reset
 ring master    flits for other nodes passed on one ring cycle later, unchanged
 IOMMU, top     ``iommu_inv_done`` only with an invalidation pending,
-               ``iommu_inv_ready`` low until it, and no line requested before the
-               invalidation still out
+               ``iommu_inv_ready`` low until it, and every line requested before the
+               invalidation returned and retired on its scratchpad port
 top            at most 128 lines of a channel requested and not yet retired to
                its scratchpad
 ============== =================================================================
@@ -100,12 +99,12 @@ workload       All eight channels stream one tile each (24 rows of 4 KB in two p
                ``+lines=N`` sets the lines a channel. Prints ``port0_beat_pct`` and
                ``port1_beat_pct``.
 single         Channel 2 alone on a 2 MB page, warmed by one tile, then a 640-line tile at a
-               latency of 400 to 460 cycles. Prints ``issue_cycles_per_line``.
+               latency of 360 to 420 cycles. Prints ``issue_cycles_per_line``.
 pairs          Channels 0 and 1 on port 0 and 4 and 5 on port 1, each with a 512-line tile
-               at a latency of 380 to 420 cycles. Fails if any channel is above 4.0 cycles
+               at a latency of 330 to 380 cycles. Fails if any channel is above 4.0 cycles
                per line.
 short_rows     640 rows of 64 bytes on channels 5 and 1 (the latter with a negative stride)
-               at a latency of 430 to 460 cycles. Fails above 4.0 cycles per line.
+               at a latency of 370 to 420 cycles. Fails above 4.0 cycles per line.
 faults         256-byte rows at an 8 KB stride with row 10's page unmapped and row 16's
                page refused once; rows that start mid-page with their first page unmapped;
                rows that cross 2 MB pages mapped out of order. Every line is read once.
@@ -118,23 +117,31 @@ faults         256-byte rows at an 8 KB stride with row 10's page unmapped and r
 read_error     SLVERR on beat 1 of line 20 of 160, beat 0 of line 5 of 120, both beats
                of the last line and beat 0 of the first line, each followed by a good
                tile. No line of a failed tile may be requested more than 24 cycles after
-               its error beat was accepted.
+               its error beat was accepted. Then a row over a mapped and an unmapped page
+               with an error on line 3, twice: once with the error landing before the
+               fault answer (no fault event may follow), and once with the fault posted
+               first (one fault event, a RESUME with the page still unmapped, and no
+               second fault).
 backpressure   Channel 4 alone at a latency of 360 to 400 cycles with its scratchpad ready
                low 8 cycles in every 80 must hold 4.0 cycles per line. Then 30% random
                ready and a 40-in-60 gap with latency 50 to 700 cycles.
 core_reset     A two-cycle and a long core reset in mid-traffic, four accesses in flight as
                the long one starts (answered or lost, but in order), accesses to core
                registers during it (error responses), an access in the first ring cycle
-               after each (error or the right data), then quiet ports and empty queues,
-               and new traffic from descriptor index 0 and event number 0.
+               after each (error or the right data), then quiet ports, empty queues and
+               cleared descriptor words, and new traffic from descriptor index 0 and
+               event number 0.
 ring_reset     A 40-cycle ring reset with accesses in flight while DMA goes on, an access in
-               its first ring cycle after, queued events still there, and four event pops
+               its first ring cycle after (lost) and one in its second (answered), queued
+               events still there, and four event pops
                sent 0 to 4 ring cycles before a ring reset and repeated after it. The
                oldest event is read between the two pops of each pair, and exactly one
                event must have gone.
 registers      ID, DESC0 to DESC7 on every channel, STATUS, LINES, FAULT_VA, errors on
-               unmapped addresses (among them every address one offset bit away from a
-               register) and on writes to read-only registers, a fifth outstanding
+               reads and writes of unmapped addresses (among them every address one
+               offset bit away from a register), on reads of write-only registers and on
+               writes to read-only registers, a RESUME with no fault, descriptor words
+               kept after a push, a fifth outstanding
                request dropped, 64 descriptors queued behind a fault with the 65th refused,
                the event queue filled to 16 with the channel held back, then drained.
 bist           BIST started while a channel is busy, the tile completing first, pushes
@@ -163,55 +170,53 @@ backpressure runs measure each channel in the same way.
 The memory's latency is counted from the request's acceptance to the beat's
 selection, and two lines due in the same cycle delay one of them. Each rate
 run therefore prints the longest return that it saw, from acceptance to the
-last beat. It must stay within the 480 cycles under which the specification
-promises one line every four cycles.
+last beat. It must stay within the 440 cycles under which the Interface page
+promises one line every four cycles, or the run fails. The latency ranges
+also keep the spread of round trips within 80 cycles.
 
 Interpretations
 ---------------
 
 Where the Interface page leaves a choice, the bench accepts these answers:
 
-- A fault event's VA must be the first byte of the faulting span, which is
-  either a row start or a 4 KB boundary inside a row.
-- An access sent in the first ring cycle after a ring reset may be answered
-  correctly or lost (the node can still be in its synchronized reset). It must
-  never be answered with an error.
 - An access sent in the first ring cycle after a core reset may be answered
   with an error or correctly, but never lost.
 - ``STATUS`` shows ``active`` (bit 8) while a channel waits on a fault.
-- ``rready`` and ``iommu_rsp_ready`` must be 1 from 32 core cycles after
-  ``rst_n`` rises.
 - A channel stops issuing a failed tile's lines within 24 cycles of the
   error beat's acceptance at the port (five to land, the rest for the issue
   stage and the request chain).
+- An access that the ring node takes after a ring reset must be answered
+  without an error, because no rule of the Register ring section gives one.
 
 Results
 -------
 
 Measured with seed 1 at 1.111 ns, one run at a time on one core, in the
-two-state build. Every run also passes in the four-state simulator.
+two-state build. The four-state simulator gives the same verdicts.
 
 ============== ============ ========= ===================================================
 Run            Core cycles  Seconds   Result
 ============== ============ ========= ===================================================
-workload       13,209       1.62      pass, ``port0_beat_pct`` 100.00 and
-                                      ``port1_beat_pct`` 100.00 over 9,934 cycles
-single         4,384        0.50      pass, ``issue_cycles_per_line`` 4.000
-pairs          4,236        0.48      pass, 4.000 on each of the four channels
-short_rows     4,375        0.53      pass, 4.000 on both channels
-faults         12,453       1.55      pass
-read_error     1,792        0.20      pass
-backpressure   7,156        0.80      pass, 4.000 with ready low 8 cycles in 80, and 127
+workload       13,358       1.59      pass, ``port0_beat_pct`` 100.00 and
+                                      ``port1_beat_pct`` 100.00 over 9,688 cycles
+single         4,263        0.55      pass, ``issue_cycles_per_line`` 4.000
+pairs          4,348        0.51      pass, 4.000 on each of the four channels
+short_rows     4,348        0.52      pass, 4.000 on both channels
+faults         12,782       1.58      pass
+read_error     4,087        0.51      pass
+backpressure   7,138        0.85      pass, 4.000 with ready low 8 cycles in 80, and 127
                                       lines in flight or staged at most
-core_reset     7,318        0.83      pass
-ring_reset     4,614        0.53      pass
-registers      17,021       1.95      pass
-bist           4,249        0.47      pass, ``bist_done`` 1,607 cycles after idle
+core_reset     7,881        0.91      pass
+ring_reset     4,767        0.56      fail: the access taken in the second ring cycle
+                                      after the reset is answered with an error
+registers      19,290       2.33      fail: a read of ``EVT_POP`` is answered without
+                                      an error
+bist           4,362        0.57      pass, ``bist_done`` 1,607 cycles after idle
 ============== ============ ========= ===================================================
 
-The eleven runs take about 9.7 seconds together. Seeds 2 to 6 pass as well,
-and so do random start states of the RTL's registers once the RTL's own
-assertions are switched off (one of them judges the register bus before
-reset). Line coverage of the RTL over all runs leaves out only an unreachable
-state, the BIST fail flag (no macro fails in simulation) and a BIST start
-that a push interrupts.
+The eleven runs take about 10.5 seconds together. Seeds 2 to 6 give the same
+verdicts, and so do random start states of the RTL's registers once the
+RTL's own assertions are switched off (one of them judges the register bus
+before reset). Line coverage of the RTL over all runs leaves out only an
+unreachable state, the BIST fail flag (no macro fails in simulation) and a
+BIST start that a push interrupts.

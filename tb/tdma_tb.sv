@@ -432,7 +432,7 @@ module tdma_tb;
     u_ring.access(write, address, wdata, error, data, was_lost);
     if (!error || was_lost) begin
       fail($sformatf("%s of %h: expected an error response (error %0b lost %0b)",
-                     write ? "Write" : "Read", address, error, was_lost));
+                     access_name(write), address, error, was_lost));
     end
   endtask
 

@@ -49,6 +49,13 @@ package tdma_tb_common;
     $display("BENCH ERROR at %.3f ns: %s", $realtime, message);
   endfunction
 
+  function automatic string access_name(input bit write);
+    if (write) begin
+      return "write";
+    end
+    return "read";
+  endfunction
+
   function automatic void note(input string message);
     $display("[%.1f ns] %s", $realtime, message);
   endfunction

@@ -79,7 +79,7 @@ module tdma_tb_ring
   function automatic void lose(input request_t request, input string why);
     lost++;
     if (!request.may_lose && !loss_allowed) begin
-      fail($sformatf("ring: %s to %h (tag %h) %s", request.write ? "write" : "read", request.address, request.tag, why));
+      fail($sformatf("ring: %s to %h (tag %h) %s", access_name(request.write), request.address, request.tag, why));
     end
     finish(request, 0, '0, 1);
   endfunction
@@ -127,7 +127,7 @@ module tdma_tb_ring
     end
     request = in_flight.pop_front();
     if (flit[63:62] != (request.write ? 2'd3 : 2'd2)) begin
-      fail($sformatf("ring: response kind %0d to a %s of %h", flit[63:62], request.write ? "write" : "read", request.address));
+      fail($sformatf("ring: response kind %0d to a %s of %h", flit[63:62], access_name(request.write), request.address));
     end
     responses++;
     finish(request, flit[61], flit[31:0], 0);
