@@ -34,7 +34,7 @@ source flow/cluster/scan_stitch.tcl
 # Repair slew, capacitance and fanout, then legalize
 estimate_parasitics -placement
 repair_design
-detailed_placement
+detailed_placement -max_displacement {200 40} -report_file_name $out/unplaced.rpt
 check_placement -verbose
 
 # Timing after placement, with ideal clocks
