@@ -35,9 +35,9 @@ The one failing endpoint is the reset pin of ``u_chan2``, fed by
 timing view gives ``rst_n`` a setup of 468 ps and its clock pin a
 latency of -142 ps, while the top's own flops have ideal clocks, so the
 figure is pessimistic by the latency that the top's tree will add.
-``chan_rst_n[2]`` was also placed about 400 um from the pin it drives,
-which the timing-driven placement should shorten once the clock is
-propagated. It is taken again after the clock tree.
+``chan_rst_n[2]`` was also placed in the north channel at (449, 150),
+about 250 um of wire round the channel from the pin it drives at (341, 12)
+on the south edge, which the plan puts beside it. It is taken again after the clock tree.
 
 The crossings check on this DEF found the raw ``rst_n`` reaching the AXI
 reset copies ``axi_rst_n[0]`` and ``[1]``. The reset bypass mux of the
