@@ -384,13 +384,26 @@ module tdma_staging (
   assign stg_tile_done = tile_sent;
   assign stg_tile_error = tile_sent && error_seen;
 
+  // Arm the checks once the reset has acted
+  // The flag feeds the assertions alone. It starts at 0 so that a run from a
+  // random start state is not judged before the first reset.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check that line issue keeps to the room it was given
-  a_line_room: assert property (@(posedge clk) disable iff (!rst_n) line_valid |-> stg_room)
+  a_line_room: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) line_valid |-> stg_room)
     else $error("staging: line of tag %0d issued without room", line_tag);
 
   // Check that every beat taken at the input is written and marked within
   // four cycles. A beat dropped on the way fails the same check.
-  a_beat_landed: assert property (@(posedge clk) disable iff (!rst_n)
+  a_beat_landed: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     $past(rd_valid, 3) && $past(rst_n, 3) && $past(rst_n, 2) && $past(rst_n, 1) |->
       ($past(land_valid, 2) && $past(land_tag, 2) == $past(rd_tag, 3) && $past(land_last, 2) == $past(rd_last, 3)) ||
       ($past(land_valid, 1) && $past(land_tag, 1) == $past(rd_tag, 3) && $past(land_last, 1) == $past(rd_last, 3)) ||

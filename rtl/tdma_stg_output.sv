@@ -187,8 +187,21 @@ module tdma_stg_output (
   assign sp_data = entry_data[0];
   assign sp_strb = entry_strb[0];
 
+  // Arm the checks once the reset has acted
+  // The flag feeds the assertions alone. It starts at 0 so that a run from a
+  // random start state is not judged before the first reset.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check that the room count never lets a read overwrite a waiting beat
-  a_read_kept: assert property (@(posedge clk) disable iff (!rst_n) fill_valid |-> !read_valid || read_move)
+  a_read_kept: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) fill_valid |-> !read_valid || read_move)
     else $error("staging: retire read arrived with the read register held");
 
   // Report lines and tiles that left the port

@@ -3,6 +3,7 @@ module tdma_top_event_queue (
   input  logic              clk,
   input  logic              rst_n,
   input  logic [7:0]        stage_rst_n,
+  input  logic              rst_n_pin,
   input  logic              test_mode,
 
   // Channel events
@@ -217,9 +218,9 @@ module tdma_top_event_queue (
   assign head_va[5:0] = '0;
 
   // Queue bounds
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) write |-> count < 5'd16)
+  assert property (@(posedge clk) disable iff (rst_n_pin !== 1'b1 || rst_n !== 1'b1) write |-> count < 5'd16)
     else $error("event queue: write to a full queue");
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (ev_ready & word_return[8:1]) == '0)
+  assert property (@(posedge clk) disable iff (rst_n_pin !== 1'b1 || rst_n !== 1'b1) (ev_ready & word_return[8:1]) == '0)
     else $error("event queue: two event words met on the way west");
 
 endmodule

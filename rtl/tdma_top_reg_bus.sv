@@ -5,6 +5,7 @@ module tdma_top_reg_bus
   input  logic              clk,
   input  logic              rst_n,
   input  logic [7:0]        stage_rst_n,
+  input  logic              rst_n_pin,
 
   // Ring head FIFOs
   input  logic              core_run,
@@ -275,9 +276,12 @@ module tdma_top_reg_bus
   end
 
   // Bus rules
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) chan_req_valid != '0 |-> $onehot(chan_req_valid))
+  // Judge them only while the pin is high as well: a gate-level run starts the
+  // register copies of the reset at random, and they clear only some cycles
+  // after the pin falls.
+  assert property (@(posedge clk) disable iff (rst_n_pin !== 1'b1 || rst_n !== 1'b1) chan_req_valid != '0 |-> $onehot(chan_req_valid))
     else $error("register bus: two channels addressed at once");
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) req_pop |-> core_run)
+  assert property (@(posedge clk) disable iff (rst_n_pin !== 1'b1 || rst_n !== 1'b1) req_pop |-> core_run)
     else $error("register bus: request taken while the core side is frozen");
 
 endmodule

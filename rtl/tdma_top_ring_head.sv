@@ -3,6 +3,7 @@ module tdma_top_ring_head (
   // Ring side
   input  logic        ring_clk,
   input  logic        ring_rst_n,
+  input  logic        ring_rst_n_pin,
   input  logic [1:0]  node_id,
   input  logic        ring_in_valid,
   input  logic [63:0] ring_in_data,
@@ -12,6 +13,7 @@ module tdma_top_ring_head (
   // Core side
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_n_pin,
   output logic        core_run,
   input  logic        bus_busy,
   output logic        req_valid,
@@ -181,6 +183,7 @@ module tdma_top_ring_head (
   tdma_top_ring_node u_node (
     .clk            (ring_clk),
     .rst_n          (ring_rst_n),
+    .rst_n_pin      (ring_rst_n_pin),
     .node_id        (node_id),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
@@ -237,9 +240,9 @@ module tdma_top_ring_head (
   );
 
   // Handshake rules
-  assert property (@(posedge ring_clk) disable iff (ring_rst_n !== 1'b1) ring_req_push |-> !round_req)
+  assert property (@(posedge ring_clk) disable iff (ring_rst_n_pin !== 1'b1 || ring_rst_n !== 1'b1) ring_req_push |-> !round_req)
     else $error("ring head: request pushed during a reset round");
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) req_pop |-> core_run)
+  assert property (@(posedge clk) disable iff (rst_n_pin !== 1'b1 || rst_n !== 1'b1) req_pop |-> core_run)
     else $error("ring head: request popped while the core side is frozen");
 
 endmodule

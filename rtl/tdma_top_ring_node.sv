@@ -2,6 +2,7 @@
 module tdma_top_ring_node (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_n_pin,
   input  logic [1:0]  node_id,
 
   // Ring
@@ -149,9 +150,9 @@ module tdma_top_ring_node (
   end
 
   // Ring rules
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) order_count <= 3'd4)
+  assert property (@(posedge clk) disable iff (rst_n_pin !== 1'b1 || rst_n !== 1'b1) order_count <= 3'd4)
     else $error("ring node: more than four requests outstanding");
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(accept && core_open && drop_core))
+  assert property (@(posedge clk) disable iff (rst_n_pin !== 1'b1 || rst_n !== 1'b1) !(accept && core_open && drop_core))
     else $error("ring node: core access taken while dropping core accesses");
 
 endmodule
