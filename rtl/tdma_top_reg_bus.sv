@@ -242,6 +242,7 @@ module tdma_top_reg_bus
         end
       end
       10'd4: begin
+        top_err = !req_write;
         event_pop = issue && to_top && req_write;
       end
       10'd5: begin
