@@ -59,7 +59,10 @@ Ring reset alone
    its time-out. A reset of either domain resets both sides of every FIFO of
    the ring head: each side stays in reset until the other side has
    acknowledged the reset, so the pointers never restart on one side alone,
-   however short the pulse.
+   however short the pulse. Once the node takes flits again, the ring head
+   finishes this reset round with the core side. Until the round has ended,
+   at most eight ring cycles after ``ring_rst_n`` rises, an access to a core
+   register that the node takes is answered with an error and has no effect.
 
 An access that was lost in a reset is safe to repeat. Reads have no side
 effect. A descriptor push is the only write that is not idempotent, and the

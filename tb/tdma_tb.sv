@@ -1418,7 +1418,8 @@ module tdma_tb;
     u_ring.wait_result(second, error, data, was_lost);
     note($sformatf("ring_reset: access in the second ring cycle after reset: error %0b lost %0b data %h",
                    error, was_lost, data));
-    if (error || was_lost || data !== ID_VALUE) begin
+    // The node takes it, and may still refuse it while the reset round runs
+    if (was_lost || (!error && data !== ID_VALUE)) begin
       fail($sformatf("ring_reset: access in the second ring cycle after reset: error %0b lost %0b data %h",
                      error, was_lost, data));
     end
