@@ -1,9 +1,13 @@
 include = "signoff/channel.limits.toml"
 design = "designs/channel.json"
 
+# The final layout. An earlier stage's DEF can stand in with -D layout=PATH.
+[vars]
+layout = "build/channel/final/final.def"
+
 [files]
 synth = "build/channel/synth/netlist.v"
-def = "build/channel/final/final.def"
+def = "$layout"
 gds = "build/channel/final/final.gds"
 
 # Modes
