@@ -49,5 +49,17 @@ copy, whose consensus term joins the pin to the synchronized reset::
 ``test_mode`` at 0 does not block that term. The ring head's round
 request, which run 022 found unregistered, now passes.
 
+A trial that moved each channel's reset copy beside its channel's rst_n
+pin after global placement made timing worse, and was not kept::
+
+   chan_rst_n[4] -> u_chan4/rst_n                 -544.3 ps
+   u_core_reset.u_sync.stage2 -> chan_rst_n[7]    -336.3 ps
+
+The inverter between each copy and its pin stayed where the placer had
+put it, and the copies at the east end moved 500 um from the synchronizer
+that feeds them, so one register cannot span both halves of that path.
+A second copy stage for each channel, or a pipeline from the synchronizer
+out to each half of the strip, would.
+
 Not checked: clock trees, routing past the first global route, and the
 drop on the grid.
