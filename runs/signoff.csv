@@ -5,15 +5,15 @@ channel,bench_port0_beat_pct,100
 channel,bench_port1_beat_pct,100
 channel,bench_steady_end_ns,12399
 channel,bench_steady_start_ns,1635.6
-channel,cell_area_um2,5577.16
+channel,cell_area_um2,5597.35
 channel,core_area_um2,13386
 channel,die_area_um2,16647.1
 channel,excepted_endpoints,0
 channel,exceptions,4
-channel,hold_slack_ns,0.009739
+channel,hold_slack_ns,0.009275
 channel,period_ns,1.111
-channel,power_mw,22.8453
-channel,setup_slack_ns,0.135626
+channel,power_mw,22.9735
+channel,setup_slack_ns,0.115067
 channel,synth_cells,24361
 channel,timed_endpoints,40690
-channel,wire_length_um,206100
+channel,wire_length_um,205090
