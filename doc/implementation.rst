@@ -408,9 +408,10 @@ Sign-off
 ``make signoff-channel`` runs the whole sign-off of the channel on the
 synthesized netlist, the final DEF and the GDS, in both modes. It runs
 for about 15 minutes, and its main figures are recorded in
-``runs/signoff.csv``. On the current layout every check passes but the
-gate-level simulation, which stops at time 0 in an assertion of the top's
-register bus (run 016), so the channel is not signed off yet.
+``runs/signoff.csv``. On the current layout every layout, timing and deck
+check passes (run 019). The channel is not signed off yet, because the
+gate-level simulation stops at time 0 in an assertion of the top's
+register bus, and two testbench runs fail on the RTL itself.
 
 Equivalence
 -----------
