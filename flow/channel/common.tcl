@@ -1,4 +1,4 @@
-# Channel stage helpers
+# Channel stage procedures
 
 # Read technology, cells and macros, with each corner's Liberty on its own
 # corner so that hold is repaired at the fast one too
