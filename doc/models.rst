@@ -11,8 +11,9 @@ the throughput rule of *Interface* (Throughput).
 You run the reference model's self-test with ``make model-test`` (plain
 Python 3.11, standard library only) and the protocol models with
 ``make model``. The second needs the ``rumur`` package (Debian's ``rumur``)
-and a C compiler. It is not part of CI and takes about two and a half minutes
-with four threads.
+and a C compiler. It is not part of CI and takes about two minutes with four
+threads. Each model runs under a five-minute time-out, and the target fails
+on an error, a failed property or the time-out.
 
 Reference model
 ---------------
@@ -26,25 +27,57 @@ Result                       Content
 ============================ ===================================================================
 ``spans``                    VA of the first line, 4 KB page number and line count, in walk order
 ``requests``                 PA and line tag of every line that must be read, in issue order
-``optional_requests``        Lines after a read error that may or may not be read
+``optional_requests``        PA and line tag of the lines after a read error that may or may not
+                             be read
 ``beats``                    Data and strobes of every scratchpad beat, in order
 ``events``                   Fault events, then the completion or read error event
-``next_tag``                 Tag of the next descriptor's first line, when it is fixed
+``next_tag``                 Tag of the next descriptor's first line, or none while the tile
+                             waits for ``RESUME``
 ============================ ===================================================================
+
+Every line of a tile takes a tag in tile order, whether it is read or not, so
+line ``l`` of a tile whose first tag is ``f`` has tag ``(f + l) mod 128`` and
+the next descriptor starts at ``f`` plus the tile's line count. A tile with a
+read error therefore ends on the same tag as one without. Lines up to the
+first error line are read. Later lines are optional while the error may not
+yet have landed, and after it has landed they are sent without a read.
 
 A fault calls a software function that may map the page and then resumes. The
 model repeats the span's translation as the channel does, so a page that is
-still unmapped faults again.
+still unmapped faults again. A fault event carries the VA of the faulting
+span's first line, and a completion or read-error event the descriptor's base,
+both with bits [5:0] at 0.
+
+A fault on a span at or before the first error line always comes first,
+because that span must be translated before the error line is read. For a
+span after the error line, the order of the fault answer and the landing of
+the error is a matter of timing, and ``fault_before_error`` picks it:
+
+* False (the default): the error lands first. The answer is dropped, no fault
+  event is posted and no further lookup starts, so nothing from that span on
+  is read.
+* True: the fault event is posted first, and the channel waits for
+  ``RESUME``. After it, the rest of the tile is sent without a read, even if
+  the page was mapped meanwhile. The model takes the error to have landed by
+  the time software writes ``RESUME``. Without a ``RESUME`` the tile stays
+  open, with no read-error event.
 
 Compare scratchpad data only under the expected strobes (``masked_equal``).
 The bytes of a beat whose strobe is 0 are not defined.
 
-``tests/cases/model_tiles.json`` holds six directed tiles that the model
+``tests/cases/model_tiles.json`` holds nine directed tiles that the model
 writes (``python3 model/tdma_model.py cases tests/cases/model_tiles.json``),
 among them a row across a 4 KB boundary with tags that wrap, a backward
-stride, a read error in mid-tile, a row that runs from a 4 KB page into a
-2 MB page, and a walk over all four dimensions. The self-test fails if the
-file no longer matches the model.
+stride, a read error in mid-tile with tags that wrap, a read error with a
+fault after it in either order, a fault at a base that is not line aligned, a
+row that runs from a 4 KB page into a 2 MB page, and a walk over all four
+dimensions. Each entry gives the first and next tag and the initial page
+tables. The self-test fails if the file no longer matches the model.
+
+The self-test was seen to fail on each of four broken rules, each put into a
+copy of the model: unfetched lines taking no tag, strobes cleared on the
+failed lines alone, a fault answer posted although the error landed first,
+and a fault event carrying the descriptor's base.
 
 Staging throughput
 ------------------
@@ -126,42 +159,82 @@ Staging pipeline model
 ----------------------
 
 ``model/murphi/staging.m`` has one rule, the clock, that moves every register
-of the pipeline by one cycle. Its inputs each cycle are a returning beat of any
-line in flight (or none), its response, ``sp_ready``, whether issue tries, and
-the length of the next tile. It holds the free list, the slot owners, the
-tag-to-place map, the outstanding counts, the admission count, the bypass
-entry, the retire pointer, the E2 and E3 landing stages, the retire read
-register and the two-beat output queue. Line data is the line's identity
-(tile and line index), so a stale or misplaced read shows as wrong data.
+of the staging by one cycle as the RTL does. Its inputs each cycle are a
+returning beat of any fetched line in flight (or none) with its response,
+``sp_ready``, whether issue tries, and the length of the next tile. It holds
+the line table (done, blank and tile end for each tag), the SRAM slots
+numbered by tag, the bypass buffer with its owners, the input register (E1),
+the lookup result (E2), the head lookup registers and their one-cycle
+staleness after a take, the open line's registers, the blanking flag, the
+SRAM read and read register, the output queue with its room count, the count
+of outstanding lines and the tile's error flag. Line data is the line's
+identity (tile and line), so a stale or misplaced read shows as wrong data,
+and a slot or entry is undefined once its beat has been read, so a read of a
+beat that never landed is an error.
 
-The model keeps the first plan's free list and tag-to-slot map, where the
-RTL gives each line the slot numbered by its tag. The tag-indexed slot is one
-of the choices that the free list allows, and it is safe exactly when no tag
-is issued while its line is still held, which the model checks. The model
-has no window for the bypass entry and a two-beat output queue, and it
-counts up to all of its tags as outstanding, where the RTL stops one short
-of its 128.
+The sizes are scaled down from the RTL with the tag count:
 
-It has 3 tags, 3 SRAM slots, 1 bypass entry and tiles of 1 to 4 lines, which
-makes the tag ring wrap inside a tile and lets admission, not the tile,
-limit the lines in flight. It explores 756,624 states in about two minutes.
-With 4 tags, 4 slots and 2 bypass entries it did not finish in five minutes.
+================================ ==== =====
+Parameter                        RTL  Model
+================================ ==== =====
+Line tags and SRAM slots         128  4
+Lines outstanding at most        127  3
+Bypass window from the head      16   2
+Bypass buffer lines              4    1
+Output queue beats               5    1
+Lines in a tile                  any  1 to 5
+================================ ==== =====
+
+With 4 tags, a window of 2 is the smallest that lets some lines into the
+buffer and sends a landing line two past the head to the SRAM. A tile of 5
+lines is longer than the tag ring, so admission, not the tile, limits the
+lines in flight, and the tags wrap inside a tile. The read register and one
+queue entry, with the room count at two beats, keep the RTL's rule that a
+read starts only while the beat has a place to go.
 
 It checks:
 
-* no drop: a first beat always finds a bypass entry or a free slot;
-* single ownership: a slot or entry belongs to one held line, and no tag is
-  issued while it is still owned;
-* the admission count equals the lines in flight or held;
-* every beat reaches the scratchpad once, in tile order, with the data of its
-  own line, and with strobes 0 exactly from the first failing line of the tile;
-* from every state the scratchpad can still receive another beat (a liveness
-  property), and no state is stuck.
+* no drop: a landing beat never overwrites an unread beat in a slot or an
+  entry, a second beat goes to its first beat's entry, and retire never reads
+  a slot or entry that holds no beat of its line;
+* single use: a tag is never issued while its line is outstanding, the used
+  buffer entries belong to distinct outstanding lines, the SRAM port never
+  carries a read and a landing write in one cycle, and a retire read never
+  reaches a held read register;
+* in-order retire: every beat reaches the scratchpad once, in tile order, with
+  its own line's data and the tile end on the last line, and with strobes 0
+  exactly from the first line of the tile, in tag order, that returned an
+  error;
+* no deadlock: no state is stuck, and from every state the scratchpad can
+  still receive another beat (a liveness property).
 
-It leaves out the pacing of issue (a line may be issued in any cycle, which
-covers every slower pattern), the E1 input register, the beat order inside a
-line (AXI gives it), the choice among free slots (the lowest is taken), the
-descriptor queue and events.
+``make model`` gave these figures with four threads:
+
+=========== ========== ============== =======
+Model       States     Rules fired    Time
+=========== ========== ============== =======
+staging     1,167,696  3,801,664      86 s
+messages    1,604,804  6,255,327      18 s
+=========== ========== ============== =======
+
+The staging model leaves out:
+
+* the pacing of issue. A line may be issued in any cycle with the room count
+  up to date, which covers every slower pattern. The RTL's room flag lags one
+  issue behind, and its pacing of one line every four cycles is what makes
+  it exact;
+* the two cycles from the issue decision to the line table write, because the
+  model's memory may answer in the cycle after issue where the RTL's can't;
+* the request path, the port and the memory latency. The memory returns any
+  beat of any fetched line in any cycle, the two beats of a line in order;
+* partial strobes at row ends (a beat has all strobes or none), and data
+  beyond the line's identity;
+* whether lines issued after an error are fetched. The model issues them
+  without a fetch as the RTL does, but checks only what reaches the port;
+* the gap between tiles. The next tile starts in the cycle after the last
+  beat's report, where the RTL waits for its event to be acknowledged;
+* translation, faults and the invalidation wait, events, the descriptor
+  queue, BIST and reset.
 
 Message model
 -------------
@@ -199,8 +272,9 @@ Findings
 --------
 
 The faults named with a constant in parentheses are switches at the top of
-the message model. The others are one-line changes to the rule named. Each
-counterexample is a directed run in ``tests/cases/``.
+a model. The others are one-line changes to the rule named, each put into a
+copy of the model. Each counterexample is a directed run in ``tests/cases/``
+or is held by an RTL assertion that every testbench run checks.
 
 .. list-table::
    :header-rows: 1
@@ -208,15 +282,29 @@ counterexample is a directed run in ``tests/cases/``.
    * - Fault put into the model
      - What the model shows
      - Directed run
-   * - Retire judges empty by head tag = issue tag
-     - Deadlock once all tags are outstanding, and zero-strobe beats sent too early
+   * - Admission lets 5 lines out with 4 tags (``LIMIT``)
+     - A tag is issued while its line is still outstanding
      - ``staging_tag_ring_full``
-   * - Retire reads a line before beat 1 has landed
-     - Beat 0 leaves with strobes although beat 1 failed
+   * - Retire takes a line once its first beat has landed (``WAIT_BOTH_BEATS``)
+     - Retire reads the second beat's slot or entry before that beat has
+       landed there
      - ``staging_error_second_beat``
-   * - Admission counts bypass entries as extra room
-     - A tag is issued while its line is still held
-     - covered by the admission rule
+   * - Retire blanks only the lines that failed
+     - A line that returned before the failed line leaves with its strobes
+     - ``staging_error_second_beat``
+   * - A buffer entry is released when retire reads the first beat
+     - The next line's first beat is written over the second beat before
+       it is read
+     - ``staging_buffer_release``
+   * - Retire reads the SRAM while a landing write holds the port
+     - A read and a write in one cycle on the single port
+     - None. The SRAM's address mux gives landing the port
+   * - The room count allows one beat more than the read register and queue
+     - A retire read arrives while the read register is held
+     - RTL assertion ``a_read_kept``
+   * - The head lookup is never marked fresh again after a take
+     - A stuck state once the first line has been taken
+     - every testbench run
    * - Queued spans keep their translation (``RETRANSLATE_ON_INVALIDATE``)
      - A line uses the old page after the invalidation was accepted
      - ``translate_ahead_invalidate``
@@ -236,8 +324,15 @@ counterexample is a directed run in ``tests/cases/``.
      - A read response reaches a free tag
      - testbench memory model
 
+Two changes gave no error. With no window (``NEAR`` at 4) or a window that
+does not wrap with the tags, the staging model passes, so the window serves
+the rate alone (see Staging throughput). With all 4 tags admitted (``LIMIT``
+at 4), the model did not finish within five minutes. With tiles of at most 4
+lines, where admission never binds past 4, it passed with 2,217,008 states.
+The RTL's limit of 127 is therefore checked at its scaled value of 3 only.
+
 ``throughput_reorder`` asks the testbench to measure the rates of the table
-above with in-order and reordered returns.
+in Staging throughput with in-order and reordered returns.
 
 Decisions
 ---------
@@ -252,31 +347,32 @@ another, the RTL's choice is given, because it is the design of record.
 * Lines issued before the error beat lands are read, so which later lines are
   still read depends on timing. The reference model lists them as optional
   requests, and the testbench must accept any prefix of them.
-* The models let lines that are never read after an error take no tag and no
-  slot. In the RTL every remaining line of the tile is still issued, one every
-  four cycles, and takes a tag, but no request goes to the port. It is done
-  at once and retires as two beats with strobes 0, so the next descriptor's
-  tags continue from the tile's last line. The reference model still follows
-  the earlier rule, and gives no next tag after an error.
-* The models let a read error end a fault wait of the same descriptor. In the
-  RTL a read error that lands while a translation request of the tile is
-  waiting for its answer makes the channel ignore that answer, so a fault in
-  it posts no event, and no further lookup starts for the tile. Once a fault
-  event has been posted, the channel still waits for ``RESUME`` after a read
-  error, and then sends the rest of the tile without fetching it.
+* In the RTL every remaining line of the tile is still issued after a read
+  error, one every four cycles, and takes a tag, but no request goes to the
+  port. It is done at once and retires as two beats with strobes 0, so the
+  next descriptor's tags continue from the tile's last line. The reference
+  model and the staging model follow this rule. The message model lets such
+  lines take no tag.
+* In the RTL a read error that lands while a translation request of the tile
+  is waiting for its answer makes the channel ignore that answer, so a fault
+  in it posts no event, and no further lookup starts for the tile. Once a
+  fault event has been posted, the channel still waits for ``RESUME`` after a
+  read error, and then sends the rest of the tile without fetching it. The
+  reference model follows this rule. The message model lets a read error end
+  a fault wait of the same descriptor.
 * A line retires only when both its beats have landed.
-* The models free a slot when its second beat is read out of staging. In the
-  RTL the SRAM words are no longer needed from then on, but the line stays
-  counted until its second beat has left the scratchpad port, so its tag is
-  not given again before then.
-* Empty is judged by the count of outstanding lines and never by comparing
-  tags. The RTL admits at most 127 outstanding lines, so the tag ring is
-  never full.
+* A line's SRAM slot is its tag. The SRAM words are no longer needed once its
+  second beat has been read, but the line stays counted until that beat has
+  left the scratchpad port, so its tag is not given again before then.
+* Retire never compares the head tag with the issue tag. It takes the head
+  line when the line table marks it done, and the RTL admits at most 127
+  outstanding lines.
 * Bypass lines count toward that limit like slot lines. The bypass saves SRAM
   cycles, not room.
 * An invalidation removes the micro-TLB entry, and the top delivers
   responses and invalidations to the channels in the order that the IOMMU
-  port accepted them. The models drop the translations of the queued spans
+  port accepted them, a response before an invalidation taken in the same
+  cycle. The models drop the translations of the queued spans
   in the named page. The RTL drops the translations of every queued span and
   looks them up again.
 * Line tags count from 0 after a core reset and run on across descriptors,

@@ -1,193 +1,243 @@
 -- Channel staging pipeline, one rule a clock cycle
 
 const
-  TAGS: 3;
-  SLOTS: 3;
-  BYPASS: 1;
-  TILE_MAX: 4;
+  TAGS: 4;
+  LIMIT: 3;
+  NEAR: 2;
+  ENTRIES: 1;
+  DEPTH: 1;
+  TILE_MAX: 5;
+
+  -- Set to false to let retire take a line once its first beat has landed.
+  WAIT_BOTH_BEATS: true;
 
 type
   Tag: 0..TAGS-1;
-  Slot: 0..SLOTS-1;
-  Entry: 0..BYPASS-1;
-  LineIndex: 0..TILE_MAX-1;
+  TagCount: 0..TAGS;
+  LineTotal: 0..LIMIT;
+  Entry: 0..ENTRIES-1;
   LineCount: 0..TILE_MAX;
   Parity: 0..1;
   BeatIndex: 0..1;
   BeatCount: 0..2;
-  Place: enum { IN_SRAM, IN_BYPASS };
-  TagState: enum { TAG_FREE, TAG_FLIGHT, TAG_HELD };
+  QueueCount: 0..DEPTH;
+  Room: 0..DEPTH+1;
 
-  LineId: record
-    tile: Parity;
-    line: LineIndex;
+  -- a beat's data is the identity of its line, tile * TILE_MAX + line
+  LineId: 0..2*TILE_MAX-1;
+
+  Flight: record
+    held: boolean;
+    fetched: boolean;
+    returned: BeatCount;
+    id: LineId;
   end;
 
-  TagEntry: record
-    state: TagState;
-    returned: BeatCount;
-    landed: BeatCount;
-    place: Place;
-    slot: Slot;
-    entry: Entry;
-    failed: boolean;
-    id: LineId;
+  InBeat: record
+    valid: boolean;
+    tag: Tag;
+    last: boolean;
+    err: boolean;
   end;
 
   LandBeat: record
     valid: boolean;
     tag: Tag;
-    beat: BeatIndex;
-    failed: boolean;
-    place: Place;
-    slot: Slot;
+    last: boolean;
+    err: boolean;
+    buffer: boolean;
     entry: Entry;
   end;
 
   OutBeat: record
     valid: boolean;
-    tile: Parity;
-    line: LineIndex;
-    beat: BeatIndex;
     strobe: boolean;
+    last_beat: boolean;
+    tile_end: boolean;
     data: LineId;
   end;
 
 var
-  -- descriptor walk
+  -- line issue
   tile: Parity;
   tile_lines: LineCount;
   issue_line: LineCount;
-  nofetch: boolean;
+  next_tag: Tag;
+  outstanding: LineTotal;
+  error_seen: boolean;
+  line_sent: boolean;
+  tile_sent: boolean;
 
-  -- tags and admission
-  issue_tag: Tag;
+  -- line table, indexed by tag
+  done: array[Tag] of boolean;
+  blank: array[Tag] of boolean;
+  ends_tile: array[Tag] of boolean;
+
+  -- staging SRAM, slot numbered by tag
+  sram: array[Tag] of array[BeatIndex] of LineId;
+  sram_out: LineId;
+
+  -- bypass buffer
+  used: array[Entry] of boolean;
+  owner: array[Entry] of Tag;
+  buffer_data: array[Entry] of array[BeatIndex] of LineId;
+
+  -- landing: input register (E1) and lookup result (E2)
+  in_beat: InBeat;
+  land: LandBeat;
+
+  -- retire head and the line being read
   head_tag: Tag;
-  head_beat: BeatIndex;
-  admitted: 0..SLOTS;
-  tags: array[Tag] of TagEntry;
+  look_fresh: boolean;
+  look_done: boolean;
+  look_blank: boolean;
+  look_last: boolean;
+  look_hit: boolean;
+  look_entry: Entry;
+  line_open: boolean;
+  line_tag: Tag;
+  line_sram: boolean;
+  line_buffer: boolean;
+  line_hit: boolean;
+  line_entry: Entry;
+  line_blank: boolean;
+  line_end_tile: boolean;
+  retire_blanking: boolean;
+  fill_valid: boolean;
+  fill_beat: BeatIndex;
 
-  -- staging storage
-  slot_free: array[Slot] of boolean;
-  slot_owner: array[Slot] of Tag;
-  slot_data: array[Slot] of array[BeatIndex] of LineId;
-  entry_free: array[Entry] of boolean;
-  entry_data: array[Entry] of array[BeatIndex] of LineId;
-
-  -- landing stages E2 and E3
-  e2: LandBeat;
-  e3: LandBeat;
-
-  -- retire: read register and two-beat output queue
-  retire_line: LineCount;
-  retire_error: boolean;
+  -- read register and output queue
   read_reg: OutBeat;
-  out_count: 0..2;
-  out_queue: array[0..1] of OutBeat;
+  queue: array[0..DEPTH-1] of OutBeat;
+  queue_count: QueueCount;
+  occupancy: Room;
 
-  -- scratchpad checker
+  -- memory and scratchpad side, not in the RTL
+  flight: array[Tag] of Flight;
   first_error: LineCount;
   expect_line: LineCount;
   expect_beat: BeatIndex;
   sent: boolean;
 
-procedure ClearLand(var stage: LandBeat);
-begin
-  stage.valid := false;
-  undefine stage.tag;
-  undefine stage.beat;
-  undefine stage.failed;
-  undefine stage.place;
-  undefine stage.slot;
-  undefine stage.entry;
-end;
-
 procedure ClearOut(var item: OutBeat);
 begin
   item.valid := false;
-  undefine item.tile;
-  undefine item.line;
-  undefine item.beat;
   undefine item.strobe;
+  undefine item.last_beat;
+  undefine item.tile_end;
   undefine item.data;
+end;
+
+procedure ClearLineRegisters();
+begin
+  undefine line_tag;
+  undefine line_sram;
+  undefine line_buffer;
+  undefine line_hit;
+  undefine line_entry;
+  undefine line_blank;
+  undefine line_end_tile;
 end;
 
 procedure FreeTag(t: Tag);
 begin
-  tags[t].state := TAG_FREE;
-  tags[t].returned := 0;
-  tags[t].landed := 0;
-  undefine tags[t].place;
-  undefine tags[t].slot;
-  undefine tags[t].entry;
-  undefine tags[t].failed;
-  undefine tags[t].id;
+  flight[t].held := false;
+  undefine flight[t].fetched;
+  flight[t].returned := 0;
+  undefine flight[t].id;
+  undefine blank[t];
+  undefine ends_tile[t];
+  undefine sram[t];
 end;
 
 procedure StartTile(lines: LineCount);
 begin
   tile_lines := lines;
   issue_line := 0;
-  nofetch := false;
-  retire_line := 0;
-  retire_error := false;
   first_error := TILE_MAX;
   expect_line := 0;
   expect_beat := 0;
 end;
 
-function ReturnAllowed(r: 0..TAGS; bad: boolean): boolean;
-begin
-  if r = TAGS then
-    return !bad;
-  endif;
-  return tags[r].state != TAG_FREE & tags[r].returned < 2;
-end;
-
-function HeldLines(): 0..TAGS;
+function HeldTags(): TagCount;
 var
-  count: 0..TAGS;
+  count: TagCount;
 begin
   count := 0;
   for t: Tag do
-    if tags[t].state != TAG_FREE then
+    if flight[t].held then
       count := count + 1;
     endif;
   endfor;
   return count;
 end;
 
+function ReturnAllowed(r: TagCount; bad: boolean): boolean;
+begin
+  if r = TAGS then
+    return !bad;
+  endif;
+  return flight[r].held & flight[r].fetched & flight[r].returned < 2;
+end;
+
+function IssueAllowed(): boolean;
+begin
+  return issue_line < tile_lines & outstanding < LIMIT;
+end;
+
 startstate
 begin
   tile := 0;
   StartTile(TILE_MAX);
-  issue_tag := 0;
-  head_tag := 0;
-  head_beat := 0;
-  admitted := 0;
+  next_tag := 0;
+  outstanding := 0;
+  error_seen := false;
+  line_sent := false;
+  tile_sent := false;
   for t: Tag do
+    done[t] := false;
     FreeTag(t);
   endfor;
-  for s: Slot do
-    slot_free[s] := true;
-    undefine slot_owner[s];
-    undefine slot_data[s];
+  undefine sram_out;
+  for e: Entry do
+    used[e] := false;
+    undefine owner[e];
+    undefine buffer_data[e];
   endfor;
-  for n: Entry do
-    entry_free[n] := true;
-    undefine entry_data[n];
-  endfor;
-  ClearLand(e2);
-  ClearLand(e3);
+  in_beat.valid := false;
+  undefine in_beat.tag;
+  undefine in_beat.last;
+  undefine in_beat.err;
+  land.valid := false;
+  undefine land.tag;
+  undefine land.last;
+  undefine land.err;
+  undefine land.buffer;
+  undefine land.entry;
+  head_tag := 0;
+  look_fresh := true;
+  look_done := false;
+  undefine look_blank;
+  undefine look_last;
+  look_hit := false;
+  undefine look_entry;
+  line_open := false;
+  ClearLineRegisters();
+  retire_blanking := false;
+  fill_valid := false;
+  undefine fill_beat;
   ClearOut(read_reg);
-  out_count := 0;
-  ClearOut(out_queue[0]);
-  ClearOut(out_queue[1]);
+  for q := 0 to DEPTH-1 do
+    ClearOut(queue[q]);
+  endfor;
+  queue_count := 0;
+  occupancy := 0;
   sent := false;
 end;
 
 -- Inputs each cycle: a returning beat (TAGS for none) with its response,
--- scratchpad ready, an issue slot, and the length of the next tile.
+-- scratchpad ready, whether issue tries, and the length of the next tile.
+-- Inputs that can't change the cycle are fixed to one value.
 ruleset ret: 0..TAGS do
 ruleset bad: boolean do
 ruleset ready: boolean do
@@ -195,44 +245,155 @@ ruleset try_issue: boolean do
 ruleset next_lines: 1..TILE_MAX do
 rule "clock"
   ReturnAllowed(ret, bad)
+  & (!ready | queue_count > 0)
+  & (!try_issue | IssueAllowed())
+  & (next_lines = 1 | tile_sent)
 ==>
 var
-  port_busy: boolean;
-  freed_slot: boolean;
-  freed_slot_index: Slot;
-  freed_entry: boolean;
-  freed_entry_index: Entry;
-  freed_line: boolean;
-  occupancy: 0..3;
-  departing: boolean;
-  next_read: OutBeat;
-  next_e2: LandBeat;
-  next_e3: LandBeat;
-  place_found: boolean;
+  pop: boolean;
+  read_move: boolean;
+  land_sram: boolean;
+  head_sram: boolean;
+  has_room: boolean;
+  first_go: boolean;
+  second_go: boolean;
+  take: boolean;
+  send: boolean;
+  read_sram: boolean;
+  in_near: boolean;
+  free_any: boolean;
+  free_entry: Entry;
+  hit_entry: Entry;
+  find_hit: boolean;
+  allocate: boolean;
+  head_hit: boolean;
+  head_entry: Entry;
+  was_open: boolean;
+  error_now: boolean;
+  next_done: boolean;
+  next_blank: boolean;
+  next_last: boolean;
+  fill: OutBeat;
+  leaving: OutBeat;
+  next_in: InBeat;
+  next_land: LandBeat;
+  oldest: Tag;
   t: Tag;
   b: BeatIndex;
 begin
   sent := false;
-  freed_slot := false;
-  freed_entry := false;
-  freed_line := false;
-  ClearOut(next_read);
-  ClearLand(next_e2);
-  ClearLand(next_e3);
-  undefine freed_slot_index;
-  undefine freed_entry_index;
+  ClearOut(fill);
+  ClearOut(leaving);
+  undefine free_entry;
+  undefine hit_entry;
+  undefine head_entry;
+  undefine next_blank;
+  undefine next_last;
+  was_open := line_open;
+  error_now := error_seen;
+
+  -- Decide the port side
+  pop := ready & queue_count > 0;
+  read_move := read_reg.valid & (queue_count < DEPTH | pop);
+
+  -- Decide retire: landing writes own the SRAM port
+  land_sram := land.valid & !land.buffer;
+  has_room := occupancy < DEPTH + 1;
+  first_go := false;
+  head_sram := false;
+  if !line_open & look_fresh & look_done then
+    head_sram := !look_blank & !look_hit;
+    first_go := !(head_sram & land_sram);
+  endif;
+  second_go := line_open & !(line_sram & land_sram);
+  take := has_room & first_go;
+  send := has_room & (first_go | second_go);
+  if line_open then
+    read_sram := has_room & second_go & line_sram;
+  else
+    read_sram := has_room & first_go & head_sram;
+  endif;
+
+  -- Look up the E1 beat in the buffer
+  free_any := false;
+  for e: Entry do
+    if !free_any & !used[e] then
+      free_any := true;
+      free_entry := e;
+    endif;
+  endfor;
+  find_hit := false;
+  allocate := false;
+  if in_beat.valid then
+    in_near := (in_beat.tag + TAGS - head_tag) % TAGS < NEAR;
+    if in_beat.last then
+      for e: Entry do
+        if used[e] & owner[e] = in_beat.tag then
+          find_hit := true;
+          hit_entry := e;
+        endif;
+      endfor;
+    else
+      find_hit := free_any & in_near;
+      allocate := find_hit;
+      if allocate then
+        hit_entry := free_entry;
+      endif;
+    endif;
+  endif;
+
+  -- Look up the head for the next cycle, from this cycle's tables
+  head_hit := false;
+  for e: Entry do
+    if used[e] & owner[e] = head_tag then
+      head_hit := true;
+      head_entry := e;
+    endif;
+  endfor;
+  next_done := done[head_tag];
+  if next_done then
+    next_blank := blank[head_tag];
+    next_last := ends_tile[head_tag];
+  endif;
+
+  -- Fill the read register from last cycle's read
+  if fill_valid then
+    fill.valid := true;
+    fill.strobe := !line_blank;
+    fill.last_beat := fill_beat = 1;
+    fill.tile_end := line_end_tile;
+    if line_sram then
+      fill.data := sram_out;
+    elsif line_buffer then
+      if isundefined(buffer_data[line_entry][fill_beat]) then
+        error "retire read a buffer entry that holds no beat of its line";
+      endif;
+      fill.data := buffer_data[line_entry][fill_beat];
+    endif;
+    if fill_beat = 1 & line_hit then
+      undefine buffer_data[line_entry];
+    endif;
+    if read_reg.valid & !read_move then
+      error "retire read arrived with the read register held";
+    endif;
+  endif;
 
   -- Send one beat to the scratchpad
-  departing := ready & out_count > 0;
-  if departing then
-    if out_queue[0].tile != tile | out_queue[0].line != expect_line | out_queue[0].beat != expect_beat then
+  if pop then
+    leaving := queue[0];
+    if leaving.last_beat != (expect_beat = 1) then
       error "beat out of order";
     endif;
-    if out_queue[0].strobe != (first_error > out_queue[0].line) then
+    if leaving.tile_end != (expect_line = tile_lines - 1) then
+      error "tile end on the wrong line";
+    endif;
+    if leaving.strobe != (expect_line < first_error) then
       error "wrong strobes";
     endif;
-    if out_queue[0].strobe & (out_queue[0].data.tile != tile | out_queue[0].data.line != expect_line) then
-      error "wrong data";
+    if leaving.strobe then
+      if leaving.data != tile * TILE_MAX + expect_line then
+        error "wrong data";
+      endif;
     endif;
     if expect_beat = 1 then
       expect_line := expect_line + 1;
@@ -240,210 +401,227 @@ begin
     else
       expect_beat := 1;
     endif;
-    out_queue[0] := out_queue[1];
-    ClearOut(out_queue[1]);
-    out_count := out_count - 1;
+    for q: QueueCount do
+      if q + 1 < DEPTH then
+        queue[q] := queue[q + 1];
+      endif;
+    endfor;
+    ClearOut(queue[DEPTH-1]);
+    queue_count := queue_count - 1;
     sent := true;
   endif;
-
-  -- Move last cycle's read into the output queue
-  if read_reg.valid then
-    out_queue[out_count] := read_reg;
-    out_count := out_count + 1;
+  if read_move then
+    queue[queue_count] := read_reg;
+    queue_count := queue_count + 1;
+    ClearOut(read_reg);
   endif;
-  occupancy := out_count;
+  if fill.valid then
+    read_reg := fill;
+  endif;
+  occupancy := occupancy + (send ? 1 : 0) - (pop ? 1 : 0);
 
-  -- Landing writes win the single SRAM port
-  port_busy := e3.valid & e3.place = IN_SRAM;
-
-  -- Read the head line once both beats have landed
-  if occupancy < 2 & retire_line < tile_lines then
-    -- The tag ring can be full, so judge empty by the admission count and
-    -- never by head_tag = issue_tag.
-    if admitted > 0 & tags[head_tag].state = TAG_HELD & tags[head_tag].landed = 2 then
+  -- Read the head or the open line from the SRAM
+  undefine sram_out;
+  if read_sram & land_sram then
+    error "SRAM read and landing write in one cycle";
+  endif;
+  if read_sram then
+    if line_open then
+      t := line_tag;
+      b := 1;
+    else
       t := head_tag;
-      b := head_beat;
-      if tags[t].place = IN_BYPASS | !port_busy then
-        next_read.valid := true;
-        next_read.tile := tile;
-        next_read.line := retire_line;
-        next_read.beat := b;
-        next_read.strobe := !(retire_error | tags[t].failed);
-        if tags[t].place = IN_BYPASS then
-          next_read.data := entry_data[tags[t].entry][b];
-        else
-          next_read.data := slot_data[tags[t].slot][b];
-        endif;
-        if b = 1 then
-          if tags[t].failed then
-            retire_error := true;
-          endif;
-          if tags[t].place = IN_BYPASS then
-            freed_entry := true;
-            freed_entry_index := tags[t].entry;
-          else
-            freed_slot := true;
-            freed_slot_index := tags[t].slot;
-          endif;
-          FreeTag(t);
-          freed_line := true;
-          head_tag := (head_tag + 1) % TAGS;
-          head_beat := 0;
-          retire_line := retire_line + 1;
-        else
-          head_beat := 1;
-        endif;
-      endif;
-    elsif admitted = 0 & nofetch then
-      -- Lines never fetched after an error go out with zero strobes
-      next_read.valid := true;
-      next_read.tile := tile;
-      next_read.line := retire_line;
-      next_read.beat := head_beat;
-      next_read.strobe := false;
-      if head_beat = 1 then
-        head_beat := 0;
-        retire_line := retire_line + 1;
-      else
-        head_beat := 1;
-      endif;
+      b := 0;
     endif;
+    if isundefined(sram[t][b]) then
+      error "retire read a slot that holds no beat of its line";
+    endif;
+    sram_out := sram[t][b];
+    undefine sram[t][b];
   endif;
-  read_reg := next_read;
 
-  -- Write the beat in E3 and mark it landed
-  if e3.valid then
-    t := e3.tag;
-    if tags[t].state != TAG_HELD then
+  -- Clear the taken line's done flag, which a landing mark overrides
+  if take then
+    done[head_tag] := false;
+  endif;
+
+  -- Write the landing beat (E3) and mark it
+  if land.valid then
+    t := land.tag;
+    b := land.last ? 1 : 0;
+    if !flight[t].held then
       error "landing beat for a line not held";
     endif;
-    if e3.place = IN_BYPASS then
-      entry_data[e3.entry][e3.beat] := tags[t].id;
-    else
-      if slot_owner[e3.slot] != t then
-        error "landing beat written to another line's slot";
+    if land.buffer then
+      if !used[land.entry] | owner[land.entry] != t then
+        error "landing beat written to another line's entry";
       endif;
-      slot_data[e3.slot][e3.beat] := tags[t].id;
+      if !isundefined(buffer_data[land.entry][b]) then
+        error "landing beat written over an unread beat in the buffer";
+      endif;
+      buffer_data[land.entry][b] := flight[t].id;
+    else
+      if !isundefined(sram[t][b]) then
+        error "landing beat written over an unread beat in the SRAM";
+      endif;
+      sram[t][b] := flight[t].id;
     endif;
-    tags[t].landed := tags[t].landed + 1;
-    if e3.failed then
-      tags[t].failed := true;
-      nofetch := true;
+    if land.last | !WAIT_BOTH_BEATS then
+      done[t] := true;
+    endif;
+    if land.err then
+      blank[t] := true;
     endif;
   endif;
 
-  -- Look up or allocate the place of the beat in E2
-  if e2.valid then
-    next_e3 := e2;
-    t := e2.tag;
-    if e2.beat = 0 then
-      place_found := false;
-      for n: Entry do
-        if !place_found & entry_free[n] then
-          place_found := true;
-          entry_free[n] := false;
-          tags[t].place := IN_BYPASS;
-          tags[t].entry := n;
-        endif;
-      endfor;
-      for s: Slot do
-        if !place_found & slot_free[s] then
-          place_found := true;
-          slot_free[s] := false;
-          slot_owner[s] := t;
-          tags[t].place := IN_SRAM;
-          tags[t].slot := s;
-        endif;
-      endfor;
-      if !place_found then
-        error "first beat found no free slot";
-      endif;
-      tags[t].state := TAG_HELD;
-      tags[t].failed := false;
-    endif;
-    next_e3.place := tags[t].place;
-    if tags[t].place = IN_BYPASS then
-      next_e3.entry := tags[t].entry;
+  -- Take the head line, or send the open line's second beat
+  if take then
+    line_tag := head_tag;
+    line_sram := head_sram;
+    line_buffer := !look_blank & look_hit;
+    line_hit := look_hit;
+    if look_hit then
+      line_entry := look_entry;
     else
-      next_e3.slot := tags[t].slot;
+      undefine line_entry;
+    endif;
+    line_blank := look_blank | retire_blanking;
+    line_end_tile := look_last;
+    retire_blanking := !look_last & (retire_blanking | look_blank);
+    head_tag := (head_tag + 1) % TAGS;
+    line_open := true;
+  else
+    if send then
+      line_open := false;
+    endif;
+    if fill_valid & fill_beat = 1 & !was_open then
+      ClearLineRegisters();
     endif;
   endif;
-  e3 := next_e3;
+  fill_valid := send;
+  if send then
+    fill_beat := was_open ? 1 : 0;
+  else
+    undefine fill_beat;
+  endif;
 
-  -- Take the returning beat into E2
+  -- Release the buffer entry on the second beat's read
+  if send & was_open & line_hit then
+    used[line_entry] := false;
+    undefine owner[line_entry];
+  endif;
+
+  -- Load the head lookup, which take makes stale for a cycle
+  look_fresh := !take;
+  look_done := next_done;
+  if next_done then
+    look_blank := next_blank;
+    look_last := next_last;
+  else
+    undefine look_blank;
+    undefine look_last;
+  endif;
+  look_hit := head_hit;
+  if head_hit then
+    look_entry := head_entry;
+  else
+    undefine look_entry;
+  endif;
+
+  -- Move the E1 beat on, taking a buffer entry for a near first beat (E2)
+  if in_beat.valid then
+    next_land.valid := true;
+    next_land.tag := in_beat.tag;
+    next_land.last := in_beat.last;
+    next_land.err := in_beat.err;
+    next_land.buffer := find_hit;
+    if find_hit then
+      next_land.entry := hit_entry;
+    else
+      undefine next_land.entry;
+    endif;
+    if allocate then
+      used[hit_entry] := true;
+      owner[hit_entry] := in_beat.tag;
+    endif;
+  else
+    next_land.valid := false;
+    undefine next_land.tag;
+    undefine next_land.last;
+    undefine next_land.err;
+    undefine next_land.buffer;
+    undefine next_land.entry;
+  endif;
+
+  -- Hold the tile's error from its first error beat to its last beat sent
+  error_seen := (land.valid & land.err) | (error_seen & !tile_sent);
+  land := next_land;
+
+  -- Take the returning beat into E1
   if ret != TAGS then
-    next_e2.valid := true;
-    next_e2.tag := ret;
-    next_e2.beat := tags[ret].returned;
-    next_e2.failed := bad;
-    tags[ret].returned := tags[ret].returned + 1;
-    if bad & tags[ret].id.tile = tile & tags[ret].id.line < first_error then
-      first_error := tags[ret].id.line;
+    next_in.valid := true;
+    next_in.tag := ret;
+    next_in.last := flight[ret].returned = 1;
+    next_in.err := bad;
+    flight[ret].returned := flight[ret].returned + 1;
+    if bad & flight[ret].id % TILE_MAX < first_error then
+      first_error := flight[ret].id % TILE_MAX;
     endif;
+  else
+    next_in.valid := false;
+    undefine next_in.tag;
+    undefine next_in.last;
+    undefine next_in.err;
   endif;
-  e2 := next_e2;
+  in_beat := next_in;
 
-  -- Release what retire freed, at the end of the cycle
-  if freed_slot then
-    slot_free[freed_slot_index] := true;
-    undefine slot_owner[freed_slot_index];
-    undefine slot_data[freed_slot_index];
-  endif;
-  if freed_entry then
-    entry_free[freed_entry_index] := true;
-    undefine entry_data[freed_entry_index];
-  endif;
-
-  -- Issue a line under the admission limit
-  if try_issue & !nofetch & issue_line < tile_lines & admitted < SLOTS then
-    if tags[issue_tag].state != TAG_FREE then
-      error "tag issued while still owned";
+  -- Count out the line that left last cycle
+  if line_sent then
+    oldest := (next_tag + TAGS - outstanding) % TAGS;
+    if !flight[oldest].held then
+      error "line counted out that was not held";
     endif;
-    tags[issue_tag].state := TAG_FLIGHT;
-    tags[issue_tag].returned := 0;
-    tags[issue_tag].landed := 0;
-    tags[issue_tag].id.tile := tile;
-    tags[issue_tag].id.line := issue_line;
-    issue_tag := (issue_tag + 1) % TAGS;
+    FreeTag(oldest);
+    outstanding := outstanding - 1;
+  endif;
+
+  -- Issue a line under the admission limit, unfetched after an error
+  if try_issue then
+    if flight[next_tag].held then
+      error "tag issued while its line is still held";
+    endif;
+    flight[next_tag].held := true;
+    flight[next_tag].fetched := !error_now;
+    flight[next_tag].returned := 0;
+    flight[next_tag].id := tile * TILE_MAX + issue_line;
+    done[next_tag] := error_now;
+    blank[next_tag] := error_now;
+    ends_tile[next_tag] := issue_line = tile_lines - 1;
+    next_tag := (next_tag + 1) % TAGS;
     issue_line := issue_line + 1;
-    admitted := admitted + 1;
-  endif;
-  if freed_line then
-    admitted := admitted - 1;
+    outstanding := outstanding + 1;
   endif;
 
-  -- Start the next tile once the last beat has left
-  if retire_line = tile_lines & !read_reg.valid & out_count = 0 & expect_line = tile_lines then
+  -- Report the line and tile that left on the port
+  line_sent := pop & leaving.last_beat;
+  if tile_sent then
     tile := 1 - tile;
     StartTile(next_lines);
   endif;
+  tile_sent := pop & leaving.last_beat & leaving.tile_end;
 end;
 end; end; end; end; end;
 
-invariant "admission count matches the lines held"
-  admitted = HeldLines();
+invariant "outstanding count matches the lines held"
+  outstanding = HeldTags();
 
-invariant "a slot has one owner"
-  forall s: Slot do
-    !slot_free[s] ->
-      (tags[slot_owner[s]].state = TAG_HELD
-       & tags[slot_owner[s]].place = IN_SRAM
-       & tags[slot_owner[s]].slot = s)
-  endforall;
+invariant "at most LIMIT lines outstanding"
+  outstanding <= LIMIT;
 
-invariant "no two lines share a slot or an entry"
-  forall t: Tag do forall u: Tag do
-    (t != u & tags[t].state = TAG_HELD & tags[u].state = TAG_HELD
-     & tags[t].place = tags[u].place)
-    -> (tags[t].place = IN_SRAM & tags[t].slot != tags[u].slot
-        | tags[t].place = IN_BYPASS & tags[t].entry != tags[u].entry)
-  endforall endforall;
-
-invariant "held lines hold their place"
-  forall t: Tag do
-    tags[t].state = TAG_HELD ->
-      (tags[t].place = IN_SRAM & !slot_free[tags[t].slot]
-       | tags[t].place = IN_BYPASS & !entry_free[tags[t].entry])
+invariant "buffer entries belong to distinct held lines"
+  forall e: Entry do
+    used[e] -> (flight[owner[e]].held
+                & forall f: Entry do (f != e & used[f]) -> owner[f] != owner[e] endforall)
   endforall;
 
 liveness "the scratchpad keeps receiving beats"
