@@ -6,7 +6,9 @@ DR1 to DR11 come from the review of the plan as first written. Rows R2-1 to
 R2-6 come from a second review of the plan with those fixes. Rows S1 to S8
 were found while the figures of the plan were derived, and S9 when the plan
 was brought to the RTL as built. Each row gives the failing case, the fix that
-the design now takes (or the reason for none) and what covers it.
+the design now takes (or the reason for none) and what covers it. The top's
+changes of run 023, which fix S1 and the reset's fan-out, have not yet had a
+review of their own.
 
 The cover is a testbench run (results in *Testbench*, Results, all passing on
 the RTL with seed 1), a Murphi model or the cycle model (*Models*), one of the
@@ -36,8 +38,9 @@ and low where an estimate or margin may not hold.
        a line only while fewer than 127 lines are outstanding, so a tag is
        never given again while its slot is held, and a first beat always
        finds its slot free.
-     - Staging model (deadlock and no tag issued while owned), which models
-       slots from a free list. ``backpressure`` (127 lines outstanding at
+     - Staging model, with slots indexed by tag and at most 3 of 4 tags
+       outstanding (no tag issued while its line is outstanding, no slot
+       overwritten, no deadlock). ``backpressure`` (127 lines outstanding at
        most).
    * - DR2
      - At one line every four cycles the single-port staging does two writes
@@ -106,11 +109,13 @@ and low where an estimate or margin may not hold.
      - Medium
      - Every valid and ready that leaves a core-domain port is forced low by
        the raw ``rst_n`` in a port gate, listed as a reset crossing with its
-       reason.
+       reason. Each port also stays shut until its own reset copy has been
+       low, because a two-cycle pulse has ended at the pin before the copy
+       falls.
      - Protocol assertions on every port in ``core_reset``, which passes in
-       the bench's results. Sign-off's list of misses still holds an earlier
-       failure of the AXI port's request-hold assertion in that run, which
-       sign-off has not run again since.
+       the bench's results, and the cluster's reset smoke test of run 023,
+       in which the ports open 4 cycles after ``rst_n`` rises and none
+       before the reset copies.
    * - DR9
      - The queue SRAM over both staging SRAMs is 46.8 + 84 + 84 = 214.8 um
        tall against a 136 um core. Side by side, the western staging SRAM's
@@ -158,7 +163,9 @@ and low where an estimate or margin may not hold.
      - High
      - The rest of the tile is sent as beats with all strobes 0, without
        memory reads, so the tile keeps its exact beat count.
-     - ``read_error`` (errors on either beat, on the first and the last line)
+     - ``read_error`` (errors on either beat, on the first and the last
+       line), staging model (strobes 0 from the first failed line in tag
+       order)
    * - R2-3
      - A core reset of three core cycles can fall between two ring edges.
        The core's FIFO pointers restart while the ring's do not, and old
@@ -179,7 +186,8 @@ and low where an estimate or margin may not hold.
        an entry is free and its tag is within 16 of the retire head, counted
        within the 127 lines.
      - ``backpressure``, cycle model in the reference model (which lets any
-       line take an entry)
+       line take an entry), staging model with a window of 2 tags and one
+       entry (loss and order only, not the rate)
    * - R2-5
      - The IR budget was fully split (0.5% + 1.9% = 2.4%), but the
        lateral drop along a channel's M6 straps between the top's M7 vias
@@ -206,11 +214,20 @@ and low where an estimate or margin may not hold.
        437 tracks. The first plan counted 306 by sending events in two
        32-bit beats and the BIST result serially, which the RTL does not do.
      - Medium
-     - Open. The count is in the plan (Floorplan, Strip). Even without the
-       65 wires of the ring output it is 329.
-     - Cluster global route of run 020, with 124 overflowing edges in the
-       north channel above channels 2 and 3 (estimate). Not routed in
-       detail yet.
+     - The broadcast word shares one 36-bit page field between a response
+       and an invalidation (43 wires for 80), the event word drops VA[5:0]
+       (55 for 61), the register bus crosses in two beats each way (42 for
+       81), and the BIST fail flags are shifted west on one wire (1 for 21).
+       The widest point falls to 292 wires, 36 under the usable tracks. An
+       invalidation taken with a response now follows it a cycle later, a
+       channel access takes two more cycles and a BIST run 33 more. The
+       count is in the plan (Floorplan, Strip).
+     - Run 023 (count from the RTL, all eleven testbench runs passing, and
+       the arbiter's smoke test of the broadcast order). Cluster global
+       route of run 031, with no overflowing edge, where run 020 had 124 in
+       the north channel above channels 2 and 3, and the tightest gcell at
+       128% above channel 2 (estimate, on the channel's abstract). Not
+       routed in detail yet.
    * - S2
      - The channel's 560 north pins between the queue SRAM and the east
        staging SRAM (62.4 um, 1,300 M5 tracks) need 1,120 tracks at two
@@ -266,8 +283,9 @@ and low where an estimate or margin may not hold.
        still 1, so ``iommu_inv_done`` comes while channel 7 has lines in
        flight on the old page, and R2-1's case returns.
      - High
-     - The top ignores the returned AND for 18 cycles after it accepts an
-       invalidation, the chain's round trip.
+     - The top ignores the returned AND for 18 cycles after it sends an
+       invalidation, the chain's round trip, and for 19 from its acceptance
+       when it waited a cycle behind a response (run 023).
      - ``faults``, with lines in flight in channels 2 and 6 at the
        invalidation. Not run yet with lines in flight in channel 7.
    * - S7

@@ -17,7 +17,7 @@ marked as estimates.
 Level        Module            Sign-off name Instances                  Planned cells     Built cells       Routing
 ============ ================= ============= ========================== ================= ================= ==================================
 Channel      ``tdma_channel``  ``channel``   ``u_chan0`` to ``u_chan7`` 26,000            26,208 (run 008)  M1 to M6
-Top          ``tdma_cluster``  ``cluster``   1                          15,000 of its own 16,410 (run 006)  M1 to M7, with M8 and M9 for power
+Top          ``tdma_cluster``  ``cluster``   1                          15,000 of its own 14,917 (run 023)  M1 to M7, with M8 and M9 for power
 ============ ================= ============= ========================== ================= ================= ==================================
 
 The channel is hardened once and placed eight times with no parameter
@@ -194,14 +194,18 @@ a second event.
 
 A channel answers each register access two cycles after the request. The
 register bus carries one access at a time, so a channel needs no queue for
-them.
+them. The bus crosses the north channel in two beats each way (see Top
+level), which adds two core cycles to every channel access.
 
 The memory test runs a march of four passes on the channel's three macros
 through the mux in each SRAM wrapper. A pass takes one or two operations on
 each of the 256 words of a staging SRAM, 6 x 256 = 1,536 cycles in all, with
 the queue SRAM's 64 words alongside. The channel's netlist finishes after
 1,540 cycles and the cluster's after 1,590, with the start and the chains
-(run 011). It runs only while every channel is idle, and it leaves the
+(run 011). The serial readout of the fail flags (see Top level) came later
+and adds 33 cycles to the cluster's run, which takes 1,641 cycles from the
+last tile to ``bist_done`` in the ``bist`` testbench run on the RTL (run
+023). The test runs only while every channel is idle, and it leaves the
 descriptor queue empty.
 
 
@@ -226,8 +230,9 @@ Top level
    * - Translation arbiter
      - North channel, final stage at the west end
      - Merge chain of one-entry stages, one at each channel's north edge.
-       Broadcast of responses and invalidations eastward, and the
-       ``inv_done`` AND chain westward, each with one register per channel
+       Broadcast of responses and invalidations eastward, behind a one-word
+       holding register, and the ``inv_done`` AND chain westward, each with
+       one register per channel
    * - Fault and completion queue
      - North channel, above channel 0
      - 16 events with sequence numbers, read and popped over the ring. Grant
@@ -239,16 +244,18 @@ Top level
        bus
    * - Register bus
      - North channel
-     - One registered stage at each channel's north edge, out and back
+     - One registered stage at each channel's north edge, out and back,
+       each access crossing in two beats each way
    * - Test access
      - West channel, and the clock root
      - Clock muxes, ``test_mode`` and ``scan_en`` fan-out, scan chain ends,
-       memory test start and result. BIST run eastward, and the idle, done
-       and fail chains westward, one register per channel
+       memory test start and result. BIST run eastward, the idle and done
+       chains westward, one register per channel, and a one-bit shift that
+       brings the fail flags west after the run
    * - Clock and reset root
      - South channel, middle of the strip
-     - Core clock mux, reset synchronizers and the per-channel reset
-       registers
+     - Core clock mux, reset synchronizers and the registered copies of the
+       core reset for each region
 
 Port 0 serves channels 0 to 3 and port 1 serves channels 4 to 7. This binding
 gives each channel at most one beat per cycle, which the single-port staging
@@ -260,30 +267,70 @@ Each stage of the translation chain holds one request and takes a new one
 only while it is empty, with rotating priority between the chain and its own
 channel. One entry is enough because each channel has at most one request
 outstanding, so the chain never holds more than eight, and a request waits at
-most for those of the seven other channels. Responses and invalidations from
-the IOMMU port share one 80-bit broadcast word, which runs east through one
-register at each channel's north edge, so channel ``c`` sees it ``c + 1``
-cycles after the port accepts it. A response and an invalidation accepted in
-the same cycle travel in the same word, and every channel applies the
-response first. Each channel's done level returns west through an AND chain
-with one register per channel. The top ignores the returned AND for 18 cycles
-after it accepts an invalidation, the chain's round trip, because until then
-the fall from channel 7 can still be on its way.
+most for those of the seven other channels.
+
+Responses and invalidations from the IOMMU port share one broadcast word of
+43 wires, which runs east through one register at each channel's north edge,
+so channel ``c`` sees a word ``c + 1`` cycles after the top sends it. The word
+has one 36-bit page field, which holds the PPN of a response or the page of
+an invalidation, so it carries one of the two:
+
+================== ==== ==============================================
+Field              Bits Content
+================== ==== ==============================================
+Response valid     1
+Invalidation valid 1
+Channel            3    Requesting channel of a response
+Page               36   PPN of a response, or the invalidated page
+Huge               1    Response for a 2 MB page
+Flag               1    Fault of a response, or invalidate all
+================== ==== ==============================================
+
+When the port takes a response and an invalidation in the same cycle, the
+response is sent at once and the invalidation waits one cycle in a holding
+register of one word, so every channel sees the response first and the
+invalidation one cycle later. A response taken while the holding register is
+full is sent from it a cycle later, behind the word in front of it, so
+responses keep their order and ``iommu_rsp_ready`` does not fall.
+``iommu_inv_ready`` is low while the register is full, so it never has to hold
+two words.
+
+Each channel's done level returns west through an AND chain with one
+register per channel. The top ignores the returned AND for 18 cycles after it
+sends an invalidation, the chain's round trip, because until then the fall
+from channel 7 can still be on its way. An invalidation that waited in the
+holding register adds its cycle, so the count from its acceptance is then 19.
 
 The event queue grants channels in round-robin order through a grant
 pipeline that runs east, one register per channel. A grant is offered only
 while the queue has room for every event already granted (the events held
 plus the grants still on their way), so a channel's ``ev_ready`` means that a
 place is reserved for its event. The granted channel's stage puts the event
-on a 59-bit word chain that runs west, one register per channel, and the word
+on a 53-bit word chain that runs west, one register per channel, and the word
 reaches the queue ``2 + 2c`` cycles after the grant was decided. Grants are
 spaced so that two words never meet on the chain. Each stage also passes west
 the pending flags of the channels east of it, which the round robin reads.
-The head's sequence number is a count of pops since the core reset, modulo
-256, which gives each event the number of its place in the order of entry.
+The word holds the kind, channel, descriptor index and VA[47:6], because
+every event VA has bits [5:0] at 0. The head's sequence number is a count of
+pops since the core reset, modulo 256, which gives each event the number of
+its place in the order of entry.
 
-The memory test's run signal goes east, and each channel's idle, done and
-fail flags come back west, through one register per channel in the same way.
+A register access to a channel crosses the north channel in two beats each
+way, through one register per channel. The request's first beat holds the
+target, the write flag, the offset and ``wdata[8:0]``, and its second
+``wdata[31:9]``. The answer's first beat holds the error flag and
+``rdata[15:0]``, and its second ``rdata[31:16]``. Each stage keeps the first
+beat that passes it, so the addressed channel's pins come straight from
+flops. The two beats add two core cycles to every channel access.
+
+The memory test's run signal goes east, and each channel's idle and done
+flags come back west, through one register per channel in the same way. The
+three fail flags of each channel travel on a single wire. Each stage holds
+its channel's flags while its run bit is high and shifts them west one bit a
+cycle from the first cycle that it is low. The fall of the run moves east one
+stage a cycle while the flags move west, so flag ``m`` of channel ``c``
+reaches the test control in slot ``4c + m`` after the fall, and every fourth
+slot is empty. The readout adds 33 cycles to a run (run 023).
 
 
 Clocks, modes and resets
@@ -342,15 +389,40 @@ Resets
 Both resets are synchronized in the top, and every flop has a synchronous
 reset, because ASAP7 has no scan flop with an asynchronous one. Each reset
 must be held low for at least two cycles of its own clock (2.2 ns for
-``rst_n``, 10 ns for ``ring_rst_n``). The top's own core logic takes the
-synchronized core reset directly, and each channel gets a registered copy of
-it on its ``rst_n`` pin, so the channels leave reset one cycle after the top.
-The ports stay shut across that cycle. The AXI and IOMMU ports open one cycle
-after the top's reset ends, when the channels are out of reset too, and each
-scratchpad port opens only after its channel has been through its own reset,
-which a pulse shorter than the synchronizer's delay would otherwise skip.
-*Interface* (Clocks and resets) states when each port accepts transfers
-again.
+``rst_n``, 10 ns for ``ring_rst_n``).
+
+The synchronized core reset drives no logic itself. It feeds one registered
+copy for each region of the strip, so that no single flop has to reach the
+whole strip in one cycle:
+
+=============== ================================================================
+Copy            Units
+=============== ================================================================
+West            Ring head core side, register bus head, event queue, the
+                translation arbiter's head and the BIST control
+AXI port ``p``  Port ``p``'s port stage and port register
+Channel ``c``   Channel ``c`` on its ``rst_n`` pin, and the stages of every
+                north-channel chain and of the AXI request merge beside it
+=============== ================================================================
+
+Every copy is one register behind the synchronizer, so the top and the
+channels leave reset on the same edge, and no unit exchanges a transfer with
+a unit that is still in reset. A copy lags the pin by three cycles, so a
+reset of two cycles has already ended at the pin when it reaches the units.
+Each AXI, IOMMU and scratchpad port therefore keeps a wait flag, which the raw
+``rst_n`` sets and which clears once the port's own copy has been low, and
+the port opens only after that. The ports open four cycles after ``rst_n``
+rises, within the six that *Interface* (Clocks and resets) allows. The smoke
+test of the cluster's reset reports it::
+
+   reset: core reset of 2 cycles: copies out of reset 3 cycles and ports open 4 cycles after rst_n rose
+
+Two points are open on the placed cluster (run 031, ideal clocks, estimate).
+The copy of channel 2 reaches the channel's ``rst_n`` pin 188 ps late, because
+it was placed in the north channel about 250 um of wire from that pin. The
+reset bypass of the synchronizer wrapper is synthesized into one gate for
+each AXI copy whose consensus term joins the raw ``rst_n`` to the
+synchronized reset, so the crossings check sees the pin reach those copies.
 
 .. list-table::
    :header-rows: 1
@@ -373,18 +445,20 @@ again.
      - Reset. An access accepted and not yet answered is lost.
      - ``ring_out_valid`` is 0, and the ring input is ignored.
 
-A reset of either domain resets both sides of every ring-head FIFO, in a
-round that the ring side runs. Each reset is latched until a round has
-covered it, so a pulse of any length is seen. The ring side raises a round
-request. The core side then stops taking requests, zeroes its FIFO pointers
-and acknowledges. The ring side zeroes its own pointers, holds them at zero
-until neither side is in reset, and withdraws the request, and the core side
-goes back to work only after it has seen the request fall. A side zeroes its
-pointers only while the other side is stopped, so neither side sees a pointer
-jump and neither restarts alone. During a round the ring node answers
-accesses to core registers with an error and keeps the ring moving. Every
-crossing of the round, and each FIFO's Gray pointers, passes through a
-two-stage synchronizer.
+A reset of either domain resets both sides of every ring-head FIFO, in a round
+that the ring side runs. Each reset is latched until a round has covered it,
+so a pulse of any length is seen. The ring side raises a round request, which
+is bit 0 of its state register. Its states step in Gray order, so the request
+reaches its synchronizer straight from a flop and can't glitch (the crossings
+check passes on it in run 031). The core side then stops taking requests,
+zeroes its FIFO pointers and acknowledges. The ring side zeroes its own
+pointers, holds them at zero until neither side is in reset, and withdraws the
+request, and the core side goes back to work only after it has seen the
+request fall. A side zeroes its pointers only while the other side is stopped,
+so neither side sees a pointer jump and neither restarts alone. During a round
+the ring node answers accesses to core registers with an error and keeps the
+ring moving. Every crossing of the round, and each FIFO's Gray pointers,
+passes through a two-stage synchronizer.
 
 Scan
 ~~~~
@@ -670,32 +744,37 @@ with the follow-pin rails, and leaves M4 and M6 to signals.
 
 The north channel carries every chain of the top that reaches the channels.
 Just east of channel 0's stages, where each chain passes at its full width,
-the RTL gives these wires:
+the RTL gives these wires. The first column is the RTL that run 020 placed,
+and the second the RTL of run 023, with the shared page field of the
+broadcast word, the event word without VA[5:0], the register bus in two beats
+and the serial BIST fail flags (see Top level).
 
-========================================================= =====
-Path                                                      Wires
-========================================================= =====
-Translation request chain (valid, ready, channel and VPN) 41
-Broadcast word of responses and invalidations             80
-``inv_done`` AND chain                                    1
-Register bus out (valid, target, write, offset, data)     47
-Register bus back (valid, error, data)                    34
-Event grant (valid and channel)                           4
-Event word chain (return, present and 59-bit word)        61
-Event pending flags of channels 1 to 7                    7
-BIST run, idle and done chains                            3
-BIST fail flags of channels 1 to 7                        21
-Scan ends of channels 1 to 7, ``test_mode`` and           30
-``scan_en``
-Ring output on its way to the east edge                   65
-Total                                                     394
-========================================================= =====
+=========================================================== ======= =======
+Path                                                        Run 020 Run 023
+=========================================================== ======= =======
+Translation request chain (valid, ready, channel and VPN)   41      41
+Broadcast word of responses and invalidations               80      43
+``inv_done`` AND chain                                      1       1
+Register bus out                                            47      24
+Register bus back                                           34      18
+Event grant (valid and channel)                             4       4
+Event word chain (return, present and word)                 61      55
+Event pending flags of channels 1 to 7                      7       7
+BIST run, idle and done chains                              3       3
+BIST fail flags                                             21      1
+Scan ends of channels 1 to 7, ``test_mode`` and ``scan_en`` 30      30
+Ring output on its way to the east edge                     65      65
+Total                                                       394     292
+=========================================================== ======= =======
 
-The total is over the 328 usable tracks, and it stays over them all along
-the strip (346 just west of channel 7), so the north channel does not fit as
-built (*Design review*, S1). Without the ring output it is still 329, and
-the south channel has no room for those 65 wires either. The cluster's placement already shows
-horizontal overflow in the north channel above channels 2 and 3 (run 020).
+The pending flags and the scan ends of the channels behind each stage drop
+off eastward, so the count falls by 5 a channel, to 262 just east of channel
+6 (run 023). Every point is now under the 328 usable tracks, and the widest
+leaves 36 of them free (*Design review*, S1). The cluster's placement of the
+new RTL (run 031) left no overflowing gcell edge in its global route, against
+495 in run 021. Its tightest gcell is in the north channel above channel 2,
+at 128% of what detailed routing can fill. Both routes are on the channel's
+abstract, so these are estimates, and the top has not been routed in detail.
 
 About 1,400 um2 of the top's cells belong at the west end (estimate), which
 is nearly three quarters of the 1,911 um2 of the west channel. The event queue is
@@ -837,8 +916,11 @@ for a given round trip and scratchpad ``ready`` pattern. The staging, fault,
 resume and read-error rules were model-checked in Murphi before their RTL was
 written, in two models at the smallest size at which requests collide: one of
 the staging pipeline, cycle by cycle, with its tables, bypass and admission
-rule, and one of the messages between a channel, the top and the IOMMU.
-*Models* says where the RTL as built departs from them.
+rule, and one of the messages between a channel, the top and the IOMMU. The
+staging model has since been brought to the staging as built, with slots
+indexed by tag, the near-head window and blanking from the first failed line,
+at 4 tags with at most 3 lines outstanding. *Models* gives its scaled sizes,
+what it leaves out, and where the message model still departs from the RTL.
 
 The self-checking top-level testbench is written from this page and
 *Interface*. Its memory model returns data that is a function of the physical
