@@ -183,7 +183,10 @@ every line that was issued before the invalidation was accepted has left on
 its scratchpad port, so a stalled scratchpad delays it.
 No line issued after it uses an old translation. ``iommu_inv_ready`` is 0 from
 acceptance until ``iommu_inv_done``, so at most one invalidation is in
-progress. A response and an invalidation that the cluster accepts in the same
+progress. It is also 0 while a response waits behind an invalidation that
+the cluster took in the same cycle (the invalidation reaches the channels one
+cycle after the response), which lasts as long as responses keep arriving in
+every cycle. A response and an invalidation that the cluster accepts in the same
 cycle take effect in that order: the response fills its entry, and the
 invalidation then removes it if it matches. A request that was outstanding
 when the invalidation was accepted keeps its response, which the IOMMU must
@@ -362,7 +365,9 @@ again if its page is still not mapped. A read error that has landed before the
 fault answer arrives takes precedence: the answer is ignored and the rest of
 the tile is sent without fetching. A read error that lands after a fault was
 posted still leaves the channel waiting for ``RESUME``, after which the rest of
-the tile is sent without fetching. Nothing fetched before a fault is fetched twice.
+the tile is sent without fetching. A ``RESUME`` written before a read error of the
+tile has landed translates the span again, so its lines may still be fetched
+or fault again. Nothing fetched before a fault is fetched twice.
 
 Throughput
 ----------
