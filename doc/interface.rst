@@ -77,7 +77,8 @@ Test access
 Port                Dir   Description
 =================== ===== ======================================================
 ``test_mode``       in    1 selects ``scan_clk`` at the root of every core and
-                          ring clock tree and bypasses the reset synchronizers.
+                          ring clock tree. The reset synchronizers are not
+                          bypassed: their flops are on the scan chains.
 ``scan_en``         in    1 shifts every scan chain.
 ``scan_in[17:0]``   in    Chain inputs. Chain ``2c+k`` is chain ``k`` of channel
                           ``c``. Chains 16 and 17 are the top's own.

@@ -391,13 +391,14 @@ reset, because ASAP7 has no scan flop with an asynchronous one. Each reset
 must be held low for at least two cycles of its own clock (2.2 ns for
 ``rst_n``, 10 ns for ``ring_rst_n``).
 
-The synchronized core reset drives no logic itself. It feeds one registered
-copy for each region of the strip, so that no single flop has to reach the
-whole strip in one cycle:
+The synchronized core reset drives no logic itself. It feeds a tree of two
+registers: one copy for each half of the strip, and from it one copy for each
+region, so that no flop has to reach more than half the strip in one cycle:
 
 =============== ================================================================
 Copy            Units
 =============== ================================================================
+Half ``h``      The region copies of its half of the strip
 West            Ring head core side, register bus head, event queue, the
                 translation arbiter's head and the BIST control
 AXI port ``p``  Port ``p``'s port stage and port register
@@ -405,24 +406,24 @@ Channel ``c``   Channel ``c`` on its ``rst_n`` pin, and the stages of every
                 north-channel chain and of the AXI request merge beside it
 =============== ================================================================
 
-Every copy is one register behind the synchronizer, so the top and the
+Every region copy is two registers behind the synchronizer, so the top and the
 channels leave reset on the same edge, and no unit exchanges a transfer with
-a unit that is still in reset. A copy lags the pin by three cycles, so a
+a unit that is still in reset. A region copy lags the pin by four cycles, so a
 reset of two cycles has already ended at the pin when it reaches the units.
 Each AXI, IOMMU and scratchpad port therefore keeps a wait flag, which the raw
 ``rst_n`` sets and which clears once the port's own copy has been low, and
-the port opens only after that. The ports open four cycles after ``rst_n``
-rises, within the six that *Interface* (Clocks and resets) allows. The smoke
-test of the cluster's reset reports it::
+the port opens only after that. The ports open five cycles after ``rst_n``
+rises, within the six that *Interface* (Clocks and resets) allows.
 
-   reset: core reset of 2 cycles: copies out of reset 3 cycles and ports open 4 cycles after rst_n rose
-
-Two points are open on the placed cluster (run 031, ideal clocks, estimate).
-The copy of channel 2 reaches the channel's ``rst_n`` pin 188 ps late, because
-it was placed in the north channel about 250 um of wire from that pin. The
-reset bypass of the synchronizer wrapper is synthesized into one gate for
-each AXI copy whose consensus term joins the raw ``rst_n`` to the
-synchronized reset, so the crossings check sees the pin reach those copies.
+The half copies were added after the placement of run 031, in which one
+register had to span the 500 um from the synchronizer to the channel at
+either end, and the copy of channel 2 reached the channel's ``rst_n`` pin
+188 ps late (ideal clocks, estimate). The same run found the synchronizer
+wrapper's test bypass synthesized into one gate whose consensus term joined
+the raw ``rst_n`` to the synchronized reset. The bypass is gone: in test mode
+the synchronizer's flops are on a scan chain, which controls the reset in
+capture, so the pin now reaches the synchronizer's first stage alone. Neither
+change has been placed yet.
 
 .. list-table::
    :header-rows: 1

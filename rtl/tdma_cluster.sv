@@ -205,34 +205,43 @@ module tdma_cluster (
   tdma_reset_sync u_core_reset (
     .clk       (core_clk),
     .rst_n_pin (rst_n),
-    .test_mode (test_mode),
     .rst_n     (core_rst_n)
   );
 
   tdma_reset_sync u_ring_reset (
     .clk       (ring_root_clk),
     .rst_n_pin (ring_rst_n),
-    .test_mode (test_mode),
     .rst_n     (ring_reset_n)
   );
 
-  // Core reset copies, one for each region of the strip
-  // Every copy is one register behind the synchronizer, so the top and the channels
-  // leave reset on the same edge. The stages along the north channel take the copy of
-  // the channel they sit beside.
+  // Core reset copies, a tree of two registers
+  // The synchronizer sits at the middle of the south edge, about 500 um from the
+  // channels at either end, so one register for each half of the strip comes first
+  // and the copy of each region hangs from its half. Every copy is two registers
+  // behind the synchronizer, so the top and the channels leave reset on the same
+  // edge. The stages along the north channel take the copy of the channel they sit
+  // beside.
+  logic [1:0] half_rst_n;
+
+  for (genvar h = 0; h < 2; h++) begin : g_half_reset
+    always_ff @(posedge core_clk) begin
+      half_rst_n[h] <= core_rst_n;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
-    west_rst_n <= core_rst_n;
+    west_rst_n <= half_rst_n[0];
   end
 
   for (genvar p = 0; p < 2; p++) begin : g_axi_reset
     always_ff @(posedge core_clk) begin
-      axi_rst_n[p] <= core_rst_n;
+      axi_rst_n[p] <= half_rst_n[p];
     end
   end
 
   for (genvar c = 0; c < 8; c++) begin : g_chan
     always_ff @(posedge core_clk) begin
-      chan_rst_n[c] <= core_rst_n;
+      chan_rst_n[c] <= half_rst_n[c / 4];
     end
   end
 
@@ -650,7 +659,7 @@ module tdma_cluster (
 
   // Scratchpad ports
   // Open each port only after its channel has been through its own reset. The channel's
-  // reset comes three cycles after the pin, so a short pulse ends before it starts, and
+  // reset comes four cycles after the pin, so a short pulse ends before it starts, and
   // sp_wait keeps the port shut across that gap. The channel sees the ready gated the
   // same way as its valid, so the channel and the far side agree on whether a beat moved.
   for (genvar c = 0; c < 8; c++) begin : g_sp_open

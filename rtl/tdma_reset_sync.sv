@@ -2,19 +2,15 @@
 module tdma_reset_sync (
   input  logic clk,
   input  logic rst_n_pin,
-  input  logic test_mode,
   output logic rst_n
 );
 
-  logic rst_n_synced;
-
+  // Keep the pin off every path but the synchronizer's first stage. In test
+  // mode both stages sit on a scan chain, which controls the reset in capture.
   tdma_sync u_sync (
     .clk (clk),
     .d   (rst_n_pin),
-    .q   (rst_n_synced)
+    .q   (rst_n)
   );
-
-  // Take the pin directly in test mode so that scan controls the reset
-  assign rst_n = test_mode ? rst_n_pin : rst_n_synced;
 
 endmodule
