@@ -45,3 +45,8 @@ in ``signoff/pending`` until the bench catches more of them.
 
 The second CI took 19 minutes, of which the cluster's mutants took 16
 beside the flow. CI now gives that run six cores and the channel's three.
+
+A third CI, after the RTL took the revised interface, passed all ten steps
+in 17 minutes. The cluster's mutants then caught 24 of 30 (80%), with a
+new survivor in the translation arbiter's done chain, and the channel's
+passed. The cluster's row in ``signoff/pending`` gives that figure.
