@@ -114,6 +114,7 @@ module tdma_cluster (
   logic                west_rst_n;
   logic [1:0]          axi_rst_n;
   logic [7:0]          chan_rst_n;
+  logic [7:0]          north_rst_n;
   logic [7:0]          sp_open;
   logic [7:0]          sp_wait;
 
@@ -239,9 +240,13 @@ module tdma_cluster (
     end
   end
 
+  // Give each channel a south copy, for its rst_n pin and its request merge
+  // stage, and a north copy for the north-channel stages beside it, because one
+  // register can't sit within reach of both edges of the 135 um partition.
   for (genvar c = 0; c < 8; c++) begin : g_chan
     always_ff @(posedge core_clk) begin
       chan_rst_n[c] <= half_rst_n[c / 4];
+      north_rst_n[c] <= half_rst_n[c / 4];
     end
   end
 
@@ -666,13 +671,13 @@ module tdma_cluster (
     always_ff @(posedge core_clk) begin
       if (!rst_n) begin
         sp_wait[c] <= 1'b1;
-      end else if (!chan_rst_n[c]) begin
+      end else if (!north_rst_n[c]) begin
         sp_wait[c] <= 1'b0;
       end
     end
 
     always_ff @(posedge core_clk) begin
-      sp_open[c] <= rst_n && chan_rst_n[c] && !sp_wait[c];
+      sp_open[c] <= rst_n && north_rst_n[c] && !sp_wait[c];
     end
   end
 
@@ -785,7 +790,7 @@ module tdma_cluster (
     .clk             (core_clk),
     .rst_n           (west_rst_n),
     .rst_n_pin       (rst_n),
-    .stage_rst_n     (chan_rst_n),
+    .stage_rst_n     (north_rst_n),
     .chan_req_valid  (chan_tr_req_valid),
     .chan_req_ready  (chan_tr_req_ready),
     .chan_req_vpn    (chan_tr_req_vpn),
@@ -819,7 +824,7 @@ module tdma_cluster (
   tdma_top_event_queue u_events (
     .clk         (core_clk),
     .rst_n       (west_rst_n),
-    .stage_rst_n (chan_rst_n),
+    .stage_rst_n (north_rst_n),
     .rst_n_pin   (rst_n),
     .test_mode   (test_mode),
     .ev_valid    (chan_ev_valid),
@@ -863,7 +868,7 @@ module tdma_cluster (
   tdma_top_reg_bus u_reg_bus (
     .clk            (core_clk),
     .rst_n          (west_rst_n),
-    .stage_rst_n    (chan_rst_n),
+    .stage_rst_n    (north_rst_n),
     .rst_n_pin      (rst_n),
     .core_run       (core_run),
     .req_valid      (bus_req_valid),
@@ -898,7 +903,7 @@ module tdma_cluster (
   tdma_top_test_ctrl u_test (
     .clk            (core_clk),
     .rst_n          (west_rst_n),
-    .stage_rst_n    (chan_rst_n),
+    .stage_rst_n    (north_rst_n),
     .bist_start     (bist_start),
     .bist_done      (bist_done),
     .bist_fail      (bist_fail),
