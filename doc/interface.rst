@@ -33,9 +33,9 @@ Port            Dir   Description
 Each reset must be held low for at least two cycles of its own clock. Both are
 synchronized inside the cluster, and every flip-flop uses a synchronous reset.
 A reset ends, for the ports behind it, when they accept transfers again. The
-ring node takes flits again from the third ``ring_clk`` edge after
-``ring_rst_n`` rises, and a flit in the first two ring cycles is lost as if the
-reset still held. The core-domain ports raise their readies and valids again
+ring node takes flits again from the third or fourth ``ring_clk`` edge after
+``ring_rst_n`` rises (the pin is asynchronous to the clock), and a flit before
+that is lost as if the reset still held. The core-domain ports raise their readies and valids again
 at most six ``clk`` cycles after ``rst_n`` rises, and until then accept
 nothing.
 
@@ -48,8 +48,12 @@ Core reset alone
    ``iommu_req_valid``, ``iommu_rsp_ready``, ``iommu_inv_ready``,
    ``iommu_inv_done``, ``spN_valid``) is 0, combinationally from the pin. The
    internal reset ends some cycles after ``rst_n`` rises, and the ports stay
-   at 0 until it has ended. The ring keeps moving. Ring accesses to core registers during a core
-   reset, and until it has ended, get an error response.
+   at 0 until it has ended. The ring keeps moving. Ring accesses to core
+   registers during a core reset, and until it has ended, get an error
+   response. An access that the core register bus had already taken when
+   ``rst_n`` fell may have run, so it is lost with no response, and its place
+   in the node's response order is given up. Accesses to core registers are
+   answered normally again at most ten ring cycles after ``rst_n`` rises.
 
 Ring reset alone
    The ring node and the ring side of the asynchronous FIFOs return to their
@@ -61,7 +65,7 @@ Ring reset alone
    acknowledged the reset, so the pointers never restart on one side alone,
    however short the pulse. Once the node takes flits again, the ring head
    finishes this reset round with the core side. Until the round has ended,
-   at most eight ring cycles after ``ring_rst_n`` rises, an access to a core
+   at most ten ring cycles after ``ring_rst_n`` rises, an access to a core
    register that the node takes is answered with an error and has no effect.
 
 An access that was lost in a reset is safe to repeat. Reads have no side
@@ -362,11 +366,16 @@ order, and the cursor stops once the span queue is full. ``STATUS[9]`` rises
 when the channel has the fault event ready to post, and stays 1 until software
 writes ``RESUME``. The channel then translates the faulting span again and goes
 on in order. A ``RESUME`` while ``STATUS[9]`` is 0 has no effect. A span faults
-again if its page is still not mapped. A read error that has landed before the
-fault answer arrives takes precedence: the answer is ignored and the rest of
-the tile is sent without fetching. A read error that lands after a fault was
-posted still leaves the channel waiting for ``RESUME``, after which the rest of
-the tile is sent without fetching. A ``RESUME`` written before a read error of the
+again if its page is still not mapped. A read error and a fault of one tile
+meet as follows. A fault answer that the channel takes while it holds a read
+error of the tile is ignored, and the rest of the tile is sent without
+fetching. A fault answer taken before that is posted, even if a read error
+lands while the event waits for a place in the queue, and the channel then
+waits for ``RESUME``, after which the rest of the tile is sent without
+fetching. At the ports, an error beat accepted on an AXI port at least 16
+cycles before the fault answer is accepted on the IOMMU port always wins, a
+fault whose ``STATUS[9]`` is already 1 when the error beat is accepted always
+waits, and between the two either outcome is correct. A ``RESUME`` written before a read error of the
 tile has landed translates the span again, so its lines may still be fetched
 or fault again. Nothing fetched before a fault is fetched twice.
 
