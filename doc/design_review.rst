@@ -5,10 +5,12 @@ The plan was broken on concrete cases before design work began, and fixed. Rows
 DR1 to DR11 come from the review of the plan as first written. Rows R2-1 to
 R2-6 come from a second review of the plan with those fixes. Rows S1 to S8
 were found while the figures of the plan were derived, and S9 when the plan
-was brought to the RTL as built. Each row gives the failing case, the fix that
+was brought to the RTL as built. Rows R3-1 to R3-9 come from a third review,
+of the plan with the top's changes of run 023 and the staging as built, given
+only the requirements, the plan and the interface. Each row gives the failing case, the fix that
 the design now takes (or the reason for none) and what covers it. The top's
-changes of run 023, which fix S1 and the reset's fan-out, have not yet had a
-review of their own.
+changes of run 023, which fix S1 and the reset's fan-out, were reviewed in the
+third review.
 
 The cover is a testbench run (results in *Testbench*, Results, all passing on
 the RTL with seed 1), a Murphi model or the cycle model (*Models*), one of the
@@ -321,3 +323,86 @@ and low where an estimate or margin may not hold.
        runs 4.000.
      - Cycle model (*Models*, Staging throughput). Not run in the testbench
        yet at these bounds: ``backpressure`` stalls 8 cycles in 80.
+   * - R3-1
+     - The plan freed a bypass entry only when retire read the line's second
+       beat, while a failed line and the lines after it are sent without a
+       read. Line 12 takes entry 0 two tags ahead of the head and fails, so
+       with lines 13 to 15 all four entries would stay taken, and tag 12 would
+       find a stale entry 128 lines later.
+     - High
+     - None to the RTL: retire releases an entry whenever it passes the line
+       that holds it, read or blanked. The plan's text was wrong and now says
+       so.
+     - ``read_error`` run (errors on lines that hold entries). A run of more
+       than 128 lines after such an error is not in the testbench yet.
+   * - R3-2
+     - Four reads outstanding when ``rst_n`` falls: one on the register bus,
+       three in the request FIFO. If the node kept waiting for all four
+       answers in order, a fifth read would get its error only after an
+       answer that never comes, and every later request would be dropped.
+     - High
+     - None to the RTL: the ring side answers the three unread requests with
+       errors and gives up the place of the one the core had taken, which is
+       lost. The interface now states it, with a bound of ten ring cycles
+       after ``rst_n`` rises for normal answers.
+     - ``core_reset`` run (ring accesses in flight at the reset).
+   * - R3-3
+     - A push reaches channel 7 three cycles before the BIST control raises
+       ``bist_run`` on an idle flag that is eight cycles old, so a descriptor
+       is acknowledged and then lost, or lands during the march.
+     - Medium
+     - None to the RTL: once every channel looks idle, the BIST control holds
+       channel register accesses for 28 cycles, longer than the idle chain's
+       and ``bist_run``'s round trip, before it raises ``bist_run``. The plan
+       now states it.
+     - ``bist`` run. The case of a push in that window is not in the
+       testbench yet.
+   * - R3-4
+     - The channel pitch of 135.066 um is not a multiple of the tracks'
+       common pitch (1.728 um for 0.054, 0.048 and 0.064 um), so channels 1
+       to 7 sit off the top's M5 tracks by 6 to 42 nm and 4,123 pins can't be
+       reached straight.
+     - Medium
+     - The pitch becomes 134.784 um (78 times 1.728 um), with gaps of
+       11.718 um between channels, inside the 12 um limit.
+     - The cluster's floorplan. Not placed at the new pitch yet.
+   * - R3-5
+     - A fault answer taken in the same cycle as an error beat is written, or
+       one that waits for a queue place while an error lands, has no stated
+       outcome.
+     - Low
+     - The interface now gives the rule and the window at the ports in which
+       either outcome is correct.
+     - ``faults`` and ``read_error`` runs meet the orders outside the window.
+       The window itself is not in the testbench.
+   * - R3-6
+     - No bound was given for when ring accesses to core registers are
+       answered normally again after a core reset, so the access in the
+       first cycle after the reset could not be judged.
+     - Low
+     - The interface states ten ring cycles after ``rst_n`` rises.
+     - ``core_reset`` run (its access after the long pulse). The bound
+       itself is not measured yet.
+   * - R3-7
+     - The ring reset pin is asynchronous to ``ring_clk``, so the node opens
+       at the third or fourth edge, not the third, and the round ends up to
+       two cycles later than the stated eight.
+     - Low
+     - The interface states the third or fourth edge and ten ring cycles.
+     - ``ring_reset`` run.
+   * - R3-8
+     - The ports' wait flags are set by the raw ``rst_n`` through their D
+       logic, a crossing outside the synchronizer wrapper.
+     - Low
+     - None: the unit behind each port is already in reset when a flag can
+       go metastable. The crossing is listed with this reason in the
+       cluster's sign-off configuration.
+     - The crossings check on the placed cluster (run 022).
+   * - R3-9
+     - One copy of the core reset drove both the channel's ``rst_n`` pin on
+       its south edge and the north-channel stages beside it, at least 135 um
+       apart, which placement run 031 showed as a 188 ps miss at channel 2.
+     - Low
+     - Each channel has a south and a north copy, and each half of the strip
+       a copy between the synchronizer and the region copies.
+     - Not placed yet.
