@@ -15,20 +15,20 @@ Every number here is binding. Addresses are byte addresses. A field written
 Clocks and resets
 -----------------
 
-=============== ===== ============================================================
-Port            Dir   Description
-=============== ===== ============================================================
-``clk``         in    Core clock, 900 MHz (1.111 ns). Every channel, the AXI,
-                      IOMMU and scratchpad ports and all top logic except the
-                      ring.
-``rst_n``       in    Core reset, active low. The far sides of the AXI, IOMMU and
-                      scratchpad ports share it, as an AXI ARESETn is shared.
-``ring_clk``    in    Register ring clock, 200 MHz (5.0 ns), asynchronous to
-                      ``clk``.
-``ring_rst_n``  in    Ring reset, active low.
-``scan_clk``    in    Scan shift clock, 100 MHz (10.0 ns). Used only while
-                      ``test_mode`` is 1.
-=============== ===== ============================================================
+============== === ===========================================================
+Port           Dir Description
+============== === ===========================================================
+``clk``        in  Core clock, 900 MHz (1.111 ns). Every channel, the AXI,
+                   IOMMU and scratchpad ports and all top logic except the
+                   ring.
+``rst_n``      in  Core reset, active low. The far sides of the AXI, IOMMU and
+                   scratchpad ports share it, as an AXI ARESETn is shared.
+``ring_clk``   in  Register ring clock, 200 MHz (5.0 ns), asynchronous to
+                   ``clk``.
+``ring_rst_n`` in  Ring reset, active low.
+``scan_clk``   in  Scan shift clock, 100 MHz (10.0 ns). Used only while
+                   ``test_mode`` is 1.
+============== === ===========================================================
 
 Each reset must be held low for at least two cycles of its own clock. Both are
 synchronized inside the cluster, and every flip-flop uses a synchronous reset.
@@ -77,23 +77,23 @@ sequence number of the event that it removes (see ``EVT_POP``).
 Test access
 -----------
 
-=================== ===== ======================================================
-Port                Dir   Description
-=================== ===== ======================================================
-``test_mode``       in    1 selects ``scan_clk`` at the root of every core and
-                          ring clock tree. The reset synchronizers are not
-                          bypassed: their flops are on the scan chains.
-``scan_en``         in    1 shifts every scan chain.
-``scan_in[17:0]``   in    Chain inputs. Chain ``2c+k`` is chain ``k`` of channel
-                          ``c``. Chains 16 and 17 are the top's own.
-``scan_out[17:0]``  out   Chain outputs, in the same order.
-``bist_start``      in    Rising edge, synchronized into ``clk``, starts the
-                          memory BIST of all 24 macros.
-``bist_done``       out   1 once the BIST run has ended, until the next start or
-                          a core reset.
-``bist_fail``       out   1 with ``bist_done`` if any macro failed.
-``node_id[1:0]``    in    The cluster's number on the register ring. Static.
-=================== ===== ======================================================
+================== === ======================================================
+Port               Dir Description
+================== === ======================================================
+``test_mode``      in  1 selects ``scan_clk`` at the root of every core and
+                       ring clock tree. The reset synchronizers are not
+                       bypassed: their flops are on the scan chains.
+``scan_en``        in  1 shifts every scan chain.
+``scan_in[17:0]``  in  Chain inputs. Chain ``2c+k`` is chain ``k`` of channel
+                       ``c``. Chains 16 and 17 are the top's own.
+``scan_out[17:0]`` out Chain outputs, in the same order.
+``bist_start``     in  Rising edge, synchronized into ``clk``, starts the
+                       memory BIST of all 24 macros.
+``bist_done``      out 1 once the BIST run has ended, until the next start or
+                       a core reset.
+``bist_fail``      out 1 with ``bist_done`` if any macro failed.
+``node_id[1:0]``   in  The cluster's number on the register ring. Static.
+================== === ======================================================
 
 The BIST starts only while every channel is idle (no queued descriptor, no line
 in flight). A start while a channel is busy waits until all are idle. During
@@ -108,23 +108,23 @@ AXI4 read ports
 Port 0 serves channels 0 to 3 and port 1 serves channels 4 to 7. The ports
 (prefix ``axi0_`` and ``axi1_``) carry only the read channels.
 
-================== ===== =========================================================
-Port               Dir   Description
-================== ===== =========================================================
-``arvalid``        out   Request valid
-``arready``        in    Request ready
-``arid[8:0]``      out   ``{channel within the port [1:0], line tag [6:0]}``
-``araddr[47:0]``   out   Physical line address, low 6 bits 0
-``arlen[7:0]``     out   Always 1 (two beats)
-``arsize[2:0]``    out   Always 5 (32 bytes a beat)
-``arburst[1:0]``   out   Always 1 (INCR)
-``rvalid``         in    Read data valid
-``rready``         out   1 whenever the cluster is out of reset
-``rid[8:0]``       in    As ``arid`` of the request
-``rdata[255:0]``   in    Beat 0 carries line bytes 0 to 31, beat 1 bytes 32 to 63
-``rresp[1:0]``     in    Anything but OKAY (0) is a read error
-``rlast``          in    1 on beat 1
-================== ===== =========================================================
+================ === ========================================================
+Port             Dir Description
+================ === ========================================================
+``arvalid``      out Request valid
+``arready``      in  Request ready
+``arid[8:0]``    out ``{channel within the port [1:0], line tag [6:0]}``
+``araddr[47:0]`` out Physical line address, low 6 bits 0
+``arlen[7:0]``   out Always 1 (two beats)
+``arsize[2:0]``  out Always 5 (32 bytes a beat)
+``arburst[1:0]`` out Always 1 (INCR)
+``rvalid``       in  Read data valid
+``rready``       out 1 whenever the cluster is out of reset
+``rid[8:0]``     in  As ``arid`` of the request
+``rdata[255:0]`` in  Beat 0 carries line bytes 0 to 31, beat 1 bytes 32 to 63
+``rresp[1:0]``   in  Anything but OKAY (0) is a read error
+``rlast``        in  1 on beat 1
+================ === ========================================================
 
 Lines of different IDs may return in any order, and their beats may
 interleave. The two beats of one line come in order. The cluster never
@@ -140,14 +140,14 @@ Scratchpad write ports
 Each channel ``c`` has a scratchpad port with the prefix ``spc_`` (``sp0_`` to
 ``sp7_``).
 
-================= ===== =========================================================
-Port              Dir   Description
-================= ===== =========================================================
-``valid``         out   Beat valid
-``ready``         in    Beat accepted when both are 1
-``data[255:0]``   out   Beat data, byte ``i`` on ``data[8i+7:8i]``
-``strb[31:0]``    out   Byte enables, bit ``i`` for byte ``i``
-================= ===== =========================================================
+=============== === ==========================================
+Port            Dir Description
+=============== === ==========================================
+``valid``       out Beat valid
+``ready``       in  Beat accepted when both are 1
+``data[255:0]`` out Beat data, byte ``i`` on ``data[8i+7:8i]``
+``strb[31:0]``  out Byte enables, bit ``i`` for byte ``i``
+=============== === ==========================================
 
 The port has no address. A tile is the exact sequence of beats that its
 descriptor defines (see Tile layout), and the tile counts beats to place them.
@@ -159,25 +159,25 @@ IOMMU port
 The top merges the channels' micro-TLB misses onto one request port, and
 broadcasts every response and invalidation to the channels.
 
-===================== ===== ======================================================
-Port                  Dir   Description
-===================== ===== ======================================================
-``iommu_req_valid``   out   Translation request valid
-``iommu_req_ready``   in    Request accepted when both are 1
-``iommu_req_vpn[35:0]`` out Virtual page number, VA[47:12]
-``iommu_req_chan[2:0]`` out Requesting channel
-``iommu_rsp_valid``   in    Response valid, at most one per request
-``iommu_rsp_ready``   out   1 whenever the cluster is out of reset
-``iommu_rsp_chan[2:0]`` in  Channel of the request answered
-``iommu_rsp_ppn[35:0]`` in  Physical page number, PA[47:12]
-``iommu_rsp_huge``    in    1 for a 2 MB page: PA is ``{ppn[35:9], VA[20:0]}``
-``iommu_rsp_fault``   in    1 if the page is not mapped; ``ppn`` is then unused
-``iommu_inv_valid``   in    Invalidation valid
-``iommu_inv_ready``   out   Invalidation accepted when both are 1
-``iommu_inv_vpn[35:0]`` in  Page to invalidate
-``iommu_inv_all``     in    1 invalidates every entry, ``vpn`` unused
-``iommu_inv_done``    out   One-cycle pulse when the accepted invalidation is complete
-===================== ===== ======================================================
+=================== === ===========================================================
+Port                Dir Description
+=================== === ===========================================================
+``iommu_req_valid`` out Translation request valid
+``iommu_req_ready`` in  Request accepted when both are 1
+                        ``iommu_req_vpn[35:0]`` out Virtual page number, VA[47:12]
+                        ``iommu_req_chan[2:0]`` out Requesting channel
+``iommu_rsp_valid`` in  Response valid, at most one per request
+``iommu_rsp_ready`` out 1 whenever the cluster is out of reset
+                        ``iommu_rsp_chan[2:0]`` in  Channel of the request answered
+                        ``iommu_rsp_ppn[35:0]`` in  Physical page number, PA[47:12]
+``iommu_rsp_huge``  in  1 for a 2 MB page: PA is ``{ppn[35:9], VA[20:0]}``
+``iommu_rsp_fault`` in  1 if the page is not mapped; ``ppn`` is then unused
+``iommu_inv_valid`` in  Invalidation valid
+``iommu_inv_ready`` out Invalidation accepted when both are 1
+                        ``iommu_inv_vpn[35:0]`` in  Page to invalidate
+``iommu_inv_all``   in  1 invalidates every entry, ``vpn`` unused
+``iommu_inv_done``  out One-cycle pulse when the accepted invalidation is complete
+=================== === ===========================================================
 
 Each channel has at most one request outstanding, so responses may come in any
 order across channels. The IOMMU must answer every request that it accepts,
@@ -203,14 +203,14 @@ Register ring
 The ring is a chain of nodes on ``ring_clk`` with no back-pressure. Each ring
 cycle a node takes one flit in and passes one flit on.
 
-===================== ===== ======================================================
-Port                  Dir   Description
-===================== ===== ======================================================
-``ring_in_valid``     in    Flit valid
-``ring_in_data[63:0]`` in   Flit
-``ring_out_valid``    out   Flit valid
-``ring_out_data[63:0]`` out Flit
-===================== ===== ======================================================
+================== === ================================
+Port               Dir Description
+================== === ================================
+``ring_in_valid``  in  Flit valid
+                       ``ring_in_data[63:0]`` in   Flit
+``ring_out_valid`` out Flit valid
+                       ``ring_out_data[63:0]`` out Flit
+================== === ================================
 
 ============ ========================================================================
 Flit field   Meaning
@@ -248,19 +248,19 @@ is not listed reads 0 and ignores writes.
 Top registers
 ~~~~~~~~~~~~~
 
-=========== ============ ===== =============================================================
-Address     Name         Type  Fields
-=========== ============ ===== =============================================================
-``0x8000``  ``ID``       R     ``0x7D4A0100``
-``0x8004``  ``EVT_INFO`` R     ``[31]`` valid, ``[23:16]`` sequence number, ``[13:12]`` kind,
-                               ``[10:8]`` channel, ``[5:0]`` descriptor index
-``0x8008``  ``EVT_VA_LO`` R    Event VA[31:0]
-``0x800C``  ``EVT_VA_HI`` R    ``[15:0]`` event VA[47:32]
-``0x8010``  ``EVT_POP``  W     ``[7:0]`` sequence number of the event to remove
-``0x8014``  ``BIST``     R     ``[0]`` done, ``[1]`` fail, ``[2]`` running,
-                               ``[31:8]`` failed macros, bit ``3c+m`` for macro ``m`` of channel
-                               ``c`` (0 the queue, 1 and 2 the staging halves)
-=========== ============ ===== =============================================================
+=========== ============= ===== ==============================================================
+Address     Name          Type  Fields
+=========== ============= ===== ==============================================================
+``0x8000``  ``ID``        R     ``0x7D4A0100``
+``0x8004``  ``EVT_INFO``  R     ``[31]`` valid, ``[23:16]`` sequence number, ``[13:12]`` kind,
+                                ``[10:8]`` channel, ``[5:0]`` descriptor index
+``0x8008``  ``EVT_VA_LO`` R     Event VA[31:0]
+``0x800C``  ``EVT_VA_HI`` R     ``[15:0]`` event VA[47:32]
+``0x8010``  ``EVT_POP``   W     ``[7:0]`` sequence number of the event to remove
+``0x8014``  ``BIST``      R     ``[0]`` done, ``[1]`` fail, ``[2]`` running,
+                                ``[31:8]`` failed macros, bit ``3c+m`` for macro ``m`` of channel
+                                ``c`` (0 the queue, 1 and 2 the staging halves)
+=========== ============= ===== ==============================================================
 
 Event kinds are 0 completion, 1 translation fault and 2 read error. ``EVT_INFO``
 and the VA registers show the oldest event, with valid 0 when the queue is
@@ -281,21 +281,21 @@ Channel registers
 
 Channel ``c`` is at ``0x0000 + 0x1000*c``.
 
-=========== ============== ===== =============================================================
-Offset      Name           Type  Fields
-=========== ============== ===== =============================================================
-``0x000``   ``DESC0`` to   RW    Descriptor assembly words 0 to 7 (bits ``[32w+31:32w]``
-to ``0x01C`` ``DESC7``            of the descriptor)
-``0x020``   ``PUSH``       W     Writes the assembled descriptor into the queue. An error
-                                 response, and no effect, if the queue is full or BIST runs
-``0x024``   ``STATUS``     R     ``[6:0]`` descriptors queued, including the active one;
-                                 ``[8]`` active; ``[9]`` waiting on a fault;
-                                 ``[10]`` idle; ``[21:16]`` index of the next push
-``0x028``   ``RESUME``     W     Retries the faulting span. No effect unless waiting on a fault
-``0x02C``   ``FAULT_VA_LO`` R    Faulting VA[31:0] of the last fault
-``0x030``   ``FAULT_VA_HI`` R    ``[15:0]`` faulting VA[47:32]
-``0x034``   ``LINES``      R     Lines retired since reset, wrapping
-=========== ============== ===== =============================================================
+============ =============== ===== ==============================================================
+Offset       Name            Type  Fields
+============ =============== ===== ==============================================================
+``0x000`` to ``DESC0`` to    RW    Descriptor assembly words 0 to 7 (bits ``[32w+31:32w]``
+``0x01C``    ``DESC7``             of the descriptor)
+``0x020``    ``PUSH``        W     Writes the assembled descriptor into the queue. An error
+                                   response, and no effect, if the queue is full or BIST runs
+``0x024``    ``STATUS``      R     ``[6:0]`` descriptors queued, including the active one;
+                                   ``[8]`` active; ``[9]`` waiting on a fault;
+                                   ``[10]`` idle; ``[21:16]`` index of the next push
+``0x028``    ``RESUME``      W     Retries the faulting span. No effect unless waiting on a fault
+``0x02C``    ``FAULT_VA_LO`` R     Faulting VA[31:0] of the last fault
+``0x030``    ``FAULT_VA_HI`` R     ``[15:0]`` faulting VA[47:32]
+``0x034``    ``LINES``       R     Lines retired since reset, wrapping
+============ =============== ===== ==============================================================
 
 The descriptor index of a push is its queue position, counted from 0 after a
 core reset or a BIST run and wrapping at 64. ``DESC0`` to ``DESC7`` keep their
@@ -404,61 +404,62 @@ ports, all on ``clk``, are listed for integration and for the channel's own
 constraints. Each valid and ready pair follows the usual handshake. Ports
 without a ready are accepted in every cycle.
 
-====================== ===== =================================================================
-Port                   Dir   Description
-====================== ===== =================================================================
-``clk``                in    Clock, from the top's clock mux
-``rst_n``              in    Registered copy of the synchronized core reset, active low
-``chan_id[2:0]``       in    Channel number, tied by the top
-``test_mode``          in    Test mode, for the clock gates' test enable
-``scan_en``            in    Scan enable
-``scan_in[1:0]``       in    Scan chain inputs
-``scan_out[1:0]``      out   Scan chain outputs
-``ar_valid``           out   Line request valid (south edge)
-``ar_ready``           in    Line request accepted
-``ar_addr[47:6]``      out   Physical line address
-``ar_tag[6:0]``        out   Line tag
-``rd_valid``           in    Read beat for this channel (south edge)
-``rd_tag[6:0]``        in    Line tag of the beat
-``rd_last``            in    1 on beat 1 of the line
-``rd_err``             in    1 if the beat's ``rresp`` was not OKAY
-``rd_data[255:0]``     in    Beat data
-``sp_valid``           out   Scratchpad beat valid (north edge)
-``sp_ready``           in    Scratchpad beat accepted
-``sp_data[255:0]``     out   Scratchpad beat data
-``sp_strb[31:0]``      out   Scratchpad byte enables
-``tr_req_valid``       out   Translation request valid (north edge)
-``tr_req_ready``       in    Translation request accepted
-``tr_req_vpn[35:0]``   out   Virtual page number
-``tr_rsp_valid``       in    Broadcast response valid
-``tr_rsp_chan[2:0]``   in    Channel answered; a channel takes only its own
-``tr_rsp_ppn[35:0]``   in    Physical page number
-``tr_rsp_huge``        in    2 MB page
-``tr_rsp_fault``       in    Fault
-``inv_valid``          in    Broadcast invalidation, one cycle
-``inv_vpn[35:0]``      in    Page to invalidate
-``inv_all``            in    Invalidate every entry
-``inv_done``           out   Entries removed and every line issued before ``inv_valid`` retired
-``reg_req_valid``      in    Register access for this channel, one cycle (north edge)
-``reg_req_write``      in    1 write, 0 read
-``reg_req_addr[11:2]`` in    Register offset
-``reg_req_wdata[31:0]`` in   Write data
-``reg_rsp_valid``      out   Response, one cycle, 2 cycles after the request
-``reg_rsp_err``        out   Error response
-``reg_rsp_rdata[31:0]`` out  Read data
-``ev_valid``           out   Event valid (north edge)
-``ev_ready``           in    Event accepted by the top's queue
-``ev_kind[1:0]``       out   Event kind
-``ev_desc[5:0]``       out   Descriptor index
-``ev_va[47:0]``        out   Event VA
-``bist_run``           in    1 for the whole BIST run; the channel tests its macros
-``bist_done``          out   The channel's run has ended
-``bist_fail[2:0]``     out   Failed macros, as in the top's ``BIST`` register
-``idle``               out   No queued descriptor and no line in flight
-====================== ===== =================================================================
+==================== === ==================================================================
+Port                 Dir Description
+==================== === ==================================================================
+``clk``              in  Clock, from the top's clock mux
+``rst_n``            in  Registered copy of the synchronized core reset, active low
+``chan_id[2:0]``     in  Channel number, tied by the top
+``test_mode``        in  Test mode, for the clock gates' test enable
+``scan_en``          in  Scan enable
+``scan_in[1:0]``     in  Scan chain inputs
+``scan_out[1:0]``    out Scan chain outputs
+``ar_valid``         out Line request valid (south edge)
+``ar_ready``         in  Line request accepted
+``ar_addr[47:6]``    out Physical line address
+``ar_tag[6:0]``      out Line tag
+``rd_valid``         in  Read beat for this channel (south edge)
+``rd_tag[6:0]``      in  Line tag of the beat
+``rd_last``          in  1 on beat 1 of the line
+``rd_err``           in  1 if the beat's ``rresp`` was not OKAY
+``rd_data[255:0]``   in  Beat data
+``sp_valid``         out Scratchpad beat valid (north edge)
+``sp_ready``         in  Scratchpad beat accepted
+``sp_data[255:0]``   out Scratchpad beat data
+``sp_strb[31:0]``    out Scratchpad byte enables
+``tr_req_valid``     out Translation request valid (north edge)
+``tr_req_ready``     in  Translation request accepted
+``tr_req_vpn[35:0]`` out Virtual page number
+``tr_rsp_valid``     in  Broadcast response valid
+``tr_rsp_chan[2:0]`` in  Channel answered; a channel takes only its own
+``tr_rsp_ppn[35:0]`` in  Physical page number
+``tr_rsp_huge``      in  2 MB page
+``tr_rsp_fault``     in  Fault
+``inv_valid``        in  Broadcast invalidation, one cycle
+``inv_vpn[35:0]``    in  Page to invalidate
+``inv_all``          in  Invalidate every entry
+``inv_done``         out Entries removed and every line issued before ``inv_valid`` retired
+``reg_req_valid``    in  Register access for this channel, one cycle (north edge)
+``reg_req_write``    in  1 write, 0 read
+                         ``reg_req_addr[11:2]`` in    Register offset
+                         ``reg_req_wdata[31:0]`` in   Write data
+``reg_rsp_valid``    out Response, one cycle, 2 cycles after the request
+``reg_rsp_err``      out Error response
+                         ``reg_rsp_rdata[31:0]`` out  Read data
+``ev_valid``         out Event valid (north edge)
+``ev_ready``         in  Event accepted by the top's queue
+``ev_kind[1:0]``     out Event kind
+``ev_desc[5:0]``     out Descriptor index
+``ev_va[47:0]``      out Event VA
+``bist_run``         in  1 for the whole BIST run; the channel tests its macros
+``bist_done``        out The channel's run has ended
+``bist_fail[2:0]``   out Failed macros, as in the top's ``BIST`` register
+``idle``             out No queued descriptor and no line in flight
+==================== === ==================================================================
 
 ``inv_done`` is a level: 1 when no invalidation is pending in the channel. It
 falls in the cycle after ``inv_valid`` and rises again once the channel's
 entries are removed and every line that it had issued has retired. The channel
 issues no line while it is low. ``bist_done`` is a level that falls when
 ``bist_run`` rises and rises when the channel's march has ended.
+
