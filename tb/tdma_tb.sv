@@ -503,7 +503,33 @@ module tdma_tb;
     end
   endfunction
 
-  // Push descriptors, queueing their expectations before they can take effect
+  // Queue a descriptor's expectations before its push can take effect
+  function automatic tile_t expect_push(input tile_t tile);
+    int c;
+    c = tile.channel;
+    tile.index = next_index[c];
+    tile.serial = tiles_pushed[c];
+    tile.first_error_line = first_error(tile);
+    tile.line_offset = lines_pushed[c];
+    lines_pushed[c] += tile_lines(tile);
+    next_index[c] = (next_index[c] + 1) % 64;
+    tiles_pushed[c]++;
+    beat_tiles[c].push_back(tile);
+    event_tiles[c].push_back(tile);
+    return tile;
+  endfunction
+
+  // Drop the expectations of the latest push of a channel, which was refused
+  function automatic void unexpect_push(input int c);
+    tile_t tile;
+    tile = beat_tiles[c].pop_back();
+    void'(event_tiles[c].pop_back());
+    next_index[c] = (next_index[c] + 63) % 64;
+    lines_pushed[c] -= tile_lines(tile);
+    tiles_pushed[c]--;
+  endfunction
+
+  // Push descriptors
   task automatic push_many(input tile_t tiles [$], input bit expect_refused = 0);
     int ids [$];
     int c;
@@ -513,13 +539,7 @@ module tdma_tb;
 
     foreach (tiles[k]) begin
       c = tiles[k].channel;
-      tiles[k].index = next_index[c];
-      tiles[k].serial = tiles_pushed[c];
-      tiles[k].first_error_line = first_error(tiles[k]);
-      next_index[c] = (next_index[c] + 1) % 64;
-      tiles_pushed[c]++;
-      beat_tiles[c].push_back(tiles[k]);
-      event_tiles[c].push_back(tiles[k]);
+      tiles[k] = expect_push(tiles[k]);
       for (int w = 0; w < 8; w++) begin
         ids.push_back(u_ring.post(1, channel_reg(c, REG_DESC0 + 12'(4 * w)), descriptor_word(tiles[k], w)));
       end
@@ -541,10 +561,7 @@ module tdma_tb;
         fail($sformatf("channel %0d: push of descriptor %0d accepted, expected a refusal", c, tiles[k].index));
       end
       if (error || was_lost) begin
-        void'(beat_tiles[c].pop_back());
-        void'(event_tiles[c].pop_back());
-        next_index[c] = (next_index[c] + 63) % 64;
-        tiles_pushed[c]--;
+        unexpect_push(c);
       end
     end
   endtask
@@ -1045,6 +1062,109 @@ module tdma_tb;
     if (u_iommu.inv_count != 4) begin
       fail($sformatf("faults: %0d invalidations completed, expected 4", u_iommu.inv_count));
     end
+    translate_every_line();
+    invalidate_behind_stall();
+  endtask
+
+  // Translation requests taken at the IOMMU port, by channel
+  bit record_translations = 0;
+  int translation_channels [$];
+
+  always @(posedge clk) begin
+    if (rst_n && record_translations && iommu_req_valid && iommu_req_ready) begin
+      translation_channels.push_back(int'(iommu_req_chan));
+    end
+  end
+
+  // Every channel translates a new 4 KB page on each of 256 one-line rows, whose starts
+  // step through every line of a page, with one page unmapped on each channel
+  localparam int FAULT_ROW = 232;
+
+  task automatic translate_every_line();
+    tile_t tiles [$];
+    tile_t tile;
+    logic [35:0] vpn;
+    logic [47:0] fault_va [CHANNELS];
+    int last_seen [CHANNELS];
+    int longest [CHANNELS];
+    int seen [CHANNELS];
+    int window_open;
+
+    set_latency(0, 2, 6, 2);
+    set_latency(1, 2, 6, 2);
+    u_iommu.latency_min = 12;
+    u_iommu.latency_max = 20;
+    u_iommu.req_ready_percent = 100;
+    for (int c = 0; c < CHANNELS; c++) begin
+      tile = make_tile(c, channel_va(c) + 48'h8_0000_0000 + 48'(c * 'h240), 64, 256, 48'h1040);
+      map_tile_small(tile);
+      fault_va[c] = row_va(tile, FAULT_ROW + c);
+      vpn = fault_va[c] >> 12;
+      fault_maps[vpn] = pages_4k[vpn];
+      unmap_4k(vpn);
+      tiles.push_back(tile);
+    end
+    translation_channels.delete();
+    record_translations = 1;
+    push_many(tiles);
+    wait_all();
+    record_translations = 0;
+
+    // No channel waits behind more than 64 requests of others, counted from the time every
+    // channel has started to the time the first reaches its faulting row
+    foreach (seen[c]) begin
+      seen[c] = 0;
+      longest[c] = 0;
+    end
+    window_open = 0;
+    foreach (translation_channels[i]) begin
+      int c;
+      c = translation_channels[i];
+      if (seen[c] == 0) begin
+        window_open++;
+      end
+      seen[c]++;
+      last_seen[c] = i;
+      if (seen[c] >= FAULT_ROW) begin
+        break;
+      end
+      if (window_open == CHANNELS) begin
+        for (int other = 0; other < CHANNELS; other++) begin
+          if (i - last_seen[other] > longest[other]) begin
+            longest[other] = i - last_seen[other];
+          end
+        end
+      end
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (longest[c] > 64) begin
+        fail($sformatf("faults: channel %0d waited behind %0d translation requests of others", c, longest[c]));
+      end
+    end
+    note($sformatf("faults: %0d translations for eight channels, longest wait %0d requests on channel 0 and %0d on channel 7",
+                   translation_channels.size(), longest[0], longest[7]));
+
+    // The fault address stays that of the last fault after the channel has moved on
+    for (int c = 0; c < CHANNELS; c++) begin
+      expect_read(channel_reg(c, REG_FAULT_VA_LO), fault_va[c][31:0]);
+      expect_read(channel_reg(c, REG_FAULT_VA_HI), {16'h0, fault_va[c][47:32]}, 32'hFFFF);
+    end
+  endtask
+
+  // An invalidation waits for channel 7's lines, held behind a stalled scratchpad
+  task automatic invalidate_behind_stall();
+    int cycles;
+    set_latency(1, 150, 200, 4);
+    ready_mode[7] = READY_BURST;
+    burst_low[7] = 50;
+    burst_period[7] = 100;
+    map_huge(channel_va(7) + 48'h4000_0000, huge_pa(7, 9));
+    push_tile(make_tile(7, channel_va(7) + 48'h4000_0000, 4096, 2, 4096));
+    wait_cycles(100);
+    u_iommu.invalidate(36'h0_1234_5678, 0, cycles);
+    note($sformatf("faults: invalidation behind channel 7's stalled lines done in %0d cycles", cycles));
+    wait_all();
+    ready_mode[7] = READY_ALWAYS;
   endtask
 
   // Read errors in the middle, at the start and at the end of a tile
@@ -1473,6 +1593,62 @@ module tdma_tb;
       end
     end
     wait_all();
+    reset_storm();
+  endtask
+
+  // An access that the node takes more than ten ring cycles after a reset rises finds
+  // the core registers answering
+  task automatic expect_round_over(input string what);
+    bit error;
+    bit was_lost;
+    logic [31:0] data;
+    repeat (10) @(posedge ring_clk);
+    u_ring.access(0, REG_ID, '0, error, data, was_lost);
+    if (error || was_lost || data !== ID_VALUE) begin
+      fail($sformatf("ring_reset: ID read eleven ring cycles after %s: error %0b lost %0b data %h",
+                     what, error, was_lost, data));
+    end
+  endtask
+
+  // Ring resets in quick succession, and core resets that overlap a ring reset
+  task automatic reset_storm();
+    int offsets [5] = '{-3, -1, 0, 1, 3};
+    stop_poller();
+    while (!u_ring.idle()) begin
+      wait_cycles(1);
+    end
+    u_ring.passthrough_percent = 0;
+    for (int gap = 1; gap <= 10; gap++) begin
+      ring_reset_pulse(2);
+      repeat (gap) @(negedge ring_clk);
+    end
+    ring_reset_pulse(2);
+    expect_round_over("ten short ring resets");
+
+    // A positive offset lets the ring reset fall that many ring cycles ahead of the core
+    // reset, a negative one after it
+    foreach (offsets[i]) begin
+      fork
+        begin
+          repeat (offsets[i] < 0 ? 0 : offsets[i]) @(negedge ring_clk);
+          core_reset_assert();
+          repeat (3) @(negedge ring_clk);
+          @(negedge clk);
+          rst_n = 1;
+        end
+        begin
+          repeat (offsets[i] < 0 ? -offsets[i] : 0) @(negedge ring_clk);
+          ring_reset_pulse(2);
+        end
+      join
+      expect_round_over("a core and a ring reset");
+      note($sformatf("ring_reset: ring reset %0d ring cycles ahead of a core reset, registers answer", offsets[i]));
+    end
+    u_ring.passthrough_percent = 20;
+
+    // DMA after the resets starts from descriptor 0
+    map_huge(channel_va(1), huge_pa(1));
+    push_tile(make_tile(1, channel_va(1) + 48'h8_0000, 1024, 2, 4096));
   endtask
 
   // Read every address one offset bit away from a register, which must be unmapped
@@ -1646,6 +1822,15 @@ module tdma_tb;
       fail($sformatf("registers: %0d tiles done with the event queue full, expected 16", tiles_done[2]));
     end
     expect_read(channel_reg(2, REG_LINES), 32'(lines_done[2]));
+
+    // Fault on another channel while the queue is full, posted once it drains
+    tile = make_tile(3, channel_va(3) + 48'h40_0000, 256, 2, 4096);
+    map_tile_small(tile);
+    vpn = tile.base >> 12;
+    fault_maps[vpn] = pages_4k[vpn];
+    unmap_4k(vpn);
+    push_tile(tile);
+    wait_cycles(300);
     pop_event(info[23:16] + 8'd1);
     expect_read(REG_EVT_INFO, {1'b1, 7'h0, info[23:16], 16'h0}, 32'h80FF_0000);
     pop_event(info[23:16]);
@@ -1653,27 +1838,164 @@ module tdma_tb;
     wait_all();
     expect_read(channel_reg(2, REG_LINES), 32'(lines_done[2]));
     expect_read(channel_reg(2, REG_STATUS), 32'h0000_0400, 32'h0000_077F);
+    event_wrap();
   endtask
 
-  // Memory BIST, started while a channel is busy
-  task automatic test_bist();
-    tile_t tiles [$];
+  // Take event numbers past 256 with one-line tiles, pushed again from the kept words
+  task automatic event_wrap();
+    tile_t tile;
+    int ids [$];
+    bit error;
+    bit was_lost;
     logic [31:0] data;
-    int waited;
-    set_latency(1, 40, 100, 4);
-    map_huge(channel_va(4), huge_pa(4));
-    push_tile(make_tile(4, channel_va(4), 4096, 3, 4096));
-    wait_cycles(50);
+    int batch;
+
+    map_huge(channel_va(6), huge_pa(6));
+    tile = make_tile(6, channel_va(6) + 48'h3000, 64, 1, 0);
+    push_tile(tile);
+    events_auto = 1;
+    while (event_sequence + beat_tiles[6].size() < 262) begin
+      batch = 48 - beat_tiles[6].size();
+      if (batch > 262 - int'(event_sequence) - beat_tiles[6].size()) begin
+        batch = 262 - int'(event_sequence) - beat_tiles[6].size();
+      end
+      ids.delete();
+      for (int i = 0; i < batch; i++) begin
+        void'(expect_push(tile));
+        ids.push_back(u_ring.post(1, channel_reg(6, REG_PUSH), '0));
+      end
+      foreach (ids[i]) begin
+        u_ring.wait_result(ids[i], error, data, was_lost);
+        if (error || was_lost) begin
+          fail("registers: a push of the kept descriptor words was refused");
+        end
+      end
+      wait_cycles(200);
+    end
+    wait_all();
+    note($sformatf("registers: %0d events, numbers wrapped at 256", event_sequence));
+    expect_read(channel_reg(6, REG_LINES), 32'(lines_done[6]));
+  endtask
+
+  // Memory BIST
+  longint bist_done_cycle = 0;
+
+  task automatic pulse_bist_start();
     @(negedge clk);
     bist_start = 1;
     wait_cycles(10);
     @(negedge clk);
     bist_start = 0;
+    if (bist_done !== 1'b0) begin
+      fail("bist: bist_done still 1 ten cycles after a start");
+    end
+  endtask
+
+  // Wait for the run to end, then check its result and the emptied queues
+  task automatic wait_bist(input logic [23:0] failed);
+    int waited;
+    waited = 0;
+    while (bist_done !== 1'b1 && waited < 20000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    bist_done_cycle = cycle;
+    note($sformatf("bist: done %b fail %b", bist_done, bist_fail));
+    if (bist_done !== 1'b1 || bist_fail !== (failed != '0)) begin
+      fail($sformatf("bist: bist_done %b bist_fail %b, expected failed macros %h", bist_done, bist_fail, failed));
+    end
+    expect_read(REG_BIST, {failed, 6'h0, failed != '0, 1'b1});
+    for (int c = 0; c < CHANNELS; c++) begin
+      next_index[c] = 0;
+      tag_known[c] = 0;
+      expect_read(channel_reg(c, REG_STATUS), 32'h0000_0400, 32'h003F_077F);
+    end
+  endtask
+
+  // Start a run just as a push reaches an idle channel: the push is either refused,
+  // or its tile completes before the run starts. A negative offset raises the start
+  // first, a positive one sends the push first.
+  int race_offsets [4] = '{-4, 0, 3, 8};
+
+  task automatic bist_race(input tile_t tile, input int offset);
+    int id;
+    bit error;
+    bit was_lost;
+    logic [31:0] data;
+
+    for (int w = 0; w < 8; w++) begin
+      reg_write(channel_reg(tile.channel, REG_DESC0 + 12'(4 * w)), descriptor_word(tile, w));
+    end
+    tile = expect_push(tile);
+    if (offset < 0) begin
+      fork
+        pulse_bist_start();
+      join_none
+      wait_cycles(-offset);
+    end
+    id = u_ring.post(1, channel_reg(tile.channel, REG_PUSH), '0);
+    while (u_ring.to_send.size() != 0) begin
+      @(posedge ring_clk);
+    end
+    if (offset >= 0) begin
+      wait_cycles(offset);
+      fork
+        pulse_bist_start();
+      join_none
+    end
+    wait_cycles(12);
+    u_ring.wait_result(id, error, data, was_lost);
+    if (error) begin
+      note($sformatf("bist: push %0d cycles before the start refused", offset));
+    end else begin
+      note($sformatf("bist: push %0d cycles before the start taken", offset));
+    end
+    if (error) begin
+      unexpect_push(tile.channel);
+    end
+    wait_bist('0);
+    wait_all();
+  endtask
+
+  // Run with a stuck cell in the macro that +sram_fault names, from +sram_fault_ns on.
+  // +sram_fault_macro gives its bit in the BIST register's failed field.
+  task automatic bist_with_fault();
+    string part;
+    longint from_ns;
+    int macro;
+    if (!$value$plusargs("sram_fault=%s", part) || !$value$plusargs("sram_fault_macro=%d", macro)) begin
+      note("bist: no SRAM fault asked for");
+      return;
+    end
+    from_ns = 0;
+    void'($value$plusargs("sram_fault_ns=%d", from_ns));
+    if ($time > from_ns) begin
+      fail($sformatf("bist: the SRAM fault came at %0d ns, before the good runs had ended", from_ns));
+    end
+    while ($time < from_ns) begin
+      wait_cycles(1);
+    end
+    note($sformatf("bist: run with a stuck cell in %s, failed macro %0d expected", part, macro));
+    pulse_bist_start();
+    wait_bist(24'(1) << macro);
+  endtask
+
+  task automatic test_bist();
+    tile_t tiles [$];
+    logic [31:0] data;
+    int waited;
+
+    // Start while a channel is busy
+    set_latency(1, 40, 100, 4);
+    map_huge(channel_va(4), huge_pa(4));
+    push_tile(make_tile(4, channel_va(4), 4096, 3, 4096));
+    wait_cycles(50);
+    pulse_bist_start();
     events_auto = 1;
     wait_all();
     note("bist: tile done while the start waited");
 
-    // Pushes are refused while the run goes on
+    // Refuse pushes while the run goes on
     waited = 0;
     do begin
       reg_read(REG_BIST, data);
@@ -1685,27 +2007,14 @@ module tdma_tb;
       fail($sformatf("bist: BIST register %h, never seen running", data));
     end
 
-    waited = 0;
-    while (bist_done !== 1'b1 && waited < 20000) begin
-      wait_cycles(1);
-      waited++;
-    end
-    note($sformatf("bist: done %b fail %b, %0d cycles after the last tile ended", bist_done, bist_fail,
-                   cycle - last_tile_cycle[4]));
-    if (cycle - last_tile_cycle[4] < 1200 || cycle - last_tile_cycle[4] > 2500) begin
+    wait_bist('0);
+    note($sformatf("bist: run ended %0d cycles after the last tile", bist_done_cycle - last_tile_cycle[4]));
+    if (bist_done_cycle - last_tile_cycle[4] < 1200 || bist_done_cycle - last_tile_cycle[4] > 2500) begin
       fail($sformatf("bist: run ended %0d cycles after the channels went idle, expected about 1,700",
-                     cycle - last_tile_cycle[4]));
+                     bist_done_cycle - last_tile_cycle[4]));
     end
-    if (bist_done !== 1'b1 || bist_fail !== 1'b0) begin
-      fail($sformatf("bist: bist_done %b bist_fail %b", bist_done, bist_fail));
-    end
-    expect_read(REG_BIST, 32'h1);
 
-    // Queues are empty and indices restart
-    for (int c = 0; c < CHANNELS; c++) begin
-      next_index[c] = 0;
-      expect_read(channel_reg(c, REG_STATUS), 32'h0000_0400, 32'h003F_077F);
-    end
+    // Two tiles after the run
     map_huge(channel_va(0), huge_pa(0));
     map_huge(channel_va(7), huge_pa(7));
     tiles.push_back(make_tile(0, channel_va(0), 1000, 4, 2048));
@@ -1715,6 +2024,13 @@ module tdma_tb;
     if (bist_done !== 1'b1) begin
       fail("bist: bist_done fell without a start or reset");
     end
+
+    // A push that meets a start, from a start ahead of the push to a push well ahead
+    foreach (race_offsets[i]) begin
+      bist_race(make_tile(7, channel_va(7) + 48'h1000, 64, 1, 0), race_offsets[i]);
+    end
+
+    bist_with_fault();
 
     // A core reset clears the result
     stop_poller();

@@ -39,6 +39,7 @@ package tdma_tb_common;
     logic [47:0] stride2;
     logic [47:0] stride3;
     int first_error_line;
+    int unsigned line_offset;
   } tile_t;
 
   // Error count and messages
@@ -227,6 +228,7 @@ package tdma_tb_common;
     tile.stride2 = '0;
     tile.stride3 = '0;
     tile.first_error_line = -1;
+    tile.line_offset = 0;
     return tile;
   endfunction
 
@@ -248,7 +250,15 @@ package tdma_tb_common;
   int unsigned lines_done [CHANNELS];
   longint last_tile_cycle [CHANNELS];
   int unsigned next_index [CHANNELS];
+  int unsigned lines_pushed [CHANNELS];
   int unsigned event_sequence = 0;
+
+  // Line tag order per channel: the tag of the first line seen after a reset or a BIST
+  // run fixes the count, and each later line takes the next tag in tile order
+  bit          tag_known [CHANNELS];
+  logic [6:0]  tag_base [CHANNELS];
+  int unsigned tag_serial [CHANNELS];
+  int unsigned tag_next_line [CHANNELS];
 
   // Line requests seen per channel, as core cycle numbers
   longint ar_cycles [CHANNELS][$];
@@ -266,11 +276,45 @@ package tdma_tb_common;
       tiles_done[c] = 0;
       lines_done[c] = 0;
       next_index[c] = 0;
+      lines_pushed[c] = 0;
+      tag_known[c] = 0;
       ar_cycles[c].delete();
       lines_requested[c] = 0;
       lines_retired[c] = 0;
     end
     event_sequence = 0;
+  endfunction
+
+  // Check a line request against the head tile: lines go out once each, in tile order,
+  // and their tags count every line of every tile, fetched or not
+  function automatic void check_line_request(input int channel, input logic [6:0] tag,
+                                             input logic [47:0] address);
+    tile_t head;
+    int unsigned line;
+    logic [47:0] pa;
+    logic [6:0] expected;
+
+    if (beat_tiles[channel].size() == 0) begin
+      fail($sformatf("channel %0d: line %h requested with no tile pending", channel, address));
+      return;
+    end
+    head = beat_tiles[channel][0];
+    line = (tag_known[channel] && tag_serial[channel] == head.serial) ? tag_next_line[channel] : 0;
+    if (line >= tile_lines(head) || !translate(line_va(head, line), pa) || pa[47:6] !== address[47:6]) begin
+      fail($sformatf("channel %0d: line %h requested, expected line %0d of descriptor %0d at %h",
+                     channel, address, line, head.index, pa));
+    end
+    if (!tag_known[channel]) begin
+      tag_known[channel] = 1;
+      tag_base[channel] = tag - 7'(head.line_offset + line);
+    end
+    expected = tag_base[channel] + 7'(head.line_offset + line);
+    if (tag !== expected) begin
+      fail($sformatf("channel %0d: line %0d of descriptor %0d has tag %0d, expected %0d",
+                     channel, line, head.index, tag, expected));
+    end
+    tag_serial[channel] = head.serial;
+    tag_next_line[channel] = line + 1;
   endfunction
 
   function automatic bit all_tiles_done();

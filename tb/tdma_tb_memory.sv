@@ -142,6 +142,7 @@ module tdma_tb_memory
         outstanding[arid] = cycle;
         request_cycle[araddr[47:6]] = cycle;
         sent_address[arid] = araddr;
+        check_line_request(4 * port_index + int'(arid[8:7]), arid[6:0], araddr);
         ar_cycles[4 * port_index + int'(arid[8:7])].push_back(cycle);
         lines_requested[4 * port_index + int'(arid[8:7])]++;
         line.id = arid;
