@@ -1304,10 +1304,14 @@ module tdma_tb;
     tile_t tile;
     tile_t tiles [$];
     real rate;
+    int patterns [6][3] = '{'{READY_RANDOM, 50, 0}, '{READY_BURST, 8, 32}, '{READY_RANDOM, 70, 0},
+                            '{READY_BURST, 20, 50}, '{READY_RANDOM, 40, 0}, '{READY_BURST, 12, 24}};
+
+    // Ready low 8 cycles in every 32, the most that the rate allows
     set_latency(1, 360, 400, 8);
     ready_mode[4] = READY_BURST;
     burst_low[4] = 8;
-    burst_period[4] = 80;
+    burst_period[4] = 32;
     map_huge(channel_va(4), huge_pa(4));
     push_tile(make_tile(4, channel_va(4), 4096, 1, 0));
     wait_all();
@@ -1315,26 +1319,37 @@ module tdma_tb;
     push_tile(make_tile(4, channel_va(4) + 48'h1_0000, 4096, 10, 4096));
     wait_all();
     rate = issue_rate(4, 128, 639);
-    note($sformatf("backpressure: channel 4 issues %.3f cycles per line with ready low 8 in 80, longest return %0d cycles",
+    note($sformatf("backpressure: channel 4 issues %.3f cycles per line with ready low 8 in 32, longest return %0d cycles",
                    rate, u_mem1.longest_return));
     if (rate > 4.0) begin
       fail($sformatf("backpressure: channel 4 at %.3f cycles per line, above 4.0", rate));
     end
     check_round_trip(1);
 
-    // Harsher: ready 30% and wide reordering, and long ready gaps on a 4-D tile
+    // Harsher, on every channel: random ready and long gaps, wide reordering and a
+    // slow arready, with a 4-D tile on channel 7
     set_latency(0, 50, 700, 16);
     set_latency(1, 50, 700, 16);
-    u_mem0.arready_percent = 70;
-    u_mem1.arready_percent = 70;
+    u_mem0.arready_percent = 40;
+    u_mem1.arready_percent = 40;
     ready_mode[0] = READY_RANDOM;
     ready_percent[0] = 30;
     ready_mode[7] = READY_BURST;
     burst_low[7] = 40;
     burst_period[7] = 60;
-    map_huge(channel_va(0), huge_pa(0));
-    map_huge(channel_va(7), huge_pa(7));
+    for (int c = 1; c < 7; c++) begin
+      ready_mode[c] = patterns[c - 1][0];
+      ready_percent[c] = patterns[c - 1][1];
+      burst_low[c] = patterns[c - 1][1];
+      burst_period[c] = patterns[c - 1][2];
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      map_huge(channel_va(c), huge_pa(c));
+    end
     tiles.push_back(make_tile(0, channel_va(0), 3000, 6, 4096));
+    for (int c = 1; c < 7; c++) begin
+      tiles.push_back(make_tile(c, channel_va(c) + 48'h4_0000 + 48'(c * 'h3C0), 1000 + 24 * c, 8, 4096 + 64 * c));
+    end
     tile = make_tile(7, channel_va(7) + 48'h10_0000, 512, 5, 1024);
     tile.count2 = 2;
     tile.stride2 = 8192;
@@ -1345,9 +1360,9 @@ module tdma_tb;
     wait_all();
     note($sformatf("backpressure: at most %0d lines in flight or staged on channel 0 and %0d on channel 7",
                    most_lines_held[0], most_lines_held[7]));
-    ready_mode[0] = READY_ALWAYS;
-    ready_mode[4] = READY_ALWAYS;
-    ready_mode[7] = READY_ALWAYS;
+    for (int c = 0; c < CHANNELS; c++) begin
+      ready_mode[c] = READY_ALWAYS;
+    end
   endtask
 
   // Core reset alone, in mid-traffic
