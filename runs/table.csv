@@ -43,3 +43,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,result
 031-cluster-place-regions,cluster,placement with reset copies by region,-0.188,-0.188,-0.009,0,,strip 174006 (1092.5 x 159.3),estimate: channel rst_n pin at ideal clocks
 019-signoff-channel,channel,whole sign-off of the final layout,0.000,0.000,0.009,,0,core 15974 at 62.7%,fail: bench runs ring_reset and registers fail on the RTL; gatesim open
 030-ci-signoff,both,CI from a fresh clone after the revised interface,,,,,,,pass: 10 of 10 in 17 min; cluster mutants 80% open
+032-cluster-drop-estimate,cluster,drop estimate on the placed strip,0.027,0.000,-0.009,1095,,strip 174006 (1092.5 x 159.3),estimate: channel pins 1.19%; a third of top cells over 1.9%

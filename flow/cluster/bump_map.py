@@ -48,6 +48,8 @@ def main():
     parser.add_argument("--csv", help="bump map to write")
     parser.add_argument("--sources", help="[power] sources to write, in TOML")
     parser.add_argument("--check", help="sign-off configuration whose sources must equal these")
+    parser.add_argument("--vsrc", help="prefix of the drop analysis' source files, one a net")
+    parser.add_argument("--volts", type=float, default=0.7, help="supply at the bumps")
     args = parser.parse_args()
 
     settings = tcl_settings(args.settings)
@@ -98,6 +100,11 @@ def main():
             text.append(f"{net} = [\n  {rows},\n]")
         Path(args.sources).write_text("\n".join(text) + "\n")
         print(f"bumps: feed points in {args.sources}")
+    if args.vsrc:
+        for net, level in (("VDD", args.volts), ("VSS", 0.0)):
+            lines = [f"{x:.3f}, {y:.3f}, {pad:g}, {level:g}" for _, own, x, y in bumps if own == net]
+            Path(f"{args.vsrc}_{net}.vsrc").write_text("\n".join(lines) + "\n")
+        print(f"bumps: drop analysis sources in {args.vsrc}_VDD.vsrc and {args.vsrc}_VSS.vsrc")
     if args.check:
         with open(args.check, "rb") as handle:
             given = tomllib.load(handle).get("power", {}).get("sources", {})

@@ -20,11 +20,12 @@ CLUSTER_FLOORPLAN_SCRIPTS := $(CLUSTER_FLOW) flow/cluster/floorplan.tcl flow/clu
 CLUSTER_PLACE_SCRIPTS := $(CLUSTER_FLOW) flow/cluster/place.tcl flow/cluster/scan_stitch.tcl
 
 ALL_TARGETS += place-cluster
-.PHONY: floorplan-cluster place-cluster bumps-cluster check-cluster
+.PHONY: floorplan-cluster place-cluster bumps-cluster check-cluster ir-cluster
 
 floorplan-cluster: $(CLUSTER)/floorplan/floorplan.odb $(CLUSTER)/floorplan/floorplan.png
 place-cluster: $(CLUSTER)/place/place.odb $(CLUSTER)/place/place.png
 bumps-cluster: $(CLUSTER)/floorplan/bumps.csv
+ir-cluster: $(CLUSTER)/ir/ir.log
 
 # Outline of the channel from its ports, for bringing the top up early
 $(CLUSTER)/rough/tdma_channel.lef: rtl/tdma_channel.sv rtl/tdma_pkg.sv flow/cluster/rough_channel_lef.py
@@ -59,6 +60,19 @@ $(CLUSTER)/place/place.odb: export OUT_DIR = $(CLUSTER)/place
 $(CLUSTER)/place/place.odb: THREADS = 8
 $(CLUSTER)/place/place.odb: $(CLUSTER)/place.key
 	$(call pnr_run,flow/cluster/place.tcl,$(CLUSTER)/place/place.log)
+
+# Drop estimate of the placed strip, fed at the bumps
+CLUSTER_CHANNEL_TYPICAL_LIBS := $(if $(CLUSTER_CHANNEL_LIBS),$(CHANNEL)/views/tdma_channel_typical.lib)
+$(CLUSTER)/ir/ir.log: export IN_DB = $(CLUSTER)/place/place.odb
+$(CLUSTER)/ir/ir.log: export CHANNEL_LEF = $(CLUSTER_CHANNEL_LEF)
+$(CLUSTER)/ir/ir.log: export CHANNEL_LIBS = $(CLUSTER_CHANNEL_TYPICAL_LIBS)
+$(CLUSTER)/ir/ir.log: export SDC_FILES = $(CLUSTER_SDC)
+$(CLUSTER)/ir/ir.log: export OUT_DIR = $(CLUSTER)/ir
+$(CLUSTER)/ir/ir.log: export VSRC_PREFIX = $(CLUSTER)/ir/bumps
+$(CLUSTER)/ir/ir.log: $(CLUSTER)/place/place.odb flow/cluster/ir.tcl flow/cluster/bump_map.py
+	mkdir -p $(CLUSTER)/ir
+	python3 flow/cluster/bump_map.py --def $(CLUSTER)/floorplan/floorplan.def --settings flow/cluster/settings.tcl --vsrc $(CLUSTER)/ir/bumps
+	$(call pnr_run,flow/cluster/ir.tcl,$@)
 
 # Pictures from the DEF. The GUI's image writer fails headless here, so
 # KLayout draws them.

@@ -14,14 +14,24 @@ add_pdn_stripe -grid top -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer M3 -width $m3_width -pitch $m3_pitch -offset $m3_offset
 add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
 
-# One M7 pair in each vertical channel, at the channel pitch
-add_pdn_stripe -grid top -layer M7 -width $top_m7_width -spacing $gap_m7_spacing -pitch $channel_step -offset $gap_m7_offset
+# M7 pairs at the channels' own pitch along the whole strip, for the
+# top's cells in the north, south and vertical channels. The grid gives
+# way to each channel's own M7 straps over the channel.
+add_pdn_stripe -grid top -layer M7 -width $top_m7_width -spacing [expr {$top_m7_vss_offset - $top_m7_vdd_offset - $top_m7_width}] \
+    -pitch $top_m7_pitch -offset $top_m7_vdd_offset
 
 # Mesh under the bumps
 set m9_offset [expr {$bump_offset - $m9_from_column}]
 set m9_spacing [expr {2 * $m9_from_column - $m9_width}]
-add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
 add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_spacing -pitch $bump_pitch -offset $m9_offset
+
+# The M8 pitch divides the distance between the middles of the south and
+# north channels, so that a pair lies astride the middle of each
+set m8_span [expr {$channel_height + $channel_gap}]
+set m8_pitch [expr {$m8_span / round($m8_span / $m8_target_pitch)}]
+set m8_offset [expr {$channel_gap / 2.0 - $m8_from_centre}]
+set m8_spacing [expr {2 * $m8_from_centre - $m8_width}]
+add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
 
 # Vias. Stacks through V6 and V8 get a wider cut pitch, because the
 # default arrays break those layers' via spacing rules.
