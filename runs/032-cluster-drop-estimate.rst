@@ -32,7 +32,7 @@ Figure                          First grid   Second grid
 Average drop, VDD               193 mV       14.7 mV
 Worst drop, VDD                 727 mV       150 mV
 Worst drop, VSS                 105 mV       162 mV
-Channel supply pins, VDD / VSS  1.7% /       1.19% / 1.13%
+Channel supply pins, VDD / VSS  1.7% (VDD)   1.19% / 1.13%
 Top cells over 1.9%, VDD                     10,118 of 33,727
 Overflowing gcell edges         0            1,095
 Setup WNS, ideal clocks         -235.2 ps    +26.6 ps
