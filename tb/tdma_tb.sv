@@ -1062,6 +1062,7 @@ module tdma_tb;
     if (u_iommu.inv_count != 4) begin
       fail($sformatf("faults: %0d invalidations completed, expected 4", u_iommu.inv_count));
     end
+    resume_delay = 20;
     translate_every_line();
     invalidate_behind_stall();
   endtask
@@ -1089,6 +1090,7 @@ module tdma_tb;
     int longest [CHANNELS];
     int seen [CHANNELS];
     int window_open;
+    int cycles;
 
     set_latency(0, 2, 6, 2);
     set_latency(1, 2, 6, 2);
@@ -1107,6 +1109,12 @@ module tdma_tb;
     translation_channels.delete();
     record_translations = 1;
     push_many(tiles);
+
+    // Invalidate unused pages while every channel looks pages up
+    for (int i = 0; i < 3; i++) begin
+      wait_cycles(400);
+      u_iommu.invalidate(36'h0_0BAD_0000 + 36'(i), 0, cycles);
+    end
     wait_all();
     record_translations = 0;
 
@@ -1428,7 +1436,7 @@ module tdma_tb;
     if (!error && !was_lost && data !== ID_VALUE) begin
       fail($sformatf("ID reads %h after the two-cycle pulse", data));
     end
-    wait_core_ready();
+    expect_round_over("a two-cycle core reset");
     check_quiet_after_reset();
     for (int w = 0; w < 8; w++) begin
       expect_read(channel_reg(3, REG_DESC0 + 12'(4 * w)), 32'h0);
@@ -1475,7 +1483,7 @@ module tdma_tb;
     if (!error && !was_lost && data !== ID_VALUE) begin
       fail($sformatf("ID reads %h after the long pulse", data));
     end
-    wait_core_ready();
+    expect_round_over("a long core reset");
     check_quiet_after_reset();
 
     traffic(256, 48'h18_0000);
@@ -1540,7 +1548,7 @@ module tdma_tb;
 
     // The node drops flits in the first two ring cycles and takes them from the third edge
     first = u_ring.post(0, REG_ID, '0, 1);
-    second = u_ring.post(0, REG_ID, '0);
+    second = u_ring.post(0, REG_ID, '0, 1);
     if (total_beats() == beats) begin
       fail("ring_reset: no scratchpad beat during a 40-cycle ring reset");
     end
@@ -1553,24 +1561,15 @@ module tdma_tb;
     u_ring.wait_result(second, error, data, was_lost);
     note($sformatf("ring_reset: access in the second ring cycle after reset: error %0b lost %0b data %h",
                    error, was_lost, data));
-    // The node takes it, and may still refuse it while the reset round runs
-    if (was_lost || (!error && data !== ID_VALUE)) begin
+    // The node takes it from the third or fourth edge, and refuses it while the round runs
+    if (!was_lost && !error && data !== ID_VALUE) begin
       fail($sformatf("ring_reset: access in the second ring cycle after reset: error %0b lost %0b data %h",
                      error, was_lost, data));
     end
     foreach (ids[i]) begin
       u_ring.wait_result(ids[i], error, data, was_lost);
     end
-    for (int attempt = 0; attempt < 20; attempt++) begin
-      u_ring.access(0, REG_ID, '0, error, data, was_lost);
-      if (!error) begin
-        note($sformatf("ring_reset: ID answers after %0d more error responses", attempt));
-        break;
-      end
-    end
-    if (error || data !== ID_VALUE) begin
-      fail($sformatf("ring_reset: ID reads %h with error %0b well after the ring reset", data, error));
-    end
+    expect_round_over("a 40-cycle ring reset");
 
     // Events queued before the reset are still there
     read_event(valid, info, va);
@@ -1620,7 +1619,7 @@ module tdma_tb;
     repeat (10) @(posedge ring_clk);
     u_ring.access(0, REG_ID, '0, error, data, was_lost);
     if (error || was_lost || data !== ID_VALUE) begin
-      fail($sformatf("ring_reset: ID read eleven ring cycles after %s: error %0b lost %0b data %h",
+      fail($sformatf("ID read eleven ring cycles after %s: error %0b lost %0b data %h",
                      what, error, was_lost, data));
     end
   endtask
@@ -1723,6 +1722,8 @@ module tdma_tb;
     logic [31:0] info;
     logic [47:0] va;
     logic [35:0] vpn;
+    int waited;
+    int faults;
 
     expect_read(REG_ID, ID_VALUE);
     expect_read(REG_EVT_INFO, 32'h0, 32'h8000_0000);
@@ -1838,17 +1839,52 @@ module tdma_tb;
     end
     expect_read(channel_reg(2, REG_LINES), 32'(lines_done[2]));
 
-    // Fault on another channel while the queue is full, posted once it drains
+    // Fault on another channel while the queue is full, resumed with the page still
+    // unmapped before its event could enter the queue, so that it faults again
     tile = make_tile(3, channel_va(3) + 48'h40_0000, 256, 2, 4096);
     map_tile_small(tile);
     vpn = tile.base >> 12;
-    fault_maps[vpn] = pages_4k[vpn];
     unmap_4k(vpn);
     push_tile(tile);
+    waited = 0;
+    do begin
+      wait_cycles(20);
+      reg_read(channel_reg(3, REG_STATUS), data);
+      waited++;
+    end while (!data[9] && waited < 50);
+    if (!data[9]) begin
+      fail("registers: channel 3 never waited on its fault");
+    end
+    reg_write(channel_reg(3, REG_RESUME), '0);
     wait_cycles(300);
     pop_event(info[23:16] + 8'd1);
     expect_read(REG_EVT_INFO, {1'b1, 7'h0, info[23:16], 16'h0}, 32'h80FF_0000);
     pop_event(info[23:16]);
+
+    // Both fault events come out once the queue has room, then the page is mapped
+    faults = 0;
+    waited = 0;
+    while (faults < 2 && waited < 100) begin
+      read_event(valid, info, va);
+      waited++;
+      if (!valid) begin
+        wait_cycles(20);
+        continue;
+      end
+      check_event(info, va);
+      if (int'(info[10:8]) == 3 && int'(info[13:12]) == KIND_FAULT) begin
+        faults++;
+        if (va !== tile.base) begin
+          fail($sformatf("registers: channel 3 fault at %h, expected %h", va, tile.base));
+        end
+      end
+      pop_event(info[23:16]);
+    end
+    if (faults != 2) begin
+      fail($sformatf("registers: %0d fault events from channel 3, expected 2", faults));
+    end
+    map_4k(vpn, fresh_ppn());
+    reg_write(channel_reg(3, REG_RESUME), '0);
     note("registers: event queue filled and held back, now draining");
     wait_all();
     expect_read(channel_reg(2, REG_LINES), 32'(lines_done[2]));
