@@ -1175,7 +1175,8 @@ module tdma_tb;
     ready_mode[7] = READY_ALWAYS;
   endtask
 
-  // Read errors in the middle, at the start and at the end of a tile
+  // Read errors in the middle, at the start and at the end of a tile, each followed by
+  // more than 128 lines, so that every line tag is used again after the error
   task automatic test_read_error();
     tile_t tile;
     tile_t tiles [$];
@@ -1194,7 +1195,7 @@ module tdma_tb;
     void'(translate(line_va(tile, 20), pa));
     error_lines[pa[47:6]] = 2'b10;
     tiles.push_back(tile);
-    tiles.push_back(make_tile(1, channel_va(1) + 48'h2_0000, 1000, 6, 1024));
+    tiles.push_back(make_tile(1, channel_va(1) + 48'h2_0000, 1000, 9, 1024));
 
     // Line 5 of 120, on beat 0, through 4 KB pages with translations still ahead
     tile = make_tile(6, channel_va(6) + 48'h40_0000, 1920, 4, 4096);
@@ -1202,7 +1203,7 @@ module tdma_tb;
     void'(translate(line_va(tile, 5), pa));
     error_lines[pa[47:6]] = 2'b01;
     tiles.push_back(tile);
-    tile = make_tile(6, channel_va(6) + 48'h40_8000, 1920, 2, 4096);
+    tile = make_tile(6, channel_va(6) + 48'h40_8000, 1920, 5, 4096);
     map_tile_small(tile);
     tiles.push_back(tile);
 
@@ -1211,14 +1212,14 @@ module tdma_tb;
     void'(translate(line_va(tile, 11), pa));
     error_lines[pa[47:6]] = 2'b11;
     tiles.push_back(tile);
-    tiles.push_back(make_tile(3, channel_va(3) + 48'h1000, 768, 2, 1024));
+    tiles.push_back(make_tile(3, channel_va(3) + 48'h1000, 768, 12, 1024));
 
     // The first line
     tile = make_tile(4, channel_va(4), 2048, 2, 4096);
     void'(translate(line_va(tile, 0), pa));
     error_lines[pa[47:6]] = 2'b01;
     tiles.push_back(tile);
-    tiles.push_back(make_tile(4, channel_va(4) + 48'h4_0000, 2048, 2, 4096));
+    tiles.push_back(make_tile(4, channel_va(4) + 48'h4_0000, 2048, 5, 4096));
 
     push_many(tiles);
     wait_all();
