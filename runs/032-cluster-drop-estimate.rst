@@ -45,3 +45,16 @@ M7 stacks in the north and south channels also take M4 and M6 tracks, and
 the first global route overflows again (1,095 edges, tightest 151% at
 371, 146 um). Both need the next round: the stacks where the top's cells
 are dense, and the reach of the rails near the channels' edges.
+
+A trial that set the top's M3 and M5 straps under the M7 straps of their
+own rail, so that no stack meets the other rail, left the global route
+with no overflowing edge (tightest 127%) and setup at +5.9 ps, but the
+channels' supply pins were then cut off from the bumps::
+
+   [WARNING PSM-9098] Cut off from the main part of net VDD: 1 part(s) with 0 cell and 8 block pins
+   [ERROR PSM-0069] Check connectivity failed on VDD.
+
+It was not kept. The stacks that the north and south channels lack are
+the next thing to find, by the grid generator's own report of the vias it
+drops there.
+
