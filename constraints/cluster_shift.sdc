@@ -42,8 +42,8 @@ set_output_delay {*}$tester -max 2000 [get_ports scan_out[*]]
 set_output_delay {*}$tester -min 0 [get_ports scan_out[*]]
 
 # Other pins
-# The tester drives and strobes every other pin on scan_clk while it shifts,
-# the resets included, which test_mode takes past the synchronizers.
+# The tester drives and strobes every other pin on scan_clk while it
+# shifts, the resets included.
 set other_inputs [get_ports {rst_n ring_rst_n bist_start node_id[*]
   axi*_arready axi*_rvalid axi*_rid[*] axi*_rdata[*] axi*_rresp[*] axi*_rlast sp*_ready
   iommu_req_ready iommu_rsp_valid iommu_rsp_chan[*] iommu_rsp_ppn[*] iommu_rsp_huge iommu_rsp_fault

@@ -76,13 +76,18 @@ proc snake {members} {
     return [lmap item $ordered { lindex $item 0 }]
 }
 
-# A synchronizer's first stage may take a value that is not settled, so a
-# chain part must not end there
+# A chain part ends on a flop with a synchronous reset, so that scan_out
+# is known once the cluster has been reset (synthesis names such registers
+# $_SDFF_ or $_SDFFE_), and never on a synchronizer's first stage, which
+# may take a value that is not settled
 proc settled_end {ordered} {
-    while {[string match *sync*stage1* [[lindex $ordered end] getName]]} {
-        set ordered [linsert [lrange $ordered 0 end-1] 0 [lindex $ordered end]]
+    set last [llength $ordered]
+    while {[incr last -1] >= 0} {
+        set name [[lindex $ordered $last] getName]
+        if {[regexp {\$_SDFFE?_} $name] && ![string match *stage1* $name]} break
     }
-    return $ordered
+    if {$last < 0} { error "scan: a chain part holds no flop with a reset" }
+    return [concat [lreplace $ordered $last $last] [list [lindex $ordered $last]]]
 }
 
 # Join each flop's QN to the next SI, starting from a net
