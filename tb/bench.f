@@ -34,6 +34,8 @@ rtl/tdma_cluster.sv
 tb/models/fakeram7_64x256.sv
 tb/models/fakeram_256x128.sv
 tb/models/ICGx1_ASAP7_75t_R.sv
+tb/models/INVx1_ASAP7_75t_R.sv
+tb/models/AO22x2_ASAP7_75t_R.sv
 tb/tdma_tb_common.sv
 tb/tdma_tb_iommu.sv
 tb/tdma_tb_memory.sv

@@ -3,7 +3,7 @@
 VERIFY := $(BUILD)/verify
 VERIFY_SRAM_MODELS := tb/models/fakeram7_64x256.sv tb/models/fakeram_256x128.sv
 VERIFY_STUCK_MODELS := tb/models/stuck/fakeram_stuck.sv
-VERIFY_RTL_MODELS := tb/models/ICGx1_ASAP7_75t_R.sv $(VERIFY_SRAM_MODELS)
+VERIFY_RTL_MODELS := tb/models/ICGx1_ASAP7_75t_R.sv tb/models/INVx1_ASAP7_75t_R.sv tb/models/AO22x2_ASAP7_75t_R.sv $(VERIFY_SRAM_MODELS)
 
 # The channel's latest netlist: routed, else after the clock tree, else
 # placed. The chain lengths are those that the stitch stated at placement.
