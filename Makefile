@@ -51,6 +51,7 @@ $(CLUSTER_SYNTH)/netlist.v: $(BUILD)/cluster/synth.key
 -include model/model.mk
 -include tb/bench.mk
 include tests/verify.mk
+include scripts/flat.mk
 
 all: $(ALL_TARGETS)
 
@@ -62,6 +63,11 @@ signoff: $(SIGNOFF_TARGETS)
 # What CI runs of the flow: the channel through global placement with
 # its checks, then the equivalence of that netlist with the RTL
 ci-flow: place-channel equiv-channel
+
+# The test command: every step of continuous integration, in order
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
 
 # Testbench runs as listed in the cluster's design file
 BENCH_DIR := $(BUILD)/bench
