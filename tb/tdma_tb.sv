@@ -1315,25 +1315,40 @@ module tdma_tb;
     real rate;
     int patterns [6][3] = '{'{READY_RANDOM, 50, 0}, '{READY_BURST, 8, 32}, '{READY_RANDOM, 70, 0},
                             '{READY_BURST, 20, 50}, '{READY_RANDOM, 40, 0}, '{READY_BURST, 12, 24}};
+    int groups [2][4] = '{'{0, 1, 4, 5}, '{2, 3, 6, 7}};
 
-    // Ready low 8 cycles in every 32, the most that the rate allows
-    set_latency(1, 360, 400, 8);
-    ready_mode[4] = READY_BURST;
-    burst_low[4] = 8;
-    burst_period[4] = 32;
-    map_huge(channel_va(4), huge_pa(4));
-    push_tile(make_tile(4, channel_va(4), 4096, 1, 0));
-    wait_all();
-    ar_cycles[4].delete();
-    push_tile(make_tile(4, channel_va(4) + 48'h1_0000, 4096, 10, 4096));
-    wait_all();
-    rate = issue_rate(4, 128, 639);
-    note($sformatf("backpressure: channel 4 issues %.3f cycles per line with ready low 8 in 32, longest return %0d cycles",
-                   rate, u_mem1.longest_return));
-    if (rate > 4.0) begin
-      fail($sformatf("backpressure: channel 4 at %.3f cycles per line, above 4.0", rate));
+    // Ready low 8 cycles in every 32, the most that the rate allows, on two channels of
+    // each port at a time
+    set_latency(0, 330, 380, 4);
+    set_latency(1, 330, 380, 4);
+    for (int c = 0; c < CHANNELS; c++) begin
+      ready_mode[c] = READY_BURST;
+      burst_low[c] = 8;
+      burst_period[c] = 32;
+      map_huge(channel_va(c), huge_pa(c));
     end
+    foreach (groups[g]) begin
+      tiles.delete();
+      foreach (groups[g][i]) begin
+        ar_cycles[groups[g][i]].delete();
+        tiles.push_back(make_tile(groups[g][i], channel_va(groups[g][i]) + 48'h1_0000, 4096, 10, 4096));
+      end
+      push_many(tiles);
+      wait_all();
+      foreach (groups[g][i]) begin
+        rate = issue_rate(groups[g][i], 128, 639);
+        note($sformatf("backpressure: channel %0d issues %.3f cycles per line with ready low 8 in 32",
+                       groups[g][i], rate));
+        if (rate > 4.0) begin
+          fail($sformatf("backpressure: channel %0d at %.3f cycles per line, above 4.0", groups[g][i], rate));
+        end
+      end
+    end
+    note($sformatf("backpressure: longest return %0d cycles on port 0 and %0d on port 1",
+                   u_mem0.longest_return, u_mem1.longest_return));
+    check_round_trip(0);
     check_round_trip(1);
+    tiles.delete();
 
     // Harsher, on every channel: random ready and long gaps, wide reordering and a
     // slow arready, with a 4-D tile on channel 7
