@@ -1642,7 +1642,7 @@ module tdma_tb;
 
   // Ring resets in quick succession, and core resets that overlap a ring reset
   task automatic reset_storm();
-    int offsets [5] = '{-3, -1, 0, 1, 3};
+    int offsets [9] = '{-3, -1, 0, 1, 2, 3, 4, 5, 6};
     stop_poller();
     while (!u_ring.idle()) begin
       wait_cycles(1);
