@@ -139,7 +139,10 @@ read_error     SLVERR on beat 1 of line 20 of 160, beat 0 of line 5 of 120, both
                accepted. Then a row over a mapped and an unmapped page with an error on
                line 3, twice: once with the error landing before the fault answer (no
                fault event may follow), and once with the fault posted first (one fault
-               event, a RESUME with the page still unmapped, and no second fault).
+               event, a RESUME with the page still unmapped, and no second fault). Last,
+               six such rows with the fault answer taken from 24 cycles after the error
+               beat to 6 cycles before it. Either outcome is accepted, except that no
+               fault may be posted when the error beat came 16 or more cycles first.
 backpressure   Channel 4 alone at a latency of 360 to 400 cycles with its scratchpad ready
                low 8 cycles in every 32 must hold 4.0 cycles per line. Then every channel
                at once under its own ready pattern (random at 30 to 70%, or low 8 in 32,
@@ -247,7 +250,8 @@ pairs          4,348        0.54      pass, 4.000 on each of the four channels
 short_rows     4,348        0.55      pass, 4.000 on both channels
 faults         27,129       3.54      pass, at most 12 requests of others between two
                                       translations of one channel
-read_error     4,443        0.56      pass
+read_error     8,601        1.01      pass, the error won down to a fault answer 2 cycles
+                                      ahead of the error beat
 backpressure   11,022       1.34      pass, 4.000 on every channel with ready low 8 cycles
                                       in 32, and 127 lines in flight or staged at most
 core_reset     7,935        0.95      pass
@@ -257,7 +261,7 @@ bist           17,008       2.03      pass, ``bist_done`` 1,641 cycles after idl
                                       failed macro 15 with the stuck cell
 ============== ============ ========= ===================================================
 
-The eleven runs take about 17.3 seconds together.
+The eleven runs take about 17.7 seconds together.
 
 Coverage and mutants
 --------------------

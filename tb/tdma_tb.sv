@@ -1177,6 +1177,8 @@ module tdma_tb;
 
   // Read errors in the middle, at the start and at the end of a tile, each followed by
   // more than 128 lines, so that every line tag is used again after the error
+  int close_latency [$] = '{10, 20, 25, 30, 35, 40};
+
   task automatic test_read_error();
     tile_t tile;
     tile_t tiles [$];
@@ -1256,6 +1258,30 @@ module tdma_tb;
       fail($sformatf("read_error: %0d fault events for a fault posted before a read error, expected 1", faults_seen - faults));
     end
     resume_delay = 100;
+
+    // Error beats and fault answers close together, where either outcome is correct
+    // unless the error beat was taken at least 16 cycles before the fault answer
+    u_iommu.latency_min = 40;
+    u_iommu.latency_max = 40;
+    foreach (close_latency[i]) begin
+      longint error_at;
+      longint fault_at;
+      set_latency(1, close_latency[i], close_latency[i], 1);
+      tile = error_before_fault(channel_va(5) + 48'h80_0000 + 48'(i) * 48'h2_0000);
+      fault_refusals[line_va(tile, 64) >> 12] = 1;
+      faults = faults_seen;
+      push_tile(tile);
+      wait_all();
+      check_stopped_issue(tile);
+      void'(translate(line_va(tile, 3), pa));
+      error_at = u_mem1.error_cycle[pa[47:6]];
+      fault_at = u_iommu.last_fault_cycle;
+      note($sformatf("read_error: fault answer %0d cycles after the error beat, %0d fault events",
+                     fault_at - error_at, faults_seen - faults));
+      if (fault_at - error_at >= 16 && faults_seen != faults) begin
+        fail($sformatf("read_error: a fault answer %0d cycles after the error beat was posted", fault_at - error_at));
+      end
+    end
   endtask
 
   // One row over a mapped page and an unmapped one, with an error on line 3

@@ -54,6 +54,7 @@ module tdma_tb_iommu
   int reset_cycles = 0;
   int requests = 0;
   int faults = 0;
+  longint last_fault_cycle = -1;
 
   // Invalidation state
   bit inv_request = 0;
@@ -135,6 +136,11 @@ module tdma_tb_iommu
       end
       if (reset_cycles > 6 && !inv_pending && !inv_valid && inv_ready !== 1'b1) begin
         fail("iommu: inv_ready low with no invalidation pending");
+      end
+
+      // Note when a fault answer is taken
+      if (rsp_valid && rsp_ready && rsp_fault) begin
+        last_fault_cycle = cycle;
       end
 
       // Answer from the table as it is now, so a remap before an invalidation is seen
