@@ -24,3 +24,17 @@ proc route_markers {report} {
 proc wiring_faults {} {
     return [check_wiring]
 }
+
+# Time and repair by the cells' tables on the wires alone, as sign-off
+# reads the layout. The router otherwise adds its own allowance for
+# coupling between wires, and at the cluster's global route it put 12,425
+# buffers on nets into and over the channels for it.
+proc aim_at_signoff {} {
+    set_signoff_aim -plain
+}
+
+# Even out a tree that was balanced on estimated clock wires, on the
+# wires that global routing gave it
+proc even_out_tree {} {
+    repair_clock_tree -max_skew $::clock_max_skew -judge_by skew
+}
