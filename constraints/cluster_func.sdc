@@ -81,15 +81,9 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*] bist_done bist_fail}]
 set_false_path -from [get_ports scan_in[*]]
 set_false_path -to [get_ports scan_out[*]]
 
-# test_mode holds scan_clk out of the clock muxes, but synthesis folds
-# both muxes into one complex gate, on which the timer then checks
-# scan_clk as a clock gate of clk. Cut that check here.
-set_false_path -from [get_ports scan_clk]
-
 # Asynchronous inputs
-# bist_start and ring_rst_n reach only synchronizers and the reset bypass
-# muxes. Bound them to one core cycle and drop hold, because no clock
-# launches them.
+# bist_start and ring_rst_n reach only synchronizers. Bound them to one
+# core cycle and drop hold, because no clock launches them.
 set async_inputs [get_ports {ring_rst_n bist_start}]
 set_max_delay -ignore_clock_latency 1111 -from $async_inputs
 set_false_path -hold -from $async_inputs

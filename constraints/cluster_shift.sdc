@@ -9,8 +9,7 @@ create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 33 [get_clocks scan_clk]
 set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 
-# Hold the tester's controls, which select scan_clk, bypass the reset
-# synchronizers and shift every chain.
+# Hold the tester's controls, which select scan_clk and shift every chain.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
