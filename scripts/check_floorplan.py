@@ -216,6 +216,12 @@ def check_channels(findings, targets, design, lef):
                   + (f": {', '.join(wide)}" if wide else ""))
     rows = {round(block.y, 3) for block in blocks}
     findings.item("channels/row", len(rows) == 1, f"instances at {len(rows)} heights")
+    if "pitch_um" in rules:
+        steps = [boxes[index + 1][0] - boxes[index][0] for index in range(len(blocks) - 1)]
+        off = [f"{blocks[index].name} to {blocks[index + 1].name} {step:.3f} um" for index, step in enumerate(steps)
+               if abs(step - rules["pitch_um"]) > 0.0005]
+        findings.item("channels/pitch", not off, f"{len(steps)} steps against {rules['pitch_um']:g} um"
+                      + (f": {', '.join(off)}" if off else ""))
 
 
 def check_keepouts(findings, targets, design, lef):
