@@ -15,17 +15,27 @@ CLUSTER_CHANNEL_LEF := $(CHANNEL)/views/tdma_channel.lef
 CLUSTER_CHANNEL_LIBS := $(CHANNEL)/views/tdma_channel_slow.lib
 endif
 
-CLUSTER_FLOW := flow/common/grid.tcl flow/common/stage.tcl flow/cluster/settings.tcl
+CLUSTER_FLOW := flow/common/grid.tcl flow/common/stage.tcl flow/cluster/settings.tcl flow/cluster/common.tcl tools/pnr_hooks.tcl
 CLUSTER_FLOORPLAN_SCRIPTS := $(CLUSTER_FLOW) flow/cluster/floorplan.tcl flow/cluster/pins.tcl flow/cluster/pdn.tcl flow/channel/scan_swap.tcl
 CLUSTER_PLACE_SCRIPTS := $(CLUSTER_FLOW) flow/cluster/place.tcl flow/cluster/scan_stitch.tcl
 
-ALL_TARGETS += place-cluster
-.PHONY: floorplan-cluster place-cluster bumps-cluster check-cluster ir-cluster
+ALL_TARGETS += views-cluster
+SIGNOFF_TARGETS += signoff-cluster
+.PHONY: floorplan-cluster place-cluster bumps-cluster check-cluster ir-cluster cts-cluster grt-cluster route-cluster eco-cluster final-cluster \
+  gds-cluster views-cluster picture-cluster signoff-cluster
 
 floorplan-cluster: $(CLUSTER)/floorplan/floorplan.odb $(CLUSTER)/floorplan/floorplan.png
 place-cluster: $(CLUSTER)/place/place.odb $(CLUSTER)/place/place.png
 bumps-cluster: $(CLUSTER)/floorplan/bumps.csv
 ir-cluster: $(CLUSTER)/ir/ir.log
+cts-cluster: $(CLUSTER)/cts/cts.odb
+grt-cluster: $(CLUSTER)/grt/grt.odb
+route-cluster: $(CLUSTER)/route/route.odb
+eco-cluster: $(CLUSTER)/eco/eco.odb
+final-cluster: $(CLUSTER)/final/final.odb
+gds-cluster: $(CLUSTER)/final/final.gds
+views-cluster: $(CLUSTER)/views/tdma_cluster.gds
+picture-cluster: doc/images/cluster.png
 
 # Outline of the channel from its ports, for bringing the top up early
 $(CLUSTER)/rough/tdma_channel.lef: rtl/tdma_channel.sv rtl/tdma_pkg.sv flow/cluster/rough_channel_lef.py
@@ -61,15 +71,42 @@ $(CLUSTER)/place/place.odb: THREADS = 8
 $(CLUSTER)/place/place.odb: $(CLUSTER)/place.key
 	$(call pnr_run,flow/cluster/place.tcl,$(CLUSTER)/place/place.log)
 
-# Drop estimate of the placed strip, fed at the bumps
+# Clock tree, global route, detailed route, repair on the routed wires and
+# the final database. Each
+# stage starts from the database of the one before and reads the
+# channel's view of each corner that it times.
+define cluster_stage
+$(CLUSTER)/$1.key: $(CLUSTER)/$2/$2.odb FORCE
+	@$$(call content_key,$$@,$(CLUSTER)/$2/$2.def $(CLUSTER_SDC) $(CLUSTER_FLOW) $(CLUSTER_CHANNEL_LEF) $(CHANNEL)/views/tdma_channel_slow.lib $(CHANNEL)/views/tdma_channel_fast.lib flow/cluster/$1.tcl flow/common/platform.mk,$$(PNR_VERSION))
+
+$(CLUSTER)/$1/$1.odb: export IN_DB = $(CLUSTER)/$2/$2.odb
+$(CLUSTER)/$1/$1.odb: export CHANNEL_LEF = $(CLUSTER_CHANNEL_LEF)
+$(CLUSTER)/$1/$1.odb: export CHANNEL_VIEWS = $(CHANNEL)/views
+$(CLUSTER)/$1/$1.odb: export SDC_FILES = $(CLUSTER_SDC)
+$(CLUSTER)/$1/$1.odb: export OUT_DIR = $(CLUSTER)/$1
+$(CLUSTER)/$1/$1.odb: THREADS = $3
+$(CLUSTER)/$1/$1.odb: $(CLUSTER)/$1.key
+	@echo "router stage $1 of the cluster"
+	@$$(call pnr_run,flow/cluster/$1.tcl,$(CLUSTER)/$1/$1.log)
+endef
+
+$(eval $(call cluster_stage,cts,place,8))
+$(eval $(call cluster_stage,grt,cts,8))
+$(eval $(call cluster_stage,route,grt,8))
+$(eval $(call cluster_stage,eco,route,8))
+$(eval $(call cluster_stage,final,eco,4))
+
+# Drop estimate of the placed strip, fed at the bumps. CLUSTER_IR_STAGE=cts
+# takes the strip with its clock tree instead.
+CLUSTER_IR_STAGE ?= place
 CLUSTER_CHANNEL_TYPICAL_LIBS := $(if $(CLUSTER_CHANNEL_LIBS),$(CHANNEL)/views/tdma_channel_typical.lib)
-$(CLUSTER)/ir/ir.log: export IN_DB = $(CLUSTER)/place/place.odb
+$(CLUSTER)/ir/ir.log: export IN_DB = $(CLUSTER)/$(CLUSTER_IR_STAGE)/$(CLUSTER_IR_STAGE).odb
 $(CLUSTER)/ir/ir.log: export CHANNEL_LEF = $(CLUSTER_CHANNEL_LEF)
 $(CLUSTER)/ir/ir.log: export CHANNEL_LIBS = $(CLUSTER_CHANNEL_TYPICAL_LIBS)
 $(CLUSTER)/ir/ir.log: export SDC_FILES = $(CLUSTER_SDC)
 $(CLUSTER)/ir/ir.log: export OUT_DIR = $(CLUSTER)/ir
 $(CLUSTER)/ir/ir.log: export VSRC_PREFIX = $(CLUSTER)/ir/bumps
-$(CLUSTER)/ir/ir.log: $(CLUSTER)/place/place.odb flow/cluster/ir.tcl flow/cluster/bump_map.py
+$(CLUSTER)/ir/ir.log: $(CLUSTER)/$(CLUSTER_IR_STAGE)/$(CLUSTER_IR_STAGE).odb flow/cluster/ir.tcl flow/cluster/bump_map.py FORCE
 	mkdir -p $(CLUSTER)/ir
 	python3 flow/cluster/bump_map.py --def $(CLUSTER)/floorplan/floorplan.def --settings flow/cluster/settings.tcl --vsrc $(CLUSTER)/ir/bumps
 	$(call pnr_run,flow/cluster/ir.tcl,$@)
@@ -92,3 +129,37 @@ check-cluster: $(CLUSTER)/place/place.odb
 	python3 scripts/check_strip.py --channel-def $(CHANNEL)/place/place.def --channel-netlist $(CHANNEL)/synth/netlist.v \
 	  --cluster-def $(CLUSTER)/place/place.def --lef $(CLUSTER_CHECK_LEFS)
 	python3 flow/cluster/bump_map.py --def $(CLUSTER)/floorplan/floorplan.def --settings flow/cluster/settings.tcl --check signoff/cluster.toml
+
+# GDS: the kit's cell drawings and the routed channel merged into the
+# final DEF. The SRAMs have no drawing in the kit and stay empty cells.
+$(CLUSTER)/final/final.gds: export TOP = tdma_cluster
+$(CLUSTER)/final/final.gds: export KLAYOUT_TECH := $(KLAYOUT_TECH)
+$(CLUSTER)/final/final.gds: export DEF_FILE = $(CLUSTER)/final/final.def
+$(CLUSTER)/final/final.gds: export GDS_FILE = $(CLUSTER)/final/final.gds
+$(CLUSTER)/final/final.gds: export CELL_GDS = $(CHANNEL_CELL_GDS)
+$(CLUSTER)/final/final.gds: export EMPTY_CELLS = fakeram
+$(CLUSTER)/final/final.gds: export CHANNEL_LEF = $(abspath $(CLUSTER_CHANNEL_LEF))
+$(CLUSTER)/final/final.gds: export CHANNEL_GDS = $(CHANNEL)/views/tdma_channel.gds
+$(CLUSTER)/final/final.gds: export CHANNEL_TOP = tdma_channel
+$(CLUSTER)/final/final.gds: $(CLUSTER)/final/final.odb $(CHANNEL)/views/tdma_channel.gds flow/cluster/gds.py
+	@echo "GDS of the cluster"
+	@$(call picture_run,flow/cluster/gds.py,$(CLUSTER)/final/gds.log)
+	@grep -E '^(FIGURE|CHECK)' $(CLUSTER)/final/gds.log
+
+# Hand-off views of the routed top: GDS, netlist with its scan chains,
+# netlist with supplies and the parasitics of each corner
+CLUSTER_VIEW_FILES := final.v final_pg.v final_slow.spef final_typical.spef final_fast.spef
+$(CLUSTER)/views/tdma_cluster.gds: $(CLUSTER)/final/final.gds
+	@mkdir -p $(@D)
+	for file in $(CLUSTER_VIEW_FILES); do cp $(CLUSTER)/final/$$file $(@D)/$${file/final/tdma_cluster}; done
+	cp $< $@
+
+# Picture of the routed strip with its bumps, for the documents
+doc/images/cluster.png: $(CLUSTER)/final/final.odb $(CLUSTER)/floorplan/bumps.csv flow/cluster/picture.py
+	$(PYTHON_EXE) flow/cluster/picture.py --def $(CLUSTER)/final/final.def --image $@ --width 1600 \
+	  --bumps $(CLUSTER)/floorplan/bumps.csv --lef $(CLUSTER_PICTURE_LEFS) > $(CLUSTER)/final/picture.log 2>&1 \
+	  || { tail -20 $(CLUSTER)/final/picture.log; exit 1; }
+
+# Whole sign-off of the cluster, once the channel's views are built
+signoff-cluster: $(CLUSTER_NETLIST) $(CLUSTER)/final/final.odb $(CLUSTER)/final/final.gds
+	signoff run signoff/cluster.toml --out $(BUILD)/signoff/cluster

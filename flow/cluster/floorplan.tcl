@@ -22,9 +22,9 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set channel_master [[ord::get_db] findMaster tdma_channel]
 set channel_width [expr {[$channel_master getWidth] / double($dbu)}]
 set channel_height [expr {[$channel_master getHeight] / double($dbu)}]
-set channel_step [expr {$channel_width + $channel_gap}]
-set core_width [expr {$channel_count * $channel_width + ($channel_count + 1) * $channel_gap}]
-set core_height [expr {$channel_height + 2 * $channel_gap}]
+set core_width [expr {2 * $edge_channel + ($channel_count - 1) * $channel_pitch + $channel_width}]
+set core_height [expr {$channel_height + 2 * $edge_channel}]
+figure channel_gap_um [format %.3f [expr {$channel_pitch - $channel_width}]]
 figure channel_width_um [format %.3f $channel_width]
 figure channel_height_um [format %.3f $channel_height]
 figure core_width_um [format %.3f $core_width]
@@ -37,16 +37,15 @@ initialize_floorplan -site $site \
     -core_area [list 0 0 $core_width $core_height]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
-# Place the channels in a row, unmirrored, with the 12 um routing channel
-# between and around them
+# Place the channels in a row, unmirrored, at the common track pitch
 set block [ord::get_db_block]
 for {set index 0} {$index < $channel_count} {incr index} {
     set inst [$block findInst u_chan$index]
     if {$inst eq "NULL" || [[$inst getMaster] getName] ne "tdma_channel"} {
         error "floorplan: no channel instance u_chan$index"
     }
-    set x [expr {$channel_gap + $index * $channel_step}]
-    place_macro -macro_name u_chan$index -location [list $x $channel_gap] -orientation R0 -exact
+    set x [expr {$edge_channel + $index * $channel_pitch}]
+    place_macro -macro_name u_chan$index -location [list $x $edge_channel] -orientation R0 -exact
     $inst setPlacementStatus FIRM
     set box [$inst getBBox]
     puts [format "channel %s at %.3f %.3f" [$inst getName] [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]

@@ -6,13 +6,14 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Rails and vertical straps of the top's cells in the 12 um channels. M4
-# and M6 stay free for the read-data and request buses of the south channel.
+# Rails of the top's cells, fed from M7 straps by a stack at every rail
+# crossing. The top has no M3 or M5 straps. At 5.4 um they drifted
+# against the 10.88 um M7 pitch and sat under the other rail's M7 straps
+# for 50 to 150 um at a time, where no stack could be built, and M5 would
+# also stand in front of the channels' M5 pins.
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid top -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer M2 -width $rail_width -followpins
-add_pdn_stripe -grid top -layer M3 -width $m3_width -pitch $m3_pitch -offset $m3_offset
-add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
 
 # M7 pairs at the channels' own pitch along the whole strip, for the
 # top's cells in the north, south and vertical channels. The grid gives
@@ -27,17 +28,15 @@ add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_spacing -pitch 
 
 # The M8 pitch divides the distance between the middles of the south and
 # north channels, so that a pair lies astride the middle of each
-set m8_span [expr {$channel_height + $channel_gap}]
+set m8_span [expr {$channel_height + $edge_channel}]
 set m8_pitch [expr {$m8_span / round($m8_span / $m8_target_pitch)}]
-set m8_offset [expr {$channel_gap / 2.0 - $m8_from_centre}]
+set m8_offset [expr {$edge_channel / 2.0 - $m8_from_centre}]
 set m8_spacing [expr {2 * $m8_from_centre - $m8_width}]
 add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
 
 # Vias. Stacks through V6 and V8 get a wider cut pitch, because the
 # default arrays break those layers' via spacing rules.
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M3}
-add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
@@ -52,4 +51,4 @@ add_pdn_stripe -grid channels -layer M7 -width $top_m7_width -spacing $m7_spacin
 add_pdn_connect -grid channels -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid channels -layers {M7 M8}
 
-pdngen
+pdngen -failed_via_report $out/failed_vias.rpt

@@ -2,11 +2,12 @@
 """Strip picture from a DEF"""
 
 import argparse
+import csv
 
 import klayout.db as db
 import klayout.lay as lay
 
-SHOWN = {"M1": "#a8a8a8", "M7": "#1f6fd6", "M9": "#d62f1f"}
+SHOWN = {"M1": "#a8a8a8", "M7": "#1f6fd6", "M9": "#d62f1f", "BUMP": "#202020"}
 
 
 def main():
@@ -15,6 +16,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--image", required=True)
     parser.add_argument("--width", type=int, default=2400)
+    parser.add_argument("--bumps", help="bump map whose pads are drawn as outlines")
     args = parser.parse_args()
 
     options = db.LoadLayoutOptions()
@@ -26,6 +28,16 @@ def main():
     view.set_config("drop-small-cells", "false")
     view.load_layout(args.def_file, options, True)
     view.max_hier()
+
+    # Draw each bump's pad
+    if args.bumps:
+        layout = view.cellview(0).layout()
+        pads = layout.layer(db.LayerInfo(1000, 0, "BUMP"))
+        with open(args.bumps) as handle:
+            for bump in csv.DictReader(handle):
+                x, y, half = float(bump["x_um"]), float(bump["y_um"]), float(bump["pad_um"]) / 2
+                layout.top_cell().shapes(pads).insert(db.DBox(x - half, y - half, x + half, y + half))
+        view.add_missing_layers()
 
     # Show the cells' first metal and the upper grid, and nothing else
     found = set()
@@ -39,8 +51,8 @@ def main():
         if name in SHOWN:
             found.add(name)
             properties.fill_color = properties.frame_color = int(SHOWN[name][1:], 16)
-            properties.dither_pattern = 0
-            properties.width = 0
+            properties.dither_pattern = 1 if name == "BUMP" else 0
+            properties.width = 2 if name == "BUMP" else 0
         view.set_layer_properties(layer, properties)
         layer.next()
     missing = {"M1", "M7", "M9"} - found

@@ -3,6 +3,7 @@
 source flow/common/stage.tcl
 source flow/common/grid.tcl
 source flow/cluster/settings.tcl
+source flow/cluster/common.tcl
 
 set out [env_setting OUT_DIR]
 file mkdir $out
@@ -15,15 +16,61 @@ foreach lib [env_setting CHANNEL_LIBS none] {
 }
 read_db [env_setting IN_DB]
 read_constraints [env_setting SDC_FILES]
+aim_at_signoff
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $::env(DONT_USE)
+
+free_test_inputs
+set_max_fanout $max_fanout [current_design]
 
 # Hold the channels where the floorplan put them
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "tdma_channel"} { $inst setPlacementStatus LOCKED }
 }
+
+# Fix each clock mux on a legal site beside its clock pin. The placer
+# sees no timing on a clock net and drew the core mux to scan_clk at the
+# west end, 520 um from the root of the tree at clk.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+proc place_beside_pin {names pin_name} {
+    global dbu
+    set block [ord::get_db_block]
+    set pin [lindex [[$block findBTerm $pin_name] getBPins] 0]
+    set box [$pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    foreach row [$block getRows] {
+        set area [$row getBBox]
+        if {$x < [$area xMin] - $dbu || $x > [$area xMax] - 2 * $dbu} continue
+        set distance [expr {abs(([$area yMin] + [$area yMax]) / 2 - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $row
+            set best_distance $distance
+        }
+    }
+    set area [$best getBBox]
+    set site [[$best getSite] getWidth]
+    set x [expr {max($x, [$area xMin] + $dbu)}]
+    set step [expr {[$area xMin] + (($x - [$area xMin]) / $site) * $site}]
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { error "place: no instance $name" }
+        $inst setOrient [$best getOrient]
+        $inst setLocation $step [$area yMin]
+        $inst setPlacementStatus FIRM
+        puts [format "place: %s at %.3f %.3f" $name [expr {$step / double($dbu)}] [expr {[$area yMin] / double($dbu)}]]
+        set step [expr {$step + [[$inst getMaster] getWidth]}]
+    }
+}
+place_beside_pin {u_core_clock_mux.u_mux u_core_clock_mux.u_select} clk
+place_beside_pin {u_ring_clock_mux.u_mux u_ring_clock_mux.u_select} ring_clk
+
+# Buffer every port that switches, so that no port meets logic or a
+# channel pin directly
+buffer_ports -buffer_cell $port_buffer
 
 # Spread the top's own cells through the routing channels
 global_placement -density $place_density -timing_driven -pad_left 1 -pad_right 1
@@ -48,22 +95,16 @@ lassign [slvt_share] cells slvt share
 figure top_cells $cells
 figure slvt_pct [format %.1f $share]
 
-# Block M2 to M6 over every channel for the global router. It routed
-# the top's horizontal wires straight across the channels, with a
-# capacity of 35 tracks a gcell there as if the abstract's obstructions
-# were not in place.
-set tech [ord::get_db_tech]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "tdma_channel"} continue
-    set box [$inst getBBox]
-    foreach layer {M2 M3 M4 M5 M6} {
-        odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-    }
-}
+block_channels
 
-# First global route, for the congestion of the south channel
+# First global route, with the adjustments of the later stages
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -congestion_iterations 30 -congestion_report_file $out/congestion.rpt -allow_congestion -verbose
 write_guides $out/route.guide
+figure place_overflow_edges [count_markers $out/congestion.rpt]
+foreach obstruction [$block getObstructions] { odb::dbObstruction_destroy $obstruction }
 
 write_db $out/place.odb
 write_def $out/place.def

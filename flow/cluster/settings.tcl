@@ -4,7 +4,12 @@
 set site asap7sc7p5t
 set row_height 0.27
 set channel_count 8
-set channel_gap 12.0
+
+# Channels stand 78 x 1.728 um apart, the common pitch of the 0.054 um
+# site and the 0.048 and 0.064 um tracks, so that every copy sits on the
+# same tracks as channel 0. The gaps between them are then 11.718 um.
+set channel_pitch 134.784
+set edge_channel 12.0
 set tap_distance 25
 
 # Bumps
@@ -21,11 +26,6 @@ set m8_width 2.0
 set m8_target_pitch 12.5
 set m8_from_centre 3.0
 
-# Straps of the top's own cells in the 12 um channels
-set m3_width 0.090
-set m3_pitch 5.4
-set m3_offset 1.0
-
 # Pins
 set pin_layer_north_south M5
 set pin_layer_east_west M4
@@ -36,7 +36,15 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 
 # Placement
-set place_density 0.60
+# The top's cells take about a tenth of the channels' area, but packed at
+# 0.60 the event queue filled the north channel above channels 1 and 2,
+# where every chain and the scratchpad wires also pass
+set place_density 0.40
+set max_fanout 24
+set port_buffer BUFx2_ASAP7_75t_R
+# Delay outside the west edge of test_mode and scan_en, which the flow
+# times as inputs for their buffer trees and for hold on the shift paths
+set test_input_budget 200
 
 # Scan: chains 16 and 17 are the top's own
 set top_first_chain 16
@@ -46,3 +54,30 @@ set top_first_chain 16
 set channel_power_w 0.0228
 set top_activity 0.2
 set supply_volts 0.7
+
+# Clock tree
+# Clock wires are estimated on M5, whose resistance is far below the
+# platform's default clock figure
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+# The top's share of the 100 ps over both levels is 40 ps, held at 30 to
+# leave room for what routing adds
+set clock_max_skew 30
+set clock_cluster_size 24
+set clock_cluster_diameter 40
+
+# Repair after the tree, in ps
+set setup_margin 10
+set hold_margin 5
+
+# Global route
+# Share of each layer's tracks held back from the global router. The
+# horizontal layers are the ones that the north and south channels fill,
+# so they are held back least.
+set layer_adjustments {M2 0.15 M3 0.10 M4 0.10 M5 0.10 M6 0.10 M7 0.10}
+
+# Detailed route
+set droute_iterations 64
+set decap_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_*}
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -1,0 +1,112 @@
+# Cluster stage procedures
+
+# Read technology, cells, macros and the channel, each corner's Liberty
+# on its own corner, the channel's own view of that corner included
+proc read_cluster_corners {corners} {
+    read_lef $::env(TECH_LEF)
+    foreach lef $::env(CELL_LEFS) { read_lef $lef }
+    foreach lef $::env(MACRO_LEFS) { read_lef $lef }
+    read_lef [env_setting CHANNEL_LEF]
+    define_corners {*}$corners
+    foreach corner $corners {
+        switch $corner {
+            slow { set libs $::env(SLOW_LIBS) }
+            typical { set libs $::env(TYPICAL_LIBS) }
+            fast { set libs $::env(FAST_LIBS) }
+            default { error "stage: no corner $corner" }
+        }
+        set channel_lib [file join [env_setting CHANNEL_VIEWS] tdma_channel_$corner.lib]
+        foreach lib [concat $libs $::env(MACRO_LIBS) [list $channel_lib]] { read_liberty -corner $corner $lib }
+    }
+}
+
+# Time test_mode and scan_en as west-edge inputs rather than hold them, so
+# that both get buffer trees and the shift paths are repaired for hold.
+# Both switch only while the chains shift on scan_clk at 100 MHz, which
+# the shift-mode constraints time, so a core cycle is not asked of their
+# 1,100 um across the strip. Once test_mode is free, scan_clk and
+# test_mode itself would reach the core tree as data through the clock
+# muxes, so only the functional clock's arc of each mux is kept.
+proc free_test_inputs {} {
+    global test_input_budget
+    unset_case_analysis [get_ports test_mode]
+    unset_case_analysis [get_ports scan_en]
+    set outside [at_mean_arrival clk]
+    set_input_delay {*}$outside -max $test_input_budget [get_ports {test_mode scan_en}]
+    set_input_delay {*}$outside -min 0 [get_ports {test_mode scan_en}]
+    set_false_path -setup -from [get_ports {test_mode scan_en}]
+    set_disable_timing [get_pins {u_core_clock_mux.u_mux/A2 u_core_clock_mux.u_mux/B1 u_core_clock_mux.u_mux/B2
+        u_ring_clock_mux.u_mux/A2 u_ring_clock_mux.u_mux/B1 u_ring_clock_mux.u_mux/B2}]
+}
+
+# Print setup and hold slack at each corner
+proc report_corners {out stage corners} {
+    foreach corner $corners {
+        report_checks -path_delay max -corner $corner -group_path_count 10 -format full_clock_expanded \
+            -fields {fanout cap slew} -digits 3 > $out/setup_$corner.rpt
+        report_checks -path_delay min -corner $corner -group_path_count 10 -format full_clock_expanded \
+            -digits 3 > $out/hold_$corner.rpt
+    }
+    figure ${stage}_setup_worst_slack_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+    figure ${stage}_setup_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+    figure ${stage}_hold_worst_slack_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+
+# Print the clock's spread at the top's registers, and over both levels,
+# where a channel's flops are reached at its clk pin's arrival plus its
+# own tree, which the channel's view gives at each corner
+proc report_tree {stage clock out} {
+    dict for {corner pins} [::clock_arrival::sinks $clock] {
+        set times [dict values $pins]
+        set low [tcl::mathfunc::min {*}$times]
+        set high [tcl::mathfunc::max {*}$times]
+        figure ${stage}_${corner}_top_skew_ps [format %.1f [expr {$high - $low}]]
+        figure ${stage}_${corner}_top_latency_ps [format "%.1f-%.1f" $low $high]
+        set report $out/latency_${stage}_$corner.rpt
+        report_clock_latency -clock $clock -corner $corner -include_internal_latency -digits 1 > $report
+        set handle [open $report]
+        set text [read $handle]
+        close $handle
+        if {![regexp {(-?[0-9.]+)\s+(-?[0-9.]+) latency} $text -> early late]} {
+            error "stage: no latency in $report"
+        }
+        figure ${stage}_${corner}_both_levels_latency_ps "$early-$late"
+        figure ${stage}_${corner}_both_levels_skew_ps [format %.1f [expr {$late - $early}]]
+    }
+}
+
+# Count the markers of a router report
+proc count_markers {report} {
+    set markers 0
+    if {[file exists $report]} {
+        set handle [open $report]
+        set markers [regexp -all -line {^\s*violation type} [read $handle]]
+        close $handle
+    }
+    return $markers
+}
+
+# Extract the routed wires and hand them to the timer
+proc extract_wires {spef} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+}
+
+# Block M2 to M6 over every channel for the global router, which otherwise
+# routes the top's wires straight across the channels as if the abstract's
+# obstructions were not there
+proc block_channels {} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "tdma_channel"} continue
+        set box [$inst getBBox]
+        foreach layer {M2 M3 M4 M5 M6} {
+            odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
+    }
+}
+
+# Read the router's own steps
+source [env_setting PNR_HOOKS]
