@@ -1448,6 +1448,8 @@ module tdma_tb;
 
   task automatic test_core_reset();
     int ids [$];
+    int lost;
+    int refused;
     bit error;
     bit was_lost;
     logic [31:0] data;
@@ -1494,18 +1496,27 @@ module tdma_tb;
     while (!u_ring.idle()) begin
       wait_cycles(1);
     end
-    // Catch four accesses in flight, whose answers may be lost
+    // Catch four accesses in flight. Only the one that the core register bus had taken
+    // may be lost, and the others are answered, with an error once the reset holds.
     u_ring.loss_allowed = 1;
     for (int i = 0; i < 4; i++) begin
       ids.push_back(u_ring.post(0, REG_ID, '0));
     end
     repeat (2) @(posedge ring_clk);
     core_reset_assert();
+    lost = 0;
+    refused = 0;
     foreach (ids[i]) begin
       u_ring.wait_result(ids[i], error, data, was_lost);
+      lost += was_lost;
+      refused += error;
       if (!error && !was_lost && data !== ID_VALUE) begin
         fail($sformatf("core_reset: ID read in flight at the reset gave %h", data));
       end
+    end
+    note($sformatf("core_reset: of four reads in flight at the reset, %0d lost and %0d refused", lost, refused));
+    if (lost > 1) begin
+      fail($sformatf("core_reset: %0d reads in flight at the reset lost, at most the one the core had taken may be", lost));
     end
     u_ring.loss_allowed = 0;
     repeat (4) @(posedge ring_clk);
@@ -1531,6 +1542,50 @@ module tdma_tb;
     traffic(256, 48'h18_0000);
     wait_all();
     expect_read(channel_reg(0, REG_STATUS), 32'h0001_0400, 32'h003F_077F);
+    reset_under_access();
+  endtask
+
+  // Two-cycle core resets at a range of times after two reads, so that some reset
+  // comes while the register bus executes one of them. Only that one may be lost,
+  // and the registers must answer ten ring cycles after the reset.
+  task automatic reset_under_access();
+    int first;
+    int second;
+    bit error;
+    bit was_lost;
+    logic [31:0] data;
+    int lost;
+    bit first_lost;
+    stop_poller();
+    while (!u_ring.idle()) begin
+      wait_cycles(1);
+    end
+    u_ring.passthrough_percent = 0;
+    lost = 0;
+    for (int delay = 0; delay <= 24; delay += 2) begin
+      first = u_ring.post(0, channel_reg(delay % 8, REG_STATUS), '0, 1);
+      second = u_ring.post(0, REG_ID, '0, 1);
+      while (u_ring.to_send.size() != 0) begin
+        @(posedge ring_clk);
+      end
+      wait_cycles(delay);
+      core_reset_assert();
+      repeat (2) @(negedge clk);
+      rst_n = 1;
+      u_ring.wait_result(first, error, data, was_lost);
+      first_lost = was_lost;
+      u_ring.wait_result(second, error, data, was_lost);
+      if (!error && !was_lost && data !== ID_VALUE) begin
+        fail($sformatf("core_reset: ID read behind a read cut by a reset gave %h", data));
+      end
+      if (first_lost && was_lost) begin
+        fail($sformatf("core_reset: both reads lost in a reset %0d cycles after they were sent", delay));
+      end
+      lost += first_lost + was_lost;
+      expect_round_over("a core reset under a register access");
+    end
+    note($sformatf("core_reset: 13 resets under a register read, %0d reads lost", lost));
+    u_ring.passthrough_percent = 20;
   endtask
 
   // Ring reset alone, in mid-traffic
