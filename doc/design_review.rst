@@ -365,7 +365,8 @@ and low where an estimate or margin may not hold.
      - Medium
      - The pitch becomes 134.784 um (78 times 1.728 um), with gaps of
        11.718 um between channels, inside the 12 um limit.
-     - The cluster's floorplan. Not placed at the new pitch yet.
+     - Runs 033 and 034, placed and routed at the new pitch. The strip
+       check fails any other step between channels.
    * - R3-5
      - A fault answer taken in the same cycle as an error beat is written, or
        one that waits for a queue place while an error lands, has no stated
@@ -405,4 +406,5 @@ and low where an estimate or margin may not hold.
      - Low
      - Each channel has a south and a north copy, and each half of the strip
        a copy between the synchronizer and the region copies.
-     - Not placed yet.
+     - Run 034: ``u_chan2/rst_n`` meets with 173 ps to spare on the
+       extracted wires.

@@ -422,8 +422,9 @@ either end, and the copy of channel 2 reached the channel's ``rst_n`` pin
 wrapper's test bypass synthesized into one gate whose consensus term joined
 the raw ``rst_n`` to the synchronized reset. The bypass is gone: in test mode
 the synchronizer's flops are on a scan chain, which controls the reset in
-capture, so the pin now reaches the synchronizer's first stage alone. Neither
-change has been placed yet.
+capture, so the pin now reaches the synchronizer's first stage alone. On the
+routed top, the copy of channel 2 reaches its pin with 173 ps to spare
+(run 034).
 
 .. list-table::
    :header-rows: 1
@@ -597,7 +598,7 @@ E3   Buffer or SRAM write and landed mark               Channel
 
 E3 comes 3 cycles after acceptance, so two cycles are in hand. Each port
 sits under the gap between the middle two of its four channels, so the bus
-from E0 runs 1.5 channel pitches, 1.5 x 135.066 = 203 um, to the middle of an
+from E0 runs 1.5 channel pitches, 1.5 x 134.784 = 202 um, to the middle of an
 outer channel. The ``rd_data`` pins spread over nearly the channel's width,
 so the farthest pin is about 244 um from the port's centre, against the 300
 um that one cycle was planned to allow. None of the worst paths of the
@@ -688,27 +689,31 @@ the others stand above it, where M5 is free.
 Strip
 ~~~~~
 
-The strip follows the channel's die width and the 12 um channels. It is
-wider than first planned (1,007.3 um for a 112.4 um channel), and the
-figures below are those of the cluster's placement (run 020).
+The strip follows the channel's die width and the channel pitch. The
+channels stand 134.784 um apart (78 x 1.728 um, the common pitch of the
+0.054 um site and the 0.048 and 0.064 um tracks), so every copy sits on
+the same tracks and rows as channel 0, and the gaps between them are
+11.718 um. The figures below are those of the cluster's floorplan (run
+033).
 
 =================== ==================== ===================================
 Item                Value                Derivation
 =================== ==================== ===================================
-Die width           1,092.528 um         8 x 123.066 + 9 x 12
+Die width           1,090.554 um         2 x 12 + 7 x 134.784 + 123.066
 Die height          159.27 um            135.27 + 2 x 12
-Aspect              6.9 to 1
-Channel ``c``       Lower left at        12 um channels between and around
-                    (12 + 135.066c, 12)  the partitions
-Port 0 centre       x = 276.1 um         Gap between channels 1 and 2
-Clock and reset     x = 546.3 um         Gap between channels 3 and 4
-Port 1 centre       x = 816.4 um         Gap between channels 5 and 6
+Aspect              6.85 to 1
+Channel ``c``       Lower left at        12 um channels at the ends and
+                    (12 + 134.784c, 12)  along both edges
+Port 0 centre       x = 275.7 um         Gap between channels 1 and 2
+Clock and reset     x = 545.3 um         Gap between channels 3 and 4
+Port 1 centre       x = 814.8 um         Gap between channels 5 and 6
 =================== ==================== ===================================
 
-The channel pitch of 135.066 um is no longer a multiple of 1.728 um, so the
-copies do not all sit at the same offset from the top's M7 tracks and rows.
-The top's M7 straps are drawn from each channel's own origin, so they still
-meet every copy's supply pins (*Design review*, S5).
+At the earlier pitch of 135.066 um, channels 1 to 7 sat 6 to 42 nm off
+the top's M5 tracks and 4,123 of their pins could not be reached straight
+(*Design review*, R3-4). The top's M7 straps over each channel are still
+drawn from that channel's own origin, because 134.784 um is not a
+multiple of their 10.88 um pitch.
 
 .. list-table::
    :header-rows: 1
@@ -775,11 +780,14 @@ leaves 36 of them free (*Design review*, S1). The cluster's placement of the
 new RTL (run 031) left no overflowing gcell edge in its global route, against
 495 in run 021. Its tightest gcell is in the north channel above channel 2,
 at 128% of what detailed routing can fill. Both routes are on the channel's
-abstract, so these are estimates, and the top has not been routed in detail.
+abstract. The top of run 034, placed at a density of 0.40, overflows 666
+gcell edges in its global route, most of them in the north channel over
+channels 1 and 2 and at AXI port 0, and routes in detail with no marker.
 
 About 1,400 um2 of the top's cells belong at the west end (estimate), which
 is nearly three quarters of the 1,911 um2 of the west channel. The event queue is
-therefore placed in the north channel above channel 0.
+therefore placed in the north channel, where the placer spreads its entries
+over channels 0 to 2 (run 033).
 
 The channel routes on M1 to M6. The top routes on M1 to M7, and M8 and M9
 carry power only.
@@ -807,17 +815,15 @@ pad and nowhere else.
        column, so that both cross every pad of the column
      - Top
    * - M8, horizontal
-     - VDD and VSS straps, 2 um wide, a pair every 25 um
+     - VDD and VSS straps, 2 um wide, a pair every 12.27 um, so that one
+       pair lies astride the middle of the north and of the south channel
      - Top
    * - M7, vertical
      - Over each channel, VDD and VSS straps of 0.544 um every 10.88 um,
        with their centre lines 2.56 um (VDD) and 8.00 um (VSS) from the
-       channel's west die edge, and one pair in each 12 um channel for the
-       top's own cells
-     - Top
-   * - M5 and M3, vertical
-     - Straps down to the top's follow-pin rails in the 12 um channels (M3
-       of 0.09 um every 5.4 um)
+       channel's west die edge. In the 12 um channels, straps of the same
+       size and pitch from the die's west edge, each with a via stack down
+       to every follow-pin rail of its own net that it crosses
      - Top
    * - M6, horizontal
      - VDD and VSS pairs of 0.288 um every 5.4 um, with supply pins only
@@ -831,8 +837,16 @@ pad and nowhere else.
      - Follow-pin rails on every row
      - Both
 
-These are the values as built. No IR analysis of either level has run yet,
-and its result may change them.
+The top has no M3 or M5 straps. At 5.4 um they drifted against the
+10.88 um pitch of M7, and over stretches of 50 to 150 um they lay under
+M7 straps of the other net, where the grid generator could build no stack
+from the rails to M7. A third of the top's cells then hung on their rails
+alone, 21% below the supply in the worst place (runs 032 and 033). Without
+them, M4 and M6 in the north and south channels lose only the via stacks'
+landings to the grid, and M5 stays free in front of the channels' pins.
+The drop estimate of the strip with its clock tree puts every cell of the
+top within 1.8% and every channel pin within 1.3% at the workload's power
+(run 033, an estimate).
 
 The top draws its M7 straps over each channel from that channel's own
 origin, so every copy meets them at the same place, whatever the channel

@@ -44,3 +44,12 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,result
 019-signoff-channel,channel,whole sign-off of the final layout,0.000,0.000,0.009,,0,core 15974 at 62.7%,fail: bench runs ring_reset and registers fail on the RTL; gatesim open
 030-ci-signoff,both,CI from a fresh clone after the revised interface,,,,,,,pass: 10 of 10 in 17 min; cluster mutants 80% open
 032-cluster-drop-estimate,cluster,drop estimate on the placed strip,0.027,0.000,-0.009,1095,,strip 174006 (1092.5 x 159.3),estimate: channel pins 1.19%; a third of top cells over 1.9%
+033-cluster-pitch-grid,cluster,synthesis with the channels as black boxes,,,,,,2358 cells 14843,pass
+033-cluster-pitch-grid,cluster,floorplan at 134.784 um and placement at density 0.60,0.022,0.000,0.018,925,,strip 173692 (1090.6 x 159.3),fail: north channel and port 0 over
+033-cluster-pitch-grid,cluster,placement with the event queue fenced between channels 0 and 1,-1.348,-17.506,0.018,7432,,strip 173692 (1090.6 x 159.3),fail: queue read logic spread 263 um
+033-cluster-pitch-grid,cluster,placement at density 0.40 on the grid without M3 and M5 straps,-0.086,-2.637,0.018,80,,strip 173692 (1090.6 x 159.3),pass: top cells within 1.78% drop
+034-cluster-route,cluster,clock tree balanced against the channels' trees,0.013,0.000,0.007,,,strip 173692 (1090.6 x 159.3),pass: 21.4 ps at the top's flops
+034-cluster-route,cluster,global route with repair_design,0.020,0.000,0.004,553,,strip 173692 (1090.6 x 159.3),fail: 13966 buffers for coupling
+034-cluster-route,cluster,global route with the tree evened out,0.013,0.000,0.009,666,,strip 173692 (1090.6 x 159.3),pass
+034-cluster-route,cluster,detailed route,0.003,0.000,0.006,,0,strip 173692 (1090.6 x 159.3),pass: 0 markers
+034-cluster-route,cluster,repair on the routed wires and final,0.012,0.000,0.006,,0,strip 173692 (1090.6 x 159.3),open: 51.2 ps at the top's flops
