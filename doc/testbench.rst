@@ -149,11 +149,15 @@ backpressure   Channel 4 alone at a latency of 360 to 400 cycles with its scratc
                12 in 24, 20 in 50 and 40 in 60), ``arready`` at 40% on both ports and a
                latency of 50 to 700 cycles.
 core_reset     A two-cycle and a long core reset in mid-traffic, four accesses in flight as
-               the long one starts (answered or lost, but in order), accesses to core
-               registers during it (error responses), an access in the first ring cycle
-               after each (error or the right data) and one ten ring cycles later (the
-               right data), then quiet ports, empty queues and cleared descriptor words,
-               and new traffic from descriptor index 0 and event number 0.
+               the long one starts (at most one lost, the others answered in order),
+               accesses to core registers during it (error responses), an access in the
+               first ring cycle after each (error or the right data) and one ten ring
+               cycles later (the right data), then quiet ports, empty queues and cleared
+               descriptor words, and new traffic from descriptor index 0 and event
+               number 0. Last, 13 two-cycle resets fall 0 to 24 cycles after two reads
+               were sent, so that some come while the register bus executes one. At most
+               one of each pair may be lost, and ``ID`` must read right ten ring cycles
+               after each reset.
 ring_reset     A 40-cycle ring reset with accesses in flight while DMA goes on, an access in
                its first ring cycle after (lost), one in its second (lost, refused or
                answered) and one ten ring cycles after (answered), queued events still
@@ -243,25 +247,26 @@ seeds 2 to 6.
 ============== ============ ========= ===================================================
 Run            Core cycles  Seconds   Result
 ============== ============ ========= ===================================================
-workload       13,358       1.76      pass, ``port0_beat_pct`` 100.00 and
+workload       13,358       1.72      pass, ``port0_beat_pct`` 100.00 and
                                       ``port1_beat_pct`` 100.00 over 9,688 cycles
-single         4,263        0.54      pass, ``issue_cycles_per_line`` 4.000
+single         4,263        0.52      pass, ``issue_cycles_per_line`` 4.000
 pairs          4,348        0.54      pass, 4.000 on each of the four channels
 short_rows     4,348        0.55      pass, 4.000 on both channels
-faults         27,129       3.54      pass, at most 12 requests of others between two
+faults         27,129       3.41      pass, at most 12 requests of others between two
                                       translations of one channel
-read_error     8,601        1.01      pass, the error won down to a fault answer 2 cycles
+read_error     8,601        1.00      pass, the error won down to a fault answer 2 cycles
                                       ahead of the error beat
 backpressure   11,022       1.34      pass, 4.000 on every channel with ready low 8 cycles
                                       in 32, and 127 lines in flight or staged at most
-core_reset     7,935        0.95      pass
+core_reset     10,095       1.29      pass, 4 of the 26 reads cut by the short resets lost
 ring_reset     6,531        0.83      pass
-registers      37,125       4.63      pass, 278 events
+registers      37,125       4.60      pass, 278 events
 bist           17,008       2.03      pass, ``bist_done`` 1,641 cycles after idle, and
                                       failed macro 15 with the stuck cell
 ============== ============ ========= ===================================================
 
-The eleven runs take about 17.7 seconds together.
+The eleven runs take about 18 seconds together (the sign-off command's bench
+check gives 13.4 seconds of simulation).
 
 Coverage and mutants
 --------------------
