@@ -253,8 +253,9 @@ and low where an estimate or margin may not hold.
        the skew budget is split 40 ps in a channel, 40 ps in the top and 20
        ps for the levels across corners.
      - The routed channel's own clock spread, 25.1 ps at the slow corner
-       (run 015), within its 40 ps share. The flat-timing and skew script is
-       not written yet, and the top has no clock tree yet.
+       (run 015), within its 40 ps share. Flat skew over both levels on the
+       top's first clock tree: 73.2 ps in func mode at SS, with the levels
+       33.2 ps apart against their 20 ps share (run 032).
    * - S4
      - ``scan_clk`` reaches the ring clock mux in the west channel and the
        core clock mux at the middle of the strip over wires about 500 um
@@ -321,8 +322,8 @@ and low where an estimate or margin may not hold.
      - The output queue holds five beats behind its read register, and
        retire reads while the six places have room. The cycle model then
        runs 4.000.
-     - Cycle model (*Models*, Staging throughput). Not run in the testbench
-       yet at these bounds: ``backpressure`` stalls 8 cycles in 80.
+     - Cycle model (*Models*, Staging throughput), and the ``backpressure``
+       run, which measures every channel with ready low 8 cycles in 32.
    * - R3-1
      - The plan freed a bypass entry only when retire read the line's second
        beat, while a failed line and the lines after it are sent without a
@@ -333,8 +334,8 @@ and low where an estimate or margin may not hold.
      - None to the RTL: retire releases an entry whenever it passes the line
        that holds it, read or blanked. The plan's text was wrong and now says
        so.
-     - ``read_error`` run (errors on lines that hold entries). A run of more
-       than 128 lines after such an error is not in the testbench yet.
+     - ``read_error`` run: errors on lines that hold entries, each followed
+       by more than 128 lines on its channel.
    * - R3-2
      - Four reads outstanding when ``rst_n`` falls: one on the register bus,
        three in the request FIFO. If the node kept waiting for all four
@@ -355,8 +356,8 @@ and low where an estimate or margin may not hold.
        channel register accesses for 28 cycles, longer than the idle chain's
        and ``bist_run``'s round trip, before it raises ``bist_run``. The plan
        now states it.
-     - ``bist`` run. The case of a push in that window is not in the
-       testbench yet.
+     - ``bist`` run, with a BIST started just as a push reaches an idle
+       channel, at four timings.
    * - R3-4
      - The channel pitch of 135.066 um is not a multiple of the tracks'
        common pitch (1.728 um for 0.054, 0.048 and 0.064 um), so channels 1
@@ -374,16 +375,18 @@ and low where an estimate or margin may not hold.
      - Low
      - The interface now gives the rule and the window at the ports in which
        either outcome is correct.
-     - ``faults`` and ``read_error`` runs meet the orders outside the window.
-       The window itself is not in the testbench.
+     - ``read_error`` run: error beats and fault answers meet inside the
+       window, and a fault is never posted when the error beat came 16 or
+       more cycles first.
    * - R3-6
      - No bound was given for when ring accesses to core registers are
        answered normally again after a core reset, so the access in the
        first cycle after the reset could not be judged.
      - Low
      - The interface states ten ring cycles after ``rst_n`` rises.
-     - ``core_reset`` run (its access after the long pulse). The bound
-       itself is not measured yet.
+     - ``core_reset`` and ``ring_reset`` runs: registers answer normally ten
+       ring cycles after either reset, and at most the read that the register
+       bus had taken is lost.
    * - R3-7
      - The ring reset pin is asynchronous to ``ring_clk``, so the node opens
        at the third or fourth edge, not the third, and the round ends up to
