@@ -157,7 +157,11 @@ IOMMU port
 ----------
 
 The top merges the channels' micro-TLB misses onto one request port, and
-broadcasts every response and invalidation to the channels.
+broadcasts every response and invalidation to the channels. Each channel's
+micro-TLB holds 32 entries of 4 KB or 2 MB pages, filled in round-robin
+order. The merge is a chain with rotating priority at each channel, which
+lets no channel starve but favours the western channels when all miss at
+once.
 
 =================== === ===========================================================
 Port                Dir Description
@@ -300,7 +304,9 @@ Offset       Name            Type  Fields
 The descriptor index of a push is its queue position, counted from 0 after a
 core reset or a BIST run and wrapping at 64. ``DESC0`` to ``DESC7`` keep their
 contents after a push, so one descriptor can be pushed again, and a core reset
-clears them. ``FAULT_VA`` is captured when the fault answer arrives. A channel
+clears them, while a BIST run leaves them. ``LINES`` counts every line that
+retires, zero-strobe lines included. ``FAULT_VA`` is captured when the fault
+answer arrives. A channel
 answers on the register bus two cycles after the request. Pushes and the channel's own pops of the queue
 meet on the queue SRAM. A push wins, and the start of the next descriptor waits
 one cycle.
@@ -342,7 +348,9 @@ span's page.
 
 After a read error, the rest of the tile is still sent beat by beat, and no
 line of it that was not yet issued is read. Such lines still take line tags
-in order, so the tags of the next descriptor's lines on ``arid`` skip them. The first line in tile order that
+in order, so the tags of the next descriptor's lines on ``arid`` skip them.
+Line tags count from 0 after a core reset and run on across descriptors and
+BIST runs. The first line in tile order that
 returned an error, and every line after it in the tile, is sent with all
 strobes 0 on both beats, whichever beat carried the error and in whatever
 order the lines returned. Lines before it are written normally. The tile
