@@ -32,9 +32,9 @@ step() {
 step selftest bash scripts/selftest.sh
 
 # Testbench, design file and mutants at both levels, beside the flow
-signoff run signoff/cluster.toml --only lock,design,bench,mutants -j 6 --out $out/signoff-cluster-function > $out/signoff-cluster-function.log 2>&1 &
+signoff run signoff/cluster.toml --only lock,design,bench,coverage,mutants -j 6 --out $out/signoff-cluster-function > $out/signoff-cluster-function.log 2>&1 &
 cluster_function=$!
-signoff run signoff/channel.toml --only lock,design,bench,mutants -j 3 --out $out/signoff-channel-function > $out/signoff-channel-function.log 2>&1 &
+signoff run signoff/channel.toml --only lock,design,bench,coverage,mutants -j 3 --out $out/signoff-channel-function > $out/signoff-channel-function.log 2>&1 &
 channel_function=$!
 
 # Channel through global placement, then equivalence with the RTL
