@@ -70,8 +70,14 @@ set_output_delay {*}$ring -max 2000 [get_ports ring_out_*]
 set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
 
 # Test access
-set_input_delay {*}$core -max 555 [get_ports {scan_in[*] scan_clk}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[*] scan_clk}]
+set core_scan_inputs [get_ports -regexp {scan_in\[([0-9]|1[0-6])\]|scan_clk}]
+set_input_delay {*}$core -max 555 $core_scan_inputs
+set_input_delay {*}$core -min 0 $core_scan_inputs
+
+# Chain 17 begins with the ring head's flops, so its input counts from
+# ring_clk, and the path cut below crosses no clock domain
+set_input_delay {*}$ring -max 555 [get_ports scan_in[17]]
+set_input_delay {*}$ring -min 0 [get_ports scan_in[17]]
 set_output_delay {*}$core -max 555 [get_ports {scan_out[*] bist_done bist_fail}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*] bist_done bist_fail}]
 
