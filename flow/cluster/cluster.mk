@@ -2,6 +2,7 @@
 
 CLUSTER := $(BUILD)/cluster
 CLUSTER_SDC := constraints/cluster_func.sdc
+CLUSTER_SHIFT_SDC := constraints/cluster_shift.sdc
 CLUSTER_NETLIST ?= $(CLUSTER)/synth/netlist.v
 
 # The channel's abstract and slow view. Before the channel has views,
@@ -21,7 +22,7 @@ CLUSTER_PLACE_SCRIPTS := $(CLUSTER_FLOW) flow/cluster/place.tcl flow/cluster/sca
 
 ALL_TARGETS += views-cluster
 SIGNOFF_TARGETS += signoff-cluster
-.PHONY: floorplan-cluster place-cluster bumps-cluster check-cluster ir-cluster cts-cluster grt-cluster route-cluster eco-cluster final-cluster \
+.PHONY: floorplan-cluster place-cluster bumps-cluster check-cluster ir-cluster cts-cluster shift-cluster grt-cluster route-cluster eco-cluster final-cluster \
   gds-cluster views-cluster picture-cluster signoff-cluster
 
 floorplan-cluster: $(CLUSTER)/floorplan/floorplan.odb $(CLUSTER)/floorplan/floorplan.png
@@ -29,6 +30,7 @@ place-cluster: $(CLUSTER)/place/place.odb $(CLUSTER)/place/place.png
 bumps-cluster: $(CLUSTER)/floorplan/bumps.csv
 ir-cluster: $(CLUSTER)/ir/ir.log
 cts-cluster: $(CLUSTER)/cts/cts.odb
+shift-cluster: $(CLUSTER)/shift/shift.odb
 grt-cluster: $(CLUSTER)/grt/grt.odb
 route-cluster: $(CLUSTER)/route/route.odb
 eco-cluster: $(CLUSTER)/eco/eco.odb
@@ -71,18 +73,19 @@ $(CLUSTER)/place/place.odb: THREADS = 8
 $(CLUSTER)/place/place.odb: $(CLUSTER)/place.key
 	$(call pnr_run,flow/cluster/place.tcl,$(CLUSTER)/place/place.log)
 
-# Clock tree, global route, detailed route, repair on the routed wires and
-# the final database. Each
+# Clock tree, the shift clock's branches, global route, detailed route,
+# repair on the routed wires and the final database. Each
 # stage starts from the database of the one before and reads the
 # channel's view of each corner that it times.
 define cluster_stage
 $(CLUSTER)/$1.key: $(CLUSTER)/$2/$2.odb FORCE
-	@$$(call content_key,$$@,$(CLUSTER)/$2/$2.def $(CLUSTER_SDC) $(CLUSTER_FLOW) $(CLUSTER_CHANNEL_LEF) $(CHANNEL)/views/tdma_channel_slow.lib $(CHANNEL)/views/tdma_channel_fast.lib flow/cluster/$1.tcl flow/common/platform.mk,$$(PNR_VERSION))
+	@$$(call content_key,$$@,$(CLUSTER)/$2/$2.def $(CLUSTER_SDC) $(CLUSTER_SHIFT_SDC) $(CLUSTER_FLOW) $(CLUSTER_CHANNEL_LEF) $(CHANNEL)/views/tdma_channel_slow.lib $(CHANNEL)/views/tdma_channel_fast.lib flow/cluster/$1.tcl flow/common/platform.mk,$$(PNR_VERSION))
 
 $(CLUSTER)/$1/$1.odb: export IN_DB = $(CLUSTER)/$2/$2.odb
 $(CLUSTER)/$1/$1.odb: export CHANNEL_LEF = $(CLUSTER_CHANNEL_LEF)
 $(CLUSTER)/$1/$1.odb: export CHANNEL_VIEWS = $(CHANNEL)/views
 $(CLUSTER)/$1/$1.odb: export SDC_FILES = $(CLUSTER_SDC)
+$(CLUSTER)/$1/$1.odb: export SHIFT_SDC_FILES = $(CLUSTER_SHIFT_SDC)
 $(CLUSTER)/$1/$1.odb: export OUT_DIR = $(CLUSTER)/$1
 $(CLUSTER)/$1/$1.odb: THREADS = $3
 $(CLUSTER)/$1/$1.odb: $(CLUSTER)/$1.key
@@ -91,7 +94,8 @@ $(CLUSTER)/$1/$1.odb: $(CLUSTER)/$1.key
 endef
 
 $(eval $(call cluster_stage,cts,place,8))
-$(eval $(call cluster_stage,grt,cts,8))
+$(eval $(call cluster_stage,shift,cts,4))
+$(eval $(call cluster_stage,grt,shift,8))
 $(eval $(call cluster_stage,route,grt,8))
 $(eval $(call cluster_stage,eco,route,8))
 $(eval $(call cluster_stage,final,eco,4))

@@ -147,13 +147,26 @@ proc finish_chain {chain last near} {
     $buffer setPlacementStatus PLACED
 }
 
-foreach chain [list $top_first_chain [expr {$top_first_chain + 1}]] {
-    if {[$block findNet "scan_in\[$chain\]"] eq "NULL"} { error "scan: no scan_in\[$chain\]" }
+# Drive each chain from its scan_in port through a buffer of its own,
+# placed at the port, since the ports were buffered before the chains
+# existed and no port may meet a flop directly
+proc start_chain {chain} {
+    set block [ord::get_db_block]
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} { error "scan: no scan_in\[$chain\]" }
+    set in_net [odb::dbNet_create $block "scan_in_net_$chain"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_in_buffer_$chain"]
+    [$buffer findITerm A] connect [$port getNet]
+    [$buffer findITerm Y] connect $in_net
+    set box [[lindex [$port getBPins] 0] getBBox]
+    $buffer setLocation [$box xMax] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    return $in_net
 }
 
 # Chain 16
 set ordered [settled_end [snake $chain_16]]
-set last [link [$block findNet "scan_in\[$top_first_chain\]"] $ordered]
+set last [link [start_chain $top_first_chain] $ordered]
 finish_chain $top_first_chain $last [lindex $ordered end]
 figure scan_chain_${top_first_chain}_flops [llength $ordered]
 
@@ -163,7 +176,7 @@ figure scan_chain_${top_first_chain}_flops [llength $ordered]
 set chain [expr {$top_first_chain + 1}]
 set ring_part [settled_end [snake $ring_flops]]
 set core_part [settled_end [snake $chain_17_core]]
-set last [link [$block findNet "scan_in\[$chain\]"] $ring_part]
+set last [link [start_chain $chain] $ring_part]
 set lockup [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_R] "scan_lockup_$chain"]
 [$lockup findITerm D] connect $last
 [$lockup findITerm CLK] connect [[[lindex $ring_part end] findITerm CLK] getNet]
