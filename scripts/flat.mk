@@ -25,17 +25,22 @@ channel_flat_spef = $(CHANNEL)/views/tdma_channel_$1.spef
 channel_flat_spefs = $(foreach index,0 1 2 3 4 5 6 7,u_chan$(index)=$(call channel_flat_spef,$1))
 
 # Cluster: the routed netlist and its extracted wires once they exist,
-# else the placed netlist with wires estimated from the placement
-FLAT_CLUSTER_STAGE ?= $(if $(wildcard $(CLUSTER)/final/final.v),final,place)
+# else the netlist of the clock tree or of the placement, written from
+# that stage's DEF with wires estimated from it
+FLAT_CLUSTER_STAGE ?= $(if $(wildcard $(CLUSTER)/final/final.v),final,$(if $(wildcard $(CLUSTER)/cts/cts.def),cts,place))
 ifeq ($(FLAT_CLUSTER_STAGE),final)
 CLUSTER_FLAT_NETLIST ?= $(CLUSTER)/final/final.v
 cluster_flat_spef = $(CLUSTER)/final/final_$1.spef
 FLAT_TOP_WIRES :=
 else
-CLUSTER_FLAT_NETLIST ?= $(FLAT)/cluster_place.v
-cluster_flat_spef = $(FLAT)/cluster_place.spef
-FLAT_TOP_WIRES := $(FLAT)/cluster_place.spef
+CLUSTER_FLAT_DEF := $(CLUSTER)/$(FLAT_CLUSTER_STAGE)/$(FLAT_CLUSTER_STAGE).def
+CLUSTER_FLAT_NETLIST ?= $(FLAT)/cluster_$(FLAT_CLUSTER_STAGE).v
+cluster_flat_spef = $(FLAT)/cluster_$(FLAT_CLUSTER_STAGE).spef
+FLAT_TOP_WIRES := $(FLAT)/cluster_$(FLAT_CLUSTER_STAGE).spef
 endif
+
+# Runs of each stage in a folder of their own
+FLAT_RUN_DIR := $(FLAT)/$(FLAT_CLUSTER_STAGE)
 
 flat_mode = $(word 1,$(subst -, ,$1))
 flat_corner = $(word 2,$(subst -, ,$1))
@@ -76,53 +81,54 @@ grep -E '^(PASS|FAIL|ESTIMATE|crossing|insertion|worst pair)' $3 | sed 's/^/$2: 
 if [ $$status -ne 0 ] || ! grep -q '^DONE' $3; then echo "FAIL $(notdir $1) $2 did not finish (exit $$status), log in $3"; exit 1; fi
 endef
 
-# Estimated wires of the placed top, one file for both corners, because
+# Estimated wires of the unrouted top, one file for both corners, because
 # the kit has one set of wire resistance and capacitance. The netlist is
-# written from the same DEF, so that a placement run that ends meanwhile
-# can't give the two different nets.
-$(FLAT)/cluster_place.spef: $(wildcard $(CLUSTER)/place/place.def) scripts/flat_top_wires.tcl
-	@test -f $(CLUSTER)/place/place.def || { echo "FAIL missing input $(CLUSTER)/place/place.def"; exit 1; }
+# written from the same DEF, so that a stage that ends meanwhile can't
+# give the two different nets.
+$(FLAT_TOP_WIRES): $(wildcard $(CLUSTER_FLAT_DEF)) scripts/flat_top_wires.tcl constraints/cluster_func.sdc
+	@test -f $(CLUSTER_FLAT_DEF) || { echo "FAIL missing input $(CLUSTER_FLAT_DEF)"; exit 1; }
 	@mkdir -p $(FLAT)
-	@echo "estimating the placed top's wires"
+	@echo "estimating the wires of the top's $(FLAT_CLUSTER_STAGE) stage"
 	CHANNEL_LEF=$(CHANNEL)/views/tdma_channel.lef CHANNEL_LIB=$(CHANNEL)/views/tdma_channel_slow.lib \
-	CLUSTER_DEF=$(CLUSTER)/place/place.def SPEF=$@ NETLIST=$(FLAT)/cluster_place.v \
-	timeout $(FLAT_TIMEOUT) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/flat_top_wires.tcl > $(FLAT)/cluster_place.log 2>&1 \
-	  || { tail -20 $(FLAT)/cluster_place.log; echo "FAIL estimate of the top's wires, log in $(FLAT)/cluster_place.log"; exit 1; }
+	CLUSTER_DEF=$(CLUSTER_FLAT_DEF) SPEF=$@ NETLIST=$(CLUSTER_FLAT_NETLIST) SDC=constraints/cluster_func.sdc \
+	timeout $(FLAT_TIMEOUT) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/flat_top_wires.tcl > $(basename $@).log 2>&1 \
+	  || { tail -20 $(basename $@).log; echo "FAIL estimate of the top's wires, log in $(basename $@).log"; exit 1; }
 
 FLAT_INPUTS := scripts/flat_design.tcl scripts/flat_timing.tcl scripts/flat_skew.tcl $(FLAT_SEQ_LIBS) $(FLAT_TOP_WIRES)
 
-$(FLAT)/%/timing.csv: $(FLAT_INPUTS) FORCE
+$(FLAT_RUN_DIR)/%/timing.csv: $(FLAT_INPUTS) FORCE
 	@echo "flat timing $* on the cluster's $(FLAT_CLUSTER_STAGE) stage"
 	@$(call flat_run,scripts/flat_timing.tcl,$*,$(@D)/timing.log,$(CHANNEL_FLAT_NETLIST),$(call channel_flat_spefs,$(call flat_corner,$*)))
 
-$(FLAT)/%/skew.csv: $(FLAT_INPUTS) FORCE
+$(FLAT_RUN_DIR)/%/skew.csv: $(FLAT_INPUTS) FORCE
 	@echo "flat skew $* on the cluster's $(FLAT_CLUSTER_STAGE) stage"
 	@$(call flat_run,scripts/flat_skew.tcl,$*,$(@D)/skew.log,$(CHANNEL_FLAT_NETLIST),$(call channel_flat_spefs,$(call flat_corner,$*)))
 
 # Collect the runs and fail on any FAIL line
-flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT)/$(run)/timing.csv)
-	@echo "mode,corner,stage,setup_wns_ps,setup_tns_ps,setup_crossing_ps,hold_wns_ps,hold_tns_ps,hold_crossing_ps" > $(FLAT)/timing.csv
-	@cat $^ >> $(FLAT)/timing.csv
-	@column -s, -t $(FLAT)/timing.csv
-	@if grep -q '^FAIL' $(foreach run,$(FLAT_RUNS),$(FLAT)/$(run)/timing.log); then echo "flat timing: FAIL"; exit 1; else echo "flat timing: PASS"; fi
+flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT_RUN_DIR)/$(run)/timing.csv)
+	@echo "mode,corner,stage,setup_wns_ps,setup_tns_ps,setup_crossing_ps,hold_wns_ps,hold_tns_ps,hold_crossing_ps" > $(FLAT_RUN_DIR)/timing.csv
+	@cat $^ >> $(FLAT_RUN_DIR)/timing.csv
+	@column -s, -t $(FLAT_RUN_DIR)/timing.csv
+	@if grep -q '^FAIL' $(foreach run,$(FLAT_RUNS),$(FLAT_RUN_DIR)/$(run)/timing.log); then echo "flat timing: FAIL"; exit 1; else echo "flat timing: PASS"; fi
 
-flat-skew: $(foreach run,$(FLAT_RUNS),$(FLAT)/$(run)/skew.csv)
-	@echo "mode,corner,stage,overall_ps,channel_ps,top_ps,levels_ps,earliest,latest" > $(FLAT)/skew.csv
-	@cat $^ >> $(FLAT)/skew.csv
-	@column -s, -t $(FLAT)/skew.csv | cut -c1-160
-	@if grep -q '^FAIL' $(foreach run,$(FLAT_RUNS),$(FLAT)/$(run)/skew.log); then echo "flat skew: FAIL"; exit 1; else echo "flat skew: PASS"; fi
+flat-skew: $(foreach run,$(FLAT_RUNS),$(FLAT_RUN_DIR)/$(run)/skew.csv)
+	@echo "mode,corner,stage,overall_ps,channel_ps,top_ps,levels_ps,earliest,latest" > $(FLAT_RUN_DIR)/skew.csv
+	@cat $^ >> $(FLAT_RUN_DIR)/skew.csv
+	@column -s, -t $(FLAT_RUN_DIR)/skew.csv | cut -c1-160
+	@if grep -q '^FAIL' $(foreach run,$(FLAT_RUNS),$(FLAT_RUN_DIR)/$(run)/skew.log); then echo "flat skew: FAIL"; exit 1; else echo "flat skew: PASS"; fi
 
 # Bad inputs that each check must fail on: channel 5 with a SPEF that
-# holds no net, and a channel netlist with one leaf clock buffer shrunk
-# to BUFx2, which must push the skew within a channel over its share
+# holds only its first net, and a channel netlist with one leaf clock
+# buffer shrunk to BUFx2, which must push the skew within a channel over
+# its share
 FLAT_BAD := $(FLAT)/bad
 flat-bad: $(FLAT_INPUTS)
 	@mkdir -p $(FLAT_BAD)
-	@sed '/^\*D_NET/,$$d' $(call channel_flat_spef,slow) > $(FLAT_BAD)/empty.spef
+	@awk '/^\*D_NET/ { nets++ } nets < 2' $(call channel_flat_spef,slow) > $(FLAT_BAD)/one_net.spef
 	@sed 's/^ BUFx12f_ASAP7_75t_L clkbuf_leaf_17_clk / BUFx2_ASAP7_75t_R clkbuf_leaf_17_clk /' $(CHANNEL_FLAT_NETLIST) > $(FLAT_BAD)/tdma_channel.v
 	@! cmp -s $(CHANNEL_FLAT_NETLIST) $(FLAT_BAD)/tdma_channel.v || { echo "flat-bad: the clock buffer to shrink is not in the netlist"; exit 1; }
-	@echo "flat timing with no wires in channel 5"
-	@! ( $(call flat_run,scripts/flat_timing.tcl,func-slow,$(FLAT_BAD)/spef/timing.log,$(CHANNEL_FLAT_NETLIST),$(subst u_chan5=$(call channel_flat_spef,slow),u_chan5=$(FLAT_BAD)/empty.spef,$(call channel_flat_spefs,slow))) )
+	@echo "flat timing with the wires of one net in channel 5"
+	@! ( $(call flat_run,scripts/flat_timing.tcl,func-slow,$(FLAT_BAD)/spef/timing.log,$(CHANNEL_FLAT_NETLIST),$(subst u_chan5=$(call channel_flat_spef,slow),u_chan5=$(FLAT_BAD)/one_net.spef,$(call channel_flat_spefs,slow))) )
 	@grep -q '^FAIL .*nets with loads have no wires' $(FLAT_BAD)/spef/timing.log
 	@echo "flat skew with a shrunk clock buffer"
 	@$(call flat_run,scripts/flat_skew.tcl,func-slow,$(FLAT_BAD)/buffer/skew.log,$(FLAT_BAD)/tdma_channel.v,$(call channel_flat_spefs,slow))

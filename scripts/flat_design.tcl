@@ -21,7 +21,7 @@ set stage [flat_setting FLAT_CLUSTER_STAGE]
 set core_clock [flat_setting FLAT_CLOCK]
 set out [flat_setting FLAT_OUT]
 file mkdir $out
-if {$stage ni {place final}} { flat_fail "cluster stage $stage is neither place nor final" }
+if {$stage ni {place cts final}} { flat_fail "cluster stage $stage is not place, cts or final" }
 puts "flat $mode mode at the $corner corner, cluster from its $stage stage"
 
 # Check every input before reading any
@@ -92,7 +92,7 @@ foreach channel $channels {
 }
 
 # Read the mode's constraints
-if {$stage eq "final"} {
+if {$stage ne "place"} {
     set ::clock_tree_built 1
     read_sdc $sdc
     set_propagated_clock [all_clocks]
@@ -117,6 +117,7 @@ if {$stage eq "final"} {
     set_assigned_transition [flat_setting FLAT_ROOT_SLEW] [dict values $roots]
     puts "ESTIMATE placed top: ideal top clocks, estimated top wires, channel trees from their roots"
 }
+if {$stage eq "cts"} { puts "ESTIMATE top clock tree built, top wires estimated" }
 if {![llength [get_clocks -quiet $core_clock]]} { flat_fail "no clock $core_clock in $sdc" }
 
 # Clock pins of the flops on the core clock, SRAMs and clock gates left out
