@@ -253,9 +253,9 @@ and low where an estimate or margin may not hold.
        the skew budget is split 40 ps in a channel, 40 ps in the top and 20
        ps for the levels across corners.
      - The routed channel's own clock spread, 25.1 ps at the slow corner
-       (run 015), within its 40 ps share. Flat skew over both levels on the
-       top's first clock tree: 73.2 ps in func mode at SS, with the levels
-       33.2 ps apart against their 20 ps share (run 032).
+       (run 015), within its 40 ps share. Flat skew of the routed cluster
+       in func mode: 77.9 ps over both levels at SS, 20.8 ps in a channel,
+       51.2 ps in the top and 17.9 ps between the levels (run 035).
    * - S4
      - ``scan_clk`` reaches the ring clock mux in the west channel and the
        core clock mux at the middle of the strip over wires about 500 um

@@ -973,6 +973,7 @@ both levels, and the ``bist`` run there shows the memory test working on the
 final netlist. The project's own scripts add a scan shift simulation through
 all 18 chains, a short four-state simulation in which no control output is
 unknown after reset, the SLVT share, and the floorplan checks (utilization,
-keep-outs, pin sides, macro orientation, chains and routing layers). A flat
-timing and skew script across both levels is still to be written. The
-equivalence checker proves each level's netlists equal to its RTL.
+keep-outs, pin sides, macro orientation, chains and routing layers), and
+flat timing and clock skew across both levels (*Netlist verification*,
+Flat timing). The equivalence checker proves each level's netlists equal
+to its RTL.

@@ -5,8 +5,10 @@ Sign-off runs the testbench on the RTL and the netlists, proves the netlists
 equal to the RTL and grades the testbench with mutants. It does not shift
 the scan chains, does not look for unknown outputs after a reset from an
 unknown start, and never runs the memory BIST against a faulty SRAM. The
-project's own simulations below cover those three. Each prints one ``PASS``
-or ``FAIL`` line per item and a verdict line, and each has been seen to fail
+project's own simulations below cover those three. It also times each
+level alone, so two timing scripts time both levels flat and measure the
+clock skew over both (see Flat timing). Each check prints one ``PASS`` or
+``FAIL`` line per item and a verdict line, and each has been seen to fail
 on a planted bad input.
 
 Running the checks
@@ -192,6 +194,143 @@ Both chains of the channel end on a flop without a reset
 unknown in functional mode until the first shift. Ending each chain on a
 flop with a synchronous reset would make it known. Until then the miss is
 listed in ``signoff/pending``.
+
+Flat timing
+-----------
+
+Sign-off times each level alone, and times the top through the channel's
+timing view, so neither level is timed with the other's real wires.
+``scripts/flat_timing.tcl`` times the whole cluster flat in OpenSTA. The
+cluster's netlist is linked with the channel's final netlist inside each of
+``u_chan0`` to ``u_chan7``, and each copy reads the channel's SPEF of the
+corner under its own path (``read_spef -path``). Paths inside a channel and
+paths through its pins are then timed with the channel's routed wires and
+the top's wires together. Each mode (``cluster_func.sdc`` and
+``cluster_shift.sdc``) is timed at each corner (SS with the slow SPEF, FF
+with the fast one) in a session of its own.
+
+================ =========================================== =============================================
+Level            Netlist                                     Wires
+================ =========================================== =============================================
+Channel          ``build/channel/views/tdma_channel.v``      ``build/channel/views/tdma_channel_slow.spef``
+                                                             and ``_fast.spef``
+Cluster, routed  ``build/cluster/final/final.v``             ``build/cluster/final/final_slow.spef`` and
+                                                             ``_fast.spef``
+Cluster, tree    written from ``build/cluster/cts/cts.def``  estimated from that DEF
+Cluster, placed  written from                                estimated from that DEF
+                 ``build/cluster/place/place.def``
+================ =========================================== =============================================
+
+The latest of the cluster's three stages is taken, and
+``FLAT_CLUSTER_STAGE=place``, ``cts`` or ``final`` names one. For an
+unrouted stage, ``scripts/flat_top_wires.tcl`` estimates the top's wires
+from the DEF in OpenROAD, with clock wires on M5, and writes the netlist
+of the same DEF into ``build/flat/``, so that a stage that is rebuilt
+meanwhile can't leave the netlist and the wires apart. One estimate serves
+both corners, because the kit has one set of wire parasitics.
+
+The placed top has no clock tree, and its clock mux drives every top flop
+and channel pin on one net. At that stage the top's flops are ideal, at a
+latency equal to the mean insertion delay of the channel flops, which is
+the latency that the top's tree is built to. The core clock also starts at
+each channel's root buffer with a slew of 48 ps, which is what the
+channel's own port driver gives at SS. Figures of the placed and tree
+stages are estimates.
+
+A run fails before any timing on a missing file, a channel copy without a
+SPEF, a copy that is not a ``tdma_channel``, a channel ``clk`` net that
+reaches more than one root, and any net with a load that has no wires.
+Drivers without loads, such as unused full-adder carries (14 in each
+channel and 7 in the top), are only counted.
+
+The kit's clock gates give their falling clock arc a condition under which
+OpenSTA drops the rising arc of a gate that is held open, as every gate is
+in shift mode, and the flops behind the gates then have no clock. The runs
+therefore read copies of the sequential cells' Liberty without that
+condition, which make writes into ``build/flat/liberty/``.
+
+Each run prints a ``PASS`` or ``FAIL`` line for setup and for hold (worst
+slack at least 0, with the TNS), and the three worst paths into and out of
+the channels for each check. Full reports go into
+``build/flat/MODE-CORNER/``. You run all four with ``make flat-timing``,
+which collects ``build/flat/timing.csv`` and fails on any ``FAIL`` line or
+any run that does not finish. Each run takes three to eight minutes.
+
+Clock skew over both levels
+---------------------------
+
+``scripts/flat_skew.tcl`` reads the same flat design and takes the clock
+arrival, midway between early and late, at every flop of both levels on
+the mode's core clock (``clk`` in func, ``scan_clk`` in shift). SRAMs and
+clock gates are left out. The spread is judged against the 100 ps target
+and its shares in the plan:
+
+================ =================================================== =======
+Part             Measure                                             Limit
+================ =================================================== =======
+Channel          largest spread among the flops of one channel copy  40 ps
+Top              spread among the top's own flops                    40 ps
+Between levels   difference of the mean arrivals of the channel      20 ps
+                 flops and of the top's flops
+Both levels      spread among all flops                              100 ps
+================ =================================================== =======
+
+The run names the earliest and the latest flop, and gives for each channel
+copy the clock arrival at its tree root, which is the insertion delay that
+the top's tree must balance, and the insertion delay inside the channel
+(mean, least and most). On the placed top the top and between-level parts
+can't be measured, and their lines fail with ``not measured``. You run all
+four modes and corners with ``make flat-skew``, which collects
+``build/flat/skew.csv``.
+
+Flat results
+~~~~~~~~~~~~
+
+Both scripts ran on the channel of run 019 inside the cluster's placement
+and inside its routed layout of run 034 (run 035 of the run records).
+Figures are in ps, and those of the placement are estimates.
+
+===== ====== ====== ========= ======== ========== ========= ====== ========
+Stage Mode   Corner Setup     Hold     Both       In a      In the Between
+                    WNS       WNS      levels     channel   top    levels
+===== ====== ====== ========= ======== ========== ========= ====== ========
+place func   slow   -9.9      +17.8    not run    20.8      not    not run
+                                                            run
+place func   fast   +159.5    +2.8     not run    15.4      not    not run
+                                                            run
+final func   slow   +12.9     +28.9    77.9       20.8      51.2   17.9
+final func   fast   +240.0    +5.5     45.7       15.5      38.8   7.0
+final shift  slow   +4,778.3  -916.4   929.9      20.8      929.9  55.3
+final shift  fast   +4,904.1  -518.3   519.2      15.5      519.2  32.9
+===== ====== ====== ========= ======== ========== ========= ====== ========
+
+In func mode the routed cluster meets setup and hold flat at both corners,
+and the worst paths across a channel pin keep 80.7 ps of setup and 18.0 ps
+of hold. The skew over both levels is within 100 ps, but the top's own
+spread of 51.2 ps at SS is over its 40 ps share, as the top's own report
+also gives. The channel's root is reached 335.9 to 365.8 ps after the
+clock pin at SS, and the tree inside each copy adds 148.5 to 171.0 ps.
+
+In shift mode ``scan_clk`` reaches the ring-domain flops through the ring
+clock mux in the west channel about 930 ps ahead of the core tree's latest
+flop at SS. Every hold miss lies on the ring head's paths from ring flops
+to core flops, which are clocked apart in func mode, and the ``sp*_ready``
+inputs also miss hold into the channels by up to 50.9 ps.
+
+Bad inputs
+~~~~~~~~~~
+
+``make flat-bad`` passes only if each check fails on its planted input
+under ``build/flat/bad/``:
+
+=========== ============================================= =============================================
+Check       Bad input                                     Result
+=========== ============================================= =============================================
+Flat timing channel 5 with a SPEF of its first net only   fails: 31,878 nets with loads have no wires
+Flat skew   the channel netlist with its leaf clock       fails: 82.2 ps within a channel, against 40
+            buffer ``clkbuf_leaf_17_clk`` shrunk from
+            BUFx12f to BUFx2
+=========== ============================================= =============================================
 
 Not yet run
 -----------

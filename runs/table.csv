@@ -53,3 +53,7 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,result
 034-cluster-route,cluster,global route with the tree evened out,0.013,0.000,0.009,666,,strip 173692 (1090.6 x 159.3),pass
 034-cluster-route,cluster,detailed route,0.003,0.000,0.006,,0,strip 173692 (1090.6 x 159.3),pass: 0 markers
 034-cluster-route,cluster,repair on the routed wires and final,0.012,0.000,0.006,,0,strip 173692 (1090.6 x 159.3),open: 51.2 ps at the top's flops
+035-flat-timing,both,flat timing of the placed cluster with the routed channels,-0.010,-0.012,0.003,,,,estimate: iommu_inv_done misses; top skew not measured
+035-flat-timing,both,flat timing of the routed cluster in func mode,0.013,0.000,0.006,,,,pass: 77.9 ps skew over both levels; top's own 51.2 ps over its 40
+035-flat-timing,both,flat timing of the routed cluster in shift mode,4.778,0.000,-0.916,,,,fail: ring head to core flops in hold; 929.9 ps skew
+035-flat-timing,both,flat checks on bad inputs,,,,,,,each check failed as intended
