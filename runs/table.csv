@@ -57,3 +57,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,result
 035-flat-timing,both,flat timing of the routed cluster in func mode,0.013,0.000,0.006,,,,pass: 77.9 ps skew over both levels; top's own 51.2 ps over its 40
 035-flat-timing,both,flat timing of the routed cluster in shift mode,4.778,0.000,-0.916,,,,fail: ring head to core flops in hold; 929.9 ps skew
 035-flat-timing,both,flat checks on bad inputs,,,,,,,each check failed as intended
+036-signoff-channel,channel,whole sign-off of the final layout,0.000,0.000,0.009,,0,core 15974 at 62.7%,pass: SIGNOFF PASS channel
