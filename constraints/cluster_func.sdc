@@ -70,7 +70,7 @@ set_output_delay {*}$ring -max 2000 [get_ports ring_out_*]
 set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
 
 # Test access
-set core_scan_inputs [get_ports -regexp {scan_in\[([0-9]|1[0-6])\]|scan_clk}]
+set core_scan_inputs [get_ports [list scan_clk {*}[lmap bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16} { format {scan_in[%d]} $bit }]]]
 set_input_delay {*}$core -max 555 $core_scan_inputs
 set_input_delay {*}$core -min 0 $core_scan_inputs
 
