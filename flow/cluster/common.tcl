@@ -20,6 +20,40 @@ proc read_cluster_corners {corners} {
     }
 }
 
+# Read the strip in both modes, each at the slow and the fast corner, as
+# sign-off times it, so that repair sees hold in shift mode and setup in
+# functional mode together
+proc read_cluster_modes {} {
+    read_lef $::env(TECH_LEF)
+    foreach lef $::env(CELL_LEFS) { read_lef $lef }
+    foreach lef $::env(MACRO_LEFS) { read_lef $lef }
+    read_lef [env_setting CHANNEL_LEF]
+    set views [env_setting CHANNEL_VIEWS]
+    set slow [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS) $views/tdma_channel_slow.lib]
+    set fast [concat $::env(FAST_LIBS) $views/tdma_channel_fast.lib]
+    foreach lib [concat $slow $fast] { read_liberty $lib }
+    lappend fast {*}$::env(MACRO_LIBS)
+    read_db [env_setting IN_DB]
+    set ::clock_tree_built 1
+    foreach {mode files} [list func [env_setting SDC_FILES] shift [env_setting SHIFT_SDC_FILES]] {
+        foreach file $files {
+            set before $::unmatched
+            read_sdc -mode $mode $file
+            if {$::unmatched != $before} { error "stage: $file names objects that do not exist" }
+        }
+    }
+    foreach scene {func_slow func_fast shift_slow shift_fast} {
+        lassign [split $scene _] mode corner
+        define_scene $scene -mode $mode -liberty [set $corner]
+    }
+    foreach mode {func shift} {
+        set_mode $mode
+        set_propagated_clock [all_clocks]
+    }
+    set_mode func
+    return {func_slow func_fast shift_slow shift_fast}
+}
+
 # Time test_mode and scan_en as west-edge inputs rather than hold them, so
 # that both get buffer trees and the shift paths are repaired for hold.
 # Both switch only while the chains shift on scan_clk at 100 MHz, which

@@ -68,6 +68,24 @@ proc place_beside_pin {names pin_name} {
 place_beside_pin {u_core_clock_mux.u_mux u_core_clock_mux.u_select} clk
 place_beside_pin {u_ring_clock_mux.u_mux u_ring_clock_mux.u_select} ring_clk
 
+# Keep the placer off the bottom row under each AXI port's pins. Their M5
+# pins stand on the die's edge, where the grid can build no stack from the
+# bottom rail to M7, so a cell there hangs on that rail from 30 um away.
+# The blockage is soft because the row's taps stand in it.
+foreach port {0 1} {
+    set low ""
+    set high ""
+    foreach term [$block getBTerms] {
+        if {![string match axi${port}_* [$term getName]]} continue
+        set box [[lindex [$term getBPins] 0] getBBox]
+        if {$low eq "" || [$box xMin] < $low} { set low [$box xMin] }
+        if {$high eq "" || [$box xMax] > $high} { set high [$box xMax] }
+    }
+    set margin [expr {int(2.0 * $dbu)}]
+    set blockage [odb::dbBlockage_create $block [expr {$low - $margin}] 0 [expr {$high + $margin}] [expr {int($row_height * $dbu)}]]
+    $blockage setSoft
+}
+
 # Buffer every port that switches, so that no port meets logic or a
 # channel pin directly
 buffer_ports -buffer_cell $port_buffer

@@ -67,6 +67,11 @@ set clock_max_skew 30
 set clock_cluster_size 24
 set clock_cluster_diameter 40
 
+# Delay cell in front of the ring clock mux's shift input, and how far, in
+# ps, the ring tree may stay ahead of the core tree in shift mode
+set shift_delay_cell BUFx4f_ASAP7_75t_L
+set shift_balance_ps 15
+
 # Repair after the tree, in ps
 set setup_margin 10
 set hold_margin 5

@@ -7,76 +7,134 @@ source flow/cluster/common.tcl
 
 set out [env_setting OUT_DIR]
 file mkdir $out
-set corners {slow fast}
 
-# Read the clocked strip in shift mode
-read_cluster_corners $corners
-read_db [env_setting IN_DB]
-set ::clock_tree_built 1
-read_constraints [env_setting SHIFT_SDC_FILES]
+# Read the clocked strip in both modes
+set scenes [read_cluster_modes]
 aim_at_signoff
-set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $::env(PNR_DONT_USE)
+set_mode shift
 estimate_parasitics -placement
 report_tree unbalanced scan_clk $out
-report_corners $out unbalanced $corners
 
 # Balance the two branches of scan_clk. It enters at the west edge beside
 # the ring clock mux and runs 545 um to the core clock mux, so in shift
 # mode the ring tree clocked 700 ps ahead of the core tree, and paths
-# between the two missed hold by up to 0.92 ns. A tree on the scan_clk
-# net alone delays the ring mux's branch to meet the core tree, and
-# leaves both functional trees as they are.
+# between the two missed hold by up to 0.92 ns. A chain of delay cells in
+# front of the ring mux's test input brings the ring flops' mean arrival
+# to the core flops'. The clock tree builder, given the scan_clk net,
+# also clustered the functional trees' leaves again and took their skew
+# from 18 to 78 ps, so the chain is laid here by hand.
 set block [ord::get_db_block]
-set scan_net [[[$block findInst u_ring_clock_mux.u_mux] findITerm B1] getNet]
-set before {}
-foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
-clock_tree_synthesis -clk_nets [list [$scan_net getName]] -root_buf $clock_root_buffer -buf_list $clock_buffers
+set ring_mux [$block findInst u_ring_clock_mux.u_mux]
 
-# Keep the new branch cells from later repair, which times the functional
-# mode alone and sees them drive nothing that it checks
-set branch 0
-foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]]} continue
-    $inst setDoNotTouch 1
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} { [$iterm getNet] setDoNotTouch 1 }
+# Name the flops of the ring tree
+proc tree_flops {net} {
+    set flops {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV|HB|ICG)} $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+                }
+            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                dict set flops "[$inst getName]/CLK" 1
+            }
+        }
     }
-    incr branch
+    return $flops
 }
-figure shift_branch_cells $branch
+set ring_flops [tree_flops [[$ring_mux findITerm Y] getNet]]
+figure ring_tree_flops [dict size $ring_flops]
+
+# Mean shift-mode arrival of the core tree's flops less the ring tree's,
+# at SS and at FF
+proc tree_offsets {ring_flops} {
+    set offsets {}
+    foreach scene {shift_slow shift_fast} {
+        set ring 0.0
+        set ring_count 0
+        set core 0.0
+        set core_count 0
+        dict for {pin time} [dict get [::clock_arrival::sinks scan_clk] $scene] {
+            if {[dict exists $ring_flops [get_full_name $pin]]} {
+                set ring [expr {$ring + $time}]
+                incr ring_count
+            } else {
+                set core [expr {$core + $time}]
+                incr core_count
+            }
+        }
+        lappend offsets [expr {$core / $core_count - $ring / $ring_count}]
+    }
+    return $offsets
+}
+
+# Lengthen the chain one cell at a time until the two trees meet on the
+# mean of the two corners. The chain is of the same LVT buffers as the
+# core tree, whose delay scales alike from SS to FF. A chain of HB4 delay
+# cells that met at SS left FF 100 ps off.
+set delay_master [[ord::get_db] findMaster $shift_delay_cell]
+set test_pin [$ring_mux findITerm B1]
+lassign [$ring_mux getLocation] x y
+set row [expr {int($row_height * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+set cells 0
+set chain {}
+lassign [tree_offsets $ring_flops] slow fast
+figure shift_tree_offset_before_ps [format "%.1f %.1f" $slow $fast]
+while {($slow + $fast) / 2 > $shift_balance_ps && $cells < 400} {
+    set feed [$test_pin getNet]
+    set cell [odb::dbInst_create $block $delay_master shift_delay_$cells]
+    set net [odb::dbNet_create $block shift_delay_net_$cells]
+    $test_pin disconnect
+    [$cell findITerm A] connect $feed
+    [$cell findITerm Y] connect $net
+    $test_pin connect $net
+    $cell setLocation $x [expr {$y + ($cells % 40) * $row}]
+    $cell setPlacementStatus PLACED
+    lappend chain $cell $net
+    incr cells
+    estimate_parasitics -placement
+    lassign [tree_offsets $ring_flops] slow fast
+}
+figure shift_delay_cells $cells
+
+# Keep the chain from later repair, which times the functional mode alone
+# and sees it drive nothing that it checks
+foreach {cell net} $chain {
+    $cell setDoNotTouch 1
+    $net setDoNotTouch 1
+}
+figure shift_tree_offset_after_ps [format "%.1f %.1f" $slow $fast]
 global_connect
 detailed_placement
 estimate_parasitics -placement
 report_tree balanced scan_clk $out
 
-# Repair hold on the shift paths alone: the chains' SI pins, the lockup
-# latch, the channels' scan inputs and scan_out. Functional D inputs carry
-# nothing while scan_en is 1, and hold buffers on them would cost the
-# functional mode its setup, so this session leaves them out.
-set idle {}
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master]} {
-        lappend idle [get_pins [$inst getName]/D]
-    } elseif {$master eq "tdma_channel"} {
-        foreach iterm [$inst getITerms] {
-            set pin [[$iterm getMTerm] getName]
-            if {[$iterm isInputSignal] && ![string match scan_* $pin] && $pin ni {clk test_mode}} {
-                lappend idle [get_pins [$inst getName]/$pin]
-            }
-        }
-    }
+# Repair hold in both modes at both corners, against setup in both
+foreach scene $scenes {
+    report_checks -path_delay min -scene $scene -group_path_count 10 -format end > $out/hold_before_$scene.rpt
 }
-set_false_path -hold -to $idle
-repair_timing -hold -hold_margin $hold_margin
+figure before_hold_worst_slack_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-report_corners $out shift $corners
+foreach scene $scenes {
+    report_checks -path_delay max -scene $scene -group_path_count 10 -format end > $out/setup_$scene.rpt
+    report_checks -path_delay min -scene $scene -group_path_count 10 -format end > $out/hold_$scene.rpt
+}
+figure shift_setup_worst_slack_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+figure shift_hold_worst_slack_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+lassign [slvt_share] cells slvt share
+figure top_cells $cells
 
 write_db $out/shift.odb
 write_def $out/shift.def
