@@ -1,14 +1,16 @@
 include = "signoff/cluster.limits.toml"
 design = "designs/cluster.json"
 
-# The final layout. An earlier stage's DEF can stand in with -D layout=PATH.
+# The final layout. An earlier stage's DEF can stand in with -D layout=PATH,
+# and a saved copy of the GDS with -D stream=PATH.
 [vars]
 layout = "build/cluster/final/final.def"
+stream = "build/cluster/final/final.gds"
 
 [files]
 synth = "build/cluster/synth/netlist.v"
 def = "$layout"
-gds = "build/cluster/final/final.gds"
+gds = "$stream"
 
 # Modes
 [[mode]]
