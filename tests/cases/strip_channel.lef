@@ -5,13 +5,13 @@ DIVIDERCHAR "/" ;
 MACRO tdma_channel
   CLASS BLOCK ;
   ORIGIN 0 0 ;
-  SIZE 60.000 BY 60.000 ;
+  SIZE 123.066 BY 60.000 ;
   PIN clk
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 30.000 0.000 30.024 0.400 ;
+        RECT 61.512 0.000 61.536 0.400 ;
     END
   END clk
 END tdma_channel
