@@ -26,28 +26,26 @@ for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA"):
         cell.clear()
 
+# Read the routed channel into its own cell, with the vias and cells of
+# its tree, after the strip's vias are renamed, so that no via of the same
+# name but of another drawing is taken for the channel's
+channel_name = os.environ["CHANNEL_TOP"]
+if layout.cell(channel_name) is None:
+    print(f"CHECK FAIL no cell {channel_name} in the strip")
+    sys.exit(1)
+for cell in layout.each_cell():
+    if cell.name.startswith("VIA"):
+        cell.name = "strip_" + cell.name
+print("merge", os.environ["CHANNEL_GDS"])
+layout.read(os.environ["CHANNEL_GDS"])
+
+# Then the kit's drawings, which replace the channel's copies of the same
+# cells whole, so that no shape is doubled
+replace = pya.LoadLayoutOptions()
+replace.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
 for path in os.environ["CELL_GDS"].split():
     print("merge", path)
-    layout.read(path)
-
-# Copy the routed channel under the channel's cell. Cells of the same name
-# below it, the kit's cells and vias, are taken from the strip, so that
-# no drawing is doubled.
-channel_name = os.environ["CHANNEL_TOP"]
-channel_layout = pya.Layout()
-channel_layout.read(os.environ["CHANNEL_GDS"])
-source = channel_layout.cell(channel_name)
-target = layout.cell(channel_name)
-if source is None or target is None:
-    print(f"CHECK FAIL no cell {channel_name} in the channel's GDS or the strip")
-    sys.exit(1)
-if abs(channel_layout.dbu - layout.dbu) > 1e-9:
-    print(f"CHECK FAIL the channel's GDS has a unit of {channel_layout.dbu} um, the strip {layout.dbu} um")
-    sys.exit(1)
-mapping = pya.CellMapping()
-mapping.from_names_full(layout, target.cell_index(), channel_layout, source.cell_index())
-target.copy_tree_shapes(source, mapping)
-print("merge", os.environ["CHANNEL_GDS"])
+    layout.read(path, replace)
 
 # Check that every placed cell has a drawing, the SRAMs aside, which the
 # kit ships as abstracts only
