@@ -38,3 +38,10 @@ proc aim_at_signoff {} {
 proc even_out_tree {} {
     repair_clock_tree -max_skew $::clock_max_skew -judge_by skew
 }
+
+# Repair setup and hold on extracted wires in every scene that is loaded,
+# routing and extracting again after each round, with the tree as it is
+proc repair_routed_paths {rules} {
+    repair_routed_timing -setup_margin $::setup_margin -hold_margin $::hold_margin \
+        -extract_args [list -ext_model_file $rules]
+}
