@@ -7,16 +7,10 @@ source flow/cluster/common.tcl
 
 set out [env_setting OUT_DIR]
 file mkdir $out
-set corners {slow fast}
 
-# Read the routed strip
-read_cluster_corners $corners
-read_db [env_setting IN_DB]
-set ::clock_tree_built 1
-read_constraints [env_setting SDC_FILES]
+# Read the routed strip in both modes
+set corners [read_cluster_modes]
 aim_at_signoff
-set_propagated_clock [all_clocks]
-free_test_inputs
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(PNR_DONT_USE)
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -25,9 +19,10 @@ extract_wires $out/routed.spef
 report_tree routed clk $out
 report_corners $out routed $corners
 
-# Even out the routed tree, which was balanced on estimated and then
-# global clock wires, then repair setup and hold on the extracted wires
-repair_routed_wires $::env(PLATFORM_DIR)/rcx_patterns.rules
+# Repair setup and hold on the extracted wires in both modes. The tree is
+# left as the global route's stage evened it out, since a round on the
+# routed tree of the functional clock has kept no change (run 034).
+repair_routed_paths $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 figure route_violations [route_markers $out/markers.rpt]
 write_db $out/eco.odb
