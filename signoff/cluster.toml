@@ -125,11 +125,6 @@ scheme = "other"
 from = ["scan_in"]
 reason = "scan inputs carry data only in shift mode, which times them on scan_clk; functional mode cuts them"
 
-[[crossing]]
-scheme = "other"
-from = ["scan_clk"]
-reason = "test_mode holds scan_clk out of both clock muxes in functional mode"
-
 # Power at the sustained workload, fed at the bumps. Each feed point lies
 # on the bump's own rail's M9 strap inside its 20 um pad, as written by
 # flow/cluster/bump_map.py from the floorplan.
