@@ -57,8 +57,21 @@ all: $(ALL_TARGETS)
 
 # Every level to GDS, then its whole sign-off. Each level's include adds
 # its sign-off target to SIGNOFF_TARGETS.
-.PHONY: signoff
-signoff: $(SIGNOFF_TARGETS)
+.PHONY: signoff checks slvt-final
+signoff: $(SIGNOFF_TARGETS) checks
+
+# The project's own checks, on the final netlists and layouts of both levels
+checks: final-channel final-cluster
+	$(MAKE) verify flat check-cluster slvt-final \
+	  CHANNEL_VERIFY_NETLIST=$(BUILD)/channel/final/final.v \
+	  CLUSTER_VERIFY_NETLIST=$(BUILD)/cluster/final/final.v \
+	  FLAT_CLUSTER_STAGE=final
+
+slvt-final:
+	python3 scripts/check_slvt.py $(BUILD)/channel/final/final.v --top tdma_channel \
+	  --macros fakeram_256x128,fakeram7_64x256
+	python3 scripts/check_slvt.py $(BUILD)/cluster/final/final.v --top tdma_cluster \
+	  --macros tdma_channel,fakeram_256x128,fakeram7_64x256
 
 # What CI runs of the flow: the channel through global placement with
 # its checks, then the equivalence of that netlist with the RTL
