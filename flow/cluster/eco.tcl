@@ -21,7 +21,10 @@ report_corners $out routed $corners
 
 # Repair setup and hold on the extracted wires in both modes. The tree is
 # left as the global route's stage evened it out, since a round on the
-# routed tree of the functional clock has kept no change (run 034).
+# routed tree of the functional clock has kept no change (run 034). Hold
+# keeps 10 ps in hand, because sign-off's extraction read one scratchpad
+# input in shift mode 6 ps worse than the router's (run 037).
+set hold_margin 10
 repair_routed_paths $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 figure route_violations [route_markers $out/markers.rpt]
