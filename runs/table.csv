@@ -58,3 +58,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,result
 035-flat-timing,both,flat timing of the routed cluster in shift mode,4.778,0.000,-0.916,,,,fail: ring head to core flops in hold; 929.9 ps skew
 035-flat-timing,both,flat checks on bad inputs,,,,,,,each check failed as intended
 036-signoff-channel,channel,whole sign-off of the final layout,0.000,0.000,0.009,,0,core 15974 at 62.7%,pass: SIGNOFF PASS channel
+038-own-checks-final,both,own checks on the final netlists of both levels,0.021,0.000,0.001,,,,pass but for the top's own skew share: 62.7 ps against 40 ps; 71.8 ps over both levels
