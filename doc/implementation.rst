@@ -419,3 +419,54 @@ Equivalence
 The placed netlist is proved equal to the RTL in functional mode, with
 ``scan_en`` held at 0 and ``scan_out`` left out of both designs, and the
 SRAMs compared at their pins.
+
+Cluster top
+-----------
+
+The top is built by ``flow/cluster/cluster.mk`` from its synthesized
+netlist, with the channel's abstract and timing views from
+``build/channel/views/``. Each stage starts from the database of the one
+before, and ``make signoff-cluster`` runs the whole sign-off of the top.
+
+====================== ==================================================== ===============================
+Target                 Work                                                 Outputs
+====================== ==================================================== ===============================
+``floorplan-cluster``  strip, channels at 134.784 um, pins, taps, grid,     ``floorplan/floorplan.odb``
+                       scan flops
+``place-cluster``      clock muxes fixed at their pins, port buffers,       ``place/place.odb``
+                       placement, chains 16 and 17, repair
+``cts-cluster``        trees of ``clk`` and ``ring_clk``, repair            ``cts/cts.odb``
+``shift-cluster``      shift clock branches, hold in both modes             ``shift/shift.odb``
+``grt-cluster``        global route, tree evened out, repair                ``grt/grt.odb``
+``route-cluster``      decap and fill, detailed route, antenna check        ``route/route.odb``
+``eco-cluster``        repair on extracted wires in both modes              ``eco/eco.odb``
+``final-cluster``      checks, final database, netlists, parasitics         ``final/final.odb``, ``.def``
+``gds-cluster``        the kit's cells and the routed channel merged        ``final/final.gds``
+``views-cluster``      GDS, netlist with chains, netlist with supplies,     ``views/``
+                       parasitics of each corner
+``picture-cluster``    the strip with its bumps                             ``doc/images/cluster.png``
+``ir-cluster``         drop estimate fed at the bumps                       ``ir/``
+``check-cluster``      floorplan and scan targets, strip and bump checks
+====================== ==================================================== ===============================
+
+The top's cells are placed at a density of 0.40, about four times their
+share of the channels' area, because the event queue packed at 0.60 filled
+the north channel where every chain passes (run 033). The top routes on
+M2 to M7 and leaves M8 and M9 to the supply. The global router holds back
+0.15 of the M2 tracks and 0.10 above, and M2 to M6 are blocked over the
+channels for it alone, because it otherwise routes across them as if their
+abstract's obstructions were not there.
+
+The tree of ``clk`` is balanced against the flops inside the channels,
+each channel's insertion delay coming from its timing view. In shift mode
+both trees hang from ``scan_clk``, which reaches the ring mux at the west
+edge and the core mux 545 um away, so a chain of the tree's own LVT
+buffers in front of the ring mux's test input brings both trees to the
+same mean arrival at SS and FF. Hold is then repaired with the functional
+and shift constraints loaded as two modes of one session, so that no hold
+buffer for shift mode costs the functional mode its setup (run 037).
+
+The top's supply has no M3 or M5 straps. Each M7 strap in the 12 um
+channels has a stack down to every rail of its net, and the placer stays
+off the bottom row under the AXI pins, where no stack can reach the rail
+(runs 033 and 037).

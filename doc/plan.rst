@@ -365,6 +365,13 @@ balances its own flops against the flops inside the channels, and not
 against the channel pins, which would leave every channel flop late by the
 channel's insertion delay.
 
+In shift mode, ``scan_clk`` reaches the ring clock mux beside its pin at
+the west edge and the core clock mux 545 um away, so the ring tree would
+clock about 700 ps ahead of the core tree. A tree built on the ``scan_clk``
+net alone delays the ring mux's branch to meet the core tree (run 037). It
+lies on the muxes' test inputs only, so the functional trees keep their
+balance.
+
 There are two modes:
 
 ======= ====================== ==================================================

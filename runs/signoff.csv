@@ -17,3 +17,22 @@ channel,setup_slack_ns,0.115067
 channel,synth_cells,24361
 channel,timed_endpoints,40690
 channel,wire_length_um,205090
+cluster,bench_cycles,13358
+cluster,bench_issue_cycles_per_line,4
+cluster,bench_port0_beat_pct,100
+cluster,bench_port1_beat_pct,100
+cluster,bench_steady_end_ns,12399
+cluster,bench_steady_start_ns,1635.6
+cluster,cell_area_um2,5482.56
+cluster,core_area_um2,173427
+cluster,die_area_um2,173693
+cluster,excepted_endpoints,1768
+cluster,exceptions,16
+cluster,hold_slack_ns,0.003772
+cluster,max_delays_ns,8.333
+cluster,period_ns,1.111
+cluster,power_mw,201.316
+cluster,setup_slack_ns,0.014135
+cluster,synth_cells,14843
+cluster,timed_endpoints,32150
+cluster,wire_length_um,800289

@@ -59,3 +59,8 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,result
 035-flat-timing,both,flat checks on bad inputs,,,,,,,each check failed as intended
 036-signoff-channel,channel,whole sign-off of the final layout,0.000,0.000,0.009,,0,core 15974 at 62.7%,pass: SIGNOFF PASS channel
 038-own-checks-final,both,own checks on the final netlists of both levels,0.021,0.000,0.001,,,,pass but for the top's own skew share: 62.7 ps against 40 ps; 71.8 ps over both levels
+037-cluster-signoff,cluster,timing and layout groups on run 034's layout,0.007,0.000,-0.918,,,strip 173692 (1090.6 x 159.3),fail: shift hold on 477 endpoints and port skew
+037-cluster-signoff,cluster,timing and layout groups with a tree on scan_clk,0.009,0.000,-0.149,,,strip 173692 (1090.6 x 159.3),fail: top skew 17.6 to 77.9 ps; VSS drop 2.12%
+037-cluster-signoff,cluster,whole sign-off with the buffer chain and hold repaired in both modes,0.011,0.000,-0.031,567,8 rules,strip 173692 (1090.6 x 159.3),fail: GDS merge lost the channel's instances
+037-cluster-signoff,cluster,whole sign-off with the channel merged whole and the routed repair in both modes,0.013,0.000,-0.001,,0,strip 173692 (1090.6 x 159.3),fail: shift hold 1.1 ps at sp0_ready
+037-cluster-signoff,cluster,whole sign-off with 10 ps of hold kept in the routed repair,0.014,0.000,0.004,,0,strip 173692 (1090.6 x 159.3),pass: SIGNOFF PASS cluster
