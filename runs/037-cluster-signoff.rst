@@ -138,7 +138,8 @@ Top cells                           43,294      43,410      50,382      50,420  
 Flat skew over both levels, from the project's own script on the final
 netlists and parasitics of both levels, in ps. The same flat timing meets
 setup and hold in shift mode at SS (+11.2 ps hold) and FF (+0.8 ps) and
-in functional mode at SS.
+in functional mode at SS (+11.2 ps) and FF (+9.2 ps), so the flat
+timing row of run 035 leaves the pending list.
 
 =============== ============= =========== ============ ===========
 Mode and corner Both levels   In the top  In a channel Between
