@@ -22,9 +22,8 @@ Grid
 
 Run 032 left a third of the top's cells over the top's 1.9% share, with
 the worst at 21% in the north channel. The grid generator's own report
-of the vias it could not build gives the cause::
-
-   3592 violation type: Obstructed - top - M2 -> M7
+of the vias that it could not build gives the cause: 3,592 stacks from
+M2 to M7 were obstructed (*Log excerpts*, 033).
 
 The failures lie in the north and south channels over channels 1, 3 and 6
 (x = 100 to 200, 350 to 550 and 850 to 950 um) and in three vertical

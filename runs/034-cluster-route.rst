@@ -18,9 +18,8 @@ small tree of its own in the west channel (2 ps).
 The first tree read a mean latency of 1,329 ps at the top's flops. With
 ``test_mode`` free in the flow, ``scan_clk`` and ``test_mode`` reached the
 core tree as data through the mux, and their input delays counted from a
-clock pin behind the same mux::
-
-   [WARNING STA-7710] test_mode leads to the reference pin of its input delay: OpenROAD cuts a loop there and ends path delays at the cut.
+clock pin behind the same mux, a loop that the timer cut at that pin
+(*Log excerpts*, 034).
 
 The flow now keeps only the functional clock's arc of each mux. The
 functional constraints hold ``test_mode`` at 0 and need no such exception.
@@ -29,11 +28,10 @@ Global route
 ------------
 
 The first global route with repair added 22,000 cells to the top's 29,000.
-The router's ``repair_design`` buffered 12,425 nets for its own allowance
-for coupling on wires into and over the channels, which no limit asks for::
-
-   [INFO RSZ-9972] Found 10428 net(s) into or over blocks that need sharper edges.
-   [INFO RSZ-0038] Inserted 12425 buffers in 11183 nets.
+The router's ``repair_design`` found 10,428 nets into or over the
+channels that its own allowance for coupling wanted sharper, which no
+limit asks for, and put 12,425 buffers on 11,183 nets (*Log excerpts*,
+034).
 
 Setting the router to time by tables alone, as sign-off does, still left
 13,966 such buffers, so the stage no longer runs ``repair_design``, which
