@@ -45,3 +45,9 @@ proc repair_routed_paths {rules} {
     repair_routed_timing -setup_margin $::setup_margin -hold_margin $::hold_margin \
         -extract_args [list -ext_model_file $rules]
 }
+
+# Repair hold with every cell left in its place, so that the clock trees
+# keep their balance
+proc repair_hold_in_place {} {
+    repair_timing -hold -hold_margin $::hold_margin -skip_cell_moves
+}
