@@ -123,7 +123,7 @@ foreach scene $scenes {
     report_checks -path_delay min -scene $scene -group_path_count 10 -format end > $out/hold_before_$scene.rpt
 }
 figure before_hold_worst_slack_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
+repair_hold_in_place
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
