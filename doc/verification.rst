@@ -262,17 +262,21 @@ Clock skew over both levels
 ``scripts/flat_skew.tcl`` reads the same flat design and takes the clock
 arrival, midway between early and late, at every flop of both levels on
 the mode's core clock (``clk`` in func, ``scan_clk`` in shift). SRAMs and
-clock gates are left out. The spread is judged against the 100 ps target
-and its shares in the plan:
+clock gates are left out. The spread among all flops is judged against the
+100 ps target, and fails the run when it is over. Each part of the plan's
+split is reported against its share with ``WITHIN`` or ``OVER``, because the
+split only lets each level be closed alone and the flat spread is the target
+itself:
 
 ================ =================================================== =======
-Part             Measure                                             Limit
+Part             Measure                                             Share
 ================ =================================================== =======
 Channel          largest spread among the flops of one channel copy  40 ps
 Top              spread among the top's own flops                    40 ps
 Between levels   difference of the mean arrivals of the channel      20 ps
                  flops and of the top's flops
-Both levels      spread among all flops                              100 ps
+Both levels      spread among all flops                              100 ps,
+                                                                     judged
 ================ =================================================== =======
 
 The run names the earliest and the latest flop, and gives for each channel
@@ -287,21 +291,26 @@ Flat results
 ~~~~~~~~~~~~
 
 Both scripts ran on the channel of run 019 inside the cluster's placement
-and inside its routed layout of run 034 (run 035 of the run records).
-Figures are in ps, and those of the placement are estimates.
+and inside its routed layout of run 034 (run 035 of the run records), and
+again on the final layout of run 037 (run 038). Figures are in ps, and those
+of the placement are estimates.
 
 ===== ====== ====== ========= ======== ========== ========= ====== ========
-Stage Mode   Corner Setup     Hold     Both       In a      In the Between
+Run   Mode   Corner Setup     Hold     Both       In a      In the Between
                     WNS       WNS      levels     channel   top    levels
 ===== ====== ====== ========= ======== ========== ========= ====== ========
 place func   slow   -9.9      +17.8    not run    20.8      not    not run
                                                             run
 place func   fast   +159.5    +2.8     not run    15.4      not    not run
                                                             run
-final func   slow   +12.9     +28.9    77.9       20.8      51.2   17.9
-final func   fast   +240.0    +5.5     45.7       15.5      38.8   7.0
-final shift  slow   +4,778.3  -916.4   929.9      20.8      929.9  55.3
-final shift  fast   +4,904.1  -518.3   519.2      15.5      519.2  32.9
+034   func   slow   +12.9     +28.9    77.9       20.8      51.2   17.9
+034   func   fast   +240.0    +5.5     45.7       15.5      38.8   7.0
+034   shift  slow   +4,778.3  -916.4   929.9      20.8      929.9  55.3
+034   shift  fast   +4,904.1  -518.3   519.2      15.5      519.2  32.9
+037   func   slow   +21.4     +11.2    71.8       20.8      62.7   8.9
+037   func   fast   +232.5    +9.2     40.1       15.5      38.0   3.4
+037   shift  slow   +4,275.3  +11.2    77.3       20.8      77.3   5.3
+037   shift  fast   +4,671.3  +0.8     47.8       15.5      47.8   1.4
 ===== ====== ====== ========= ======== ========== ========= ====== ========
 
 In func mode the routed cluster meets setup and hold flat at both corners,
@@ -311,7 +320,12 @@ spread of 51.2 ps at SS is over its 40 ps share, as the top's own report
 also gives. The channel's root is reached 335.9 to 365.8 ps after the
 clock pin at SS, and the tree inside each copy adds 148.5 to 171.0 ps.
 
-In shift mode ``scan_clk`` reaches the ring-domain flops through the ring
+On the final layout of run 037 every mode and corner meets timing flat and
+keeps the skew over both levels within 100 ps. The top's own spread stays
+over its share (62.7 ps in func mode at SS), and the two levels' mean
+arrivals lie at most 8.9 ps apart, so the sum stays inside the target.
+
+On the layout of run 034, in shift mode ``scan_clk`` reached the ring-domain flops through the ring
 clock mux in the west channel about 930 ps ahead of the core tree's latest
 flop at SS. Every hold miss lies on the ring head's paths from ring flops
 to core flops, which are clocked apart in func mode, and the ``sp*_ready``

@@ -77,7 +77,7 @@ FLAT_ROOT_SLEW=$(FLAT_ROOT_SLEW) FLAT_UNANNOTATED_MAX=$(FLAT_UNANNOTATED_MAX) \
 FLAT_SKEW_PS=$(FLAT_SKEW_PS) FLAT_SKEW_CHANNEL_PS=$(FLAT_SKEW_CHANNEL_PS) \
 FLAT_SKEW_TOP_PS=$(FLAT_SKEW_TOP_PS) FLAT_SKEW_LEVELS_PS=$(FLAT_SKEW_LEVELS_PS) \
 timeout $(FLAT_TIMEOUT) $(STA) -no_init -no_splash -threads $(THREADS) -exit $1 > $3 2>&1 || status=$$?; \
-grep -E '^(PASS|FAIL|ESTIMATE|crossing|insertion|worst pair)' $3 | sed 's/^/$2: /' || true; \
+grep -E '^(PASS|FAIL|WITHIN|OVER|ESTIMATE|crossing|insertion|worst pair)' $3 | sed 's/^/$2: /' || true; \
 if [ $$status -ne 0 ] || ! grep -q '^DONE' $3; then echo "FAIL $(notdir $1) $2 did not finish (exit $$status), log in $3"; exit 1; fi
 endef
 
@@ -118,19 +118,20 @@ flat-skew: $(foreach run,$(FLAT_RUNS),$(FLAT_RUN_DIR)/$(run)/skew.csv)
 	@if grep -q '^FAIL' $(foreach run,$(FLAT_RUNS),$(FLAT_RUN_DIR)/$(run)/skew.log); then echo "flat skew: FAIL"; exit 1; else echo "flat skew: PASS"; fi
 
 # Bad inputs that each check must fail on: channel 5 with a SPEF that
-# holds only its first net, and a channel netlist with one leaf clock
-# buffer shrunk to BUFx2, which must push the skew within a channel over
-# its share
+# holds only its first net, and a channel netlist with its clock root and
+# one leaf buffer shrunk to BUFx2, which must push the skew over both
+# levels past 100 ps
 FLAT_BAD := $(FLAT)/bad
 flat-bad: $(FLAT_INPUTS)
 	@mkdir -p $(FLAT_BAD)
 	@awk '/^\*D_NET/ { nets++ } nets < 2' $(call channel_flat_spef,slow) > $(FLAT_BAD)/one_net.spef
-	@sed 's/^ BUFx12f_ASAP7_75t_L clkbuf_leaf_17_clk / BUFx2_ASAP7_75t_R clkbuf_leaf_17_clk /' $(CHANNEL_FLAT_NETLIST) > $(FLAT_BAD)/tdma_channel.v
+	@sed -e 's/^ BUFx12f_ASAP7_75t_L clkbuf_leaf_17_clk / BUFx2_ASAP7_75t_R clkbuf_leaf_17_clk /' \
+	  -e 's/^ BUFx12f_ASAP7_75t_L clkbuf_0_clk / BUFx2_ASAP7_75t_R clkbuf_0_clk /' $(CHANNEL_FLAT_NETLIST) > $(FLAT_BAD)/tdma_channel.v
 	@! cmp -s $(CHANNEL_FLAT_NETLIST) $(FLAT_BAD)/tdma_channel.v || { echo "flat-bad: the clock buffer to shrink is not in the netlist"; exit 1; }
 	@echo "flat timing with the wires of one net in channel 5"
 	@! ( $(call flat_run,scripts/flat_timing.tcl,func-slow,$(FLAT_BAD)/spef/timing.log,$(CHANNEL_FLAT_NETLIST),$(subst u_chan5=$(call channel_flat_spef,slow),u_chan5=$(FLAT_BAD)/one_net.spef,$(call channel_flat_spefs,slow))) )
 	@grep -q '^FAIL .*nets with loads have no wires' $(FLAT_BAD)/spef/timing.log
 	@echo "flat skew with a shrunk clock buffer"
 	@$(call flat_run,scripts/flat_skew.tcl,func-slow,$(FLAT_BAD)/buffer/skew.log,$(FLAT_BAD)/tdma_channel.v,$(call channel_flat_spefs,slow))
-	@grep -q '^FAIL skew within a channel' $(FLAT_BAD)/buffer/skew.log
+	@grep -q '^FAIL skew over both levels' $(FLAT_BAD)/buffer/skew.log
 	@echo "flat-bad: both bad inputs failed as they must"

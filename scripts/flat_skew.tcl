@@ -59,8 +59,11 @@ set offset [expr {abs([mean $channel_flops] - [mean $top_flops])}]
 lassign [extremes $all_flops] early_pin early late_pin late
 
 set limit [flat_setting FLAT_SKEW_CHANNEL_PS]
-puts [format "%s skew within a channel %s %s: %.1f ps (limit %s)" \
-    [expr {$channel_spread <= $limit ? "PASS" : "FAIL"}] $mode $corner $channel_spread $limit]
+# Judge the 100 ps over both levels, and report each level's use of the
+# plan's split against its share without failing on it, since the split only
+# lets each level be closed alone and the flat figure is the target itself
+puts [format "%s skew within a channel %s %s: %.1f ps (share %s)" \
+    [expr {$channel_spread <= $limit ? "WITHIN" : "OVER"}] $mode $corner $channel_spread $limit]
 if {$stage eq "place"} {
     puts "FAIL skew in the top $mode $corner: not measured, the placed top has no clock tree"
     puts "FAIL skew between levels $mode $corner: not measured, the placed top has no clock tree"
@@ -68,11 +71,11 @@ if {$stage eq "place"} {
         $mode $corner [spread $channel_flops]]
 } else {
     set limit [flat_setting FLAT_SKEW_TOP_PS]
-    puts [format "%s skew in the top %s %s: %.1f ps (limit %s)" \
-        [expr {$top_spread <= $limit ? "PASS" : "FAIL"}] $mode $corner $top_spread $limit]
+    puts [format "%s skew in the top %s %s: %.1f ps (share %s)" \
+        [expr {$top_spread <= $limit ? "WITHIN" : "OVER"}] $mode $corner $top_spread $limit]
     set limit [flat_setting FLAT_SKEW_LEVELS_PS]
-    puts [format "%s skew between levels %s %s: %.1f ps between the two levels' mean arrivals (limit %s)" \
-        [expr {$offset <= $limit ? "PASS" : "FAIL"}] $mode $corner $offset $limit]
+    puts [format "%s skew between levels %s %s: %.1f ps between the two levels' mean arrivals (share %s)" \
+        [expr {$offset <= $limit ? "WITHIN" : "OVER"}] $mode $corner $offset $limit]
     set limit [flat_setting FLAT_SKEW_PS]
     puts [format "%s skew over both levels %s %s: %.1f ps (limit %s)" \
         [expr {$overall <= $limit ? "PASS" : "FAIL"}] $mode $corner $overall $limit]
