@@ -65,3 +65,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,result
 037-cluster-signoff,cluster,whole sign-off with the channel merged whole and the routed repair in both modes,0.013,0.000,-0.001,,0,strip 173692 (1090.6 x 159.3),fail: shift hold 1.1 ps at sp0_ready
 037-cluster-signoff,cluster,whole sign-off with 10 ps of hold kept in the routed repair,0.014,0.000,0.004,,0,strip 173692 (1090.6 x 159.3),pass: SIGNOFF PASS cluster
 039-flat-skew-target,both,flat skew judged against the 100 ps target on the final layouts,,,,,,,pass: 77.3 ps at worst; the top's own share over at 62.7 ps func SS
+040-rtl-freeze,both,RTL freeze,,,,,,,frozen at 631bcde
