@@ -66,3 +66,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,result
 037-cluster-signoff,cluster,whole sign-off with 10 ps of hold kept in the routed repair,0.014,0.000,0.004,,0,strip 173692 (1090.6 x 159.3),pass: SIGNOFF PASS cluster
 039-flat-skew-target,both,flat skew judged against the 100 ps target on the final layouts,,,,,,,pass: 77.3 ps at worst; the top's own share over at 62.7 ps func SS
 040-rtl-freeze,both,RTL freeze,,,,,,,frozen at 631bcde
+041-ci-fresh-clone,both,make ci from a fresh clone with an empty HOME and coverage added,,,,,,,pass: 10 of 10 steps in 16 min
