@@ -29,3 +29,9 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.033]
+
+# Outline frozen with the RTL: 54% starting utilization gives a
+# 123.066 x 135.27 um die
+[[goal]]
+figure = "die_area_um2"
+max = 16650.0

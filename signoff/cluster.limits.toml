@@ -84,3 +84,9 @@ min = 100.0
 [[goal]]
 figure = "bench_issue_cycles_per_line"
 max = 4.0
+
+# Outline frozen with the RTL: eight channels at their pitch with 12 um
+# channels around and between them, 1,090.554 x 159.27 um
+[[goal]]
+figure = "die_area_um2"
+max = 173700.0
