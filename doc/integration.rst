@@ -2,180 +2,258 @@ Integration
 ===========
 
 The cluster is delivered as one hard block, ``tdma_cluster``, which contains
-eight placed copies of the channel partition ``tdma_channel``. You place the
-cluster as a strip between the compute tile row to the north and the memory
-network to the south, and feed it from bumps over its whole area. The ports,
-registers and protocol rules are given in *Interface*. The floorplan, clocking
-and power grid are derived in the plan. This page lists what you receive and
-what your side of each port must hold.
+eight placed copies of the channel partition ``tdma_channel`` and the top's
+own logic in the channels between them. The die holds four clusters. You
+place each one as a strip between the compute tile row to the north and the
+memory network to the south, and feed it from bumps over its whole area. The
+ports, registers and protocol rules are given in *Interface*, and the
+floorplan, clocking and power grid are derived in *Plan*. Each figure below
+names the run that measured it.
 
 
-Views
------
+Outline
+-------
 
-Both levels are delivered, so that you can time the cluster flat as well as
-through its own timing views.
+=========== ============================================================= =====
+Item        Value                                                         Run
+=========== ============================================================= =====
+Die         1,090.554 x 159.27 um (173,692 um2)                           037
+Channels    ``u_chan0`` to ``u_chan7``, 123.066 x 135.27 um each,         037
+            unrotated, lower left corner at (12 + 134.784c, 12) um
+Gaps        11.718 um between channels, 12 um at the ends and along both  037
+            long edges
+Layers      Signals on M1 to M7, the power mesh on M8 and M9              037
+Supplies    VDD and VSS, no power switch                                  037
+=========== ============================================================= =====
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 40 40
+Every layer up to M9 is used inside the outline, so your wires must go around
+the cluster and not over it. The views are drawn unrotated, with the
+scratchpad ports on the north edge. Place the block so, because mirroring it
+would swap the ring's entry and exit edges and move its bumps off the grid
+given below.
 
-   * - View
-     - Cluster
-     - Channel
-   * - GDS
-     - Full layout with the eight channels merged
-     - Layout of one channel
-   * - LEF abstract
-     - Pins on the die edges, obstructions on M1 to M7, supply on the M9
-       landing pads
-     - Pins on the north and south edges, obstructions on M1 to M6, supply
-       pins as short M6 shapes under the top's M7 straps
-   * - Liberty
-     - One file per corner: slow (SS, 0.63 V, 100 C), typical and fast
-     - One file per corner, as for the cluster
-   * - Netlist
-     - Routed netlist, and the scan netlist with its 18 chains stitched
-     - Routed netlist, and the scan netlist with its two chains
-   * - SPEF
-     - One file per corner
-     - One file per corner, read once for each instance ``u_chan0`` to
-       ``u_chan7``
-   * - SDC
-     - ``func`` and ``shift`` modes
-     - ``func`` and ``shift`` modes
+Four clusters on the die
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-The SRAM models have a typical corner only. Their timing is derated by 10% in
-every view, and every figure that rests on it is an estimate.
+The cluster's bumps lie on a 50 um grid that starts 25 um in from its own
+lower left corner, so each cluster's lower left corner must lie 25 um below
+and to the left of one of your bumps. Side by side, the clusters therefore
+stand at a pitch of 1,100 um (22 bump columns) at least, which leaves a gap
+of 9.446 um between them. Because 22 is even, the VDD and VSS checkerboard
+continues across the clusters without a break.
+
+Tie ``node_id`` to a different value in each cluster (0 to 3), because a
+ring request is taken off the ring by the cluster whose number it carries.
+The ring leaves each cluster on the east edge and enters on the west edge,
+so in a row of clusters the ring output of one feeds the ring input of the
+next. The output pins stand higher on the east edge, at a finer pitch, than
+the input pins on the west edge (*Pin order*), so each ring wire between two
+clusters changes height by 10 to 38 um in the gap.
 
 
 Pins
 ----
 
-Pins on the north and south edges are on M5, and pins on the west and east
-edges on M4. Positions are given from the die's lower left corner. The die is
-1,092.528 um wide and 159.27 um tall, as placed in run 020.
+Every signal pin of the cluster is on a die edge. The position and order of
+each one are listed in *Pin order*, which is generated from the final
+layouts and checked against them. The rule behind each edge is as follows.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 10 60 30
+===== ====== ===== ============ ==============================================
+Edge  Layer  Pins  Pitch (um)   Rule
+===== ====== ===== ============ ==============================================
+North M5     2,320 0.288, some  Each scratchpad pin of ``spc_*`` stands straight
+                   0.336        above the same pin of channel ``c``, so that its
+                                wire rises across the north channel with no
+                                horizontal run. Each port spans the east 85.5 um
+                                of its channel.
+South M5     686   0.192        Each AXI port is centred under the gap between
+                                the middle two of its four channels (port 0 at
+                                x = 275.7 um, port 1 at x = 814.9 um), where its
+                                port register sits, so that the read-data bus
+                                reaches the outer channels within its cycle.
+                                ``clk`` and ``rst_n`` enter at the middle
+                                (x = 545.2 and 545.4 um), beside the clock mux
+                                and the reset synchronizers.
+West  M4     235   0.624        The test access pins, ``ring_clk``,
+                                ``ring_rst_n`` and the ring input, then the
+                                IOMMU port, from south to north over the whole
+                                edge, because the ring head, the test control
+                                and the translation arbiter's head sit in the
+                                west channel.
+East  M4     65    0.192        The ring output, centred on the edge, so that
+                                the ring runs through the strip from west to
+                                east.
+===== ====== ===== ============ ==============================================
 
-   * - Edge
-     - Order
-     - Place
-   * - North
-     - ``sp0_*`` to ``sp7_*``, from west to east. Within a group:
-       ``data[0]`` to ``data[127]``, ``valid``, ``ready``, ``strb[0]`` to
-       ``strb[31]``, then ``data[128]`` to ``data[255]``
-     - Each pin straight above its channel's own pin. Channel ``c`` has its
-       lower left corner at x = 12 + 135.066c um, and its scratchpad pins
-       span its east 85.8 um
-   * - South
-     - ``axi0_*``, ``clk``, ``rst_n``, ``axi1_*``, from west to east. Within a
-       port: ``arvalid``, ``arready``, ``arid``, ``araddr``, ``arlen``,
-       ``arsize``, ``arburst``, ``rvalid``, ``rready``, ``rid``, ``rresp``,
-       ``rlast``, ``rdata``, each bus from bit 0 upwards
-     - Port 0 centred at x = 276.1 um, ``clk`` and ``rst_n`` at x = 546.3
-       um, port 1 centred at x = 816.4 um
-   * - West
-     - From south to north: the test access pins (``test_mode``,
-       ``scan_en``, ``scan_clk``, ``scan_in``, ``scan_out``, ``bist_start``,
-       ``bist_done``, ``bist_fail``, ``node_id``), then ``ring_clk``,
-       ``ring_rst_n`` and ``ring_in_*``, then ``iommu_req_*``,
-       ``iommu_rsp_*`` and ``iommu_inv_*``
-     - Whole edge
-   * - East
-     - ``ring_out_valid``, then ``ring_out_data`` from bit 0 upwards, from
-       south to north
-     - Middle of the edge
+Within an AXI port the pins run from west to east in this order:
+``arvalid``, ``arready``, ``arid``, ``araddr``, ``arlen``, ``arsize``,
+``arburst``, ``rvalid``, ``rready``, ``rid``, ``rresp``, ``rlast`` and
+``rdata``, each bus from bit 0 upwards.
 
 
 Power
 -----
 
-The cluster has one supply pair, VDD and VSS, and no power switch. Bumps lie on
-a 50 um grid starting 25 um in from the die's lower left corner: 22 columns at
-x = 25 to 1,075 um and 3 rows at y = 25, 75 and 125 um. The bump in column
-``i`` and row ``j`` (both counted from 0) is VDD when ``i + j`` is even and
-VSS when it is odd, which gives 33 bumps of each rail in a checkerboard. Each bump lands
-on a 20 um pad.
+Bump map
+~~~~~~~~
 
-The cluster's static drop is held to 2.4% at the sustained workload's power,
-which is 3% at 1.25 times that power, counted from the pads. The drop in your
-bumps, package and supply is outside that budget.
+The bumps are set in the cluster's floorplan settings, and ``make
+bumps-cluster`` writes the map of the final floorplan as a table of name,
+rail, centre and pad size.
 
+============== ===============================================================
+Item           Value
+============== ===============================================================
+Grid           50 um pitch, first bump at (25, 25) um from the lower left corner
+Columns        22, at x = 25 to 1,075 um
+Rows           3, at y = 25, 75 and 125 um
+Rails          Bump ``(i, j)`` is VDD when ``i + j`` is even and VSS when it is
+               odd, 33 of each
+Pads           20 um, on M9
+Feed           Each pad lands on its own rail's M9 strap, 2 um wide, 5 um west
+               (VDD) or east (VSS) of the bump column
+============== ===============================================================
 
-Clocks and resets
------------------
+Drop
+~~~~
 
-.. list-table::
-   :header-rows: 1
-   :widths: 16 14 70
+The requirement is a static drop of at most 3% per rail at 1.25 times the
+power of the sustained workload, which is 2.4% at the workload's power. The
+cluster takes all of it, counted from its bump pads. A channel has 0.5% from
+its M6 supply pins, and the top has 1.9% from the pads to the channels' pins
+and its own cells. Nothing of it is left to the die. The drop in
+your grid, bumps and package comes on top, and every one of the 66 pads must
+be connected for the figures below to hold, because the analysis feeds each
+pad as an ideal source.
 
-   * - Port
-     - Frequency
-     - At the boundary
-   * - ``clk``
-     - 900 MHz
-     - Core clock. The port budgets count from the mean arrival at the
-       cluster's own registers, so your tree must take the cluster's
-       insertion delay from its timing views.
-   * - ``ring_clk``
-     - 200 MHz
-     - Asynchronous to ``clk``. No phase relation is needed.
-   * - ``scan_clk``
-     - 100 MHz
-     - Used only while ``test_mode`` is 1, and may be stopped otherwise.
-   * - ``rst_n``
-     -
-     - Core reset, active low, for at least two ``clk`` cycles. The far
-       sides of the AXI, IOMMU and scratchpad ports must be reset by the
-       same signal.
-   * - ``ring_rst_n``
-     -
-     - Ring reset, active low, for at least two ``ring_clk`` cycles.
+=================================== ====== ======================= ========
+Figure                              Limit  Measured                Run
+=================================== ====== ======================= ========
+Power at the workload, one channel         23.0 mW                 036
+Power at the workload, cluster             201.3 mW (288 mA)       037
+Drop in a channel                   0.5%   0.32%                   036
+Drop in the top                     1.9%   1.82% VDD, 1.89% VSS    037
+Both levels, at the workload        2.4%   2.21%                   036, 037
+Both levels, at 1.25 times          3%     2.76%                   036, 037
+=================================== ====== ======================= ========
 
-Either reset may be asserted at any time, alone or with the other. The
-cluster synchronizes both, and its core-domain valids and readies are 0 from
-the pin for as long as ``rst_n`` is low. *Interface* (Clocks and resets)
-states when each port accepts transfers again after its reset ends. In test mode the synchronizers are
-bypassed, so the tester must drive the resets on ``scan_clk``.
-
-The port budgets that your side must meet are those of the cluster's
-constraints: 555 ps for the AXI ports, 445 ps for the scratchpad ports, 610 ps
-for the IOMMU port, all on ``clk``, and 2.0 ns for the ring on ``ring_clk``.
-Each is the share of the cycle outside the cluster, at the slow corner.
+The current is taken at 0.7 V. The worst point of the top is on VSS
+at port 1's read-data register in the south channel (x = 840 um, y = 5.4 um),
+where the port's registers and their hold buffers are densest. All of these
+figures are estimates, for the reasons given in Estimates below.
 
 
-Test
-----
+Clocks
+------
 
-The cluster has 18 scan chains. ``scan_in[2c+k]`` and ``scan_out[2c+k]`` are
-the ends of chain ``k`` of channel ``c``, and chains 16 and 17 are the top's
-own. Every chain shifts on ``scan_clk`` while ``test_mode`` and ``scan_en``
-are 1. Hold ``test_mode`` at 1 for the whole test, because it selects
-``scan_clk`` at the root of both clock trees. The channel's chains hold 4,787
-and 4,786 flops (run 011). Chain 16 holds 2,788 core flops, and chain 17
-holds 421 ring flops, a lockup latch and 2,368 core flops (run 021). The
-scan netlist gives the exact length and order of each.
+The three clocks are asynchronous to each other. In functional mode
+``test_mode`` is 0 and ``clk`` and ``ring_clk`` run. In shift mode
+``test_mode`` is 1 and ``scan_clk`` drives both trees through their clock
+muxes.
 
-Note that ``scan_out[15:0]`` is still unknown after a reset in functional
-mode, until the first shift, because each channel's chains end on flops
-without a reset (run 011). The channel's stitch is to end each chain on a
-flop with a reset.
+The insertion delay below is the mean arrival at the top's own registers,
+counted from the clock pin, with the range over those registers at SS. The
+top's tree balances its registers against those inside the channels, for
+which the channel's own insertion delay is given from its ``clk`` pin.
 
-To run the memory test, raise ``bist_start`` while every channel is idle.
-``bist_done`` rises about 1,600 ``clk`` cycles later (1,590 on the cluster's
-first placed netlist, run 011), with ``bist_fail`` set
-if any of the 24 macros failed. The ``BIST`` register tells which. A start
-while a channel is busy waits until all are idle. The run leaves every
-descriptor queue empty.
+=============== ================ ====== ======== ======== ======== ================= =====
+Clock           Entry            Mode   SS (ps)  TT (ps)  FF (ps)  Range at SS (ps)  Run
+=============== ================ ====== ======== ======== ======== ================= =====
+``clk``         South, x = 545.2 func   651      483      388      618 to 679        037
+``ring_clk``    West, y = 34.1   func   254      189      152      249 to 264        037
+``scan_clk``    West, y = 7.9    shift  1,219    887      692      1,188 to 1,324    037
+Channel ``clk`` Channel south,   both   183      134      108      172 to 192        036
+                x = 58.5
+=============== ================ ====== ======== ======== ======== ================= =====
 
-``node_id`` is static and must be tied.
+Every port budget counts from the clock at the cluster's reference register,
+the register nearest the mean arrival. Your tree must therefore reach the
+cluster's clock pin earlier than your own registers on its ports by the
+insertion delay of that mode and corner. Any difference comes out of the
+budget of the ports on that clock.
 
+The skew over both levels is 71.8 ps in functional mode at SS and 77.3 ps in
+shift mode, within the 100 ps target (run 037). The top's own share of
+62.7 ps in functional mode exceeds the 40 ps that *Plan* gives it. The skew
+over both levels still meets its target because the two levels' mean
+arrivals lie within 8.9 ps of each other.
+
+``ring_clk`` needs no phase relation to ``clk``. ``scan_clk`` may be stopped
+outside test mode.
+
+
+Resets
+------
+
+Each domain has one active-low reset, synchronized inside the cluster. Every
+register has a synchronous reset, so its clock must run while the reset is
+low, for at least two cycles of that clock: 2.2 ns for ``rst_n`` and 10 ns
+for ``ring_rst_n``. Either reset may be asserted at any time, alone or with
+the other. At power-up, start every clock with both resets low, hold them
+for those cycles and release them in either order. Reset the far sides of the
+AXI, IOMMU and scratchpad ports with the same ``rst_n``.
+
+=========================== ================================= =================================
+Port                        While its reset is low            After the reset rises
+=========================== ================================= =================================
+``axiN_arvalid``,           0, from the pin                   0 until the port opens, 5 ``clk``
+``axiN_rready``                                               cycles after ``rst_n`` rises
+``iommu_req_valid``,        0, from the pin                   As the AXI ports
+``iommu_rsp_ready``,
+``iommu_inv_ready``,
+``iommu_inv_done``
+``spN_valid``               0, from the pin                   As the AXI ports
+``ring_out_valid``          0 while ``ring_rst_n`` is low,    Flits are taken again from the
+                            and the ring input is ignored     third or fourth ``ring_clk`` edge
+``bist_done``,              0                                 0 until the next memory test ends
+``bist_fail``
+``scan_out[17:0]``          Known after one edge of its clock Known
+=========================== ================================= =================================
+
+A core reset alone empties the queues, staging, micro-TLBs, the event queue
+and any invalidation in progress, while the ring keeps moving. Until at most
+ten ring cycles after ``rst_n`` rises, the ring node answers accesses to core
+registers with an error. A ring reset alone leaves the DMA traffic running and
+the queued events in place, and a register access that the ring head had taken
+and not answered is lost with no response. Until at most ten ring cycles
+after ``ring_rst_n`` rises, accesses to core registers are answered with an
+error. *Interface* (Clocks and resets) gives the full rules. The port timing
+after a core reset comes from *Plan* (Resets), the ``scan_out`` figure from
+the four-state reset check on the final netlists (run 038).
+
+
+Port budgets
+------------
+
+Each budget is the share of the cycle outside the cluster at the slow corner,
+in both directions. Your side may take up to the budget and must take no less
+than 0 ps, counted from the cluster's reference register. The cluster is
+timed with a ``BUFx4_ASAP7_75t_R`` driving each input and 5 fF on each
+output. All budgets were met in the sign-off of run 037.
+
+============================= ============ ============ =====
+Ports                         Clock        Outside (ps) Mode
+============================= ============ ============ =====
+``axi0_*``, ``axi1_*``        ``clk``      555          func
+``sp0_*`` to ``sp7_*``        ``clk``      445          func
+``iommu_*``                   ``clk``      610          func
+``ring_in_*``, ``ring_out_*`` ``ring_clk`` 2,000        func
+``bist_done``, ``bist_fail``  ``clk``      555          func
+Every pin                     ``scan_clk`` 2,000        shift
+============================= ============ ============ =====
+
+``rst_n``, ``ring_rst_n`` and ``bist_start`` need no timed path on your side,
+because inside the cluster they reach only synchronizers and, for ``rst_n``,
+the port gates. ``node_id`` is static.
+
+The ring budgets each assume 2.0 ns outside, so a direct join of two clusters'
+rings is not covered by them alone. In run 037 at SS the ring output kept
+0.92 ns of its own side in hand and the ring input 1.76 ns, which leaves about
+1.7 ns for the wire and for the offset between the two clusters' ring clocks.
+Time that join on the die.
 
 What your side must hold
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -199,15 +277,102 @@ What your side must hold
        invalidation, so a stalled scratchpad delays it.
    * - AXI memory
      - Return both beats of every line, in order. Lines of different IDs may
-       return in any order and interleave. The cluster never deasserts
-       ``rready`` out of reset. For the stated rate, keep the round trips of
-       the lines and their spread within the bounds of *Interface*
-       (Throughput).
+       return in any order and interleave. For the stated rate, keep the
+       round trips of the lines and their spread within the bounds of
+       *Interface* (Throughput).
    * - Scratchpad
      - Take each tile as the exact sequence of beats that its descriptor
        defines, and place data by counting beats. For the stated rate, keep
        ``ready`` within the bound of *Interface* (Throughput).
-   * - Resets
-     - Hold each reset low for at least two cycles of its own clock, and
-       reset the far sides of the AXI, IOMMU and scratchpad ports with
-       ``rst_n``.
+
+
+Test
+----
+
+Test mode
+~~~~~~~~~
+
+The clock muxes at the roots of both trees are plain gates, not glitch-free
+muxes, so change ``test_mode`` only while every clock input is held low:
+
+1. Stop ``clk`` and ``ring_clk`` low, and hold ``scan_clk`` low.
+2. Raise ``test_mode``, which selects ``scan_clk`` at the root of the core and
+   ring trees. Keep it at 1 for the whole test.
+3. Raise ``scan_en`` and shift on ``scan_clk`` at up to 100 MHz. The tester
+   drives and strobes every pin on ``scan_clk``, the resets included.
+4. To capture, lower ``scan_en`` and pulse ``scan_clk`` at 100 MHz or
+   slower. Capture is not a timed mode, so sign-off checked neither its setup
+   nor its hold, and the test is not at speed.
+5. To leave, hold ``scan_clk`` low, lower ``test_mode`` and ``scan_en``, start
+   ``clk`` and ``ring_clk`` and reset both domains.
+
+The reset synchronizers are not bypassed in test mode. Their flops are on the
+chains, which control the internal resets in capture.
+
+Scan chains
+~~~~~~~~~~~
+
+``scan_in[2c+k]`` and ``scan_out[2c+k]`` are the ends of chain ``k`` of channel
+``c``, and chains 16 and 17 are the top's own. The scan chain files give the
+order of each chain and whether it inverts.
+
+============== ============================================== ====== ======= =====
+Chains         Holds                                          Flops  Inverts Run
+============== ============================================== ====== ======= =====
+0, 2, ..., 14  Chain 0 of each channel                        4,787  yes     038
+1, 3, ..., 15  Chain 1 of each channel                        4,786  no      038
+16             Core-domain registers of the top               2,586  no      038
+17             Ring-domain registers, a lockup latch, then    2,587  yes     038
+               core-domain registers of the top
+============== ============================================== ====== ======= =====
+
+The longest chain takes 4,787 ``scan_clk`` cycles to load, 47.9 us at
+100 MHz. All 18 chains shifted through the final netlist in run 038.
+
+Memory test
+~~~~~~~~~~~
+
+The memory test runs in functional mode on ``clk``. Raise ``bist_start``
+while every channel is idle. A start while a channel is busy waits until all
+are idle. ``bist_done`` rises about 1,600 ``clk`` cycles after the start
+(1,624 in the test of the final netlist, run 038), with ``bist_fail`` set if
+any of the 24 macros failed, and the ``BIST`` register tells which. The run
+leaves every descriptor queue empty, and ``bist_done`` stays at 1 until the
+next start or a core reset.
+
+
+Views
+-----
+
+``make views`` writes the hand-off views of each level into
+``build/<level>/views/``. The channel's views are delivered too, so that you
+can time the cluster flat as well as through its own timing views.
+
+=========================== ================================== ===================================
+Step                        Cluster                            Channel
+=========================== ================================== ===================================
+Floorplan and bump plan     LEF, *Pin order*, bump map
+Routing the die             LEF
+Timing by block             Liberty at SS, TT and FF,
+                            SDC of each mode for the budgets
+Flat timing                 Netlist without supplies, SPEF     Netlist without supplies, SPEF
+                            of each corner, SDC of each mode   of each corner, read once for each
+                                                               of ``u_chan0`` to ``u_chan7``
+Power and drop              Netlist with supplies              Netlist with supplies
+Stream-out and DRC          GDS, with the channels merged
+LVS                         GDS, netlist with supplies         Netlist with supplies
+Test patterns               Netlist without supplies, scan     Scan chain files
+                            chain files
+=========================== ================================== ===================================
+
+
+Estimates
+---------
+
+The SRAM models have a typical corner only. Their delays are derated by 10%
+in every mode and corner (late paths slower, early paths faster), and every
+timing figure on a path through them is an estimate. The models carry no
+power either, so the channel's sign-off adds 4 mW for each 256x128 and
+2 mW for each 64x256, 10 mW a channel and 80 mW a cluster. The power and the
+drops above rest on those figures. The drop over both levels is the sum of
+the two levels' own analyses, not one analysis of the whole.
