@@ -11,6 +11,7 @@ module tdma_tb;
   logic rst_n = 0;
   logic ring_rst_n = 0;
   real period_ns = 1.111;
+  bit clk_held = 0;
 
   // Test access
   logic        test_mode = 0;
@@ -247,7 +248,7 @@ module tdma_tb;
     high_ns = $rtoi(period_ns * 500.0 + 0.5) / 1000.0;
     #0.213;
     forever begin
-      clk = 1;
+      clk = !clk_held;
       #(high_ns);
       clk = 0;
       #(period_ns - high_ns);
@@ -668,8 +669,33 @@ module tdma_tb;
     end
     pop_event(info[23:16]);
     wait_cycles(resume_delay);
+    check_fault_held(c, va);
     reg_write(channel_reg(c, REG_RESUME), '0);
   endtask
+
+  // Check that no line of the faulting span or after it has reached the scratchpad
+  // before RESUME, read error or not
+  function automatic void check_fault_held(input int c, input logic [47:0] va);
+    tile_t head;
+    int last_start;
+    if (event_tiles[c].size() == 0) begin
+      return;
+    end
+    head = event_tiles[c][0];
+    last_start = -1;
+    for (int unsigned line = 0; line < tile_lines(head); line++) begin
+      if (line_va(head, line) == va) begin
+        last_start = int'(line);
+      end
+    end
+    if (tiles_done[c] > head.serial) begin
+      fail($sformatf("channel %0d: descriptor %0d finished before the RESUME of its fault at %h", c, head.index, va));
+    end else if (last_start >= 0 && beat_tiles[c].size() != 0 && beat_tiles[c][0].serial == head.serial
+                 && int'(head_lines_written[c]) > last_start) begin
+      fail($sformatf("channel %0d: %0d lines of descriptor %0d written before the RESUME of its fault at line %0d",
+                     c, head_lines_written[c], head.index, last_start));
+    end
+  endfunction
 
   task automatic service_events();
     bit valid;
@@ -1065,6 +1091,48 @@ module tdma_tb;
     resume_delay = 20;
     translate_every_line();
     invalidate_behind_stall();
+    hold_micro_tlb();
+  endtask
+
+  // Fill every channel's 32 micro-TLB entries with new 4 KB pages and read the pages
+  // again, which must need no translation
+  task automatic hold_micro_tlb();
+    tile_t tiles [$];
+    tile_t tile;
+    int taken [CHANNELS];
+
+    set_latency(0, 20, 60, 2);
+    set_latency(1, 20, 60, 2);
+    for (int c = 0; c < CHANNELS; c++) begin
+      tile = make_tile(c, channel_va(c) + 48'h9_0000_0000, 64, 32, 48'h1000);
+      map_tile_small(tile);
+      tiles.push_back(tile);
+    end
+
+    // Translate the 32 pages once
+    for (int c = 0; c < CHANNELS; c++) begin
+      taken[c] = u_iommu.channel_requests[c];
+    end
+    push_many(tiles);
+    wait_all();
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (u_iommu.channel_requests[c] - taken[c] != 32) begin
+        fail($sformatf("faults: channel %0d took %0d translations for 32 new pages",
+                       c, u_iommu.channel_requests[c] - taken[c]));
+      end
+      taken[c] = u_iommu.channel_requests[c];
+    end
+
+    // Read them again from the micro-TLB
+    push_many(tiles);
+    wait_all();
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (u_iommu.channel_requests[c] != taken[c]) begin
+        fail($sformatf("faults: channel %0d took %0d translations for 32 pages it had just translated",
+                       c, u_iommu.channel_requests[c] - taken[c]));
+      end
+    end
+    note("faults: every channel held 32 pages in its micro-TLB");
   endtask
 
   // Translation requests taken at the IOMMU port, by channel
@@ -1543,6 +1611,64 @@ module tdma_tb;
     wait_all();
     expect_read(channel_reg(0, REG_STATUS), 32'h0001_0400, 32'h003F_077F);
     reset_under_access();
+    reset_in_test_mode();
+  endtask
+
+  // A core reset in test mode with clk held low. The core then runs on scan_clk, so its
+  // ports must open within six scan_clk cycles of rst_n rising.
+  task automatic reset_in_test_mode();
+    logic [3:0] ports;
+    int edges;
+    stop_poller();
+    while (!u_ring.idle()) begin
+      wait_cycles(1);
+    end
+    u_ring.passthrough_percent = 0;
+
+    // Enter test mode under reset
+    core_reset_assert();
+    wait_cycles(4);
+    clk_held = 1;
+    @(negedge scan_clk);
+    #1.3;
+    test_mode = 1;
+    repeat (4) @(negedge scan_clk);
+
+    // Release the reset and count scan_clk edges until the ports open
+    rst_n = 1;
+    edges = 0;
+    do begin
+      @(posedge scan_clk);
+      #0.5;
+      edges++;
+      ports = {axi0_rready, axi1_rready, iommu_rsp_ready, iommu_inv_ready};
+    end while (ports !== 4'hF && edges < 6);
+    if (ports !== 4'hF) begin
+      fail($sformatf("core_reset: ports %b still shut %0d scan_clk cycles after a reset in test mode", ports, edges));
+    end else begin
+      note($sformatf("core_reset: ports open %0d scan_clk cycles after a reset in test mode", edges));
+    end
+    repeat (16) @(posedge scan_clk);
+    #0.5;
+    ports = {axi0_rready, axi1_rready, iommu_rsp_ready, iommu_inv_ready};
+    if (ports !== 4'hF || axi0_arvalid !== 1'b0 || axi1_arvalid !== 1'b0 || iommu_req_valid !== 1'b0
+        || sp_valid !== 8'h0) begin
+      fail($sformatf("core_reset: in test mode ports %b, arvalid %b%b, iommu_req_valid %b, sp_valid %b with nothing queued",
+                     ports, axi0_arvalid, axi1_arvalid, iommu_req_valid, sp_valid));
+    end
+
+    // Leave test mode under reset and start again on clk
+    rst_n = 0;
+    repeat (4) @(negedge scan_clk);
+    #1.3;
+    test_mode = 0;
+    clk_held = 0;
+    wait_cycles(20);
+    @(negedge clk);
+    rst_n = 1;
+    wait_core_ready();
+    expect_round_over("a core reset in test mode");
+    u_ring.passthrough_percent = 20;
   endtask
 
   // Two-cycle core resets at a range of times after two reads, so that some reset

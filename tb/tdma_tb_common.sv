@@ -260,6 +260,9 @@ package tdma_tb_common;
   int unsigned tag_serial [CHANNELS];
   int unsigned tag_next_line [CHANNELS];
 
+  // Lines of the head tile written to each scratchpad so far
+  int unsigned head_lines_written [CHANNELS];
+
   // Line requests seen per channel, as core cycle numbers
   longint ar_cycles [CHANNELS][$];
 

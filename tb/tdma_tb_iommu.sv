@@ -53,6 +53,7 @@ module tdma_tb_iommu
   longint cycle = 0;
   int reset_cycles = 0;
   int requests = 0;
+  int channel_requests [8] = '{default: 0};
   int faults = 0;
   longint last_fault_cycle = -1;
 
@@ -127,6 +128,7 @@ module tdma_tb_iommu
         end
         pending.push_back(request);
         requests++;
+        channel_requests[req_chan]++;
       end
       req_ready <= ($urandom_range(99, 0) < req_ready_percent);
 

@@ -119,6 +119,7 @@ module tdma_tb_scratchpad
         check_beat(data, strb);
       end
     end
+    head_lines_written[channel] = line;
 
     // Drive ready by pattern
     case (ready_mode[channel])
