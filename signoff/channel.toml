@@ -28,6 +28,13 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
 
+# Partition bench, which drives the channel's own ports where the top's
+# masks them: error read data and a fill beside an invalidation
+[[extra_bench]]
+top = "tdma_channel_tb"
+files = ["tb/tdma_channel_tb.sv"]
+plusargs = ["+test=partition"]
+
 # Port budgets of the channel inside the strip
 [[timing.port]]
 name = "rd_*"
