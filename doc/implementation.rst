@@ -178,6 +178,17 @@ between the staging halves, and the register and queue logic the space
 east of the queue SRAM. No macro is turned by 90 degrees, because its M4
 pins would then run against the layer's direction.
 
+.. figure:: images/channel.png
+   :width: 80%
+   :alt: The channel's final layout with its three SRAMs named
+
+   The channel's final layout, signed off in run 036 and drawn by ``make
+   pictures``. The queue SRAM ``u_queue.u_sram.u_mem`` stands on the low
+   staging SRAM ``u_staging.u_sram_low.u_mem`` at the west edge, and the
+   high staging SRAM ``u_staging.u_sram_high.u_mem`` stands at the east
+   edge. The supply pins (green) lie where the top's M7 straps cross the
+   channel's M6 straps.
+
 The die margin in y is 2.16 um, the least common multiple of the row height
 and the M4 pitch. The core's south edge and the SRAM pins then both lie on
 their grids, and the outer rails keep their vias inside the die.
@@ -343,23 +354,17 @@ from them, so the routed channel is extracted and the tree evened out
 again. Setup and hold are then repaired on the extracted wires, and each
 changed net is routed again (run 015).
 
-.. figure:: images/channel.png
-   :width: 60%
-
-   The routed channel, M3 (green) to M6 (violet). The queue SRAM stands at
-   the upper left, the staging SRAMs at the lower left and the right, under
-   the supply straps.
-
-Results at the slow corner with 5% OCV and 33 ps of setup uncertainty,
-and for hold at both corners with 10 ps, on the extracted wires of the
-final layout:
+The flow's own timing of the final layout, on its extracted wires, gives
+these results at the slow corner with 5% OCV and 33 ps of setup
+uncertainty, and for hold at both corners with 10 ps (run 018). The layout
+has not changed since, and run 036 signed it off.
 
 =================================== =================================
 Figure                              Value
 =================================== =================================
 Cells, without fill and taps        31,401
 Utilization with taps and SRAMs     62.7%
-SLVT                                0.4% of cells
+SLVT                                0.6% of cells
 Worst setup slack                   +0.111 ns
 Worst hold slack                    +0.009 ns
 Clock skew at the registers         20.8 ps slow, 15.4 ps fast
@@ -402,17 +407,6 @@ File                            Contents
 The kit has no drawing of the SRAMs, so they stay empty cells in the GDS
 and are read as their LEF abstracts.
 
-Sign-off
---------
-
-``make signoff-channel`` runs the whole sign-off of the channel on the
-synthesized netlist, the final DEF and the GDS, in both modes. It runs
-for about 15 minutes, and its main figures are recorded in
-``runs/signoff.csv``. On the current layout every layout, timing and deck
-check passes (run 019). The channel is not signed off yet, because the
-gate-level simulation stops at time 0 in an assertion of the top's
-register bus, and two testbench runs fail on the RTL itself.
-
 Equivalence
 -----------
 
@@ -444,7 +438,6 @@ Target                 Work                                                 Outp
 ``gds-cluster``        the kit's cells and the routed channel merged        ``final/final.gds``
 ``views-cluster``      GDS, netlist with chains, netlist with supplies,     ``views/``
                        parasitics of each corner
-``picture-cluster``    the strip with its bumps                             ``doc/images/cluster.png``
 ``ir-cluster``         drop estimate fed at the bumps                       ``ir/``
 ``check-cluster``      floorplan and scan targets, strip and bump checks
 ====================== ==================================================== ===============================
@@ -464,9 +457,95 @@ edge and the core mux 545 um away, so a chain of the tree's own LVT
 buffers in front of the ring mux's test input brings both trees to the
 same mean arrival at SS and FF. Hold is then repaired with the functional
 and shift constraints loaded as two modes of one session, so that no hold
-buffer for shift mode costs the functional mode its setup (run 037).
+buffer for shift mode costs the functional mode its setup (run 037). The
+repair on the routed wires runs with both modes loaded as well and keeps
+10 ps of hold in hand, because sign-off's extraction read a scratchpad input
+6.7 ps worse than the router's own.
 
 The top's supply has no M3 or M5 straps. Each M7 strap in the 12 um
 channels has a stack down to every rail of its net, and the placer stays
 off the bottom row under the AXI pins, where no stack can reach the rail
 (runs 033 and 037).
+
+The GDS of the strip reads the channel's own GDS whole into the channel's
+cell, after the strip's vias are renamed, and then the kit's cell drawings.
+The channel's cell in the strip then differs from the channel's GDS on no
+layer, which sign-off's DRC and LVS compare (run 037).
+
+.. figure:: images/cluster_west.png
+   :width: 100%
+   :alt: The west end of the final strip, with the ring head, the IOMMU port and channel 0
+
+   The west end of the strip's final layout, signed off in run 037 and
+   drawn by ``make pictures`` with the channel's signed-off layout (run
+   036) inside ``u_chan0``. The view is cut to the cells of ``u_chan0``, the
+   ring head, the first translation stage with the IOMMU port's skid
+   registers, and the BIST controller. The top's registers are coloured by
+   block. Gates and buffers, which synthesis names by number, are grey.
+
+The ring head lies in the channel between ``u_chan0`` and ``u_chan1``, the
+IOMMU port's registers along the west edge beside its pins, and the BIST
+controller in the north channel above the north-east corner of ``u_chan0``.
+The whole strip is drawn the same way in ``doc/images/cluster.png``.
+``make pictures`` (in ``scripts/pictures.mk``) draws the three pictures from
+whatever layouts ``build/channel/final/`` and ``build/cluster/final/`` hold.
+It stops if the channel drawn into the strip is not the one merged into the
+strip's GDS. After a new final layout you run it again and name the new run
+in the captions.
+
+The final layout gives these results in the flow (run 037) and in the
+project's own checks on the final netlists of both levels (run 038). Its
+slack and drop are those of sign-off, given under Sign-off.
+
+======================================= ==================================
+Figure                                  Value
+======================================= ==================================
+Top cells, without fill and taps        50,457
+SLVT                                    2.0% of the top's cells
+Router markers                          0
+Clock skew over both levels             71.8 ps func SS, 77.3 ps shift SS
+Clock spread at the top's flops         62.7 ps func SS, 77.3 ps shift SS
+======================================= ==================================
+
+Skew over both levels meets the 100 ps target in both modes and at both
+corners. The spread at the top's own flops does not meet the 40 ps share
+that the plan gives the top. The late flops are those of the register bus
+and the event queue, where the clock's branch runs past the crowded north
+channel. The tree met 17.6 ps on estimated wires and reached 64.7 ps on its
+global routes, and evening it out there and after routing gained little
+(run 037). The sum stays inside the target because the two levels' mean
+arrivals lie within 8.9 ps of each other.
+
+Sign-off
+--------
+
+``make signoff-channel`` and ``make signoff-cluster`` run the installed
+sign-off on each level's synthesized netlist, final DEF and GDS, in the
+functional and shift modes, and write the reports into
+``build/signoff/<level>/``. The main figures are kept in
+``runs/signoff.csv``. Both final layouts pass:
+
+=========================== ====================== ======================
+Figure                      Channel (run 036)      Cluster (run 037)
+=========================== ====================== ======================
+Verdict                     PASS, 28 groups passed PASS, 29 groups passed
+Setup slack, SS             +0.115 ns              +0.014 ns
+Hold slack, both modes      +0.009 ns              +0.004 ns
+Static IR drop (limit)      0.32% (0.5%)           1.82% VDD, 1.89% VSS
+                                                   (1.9%)
+Power at the workload       23.0 mW                201.3 mW
+DRC and LVS                 pass                   pass
+=========================== ====================== ======================
+
+The paths that touch the SRAMs, the power and the drop are estimates,
+because the SRAMs have a typical view only. The kit has no LVS deck, and
+sign-off traces the GDS's metal and vias to the cells' pins instead. On
+the channel the DRC deck ran on 37 of the die's 182 windows.
+
+``make checks`` runs the project's own checks on the final netlists of both
+levels. On these layouts the scan shift through all 18 chains, the
+four-state reset check, memory BIST with good and stuck SRAM cells, the
+SLVT share and flat timing in both modes at SS and FF pass (run 038). The
+flat skew check fails on the top's own share alone (see Cluster top). The
+project's own scripts do not check the typical corner or crosstalk, and
+their skew figures leave out the clock pins of the SRAMs and clock gates.
