@@ -350,15 +350,15 @@ module tdma_channel_tb;
 
   // A response and an invalidation of its own page in one cycle: the response fills its
   // entry and the invalidation removes it, so the line waits for a new translation
-  task automatic fill_and_remove();
+  task automatic fill_and_remove(input int round);
     logic [47:0] base;
     logic [35:0] page;
     logic [35:0] old_ppn;
     logic [47:6] addresses [$];
-    base = 48'h0000_1234_5000;
+    base = 48'h0000_1234_5000 + (48'(round) << 12);
     page = base[47:12];
-    old_ppn = 36'h0_0AB_C000;
-    page_table[page] = 36'h0_0DE_F000;
+    old_ppn = 36'h0_0AB_C000 + 36'(round);
+    page_table[page] = 36'h0_0DE_F000 + 36'(round);
     translations = 0;
     push_rows(base, 1, 48'h40);
     take_request(page);
@@ -371,7 +371,6 @@ module tdma_channel_tb;
     if (translations != 2) begin
       fail($sformatf("%0d translations for a page invalidated with its answer, expected 2", translations));
     end
-    note($sformatf("translate: answer removed by its invalidation, %0d translations", translations));
   endtask
 
   // The same with an invalidation of another page, which leaves the new entry
@@ -408,16 +407,25 @@ module tdma_channel_tb;
     repeat (4) @(negedge clk);
 
     read_every_offset();
-    fill_and_remove();
+
+    // Meet the invalidation at every micro-TLB entry. Each round fills two entries, so
+    // the single fill between the halves moves the second half to the odd entries.
+    for (int round = 0; round < 16; round++) begin
+      fill_and_remove(round);
+    end
     fill_and_keep();
+    for (int round = 16; round < 32; round++) begin
+      fill_and_remove(round);
+    end
+    note("translate: 32 answers removed by their invalidations, each page translated again");
 
     reg_access(0, WORD_STATUS, '0, error, rdata);
     if (error || rdata[10] !== 1'b1 || rdata[6:0] !== 7'd0 || inv_done !== 1'b1) begin
       fail($sformatf("STATUS %h error %0b inv_done %b at the end, expected an idle channel", rdata, error, inv_done));
     end
     reg_access(0, WORD_LINES, '0, error, rdata);
-    if (error || rdata !== 32'd3) begin
-      fail($sformatf("LINES reads %0d, expected 3", rdata));
+    if (error || rdata !== 32'd34) begin
+      fail($sformatf("LINES reads %0d, expected 34", rdata));
     end
 
     note($sformatf("%0d errors", errors));
