@@ -147,6 +147,9 @@ def merge(args):
         for pin, _ in pins(only_cell(library)):
             if pin.args not in base_pins:
                 raise SystemExit('liberty: pin %s of mode %s is not in mode %s' % (pin.args, name, base_name))
+            # A pin that is a clock in any mode is a clock pin of the cell
+            if pin.attribute('clock') == 'true' and base_pins[pin.args].attribute('clock') != 'true':
+                base_pins[pin.args].items.insert(1, 'clock : true;')
             for timing in pin.groups('timing'):
                 timing.items.insert(0, 'mode(%s, "%s");' % (args.mode_name, name))
                 base_pins[pin.args].items.append(timing)
