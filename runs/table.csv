@@ -67,3 +67,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,result
 039-flat-skew-target,both,flat skew judged against the 100 ps target on the final layouts,,,,,,,pass: 77.3 ps at worst; the top's own share over at 62.7 ps func SS
 040-rtl-freeze,both,RTL freeze,,,,,,,frozen at 631bcde
 041-ci-fresh-clone,both,make ci from a fresh clone with an empty HOME and coverage added,,,,,,,pass: 10 of 10 steps in 16 min
+043-handoff-views,both,hand-off views of both levels and their read-back checks,,,,,,,pass but for the cluster netlist equivalence: inconclusive on several clocks

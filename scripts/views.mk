@@ -146,7 +146,7 @@ views-selftest: views
 	@sed '0,/LAYER M5 ;/s//LAYER M4 ;/' $(CHANNEL_VIEWS)/tdma_channel.lef > $(SELFTEST)/pin_layer.lef
 	@$(call must_fail,pin layer check,$(call check_lef_run,channel,$(SELFTEST)/pin_layer.lef,M1 M2 M3 M4 M5 M6,))
 	@echo "abstract of the cluster with one M9 strap of VDD left out"
-	@awk '/PIN VDD/ { supply = 1 } supply && /RECT/ && !dropped { dropped = 1; next } { print }' \
+	@awk '/PIN VDD/ { supply = 1 } supply && /^ *RECT / && !dropped { dropped = 1; next } { print }' \
 	  $(CLUSTER_VIEWS)/tdma_cluster.lef > $(SELFTEST)/supply.lef
 	@$(call must_fail,supply pin check,$(call check_lef_run,cluster,$(SELFTEST)/supply.lef,M1 M2 M3 M4 M5 M6 M7 M8 M9,--supply-layer M9 --overhang 0.027))
 	@echo "abstract of the cluster read without its allowance at the outline"

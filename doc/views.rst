@@ -1,0 +1,171 @@
+Hand-off views
+==============
+
+The cluster ``tdma_cluster`` is handed to chip integration as a hard macro,
+and each of its eight channels is a placed copy of the partition
+``tdma_channel``. You receive the views of both levels, so that you can use
+the cluster as one block or time it flat with its channels. ``make views``
+writes them from the final layouts into ``build/channel/views/`` and
+``build/cluster/views/``. When a layout is replaced, the same command writes
+them again from the new one.
+
+Files
+-----
+
+Each folder also holds a ``README`` that lists its files. ``<top>`` stands
+for ``tdma_channel`` or ``tdma_cluster``.
+
+=================== =============================================== ===============================================
+View                File                                            Contents
+=================== =============================================== ===============================================
+GDS                 ``<top>.gds``                                   The final layout. The cluster's has the routed
+                                                                    channel merged into each of its eight places.
+LEF abstract        ``<top>.lef``                                   Outline, pins with their layers and shapes,
+                                                                    supply pins and obstructions (see Abstracts)
+Liberty             ``<top>_ss.lib``, ``_tt.lib``, ``_ff.lib``      Timing model at SS (0.63 V, 100 C), TT and FF,
+                                                                    both modes in one file
+Netlist             ``<top>.v``                                     Final netlist with the scan chains, without
+                                                                    fill, decap and tap cells
+Netlist             ``<top>_pg.v``                                  Final netlist with every cell and its supply pins
+SPEF                ``<top>_slow.spef``, ``_typical``, ``_fast``    Parasitics of the routed level (see Parasitics)
+SDC                 ``<top>_func.sdc``, ``<top>_shift.sdc``         Constraints of each mode
+Scan                ``<top>_scan.def``, ``<top>_scan.rpt``          Chain order in DEF ``SCANCHAINS`` form, and each
+                                                                    chain's length, ends, lockup latches and the
+                                                                    shift settings
+=================== =============================================== ===============================================
+
+The channel's folder also holds the flow's own timing views
+(``tdma_channel_slow.lib``, ``_typical`` and ``_fast``), which the
+cluster's flow reads. They have the functional mode only and carry the
+sign-off derates. Use the ``_ss``, ``_tt`` and ``_ff`` files for
+integration.
+
+Timing views
+------------
+
+Each Liberty file holds one corner and both modes. Every corner and mode is
+written in a session of its own with only that corner's cell libraries
+loaded, because with several corners loaded the fast view takes the slow
+clock-to-output and hides hold misses at the next level. The cluster's views
+are written over the channel's own view of the same corner.
+
+The models are written from the integration constraints of each mode, which
+hold no driving cells and no derates. A driving cell would be counted into
+every arc. Apply your own variation settings to these cells. Note that the
+views carry no extra derate for the SRAMs either, whose Liberty has a
+typical corner only, so figures that rest on the SRAMs are estimates.
+
+The timing groups of each mode carry ``mode(test_setting, "func")`` or
+``mode(test_setting, "shift")``, and ``mode_definition(test_setting)``
+names the pin values that select each mode (``test_mode`` and ``scan_en``
+at 0 for ``func``, at 1 for ``shift``). A tool that does not select modes
+takes the arcs of both, which is the worse of the two. Early delays stand
+in the timing groups that have an ``sdf_cond``.
+
+The capacitance of an output pin is the wire inside the block between the
+pin and its driver. Your timer adds it to the load outside the pin, as the
+tables expect.
+
+The insertion delay of each clock pin is given by ``min_clock_tree_path``
+and ``max_clock_tree_path``, and the cluster's includes the channels' own
+trees. At an ideal edge on the pin:
+
+====================== ================ =============== ===============
+Clock pin              SS               TT              FF
+====================== ================ =============== ===============
+channel ``clk``        141.6 to 181.4   107.9 to 138.9  88.7 to 115.3
+cluster ``clk``        566.9 to 663.0   424.2 to 490.9  344.0 to 395.3
+cluster ``ring_clk``   217.1 to 250.3   161.5 to 186.0  130.6 to 151.8
+cluster ``scan_clk``   1162.2 to 1292.1 844.3 to 938.0  659.1 to 731.3
+====================== ================ =============== ===============
+
+All figures are in ps. Your clock tree must arrive at ``clk`` early by the
+cluster's insertion delay, because the port budgets count from the mean
+arrival at the cluster's own registers.
+
+Every input has setup and hold arcs in at least one mode, except the clock
+pins and ``test_mode`` and ``scan_en``. These two are held constant in both
+modes, so they have no arcs. They change only between tests.
+
+Constraints
+-----------
+
+The SDC files are copies of ``constraints/integration/<level>_func.sdc``
+and ``<level>_shift.sdc``. They give the clocks, the port budgets, the case
+analysis of each mode and the exceptions with their reasons. The budgets
+count from the mean clock arrival at the level's registers, which the
+sign-off helper ``at_mean_arrival`` finds, so the files source
+``/opt/signoff/sdc.tcl``. The cluster's budgets are those of *Integration*
+(Clocks and resets).
+
+Abstracts
+---------
+
+=========== ================================== ==================================
+Level       Supply pins                        Obstructions
+=========== ================================== ==================================
+Channel     M6 shapes under the top's M7       M1 to M6 over the whole die
+            straps, 0.544 um wide
+Cluster     the 22 M9 straps of each rail,     M1 to M9 over the whole die
+            2 um wide, under the bumps
+=========== ================================== ==================================
+
+Signal pins are on M4 and M5 as in *Integration* (Pins). Note that the
+cluster's M7 straps start 0.027 um below the die's south edge, as routed and
+signed off, so the cluster's obstructions pass the outline by that much. Keep
+that strip clear on M7 when you abut another block to the south.
+
+Parasitics
+----------
+
+The kit has one set of extraction rules, so one extraction stands for all
+three corners. The channel's three files were extracted one by one and
+differ only in rounding, and the cluster's three are copies of one file. The
+cluster's files do not reach into the channels: for flat timing, read the
+channel's file for each of ``u_chan0`` to ``u_chan7``.
+
+Scan
+----
+
+The cluster has 18 chains. ``scan_in[2c+k]`` and ``scan_out[2c+k]`` are the
+ends of chain ``k`` of channel ``c``, and chains 16 and 17 are the top's own.
+The chains shift on ``scan_clk`` while ``test_mode`` and ``scan_en`` are 1.
+
+=========== =============== ================== ===============================
+Chains      Length          Lockup latch       ``scan_out`` against ``scan_in``
+=========== =============== ================== ===============================
+even 0..14  4,787           none               inverted
+odd 1..15   4,786           none               as shifted in
+16          2,586           none               as shifted in
+17          2,587           ``scan_lockup_17`` inverted
+=========== =============== ================== ===============================
+
+In the cluster's scan DEF each channel stands as one element with its chain
+length in ``BITS``, and the channel's own scan DEF gives the order inside it.
+The lockup latch of chain 17 sits between the ring flops and the core flops
+and counts no bit.
+
+Checks
+------
+
+``make views-check`` reads the views back, each check in a session of its
+own, and ``make views-selftest`` feeds each check a broken copy of a view,
+which it must fail. Results are those of run 043.
+
+=================================== ================================================== ============================
+Check                               Compares                                           Result
+=================================== ================================================== ============================
+Abstract against the DEF            outline, pin count, directions, layers and          pass at both levels
+(``scripts/check_lef.py``)          shapes, supply shapes, obstructions, shapes
+                                    beyond the outline
+Liberty against the router's timer  clock insertion delays and the arcs of a few        pass at every corner and
+(``scripts/check_liberty.tcl``)     ports, within 3 ps, on the routed layout with its   mode of both levels, within
+                                    SPEF, and setup and hold arcs on every input        1.7 ps
+View netlist by equivalence         the netlist with its chains against the RTL         channel proved; cluster
+                                    reference of synthesis, ``scan_en`` at 0            inconclusive
+=================================== ================================================== ============================
+
+The cluster's equivalence ends inconclusive: the checker needs its rule for
+several clocks turned off for ``clk`` and ``ring_clk``, which the job that
+the equivalence front end writes does not yet allow. The netlist with
+supply pins is not checked by equivalence.
