@@ -16,6 +16,7 @@ def main():
     parser.add_argument("--libs", required=True)
     parser.add_argument("--budget", type=int, default=3000)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--resets", default="")
     args = parser.parse_args()
 
     held = dict(item.split("=") for item in args.hold.split())
@@ -37,6 +38,16 @@ def main():
     ]
     if held:
         lines.append("constants: {%s}" % ", ".join("%s: %s" % item for item in held.items()))
+
+    # Several clocks: start both designs from their resets, and leave the
+    # glitch rule and the crossings between free registers to sign-off's
+    # own crossing check
+    resets = dict(item.split("=") for item in args.resets.split())
+    if resets:
+        lines.append("reset: {%s}" % ", ".join("%s: %s" % item for item in resets.items()))
+        lines.append("reset_cycles: 8")
+        lines.append("control_rule: off")
+        lines.append("crossings: best_effort")
     print("\n".join(lines))
 
 

@@ -71,15 +71,16 @@ timeout $(SIM_TIMEOUT) poppy sim -nospecify -f $1 --top $2 --seed $3 --threads $
 endef
 
 # equiv_job: top, synthesis folder (ref.v, ref.v.boxes, stages), netlist,
-# check folder, clocks, held inputs (name=value), outputs to leave out.
-# The checker refuses inputs in its working folder and through links, so
-# they are copied one folder below it.
+# check folder, clocks, held inputs (name=value), outputs to leave out,
+# and for a design with several clocks its resets (name=value), from
+# which the run starts. The checker refuses inputs in its working folder
+# and through links, so they are copied one folder below it.
 define equiv_job
 rm -rf $4 && mkdir -p $4/in && \
 cp $2/ref.v $2/ref.v.boxes $4/in/ && cp -r $2/stages $4/in/stages && \
 python3 tools/strip_ports.py --top '$(strip $1)' --remove '$(strip $7)' $3 > $4/in/net.v && \
 python3 tools/equiv_job.py --top '$(strip $1)' --clocks '$(strip $5)' --hold '$(strip $6)' \
-  --libs '$(strip $(EQUIV_LIBS))' --budget $(EQUIV_BUDGET_S) --threads $(THREADS) > $4/job.yaml
+  --libs '$(strip $(EQUIV_LIBS))' --budget $(EQUIV_BUDGET_S) --threads $(THREADS) --resets '$(strip $8)' > $4/job.yaml
 endef
 
 # equiv_run: job file, check folder
