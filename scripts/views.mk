@@ -129,7 +129,7 @@ views-check: views
 	@$(call equiv_job,tdma_channel,$(CHANNEL)/synth,$(CHANNEL_VIEWS)/tdma_channel.v,$(CHANNEL_VIEWS)/checks/equiv,clk,scan_en=0,scan_out)
 	@$(call equiv_run,$(CHANNEL_VIEWS)/checks/equiv/job.yaml,$(CHANNEL_VIEWS)/checks/equiv)
 	@echo "equivalence of the cluster's view netlist with its RTL"
-	@$(call equiv_job,tdma_cluster,$(CLUSTER)/synth,$(CLUSTER_VIEWS)/tdma_cluster.v,$(CLUSTER_VIEWS)/checks/equiv,clk ring_clk scan_clk,scan_en=0 test_mode=0,scan_out)
+	@$(call equiv_job,tdma_cluster,$(CLUSTER)/synth,$(CLUSTER_VIEWS)/tdma_cluster.v,$(CLUSTER_VIEWS)/checks/equiv,clk ring_clk scan_clk,scan_en=0 test_mode=0,scan_out,rst_n=0 ring_rst_n=0)
 	@$(call equiv_run,$(CLUSTER_VIEWS)/checks/equiv/job.yaml,$(CLUSTER_VIEWS)/checks/equiv)
 
 # Each check on a broken copy of a view, which it must fail
