@@ -30,6 +30,8 @@ step() {
 
 # Own checks on their kept inputs
 step selftest bash scripts/selftest.sh
+step selftest-pin-order make pin-order-selftest
+step selftest-cell-table make cell-table-selftest
 
 # Testbench, design file and mutants at both levels, beside the flow
 signoff run signoff/cluster.toml --only lock,design,bench,coverage,mutants -j 6 --out $out/signoff-cluster-function > $out/signoff-cluster-function.log 2>&1 &
