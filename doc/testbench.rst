@@ -15,9 +15,10 @@ sign-off command builds the same files with Verilator and runs them there.
 
 The core clock takes its period from ``+period_ns`` (1.111 ns by default).
 The ring clock runs at 5.0 ns and the scan clock at 10 ns, with phase offsets
-that keep the three clocks from lining up. ``test_mode`` and ``scan_en`` stay
-at 0 and ``node_id`` is 2. Both resets are held low at the start, and no
-output is judged until the reset has acted.
+that keep the three clocks from lining up. ``scan_en`` stays at 0 and
+``node_id`` is 2. ``test_mode`` stays at 0 except in the last part of the
+core_reset run, which holds ``clk`` low meanwhile. Both resets are held low
+at the start, and no output is judged until the reset has acted.
 
 Bench models
 ------------
@@ -90,6 +91,8 @@ IOMMU, top     ``iommu_inv_done`` only with an invalidation pending,
                invalidation returned and retired on its scratchpad port
 top            at most 128 lines of a channel requested and not yet retired to
                its scratchpad
+top            no line of a faulting span, or of the rest of its tile, written
+               to the scratchpad before ``RESUME`` is sent, read error or not
 ============== =================================================================
 
 The ring master sends a flit for another node in 5% of its idle ring cycles
@@ -132,6 +135,9 @@ faults         256-byte rows at an 8 KB stride with row 10's page unmapped and r
                more than 64 translation requests of others, and ``FAULT_VA`` must still
                give the fault after the tile. Last, an invalidation must wait for
                channel 7's lines behind a scratchpad that is stalled 50 cycles in 100.
+               Then every channel reads 32 one-line rows, each on a new 4 KB page,
+               which must take exactly 32 translations, and reads them again, which
+               must take none.
 read_error     SLVERR on beat 1 of line 20 of 160, beat 0 of line 5 of 120, both beats
                of the last line and beat 0 of the first line, each followed by a good
                tile, so that more than 128 lines follow every error. No line of a failed
@@ -157,7 +163,10 @@ core_reset     A two-cycle and a long core reset in mid-traffic, four accesses i
                number 0. Last, 13 two-cycle resets fall 0 to 24 cycles after two reads
                were sent, so that some come while the register bus executes one. At most
                one of each pair may be lost, and ``ID`` must read right ten ring cycles
-               after each reset.
+               after each reset. Last, a core reset in test mode with ``clk`` held low:
+               ``axiN_rready``, ``iommu_rsp_ready`` and ``iommu_inv_ready`` must rise
+               within six ``scan_clk`` cycles of ``rst_n`` rising and stay up, with no
+               valid raised.
 ring_reset     A 40-cycle ring reset with accesses in flight while DMA goes on, an access in
                its first ring cycle after (lost), one in its second (lost, refused or
                answered) and one ten ring cycles after (answered), queued events still
@@ -187,6 +196,42 @@ bist           BIST started while a channel is busy, the tile completing first, 
                ``bist_fail`` and exactly bit 15 of the failed field. A core reset then
                clears ``bist_done`` and ``bist_fail``.
 ============== ============================================================================
+
+Partition bench
+---------------
+
+The top narrows two of the channel's ports, so a few of the channel's
+behaviours never show at the cluster's pins. The register bus forces the
+read data of every error response to 0, and the translation broadcast
+carries one word a cycle, so a channel never sees a response and an
+invalidation in the same cycle. The partition bench (``tdma_channel_tb``)
+drives one ``tdma_channel`` (channel 6) through its own ports and checks
+those two cases, each from the Interface page.
+
+================ ===========================================================================
+Part             What it does and checks
+================ ===========================================================================
+registers        reads all 256 word offsets after reset. The twelve readable registers
+                 answer without an error, and every other offset answers with an error and
+                 read data 0, two cycles after the request
+fill and remove  a one-line tile on a new page P. The answer to its translation comes in
+                 the same cycle as an invalidation of P, and the table then maps P to a
+                 new page. The line must wait for a second translation and be read from
+                 the new page. This is done 32 times, so that the answer meets the
+                 invalidation in every micro-TLB entry
+fill and keep    between the 16th and 17th rounds, a tile of two one-line rows on page Q,
+                 whose answer comes in the same cycle as an invalidation of another 4 KB
+                 page of the same 2 MB page. Both lines must be read from Q after that
+                 single translation
+end              ``STATUS`` idle with an empty queue, ``inv_done`` high and ``LINES`` 34
+================ ===========================================================================
+
+The bench answers translations three cycles after the request and lines four
+cycles after it, and checks every scratchpad beat and the completion event.
+``tb/channel_bench.f`` lists its files, and ``make bench-channel`` runs it in
+the simulator (``make bench`` runs it too). The channel's sign-off
+configuration names it as an extra bench, so that the channel's mutants are
+graded on it as well as on the cluster's runs. It runs 3,057 cycles.
 
 Figures
 -------
@@ -236,6 +281,13 @@ Where the Interface page leaves a choice, the bench accepts these answers:
 - The descriptor words are written again before a push that follows a BIST
   run. The Interface page says that a core reset clears them and is silent
   on a BIST run.
+- In test mode ``scan_clk`` drives the core clock tree, so the six cycles
+  within which the ports open after a core reset are ``scan_clk`` cycles.
+- A page that a channel has translated among its last 32 translations, with
+  no invalidation or reset since, is found in its micro-TLB, because the
+  micro-TLB holds 32 entries filled in round-robin order.
+- At the channel's own ports, an error response carries read data 0, since
+  an unmapped offset has no field and a field that is not listed reads 0.
 
 Results
 -------
@@ -252,13 +304,16 @@ workload       13,358       1.72      pass, ``port0_beat_pct`` 100.00 and
 single         4,263        0.52      pass, ``issue_cycles_per_line`` 4.000
 pairs          4,348        0.54      pass, 4.000 on each of the four channels
 short_rows     4,348        0.55      pass, 4.000 on both channels
-faults         27,129       3.41      pass, at most 12 requests of others between two
-                                      translations of one channel
+faults         31,166       3.92      pass, at most 12 requests of others between two
+                                      translations of one channel, and 32 pages held in
+                                      every micro-TLB
 read_error     8,601        1.00      pass, the error won down to a fault answer 2 cycles
                                       ahead of the error beat
 backpressure   11,022       1.34      pass, 4.000 on every channel with ready low 8 cycles
                                       in 32, and 127 lines in flight or staged at most
-core_reset     10,095       1.29      pass, 4 of the 26 reads cut by the short resets lost
+core_reset     10,265       1.31      pass, 4 of the 26 reads cut by the short resets lost,
+                                      ports open 5 ``scan_clk`` cycles after the reset in
+                                      test mode
 ring_reset     6,531        0.83      pass
 registers      37,125       4.60      pass, 278 events
 bist           17,008       2.03      pass, ``bist_done`` 1,641 cycles after idle, and
@@ -266,15 +321,19 @@ bist           17,008       2.03      pass, ``bist_done`` 1,641 cycles after idl
 ============== ============ ========= ===================================================
 
 The eleven runs take about 18 seconds together (the sign-off command's bench
-check gives 13.4 seconds of simulation).
+check gave 13.4 seconds of simulation in run 040). The checks of run 042 add
+4,207 core cycles to the 143,828 of all runs, so the times of faults and
+core_reset above are scaled from their run 040 times by their cycles. They
+were measured again on a machine with a load of about 20 on 15 cores, where
+all eleven runs took 23.8 seconds of simulation.
 
 Coverage and mutants
 --------------------
 
 The sign-off command's coverage over all eleven runs reaches 99.8% of the
 RTL's lines (1,150 of 1,152) and 99.6% of its branches (514 of 516), with no
-exclusion. Its mutant check catches 29 of 30 in the draw over all modules
-and 19 of 20 in control logic (one more proved equivalent). These are left:
+exclusion (run 040). Coverage has not been run since the checks of run 042
+were added. These are left:
 
 - The default arm of the translate stage's state machine (two lines and a
   branch) is never reached, because no input leads to an unused state code.
@@ -283,10 +342,10 @@ and 19 of 20 in control logic (one more proved equivalent). These are left:
   seen the core's acknowledge fall, which reaches it through a two-stage
   synchronizer after the core has left, so the arm does not appear to be
   reachable from the ports.
-- A mutant that keeps one micro-TLB entry of one channel from loading makes
-  that entry miss forever. It costs translations and nothing else, and the
-  Interface page sets neither the micro-TLB's depth nor its replacement, so
-  no check at the ports can require the hit.
-- A mutant that holds the test clock's input of the core clock mux at 0
-  shows only while ``test_mode`` is 1. The testbench keeps it at 0, and the
-  scan shift is checked on the netlists, where the chains exist.
+
+The sign-off command's mutant check (run 042) catches 30 of 30 in the draw
+over all modules and 20 of 20 in control logic at the cluster (one more
+proved equivalent). At the channel, with the partition bench, it catches 30
+of 30 and 19 of 20 (two more proved equivalent). The channel's last survivor
+changes no output, as far as a reading of the RTL shows, but sign-off's
+proof of that does not finish (Netlist verification, section Mutants).

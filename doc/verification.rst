@@ -346,6 +346,126 @@ Flat skew   the channel netlist with its leaf clock       fails: 82.2 ps within 
             BUFx12f to BUFx2
 =========== ============================================= =============================================
 
+Mutants
+-------
+
+Sign-off grades the testbench with mutants at both levels: 30 drawn over all
+modules and 20 more in control logic, each caught when a bench run fails or
+hangs on it. At the channel level a mutant sits in all eight channel copies
+of the cluster's testbench and in the partition bench, which drives one
+channel through its own ports (Testbench, section Partition bench). A
+mutant is drawn in one place of the RTL as Yosys reads it, so a mutant in a
+loop or a generate block changes one entry only. You rerun the draws with::
+
+   signoff run signoff/channel.toml --only lock,design,bench,mutants --out build/h1/channel-mutants2
+   signoff run signoff/cluster.toml --only lock,design,bench,mutants --out build/h1/cluster-mutants
+
+``make ci`` runs the same draws with coverage added.
+
+Survivors
+~~~~~~~~~
+
+The draws of run 036 (channel) and run 037 (cluster) left six survivors.
+Five now fail a bench run, and one changes no output.
+
+======= ===== =================================== ===========================================
+Level   No.   Place                               Change
+======= ===== =================================== ===========================================
+channel 1     ``tdma_ch_regs.sv`` line 111        ``offset[4]`` read as 0 where the read data
+                                                  decodes ``STATUS``, so an error read of
+                                                  offset 0x064 carries the ``STATUS`` word
+channel 4     ``tdma_ch_utlb.sv`` line 72         entry 10 stays valid when a fill meets an
+                                                  invalidation of its own page
+channel 12    ``tdma_ch_line_issue.sv`` line 51   ``fault_stop`` read as 0, so lines without
+                                                  a fetch leave while a fault waits for
+                                                  ``RESUME``
+channel 94    ``tdma_ch_translate.sv`` line 154   ``start_lookup`` no longer needs ``IDLE``,
+                                                  so the lookup page also loads in other
+                                                  states
+cluster 28    ``tdma_clock_mux.sv`` line 18       ``u_core_clock_mux``'s test clock (pin B1)
+                                                  held at 0, so the core has no clock in test
+                                                  mode
+cluster 108   ``tdma_ch_utlb.sv`` line 94         the clock gate of entry 29 of ``u_chan7``
+                                                  never enabled, so the entry never loads
+======= ===== =================================== ===========================================
+
+The old runs missed them for these reasons, and these checks catch them now:
+
+- **Channel 1.** The top's register bus forces the read data of every error
+  response to 0, so no run at the cluster's pins can see it. The partition
+  bench reads all 256 channel offsets and requires read data 0 with every
+  error, because a field that is not listed reads 0.
+- **Channel 4.** The top broadcasts one word a cycle to the channels, either
+  a response or an invalidation, so a channel never sees both in one cycle.
+  The partition bench sends the answer to a translation in the same cycle as
+  an invalidation of its page, 32 times so that it meets every micro-TLB
+  entry, and the line must wait for a new translation and use the new page.
+- **Channel 12.** The tile's beats and events are the same as without the
+  mutant, and only their time differs. With a read error landed behind a
+  posted fault, the rest of the tile left before ``RESUME``. Every fault now
+  checks, before ``RESUME`` is sent, that no line of the faulting span or
+  after it has reached the scratchpad. The read_error run catches it.
+- **Channel 94.** No test can catch it. The lookup page register is read
+  only by the lookup, whose page is loaded in ``IDLE`` before every
+  ``LOOKUP``, and by the invalidation compare in the cycle after
+  ``inv_valid``, which always loads the invalidated page first. The extra
+  loads write the page that ``IDLE`` loaded, or happen where the register is
+  not read. Sign-off leaves it as a survivor because its proof does not
+  finish within its time limit. The cluster's runs and the partition bench
+  pass on a copy with this change.
+- **Cluster 28.** The bench held ``test_mode`` at 0. The core_reset run now
+  ends with a core reset in test mode with ``clk`` held low, and the AXI and
+  IOMMU readies must rise within six ``scan_clk`` cycles of ``rst_n``.
+- **Cluster 108.** The entry misses forever, which costs one more
+  translation and nothing else. The faults run now has every channel read 32
+  new 4 KB pages twice, and the first pass must take exactly 32 translations
+  and the second none, as the Interface page's 32 round-robin entries
+  require.
+
+Each check was seen to fail on a copy of the RTL under ``build/h1/mut/``
+with its mutant written in by hand, and the unchanged RTL passes:
+
+======= ============================== ========================================================
+Mutant  Run on the copy                First failing line
+======= ============================== ========================================================
+1       partition bench                ``read of offset 064 refused with data 00000400,
+                                       expected 0``
+4       partition bench, entry 10 kept ``line at 000abc005000 after its page was invalidated
+                                       with the answer, expected 000def005000 from the new
+                                       translation``
+12      read_error                     ``channel 5: descriptor 1 finished before the RESUME of
+                                       its fault at 105000701000``
+28      core_reset                     ``core_reset: ports 0000 still shut 6 scan_clk cycles
+                                       after a reset in test mode``
+94      all eleven runs and the        passes
+        partition bench
+108     faults                         ``faults: channel 7 took 33 translations for 32 new
+                                       pages``
+======= ============================== ========================================================
+
+Results
+~~~~~~~
+
+The reruns (run 042) drew the same mutants as runs 036 and 037, with the
+survivors above at the same places. The bars are 85% over all modules and
+70% in control logic.
+
+======= ============= =========================== ==============================
+Level   Draw          Runs 036 and 037            Run 042
+======= ============= =========================== ==============================
+channel all modules   27 of 30                    30 of 30 (28 by the cluster's
+                                                  runs alone)
+channel control logic 19 of 20, 2 more equivalent 19 of 20, 2 more equivalent
+cluster all modules   29 of 30                    30 of 30
+cluster control logic 19 of 20, 1 more equivalent 20 of 20, 1 more equivalent
+======= ============= =========================== ==============================
+
+The channel's figures are in ``build/h1/channel-mutants2`` and the
+cluster's in ``build/h1/cluster-mutants``. At a release only the design's
+own bench counts, which leaves the channel at 28 of 30 (93.3%) over all
+modules, because mutants 1 and 4 show at the channel's own ports alone.
+Coverage and the gate-level runs were not run again with the new checks.
+
 Not yet run
 -----------
 
