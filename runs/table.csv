@@ -70,3 +70,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,result
 043-handoff-views,both,hand-off views of both levels and their read-back checks,,,,,,,pass but for the cluster netlist equivalence: inconclusive on several clocks
 042-mutant-survivors,both,mutant draws with the partition bench and checks for the six survivors,,,,,,,pass: channel 30 of 30 and 19 of 20 (94 changes no output); cluster 30 of 30 and 20 of 20
 044-reports,both,drop and timing reports of the final layouts,0.013,0.000,0.002,,,,pass: both levels 2.43% VDD and 2.53% VSS of 3% at 1.25 times; cluster 1.94% and 2.02% over its 1.9% share at the workload
+045-clean-signoff,both,make signoff from a clean checkout of fe882a6,0.014,0.000,0.004,,0,,pass: SIGNOFF PASS channel and cluster and every own check in 1 h 12 min
