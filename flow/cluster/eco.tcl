@@ -19,13 +19,97 @@ extract_wires $out/routed.spef
 report_tree routed clk $out
 report_corners $out routed $corners
 
-# Repair setup and hold on the extracted wires in both modes. The tree is
+# Balance the shift clock's two branches again on the extracted wires.
+# The delay chain in front of the ring clock mux was sized on estimated
+# wires, and the routed scan clock left the ring tree 76 ps ahead of the
+# core tree at SS. Cells are added to the chain or taken off its end so
+# that the larger offset of the two corners is least, and the changed
+# nets are routed again. The chain's cells gain more from SS to FF than
+# the scan clock's long wires, so the two corners cannot both meet.
+set_mode shift
+set block [ord::get_db_block]
+set ring_mux [$block findInst u_ring_clock_mux.u_mux]
+set ring_flops [tree_flops [[$ring_mux findITerm Y] getNet]]
+lassign [tree_offsets $ring_flops] slow fast
+figure routed_shift_tree_offset_ps [format "%.1f %.1f" $slow $fast]
+set length 0
+while {[$block findInst shift_delay_$length] ne "NULL"} { incr length }
+set first [get_pins shift_delay_0/A]
+set last [get_pins shift_delay_[expr {$length - 1}]/Y]
+set slow_cell [expr {([get_property $last arrival_max_rise] - [get_property $first arrival_max_rise]) / $length}]
+set fast_cell [expr {([get_property $last arrival_min_rise] - [get_property $first arrival_min_rise]) / $length}]
+set change 0
+set best [expr {max(abs($slow), abs($fast))}]
+for {set cells [expr {-$length + 1}]} {$cells <= $length} {incr cells} {
+    set worst [expr {max(abs($slow - $cells * $slow_cell), abs($fast - $cells * $fast_cell))}]
+    if {$worst < $best} {
+        set change $cells
+        set best $worst
+    }
+}
+figure shift_delay_cell_ps [format "%.1f %.1f" $slow_cell $fast_cell]
+figure shift_delay_change $change
+if {$change != 0} {
+    for {set index 0} {$index < $length} {incr index} {
+        [$block findInst shift_delay_$index] setDoNotTouch 0
+        [$block findNet shift_delay_net_$index] setDoNotTouch 0
+    }
+    remove_fillers
+    global_route -start_incremental
+    set test_pin [$ring_mux findITerm B1]
+    $test_pin disconnect
+    if {$change < 0} {
+        set end [expr {$length + $change}]
+        for {set index $end} {$index < $length} {incr index} {
+            odb::dbInst_destroy [$block findInst shift_delay_$index]
+            odb::dbNet_destroy [$block findNet shift_delay_net_$index]
+        }
+    } else {
+        set end [expr {$length + $change}]
+        set delay_master [[ord::get_db] findMaster $shift_delay_cell]
+        lassign [$ring_mux getLocation] x y
+        set row [expr {int($row_height * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+        for {set index $length} {$index < $end} {incr index} {
+            set cell [odb::dbInst_create $block $delay_master shift_delay_$index]
+            set net [odb::dbNet_create $block shift_delay_net_$index]
+            [$cell findITerm A] connect [$block findNet shift_delay_net_[expr {$index - 1}]]
+            [$cell findITerm Y] connect $net
+            $cell setLocation $x [expr {$y + ($index % 40) * $row}]
+            $cell setPlacementStatus PLACED
+        }
+    }
+    set tail [$block findNet shift_delay_net_[expr {$end - 1}]]
+    $test_pin connect $tail
+    set touched [$block findNet shift_delay_net_[expr {min($length, $end) - 1}]]
+    if {[$touched getWire] ne "NULL"} { odb::dbWire_destroy [$touched getWire] }
+    global_connect
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $out/balance_markers.rpt -droute_end_iter $droute_iterations \
+        -bottom_routing_layer M2 -top_routing_layer M7
+    filler_placement -prefix FILL_ [concat $decap_cells $filler_cells]
+    global_connect
+    for {set index 0} {$index < $end} {incr index} {
+        [$block findInst shift_delay_$index] setDoNotTouch 1
+        [$block findNet shift_delay_net_$index] setDoNotTouch 1
+    }
+    extract_wires $out/balanced.spef
+    lassign [tree_offsets $ring_flops] slow fast
+    figure balanced_shift_tree_offset_ps [format "%.1f %.1f" $slow $fast]
+}
+set_mode func
+
+# Repair setup and hold on the extracted wires in both modes. Slew and
+# load are met on the routed wires (checked below), so the rounds leave
+# them alone: repairing them spent 45 rounds on edges that the router's
+# own allowance for coupling wanted sharper, which no limit asks for. The tree is
 # left as the global route's stage evened it out, since a round on the
 # routed tree of the functional clock has kept no change (run 034). Hold
 # keeps 10 ps in hand, because sign-off's extraction read one scratchpad
 # input in shift mode 6 ps worse than the router's (run 037).
 set hold_margin 10
-repair_routed_paths $::env(PLATFORM_DIR)/rcx_patterns.rules
+check_types_met $out/routed_electrical.rpt
+repair_routed_paths $::env(PLATFORM_DIR)/rcx_patterns.rules 0
 
 figure route_violations [route_markers $out/markers.rpt]
 write_db $out/eco.odb
