@@ -37,7 +37,7 @@ eco-cluster: $(CLUSTER)/eco/eco.odb
 final-cluster: $(CLUSTER)/final/final.odb
 gds-cluster: $(CLUSTER)/final/final.gds
 views-cluster: $(CLUSTER)/views/tdma_cluster.gds
-picture-cluster: doc/images/cluster.png
+picture-cluster: pictures
 
 # Outline of the channel from its ports, for bringing the top up early
 $(CLUSTER)/rough/tdma_channel.lef: rtl/tdma_channel.sv rtl/tdma_pkg.sv flow/cluster/rough_channel_lef.py
@@ -157,12 +157,6 @@ $(CLUSTER)/views/tdma_cluster.gds: $(CLUSTER)/final/final.gds
 	@mkdir -p $(@D)
 	for file in $(CLUSTER_VIEW_FILES); do cp $(CLUSTER)/final/$$file $(@D)/$${file/final/tdma_cluster}; done
 	cp $< $@
-
-# Picture of the routed strip with its bumps, for the documents
-doc/images/cluster.png: $(CLUSTER)/final/final.odb $(CLUSTER)/floorplan/bumps.csv flow/cluster/picture.py
-	$(PYTHON_EXE) flow/cluster/picture.py --def $(CLUSTER)/final/final.def --image $@ --width 1600 \
-	  --bumps $(CLUSTER)/floorplan/bumps.csv --lef $(CLUSTER_PICTURE_LEFS) > $(CLUSTER)/final/picture.log 2>&1 \
-	  || { tail -20 $(CLUSTER)/final/picture.log; exit 1; }
 
 # Whole sign-off of the cluster, once the channel's views are built
 signoff-cluster: $(CLUSTER_NETLIST) $(CLUSTER)/final/final.odb $(CLUSTER)/final/final.gds
