@@ -163,6 +163,26 @@ proc tree_offsets {ring_flops} {
     return $offsets
 }
 
+# Open an edit of the routed strip: fill out, incremental global route on
+proc begin_routed_edit {} {
+    remove_fillers
+    global_route -start_incremental
+}
+
+# Close an edit: legalize the new cells, route what changed, fill again
+# and extract
+proc end_routed_edit {out name} {
+    global droute_iterations decap_cells filler_cells
+    global_connect
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $out/${name}_markers.rpt -droute_end_iter $droute_iterations \
+        -bottom_routing_layer M2 -top_routing_layer M7
+    filler_placement -prefix FILL_ [concat $decap_cells $filler_cells]
+    global_connect
+    extract_wires $out/$name.spef
+}
+
 # Count the markers of a router report
 proc count_markers {report} {
     set markers 0
