@@ -61,9 +61,9 @@ set delay_master [[ord::get_db] findMaster $shift_delay_cell]
 # wires, and on the layouts tried the routed scan clock left the ring
 # tree 52 to 178 ps ahead of the core tree at SS. Cells are added to the
 # chain or taken off its end so that the larger offset of the two corners
-# is least, and the changed
-# nets are routed again. The chain's cells gain more from SS to FF than
-# the scan clock's long wires, so the two corners cannot both meet.
+# is least, and the changed nets are routed again. The chain's cells gain
+# more from FF to SS than the scan clock's long wire, so the two corners
+# cannot both meet.
 set ring_mux [$block findInst u_ring_clock_mux.u_mux]
 set ring_flops [tree_flops [[$ring_mux findITerm Y] getNet]]
 lassign [tree_offsets $ring_flops] slow fast
