@@ -57,7 +57,8 @@ include scripts/flat.mk
 all: $(ALL_TARGETS)
 
 # Every level to GDS, then its whole sign-off. Each level's include adds
-# its sign-off target to SIGNOFF_TARGETS.
+# its sign-off target to SIGNOFF_TARGETS. After a change that moves the
+# recorded figures, SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 .PHONY: signoff checks slvt-final
 signoff: $(SIGNOFF_TARGETS) checks
 

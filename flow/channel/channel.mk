@@ -143,7 +143,7 @@ $(CHANNEL)/final/final.png: $(CHANNEL)/final/final.odb flow/channel/picture.py
 
 # Whole sign-off of the channel
 signoff-channel: $(CHANNEL)/synth/netlist.v $(CHANNEL)/final/final.odb $(CHANNEL)/final/final.gds
-	signoff run signoff/channel.toml --out $(BUILD)/signoff/channel
+	signoff run signoff/channel.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/channel
 
 # Global route of the placed channel, for its congestion only
 $(CHANNEL)/congestion.key: $(CHANNEL)/place/place.odb FORCE

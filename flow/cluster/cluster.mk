@@ -160,4 +160,4 @@ $(CLUSTER)/views/tdma_cluster.gds: $(CLUSTER)/final/final.gds
 
 # Whole sign-off of the cluster, once the channel's views are built
 signoff-cluster: $(CLUSTER_NETLIST) $(CLUSTER)/final/final.odb $(CLUSTER)/final/final.gds
-	signoff run signoff/cluster.toml --out $(BUILD)/signoff/cluster
+	signoff run signoff/cluster.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cluster
