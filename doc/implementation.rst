@@ -270,18 +270,6 @@ lies nearest the end of each chain is moved to its end, so that
 never ends on a synchronizer's first stage. ``SDFH`` has only QN, so each hop inverts the shifted data.
 The test enables of the clock gates are wired to ``test_mode`` in the RTL.
 
-Once the clock tree is built, each chain is put in a new order along the
-tree (``flow/common/scan_order.tcl``, at both levels). The order walks the
-tree depth first from the chain's scan input and takes the nearest branch
-or flop first, so that neighbours on a chain hang from one leaf buffer or
-part low in the tree. A chain keeps its flops, its lockup latches and its
-last flop. Ordered by place alone, neighbours often hung from leaves whose
-branches parted near the root, and the 5% derate on that unshared clock
-path outweighed the short QN to SI path, so hold repair put more than one
-buffer on each such hop. The new order took the hold buffers that feed a
-scan input from 2,840 to 31 in the channel and from 2,397 to 77 at the top
-(run 046).
-
 Placement
 ---------
 
@@ -338,9 +326,7 @@ of setup and 5 ps of hold margin. The hold margin covers the few ps by
 which flat timing of both levels reads worse than the channel alone. As in
 placement, ``test_mode`` and ``scan_en`` are timed as inputs rather than
 held, so the shift paths from each QN to the next SI are repaired for
-hold as well. With the chains ordered along the tree (see Scan), they take
-31 of the channel's 1,320 hold buffers. Most of the rest pad the SRAMs'
-inputs, which need about 50 ps of hold at every corner.
+hold as well. They take most of the hold buffers.
 
 Every port is buffered in placement, before the timing-driven global
 placement, so that the buffers land between the pins and their logic
@@ -465,40 +451,21 @@ channels for it alone, because it otherwise routes across them as if their
 abstract's obstructions were not there.
 
 The tree of ``clk`` is balanced against the flops inside the channels,
-each channel's insertion delay coming from its timing view. Its wires are
-routed on M6 and M7 alone and estimated on M6, whose resistance lies
-within 5% of M7's. Routed on M4 to M7 and estimated on M5, the long
-branches came out on M6 and M7 with 40% less resistance than the tree
-was balanced for, so the far ends of the strip arrived up to 60 ps ahead
-of the middle, and the top's own spread grew from 17.6 ps on estimated
-wires to 62.7 ps routed (runs 034 and 046).
-
-In shift mode both trees hang from ``scan_clk``, which reaches the ring
-mux at the west edge and the core mux 545 um away, so a chain of the
-tree's own LVT buffers in front of the ring mux's test input brings both
-trees to the same mean arrival. The chain is sized on estimated wires
-after the tree, and sized again on the extracted wires before the routed
-repair, with cells added or taken off its end and the changed nets
-routed again. The chain's cells gain more delay from FF to SS than the
-scan clock's long wire does, so the two trees meet at one corner only,
-and the chain is sized for the least offset of the worse corner.
-
-Hold is repaired with the functional and shift constraints loaded as two
-modes of one session, so that no hold buffer for shift mode costs the
-functional mode its setup (run 037). The repair on the routed wires runs
-with both modes loaded as well and keeps 10 ps of hold in hand, because
-sign-off's extraction read a scratchpad input 6.7 ps worse than the
-router's own. It leaves slew and load alone once a check has found them
-met, since its own repair of them sharpened hundreds of edges against an
-allowance for coupling that no limit asks for.
+each channel's insertion delay coming from its timing view. In shift mode
+both trees hang from ``scan_clk``, which reaches the ring mux at the west
+edge and the core mux 545 um away, so a chain of the tree's own LVT
+buffers in front of the ring mux's test input brings both trees to the
+same mean arrival at SS and FF. Hold is then repaired with the functional
+and shift constraints loaded as two modes of one session, so that no hold
+buffer for shift mode costs the functional mode its setup (run 037). The
+repair on the routed wires runs with both modes loaded as well and keeps
+10 ps of hold in hand, because sign-off's extraction read a scratchpad input
+6.7 ps worse than the router's own.
 
 The top's supply has no M3 or M5 straps. Each M7 strap in the 12 um
-channels has a stack down to every rail of its net, and no cell stands
-in the bottom row under the AXI pins, where no stack can reach the rail
-(runs 033 and 037). Global placement keeps off that row by a soft
-blockage, which the taps of the row stand in. Before the repair on the
-routed wires the row is blocked hard between its taps, because a hold
-buffer that this repair put there dropped VSS by 3.3% (run 046).
+channels has a stack down to every rail of its net, and the placer stays
+off the bottom row under the AXI pins, where no stack can reach the rail
+(runs 033 and 037).
 
 The GDS of the strip reads the channel's own GDS whole into the channel's
 cell, after the strip's vias are renamed, and then the kit's cell drawings.
