@@ -5,8 +5,10 @@ Run 045 left the top's own clock spread at 62.7 ps in func mode at SS,
 against the plan's 40 ps share, and both levels with more hold buffers
 than they have scan flops. This run found the cause of each on the
 layouts and changed the flow at both levels. Each attempt was judged on
-its extracted wires, and the kept flow was taken through sign-off's
-timing, clock, electrical, placement, routing, LVS and drop checks.
+its extracted wires, and the flow that met the share was taken through
+sign-off's checks of its layout. It did not land: its clean-checkout run
+(run 047) missed the top's drop share, and the flow stays that of run
+045.
 
 Hold buffers and the chains' order
 ----------------------------------
@@ -82,17 +84,30 @@ depends on the layout by about 20 ps.
 Results
 -------
 
-=========================================== ============ ============
-Figure                                      Run 045      This run
-=========================================== ============ ============
-Channel standard cells                      31,401       28,798
-Channel hold buffers (on shift paths)       3,923 (2,840) 1,320 (31)
-Top standard cells                          50,457       46,442
+=========================================== ============== ==============
+Figure                                      Run 045        This flow
+=========================================== ============== ==============
+Channel standard cells                      31,401         28,798
+Channel hold buffers (on shift paths)       3,923 (2,840)  1,320 (31)
+Top standard cells                          50,457         46,442
 Top hold buffers (on shift paths)           19,756 (2,397) 17,949 (78)
-Top clock spread, func SS / FF (flow)       62.7 / 38.1 ps 23.7 / 25.7 ps
-Top worst setup / hold (flow, final)        +12.3 / +10.1 ps +4.4 / +9.9 ps
-Top SLVT share                              2.0%         2.0%
-=========================================== ============ ============
+Top spread, func SS / FF (flat script)      62.7 / 38.0 ps 23.7 / 25.7 ps
+Top spread, shift SS / FF (flat script)     77.3 / 47.8 ps 33.4 / 25.7 ps
+Both levels, func SS / shift SS             71.8 / 77.3 ps 46.4 / 46.4 ps
+Top worst setup / hold (flow, final)        +12.3 / +10.1  +4.4 / +9.9 ps
+=========================================== ============== ==============
 
-The sign-off figures, power and drop of the kept flow are those of the
-clean-checkout run, run 047.
+Sign-off's timing, clock, electrical, placement, routing, LVS, crossing,
+equivalence, grid, corners, power and parasitics checks passed on this
+layout, and so did its drop check, at 1.53% VDD and 1.76% VSS. That drop
+check was wrong: this run's sign-off folder held no sign-off of the
+channel, so each channel drew no power in it. The clean-checkout run of
+this flow (run 047) read 2.02% VSS, and the flow went back to run 045's.
+
+Sign-off's own clock arrivals read the top's spread wider than the flat
+script does on this layout: 32.8 and 36.4 ps in func mode at SS and FF,
+and 51.4 and 42.9 ps in shift mode without the lockup latch. Its
+unjudged ``clock_skew_ns`` read 175.5 ps, again between a core flop
+(``u_translation.word_data[313]``, 1.149 ns) and the lockup latch's
+falling edge (``scan_lockup_17``, 1.324 ns). The difference between the
+two measures was not traced.

@@ -71,3 +71,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,result
 042-mutant-survivors,both,mutant draws with the partition bench and checks for the six survivors,,,,,,,pass: channel 30 of 30 and 19 of 20 (94 changes no output); cluster 30 of 30 and 20 of 20
 044-reports,both,drop and timing reports of the final layouts,0.013,0.000,0.002,,,,pass: both levels 2.43% VDD and 2.53% VSS of 3% at 1.25 times; cluster 1.94% and 2.02% over its 1.9% share at the workload
 045-clean-signoff,both,make signoff from a clean checkout of fe882a6,0.014,0.000,0.004,,0,,pass: SIGNOFF PASS channel and cluster and every own check in 1 h 12 min
+046-clock-and-chains,both,chains ordered along the tree and the top clock on M6 and M7 (flow only),0.004,0.000,0.010,,0,,open: top spread 23.7/25.7/33.4/25.7 ps within 40; drop not judged (channels drew no power)
+047-clean-signoff-closure,both,make signoff from a clean checkout of the run 046 flow with --record,0.005,0.000,0.009,,,,fail: SIGNOFF PASS channel; cluster VSS drop 2.02% over 1.9%
