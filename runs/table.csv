@@ -73,3 +73,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,result
 045-clean-signoff,both,make signoff from a clean checkout of fe882a6,0.014,0.000,0.004,,0,,pass: SIGNOFF PASS channel and cluster and every own check in 1 h 12 min
 046-clock-and-chains,both,chains ordered along the tree and the top clock on M6 and M7 (flow only),0.004,0.000,0.010,,0,,open: top spread 23.7/25.7/33.4/25.7 ps within 40; drop not judged (channels drew no power)
 047-clean-signoff-closure,both,make signoff from a clean checkout of the run 046 flow with --record,0.005,0.000,0.009,,,,fail: SIGNOFF PASS channel; cluster VSS drop 2.02% over 1.9%
+048-release,both,make signoff from a clean checkout of 9a57fd9 and --release at both levels,0.014,0.000,0.004,,0,,pass: SIGNOFF PASS channel and cluster, both --release, every own check; release 1.0
