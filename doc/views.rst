@@ -150,7 +150,8 @@ Checks
 
 ``make views-check`` reads the views back, each check in a session of its
 own, and ``make views-selftest`` feeds each check a broken copy of a view,
-which it must fail. Results are those of run 043.
+which it must fail. Results are those of run 043, and of run 048 for
+the equivalence.
 
 =================================== ================================================== ============================
 Check                               Compares                                           Result
@@ -161,11 +162,13 @@ Abstract against the DEF            outline, pin count, directions, layers and  
 Liberty against the router's timer  clock insertion delays and the arcs of a few        pass at every corner and
 (``scripts/check_liberty.tcl``)     ports, within 3 ps, on the routed layout with its   mode of both levels, within
                                     SPEF, and setup and hold arcs on every input        1.7 ps
-View netlist by equivalence         the netlist with its chains against the RTL         channel proved; cluster
-                                    reference of synthesis, ``scan_en`` at 0            inconclusive
+View netlist by equivalence         the netlist with its chains against the RTL         proved at both levels
+                                    reference of synthesis, ``scan_en`` at 0
 =================================== ================================================== ============================
 
-The cluster's equivalence ends inconclusive: the checker needs its rule for
-several clocks turned off for ``clk`` and ``ring_clk``, which the job that
-the equivalence front end writes does not yet allow. The netlist with
-supply pins is not checked by equivalence.
+The cluster has several clocks, so its equivalence starts both designs
+from ``rst_n`` and ``ring_rst_n`` held low, and leaves glitches on clocks
+and resets and the crossings between its clocks to sign-off's crossing
+check. In run 043, before it named the resets, that check ended
+inconclusive. The netlist with supply pins is not checked by
+equivalence.
