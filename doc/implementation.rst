@@ -516,6 +516,14 @@ global routes, and evening it out there and after routing gained little
 (run 037). The sum stays inside the target because the two levels' mean
 arrivals lie within 8.9 ps of each other.
 
+A flow that routed the top's clock on M6 and M7 as it is estimated, and
+ordered both levels' scan chains along the tree, met the share in both
+modes (23.7 to 33.4 ps) and took the hold buffers on shift paths from
+2,840 to 31 in the channel and 2,397 to 78 at the top (run 046). Its
+clean-checkout run read the top's VSS drop at 2.02% under AXI port 0,
+over the 1.9% share (run 047), so the flow stayed as above, and the
+share stands in ``signoff/pending``.
+
 Sign-off
 --------
 
