@@ -6,7 +6,7 @@ changes after it touched only assertions and the top) was signed off
 whole, in both modes, after the testbench and the top's RTL had been
 brought to the revised interface::
 
-   signoff run signoff/channel.toml --out build/signoff/channel-lead
+   signoff run signoff/channel.toml --out FOLDER
 
 The three items that failed in run 019 pass now. The two bench runs that
 failed there (ring_reset and registers) pass after the ring head's reset
