@@ -1,5 +1,5 @@
 047: make signoff from a clean checkout of the closure flow
-==========================================================
+===========================================================
 
 ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` was run once from a fresh
 clone of commit ``abce71c``, which held the flow of run 046, with ``build``

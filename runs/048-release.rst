@@ -1,5 +1,5 @@
 048: release 1.0, signed off from a clean checkout
-=================================================
+==================================================
 
 ``make signoff THREADS=8`` was run once from a fresh clone of commit
 ``9a57fd9``, with ``build`` a link to an empty folder and an empty
