@@ -13,7 +13,7 @@ CHANNEL_DRIVERS_SDC := constraints/channel_drivers.sdc
 CHANNEL_FLOW := flow/common/grid.tcl flow/common/stage.tcl flow/channel/settings.tcl
 CHANNEL_FLOORPLAN_SCRIPTS := $(CHANNEL_FLOW) flow/channel/floorplan.tcl flow/channel/pins.tcl flow/channel/pdn.tcl flow/channel/scan_swap.tcl
 CHANNEL_PLACE_SCRIPTS := $(CHANNEL_FLOW) flow/channel/place.tcl flow/channel/scan_stitch.tcl flow/channel/checks.tcl flow/channel/shift_check.tcl
-CHANNEL_STAGE_FLOW := $(CHANNEL_FLOW) flow/channel/common.tcl flow/channel/checks.tcl
+CHANNEL_STAGE_FLOW := $(CHANNEL_FLOW) flow/channel/common.tcl flow/channel/checks.tcl flow/common/scan_order.tcl
 
 ALL_TARGETS += views-channel gds-channel equiv-channel congestion-channel
 SIGNOFF_TARGETS += signoff-channel

@@ -101,6 +101,16 @@ foreach sram $srams {
     $buffer setPlacementStatus PLACED
     puts [format "sram %s clocked by %s from %s" [$sram getName] [$buffer getName] [$feed getName]]
 }
+
+# Order each chain along the tree, so that neighbours on a chain share a
+# leaf buffer or part low in the tree. Hold on a shift path then sees
+# little of the derated clock path that the two flops do not share.
+source flow/common/scan_order.tcl
+set feeds {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    lappend feeds [scan_chain_feed "scan_in\[$chain\]"]
+}
+order_scan_chains $feeds
 global_connect
 detailed_placement
 

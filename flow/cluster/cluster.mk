@@ -79,7 +79,7 @@ $(CLUSTER)/place/place.odb: $(CLUSTER)/place.key
 # channel's view of each corner that it times.
 define cluster_stage
 $(CLUSTER)/$1.key: $(CLUSTER)/$2/$2.odb FORCE
-	@$$(call content_key,$$@,$(CLUSTER)/$2/$2.def $(CLUSTER_SDC) $(CLUSTER_SHIFT_SDC) $(CLUSTER_FLOW) $(CLUSTER_CHANNEL_LEF) $(CHANNEL)/views/tdma_channel_slow.lib $(CHANNEL)/views/tdma_channel_fast.lib flow/cluster/$1.tcl flow/common/platform.mk,$$(PNR_VERSION))
+	@$$(call content_key,$$@,$(CLUSTER)/$2/$2.def $(CLUSTER_SDC) $(CLUSTER_SHIFT_SDC) $(CLUSTER_FLOW) $(CLUSTER_CHANNEL_LEF) $(CHANNEL)/views/tdma_channel_slow.lib $(CHANNEL)/views/tdma_channel_fast.lib flow/cluster/$1.tcl flow/common/scan_order.tcl flow/common/platform.mk,$$(PNR_VERSION))
 
 $(CLUSTER)/$1/$1.odb: export IN_DB = $(CLUSTER)/$2/$2.odb
 $(CLUSTER)/$1/$1.odb: export CHANNEL_LEF = $(CLUSTER_CHANNEL_LEF)

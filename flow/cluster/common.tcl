@@ -109,6 +109,80 @@ proc report_tree {stage clock out} {
     }
 }
 
+# Stop where a pin breaks its slew, load or fanout limit
+proc check_types_met {report} {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
+    set handle [open $report]
+    set violations [regexp -all {VIOLATED} [read $handle]]
+    close $handle
+    figure electrical_violations $violations
+    if {$violations} { error "stage: $violations pins break their limits, see $report" }
+}
+
+# Name the flops of the ring tree
+proc tree_flops {net} {
+    set flops {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV|HB|ICG)} $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+                }
+            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                dict set flops "[$inst getName]/CLK" 1
+            }
+        }
+    }
+    return $flops
+}
+# Give the mean shift-mode arrival of the core tree's flops less the ring tree's,
+# at SS and at FF
+proc tree_offsets {ring_flops} {
+    set offsets {}
+    foreach scene {shift_slow shift_fast} {
+        set ring 0.0
+        set ring_count 0
+        set core 0.0
+        set core_count 0
+        dict for {pin time} [dict get [::clock_arrival::sinks scan_clk] $scene] {
+            if {[dict exists $ring_flops [get_full_name $pin]]} {
+                set ring [expr {$ring + $time}]
+                incr ring_count
+            } else {
+                set core [expr {$core + $time}]
+                incr core_count
+            }
+        }
+        lappend offsets [expr {$core / $core_count - $ring / $ring_count}]
+    }
+    return $offsets
+}
+
+# Open an edit of the routed strip: fill out, incremental global route on
+proc begin_routed_edit {} {
+    remove_fillers
+    global_route -start_incremental
+}
+
+# Close an edit: legalize the new cells, route what changed, fill again
+# and extract
+proc end_routed_edit {out name} {
+    global droute_iterations decap_cells filler_cells
+    global_connect
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $out/${name}_markers.rpt -droute_end_iter $droute_iterations \
+        -bottom_routing_layer M2 -top_routing_layer M7
+    filler_placement -prefix FILL_ [concat $decap_cells $filler_cells]
+    global_connect
+    extract_wires $out/$name.spef
+}
+
 # Count the markers of a router report
 proc count_markers {report} {
     set markers 0

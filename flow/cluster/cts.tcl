@@ -27,6 +27,12 @@ set_max_fanout $max_fanout [current_design]
 # so the top's flops are balanced against the flops inside the channels.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}[clock_tree_bound] \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+
+# Order the top's chains along the tree, so that neighbours on a chain
+# share a leaf buffer or part low in the tree
+source flow/common/scan_order.tcl
+order_scan_chains [list [scan_chain_feed "scan_in\[$top_first_chain\]"] \
+    [scan_chain_feed "scan_in\[[expr {$top_first_chain + 1}]\]"]]
 global_connect
 detailed_placement
 

@@ -33,7 +33,7 @@ set pin_pitch 0.192
 
 # Routing
 set signal_layers M2-M7
-set clock_layers M4-M7
+set clock_layers M6-M7
 
 # Placement
 # The top's cells take about a tenth of the channels' area, but packed at
@@ -56,9 +56,12 @@ set top_activity 0.2
 set supply_volts 0.7
 
 # Clock tree
-# Clock wires are estimated on M5, whose resistance is far below the
-# platform's default clock figure
-set clock_wire_layer M5
+# Clock wires are routed on M6 and M7 alone and estimated on M6, whose
+# resistance is within 5% of M7's. Routed on M4 to M7 and estimated on
+# M5, the long branches came out on M6 and M7 with 40% less resistance
+# than the tree was balanced for, so the far ends of the strip arrived
+# 30 to 60 ps ahead of the middle.
+set clock_wire_layer M6
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 # The top's share of the 100 ps over both levels is 40 ps, held at 30 to

@@ -30,52 +30,8 @@ report_tree unbalanced scan_clk $out
 set block [ord::get_db_block]
 set ring_mux [$block findInst u_ring_clock_mux.u_mux]
 
-# Name the flops of the ring tree
-proc tree_flops {net} {
-    set flops {}
-    set nets [list $net]
-    while {[llength $nets]} {
-        set nets [lassign $nets net]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[regexp {^(BUF|INV|HB|ICG)} $master]} {
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
-                }
-            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-                dict set flops "[$inst getName]/CLK" 1
-            }
-        }
-    }
-    return $flops
-}
 set ring_flops [tree_flops [[$ring_mux findITerm Y] getNet]]
 figure ring_tree_flops [dict size $ring_flops]
-
-# Mean shift-mode arrival of the core tree's flops less the ring tree's,
-# at SS and at FF
-proc tree_offsets {ring_flops} {
-    set offsets {}
-    foreach scene {shift_slow shift_fast} {
-        set ring 0.0
-        set ring_count 0
-        set core 0.0
-        set core_count 0
-        dict for {pin time} [dict get [::clock_arrival::sinks scan_clk] $scene] {
-            if {[dict exists $ring_flops [get_full_name $pin]]} {
-                set ring [expr {$ring + $time}]
-                incr ring_count
-            } else {
-                set core [expr {$core + $time}]
-                incr core_count
-            }
-        }
-        lappend offsets [expr {$core / $core_count - $ring / $ring_count}]
-    }
-    return $offsets
-}
 
 # Lengthen the chain one cell at a time until the two trees meet on the
 # mean of the two corners. The chain is of the same LVT buffers as the
