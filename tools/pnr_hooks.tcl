@@ -40,10 +40,13 @@ proc even_out_tree {} {
 }
 
 # Repair setup and hold on extracted wires in every scene that is loaded,
-# routing and extracting again after each round, with the tree as it is
-proc repair_routed_paths {rules} {
+# routing and extracting again after each round, with the tree as it is.
+# With limits 0 the rounds leave slew and load alone, whose own repair
+# also sharpens edges against the router's allowance for coupling.
+proc repair_routed_paths {rules {limits 1}} {
+    set skip [expr {$limits ? {} : {-skip_design}}]
     repair_routed_timing -setup_margin $::setup_margin -hold_margin $::hold_margin \
-        -extract_args [list -ext_model_file $rules]
+        -extract_args [list -ext_model_file $rules] {*}$skip
 }
 
 # Repair hold with every cell left in its place, so that the clock trees
