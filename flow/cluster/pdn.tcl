@@ -26,13 +26,18 @@ set m9_offset [expr {$bump_offset - $m9_from_column}]
 set m9_spacing [expr {2 * $m9_from_column - $m9_width}]
 add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_spacing -pitch $bump_pitch -offset $m9_offset
 
-# The M8 pitch divides the distance between the middles of the south and
-# north channels, so that a pair lies astride the middle of each
+# Alternate VSS and VDD straps every half pitch, VSS first over the
+# lowest rows, where the AXI read-data registers draw most. Sign-off gives
+# M8 0.4 ohm a square, and with one pair every 12.27 um the spread along
+# the south channel's single VSS strap made half the drop under port 0.
+# The pitch divides the span between the bottoms of the south and north
+# channels, so that both hold the same four straps. The 1.2 um offset keeps
+# them off the channels' top edge, where a via to the channels' M7 straps
+# would have no overlap.
 set m8_span [expr {$channel_height + $edge_channel}]
 set m8_pitch [expr {$m8_span / round($m8_span / $m8_target_pitch)}]
-set m8_offset [expr {$edge_channel / 2.0 - $m8_from_centre}]
-set m8_spacing [expr {2 * $m8_from_centre - $m8_width}]
-add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
+set m8_spacing [expr {$m8_pitch / 2.0 - $m8_width}]
+add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_vss_offset -starts_with GROUND
 
 # Vias. Stacks through V6 and V8 get a wider cut pitch, because the
 # default arrays break those layers' via spacing rules.

@@ -18,13 +18,15 @@ set bump_offset 25.0
 set bump_pad 20.0
 
 # Mesh under the bumps: an M9 pair astride each bump column, so that both
-# rails cross every pad of the column, and M8 pairs about every 12.5 um,
-# so that the north and south channels each hold a pair
+# rails cross every pad of the column, and M8 pairs about every 6.1 um,
+# so that the north and south channels each hold two straps of each rail.
+# The pitch must leave at least 1 um between 2 um straps, the wide-metal
+# spacing of M8.
 set m9_width 2.0
 set m9_from_column 5.0
 set m8_width 2.0
-set m8_target_pitch 12.5
-set m8_from_centre 3.0
+set m8_target_pitch 6.1
+set m8_vss_offset 1.2
 
 # Pins
 set pin_layer_north_south M5
