@@ -20,6 +20,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $::env(PNR_DONT_USE)
+unset_dont_use [get_lib_cells $hold_delay_cells]
 set_max_fanout $max_fanout [current_design]
 
 # Build the trees of clk and ring_clk from their muxes. Each channel's clk

@@ -13,6 +13,7 @@ set corners [read_cluster_modes]
 aim_at_signoff
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(PNR_DONT_USE)
+unset_dont_use [get_lib_cells $hold_delay_cells]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 extract_wires $out/routed.spef

@@ -21,6 +21,7 @@ free_test_inputs
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $::env(PNR_DONT_USE)
+unset_dont_use [get_lib_cells $hold_delay_cells]
 set_max_fanout $max_fanout [current_design]
 
 # Route globally on M2 to M7, around the channels

@@ -20,6 +20,7 @@ free_test_inputs
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $::env(PNR_DONT_USE)
+unset_dont_use [get_lib_cells $hold_delay_cells]
 
 # Fill the rows with decap cells, and the narrow gaps with fillers, before
 # the wires go in, so that no fill cell lands under a routed wire

@@ -77,6 +77,10 @@ set clock_cluster_diameter 40
 set shift_delay_cell BUFx4f_ASAP7_75t_L
 set shift_balance_ps 15
 
+# Delay cells that hold repair may use. The platform bars every narrow
+# cell, these included, because they crowd the pins.
+set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
 # Repair after the tree, in ps
 set setup_margin 10
 set hold_margin 5

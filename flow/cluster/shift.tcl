@@ -15,6 +15,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $::env(PNR_DONT_USE)
+unset_dont_use [get_lib_cells $hold_delay_cells]
 set_mode shift
 estimate_parasitics -placement
 report_tree unbalanced scan_clk $out
