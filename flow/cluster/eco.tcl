@@ -118,15 +118,16 @@ if {$change != 0} {
 }
 set_mode func
 
-# Repair setup and hold on the extracted wires in both modes. Slew and
-# load are met on the routed wires (checked below), so the rounds leave
-# them alone: repairing them spent 45 rounds on edges that the router's
-# own allowance for coupling wanted sharper, which no limit asks for.
+# Repair setup and hold on the extracted wires in both modes. Where slew
+# and load are met on the routed wires the rounds leave them alone:
+# repairing them spent 45 rounds on edges that the router's own
+# allowance for coupling wanted sharper, which no limit asks for.
 # Hold keeps 10 ps in hand, because sign-off's extraction read one
 # scratchpad input in shift mode 6 ps worse than the router's (run 037).
 set hold_margin 10
-check_types_met $out/routed_electrical.rpt
-repair_routed_paths $::env(PLATFORM_DIR)/rcx_patterns.rules 0
+set limits [expr {[check_types_met $out/routed_electrical.rpt] > 0}]
+repair_routed_paths $::env(PLATFORM_DIR)/rcx_patterns.rules $limits
+if {[check_types_met $out/eco_electrical.rpt]} { error "stage: pins break their limits after the repair, see $out/eco_electrical.rpt" }
 
 figure route_violations [route_markers $out/markers.rpt]
 write_db $out/eco.odb
