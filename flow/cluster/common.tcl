@@ -54,6 +54,25 @@ proc read_cluster_modes {} {
     return {func_slow func_fast shift_slow shift_fast}
 }
 
+# Read the constraints again once the wires are known. Each port budget
+# counts from the register nearest the clock's mean arrival, which the
+# constraints pick as they are read, and read before the wires they picked
+# a register tens of ps off the one that sign-off picks on the layout.
+proc follow_tree_references {{modes {}}} {
+    if {![llength $modes]} {
+        read_constraints [env_setting SDC_FILES]
+        set_propagated_clock [all_clocks]
+        free_test_inputs
+        return
+    }
+    foreach {mode files} [list func [env_setting SDC_FILES] shift [env_setting SHIFT_SDC_FILES]] {
+        set_mode $mode
+        foreach file $files { read_sdc -mode $mode $file }
+        set_propagated_clock [all_clocks]
+    }
+    set_mode func
+}
+
 # Time test_mode and scan_en as west-edge inputs rather than hold them, so
 # that both get buffer trees and the shift paths are repaired for hold.
 # Both switch only while the chains shift on scan_clk at 100 MHz, which

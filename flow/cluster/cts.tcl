@@ -40,9 +40,8 @@ detailed_placement
 # Read the constraints again with the tree built, so that the port budgets
 # count from the registers' mean clock arrival
 set ::clock_tree_built 1
-read_constraints [env_setting SDC_FILES]
-set_propagated_clock [all_clocks]
-free_test_inputs
+estimate_parasitics -placement
+follow_tree_references
 estimate_parasitics -placement
 report_tree tree clk $out
 report_corners $out tree $corners

@@ -17,6 +17,7 @@ unset_dont_use [get_lib_cells $hold_delay_cells]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 extract_wires $out/routed.spef
+follow_tree_references {func shift}
 report_tree routed clk $out
 report_corners $out routed $corners
 
@@ -117,6 +118,7 @@ if {$change != 0} {
     figure balanced_shift_tree_offset_ps [format "%.1f %.1f" $slow $fast]
 }
 set_mode func
+follow_tree_references {func shift}
 
 # Repair setup and hold on the extracted wires in both modes. Where slew
 # and load are met on the routed wires the rounds leave them alone:
@@ -135,5 +137,6 @@ write_def $out/eco.def
 
 # Report timing on the wires just routed
 extract_wires $out/eco.spef
+follow_tree_references {func shift}
 report_tree eco clk $out
 report_corners $out eco $corners

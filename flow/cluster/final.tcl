@@ -49,6 +49,7 @@ write_verilog -include_pwr_gnd $out/final_pg.v
 # Extract the routed wires once for each corner's file. The kit has one
 # set of extraction rules, so the files differ only by name.
 extract_wires $out/final.spef
+follow_tree_references
 foreach corner {slow typical fast} {
     file copy -force $out/final.spef $out/final_$corner.spef
 }

@@ -39,6 +39,7 @@ figure placed_overflow_edges [count_markers $out/congestion.rpt]
 # channels against the router's own allowance for coupling, which no
 # limit asks for, and moved the congestion of the north channel.
 estimate_parasitics -global_routing
+follow_tree_references
 report_corners $out routed_estimate $corners
 global_route -start_incremental
 even_out_tree

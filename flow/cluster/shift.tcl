@@ -16,8 +16,9 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $::env(PNR_DONT_USE)
 unset_dont_use [get_lib_cells $hold_delay_cells]
-set_mode shift
 estimate_parasitics -placement
+follow_tree_references {func shift}
+set_mode shift
 report_tree unbalanced scan_clk $out
 
 # Balance the two branches of scan_clk. It enters at the west edge beside
@@ -76,6 +77,7 @@ estimate_parasitics -placement
 report_tree balanced scan_clk $out
 
 # Repair hold in both modes at both corners, against setup in both
+follow_tree_references {func shift}
 foreach scene $scenes {
     report_checks -path_delay min -scene $scene -group_path_count 10 -format end > $out/hold_before_$scene.rpt
 }
