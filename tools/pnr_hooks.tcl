@@ -54,3 +54,9 @@ proc repair_routed_paths {rules {limits 1}} {
 proc repair_hold_in_place {} {
     repair_timing -hold -hold_margin $::hold_margin -skip_cell_moves
 }
+
+# Hold nets to a range of routing layers through every later route and
+# repair
+proc keep_net_layers {nets layers} {
+    set_net_routing -layers $layers {*}$nets
+}
