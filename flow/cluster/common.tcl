@@ -202,6 +202,15 @@ proc end_routed_edit {out name} {
     extract_wires $out/$name.spef
 }
 
+# Hold the scan clock's chain to the core clock mux to its layers
+proc keep_scan_clock_layers {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[string match scan_clk_repeat_net_* [$net getName]]} { lappend nets [get_nets [$net getName]] }
+    }
+    if {[llength $nets]} { keep_net_layers $nets $::scan_clock_layers }
+}
+
 # Count the markers of a router report
 proc count_markers {report} {
     set markers 0

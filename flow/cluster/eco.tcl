@@ -15,6 +15,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(PNR_DONT_USE)
 unset_dont_use [get_lib_cells $hold_delay_cells]
 set_routing_layers -signal $signal_layers -clock $clock_layers
+keep_scan_clock_layers
 
 extract_wires $out/routed.spef
 follow_tree_references {func shift}

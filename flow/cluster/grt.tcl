@@ -26,6 +26,7 @@ set_max_fanout $max_fanout [current_design]
 
 # Route globally on M2 to M7, around the channels
 set_routing_layers -signal $signal_layers -clock $clock_layers
+keep_scan_clock_layers
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }

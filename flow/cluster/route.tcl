@@ -36,6 +36,7 @@ figure decap_cells $decaps
 # Route the guides again around the channels, then in detail on M2 to M7
 # alone, so that M8 and M9 carry only the supply
 set_routing_layers -signal $signal_layers -clock $clock_layers
+keep_scan_clock_layers
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }

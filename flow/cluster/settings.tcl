@@ -72,6 +72,13 @@ set clock_max_skew 30
 set clock_cluster_size 24
 set clock_cluster_diameter 40
 
+# Chain from the scan_clk pin to the core clock mux: clock buffers at
+# most this far apart, in um, on the row at the given height
+set scan_clock_buffer BUFx12f_ASAP7_75t_L
+set scan_clock_segment 70.0
+set scan_clock_y 7.56
+set scan_clock_layers M6-M7
+
 # Delay cell in front of the ring clock mux's shift input, and how far, in
 # ps, the ring tree may stay ahead of the core tree in shift mode
 set shift_delay_cell BUFx4f_ASAP7_75t_L

@@ -21,6 +21,59 @@ follow_tree_references {func shift}
 set_mode shift
 report_tree unbalanced scan_clk $out
 
+# Drive the core clock mux's scan input from the scan_clk pin over a
+# chain of clock buffers along the south channel. Repair had left it a
+# string of small inverters, 470 ps long at FF, and every shift-mode port
+# path loses a tenth of the scan clock's insertion to the derates, since
+# the port's reference register and the capturing one share no path in
+# the timer.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core_mux [$block findInst u_core_clock_mux.u_mux]
+set scan_pin [$core_mux findITerm B1]
+set port_buffer [[lindex [[[$block findBTerm scan_clk] getNet] getITerms] 0] getInst]
+$port_buffer swapMaster [[ord::get_db] findMaster $scan_clock_buffer]
+set root_net [[$port_buffer findITerm Y] getNet]
+
+set net [$scan_pin getNet]
+$scan_pin disconnect
+while {$net ne $root_net && [llength [$net getITerms]] == 1} {
+    set inst [[lindex [$net getITerms] 0] getInst]
+    set feed [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $feed
+}
+
+lassign [$port_buffer getLocation] start_x start_y
+set end_x [lindex [$core_mux getLocation] 0]
+set segments [expr {int(ceil(($end_x - $start_x) / ($scan_clock_segment * $dbu)))}]
+set feed $root_net
+set repeat_y [expr {int(round($scan_clock_y * $dbu))}]
+for {set index 1} {$index < $segments} {incr index} {
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $scan_clock_buffer] scan_clk_repeat_$index]
+    set net [odb::dbNet_create $block scan_clk_repeat_net_$index]
+    [$cell findITerm A] connect $feed
+    [$cell findITerm Y] connect $net
+    $cell setLocation [expr {$start_x + ($end_x - $start_x) * $index / $segments}] $repeat_y
+    $cell setPlacementStatus PLACED
+    set feed $net
+}
+$scan_pin connect $feed
+foreach inst [$block getInsts] {
+    if {[string match scan_clk_repeat_* [$inst getName]] || $inst eq $port_buffer} {
+        $inst setDoNotTouch 1
+        set output [[$inst findITerm Y] getNet]
+        $output setSigType CLOCK
+        $output setDoNotTouch 1
+    }
+}
+keep_scan_clock_layers
+detailed_placement
+estimate_parasitics -placement
+figure scan_clock_repeaters [expr {$segments - 1}]
+report_tree repeated scan_clk $out
+
 # Balance the two branches of scan_clk. It enters at the west edge beside
 # the ring clock mux and runs 545 um to the core clock mux, so in shift
 # mode the ring tree clocked 700 ps ahead of the core tree, and paths
@@ -29,7 +82,6 @@ report_tree unbalanced scan_clk $out
 # to the core flops'. The clock tree builder, given the scan_clk net,
 # also clustered the functional trees' leaves again and took their skew
 # from 18 to 78 ps, so the chain is laid here by hand.
-set block [ord::get_db_block]
 set ring_mux [$block findInst u_ring_clock_mux.u_mux]
 
 set ring_flops [tree_flops [[$ring_mux findITerm Y] getNet]]
