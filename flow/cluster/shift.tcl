@@ -65,7 +65,7 @@ foreach inst [$block getInsts] {
         $inst setDoNotTouch 1
         set output [[$inst findITerm Y] getNet]
         $output setSigType CLOCK
-        $output setDoNotTouch 1
+        if {$inst ne $port_buffer} { $output setDoNotTouch 1 }
     }
 }
 keep_scan_clock_layers
