@@ -21,7 +21,7 @@ MASTER_RULES = [
 ]
 NAME_RULES = [
     ("hold", r"hold\d+$"),
-    ("clock tree", r"(clkbuf_|clkload\d+$|clone_clk|shift_delay_\d+$|scan_clk_trunk_\d+$|scan_clk_repeat_\d+$|clone_\d+_.*icg$|clkgate_enable|clock_delay_\d+_\d+$)"),
+    ("clock tree", r"(clkbuf_|clkload\d+$|clone_clk|shift_delay_\d+$|scan_clk_trunk_\d+$|scan_clk_(ring_)?repeat_\d+$|clone_\d+_.*icg$|clkgate_enable|clock_delay_\d+_\d+$)"),
     ("port buffers", r"(input|output)\d+$"),
     ("scan", r"scan_(lockup|out_buffer|in_buffer)_\d+$"),
     ("repair", r"(rebuffer|split|wire|max_cap|max_length|load_slew|remap|gate_clone|clone)\d+$"),

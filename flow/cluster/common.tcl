@@ -206,7 +206,7 @@ proc end_routed_edit {out name} {
 proc keep_scan_clock_layers {} {
     set nets {}
     foreach net [[ord::get_db_block] getNets] {
-        if {[string match scan_clk_repeat_net_* [$net getName]]} { lappend nets [get_nets [$net getName]] }
+        if {[string match scan_clk_*repeat_net_* [$net getName]]} { lappend nets [get_nets [$net getName]] }
     }
     if {[llength $nets]} { keep_net_layers $nets $::scan_clock_layers }
 }

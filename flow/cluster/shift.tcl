@@ -87,6 +87,33 @@ set ring_mux [$block findInst u_ring_clock_mux.u_mux]
 set ring_flops [tree_flops [[$ring_mux findITerm Y] getNet]]
 figure ring_tree_flops [dict size $ring_flops]
 
+# Give the ring mux's scan input a copy of the core branch: as many of
+# the same clock buffers, the same distance apart, up and down the west
+# channel. Both branches then carry the same wire and cells, which scale
+# alike from SS to FF, and the chain below only makes up the difference
+# between the two trees, which are both of cells.
+set ring_pin [$ring_mux findITerm B1]
+set feed [$ring_pin getNet]
+$ring_pin disconnect
+lassign [$ring_mux getLocation] ring_x ring_y
+set hop [expr {($end_x - $start_x) / $segments}]
+for {set index 1} {$index < $segments} {incr index} {
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $scan_clock_buffer] scan_clk_ring_repeat_$index]
+    set net [odb::dbNet_create $block scan_clk_ring_repeat_net_$index]
+    [$cell findITerm A] connect $feed
+    [$cell findITerm Y] connect $net
+    $cell setLocation $ring_x [expr {$ring_y + ($index % 2) * $hop}]
+    $cell setPlacementStatus PLACED
+    $cell setDoNotTouch 1
+    $net setSigType CLOCK
+    $net setDoNotTouch 1
+    set feed $net
+}
+$ring_pin connect $feed
+keep_scan_clock_layers
+detailed_placement
+estimate_parasitics -placement
+
 # Lengthen the chain one cell at a time until the two trees meet on the
 # mean of the two corners. The chain is of the same LVT buffers as the
 # core tree, whose delay scales alike from SS to FF. A chain of HB4 delay
