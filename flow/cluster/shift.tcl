@@ -106,10 +106,12 @@ for {set index 1} {$index < $segments} {incr index} {
     $cell setPlacementStatus PLACED
     $cell setDoNotTouch 1
     $net setSigType CLOCK
-    $net setDoNotTouch 1
     set feed $net
 }
 $ring_pin connect $feed
+for {set index 1} {$index < $segments - 1} {incr index} {
+    [$block findNet scan_clk_ring_repeat_net_$index] setDoNotTouch 1
+}
 keep_scan_clock_layers
 detailed_placement
 estimate_parasitics -placement
