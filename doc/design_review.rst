@@ -411,3 +411,159 @@ and low where an estimate or margin may not hold.
        a copy between the synchronizer and the region copies.
      - Run 034: ``u_chan2/rst_n`` meets with 173 ps to spare on the
        extracted wires.
+
+Release 1.1
+-----------
+
+The plan of release 1.1 (area recovery, with the top's clock distribution,
+hold at its causes and the grid under the AXI ports) was reviewed twice,
+each time given only the requirements, the plan and the change. Rows A1
+to A5 come from the review of its aims against release 1.0's figures, and
+rows R4-1 to R4-13 from the review of the change as first written, which
+worked its budgets on concrete cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 7 31 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - A1
+     - Taps that reach each channel's ``clk`` pin and the top's leaf
+       clusters at one arrival (about 350 ps at SS) leave the channels'
+       flops 172 to 192 ps behind their pins and the top's flops one leaf
+       stage behind the taps, so the two levels' means part by 140 to
+       150 ps.
+     - High
+     - The tree is balanced to the channels' flops: each channel pin counts
+       with its view's insertion delay, and the two means must lie within
+       10 ps.
+     - Flat skew script, both modes at SS and FF (runs 051 and 052).
+   * - A2
+     - A shorter insertion returns a tenth of the cut on each port path,
+       about one BUFx2, so with buffers alone the top keeps about 15,000
+       hold buffers and all levels about 274,000 placed cells.
+     - High
+     - Aims of 15,000 hold buffers at the top and 275,000 placed cells; the
+       delay cells freed only after a trial under the AXI ports routed
+       clean.
+     - Cell tables by purpose (runs 051 and 052), the trial in run 051.
+   * - A3
+     - Release 1.0's routed repair kept 10 ps, and the flat script read
+       +0.8 ps, a gap of 9.2 ps, so a margin taken from the extraction gap
+       alone (6.7 ps) leaves flat hold at about -2.5 ps.
+     - Medium
+     - The top's routed repair keeps 10 ps and the channel's 5 ps, from
+       the largest measured gaps.
+     - Flat timing script, hold in both modes at FF (runs 051 and 052).
+   * - A4
+     - The cells over 1.9% in run 047 lie in 24 rows that all have stacks,
+       so stacks in the empty bottom row feed nothing, and 1.8% at the top
+       with the channel's 0.5% share is 2.875% at 1.25 times.
+     - Medium
+     - The drop was traced to the single VSS strap on M8 over the south
+       channel, and M8 now runs at half pitch with VSS first over the
+       lowest rows. The aim over both levels is 2.8% at 1.25 times.
+     - Sign-off's drop check (runs 050 and 052), make reports' maps at
+       1.25 times (run 052).
+   * - A5
+     - An aim of +20 ps of top setup is out of reach: a shorter insertion
+       returns about 12 ps at SS on unshared clock paths, and the IOMMU
+       inputs carry no hold padding to give back.
+     - Medium
+     - The aim is +15 ps at SS.
+     - Sign-off's setup slack (run 052).
+   * - R4-1
+     - A column of the trunk was a channel's width and half of each gap,
+       which left the west and east channels, and the IOMMU registers,
+       outside every column.
+     - Medium
+     - The first and last columns reach the die's edges. The trunk was not
+       taken (R4-5).
+     - Run 049.
+   * - R4-2
+     - The channel's insertion is a range (142 to 188 ps at SS), so a tree
+       balanced to either end puts the top's flops 23 ps off the channels'
+       mean, past the 10 ps bound.
+     - Medium
+     - None to the flow: the tree builder takes the view's arcs. The flat
+       skew script now reports the offset of the two means in every mode
+       and corner.
+     - Flat skew script (runs 051 and 052).
+   * - R4-3
+     - The ring branch of ``scan_clk`` was sized against the old core
+       arrival, so a core tree 134 ps earlier leaves the ring flops 134 ps
+       late in shift mode.
+     - Medium
+     - The ring branch is sized on the built tree at the shift stage and
+       again on the routed wires, and is now a copy of the core branch.
+     - Flat skew script in shift mode (runs 051 and 052).
+   * - R4-4
+     - The channel's hold margin of 5 ps lies within the 4 to 6 ps that
+       flat timing reads worse than the channel alone.
+     - Medium
+     - None: the channel's routed hold reads +9 ps at sign-off, and the
+       flat script judges every path of both levels.
+     - Flat timing script, hold at FF (run 052).
+   * - R4-5
+     - The south channel holds 327 to 328 of its 328 usable tracks once the
+       trunk, the trees below the taps and the reset wires are counted, and
+       run 034 overflowed at AXI port 0.
+     - Medium
+     - The trunk was tried and not taken: on the global routes the trees
+       below the ports' taps found no M6 track and came out 60 to 80 ps
+       late.
+     - Run 049.
+   * - R4-6
+     - A grid refined from an earlier run's drop map can't be rebuilt from
+       a clean checkout.
+     - Medium
+     - The M8 straps are drawn by geometry alone.
+     - Run 050, make signoff from a clean checkout (run 052).
+   * - R4-7
+     - Re-placement alone moved the drop by 0.13 points, more than the 0.1
+       points of margin, and the 2.8% holds only while the channel drops
+       0.44% or less.
+     - Low
+     - The plan states both. The new grid reads 1.14% at the top.
+     - Run 052.
+   * - R4-8
+     - A fixed trunk buffer stood in row 22 of the hot rows under each port.
+     - Low
+     - The trunk was not taken.
+     - Run 049.
+   * - R4-9
+     - The clk-pin budget (115 + 230 + 5 ps) had no margin for the trunk's
+       estimate.
+     - Low
+     - The channels' pins arrive at 266 to 303 ps at SS with the stock
+       tree.
+     - Flat skew script (run 052).
+   * - R4-10
+     - Every FF figure was the SS figure scaled by one factor, though wire
+       does not speed up with the cells.
+     - Low
+     - FF figures are now read from flat timing, not scaled.
+     - Flat skew script (run 052).
+   * - R4-11
+     - The aims of 15,000 hold buffers and 275,000 cells rested on a bound
+       that left 51 buffers in hand.
+     - Low
+     - The delay cells carry the margin: about 7,100 hold cells at the top.
+     - Cell tables (run 052).
+   * - R4-12
+     - A bias of the channels later than the top by one buffer (13 ps)
+       breaks the 10 ps bound and costs setup on the channel-to-top paths.
+     - Low
+     - The bias was dropped.
+     - The plan.
+   * - R4-13
+     - The column edges fall on both AXI port centres and on the reset
+       root, and a gated bank has one gate.
+     - Low
+     - The trunk was not taken. Its columns took each gate with its
+       bank.
+     - Run 049.

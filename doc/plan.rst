@@ -390,6 +390,109 @@ wrapper. The gate's enable includes the reset, so that gated registers are
 reset too, and ``test_mode`` drives its test enable, so that every flop
 shifts.
 
+Core clock tree
+~~~~~~~~~~~~~~~
+
+The tree builder builds one tree of ``clk`` from the core clock mux at the
+middle of the south edge. Its wires are estimated on M6 and routed on M6
+and M7 alone, because the tree's long branches, estimated on M5 and routed
+on M4 to M7, came out on the faster upper layers and left the ends of the
+strip 30 to 60 ps early (run 046). Each channel's ``clk`` pin counts with
+the channel's own insertion delay from its timing view, so the top's flops
+are balanced against the channels' flops. The tree is evened out again on
+its global routes.
+
+A trunk drawn from the floorplan, a binary tree along the south channel
+with a tap at each channel's ``clk`` pin, was tried in its place (run 049).
+On estimated wires its taps arrived within 5 ps of each other, but on the
+global routes the trees below the taps of the two AXI ports came out 60 to
+80 ps late, because their upper nets keep to M6 and M7 and found no M6
+track beside the read-data buses, and repeating the trunk every 67 um
+brought its taps no earlier. The stock tree therefore stays.
+
+========================================= =============== ===============
+Insertion delay (run 051, flat timing)    SS              FF
+========================================= =============== ===============
+To the channels' ``clk`` pins             266 to 303 ps   167 to 204 ps
+Inside a channel                          148 to 172 ps   88 to 104 ps
+Top's flops                               414 to 479 ps   255 to 308 ps
+========================================= =============== ===============
+
+The two levels' mean arrivals should lie within 10 ps of each other,
+because the channel's port budgets were derived with the top's registers
+on the channel's own mean arrival.
+
+Scan clock branches
+~~~~~~~~~~~~~~~~~~~
+
+In shift mode ``scan_clk`` enters at the west edge, beside the ring clock
+mux, and reaches the core clock mux 545 um away. Both branches are drawn
+by the flow rather than left to repair. The core branch is a chain of
+BUFx12f in LVT at most 70 um apart along the south channel, on M6 and
+M7. The ring branch is a copy of it, the same buffers the same distance
+apart, laid up and down the west channel, followed by a chain of BUFx4f
+that makes up the difference between the core tree and the ring tree.
+Both branches then hold the same wire and cells, so they scale alike from
+SS to FF, and the chain is sized again on the routed wires.
+
+Before run 051 the core branch was a string of INVx1 and INVx2 that
+repair had laid, 470 ps long at FF. Every port's budget in shift mode
+counts from the mean arrival of ``scan_clk``, and the reference and the
+capturing register share no clock path in the timer, so a tenth of that
+length came off the hold of every input in shift mode.
+
+Hold at the ports
+~~~~~~~~~~~~~~~~~
+
+Every port budget counts from the mean clock arrival of the top's
+registers (the reference pin), with the external minimum delay at 0. The
+reference and the register at the port share no clock path in the timer,
+so the 5% early derate on one and the 5% late derate on the other take
+0.1 x L of the hold margin, where L is the insertion delay of the flops of
+both levels:
+
+================================== ========= ========= ================
+Insertion L                        SS        FF        Loss at SS / FF
+================================== ========= ========= ================
+Release 1.0, func                  650 ps    400 ps    65 / 40 ps
+Release 1.1, func                  450 ps    280 ps    45 / 28 ps
+Release 1.0, shift                 1,220 ps  not read  122 ps at SS
+Release 1.1, shift                 700 ps    440 ps    70 / 44 ps
+================================== ========= ========= ================
+
+Shift mode sets most of the padding, because every input and output of
+the top keeps its budget there too and the scan clock's insertion is the
+longer. A scratchpad output is launched by a channel flop, so an offset of
+the channels' flops before the reference comes off the hold of each of
+their output paths as well.
+
+The constraints pick the reference as they are read, from the clock
+arrivals of the moment. The flow therefore reads them again in each
+stage once the stage's wires are estimated or extracted, so that the
+flow's port budgets count from the register that sign-off picks on the
+layout. Read before the wires, they picked registers up to 60 ps away
+from the mean (run 051).
+
+Hold is repaired against a margin, which must cover what the flow's
+timing reads better than sign-off and the flat timing script. Release 1.0
+measured the largest gap at 9.2 ps at the top (the flow's 10 ps margin
+against +0.8 ps in the flat script, shift mode at FF) and 4 to 6 ps in the
+channel, which flat timing reads worse than the channel alone. The
+routed repair of the top keeps 10 ps, and the channel 5 ps.
+
+The chains of both levels are stitched in a new order once the tree is
+built: a walk of the tree from each chain's scan input, nearest branch
+first, so that neighbours on a chain share a leaf (run 046).
+
+Hold repair at the top may use the kit's delay cells (HB1xp67 to
+HB4xp67), which the platform's list bars with its other narrow cells,
+because they crowd the pins. A trial with them under both AXI ports routed
+in detail with no marker (run 051), and they take the top's hold cells
+from 17,949 buffers to about 7,100 cells. Their delay grows about 2.7
+times from FF to SS, against about 1.7 times for a buffer, so on a path
+whose setup at SS and hold at FF are both tight a delay cell costs more
+setup for the same hold.
+
 Resets
 ~~~~~~
 
@@ -752,8 +855,8 @@ three quarters of them (328) can be used.
 The south channel carries, past any point, one read-data bus (268 wires) and
 one request bus (53 wires), 321 in all. The request merge joins the two
 sides of a port only at its port stage, so no more than one request bus
-passes any point. The top's grid there uses vertical straps on M3, M5 and M7
-with the follow-pin rails, and leaves M4 and M6 to signals.
+passes any point. The top's grid there is the follow-pin rails and the
+M7 straps with their stacks, and leaves M2 to M6 to signals.
 
 The north channel carries every chain of the top that reaches the channels.
 Just east of channel 0's stages, where each chain passes at its full width,
@@ -822,8 +925,10 @@ pad and nowhere else.
        column, so that both cross every pad of the column
      - Top
    * - M8, horizontal
-     - VDD and VSS straps, 2 um wide, a pair every 12.27 um, so that one
-       pair lies astride the middle of the north and of the south channel
+     - VSS and VDD straps, 2 um wide, alternating every 3.07 um (a pair
+       every 6.136 um), VSS first at y = 0.2 um, so that the north and the
+       south channel each hold two straps of each rail and the lowest rows
+       lie under a VSS strap
      - Top
    * - M7, vertical
      - Over each channel, VDD and VSS straps of 0.544 um every 10.88 um,
@@ -870,6 +975,31 @@ two levels' drops add, so the 2.4% is split: 0.5% inside a channel, from
 its M6 supply pins, and 1.9% in the top, from the bumps to the channels' pins
 and the top's own cells. The SRAM models carry no power, so the sign-off
 configuration adds 4 mW for each 256x128 and 2 mW for each 64x256.
+
+Grid under the AXI ports
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0's top dropped 1.82% on VDD and 1.89% on VSS at the workload,
+against its share of 1.9%, and a re-placed top (run 047) read 2.02% on
+VSS, with the worst cells in the lowest rows under AXI port 0. Sign-off's
+drop map of that layout shows no local spot but a broad rise along the
+south channel from x = 250 to 330 um, with only about 0.2% between
+neighbouring stacks, so most of the drop lay above the rails. Made free
+of resistance one layer at a time in an estimate with sign-off's sheet
+resistances (0.4 ohm a square on M7 to M9), M8 mattered most: the south
+channel had a single VSS strap (y = 8 to 10 um), and the current of the
+port's rows ran 27 um along it to the VSS strap on M9 at x = 280 um.
+
+M8 therefore alternates VSS and VDD every 3.07 um, twice as often as
+before, with VSS first over the lowest rows, as the table above gives.
+The straps are 1.07 um apart, over the 1 um that the rules ask between
+wide M8 straps. M1 to M7 are unchanged, so the tracks of the read-data
+buses keep every via stack they had.
+
+The aim is 1.8% per rail at the top at the workload. With the channel's
+0.32% the two levels then drop at most 2.65% per rail at 1.25 times the
+workload, within the 2.8% aim, which holds for any channel drop up to
+0.44%.
 
 
 Budgets
