@@ -5,34 +5,34 @@ channel,bench_port0_beat_pct,100
 channel,bench_port1_beat_pct,100
 channel,bench_steady_end_ns,12399
 channel,bench_steady_start_ns,1635.6
-channel,cell_area_um2,5597.35
+channel,cell_area_um2,5410.24
 channel,core_area_um2,13386
 channel,die_area_um2,16647.1
 channel,excepted_endpoints,0
 channel,exceptions,4
-channel,hold_slack_ns,0.009275
+channel,hold_slack_ns,0.009649
 channel,period_ns,1.111
-channel,power_mw,22.9735
-channel,setup_slack_ns,0.115067
+channel,power_mw,23.0319
+channel,setup_slack_ns,0.089229
 channel,synth_cells,24361
 channel,timed_endpoints,40690
-channel,wire_length_um,205090
+channel,wire_length_um,218623
 cluster,bench_cycles,13358
 cluster,bench_issue_cycles_per_line,4
 cluster,bench_port0_beat_pct,100
 cluster,bench_port1_beat_pct,100
 cluster,bench_steady_end_ns,12399
 cluster,bench_steady_start_ns,1635.6
-cluster,cell_area_um2,5482.56
+cluster,cell_area_um2,4197.86
 cluster,core_area_um2,173427
 cluster,die_area_um2,173693
 cluster,excepted_endpoints,1768
 cluster,exceptions,16
-cluster,hold_slack_ns,0.003772
+cluster,hold_slack_ns,0.013014
 cluster,max_delays_ns,8.333
 cluster,period_ns,1.111
-cluster,power_mw,201.316
-cluster,setup_slack_ns,0.014135
+cluster,power_mw,199.724
+cluster,setup_slack_ns,0.021288
 cluster,synth_cells,14843
 cluster,timed_endpoints,32150
-cluster,wire_length_um,800289
+cluster,wire_length_um,769194
