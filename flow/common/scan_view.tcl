@@ -33,9 +33,9 @@ proc scan_next {net chain} {
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set master [[[$iterm getInst] getMaster] getName]
-            if {![regexp {^(BUF|HB|INV)} $master]} continue
+            if {![regexp {^(BUF|HB|INV|CKINV)} $master]} continue
             set output [[[$iterm getInst] findITerm Y] getNet]
-            if {$output ne "NULL"} { lappend queue [list $output [expr {$inverted ^ [string match INV* $master]}]] }
+            if {$output ne "NULL"} { lappend queue [list $output [expr {$inverted ^ [regexp {^(INV|CKINV)} $master]}]] }
         }
     }
     return {}
