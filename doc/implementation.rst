@@ -356,20 +356,23 @@ changed net is routed again (run 015).
 
 The flow's own timing of the final layout, on its extracted wires, gives
 these results at the slow corner with 5% OCV and 33 ps of setup
-uncertainty, and for hold at both corners with 10 ps (run 018). The layout
-has not changed since, and run 036 signed it off.
+uncertainty, and for hold at both corners with 10 ps. These are the
+figures of release 1.1, whose chains are ordered along the built tree
+(run 052). Release 1.0's channel held 31,401 cells, 2,840 of its 3,923
+hold buffers on shift paths.
 
 =================================== =================================
 Figure                              Value
 =================================== =================================
-Cells, without fill and taps        31,401
-Utilization with taps and SRAMs     62.7%
-SLVT                                0.6% of cells
-Worst setup slack                   +0.111 ns
-Worst hold slack                    +0.009 ns
-Clock skew at the registers         20.8 ps slow, 15.4 ps fast
+Cells, without fill and taps        28,798, of which 1,320 hold
+                                    buffers (31 on shift paths)
+Utilization with taps and SRAMs     61.5%
+SLVT                                0.5% of cells
+Worst setup slack                   +0.083 ns
+Worst hold slack                    +0.010 ns
+Clock skew at the registers         21.9 ps slow, 15.5 ps fast
 Mean clock latency                  185 ps slow, 109 ps fast
-SRAM clocks against that mean       +3 to +14 ps slow, +2 to +11 fast
+SRAM clocks against that mean       +3 to +13 ps slow, +2 to +11 fast
 Router markers                      0
 =================================== =================================
 
@@ -451,21 +454,39 @@ channels for it alone, because it otherwise routes across them as if their
 abstract's obstructions were not there.
 
 The tree of ``clk`` is balanced against the flops inside the channels,
-each channel's insertion delay coming from its timing view. In shift mode
-both trees hang from ``scan_clk``, which reaches the ring mux at the west
-edge and the core mux 545 um away, so a chain of the tree's own LVT
-buffers in front of the ring mux's test input brings both trees to the
-same mean arrival at SS and FF. Hold is then repaired with the functional
-and shift constraints loaded as two modes of one session, so that no hold
-buffer for shift mode costs the functional mode its setup (run 037). The
-repair on the routed wires runs with both modes loaded as well and keeps
-10 ps of hold in hand, because sign-off's extraction read a scratchpad input
-6.7 ps worse than the router's own.
+each channel's insertion delay coming from its timing view. Its wires are
+estimated on M6 and routed on M6 and M7 alone, and the tree is evened out
+again on its global routes (run 046). Once the tree is built, each scan
+chain of both levels is stitched again in the order of a walk of the tree
+from its scan input, so that neighbours on a chain share a leaf.
+
+In shift mode both trees hang from ``scan_clk``, which reaches the ring
+mux at the west edge and the core mux 545 um away. The shift stage draws
+both branches: a chain of BUFx12f at most 70 um apart along the south
+channel to the core mux, the same chain laid up and down the west channel
+in front of the ring mux, and after it a chain of the tree's own LVT
+buffers that brings both trees to the same mean arrival at SS and FF. The
+routed repair sizes that last chain again on the extracted wires (runs
+046 and 051).
+
+Each stage reads its constraints again once its wires are estimated or
+extracted, because every port budget counts from the register nearest the
+clock's mean arrival, which the constraints pick as they are read (run
+051). Hold is repaired with the functional and shift constraints loaded as
+two modes of one session, so that no hold buffer for shift mode costs the
+functional mode its setup (run 037), and hold repair at the top may use
+the kit's delay cells (run 051). The repair on the routed wires runs with
+both modes loaded as well and keeps 10 ps of hold in hand, because
+sign-off's extraction read a scratchpad input 6.7 ps worse than the
+router's own. It mends slew and load only where the routed wires break
+them.
 
 The top's supply has no M3 or M5 straps. Each M7 strap in the 12 um
 channels has a stack down to every rail of its net, and the placer stays
 off the bottom row under the AXI pins, where no stack can reach the rail
-(runs 033 and 037).
+(runs 033 and 037). The M8 straps alternate VSS and VDD every 3.07 um,
+VSS first over the lowest rows, because a single VSS strap on M8 over the
+south channel made half of the drop under AXI port 0 (run 050).
 
 The GDS of the strip reads the channel's own GDS whole into the channel's
 cell, after the strip's vias are renamed, and then the kit's cell drawings.
@@ -493,36 +514,31 @@ It stops if the channel drawn into the strip is not the one merged into the
 strip's GDS. After a new final layout you run it again and name the new run
 in the captions.
 
-The final layout gives these results in the flow (run 037) and in the
-project's own checks on the final netlists of both levels (run 038). Its
-slack and drop are those of sign-off, given under Sign-off.
+The final layout of release 1.1 gives these results in the flow and in
+the project's own checks on the final netlists of both levels (run 052).
+Its slack and drop are those of sign-off, given under Sign-off.
 
 ======================================= ==================================
 Figure                                  Value
 ======================================= ==================================
-Top cells, without fill and taps        50,457
-SLVT                                    2.0% of the top's cells
+Top cells, without fill and taps        34,107, of which 7,093 hold cells
+SLVT                                    1.3% of the top's cells
 Router markers                          0
-Clock skew over both levels             71.8 ps func SS, 77.3 ps shift SS
-Clock spread at the top's flops         62.7 ps func SS, 77.3 ps shift SS
+Clock skew over both levels             57.9 ps SS, 45.4 ps FF, both modes
+Clock spread at the top's flops         38.2 / 28.2 ps func, 38.2 / 39.6
+                                        ps shift, at SS / FF
+Levels' mean arrivals apart             13.2 ps SS, 7.6 ps FF (func)
 ======================================= ==================================
 
 Skew over both levels meets the 100 ps target in both modes and at both
-corners. The spread at the top's own flops does not meet the 40 ps share
-that the plan gives the top. The late flops are those of the register bus
-and the event queue, where the clock's branch runs past the crowded north
-channel. The tree met 17.6 ps on estimated wires and reached 64.7 ps on its
-global routes, and evening it out there and after routing gained little
-(run 037). The sum stays inside the target because the two levels' mean
-arrivals lie within 8.9 ps of each other.
-
-A flow that routed the top's clock on M6 and M7 as it is estimated, and
-ordered both levels' scan chains along the tree, met the share in both
-modes (23.7 to 33.4 ps) and took the hold buffers on shift paths from
-2,840 to 31 in the channel and 2,397 to 78 at the top (run 046). Its
-clean-checkout run read the top's VSS drop at 2.02% under AXI port 0,
-over the 1.9% share (run 047), so the flow stayed as above, and the
-share stands in ``signoff/pending``.
+corners, and the spread at the top's own flops meets the 40 ps share
+that the plan gives the top. The two levels' mean arrivals lie 13.2 ps
+apart at SS, over the plan's 10 ps, because the tree builder balances the
+top's flops against each channel pin plus the view's insertion, whose
+early and late arcs lie 40 ps apart. A trunk drawn from the floorplan,
+which was to set them, came out 60 to 80 ps late at the AXI ports on the
+global routes (run 049). Release 1.0's tree, estimated on M5 and routed
+on M4 to M7, read 62.7 ps at the top in func mode at SS (run 037).
 
 Sign-off
 --------
@@ -531,17 +547,17 @@ Sign-off
 sign-off on each level's synthesized netlist, final DEF and GDS, in the
 functional and shift modes, and write the reports into
 ``build/signoff/<level>/``. The main figures are kept in
-``runs/signoff.csv``. Both final layouts pass:
+``runs/signoff.csv``. Both final layouts of release 1.1 pass:
 
 =========================== ====================== ======================
-Figure                      Channel (run 036)      Cluster (run 037)
+Figure                      Channel (run 052)      Cluster (run 052)
 =========================== ====================== ======================
 Verdict                     PASS, 28 groups passed PASS, 29 groups passed
-Setup slack, SS             +0.115 ns              +0.014 ns
-Hold slack, both modes      +0.009 ns              +0.004 ns
-Static IR drop (limit)      0.32% (0.5%)           1.82% VDD, 1.89% VSS
+Setup slack, SS             +0.089 ns              +0.021 ns
+Hold slack, both modes      +0.010 ns              +0.013 ns
+Static IR drop (limit)      0.32% (0.5%)           1.05% VDD, 1.17% VSS
                                                    (1.9%)
-Power at the workload       23.0 mW                201.3 mW
+Power at the workload       23.0 mW                199.7 mW
 DRC and LVS                 pass                   pass
 =========================== ====================== ======================
 
@@ -553,7 +569,6 @@ the channel the DRC deck ran on 37 of the die's 182 windows.
 ``make checks`` runs the project's own checks on the final netlists of both
 levels. On these layouts the scan shift through all 18 chains, the
 four-state reset check, memory BIST with good and stuck SRAM cells, the
-SLVT share and flat timing in both modes at SS and FF pass (run 038). The
-flat skew check fails on the top's own share alone (see Cluster top). The
-project's own scripts do not check the typical corner or crosstalk, and
+SLVT share, flat timing and flat skew in both modes at SS and FF pass
+(run 052). The project's own scripts do not check the typical corner or crosstalk, and
 their skew figures leave out the clock pins of the SRAMs and clock gates.

@@ -366,11 +366,10 @@ against the channel pins, which would leave every channel flop late by the
 channel's insertion delay.
 
 In shift mode, ``scan_clk`` reaches the ring clock mux beside its pin at
-the west edge and the core clock mux 545 um away, so the ring tree would
-clock about 700 ps ahead of the core tree. A tree built on the ``scan_clk``
-net alone delays the ring mux's branch to meet the core tree (run 037). It
-lies on the muxes' test inputs only, so the functional trees keep their
-balance.
+the west edge and the core clock mux 545 um away. Its two branches are
+drawn so that the ring tree and the core tree meet (Scan clock branches,
+below). They lie on the muxes' test inputs only, so the functional trees
+keep their balance.
 
 There are two modes:
 
@@ -411,11 +410,11 @@ track beside the read-data buses, and repeating the trunk every 67 um
 brought its taps no earlier. The stock tree therefore stays.
 
 ========================================= =============== ===============
-Insertion delay (run 051, flat timing)    SS              FF
+Insertion delay, func mode (run 052)      SS              FF
 ========================================= =============== ===============
-To the channels' ``clk`` pins             266 to 303 ps   167 to 204 ps
-Inside a channel                          148 to 172 ps   88 to 104 ps
-Top's flops                               414 to 479 ps   255 to 308 ps
+To the channels' ``clk`` pins             282 to 317 ps   174 to 204 ps
+Inside a channel                          148 to 173 ps   88 to 104 ps
+Top's flops                               451 to 489 ps   281 to 309 ps
 ========================================= =============== ===============
 
 The two levels' mean arrivals should lie within 10 ps of each other,
@@ -455,7 +454,7 @@ both levels:
 Insertion L                        SS        FF        Loss at SS / FF
 ================================== ========= ========= ================
 Release 1.0, func                  650 ps    400 ps    65 / 40 ps
-Release 1.1, func                  450 ps    280 ps    45 / 28 ps
+Release 1.1, func                  470 ps    295 ps    47 / 30 ps
 Release 1.0, shift                 1,220 ps  not read  122 ps at SS
 Release 1.1, shift                 700 ps    440 ps    70 / 44 ps
 ================================== ========= ========= ================
@@ -1030,9 +1029,9 @@ Budgets
    * - Clock skew
      - 100 ps over both levels, judged flat. Each level closes alone to its
        share: 40 ps inside a channel, 40 ps in the top and 20 ps for the two
-       levels' insertion delays across corners. The top used 62.7 ps of its
-       40 and the levels 8.9 ps of their 20, so the flat spread was 71.8 ps
-       (func, SS, run 038).
+       levels' insertion delays across corners. Release 1.1 reads 38.2 ps
+       in the top and 13.2 ps between the levels, 57.9 ps in all, at SS in
+       both modes (flat skew script, run 052).
      - Own flat skew script
    * - SLVT share
      - 25% of cells at most, at each level
