@@ -74,3 +74,7 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,result
 046-clock-and-chains,both,chains ordered along the tree and the top clock on M6 and M7 (flow only),0.004,0.000,0.010,,0,,open: top spread 23.7/25.7/33.4/25.7 ps within 40; drop not judged (channels drew no power)
 047-clean-signoff-closure,both,make signoff from a clean checkout of the run 046 flow with --record,0.005,0.000,0.009,,,,fail: SIGNOFF PASS channel; cluster VSS drop 2.02% over 1.9%
 048-release,both,make signoff from a clean checkout of 9a57fd9 and --release at both levels,0.014,0.000,0.004,,0,,pass: SIGNOFF PASS channel and cluster, both --release, every own check; release 1.0
+049-clock-trunk,cluster,core clock trunk drawn from the floorplan in three variants (tree stage and global route only),-0.042,,,,,,fail: taps balanced on estimates but the AXI port columns 60 to 80 ps late at global route; not taken
+050-top-grid-m8,cluster,M8 at half pitch with VSS first over the lowest rows,,,,254,0,,pass: drop 1.22% VDD 1.33% VSS at sign-off (from 1.75 / 2.02%)
+051-hold-at-causes,cluster,delay cells for hold; constraints read again on the wires; scan clock branches as chains of clock buffers,0.018,0.000,0.012,,0,,pass: top 34146 cells and 7125 hold cells; sign-off slack ir clocks electrical pass
+052-release-1-1,both,make signoff from a clean checkout of 6005b25 with --record and --release at both levels,0.021,0.000,0.010,,0,,pass: SIGNOFF PASS channel and cluster with the lock check; every own check; release 1.1
