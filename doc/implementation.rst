@@ -182,8 +182,8 @@ pins would then run against the layer's direction.
    :width: 80%
    :alt: The channel's final layout with its three SRAMs named
 
-   The channel's final layout, signed off in run 036 and drawn by ``make
-   pictures``. The queue SRAM ``u_queue.u_sram.u_mem`` stands on the low
+   The channel's final layout of release 1.1, signed off in run 052 and
+   drawn by ``make pictures``. The queue SRAM ``u_queue.u_sram.u_mem`` stands on the low
    staging SRAM ``u_staging.u_sram_low.u_mem`` at the west edge, and the
    high staging SRAM ``u_staging.u_sram_high.u_mem`` stands at the east
    edge. The supply pins (green) lie where the top's M7 straps cross the
@@ -497,9 +497,9 @@ layer, which sign-off's DRC and LVS compare (run 037).
    :width: 100%
    :alt: The west end of the final strip, with the ring head, the IOMMU port and channel 0
 
-   The west end of the strip's final layout, signed off in run 037 and
-   drawn by ``make pictures`` with the channel's signed-off layout (run
-   036) inside ``u_chan0``. The view is cut to the cells of ``u_chan0``, the
+   The west end of the strip's final layout of release 1.1, signed off in
+   run 052 and drawn by ``make pictures`` with the channel's layout of the
+   same run inside ``u_chan0``. The view is cut to the cells of ``u_chan0``, the
    ring head, the first translation stage with the IOMMU port's skid
    registers, and the BIST controller. The top's registers are coloured by
    block. Gates and buffers, which synthesis names by number, are grey.
