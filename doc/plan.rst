@@ -486,8 +486,10 @@ first, so that neighbours on a chain share a leaf (run 046).
 Hold repair at the top may use the kit's delay cells (HB1xp67 to
 HB4xp67), which the platform's list bars with its other narrow cells,
 because they crowd the pins. A trial with them under both AXI ports routed
-in detail with no marker (run 051), and they take the top's hold cells
-from 17,949 buffers to about 7,100 cells. Their delay grows about 2.7
+in detail with no marker (run 051). At FF a HB1xp67 adds about 17 ps and
+a HB4xp67 about 41 ps, against about 12 ps for a BUFx2, so one delay
+cell stands for two buffers on average, and the top's aim of 15,000 hold
+buffers becomes 7,500 hold cells. Release 1.1 places 7,093 (run 052). Their delay grows about 2.7
 times from FF to SS, against about 1.7 times for a buffer, so on a path
 whose setup at SS and hold at FF are both tight a delay cell costs more
 setup for the same hold.
