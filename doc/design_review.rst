@@ -505,8 +505,9 @@ worked its budgets on concrete cases.
      - The channel's hold margin of 5 ps lies within the 4 to 6 ps that
        flat timing reads worse than the channel alone.
      - Medium
-     - None: the channel's routed hold reads +9 ps at sign-off, and the
-       flat script judges every path of both levels.
+     - None: the channel's routed hold reads +10 ps at sign-off, and the
+       flat script, which judges every path of both levels, reads +9.5 ps
+       at worst.
      - Flat timing script, hold at FF (run 052).
    * - R4-5
      - The south channel holds 327 to 328 of its 328 usable tracks once the
@@ -528,7 +529,8 @@ worked its budgets on concrete cases.
        points of margin, and the 2.8% holds only while the channel drops
        0.44% or less.
      - Low
-     - The plan states both. The new grid reads 1.14% at the top.
+     - The plan states both. The new grid reads 1.05% on VDD and 1.17% on
+       VSS at the top.
      - Run 052.
    * - R4-8
      - A fixed trunk buffer stood in row 22 of the hot rows under each port.
@@ -539,7 +541,7 @@ worked its budgets on concrete cases.
      - The clk-pin budget (115 + 230 + 5 ps) had no margin for the trunk's
        estimate.
      - Low
-     - The channels' pins arrive at 266 to 303 ps at SS with the stock
+     - The channels' pins arrive at 282 to 317 ps at SS with the stock
        tree.
      - Flat skew script (run 052).
    * - R4-10
