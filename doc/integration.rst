@@ -129,18 +129,18 @@ pad as an ideal source.
 =================================== ====== ======================= ========
 Figure                              Limit  Measured                Run
 =================================== ====== ======================= ========
-Power at the workload, one channel         23.0 mW                 036
-Power at the workload, cluster             201.3 mW (288 mA)       037
-Drop in a channel                   0.5%   0.32%                   036
-Drop in the top                     1.9%   1.82% VDD, 1.89% VSS    037
-Both levels, at the workload        2.4%   2.21%                   036, 037
-Both levels, at 1.25 times          3%     2.76%                   036, 037
+Power at the workload, one channel         23.0 mW                 052
+Power at the workload, cluster             199.7 mW (285 mA)       052
+Drop in a channel                   0.5%   0.32%                   052
+Drop in the top                     1.9%   1.05% VDD, 1.17% VSS    052
+Both levels, at the workload        2.4%   1.50%                   052
+Both levels, at 1.25 times          3%     1.87%                   052
 =================================== ====== ======================= ========
 
-The current is taken at 0.7 V. The worst point of the top is on VSS
-at port 1's read-data register in the south channel (x = 840 um, y = 5.4 um),
-where the port's registers and their hold buffers are densest. All of these
-figures are estimates, for the reasons given in Estimates below.
+The current is taken at 0.7 V. The worst point of the top is on VSS, at a
+buffer of the core clock tree in the south channel just east of AXI port 0
+(x = 308.4 um, y = 3.2 um). All of these figures are estimates, for the
+reasons given in Estimates below.
 
 
 Clocks
@@ -151,18 +151,18 @@ The three clocks are asynchronous to each other. In functional mode
 ``test_mode`` is 1 and ``scan_clk`` drives both trees through their clock
 muxes.
 
-The insertion delay below is the mean arrival at the top's own registers,
-counted from the clock pin, with the range over those registers at SS. The
+The insertion delay below is the mean arrival at the top's own flops,
+counted from the clock pin, with the range over those flops at SS. The
 top's tree balances its registers against those inside the channels, for
 which the channel's own insertion delay is given from its ``clk`` pin.
 
 =============== ================ ====== ======== ======== ======== ================= =====
 Clock           Entry            Mode   SS (ps)  TT (ps)  FF (ps)  Range at SS (ps)  Run
 =============== ================ ====== ======== ======== ======== ================= =====
-``clk``         South, x = 545.2 func   651      483      388      618 to 679        037
-``ring_clk``    West, y = 34.1   func   254      189      152      249 to 264        037
-``scan_clk``    West, y = 7.9    shift  1,219    887      692      1,188 to 1,324    037
-Channel ``clk`` Channel south,   both   183      134      108      172 to 192        036
+``clk``         South, x = 545.2 func   482      367      302      462 to 499        052
+``ring_clk``    West, y = 34.1   func   229      174      144      219 to 236        052
+``scan_clk``    West, y = 7.9    shift  755      580      481      736 to 772        052
+Channel ``clk`` Channel south,   both   184      135      108      173 to 194        052
                 x = 58.5
 =============== ================ ====== ======== ======== ======== ================= =====
 
@@ -172,11 +172,12 @@ cluster's clock pin earlier than your own registers on its ports by the
 insertion delay of that mode and corner. Any difference comes out of the
 budget of the ports on that clock.
 
-The skew over both levels is 71.8 ps in functional mode at SS and 77.3 ps in
-shift mode, within the 100 ps target (run 037). The top's own share of
-62.7 ps in functional mode exceeds the 40 ps that *Plan* gives it. The skew
-over both levels still meets its target because the two levels' mean
-arrivals lie within 8.9 ps of each other.
+The skew over both levels is 57.9 ps at SS in both modes, within the
+100 ps target (run 052). The top's own spread is 38.2 ps at SS in both
+modes, and 28.2 ps in functional mode and 39.6 ps in shift mode at FF, so
+it stays within the 40 ps that *Plan* gives it. The two levels' mean
+arrivals lie 13.2 ps apart at SS, more than the 10 ps that *Plan* (Core
+clock tree) aims at, and this offset is still open.
 
 ``ring_clk`` needs no phase relation to ``clk``. ``scan_clk`` may be stopped
 outside test mode.
@@ -219,7 +220,7 @@ and not answered is lost with no response. Until at most ten ring cycles
 after ``ring_rst_n`` rises, accesses to core registers are answered with an
 error. *Interface* (Clocks and resets) gives the full rules. The port timing
 after a core reset comes from *Plan* (Resets), the ``scan_out`` figure from
-the four-state reset check on the final netlists (run 038).
+the four-state reset check on the final netlists (run 052).
 
 
 Port budgets
@@ -229,7 +230,7 @@ Each budget is the share of the cycle outside the cluster at the slow corner,
 in both directions. Your side may take up to the budget and must take no less
 than 0 ps, counted from the cluster's reference register. The cluster is
 timed with a ``BUFx4_ASAP7_75t_R`` driving each input and 5 fF on each
-output. All budgets were met in the sign-off of run 037.
+output. All budgets were met in the sign-off of run 052.
 
 ============================= ============ ============ =====
 Ports                         Clock        Outside (ps) Mode
@@ -247,9 +248,9 @@ because inside the cluster they reach only synchronizers and, for ``rst_n``,
 the port gates. ``node_id`` is static.
 
 The ring budgets each assume 2.0 ns outside, so a direct join of two clusters'
-rings is not covered by them alone. In run 037 at SS the ring output kept
-0.92 ns of its own side in hand and the ring input 1.76 ns, which leaves about
-1.7 ns for the wire and for the offset between the two clusters' ring clocks.
+rings is not covered by them alone. In run 052 at SS the ring output kept
+1.07 ns of its own side in hand and the ring input 1.80 ns, which leaves about
+1.9 ns for the wire and for the offset between the two clusters' ring clocks.
 Time that join on the die.
 
 What your side must hold
@@ -319,15 +320,15 @@ order of each chain and whether it inverts.
 ============== ============================================== ====== ======= =====
 Chains         Holds                                          Flops  Inverts Run
 ============== ============================================== ====== ======= =====
-0, 2, ..., 14  Chain 0 of each channel                        4,787  yes     038
-1, 3, ..., 15  Chain 1 of each channel                        4,786  no      038
-16             Core-domain registers of the top               2,586  no      038
-17             Ring-domain registers, a lockup latch, then    2,587  yes     038
+0, 2, ..., 14  Chain 0 of each channel                        4,787  yes     052
+1, 3, ..., 15  Chain 1 of each channel                        4,786  no      052
+16             Core-domain registers of the top               2,586  no      052
+17             Ring-domain registers, a lockup latch, then    2,587  yes     052
                core-domain registers of the top
 ============== ============================================== ====== ======= =====
 
 The longest chain takes 4,787 ``scan_clk`` cycles to load, 47.9 us at
-100 MHz. All 18 chains shifted through the final netlist in run 038.
+100 MHz. All 18 chains shifted through the final netlist in run 052.
 
 Memory test
 ~~~~~~~~~~~
@@ -335,7 +336,7 @@ Memory test
 The memory test runs in functional mode on ``clk``. Raise ``bist_start``
 while every channel is idle. A start while a channel is busy waits until all
 are idle. ``bist_done`` rises about 1,600 ``clk`` cycles after the start
-(1,624 in the test of the final netlist, run 038), with ``bist_fail`` set if
+(1,624 in the test of the final netlist, run 052), with ``bist_fail`` set if
 any of the 24 macros failed, and the ``BIST`` register tells which. The run
 leaves every descriptor queue empty, and ``bist_done`` stays at 1 until the
 next start or a core reset.
