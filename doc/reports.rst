@@ -9,7 +9,7 @@ simulated on that same layout, and writes the static drop of each rail,
 the worst paths, the budget of every interface and the clock insertion of
 each level into ``build/<level>/reports/``. The skew over both levels comes
 from the flat timing runs (*Netlist verification*, Flat timing). Every
-figure on this page comes from run 044.
+figure on this page comes from run 052.
 
 
 Running the reports
@@ -38,7 +38,7 @@ Target              Work
 ``reports-bad``     runs the reports on bad inputs, each of which must fail
 =================== ================================================================
 
-A whole run took 14 minutes, most of it in the four flat skew runs that the
+A whole run took 17 minutes, most of it in the four flat skew runs that the
 cluster's timing report takes as prerequisites. Each place-and-route
 session runs with four threads, one at a time. The rules are in
 ``scripts/reports.mk``.
@@ -83,8 +83,8 @@ channel's own total.
 ========= ============ ================
 Level     This report  Sign-off
 ========= ============ ================
-Channel   22.95 mW     22.97 mW
-Cluster   200.74 mW    201.32 mW
+Channel   23.00 mW     23.03 mW
+Cluster   199.25 mW    199.72 mW
 ========= ============ ================
 
 The channel is fed at its 275 M6 supply pins of each rail. The cluster is
@@ -109,12 +109,12 @@ requirement itself is 3% per rail at 1.25 times peak, with both levels
 added.
 
 ======= ==== =================== ===================== ======= ===================
-Level   Rail At the workload     At 1.25 times it      Limit   Sign-off (036, 037)
+Level   Rail At the workload     At 1.25 times it      Limit   Sign-off
 ======= ==== =================== ===================== ======= ===================
 Channel VDD  2.50 mV, 0.357%     3.12 mV, 0.446%       0.5%    0.32%
-Channel VSS  1.97 mV, 0.281%     2.46 mV, 0.351%       0.5%    0.27%
-Cluster VDD  13.60 mV, 1.943%    17.00 mV, 2.429%      1.9%    1.82%
-Cluster VSS  14.16 mV, 2.023%    17.70 mV, 2.529%      1.9%    1.89%
+Channel VSS  1.99 mV, 0.284%     2.49 mV, 0.355%       0.5%    0.27%
+Cluster VDD  8.42 mV, 1.203%     10.53 mV, 1.504%      1.9%    1.05%
+Cluster VSS  9.38 mV, 1.341%     11.73 mV, 1.676%      1.9%    1.17%
 ======= ==== =================== ===================== ======= ===================
 
 Both levels together at 1.25 times the workload, the drop at a channel's
@@ -124,18 +124,20 @@ the top's cells have the top's drop alone:
 ==== ================= ============= ================= ================= =====
 Rail Channel pins      Inside        Channel flops     Top cells         Limit
 ==== ================= ============= ================= ================= =====
-VDD  7.95 mV           3.12 mV       11.07 mV, 1.58%   17.00 mV, 2.43%   3%
-VSS  9.33 mV           2.46 mV       11.79 mV, 1.68%   17.70 mV, 2.53%   3%
+VDD  4.35 mV           3.12 mV       7.47 mV, 1.07%    10.53 mV, 1.50%   3%
+VSS  6.21 mV           2.49 mV       8.69 mV, 1.24%    11.73 mV, 1.68%   3%
 ==== ================= ============= ================= ================= =====
 
 Both rails meet the requirement of 3%. The cluster's own figures at the
-workload read 0.04 and 0.12 points over the top's share of 1.9%, where
-sign-off reads 1.82% and 1.89% on the same layout. This analysis reads 4
-to 10% more drop than sign-off's on both levels, with the worst VDD drop
-of the cluster at the same cell (``hold21410``), so you should treat the
-top's margin to 1.9% as used up. The channels' pins stay well inside the
-top's share, because the worst top cells lie in the south channel under
-the AXI ports and not beside the channels.
+workload are 1.20% and 1.34%, within the top's share of 1.9%, where
+sign-off reads 1.05% and 1.17% on the same layout. This analysis reads 5
+to 15% more drop than sign-off's on both levels, with the worst drop of
+the cluster on each rail at the same cell as sign-off's, a buffer of the
+core clock tree beside AXI port 0 (``clkbuf_leaf_107__06654_`` on VDD,
+``clkbuf_4_1__f__06654_`` on VSS). The top therefore keeps at least 0.56
+points of its share. The channels' pins stay well inside it, because the
+worst top cells lie in the south channel under the AXI ports and not
+beside the channels.
 
 .. image:: images/ir_cluster_VDD.png
    :width: 700
@@ -147,7 +149,7 @@ the AXI ports and not beside the channels.
 
 The maps show the worst drop in each pixel at 1.25 times the workload, from
 no drop (blue) to the worst (red), with the scale bar in percent of the
-0.7 V supply (run 044, ``make report-images``). Each channel copy is filled
+0.7 V supply (run 052, ``make report-images``). Each channel copy is filled
 with the drop at its worst supply pin. The hot spots lie in the south
 channel under the two AXI ports, between channels 1 and 2 and between
 channels 5 and 6, where the ports' read-data registers stand.
@@ -166,30 +168,30 @@ The worst VDD instance is the 256x128 SRAM on the east edge.
 Worst instances of the cluster (``ir_worst.rpt``, drop in mV)::
 
    rail workload   scaled  cell                        power uW  instance
-   VDD     13.60    17.00  SDFHx2_ASAP7_75t_R               1.7  u_axi0.rd_data[149]$_DFF_P_
-   VDD     13.60    17.00  BUFx2_ASAP7_75t_R                0.3  hold21410
-   VDD     13.58    16.98  BUFx2_ASAP7_75t_R                1.2  load_slew13727
-   VDD     13.56    16.95  BUFx4_ASAP7_75t_R                0.4  hold21627
-   VDD     13.54    16.93  BUFx2_ASAP7_75t_R                0.4  hold21586
-   VDD     13.54    16.92  BUFx2_ASAP7_75t_R                1.7  load_slew13752
+   VDD      8.42    10.53  BUFx8_ASAP7_75t_L               10.0  clkbuf_leaf_107__06654_
+   VDD      8.33    10.41  INVx2_ASAP7_75t_R                1.5  _17032_
+   VDD      8.31    10.39  HB1xp67_ASAP7_75t_R              0.2  hold23637
+   VDD      8.29    10.37  HB3xp67_ASAP7_75t_R              0.2  hold16554
+   VDD      8.29    10.37  HB1xp67_ASAP7_75t_R              0.1  hold22532
+   VDD      8.27    10.33  HB1xp67_ASAP7_75t_R              0.1  hold18044
 
 Bump currents of the cluster (``ir_sources.rpt``, mA)::
 
-   VDD workload: 33 bumps, total 286.77, mean 8.690, least 5.574 at bump_0_0, most 10.410 at bump_16_0
-   VDD scaled: 33 bumps, total 358.46, mean 10.862, least 6.969 at bump_0_0, most 13.012 at bump_16_0
-   VSS workload: 33 bumps, total 286.77, mean 8.690, least 4.163 at bump_21_0, most 10.465 at bump_5_0
-   VSS scaled: 33 bumps, total 358.46, mean 10.862, least 5.204 at bump_21_0, most 13.081 at bump_5_0
+   VDD workload: 33 bumps, total 284.65, mean 8.626, least 5.511 at bump_0_0, most 9.921 at bump_16_0
+   VDD scaled: 33 bumps, total 355.81, mean 10.782, least 6.889 at bump_0_0, most 12.403 at bump_16_0
+   VSS workload: 33 bumps, total 284.65, mean 8.626, least 4.203 at bump_21_0, most 10.399 at bump_1_2
+   VSS scaled: 33 bumps, total 355.80, mean 10.782, least 5.255 at bump_21_0, most 12.999 at bump_1_2
 
    bump       rail     x um   y um  workload    scaled
-   bump_0_0   VDD      25.0   25.0     5.574     6.969
-   bump_0_1   VSS      25.0   75.0     8.842    11.052
-   bump_1_1   VDD      75.0   75.0     9.704    12.131
+   bump_0_0   VDD      25.0   25.0     5.511     6.889
+   bump_0_1   VSS      25.0   75.0     8.326    10.407
+   bump_1_1   VDD      75.0   75.0     9.736    12.169
 
 A bump is named by its column and row from the die's lower left corner
 (*Integration*, Power). The corner bumps carry the least, and no bump
-carries more than 13.1 mA at 1.25 times the workload. In the channel, the
+carries more than 13.0 mA at 1.25 times the workload. In the channel, the
 most loaded supply pin carries 0.55 mA on VDD and 0.41 mA on VSS at the
-workload, of 32.78 mA a rail.
+workload, of 32.86 mA a rail.
 
 
 Timing
@@ -199,8 +201,8 @@ Each level is timed alone in both modes at SS, TT and FF, from its final
 netlist and the sign-off's extracted wires of the corner, with its own
 constraints and timing by the cells' tables alone, as sign-off times it.
 The cluster reads each channel through its timing view of the corner. The
-channel's sign-off wrote no TT wires, so its SS wires stand in at TT,
-because the kit has one set of extraction rules and the files are equal.
+kit has one set of extraction rules, so the sign-off's three files of a
+level are equal.
 
 Worst paths
 ~~~~~~~~~~~
@@ -210,25 +212,25 @@ Worst slack in ps, with sign-off's figure of the same scene in brackets:
 ========= ===== ================= ================ ================ ================
 Level     Mode  Setup SS          Hold SS          Hold TT          Hold FF
 ========= ===== ================= ================ ================ ================
-Channel   func  +102.0 (+115.1)   +31.9 (+31.9)    +18.9 (+18.9)    +9.3 (+9.3)
-Channel   shift +7293.8 (+7294.9) +31.9 (+31.9)    +18.9 (+18.9)    +9.3 (+9.3)
-Cluster   func  +12.6 (+14.1)     +17.2 (+17.3)    +16.1 (+16.1)    +10.0 (+10.0)
-Cluster   shift +4261.7 (+4269.0) +17.2 (+17.3)    +11.8 (+13.8)    +1.8 (+3.8)
+Channel   func  +76.0 (+89.2)     +29.6 (+29.6)    +16.7 (+16.7)    +9.6 (+9.6)
+Channel   shift +7189.8 (+7228.2) +29.6 (+29.6)    +16.7 (+16.7)    +9.6 (+9.6)
+Cluster   func  +22.7 (+21.3)     +30.4 (+30.4)    +20.4 (+20.4)    +13.0 (+13.0)
+Cluster   shift +4680.7 (+4685.3) +30.4 (+30.4)    +20.4 (+20.4)    +13.0 (+13.0)
 ========= ===== ================= ================ ================ ================
 
 No scene has a negative slack. The worst setup path of the channel runs
 from ``u_split.va[12]`` to ``u_split.va[47]``, and the report reads it 13 ps
 worse than sign-off on the same path. The cluster's worst setup path runs
-from ``iommu_inv_vpn[15]`` into ``u_translation``, and its least hold slack
-is 1.8 ps in shift mode at FF, from ``ring_in_data[60]`` into the ring
-node's output register. An excerpt of the cluster's ``timing.rpt``::
+from ``iommu_inv_vpn[31]`` into ``u_translation``, and its least hold slack
+is 13.0 ps at FF in both modes, on the scan path between two flops of the
+event queue's count. An excerpt of the cluster's ``timing.rpt``::
 
    mode  corner  check    slack      TNS sign-off  path
-   func  slow    setup    +12.6      0.0    +14.1  iommu_inv_vpn[15] -> u_translation.word_data[17]$_DFF_P_/D
-   func  slow    hold     +17.2      0.0    +17.3  u_events.g_entry[6].value[15]$_SDFF_PP0_/QN -> u_events...
-   func  fast    hold     +10.0      0.0    +10.0  u_ring_head.u_rsp_fifo.storage[48]$_DFFE_PP_/QN -> ...
-   shift slow    setup  +4261.7      0.0  +4269.0  scan_lockup_17/Q -> u_reg_bus.out_first[9]$_DFFE_PP_/SI
-   shift fast    hold      +1.8      0.0     +3.8  ring_in_data[60] -> u_ring_head.u_node.ring_out_data[60]$_DFF_P_/D
+   func  slow    setup    +22.7      0.0    +21.3  iommu_inv_vpn[31] -> u_translation.word_data[33]$_DFF_P_/D
+   func  slow    hold     +30.4      0.0    +30.4  u_ring_head.u_req_fifo.rd_gray[0]$_DFFE_PP_/QN -> u_reg_bus...
+   func  fast    hold     +13.0      0.0    +13.0  u_events.count[2]$_SDFF_PP0_/QN -> u_events.count[3]$_SDFF_PP0_/SI
+   shift slow    setup  +4680.7      0.0  +4685.3  scan_lockup_17/Q -> u_reg_bus.rsp_first[16]$_DFFE_PP_/SI
+   shift fast    hold     +13.0      0.0    +13.0  u_events.count[2]$_SDFF_PP0_/QN -> u_events.count[3]$_SDFF_PP0_/SI
 
 Interface budgets
 ~~~~~~~~~~~~~~~~~
@@ -242,25 +244,26 @@ the path's own delay, the register's setup time, the clock uncertainty and
 the register's clock offset from the mean arrival. The setup slack is left
 less used.
 
-========== === ======= ======= ======= ===== ===== =====================
-Interface  Dir Outside Left    Used    Setup Hold  Worst port
-========== === ======= ======= ======= ===== ===== =====================
-AXI        in  555     556     542.2   +13.8 +104  ``axi1_rid[3]``
-AXI        out 555     556     467.7   +88.3 +100  ``axi1_araddr[20]``
-Scratchpad in  445     666     647.2   +18.8 +96   ``sp5_ready``
-Scratchpad out 445     666     555.9   +110  +118  ``sp4_valid``
-IOMMU      in  610     501     488.4   +12.6 +118  ``iommu_inv_vpn[15]``
-IOMMU      out 610     501     406.3   +94.7 +79   ``iommu_req_chan[1]``
-Ring       in  2000    3000    1240.6  +1759 +134  ``ring_in_valid``
-Ring       out 2000    3000    2092.2  +908  +1103 ``ring_out_data[42]``
-========== === ======= ======= ======= ===== ===== =====================
+========== === ======= ======= ======= ====== ===== =====================
+Interface  Dir Outside Left    Used    Setup  Hold  Worst port
+========== === ======= ======= ======= ====== ===== =====================
+AXI        in  555     556     523.1   +32.9  +121  ``axi0_rvalid``
+AXI        out 555     556     410.2   +145.8 +111  ``axi0_araddr[41]``
+Scratchpad in  445     666     637.2   +28.8  +96   ``sp6_ready``
+Scratchpad out 445     666     443.4   +222.6 +121  ``sp2_data[105]``
+IOMMU      in  610     501     478.3   +22.7  +132  ``iommu_inv_vpn[31]``
+IOMMU      out 610     501     395.1   +105.9 +102  ``iommu_req_vpn[7]``
+Ring       in  2000    3000    1202.1  +1798  +149  ``ring_in_data[59]``
+Ring       out 2000    3000    1927.4  +1073  +1102 ``ring_out_data[38]``
+========== === ======= ======= ======= ====== ===== =====================
 
 All figures are in ps, and the ring counts on ``ring_clk`` (5 ns). Every
 interface of the cluster holds its limit, the inputs with the least in
-hand: 12.6 ps on the IOMMU invalidation inputs, 13.8 ps on the AXI read
-responses and 18.8 ps on the scratchpad readies. The channel's own
+hand: 22.7 ps on the IOMMU invalidation inputs, 28.8 ps on the scratchpad
+readies and 32.9 ps on the AXI read responses. The channel's own
 interfaces, against the budgets of *Implementation* (Port budgets), keep
-at least 130 ps, the least on ``sp_ready`` (455.8 of 586 ps used).
+at least 100 ps, the least on ``bist_run`` (810.2 of 911 ps used) and
+``sp_ready`` (480.1 of 586 ps used).
 
 Clock
 ~~~~~
@@ -274,32 +277,34 @@ from the flat runs.
 ========= ===== ====== ====== ================== ======
 Level     Mode  Corner Flops  Insertion, ps      Spread
 ========= ===== ====== ====== ================== ======
-Channel   func  SS     9,573  171.8 to 192.2     20.4
-Channel   func  FF     9,573  100.6 to 116.0     15.4
-Cluster   func  SS     4,752  618.6 to 679.1     60.5
-Cluster   func  FF     4,752  371.2 to 405.2     34.0
-Cluster   shift SS     5,173  1188.2 to 1248.7   60.5
-Cluster   shift FF     5,173  675.8 to 709.8     34.0
+Channel   func  SS     9,573  172.4 to 194.2     21.8
+Channel   func  FF     9,573  101.1 to 116.7     15.6
+Cluster   func  SS     4,752  462.0 to 498.8     36.7
+Cluster   func  FF     4,752  288.7 to 323.1     34.4
+Cluster   shift SS     5,173  735.8 to 772.5     36.7
+Cluster   shift FF     5,173  460.5 to 503.3     42.8
 ========= ===== ====== ====== ================== ======
 
 The channel's figures are the same in shift mode. In the cluster, the
-channels' ``clk`` pins are reached at 455.5 to 498.0 ps in func mode at SS.
+channels' ``clk`` pins are reached at 286.9 to 320.0 ps in func mode at SS.
 
 ========= ====== ============ ============ ======== ===============
 Mode      Corner Both levels  In a channel Top      Between levels
 ========= ====== ============ ============ ======== ===============
-func      SS     71.8         20.8         62.7     8.9
-func      FF     40.1         15.5         38.0     3.4
-shift     SS     77.3         20.8         77.3     5.3
-shift     FF     47.8         15.5         47.8     1.4
+func      SS     57.9         21.9         38.2     13.2
+func      FF     45.4         15.5         28.2     7.6
+shift     SS     57.9         21.9         38.2     13.2
+shift     FF     45.4         15.5         39.6     6.5
 ========= ====== ============ ============ ======== ===============
 
 Over both levels the spread stays within the 100 ps target in every run,
-while the top's flops alone take more than the 40 ps share that the plan
-gives the top at SS. In shift mode the flat run reads 77.3 ps at the top's
-flops where the cluster's own timing reads 60.5 ps. The flat runs time in
-OpenSTA with the top's wires as the place-and-route tool extracted them,
-and the difference has not been traced.
+and the flat runs read the top's flops within the 40 ps share that the
+plan gives the top, in both modes at both corners. The two levels' mean
+arrivals lie 13.2 ps apart at SS, more than the plan's 10 ps. In shift
+mode at FF the cluster's own timing reads 42.8 ps at the top's flops
+where the flat run reads 39.6 ps. The flat runs time in OpenSTA with the
+top's wires as the place-and-route tool extracted them, and the
+difference has not been traced.
 
 
 Bad inputs
