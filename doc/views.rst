@@ -68,15 +68,15 @@ tables expect.
 
 The insertion delay of each clock pin is given by ``min_clock_tree_path``
 and ``max_clock_tree_path``, and the cluster's includes the channels' own
-trees. At an ideal edge on the pin:
+trees. At an ideal edge on the pin, in the views of run 052:
 
 ====================== ================ =============== ===============
 Clock pin              SS               TT              FF
 ====================== ================ =============== ===============
-channel ``clk``        141.6 to 181.4   107.9 to 138.9  88.7 to 115.3
-cluster ``clk``        566.9 to 663.0   424.2 to 490.9  344.0 to 395.3
-cluster ``ring_clk``   217.1 to 250.3   161.5 to 186.0  130.6 to 151.8
-cluster ``scan_clk``   1162.2 to 1292.1 844.3 to 938.0  659.1 to 731.3
+channel ``clk``        142.2 to 180.7   108.2 to 138.1  88.9 to 114.4
+cluster ``clk``        410.7 to 492.1   312.0 to 377.6  254.2 to 313.5
+cluster ``ring_clk``   199.8 to 223.9   149.8 to 172.3  121.3 to 143.7
+cluster ``scan_clk``   664.8 to 753.4   509.4 to 580.7  419.5 to 483.5
 ====================== ================ =============== ===============
 
 All figures are in ps. Your clock tree must arrive at ``clk`` early by the
@@ -150,8 +150,8 @@ Checks
 
 ``make views-check`` reads the views back, each check in a session of its
 own, and ``make views-selftest`` feeds each check a broken copy of a view,
-which it must fail. Results are those of run 043, and of run 048 for
-the equivalence.
+which it must fail. The results below are those of run 052, in which the
+self-test was not run.
 
 =================================== ================================================== ============================
 Check                               Compares                                           Result
@@ -161,7 +161,7 @@ Abstract against the DEF            outline, pin count, directions, layers and  
                                     beyond the outline
 Liberty against the router's timer  clock insertion delays and the arcs of a few        pass at every corner and
 (``scripts/check_liberty.tcl``)     ports, within 3 ps, on the routed layout with its   mode of both levels, within
-                                    SPEF, and setup and hold arcs on every input        1.7 ps
+                                    SPEF, and setup and hold arcs on every input        2.2 ps
 View netlist by equivalence         the netlist with its chains against the RTL         proved at both levels
                                     reference of synthesis, ``scan_en`` at 0
 =================================== ================================================== ============================
