@@ -414,7 +414,7 @@ Insertion delay, func mode (run 052)      SS              FF
 ========================================= =============== ===============
 To the channels' ``clk`` pins             282 to 317 ps   174 to 204 ps
 Inside a channel                          148 to 173 ps   88 to 104 ps
-Top's flops                               451 to 489 ps   281 to 309 ps
+Top's flops                               462 to 499 ps   281 to 309 ps
 ========================================= =============== ===============
 
 The two levels' mean arrivals should lie within 10 ps of each other,
@@ -454,9 +454,9 @@ both levels:
 Insertion L                        SS        FF        Loss at SS / FF
 ================================== ========= ========= ================
 Release 1.0, func                  650 ps    400 ps    65 / 40 ps
-Release 1.1, func                  470 ps    295 ps    47 / 30 ps
+Release 1.1, func                  482 ps    302 ps    48 / 30 ps
 Release 1.0, shift                 1,220 ps  not read  122 ps at SS
-Release 1.1, shift                 700 ps    440 ps    70 / 44 ps
+Release 1.1, shift                 755 ps    481 ps    76 / 48 ps
 ================================== ========= ========= ================
 
 Shift mode sets most of the padding, because every input and output of

@@ -64,8 +64,8 @@ Top: clock tree / hold cells               601 / 19,756          494 / 7,093
 Top: hold on shift paths                   2,397                 86
 Top placed cells                           50,457                34,107
 Channel clk pins, func SS                  455 to 498 ps         282 to 317 ps
-Top's flops, func SS                       619 to 679 ps         451 to 489 ps
-Top's flops, shift SS                      1,188 to 1,249 ps     694 to 714 ps
+Top's flops, func SS                       619 to 679 ps         462 to 499 ps
+Top's flops, shift SS                      1,188 to 1,249 ps     736 to 772 ps
 Top spread, func SS / FF                   62.7 / 38.0 ps        38.2 / 28.2 ps
 Top spread, shift SS / FF                  77.3 / 47.8 ps        38.2 / 39.6 ps
 Both levels, func SS / shift SS            71.8 / 77.3 ps        57.9 / 57.9 ps
@@ -88,9 +88,9 @@ Ring inputs / outputs in hand, SS          +1,759 / +908 ps      +1,798 / +1,073
 ========================================== ===================== =====================
 
 The cell counts are the cell tables by purpose of the final stage
-(``make cell-table``). Insertion and spread come from the flow's and the
-flat script's timing of the final layouts, drop, slack and power from
-sign-off, the drop at 1.25 times and the interfaces from ``make reports``
+(``make cell-table``). Insertion comes from sign-off's clock arrivals
+and the channels' pins from the flat script, spread from the flat
+script, drop, slack and power from sign-off, the drop at 1.25 times and the interfaces from ``make reports``
 (the worst of each rail over the channel pins and the top's cells, and
 the budget left on each interface's worst path in func mode, release
 1.0's from run 044). The cluster's power includes the 184.3 mW that the sign-off
