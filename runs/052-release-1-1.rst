@@ -110,7 +110,10 @@ release 1.0's grid read the top's VSS drop at 2.02% (run 047).
 What stays open
 ---------------
 
-``signoff/pending`` holds one row, ``top-clock-trunk``. The channel's
+``signoff/pending`` holds two rows: ``top-clock-trunk``, and
+``top-clock-spread-readings``, because ``make reports`` reads the top's
+own spread in shift mode at FF at 42.8 ps where the flat skew script
+reads 39.6 ps, against the 40 ps share. The channel's
 setup slack fell from +0.115 to +0.089 ns with the chains ordered along
 its tree, within its limit. Channel mutant 94 still changes no output and
 is listed so (*Netlist verification*, Mutants).
