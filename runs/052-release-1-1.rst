@@ -47,6 +47,21 @@ from the bad inputs of ``verify-bad``, each of which must fail::
    slvt: PASS, SLVT share 0.5% against at most 25%   (channel)
    slvt: PASS, SLVT share 1.3% against at most 25%   (cluster)
 
+Hand-off
+--------
+
+On the same build, ``make views views-check`` wrote the hand-off views of
+both levels and read them back: the abstracts against the final DEFs (879
+and 3,306 signal pins), the Liberty views against the router's timer
+(within 2.2 ps) and both view netlists against their RTL by equivalence
+(EQUIVALENT at both levels). The first attempt stopped in the cluster's
+scan view, which did not follow the kit's clock inverters that repair now
+places on chain 15, so the views were written with that script fixed
+(commit ``201ec45``), from run 052's layouts. ``make views-selftest`` was
+not run again. ``make reports``, ``make pin-order`` (no change to the
+table) and ``make pictures`` ran on the same layouts, and the drop maps
+were redrawn.
+
 Release 1.0 and 1.1
 -------------------
 
