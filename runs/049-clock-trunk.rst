@@ -42,7 +42,7 @@ ports (2 and 6) came out 60 to 80 ps later than the rest: their first
 tree nets are not leaf nets, so they keep to the clock layers, M6 and
 M7, and in the south channel beside the read-data buses they found no M6
 track and ran round. The router's estimate flagged one of them at a slew
-of 333 ps (``clknet_0_clk_tap_2``). The second variant let the trees
+of 333 ps (``clknet_0_clk_tap_2``, *Log excerpts*, 049). The second variant let the trees
 below the taps use M4 to M7 and held the trunk to M6 and M7; then the
 trunk's root edge, 540 um with one driver, reached a slew of 412 ps. The
 third variant repeated every trunk edge at 67 um or less. Each stage

@@ -33,7 +33,7 @@ the IOMMU inputs from a gated event-queue flop at 490 ps, 63 ps after the
 capturing register, where sign-off picked ``u_translation.word_data[75]``.
 The flow then saw the IOMMU inputs' setup at +4.7 ps where sign-off read
 +23.8 ps, and its hold repair gave up 8 ps short for want of setup
-(*Tools*, log excerpts). Each stage now reads its constraints again once its wires
+(*Log excerpts*, 051). Each stage now reads its constraints again once its wires
 are known.
 
 The scan clock's core branch
