@@ -311,6 +311,10 @@ place func   fast   +159.5    +2.8     not run    15.4      not    not run
 037   func   fast   +232.5    +9.2     40.1       15.5      38.0   3.4
 037   shift  slow   +4,275.3  +11.2    77.3       20.8      77.3   5.3
 037   shift  fast   +4,671.3  +0.8     47.8       15.5      47.8   1.4
+052   func   slow   +24.5     +30.4    57.9       21.9      38.2   13.2
+052   func   fast   +241.9    +9.5     45.4       15.5      28.2   7.6
+052   shift  slow   +4,691.9  +30.4    57.9       21.9      38.2   13.2
+052   shift  fast   +4,838.8  +9.5     45.4       15.5      39.6   6.5
 ===== ====== ====== ========= ======== ========== ========= ====== ========
 
 In func mode the routed cluster meets setup and hold flat at both corners,
@@ -324,6 +328,9 @@ On the final layout of run 037 every mode and corner meets timing flat and
 keeps the skew over both levels within 100 ps. The top's own spread stays
 over its share (62.7 ps in func mode at SS), and the two levels' mean
 arrivals lie at most 8.9 ps apart, so the sum stays inside the target.
+On release 1.1's layout (run 052) the top's own spread meets its share in
+both modes at both corners, and the two levels' means lie 13.2 ps apart
+at SS, over the plan's 10 ps.
 
 On the layout of run 034, in shift mode ``scan_clk`` reached the ring-domain flops through the ring
 clock mux in the west channel about 930 ps ahead of the core tree's latest
