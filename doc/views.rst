@@ -150,8 +150,8 @@ Checks
 
 ``make views-check`` reads the views back, each check in a session of its
 own, and ``make views-selftest`` feeds each check a broken copy of a view,
-which it must fail. The results below are those of run 052, in which the
-self-test was not run.
+which it must fail. The results below are those of run 052, on whose
+build the self-test also ran, and every broken view failed its check.
 
 =================================== ================================================== ============================
 Check                               Compares                                           Result

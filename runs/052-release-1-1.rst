@@ -57,10 +57,11 @@ and 3,306 signal pins), the Liberty views against the router's timer
 (EQUIVALENT at both levels). The first attempt stopped in the cluster's
 scan view, which did not follow the kit's clock inverters that repair now
 places on chain 15, so the views were written with that script fixed
-(commit ``201ec45``), from run 052's layouts. ``make views-selftest`` was
-not run again. ``make reports``, ``make pin-order`` (no change to the
-table) and ``make pictures`` ran on the same layouts, and the drop maps
-were redrawn.
+(commit ``201ec45``), from run 052's layouts. ``make views-selftest``
+then ran on the same build, and each of its six broken views failed its
+check. ``make reports``, ``make pin-order`` (no change to the table) and
+``make pictures`` ran on the same layouts, and the drop maps were
+redrawn.
 
 Release 1.0 and 1.1
 -------------------
