@@ -68,11 +68,14 @@ Ring reset alone
    at most ten ring cycles after ``ring_rst_n`` rises, an access to a core
    register that the node takes is answered with an error and has no effect.
 
-An access that was lost in a reset is safe to repeat. Reads have no side
+An access that was lost in a ring reset is safe to repeat. Reads have no side
 effect. A descriptor push is the only write that is not idempotent, and the
 index of the next push in ``STATUS[21:16]`` tells whether it landed (the queue
 count can't, because the active descriptor may finish meanwhile). An event pop names the
-sequence number of the event that it removes (see ``EVT_POP``).
+sequence number of the event that it removes (see ``EVT_POP``). A core reset
+clears the channels' descriptor queues, indices and the event queue's
+sequence numbers, so an access that was lost in a core reset is dropped, not
+repeated.
 
 Test access
 -----------
@@ -266,7 +269,8 @@ Address     Name          Type  Fields
                                 ``c`` (0 the queue, 1 and 2 the staging halves)
 =========== ============= ===== ==============================================================
 
-Event kinds are 0 completion, 1 translation fault and 2 read error. ``EVT_INFO``
+Event kinds are 0 completion, 1 translation fault, 2 read error and 3 skipped
+(release 1.2, see Skipping a faulting tile). ``EVT_INFO``
 and the VA registers show the oldest event, with valid 0 when the queue is
 empty. For a fault the VA is the start of the faulting span, and for the
 others it is the descriptor's base. Both have bits ``[5:0]`` at 0.
@@ -295,7 +299,10 @@ Offset       Name            Type  Fields
 ``0x024``    ``STATUS``      R     ``[6:0]`` descriptors queued, including the active one;
                                    ``[8]`` active; ``[9]`` waiting on a fault;
                                    ``[10]`` idle; ``[21:16]`` index of the next push
-``0x028``    ``RESUME``      W     Retries the faulting span. No effect unless waiting on a fault
+``0x028``    ``RESUME``      W     ``[0]`` skip, ``[21:16]`` descriptor index of a skip. With
+                                   ``[0]`` at 0, retries the faulting span. With ``[0]`` at 1,
+                                   abandons the rest of the faulting tile (release 1.2). No
+                                   effect unless waiting on a fault
 ``0x02C``    ``FAULT_VA_LO`` R     Faulting VA[31:0] of the last fault
 ``0x030``    ``FAULT_VA_HI`` R     ``[15:0]`` faulting VA[47:32]
 ``0x034``    ``LINES``       R     Lines retired since reset, wrapping
@@ -362,8 +369,10 @@ Events
 
 A channel posts a completion event when the last beat of a tile has left on
 its scratchpad port, a read error event in its place if any line of the tile
-returned an error, and a fault event when a span's translation faults. The
-next descriptor starts once the event has entered the top's queue.
+returned an error, a skipped event in its place if software skipped the tile
+and no line of it returned an error, and a fault event when a span's
+translation faults. The next descriptor starts once the event has entered the
+top's queue.
 
 Translation faults
 ~~~~~~~~~~~~~~~~~~
@@ -386,6 +395,66 @@ fault whose ``STATUS[9]`` is already 1 when the error beat is accepted always
 waits, and between the two either outcome is correct. A ``RESUME`` written before a read error of the
 tile has landed translates the span again, so its lines may still be fetched
 or fault again. Nothing fetched before a fault is fetched twice.
+
+Skipping a faulting tile
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.2, software can abandon a tile whose fault it can't mend, for
+example a descriptor with a bad pointer. It writes ``RESUME`` with bit 0 at 1
+and bits ``[21:16]`` equal to the descriptor index of the fault event
+(``EVT_INFO[5:0]``). Such a write is a skip when it is carried out while
+``STATUS[9]`` is 1 and the index names the descriptor whose fault the channel
+waits on. ``STATUS[9]`` then falls, and:
+
+* Every line of the tile that has not been issued when the skip is carried
+  out is not fetched. No IOMMU request and no AXI request leaves for it, and
+  its two beats go to the scratchpad with all strobes 0. These lines always
+  include the faulting span and every later line of the tile.
+* Lines issued before the skip land and retire as usual, with their strobes.
+* Lines that are not fetched take line tags in order, as after a read error,
+  so the tags of the next descriptor's lines on ``arid`` skip them, and
+  ``LINES`` counts them when they retire.
+* The tile receives its full beat count. Once its last beat has left, the
+  channel posts an event of kind 3 (skipped) whose VA is the descriptor's
+  base, and the next descriptor then starts.
+
+Spans ahead of the faulting one that were translated before the fault keep
+issuing while the channel waits, one line every four cycles, as long as the
+port takes them. Their lines that have not issued when the skip is carried out
+are not fetched either. An invalidation clears the translated spans, and no
+lookup runs while the channel waits on a fault, so after an invalidation
+during the wait no line ahead of the faulting span issues until the skip, and
+the first line that is not fetched is then the first line not issued before
+the invalidation. You can tell how far a tile got from the strobes that reach
+the scratchpad.
+
+Every other write of ``RESUME`` with bit 0 at 1 has no effect and gets an OK
+response: one whose index names another descriptor, and one while
+``STATUS[9]`` is 0. A skip repeated after its response was lost (in a ring
+reset, say) therefore never abandons a later tile, even one that has faulted
+since. A write with bit 0 at 0 is a retry as in release 1.1, whatever its
+other bits.
+
+A skip and a read error of one tile meet as follows. The strobe rule of a read
+error holds from the tile's first failed line in tag order, the lines that are
+not fetched have strobes 0 as well, and the tile ends with a read-error event
+(kind 2) in place of the skipped event, so that a memory error always reaches
+software. This holds whether the error landed before the skip or on a line in
+flight after it.
+
+A skip needs the fault event to have entered the channel's event register, as
+``STATUS[9]`` does, so with the top's event queue full the fault event waits
+in that register and the skip waits with it. The skipped event of the tile is
+held back like any other while the queue is full, and the channel does not
+start its next descriptor until the queue has taken it. A core reset clears a
+skip in progress with the rest of the channel's state. A ring reset alone does
+not stop a skip that the channel has carried out, and it may lose its
+response, after which the repeated write has no effect. This holds as long as
+fewer than 64 descriptors have been pushed since, because descriptor indices
+wrap at 64. Descriptor indices start again from 0 after a core reset, so a
+skip that was lost in a core reset must be dropped, not repeated. The memory test starts
+only while every channel is idle, and a channel waiting on a fault or sending
+a skipped tile is not idle.
 
 Throughput
 ----------
