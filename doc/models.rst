@@ -11,9 +11,9 @@ the throughput rule of *Interface* (Throughput).
 You run the reference model's self-test with ``make model-test`` (plain
 Python 3.11, standard library only) and the protocol models with
 ``make model``. The second needs the ``rumur`` package (Debian's ``rumur``)
-and a C compiler. It is not part of CI and takes about two minutes with four
-threads. Each model runs under a five-minute time-out, and the target fails
-on an error, a failed property or the time-out.
+and a C compiler. It is not part of CI and takes about two and a half
+minutes with four threads. Each model runs under a five-minute time-out, and
+the target fails on an error, a failed property or the time-out.
 
 Reference model
 ---------------
@@ -30,7 +30,7 @@ Result                       Content
 ``optional_requests``        PA and line tag of the lines after a read error that may or may not
                              be read
 ``beats``                    Data and strobes of every scratchpad beat, in order
-``events``                   Fault events, then the completion or read error event
+``events``                   Fault events, then the completion, read error or skipped event
 ``next_tag``                 Tag of the next descriptor's first line, or none while the tile
                              waits for ``RESUME``
 ============================ ===================================================================
@@ -62,22 +62,45 @@ the error is a matter of timing, and ``fault_before_error`` picks it:
   the time software writes ``RESUME``. Without a ``RESUME`` the tile stays
   open, with no read-error event.
 
+Software answers a fault through ``resume``, which may map the page and
+returns ``True`` for a retry, a ``RESUME`` word built by ``resume_word``, or
+nothing. ``resume_effect`` applies the rule of the register, so a skip that
+names another descriptor has no effect, and the model calls ``resume`` again
+while the channel still waits. A skip ends the walk. Every line from the skip
+on takes its tag, is not read and is sent with strobes 0, and the tile ends
+with a skipped event. It ends with a read error event instead if a line read
+before the skip returned an error, and the model gives the same tile whether
+that error landed before the skip or after it. An error listed for a line that
+is not read has no effect.
+
+``issued_at_skip`` is the count of the tile's lines that had issued when the
+skip was carried out. It defaults to the faulting span's first line. A lower
+count stands for spans ahead of the faulting one that had not issued, as
+after an invalidation during the wait (*Interface*, Skipping a faulting
+tile), and those lines are not read either.
+
 Compare scratchpad data only under the expected strobes (``masked_equal``).
 The bytes of a beat whose strobe is 0 are not defined.
 
-``tests/cases/model_tiles.json`` holds nine directed tiles that the model
+``tests/cases/model_tiles.json`` holds thirteen directed tiles that the model
 writes (``python3 model/tdma_model.py cases tests/cases/model_tiles.json``),
 among them a row across a 4 KB boundary with tags that wrap, a backward
 stride, a read error in mid-tile with tags that wrap, a read error with a
 fault after it in either order, a fault at a base that is not line aligned, a
-row that runs from a 4 KB page into a 2 MB page, and a walk over all four
-dimensions. Each entry gives the first and next tag and the initial page
-tables. The self-test fails if the file no longer matches the model.
+row that runs from a 4 KB page into a 2 MB page, a walk over all four
+dimensions, and four skips: a plain one with tags that wrap, one of a tile
+with a read error, one after an invalidation in the wait, and one after a
+write that names another descriptor. Each entry gives the first and
+next tag, the initial page tables and the ``RESUME`` words that software
+writes. The self-test fails if the file no longer matches the model.
 
-The self-test was seen to fail on each of four broken rules, each put into a
+The self-test was seen to fail on each of ten broken rules, each put into a
 copy of the model: unfetched lines taking no tag, strobes cleared on the
-failed lines alone, a fault answer posted although the error landed first,
-and a fault event carrying the descriptor's base.
+failed lines alone, a fault answer posted although the error landed first, a
+fault event carrying the descriptor's base, a skip acting whatever its index,
+a skip acting while the channel does not wait, a skipped event in place of a
+read error event, lines left unissued by an invalidation still read, skipped
+lines taking no tag, and a skip blanking lines issued before it.
 
 Staging throughput
 ------------------
@@ -161,16 +184,32 @@ Staging pipeline model
 ``model/murphi/staging.m`` has one rule, the clock, that moves every register
 of the staging by one cycle as the RTL does. Its inputs each cycle are a
 returning beat of any fetched line in flight (or none) with its response,
-``sp_ready``, whether issue tries, and the length of the next tile. It holds
-the line table (done, blank and tile end for each tag), the SRAM slots
-numbered by tag, the bypass buffer with its owners, the input register (E1),
-the lookup result (E2), the head lookup registers and their one-cycle
-staleness after a take, the open line's registers, the blanking flag, the
-SRAM read and read register, the output queue with its room count, the count
-of outstanding lines and the tile's error flag. Line data is the line's
-identity (tile and line), so a stale or misplaced read shows as wrong data,
-and a slot or entry is undefined once its beat has been read, so a read of a
-beat that never landed is an error.
+``sp_ready``, whether issue tries and whether the issued line is the tile's
+last, and a skip. It holds the line table (done, blank and tile end for each
+tag), the SRAM slots numbered by tag, the bypass buffer with its owners, the
+input register (E1), the lookup result (E2), the head lookup registers and
+their one-cycle staleness after a take, the open line's registers, the
+blanking flag, the SRAM read and read register, the output queue with its
+room count, the count of outstanding lines, the tile's error flag and its
+skipped flag. Line data is the line's identity (tile and line), so a stale or
+misplaced read shows as wrong data, and a slot or entry is undefined once its
+beat has been read, so a read of a beat that never landed is an error.
+
+A skip sets the tile's error flag, the same flag that a landing error beat
+sets, so every line issued after it is done at issue and blank and is never
+fetched, while the lines issued before it land and retire. It also sets the
+skipped flag, which makes the end event kind 3. The skip sets that flag only
+while the tile holds no error, and every landing error beat clears it. Retire
+blanks from the first blank line in tag order as before. A skip comes at most
+once a tile, in any cycle before the tile's last line has issued, because the
+faulting span is still unissued. It may come with an issue, because lines
+ahead of the faulting span still issue during the wait, and the line issued
+in the skip's own cycle is fetched.
+
+The length of a tile is chosen when its last line issues, not when the tile
+starts. Both give the same behaviours, but open tiles of any length then
+share their states. With the length chosen at the start, the model with the
+skip took 351 s, beyond the time-out.
 
 The sizes are scaled down from the RTL with the tag count:
 
@@ -204,7 +243,10 @@ It checks:
 * in-order retire: every beat reaches the scratchpad once, in tile order, with
   its own line's data and the tile end on the last line, and with strobes 0
   exactly from the first line of the tile, in tag order, that returned an
-  error;
+  error or was issued after the skip;
+* skip: no line issued after the skip is fetched, and the end event has kind
+  2 if any line of the tile returned an error, whether before the skip, in
+  its cycle or after it, else kind 3 if the tile was skipped, else kind 0;
 * no deadlock: no state is stuck, and from every state the scratchpad can
   still receive another beat (a liveness property).
 
@@ -213,9 +255,14 @@ It checks:
 =========== ========== ============== =======
 Model       States     Rules fired    Time
 =========== ========== ============== =======
-staging     1,167,696  3,801,664      86 s
-messages    1,604,804  6,255,327      18 s
+staging     1,513,488  6,222,896      118 s
+messages    1,487,422  5,640,384      13 s
 =========== ========== ============== =======
+
+Before the skip was added the staging model had 1,167,696 states and took
+86 s, and the message model had 1,604,804. The message model now keeps the
+last register request only for ``RESET_BOTH_SIDES`` at false, where it is
+read, which is why it has fewer states with the skip than it had without.
 
 The staging model leaves out:
 
@@ -230,11 +277,15 @@ The staging model leaves out:
 * partial strobes at row ends (a beat has all strobes or none), and data
   beyond the line's identity;
 * whether lines issued after an error are fetched. The model issues them
-  without a fetch as the RTL does, but checks only what reaches the port;
+  without a fetch as the RTL does, but checks that only after a skip;
 * the gap between tiles. The next tile starts in the cycle after the last
   beat's report, where the RTL waits for its event to be acknowledged;
-* translation, faults and the invalidation wait, events, the descriptor
-  queue, BIST and reset.
+* translation, the fault wait and the invalidation wait. Issue may pause in
+  any cycle, which stands for a wait, and a skip may come in any cycle before
+  the tile's last line issues;
+* the skip's register write and its index check, which the message model
+  covers, and events other than the end event's kind;
+* the descriptor queue, BIST and reset.
 
 Message model
 -------------
@@ -242,17 +293,25 @@ Message model
 ``model/murphi/messages.m`` connects one channel, the top's event queue and
 ring head, an IOMMU, a memory and software. Software pushes two descriptors of
 three one-line spans (pages 0, 1 and 0) over the ring, one access at a time,
-reads and pops events by sequence number, maps a faulting page and writes
-``RESUME``. Page 1 starts unmapped, so the first descriptor faults. The IOMMU
-answers from its tables at the time of the answer, and once remaps page 0 and
-sends an invalidation. The memory returns lines in any order, and one of them
+reads and pops events by sequence number, and answers a fault event either
+by mapping the page and writing ``RESUME`` or by a skip that names the
+descriptor index of the event. Page 1 starts unmapped, so the first
+descriptor faults, and the second faults as well if the first was skipped.
+The IOMMU answers from its tables at the time of the answer, and once remaps
+page 0 and sends an invalidation. The memory returns lines in any order, and one of them
 may return an error. The ring may be reset twice and the core once. A core
 reset first resets the far sides and gates the ports, then empties the
 channel and the top, and answers ring accesses with an error until it ends.
 
 It has 3 tags, 2 translate-ahead entries, 2 event entries, sequence numbers
 modulo 4, and a broadcast path of 2 messages from the IOMMU port to the
-channel. It explores 1,604,804 states in about 20 seconds.
+channel. It explores 1,487,422 states in about 15 seconds.
+
+A skip, like a read error, stops the walk and drops the queued spans. The
+lines in flight land and retire, and the rest of the tile then retires
+without a fetch. A read error during a fault wait stops the walk too, but the
+wait lasts until ``RESUME`` or a skip. Software repeats a skip that was lost
+in a ring reset with the same index, as it repeats any other access.
 
 Any message that its receiver does not expect is an error: a read response
 for a tag with no line in flight, a translation response that was not asked
@@ -260,13 +319,18 @@ for or that names another page, a second invalidation before the first is
 done, an ``inv_done`` with none outstanding, and a register response with no
 access waiting. It also checks that no line issued after an invalidation was
 accepted uses the old page, that lines retire once and in order, that a lost
-push is never repeated after it landed, and that from every state software
-can still finish its descriptors.
+push is never repeated after it landed, that a skip abandons only a tile
+that software named in a skip and a skipped event names only such a tile,
+and that from every state software can still finish its descriptors.
 
 It leaves out a second channel (response filtering by channel and arbitration
 fairness), more than one register access in flight, the ring's flit timing
 and its drop of a fifth request, the queue SRAM's push and pop collision,
-BIST, and the beats of a line, which the staging model covers.
+BIST, and the beats of a line, which the staging model covers. It looks up
+only the span at the head of the queue, so no span ahead of a fault is left
+to issue at a skip, and the reference model covers that case. Software drops
+an access that was lost in a core reset, a skip included, and never repeats
+it.
 
 Findings
 --------
@@ -323,6 +387,39 @@ or is held by an RTL assertion that every testbench run checks.
    * - Memory keeps its reads over a core reset
      - A read response reaches a free tag
      - testbench memory model
+   * - The skip sets the skipped flag even when the tile holds an error
+     - A tile whose error landed before the skip ends with kind 3
+     - ``staging_skip_after_error``
+   * - The skip's set of the skipped flag comes after the landing error's
+       clear
+     - A tile whose error lands in the skip's own cycle ends with kind 3
+     - ``staging_skip_error_same_cycle``
+   * - The skip does not set the tile's error flag
+     - A line issued after the skip is fetched
+     - ``skipped tile`` in ``model_tiles``
+   * - The skip starts blanking at the retire head
+     - A line issued before the skip leaves with strobes 0
+     - ``skipped tile`` in ``model_tiles``
+   * - Issue stops for good after a skip
+     - A stuck state, the tile never ends
+     - ``skipped tile`` in ``model_tiles``
+   * - A skip acts whatever index it names (``CHECK_SKIP_INDEX``)
+     - A skip repeated after a lost response abandons the next tile, which
+       has faulted meanwhile
+     - ``repeated_skip``
+   * - A skip drops the lines in flight
+     - A tag is freed while its read is still outstanding
+     - ``staging_skip_error_same_cycle``
+   * - The rest of a tile with a read error is sent during a fault wait
+     - The tile ends while the channel still waits, and a skip then names a
+       descriptor that has ended
+     - ``fault posted before the read error`` in ``model_tiles``
+
+The first two skip rows are the rule as it was first written. The skip set
+the skipped flag whatever the tile held, and then, once it checked the error
+flag, a landing error in the skip's own cycle was not yet in that flag.
+The other skip rows were put into a copy of the model, or set by their
+switch.
 
 Two changes gave no error. With no window (``NEAR`` at 4) or a window that
 does not wrap with the tags, the staging model passes, so the window serves
@@ -358,8 +455,17 @@ another, the RTL's choice is given, because it is the design of record.
   in it posts no event, and no further lookup starts for the tile. Once a
   fault event has been posted, the channel still waits for ``RESUME`` after a
   read error, and then sends the rest of the tile without fetching it. The
-  reference model follows this rule. The message model lets a read error end
-  a fault wait of the same descriptor.
+  reference model and the message model follow this rule.
+* A skip joins the tile's error state, so the lines issued after it are done
+  at issue and blank, and the lines issued before it land and retire. A line
+  issued in the skip's own cycle is fetched. The end event is kind 3 only if
+  the skipped flag is still set when the last beat has left. The skip sets it
+  only while the tile holds no error, and every landing error beat clears it,
+  including one in the skip's own cycle, so that a read error always ends the
+  tile with kind 2.
+* The first line that a skip leaves unread is the first line not yet issued.
+  The reference model takes the count of issued lines as an input, because
+  it depends on timing when spans ahead of the fault have not issued.
 * A line retires only when both its beats have landed.
 * A line's SRAM slot is its tag. The SRAM words are no longer needed once its
   second beat has been read, but the line stays counted until that beat has
@@ -384,8 +490,10 @@ another, the RTL's choice is given, because it is the design of record.
   next push, with the index it expects. *Interface* (Clocks and resets) now
   names this field, where it first named the queue count, which gives a
   double push.
-* A core reset empties every queue and restarts sequence numbers at 0. A pop
-  that was lost in a core reset must be dropped by software, not repeated.
+* A core reset empties every queue and restarts sequence numbers and
+  descriptor indices at 0. A pop or a skip that was lost in a core reset must
+  be dropped by software, not repeated, because its number or index may name
+  a new event or descriptor.
 * The memory and IOMMU models of the testbench drop their outstanding
   requests when ``rst_n`` falls, as the far sides that share the reset do.
 

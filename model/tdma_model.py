@@ -14,6 +14,7 @@ SLOT_COUNT = 128
 EVENT_DONE = 0
 EVENT_FAULT = 1
 EVENT_READ_ERROR = 2
+EVENT_SKIPPED = 3
 
 # Resume attempts before the model gives up on a fault
 RESUME_LIMIT = 8
@@ -226,15 +227,35 @@ def beat_strobe(desc, line_in_row, beat):
     return strobe
 
 
+def resume_word(skip=False, index=0):
+    """RESUME write data: bit 0 skip, bits [21:16] the descriptor of a skip."""
+    return (index & 0x3F) << 16 | int(skip)
+
+
+def resume_effect(word, waiting, waiting_index):
+    """What a RESUME write does: "retry", "skip" or None for no effect."""
+    if not waiting:
+        return None
+    if not word & 1:
+        return "retry"
+    if (word >> 16) & 0x3F == waiting_index:
+        return "skip"
+    return None
+
+
 def run_tile(desc, table, memory=default_memory, read_errors=(), index=0,
-             first_tag=0, resume=None, fault_before_error=False):
+             first_tag=0, resume=None, fault_before_error=False, issued_at_skip=None):
     """Walks one descriptor as the channel does.
 
     read_errors holds tile line indices whose read returns an error. resume is
-    called as resume(table, span) on each fault and must return True to write
-    RESUME; it may map pages first. fault_before_error chooses the order of a
-    fault answer for a span after the first error line against the landing of
-    that error.
+    called as resume(table, span) while the channel waits on a fault. It may
+    map pages first, and returns True for a retry, a RESUME word from
+    resume_word, or a false value for no write. A write without effect leaves
+    the channel waiting, and resume is called again. fault_before_error
+    chooses the order of a fault answer for a span after the first error line
+    against the landing of that error. issued_at_skip is the count of the
+    tile's lines issued when a skip is carried out, by default the faulting
+    span's first line.
     """
     spans = split_spans(desc)
     first_error = min(read_errors) if read_errors else None
@@ -245,7 +266,9 @@ def run_tile(desc, table, memory=default_memory, read_errors=(), index=0,
     pas = {}
     complete = True
     fetching = True
+    skipped = False
     stop_line = desc.line_count
+    fetch_end = desc.line_count
 
     # Translate and issue span by span
     for span in spans:
@@ -263,10 +286,33 @@ def run_tile(desc, table, memory=default_memory, read_errors=(), index=0,
                 break
 
             events.append(Event(EVENT_FAULT, index, span.va & VA_MASK & ~(LINE_BYTES - 1)))
-            attempts += 1
-            if resume is None or attempts > RESUME_LIMIT or not resume(table, span):
+
+            # Wait for a RESUME that takes effect
+            action = None
+            while action is None and resume is not None and attempts < RESUME_LIMIT:
+                attempts += 1
+                word = resume(table, span)
+                if not word:
+                    break
+                if word is True:
+                    word = resume_word()
+                action = resume_effect(word, True, index)
+                if action is None:
+                    notes.append(f"RESUME {word:#x} had no effect")
+            if action is None:
                 complete = False
                 stop_line = span.first_line
+                break
+
+            # Abandon every line not yet issued, the faulting span's and later
+            if action == "skip":
+                fetch_end = span.first_line if issued_at_skip is None else issued_at_skip
+                if not 0 <= fetch_end <= span.first_line:
+                    raise ValueError(f"{fetch_end} lines issued at a skip of the span "
+                                     f"at line {span.first_line}")
+                notes.append(f"tile skipped from line {fetch_end}")
+                skipped = True
+                fetching = False
                 break
 
             # Send the rest unfetched, since the error has landed by the RESUME
@@ -274,6 +320,13 @@ def run_tile(desc, table, memory=default_memory, read_errors=(), index=0,
                 notes.append(f"rest of the tile from {span.va:#x} not fetched after RESUME")
                 fetching = False
         if not complete:
+            break
+
+        # Drop the lines ahead of the fault that had not issued at the skip
+        if skipped:
+            requests = [request for request in requests if request.index < fetch_end]
+            optional = [request for request in optional if request.index < fetch_end]
+            pas = {line: pa for line, pa in pas.items() if line < fetch_end}
             break
 
         # Give every line its tag, fetched or not
@@ -289,11 +342,16 @@ def run_tile(desc, table, memory=default_memory, read_errors=(), index=0,
             else:
                 optional.append(LineRequest(pa=pa, tag=tag, index=line))
 
+    # Count only the errors of lines that were read
+    if first_error is not None and first_error >= fetch_end:
+        first_error = None
+    blank_from = fetch_end if first_error is None else first_error
+
     # Retire in tile order
     beats = []
     for line in range(stop_line):
         line_in_row = line % desc.lines_per_row
-        dead = first_error is not None and line >= first_error
+        dead = line >= blank_from
         if dead:
             beats.append(Beat(0, 0))
             beats.append(Beat(0, 0))
@@ -305,7 +363,12 @@ def run_tile(desc, table, memory=default_memory, read_errors=(), index=0,
 
     next_tag = None
     if complete:
-        kind = EVENT_DONE if first_error is None else EVENT_READ_ERROR
+        if first_error is not None:
+            kind = EVENT_READ_ERROR
+        elif skipped:
+            kind = EVENT_SKIPPED
+        else:
+            kind = EVENT_DONE
         events.append(Event(kind, index, desc.event_va))
         next_tag = (first_tag + desc.line_count) % TAG_COUNT
     return Tile(spans, requests, optional, beats, events, complete, next_tag, notes)
@@ -553,11 +616,27 @@ def directed_tiles():
             "pages": {hex(vpn): hex(ppn) for vpn, ppn in sorted(table.small.items())},
             "huge_pages": {hex(region << 9): hex(ppn) for region, ppn in sorted(table.huge.items())},
             "read_error_lines": sorted(options.get("read_errors", ())),
-            "resume_maps_page": options.get("resume") is not None,
-            "fault_before_error": options.get("fault_before_error", False),
         }
+
+        # Record every RESUME word that software writes
+        writes = []
+        software = options.get("resume")
+        if software is not None:
+            def recorded(pages, span):
+                word = software(pages, span)
+                if word:
+                    writes.append(resume_word() if word is True else word)
+                return word
+            options["resume"] = recorded
+
         tile = run_tile(desc, table, **options)
         cases.append(case)
+        case.update({
+            "resume_maps_page": software is not None and not any(word & 1 for word in writes),
+            "fault_before_error": options.get("fault_before_error", False),
+            "resume_writes": [hex(word) for word in writes],
+            "issued_at_skip": options.get("issued_at_skip"),
+        })
         case.update({
             "spans": [[hex(span.va), hex(span.page), span.lines] for span in tile.spans],
             "first_tag": options.get("first_tag", 0),
@@ -608,6 +687,30 @@ def directed_tiles():
         cube.map_small(page, 0x90000 + page)
     add("four dimensions", Descriptor(base=0x20000, len0=130, count1=1, count2=1, count3=1,
                                       stride1=0x200, stride2=0x1000, stride3=0x8000), cube)
+
+    def skip(pages, span):
+        return resume_word(skip=True, index=6)
+
+    # Map the first page only, so the tile faults on its second span
+    split = PageTable()
+    split.map_small(0x14, 0x80014)
+    add("skipped tile", Descriptor(base=0x14F80, len0=511), split, index=6, first_tag=124,
+        resume=skip)
+    split = PageTable()
+    split.map_small(0x14, 0x80014)
+    add("skip with a read error", Descriptor(base=0x14F80, len0=511), split, index=6,
+        first_tag=124, read_errors={1}, resume=skip, fault_before_error=True)
+    split = PageTable()
+    split.map_small(0x14, 0x80014)
+    add("skip after an invalidation in the wait", Descriptor(base=0x14F80, len0=511), split,
+        index=6, first_tag=124, resume=skip, issued_at_skip=1)
+
+    # Repeat a lost skip of descriptor 5, which has no effect, then skip this one
+    writes = iter([resume_word(skip=True, index=5), resume_word(skip=True, index=6)])
+    split = PageTable()
+    split.map_small(0x14, 0x80014)
+    add("skip naming another descriptor", Descriptor(base=0x14F80, len0=511), split, index=6,
+        first_tag=124, resume=lambda pages, span: next(writes))
     return cases
 
 

@@ -172,6 +172,118 @@ def test_error_and_fault():
           == model.Event(model.EVENT_FAULT, 0, 0x40F00) and len(before.requests) == 6)
 
 
+def test_skip():
+    print("skip of a faulting tile")
+    desc = model.Descriptor(base=0x50F80, len0=511)
+
+    def skip(pages, span):
+        return model.resume_word(skip=True, index=4)
+
+    reference = model.run_tile(desc, mapped_table(0x50, 2), index=4, first_tag=125)
+    tile = model.run_tile(desc, mapped_table(0x50, 1), resume=skip, index=4, first_tag=125)
+    check("lines issued before the skip are read", tile.requests == reference.requests[:2]
+          and not tile.optional_requests)
+    check("lines before the skip keep their data", tile.beats[:4] == reference.beats[:4])
+    check("faulting span and later lines blank", len(tile.beats) == 16
+          and all(beat.strb == 0 for beat in tile.beats[4:]))
+    check("skipped event with the base", tile.events
+          == [model.Event(model.EVENT_FAULT, 4, 0x51000),
+              model.Event(model.EVENT_SKIPPED, 4, 0x50F80)])
+    check("unfetched lines keep their tags", tile.complete and tile.next_tag == 5)
+    following = model.run_tile(desc, mapped_table(0x50, 2), first_tag=tile.next_tag)
+    check("next descriptor's tags skip the unfetched lines", following.requests[0].tag == 5)
+
+    first = model.run_tile(model.Descriptor(base=0x51000, len0=255), mapped_table(0x50, 1),
+                           resume=skip, index=4)
+    check("skip on the first span blanks the tile", not first.requests and len(first.beats) == 8
+          and all(beat.strb == 0 for beat in first.beats)
+          and first.events[-1].kind == model.EVENT_SKIPPED)
+
+    ahead = model.run_tile(desc, mapped_table(0x50, 1), resume=skip, index=4, issued_at_skip=1)
+    check("lines left unissued by an invalidation are not read",
+          [request.index for request in ahead.requests] == [0])
+    check("lines left unissued by an invalidation are blank",
+          ahead.beats[:2] == reference.beats[:2] and all(beat.strb == 0 for beat in ahead.beats[2:]))
+    try:
+        model.run_tile(desc, mapped_table(0x50, 1), resume=skip, index=4, issued_at_skip=3)
+        check("a skip can't leave lines of the faulting span issued", False)
+    except ValueError:
+        check("a skip can't leave lines of the faulting span issued", True)
+
+    writes = [model.resume_word(skip=True, index=3), model.resume_word(skip=True, index=4)]
+    other = model.run_tile(desc, mapped_table(0x50, 1), resume=lambda pages, span: writes.pop(0),
+                           index=4)
+    check("skip naming another descriptor has no effect", len(other.notes) == 2
+          and other.events == tile.events and other.beats == tile.beats)
+    ignored = model.run_tile(desc, mapped_table(0x50, 1), index=4,
+                             resume=lambda pages, span: model.resume_word(skip=True, index=3))
+    check("channel waits on after a skip of another descriptor", not ignored.complete
+          and ignored.events == [model.Event(model.EVENT_FAULT, 4, 0x51000)])
+
+    check("skip while not waiting has no effect",
+          model.resume_effect(model.resume_word(skip=True, index=4), False, 4) is None)
+    check("retry while not waiting has no effect", model.resume_effect(0, False, 4) is None)
+    check("bit 0 at 0 retries whatever the other bits",
+          model.resume_effect(0xFFFFFFFE, True, 4) == "retry")
+    check("skip takes bits 21:16 alone",
+          model.resume_effect(model.resume_word(skip=True, index=4) | 0xFFC0FFFE, True, 4) == "skip")
+
+    # Skip a later fault of the same tile after a retry that left the page unmapped
+    answers = [True, model.resume_word(skip=True, index=4)]
+    again = model.run_tile(desc, mapped_table(0x50, 1), resume=lambda pages, span: answers.pop(0),
+                           index=4)
+    check("skip after a retry that faulted again", again.events
+          == [model.Event(model.EVENT_FAULT, 4, 0x51000)] * 2
+          + [model.Event(model.EVENT_SKIPPED, 4, 0x50F80)] and again.beats == tile.beats)
+
+    def map_first(pages, span):
+        pages.map_small(span.page, 0x80000 + span.page)
+        return True
+
+    two_faults = model.run_tile(model.Descriptor(base=0x50F80, len0=8191), model.PageTable(),
+                                resume=lambda pages, span: map_first(pages, span)
+                                if span.page == 0x50 else skip(pages, span), index=4)
+    check("skip at a second faulting span keeps the first span's lines",
+          [request.index for request in two_faults.requests] == [0, 1]
+          and two_faults.events[-1].kind == model.EVENT_SKIPPED
+          and len(two_faults.beats) == 2 * 128)
+
+
+def test_skip_and_read_error():
+    print("skip against a read error")
+    desc = model.Descriptor(base=0x50F80, len0=511)
+
+    def skip(pages, span):
+        return model.resume_word(skip=True, index=4)
+
+    error = model.Event(model.EVENT_READ_ERROR, 4, 0x50F80)
+    reference = model.run_tile(desc, mapped_table(0x50, 2), index=4)
+    before = model.run_tile(desc, mapped_table(0x50, 1), read_errors={1}, resume=skip, index=4,
+                            fault_before_error=True)
+    check("error on a line before the skip ends the tile with kind 2",
+          before.events[-1] == error and before.events[0].kind == model.EVENT_FAULT)
+    check("strobes 0 from the failed line", before.beats[:2] == reference.beats[:2]
+          and all(beat.strb == 0 for beat in before.beats[2:]) and len(before.beats) == 16)
+    check("nothing read from the faulting span on",
+          [request.index for request in before.requests] == [0, 1])
+
+    first_line = model.run_tile(desc, mapped_table(0x50, 1), read_errors={0}, resume=skip,
+                                index=4, fault_before_error=True)
+    check("error on the first line blanks the whole tile",
+          all(beat.strb == 0 for beat in first_line.beats) and first_line.events[-1] == error
+          and [request.index for request in first_line.optional_requests] == [1])
+
+    unread = model.run_tile(desc, mapped_table(0x50, 1), read_errors={5}, resume=skip, index=4)
+    check("error on a line that is not read never counts",
+          unread.events[-1].kind == model.EVENT_SKIPPED)
+
+    calls = []
+    dropped = model.run_tile(desc, mapped_table(0x50, 1), read_errors={1}, index=4,
+                             resume=lambda pages, span: calls.append(span) or skip(pages, span))
+    check("error before the fault answer leaves nothing to skip",
+          dropped.events == [error] and not calls)
+
+
 def test_fault_and_resume():
     print("fault and resume")
     desc = model.Descriptor(base=0x30F00, len0=511)
@@ -251,8 +363,8 @@ def test_directed_cases():
 
 if __name__ == "__main__":
     for test in (test_descriptor, test_walk_and_spans, test_translation, test_lines_and_beats,
-                 test_read_error, test_error_and_fault, test_fault_and_resume, test_masked_compare, test_staging,
-                 test_directed_cases):
+                 test_read_error, test_error_and_fault, test_fault_and_resume, test_skip,
+                 test_skip_and_read_error, test_masked_compare, test_staging, test_directed_cases):
         test()
     if failures:
         print(f"FAILED: {len(failures)} checks: {', '.join(failures)}")

@@ -28,6 +28,10 @@ const
   -- that the core side replays the request it last executed.
   RESET_BOTH_SIDES: true;
 
+  -- Set to false to let a skip act on whatever descriptor waits on a fault,
+  -- whichever index it names.
+  CHECK_SKIP_INDEX: true;
+
   READ_ERRORS: 1;
 
 type
@@ -48,10 +52,10 @@ type
 
   SpanState: enum { SPAN_NEW, SPAN_ASKED, SPAN_READY, SPAN_FAULTED };
   TagState: enum { TAG_FREE, TAG_FLIGHT, TAG_LANDED };
-  EventKind: enum { EV_DONE, EV_FAULT, EV_ERROR };
+  EventKind: enum { EV_DONE, EV_FAULT, EV_ERROR, EV_SKIPPED };
   BroadcastKind: enum { BC_RESPONSE, BC_INVALIDATE };
-  Access: enum { ACC_PUSH, ACC_STATUS, ACC_INFO, ACC_POP, ACC_RESUME };
-  Program: enum { SW_PUSH, SW_CHECK, SW_INFO, SW_RESUME, SW_POP, SW_DONE };
+  Access: enum { ACC_PUSH, ACC_STATUS, ACC_INFO, ACC_POP, ACC_RESUME, ACC_SKIP };
+  Program: enum { SW_PUSH, SW_CHECK, SW_INFO, SW_RESUME, SW_SKIP, SW_POP, SW_DONE };
   CorePhase: enum { CORE_RUN, CORE_PIN, CORE_HELD };
 
   AheadEntry: record
@@ -70,6 +74,7 @@ type
   Event: record
     kind: EventKind;
     seq: Seq;
+    desc: PushIndex;
     page: Page;
   end;
 
@@ -84,6 +89,7 @@ type
     valid: boolean;
     access: Access;
     seq: Seq;
+    index: PushIndex;
   end;
 
   Response: record
@@ -94,6 +100,7 @@ type
     index: PushIndex;
     seq: Seq;
     kind: EventKind;
+    desc: PushIndex;
     page: Page;
   end;
 
@@ -116,6 +123,7 @@ var
   read_errors: 0..READ_ERRORS;
   nofetch: boolean;
   desc_failed: boolean;
+  desc_skipped: boolean;
 
   -- channel
   queued: QueueCount;
@@ -161,7 +169,9 @@ var
   pushes_landed: 0..DESCS+1;
   seen_seq: Seq;
   seen_kind: EventKind;
+  seen_desc: PushIndex;
   seen_page: Page;
+  skip_asked: array[PushIndex] of boolean;
 
   -- scratchpad checker
   expect_desc: PushIndex;
@@ -172,6 +182,7 @@ begin
   to_core.valid := false;
   undefine to_core.access;
   undefine to_core.seq;
+  undefine to_core.index;
 end;
 
 procedure ClearResponse();
@@ -183,6 +194,7 @@ begin
   undefine to_ring.index;
   undefine to_ring.seq;
   undefine to_ring.kind;
+  undefine to_ring.desc;
   undefine to_ring.page;
 end;
 
@@ -214,6 +226,7 @@ begin
   retired_spans := 0;
   nofetch := false;
   desc_failed := false;
+  desc_skipped := false;
   event_held := false;
   undefine held_event;
   undefine events;
@@ -248,7 +261,11 @@ begin
   undefine count_at_push;
   undefine seen_seq;
   undefine seen_kind;
+  undefine seen_desc;
   undefine seen_page;
+  for d: PushIndex do
+    skip_asked[d] := false;
+  endfor;
 end;
 
 procedure StartAll();
@@ -272,6 +289,7 @@ begin
   last_request.valid := false;
   undefine last_request.access;
   undefine last_request.seq;
+  undefine last_request.index;
   StartSoftware();
 end;
 
@@ -284,7 +302,17 @@ begin
   else
     undefine to_core.seq;
   endif;
+  undefine to_core.index;
   waiting := true;
+end;
+
+-- Abandon the tile's lines not yet issued, as a read error does
+procedure StopFetching();
+begin
+  nofetch := true;
+  cursor := SPANS;
+  undefine ahead;
+  ahead_count := 0;
 end;
 
 procedure PostBroadcast(kind: BroadcastKind; page: Page; ppn: Ppn; fault: boolean);
@@ -370,6 +398,17 @@ begin
   Send(ACC_RESUME, 0);
 end;
 
+-- A skip repeated after a lost response names the same descriptor
+rule "software skips the faulting tile"
+  (program = SW_RESUME | program = SW_SKIP) & !waiting & !to_core.valid & !to_ring.valid
+==>
+begin
+  skip_asked[seen_desc] := true;
+  Send(ACC_SKIP, 0);
+  to_core.index := seen_desc;
+  program := SW_SKIP;
+end;
+
 rule "software pops the event"
   program = SW_POP & !waiting & !to_core.valid & !to_ring.valid
 ==>
@@ -423,6 +462,10 @@ begin
     if !response.failed & response.data_valid then
       seen_seq := response.seq;
       seen_kind := response.kind;
+      seen_desc := response.desc;
+      if response.kind = EV_SKIPPED & !skip_asked[response.desc] then
+        error "skipped event for a descriptor that software did not skip";
+      endif;
       if response.kind = EV_FAULT then
         seen_page := response.page;
         program := SW_RESUME;
@@ -430,7 +473,7 @@ begin
         program := SW_POP;
       endif;
     endif;
-  case SW_RESUME:
+  case SW_RESUME, SW_SKIP:
     program := SW_POP;
   case SW_POP:
     if seen_kind != EV_FAULT then
@@ -438,6 +481,7 @@ begin
     endif;
     undefine seen_seq;
     undefine seen_kind;
+    undefine seen_desc;
     undefine seen_page;
     if completed = DESCS then
       program := SW_DONE;
@@ -495,13 +539,19 @@ rule "core executes a register access"
 var
   access: Access;
   seq: Seq;
+  index: PushIndex;
 begin
-  last_request := to_core;
+  -- Keep the request for a replay only where the replay is modelled
+  if !RESET_BOTH_SIDES then
+    last_request := to_core;
+  endif;
   access := to_core.access;
+  undefine seq;
+  undefine index;
   if access = ACC_POP then
     seq := to_core.seq;
-  else
-    undefine seq;
+  elsif access = ACC_SKIP then
+    index := to_core.index;
   endif;
   ClearRequest();
   to_ring.valid := true;
@@ -527,6 +577,7 @@ begin
         to_ring.data_valid := true;
         to_ring.seq := events[0].seq;
         to_ring.kind := events[0].kind;
+        to_ring.desc := events[0].desc;
         if events[0].kind = EV_FAULT then
           to_ring.page := events[0].page;
         endif;
@@ -542,7 +593,18 @@ begin
     case ACC_RESUME:
       if fault_wait then
         fault_wait := false;
-        ahead[0].state := SPAN_NEW;
+        if !nofetch then
+          ahead[0].state := SPAN_NEW;
+        endif;
+      endif;
+    case ACC_SKIP:
+      if fault_wait & (active_desc = index | !CHECK_SKIP_INDEX) then
+        if !skip_asked[active_desc] then
+          error "skip abandoned a tile that software did not skip";
+        endif;
+        fault_wait := false;
+        desc_skipped := true;
+        StopFetching();
       endif;
     endswitch;
   endif;
@@ -610,6 +672,7 @@ begin
   retired_spans := 0;
   nofetch := false;
   desc_failed := false;
+  desc_skipped := false;
 end;
 
 rule "cursor queues a span"
@@ -676,6 +739,7 @@ begin
       endif;
       event_held := true;
       held_event.kind := EV_FAULT;
+      held_event.desc := active_desc;
       held_event.page := message.page;
       undefine held_event.seq;
     else
@@ -748,22 +812,18 @@ ruleset bad: boolean do
     endif;
     memory_busy[t] := false;
     lines[t].state := TAG_LANDED;
+    -- Stop the walk and issue, and keep any fault wait until RESUME
     if bad then
-      -- Stop the walk and issue, and end any fault wait
       read_errors := read_errors + 1;
-      nofetch := true;
       desc_failed := true;
-      cursor := SPANS;
-      undefine ahead;
-      ahead_count := 0;
-      fault_wait := false;
+      StopFetching();
     endif;
   end;
 endruleset;
 endruleset;
 
 rule "retire a line that was never fetched"
-  core = CORE_RUN & active & nofetch & !InFlightOrLanded()
+  core = CORE_RUN & active & nofetch & !fault_wait & !InFlightOrLanded()
   & retired_spans < SPANS & retired_spans = issued_spans
 ==>
 begin
@@ -805,15 +865,18 @@ rule "channel ends the descriptor"
   core = CORE_RUN & active & retired_spans = SPANS & !event_held & !asked
 ==>
 begin
-  active := false;
-  undefine active_desc;
-  queued := queued - 1;
   event_held := true;
+  held_event.desc := active_desc;
   if desc_failed then
     held_event.kind := EV_ERROR;
+  elsif desc_skipped then
+    held_event.kind := EV_SKIPPED;
   else
     held_event.kind := EV_DONE;
   endif;
+  active := false;
+  undefine active_desc;
+  queued := queued - 1;
   undefine held_event.page;
   undefine held_event.seq;
 end;

@@ -26,6 +26,8 @@ type
   -- a beat's data is the identity of its line, tile * TILE_MAX + line
   LineId: 0..2*TILE_MAX-1;
 
+  Step: enum { IDLE, ISSUE, ISSUE_LAST };
+
   Flight: record
     held: boolean;
     fetched: boolean;
@@ -65,6 +67,7 @@ var
   next_tag: Tag;
   outstanding: LineTotal;
   error_seen: boolean;
+  skipped: boolean;
   line_sent: boolean;
   tile_sent: boolean;
 
@@ -115,6 +118,7 @@ var
   -- memory and scratchpad side, not in the RTL
   flight: array[Tag] of Flight;
   first_error: LineCount;
+  skip_line: LineCount;
   expect_line: LineCount;
   expect_beat: BeatIndex;
   sent: boolean;
@@ -150,11 +154,14 @@ begin
   undefine sram[t];
 end;
 
-procedure StartTile(lines: LineCount);
+-- Choose the tile's length when its last line issues, so that open tiles
+-- share their states whatever their length. It reads 0 until then.
+procedure StartTile();
 begin
-  tile_lines := lines;
+  tile_lines := 0;
   issue_line := 0;
   first_error := TILE_MAX;
+  skip_line := TILE_MAX;
   expect_line := 0;
   expect_beat := 0;
 end;
@@ -180,18 +187,46 @@ begin
   return flight[r].held & flight[r].fetched & flight[r].returned < 2;
 end;
 
-function IssueAllowed(): boolean;
+function StepAllowed(step: Step; skip: boolean): boolean;
 begin
-  return issue_line < tile_lines & outstanding < LIMIT;
+  if skip & (tile_lines != 0 | skip_line != TILE_MAX | step = ISSUE_LAST) then
+    return false;
+  endif;
+  switch step
+  case ISSUE:
+    return tile_lines = 0 & outstanding < LIMIT & issue_line < TILE_MAX - 1;
+  case ISSUE_LAST:
+    return tile_lines = 0 & outstanding < LIMIT;
+  endswitch;
+  return true;
+end;
+
+function EndKind(): 0..3;
+begin
+  if first_error < TILE_MAX then
+    return 2;
+  elsif skip_line < TILE_MAX then
+    return 3;
+  endif;
+  return 0;
+end;
+
+function FirstBlank(): LineCount;
+begin
+  if skip_line < first_error then
+    return skip_line;
+  endif;
+  return first_error;
 end;
 
 startstate
 begin
   tile := 0;
-  StartTile(TILE_MAX);
+  StartTile();
   next_tag := 0;
   outstanding := 0;
   error_seen := false;
+  skipped := false;
   line_sent := false;
   tile_sent := false;
   for t: Tag do
@@ -236,20 +271,22 @@ begin
 end;
 
 -- Inputs each cycle: a returning beat (TAGS for none) with its response,
--- scratchpad ready, whether issue tries, and the length of the next tile.
--- Inputs that can't change the cycle are fixed to one value.
+-- scratchpad ready, an issue (of the tile's last line or another) and a
+-- skip. Lines ahead of the faulting span still issue during a fault wait, so
+-- a skip may come with an issue, but never with the last line's. Inputs that
+-- can't change the cycle are fixed to one value.
 ruleset ret: 0..TAGS do
 ruleset bad: boolean do
 ruleset ready: boolean do
-ruleset try_issue: boolean do
-ruleset next_lines: 1..TILE_MAX do
+ruleset step: Step do
+ruleset skip: boolean do
 rule "clock"
   ReturnAllowed(ret, bad)
   & (!ready | queue_count > 0)
-  & (!try_issue | IssueAllowed())
-  & (next_lines = 1 | tile_sent)
+  & StepAllowed(step, skip)
 ==>
 var
+  try_issue: boolean;
   pop: boolean;
   read_move: boolean;
   land_sram: boolean;
@@ -291,6 +328,14 @@ begin
   undefine next_last;
   was_open := line_open;
   error_now := error_seen;
+  try_issue := step = ISSUE | step = ISSUE_LAST;
+
+  -- Check the end event of the tile that left last cycle
+  if tile_sent then
+    if (error_seen ? (skipped ? 3 : 2) : 0) != EndKind() then
+      error "wrong end event kind";
+    endif;
+  endif;
 
   -- Decide the port side
   pop := ready & queue_count > 0;
@@ -384,10 +429,10 @@ begin
     if leaving.last_beat != (expect_beat = 1) then
       error "beat out of order";
     endif;
-    if leaving.tile_end != (expect_line = tile_lines - 1) then
+    if leaving.tile_end != (expect_line + 1 = tile_lines) then
       error "tile end on the wrong line";
     endif;
-    if leaving.strobe != (expect_line < first_error) then
+    if leaving.strobe != (expect_line < FirstBlank()) then
       error "wrong strobes";
     endif;
     if leaving.strobe then
@@ -553,8 +598,16 @@ begin
     undefine next_land.entry;
   endif;
 
-  -- Hold the tile's error from its first error beat to its last beat sent
-  error_seen := (land.valid & land.err) | (error_seen & !tile_sent);
+  -- Hold the tile's error from its first error beat or its skip to its last
+  -- beat sent. A line issued in the skip's own cycle is fetched.
+  if skip then
+    skip_line := issue_line + (try_issue ? 1 : 0);
+  endif;
+
+  -- Mark the tile skipped unless it holds an error, which a landing error
+  -- in the skip's own cycle also wins
+  skipped := (skipped | (skip & !error_seen)) & !(land.valid & land.err) & !tile_sent;
+  error_seen := (land.valid & land.err) | skip | (error_seen & !tile_sent);
   land := next_land;
 
   -- Take the returning beat into E1
@@ -596,7 +649,10 @@ begin
     flight[next_tag].id := tile * TILE_MAX + issue_line;
     done[next_tag] := error_now;
     blank[next_tag] := error_now;
-    ends_tile[next_tag] := issue_line = tile_lines - 1;
+    ends_tile[next_tag] := step = ISSUE_LAST;
+    if step = ISSUE_LAST then
+      tile_lines := issue_line + 1;
+    endif;
     next_tag := (next_tag + 1) % TAGS;
     issue_line := issue_line + 1;
     outstanding := outstanding + 1;
@@ -606,7 +662,7 @@ begin
   line_sent := pop & leaving.last_beat;
   if tile_sent then
     tile := 1 - tile;
-    StartTile(next_lines);
+    StartTile();
   endif;
   tile_sent := pop & leaving.last_beat & leaving.tile_end;
 end;
@@ -617,6 +673,12 @@ invariant "outstanding count matches the lines held"
 
 invariant "at most LIMIT lines outstanding"
   outstanding <= LIMIT;
+
+invariant "no line of the tile is fetched from its skip on"
+  forall t: Tag do
+    (flight[t].held & skip_line < TILE_MAX & flight[t].id / TILE_MAX = tile)
+    -> (flight[t].id % TILE_MAX < skip_line | !flight[t].fetched)
+  endforall;
 
 invariant "buffer entries belong to distinct held lines"
   forall e: Entry do
