@@ -72,7 +72,10 @@ An access that was lost in a ring reset is safe to repeat. Reads have no side
 effect. A descriptor push is the only write that is not idempotent, and the
 index of the next push in ``STATUS[21:16]`` tells whether it landed (the queue
 count can't, because the active descriptor may finish meanwhile). An event pop names the
-sequence number of the event that it removes (see ``EVT_POP``). A core reset
+sequence number of the event that it removes (see ``EVT_POP``), and a skip
+names its descriptor. A retry names nothing, so a repeated retry can meet a
+later fault of the tile, translate its span again and post one more fault
+event, which you handle like any other. A core reset
 clears the channels' descriptor queues, indices and the event queue's
 sequence numbers, so an access that was lost in a core reset is dropped, not
 repeated.
@@ -301,8 +304,9 @@ Offset       Name            Type  Fields
                                    ``[10]`` idle; ``[21:16]`` index of the next push
 ``0x028``    ``RESUME``      W     ``[0]`` skip, ``[21:16]`` descriptor index of a skip. With
                                    ``[0]`` at 0, retries the faulting span. With ``[0]`` at 1,
-                                   abandons the rest of the faulting tile (release 1.2). No
-                                   effect unless waiting on a fault
+                                   abandons the rest of the faulting tile (release 1.2), and
+                                   a retry must therefore write ``[0]`` as 0. No effect
+                                   unless waiting on a fault
 ``0x02C``    ``FAULT_VA_LO`` R     Faulting VA[31:0] of the last fault
 ``0x030``    ``FAULT_VA_HI`` R     ``[15:0]`` faulting VA[47:32]
 ``0x034``    ``LINES``       R     Lines retired since reset, wrapping
@@ -380,9 +384,10 @@ Translation faults
 On a fault, the channel stops translating and issuing at the faulting span.
 Lines already issued land and retire, spans behind the fault stay queued in
 order, and the cursor stops once the span queue is full. ``STATUS[9]`` rises
-when the channel has the fault event ready to post, and stays 1 until software
-writes ``RESUME``. The channel then translates the faulting span again and goes
-on in order. A ``RESUME`` while ``STATUS[9]`` is 0 has no effect. A span faults
+when the fault event has entered the channel's event register, and stays 1
+until software writes ``RESUME``. On a retry (bit 0 at 0) the channel then
+translates the faulting span again and goes on in order. A write with bit 0
+at 1 is a skip or has no effect (see Skipping a faulting tile). A ``RESUME`` while ``STATUS[9]`` is 0 has no effect. A span faults
 again if its page is still not mapped. A read error and a fault of one tile
 meet as follows. A fault answer that the channel takes while it holds a read
 error of the tile is ignored, and the rest of the tile is sent without
@@ -409,7 +414,10 @@ waits on. ``STATUS[9]`` then falls, and:
 * Every line of the tile that has not been issued when the skip is carried
   out is not fetched. No IOMMU request and no AXI request leaves for it, and
   its two beats go to the scratchpad with all strobes 0. These lines always
-  include the faulting span and every later line of the tile.
+  include every line of the tile from the first line of the faulting span
+  that had not issued. Note that after an invalidation part-way through a
+  span, the span is looked up again from its start, so the fault's VA can lie
+  before lines of the span that were already fetched and written.
 * Lines issued before the skip land and retire as usual, with their strobes.
 * Lines that are not fetched take line tags in order, as after a read error,
   so the tags of the next descriptor's lines on ``arid`` skip them, and
@@ -442,17 +450,20 @@ not fetched have strobes 0 as well, and the tile ends with a read-error event
 software. This holds whether the error landed before the skip or on a line in
 flight after it.
 
-A skip needs the fault event to have entered the channel's event register, as
-``STATUS[9]`` does, so with the top's event queue full the fault event waits
-in that register and the skip waits with it. The skipped event of the tile is
-held back like any other while the queue is full, and the channel does not
-start its next descriptor until the queue has taken it. A core reset clears a
+With the top's event queue full, the fault event waits in the channel's own
+event register with ``STATUS[9]`` at 1, and a skip is carried out at once.
+Only the skipped event is held back, like any other while the queue is full,
+and the channel does not start its next descriptor until the queue has taken
+it. While an earlier event of the channel still holds that register (a fault
+that came back after an early retry), ``STATUS[9]`` is 0 and a skip has no
+effect, so you write it again once ``STATUS[9]`` is 1. A core reset clears a
 skip in progress with the rest of the channel's state. A ring reset alone does
 not stop a skip that the channel has carried out, and it may lose its
 response, after which the repeated write has no effect. This holds as long as
-fewer than 64 descriptors have been pushed since, because descriptor indices
-wrap at 64. Descriptor indices start again from 0 after a core reset, so a
-skip that was lost in a core reset must be dropped, not repeated. The memory test starts
+fewer than 64 descriptors have been pushed since the skipped one and no memory
+test has run since, because descriptor indices wrap at 64 and start again from
+0 after a core reset or a BIST run. A skip that was lost in a core reset must
+therefore be dropped, not repeated. The memory test starts
 only while every channel is idle, and a channel waiting on a fault or sending
 a skipped tile is not idle.
 
