@@ -36,10 +36,22 @@ diff -ruN a/rtl/tdma_ch_events.sv b/rtl/tdma_ch_events.sv
      end else if (post_done) begin
        ev_valid <= 1'b1;
 -      ev_kind <= done_error ? EV_RDERR : EV_DONE;
-+      ev_kind <= done_skip ? EV_SKIP : done_error ? EV_RDERR : EV_DONE;
++      ev_kind <= {done_error, done_skip};
        ev_desc <= desc_index;
        ev_va <= {desc_base, 6'b0};
      end else if (ev_ready) begin
+@@ -67,6 +71,11 @@
+     end
+   end
+ 
++  // Check that a skipped tile always holds the error state too, which the
++  // kind bits rely on: 2 for a read error, 3 for a skip without one
++  a_skip_with_error: assert property (@(posedge clk) disable iff (!rst_n) done_skip |-> done_error)
++    else $error("events: skipped tile without its error state");
++
+   // Close the tile once its event is taken
+   assign tile_closed = ev_valid && ev_ready && (ev_kind != EV_FAULT);
+ 
 diff -ruN a/rtl/tdma_ch_regs.sv b/rtl/tdma_ch_regs.sv
 --- a/rtl/tdma_ch_regs.sv
 +++ b/rtl/tdma_ch_regs.sv
@@ -142,16 +154,6 @@ diff -ruN a/rtl/tdma_channel.sv b/rtl/tdma_channel.sv
      .tile_closed  (tile_closed),
      .ev_valid     (ev_valid),
      .ev_ready     (ev_ready),
-diff -ruN a/rtl/tdma_pkg.sv b/rtl/tdma_pkg.sv
---- a/rtl/tdma_pkg.sv
-+++ b/rtl/tdma_pkg.sv
-@@ -27,5 +27,6 @@
-   localparam logic [1:0] EV_DONE = 2'd0;
-   localparam logic [1:0] EV_FAULT = 2'd1;
-   localparam logic [1:0] EV_RDERR = 2'd2;
-+  localparam logic [1:0] EV_SKIP = 2'd3;
- 
- endpackage
 diff -ruN a/rtl/tdma_staging.sv b/rtl/tdma_staging.sv
 --- a/rtl/tdma_staging.sv
 +++ b/rtl/tdma_staging.sv
