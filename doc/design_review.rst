@@ -569,3 +569,148 @@ worked its budgets on concrete cases.
      - The trunk was not taken. Its columns took each gate with its
        bank.
      - Run 049.
+
+Release 1.2
+-----------
+
+The release 1.2 section of the plan (the skip of a faulting tile, made as a
+functional ECO on release 1.1's databases) was reviewed before the change
+was written, and rows E1 to E5 come from that review. The specification and
+the RTL patch were then given, with the requirements and release 1.1's RTL,
+to one reviewer who had no part in them, who worked concrete cases through
+the patched design and simulated two of them. Rows R5-1 to R5-6 come from
+that review, and rows M1 and M2 from the staging model as the skip was added
+to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 7 31 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - A 16 KB row on a 4 KB boundary gives spans S0 to S3. S0 and S1 hit,
+       and S2 faults while S0 still issues. An invalidation in the wait
+       clears the translated spans, and no lookup runs while the channel
+       waits, so nothing records which span faulted. A skip applied from
+       the head blanks S0's unissued lines and S1 with no error, and
+       looking up again from the head asks the IOMMU for S2 again.
+     - High
+     - The skip abandons every line not yet issued when it is taken, which
+       after an invalidation in the wait includes spans ahead of the
+       faulting one, and the specification states both cases. The change
+       sits in the tile's error state and event kind, reusing the
+       read-error path, rather than tracking the span's place.
+     - The skip run's invalidation scenario and the one without it, which
+       check which lines land with strobes and that no request leaves for
+       a skipped line.
+   * - E2
+     - A skip executes and a ring reset loses its response. The tile drains,
+       the next descriptor faults on the same bad buffer, and the repeated
+       skip abandons a tile whose fault software never saw.
+     - Medium
+     - The skip carries the faulting descriptor's index in ``[21:16]`` and
+       has no effect unless it names the descriptor waiting on the fault.
+     - The skip run's lost-response scenario, the message model's repeated
+       skip.
+   * - E3
+     - The cluster's ECO has no change of its own, so its final layout
+       would be release 1.1's database itself, and the frozen check can't
+       run when start and final are one file.
+     - High
+     - A scripted step reads release 1.1's top database with the channel's
+       new views and writes the ECO's own final database. The frozen start
+       names release 1.1's.
+     - The cluster ECO sign-off report, frozen items listed as passed.
+   * - E4
+     - The frozen check counts every net with a changed shape, and the
+       router also moves neighbouring nets and clock wires, so a bound
+       taken from the patch's own nets is exceeded. Moved clock wires
+       shift the insertion that the frozen top reads, with flat hold at
+       +9.5 ps.
+     - Medium
+     - Cells moved stays 0. Cells added and nets rerouted are bounded from
+       a trial ECO on the rebuilt database, and the channel's insertion,
+       flat hold and the skew over both levels are compared before and
+       after.
+     - The ECO's run record and the flat timing script on the ECO'd
+       netlists.
+   * - E5
+     - Copying the fan-in cones of every register whose next state changes
+       brings in line issue's address and tag registers with their page
+       selects and adder if issue changes (400 to 700 cells), and about
+       2,500 more if the skip enters the lookup's discard.
+     - Low
+     - The skip stays out of the discard and line issue's decision, and the
+       size is taken from a trial resynthesis before the goals are set.
+     - The cone comparison and the cell counts of the ECO's run record.
+   * - R5-1
+     - Release 1.1 listed no field in ``RESUME``, so a driver that writes 1
+       to retry now leaves the channel waiting (descriptor 1 faulted, 1
+       written, no request after 300 cycles), or abandons descriptor 0's
+       tile.
+     - Medium
+     - The skip stays in ``RESUME`` as the change asks. The register table
+       and *Integration* state that a retry must write bit 0 as 0. The
+       locked testbench writes 0.
+     - The skip run's plain retry with junk in ``[21:16]``, and every
+       release 1.1 run on the patched RTL.
+   * - R5-2
+     - One 16-line span issues lines 0 to 4, an invalidation clears the
+       translation, the span is looked up again and faults with its start
+       as VA, and a skip then leaves 5 lines of the named span fetched.
+       The specification said the abandoned lines always include the
+       faulting span.
+     - Medium
+     - The specification now says they include every line from the first
+       line of the faulting span that had not issued, and that the fault's
+       VA can lie before lines already written.
+     - The skip run's invalidation scenario.
+   * - R5-3
+     - With the top's queue full the fault event still enters the channel's
+       register, so the skip is carried out at once. The specification said
+       it waits, and a skip behind an earlier fault event of the channel
+       is dropped, not held.
+     - Low
+     - The specification now says which of the two holds when.
+     - The skip run's full-queue scenario and its held-fault case.
+   * - R5-4
+     - A BIST run restarts descriptor indices, so a skip lost before one
+       and repeated after six pushes abandons the new descriptor 5.
+     - Low
+     - The specification now says that a skip lost before a core reset or
+       a BIST run is dropped, and that the index holds only within 64
+       pushes.
+     - The specification; no run repeats a skip across a BIST run.
+   * - R5-5
+     - The translation-fault and lost-access paragraphs still described a
+       retry as the only use of ``RESUME``, and a repeated retry can
+       translate a later fault again and post one more fault event.
+     - Low
+     - Both paragraphs updated.
+     - The specification.
+   * - R5-6
+     - ``ev_kind`` as first written took kind 3 from a select over both
+       flags, so a point-by-point comparison with no reachability finds
+       both kind bits changed and copies both cones.
+     - Low
+     - The kind bits are ``done_error`` and ``done_skip`` themselves, with
+       an assertion that the second never stands alone, so only one bit's
+       cone changes.
+     - The cone comparison of the ECO's run record.
+   * - M1
+     - A skip after a read error had landed set the skip flag, so the tile
+       ended with kind 3.
+     - Medium
+     - The skip sets the flag only while the tile holds no error.
+     - Staging model, the partition bench's error sweep.
+   * - M2
+     - An error beat landing in the skip's own cycle was not yet in the
+       error flag, so the tile again ended with kind 3.
+     - Medium
+     - A landing error clears the skip flag after the skip sets it.
+     - Staging model, the partition bench's sweep from 8 cycles before the
+       skip to 8 after.
