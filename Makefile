@@ -50,6 +50,7 @@ $(CLUSTER_SYNTH)/netlist.v: $(BUILD)/cluster/synth.key
 -include flow/cluster/cluster.mk
 -include flow/eco1/eco1.mk
 -include flow/eco1/bench.mk
+-include flow/eco1/checks.mk
 -include model/model.mk
 -include tb/bench.mk
 include tests/verify.mk

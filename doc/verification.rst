@@ -481,3 +481,153 @@ look at clock domains along a chain, so a lockup latch that a chain needs
 between the ring and core domains is not checked. Note that in the cluster's
 first placement both top chains hold flops of both domains and neither has
 a lockup latch, while the plan keeps chain 16 to the core domain.
+
+Release 1.2
+-----------
+
+Release 1.2 is a functional ECO on release 1.1's routed databases (Plan,
+section Release 1.2: skipping a faulting tile). Each level has a sign-off
+configuration of its own, ``signoff/channel_eco1.toml`` and
+``signoff/cluster_eco1.toml``. Each includes the same locked limits as
+release 1.1 and repeats every other setting of release 1.1's
+configuration, except for the files below.
+
+=================== ============================================ ============================================
+Setting             Channel                                      Cluster
+=================== ============================================ ============================================
+Design file         ``designs/channel_eco1.json``, on the        ``designs/cluster_eco1.json``, on the same
+                    patched copies in ``build/eco1/src/``        copies
+Synthesized netlist ``build/eco1/channel/synth/netlist.v``, of   ``build/cluster/synth/netlist.v``, because
+                    the patched RTL                              the top's RTL does not change
+Layout              ``build/eco1/channel/final/final.def`` and   ``build/eco1/cluster/final/final.def`` and
+                    ``final.gds``                                ``final.gds``
+Partition bench     ``build/eco1/src/tb/tdma_channel_tb.sv``     none
+Channel             none                                         views in ``build/eco1/channel/views/``, GDS
+                                                                 ``build/eco1/channel/final/final.gds``, run
+                                                                 ``build/signoff/channel_eco1``
+=================== ============================================ ============================================
+
+You run the whole sign-offs with ``make signoff-eco1-channel`` and ``make
+signoff-eco1-cluster``, which write ``build/signoff/channel_eco1`` and
+``build/signoff/cluster_eco1``. Run the channel first, because the
+cluster's levels check reads the channel's run. ``make signoff`` runs both
+after release 1.1's sign-offs, and then the own checks below. Both
+configurations give the layout as DEF, because sign-off can't read the
+router's database files.
+
+Frozen items
+~~~~~~~~~~~~
+
+The frozen check compares each level's final DEF with release 1.1's final
+DEF of that level.
+
+======== ============================================= ================================= ==================================
+Level    Kept                                          Excepted                          Reason
+======== ============================================= ================================= ==================================
+Channel  ports, pins, pin order, outline, placement,   ``u_staging.skip_seen*``,         The two new flops join a clock
+         clock tree                                    ``u_events.done_skip*`` and the   leaf as new sinks, and gates whose
+                                                       gates that the ECO removes        only load was the replaced logic
+                                                                                         are removed with it.
+Cluster  ports, netlist, placement, clock tree, pins,  none                              Only the channel's views change.
+         pin order, outline, and the wires, vias and
+         fill on M1 to M9 and V1 to V8
+======== ============================================= ================================= ==================================
+
+Fill and decap cells are not compared, so the fill that is taken out where
+the new cells go needs no entry. An entry that matches no change fails the
+check, so the list of removed gates must be taken from the ECO's own
+report. A cell resized on its own site counts in ``cells_resized`` and is
+no placement change. A net counts as rerouted when its wires change, and a
+net that only gains or loses a pin does not. Note that the check stops
+with an error when the final DEF has the same content as the start DEF,
+whatever its path.
+
+Goals
+~~~~~
+
+================= ============================== =======
+Figure            Channel                        Cluster
+================= ============================== =======
+``cells_moved``   0                              0
+``cells_added``   from the trial ECO of run 053  0
+``nets_rerouted`` from the trial ECO of run 053  0
+================= ============================== =======
+
+No start cell may move at either level. The channel's bounds on cells
+added and nets rerouted stand in its configuration and follow the trial,
+because the router also reshapes neighbouring nets and clock wires, and
+each of them counts. The top's cells and wires do not change, so its
+bounds are 0.
+
+Own checks
+~~~~~~~~~~
+
+``make checks-eco1`` runs the checks of ``make checks`` on the ECO's
+netlists and layouts. Outputs go under ``build/eco1/``.
+
+======================== ====================================================== ==============================
+Check                    Inputs                                                 Output
+======================== ====================================================== ==============================
+Scan shift, 18 chains    the channel's ``build/eco1/channel/final/final.v``     ``build/eco1/verify/``
+                         with the lengths in ``chains.log`` beside it, and the
+                         cluster's ``build/eco1/cluster/final/final.v``
+Control outputs          both netlists above, and the patched cluster RTL       ``build/eco1/verify/``
+Memory BIST              both netlists above                                    ``build/eco1/verify/``
+Bad inputs               scan cut and swap, a stuck SRAM cell and an RTL copy   ``build/eco1/verify/``
+                         without a reset, each made from the ECO's files
+Flat timing and skew     the channel views in ``build/eco1/channel/views/``     ``build/eco1/flat/final/``
+                         in all eight copies, and the cluster's netlist and
+                         SPEF in ``build/eco1/cluster/final/``
+SLVT share               both netlists above                                    printed
+Drop at 1.25 times the   both final DEFs, with the wires and the workload's     ``build/eco1/channel/reports/``
+workload                 activity from ``build/signoff/channel_eco1`` and       and ``cluster/reports/``
+                         ``cluster_eco1``
+======================== ====================================================== ==============================
+
+The top's scan chains 16 and 17 are not touched, so the cluster's scan
+check takes their lengths from release 1.1's placement log
+(``build/cluster/place/place.log``). No other input is release 1.1's, and a
+missing input fails its check. You can point each check at other files
+with ``ECO1_CHANNEL_NETLIST``, ``ECO1_CLUSTER_NETLIST``,
+``ECO1_CHANNEL_STITCH_LOG``, ``ECO1_CLUSTER_STITCH_LOG``,
+``ECO1_CHANNEL_VIEWS``, ``ECO1_CLUSTER_FINAL``, ``ECO1_CHANNEL_SIGNOFF``,
+``ECO1_CLUSTER_SIGNOFF``, ``ECO1_VERIFY`` and ``ECO1_FLAT``. The drop
+reports take every layout path from one build folder
+(``ECO1_REPORTS_BUILD``) and the bumps' feed points from release 1.1's
+cluster configuration, so ``make checks-eco1`` first fails if the feed
+points of the two cluster configurations differ.
+
+The workload's activity comes from the sign-off's power check, which runs
+the patched testbench's workload run on the ECO's netlist. The floorplan
+checks of ``make check-cluster`` are not repeated, because they read the
+placed databases, which the ECO does not change, and the frozen check
+holds the pins, outline and placement of both levels.
+
+CI runs the ECO's front end on every landing. It applies the patches,
+synthesizes the patched channel, checks its SLVT share and its constraints
+(an early sign-off run on the synthesized netlist), and runs ``make
+bench-eco1`` and ``signoff run --only lock,design,bench`` with both
+configurations. The cone comparison is not in CI, because it reads
+release 1.1's routed channel, which CI's flow does not build.
+
+Results so far
+~~~~~~~~~~~~~~
+
+Only the front end has been run, since the ECO's layouts don't exist yet.
+
+====================================================== ======= ================================================
+Run                                                    Result  Figures
+====================================================== ======= ================================================
+Both configurations, ``signoff validate``              pass    both read without error
+Channel, ``--only lock,design,bench``                  pass    12 bench runs, the skip run included, 64 s
+Cluster, ``--only lock,design,bench``                  pass    12 bench runs, the skip run included, 87 s
+``make bench-eco1``                                    pass    the 12 runs and the partition bench, 16 s from
+                                                               an empty build folder
+Control outputs, patched cluster RTL                   pass    all 20 outputs known, and the copy without a
+                                                               reset fails
+Early run on the patched channel's synthesized netlist pass    21,544 timed endpoints, 36 s
+====================================================== ======= ================================================
+
+The whole sign-offs of both levels, the frozen check on the ECO's
+layouts, and every check of ``make checks-eco1`` on the ECO's netlists
+have not been run.
