@@ -66,8 +66,8 @@ proc eco_connect {inst pin net} {
 }
 
 # Create the copied gates and the new flops. A new flop is the scan twin
-# of its synthesized cell and shares the clock and scan enable of the
-# layout's flop beside it in the RTL.
+# of its synthesized cell. Its clock and scan pins are joined once it is
+# placed, and its neighbour in the RTL gives its clock.
 set touched [dict create]
 set new_insts {}
 set new_flops {}
@@ -97,8 +97,7 @@ foreach line $edits {
             set inst [odb::dbInst_create $block $scan_master $name]
             lappend new_insts $inst
             lappend new_flops [list $inst $sibling]
-            foreach {pin net} [list QN [eco_net $output] D [eco_net $data] \
-                                   CLK [[$sibling findITerm CLK] getNet] SE [[$sibling findITerm SE] getNet]] {
+            foreach {pin net} [list QN [eco_net $output] D [eco_net $data]] {
                 eco_connect $inst $pin $net
                 dict set touched [$net getName] 1
             }
@@ -199,35 +198,56 @@ foreach inst [$block getInsts] {
     if {[dict exists $statuses $name]} { $inst setPlacementStatus [dict get $statuses $name] }
 }
 
-# Stitch each new flop into the chain beside it: after the flop on the
-# same clock leaf that lies nearest and feeds the next scan input directly
-set clock_pins [dict create]
+# Give each new flop the clock leaf and scan enable of the nearest flop of
+# its clock, and stitch it into the chain after that flop, so that the
+# shift path is as short as its neighbours' and needs no hold padding
+proc clock_root {net} {
+    while 1 {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return [$net getName] }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} { return [$net getName] }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+set roots [dict create]
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [lsearch -exact $new_insts $inst] >= 0} continue
+    set leaf [[$inst findITerm CLK] getNet]
+    if {![dict exists $roots [$leaf getName]]} { dict set roots [$leaf getName] [clock_root $leaf] }
+}
 foreach pair $new_flops {
     lassign $pair flop sibling
-    set leaf [[$flop findITerm CLK] getNet]
+    set root [dict get $roots [[[$sibling findITerm CLK] getNet] getName]]
     lassign [inst_centre $flop] x y
     set best ""
     set best_distance 1e12
-    foreach iterm [$leaf getITerms] {
-        set candidate [$iterm getInst]
-        if {$candidate eq $flop || ![string match SDFH* [[$candidate getMaster] getName]]} continue
-        if {[lsearch -exact $new_insts $candidate] >= 0} continue
-        set output [[$candidate findITerm QN] getNet]
+    foreach inst [$block getInsts] {
+        if {$inst eq $flop || ![string match SDFH* [[$inst getMaster] getName]] || [lsearch -exact $new_insts $inst] >= 0} continue
+        set leaf [[$inst findITerm CLK] getNet]
+        if {[dict get $roots [$leaf getName]] ne $root} continue
+        lassign [inst_centre $inst] cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$distance >= $best_distance} continue
+        set output [[$inst findITerm QN] getNet]
         lassign [next_scan_element $output] kind next feed
         if {$kind ne "flop" || $feed ne $output} continue
-        lassign [inst_centre $candidate] cx cy
-        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-        if {$distance < $best_distance} {
-            set best_distance $distance
-            set best [list $candidate $next]
-        }
+        set best_distance $distance
+        set best [list $inst $next]
     }
-    if {$best eq ""} { error "eco: no chain on [$leaf getName] to take [$flop getName]" }
+    if {$best eq ""} { error "eco: no chain of clock $root near [$flop getName]" }
     lassign $best before after
-    eco_connect $flop SI [[$before findITerm QN] getNet]
+    set leaf [[$before findITerm CLK] getNet]
+    set enable [[$before findITerm SE] getNet]
+    foreach {pin net} [list CLK $leaf SE $enable SI [[$before findITerm QN] getNet]] {
+        set old [[$flop findITerm $pin] getNet]
+        if {$old ne "NULL"} { dict set touched [$old getName] 1 }
+        eco_connect $flop $pin $net
+        dict set touched [$net getName] 1
+    }
     eco_connect $after SI [[$flop findITerm QN] getNet]
-    dict set touched [[[$before findITerm QN] getNet] getName] 1
-    puts "eco: [$flop getName] stitched between [$before getName] and [$after getName]"
+    puts "eco: [$flop getName] on [$leaf getName], [format %.1f [expr {$best_distance / 1000.0}]] um from [$before getName], stitched before [$after getName]"
 }
 
 # State the chain lengths for the scan check
