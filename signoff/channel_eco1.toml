@@ -98,21 +98,27 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
   "u_staging.skip_seen*",
   "u_events.done_skip*",
-  # Gates that the ECO swept, by instance name from its list of removed cells
+  # Gates that the ECO swept, from its list of removed cells
+  "_26492_", "_35887_", "_35888_", "_35889_", "_35890_", "_37381_",
 ]
 reason = "the skip adds two flops (u_staging.skip_seen, u_events.done_skip), which join the clock leaf of their neighbours as new sinks, and the gates whose only load was the replaced logic are removed with it"
 
-# Size of the ECO, bounded from a trial on the rebuilt release 1.1
-# database. The router also reshapes neighbouring nets and clock wires,
-# and each of them counts in nets_rerouted.
+# Size of the ECO. The trial ECO on the rebuilt release 1.1 database
+# (run 053) added 29 cells (27 copied gates and 2 flops), removed the 6
+# gates above and rerouted 110 nets, neighbours and clock leaves included.
+# The bounds allow twice that, for repair cells and the router's moves.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 150
+max = 58
+
+[[goal]]
+figure = "cells_removed"
+max = 6
 
 [[goal]]
 figure = "nets_rerouted"
-max = 500
+max = 220
