@@ -1118,3 +1118,117 @@ keep-outs, pin sides, macro orientation, chains and routing layers), and
 flat timing and clock skew across both levels (*Netlist verification*,
 Flat timing). The equivalence checker proves each level's netlists equal
 to its RTL.
+
+Release 1.2: skipping a faulting tile
+-------------------------------------
+
+Release 1.1 waits for ``RESUME`` after a translation fault and then translates
+the faulting span again. A tile whose page software can't map (a bad pointer
+in a descriptor) therefore has no way on but a mapped page, whose contents
+then land in the tile, or a core reset, which stops all eight channels.
+Release 1.2 adds the skip (*Interface*, Skipping a faulting tile). The
+channel is released, so the skip is made as a functional ECO on release
+1.1's databases, and the frozen RTL, scripts and limits stay as they are, so
+that make still rebuilds release 1.1.
+
+Design
+~~~~~~
+
+The skip takes the path of a read error. A line that is not fetched issues
+without a translation once the channel no longer waits on the fault, takes
+its tag, is done at issue and retires with all strobes 0, so the tile keeps
+its beat count and the next tile starts in its place. The change sits in
+the register decode, three registers whose next state changes and two new
+ones:
+
+================================ ==================================================================
+Register                         Change
+================================ ==================================================================
+``u_staging.error_seen``         Set by a skip as by an error beat, cleared when the tile's last
+                                 beat has left
+``u_staging.skip_seen`` (new)    Set by a skip while the tile holds no error, cleared by an error
+                                 beat landing (in the skip's own cycle too) and at the tile's end
+``u_events.done_skip`` (new)     The skip flag at the tile's end
+``u_events.ev_kind``             Takes ``done_error`` and ``done_skip`` as its two bits at the
+                                 tile's end, so kind 2 for a read error and 3 for a skip
+                                 without one. An assertion checks that ``done_skip`` never
+                                 stands without ``done_error``
+``u_translate.state``            Leaves the fault wait on a retry, or on a skip that names the
+                                 waiting descriptor, and on no other write of ``RESUME``
+================================ ==================================================================
+
+A write of ``RESUME`` is a skip when bit 0 is 1, bits ``[21:16]`` equal the
+active descriptor's index and the channel waits on a fault. The skip leaves
+the lookup's discard, line issue's decision and the page selects as they are,
+because ``error_seen`` already stops lookups and turns issue to lines without
+a fetch. Tracking the faulting span's place instead, so that spans ahead of
+it always translate again, would change line issue, the lookup enable and the
+page selects, several hundred cells more in the copied cones. The top's RTL
+does not change, because kind 3 is free in ``EVT_INFO[13:12]`` and the event
+queue carries both kind bits.
+
+Method
+~~~~~~
+
+The RTL and testbench changes are patches that make applies to copies under
+``build/eco1/src``. The patched channel is synthesized with release 1.1's
+script and settings, and a script compares its netlist with the routed
+database's, point by point (each flop's data input, each clock gate's
+enable and each SRAM input), on random words and then in a SAT solver. The
+fan-in cone of each changed or new point is copied into the database, cut
+at every net that the solver proves equal to a net the layout already has,
+so that the patch reuses the layout's logic wherever synthesis built the
+same function another way. Registers keep their names. The new flops are
+scan flops on the clock leaf of their neighbours, stitched into that leaf's
+chain. The new cells go into free sites beside their logic with every start
+cell locked, the touched nets are routed incrementally, setup and hold are
+repaired on touched paths only, and the rows are filled again.
+
+At the top, a scripted step reads release 1.1's final database, takes the
+channel's new abstract, timing views, netlist and GDS, and writes the ECO's
+own final database, so that the frozen check compares two different files.
+The top's cells and wires do not change.
+
+Frozen items and goals
+~~~~~~~~~~~~~~~~~~~~~~
+
+======== ================================================================== ==============================
+Level    Frozen (compared with release 1.1's database)                      Excepted, with the reason
+======== ================================================================== ==============================
+Channel  ports, pins, pin order, outline, placement, clock tree              new flops as clock sinks;
+                                                                            fill cells taken out where the
+                                                                            new cells go; gates whose only
+                                                                            load was the changed logic
+Cluster  ports, netlist, placement, clock tree, pins, pin order, outline,   none
+         and the top's wires on every layer
+======== ================================================================== ==============================
+
+The goals are set from a trial ECO on the rebuilt database, because the
+router also moves neighbouring nets and clock wires, and the frozen check
+counts every net with a changed shape. Cells moved stays 0 at both levels.
+
+=================================== ============== ==========================================
+Figure of the trial (run 053)       Value          Goal set from it
+=================================== ============== ==========================================
+Points changed, proved (of 10,775)  4 changed,     
+                                    10,769 equal
+New flops                           2              clock tree except: the two flops
+Copied gates                        27             cells added at most 58 (twice 29)
+Gates swept                         6              cells removed at most 6, each listed
+Start cells moved                   0              cells moved 0
+Nets rerouted (sign-off's count)    110            at most 220 (twice)
+Cluster cells added, nets rerouted  0, 0           0, 0
+=================================== ============== ==========================================
+
+The trial resynthesis of the patched channel gave 24,352 cells against
+24,361 for release 1.1, which says nothing of the patch's size, because
+synthesis maps the whole netlist afresh. The patch's size is therefore the
+cone comparison's: of the 10,775 points, 4 changed (``error_seen``, two bits
+of ``u_translate.state`` and ``ev_kind[0]``) and 2 are new, and their cones
+come to 27 gates once cut at the 104 nets that the layout already has. The
+free sites beside the translate and event logic were not a limit: the
+channel is at 61.5% utilization, and the legalizer moved no new cell more
+than 1.2 um from the middle of its pins.
+
+The setup aim of at least +80 ps at SS and the hold aim of at least +5 ps at
+FF keep release 1.1's margins to the flat check (*Plan*, Hold at the ports).
