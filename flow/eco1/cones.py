@@ -356,25 +356,21 @@ class Solver:
         self.defined = set()
         self.leaves = set()
         self.send("(set-option :produce-models true)")
-        self.send("(set-option :timeout 2000)")
         self.undecided = 0
         self.seconds = 0.0
 
     def send(self, text):
         self.process.stdin.write(text + "\n")
 
-    # Give up on a proof that outruns the solver's own time-out, which it
-    # does not watch in every step, by starting it again
-    def ask(self, text, limit=5.0):
+    # Wait for every answer, so that the patch does not depend on the
+    # machine's load, and stop on one that never comes
+    def ask(self, text, limit=1800.0):
         self.send(text)
         self.process.stdin.flush()
         ready, _, _ = select.select([self.process.stdout], [], [], limit)
         if not ready:
             self.process.kill()
-            self.process.wait()
-            self.restarts += 1
-            self.start()
-            return "unknown"
+            sys.exit(f"cones: the solver gave no answer in {limit:.0f} s")
         return self.process.stdout.readline().strip()
 
     def leaf(self, name):
