@@ -347,11 +347,6 @@ class Solver:
         self.cells = cells
         self.held = held
         self.calls = 0
-        self.restarts = 0
-        self.start()
-
-    # Start the solver afresh. Every definition is sent again as it is used.
-    def start(self):
         self.process = subprocess.Popen(["z3", "-in"], stdin=subprocess.PIPE, stdout=subprocess.PIPE, text=True)
         self.defined = set()
         self.leaves = set()
@@ -477,15 +472,13 @@ class Solver:
             self.seconds += time.time() - started
 
     def decide(self, first, second):
-        restarts = self.restarts
         self.send("(push 1)")
         self.send(f"(assert (not (= {first} {second})))")
         answer = self.ask("(check-sat)")
         model = None
         if answer == "sat":
             model = self.model()
-        if self.restarts == restarts:
-            self.send("(pop 1)")
+        self.send("(pop 1)")
         if answer == "unknown":
             self.undecided += 1
             return {}
@@ -496,13 +489,11 @@ class Solver:
     # Find leaves that make a term take a value
     def reach(self, first, value):
         self.calls += 1
-        restarts = self.restarts
         self.send("(push 1)")
         self.send(f"(assert (= {first} {'true' if value else 'false'}))")
         answer = self.ask("(check-sat)")
         model = self.model() if answer == "sat" else None
-        if self.restarts == restarts:
-            self.send("(pop 1)")
+        self.send("(pop 1)")
         return model
 
     def model(self):
@@ -724,7 +715,7 @@ def main():
         for count, net in enumerate(order):
             if count and count % 20 == 0:
                 progress(f"  {count} nets, {len(matched)} matched, {solver.undecided} undecided, "
-                         f"{solver.calls} proofs in {solver.seconds:.0f} s, {solver.restarts} restarts")
+                         f"{solver.calls} proofs in {solver.seconds:.0f} s")
             if net in matched:
                 continue
             for candidate in candidates(net, table):
