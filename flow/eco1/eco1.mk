@@ -186,3 +186,34 @@ $(ECO1)/cluster/final/final.gds: $(ECO1)/cluster/final/final.odb $(ECO1)/channel
 	@echo "GDS of the cluster with the patched channel"
 	@$(call picture_run,flow/cluster/gds.py,$(ECO1)/cluster/final/gds.log)
 	@grep -E '^(FIGURE|CHECK)' $(ECO1)/cluster/final/gds.log
+
+# Hand-off views, pictures and pin order of release 1.2. The release 1.1
+# rules make them, run with the ECO's folder as BUILD. The ECO's own stage
+# outputs are given to that make as old files, so that it takes them as
+# they are and never reaches back into the channel's release 1.1 stages,
+# which have no counterpart in that folder. The top's synthesis is
+# release 1.1's, because the top's RTL does not change.
+ECO1_HANDOFF_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO1) \
+  -o $(ECO1)/channel/synth/netlist.v -o $(ECO1)/channel/final/final.odb -o $(ECO1)/channel/final/final.gds \
+  -o $(ECO1)/cluster/final/final.odb -o $(ECO1)/cluster/final/final.gds
+
+.PHONY: views-eco1 pictures-eco1 pin-order-eco1 pin-order-check-eco1
+$(ECO1)/cluster/synth/netlist.v: $(CLUSTER_SYNTH)/netlist.v
+	@rm -rf $(@D) && mkdir -p $(dir $(@D))
+	cp -r $(CLUSTER_SYNTH) $(@D)
+
+views-eco1: final-eco1-channel views-eco1-channel gds-eco1-channel gds-eco1-cluster $(ECO1)/cluster/synth/netlist.v
+	@echo "hand-off views of release 1.2 into $(ECO1)/channel/views and $(ECO1)/cluster/views"
+	$(ECO1_HANDOFF_MAKE) views views-check views-selftest
+
+pictures-eco1: final-eco1-channel gds-eco1-cluster
+	$(MAKE) --no-print-directory pictures PICTURE_CHANNEL=$(ECO1)/channel/final PICTURE_CLUSTER=$(ECO1)/cluster/final \
+	  PICTURE_LOGS=$(ECO1)/pictures
+
+ECO1_PIN_ORDER_LEVELS := channel=$(ECO1)/channel/final/final.def cluster=$(ECO1)/cluster/final/final.def
+
+pin-order-eco1: final-eco1-channel final-eco1-cluster
+	$(MAKE) --no-print-directory pin-order PIN_ORDER_LEVELS='$(ECO1_PIN_ORDER_LEVELS)'
+
+pin-order-check-eco1: final-eco1-channel final-eco1-cluster
+	$(MAKE) --no-print-directory pin-order-check PIN_ORDER_LEVELS='$(ECO1_PIN_ORDER_LEVELS)' PIN_ORDER_FRESH=$(ECO1)/pins/pin_order.rst
