@@ -540,6 +540,60 @@ which was to set them, came out 60 to 80 ps late at the AXI ports on the
 global routes (run 049). Release 1.0's tree, estimated on M5 and routed
 on M4 to M7, read 62.7 ps at the top in func mode at SS (run 037).
 
+
+Functional ECO (release 1.2)
+----------------------------
+
+Release 1.2 is made on release 1.1's databases, which make rebuilds from
+the frozen RTL and scripts. ``flow/eco1/eco1.mk`` holds its stages, which
+you can run one by one:
+
+========================== ==============================================================
+Target                     Result
+========================== ==============================================================
+``eco1-src``               ``build/eco1/src``: copies of ``rtl/`` and ``tb/`` with
+                           ``eco/rtl.patch`` and ``eco/tb.patch`` applied
+``synth-eco1-channel``     the patched channel synthesized with release 1.1's script
+``cones-eco1-channel``     ``build/eco1/channel/cones/edits.txt``: the gates, flops and
+                           reconnections that turn the routed netlist into the patched one
+``eco-eco1-channel``       the ECO on the routed channel, with sign-off's extracted wires
+                           of release 1.1 as its start
+``final-eco1-channel``     the final checks, database, netlist and timing of the patched
+                           channel, as for release 1.1
+``views-eco1-channel``     the channel's abstract and timing views for the top
+``final-eco1-cluster``     release 1.1's top database with the new channel views, written
+                           as the ECO's own
+``signoff-eco1-channel``,  sign-off of ``signoff/channel_eco1.toml`` and
+``signoff-eco1-cluster``   ``signoff/cluster_eco1.toml``
+``checks-eco1``            the own checks on the ECO'd netlists
+``views-eco1``,            the hand-off views, pictures and pin order of release 1.2
+``pictures-eco1``,
+``pin-order-eco1``
+========================== ==============================================================
+
+The cone comparison (``flow/eco1/cones.py``) reads both netlists with the
+cells' functions from Liberty. It compares every flop's data input, every
+clock gate's enable and every SRAM input of the patched netlist with the
+routed one's, first on random words and then in the SAT solver (z3), with
+the flops, ports and SRAM outputs of both as shared inputs and the scan
+inputs held at 0. The fan-in cone of each point that changed, and of each
+new flop, is copied from the patched netlist and cut at every net that the
+solver proves equal to one of the layout's, taken from the cone's inputs
+up so that each proof stays local. The edit list names the new gates
+``eco1_`` plus their synthesized names, and the registers keep theirs.
+
+The ECO stage (``flow/eco1/channel_eco.tcl``) copies the cells, reconnects
+the changed data inputs and removes the gates that fed only the old logic.
+New cells start at the middle of the pins they connect to and are
+legalized with every start cell locked, and the stage fails if a start
+cell moved. A new flop is the scan twin of its synthesized cell, takes the
+clock leaf and scan enable of the nearest flop of its clock, and is
+stitched into that flop's chain right after it, so its shift path is as
+short as its neighbours'. The fill goes back by position, the touched
+nets lose their wires, and the router routes them within the existing
+wiring.
+
+
 Sign-off
 --------
 

@@ -11,6 +11,40 @@ floorplan, clocking and power grid are derived in *Plan*. Each figure below
 names the run that measured it.
 
 
+Release 1.2
+-----------
+
+Release 1.2 adds one register function and changes nothing else that you
+integrate against. A channel that waits on a translation fault can now
+abandon its tile: software writes ``RESUME`` with bit 0 at 1 and the fault
+event's descriptor index in bits ``[21:16]``, and the rest of the tile goes
+to the scratchpad as zero-strobe beats with no IOMMU or AXI request, ending
+with an event of kind 3 (*Interface*, Skipping a faulting tile).
+
+================================== ======================================================
+Item                               Release 1.2 against release 1.1
+================================== ======================================================
+Ports, pin order, outline, bumps   unchanged (the frozen checks of both levels)
+Top's cells and wires              unchanged, the top's final database rewritten with
+                                   the new channel views
+Channel layout                     29 cells added, 6 removed, none moved, 110 nets
+                                   rerouted (run 053)
+Channel abstract                   byte for byte release 1.1's
+Timing, power and drop             within the rounding of release 1.1's, see the targets
+                                   table in the README
+``RESUME``                         bit 0 selects a retry (0) or a skip (1)
+``EVT_INFO[13:12]``                kind 3, skipped, is new
+================================== ======================================================
+
+Software written for release 1.1 must write ``RESUME`` with bit 0 at 0. That
+release ignored the data, and a driver that writes 1 to retry now either
+leaves the channel waiting or abandons the tile. Software must also drop,
+not repeat, a skip that was lost in a core reset or sent before a memory
+test, because both restart the descriptor indices that the skip names.
+Take every hand-off view of release 1.2 together, because the channel's
+Liberty, netlists, SPEF and GDS changed with its layout.
+
+
 Outline
 -------
 
