@@ -9,6 +9,14 @@ writes them from the final layouts into ``build/channel/views/`` and
 ``build/cluster/views/``. When a layout is replaced, the same command writes
 them again from the new one.
 
+Release 1.2's views come from the ECO'd layouts. ``make views-eco1`` writes
+them, with the same rules, into ``build/eco1/channel/views/`` and
+``build/eco1/cluster/views/`` and then runs the read-back checks and their
+self-test there. Take these, not release 1.1's, for release 1.2: the
+channel's Liberty, netlists, SPEF and GDS changed with its layout, and the
+cluster's netlist, SPEF and GDS carry the new channel. The channel's
+abstract is release 1.1's byte for byte.
+
 Files
 -----
 

@@ -77,3 +77,13 @@ reports-eco1:
 	$(MAKE) --no-print-directory $(ECO1_REPORTS_BUILD)/channel/reports/ir.rpt $(ECO1_REPORTS_BUILD)/cluster/reports/ir.rpt \
 	  BUILD=$(ECO1_REPORTS_BUILD) \
 	  'report_signoff=$$(if $$(filter channel,$$1),$(ECO1_CHANNEL_SIGNOFF),$(ECO1_CLUSTER_SIGNOFF))'
+
+# Drop and timing reports of release 1.2, as make reports writes them for
+# release 1.1. The cluster's skew section reads the flat runs of the own
+# checks, which are taken as they stand.
+.PHONY: reports-all-eco1
+reports-all-eco1: reports-eco1
+	@echo "timing reports of release 1.2 into $(ECO1_REPORTS_BUILD)"
+	$(MAKE) --no-print-directory $(ECO1_REPORTS_BUILD)/channel/reports/timing.rpt $(ECO1_REPORTS_BUILD)/cluster/reports/timing.rpt \
+	  BUILD=$(ECO1_REPORTS_BUILD) $(foreach run,$(FLAT_RUNS),-o $(ECO1_FLAT)/final/$(run)/skew.csv) \
+	  'report_signoff=$$(if $$(filter channel,$$1),$(ECO1_CHANNEL_SIGNOFF),$(ECO1_CLUSTER_SIGNOFF))'
