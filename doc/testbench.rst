@@ -463,18 +463,13 @@ core reset          A four-cycle core reset while channel 3 sends the blank line
                     and channel 3 must then skip its descriptor 0 with event number 0
 =================== =========================================================================
 
-Where the Interface page leaves a choice, the skip run accepts these answers:
-
-- The lines of a skipped tile that are fetched are those requested at the
-  port before the skip was carried out. The Interface page also says that,
-  without an invalidation during the wait, the first line not fetched is the
-  faulting span's first line. That holds only when issue has reached the
-  faulting span. When the staging limit holds issue back, the lines between
-  are not issued when the skip is carried out, and the bench expects them
-  blank, as the first rule of Skipping a faulting tile says.
-- A fault event that waits behind an earlier event of the same channel has
-  not entered the channel's event register, so ``STATUS[9]`` is 0 and a skip
-  then has no effect.
+Two rules of *Interface*, Skipping a faulting tile, carry most of the run's
+checks. The lines of a skipped tile that are fetched are exactly those
+requested at the port before the skip was carried out, which stop short of
+the faulting span when the staging limit holds issue back. A fault event
+that waits behind an earlier event of the same channel has not entered the
+channel's event register, so ``STATUS[9]`` is 0 and a skip then has no
+effect.
 
 The patch also adds a part to the partition bench, from the staging model's
 case ``staging_skip_error_same_cycle``, because only the channel's own ports

@@ -549,15 +549,16 @@ Goals
 Figure            Channel                        Cluster
 ================= ============================== =======
 ``cells_moved``   0                              0
-``cells_added``   from the trial ECO of run 053  0
-``nets_rerouted`` from the trial ECO of run 053  0
+``cells_added``   58                             0
+``cells_removed`` 6                              0
+``nets_rerouted`` 220                            0
 ================= ============================== =======
 
-No start cell may move at either level. The channel's bounds on cells
-added and nets rerouted stand in its configuration and follow the trial,
-because the router also reshapes neighbouring nets and clock wires, and
-each of them counts. The top's cells and wires do not change, so its
-bounds are 0.
+No start cell may move at either level. The trial ECO of run 053 added
+29 cells, removed 6 and rerouted 110 nets, neighbouring nets and clock
+leaves included, and the channel's bounds allow twice that, for repair
+cells and the router's moves. The 6 removed gates are listed by name. The
+top's cells and wires do not change, so its bounds are 0.
 
 Own checks
 ~~~~~~~~~~
