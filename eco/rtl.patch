@@ -40,13 +40,26 @@ diff -ruN a/rtl/tdma_ch_events.sv b/rtl/tdma_ch_events.sv
        ev_desc <= desc_index;
        ev_va <= {desc_base, 6'b0};
      end else if (ev_ready) begin
-@@ -67,6 +71,11 @@
+@@ -67,6 +71,24 @@
      end
    end
  
++  // Arm the check once the reset has acted
++  // The flag feeds the assertion alone. It starts at 0 so that a run from a
++  // random start state is not judged before the first reset.
++  logic checks_armed;
++
++  initial checks_armed = 1'b0;
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      checks_armed <= 1'b1;
++    end
++  end
++
 +  // Check that a skipped tile always holds the error state too, which the
 +  // kind bits rely on: 2 for a read error, 3 for a skip without one
-+  a_skip_with_error: assert property (@(posedge clk) disable iff (!rst_n) done_skip |-> done_error)
++  a_skip_with_error: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) done_skip |-> done_error)
 +    else $error("events: skipped tile without its error state");
 +
    // Close the tile once its event is taken
