@@ -17,6 +17,24 @@ channel,setup_slack_ns,0.089229
 channel,synth_cells,24361
 channel,timed_endpoints,40690
 channel,wire_length_um,218623
+channel_eco1,bench_cycles,13358
+channel_eco1,bench_issue_cycles_per_line,4
+channel_eco1,bench_port0_beat_pct,100
+channel_eco1,bench_port1_beat_pct,100
+channel_eco1,bench_steady_end_ns,12399
+channel_eco1,bench_steady_start_ns,1635.6
+channel_eco1,cell_area_um2,5413.03
+channel_eco1,core_area_um2,13386
+channel_eco1,die_area_um2,16647.1
+channel_eco1,excepted_endpoints,0
+channel_eco1,exceptions,4
+channel_eco1,hold_slack_ns,0.009658
+channel_eco1,period_ns,1.111
+channel_eco1,power_mw,23.0361
+channel_eco1,setup_slack_ns,0.088998
+channel_eco1,synth_cells,24352
+channel_eco1,timed_endpoints,40698
+channel_eco1,wire_length_um,219660
 cluster,bench_cycles,13358
 cluster,bench_issue_cycles_per_line,4
 cluster,bench_port0_beat_pct,100
@@ -36,3 +54,22 @@ cluster,setup_slack_ns,0.021288
 cluster,synth_cells,14843
 cluster,timed_endpoints,32150
 cluster,wire_length_um,769194
+cluster_eco1,bench_cycles,13358
+cluster_eco1,bench_issue_cycles_per_line,4
+cluster_eco1,bench_port0_beat_pct,100
+cluster_eco1,bench_port1_beat_pct,100
+cluster_eco1,bench_steady_end_ns,12399
+cluster_eco1,bench_steady_start_ns,1635.6
+cluster_eco1,cell_area_um2,4197.86
+cluster_eco1,core_area_um2,173427
+cluster_eco1,die_area_um2,173693
+cluster_eco1,excepted_endpoints,1768
+cluster_eco1,exceptions,16
+cluster_eco1,hold_slack_ns,0.013014
+cluster_eco1,max_delays_ns,8.333
+cluster_eco1,period_ns,1.111
+cluster_eco1,power_mw,199.757
+cluster_eco1,setup_slack_ns,0.021288
+cluster_eco1,synth_cells,14843
+cluster_eco1,timed_endpoints,32150
+cluster_eco1,wire_length_um,769194
