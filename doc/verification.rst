@@ -611,24 +611,39 @@ bench-eco1`` and ``signoff run --only lock,design,bench`` with both
 configurations. The cone comparison is not in CI, because it reads
 release 1.1's routed channel, which CI's flow does not build.
 
-Results so far
-~~~~~~~~~~~~~~
+Results
+~~~~~~~
 
-Only the front end has been run, since the ECO's layouts don't exist yet.
+Run 053 judged the ECO on the rebuilt release 1.1 database, and run 054
+repeated all of it from a clean checkout. The figures below are run 054's.
 
-====================================================== ======= ================================================
-Run                                                    Result  Figures
-====================================================== ======= ================================================
-Both configurations, ``signoff validate``              pass    both read without error
-Channel, ``--only lock,design,bench``                  pass    12 bench runs, the skip run included, 64 s
-Cluster, ``--only lock,design,bench``                  pass    12 bench runs, the skip run included, 87 s
-``make bench-eco1``                                    pass    the 12 runs and the partition bench, 16 s from
-                                                               an empty build folder
-Control outputs, patched cluster RTL                   pass    all 20 outputs known, and the copy without a
-                                                               reset fails
-Early run on the patched channel's synthesized netlist pass    21,544 timed endpoints, 36 s
-====================================================== ======= ================================================
+======================================== ======= =====================================================
+Check                                    Result  Figures
+======================================== ======= =====================================================
+``channel_eco1`` sign-off                pass    frozen 7 of 7, goals 5 of 5 (29 added, 6 removed,
+                                                 0 moved, 110 nets rerouted), setup +0.089 ns,
+                                                 hold +0.010 ns, equiv and rtl against the patched
+                                                 RTL, coverage 99.4% lines and 99.3% branches,
+                                                 mutants 30 of 30 and 19 of 20
+``cluster_eco1`` sign-off                pass    frozen 24 of 24, 0 cells added and 0 nets rerouted,
+                                                 levels reads the channel's run, setup +21.3 ps,
+                                                 hold +13.0 ps, drop 1.05% VDD and 1.17% VSS
+``--release`` of both                    pass    channel 30 passed, cluster 31 passed
+Scan shift                               pass    18 of 18 chains, channel chain 0 at 4,789 flops
+Control outputs after reset              pass    both ECO'd netlists and the patched cluster RTL
+Memory BIST                              pass    good and stuck cells, both levels
+Flat timing, both modes, SS and FF       pass    worst hold +9.5 ps (release 1.1: +9.5 ps), worst
+                                                 setup +24.0 ps in func at SS (+24.5 ps)
+Flat skew over both levels               pass    57.9 / 45.4 ps in func and shift at SS / FF, as in
+                                                 release 1.1; the channel's spread 22.1 ps at SS
+                                                 (21.9 ps)
+SLVT share                               pass    0.5% channel, 1.3% top
+Drop at 1.25 times the workload          pass    both levels 1.50% VDD and 1.68% VSS against 3%, as
+                                                 in release 1.1
+CI steps of release 1.2                  pass    18 steps in 13 minutes from a fresh clone
+======================================== ======= =====================================================
 
-The whole sign-offs of both levels, the frozen check on the ECO's
-layouts, and every check of ``make checks-eco1`` on the ECO's netlists
-have not been run.
+The channel's clock insertion at SS moved from 184.9 to 185.0 ps (mean of
+its flops, router's extraction), and sign-off's ``clock_arrival`` figure
+reads 183.7 ps, so the top, which stays as built for release 1.1's views,
+still meets its hold with the new views (+13.0 ps at FF, as before).

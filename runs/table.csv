@@ -79,3 +79,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,result
 051-hold-at-causes,cluster,delay cells for hold; constraints read again on the wires; scan clock branches as chains of clock buffers,0.018,0.000,0.012,,0,,pass: top 34146 cells and 7125 hold cells; sign-off slack ir clocks electrical pass
 052-release-1-1,both,make signoff from a clean checkout of 6005b25 with --record and --release at both levels,0.021,0.000,0.010,,0,,pass: SIGNOFF PASS channel and cluster with the lock check; every own check; release 1.1
 053-channel-eco,channel,functional ECO of the skip on release 1.1 routed channel (cone comparison and ECO stage) and its sign-off,0.089,0.000,0.010,,0,,pass: 29 cells added 6 removed 0 moved 110 nets rerouted; SIGNOFF channel_eco1 all checks but record (no row yet); cluster frozen 24 of 24
+054-release-1-2,both,make signoff from a clean checkout of 89d8d07 with --record (release 1.1 rebuilt and the ECO applied) and --release of both ECO configurations,0.021,0.000,0.010,,0,,pass: SIGNOFF PASS channel cluster channel_eco1 cluster_eco1 with the lock check; own checks of release 1.2; release 1.2
