@@ -20,15 +20,19 @@ Configuration                Verdict                                         Tim
 ``channel_eco1``             SIGNOFF PASS, 29 passed                         11 min
 ``cluster_eco1``             SIGNOFF PASS, 30 passed                         20 min
 ``channel_eco1 --release``   SIGNOFF PASS, 30 passed (record compared)       12 min
-``cluster_eco1 --release``   SIGNOFF PASS, 31 passed (record compared)       33 min
+``cluster_eco1 --release``   SIGNOFF PASS, 31 passed (record compared)       20 min
 ============================ =============================================== =========
 
-Every own check passed on both releases' final netlists: scan shift
+Every own check of release 1.2 passed on its final netlists: scan shift
 through all 18 chains (the channel's chain 0 at 4,789 flops on release
 1.2), the four-state reset check of both netlists and of the patched
 cluster RTL, memory BIST with good and stuck SRAM cells, flat timing and
 skew over both levels in both modes at SS and FF, the SLVT share, and the
-drop of both levels at 1.25 times the patched testbench's workload.
+drop of both levels at 1.25 times the patched testbench's workload
+(1.50% VDD and 1.68% VSS). The run then repeated release 1.1's own checks
+on its rebuilt layouts, and all passed, with the floorplan and strip
+checks of the placed top. The resumed make took 2 h 12 min and ended with
+exit status 0.
 The release 1.1 layouts that this run rebuilt are byte for byte those of
 run 052, and the ECO'd layouts those of run 053.
 
