@@ -95,3 +95,12 @@ endef
 define picture_run
 timeout 600 $(KLAYOUT) -zz -r $1 > $2 2>&1 || { tail -20 $2; echo "picture failed, log in $2"; exit 1; }
 endef
+
+# remap_run: Verilog of a cut cone, its top, output netlist, log. The cone
+# is built from the cells of REMAP_CELLS alone, in REMAP_LIBS.
+define remap_run
+REMAP_TOP='$(strip $2)' REMAP_SOURCE='$(strip $1)' REMAP_OUT='$(strip $3)' \
+REMAP_LIBS='$(strip $(REMAP_LIBS))' REMAP_CELLS='$(strip $(REMAP_CELLS))' \
+timeout 600 gatesyn tools/remap.tcl > $4 2>&1 \
+  || { tail -20 $4; echo "mapping of $(strip $2) onto spare kinds failed, log in $4"; exit 1; }
+endef
