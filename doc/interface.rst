@@ -262,8 +262,9 @@ Top registers
 Address     Name          Type  Fields
 =========== ============= ===== ==============================================================
 ``0x8000``  ``ID``        R     ``0x7D4A0100``
-``0x8004``  ``EVT_INFO``  R     ``[31]`` valid, ``[23:16]`` sequence number, ``[13:12]`` kind,
-                                ``[10:8]`` channel, ``[5:0]`` descriptor index
+``0x8004``  ``EVT_INFO``  R     ``[31]`` valid, ``[23:16]`` sequence number, ``[14]`` queue
+                                full (release 1.3), ``[13:12]`` kind, ``[10:8]`` channel,
+                                ``[5:0]`` descriptor index
 ``0x8008``  ``EVT_VA_LO`` R     Event VA[31:0]
 ``0x800C``  ``EVT_VA_HI`` R     ``[15:0]`` event VA[47:32]
 ``0x8010``  ``EVT_POP``   W     ``[7:0]`` sequence number of the event to remove
@@ -287,6 +288,34 @@ enter the queue, from 0 after a core reset, and wrap at 256.
 The queue holds 16 events. While it is full, channels hold their events back,
 and a channel with a held event does not start its next descriptor.
 
+From release 1.3, two bits tell software why a channel stalls.
+``STATUS[11]`` of a channel is 1 while the channel's event register holds an
+event that the top has not yet granted, from the cycle the event is loaded
+until the cycle of the grant. The granted event then reaches the queue
+``c + 1`` cycles later for channel ``c``, so for up to 8 cycles it shows in
+neither bit nor in the queue's count. ``EVT_INFO[14]`` is 1 while the queue
+holds 16 events, and while it is 1 no event is granted.
+
+To tell whether a channel waits on the full queue, read ``EVT_INFO`` first
+and then the channel's ``STATUS``, with no pop in between. If ``EVT_INFO[14]``
+and ``STATUS[11]`` both read 1, the channel waits for a pop, because only a
+pop makes room. After the pop the queue grants one held event (channels are
+served round-robin), and ``EVT_INFO[14]`` reads 1 again once that event has
+entered.
+
+Each bit is taken in the same cycle as the other fields of its register, so a
+read shows one state. ``EVT_INFO[14]`` is 1 only with ``[31]`` at 1. A fault
+event is loaded in the same cycle as ``STATUS[9]`` rises, so both bits rise
+together, but ``STATUS[11]`` falls at the grant while ``STATUS[9]`` stays 1
+until ``RESUME``, and a read that polls ``STATUS`` may first see ``[9]`` at 1
+with ``[11]`` already 0. Both bits read 0 after a core reset. ``STATUS[11]``
+is 0 for the whole memory test, because the test starts only while every
+channel is idle, and an idle channel's event register is empty.
+``EVT_INFO[14]`` follows the queue through the memory test, which leaves the
+event queue as it is, so with 16 events queued it reads 1 before, during and
+after the run. A ring reset alone changes neither bit. Both registers answer
+as in release 1.2.
+
 Channel registers
 ~~~~~~~~~~~~~~~~~
 
@@ -301,7 +330,8 @@ Offset       Name            Type  Fields
                                    response, and no effect, if the queue is full or BIST runs
 ``0x024``    ``STATUS``      R     ``[6:0]`` descriptors queued, including the active one;
                                    ``[8]`` active; ``[9]`` waiting on a fault;
-                                   ``[10]`` idle; ``[21:16]`` index of the next push
+                                   ``[10]`` idle; ``[11]`` event held (release 1.3);
+                                   ``[21:16]`` index of the next push
 ``0x028``    ``RESUME``      W     ``[0]`` skip, ``[21:16]`` descriptor index of a skip. With
                                    ``[0]`` at 0, retries the faulting span. With ``[0]`` at 1,
                                    abandons the rest of the faulting tile (release 1.2), and

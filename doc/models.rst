@@ -94,6 +94,15 @@ write that names another descriptor. Each entry gives the first and
 next tag, the initial page tables and the ``RESUME`` words that software
 writes. The self-test fails if the file no longer matches the model.
 
+``EventPath`` models the event path of release 1.3 access by access. It holds
+the eight channels' event registers and the top's queue of 16 events, takes
+pushes, pops, both resets and the start of the memory test, and answers reads
+of ``STATUS`` and ``EVT_INFO`` with ``STATUS[11]`` and ``EVT_INFO[14]``. The
+queue takes a held event only when you call ``take``, which accepts any
+channel that ``takers`` lists and serves them round-robin when none is named,
+and a start of the memory test while a channel is busy is refused where the
+cluster would keep it pending.
+
 The self-test was seen to fail on each of ten broken rules, each put into a
 copy of the model: unfetched lines taking no tag, strobes cleared on the
 failed lines alone, a fault answer posted although the error landed first, a

@@ -1232,3 +1232,148 @@ than 1.2 um from the middle of its pins.
 
 The setup aim of at least +80 ps at SS and the hold aim of at least +5 ps at
 FF keep release 1.1's margins to the flat check (*Plan*, Hold at the ports).
+
+Release 1.3: spare cells and a metal-only ECO
+---------------------------------------------
+
+Neither level of release 1.2 holds a spare cell, so a logic fix after
+tape-out would need new base masks, as release 1.2's ECO did with its 29 new
+cells. Release 1.3 puts groups of spare cells into both bases and proves them
+with a metal-only ECO that adds two status bits (*Interface*, Top registers):
+``STATUS[11]``, a channel's event held back, and ``EVT_INFO[14]``, the event
+queue full. Together they tell software why a channel stalls. As in release
+1.2, the frozen RTL, scripts and limits stay as they are, make rebuilds
+releases 1.1 and 1.2 first, and each change is a scripted stage on the
+database before it, with its RTL and testbench changes as patches in
+``eco/`` applied to copies.
+
+Spare groups
+~~~~~~~~~~~~
+
+============== =============================================================================
+Item           Plan
+============== =============================================================================
+Group          ``TIELOx1`` and ``TIEHIx1``, 2 ``NAND2x1``, 2 ``NOR2x1``, 2 ``INVx1``,
+               ``BUFx2``, ``AOI22x1``, ``OAI22x1``, ``XOR2x1``, ``AO22x1`` and, where the
+               level's pattern says so, 2 ``SDFHx1``, all in the R flavour of the base
+Ties           Every spare input (the flops' clock, scan enable, scan input and data
+               included) is tied to the group's own ``TIELO`` or ``TIEHI`` output, and
+               every spare output is open. A tied flop adds no clock load and no scan
+               length
+Names          ``spare_gNN_KIND_I`` for the cells and ``spare_gNN_lo`` and ``spare_gNN_hi``
+               for the tie nets, so that a later ECO and the distance check find them by
+               name
+Channel        A 4 by 4 grid over the die. A group goes into each square that holds
+               standard cells, at the free sites nearest the square's middle, so 15
+               groups, each with its two flops. Every cell must lie within 25 um of a
+               group's middle
+Top            In each of the two stripes, a group at the middle of every gap between
+               partitions, of both ends and of every partition, so at most 67.5 um apart;
+               one more group halfway up each gap and each end that holds cells. Every
+               other group carries the two flops. Every top cell must lie within 40 um
+               of a group's middle
+Area           At most 2% of each level's standard-cell area
+============== =============================================================================
+
+The kinds were checked against the channel's synthesized netlist, whose
+control logic is mostly ``INV``, ``NAND2``, ``NOR2``, ``OAI22``, ``AO221``
+and ``XOR2``. A NAND2 with an inverter makes any function, ``AOI22``,
+``OAI22`` and ``AO22`` each make one bit of a register read multiplexer or
+an and-or term in one cell, and ``XOR2`` makes a compare or counter bit. The
+kit has no two-input multiplexer cell, so ``AO22`` with a spare inverter on
+the select takes its place. ``BUFx2`` is the kit's smallest buffer outside the
+``xp`` sizes, which the flow does not use, and it serves a hold repair.
+``SDFHx1`` is the chains' own flop. No reason from the netlists changed a
+kind.
+
+The spare flops are on no chain, since their clock is tied. The scan checks
+follow each chain from its scan input, so the spare flops are not counted,
+and the floorplan check's count of loose scan flops runs on the placed
+database, which holds no spares.
+
+A group with flops is 7.13 um of row, 1.92 um2, and one without them 1.20
+um2. The channel's 15 groups come to 28.9 um2, 0.53% of its 5,413 um2 of
+cells.
+The top's stripes carry 17 groups each and the gaps and ends 9 (those that
+hold cells), so at most 43 groups and about 66 um2, 1.6% of the top's
+4,198 um2. The 40 um at the top follows from the strip's shape: its cells lie
+in two stripes 12 um tall along the whole 1,090 um and in 11.7 um gaps, and
+25 um there would need about 46 groups for the stripes alone and, once the
+gaps and ends are counted, about 2.7% of the top's area. Along a stripe the
+farthest cell is about 34.3 um from a group, and in a gap the farthest is
+about 37 um, halfway between the gap's middle group and a stripe group.
+
+Spare stage
+~~~~~~~~~~~
+
+The stage runs on release 1.2's final routed databases, rebuilt by make, at
+both levels. It takes the fill out, creates the groups and places them with
+every start cell locked, puts the fill back, ties the inputs, and then routes
+the tie nets incrementally. The fill goes back before the tie nets are
+routed, because a decap placed after routing can land on a tie wire. A stage
+that added the spares before placement would hold them too, but it would
+place, clock and close both levels again, while free sites are ample (the
+channel at 61.5% utilization, the top's cells placed at 0.40 density).
+
+The channel's spare base changes the channel's views only in their timing
+of the tie nets, which touch no path, so the top's spare base takes the new
+views and its own groups in one stage. A project script measures each
+cell's distance to its nearest group and the spares' area share, checks
+every tie, and fails on a cell beyond its distance.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+================================ ==================================================================
+Register                         Change
+================================ ==================================================================
+Channel ``reg_rsp_rdata[11]``    Takes the event register's valid bit when ``STATUS`` is read
+Top response register bit 14     Takes the event queue's full state (``count`` at 16) when
+                                 ``EVT_INFO`` is read
+================================ ==================================================================
+
+Both bits reach response register bits that other registers' fields
+already drive, so no spare flop is needed. The patched RTL is synthesized
+with release 1.2's script and settings, and the cone comparison of release
+1.2 gives the changed points against the spare base and cuts their cones
+at every net that the layout already has. Synthesis maps the cut cone with
+the whole library (``OR2``, ``AO21``, ``AND3``), and a group holds none of
+those, so the cut cone is mapped again onto the spare kinds alone by
+synthesis with every other cell unused. The spares that each region needs
+are counted from that mapping, and each new gate takes an unused spare of its
+kind from the nearest group. The ECO then only connects pins: a spare's
+inputs leave their tie net for the cone's nets, and the changed register's
+data input moves to the new output. Only the touched nets are routed. A hold
+shortfall takes a spare buffer, and a setup shortfall takes a closer group.
+Nothing is added, removed, moved or resized. A later fix that needs a flop
+takes a spare flop: its clock pin joins the nearest leaf of its clock, its
+scan pins are stitched into the chain beside it by metal only, and the clock
+tree's except of that fix names it.
+
+Frozen items and goals
+~~~~~~~~~~~~~~~~~~~~~~
+
+======================= ========================================================= ==============================
+Configuration           Frozen (compared with the database before the stage)      Goals
+======================= ========================================================= ==============================
+``channel_spares``      ports, pins, pin order, outline, placement, clock tree     cells moved 0, cells added
+                        against release 1.2's final channel                        equal to the spare count
+``cluster_spares``      the same and the top's netlist, the spare cells            the same
+                        excepted, against release 1.2's final top
+``channel_eco2``        base layers (every cell in place, fill included), ports,   cells added, removed, moved
+                        pins, pin order, outline, placement, clock tree against    and resized 0, nets rerouted
+                        the channel's spare base                                   at most twice the trial's
+``cluster_eco2``        the same against the top's spare base                      the same
+======================= ========================================================= ==============================
+
+Every except is taken from a trial's frozen report, because an entry that
+matches no change fails. The aims are read from sign-off: at least +80 ps of
+setup at SS and +5 ps of hold at FF in the channel, which keep release 1.1's
+margins, and at least +15 ps of setup at SS and +10 ps of hold at FF at the
+top. The channel's hold is read 4 to 6 ps worse with both levels together
+(Hold at the ports), so the flat check over both levels judges the touched
+paths too.
+
+The spares serve no function of release 1.3 beyond the fix. They are the
+means by which a later fix reaches the function without new base masks, and
+the sign-off configurations of the spare bases give that as their reason.

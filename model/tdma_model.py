@@ -603,6 +603,188 @@ def throughput_table(seeds=(1, 2, 3)):
     return rows
 
 
+# Event path
+
+CHANNEL_COUNT = 8
+EVENT_QUEUE_DEPTH = 16
+DESC_QUEUE_DEPTH = 64
+SEQUENCE_COUNT = 256
+
+STATUS = 0x024
+EVT_INFO = 0x8004
+EVT_VA_LO = 0x8008
+EVT_VA_HI = 0x800C
+
+
+@dataclass(frozen=True)
+class QueuedEvent:
+    sequence: int
+    channel: int
+    event: Event
+
+
+@dataclass
+class ChannelEvents:
+    queued: int = 0
+    active: bool = False
+    waiting: bool = False
+    held: Event = None
+    next_index: int = 0
+
+    @property
+    def idle(self):
+        return not self.queued and not self.active and self.held is None
+
+    @property
+    def active_index(self):
+        return (self.next_index - self.queued) % DESC_QUEUE_DEPTH
+
+
+class EventPath:
+    """The channels' event registers and the top's event queue, access by access.
+
+    The queue takes held events only through take, so a test decides when the
+    intake runs and, among the channels that takers lists, in which order.
+    """
+
+    def __init__(self):
+        self.core_reset()
+
+    def core_reset(self):
+        self.channels = [ChannelEvents() for _ in range(CHANNEL_COUNT)]
+        self.queue = []
+        self.next_sequence = 0
+        self.next_intake = 0
+        self.bist_running = False
+
+    def ring_reset(self):
+        """Leaves every event and descriptor as it is, since none sits behind the ring."""
+
+    def push(self, channel):
+        """Returns the descriptor index, or None for an error response."""
+        state = self.channels[channel]
+        if self.bist_running or state.queued == DESC_QUEUE_DEPTH:
+            return None
+        index = state.next_index
+        state.next_index = (index + 1) % DESC_QUEUE_DEPTH
+        state.queued += 1
+        self._start_next(state)
+        return index
+
+    def post(self, channel, kind, va=0):
+        """Loads the channel's event register at a tile end or a fault.
+
+        Returns False and changes nothing while the register still holds an
+        earlier event. The channel then keeps its event and posts it later.
+        """
+        state = self.channels[channel]
+        if not state.active or state.waiting:
+            raise ValueError(f"channel {channel} has no running tile")
+        if state.held is not None:
+            return False
+        state.held = Event(kind, state.active_index, va & VA_MASK & ~(LINE_BYTES - 1))
+
+        # Wait on a fault, else retire the descriptor
+        if kind == EVENT_FAULT:
+            state.waiting = True
+        else:
+            state.active = False
+            state.queued -= 1
+        return True
+
+    def resume(self, channel):
+        self.channels[channel].waiting = False
+
+    def takers(self):
+        """Channels whose held event the queue may take next, in any order."""
+        if len(self.queue) >= EVENT_QUEUE_DEPTH:
+            return []
+        return [channel for channel, state in enumerate(self.channels) if state.held is not None]
+
+    def take(self, channel=None):
+        """Moves one held event into the queue and returns its sequence number.
+
+        Without a channel the round-robin choice is taken: the first holder
+        from the channel after the one last taken. None if nothing can enter.
+        """
+        candidates = self.takers()
+        if channel is None:
+            if not candidates:
+                return None
+            channel = min(candidates, key=lambda number: (number - self.next_intake) % CHANNEL_COUNT)
+        elif channel not in candidates:
+            raise ValueError(f"channel {channel} can't enter the event queue now")
+
+        state = self.channels[channel]
+        sequence = self.next_sequence
+        self.queue.append(QueuedEvent(sequence, channel, state.held))
+        self.next_sequence = (sequence + 1) % SEQUENCE_COUNT
+        self.next_intake = (channel + 1) % CHANNEL_COUNT
+        state.held = None
+        self._start_next(state)
+        return sequence
+
+    def _start_next(self, state):
+        # Hold the next descriptor back behind a held event
+        if state.queued and not state.active and state.held is None:
+            state.active = True
+
+    def pop(self, data):
+        """EVT_POP, which removes the oldest event only if data[7:0] names it."""
+        if self.queue and self.queue[0].sequence == data & 0xFF:
+            self.queue.pop(0)
+            return True
+        return False
+
+    def bist_start(self):
+        """Starts the memory test, or refuses while a channel is busy.
+
+        The cluster keeps a refused start pending until every channel is
+        idle. The model leaves the retry to the caller.
+        """
+        if self.bist_running or not all(state.idle for state in self.channels):
+            return False
+        self.bist_running = True
+        return True
+
+    def bist_end(self):
+        self.bist_running = False
+        for state in self.channels:
+            state.next_index = 0
+
+    def status(self, channel):
+        state = self.channels[channel]
+        word = state.queued
+        word |= int(state.active) << 8
+        word |= int(state.waiting) << 9
+        word |= int(state.idle) << 10
+        word |= int(state.held is not None) << 11
+        word |= state.next_index << 16
+        return word
+
+    def evt_info(self):
+        if not self.queue:
+            return 0
+        head = self.queue[0]
+        word = 1 << 31
+        word |= head.sequence << 16
+        word |= int(len(self.queue) == EVENT_QUEUE_DEPTH) << 14
+        word |= head.event.kind << 12
+        word |= head.channel << 8
+        word |= head.event.desc
+        return word
+
+    def read(self, address):
+        if address == EVT_INFO:
+            return self.evt_info()
+        if address in (EVT_VA_LO, EVT_VA_HI):
+            va = self.queue[0].event.va if self.queue else 0
+            return va & 0xFFFFFFFF if address == EVT_VA_LO else va >> 32
+        if address < 0x8000 and address & 0xFFF == STATUS:
+            return self.status(address >> 12)
+        raise ValueError(f"register {address:#06x} is not in the event path model")
+
+
 # Directed tiles for the testbench
 
 def directed_tiles():

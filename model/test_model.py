@@ -348,6 +348,210 @@ def test_staging():
           f"{result.peak_held}")
 
 
+def bit(word, number):
+    return (word >> number) & 1
+
+
+def fill_queue(path, count):
+    """Ends one tile on each channel in turn and lets the queue take it."""
+    for number in range(count):
+        channel = number % model.CHANNEL_COUNT
+        path.push(channel)
+        path.post(channel, model.EVENT_DONE, 0x10000 * (number + 1))
+        path.take(channel)
+
+
+def hold_event(path, channel, descriptors=2):
+    """Pushes descriptors and ends the first, whose event the channel then holds."""
+    for _ in range(descriptors):
+        path.push(channel)
+    path.post(channel, model.EVENT_DONE, 0x70000)
+
+
+def test_event_queue_full():
+    print("event queue at 15 and 16 events")
+    path = model.EventPath()
+    fill_queue(path, 15)
+    info = path.read(model.EVT_INFO)
+    check("15 events read not full", bit(info, 31) == 1 and bit(info, 14) == 0, f"{info:#010x}")
+    check("head fields at 15", info == 0x80000000, f"{info:#010x}")
+
+    fill_queue(path, 1)
+    info = path.read(model.EVT_INFO)
+    check("16 events read full", bit(info, 14) == 1, f"{info:#010x}")
+    check("head fields at 16", info == 0x80004000, f"{info:#010x}")
+    check("no channel can enter a full queue", path.takers() == [])
+
+    path.pop(0)
+    info = path.read(model.EVT_INFO)
+    check("pop to 15 clears full", bit(info, 14) == 0, f"{info:#010x}")
+    check("next head at 15", info == 0x80010100, f"{info:#010x}")
+    check("head VA", path.read(model.EVT_VA_LO) == 0x20000 and path.read(model.EVT_VA_HI) == 0)
+
+    path.push(3)
+    path.post(3, model.EVENT_FAULT, 0x123456789ABC)
+    path.take(3)
+    while len(path.queue) > 1:
+        path.pop(path.queue[0].sequence)
+    info = path.read(model.EVT_INFO)
+    check("fault event fields", info == 0x80101302, f"{info:#010x}")
+    check("fault VA", path.read(model.EVT_VA_LO) == 0x56789A80
+          and path.read(model.EVT_VA_HI) == 0x1234)
+
+    empty = model.EventPath()
+    check("empty queue reads 0", empty.read(model.EVT_INFO) == 0)
+
+
+def test_held_event():
+    print("event held while the queue is full")
+    path = model.EventPath()
+    fill_queue(path, 16)
+    hold_event(path, 5)
+    status = path.read(0x5000 + model.STATUS)
+    check("held event reads 1", bit(status, 11) == 1, f"{status:#010x}")
+    check("next descriptor not started", bit(status, 8) == 0 and status & 0x7F == 1,
+          f"{status:#010x}")
+    check("channel with a held event not idle", bit(status, 10) == 0)
+    check("full still read", bit(path.read(model.EVT_INFO), 14) == 1)
+    check("held event can't enter", path.takers() == [] and path.take() is None)
+    try:
+        path.take(5)
+        check("chosen intake refused while full", False)
+    except ValueError:
+        check("chosen intake refused while full", True)
+    check("other channels read 0", all(bit(path.status(channel), 11) == 0
+                                       for channel in range(model.CHANNEL_COUNT) if channel != 5))
+
+    path.push(6)
+    path.post(6, model.EVENT_FAULT, 0x9000)
+    status = path.status(6)
+    check("fault wait and held event in one read", bit(status, 9) == 1 and bit(status, 11) == 1,
+          f"{status:#010x}")
+    path.resume(6)
+    check("second event waits for the register", not path.post(6, model.EVENT_DONE)
+          and path.channels[6].held.kind == model.EVENT_FAULT)
+
+
+def test_pop_and_intake():
+    print("pop frees a place for a held event")
+    path = model.EventPath()
+    fill_queue(path, 16)
+    hold_event(path, 5)
+    check("pop removes the head", path.pop(0))
+    check("one place free", bit(path.read(model.EVT_INFO), 14) == 0 and path.takers() == [5])
+
+    sequence = path.take()
+    status = path.status(5)
+    check("held event enters as 16", sequence == 16 and path.queue[-1].channel == 5
+          and path.queue[-1].event == model.Event(model.EVENT_DONE, 2, 0x70000))
+    check("held bit falls", bit(status, 11) == 0, f"{status:#010x}")
+    check("full again", bit(path.read(model.EVT_INFO), 14) == 1)
+    check("next descriptor starts", bit(status, 8) == 1 and status & 0x7F == 1, f"{status:#010x}")
+
+
+def test_intake_order():
+    print("intake order between channels")
+    path = model.EventPath()
+    fill_queue(path, 4)
+    hold_event(path, 1, 1)
+    hold_event(path, 6, 1)
+    check("both holders may enter", path.takers() == [1, 6])
+    check("round robin from the last taker", path.take() == 4 and path.queue[-1].channel == 6)
+    check("round robin wraps", path.take() == 5 and path.queue[-1].channel == 1)
+
+    other = model.EventPath()
+    fill_queue(other, 4)
+    hold_event(other, 1, 1)
+    hold_event(other, 6, 1)
+    other.take(1)
+    other.take(6)
+    check("any chosen order accepted", [entry.channel for entry in other.queue[4:]] == [1, 6])
+    try:
+        other.take(2)
+        check("channel without an event refused", False)
+    except ValueError:
+        check("channel without an event refused", True)
+
+
+def test_repeated_pop():
+    print("repeated pop")
+    path = model.EventPath()
+    fill_queue(path, 16)
+    check("first pop removes", path.pop(0) and len(path.queue) == 15)
+    check("repeated pop has no effect", not path.pop(0) and len(path.queue) == 15)
+    check("head after the repeat", (path.read(model.EVT_INFO) >> 16) & 0xFF == 1)
+    check("pop of a later event has no effect", not path.pop(5) and len(path.queue) == 15)
+    check("pop takes bits 7:0 alone", path.pop(0xFFFFFF01) and len(path.queue) == 14)
+    empty = model.EventPath()
+    check("pop of an empty queue has no effect", not empty.pop(0))
+
+
+def test_event_core_reset():
+    print("core reset of the event path")
+    path = model.EventPath()
+    fill_queue(path, 16)
+    hold_event(path, 5)
+    path.core_reset()
+    check("full and valid read 0", path.read(model.EVT_INFO) == 0)
+    check("no event held", all(bit(path.status(channel), 11) == 0
+                               for channel in range(model.CHANNEL_COUNT)))
+    check("channels idle", all(path.status(channel) == 1 << 10
+                               for channel in range(model.CHANNEL_COUNT)))
+    fill_queue(path, 1)
+    check("sequence and index restart", path.read(model.EVT_INFO) == 0x80000000)
+
+
+def test_event_ring_reset():
+    print("ring reset of the event path")
+    path = model.EventPath()
+    fill_queue(path, 16)
+    hold_event(path, 5)
+    before = [path.read(model.EVT_INFO)] + [path.status(channel)
+                                             for channel in range(model.CHANNEL_COUNT)]
+    path.ring_reset()
+    after = [path.read(model.EVT_INFO)] + [path.status(channel)
+                                            for channel in range(model.CHANNEL_COUNT)]
+    check("both bits kept", bit(after[0], 14) == 1 and bit(after[1 + 5], 11) == 1)
+    check("every field kept", before == after)
+    path.pop(0)
+    check("held event enters after the reset", path.take() == 16)
+
+
+def test_bist_with_full_queue():
+    print("memory test with 16 events queued")
+    path = model.EventPath()
+    fill_queue(path, 16)
+    check("full before the test", bit(path.read(model.EVT_INFO), 14) == 1)
+    check("test starts with the channels idle", path.bist_start())
+    check("full during the test", bit(path.read(model.EVT_INFO), 14) == 1)
+    check("no event held during the test", all(bit(path.status(channel), 11) == 0
+                                               for channel in range(model.CHANNEL_COUNT)))
+    check("pushes refused during the test", path.push(0) is None)
+    path.bist_end()
+    info = path.read(model.EVT_INFO)
+    check("full after the test", bit(info, 14) == 1 and (info >> 16) & 0xFF == 0,
+          f"{info:#010x}")
+    check("indices restart after the test", all((path.status(channel) >> 16) & 0x3F == 0
+                                                for channel in range(model.CHANNEL_COUNT)))
+
+
+def test_bist_refused():
+    print("memory test refused behind a held event")
+    path = model.EventPath()
+    fill_queue(path, 16)
+    hold_event(path, 2, 1)
+    check("held channel not idle", bit(path.status(2), 10) == 0 and path.status(2) & 0x7F == 0)
+    check("start refused", not path.bist_start() and not path.bist_running)
+    check("pushes still taken", path.push(4) is not None)
+
+    path.pop(0)
+    path.take(2)
+    path.post(4, model.EVENT_DONE)
+    path.pop(1)
+    path.take(4)
+    check("start taken once every channel is idle", path.bist_start())
+
+
 def test_directed_cases():
     print("directed tile cases")
     path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases",
@@ -364,7 +568,10 @@ def test_directed_cases():
 if __name__ == "__main__":
     for test in (test_descriptor, test_walk_and_spans, test_translation, test_lines_and_beats,
                  test_read_error, test_error_and_fault, test_fault_and_resume, test_skip,
-                 test_skip_and_read_error, test_masked_compare, test_staging, test_directed_cases):
+                 test_skip_and_read_error, test_masked_compare, test_staging, test_directed_cases,
+                 test_event_queue_full, test_held_event, test_pop_and_intake, test_intake_order,
+                 test_repeated_pop, test_event_core_reset, test_event_ring_reset,
+                 test_bist_with_full_queue, test_bist_refused):
         test()
     if failures:
         print(f"FAILED: {len(failures)} checks: {', '.join(failures)}")
