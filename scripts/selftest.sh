@@ -44,5 +44,12 @@ expect pass python3 scripts/check_strip.py --channel-def tests/cases/floorplan_c
 expect fail python3 scripts/check_strip.py --channel-def tests/cases/floorplan_channel_good.def --channel-netlist tests/cases/floorplan_channel.v \
     --cluster-def tests/cases/strip_wide.def --lef $lefs tests/cases/strip_channel.lef
 
+# Spare groups
+spares="python3 scripts/check_spares.py --level channel --lef $lefs --targets tests/cases/spare_targets_case.toml"
+expect pass $spares --def tests/cases/spares_good.def --expect-groups 4
+expect fail $spares --def tests/cases/spares_missing_group.def --expect-groups 3
+expect fail $spares --def tests/cases/spares_open_input.def --expect-groups 4
+expect fail $spares --def tests/cases/spares_driving_output.def --expect-groups 4
+
 echo "selftest: $passed passed, $failed failed"
 [ $failed -eq 0 ]
