@@ -524,6 +524,8 @@ def main():
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--hold", action="append", default=[], help="input held in functional mode, NAME=VALUE")
     parser.add_argument("--ignore", action="append", default=[], help="output port that the layout adds, a pattern")
+    parser.add_argument("--fresh-solver", action="store_true",
+                        help="ask a new solver for the words of the cones, after the point proofs")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -621,7 +623,13 @@ def main():
         new.reset()
 
     add_words(models)
+    # A solver that has answered ten thousand proofs was seen to take over
+    # half an hour on one word that a new solver finds at once
     progress("sharpening the words of the cones")
+    if args.fresh_solver:
+        calls = solver.calls
+        solver = Solver(cells, held)
+        solver.calls = calls
     models = []
     for net in walk({}):
         value = new.value(net)
