@@ -714,3 +714,144 @@ to it.
      - A landing error clears the skip flag after the skip sets it.
      - Staging model, the partition bench's sweep from 8 cycles before the
        skip to 8 after.
+
+Release 1.3
+-----------
+
+The release 1.3 section of the plan (spare groups in both bases, then a
+metal-only ECO of two status bits through them) was reviewed before the
+change was written, and rows S1 to S5 of this section come from that review.
+They are not the plan's rows S1 to S9 above. The plan section and the
+specification of both bits were then given, with the requirements and
+read-only access to release 1.2's RTL, run records, sign-off configurations
+and layouts, to one reviewer who had no part in them, before the RTL patch
+was written. Rows R6-1 to R6-10 come from that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 7 31 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - The ``STATUS[11]`` change alters the cone of the channel's response
+       register bit 11. Synthesis maps the read multiplexer with the whole
+       library (``OR2``, ``AO21``, ``AND3``), and release 1.2's cone step
+       copies synthesis's own gates, which no group holds, while nothing
+       may be added.
+     - High
+     - The cut cone is mapped again by synthesis onto the spare kinds alone,
+       and the spares that each region needs are counted from that mapping.
+     - The mapping report of the ECO runs (gates by kind and the group each
+       one takes) and cells added 0 in both eco2 frozen reports.
+   * - S2
+     - The top's cells lie in two stripes along the 1,090 um strip and in
+       the gaps, so groups reaching 25 um would need about 46 for the
+       stripes alone, over the 2% area bound once the gaps are counted.
+     - High
+     - The top's distance is 40 um, with groups in both stripes at most
+       67.5 um apart and in each gap that holds cells, and the flops in
+       every other group.
+     - The spare distance script on both spare bases, seen to fail on the
+       channel's base with one group taken out, and the area share in the
+       run record.
+   * - S3
+     - An except that matches no change fails the frozen check: the top's
+       netlist does not change with new channel views, and both status bits
+       reach response register bits that other fields drive, so an except
+       for a view or for a spare flop joining a clock matches nothing.
+     - Medium
+     - Every except list is taken from a trial's frozen report. The spare
+       bases except the spare cells (the top's netlist) and the spare flops,
+       which the clock-tree check counts as new sinks. The eco2 tables carry
+       no except.
+     - The frozen checks of all four release 1.3 configurations.
+   * - S4
+     - With the tie nets routed before the fill goes back, a decap placed
+       beside a group lands on a tie wire on M1, and drc fails.
+     - Medium
+     - The fill goes back before the tie nets are routed.
+     - drc and the router's marker count of both spare-base sign-offs.
+   * - S5
+     - With 16 events queued and every channel idle, the memory test starts
+       and leaves the event queue as it is, so ``EVT_INFO[14]`` reads 1
+       during the run, against a plan that said both bits read 0.
+     - Medium
+     - ``EVT_INFO[14]`` follows the queue through the memory test, and only
+       ``STATUS[11]`` is 0 during it.
+     - The ``status_bits`` run, which fills the queue, starts the memory
+       test and reads both registers during it.
+   * - R6-1
+     - The specification said that the read in which ``STATUS[9]`` first
+       reads 1 also reads ``STATUS[11]`` at 1. A poll of channel 0 reads
+       once every 7 cycles, while the event is granted 3 cycles after it is
+       loaded, so a correct design fails a testbench that checks it.
+     - Medium
+     - The specification gives the cycle rule: both rise together,
+       ``STATUS[11]`` falls at the grant, and a poll may see ``[9]`` at 1
+       with ``[11]`` at 0.
+     - The ``status_bits`` run.
+   * - R6-2
+     - Release 1.2's top reads +15.2 ps of setup in the flow and +21.3 ps in
+       sign-off, and the worst path lies beside a group whose tie nets the
+       stage routes, so a +15 ps aim read from the flow has 0.2 ps left.
+     - Medium
+     - The aims are read from sign-off.
+     - The slack check of the spare-base and eco2 sign-offs.
+   * - R6-3
+     - "Until the cycle the queue takes it" can be read as the grant or as
+       the event's arrival, which comes up to 8 cycles later.
+     - Low
+     - The specification says the grant and states the gap.
+     - The ``status_bits`` run.
+   * - R6-4
+     - Reading ``STATUS`` before ``EVT_INFO`` can see a held event and then
+       a full queue that the same event has just filled, so software
+       concludes a stall that has ended.
+     - Low
+     - The specification gives the order: ``EVT_INFO`` first, then
+       ``STATUS``, with no pop between.
+     - The specification.
+   * - R6-5
+     - The specification said that both registers answer two cycles after
+       the request, which holds for the channel's but not for the top's.
+     - Low
+     - The sentence now says that both answer as in release 1.2.
+     - The ``registers`` run.
+   * - R6-6
+     - A touched path repaired only to +5 ps of hold reads 4 to 6 ps worse
+       with both levels together.
+     - Low
+     - The flat check over both levels judges the touched paths too.
+     - Flat timing of release 1.3 in the own checks.
+   * - R6-7
+     - Four derived figures did not recompute: the stripe pitch, the
+       farthest stripe cell, the channel's share and the reason for 40 um.
+     - Low
+     - The plan's figures are corrected.
+     - The plan, and the spare script's figures in the run record.
+   * - R6-8
+     - The plan gave no rule for a later fix that uses a spare flop, which
+       changes the frozen clock tree and must join a chain.
+     - Low
+     - The plan gives the rule: the flop's clock pin joins the nearest leaf
+       by metal, its scan pins are stitched beside it, and the clock tree's
+       except of that fix names it.
+     - The plan; release 1.3 uses no spare flop.
+   * - R6-9
+     - The requirements ask that every cell serves the function, and about
+       830 spare cells drive nothing.
+     - Low
+     - The plan and the spare bases' sign-off configurations give the
+       reason: the spares are how a later fix reaches the function without
+       new base masks.
+     - The plan.
+   * - R6-10
+     - No run named the new bits' cases (16 events with a channel holding
+       one, a pop and the refill, the memory test, both resets).
+     - Low
+     - The ``status_bits`` run covers them.
+     - The ``status_bits`` run.
