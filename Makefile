@@ -51,6 +51,9 @@ $(CLUSTER_SYNTH)/netlist.v: $(BUILD)/cluster/synth.key
 -include flow/eco1/eco1.mk
 -include flow/eco1/bench.mk
 -include flow/eco1/checks.mk
+-include flow/eco2/eco2.mk
+-include flow/eco2/bench.mk
+-include flow/eco2/checks.mk
 -include model/model.mk
 -include tb/bench.mk
 include tests/verify.mk

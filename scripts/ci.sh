@@ -72,6 +72,13 @@ step eco1-function-channel signoff run signoff/channel_eco1.toml --only lock,des
 step eco1-function-cluster signoff run signoff/cluster_eco1.toml --only lock,design,bench -j 4 \
     --out $out/signoff-cluster-eco1-function
 
+# Release 1.3 testbench on its patched copies, and its function checks
+step eco2-bench make bench-eco2 THREADS=$THREADS
+step eco2-function-channel signoff run signoff/channel_eco2.toml --only lock,design,bench -j 4 \
+    --out $out/signoff-channel-eco2-function
+step eco2-function-cluster signoff run signoff/cluster_eco2.toml --only lock,design,bench -j 4 \
+    --out $out/signoff-cluster-eco2-function
+
 # Collect the sign-off runs that went beside the flow
 for name in cluster channel; do
     pid_name=${name}_function

@@ -1,0 +1,126 @@
+# Release 1.3 sign-off and own checks
+
+ECO2_SIGNOFF ?= $(BUILD)/signoff
+
+SIGNOFF_TARGETS += signoff-spares-channel signoff-spares-cluster signoff-eco2-channel signoff-eco2-cluster checks-eco2
+.PHONY: signoff-spares-channel signoff-spares-cluster signoff-eco2-channel signoff-eco2-cluster
+
+# Whole sign-off of each spare base, against release 1.2's synthesized
+# netlists, since the spares change no function
+signoff-spares-channel: synth-eco1-channel base-channel gds-base-channel
+	signoff run signoff/channel_spares.toml $(SIGNOFF_FLAGS) --out $(ECO2_SIGNOFF)/channel_spares
+
+signoff-spares-cluster: $(CLUSTER_SYNTH)/netlist.v views-base-channel base-cluster gds-base-cluster
+	signoff run signoff/cluster_spares.toml $(SIGNOFF_FLAGS) --out $(ECO2_SIGNOFF)/cluster_spares
+
+# Whole sign-off of each level after the metal-only ECO
+signoff-eco2-channel: synth-eco2-channel final-eco2-channel gds-eco2-channel
+	signoff run signoff/channel_eco2.toml $(SIGNOFF_FLAGS) --out $(ECO2_SIGNOFF)/channel_eco2
+
+signoff-eco2-cluster: synth-eco2-cluster views-eco2-channel final-eco2-cluster gds-eco2-cluster
+	signoff run signoff/cluster_eco2.toml $(SIGNOFF_FLAGS) --out $(ECO2_SIGNOFF)/cluster_eco2
+
+# Spare groups of both bases: distance, area and ties, and the check seen
+# to fail on the channel's base with one group taken out
+.PHONY: check-spares check-spares-bad
+SPARE_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+check-spares: base-channel base-cluster views-base-channel
+	python3 scripts/check_spares.py --level channel --def $(ECO2)/channel/base/final.def --lef $(SPARE_LEFS) --expect-groups 15
+	python3 scripts/check_spares.py --level cluster --def $(ECO2)/cluster/base/final.def \
+	  --lef $(SPARE_LEFS) $(ECO2)/channel/base-views/tdma_channel.lef --expect-groups 43
+
+check-spares-bad: base-channel
+	@mkdir -p $(ECO2)/checks
+	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  text = re.sub(r"\n\s*- spare_g07_\w+ [^;]*;", "", text); \
+	  text = re.sub(r"\n\s*- spare_g07_(lo|hi)\b.*?;", "", text, flags=re.S); \
+	  open(sys.argv[2], "w").write(text)' $(ECO2)/channel/base/final.def $(ECO2)/checks/channel_without_g07.def
+	@echo "spare check on the channel's base with group 7 taken out, which must fail"
+	@if python3 scripts/check_spares.py --level channel --def $(ECO2)/checks/channel_without_g07.def --lef $(SPARE_LEFS) \
+	  --expect-groups 14 > $(ECO2)/checks/without_g07.log 2>&1; then \
+	  cat $(ECO2)/checks/without_g07.log; echo "FAIL the spare check passed a layout with a group taken out"; exit 1; \
+	else \
+	  grep -E '^CHECK FAIL' $(ECO2)/checks/without_g07.log; echo "the spare check failed as it must"; \
+	fi
+
+# Own checks of release 1.3
+ECO2_CHANNEL_FINAL ?= $(ECO2)/channel/final
+ECO2_CHANNEL_VIEWS ?= $(ECO2)/channel/views
+ECO2_CLUSTER_FINAL ?= $(ECO2)/cluster/final
+ECO2_CHANNEL_NETLIST ?= $(ECO2_CHANNEL_FINAL)/final.v
+ECO2_CLUSTER_NETLIST ?= $(ECO2_CLUSTER_FINAL)/final.v
+ECO2_CHANNEL_SIGNOFF ?= $(ECO2_SIGNOFF)/channel_eco2
+ECO2_CLUSTER_SIGNOFF ?= $(ECO2_SIGNOFF)/cluster_eco2
+
+# Chain lengths: the spares join no chain, so release 1.2's stitch holds
+ECO2_CHANNEL_STITCH_LOG ?= $(ECO1)/channel/final/chains.log
+ECO2_CLUSTER_STITCH_LOG ?= $(CLUSTER)/place/place.log
+
+ECO2_VERIFY ?= $(ECO2)/verify
+ECO2_FLAT ?= $(ECO2)/flat
+ECO2_REPORTS_BUILD ?= $(ECO2)
+
+.PHONY: checks-eco2 verify-eco2 verify-eco2-rtl flat-eco2 slvt-eco2 reports-eco2 reports-all-eco2
+
+# The project's own checks on the ECO's netlists and layouts
+checks-eco2: final-eco2-channel views-eco2-channel final-eco2-cluster check-spares check-spares-bad
+	$(MAKE) --no-print-directory verify-eco2 flat-eco2 slvt-eco2 reports-eco2
+
+# Scan, control outputs and memory BIST of both netlists, and each
+# check's bad input
+verify-eco2: verify-eco2-rtl
+	@echo "own netlist checks of release 1.3 into $(ECO2_VERIFY)"
+	$(MAKE) --no-print-directory verify-channel verify-scan-cluster verify-xprop-cluster verify-bist-cluster \
+	  verify-scan-channel-bad verify-bist-channel-bad \
+	  CHANNEL_VERIFY_NETLIST=$(ECO2_CHANNEL_NETLIST) CHANNEL_STITCH_LOG=$(ECO2_CHANNEL_STITCH_LOG) \
+	  CLUSTER_VERIFY_NETLIST=$(ECO2_CLUSTER_NETLIST) CLUSTER_STITCH_LOG=$(ECO2_CLUSTER_STITCH_LOG) \
+	  VERIFY=$(ECO2_VERIFY)
+
+# The cluster RTL's check on the patched copies. Its goals have no
+# prerequisites, so the other RTL_DIR leaves no stage to rebuild.
+verify-eco2-rtl: eco2-src
+	@echo "control outputs of the patched cluster RTL into $(ECO2_VERIFY)"
+	$(MAKE) --no-print-directory verify-xprop-cluster-rtl verify-xprop-cluster-rtl-bad \
+	  RTL_DIR=$(ECO2_SRC)/rtl VERIFY=$(ECO2_VERIFY)
+
+# Flat timing and skew with the ECO'd channel in all eight copies
+flat-eco2:
+	@echo "flat timing and skew of release 1.3 into $(ECO2_FLAT)"
+	$(MAKE) --no-print-directory flat FLAT=$(ECO2_FLAT) FLAT_CLUSTER_STAGE=final \
+	  CHANNEL_FLAT_NETLIST=$(ECO2_CHANNEL_VIEWS)/tdma_channel.v \
+	  'channel_flat_spef=$(ECO2_CHANNEL_VIEWS)/tdma_channel_$$1.spef' \
+	  CLUSTER_FLAT_NETLIST=$(ECO2_CLUSTER_NETLIST) \
+	  'cluster_flat_spef=$(ECO2_CLUSTER_FINAL)/final_$$1.spef'
+
+slvt-eco2:
+	python3 scripts/check_slvt.py $(ECO2_CHANNEL_NETLIST) --top tdma_channel \
+	  --macros fakeram_256x128,fakeram7_64x256
+	python3 scripts/check_slvt.py $(ECO2_CLUSTER_NETLIST) --top tdma_cluster \
+	  --macros tdma_channel,fakeram_256x128,fakeram7_64x256
+
+# Drop of both levels at 1.25 times the workload, with the activity of
+# the patched testbench's workload run in each ECO sign-off. The reports
+# take every layout path from BUILD, so the sub-make gets the ECO's
+# folder as BUILD and is pointed at the ECO's sign-off folders.
+ECO2_REPORTS_BUILD ?= $(ECO2)
+
+reports-eco2:
+	@echo "checking that both cluster configurations feed the grid at the same points"
+	@python3 -c 'import sys, tomllib; feeds = [tomllib.load(open(path, "rb"))["power"]["sources"] for path in sys.argv[1:]]; sys.exit(feeds[0] != feeds[1])' \
+	  signoff/cluster.toml signoff/cluster_eco2.toml \
+	  || { echo "FAIL the feed points of signoff/cluster_eco2.toml differ from those that the drop report reads"; exit 1; }
+	@echo "drop of release 1.3 at $(REPORTS_SCALE) times the workload into $(ECO2_REPORTS_BUILD)"
+	$(MAKE) --no-print-directory $(ECO2_REPORTS_BUILD)/channel/reports/ir.rpt $(ECO2_REPORTS_BUILD)/cluster/reports/ir.rpt \
+	  BUILD=$(ECO2_REPORTS_BUILD) \
+	  'report_signoff=$$(if $$(filter channel,$$1),$(ECO2_CHANNEL_SIGNOFF),$(ECO2_CLUSTER_SIGNOFF))'
+
+# Drop and timing reports of release 1.3, as make reports writes them for
+# release 1.1. The cluster's skew section reads the flat runs of the own
+# checks, which are taken as they stand.
+.PHONY: reports-all-eco2
+reports-all-eco2: reports-eco2
+	@echo "timing reports of release 1.3 into $(ECO2_REPORTS_BUILD)"
+	$(MAKE) --no-print-directory $(ECO2_REPORTS_BUILD)/channel/reports/timing.rpt $(ECO2_REPORTS_BUILD)/cluster/reports/timing.rpt \
+	  BUILD=$(ECO2_REPORTS_BUILD) $(foreach run,$(FLAT_RUNS),-o $(ECO2_FLAT)/final/$(run)/skew.csv) \
+	  'report_signoff=$$(if $$(filter channel,$$1),$(ECO2_CHANNEL_SIGNOFF),$(ECO2_CLUSTER_SIGNOFF))'
