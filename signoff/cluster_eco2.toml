@@ -344,7 +344,9 @@ start = "build/eco2/cluster/base/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "a metal-only fix: every cell, fill included, stays where it is, and the change reaches the logic through spare cells whose inputs leave their tie nets"
 
-# Size of the ECO. Nothing is added, removed, moved or resized.
+# Size of the ECO. Nothing is added, removed, moved or resized. The trial
+# ECO on the rebuilt spare base (run 055) rerouted 75 nets, the router's
+# moves of neighbouring wires included; the bound allows twice that.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -360,3 +362,7 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 150

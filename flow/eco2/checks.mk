@@ -22,13 +22,20 @@ signoff-eco2-cluster: synth-eco2-cluster views-eco2-channel final-eco2-cluster g
 
 # Spare groups of both bases: distance, area and ties, and the check seen
 # to fail on the channel's base with one group taken out
-.PHONY: check-spares check-spares-bad
+.PHONY: check-spares check-spares-eco2 check-spares-bad
 SPARE_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 check-spares: base-channel base-cluster views-base-channel
 	python3 scripts/check_spares.py --level channel --def $(ECO2)/channel/base/final.def --lef $(SPARE_LEFS) --expect-groups 15
 	python3 scripts/check_spares.py --level cluster --def $(ECO2)/cluster/base/final.def \
 	  --lef $(SPARE_LEFS) $(ECO2)/channel/base-views/tdma_channel.lef --expect-groups 43
+
+# The spares that the metal-only ECO used, and the rest still tied
+check-spares-eco2: final-eco2-channel final-eco2-cluster views-eco2-channel
+	python3 scripts/check_spares.py --level channel --def $(ECO2)/channel/final/final.def --lef $(SPARE_LEFS) \
+	  --expect-groups 15 --allow-used
+	python3 scripts/check_spares.py --level cluster --def $(ECO2)/cluster/final/final.def \
+	  --lef $(SPARE_LEFS) $(ECO2)/channel/views/tdma_channel.lef --expect-groups 43 --allow-used
 
 check-spares-bad: base-channel
 	@mkdir -p $(ECO2)/checks
@@ -64,7 +71,7 @@ ECO2_REPORTS_BUILD ?= $(ECO2)
 .PHONY: checks-eco2 verify-eco2 verify-eco2-rtl flat-eco2 slvt-eco2 reports-eco2 reports-all-eco2
 
 # The project's own checks on the ECO's netlists and layouts
-checks-eco2: final-eco2-channel views-eco2-channel final-eco2-cluster check-spares check-spares-bad
+checks-eco2: final-eco2-channel views-eco2-channel final-eco2-cluster check-spares check-spares-eco2 check-spares-bad
 	$(MAKE) --no-print-directory verify-eco2 flat-eco2 slvt-eco2 reports-eco2
 
 # Scan, control outputs and memory BIST of both netlists, and each

@@ -188,17 +188,24 @@ define eco2_cones
 cones-eco2-$1: $(ECO2)/$1/cones/gates.txt
 
 $(ECO2)/$1/cones.key: $(ECO2)/$1/synth/netlist.v $(ECO2)/$1/base/final.odb FORCE
-	@$$(call content_key,$$@,$(ECO2)/$1/synth/netlist.v $(ECO2)/$1/base/final.v $3 flow/eco1/cones.py flow/eco2/patch.py flow/eco2/remap.py tools/remap.tcl flow/common/platform.mk,$$(SYNTH_VERSION))
+	@$$(call content_key,$$@,$(ECO2)/$1/synth/netlist.v $(ECO2)/$1/base/final.v $3 flow/eco1/cones.py flow/eco2/remap.py flow/common/platform.mk,)
 
-$(ECO2)/$1/cones/gates.txt: $(ECO2)/$1/cones.key
+$(ECO2)/$1/cones/edits.txt: $(ECO2)/$1/cones.key
 	@echo "cones of the release 1.3 $2 against its spare base"
 	@mkdir -p $$(@D)
 	@python3 flow/eco2/remap.py base --netlist $(ECO2)/$1/base/final.v --out $$(@D)/base.v
 	@python3 flow/eco1/cones.py --top $2 --layout $$(@D)/base.v \
 	  --patched $(ECO2)/$1/synth/netlist.v $$(foreach lib,$$(SLOW_LIBS) $$(MACRO_LIBS) $3,--lib $$(lib)) \
-	  --hold scan_en=0 --hold test_mode=0 --ignore 'scan_out*' --fresh-solver --out $$(@D)/edits.txt > $$(@D)/cones.log 2>&1 \
+	  --hold scan_en=0 --hold test_mode=0 --ignore 'scan_out*' --fresh-solver --out $$@.new > $$(@D)/cones.log 2>&1 \
 	  || { tail -20 $$(@D)/cones.log; echo "cone comparison failed, log in $$(@D)/cones.log"; exit 1; }
 	@grep -E '^FIGURE' $$(@D)/cones.log
+	@mv $$@.new $$@
+
+$(ECO2)/$1/patch.key: $(ECO2)/$1/cones/edits.txt FORCE
+	@$$(call content_key,$$@,$(ECO2)/$1/cones/edits.txt $(ECO2)/$1/synth/netlist.v $(ECO2)/$1/base/final.v $3 flow/eco2/patch.py flow/eco2/remap.py tools/remap.tcl flow/common/platform.mk,$$(SYNTH_VERSION) $$(REMAP_CELLS))
+
+$(ECO2)/$1/cones/gates.txt: $(ECO2)/$1/patch.key
+	@echo "patch of the release 1.3 $2 on spare kinds"
 	@python3 flow/eco2/patch.py --top $2 --layout $$(@D)/base.v --patched $(ECO2)/$1/synth/netlist.v --edits $$(@D)/edits.txt \
 	  $$(foreach lib,$$(SLOW_LIBS) $$(MACRO_LIBS) $3,--lib $$(lib)) --hold scan_en=0 --hold test_mode=0 \
 	  --module eco_patch --verilog $$(@D)/patch.v --names $$(@D)/names.txt --reconnects $$(@D)/reconnects.txt \

@@ -6,7 +6,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "eco1"))
-from cones import Evaluator, Patterns, Solver, read_liberty, read_netlist  # noqa: E402
+from cones import Evaluator, Patterns, Solver, function_class, read_liberty, read_netlist  # noqa: E402
 
 # Literals tried for the difference term, most specific first
 LITERALS = 400
@@ -65,9 +65,29 @@ def main():
     # gate to a difference term, a product of a few of the base's nets
     chosen = []
     for point, pin in reconnects:
-        old_net = layout["instances"][point][1][pin]
         new_net = patched["instances"][point][1][pin]
+
+        # Start from the far end of the buffers and inverters before the
+        # point, hold buffers included, so that the patch replaces their
+        # delay rather than adding to it
+        old_net = layout["instances"][point][1][pin]
+        inverted_old = False
+        while True:
+            source = old.driver.get(old_net)
+            if source is None or source[0] == "=":
+                break
+            master, connections = layout["instances"][source[0]]
+            kind = function_class(master)
+            if kind not in ("BUF", "INV") or len(cells[master]["inputs"]) != 1:
+                break
+            loads = sum(1 for _, (_, pins) in layout["instances"].items() for net in pins.values() if net == old_net)
+            if loads > 2:
+                break
+            old_net = connections[cells[master]["inputs"][0]]
+            inverted_old ^= kind == "INV"
         old_term = solver.term(old, "o", old_net)
+        if inverted_old:
+            old_term = f"(not {old_term})"
         new_term = solver.term(new, "n", new_net)
         if solver.differ(f"(and {old_term} (not {new_term}))", "false") is None:
             join = "or"
@@ -82,7 +102,7 @@ def main():
         while found is None:
             mask = patterns.mask()
             target = new.value(new_net)
-            before = old.value(old_net)
+            before = old.value(old_net) ^ (mask if inverted_old else 0)
             difference = {"or": target & ~before, "and not": before & ~target, "xor": target ^ before}[join] & mask
 
             # Literals that the difference implies, the rarest first
@@ -134,9 +154,9 @@ def main():
                 patterns.add(model)
                 refresh()
         text = " and ".join(("not " if inverted else "") + net for _, net, inverted, _ in found)
-        progress(f"{point}/{pin}: new = {old_net} {join} ({text}), proved after {proofs} tries, "
-                 f"{len(patterns.extra)} words from the solver")
-        chosen.append((point, pin, old_net, join, found))
+        progress(f"{point}/{pin}: new = {'not ' if inverted_old else ''}{old_net} {join} ({text}), "
+                 f"proved after {proofs} tries, {len(patterns.extra)} words from the solver")
+        chosen.append((point, pin, old_net, inverted_old, join, found))
 
     # Write the patch as a module over the base's nets
     used = sorted({net for *_, product in chosen for _, net, _, _ in product} | {item[2] for item in chosen})
@@ -149,10 +169,11 @@ def main():
     with open(args.names, "w") as handle:
         for net, name in names.items():
             handle.write(f"{name} {net}\n")
-        for index, (point, pin, old_net, join, product) in enumerate(chosen):
+        for index, (point, pin, old_net, inverted_old, join, product) in enumerate(chosen):
             term = " & ".join(("~" if inverted else "") + names[net] for _, net, inverted, _ in product)
-            expression = {"or": f"{names[old_net]} | ({term})", "and not": f"{names[old_net]} & ~({term})",
-                          "xor": f"{names[old_net]} ^ ({term})"}[join]
+            start = ("~" if inverted_old else "") + names[old_net]
+            expression = {"or": f"{start} | ({term})", "and not": f"{start} & ~({term})",
+                          "xor": f"{start} ^ ({term})"}[join]
             lines.append(f"  assign out_{index} = {expression};")
             handle.write(f"out_{index} eco2_d{index}\n")
     lines.append("endmodule")
