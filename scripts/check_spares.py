@@ -3,6 +3,7 @@
 
 import argparse
 import fnmatch
+import gzip
 import math
 import re
 import sys
@@ -243,6 +244,29 @@ def check_area(findings, level, design, lef, spares, cells):
                   f"{share:.3f}%, at most {level['area_pct']:g}%")
 
 
+def cell_leakage(paths, masters):
+    """Mean leakage of each master over its states, in nW, from Liberty."""
+    found = {}
+    for path in paths:
+        text = (gzip.open if path.endswith(".gz") else open)(path, "rt").read()
+        unit = re.search(r'leakage_power_unit\s*:\s*"?1(\w+)"?', text)
+        scale = {"pW": 1e-3, "nW": 1.0, "uW": 1e3}.get(unit.group(1) if unit else "", None)
+        for master in masters:
+            start = text.find(f"cell ({master})")
+            if start < 0 or master in found:
+                continue
+            end = text.find("\n  cell (", start + 1)
+            body = text[start:end if end > 0 else len(text)]
+            values = [float(value) for value in re.findall(r"leakage_power \(\) \{[^}]*?value\s*:\s*([-0-9.eE+]+)", body)]
+            if scale is None or not values:
+                raise ReadError(f"no leakage for {master} in {path}")
+            found[master] = sum(values) / len(values) * scale
+    missing = sorted(set(masters) - found.keys())
+    if missing:
+        raise ReadError(f"no Liberty gives the leakage of {', '.join(missing)}")
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True, choices=("channel", "cluster"))
@@ -251,6 +275,7 @@ def main():
     parser.add_argument("--targets", default=str(Path(__file__).with_name("spare_targets.toml")))
     parser.add_argument("--expect-groups", type=int, help="number of groups the level must hold")
     parser.add_argument("--allow-used", action="store_true", help="after a metal-only fix, spares whose inputs left the tie nets are used")
+    parser.add_argument("--lib", nargs="+", default=[], help="Liberty of the spares, for their leakage")
     args = parser.parse_args()
 
     findings = Findings()
@@ -304,6 +329,10 @@ def main():
             check_distance(findings, level, design, lef, groups, cells)
             print("spares: measuring area")
             check_area(findings, level, design, lef, spares, cells)
+            if args.lib:
+                masters = [design.components[name].master for name in spares]
+                leakage = cell_leakage(args.lib, sorted(set(masters)))
+                print(f"FIGURE spare_leakage_nw {sum(leakage[master] for master in masters):.2f}")
     except (ReadError, KeyError, ValueError, OSError, tomllib.TOMLDecodeError) as error:
         print(f"spares: FAIL, can't check: {error!r}")
         return 1

@@ -39,7 +39,7 @@ verify-scan:
 	@python3 tests/common/hookup.py $(SCAN_NETLIST) --top $(SCAN_TOP) --out $(SCAN_DIR)/hookup.svh
 	@status=0; \
 	python3 tests/scan/scan_chains.py $(SCAN_NETLIST) --top $(SCAN_TOP) --stated $(SCAN_STATED) --plusargs $(SCAN_DIR)/chains.args \
-	  $(foreach block,$(SCAN_BLOCKS),--block $(block)) || status=1; \
+	  $(foreach block,$(SCAN_BLOCKS),--block $(block)) $(if $(SCAN_SPARES),--spares '$(SCAN_SPARES)') || status=1; \
 	{ echo "+define+SCAN_CLOCK=$(SCAN_CLOCK)"; echo "+incdir+$(SCAN_DIR)"; cat $(SCAN_DIR)/cells.f; \
 	  printf '%s\n' $(SCAN_BLOCK_NETLISTS) $(SCAN_NETLIST) tests/scan/scan_tb.sv; } > $(SCAN_DIR)/sim.f; \
 	echo "scan shift simulation, log in $(SCAN_DIR)/sim-1.log"; \

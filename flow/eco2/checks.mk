@@ -24,11 +24,13 @@ signoff-eco2-cluster: synth-eco2-cluster views-eco2-channel final-eco2-cluster g
 # to fail on the channel's base with one group taken out
 .PHONY: check-spares check-spares-eco2 check-spares-bad
 SPARE_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+SPARE_LIBS = $(filter %_RVT_TT_nldm_211120.lib.gz %_RVT_TT_nldm_220122.lib.gz %_RVT_TT_nldm_220123.lib,$(TYPICAL_LIBS))
 
 check-spares: base-channel base-cluster views-base-channel
-	python3 scripts/check_spares.py --level channel --def $(ECO2)/channel/base/final.def --lef $(SPARE_LEFS) --expect-groups 15
+	python3 scripts/check_spares.py --level channel --def $(ECO2)/channel/base/final.def --lef $(SPARE_LEFS) --expect-groups 15 \
+	  --lib $(SPARE_LIBS)
 	python3 scripts/check_spares.py --level cluster --def $(ECO2)/cluster/base/final.def \
-	  --lef $(SPARE_LEFS) $(ECO2)/channel/base-views/tdma_channel.lef --expect-groups 43
+	  --lef $(SPARE_LEFS) $(ECO2)/channel/base-views/tdma_channel.lef --expect-groups 43 --lib $(SPARE_LIBS)
 
 # The spares that the metal-only ECO used, and the rest still tied
 check-spares-eco2: final-eco2-channel final-eco2-cluster views-eco2-channel
@@ -82,7 +84,7 @@ verify-eco2: verify-eco2-rtl
 	  verify-scan-channel-bad verify-bist-channel-bad \
 	  CHANNEL_VERIFY_NETLIST=$(ECO2_CHANNEL_NETLIST) CHANNEL_STITCH_LOG=$(ECO2_CHANNEL_STITCH_LOG) \
 	  CLUSTER_VERIFY_NETLIST=$(ECO2_CLUSTER_NETLIST) CLUSTER_STITCH_LOG=$(ECO2_CLUSTER_STITCH_LOG) \
-	  VERIFY=$(ECO2_VERIFY)
+	  SCAN_SPARES='spare_g[0-9]+_flop_[0-9]+' VERIFY=$(ECO2_VERIFY)
 
 # The cluster RTL's check on the patched copies. Its goals have no
 # prerequisites, so the other RTL_DIR leaves no stage to rebuild.
@@ -131,3 +133,21 @@ reports-all-eco2: reports-eco2
 	$(MAKE) --no-print-directory $(ECO2_REPORTS_BUILD)/channel/reports/timing.rpt $(ECO2_REPORTS_BUILD)/cluster/reports/timing.rpt \
 	  BUILD=$(ECO2_REPORTS_BUILD) $(foreach run,$(FLAT_RUNS),-o $(ECO2_FLAT)/final/$(run)/skew.csv) \
 	  'report_signoff=$$(if $$(filter channel,$$1),$(ECO2_CHANNEL_SIGNOFF),$(ECO2_CLUSTER_SIGNOFF))'
+
+# Pictures of release 1.3: the layouts as for release 1.1, and each level's
+# spare groups with the spares that the ECO used
+.PHONY: pictures-eco2
+ECO2_USED = $$(sed -n 's/^eco: .* on \(spare_g[0-9]*_[a-z0-9]*_[0-9]*\),.*/\1/p' $1)
+
+pictures-eco2: final-eco2-channel gds-eco2-cluster
+	$(MAKE) --no-print-directory pictures PICTURE_CHANNEL=$(ECO2)/channel/final PICTURE_CLUSTER=$(ECO2)/cluster/final \
+	  PICTURE_LOGS=$(ECO2)/pictures
+	@echo "pictures of the spare groups of both levels"
+	@export DEF_FILE=$(ECO2)/channel/final/final.def IMAGE=doc/images/channel_spares.png IMAGE_WIDTH=1000 \
+	  TITLE="tdma_channel, release 1.3: 15 spare groups" USED="$(call ECO2_USED,$(ECO2)/channel/eco/eco.log)"; \
+	  $(call picture_run,flow/eco2/spare_picture.py,$(ECO2)/pictures/channel_spares.log)
+	@export DEF_FILE=$(ECO2)/cluster/final/final.def IMAGE=doc/images/cluster_spares.png IMAGE_WIDTH=2400 \
+	  EXTRA_LEFS=$(abspath $(ECO2)/channel/views/tdma_channel.lef) \
+	  TITLE="tdma_cluster, release 1.3: 43 spare groups of the top" USED="$(call ECO2_USED,$(ECO2)/cluster/eco/eco.log)"; \
+	  $(call picture_run,flow/eco2/spare_picture.py,$(ECO2)/pictures/cluster_spares.log)
+	@grep -hE '^(groups|picture)' $(ECO2)/pictures/channel_spares.log $(ECO2)/pictures/cluster_spares.log

@@ -108,6 +108,8 @@ def main():
     parser.add_argument('--plusargs', required=True, help='file for the simulation\'s chain lengths')
     parser.add_argument('--block', action='append', default=[],
                         help='hardened block as CELL:NETLIST:LOG, its chains traced in its own netlist')
+    parser.add_argument('--spares', default='',
+                        help='pattern of spare flops, which stay off the chains with every input tied low')
     args = parser.parse_args()
 
     # Trace the chains of each hardened block in its own netlist
@@ -172,8 +174,23 @@ def main():
             print(f'PASS scan chain {chain}: {len(members) + inner} flops{split} '
                   f'from {scan_in} to {scan_out_bits[chain]}, as stated, {inversions} inversions ({sense})')
 
-    # Every flop on a chain
+    # Every flop on a chain, but unused spares, which must have their
+    # clock, scan enable, scan input and data tied low
     flops = [name for name, cell in netlist.cells.items() if FLOP.match(cell)]
+    spares = [name for name in flops if args.spares and re.fullmatch(args.spares, name) and name not in chained]
+    if spares:
+        untied = []
+        for name in spares:
+            for pin in ('CLK', 'SE', 'SI', 'D'):
+                driver = netlist.drivers.get(netlist.pins[name].get(pin))
+                if driver is None or not netlist.cells[driver[0]].startswith('TIELO'):
+                    untied.append(f'{name}/{pin}')
+        if untied:
+            print(f'FAIL scan spares: {len(untied)} pins of spare flops not tied low, such as {untied[0]}')
+            failed = True
+        else:
+            print(f'PASS scan spares: {len(spares)} spare flops off the chains, each with every input tied low')
+    flops = [name for name in flops if name not in spares]
     loose = [name for name in flops if name not in chained]
     if loose:
         print(f'FAIL scan coverage: {len(loose)} of {len(flops)} flops on no chain, such as {loose[0]}')
