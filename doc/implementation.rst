@@ -594,6 +594,112 @@ nets lose their wires, and the router routes them within the existing
 wiring.
 
 
+Spare cells and metal-only fixes (release 1.3)
+----------------------------------------------
+
+Release 1.3 adds spare groups to release 1.2's routed databases, which make
+rebuilds, and makes its change by metal alone through them.
+``flow/eco2/eco2.mk`` and ``flow/eco2/checks.mk`` hold its stages:
+
+========================== ==============================================================
+Target                     Result
+========================== ==============================================================
+``spares-channel``,        ``flow/eco2/spares.tcl`` on the routed level: groups created
+``spares-cluster``         and placed with every start cell locked, fill back, tie nets
+                           routed
+``base-channel``,          the final checks, database, netlist, GDS and the channel's
+``base-cluster``,          views of each spare base
+``views-base-channel``
+``check-spares``,          the spare check on both bases, and on the channel's base with
+``check-spares-bad``       group 7 taken out, where it must fail
+``eco2-src``               ``build/eco2/src``: ``rtl/`` and ``tb/`` with release 1.2's and
+                           release 1.3's patches
+``synth-eco2-channel``,    both patched levels synthesized with release 1.1's script
+``synth-eco2-cluster``
+``cones-eco2-channel``,    the changed points, the patch through each point's old data
+``cones-eco2-cluster``     net, and its mapping onto the spare kinds
+``eco-eco2-channel``,      the metal-only ECO, then the final checks, GDS and views
+``final-eco2-channel``,
+``eco-eco2-cluster``,
+``final-eco2-cluster``
+``signoff-spares-*``,      sign-off of the four release 1.3 configurations
+``signoff-eco2-*``
+``checks-eco2``            the spare checks and the own checks on the ECO's netlists
+========================== ==============================================================
+
+Where the groups are
+~~~~~~~~~~~~~~~~~~~~
+
+Every group has the cells of the table below, named ``spare_gNN_KIND_I``,
+with every input on the group's tie nets ``spare_gNN_lo`` and
+``spare_gNN_hi`` (NAND2 inputs high, all others low) and every output open.
+The spares are dont_touch, so that no repair takes them.
+
+======== ========================= ===== ======================================================================
+Kind     Cell                      Count Use
+======== ========================= ===== ======================================================================
+tielo    ``TIELOx1_ASAP7_75t_R``   1     constant 0, ties the group
+tiehi    ``TIEHIx1_ASAP7_75t_R``   1     constant 1, ties the NAND2s
+nand2    ``NAND2x1_ASAP7_75t_R``   2     any function, with an inverter
+nor2     ``NOR2x1_ASAP7_75t_R``    2     any function, with an inverter
+inv      ``INVx1_ASAP7_75t_R``     2     polarity, multiplexer select
+buf      ``BUFx2_ASAP7_75t_R``     1     hold repair, a long wire
+aoi22    ``AOI22x1_ASAP7_75t_R``   1     one read multiplexer bit
+oai22    ``OAI22x1_ASAP7_75t_R``   1     one and-or term
+xor2     ``XOR2x1_ASAP7_75t_R``    1     compare or counter bit
+ao22     ``AO22x1_ASAP7_75t_R``    1     two-input multiplexer
+flop     ``SDFHx1_ASAP7_75t_R``    2     a new register bit, in every channel group and every other top group
+======== ========================= ===== ======================================================================
+
+The channel has 15 groups, one in each square of a 4 by 4 grid over the die
+that holds cells, at the point of its cells nearest the square's middle.
+The top has 43: 17 along each stripe, at the middle of every gap, end and
+partition, and one halfway up each of the 9 gaps and ends. The
+spare check (``scripts/check_spares.py``) lists each group's middle and the
+cells farthest from them. To see the groups, look at
+``doc/images/cluster_spares.png`` and ``doc/images/channel_spares.png``.
+
+How a later fix is made
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Write the RTL change as a patch in ``eco/`` after release 1.3's, add it to
+the patch list of a new stage folder, and synthesize the patched level. The
+cone comparison (``flow/eco1/cones.py`` with ``--fresh-solver``) gives the
+changed points against the spare base's netlist with its spares left out.
+``flow/eco2/patch.py`` then looks for each point's new function as its old
+data net joined by one gate (OR, AND with a complement, or XOR) to a product
+of at most three of the base's nets, proves the join in the SAT solver, and
+starts from the far end of any buffers and inverters before the point, so
+that the patch takes the place of their delay. A change that no such join
+gives needs the point's whole cut cone instead, which this script does not
+write. Synthesis maps the patch onto the spare kinds alone
+(``tools/remap.tcl``), and ``flow/eco2/metal_eco.tcl`` gives each gate the
+nearest free spare of its kind, gates with the most placed neighbours
+first, moves the spares' inputs off their tie nets and the point's data
+input onto the patch, and routes the touched nets alone. Nothing is added,
+removed, moved or resized. The old buffers before the point stay in place,
+unloaded. A hold shortfall takes a spare buffer in series, and a fix that
+needs a flop takes a spare flop, whose clock pin joins the nearest leaf of
+its clock and whose scan pins are stitched beside it by metal; the clock
+tree's except of that fix must name it.
+
+The frozen tables of ``signoff/channel_eco2.toml`` and
+``signoff/cluster_eco2.toml`` show what a metal-only fix keeps:
+
+================ ======================================================== ==========================
+Kept             Meaning                                                  Except
+================ ======================================================== ==========================
+``base_layers``  every cell in its place, fill included                   none
+``placement``    no start cell moved or removed                           none
+``clock_tree``   the tree's cells, places and sinks                       a used spare flop only
+ports, pins,     as the base                                              none
+pin order,
+outline
+================ ======================================================== ==========================
+
+Goals: cells added, removed, moved and resized 0, and nets rerouted at most
+twice the trial's count.
+
 Sign-off
 --------
 

@@ -11,6 +11,40 @@ floorplan, clocking and power grid are derived in *Plan*. Each figure below
 names the run that measured it.
 
 
+Release 1.3
+-----------
+
+Release 1.3 adds two read-only status bits and spare cells in both levels,
+and changes nothing else that you integrate against. ``STATUS[11]`` of a
+channel reads 1 while the channel holds an event that the top's queue has
+not yet granted, and ``EVT_INFO[14]`` reads 1 while the event queue holds 16
+events. Read ``EVT_INFO`` first and then ``STATUS``, with no pop between:
+both bits at 1 mean that the channel waits for a pop (*Interface*, Top
+registers). Both bits read 0 in release 1.2, so a driver written for it
+needs no change.
+
+================================== ======================================================
+Item                               Release 1.3 against release 1.2
+================================== ======================================================
+Ports, pin order, outline, bumps   unchanged (the frozen checks of all four release 1.3
+                                   configurations)
+Cells                              225 spare cells in each channel (15 groups) and 605
+                                   at the top (43 groups), every start cell in place
+                                   (run 055)
+The two bits                       made by metal alone: 3 spare gates in each channel
+                                   and 3 at the top, no cell added, removed, moved or
+                                   resized (run 055)
+Channel abstract                   byte for byte release 1.1's
+``STATUS[11]``, ``EVT_INFO[14]``   new, read-only
+================================== ======================================================
+
+Take every hand-off view of release 1.3 together, because the channel's
+Liberty, netlists, SPEF and GDS changed with its layout, and the top's
+netlist holds the spare cells. A later logic fix of either level can be
+made on release 1.3's layouts by changing metal and via masks only, as long
+as it fits the spares near its logic (*Implementation*, Spare cells and
+metal-only fixes).
+
 Release 1.2
 -----------
 

@@ -501,3 +501,63 @@ skip naming another descriptor blanked channel 4's tile). The lost response
 scenario alone fails on the third copy as well, when the repeated skip blanks
 the second tile. Both the skip run and the partition bench fail on release
 1.1's RTL, which takes the skip for a retry.
+
+Release 1.3
+-----------
+
+Release 1.3 adds ``STATUS[11]`` and ``EVT_INFO[14]`` (*Interface*, Top
+registers) by a metal-only ECO. Its testbench change is the patch
+``eco/tb2.patch``, applied after ``eco/tb.patch``. ``make eco2-src`` copies
+``rtl/`` and ``tb/`` to ``build/eco2/src/`` and applies release 1.2's
+patches and then release 1.3's, and ``make bench-eco2`` runs the partition
+bench and every run of ``designs/cluster_eco2.json``: the twelve runs of
+release 1.2 and the ``status_bits`` run.
+
+Every ``STATUS`` and ``EVT_INFO`` read of the ``status_bits`` run, about
+1,850 of them, must have no unknown bit and no bit outside the listed
+fields, ``EVT_INFO[14]`` only with ``[31]`` at 1, and never ``STATUS[10]``
+(idle) with ``STATUS[11]``. The run goes through these scenarios in order:
+
+=================== =========================================================================
+Scenario            What is checked
+=================== =========================================================================
+queue filling       15 one-line tiles complete, and ``EVT_INFO`` reads ``[14]`` at 0 with
+                    sequence number 0 and every channel idle. ``EVT_INFO`` is then read back
+                    to back across the 16th event, and ``[14]`` must go from 0 to 1 and stay
+held completion     Channel 7 ends a tile with the queue full. ``STATUS[11]`` must rise and
+                    stay 1, and no line or translation of its next descriptor may be
+                    requested in 200 cycles. A pop among back-to-back reads must take
+                    ``STATUS[11]`` from 1 to 0 and move the sequence number on by one, with
+                    ``[14]`` at 1 again by the end, and the next descriptor must start and its
+                    completion be held again
+fault held          Channel 5 faults with the queue full, and every read must show
+                    ``STATUS[9]`` equal to ``STATUS[11]``. With channels 5 and 7 both
+                    holding events, each pop must let exactly one in with ``[14]`` kept at
+                    1, and channel 5's ``[9]`` must stay 1 while its ``[11]`` falls. Channel 5
+                    is then retried 24 times on its unmapped page, each time followed by a
+                    pop after a random wait, under the same rules
+ring reset          With the queue full while channel 3 streams, the ``EVT_INFO`` read in the
+                    first ring cycle after the reset must be lost. Ten ring cycles later
+                    ``EVT_INFO`` must show the same head with ``[14]`` at 1 and channel 0
+                    still held, and the scratchpad beats must have gone on
+core reset          With the queue full in mid-traffic, reads in the reset get errors, reads
+                    in the first ring cycle after it get an error or both bits at 0, and then
+                    every channel reads ``[11]`` at 0 and idle, with ``EVT_INFO[31]`` and
+                    ``[14]`` at 0
+memory test         16 events queued with every channel idle, and BIST started. ``BIST``,
+                    ``EVT_INFO`` and every ``STATUS`` are read in rounds until it ends (10
+                    rounds fell inside the run): ``[14]`` at 1 and ``[11]`` at 0 before,
+                    during and after. After one pop, ``[14]`` must read 0
+=================== =========================================================================
+
+The run fails on release 1.2's RTL, with 134 errors, every one on the new
+bits, and passes on release 1.3's in 31,639 core cycles with seed 1 (seeds 2
+to 9 pass too). Every run of release 1.2 passes on the patched copies with
+its own cycle counts. The run was seen to fail on copies of the patched RTL
+with ``[14]`` set at 15 events, with ``STATUS[11]`` set while waiting on a
+fault, and with ``STATUS[11]`` one cycle late (6 of 8 seeds, seed 1
+included). It does not catch ``[14]`` counting an event that is granted but
+still on its way, or ``[14]`` one cycle late: register accesses come at
+least about 5 cycles apart, and the grant reaches a channel about as fast as
+a register access, so no read can pin either with a rule that the
+specification states. These two stay listed in *Verification*.
