@@ -45,8 +45,7 @@
       "+test=ring_reset",
       "+test=registers",
       "+test=bist",
-      "+test=skip",
-      "+test=status_bits"
+      "+test=skip"
     ]
   },
   "spec": "doc/plan.rst",

@@ -46,8 +46,7 @@
       "+test=ring_reset",
       "+test=registers",
       "+test=bist +sram_fault=u_chan5.u_queue +sram_fault_ns=16500 +sram_fault_bit=200 +sram_fault_macro=15",
-      "+test=skip",
-      "+test=status_bits"
+      "+test=skip"
     ]
   },
   "spec": "doc/plan.rst",

@@ -782,8 +782,8 @@ was written. Rows R6-1 to R6-10 come from that review.
      - Medium
      - ``EVT_INFO[14]`` follows the queue through the memory test, and only
        ``STATUS[11]`` is 0 during it.
-     - The ``status_bits`` run, which fills the queue, starts the memory
-       test and reads both registers during it.
+     - The ``status_bits`` scenarios of the ``registers`` run, which fill
+       the queue, start the memory test and read both registers during it.
    * - R6-1
      - The specification said that the read in which ``STATUS[9]`` first
        reads 1 also reads ``STATUS[11]`` at 1. A poll of channel 0 reads
@@ -793,7 +793,7 @@ was written. Rows R6-1 to R6-10 come from that review.
      - The specification gives the cycle rule: both rise together,
        ``STATUS[11]`` falls at the grant, and a poll may see ``[9]`` at 1
        with ``[11]`` at 0.
-     - The ``status_bits`` run.
+     - The ``status_bits`` scenarios of the ``registers`` run.
    * - R6-2
      - Release 1.2's top reads +15.2 ps of setup in the flow and +21.3 ps in
        sign-off, and the worst path lies beside a group whose tie nets the
@@ -806,7 +806,7 @@ was written. Rows R6-1 to R6-10 come from that review.
        the event's arrival, which comes up to 8 cycles later.
      - Low
      - The specification says the grant and states the gap.
-     - The ``status_bits`` run.
+     - The ``status_bits`` scenarios of the ``registers`` run.
    * - R6-4
      - Reading ``STATUS`` before ``EVT_INFO`` can see a held event and then
        a full queue that the same event has just filled, so software
@@ -853,5 +853,6 @@ was written. Rows R6-1 to R6-10 come from that review.
      - No run named the new bits' cases (16 events with a channel holding
        one, a pop and the refill, the memory test, both resets).
      - Low
-     - The ``status_bits`` run covers them.
-     - The ``status_bits`` run.
+     - The ``status_bits`` scenarios, run at the end of the ``registers``
+       run, cover them.
+     - The ``status_bits`` scenarios of the ``registers`` run.

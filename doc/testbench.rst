@@ -510,13 +510,19 @@ registers) by a metal-only ECO. Its testbench change is the patch
 ``eco/tb2.patch``, applied after ``eco/tb.patch``. ``make eco2-src`` copies
 ``rtl/`` and ``tb/`` to ``build/eco2/src/`` and applies release 1.2's
 patches and then release 1.3's, and ``make bench-eco2`` runs the partition
-bench and every run of ``designs/cluster_eco2.json``: the twelve runs of
-release 1.2 and the ``status_bits`` run.
+bench and every run of ``designs/cluster_eco2.json``, the twelve runs of
+release 1.2. The sign-off command takes at most twelve runs from a design
+file, so the new checks run at the end of the ``registers`` run: once the
+register checks have finished with their own end-of-run checks, a core
+reset of 24 cycles brings the cluster back to its state after start-up,
+which is checked (every channel idle and quiet for 200 cycles, the event
+queue empty), and the ``status_bits`` scenarios follow. ``+test=status_bits``
+runs them alone.
 
-Every ``STATUS`` and ``EVT_INFO`` read of the ``status_bits`` run, about
+Every ``STATUS`` and ``EVT_INFO`` read of the ``status_bits`` scenarios, about
 1,850 of them, must have no unknown bit and no bit outside the listed
 fields, ``EVT_INFO[14]`` only with ``[31]`` at 1, and never ``STATUS[10]``
-(idle) with ``STATUS[11]``. The run goes through these scenarios in order:
+(idle) with ``STATUS[11]``. The scenarios run in this order:
 
 =================== =========================================================================
 Scenario            What is checked
@@ -550,10 +556,13 @@ memory test         16 events queued with every channel idle, and BIST started. 
                     during and after. After one pop, ``[14]`` must read 0
 =================== =========================================================================
 
-The run fails on release 1.2's RTL, with 134 errors, every one on the new
-bits, and passes on release 1.3's in 31,639 core cycles with seed 1 (seeds 2
-to 9 pass too). Every run of release 1.2 passes on the patched copies with
-its own cycle counts. The run was seen to fail on copies of the patched RTL
+Alone, the scenarios fail on release 1.2's RTL with 134 errors, every one
+on the new bits, and pass on release 1.3's in 31,639 core cycles with seed 1
+(seeds 2 to 9 pass too). The ``registers`` run with them passes on release
+1.3's RTL in 69,528 core cycles and fails on release 1.2's with the same
+134 errors, none of them in the register checks or the reset. It takes
+34.4 s in a Verilator build at ``-O0``. Every other run of release 1.2
+passes on the patched copies with its own cycle counts. The scenarios were seen to fail on copies of the patched RTL
 with ``[14]`` set at 15 events, with ``STATUS[11]`` set while waiting on a
 fault, and with ``STATUS[11]`` one cycle late (6 of 8 seeds, seed 1
 included). It does not catch ``[14]`` counting an event that is granted but

@@ -3,7 +3,7 @@ Release 1.3 testbench: the held event in STATUS[11] and the full event queue in 
 diff -ruN a/tb/tdma_tb.sv b/tb/tdma_tb.sv
 --- a/tb/tdma_tb.sv
 +++ b/tb/tdma_tb.sv
-@@ -3191,6 +3191,679 @@
+@@ -3191,6 +3191,695 @@
      skip_core_reset();
    endtask
  
@@ -312,6 +312,22 @@ diff -ruN a/tb/tdma_tb.sv b/tb/tdma_tb.sv
 +    if (error || was_lost) begin
 +      fail($sformatf("status_bits: pop of event %0d: error %0b lost %0b", popped, error, was_lost));
 +    end
++  endtask
++
++  // Return the cluster to its start-up state with a core reset
++  task automatic restart_core();
++    stop_poller();
++    while (!u_ring.idle()) begin
++      wait_cycles(1);
++    end
++    core_reset_assert();
++    repeat (24) @(negedge clk);
++    rst_n = 1;
++    wait_cycles(8);
++    wait_core_ready();
++    check_quiet_after_reset();
++    expect_read(REG_EVT_INFO, 32'h0, 32'h8000_4000);
++    note("core reset done, every channel idle and the event queue empty");
 +  endtask
 +
 +  task automatic test_status_bits();
@@ -683,8 +699,17 @@ diff -ruN a/tb/tdma_tb.sv b/tb/tdma_tb.sv
    // Run the test named on the command line
    initial begin
      string test_name;
-@@ -3216,6 +3889,7 @@
-       "registers": test_registers();
+@@ -3213,9 +3902,15 @@
+       "backpressure": test_backpressure();
+       "core_reset": test_core_reset();
+       "ring_reset": test_ring_reset();
+-      "registers": test_registers();
++      "registers": begin
++        test_registers();
++        finish_run();
++        restart_core();
++        test_status_bits();
++      end
        "bist": test_bist();
        "skip": test_skip();
 +      "status_bits": test_status_bits();
