@@ -647,3 +647,75 @@ The channel's clock insertion at SS moved from 184.9 to 185.0 ps (mean of
 its flops, router's extraction), and sign-off's ``clock_arrival`` figure
 reads 183.7 ps, so the top, which stays as built for release 1.1's views,
 still meets its hold with the new views (+13.0 ps at FF, as before).
+
+Release 1.3
+-----------
+
+Release 1.3 adds spare groups to release 1.2's routed databases and makes
+``STATUS[11]`` and ``EVT_INFO[14]`` by a metal-only ECO through them (Plan,
+section Release 1.3). It has four sign-off configurations, each with the
+same locked limits files and the other settings of release 1.2's:
+
+======================= ================================= ================================= ==========================================
+Configuration           Design and synthesized netlist    Layout                            Frozen start
+======================= ================================= ================================= ==========================================
+``channel_spares``      release 1.2's                     ``build/eco2/channel/base/``      release 1.2's final channel
+``cluster_spares``      release 1.2's (the top's RTL is   ``build/eco2/cluster/base/``,     release 1.2's final top
+                        release 1.1's)                    with the channel's spare base
+``channel_eco2``        ``designs/channel_eco2.json``,    ``build/eco2/channel/final/``     the channel's spare base
+                        ``build/eco2/channel/synth/``
+``cluster_eco2``        ``designs/cluster_eco2.json``,    ``build/eco2/cluster/final/``,    the top's spare base
+                        ``build/eco2/cluster/synth/``     with the release 1.3 channel
+======================= ================================= ================================= ==========================================
+
+You run them with ``make signoff-spares-channel``, ``signoff-spares-cluster``,
+``signoff-eco2-channel`` and ``signoff-eco2-cluster``, each level's channel
+first, because the cluster's levels check reads the channel's run.
+
+Frozen items and goals
+~~~~~~~~~~~~~~~~~~~~~~
+
+================== ============================================ ================================ ==================================
+Configuration      Kept                                         Excepted                         Goals
+================== ============================================ ================================ ==================================
+``channel_spares`` ports, pins, pin order, outline, placement,  ``spare_g*_flop_*`` (clock tree) cells moved 0, cells added 225
+                   clock tree
+``cluster_spares`` the same and the netlist                     ``spare_g*`` (netlist, clock     cells moved 0, cells added 605
+                                                                tree)
+``channel_eco2``   base layers, ports, pins, pin order,         none                             cells added, removed, moved and
+                   outline, placement, clock tree                                                resized 0, nets rerouted at most 18
+``cluster_eco2``   the same                                     none                             the same, nets rerouted at most 150
+================== ============================================ ================================ ==================================
+
+The check counts each spare flop as a new clock-tree sink, although its
+clock pin is on its group's tie-low net, so both spare bases except them,
+as their trial's frozen report showed (run 055). Fill is not compared in
+the spare bases, but base layers, which the ECO configurations keep,
+compare every cell with fill included, so the metal-only ECO may not touch
+fill either. The bounds on rerouted nets are twice the trial's 9 and 75.
+
+Own checks
+~~~~~~~~~~
+
+``make checks-eco2`` runs the checks of ``make checks-eco1`` on release
+1.3's netlists and layouts, under ``build/eco2/``, and the spare checks:
+
+======================== ==============================================================================
+Check                    What it judges
+======================== ==============================================================================
+Spare groups             ``check-spares``: each group complete, every spare input tied to its group's
+                         own tie cells, every output open, every cell within 25 um (channel) or 40 um
+                         (top) of a group, spare area within 2%, and the spares' leakage at TT
+Spare check, bad input   ``check-spares-bad``: the channel's base with group 7 taken out must fail
+Spares used              ``check-spares-eco2``: the same on the ECO's layouts, listing the used spares
+Scan shift, 18 chains    as for release 1.2; unused spare flops must stay off the chains with their
+                         clock, scan enable, scan input and data tied low
+Control outputs, BIST,   as for release 1.2, on release 1.3's netlists and the patched cluster RTL
+bad inputs
+Flat timing and skew     the release 1.3 channel views in all eight copies and the top's final netlist
+SLVT share, drop         as for release 1.2, with the activity of ``channel_eco2`` and ``cluster_eco2``
+======================== ==============================================================================
+
+The chains are release 1.2's, so the scan check takes the channel's
+lengths from release 1.2's ECO log and the top's from release 1.1's
+placement log.

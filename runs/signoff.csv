@@ -35,6 +35,42 @@ channel_eco1,setup_slack_ns,0.088998
 channel_eco1,synth_cells,24352
 channel_eco1,timed_endpoints,40698
 channel_eco1,wire_length_um,219660
+channel_eco2,bench_cycles,13358
+channel_eco2,bench_issue_cycles_per_line,4
+channel_eco2,bench_port0_beat_pct,100
+channel_eco2,bench_port1_beat_pct,100
+channel_eco2,bench_steady_end_ns,12399
+channel_eco2,bench_steady_start_ns,1635.6
+channel_eco2,cell_area_um2,5441.9
+channel_eco2,core_area_um2,13386
+channel_eco2,die_area_um2,16647.1
+channel_eco2,excepted_endpoints,0
+channel_eco2,exceptions,4
+channel_eco2,hold_slack_ns,0.009658
+channel_eco2,period_ns,1.111
+channel_eco2,power_mw,23.0362
+channel_eco2,setup_slack_ns,0.088998
+channel_eco2,synth_cells,24291
+channel_eco2,timed_endpoints,40698
+channel_eco2,wire_length_um,219816
+channel_spares,bench_cycles,13358
+channel_spares,bench_issue_cycles_per_line,4
+channel_spares,bench_port0_beat_pct,100
+channel_spares,bench_port1_beat_pct,100
+channel_spares,bench_steady_end_ns,12399
+channel_spares,bench_steady_start_ns,1635.6
+channel_spares,cell_area_um2,5441.9
+channel_spares,core_area_um2,13386
+channel_spares,die_area_um2,16647.1
+channel_spares,excepted_endpoints,0
+channel_spares,exceptions,4
+channel_spares,hold_slack_ns,0.009658
+channel_spares,period_ns,1.111
+channel_spares,power_mw,23.0362
+channel_spares,setup_slack_ns,0.088998
+channel_spares,synth_cells,24352
+channel_spares,timed_endpoints,40698
+channel_spares,wire_length_um,219799
 cluster,bench_cycles,13358
 cluster,bench_issue_cycles_per_line,4
 cluster,bench_port0_beat_pct,100
@@ -73,3 +109,22 @@ cluster_eco1,setup_slack_ns,0.021288
 cluster_eco1,synth_cells,14843
 cluster_eco1,timed_endpoints,32150
 cluster_eco1,wire_length_um,769194
+cluster_spares,bench_cycles,13358
+cluster_spares,bench_issue_cycles_per_line,4
+cluster_spares,bench_port0_beat_pct,100
+cluster_spares,bench_port1_beat_pct,100
+cluster_spares,bench_steady_end_ns,12399
+cluster_spares,bench_steady_start_ns,1635.6
+cluster_spares,cell_area_um2,4266.04
+cluster_spares,core_area_um2,173427
+cluster_spares,die_area_um2,173693
+cluster_spares,excepted_endpoints,1768
+cluster_spares,exceptions,16
+cluster_spares,hold_slack_ns,0.013014
+cluster_spares,max_delays_ns,8.333
+cluster_spares,period_ns,1.111
+cluster_spares,power_mw,199.759
+cluster_spares,setup_slack_ns,0.021287
+cluster_spares,synth_cells,14843
+cluster_spares,timed_endpoints,32150
+cluster_spares,wire_length_um,769518
