@@ -58,7 +58,7 @@ $(CLUSTER_SYNTH)/netlist.v: $(BUILD)/cluster/synth.key
 -include tb/bench.mk
 include tests/verify.mk
 include scripts/flat.mk
--include scripts/views.mk scripts/reports.mk scripts/pictures.mk scripts/pins.mk scripts/cells.mk
+-include scripts/views.mk scripts/reports.mk scripts/pictures.mk scripts/pins.mk scripts/cells.mk scripts/layouts.mk
 
 all: $(ALL_TARGETS)
 

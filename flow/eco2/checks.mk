@@ -151,3 +151,24 @@ pictures-eco2: final-eco2-channel gds-eco2-cluster
 	  TITLE="tdma_cluster, release 1.3: 43 spare groups of the top" USED="$(call ECO2_USED,$(ECO2)/cluster/eco/eco.log)"; \
 	  $(call picture_run,flow/eco2/spare_picture.py,$(ECO2)/pictures/cluster_spares.log)
 	@grep -hE '^(groups|picture)' $(ECO2)/pictures/channel_spares.log $(ECO2)/pictures/cluster_spares.log
+
+# Hand-off views and pin order of release 1.3. The release 1.1 rules make
+# them with the ECO's folder as BUILD. The ECO's own stage outputs are
+# given to that make as old files, so that it takes them as they are and
+# never reaches back into stages that have no counterpart in that folder.
+ECO2_HANDOFF_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO2) \
+  -o $(ECO2)/channel/synth/netlist.v -o $(ECO2)/channel/final/final.odb -o $(ECO2)/channel/final/final.gds \
+  -o $(ECO2)/cluster/synth/netlist.v -o $(ECO2)/cluster/final/final.odb -o $(ECO2)/cluster/final/final.gds
+
+.PHONY: views-eco2 pin-order-eco2 pin-order-check-eco2
+views-eco2: synth-eco2-channel final-eco2-channel views-eco2-channel gds-eco2-channel synth-eco2-cluster gds-eco2-cluster
+	@echo "hand-off views of release 1.3 into $(ECO2)/channel/views and $(ECO2)/cluster/views"
+	$(ECO2_HANDOFF_MAKE) views views-check views-selftest
+
+ECO2_PIN_ORDER_LEVELS := channel=$(ECO2)/channel/final/final.def cluster=$(ECO2)/cluster/final/final.def
+
+pin-order-eco2: final-eco2-channel final-eco2-cluster
+	$(MAKE) --no-print-directory pin-order PIN_ORDER_LEVELS='$(ECO2_PIN_ORDER_LEVELS)'
+
+pin-order-check-eco2: final-eco2-channel final-eco2-cluster
+	$(MAKE) --no-print-directory pin-order-check PIN_ORDER_LEVELS='$(ECO2_PIN_ORDER_LEVELS)' PIN_ORDER_FRESH=$(ECO2)/pins/pin_order.rst
