@@ -17,6 +17,14 @@ channel's Liberty, netlists, SPEF and GDS changed with its layout, and the
 cluster's netlist, SPEF and GDS carry the new channel. The channel's
 abstract is release 1.1's byte for byte.
 
+Release 1.3's views come from the layouts after its metal-only ECO.
+``make views-eco2`` writes them into ``build/eco2/channel/views/`` and
+``build/eco2/cluster/views/`` and runs the same read-back checks and
+self-test there. Both levels' netlists now hold the spare cells, and the
+channel's Liberty, SPEF and GDS changed with its layout. The channel's
+abstract is still release 1.1's byte for byte, because spare cells add no
+pin and no blockage.
+
 Files
 -----
 

@@ -42,9 +42,20 @@ if {$mode eq "shift" && $corner eq "slow"} {
     foreach setting $held { lappend settings {*}[split $setting =] }
     set flops [write_scan_view tdma_channel $out/tdma_channel_scan.def $out/tdma_channel_scan.rpt $settings {}]
     set scan_flops 0
+    set spare_flops 0
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] findMTerm SI] ne "NULL"} { incr scan_flops }
+        if {[[$inst getMaster] findMTerm SI] eq "NULL"} continue
+
+        # Count unused spare flops apart, since their scan enable stays on
+        # their group's tie-low net until a metal fix takes them
+        set enable [[$inst findITerm SE] getNet]
+        if {$enable ne "NULL" && [string match spare_g*_lo [$enable getName]]} {
+            incr spare_flops
+            continue
+        }
+        incr scan_flops
     }
-    check scan_flops_traced [expr {$flops == $scan_flops}] "$flops of $scan_flops scan flops on the chains"
+    figure scan_spare_flops_tied $spare_flops
+    check scan_flops_traced [expr {$flops == $scan_flops}] "$flops of $scan_flops scan flops on the chains, $spare_flops unused spare flops tied off"
 }
 finish_checks
