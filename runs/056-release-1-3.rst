@@ -1,0 +1,70 @@
+056: release 1.3 from a clean checkout
+======================================
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` was run from a fresh
+clone of commit e0a206d, placed beside the checkout so that sign-off's lock
+check compared the locked limits and testbench, with ``build`` a link to an
+empty folder and an empty ``HOME``. The machine had been replaced since run
+055, so nothing of the earlier builds was left. The run rebuilt release 1.1
+at both levels from synthesis to GDS and signed it off, applied release
+1.2's ECO and signed it off, ran the own checks of release 1.2, added the
+spare groups to both levels, made the metal-only ECO of release 1.3, and
+signed off the four release 1.3 configurations.
+
+============================ =============================================== =========
+Configuration                Verdict                                         Time
+============================ =============================================== =========
+``channel``                  SIGNOFF PASS, 28 passed                         13 min
+``cluster``                  SIGNOFF PASS, 29 passed                         21 min
+``channel_eco1``             SIGNOFF PASS, 29 passed                         21 min
+``cluster_eco1``             SIGNOFF PASS, 30 passed                         39 min
+``channel_spares``           SIGNOFF PASS, 29 passed                         21 min
+============================ =============================================== =========
+
+Sign-off took longer than in run 054 (9 to 20 minutes), because the
+commands described below ran beside it on the other cores.
+
+Every configuration's ``--record`` rewrote ``runs/signoff.csv`` with the
+same figures as the rows already recorded from runs 052, 054 and 055, so
+the file stayed byte for byte as committed. The earlier layouts could not
+be compared byte for byte, since their build was lost with the machine.
+The recorded figures, the flow's figures of every stage, the ECO edit lists
+of release 1.2 and the patches of release 1.3 (``D = not _11930_ or (not
+_11857_ and not _09151_)`` in the channel, ``D = not _12734_ or (not
+_12754_ and not _04852_)`` at the top) are those of runs 054 and 055. The
+final DEF of every release is now listed with its checksum in
+``runs/layouts.sha256`` (``make layout-sums``), so that the next clean run
+can be compared byte for byte with ``make layout-sums-check``.
+
+Stages made beside the run
+--------------------------
+
+To save time, a second make in the same build folder, from the same
+commit, made release 1.3's stages ahead of the release run while release
+1.2's sign-offs ran: the channel's cone comparison and patch (``make
+cones-eco2-channel``), then the top's (``make cones-eco2-cluster``), then
+both spare bases, both metal-only ECOs, their final checks, GDS and the
+channel's views. When the release run reached them, it found every stage
+key unchanged and took them as they were. No two makes built the same
+stage at once.
+
+Hand-off of release 1.3
+-----------------------
+
+``make views-eco2`` first failed its scan view check at both levels::
+
+   CHECK FAIL scan_flops_traced 9575 of 9605 scan flops on the chains
+
+The check counted every cell with a scan input as a chain member, so the
+30 unused spare flops of the channel (46 at the top), whose scan enable,
+scan input and clock stay on their group's tie-low net, counted as flops
+missing from the chains. The hand-off scripts of both levels now count
+flops on a ``spare_g*_lo`` scan enable apart, and the check passed with
+9,575 of 9,575 scan flops on the channel's chains and 5,173 of 5,173 on
+the top's, 30 and 46 spare flops tied off. The views' read-back checks
+passed (both view netlists EQUIVALENT in the equivalence checker, every
+Liberty arc checked within 1.4 ps of the timer, the largest on the
+cluster's ring output), as did their self-test. The pin
+order (``make pin-order-eco2``) is unchanged but for the layouts' paths,
+and ``make pictures-eco2`` drew pictures identical to those committed from
+run 055.
