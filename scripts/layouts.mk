@@ -10,7 +10,7 @@ LAYOUT_DEFS = channel/final/final.def cluster/final/final.def \
 layout-sums:
 	@echo "checksums of the final layouts of releases 1.1 to 1.3 into $(LAYOUT_SUMS)"
 	@{ echo "# Final DEF of each release, written by make layout-sums"; \
-	  cd $(BUILD) && sha256sum $(LAYOUT_DEFS); } > $(LAYOUT_SUMS).new && mv $(LAYOUT_SUMS).new $(LAYOUT_SUMS)
+	  (cd $(BUILD) && sha256sum $(LAYOUT_DEFS)); } > $(LAYOUT_SUMS).new && mv $(LAYOUT_SUMS).new $(LAYOUT_SUMS)
 
 layout-sums-check:
 	@echo "comparing the final layouts in $(BUILD) with $(LAYOUT_SUMS)"
