@@ -719,3 +719,33 @@ SLVT share, drop         as for release 1.2, with the activity of ``channel_eco2
 The chains are release 1.2's, so the scan check takes the channel's
 lengths from release 1.2's ECO log and the top's from release 1.1's
 placement log.
+
+Results
+~~~~~~~
+
+Run 055 judged release 1.3 on the build that make made from release 1.2's
+layouts, and run 056 repeated all of it from a clean checkout. The figures
+below are run 056's, and equal run 055's.
+
+======================================== ======= =====================================================
+Check                                    Result  Figures
+======================================== ======= =====================================================
+``channel_spares`` sign-off              pass    frozen 7 of 7 (30 spare flops excepted from the clock
+                                                 tree), goals 0 moved and 225 added, setup +0.089 ns,
+                                                 hold +0.010 ns, power 23.036 mW
+``cluster_spares`` sign-off              pass    frozen 8 of 8 (605 spare cells excepted from the
+                                                 netlist, 46 flops from the clock tree), goals 0 moved
+                                                 and 605 added, setup +21.3 ps, hold +13.0 ps,
+                                                 power 199.76 mW
+``channel_eco2`` sign-off                pass    frozen 7 of 7 with no except, goals 0 added, removed,
+                                                 moved and resized, 9 nets rerouted of 18, setup
+                                                 +0.089 ns, hold +0.010 ns, equiv and rtl against the
+                                                 patched RTL, coverage 99.4% lines and 99.3%
+                                                 branches, mutants 30 of 30 and 19 of 20 (mutant 94
+                                                 survives, as in release 1.2)
+``cluster_eco2`` sign-off                pass    frozen 7 of 7 with no except, goals 0 added, removed,
+                                                 moved and resized, 75 nets rerouted of 150, levels
+                                                 reads ``channel_eco2``'s run, setup +21.3 ps, hold
+                                                 +13.0 ps, drop 1.07% VDD and 1.17% VSS, mutants 30
+                                                 of 30 and 20 of 20
+======================================== ======= =====================================================

@@ -11,7 +11,7 @@ gds-eco2-cluster`` built it, ``make signoff-spares-channel
 signoff-eco2-channel signoff-eco2-cluster signoff-spares-cluster
 SIGNOFF_FLAGS=--record`` judged it, one sign-off at a time, and ``make
 verify-eco2 flat-eco2 slvt-eco2 check-spares check-spares-eco2
-check-spares-bad reports-eco2`` ran the own checks.
+check-spares-bad`` ran the own checks.
 
 Spare stage
 -----------
@@ -133,3 +133,24 @@ Clock insertion SS / FF              185.0 / 108.6 ps   185.0 / 108.6 ps   185.0
 Clock spread SS / FF                 22.1 / 15.5 ps     22.1 / 15.5 ps     22.1 / 15.5 ps
 Nets rerouted (sign-off)                                41                 9
 ==================================== ================== ================== ==================
+
+==================================== ================== ================== ==================
+Figure                               Top, 1.2           Top, spares        Top, ECO
+==================================== ================== ================== ==================
+Setup slack at SS (flow, final)      +15.2 ps           +15.2 ps           +15.2 ps
+Hold slack at FF (flow)              +13.0 ps           +13.0 ps           +13.0 ps
+Top spread SS / FF (flow)            38.2 / 28.2 ps     38.2 / 28.2 ps     38.2 / 28.2 ps
+Nets rerouted (sign-off)                                178                75
+==================================== ================== ================== ==================
+
+``channel_spares`` (29 passed), ``cluster_spares`` (30) and
+``channel_eco2`` (29) gave SIGNOFF PASS on this build. ``channel_eco2``
+first failed only its design check (13 bench runs against at most 12),
+which the status-bit scenarios now avoid by running at the end of the
+registers run. ``cluster_eco2``'s sign-off was still running when the
+machine was replaced, and its verdict was lost with the build; run 056
+gives it.
+
+The own checks of release 1.3 (``verify-eco2``, ``flat-eco2``,
+``slvt-eco2``, ``check-spares``, ``check-spares-eco2`` and
+``check-spares-bad``) passed on this build. ``reports-eco2`` was not run.

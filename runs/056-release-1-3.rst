@@ -19,6 +19,9 @@ Configuration                Verdict                                         Tim
 ``channel_eco1``             SIGNOFF PASS, 29 passed                         21 min
 ``cluster_eco1``             SIGNOFF PASS, 30 passed                         39 min
 ``channel_spares``           SIGNOFF PASS, 29 passed                         21 min
+``cluster_spares``           SIGNOFF PASS, 30 passed                         38 min
+``channel_eco2``             SIGNOFF PASS, 29 passed                         21 min
+``cluster_eco2``             SIGNOFF PASS, 30 passed                         39 min
 ============================ =============================================== =========
 
 Sign-off took longer than in run 054 (9 to 20 minutes), because the
@@ -26,7 +29,10 @@ commands described below ran beside it on the other cores.
 
 Every configuration's ``--record`` rewrote ``runs/signoff.csv`` with the
 same figures as the rows already recorded from runs 052, 054 and 055, so
-the file stayed byte for byte as committed. The earlier layouts could not
+those rows stayed byte for byte as committed. ``cluster_eco2``, whose
+sign-off in run 055 was cut off by the machine's replacement, recorded its
+rows for the first time: setup +21.3 ps at SS, hold +13.0 ps at FF, drop
+1.07% VDD and 1.17% VSS, 75 nets rerouted against the goal of 150. The earlier layouts could not
 be compared byte for byte, since their build was lost with the machine.
 The recorded figures, the flow's figures of every stage, the ECO edit lists
 of release 1.2 and the patches of release 1.3 (``D = not _11930_ or (not

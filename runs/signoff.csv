@@ -109,6 +109,25 @@ cluster_eco1,setup_slack_ns,0.021288
 cluster_eco1,synth_cells,14843
 cluster_eco1,timed_endpoints,32150
 cluster_eco1,wire_length_um,769194
+cluster_eco2,bench_cycles,13358
+cluster_eco2,bench_issue_cycles_per_line,4
+cluster_eco2,bench_port0_beat_pct,100
+cluster_eco2,bench_port1_beat_pct,100
+cluster_eco2,bench_steady_end_ns,12399
+cluster_eco2,bench_steady_start_ns,1635.6
+cluster_eco2,cell_area_um2,4266.04
+cluster_eco2,core_area_um2,173427
+cluster_eco2,die_area_um2,173693
+cluster_eco2,excepted_endpoints,1768
+cluster_eco2,exceptions,16
+cluster_eco2,hold_slack_ns,0.013014
+cluster_eco2,max_delays_ns,8.333
+cluster_eco2,period_ns,1.111
+cluster_eco2,power_mw,199.76
+cluster_eco2,setup_slack_ns,0.021263
+cluster_eco2,synth_cells,14834
+cluster_eco2,timed_endpoints,32150
+cluster_eco2,wire_length_um,769677
 cluster_spares,bench_cycles,13358
 cluster_spares,bench_issue_cycles_per_line,4
 cluster_spares,bench_port0_beat_pct,100
