@@ -748,4 +748,25 @@ Check                                    Result  Figures
                                                  reads ``channel_eco2``'s run, setup +21.3 ps, hold
                                                  +13.0 ps, drop 1.07% VDD and 1.17% VSS, mutants 30
                                                  of 30 and 20 of 20
+``--release`` of ``channel_eco2``        pass    30 passed, record compared (20 of 20 figures)
+Spare groups                             pass    channel 15 groups and 225 cells, farthest cell
+                                                 22.70 um, 0.533%, leakage 13.7 nW at TT; top 43 groups
+                                                 and 605 cells, farthest 37.01 um, 1.624%, 33.8 nW
+Spare check, bad input                   pass    fails with group 7 taken out of the channel
+Spares used                              pass    3 at each level, every other spare still tied
+Scan shift                               pass    18 of 18 chains, channel chain 0 at 4,789 flops, 30
+                                                 and 46 spare flops off the chains and tied low
+Control outputs after reset              pass    both release 1.3 netlists and the patched cluster RTL
+Memory BIST                              pass    good and stuck cells, both levels
+Flat timing, both modes, SS and FF       pass    worst hold +9.5 ps, worst setup +24.1 ps in func at
+                                                 SS (release 1.2: +24.0 ps)
+Flat skew over both levels               pass    57.9 / 45.4 ps in func and shift at SS / FF, the top's
+                                                 spread 38.2 / 28.2 ps in func and 38.2 / 39.5 ps in
+                                                 shift, the levels' mean arrivals 13.1 ps apart in func
+                                                 at SS
+SLVT share                               pass    0.5% channel, 1.3% top
+Drop at 1.25 times the workload          pass    both levels 1.50% VDD and 1.68% VSS against 3%, as
+                                                 in release 1.2
+Hand-off views (``views-eco2``)          pass    read-back checks and self-test, both view netlists
+                                                 EQUIVALENT
 ======================================== ======= =====================================================

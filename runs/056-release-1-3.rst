@@ -42,6 +42,41 @@ final DEF of every release is now listed with its checksum in
 ``runs/layouts.sha256`` (``make layout-sums``), so that the next clean run
 can be compared byte for byte with ``make layout-sums-check``.
 
+Own checks
+----------
+
+Every own check of release 1.2 passed again on its rebuilt netlists and
+layouts, with run 054's figures. Every own check of release 1.3 passed on
+its final netlists and layouts (``make checks-eco2``):
+
+============================================ ================== ==================
+Figure                                       Release 1.2        Release 1.3
+============================================ ================== ==================
+Channel / top cells (routed)                 28,821 / 34,107    29,046 / 34,712
+Spare cells, channel / top                                      225 / 605
+Farthest cell from a group, channel / top                       22.70 / 37.01 um
+Spare area, channel / top                                       0.533% / 1.624%
+Spare leakage at TT, channel / top                              13.7 / 33.8 nW
+Channel / cluster power, sign-off            23.036 / 199.76 mW 23.036 / 199.76 mW
+Channel setup at SS, sign-off                +0.0890 ns         +0.0890 ns
+Channel hold at FF, sign-off                 +9.66 ps           +9.66 ps
+Channel clock arrival at SS (flow)           185.0 ps           185.0 ps
+Channel spread SS / FF (flow)                22.1 / 15.5 ps     22.1 / 15.5 ps
+Top setup / hold, sign-off                   +21.3 / +13.0 ps   +21.3 / +13.0 ps
+Flat hold, worst of both modes at FF         +9.5 ps            +9.5 ps
+Flat setup, func at SS                       +24.0 ps           +24.1 ps
+Skew over both levels, func SS / FF          57.9 / 45.4 ps     57.9 / 45.4 ps
+Top spread in shift at FF (flat script)      39.6 ps            39.5 ps
+Levels' mean arrivals apart, func SS         13.1 ps            13.1 ps
+Top drop, sign-off, VDD / VSS                1.05 / 1.17%       1.07 / 1.17%
+Both levels at 1.25 times, VDD / VSS         1.50 / 1.68%       1.50 / 1.68%
+Scan chains shifted                          18 of 18           18 of 18, spare flops tied off
+============================================ ================== ==================
+
+The spare cells added no clock load and no scan length, and the channel's
+insertion, which the top reads from its views, did not move, so the top's
+timing is release 1.2's.
+
 Stages made beside the run
 --------------------------
 

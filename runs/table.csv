@@ -80,3 +80,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,result
 052-release-1-1,both,make signoff from a clean checkout of 6005b25 with --record and --release at both levels,0.021,0.000,0.010,,0,,pass: SIGNOFF PASS channel and cluster with the lock check; every own check; release 1.1
 053-channel-eco,channel,functional ECO of the skip on release 1.1 routed channel (cone comparison and ECO stage) and its sign-off,0.089,0.000,0.010,,0,,pass: 29 cells added 6 removed 0 moved 110 nets rerouted; SIGNOFF channel_eco1 all checks but record (no row yet); cluster frozen 24 of 24
 054-release-1-2,both,make signoff from a clean checkout of 89d8d07 with --record (release 1.1 rebuilt and the ECO applied) and --release of both ECO configurations,0.021,0.000,0.010,,0,,pass: SIGNOFF PASS channel cluster channel_eco1 cluster_eco1 with the lock check; own checks of release 1.2; release 1.2
+055-spares-and-metal-eco,both,spare groups on release 1.2 routed databases and metal-only ECO of STATUS[11] and EVT_INFO[14] (incremental build),0.021,0.000,0.010,,0,,pass: 225 and 605 spares; 0 cells added removed moved or resized; SIGNOFF channel_spares cluster_spares channel_eco2; cluster_eco2 cut off by the machine's replacement
+056-release-1-3,both,make signoff from a clean checkout of e0a206d with --record (releases 1.1 and 1.2 rebuilt then spares and metal-only ECO) and --release of both release 1.3 ECO configurations,0.021,0.000,0.010,,0,,pass: SIGNOFF PASS on all eight configurations with the lock check; 9 and 75 nets rerouted; release 1.3
