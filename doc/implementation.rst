@@ -681,10 +681,12 @@ removed, moved or resized. The old buffers before the point stay in place,
 unloaded. A hold shortfall takes a spare buffer in series, and a fix that
 needs a flop takes a spare flop, whose clock pin joins the nearest leaf of
 its clock and whose scan pins are stitched beside it by metal; the clock
-tree's except of that fix must name it. The scan checks and the hand-off
-scan views count a flop whose scan enable is on a ``spare_g*_lo`` net as
-an unused spare, so a used spare flop must leave that net for the scan
-enable, or it is reported as missing from the chains.
+tree's except of that fix must name it. The scan check takes a
+``spare_g*_flop_*`` cell that is on no chain as an unused spare and
+requires each of its inputs tied low, and the hand-off scan views count a
+flop whose scan enable is on a ``spare_g*_lo`` net as unused. A used spare
+flop therefore passes both once it is stitched and its scan enable is on
+the level's scan enable.
 
 The frozen tables of ``signoff/channel_eco2.toml`` and
 ``signoff/cluster_eco2.toml`` show what a metal-only fix keeps:
