@@ -172,3 +172,13 @@ pin-order-eco2: final-eco2-channel final-eco2-cluster
 
 pin-order-check-eco2: final-eco2-channel final-eco2-cluster
 	$(MAKE) --no-print-directory pin-order-check PIN_ORDER_LEVELS='$(ECO2_PIN_ORDER_LEVELS)' PIN_ORDER_FRESH=$(ECO2)/pins/pin_order.rst
+
+# Drop maps of release 1.3 at 1.25 times the workload for the documents
+.PHONY: report-images-eco2
+report-images-eco2:
+	@for level in channel cluster; do for rail in VDD VSS; do \
+	  test -f $(ECO2_REPORTS_BUILD)/$$level/reports/ir_$$rail.png \
+	    || { echo "FAIL no drop map of the $$level for $$rail, run make reports-eco2"; exit 1; }; \
+	  cp $(ECO2_REPORTS_BUILD)/$$level/reports/ir_$$rail.png doc/images/ir_$${level}_$$rail.png; \
+	done; done
+	@echo "drop maps of release 1.3 in doc/images"
