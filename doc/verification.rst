@@ -748,7 +748,8 @@ Check                                    Result  Figures
                                                  reads ``channel_eco2``'s run, setup +21.3 ps, hold
                                                  +13.0 ps, drop 1.07% VDD and 1.17% VSS, mutants 30
                                                  of 30 and 20 of 20
-``--release`` of ``channel_eco2``        pass    30 passed, record compared (20 of 20 figures)
+``--release`` of both                    pass    ``channel_eco2`` 30 passed, ``cluster_eco2`` 31
+                                                 passed, each comparing its record
 Spare groups                             pass    channel 15 groups and 225 cells, farthest cell
                                                  22.70 um, 0.533%, leakage 13.7 nW at TT; top 43 groups
                                                  and 605 cells, farthest 37.01 um, 1.624%, 33.8 nW

@@ -9,7 +9,9 @@ empty folder and an empty ``HOME``. The machine had been replaced since run
 at both levels from synthesis to GDS and signed it off, applied release
 1.2's ECO and signed it off, ran the own checks of release 1.2, added the
 spare groups to both levels, made the metal-only ECO of release 1.3, and
-signed off the four release 1.3 configurations.
+signed off the four release 1.3 configurations. ``signoff run --release``
+then ran on both release 1.3 ECO configurations of that build, each with
+its own output folder, while the run's own checks went on.
 
 ============================ =============================================== =========
 Configuration                Verdict                                         Time
@@ -22,6 +24,8 @@ Configuration                Verdict                                         Tim
 ``cluster_spares``           SIGNOFF PASS, 30 passed                         38 min
 ``channel_eco2``             SIGNOFF PASS, 29 passed                         21 min
 ``cluster_eco2``             SIGNOFF PASS, 30 passed                         39 min
+``channel_eco2 --release``   SIGNOFF PASS, 30 passed (record compared)       24 min
+``cluster_eco2 --release``   SIGNOFF PASS, 31 passed (record compared)       41 min
 ============================ =============================================== =========
 
 Sign-off took longer than in run 054 (9 to 20 minutes), because the
@@ -41,6 +45,18 @@ _12754_ and not _04852_)`` at the top) are those of runs 054 and 055. The
 final DEF of every release is now listed with its checksum in
 ``runs/layouts.sha256`` (``make layout-sums``), so that the next clean run
 can be compared byte for byte with ``make layout-sums-check``.
+
+From ``cluster_eco2``'s report::
+
+   PASS  frozen       7 of 7 items passed, 324 s
+   PASS  ir           2 of 2 items passed, 930 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        9 of 9 items passed, 0 s
+   goals nets_rerouted 75 (at most 150)
+   ir drop/VDD 1.0677 % (at most 1.9), 7.47 mV at clkbuf_leaf_104__06654_ (300.51, 5.13)
+   slack setup/func/SS 0.021263 ns (at least 0), iommu_inv_vpn[31] to u_translation.word_data[33]$_DFF_P_/D
+   slack hold/func/FF 0.013014 ns (at least 0), u_events.count[2]$_SDFF_PP0_/QN to u_events.count[3]$_SDFF_PP0_/SI
+   SIGNOFF PASS cluster_eco2: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 Own checks
 ----------
