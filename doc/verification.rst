@@ -771,3 +771,12 @@ Drop at 1.25 times the workload          pass    both levels 1.50% VDD and 1.68%
 Hand-off views (``views-eco2``)          pass    read-back checks and self-test, both view netlists
                                                  EQUIVALENT
 ======================================== ======= =====================================================
+
+Two cases of ``EVT_INFO[14]`` are not caught by the testbench: the bit
+counting an event that the queue has granted but not yet stored, and the
+bit one cycle late. Register accesses come at least about five cycles
+apart, and a grant reaches the queue about as fast as an access, so no read
+pins either case with a rule that the specification states (*Testbench*,
+Release 1.3). The cone comparison and the patch search are not in CI,
+because they read the routed spare bases, which CI's flow does not build.
+The channel's mutant 94 still changes no output, as in release 1.2.
