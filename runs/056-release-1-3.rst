@@ -29,7 +29,12 @@ Configuration                Verdict                                         Tim
 ============================ =============================================== =========
 
 Sign-off took longer than in run 054 (9 to 20 minutes), because the
-commands described below ran beside it on the other cores.
+commands described below ran beside it on the other cores. The run then
+repeated release 1.1's own checks on its rebuilt layouts, and all passed.
+The make took 6 h 58 min and ended without an error. Every check that must
+fail on a bad input (a reset removed from an RTL copy, a cut and a swapped
+chain, a stuck SRAM cell taken as good) failed as it must in each of the
+three releases' checks.
 
 Every configuration's ``--record`` rewrote ``runs/signoff.csv`` with the
 same figures as the rows already recorded from runs 052, 054 and 055, so
@@ -125,3 +130,13 @@ cluster's ring output), as did their self-test. The pin
 order (``make pin-order-eco2``) is unchanged but for the layouts' paths,
 and ``make pictures-eco2`` drew pictures identical to those committed from
 run 055.
+
+What failed or went unchecked
+-----------------------------
+
+The hand-off's scan view check failed on the spare flops as shown above,
+and passed after the fix, which changes no layout. The layouts of runs 052
+and 054 could not be compared byte for byte, because their build was lost
+with the machine; only their recorded figures were compared. The
+testbench's two blind cases of ``EVT_INFO[14]`` and the cone comparison's
+absence from CI stay listed in *Verification*, Release 1.3.
