@@ -6,7 +6,15 @@ LAYOUT_DEFS = channel/final/final.def cluster/final/final.def \
   eco2/channel/base/final.def eco2/cluster/base/final.def \
   eco2/channel/final/final.def eco2/cluster/final/final.def
 
-.PHONY: layout-sums layout-sums-check layout-sums-selftest
+.PHONY: layouts layouts-check layout-sums layout-sums-check layout-sums-selftest
+
+# Build every release's final layout, then compare them with the list
+layouts: final-channel final-cluster final-eco1-channel final-eco1-cluster \
+  base-channel base-cluster final-eco2-channel final-eco2-cluster
+
+layouts-check: layouts
+	@$(MAKE) --no-print-directory layout-sums-check
+
 layout-sums:
 	@echo "checksums of the final layouts of releases 1.1 to 1.3 into $(LAYOUT_SUMS)"
 	@{ echo "# Final DEF of each release, written by make layout-sums"; \
