@@ -190,3 +190,26 @@ reports-bad: $(CHANNEL_REPORTS)/ir.rpt $(CHANNEL_REPORTS)/timing.rpt
 	  --signoff $(call report_signoff,channel)/report.json --out $(REPORTS_BAD) > $(REPORTS_BAD)/scene.log
 	@grep -q '^FAIL timing report: missing or empty .*func-none/paths.csv' $(REPORTS_BAD)/scene.log
 	@echo "reports-bad: every bad input failed as it must"
+
+# Top clock arrivals on sign-off's wires against the router's, with the
+# stages of the earliest and the latest flop's clock path where they differ
+CLOCK_COMPARE_MODE ?= shift
+CLOCK_COMPARE_CORNER ?= fast
+CLOCK_COMPARE_CLUSTER ?= $(CLUSTER)
+CLOCK_COMPARE_VIEWS ?= $(CHANNEL)/views
+CLOCK_COMPARE_SIGNOFF ?= $(call report_signoff,cluster)
+CLOCK_COMPARE_OUT ?= $(BUILD)/clock-compare/$(CLOCK_COMPARE_MODE)-$(CLOCK_COMPARE_CORNER)
+clock_compare_spef = $(if $(filter signoff,$1),$(CLOCK_COMPARE_SIGNOFF)/parasitics/$(call report_spef_name,$(CLOCK_COMPARE_CORNER)).spef,$(CLOCK_COMPARE_CLUSTER)/final/final_$(CLOCK_COMPARE_CORNER).spef)
+
+.PHONY: clock-compare
+clock-compare:
+	@for wires in signoff router; do \
+	  echo "top clock arrivals in $(CLOCK_COMPARE_MODE) mode at $(CLOCK_COMPARE_CORNER) on the $$wires wires"; \
+	  export COMPARE_OUT=$(CLOCK_COMPARE_OUT)/$$wires COMPARE_CLOCK=$(call report_clock,$(CLOCK_COMPARE_MODE)) \
+	    COMPARE_LIBS='$(strip $(call report_corner_libs,$(CLOCK_COMPARE_CORNER)) $(MACRO_LIBS) $(CLOCK_COMPARE_VIEWS)/tdma_channel_$(CLOCK_COMPARE_CORNER).lib)' \
+	    COMPARE_NETLIST=$(CLOCK_COMPARE_CLUSTER)/final/final.v COMPARE_SDC='$(REPORTS_SDC_cluster_$(CLOCK_COMPARE_MODE))' \
+	    COMPARE_SPEF=$$( [ $$wires = signoff ] && echo $(call clock_compare_spef,signoff) || echo $(call clock_compare_spef,router) ); \
+	  $(call pnr_run,scripts/clock_compare.tcl,$(CLOCK_COMPARE_OUT)/$$wires.log); \
+	done
+	python3 scripts/clock_compare.py --first $(CLOCK_COMPARE_OUT)/signoff --second $(CLOCK_COMPARE_OUT)/router \
+	  --names sign-off router --out $(CLOCK_COMPARE_OUT)/compare.rpt

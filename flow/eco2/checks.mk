@@ -102,6 +102,17 @@ flat-eco2:
 	  CLUSTER_FLAT_NETLIST=$(ECO2_CLUSTER_NETLIST) \
 	  'cluster_flat_spef=$(ECO2_CLUSTER_FINAL)/final_$$1.spef'
 
+# The same runs on the wires that sign-off extracted at each level, which
+# read the top's clock later than the router's. Not part of checks-eco2.
+.PHONY: flat-eco2-signoff-wires
+flat-eco2-signoff-wires:
+	@echo "flat timing and skew of release 1.3 on sign-off's wires into $(ECO2_FLAT)-signoff-wires"
+	$(MAKE) --no-print-directory flat FLAT=$(ECO2_FLAT)-signoff-wires FLAT_CLUSTER_STAGE=final \
+	  CHANNEL_FLAT_NETLIST=$(ECO2_CHANNEL_VIEWS)/tdma_channel.v \
+	  'channel_flat_spef=$(ECO2_CHANNEL_SIGNOFF)/parasitics/$$(call report_spef_name,$$1).spef' \
+	  CLUSTER_FLAT_NETLIST=$(ECO2_CLUSTER_NETLIST) \
+	  'cluster_flat_spef=$(ECO2_CLUSTER_SIGNOFF)/parasitics/$$(call report_spef_name,$$1).spef'
+
 slvt-eco2:
 	python3 scripts/check_slvt.py $(ECO2_CHANNEL_NETLIST) --top tdma_channel \
 	  --macros fakeram_256x128,fakeram7_64x256
@@ -182,3 +193,10 @@ report-images-eco2:
 	  cp $(ECO2_REPORTS_BUILD)/$$level/reports/ir_$$rail.png doc/images/ir_$${level}_$$rail.png; \
 	done; done
 	@echo "drop maps of release 1.3 in doc/images"
+
+# The top's clock on sign-off's wires against the router's, on release 1.3
+.PHONY: clock-compare-eco2
+clock-compare-eco2:
+	$(MAKE) --no-print-directory clock-compare CLOCK_COMPARE_CLUSTER=$(ECO2)/cluster \
+	  CLOCK_COMPARE_VIEWS=$(ECO2)/channel/views CLOCK_COMPARE_SIGNOFF=$(ECO2_CLUSTER_SIGNOFF) \
+	  CLOCK_COMPARE_OUT=$(ECO2)/clock-compare/$(CLOCK_COMPARE_MODE)-$(CLOCK_COMPARE_CORNER)
