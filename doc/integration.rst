@@ -245,7 +245,11 @@ The skew over both levels is 57.9 ps at SS in both modes, within the
 modes, and 28.2 ps in functional mode and 39.6 ps in shift mode at FF, so
 it stays within the 40 ps that *Plan* gives it. The two levels' mean
 arrivals lie 13.2 ps apart at SS, more than the 10 ps that *Plan* (Core
-clock tree) aims at, and this offset is still open.
+clock tree) aims at, and this offset is still open. These figures time the
+router's extraction, which gives the via cuts no resistance. On the wires
+that sign-off extracts, release 1.3's skew over both levels is 59.3 ps at
+SS and 53.9 ps at FF, the top's own spread in shift mode at FF is 42.8 ps,
+and the levels' offset is 15.6 ps at SS (run 057).
 
 ``ring_clk`` needs no phase relation to ``clk``. ``scan_clk`` may be stopped
 outside test mode.

@@ -307,9 +307,15 @@ and the flat runs read the top's flops within the 40 ps share that the
 plan gives the top, in both modes at both corners. The two levels' mean
 arrivals lie 13.2 ps apart at SS, more than the plan's 10 ps. In shift
 mode at FF the cluster's own timing reads 42.8 ps at the top's flops
-where the flat run reads 39.6 ps. The flat runs time in OpenSTA with the
-top's wires as the place-and-route tool extracted them, and the
-difference has not been traced.
+where the flat run reads 39.6 ps. The flat runs time the wires that the
+router extracted, and this report the wires that sign-off extracted.
+``make clock-compare`` times the top on both and lists the clock-path
+stages that differ. Sign-off's extraction gives every via cut a resistance
+(17.2 ohm on V1 to V3 down to 6.3 ohm on V8 and V9), and the router's, which
+reads the kit's technology LEF, gives none. The top's clock on M6 and M7
+reaches each buffer input 1 to 5 ps later on sign-off's wires, and the
+core branch to the latest flop loses 2.7 ps more than the ring branch to
+the earliest (run 057).
 
 
 Bad inputs

@@ -781,3 +781,14 @@ pins either case with a rule that the specification states (*Testbench*,
 Release 1.3). The cone comparison and the patch search are not in CI,
 because they read the routed spare bases, which CI's flow does not build.
 The channel's mutant 94 still changes no output, as in release 1.2.
+
+The flat runs time the wires that the router extracted, whose via cuts
+have no resistance, since the kit's technology LEF gives none. Sign-off's
+extraction gives each cut 17.2 to 6.3 ohm. ``make flat-eco2-signoff-wires``
+repeats the flat runs on the wires that sign-off extracted at both levels
+(run 057, not part of ``make signoff``). Every check passes there too:
+worst hold +9.7 ps in func and +9.0 ps in shift at FF, worst setup
++32.9 ps in func at SS, skew over both levels 59.3 / 53.9 ps at SS / FF.
+The top's own spread in shift mode at FF reads 42.8 ps there, over the
+plan's 40 ps share, and the levels' mean arrivals lie 15.6 ps apart at
+SS. Both stay open in ``signoff/pending``.

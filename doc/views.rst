@@ -140,6 +140,17 @@ differ only in rounding, and the cluster's three are copies of one file. The
 cluster's files do not reach into the channels: for flat timing, read the
 channel's file for each of ``u_chan0`` to ``u_chan7``.
 
+Note that these files give every via cut 0 ohm, because the kit's technology
+LEF holds no cut resistance. Sign-off's extraction gives each cut 17.2 ohm on
+V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7 and 6.3 on V8 and V9. Inside
+the channel this moves the clock by under 1 ps. On the top's clock, which
+runs on M6 and M7, sign-off's wires put the top's flops 5 to 35 ps later and
+their spread in shift mode at FF at 42.8 ps against 39.5 ps (run 057). The
+cluster's timing models were written on these files, so their clock arcs
+read up to that much early as well. Set those cut resistances in your own
+extraction, or allow for the difference, when you time the cluster from
+these files.
+
 Scan
 ----
 

@@ -82,3 +82,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,result
 054-release-1-2,both,make signoff from a clean checkout of 89d8d07 with --record (release 1.1 rebuilt and the ECO applied) and --release of both ECO configurations,0.021,0.000,0.010,,0,,pass: SIGNOFF PASS channel cluster channel_eco1 cluster_eco1 with the lock check; own checks of release 1.2; release 1.2
 055-spares-and-metal-eco,both,spare groups on release 1.2 routed databases and metal-only ECO of STATUS[11] and EVT_INFO[14] (incremental build),0.021,0.000,0.010,,0,,pass: 225 and 605 spares; 0 cells added removed moved or resized; SIGNOFF channel_spares cluster_spares channel_eco2; cluster_eco2 cut off by the machine's replacement
 056-release-1-3,both,make signoff from a clean checkout of e0a206d with --record (releases 1.1 and 1.2 rebuilt then spares and metal-only ECO) and --release of both release 1.3 ECO configurations,0.021,0.000,0.010,,0,,pass: SIGNOFF PASS on all eight configurations with the lock check; 9 and 75 nets rerouted; release 1.3
+057-clock-on-two-extractions,cluster,release 1.3 top clock timed on sign-off's and the router's extraction (make clock-compare-eco2) and flat checks on sign-off's wires (make flat-eco2-signoff-wires),0.033,0.000,0.009,,,,pass: flat checks pass on both; top spread shift FF 42.8 ps on sign-off's wires against 39.5 ps; cause: via cuts without resistance in the router's extraction
+058-layouts-rebuilt,both,make layouts-check from a clean checkout of 4bc75bd (all releases to final layouts without sign-off),,,,,,,pass: all eight final DEFs equal to run 056's byte for byte
