@@ -353,6 +353,14 @@ Flat skew   the channel netlist with its leaf clock       fails: 82.2 ps within 
             BUFx12f to BUFx2
 =========== ============================================= =============================================
 
+``make clock-compare`` times the top's clock on sign-off's wires and on
+the router's, and lists the clock-path stages of the earliest and the
+latest flop that differ. It judges nothing, but it fails on a missing run
+and on any report line that it does not understand. ``scripts/selftest.sh``
+(in CI) runs it on the cases that ``tests/cases/clock_compare_cases.py``
+writes: it passes on two good runs and fails on a damaged stage line and on
+a missing run.
+
 Mutants
 -------
 

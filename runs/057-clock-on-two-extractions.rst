@@ -87,4 +87,5 @@ and waits for the next change of the base layers. Until then the hand-off
 SPEF files carry no via resistance, which doc/views.rst states.
 
 ``scripts/clock_compare.py`` failed as it must on a run folder that is
-missing and on a report with a line that it does not understand.
+missing and on a report with a line that it does not understand. Both
+cases are now in ``scripts/selftest.sh``, which CI runs.

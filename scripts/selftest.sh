@@ -51,5 +51,11 @@ expect fail $spares --def tests/cases/spares_missing_group.def --expect-groups 3
 expect fail $spares --def tests/cases/spares_open_input.def --expect-groups 4
 expect fail $spares --def tests/cases/spares_driving_output.def --expect-groups 4
 
+# Clock arrivals on two sets of wires
+compare="python3 scripts/clock_compare.py --second tests/cases/clock_compare/router --out build/checks/clock_compare.rpt"
+expect pass $compare --first tests/cases/clock_compare/signoff
+expect fail $compare --first tests/cases/clock_compare/damaged
+expect fail $compare --first tests/cases/clock_compare/missing
+
 echo "selftest: $passed passed, $failed failed"
 [ $failed -eq 0 ]
