@@ -33,6 +33,20 @@ step selftest bash scripts/selftest.sh
 step selftest-pin-order make pin-order-selftest
 step selftest-cell-table make cell-table-selftest
 
+# Wait for a step that ran in the background and count its verdict
+collect() {
+    local name=$1
+    if wait $2; then
+        passed=$((passed + 1))
+        echo "ci: $name passed"
+    else
+        failed=$((failed + 1))
+        echo "ci: $name FAILED, last lines of $out/$name.log:"
+        tail -30 $out/$name.log
+    fi
+    grep -E '^SIGNOFF ' $out/$name.log | tail -1 || true
+}
+
 # Testbench, design file and mutants at both levels, beside the flow
 signoff run signoff/cluster.toml --only lock,design,bench,coverage,mutants -j 6 --out $out/signoff-cluster-function > $out/signoff-cluster-function.log 2>&1 &
 cluster_function=$!
@@ -67,31 +81,25 @@ step eco1-early-channel signoff run signoff/channel_eco1.toml --early build/eco1
 
 # Release 1.2 testbench on the patched copies, the partition bench included
 step eco1-bench make bench-eco1 THREADS=$THREADS
-step eco1-function-channel signoff run signoff/channel_eco1.toml --only lock,design,bench -j 4 \
-    --out $out/signoff-channel-eco1-function
+signoff run signoff/channel_eco1.toml --only lock,design,bench -j 4 --out $out/signoff-channel-eco1-function \
+    > $out/eco1-function-channel.log 2>&1 &
+eco1_channel=$!
 step eco1-function-cluster signoff run signoff/cluster_eco1.toml --only lock,design,bench -j 4 \
     --out $out/signoff-cluster-eco1-function
+collect eco1-function-channel $eco1_channel
 
 # Release 1.3 testbench on its patched copies, and its function checks
 step eco2-bench make bench-eco2 THREADS=$THREADS
-step eco2-function-channel signoff run signoff/channel_eco2.toml --only lock,design,bench -j 4 \
-    --out $out/signoff-channel-eco2-function
+signoff run signoff/channel_eco2.toml --only lock,design,bench -j 4 --out $out/signoff-channel-eco2-function \
+    > $out/eco2-function-channel.log 2>&1 &
+eco2_channel=$!
 step eco2-function-cluster signoff run signoff/cluster_eco2.toml --only lock,design,bench -j 4 \
     --out $out/signoff-cluster-eco2-function
+collect eco2-function-channel $eco2_channel
 
 # Collect the sign-off runs that went beside the flow
-for name in cluster channel; do
-    pid_name=${name}_function
-    if wait ${!pid_name}; then
-        passed=$((passed + 1))
-        echo "ci: signoff-$name-function passed"
-    else
-        failed=$((failed + 1))
-        echo "ci: signoff-$name-function FAILED, last lines:"
-        tail -30 $out/signoff-$name-function.log
-    fi
-    grep -E '^SIGNOFF ' $out/signoff-$name-function.log || true
-done
+collect signoff-cluster-function $cluster_function
+collect signoff-channel-function $channel_function
 
 echo "ci: $passed passed, $failed failed"
 [ $failed -eq 0 ]
