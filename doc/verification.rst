@@ -778,7 +778,7 @@ Drop at 1.25 times the workload          pass    both levels 1.50% VDD and 1.68%
                                                  in release 1.2
 Hand-off views (``views-eco2``)          pass    read-back checks and self-test, both view netlists
                                                  EQUIVALENT
-CI steps of release 1.3                  pass    21 steps in 17 minutes from a fresh clone of df1350c
+CI steps of release 1.3                  pass    21 steps in 17 minutes from a fresh clone of 0ea9660
 ======================================== ======= =====================================================
 
 Two cases of ``EVT_INFO[14]`` are not caught by the testbench: the bit
