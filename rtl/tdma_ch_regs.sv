@@ -21,10 +21,13 @@ module tdma_ch_regs
   input  logic [QIDX_W-1:0]     push_index,
   input  logic                  active,
   input  logic                  idle,
+  input  logic                  event_held,
 
   input  logic                  fault_waiting,
   input  logic [VA_W-1:0]       fault_va,
+  input  logic [QIDX_W-1:0]     desc_index,
   output logic                  resume,
+  output logic                  skip,
 
   input  logic                  line_retired
 );
@@ -45,6 +48,8 @@ module tdma_ch_regs
   logic        error;
   logic [31:0] rdata;
   logic [31:0] lines_retired;
+  logic        skip_write;
+  logic        skip_named;
 
   // Register the request
   always_ff @(posedge clk) begin
@@ -94,12 +99,19 @@ module tdma_ch_regs
     assign push_desc[32*w +: 32] = word;
   end
 
+  // Match a skip against the waiting descriptor
+  // A skip that names another descriptor is dropped, so that one repeated
+  // after a lost response can't abandon a later tile.
+  assign skip_write = wdata[0];
+  assign skip_named = (wdata[21:16] == desc_index);
+
   // Decode the access
   always_comb begin
     error = 1'b0;
     rdata = '0;
     push = 1'b0;
     resume = 1'b0;
+    skip = 1'b0;
     if (desc_access) begin
       rdata = push_desc[32*offset[2:0] +: 32];
     end else begin
@@ -109,11 +121,12 @@ module tdma_ch_regs
           error = !write || !push_ok;
         end
         OFFSET_STATUS: begin
-          rdata = {10'b0, push_index, 5'b0, idle, fault_waiting, active, 1'b0, queue_count};
+          rdata = {10'b0, push_index, 4'b0, event_held, idle, fault_waiting, active, 1'b0, queue_count};
           error = write;
         end
         OFFSET_RESUME: begin
-          resume = request && write;
+          resume = request && write && (!skip_write || skip_named);
+          skip = request && write && skip_write && skip_named && fault_waiting;
           error = !write;
         end
         OFFSET_FAULT_VA_LO: begin

@@ -75,6 +75,7 @@ module tdma_channel
   logic [DESC_W-1:0] desc;
   logic              tile_closed;
   logic              resume;
+  logic              skip;
 
   // Walk and split
   logic              row_valid;
@@ -115,6 +116,7 @@ module tdma_channel
   logic              stg_error;
   logic              stg_tile_done;
   logic              stg_tile_error;
+  logic              stg_tile_skip;
   logic              stg_empty;
   logic              stg_retired;
 
@@ -164,9 +166,12 @@ module tdma_channel
     .push_index    (queue_tail),
     .active        (active),
     .idle          (idle),
+    .event_held    (ev_valid),
     .fault_waiting (fault_waiting),
     .fault_va      ({fault_va, 6'b0}),
+    .desc_index    (queue_head),
     .resume        (resume),
+    .skip          (skip),
     .line_retired  (stg_retired)
   );
 
@@ -314,10 +319,12 @@ module tdma_channel
     .line_bytes     (line_bytes),
     .line_nofetch   (line_nofetch),
     .line_last      (line_last),
+    .skip           (skip),
     .stg_room       (stg_room),
     .stg_error      (stg_error),
     .stg_tile_done  (stg_tile_done),
     .stg_tile_error (stg_tile_error),
+    .stg_tile_skip  (stg_tile_skip),
     .stg_empty      (stg_empty),
     .stg_retired    (stg_retired),
     .sp_valid       (sp_valid),
@@ -342,6 +349,7 @@ module tdma_channel
     .fault_posted (fault_posted),
     .tile_done    (stg_tile_done),
     .tile_error   (stg_tile_error),
+    .tile_skip    (stg_tile_skip),
     .tile_closed  (tile_closed),
     .ev_valid     (ev_valid),
     .ev_ready     (ev_ready),

@@ -175,6 +175,7 @@ module tdma_cluster (
 
   // Event queue head
   logic                event_valid;
+  logic                event_full;
   logic [7:0]          event_seq;
   logic [1:0]          event_kind;
   logic [2:0]          event_chan;
@@ -833,6 +834,7 @@ module tdma_cluster (
     .ev_desc     (chan_ev_desc),
     .ev_va       (chan_ev_va),
     .head_valid  (event_valid),
+    .full        (event_full),
     .head_seq    (event_seq),
     .head_kind   (event_kind),
     .head_chan   (event_chan),
@@ -886,6 +888,7 @@ module tdma_cluster (
     .chan_rsp_rdata (chan_reg_rsp_rdata),
     .hold_channels  (hold_channels),
     .event_valid    (event_valid),
+    .event_full     (event_full),
     .event_seq      (event_seq),
     .event_kind     (event_kind),
     .event_chan     (event_chan),

@@ -15,11 +15,13 @@ module tdma_staging (
   input  logic [6:0]   line_bytes,
   input  logic         line_nofetch,
   input  logic         line_last,
+  input  logic         skip,
 
   output logic         stg_room,
   output logic         stg_error,
   output logic         stg_tile_done,
   output logic         stg_tile_error,
+  output logic         stg_tile_skip,
   output logic         stg_empty,
   output logic         stg_retired,
 
@@ -355,6 +357,7 @@ module tdma_staging (
   logic [7:0] outstanding;
   logic [7:0] outstanding_next;
   logic       error_seen;
+  logic       skip_seen;
 
   assign outstanding_next = outstanding + 8'(line_valid) - 8'(line_sent);
 
@@ -370,12 +373,18 @@ module tdma_staging (
     end
   end
 
-  // Hold the tile's error from its first error beat to its last beat sent
+  // Hold the tile's error from its first error beat or a skip to its last
+  // beat sent
+  // A skip sends the rest of the tile without fetching, as a read error
+  // does. Its own flag names the event and drops on a real error, which
+  // must still reach software.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       error_seen <= 1'b0;
+      skip_seen <= 1'b0;
     end else begin
-      error_seen <= (land_valid && land_err) || (error_seen && !tile_sent);
+      error_seen <= (land_valid && land_err) || skip || (error_seen && !tile_sent);
+      skip_seen <= !(land_valid && land_err) && ((skip && !error_seen) || (skip_seen && !tile_sent));
     end
   end
 
@@ -383,6 +392,7 @@ module tdma_staging (
   assign stg_retired = line_sent;
   assign stg_tile_done = tile_sent;
   assign stg_tile_error = tile_sent && error_seen;
+  assign stg_tile_skip = tile_sent && skip_seen;
 
   // Arm the checks once the reset has acted
   // The flag feeds the assertions alone. It starts at 0 so that a run from a

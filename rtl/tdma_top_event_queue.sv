@@ -17,6 +17,7 @@ module tdma_top_event_queue (
 
   // Oldest event and pop
   output logic              head_valid,
+  output logic              full,
   output logic [7:0]        head_seq,
   output logic [1:0]        head_kind,
   output logic [2:0]        head_chan,
@@ -216,6 +217,10 @@ module tdma_top_event_queue (
   assign head_valid = count != 5'd0;
   assign {head_kind, head_chan, head_desc, head_va[47:6]} = entry[head];
   assign head_va[5:0] = '0;
+
+  // Read the full state from the count's top bit, since the count never
+  // goes past 16
+  assign full = count[4];
 
   // Queue bounds
   assert property (@(posedge clk) disable iff (rst_n_pin !== 1'b1 || rst_n !== 1'b1) write |-> count < 5'd16)

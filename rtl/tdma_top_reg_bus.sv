@@ -28,6 +28,7 @@ module tdma_top_reg_bus
   // Top registers
   input  logic              hold_channels,
   input  logic              event_valid,
+  input  logic              event_full,
   input  logic [7:0]        event_seq,
   input  logic [1:0]        event_kind,
   input  logic [2:0]        event_chan,
@@ -226,7 +227,7 @@ module tdma_top_reg_bus
       10'd1: begin
         top_err = req_write;
         if (event_valid) begin
-          top_rdata = {1'b1, 7'd0, event_seq, 2'd0, event_kind, 1'b0, event_chan, 2'd0, event_desc};
+          top_rdata = {1'b1, 7'd0, event_seq, 1'b0, event_full, event_kind, 1'b0, event_chan, 2'd0, event_desc};
         end
       end
       10'd2: begin

@@ -199,16 +199,20 @@ module tdma_channel_tb;
     note($sformatf("registers: %0d of 256 offsets refused, all with data 0", refused));
   endtask
 
-  // Push a descriptor of one-line rows of 64 bytes
-  task automatic push_rows(input logic [47:0] base, input int rows, input logic [47:0] stride);
+  // Push a descriptor of rows of 64 bytes, or of one longer row
+  int unsigned pushes = 0;
+
+  task automatic push_rows(input logic [47:0] base, input int rows, input logic [47:0] stride,
+                           input int length = 64);
     logic [255:0] descriptor;
     bit error;
     logic [31:0] rdata;
     descriptor = '0;
     descriptor[47:0] = base;
-    descriptor[63:48] = 16'd63;
+    descriptor[63:48] = 16'(length - 1);
     descriptor[79:64] = 16'(rows - 1);
     descriptor[159:112] = stride;
+    pushes++;
     for (int w = 0; w < 8; w++) begin
       reg_write(w, descriptor[32*w +: 32]);
     end
@@ -398,6 +402,130 @@ module tdma_channel_tb;
     note($sformatf("translate: answer kept beside another page's invalidation, %0d translation", translations));
   endtask
 
+  // A skip with a read error landing near it. The row of 8 lines at 0x14F80 has lines 0
+  // and 1 on page 0x14 and the rest on unmapped page 0x15. Lines 0 and 1 are held until
+  // the fault event has left, then line 0 and beat 0 of line 1 return, and beat 1 of
+  // line 1 returns with an error offset cycles after the channel takes the skip. The
+  // error must win whatever the offset: line 0 with its data, lines 1 to 7 blank, no
+  // request for lines 2 to 7 or page 0x15 after the fault, and a read-error event.
+  task automatic skip_error_at(input int offset);
+    logic [47:0] base;
+    int unsigned index;
+    logic [35:0] answer_vpn [$];
+    int answer_due [$];
+    logic [47:6] line_address [$];
+    logic [TAG_W-1:0] line_tag [$];
+    int cycle;
+    int beats;
+    int fault_cycle;
+    int skip_cycle;
+    int returned;
+    bit done;
+    logic [31:0] strobe;
+
+    base = 48'h0000_0001_4F80;
+    page_table[36'h14] = 36'h8_0014;
+    index = pushes % 64;
+    push_rows(base, 1, 48'h0, 512);
+    cycle = 0;
+    beats = 0;
+    fault_cycle = -1;
+    skip_cycle = -1;
+    returned = 0;
+    done = 0;
+    while (!done && cycle < 2000) begin
+      @(negedge clk);
+      cycle++;
+
+      // Take requests, beats and events
+      if (tr_req_valid) begin
+        if (tr_req_vpn !== 36'h14 && tr_req_vpn !== 36'h15) begin
+          fail($sformatf("skip: translation of page %h", tr_req_vpn));
+        end
+        if (tr_req_vpn === 36'h15 && fault_cycle >= 0) begin
+          fail($sformatf("skip: page 15 translated again after its fault (offset %0d)", offset));
+        end
+        answer_vpn.push_back(tr_req_vpn);
+        answer_due.push_back(cycle + 3);
+      end
+      if (ar_valid) begin
+        if (line_address.size() >= 2 || ar_addr !== {36'h8_0014, 6'(62 + line_address.size())}) begin
+          fail($sformatf("skip: line %h requested (offset %0d), only lines 0 and 1 may be", {ar_addr, 6'h0}, offset));
+        end
+        line_address.push_back(ar_addr);
+        line_tag.push_back(ar_tag);
+      end
+      if (sp_valid) begin
+        strobe = beats < 2 ? '1 : '0;
+        if (sp_strb !== strobe || (beats < 2 && sp_data !== line_beat(line_address[0], beats))) begin
+          fail($sformatf("skip: beat %0d with an error %0d cycles from the skip: strb %h, expected %h",
+                         beats, offset, sp_strb, strobe));
+        end
+        beats++;
+      end
+      if (ev_valid && ev_kind === EV_FAULT && fault_cycle < 0) begin
+        if (ev_va !== 48'h1_5000 || ev_desc !== 6'(index)) begin
+          fail($sformatf("skip: fault event at %h for descriptor %0d", ev_va, ev_desc));
+        end
+        fault_cycle = cycle;
+        skip_cycle = cycle + 20;
+      end else if (ev_valid) begin
+        if (ev_kind !== EV_RDERR || ev_va !== base || ev_desc !== 6'(index) || beats != 16) begin
+          fail($sformatf("skip: event kind %0d va %h after %0d beats with an error %0d cycles from the skip, expected a read error at %h after 16",
+                         ev_kind, ev_va, beats, offset, base));
+        end
+        done = 1;
+      end
+
+      // Answer a translation
+      tr_rsp_valid = 0;
+      if (answer_due.size() != 0 && answer_due[0] <= cycle) begin
+        tr_rsp_valid = 1;
+        tr_rsp_chan = CHANNEL;
+        tr_rsp_ppn = answer_vpn[0] === 36'h14 ? page_table[36'h14] : 36'($urandom);
+        tr_rsp_huge = 0;
+        tr_rsp_fault = answer_vpn[0] !== 36'h14;
+        void'(answer_vpn.pop_front());
+        void'(answer_due.pop_front());
+      end
+
+      // Write the skip, and check its response two cycles later
+      reg_req_valid = cycle == skip_cycle;
+      reg_req_write = 1;
+      reg_req_addr = 10'(WORD_RESUME);
+      reg_req_wdata = {10'h0, 6'(index), 15'h0, 1'b1};
+      if (skip_cycle >= 0 && cycle == skip_cycle + 2 && (reg_rsp_valid !== 1'b1 || reg_rsp_err !== 1'b0)) begin
+        fail($sformatf("skip: response valid %b error %b to the skip", reg_rsp_valid, reg_rsp_err));
+      end
+
+      // Return line 0 and beat 0 of line 1 after the fault, and beat 1 of line 1 with its error
+      rd_valid = 0;
+      if (fault_cycle >= 0 && line_address.size() == 2 && returned < 3 && cycle > fault_cycle) begin
+        rd_valid = 1;
+        rd_tag = line_tag[returned / 2];
+        rd_last = returned % 2;
+        rd_err = 0;
+        rd_data = line_beat(line_address[returned / 2], returned % 2);
+        returned++;
+      end else if (returned == 3 && cycle == skip_cycle + offset) begin
+        rd_valid = 1;
+        rd_tag = line_tag[1];
+        rd_last = 1;
+        rd_err = 1;
+        rd_data = line_beat(line_address[1], 1);
+        returned++;
+      end
+    end
+    @(negedge clk);
+    tr_rsp_valid = 0;
+    rd_valid = 0;
+    rd_err = 0;
+    reg_req_valid = 0;
+    if (!done || returned != 4) begin
+      fail($sformatf("skip: no read-error event with an error %0d cycles from the skip, %0d beats returned", offset, returned));
+    end
+  endtask
+
   initial begin
     bit error;
     logic [31:0] rdata;
@@ -426,6 +554,20 @@ module tdma_channel_tb;
     reg_access(0, WORD_LINES, '0, error, rdata);
     if (error || rdata !== 32'd34) begin
       fail($sformatf("LINES reads %0d, expected 34", rdata));
+    end
+
+    // Read errors from 8 cycles before the skip is taken to 8 cycles after
+    for (int offset = -8; offset <= 8; offset++) begin
+      skip_error_at(offset);
+    end
+    note("skip: a read error from 8 cycles before a skip to 8 after it ended the tile as a read error");
+    reg_access(0, WORD_STATUS, '0, error, rdata);
+    if (error || rdata[10] !== 1'b1 || rdata[9] !== 1'b0 || rdata[6:0] !== 7'd0) begin
+      fail($sformatf("STATUS %h error %0b after the skips, expected an idle channel", rdata, error));
+    end
+    reg_access(0, WORD_LINES, '0, error, rdata);
+    if (error || rdata !== 32'd170) begin
+      fail($sformatf("LINES reads %0d after the skips, expected 170", rdata));
     end
 
     note($sformatf("%0d errors", errors));

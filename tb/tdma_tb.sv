@@ -632,7 +632,13 @@ module tdma_tb;
       end
       return;
     end
-    expected_kind = head.first_error_line >= 0 ? KIND_READ_ERROR : KIND_DONE;
+    if (head.first_error_line >= 0) begin
+      expected_kind = KIND_READ_ERROR;
+    end else if (head.skipped) begin
+      expected_kind = KIND_SKIPPED;
+    end else begin
+      expected_kind = KIND_DONE;
+    end
     if (kind != expected_kind) begin
       fail($sformatf("channel %0d descriptor %0d event kind %0d, expected %0d", c, head.index, kind, expected_kind));
     end
@@ -2322,6 +2328,1558 @@ module tdma_tb;
     expect_read(REG_BIST, 32'h0);
   endtask
 
+  // Skipping a faulting tile
+  logic [35:0] unused_page = 36'h0_0BAD_1000;
+  longint skip_answer_cycle;
+
+  function automatic logic [31:0] skip_word(input int unsigned index);
+    return {10'h0, 6'(index), 15'h0, 1'b1};
+  endfunction
+
+  // One row with its first lines_before lines on a mapped page and the next page unmapped,
+  // so that it faults at line lines_before. Pages after that are mapped.
+  function automatic tile_t fault_row(input int channel, input logic [47:0] page, input int lines_before,
+                                      input int lines);
+    tile_t tile;
+    tile = make_tile(channel, page + 48'h1000 - 48'(64 * lines_before), 64 * lines, 1, 0);
+    map_tile_small(tile);
+    unmap_4k(page[47:12] + 36'h1);
+    return tile;
+  endfunction
+
+  function automatic tile_t pushed_tile(input int channel, input int unsigned serial);
+    tile_t none;
+    for (int i = 0; i < event_tiles[channel].size(); i++) begin
+      if (event_tiles[channel][i].serial == serial) begin
+        return event_tiles[channel][i];
+      end
+    end
+    fail($sformatf("skip: no descriptor with serial %0d pending on channel %0d", serial, channel));
+    none = make_tile(channel, '0, 64, 1, 0);
+    return none;
+  endfunction
+
+  // Push tiles and give them back with their indices and serials
+  task automatic push_all(inout tile_t tiles [$]);
+    int unsigned serials [$];
+    int unsigned counts [CHANNELS];
+    foreach (counts[c]) begin
+      counts[c] = tiles_pushed[c];
+    end
+    foreach (tiles[k]) begin
+      serials.push_back(counts[tiles[k].channel]);
+      counts[tiles[k].channel]++;
+    end
+    push_many(tiles);
+    foreach (tiles[k]) begin
+      tiles[k] = pushed_tile(tiles[k].channel, serials[k]);
+    end
+  endtask
+
+  task automatic wait_fault(input int channel);
+    logic [31:0] data;
+    int waited;
+    waited = 0;
+    do begin
+      wait_cycles(20);
+      reg_read(channel_reg(channel, REG_STATUS), data);
+      waited++;
+    end while (data[9] !== 1'b1 && waited < 200);
+    if (data[9] !== 1'b1) begin
+      fail($sformatf("skip: channel %0d never waited on a fault", channel));
+    end
+  endtask
+
+  task automatic wait_tile(input tile_t tile);
+    int waited;
+    waited = 0;
+    while (tiles_done[tile.channel] <= tile.serial && waited < 30000) begin
+      wait_cycles(8);
+      waited += 8;
+    end
+    if (tiles_done[tile.channel] <= tile.serial) begin
+      fail($sformatf("skip: channel %0d descriptor %0d short of beats after %0d cycles", tile.channel, tile.index, waited));
+    end
+  endtask
+
+  // Read the oldest event, which must come from this channel with this kind, and pop it
+  task automatic take_event(input int channel, input int kind, output logic [31:0] info, output logic [47:0] va);
+    bit valid;
+    int waited;
+    waited = 0;
+    read_event(valid, info, va);
+    while (!valid && waited < 100) begin
+      wait_cycles(20);
+      read_event(valid, info, va);
+      waited++;
+    end
+    if (!valid) begin
+      fail($sformatf("skip: no event from channel %0d, expected one of kind %0d", channel, kind));
+      return;
+    end
+    check_event(info, va);
+    if (int'(info[10:8]) != channel || int'(info[13:12]) != kind) begin
+      fail($sformatf("skip: event of kind %0d from channel %0d, expected kind %0d from channel %0d",
+                     info[13:12], info[10:8], kind, channel));
+    end
+    pop_event(info[23:16]);
+  endtask
+
+  // Read, check and pop events until every pushed tile has its event
+  task automatic drain_events();
+    bit valid;
+    logic [31:0] info;
+    logic [47:0] va;
+    int idle_reads;
+    idle_reads = 0;
+    while (!all_tiles_done() && idle_reads < 200) begin
+      read_event(valid, info, va);
+      if (!valid) begin
+        idle_reads++;
+        wait_cycles(20);
+        continue;
+      end
+      check_event(info, va);
+      pop_event(info[23:16]);
+    end
+    if (!all_tiles_done()) begin
+      fail("skip: events missing after the queue drained");
+    end
+  endtask
+
+  // Mark the tile skipped, map its faulting page if asked, so that a skip taken for a
+  // retry would fetch it, and write the skip
+  task automatic skip_tile(input tile_t tile, input logic [47:0] fault_va, input int stop_line, input bit map_page);
+    check_fault_held(tile.channel, fault_va);
+    mark_skip(tile.channel, tile.serial, stop_line);
+    if (map_page) begin
+      map_4k(fault_va[47:12], fresh_ppn());
+    end
+    reg_write(channel_reg(tile.channel, REG_RESUME), skip_word(tile.index));
+    skip_answer_cycle = cycle;
+  endtask
+
+  // A skip that must have no effect, with an OK response and STATUS[9] as it was
+  task automatic idle_skip(input int channel, input int unsigned index, input bit waiting);
+    reg_write(channel_reg(channel, REG_RESUME), skip_word(index));
+    expect_read(channel_reg(channel, REG_STATUS), waiting ? 32'h200 : 32'h0, 32'h200);
+  endtask
+
+  function automatic int translations_between(input int channel, input longint first_cycle, input longint last_cycle);
+    int count;
+    count = 0;
+    foreach (u_iommu.request_log[i]) begin
+      if (u_iommu.request_log[i].channel == channel && u_iommu.request_log[i].cycle >= first_cycle
+          && u_iommu.request_log[i].cycle <= last_cycle) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic int line_requests_between(input int channel, input longint first_cycle, input longint last_cycle);
+    int count;
+    count = 0;
+    foreach (u_mem0.request_log[i]) begin
+      if (u_mem0.request_log[i].channel == channel && u_mem0.request_log[i].cycle >= first_cycle
+          && u_mem0.request_log[i].cycle <= last_cycle) begin
+        count++;
+      end
+    end
+    foreach (u_mem1.request_log[i]) begin
+      if (u_mem1.request_log[i].channel == channel && u_mem1.request_log[i].cycle >= first_cycle
+          && u_mem1.request_log[i].cycle <= last_cycle) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic int fault_answers(input int channel);
+    int count;
+    count = 0;
+    foreach (u_iommu.answer_log[i]) begin
+      count += u_iommu.answer_log[i].channel == channel && u_iommu.answer_log[i].fault;
+    end
+    return count;
+  endfunction
+
+  // No translation request leaves the channel from its fault until the skipped tile's
+  // last beat, so none leaves for a line that is not fetched
+  function automatic void check_no_lookup(input tile_t tile, input longint first_cycle);
+    longint last_cycle;
+    int count;
+    last_cycle = tile_closed.exists(tile_key(tile.channel, tile.serial)) ? tile_closed[tile_key(tile.channel, tile.serial)] : cycle;
+    count = translations_between(tile.channel, first_cycle, last_cycle);
+    if (count != 0) begin
+      fail($sformatf("skip: channel %0d sent %0d translation requests between its fault and the end of skipped descriptor %0d",
+                     tile.channel, count, tile.index));
+    end
+  endfunction
+
+  // The first tag of a tile follows on from an earlier tile's, past every line between
+  function automatic void check_next_tag(input tile_t earlier, input tile_t later, input int unsigned lines_between);
+    logic [6:0] expected;
+    if (!first_tags.exists(tile_key(earlier.channel, earlier.serial)) || !first_tags.exists(tile_key(later.channel, later.serial))) begin
+      fail($sformatf("skip: channel %0d descriptors %0d and %0d have no first line request", later.channel, earlier.index, later.index));
+      return;
+    end
+    expected = first_tags[tile_key(earlier.channel, earlier.serial)] + 7'(lines_between);
+    note($sformatf("skip: channel %0d descriptor %0d starts at tag %0d, %0d lines after descriptor %0d's tag %0d",
+                   later.channel, later.index, first_tags[tile_key(later.channel, later.serial)], lines_between,
+                   earlier.index, first_tags[tile_key(earlier.channel, earlier.serial)]));
+    if (first_tags[tile_key(later.channel, later.serial)] !== expected) begin
+      fail($sformatf("skip: channel %0d descriptor %0d starts at tag %0d, expected %0d",
+                     later.channel, later.index, first_tags[tile_key(later.channel, later.serial)], expected));
+    end
+  endfunction
+
+  // Lines in flight at the skip land with their data and the rest go out with strobes 0.
+  // The next descriptors' tags run on past the unfetched lines.
+  task automatic skip_in_flight();
+    tile_t tiles [$];
+    logic [31:0] info;
+    logic [47:0] va;
+    logic [47:0] fault_va;
+    longint fault_at;
+    int out;
+    int waited;
+
+    set_latency(0, 300, 400, 4);
+    tiles.push_back(fault_row(2, channel_va(2) + 48'h10_0000, 40, 96));
+    tiles.push_back(make_tile(2, channel_va(2) + 48'h20_0000, 1280, 1, 0));
+    tiles.push_back(fault_row(2, channel_va(2) + 48'h30_0000, 0, 12));
+    // Set base bits the channel ignores, which its event VA must leave at 0
+    tiles[2].base[5:0] = 6'h25;
+    tiles.push_back(make_tile(2, channel_va(2) + 48'h40_0000, 512, 2, 4096));
+    map_tile_small(tiles[1]);
+    map_tile_small(tiles[3]);
+    push_all(tiles);
+
+    // Skip once the lines ahead of the fault have all gone out
+    wait_fault(2);
+    fault_at = cycle;
+    take_event(2, KIND_FAULT, info, va);
+    fault_va = line_va(tiles[0], 40);
+    if (va !== fault_va) begin
+      fail($sformatf("skip: fault at %h, expected %h", va, fault_va));
+    end
+    expect_read(channel_reg(2, REG_STATUS), 32'h200, 32'h600);
+    waited = 0;
+    while (tile_lines_requested(2, tiles[0].serial) < 40 && waited < 2000) begin
+      wait_cycles(4);
+      waited += 4;
+    end
+    out = u_mem0.lines_out(2);
+    skip_tile(tiles[0], fault_va, 40, 1);
+    note($sformatf("skip: channel 2 skips descriptor %0d at line 40 of 96, %0d lines in flight at the write and %0d at its response",
+                   tiles[0].index, out, u_mem0.lines_out(2)));
+    if (u_mem0.lines_out(2) == 0) begin
+      fail("skip: no line in flight when the skip's response came back");
+    end
+    expect_read(channel_reg(2, REG_STATUS), 32'h0, 32'h200);
+    wait_tile(tiles[0]);
+    take_event(2, KIND_SKIPPED, info, va);
+    check_no_lookup(tiles[0], fault_at);
+    wait_tile(tiles[1]);
+    take_event(2, KIND_DONE, info, va);
+
+    // A tile that faults on its first line sends every line with strobes 0
+    wait_fault(2);
+    fault_at = cycle;
+    take_event(2, KIND_FAULT, info, va);
+    skip_tile(tiles[2], line_va(tiles[2], 0), 0, 1);
+    wait_tile(tiles[2]);
+    take_event(2, KIND_SKIPPED, info, va);
+    check_no_lookup(tiles[2], fault_at);
+    wait_tile(tiles[3]);
+    take_event(2, KIND_DONE, info, va);
+
+    check_next_tag(tiles[0], tiles[1], tile_lines(tiles[0]));
+    check_next_tag(tiles[1], tiles[3], tile_lines(tiles[1]) + tile_lines(tiles[2]));
+    expect_read(channel_reg(2, REG_LINES), 32'(lines_done[2]));
+    note("skip: lines in flight kept, unfetched lines blank, tags run on");
+  endtask
+
+  task automatic invalidate_unused();
+    int cycles;
+    u_iommu.invalidate(unused_page, 0, cycles);
+    note($sformatf("skip: invalidation done in %0d cycles", cycles));
+  endtask
+
+  // A stalled scratchpad stops issue at the staging limit with spans translated ahead of
+  // the faulting one. An invalidation during the wait clears them, so that their lines
+  // are not fetched either. Without one they are not fetched either, because they were
+  // not issued when the skip was carried out.
+  task automatic skip_after_invalidation(input bit invalidate);
+    tile_t tiles [$];
+    logic [31:0] info;
+    logic [47:0] va;
+    logic [47:0] fault_va;
+    longint fault_at;
+    longint inv_at;
+    int unsigned issued;
+    int unsigned fetched;
+    int fault_line;
+    int count;
+    int waited;
+
+    set_latency(1, 40, 80, 4);
+    tiles.push_back(make_tile(5, channel_va(5) + (invalidate ? 48'h40_0000 : 48'h60_0000), 1024, 14, 48'h1000));
+    map_tile_small(tiles[0]);
+    fault_line = 9 * 16;
+    fault_va = line_va(tiles[0], fault_line);
+    unmap_4k(fault_va[47:12]);
+    ready_mode[5] = READY_RANDOM;
+    ready_percent[5] = 0;
+    push_all(tiles);
+    wait_fault(5);
+    fault_at = cycle;
+    take_event(5, KIND_FAULT, info, va);
+    wait_cycles(100);
+    issued = tile_lines_requested(5, tiles[0].serial);
+    count = u_iommu.inv_count;
+    if (invalidate) begin
+      fork
+        invalidate_unused();
+      join_none
+      while (!u_iommu.inv_pending) begin
+        wait_cycles(1);
+      end
+      inv_at = u_iommu.inv_accepted;
+      wait_cycles(40);
+
+      // Allow a line issued just ahead of the invalidation six cycles to reach the port
+      if (line_requests_between(5, inv_at + 6, cycle) != 0) begin
+        fail("skip: channel 5 requested a line after an invalidation during its fault wait");
+      end
+      issued = tile_lines_requested(5, tiles[0].serial);
+    end
+    note($sformatf("skip: channel 5 issued %0d lines with its scratchpad stalled, faulting span from line %0d%s",
+                   issued, fault_line, invalidate ? ", then an invalidation" : ""));
+    if (issued >= fault_line) begin
+      fail("skip: every line ahead of the faulting span issued with the scratchpad stalled");
+    end
+
+    skip_tile(tiles[0], fault_va, issued, 1);
+    wait_cycles(50);
+    ready_mode[5] = READY_ALWAYS;
+    wait_tile(tiles[0]);
+    take_event(5, KIND_SKIPPED, info, va);
+    check_no_lookup(tiles[0], fault_at);
+    fetched = tile_lines_requested(5, tiles[0].serial);
+    if (fetched != issued) begin
+      fail($sformatf("skip: channel 5 fetched %0d lines of the skipped tile, expected the %0d issued before the skip",
+                     fetched, issued));
+    end
+    waited = 0;
+    while (u_iommu.inv_count == count && invalidate && waited < 5000) begin
+      wait_cycles(8);
+      waited += 8;
+    end
+    expect_read(channel_reg(5, REG_LINES), 32'(lines_done[5]));
+    note($sformatf("skip: %0d lines fetched and %0d sent blank after a skip %s an invalidation", fetched,
+                   tile_lines(tiles[0]) - fetched, invalidate ? "behind" : "without"));
+  endtask
+
+  // A read error that landed before the skip, or that lands after it on a line in flight,
+  // blanks the tile from its line on and ends the tile with a read-error event. The first
+  // follows the staging model's case of a skip after an error (8 lines, error on line 1,
+  // fault at line 2), with a tile after it whose tags must run on 8 lines.
+  task automatic skip_with_read_error(input bit error_first);
+    tile_t tiles [$];
+    logic [31:0] info;
+    logic [47:0] va;
+    logic [47:0] fault_va;
+    logic [47:0] pa;
+    longint fault_at;
+    int c;
+    int error_line;
+    int fault_line;
+    int waited;
+
+    c = error_first ? 6 : 7;
+    error_line = error_first ? 1 : 50;
+    fault_line = error_first ? 2 : 64;
+    u_iommu.latency_min = 5;
+    u_iommu.latency_max = 10;
+    set_latency(1, 400, 420, 1);
+    tiles.push_back(fault_row(c, channel_va(c) + 48'h10_0000, fault_line, error_first ? 8 : 80));
+    tiles.push_back(make_tile(c, channel_va(c) + 48'h20_0000, 512, 1, 0));
+    map_tile_small(tiles[1]);
+    void'(translate(line_va(tiles[0], error_line), pa));
+    error_lines[pa[47:6]] = error_first ? 2'b01 : 2'b10;
+    push_all(tiles);
+    fault_va = line_va(tiles[0], fault_line);
+    wait_fault(c);
+    fault_at = cycle;
+    take_event(c, KIND_FAULT, info, va);
+
+    // Skip once both beats of the failed line are in, or with every line still out
+    waited = 0;
+    if (error_first) begin
+      while ((!u_mem1.error_cycle.exists(pa[47:6]) || u_mem1.lines_out(c) != 0) && waited < 3000) begin
+        wait_cycles(4);
+        waited += 4;
+      end
+      wait_cycles(10);
+    end else begin
+      while (tile_lines_requested(c, tiles[0].serial) < fault_line && waited < 3000) begin
+        wait_cycles(4);
+        waited += 4;
+      end
+    end
+    skip_tile(tiles[0], fault_va, fault_line, 1);
+    if (u_mem1.error_cycle.exists(pa[47:6]) != error_first) begin
+      fail($sformatf("skip: the error beat of line %0d was %staken before the skip's response", error_line,
+                     error_first ? "not " : ""));
+    end
+    wait_tile(tiles[0]);
+    take_event(c, KIND_READ_ERROR, info, va);
+    check_no_lookup(tiles[0], fault_at);
+    note($sformatf("skip: channel %0d, error beat of line %0d taken %0d cycles from the skip's response, read-error event",
+                   c, error_line, u_mem1.error_cycle[pa[47:6]] - skip_answer_cycle));
+    wait_tile(tiles[1]);
+    take_event(c, KIND_DONE, info, va);
+    check_next_tag(tiles[0], tiles[1], tile_lines(tiles[0]));
+    u_iommu.latency_min = 8;
+    u_iommu.latency_max = 30;
+  endtask
+
+  // Skips naming other descriptors leave the fault waiting, and a RESUME with bit 0 at 0
+  // retries whatever its other bits
+  task automatic skip_other_descriptor();
+    tile_t tiles [$];
+    logic [31:0] info;
+    logic [47:0] va;
+    logic [47:0] fault_va;
+    bit valid;
+    longint fault_at;
+
+    set_latency(1, 60, 200, 4);
+    tiles.push_back(fault_row(4, channel_va(4) + 48'h10_0000, 16, 32));
+    tiles.push_back(make_tile(4, channel_va(4) + 48'h20_0000, 512, 1, 0));
+    map_tile_small(tiles[1]);
+    push_all(tiles);
+    fault_va = line_va(tiles[0], 16);
+    wait_fault(4);
+    fault_at = cycle;
+    take_event(4, KIND_FAULT, info, va);
+    idle_skip(4, (tiles[0].index + 1) % 64, 1);
+    idle_skip(4, (tiles[0].index + 63) % 64, 1);
+    idle_skip(4, tiles[0].index ^ 32, 1);
+    wait_cycles(200);
+    check_fault_held(4, fault_va);
+    read_event(valid, info, va);
+    if (valid) begin
+      fail($sformatf("skip: event %h after skips that name other descriptors", info));
+    end
+    if (translations_between(4, fault_at, cycle) != 0) begin
+      fail("skip: channel 4 translated again after skips that name other descriptors");
+    end
+    expect_read(channel_reg(4, REG_STATUS), 32'h200, 32'h200);
+    note("skip: three skips naming other descriptors had no effect");
+
+    // Retry with the page still unmapped, then mapped
+    reg_write(channel_reg(4, REG_RESUME), 32'hFFFF_FFFE);
+    take_event(4, KIND_FAULT, info, va);
+    if (va !== fault_va) begin
+      fail($sformatf("skip: second fault at %h, expected %h", va, fault_va));
+    end
+    wait_fault(4);
+    map_4k(fault_va[47:12], fresh_ppn());
+    reg_write(channel_reg(4, REG_RESUME), {10'h0, 6'(tiles[0].index), 16'h0});
+    wait_tile(tiles[0]);
+    take_event(4, KIND_DONE, info, va);
+    wait_tile(tiles[1]);
+    take_event(4, KIND_DONE, info, va);
+    note("skip: RESUME with bit 0 at 0 and other bits set retried the span");
+  endtask
+
+  // Skips while STATUS[9] is 0, on an idle channel and on one streaming, have no effect
+  task automatic skip_without_fault();
+    tile_t tiles [$];
+    logic [31:0] info;
+    logic [47:0] va;
+    logic [31:0] status;
+    int waited;
+
+    status = 32'h400 | (32'(next_index[1]) << 16);
+    expect_read(channel_reg(1, REG_STATUS), status, 32'h003F_077F);
+    idle_skip(1, next_index[1], 0);
+    idle_skip(1, (next_index[1] + 63) % 64, 0);
+    expect_read(channel_reg(1, REG_STATUS), status, 32'h003F_077F);
+
+    set_latency(0, 200, 300, 4);
+    tiles.push_back(make_tile(1, channel_va(1) + 48'h10_0000, 4096, 2, 4096));
+    map_tile_small(tiles[0]);
+    push_all(tiles);
+    waited = 0;
+    while (tile_lines_requested(1, tiles[0].serial) < 16 && waited < 3000) begin
+      wait_cycles(4);
+      waited += 4;
+    end
+    idle_skip(1, tiles[0].index, 0);
+    wait_tile(tiles[0]);
+    take_event(1, KIND_DONE, info, va);
+    expect_read(channel_reg(1, REG_LINES), 32'(lines_done[1]));
+    note("skip: skips without a fault had no effect, on an idle channel and a streaming one");
+  endtask
+
+  // Fill the event queue with 16 completions of one-line tiles on channels 0 and 6, each
+  // pushed again from the kept descriptor words
+  task automatic fill_event_queue();
+    int channels [2] = '{0, 6};
+    tile_t tile;
+    int ids [$];
+    bit error;
+    bit was_lost;
+    logic [31:0] data;
+    int unsigned done [2];
+
+    set_latency(0, 20, 40, 4);
+    set_latency(1, 20, 40, 4);
+    u_mem0.read_once = 0;
+    u_mem1.read_once = 0;
+    foreach (channels[k]) begin
+      tile = make_tile(channels[k], channel_va(channels[k]) + 48'h70_0000, 64, 1, 0);
+      map_tile_small(tile);
+      for (int w = 0; w < 8; w++) begin
+        ids.push_back(u_ring.post(1, channel_reg(channels[k], REG_DESC0 + 12'(4 * w)), descriptor_word(tile, w)));
+      end
+      done[k] = tiles_done[channels[k]] + 8;
+      for (int i = 0; i < 8; i++) begin
+        void'(expect_push(tile));
+        ids.push_back(u_ring.post(1, channel_reg(channels[k], REG_PUSH), '0));
+      end
+    end
+    foreach (ids[i]) begin
+      u_ring.wait_result(ids[i], error, data, was_lost);
+      if (error || was_lost) begin
+        fail("skip: a descriptor word or push refused while filling the event queue");
+      end
+    end
+    while (tiles_done[0] < done[0] || tiles_done[6] < done[1]) begin
+      wait_cycles(16);
+    end
+    wait_cycles(100);
+    u_mem0.read_once = 1;
+    u_mem1.read_once = 1;
+  endtask
+
+  // Read, check and pop the oldest event, whichever channel it comes from
+  task automatic pop_oldest();
+    bit valid;
+    logic [31:0] info;
+    logic [47:0] va;
+    read_event(valid, info, va);
+    if (!valid) begin
+      fail("skip: event queue empty, expected it full");
+      return;
+    end
+    check_event(info, va);
+    pop_event(info[23:16]);
+  endtask
+
+  // A channel whose fault event waits behind an earlier one of its own has STATUS[9] at 0,
+  // so a skip then has no effect. Once the queue takes the first event, it works.
+  task automatic skip_behind_held_fault();
+    tile_t tiles [$];
+    logic [31:0] info;
+    logic [47:0] va;
+    logic [47:0] fault_va;
+    int answers;
+    int waited;
+
+    fill_event_queue();
+    tiles.push_back(fault_row(1, channel_va(1) + 48'h30_0000, 16, 48));
+    push_all(tiles);
+    fault_va = line_va(tiles[0], 16);
+    wait_fault(1);
+    answers = fault_answers(1);
+    reg_write(channel_reg(1, REG_RESUME), '0);
+    waited = 0;
+    while (fault_answers(1) == answers && waited < 2000) begin
+      wait_cycles(4);
+      waited += 4;
+    end
+    wait_cycles(40);
+    expect_read(channel_reg(1, REG_STATUS), 32'h0, 32'h200);
+    idle_skip(1, tiles[0].index, 0);
+    wait_cycles(200);
+    check_fault_held(1, fault_va);
+    expect_read(channel_reg(1, REG_STATUS), 32'h0, 32'h200);
+    note("skip: with its second fault event held back, channel 1 ignored the skip");
+
+    pop_oldest();
+    wait_fault(1);
+    skip_tile(tiles[0], fault_va, 16, 0);
+    wait_tile(tiles[0]);
+    drain_events();
+    note("skip: channel 1 skipped once its second fault event was in place");
+  endtask
+
+  // With the event queue full, the skipped event is held back and the next descriptor
+  // waits until the queue has taken it
+  task automatic skip_queue_full();
+    tile_t tiles [$];
+    logic [31:0] info;
+    logic [47:0] va;
+    logic [47:0] fault_va;
+
+    fill_event_queue();
+    tiles.push_back(fault_row(3, channel_va(3) + 48'h30_0000, 16, 32));
+    tiles.push_back(make_tile(3, channel_va(3) + 48'h40_0000, 512, 1, 0));
+    map_tile_small(tiles[1]);
+    push_all(tiles);
+    fault_va = line_va(tiles[0], 16);
+    wait_fault(3);
+    skip_tile(tiles[0], fault_va, 16, 0);
+    expect_read(channel_reg(3, REG_STATUS), 32'h0, 32'h200);
+    wait_tile(tiles[0]);
+    for (int pops = 0; pops < 2; pops++) begin
+      wait_cycles(200);
+      if (tile_lines_requested(3, tiles[1].serial) != 0 || tiles_done[3] > tiles[1].serial
+          || translations_between(3, tile_closed[tile_key(3, tiles[0].serial)], cycle) != 0) begin
+        fail($sformatf("skip: channel 3 started its next descriptor with %0d of its events held back", 2 - pops));
+      end
+      pop_oldest();
+    end
+    wait_tile(tiles[1]);
+    drain_events();
+    note("skip: with the event queue full, the skipped event held the next descriptor back");
+  endtask
+
+  // A ring reset loses the skip's response after the channel carried it out. The repeated
+  // skip names the old descriptor, and the next one, which has faulted meanwhile, waits.
+  // As in the message model's case, both are one 8-line row, whose lines 2 to 7 lie on an
+  // unmapped page, so the second reads lines 0 and 1 again.
+  task automatic skip_response_lost();
+    tile_t tiles [$];
+    tile_t tile;
+    logic [31:0] info;
+    logic [47:0] va;
+    logic [31:0] data;
+    logic [47:0] fault_va;
+    bit valid;
+    bit error;
+    bit was_lost;
+    bit carried_out;
+    bit repeated;
+    int id;
+    int waited;
+    longint fault_at;
+
+    u_ring.passthrough_percent = 0;
+    u_mem0.read_once = 0;
+    repeated = 0;
+    for (int delay = 0; delay <= 12 && !repeated; delay++) begin
+      tile = fault_row(0, channel_va(0) + 48'h100_0000 + (48'(delay) << 16), 2, 8);
+      fault_va = line_va(tile, 2);
+      tiles.delete();
+      tiles.push_back(tile);
+      tiles.push_back(tile);
+      push_all(tiles);
+      wait_fault(0);
+      take_event(0, KIND_FAULT, info, va);
+      check_fault_held(0, fault_va);
+      mark_skip(0, tiles[0].serial, 2);
+      id = u_ring.post(1, channel_reg(0, REG_RESUME), skip_word(tiles[0].index), 1);
+      while (u_ring.to_send.size() != 0) begin
+        @(posedge ring_clk);
+      end
+      repeat (delay) @(posedge ring_clk);
+      ring_reset_pulse(3);
+      u_ring.wait_result(id, error, data, was_lost);
+      expect_round_over("a ring reset under a skip");
+      waited = 0;
+      while (tiles_done[0] <= tiles[0].serial && waited < 600) begin
+        wait_cycles(8);
+        waited += 8;
+      end
+      carried_out = tiles_done[0] > tiles[0].serial;
+      note($sformatf("skip: ring reset %0d ring cycles after the skip was sent: lost %0b error %0b, carried out %0b",
+                     delay, was_lost, error, carried_out));
+      if (!carried_out) begin
+        reg_write(channel_reg(0, REG_RESUME), skip_word(tiles[0].index));
+        wait_tile(tiles[0]);
+      end
+      take_event(0, KIND_SKIPPED, info, va);
+      wait_fault(0);
+      fault_at = cycle;
+      take_event(0, KIND_FAULT, info, va);
+
+      // Repeat the skip whose response was lost, once the next descriptor has faulted
+      if (carried_out && was_lost) begin
+        repeated = 1;
+        idle_skip(0, tiles[0].index, 1);
+        wait_cycles(200);
+        check_fault_held(0, fault_va);
+        read_event(valid, info, va);
+        if (valid) begin
+          fail($sformatf("skip: event %h after a repeated skip", info));
+        end
+        if (translations_between(0, fault_at, cycle) != 0) begin
+          fail("skip: channel 0 translated again after a repeated skip");
+        end
+        expect_read(channel_reg(0, REG_STATUS), 32'h200, 32'h200);
+        note($sformatf("skip: repeated skip of descriptor %0d left descriptor %0d waiting on its fault",
+                       tiles[0].index, tiles[1].index));
+      end
+      map_4k(fault_va[47:12], fresh_ppn());
+      reg_write(channel_reg(0, REG_RESUME), '0);
+      wait_tile(tiles[1]);
+      take_event(0, KIND_DONE, info, va);
+    end
+    if (!repeated) begin
+      fail("skip: no ring reset fell between a skip being carried out and its response");
+    end
+    u_mem0.read_once = 1;
+    u_ring.passthrough_percent = 5;
+  endtask
+
+  // A ring reset while a skipped tile is being sent does not stop it
+  task automatic skip_ring_reset();
+    tile_t tiles [$];
+    logic [31:0] info;
+    logic [47:0] va;
+    logic [31:0] data;
+    logic [47:0] fault_va;
+    bit error;
+    bit was_lost;
+    int ids [$];
+    longint fault_at;
+    longint beats;
+    int waited;
+
+    set_latency(0, 60, 200, 4);
+    ready_mode[2] = READY_RANDOM;
+    ready_percent[2] = 50;
+    tiles.push_back(fault_row(2, channel_va(2) + 48'h50_0000, 16, 160));
+    push_all(tiles);
+    fault_va = line_va(tiles[0], 16);
+    wait_fault(2);
+    fault_at = cycle;
+    take_event(2, KIND_FAULT, info, va);
+    skip_tile(tiles[0], fault_va, 16, 1);
+    waited = 0;
+    while (head_lines_written[2] < 40 && waited < 3000) begin
+      wait_cycles(4);
+      waited += 4;
+    end
+    expect_read(channel_reg(2, REG_STATUS), 32'h0, 32'h600);
+    while (!u_ring.idle()) begin
+      wait_cycles(1);
+    end
+    beats = g_sp[2].u_sp.beats;
+    ring_reset_pulse(20);
+
+    // Send reads in the first four ring cycles after the reset. The node drops flits in
+    // the first two and takes them from the third or fourth edge.
+    u_ring.timeout_cycles = 60;
+    for (int i = 0; i < 4; i++) begin
+      ids.push_back(u_ring.post(0, REG_ID, '0, i < 3));
+    end
+    if (g_sp[2].u_sp.beats == beats) begin
+      fail("skip: no beat of the skipped tile during a 20-cycle ring reset");
+    end
+    foreach (ids[i]) begin
+      u_ring.wait_result(ids[i], error, data, was_lost);
+      note($sformatf("skip: read in ring cycle %0d after a ring reset in mid-skip: error %0b lost %0b data %h",
+                     i + 1, error, was_lost, data));
+      if ((i == 0 && !was_lost) || (!was_lost && !error && data !== ID_VALUE)) begin
+        fail($sformatf("skip: read in ring cycle %0d after the ring reset: error %0b lost %0b data %h",
+                       i + 1, error, was_lost, data));
+      end
+    end
+    u_ring.timeout_cycles = 150;
+    expect_round_over("a ring reset in mid-skip");
+    wait_tile(tiles[0]);
+    take_event(2, KIND_SKIPPED, info, va);
+    check_no_lookup(tiles[0], fault_at);
+    expect_read(channel_reg(2, REG_STATUS), 32'h400, 32'h700);
+    ready_mode[2] = READY_ALWAYS;
+    note("skip: the skipped tile went on through a ring reset");
+  endtask
+
+  // A core reset while a skipped tile is being sent clears it with the rest
+  task automatic skip_core_reset();
+    tile_t tiles [$];
+    logic [31:0] info;
+    logic [47:0] va;
+    logic [31:0] data;
+    logic [47:0] fault_va;
+    bit error;
+    bit was_lost;
+    int first;
+    int waited;
+
+    set_latency(0, 60, 200, 4);
+    set_latency(1, 60, 200, 4);
+    ready_mode[3] = READY_RANDOM;
+    ready_percent[3] = 50;
+    tiles.push_back(fault_row(3, channel_va(3) + 48'h50_0000, 16, 160));
+    tiles.push_back(make_tile(4, channel_va(4) + 48'h50_0000, 4096, 8, 4096));
+    map_tile_small(tiles[1]);
+    push_all(tiles);
+    fault_va = line_va(tiles[0], 16);
+    wait_fault(3);
+    skip_tile(tiles[0], fault_va, 16, 1);
+    waited = 0;
+    while (head_lines_written[3] < 40 && waited < 3000) begin
+      wait_cycles(4);
+      waited += 4;
+    end
+    while (!u_ring.idle()) begin
+      wait_cycles(1);
+    end
+    core_reset_assert();
+    repeat (4) @(negedge clk);
+    rst_n = 1;
+    first = u_ring.post(0, channel_reg(3, REG_STATUS), '0);
+    u_ring.wait_result(first, error, data, was_lost);
+    note($sformatf("skip: STATUS read in the first ring cycle after a core reset in mid-skip: error %0b lost %0b data %h",
+                   error, was_lost, data));
+    if (was_lost || (!error && (data & 32'h003F_077F) !== 32'h400)) begin
+      fail($sformatf("skip: STATUS read in the first ring cycle after the core reset: error %0b lost %0b data %h",
+                     error, was_lost, data));
+    end
+    expect_round_over("a core reset in mid-skip");
+    check_quiet_after_reset();
+    expect_read(channel_reg(3, REG_LINES), 32'h0);
+    expect_read(REG_EVT_INFO, 32'h0, 32'h8000_0000);
+    ready_mode[3] = READY_ALWAYS;
+
+    // The channel skips again from descriptor 0
+    tiles.delete();
+    tiles.push_back(fault_row(3, channel_va(3) + 48'h60_0000, 8, 24));
+    push_all(tiles);
+    wait_fault(3);
+    take_event(3, KIND_FAULT, info, va);
+    skip_tile(tiles[0], line_va(tiles[0], 8), 8, 1);
+    wait_tile(tiles[0]);
+    take_event(3, KIND_SKIPPED, info, va);
+    note("skip: a core reset cleared the skip, and descriptor 0 skips after it");
+  endtask
+
+  task automatic test_skip();
+    u_mem0.read_once = 1;
+    u_mem1.read_once = 1;
+    note("skip: lines in flight");
+    skip_in_flight();
+    note("skip: invalidation during the fault wait");
+    skip_after_invalidation(1);
+    note("skip: spans ahead of the fault held by a stalled scratchpad, no invalidation");
+    skip_after_invalidation(0);
+    note("skip: read error landed before the skip");
+    skip_with_read_error(1);
+    note("skip: read error landing after the skip");
+    skip_with_read_error(0);
+    note("skip: skips naming other descriptors, then retries");
+    skip_other_descriptor();
+    note("skip: skips without a fault");
+    skip_without_fault();
+    note("skip: fault event held behind another");
+    skip_behind_held_fault();
+    note("skip: event queue full");
+    skip_queue_full();
+    note("skip: response lost in a ring reset");
+    skip_response_lost();
+    note("skip: ring reset in mid-skip");
+    skip_ring_reset();
+    note("skip: core reset in mid-skip");
+    skip_core_reset();
+  endtask
+
+  // Event held and queue full bits
+  localparam logic [31:0] INFO_MASK = 32'h80FF_4000;
+
+  logic [15:0] poll_addresses [$];
+  logic [31:0] poll_data [$];
+  int poll_ids [$];
+  int pop_position = -1;
+  longint pop_cycle;
+
+  function automatic logic [31:0] info_word(input logic [7:0] sequence_number, input bit full);
+    return {1'b1, 7'h0, sequence_number, 1'b0, full, 14'h0};
+  endfunction
+
+  function automatic bit is_status(input logic [15:0] address);
+    return address[15:12] < 4'd8 && address[11:0] == REG_STATUS;
+  endfunction
+
+  // Check the fields of one STATUS or EVT_INFO read against each other
+  function automatic void check_fields(input logic [15:0] address, input logic [31:0] data);
+    if ($isunknown(data)) begin
+      fail($sformatf("status_bits: %h reads %h, with unknown bits", address, data));
+    end else if (address == REG_EVT_INFO) begin
+      if ((data & 32'h7F00_88C0) != 32'h0) begin
+        fail($sformatf("status_bits: EVT_INFO reads %h, with bits set outside its fields", data));
+      end
+      if (data[14] && !data[31]) begin
+        fail($sformatf("status_bits: EVT_INFO reads %h, a full queue with no valid event", data));
+      end
+    end else if (is_status(address)) begin
+      if ((data & 32'hFFC0_F080) != 32'h0) begin
+        fail($sformatf("status_bits: channel %0d STATUS reads %h, with bits set outside its fields", address[14:12], data));
+      end
+      if (data[10] && data[11]) begin
+        fail($sformatf("status_bits: channel %0d STATUS reads %h, idle with an event held", address[14:12], data));
+      end
+    end
+  endfunction
+
+  task automatic expect_fields(input logic [15:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                               input string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    check_fields(address, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("status_bits: %s: %h reads %h, expected %h under mask %h", what, address, data, expected, mask));
+    end
+  endtask
+
+  task automatic expect_all_status(input logic [31:0] expected, input logic [31:0] mask, input string what);
+    for (int c = 0; c < CHANNELS; c++) begin
+      expect_fields(channel_reg(c, REG_STATUS), expected, mask, what);
+    end
+  endtask
+
+  // Polls post the addresses in turn, rounds times, behind whatever is already posted,
+  // and keep the answers in the order the register bus ran them
+  function automatic void poll_clear();
+    poll_addresses.delete();
+    poll_data.delete();
+    poll_ids.delete();
+    pop_position = -1;
+  endfunction
+
+  function automatic void poll_post(input logic [15:0] addresses [$], input int rounds);
+    for (int r = 0; r < rounds; r++) begin
+      foreach (addresses[i]) begin
+        poll_addresses.push_back(addresses[i]);
+        poll_ids.push_back(u_ring.post(0, addresses[i], '0));
+      end
+    end
+  endfunction
+
+  task automatic poll_collect();
+    bit error;
+    bit was_lost;
+    logic [31:0] data;
+    for (int i = poll_data.size(); i < poll_ids.size(); i++) begin
+      u_ring.wait_result(poll_ids[i], error, data, was_lost);
+      if (error || was_lost) begin
+        fail($sformatf("status_bits: read of %h in a poll: error %0b lost %0b", poll_addresses[i], error, was_lost));
+      end
+      poll_data.push_back(data);
+      check_fields(poll_addresses[i], data);
+    end
+  endtask
+
+  task automatic poll(input logic [15:0] addresses [$], input int rounds);
+    poll_post(addresses, rounds);
+    poll_collect();
+  endtask
+
+  function automatic int last_read(input logic [15:0] address);
+    int position;
+    position = -1;
+    foreach (poll_addresses[i]) begin
+      if (poll_addresses[i] == address) begin
+        position = i;
+      end
+    end
+    return position;
+  endfunction
+
+  // Poll in groups of eight rounds until the latest read of address shows the bit at
+  // value, then eight rounds more
+  task automatic poll_until(input logic [15:0] addresses [$], input logic [15:0] address, input int index,
+                            input bit value, input int groups);
+    int position;
+    bit seen;
+    seen = 0;
+    for (int g = 0; g < groups && !seen; g++) begin
+      poll(addresses, 8);
+      position = last_read(address);
+      seen = position >= 0 && poll_data[position][index] == value;
+    end
+    poll(addresses, 8);
+  endtask
+
+  // One bit of one address over the poll, oldest first, with a bar where the pop went in
+  function automatic string poll_trace(input logic [15:0] address, input int index);
+    string trace;
+    trace = "";
+    foreach (poll_addresses[i]) begin
+      if (i == pop_position) begin
+        trace = {trace, "|"};
+      end
+      if (poll_addresses[i] == address) begin
+        trace = {trace, poll_data[i][index] ? "1" : "0"};
+      end
+    end
+    return trace;
+  endfunction
+
+  // From position first on, the bit may change once, to value, and must end there. With
+  // from_other set, the first read must show the other value, so that the change is seen.
+  function automatic void check_settles(input logic [15:0] address, input int index, input bit value,
+                                        input bit from_other, input int first, input string what);
+    int reads;
+    bit reached;
+    bit bounced;
+    bit last_value;
+    reads = 0;
+    reached = 0;
+    bounced = 0;
+    last_value = !value;
+    for (int i = first; i < poll_addresses.size(); i++) begin
+      if (poll_addresses[i] == address) begin
+        if (reads == 0 && from_other && poll_data[i][index] == value) begin
+          bounced = 1;
+        end
+        if (poll_data[i][index] == value) begin
+          reached = 1;
+        end else if (reached) begin
+          bounced = 1;
+        end
+        last_value = poll_data[i][index];
+        reads++;
+      end
+    end
+    if (reads == 0 || bounced || last_value != value) begin
+      fail($sformatf("status_bits: %s: bit %0d of %h read %s, expected one change to %0b", what, index, address,
+                     poll_trace(address, index), value));
+    end
+  endfunction
+
+  // The bit keeps one value on every read from position first to before position last
+  function automatic void check_steady(input logic [15:0] address, input int index, input bit value,
+                                       input int first, input int last, input string what);
+    for (int i = first; i < last; i++) begin
+      if (poll_addresses[i] == address && poll_data[i][index] != value) begin
+        fail($sformatf("status_bits: %s: bit %0d of %h read %s, expected %0b throughout", what, index, address,
+                       poll_trace(address, index), value));
+        return;
+      end
+    end
+  endfunction
+
+  // Every EVT_INFO read shows the oldest event, which the pop advances by one
+  function automatic void check_poll_head(input logic [7:0] sequence_number);
+    logic [7:0] expected;
+    foreach (poll_addresses[i]) begin
+      expected = (pop_position >= 0 && i >= pop_position) ? sequence_number + 8'd1 : sequence_number;
+      if (poll_addresses[i] == REG_EVT_INFO && (poll_data[i][31] !== 1'b1 || poll_data[i][23:16] !== expected)) begin
+        fail($sformatf("status_bits: EVT_INFO reads %h in a poll, expected event %0d at the head", poll_data[i], expected));
+      end
+    end
+  endfunction
+
+  // Once EVT_INFO shows the queue full again after the pop, the held event has entered,
+  // so no later STATUS read of its channel may show it held
+  function automatic void check_entered_first(input int channel);
+    bit full_seen;
+    full_seen = 0;
+    for (int i = pop_position; i < poll_addresses.size(); i++) begin
+      if (poll_addresses[i] == REG_EVT_INFO && poll_data[i][14]) begin
+        full_seen = 1;
+      end
+      if (full_seen && poll_addresses[i] == channel_reg(channel, REG_STATUS) && poll_data[i][11]) begin
+        fail($sformatf("status_bits: channel %0d STATUS reads %h after EVT_INFO showed its event in a full queue",
+                       channel, poll_data[i]));
+        return;
+      end
+    end
+  endfunction
+
+  // STATUS[9] and STATUS[11] rise in one cycle, and a full queue then holds both at 1
+  function automatic void check_fault_with_event(input int channel);
+    foreach (poll_addresses[i]) begin
+      if (poll_addresses[i] == channel_reg(channel, REG_STATUS) && poll_data[i][9] != poll_data[i][11]) begin
+        fail($sformatf("status_bits: channel %0d STATUS reads %h with the queue full, [9] and [11] differ (STATUS[9] %s, STATUS[11] %s)",
+                       channel, poll_data[i], poll_trace(poll_addresses[i], 9), poll_trace(poll_addresses[i], 11)));
+        return;
+      end
+    end
+  endfunction
+
+  function automatic void note_trace(input logic [15:0] address, input int index, input string what);
+    note($sformatf("status_bits: %s: %s", what, poll_trace(address, index)));
+  endfunction
+
+  // Post descriptor words and pushes without waiting for their answers
+  task automatic post_tiles(inout tile_t tiles [$], inout int ids [$]);
+    int c;
+    foreach (tiles[k]) begin
+      c = tiles[k].channel;
+      tiles[k] = expect_push(tiles[k]);
+      for (int w = 0; w < 8; w++) begin
+        ids.push_back(u_ring.post(1, channel_reg(c, REG_DESC0 + 12'(4 * w)), descriptor_word(tiles[k], w)));
+      end
+      ids.push_back(u_ring.post(1, channel_reg(c, REG_PUSH), '0));
+    end
+  endtask
+
+  task automatic confirm_writes(inout int ids [$]);
+    bit error;
+    bit was_lost;
+    logic [31:0] unused;
+    foreach (ids[i]) begin
+      u_ring.wait_result(ids[i], error, unused, was_lost);
+      if (error || was_lost) begin
+        fail("status_bits: a descriptor word or push refused");
+      end
+    end
+    ids.delete();
+  endtask
+
+  // Complete one-line tiles on the channels in turn, leaving their events queued
+  task automatic complete_tiles(input int channels [$], input int count);
+    tile_t tiles [$];
+    int unsigned target [CHANNELS];
+    int c;
+    int waited;
+    bit pending;
+    foreach (target[k]) begin
+      target[k] = tiles_done[k];
+    end
+    for (int i = 0; i < count; i++) begin
+      c = channels[i % channels.size()];
+      tiles.push_back(make_tile(c, channel_va(c) + 48'(192 * i), 64, 1, 0));
+      target[c]++;
+    end
+    push_many(tiles);
+    waited = 0;
+    do begin
+      wait_cycles(16);
+      waited += 16;
+      pending = 0;
+      foreach (target[k]) begin
+        pending |= tiles_done[k] < target[k];
+      end
+    end while (pending && waited < 5000);
+    if (pending) begin
+      fail($sformatf("status_bits: %0d one-line tiles still short of beats", count));
+    end
+    wait_cycles(200);
+  endtask
+
+  // Read the oldest event, check it, and pop it in the middle of a poll
+  task automatic pop_with_poll(input logic [15:0] addresses [$], input int rounds_before, input int rounds_after,
+                               output logic [7:0] popped);
+    bit valid;
+    logic [31:0] info;
+    logic [47:0] va;
+    int id;
+    bit error;
+    bit was_lost;
+    logic [31:0] unused;
+    read_event(valid, info, va);
+    check_fields(REG_EVT_INFO, info);
+    popped = info[23:16];
+    if (!valid) begin
+      fail("status_bits: event queue empty, expected events");
+      return;
+    end
+    check_event(info, va);
+    poll_clear();
+    poll_post(addresses, rounds_before);
+    pop_position = poll_addresses.size();
+    id = u_ring.post(1, REG_EVT_POP, {24'h0, popped});
+    pop_cycle = cycle;
+    poll_post(addresses, rounds_after);
+    poll_collect();
+    u_ring.wait_result(id, error, unused, was_lost);
+    if (error || was_lost) begin
+      fail($sformatf("status_bits: pop of event %0d: error %0b lost %0b", popped, error, was_lost));
+    end
+  endtask
+
+  // Return the cluster to its start-up state with a core reset
+  task automatic restart_core();
+    stop_poller();
+    while (!u_ring.idle()) begin
+      wait_cycles(1);
+    end
+    core_reset_assert();
+    repeat (24) @(negedge clk);
+    rst_n = 1;
+    wait_cycles(8);
+    wait_core_ready();
+    check_quiet_after_reset();
+    expect_read(REG_EVT_INFO, 32'h0, 32'h8000_4000);
+    note("core reset done, every channel idle and the event queue empty");
+  endtask
+
+  task automatic test_status_bits();
+    int fill_channels [$] = '{1, 2, 4, 6};
+    tile_t tiles [$];
+    int ids [$];
+    logic [15:0] addresses [$];
+    logic [15:0] info_then_status [$];
+    logic [15:0] status0;
+    logic [15:0] status3;
+    logic [15:0] status5;
+    logic [15:0] status7;
+    logic [31:0] data;
+    logic [31:0] other;
+    logic [31:0] info;
+    logic [7:0] popped;
+    logic [7:0] head;
+    tile_t held;
+    tile_t next;
+    tile_t stream;
+    longint closed;
+    longint beats;
+    int first;
+    int second;
+    int waited;
+    int rounds_running;
+    bit error;
+    bit was_lost;
+    bit done;
+    string trace;
+
+    status0 = channel_reg(0, REG_STATUS);
+    status3 = channel_reg(3, REG_STATUS);
+    status5 = channel_reg(5, REG_STATUS);
+    status7 = channel_reg(7, REG_STATUS);
+    set_latency(0, 20, 40, 4);
+    set_latency(1, 20, 40, 4);
+    for (int c = 0; c < CHANNELS; c++) begin
+      map_huge(channel_va(c), huge_pa(c));
+    end
+
+    // Queue 15 events, then poll EVT_INFO across the 16th
+    complete_tiles(fill_channels, 15);
+    expect_fields(REG_EVT_INFO, info_word(0, 0), INFO_MASK, "15 events queued");
+    expect_all_status(32'h400, 32'hC00, "15 events queued, every channel idle");
+    note("status_bits: 15 events queued, EVT_INFO[14] at 0");
+
+    tiles.push_back(make_tile(6, channel_va(6) + 48'h4_0000, 64, 1, 0));
+    post_tiles(tiles, ids);
+    poll_clear();
+    addresses.push_back(REG_EVT_INFO);
+    poll_until(addresses, REG_EVT_INFO, 14, 1, 8);
+    confirm_writes(ids);
+    note_trace(REG_EVT_INFO, 14, "EVT_INFO[14] as the 16th event enters");
+    check_poll_head(0);
+    check_settles(REG_EVT_INFO, 14, 1, 1, 0, "EVT_INFO[14] as the 16th event enters");
+    expect_fields(REG_EVT_INFO, info_word(0, 1), INFO_MASK, "16 events queued");
+
+    // Hold channel 7's completion with its next descriptor queued
+    note("status_bits: channel 7 completes a tile with the queue full");
+    set_latency(1, 300, 350, 4);
+    tiles.delete();
+    tiles.push_back(make_tile(7, channel_va(7) + 48'h1_0000, 64, 1, 0));
+    tiles.push_back(make_tile(7, channel_va(7) + 48'h2_0000, 4096, 4, 4096));
+    post_tiles(tiles, ids);
+    held = tiles[0];
+    next = tiles[1];
+    poll_clear();
+    addresses.delete();
+    addresses.push_back(status7);
+    poll_until(addresses, status7, 11, 1, 16);
+    confirm_writes(ids);
+    note_trace(status7, 11, "channel 7 STATUS[11] as its first tile ends");
+    check_settles(status7, 11, 1, 0, 0, "channel 7 STATUS[11] as its first tile ends");
+    if (!tile_closed.exists(tile_key(7, held.serial))) begin
+      fail("status_bits: channel 7 showed an event held before its tile ended");
+      return;
+    end
+    closed = tile_closed[tile_key(7, held.serial)];
+    wait_cycles(200);
+    expect_fields(status7, 32'h800, 32'hE00, "completion held");
+    expect_fields(REG_EVT_INFO, info_word(0, 1), INFO_MASK, "queue full, channel 7 held");
+    if (tile_lines_requested(7, next.serial) != 0 || line_requests_between(7, closed, cycle) != 0
+        || translations_between(7, closed, cycle) != 0) begin
+      fail("status_bits: channel 7 started its next descriptor with its completion held");
+    end
+
+    // Pop one event and see the next descriptor start
+    addresses.delete();
+    addresses.push_back(status7);
+    addresses.push_back(REG_EVT_INFO);
+    pop_with_poll(addresses, 4, 20, popped);
+    note_trace(status7, 11, "channel 7 STATUS[11] around a pop");
+    note_trace(REG_EVT_INFO, 14, "EVT_INFO[14] around a pop");
+    check_poll_head(popped);
+    check_settles(status7, 11, 0, 1, 0, "channel 7 STATUS[11] around a pop");
+    check_steady(REG_EVT_INFO, 14, 1, 0, pop_position, "EVT_INFO[14] before a pop");
+    check_settles(REG_EVT_INFO, 14, 1, 0, pop_position, "EVT_INFO[14] after a pop");
+    check_entered_first(7);
+    if (tiles_done[7] > next.serial) begin
+      fail("status_bits: channel 7's next descriptor ended within the poll");
+    end
+    if (line_requests_between(7, closed, pop_cycle) != 0) begin
+      fail("status_bits: channel 7 requested a line of its next descriptor before the pop");
+    end
+    waited = 0;
+    while (tile_lines_requested(7, next.serial) == 0 && waited < 2000) begin
+      wait_cycles(8);
+      waited += 8;
+    end
+    if (tile_lines_requested(7, next.serial) == 0) begin
+      fail("status_bits: channel 7 did not start its next descriptor after the pop");
+    end
+    note("status_bits: channel 7's event entered after the pop, and its next descriptor started");
+
+    // Hold the next descriptor's completion
+    waited = 0;
+    while (head_lines_written[7] < 240 && tiles_done[7] <= next.serial && waited < 8000) begin
+      wait_cycles(8);
+      waited += 8;
+    end
+    poll_clear();
+    addresses.delete();
+    addresses.push_back(status7);
+    poll_until(addresses, status7, 11, 1, 16);
+    note_trace(status7, 11, "channel 7 STATUS[11] as its second tile ends");
+    check_settles(status7, 11, 1, 1, 0, "channel 7 STATUS[11] as its second tile ends");
+    expect_fields(REG_EVT_INFO, info_word(popped + 8'd1, 1), INFO_MASK, "queue full, channel 7 held again");
+
+    // Fault channel 5 behind the full queue
+    note("status_bits: channel 5 faults with the queue full");
+    tiles.delete();
+    tiles.push_back(make_tile(5, channel_va(5) + 48'h100_0000, 64, 1, 0));
+    post_tiles(tiles, ids);
+    poll_clear();
+    addresses.delete();
+    addresses.push_back(status5);
+    poll_until(addresses, status5, 9, 1, 16);
+    confirm_writes(ids);
+    note_trace(status5, 9, "channel 5 STATUS[9] as it faults");
+    note_trace(status5, 11, "channel 5 STATUS[11] as it faults");
+    check_settles(status5, 9, 1, 0, 0, "channel 5 STATUS[9] as it faults");
+    check_fault_with_event(5);
+
+    // Pop twice with two events held
+    addresses.delete();
+    addresses.push_back(status7);
+    addresses.push_back(status5);
+    addresses.push_back(REG_EVT_INFO);
+    pop_with_poll(addresses, 4, 12, popped);
+    note_trace(status7, 11, "channel 7 STATUS[11] around a pop with two events held");
+    note_trace(status5, 11, "channel 5 STATUS[11] around a pop with two events held");
+    note_trace(REG_EVT_INFO, 14, "EVT_INFO[14] around a pop with two events held");
+    check_poll_head(popped);
+    check_steady(status7, 11, 1, 0, pop_position, "channel 7 STATUS[11] before a pop");
+    check_steady(status5, 11, 1, 0, pop_position, "channel 5 STATUS[11] before a pop");
+    check_steady(REG_EVT_INFO, 14, 1, 0, pop_position, "EVT_INFO[14] before a pop");
+    check_settles(REG_EVT_INFO, 14, 1, 0, pop_position, "EVT_INFO[14] after a pop with two events held");
+    check_steady(status5, 9, 1, 0, poll_addresses.size(), "channel 5 STATUS[9] around a pop");
+    wait_cycles(100);
+    reg_read(status7, data);
+    check_fields(status7, data);
+    reg_read(status5, other);
+    check_fields(status5, other);
+    note($sformatf("status_bits: after one pop, channel 7 STATUS %h, channel 5 STATUS %h", data, other));
+    if (data[11] == other[11] || other[9] !== 1'b1) begin
+      fail($sformatf("status_bits: after one pop with two events held, channel 7 STATUS %h and channel 5 STATUS %h",
+                     data, other));
+    end
+    expect_fields(REG_EVT_INFO, info_word(popped + 8'd1, 1), INFO_MASK, "queue full after one of two held events entered");
+    pop_with_poll(addresses, 4, 12, popped);
+    note_trace(status7, 11, "channel 7 STATUS[11] around the second pop");
+    note_trace(status5, 11, "channel 5 STATUS[11] around the second pop");
+    check_poll_head(popped);
+    check_settles(status7, 11, 0, 0, 0, "channel 7 STATUS[11] around the second pop");
+    check_settles(status5, 11, 0, 0, 0, "channel 5 STATUS[11] around the second pop");
+    check_settles(REG_EVT_INFO, 14, 1, 0, pop_position, "EVT_INFO[14] after the second pop");
+    wait_cycles(100);
+    expect_fields(status7, 32'h0, 32'hA00, "both held events entered");
+    expect_fields(status5, 32'h200, 32'hA00, "both held events entered, fault still waiting");
+    expect_fields(REG_EVT_INFO, info_word(popped + 8'd1, 1), INFO_MASK, "queue full after both held events entered");
+
+    // Retry channel 5 with its page unmapped, then pop to let the new fault event in
+    // A lag between STATUS[9] and STATUS[11] shows only to a read in the cycle they rise,
+    // so a random wait moves each rise against the reads.
+    addresses.delete();
+    addresses.push_back(status5);
+    info_then_status.push_back(REG_EVT_INFO);
+    info_then_status.push_back(status5);
+    for (int round = 0; round < 24; round++) begin
+      wait_cycles($urandom_range(24, 0));
+      poll_clear();
+      first = u_ring.post(1, channel_reg(5, REG_RESUME), '0);
+      poll_until(addresses, status5, 9, 1, 16);
+      u_ring.wait_result(first, error, data, was_lost);
+      if (error || was_lost) begin
+        fail($sformatf("status_bits: RESUME of channel 5: error %0b lost %0b", error, was_lost));
+      end
+      check_fault_with_event(5);
+      trace = poll_trace(status5, 9);
+      pop_with_poll(info_then_status, 2, 8, popped);
+      note($sformatf("status_bits: channel 5 fault %0d: STATUS[9] and [11] %s, then around a pop STATUS[11] %s and EVT_INFO[14] %s",
+                     round + 2, trace, poll_trace(status5, 11), poll_trace(REG_EVT_INFO, 14)));
+      check_poll_head(popped);
+      check_steady(status5, 9, 1, 0, poll_addresses.size(), "channel 5 STATUS[9] around a pop");
+      check_steady(status5, 11, 1, 0, pop_position, "channel 5 STATUS[11] before a pop");
+      check_settles(status5, 11, 0, 0, pop_position, "channel 5 STATUS[11] after a pop");
+      check_entered_first(5);
+      check_steady(REG_EVT_INFO, 14, 1, 0, pop_position, "EVT_INFO[14] before a pop");
+      check_settles(REG_EVT_INFO, 14, 1, 0, pop_position, "EVT_INFO[14] after a pop");
+    end
+
+    // Hold channel 0's completion while channel 3 streams
+    note("status_bits: ring reset with the queue full");
+    set_latency(1, 20, 40, 4);
+    tiles.delete();
+    tiles.push_back(make_tile(0, channel_va(0) + 48'h3_0000, 64, 1, 0));
+    tiles.push_back(make_tile(3, channel_va(3) + 48'h10_0000, 4096, 16, 4096));
+    post_tiles(tiles, ids);
+    stream = tiles[1];
+    poll_clear();
+    addresses.delete();
+    addresses.push_back(status0);
+    poll_until(addresses, status0, 11, 1, 16);
+    confirm_writes(ids);
+    note_trace(status0, 11, "channel 0 STATUS[11] as its tile ends");
+    check_settles(status0, 11, 1, 0, 0, "channel 0 STATUS[11] as its tile ends");
+    waited = 0;
+    while (tile_lines_requested(3, stream.serial) < 64 && waited < 2000) begin
+      wait_cycles(8);
+      waited += 8;
+    end
+    reg_read(REG_EVT_INFO, info);
+    check_fields(REG_EVT_INFO, info);
+    head = info[23:16];
+    if (info[31] !== 1'b1 || info[14] !== 1'b1) begin
+      fail($sformatf("status_bits: EVT_INFO reads %h before the ring reset, expected a full queue", info));
+    end
+    expect_fields(status0, 32'h800, 32'hE00, "before the ring reset");
+    expect_fields(status5, 32'h200, 32'hA00, "before the ring reset");
+    expect_fields(status3, 32'h100, 32'hD00, "before the ring reset");
+
+    // Reset the ring, reading in the first two ring cycles after
+    while (!u_ring.idle()) begin
+      wait_cycles(1);
+    end
+    beats = total_beats();
+    ring_reset_pulse(20);
+    first = u_ring.post(0, REG_EVT_INFO, '0, 1);
+    second = u_ring.post(0, status0, '0, 1);
+    if (total_beats() == beats) begin
+      fail("status_bits: no scratchpad beat during the ring reset");
+    end
+    u_ring.wait_result(first, error, data, was_lost);
+    note($sformatf("status_bits: EVT_INFO read in the first ring cycle after the ring reset: error %0b lost %0b data %h",
+                   error, was_lost, data));
+    if (!was_lost) begin
+      fail($sformatf("status_bits: EVT_INFO read in the first ring cycle after the ring reset answered (error %0b data %h)",
+                     error, data));
+    end
+    u_ring.wait_result(second, error, data, was_lost);
+    note($sformatf("status_bits: STATUS read in the second ring cycle after the ring reset: error %0b lost %0b data %h",
+                   error, was_lost, data));
+    if (!was_lost && !error) begin
+      check_fields(status0, data);
+      if (data[11] !== 1'b1) begin
+        fail($sformatf("status_bits: channel 0 STATUS reads %h in the second ring cycle after the ring reset", data));
+      end
+    end
+    expect_round_over("a ring reset with the event queue full");
+    expect_fields(REG_EVT_INFO, info_word(head, 1), INFO_MASK, "after the ring reset");
+    expect_fields(status0, 32'h800, 32'hE00, "after the ring reset");
+    expect_fields(status5, 32'h200, 32'hA00, "after the ring reset");
+    note("status_bits: ring reset done, channel 0 still held and the queue still full");
+
+    // Reset the core in mid-traffic
+    note("status_bits: core reset with the queue full");
+    if (tiles_done[3] > stream.serial) begin
+      fail("status_bits: channel 3's tile ended before the core reset");
+    end
+    while (!u_ring.idle()) begin
+      wait_cycles(1);
+    end
+    @(posedge ring_clk);
+    #1.0;
+    core_reset_assert();
+    repeat (4) @(posedge ring_clk);
+    expect_error(0, status0);
+    expect_error(0, REG_EVT_INFO);
+    @(posedge ring_clk);
+    #3.5;
+    @(negedge clk);
+    rst_n = 1;
+    first = u_ring.post(0, status0, '0);
+    second = u_ring.post(0, REG_EVT_INFO, '0);
+    u_ring.wait_result(first, error, data, was_lost);
+    note($sformatf("status_bits: STATUS read in the first ring cycle after the core reset: error %0b lost %0b data %h",
+                   error, was_lost, data));
+    if (was_lost || (!error && data[11] !== 1'b0)) begin
+      fail($sformatf("status_bits: channel 0 STATUS in the first ring cycle after the core reset: error %0b lost %0b data %h",
+                     error, was_lost, data));
+    end
+    if (!was_lost && !error) begin
+      check_fields(status0, data);
+    end
+    u_ring.wait_result(second, error, data, was_lost);
+    note($sformatf("status_bits: EVT_INFO read right behind it: error %0b lost %0b data %h", error, was_lost, data));
+    if (was_lost || (!error && (data & 32'h8000_4000) !== 32'h0)) begin
+      fail($sformatf("status_bits: EVT_INFO right after the core reset: error %0b lost %0b data %h", error, was_lost, data));
+    end
+    if (!was_lost && !error) begin
+      check_fields(REG_EVT_INFO, data);
+    end
+    expect_round_over("a core reset with the event queue full");
+    check_quiet_after_reset();
+    expect_all_status(32'h400, 32'hC00, "after the core reset");
+    expect_fields(REG_EVT_INFO, 32'h0, 32'h8000_4000, "after the core reset");
+    note("status_bits: both bits at 0 after the core reset");
+
+    // Fill the queue with every channel idle and run the memory test
+    note("status_bits: memory test with the queue full");
+    complete_tiles(fill_channels, 16);
+    expect_fields(REG_EVT_INFO, info_word(0, 1), INFO_MASK, "16 events queued before the memory test");
+    expect_all_status(32'h400, 32'hC00, "16 events queued before the memory test");
+    pulse_bist_start();
+    addresses.delete();
+    addresses.push_back(REG_BIST);
+    addresses.push_back(REG_EVT_INFO);
+    for (int c = 0; c < CHANNELS; c++) begin
+      addresses.push_back(channel_reg(c, REG_STATUS));
+    end
+    addresses.push_back(REG_BIST);
+    rounds_running = 0;
+    waited = 0;
+    do begin
+      poll_clear();
+      poll(addresses, 1);
+      foreach (poll_addresses[i]) begin
+        if (poll_addresses[i] == REG_EVT_INFO && (poll_data[i] & INFO_MASK) !== info_word(0, 1)) begin
+          fail($sformatf("status_bits: EVT_INFO reads %h during the memory test", poll_data[i]));
+        end
+        if (is_status(poll_addresses[i]) && poll_data[i][11] !== 1'b0) begin
+          fail($sformatf("status_bits: channel %0d STATUS reads %h during the memory test", poll_addresses[i][14:12],
+                         poll_data[i]));
+        end
+      end
+      rounds_running += poll_data[0][2] && poll_data[poll_data.size() - 1][2];
+      done = poll_data[poll_data.size() - 1][0];
+      waited++;
+    end while (!done && waited < 200);
+    note($sformatf("status_bits: %0d rounds of reads while the memory test ran", rounds_running));
+    if (rounds_running == 0) begin
+      fail("status_bits: no round of reads fell inside the memory test");
+    end
+    wait_bist('0);
+    expect_fields(REG_EVT_INFO, info_word(0, 1), INFO_MASK, "16 events queued after the memory test");
+    expect_all_status(32'h400, 32'hC00, "after the memory test");
+
+    // Pop once with no event held
+    addresses.delete();
+    addresses.push_back(REG_EVT_INFO);
+    pop_with_poll(addresses, 4, 8, popped);
+    note_trace(REG_EVT_INFO, 14, "EVT_INFO[14] around a pop with no event held");
+    check_poll_head(popped);
+    check_steady(REG_EVT_INFO, 14, 1, 0, pop_position, "EVT_INFO[14] before a pop");
+    check_steady(REG_EVT_INFO, 14, 0, pop_position, poll_addresses.size(), "EVT_INFO[14] after a pop with no event held");
+  endtask
+
   // Run the test named on the command line
   initial begin
     string test_name;
@@ -2344,8 +3902,15 @@ module tdma_tb;
       "backpressure": test_backpressure();
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
-      "registers": test_registers();
+      "registers": begin
+        test_registers();
+        finish_run();
+        restart_core();
+        test_status_bits();
+      end
       "bist": test_bist();
+      "skip": test_skip();
+      "status_bits": test_status_bits();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

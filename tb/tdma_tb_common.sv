@@ -24,6 +24,7 @@ package tdma_tb_common;
   localparam int KIND_DONE = 0;
   localparam int KIND_FAULT = 1;
   localparam int KIND_READ_ERROR = 2;
+  localparam int KIND_SKIPPED = 3;
 
   // One pushed descriptor as the bench sees it
   typedef struct {
@@ -40,6 +41,8 @@ package tdma_tb_common;
     logic [47:0] stride3;
     int first_error_line;
     int unsigned line_offset;
+    bit skipped;
+    int stop_line;
   } tile_t;
 
   // Error count and messages
@@ -229,6 +232,8 @@ package tdma_tb_common;
     tile.stride3 = '0;
     tile.first_error_line = -1;
     tile.line_offset = 0;
+    tile.skipped = 0;
+    tile.stop_line = -1;
     return tile;
   endfunction
 
@@ -263,6 +268,14 @@ package tdma_tb_common;
   // Lines of the head tile written to each scratchpad so far
   int unsigned head_lines_written [CHANNELS];
 
+  // Cycle at which each tile's last beat left, and the tag of its first line, by tile_key
+  longint tile_closed [int];
+  logic [6:0] first_tags [int];
+
+  function automatic int tile_key(input int channel, input int unsigned serial);
+    return channel * 65536 + int'(serial);
+  endfunction
+
   // Line requests seen per channel, as core cycle numbers
   longint ar_cycles [CHANNELS][$];
 
@@ -285,6 +298,8 @@ package tdma_tb_common;
       lines_requested[c] = 0;
       lines_retired[c] = 0;
     end
+    tile_closed.delete();
+    first_tags.delete();
     event_sequence = 0;
   endfunction
 
@@ -316,8 +331,60 @@ package tdma_tb_common;
       fail($sformatf("channel %0d: line %0d of descriptor %0d has tag %0d, expected %0d",
                      channel, line, head.index, tag, expected));
     end
+    if (head.skipped && head.stop_line >= 0 && int'(line) >= head.stop_line) begin
+      fail($sformatf("channel %0d: line %0d of skipped descriptor %0d requested, none from line %0d on may be",
+                     channel, line, head.index, head.stop_line));
+    end
+    if (line == 0) begin
+      first_tags[tile_key(channel, head.serial)] = tag;
+    end
     tag_serial[channel] = head.serial;
     tag_next_line[channel] = line + 1;
+  endfunction
+
+  // Lines of a tile requested at its port so far
+  function automatic int unsigned tile_lines_requested(input int channel, input int unsigned serial);
+    if (tag_known[channel] && tag_serial[channel] == serial) begin
+      return tag_next_line[channel];
+    end
+    return 0;
+  endfunction
+
+  // Mark a tile skipped before its skip is written, since its unfetched lines may retire
+  // before the write's response is back. No line from stop_line on may be requested.
+  function automatic void mark_skip(input int channel, input int unsigned serial, input int stop_line);
+    for (int i = 0; i < beat_tiles[channel].size(); i++) begin
+      if (beat_tiles[channel][i].serial == serial) begin
+        beat_tiles[channel][i].skipped = 1;
+        beat_tiles[channel][i].stop_line = stop_line;
+      end
+    end
+    for (int i = 0; i < event_tiles[channel].size(); i++) begin
+      if (event_tiles[channel][i].serial == serial) begin
+        event_tiles[channel][i].skipped = 1;
+        event_tiles[channel][i].stop_line = stop_line;
+      end
+    end
+  endfunction
+
+  // Close a skipped tile. An error on a line that was never fetched was never seen, so
+  // its event is a skip unless a fetched line failed. Returns the tile's first failed line.
+  function automatic int close_skipped_tile(input int channel, input tile_t tile);
+    int unsigned fetched;
+    int first_failed;
+    fetched = tile_lines_requested(channel, tile.serial);
+    first_failed = tile.first_error_line;
+    if (first_failed >= int'(fetched)) begin
+      first_failed = -1;
+    end
+    for (int i = 0; i < event_tiles[channel].size(); i++) begin
+      if (event_tiles[channel][i].serial == tile.serial) begin
+        event_tiles[channel][i].first_error_line = first_failed;
+      end
+    end
+    note($sformatf("channel %0d descriptor %0d skipped: %0d of %0d lines fetched, first failed line %0d",
+                   channel, tile.index, fetched, tile_lines(tile), first_failed));
+    return first_failed;
   endfunction
 
   function automatic bit all_tiles_done();

@@ -36,6 +36,13 @@ module tdma_tb_iommu
     logic [35:0] stale_ppn;
   } request_t;
 
+  typedef struct {
+    longint      cycle;
+    int          channel;
+    logic [35:0] vpn;
+    bit          fault;
+  } record_t;
+
   // Settings, written by the test
   int latency_min = 8;
   int latency_max = 30;
@@ -49,6 +56,8 @@ module tdma_tb_iommu
   int stale_sent = 0;
 
   request_t pending [$];
+  record_t request_log [$];
+  record_t answer_log [$];
   bit busy [8];
   longint cycle = 0;
   int reset_cycles = 0;
@@ -113,6 +122,7 @@ module tdma_tb_iommu
       // Take a request
       if (req_valid && req_ready) begin
         request_t request;
+        record_t record;
         if (busy[req_chan]) begin
           fail($sformatf("iommu: second request outstanding from channel %0d", req_chan));
         end
@@ -127,6 +137,11 @@ module tdma_tb_iommu
           stale_waiting = 1;
         end
         pending.push_back(request);
+        record.cycle = cycle;
+        record.channel = int'(req_chan);
+        record.vpn = req_vpn;
+        record.fault = 0;
+        request_log.push_back(record);
         requests++;
         channel_requests[req_chan]++;
       end
@@ -168,6 +183,7 @@ module tdma_tb_iommu
           bit huge;
           bit mapped;
           request_t request;
+          record_t record;
           request = pending[chosen];
           pending.delete(chosen);
           busy[request.chan] = 0;
@@ -179,6 +195,11 @@ module tdma_tb_iommu
             stale_waiting = 0;
             stale_sent++;
           end
+          record.cycle = cycle;
+          record.channel = int'(request.chan);
+          record.vpn = request.vpn;
+          record.fault = !mapped;
+          answer_log.push_back(record);
           rsp_valid <= 1;
           rsp_chan <= request.chan;
           rsp_fault <= !mapped;

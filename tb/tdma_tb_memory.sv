@@ -32,6 +32,13 @@ module tdma_tb_memory
     int          beat;
   } line_t;
 
+  typedef struct {
+    longint      cycle;
+    int          channel;
+    logic [6:0]  tag;
+    logic [47:0] address;
+  } request_record_t;
+
   // Settings, written by the test
   int latency_min = 20;
   int latency_max = 20;
@@ -47,6 +54,7 @@ module tdma_tb_memory
   longint error_cycle [logic [41:0]];
   logic [47:0] sent_address [logic [8:0]];
   bit lines_read [logic [41:0]];
+  request_record_t request_log [$];
   longint cycle = 0;
   int reset_cycles = 0;
 
@@ -84,6 +92,18 @@ module tdma_tb_memory
       return -1;
     end
     return int'($urandom_range(ready_count - 1, 0));
+  endfunction
+
+  // Lines of a channel requested and not yet returned in full
+  function automatic int lines_out(input int channel);
+    int count;
+    count = 0;
+    foreach (pending[i]) begin
+      if (4 * port_index + int'(pending[i].id[8:7]) == channel) begin
+        count++;
+      end
+    end
+    return count;
   endfunction
 
   // Oldest request still waiting for its last beat
@@ -126,6 +146,7 @@ module tdma_tb_memory
       end
       if (arvalid && arready) begin
         line_t line;
+        request_record_t record;
         if (arlen !== 8'd1 || arsize !== 3'd5 || arburst !== 2'd1) begin
           fail($sformatf("port %0d: arlen %h arsize %h arburst %h", port_index, arlen, arsize, arburst));
         end
@@ -142,6 +163,11 @@ module tdma_tb_memory
         outstanding[arid] = cycle;
         request_cycle[araddr[47:6]] = cycle;
         sent_address[arid] = araddr;
+        record.cycle = cycle;
+        record.channel = 4 * port_index + int'(arid[8:7]);
+        record.tag = arid[6:0];
+        record.address = araddr;
+        request_log.push_back(record);
         check_line_request(4 * port_index + int'(arid[8:7]), arid[6:0], araddr);
         ar_cycles[4 * port_index + int'(arid[8:7])].push_back(cycle);
         lines_requested[4 * port_index + int'(arid[8:7])]++;

@@ -36,6 +36,8 @@ module tdma_tb_scratchpad
     logic [255:0] expected;
     logic [255:0] mask;
     bit strobe_ok;
+    bit blank;
+    bit not_fetched;
 
     if (beat_tiles[channel].size() == 0) begin
       fail($sformatf("channel %0d: scratchpad beat with no tile pending (strb %h)", channel, seen_strb));
@@ -45,15 +47,21 @@ module tdma_tb_scratchpad
     strobe = beat_strobe(tile, line, beat);
     va = line_va(tile, line);
 
-    // From the tile's first failed line on, every strobe is 0
-    if (tile.first_error_line >= 0 && int'(line) >= tile.first_error_line) begin
+    // From the tile's first failed line on, and on every line of a skipped tile that was
+    // not requested before it retires, every strobe is 0
+    blank = tile.first_error_line >= 0 && int'(line) >= tile.first_error_line;
+    not_fetched = tile.skipped && line >= tile_lines_requested(channel, tile.serial);
+    if (blank || not_fetched) begin
       strobe_ok = (seen_strb === 32'h0);
     end else begin
       strobe_ok = (seen_strb === strobe);
     end
-    if (!strobe_ok && tile.first_error_line >= 0 && int'(line) >= tile.first_error_line) begin
+    if (!strobe_ok && blank) begin
       fail($sformatf("channel %0d tile %0d line %0d beat %0d (va %h): strb %h, expected 0 from line %0d on after its read error",
                      channel, tile.index, line, beat, va, seen_strb, tile.first_error_line));
+    end else if (!strobe_ok && not_fetched) begin
+      fail($sformatf("channel %0d tile %0d line %0d beat %0d (va %h): strb %h, expected 0 on a line of a skipped tile that was not fetched",
+                     channel, tile.index, line, beat, va, seen_strb));
     end else if (!strobe_ok) begin
       fail($sformatf("channel %0d tile %0d line %0d beat %0d (va %h): strb %h, expected %h",
                      channel, tile.index, line, beat, va, seen_strb, strobe));
@@ -84,6 +92,10 @@ module tdma_tb_scratchpad
       beat = 1;
     end
     if (line == tile_lines(tile)) begin
+      if (tile.skipped) begin
+        tile.first_error_line = close_skipped_tile(channel, tile);
+      end
+      tile_closed[tile_key(channel, tile.serial)] = cycle;
       if (tile.first_error_line < 0) begin
         lines_done[channel] += tile_lines(tile);
       end
