@@ -48,12 +48,6 @@ $(CLUSTER_SYNTH)/netlist.v: $(BUILD)/cluster/synth.key
 	@$(call synth_run,tdma_cluster,$(BUILD)/cluster/rtl.f,$(CLUSTER_SYNTH_SDC),$(CLUSTER_SYNTH),tdma_channel)
 
 -include flow/cluster/cluster.mk
--include flow/eco1/eco1.mk
--include flow/eco1/bench.mk
--include flow/eco1/checks.mk
--include flow/eco2/eco2.mk
--include flow/eco2/bench.mk
--include flow/eco2/checks.mk
 -include model/model.mk
 -include tb/bench.mk
 include tests/verify.mk

@@ -72,31 +72,6 @@ step slvt-cluster python3 scripts/check_slvt.py build/cluster/synth/netlist.v --
     --macros tdma_channel,fakeram_256x128,fakeram7_64x256
 step early-cluster signoff run signoff/cluster.toml --early build/cluster/synth/netlist.v -j 4 --out $out/signoff-cluster-early
 
-# Release 1.2: the patched copies, their synthesis and its constraints
-step eco1-synth make eco1-src synth-eco1-channel THREADS=$THREADS
-step eco1-slvt-channel python3 scripts/check_slvt.py build/eco1/channel/synth/netlist.v --top tdma_channel \
-    --macros fakeram_256x128,fakeram7_64x256
-step eco1-early-channel signoff run signoff/channel_eco1.toml --early build/eco1/channel/synth/netlist.v -j 4 \
-    --out $out/signoff-channel-eco1-early
-
-# Release 1.2 testbench on the patched copies, the partition bench included
-step eco1-bench make bench-eco1 THREADS=$THREADS
-signoff run signoff/channel_eco1.toml --only lock,design,bench -j 4 --out $out/signoff-channel-eco1-function \
-    > $out/eco1-function-channel.log 2>&1 &
-eco1_channel=$!
-step eco1-function-cluster signoff run signoff/cluster_eco1.toml --only lock,design,bench -j 4 \
-    --out $out/signoff-cluster-eco1-function
-collect eco1-function-channel $eco1_channel
-
-# Release 1.3 testbench on its patched copies, and its function checks
-step eco2-bench make bench-eco2 THREADS=$THREADS
-signoff run signoff/channel_eco2.toml --only lock,design,bench -j 4 --out $out/signoff-channel-eco2-function \
-    > $out/eco2-function-channel.log 2>&1 &
-eco2_channel=$!
-step eco2-function-cluster signoff run signoff/cluster_eco2.toml --only lock,design,bench -j 4 \
-    --out $out/signoff-cluster-eco2-function
-collect eco2-function-channel $eco2_channel
-
 # Collect the sign-off runs that went beside the flow
 collect signoff-cluster-function $cluster_function
 collect signoff-channel-function $channel_function

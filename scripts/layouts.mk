@@ -1,22 +1,18 @@
-# Checksums of the final layouts of every release
+# Checksums of the final layouts
 
 LAYOUT_SUMS ?= runs/layouts.sha256
-LAYOUT_DEFS = channel/final/final.def cluster/final/final.def \
-  eco1/channel/final/final.def eco1/cluster/final/final.def \
-  eco2/channel/base/final.def eco2/cluster/base/final.def \
-  eco2/channel/final/final.def eco2/cluster/final/final.def
+LAYOUT_DEFS = channel/final/final.def cluster/final/final.def
 
 .PHONY: layouts layouts-check layout-sums layout-sums-check layout-sums-selftest
 
-# Build every release's final layout, then compare them with the list
-layouts: final-channel final-cluster final-eco1-channel final-eco1-cluster \
-  base-channel base-cluster final-eco2-channel final-eco2-cluster
+# Build both levels' final layouts, then compare them with the list
+layouts: final-channel final-cluster
 
 layouts-check: layouts
 	@$(MAKE) --no-print-directory layout-sums-check
 
 layout-sums:
-	@echo "checksums of the final layouts of releases 1.1 to 1.3 into $(LAYOUT_SUMS)"
+	@echo "checksums of the final layouts of both levels into $(LAYOUT_SUMS)"
 	@{ echo "# Final DEF of each release, written by make layout-sums"; \
 	  (cd $(BUILD) && sha256sum $(LAYOUT_DEFS)); } > $(LAYOUT_SUMS).new && mv $(LAYOUT_SUMS).new $(LAYOUT_SUMS)
 

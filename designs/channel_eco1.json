@@ -1,61 +1,0 @@
-{
-  "top": "tdma_channel",
-  "files": [
-    "build/eco1/src/rtl/tdma_pkg.sv",
-    "build/eco1/src/rtl/tdma_clock_gate.sv",
-    "build/eco1/src/rtl/tdma_sram_64x256.sv",
-    "build/eco1/src/rtl/tdma_sram_256x128.sv",
-    "build/eco1/src/rtl/tdma_mbist.sv",
-    "build/eco1/src/rtl/tdma_staging*.sv",
-    "build/eco1/src/rtl/tdma_stg_*.sv",
-    "build/eco1/src/rtl/tdma_ch_*.sv",
-    "build/eco1/src/rtl/tdma_channel.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111}
-  ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "bench": {
-    "top": "tdma_tb",
-    "instance": "dut.u_chan0",
-    "files": [
-      "build/eco1/src/rtl/tdma_sync.sv",
-      "build/eco1/src/rtl/tdma_reset_sync.sv",
-      "build/eco1/src/rtl/tdma_clock_mux.sv",
-      "build/eco1/src/rtl/tdma_port_gate.sv",
-      "build/eco1/src/rtl/tdma_top_*.sv",
-      "build/eco1/src/rtl/tdma_cluster.sv",
-      "build/eco1/src/tb/tdma_tb_*.sv",
-      "build/eco1/src/tb/tdma_tb.sv"
-    ],
-    "inc": [],
-    "data": [],
-    "seconds": 40,
-    "timescale": "1ns/1ps",
-    "plusargs": [
-      "+test=workload",
-      "+test=single",
-      "+test=pairs",
-      "+test=short_rows",
-      "+test=faults",
-      "+test=read_error",
-      "+test=backpressure",
-      "+test=core_reset",
-      "+test=ring_reset",
-      "+test=registers",
-      "+test=bist",
-      "+test=skip"
-    ]
-  },
-  "spec": "doc/plan.rst",
-  "model": "model/tdma_model.py",
-  "macros": ["fakeram_256x128", "fakeram7_64x256"],
-  "platform": "asap7",
-  "flow": {
-    "config": "flow/channel/channel.mk",
-    "sdc": ["constraints/channel_func.sdc", "constraints/channel_drivers.sdc"]
-  },
-  "goal": {"figure": "ir_drop_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
-}
