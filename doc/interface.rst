@@ -191,21 +191,60 @@ Port                Dir Description
 
 Each channel has at most one request outstanding, so responses may come in any
 order across channels. The IOMMU must answer every request that it accepts,
-because the requesting channel waits for the answer. An invalidation removes every micro-TLB entry whose page
-holds the named 4 KB page (a 2 MB entry is removed if ``vpn[35:9]`` matches).
-``iommu_inv_done`` is given once every channel has removed its entries and
-every line that was issued before the invalidation was accepted has left on
-its scratchpad port, so a stalled scratchpad delays it.
-No line issued after it uses an old translation. ``iommu_inv_ready`` is 0 from
-acceptance until ``iommu_inv_done``, so at most one invalidation is in
-progress. It is also 0 while a response waits behind an invalidation that
-the cluster took in the same cycle (the invalidation reaches the channels one
-cycle after the response), which lasts as long as responses keep arriving in
-every cycle. A response and an invalidation that the cluster accepts in the same
-cycle take effect in that order: the response fills its entry, and the
-invalidation then removes it if it matches. A request that was outstanding
-when the invalidation was accepted keeps its response, which the IOMMU must
-give from its updated tables.
+because the requesting channel waits for the answer. A response accepted in
+cycle ``x`` reaches channel ``c`` in cycle ``x + 1 + c``, one cycle later if
+it waits behind an invalidation (see below).
+
+An invalidation removes every micro-TLB entry whose page holds the named 4 KB
+page (a 2 MB entry is removed if ``vpn[35:9]`` matches). The cluster registers
+``iommu_inv_valid``, ``iommu_inv_vpn`` and ``iommu_inv_all`` at its pins, so it
+acts on an invalidation from the cycle after its acceptance. For an
+invalidation accepted in cycle ``t`` (valid and ready both 1 at the clock edge
+that ends the cycle):
+
+======================== ===============================================================
+Signal or effect         Cycle
+======================== ===============================================================
+Reaches channel ``c``    ``t + 2 + c``, with or without a response in cycle ``t``
+``iommu_inv_ready``      0 from ``t + 1`` up to and including the cycle of
+                         ``iommu_inv_done``, and 1 again in the cycle after it
+``iommu_inv_done``       ``t + 21`` at the earliest, later while a channel still has
+                         lines to retire
+======================== ===============================================================
+
+At most one invalidation is in progress, so a second one that you offer
+waits until ``iommu_inv_ready`` rises again. ``iommu_inv_done`` is given once
+every channel has removed its entries and every line that it issued before the
+invalidation reached it has left on its scratchpad port, so a stalled
+scratchpad delays it. These include any lines that a channel issued with the
+old translation up to cycle ``t + 2 + c``. No line issued after
+``iommu_inv_done`` uses an old translation.
+
+The cluster applies responses and invalidations in the order in which it
+accepted them, one word per cycle:
+
+================================================ ===============================================
+Case                                             Outcome
+================================================ ===============================================
+A response and an invalidation accepted in the   The response fills its entry, and the
+same cycle                                       invalidation then removes it if it matches.
+A response accepted in a later cycle, including  It takes effect after the invalidation, so its
+the answer to a request that was outstanding     entry stays. The IOMMU must therefore give such
+when the invalidation was accepted               an answer from its updated tables.
+A response accepted in cycle ``t + 1``           It waits one cycle in the cluster, and so does
+                                                 each response accepted in the cycles that
+                                                 follow, until a cycle brings none.
+================================================ ===============================================
+
+Responses never change order among themselves, and ``iommu_rsp_ready`` stays 1
+while they wait. If a response is accepted in every cycle from ``t + 1`` to the
+cycle before ``iommu_inv_done``, ``iommu_inv_ready`` rises only two cycles
+after the first cycle without one.
+
+Release 1.3 took the invalidation straight from the pins. Compared with it,
+an invalidation with no response in its cycle reaches the channels and gives
+``iommu_inv_done`` one cycle later, and the order of the table above is
+unchanged.
 
 Register ring
 -------------
@@ -463,8 +502,8 @@ are not fetched either. An invalidation clears the translated spans, and no
 lookup runs while the channel waits on a fault, so after an invalidation
 during the wait no line ahead of the faulting span issues until the skip, and
 the first line that is not fetched is then the first line not issued before
-the invalidation. You can tell how far a tile got from the strobes that reach
-the scratchpad.
+the invalidation reached the channel. You can tell how far a tile got from the
+strobes that reach the scratchpad.
 
 Every other write of ``RESUME`` with bit 0 at 1 has no effect and gets an OK
 response: one whose index names another descriptor, and one while

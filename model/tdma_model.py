@@ -785,6 +785,150 @@ class EventPath:
         raise ValueError(f"register {address:#06x} is not in the event path model")
 
 
+# IOMMU port
+
+# Earliest iommu_inv_done after the invalidation's acceptance, with every channel idle
+INV_DONE_CYCLES = 21
+
+
+@dataclass(frozen=True)
+class Response:
+    chan: int
+    vpn: int
+    ppn: int = 0
+    huge: bool = False
+    fault: bool = False
+
+
+@dataclass(frozen=True)
+class Invalidation:
+    vpn: int = 0
+    all: bool = False
+
+
+@dataclass(frozen=True)
+class PortWord:
+    accepted: int
+    sent: int
+    message: object
+
+    def arrival(self, channel):
+        """Cycle in which the word reaches channel's ports."""
+        return self.sent + 1 + channel
+
+
+@dataclass
+class PortCycle:
+    cycle: int
+    inv_ready: bool
+    accepted: list
+    sent: PortWord
+    inv_done: bool
+
+
+class IommuPort:
+    """The IOMMU port's response and invalidation order, cycle by cycle.
+
+    The port runs from the first cycle after its reset with rsp_ready at 1.
+    Each step is one cycle: the response offered in it, if any, is taken, and
+    an invalidation is taken if inv_ready is 1. Words go toward the channels
+    one a cycle in the order taken, a response ahead of an invalidation taken
+    in the same cycle. A response may leave in its own cycle, an invalidation
+    from the cycle after. drain delays iommu_inv_done past its earliest cycle,
+    as lines still to retire in a channel do.
+    """
+
+    def __init__(self):
+        self.cycle = 0
+        self.waiting = []
+        self.words = []
+        self.trace = []
+        self.busy_from = None
+        self.done_cycle = None
+        self.late_accepted = set()
+
+    def inv_ready(self):
+        # Low while an invalidation is in progress, and in the cycle after a response
+        # left one cycle late, because the port registers ready from the cycle before
+        if self.busy_from is not None and self.cycle >= self.busy_from:
+            return False
+        return self.cycle - 2 not in self.late_accepted
+
+    def step(self, response=None, invalidation=None, drain=0):
+        cycle = self.cycle
+        ready = self.inv_ready()
+        accepted = []
+
+        # Take the offered words, a response ahead of an invalidation
+        if response is not None:
+            accepted.append(response)
+            self.waiting.append((cycle, response))
+        if invalidation is not None and ready:
+            accepted.append(invalidation)
+            self.waiting.append((cycle, invalidation))
+            self.busy_from = cycle + 1
+            self.done_cycle = cycle + INV_DONE_CYCLES + drain
+
+        # Send the oldest word that may leave in this cycle
+        sent = None
+        if self.waiting:
+            taken, message = self.waiting[0]
+            if isinstance(message, Response) or taken < cycle:
+                self.waiting.pop(0)
+                sent = PortWord(taken, cycle, message)
+                self.words.append(sent)
+                if isinstance(message, Response) and taken < cycle:
+                    self.late_accepted.add(taken)
+        if len(self.waiting) > 1:
+            raise AssertionError(f"cycle {cycle}: the port holds {len(self.waiting)} words")
+
+        # Give inv_done once, and end the invalidation with it
+        done = self.done_cycle == cycle
+        if done:
+            self.done_cycle = None
+            self.busy_from = None
+
+        self.trace.append(PortCycle(cycle, ready, accepted, sent, done))
+        self.cycle += 1
+        return self.trace[-1]
+
+    def run(self, offers, cycles):
+        """Steps through cycles with offers {cycle: (response, invalidation)}.
+
+        An invalidation stays offered until it is taken, as the handshake
+        requires, and an offer of another waits behind it.
+        """
+        held = []
+        for cycle in range(self.cycle, self.cycle + cycles):
+            response, invalidation = offers.get(cycle, (None, None))
+            if invalidation is not None:
+                held.append(invalidation)
+            result = self.step(response, held[0] if held else None)
+            if held and held[0] in result.accepted:
+                held.pop(0)
+        return self.trace
+
+
+def tlb_after(words, entries=None):
+    """A channel's micro-TLB entries {vpn: (ppn, huge)} after the words in order.
+
+    A 2 MB entry is removed when the invalidated page lies in it.
+    """
+    entries = dict(entries or {})
+    for word in words:
+        message = word.message
+        if isinstance(message, Response):
+            if not message.fault:
+                entries[message.vpn] = (message.ppn, message.huge)
+        elif message.all:
+            entries.clear()
+        else:
+            for vpn, (ppn, huge) in list(entries.items()):
+                if vpn == message.vpn or (huge and vpn >> 9 == message.vpn >> 9):
+                    del entries[vpn]
+    return entries
+
+
 # Directed tiles for the testbench
 
 def directed_tiles():

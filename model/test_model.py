@@ -552,6 +552,89 @@ def test_bist_refused():
     check("start taken once every channel is idle", path.bist_start())
 
 
+def port_run(offers, cycles=60):
+    port = model.IommuPort()
+    port.run(offers, cycles)
+    return port
+
+
+def sent_cycle(port, message):
+    return next(word.sent for word in port.words if word.message == message)
+
+
+def test_iommu_port():
+    print("IOMMU port order")
+    old = model.Response(chan=1, vpn=0x40, ppn=0x111)
+    new = model.Response(chan=2, vpn=0x40, ppn=0x222)
+    other = model.Response(chan=3, vpn=0x41, ppn=0x333)
+    invalidation = model.Invalidation(vpn=0x40)
+
+    # Invalidation alone
+    port = port_run({5: (None, invalidation)})
+    trace = port.trace
+    done = [cycle.cycle for cycle in trace if cycle.inv_done]
+    check("invalidation leaves in the cycle after it was taken", sent_cycle(port, invalidation) == 6)
+    check("channel c sees it 2 + c cycles after acceptance",
+          [port.words[0].arrival(channel) for channel in range(8)] == list(range(7, 15)))
+    check("inv_done 21 cycles after acceptance", done == [26], f"{done}")
+    check("inv_ready low from the cycle after acceptance until inv_done",
+          [cycle.cycle for cycle in trace if not cycle.inv_ready] == list(range(6, 27)))
+
+    # Lines still to retire hold inv_done and inv_ready back
+    port = model.IommuPort()
+    port.step(invalidation=invalidation, drain=40)
+    trace = [port.step() for _ in range(70)]
+    check("lines to retire delay inv_done", [cycle.cycle for cycle in trace if cycle.inv_done] == [61]
+          and [cycle.cycle for cycle in trace if cycle.inv_ready][0] == 62)
+
+    # Response and invalidation taken together
+    port = port_run({5: (old, invalidation)})
+    check("response of the same cycle leaves first", sent_cycle(port, old) == 5
+          and sent_cycle(port, invalidation) == 6)
+    check("its entry is removed", model.tlb_after(port.words) == {})
+    port = port_run({5: (other, invalidation)})
+    check("an entry of another page stays", model.tlb_after(port.words) == {0x41: (0x333, False)})
+    check("together, inv_done is still 21 cycles after",
+          [cycle.cycle for cycle in port.trace if cycle.inv_done] == [26])
+
+    # Response taken in the cycle after, and later
+    port = port_run({5: (None, invalidation), 6: (new, None)})
+    check("response of the next cycle waits one cycle behind the invalidation",
+          sent_cycle(port, invalidation) == 6 and sent_cycle(port, new) == 7)
+    check("its entry stays", model.tlb_after(port.words) == {0x40: (0x222, False)})
+    port = port_run({5: (None, invalidation), 9: (new, None)})
+    check("response of a request outstanding at acceptance keeps its entry",
+          sent_cycle(port, new) == 9 and model.tlb_after(port.words) == {0x40: (0x222, False)})
+
+    # A stale entry filled before the invalidation is removed
+    port = port_run({3: (old, None), 5: (None, invalidation)})
+    check("earlier response removed", model.tlb_after(port.words) == {})
+    huge = model.Response(chan=0, vpn=0x200, ppn=0x400, huge=True)
+    port = port_run({3: (huge, None), 5: (None, model.Invalidation(vpn=0x3FF))})
+    check("2 MB entry removed through any of its pages", model.tlb_after(port.words) == {})
+
+    # A second invalidation waits for the first one's inv_done
+    second = model.Invalidation(all=True)
+    port = port_run({5: (None, invalidation), 6: (None, second)})
+    taken = [cycle.cycle for cycle in port.trace if second in cycle.accepted]
+    check("second invalidation taken in the cycle after inv_done", taken == [27], f"{taken}")
+
+    # Responses in every cycle behind an invalidation
+    offers = {5: (old, invalidation)}
+    for cycle in range(6, 36):
+        offers[cycle] = (model.Response(chan=cycle % 8, vpn=0x100 + cycle, ppn=cycle), None)
+    offers[6] = (offers[6][0], second)
+    port = port_run(offers)
+    late = [word.sent - word.accepted for word in port.words
+            if isinstance(word.message, model.Response) and word.accepted > 5]
+    check("each response of the run leaves one cycle late", late == [1] * 30)
+    check("words leave in the order taken", [word.accepted for word in port.words]
+          == sorted(word.accepted for word in port.words))
+    taken = [cycle.cycle for cycle in port.trace if second in cycle.accepted]
+    check("inv_ready rises two cycles after the first cycle without a response", taken == [38],
+          f"{taken}")
+
+
 def test_directed_cases():
     print("directed tile cases")
     path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases",
@@ -568,7 +651,8 @@ def test_directed_cases():
 if __name__ == "__main__":
     for test in (test_descriptor, test_walk_and_spans, test_translation, test_lines_and_beats,
                  test_read_error, test_error_and_fault, test_fault_and_resume, test_skip,
-                 test_skip_and_read_error, test_masked_compare, test_staging, test_directed_cases,
+                 test_skip_and_read_error, test_masked_compare, test_staging, test_iommu_port,
+                 test_directed_cases,
                  test_event_queue_full, test_held_event, test_pop_and_intake, test_intake_order,
                  test_repeated_pop, test_event_core_reset, test_event_ring_reset,
                  test_bist_with_full_queue, test_bist_refused):

@@ -32,6 +32,12 @@ const
   -- whichever index it names.
   CHECK_SKIP_INDEX: true;
 
+  -- Set to false to let the IOMMU port take an invalidation while a response
+  -- that it took earlier still waits at the port.
+  INV_WAITS_FOR_PORT: true;
+
+  PLAIN_INVALIDATIONS: 1;
+
   READ_ERRORS: 1;
 
 type
@@ -117,6 +123,13 @@ var
   inv_busy: boolean;
   inv_page: Page;
   remapped: boolean;
+  plain_invalidations: 0..PLAIN_INVALIDATIONS;
+
+  -- IOMMU port: the invalidation register, and a response waiting behind it
+  port_inv: boolean;
+  port_inv_page: Page;
+  port_rsp: boolean;
+  port_rsp_word: Broadcast;
 
   -- memory: one read request or response per tag
   memory_busy: array[Tag] of boolean;
@@ -246,6 +259,10 @@ begin
   broadcast_count := 0;
   inv_busy := false;
   undefine inv_page;
+  port_inv := false;
+  undefine port_inv_page;
+  port_rsp := false;
+  undefine port_rsp_word;
   for t: Tag do
     memory_busy[t] := false;
   endfor;
@@ -278,6 +295,7 @@ begin
     stale_allowed[p] := false;
   endfor;
   remapped := false;
+  plain_invalidations := 0;
   read_errors := 0;
   ResetFarSides();
   ResetChannel();
@@ -326,6 +344,15 @@ begin
   endif;
   broadcast[broadcast_count].fault := fault;
   broadcast_count := broadcast_count + 1;
+end;
+
+-- Take an invalidation into the port register
+procedure AcceptInvalidation(page: Page);
+begin
+  inv_busy := true;
+  inv_page := page;
+  port_inv := true;
+  port_inv_page := page;
 end;
 
 procedure PopBroadcast(index: 0..BROADCAST-1);
@@ -511,15 +538,24 @@ begin
 end;
 
 rule "software remaps page 0 and invalidates"
-  !remapped & !inv_busy & core = CORE_RUN & broadcast_count < BROADCAST
+  !remapped & !inv_busy & core = CORE_RUN & (INV_WAITS_FOR_PORT -> !port_rsp)
 ==>
 begin
   remapped := true;
   table[0] := 1;
   stale_allowed[0] := true;
-  inv_busy := true;
-  inv_page := 0;
-  PostBroadcast(BC_INVALIDATE, 0, 0, false);
+  AcceptInvalidation(0);
+end;
+
+-- An invalidation with no change of the tables, before the remap, so that a
+-- response taken behind it can still wait at the port when the remap's comes
+rule "IOMMU invalidates page 0 without a remap"
+  !remapped & plain_invalidations < PLAIN_INVALIDATIONS & !inv_busy & core = CORE_RUN
+  & (INV_WAITS_FOR_PORT -> !port_rsp)
+==>
+begin
+  plain_invalidations := plain_invalidations + 1;
+  AcceptInvalidation(0);
 end;
 
 rule "start over"
@@ -704,13 +740,45 @@ begin
   request_page := PageOf(ahead[0].span);
 end;
 
+-- A response taken behind the invalidation register waits in the port
 rule "IOMMU answers from its tables"
-  core = CORE_RUN & request_valid & broadcast_count < BROADCAST
+  core = CORE_RUN & request_valid & !port_rsp & (port_inv | broadcast_count < BROADCAST)
 ==>
 begin
-  PostBroadcast(BC_RESPONSE, request_page, table[request_page], !mapped[request_page]);
+  if port_inv then
+    port_rsp := true;
+    port_rsp_word.kind := BC_RESPONSE;
+    port_rsp_word.page := request_page;
+    if mapped[request_page] then
+      port_rsp_word.ppn := table[request_page];
+    else
+      undefine port_rsp_word.ppn;
+    endif;
+    port_rsp_word.fault := !mapped[request_page];
+  else
+    PostBroadcast(BC_RESPONSE, request_page, table[request_page], !mapped[request_page]);
+  endif;
   request_valid := false;
   undefine request_page;
+end;
+
+rule "port sends the invalidation"
+  core = CORE_RUN & port_inv & broadcast_count < BROADCAST
+==>
+begin
+  PostBroadcast(BC_INVALIDATE, port_inv_page, 0, false);
+  port_inv := false;
+  undefine port_inv_page;
+end;
+
+rule "port sends the waiting response"
+  core = CORE_RUN & port_rsp & !port_inv & broadcast_count < BROADCAST
+==>
+begin
+  broadcast[broadcast_count] := port_rsp_word;
+  broadcast_count := broadcast_count + 1;
+  port_rsp := false;
+  undefine port_rsp_word;
 end;
 
 ruleset index: 0..BROADCAST-1 do
