@@ -44,7 +44,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=registers",
-      "+test=bist"
+      "+test=bist",
+      "+test=skip"
     ]
   },
   "spec": "doc/plan.rst",

@@ -45,7 +45,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=registers",
-      "+test=bist +sram_fault=u_chan5.u_queue +sram_fault_ns=16500 +sram_fault_bit=200 +sram_fault_macro=15"
+      "+test=bist +sram_fault=u_chan5.u_queue +sram_fault_ns=16500 +sram_fault_bit=200 +sram_fault_macro=15",
+      "+test=skip"
     ]
   },
   "spec": "doc/plan.rst",

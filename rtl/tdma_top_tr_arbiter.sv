@@ -55,13 +55,18 @@ module tdma_top_tr_arbiter (
   logic [8:0][REQ_W-1:0]  chain_data;
   logic                   req_valid_q;
   logic                   port_wait;
+  logic                   ports_open;
   logic                   ports_up;
   logic                   rsp_accept;
-  logic                   inv_accept;
   logic [WORD_W-1:0]      rsp_word;
+  logic                   port_inv_valid;
+  logic                   port_inv_ready;
+  logic [35:0]            port_inv_vpn;
+  logic                   port_inv_all;
+  logic                   inv_taken;
   logic [WORD_W-1:0]      inv_word;
+  logic                   inv_ready_q;
   logic                   skid_valid;
-  logic                   skid_rsp;
   logic [WORD_W-1:0]      skid_word;
   logic                   send_rsp;
   logic                   send_inv;
@@ -71,6 +76,7 @@ module tdma_top_tr_arbiter (
   logic [7:0][WORD_W-1:0] word_data;
   logic [7:0]             done_chain;
   logic                   inv_busy;
+  logic                   inv_busy_next;
   logic [4:0]             inv_wait;
   logic                   inv_done_q;
 
@@ -118,38 +124,63 @@ module tdma_top_tr_arbiter (
     end
   end
 
+  assign ports_open = rst_n_pin && rst_n && !port_wait;
+
   always_ff @(posedge clk) begin
-    ports_up <= rst_n_pin && rst_n && !port_wait;
+    ports_up <= ports_open;
+  end
+
+  // Invalidation port registers
+  // They load from the pins in every cycle with no reset or enable, so that nothing
+  // stands between a pin and its flop. The registered ready tells whether the word was taken.
+  always_ff @(posedge clk) begin
+    port_inv_valid <= iommu_inv_valid;
+    port_inv_ready <= iommu_inv_ready;
+    port_inv_vpn <= iommu_inv_vpn;
+    port_inv_all <= iommu_inv_all;
+  end
+
+  assign inv_taken = port_inv_valid && port_inv_ready;
+  assign inv_word = {3'd0, port_inv_vpn, 1'b0, port_inv_all};
+
+  // Offer the invalidation port
+  // inv_ready_q can't see a word taken in its own cycle, so inv_taken drops the ready
+  // in the cycle after, before the busy flag has risen.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inv_ready_q <= 1'b0;
+    end else begin
+      inv_ready_q <= ports_open && !inv_busy_next && !skid_valid;
+    end
   end
 
   tdma_port_gate #(.WIDTH(2)) u_ready_gate (
     .rst_n_pin (rst_n_pin),
-    .d         ({ports_up, ports_up && !inv_busy && !skid_valid}),
+    .d         ({ports_up, inv_ready_q && !inv_taken}),
     .q         ({iommu_rsp_ready, iommu_inv_ready})
   );
 
   assign rsp_accept = iommu_rsp_valid && iommu_rsp_ready;
-  assign inv_accept = iommu_inv_valid && iommu_inv_ready;
   assign rsp_word = {iommu_rsp_chan, iommu_rsp_ppn, iommu_rsp_huge, iommu_rsp_fault};
-  assign inv_word = {3'd0, iommu_inv_vpn, 1'b0, iommu_inv_all};
 
-  // Send a response ahead of an invalidation taken in the same cycle
-  // The invalidation waits one cycle in the skid register, and responses that arrive
-  // behind it queue there until a cycle brings none. inv_ready stays low while the
-  // register is full, so it never has to hold two words.
+  // Send words in the order the port took them
+  // A registered invalidation goes out in the cycle after it was taken, behind a response
+  // of its own cycle. A response taken while it goes out waits in the skid register, and
+  // responses behind that one queue there until a cycle brings none. inv_ready stays low
+  // until the skid register has emptied, so an invalidation never meets a full one.
   always_comb begin
     if (skid_valid) begin
-      send_rsp = skid_rsp;
-      send_inv = !skid_rsp;
-      send_word = skid_word;
-    end else if (rsp_accept) begin
       send_rsp = 1'b1;
       send_inv = 1'b0;
-      send_word = rsp_word;
-    end else begin
+      send_word = skid_word;
+    end else if (inv_taken) begin
       send_rsp = 1'b0;
-      send_inv = inv_accept;
+      send_inv = 1'b1;
       send_word = inv_word;
+    end else begin
+      send_rsp = rsp_accept;
+      send_inv = 1'b0;
+      send_word = rsp_word;
     end
   end
 
@@ -157,13 +188,12 @@ module tdma_top_tr_arbiter (
     if (!rst_n) begin
       skid_valid <= 1'b0;
     end else begin
-      skid_valid <= rsp_accept && (skid_valid || inv_accept);
+      skid_valid <= rsp_accept && (skid_valid || inv_taken);
     end
   end
 
   always_ff @(posedge clk) begin
-    skid_rsp <= skid_valid;
-    skid_word <= skid_valid ? rsp_word : inv_word;
+    skid_word <= rsp_word;
   end
 
   // Broadcast pipeline eastward, one word register at each channel
@@ -212,23 +242,22 @@ module tdma_top_tr_arbiter (
   end
 
   // Sequence one invalidation at a time
+  assign inv_busy_next = inv_taken || (inv_busy && !inv_done_q);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       inv_busy <= 1'b0;
       inv_wait <= '0;
       inv_done_q <= 1'b0;
     end else begin
+      inv_busy <= inv_busy_next;
       inv_done_q <= 1'b0;
-      if (inv_accept) begin
-        inv_busy <= 1'b1;
-        inv_wait <= INV_SETTLE + {4'd0, rsp_accept};
+      if (inv_taken) begin
+        inv_wait <= INV_SETTLE;
       end else if (inv_busy && inv_wait != 5'd0) begin
         inv_wait <= inv_wait - 5'd1;
       end else if (inv_busy && !inv_done_q && done_chain[0]) begin
         inv_done_q <= 1'b1;
-      end
-      if (inv_done_q) begin
-        inv_busy <= 1'b0;
       end
     end
   end
@@ -249,5 +278,7 @@ module tdma_top_tr_arbiter (
     else $error("iommu port: request dropped or changed before ready");
   assert property (@(posedge clk) disable iff (!rst_n_pin) iommu_inv_done |=> !iommu_inv_done)
     else $error("iommu port: inv_done longer than one cycle");
+  assert property (@(posedge clk) disable iff (!rst_n) inv_taken |-> !skid_valid && !inv_busy)
+    else $error("iommu port: invalidation taken behind a waiting response or another invalidation");
 
 endmodule
