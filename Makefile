@@ -67,7 +67,7 @@ signoff: $(SIGNOFF_TARGETS) checks
 
 # The project's own checks, on the final netlists and layouts of both levels
 checks: final-channel final-cluster
-	$(MAKE) verify flat check-cluster slvt-final \
+	$(MAKE) verify flat check-cluster slvt-final check-spares-channel check-spares-cluster \
 	  CHANNEL_VERIFY_NETLIST=$(BUILD)/channel/final/final.v \
 	  CLUSTER_VERIFY_NETLIST=$(BUILD)/cluster/final/final.v \
 	  FLAT_CLUSTER_STAGE=final

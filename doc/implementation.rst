@@ -23,7 +23,7 @@ Target                 Work                                   Outputs
 ``synth-channel``      synthesis at the slow corner           ``synth/netlist.v``, ``cells.rpt``,
                                                               ``area.rpt``, equivalence reference
 ``floorplan-channel``  outline, macros, pins, taps, power     ``floorplan/floorplan.odb`` and ``.def``
-                       grid, scan flops
+                       grid, scan flops, spare groups
 ``place-channel``      placement, scan chains, port buffers,  ``place/place.odb``, ``.def``, ``.v``,
                        repair, timing, checks, picture        ``setup.rpt``, ``hold.rpt``, ``place.png``
 ``cts-channel``        clock tree, SRAM clock buffers, setup  ``cts/cts.odb`` and ``.def``
@@ -270,6 +270,71 @@ lies nearest the end of each chain is moved to its end, so that
 never ends on a synchronizer's first stage. ``SDFH`` has only QN, so each hop inverts the shifted data.
 The test enables of the clock gates are wired to ``test_mode`` in the RTL.
 
+Spare cells
+-----------
+
+From release 2.0 on, the floorplan stage of each level lays its spare
+groups after the macros, taps, power grid and scan swap, and before any
+placement, so that every later stage places, clocks and routes around
+them. The steps are in ``flow/common/spares.tcl``, and each level's
+floorplan script says where the groups go. A group holds the cells of
+release 1.3 (see Spare cells and metal-only fixes, below), under the same
+names, and the flow reads its content and the distance aims from
+``scripts/spare_targets.toml``, the file that the spare check reads too.
+
+Each group is set down as two abutting lines on free sites, its middle as
+near its point as the rows allow, and its cells are locked (``FIXED`` in
+DEF) and marked dont_touch together with the tie nets ``spare_gNN_lo`` and
+``spare_gNN_hi``. Repair, buffer removal and legalizing therefore leave
+them alone, and fill and decap go around them. The tie nets are routed
+with the rest. A spare flop has its clock on the tie-low net, so the tree
+builder never finds it, and the chain stitch and the tree order skip
+every ``spare_g*`` cell. The scan check (``SCAN_SPARES``) and the
+floorplan check (``spares`` under ``scan`` in
+``scripts/floorplan_targets.toml``) take those flops as spares, which must
+stay off the chains with every input tied low.
+
+The distance aim less a margin of 2 um, which is kept for legalizing,
+sets the pattern:
+
+=========== ==================================================================
+Level       Pattern
+=========== ==================================================================
+Channel     The box of the rows (102.28 by 130.95 um) is cut into the fewest
+            equal tiles whose half-diagonal is at most 23 um, which gives 3
+            by 5 tiles of 34.09 by 26.19 um (half-diagonal 21.5 um). Each
+            tile's group goes to the free sites nearest its middle, inside
+            the tile. The three tiles beside the east staging SRAM put theirs
+            at the end of the rows, 4.6 um from the middle. Every group
+            holds flops.
+Top         In both stripes, a group at the middle of every gap, end and
+            channel (17 a stripe, about 67.4 um apart), which reaches 37.5
+            um up a gap. One more group stands halfway up each gap and end,
+            whose middle part (about 43.5 to 115.7 um) the stripes' groups
+            do not reach. Every other group holds flops.
+=========== ==================================================================
+
+The stage steps along the middle of every row at 1 um, measures each
+point's distance to its nearest group, and fails when the farthest is
+beyond the level's aim. It also prints the spares' share of the cell
+area, which is only judged on the final layout, because repair and hold
+buffers add to the cells after the floorplan. ``make check-spares-channel``
+and ``make check-spares-cluster`` run the spare check on each final DEF,
+with as many groups as the floorplan laid. ``make pictures`` draws the
+groups into ``doc/images/channel_spares.png`` and
+``doc/images/cluster_spares.png``.
+
+======================================= ================= =================
+Figure                                  Channel           Top
+======================================= ================= =================
+Groups (with flops)                     15 (15)           43 (22)
+Spare cells                             225               603
+Farthest row site at the floorplan      22.01 um          37.34 um
+Farthest cell of the final layout (aim) 21.81 um (25)     36.94 um (40)
+Spare area, share of the other cells    28.87 um2, 0.53%  67.45 um2, 1.67%
+Spare leakage at TT                     13.7 nW           33.5 nW
+======================================= ================= =================
+
 Placement
 ---------
 
@@ -429,7 +494,7 @@ before, and ``make signoff-cluster`` runs the whole sign-off of the top.
 Target                 Work                                                 Outputs
 ====================== ==================================================== ===============================
 ``floorplan-cluster``  strip, channels at 134.784 um, pins, taps, grid,     ``floorplan/floorplan.odb``
-                       scan flops
+                       scan flops, spare groups
 ``place-cluster``      clock muxes fixed at their pins, port buffers,       ``place/place.odb``
                        placement, chains 16 and 17, repair
 ``cts-cluster``        trees of ``clk`` and ``ring_clk``, repair            ``cts/cts.odb``

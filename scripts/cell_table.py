@@ -7,7 +7,7 @@ import re
 import sys
 from collections import Counter, defaultdict
 
-CLASSES = ["logic", "scan", "port buffers", "repair", "clock tree", "hold",
+CLASSES = ["logic", "scan", "port buffers", "repair", "clock tree", "hold", "spares",
            "taps", "decap", "filler", "macros", "other"]
 PHYSICAL = {"taps", "decap", "filler", "macros"}
 
@@ -20,6 +20,7 @@ MASTER_RULES = [
     ("macros", r"(fakeram|tdma_channel$)"),
 ]
 NAME_RULES = [
+    ("spares", r"spare_g\d+_[a-z0-9]+_\d+$"),
     ("hold", r"hold\d+$"),
     ("clock tree", r"(clkbuf_|clkload\d+$|clone_clk|shift_delay_\d+$|scan_clk_trunk_\d+$|scan_clk_(ring_)?repeat_\d+$|clone_\d+_.*icg$|clkgate_enable|clock_delay_\d+_\d+$)"),
     ("port buffers", r"(input|output)\d+$"),

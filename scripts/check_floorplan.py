@@ -252,7 +252,10 @@ def check_scan(findings, targets, design):
     plain += [name for name, master in masters.items()
               if LOCKUP.match(master) and not fnmatch.fnmatchcase(name, rules.get("lockups", "-"))]
     flops = {name for name, master in masters.items() if SCAN_FLOP.match(master)}
-    findings.item("scan/flops", not plain and bool(flops), f"{len(flops)} scan flops, {len(plain)} plain" + (f": {', '.join(plain[:5])}" if plain else ""))
+    spares = {name for name in flops if fnmatch.fnmatchcase(name, rules.get("spares", "-"))}
+    flops -= spares
+    findings.item("scan/flops", not plain and bool(flops), f"{len(flops)} scan flops, {len(plain)} plain, {len(spares)} spare"
+                  + (f": {', '.join(plain[:5])}" if plain else ""))
 
     # Index every connection by net, and each instance pin to its net
     net_of = {}

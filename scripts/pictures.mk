@@ -34,6 +34,14 @@ pictures:
 	@echo "picture of the strip's west end"
 	@$(call picture_strip,doc/images/cluster_west.png,$(PICTURE_LOGS)/cluster_west.log,--width 1600 --title "west end" \
 	  --focus $(foreach name,$(PICTURE_WEST),'$(name)'))
+	@echo "pictures of the spare groups of both levels"
+	@export DEF_FILE=$(PICTURE_CHANNEL)/final.def IMAGE=doc/images/channel_spares.png IMAGE_WIDTH=1000 \
+	  TITLE="tdma_channel, spare groups"; \
+	  $(call picture_run,flow/common/spare_picture.py,$(PICTURE_LOGS)/channel_spares.log)
+	@export DEF_FILE=$(PICTURE_CLUSTER)/final.def IMAGE=doc/images/cluster_spares.png IMAGE_WIDTH=2400 \
+	  EXTRA_LEFS=$(abspath $(BUILD)/channel/views/tdma_channel.lef) TITLE="tdma_cluster, spare groups of the top"; \
+	  $(call picture_run,flow/common/spare_picture.py,$(PICTURE_LOGS)/cluster_spares.log)
+	@grep -hE '^(groups|picture)' $(PICTURE_LOGS)/channel_spares.log $(PICTURE_LOGS)/cluster_spares.log
 
 # Each bad input must stop its picture
 pictures-selftest:

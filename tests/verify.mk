@@ -28,6 +28,9 @@ verify-bad: verify-scan-channel-bad verify-xprop-cluster-rtl-bad verify-bist-cha
 # Scan shift through every chain of SCAN_NETLIST: the chains traced in
 # the netlist, then shifted in the simulator. SCAN_BLOCKS lists hardened
 # blocks as CELL:NETLIST:LOG, whose chains are traced in their own netlist.
+# Flops named by SCAN_SPARES are the floorplan's spare flops, which stay
+# off the chains with every input tied low.
+SCAN_SPARES ?= spare_g[0-9]+_flop_[0-9]+
 SCAN_BLOCK_TOPS = $(foreach block,$(SCAN_BLOCKS),$(word 1,$(subst :, ,$(block))))
 SCAN_BLOCK_NETLISTS = $(foreach block,$(SCAN_BLOCKS),$(word 2,$(subst :, ,$(block))))
 

@@ -11,13 +11,15 @@ CHANNEL_SHIFT_SDC := constraints/channel_shift.sdc
 CHANNEL_DRIVERS_SDC := constraints/channel_drivers.sdc
 
 CHANNEL_FLOW := flow/common/grid.tcl flow/common/stage.tcl flow/channel/settings.tcl
-CHANNEL_FLOORPLAN_SCRIPTS := $(CHANNEL_FLOW) flow/channel/floorplan.tcl flow/channel/pins.tcl flow/channel/pdn.tcl flow/channel/scan_swap.tcl
+CHANNEL_FLOORPLAN_SCRIPTS := $(CHANNEL_FLOW) flow/channel/floorplan.tcl flow/channel/pins.tcl flow/channel/pdn.tcl flow/channel/scan_swap.tcl \
+  flow/common/spares.tcl scripts/spare_targets.toml
 CHANNEL_PLACE_SCRIPTS := $(CHANNEL_FLOW) flow/channel/place.tcl flow/channel/scan_stitch.tcl flow/channel/checks.tcl flow/channel/shift_check.tcl
 CHANNEL_STAGE_FLOW := $(CHANNEL_FLOW) flow/channel/common.tcl flow/channel/checks.tcl flow/common/scan_order.tcl
 
 ALL_TARGETS += views-channel gds-channel equiv-channel congestion-channel
 SIGNOFF_TARGETS += signoff-channel
 .PHONY: synth-channel floorplan-channel place-channel cts-channel grt-channel route-channel eco-channel final-channel gds-channel signoff-channel views-channel equiv-channel congestion-channel synth-channel-sweep
+.PHONY: check-spares-channel
 
 synth-channel: $(CHANNEL)/synth/netlist.v
 floorplan-channel: $(CHANNEL)/floorplan/floorplan.odb
@@ -140,6 +142,16 @@ $(CHANNEL)/final/final.png: export DEF_FILE = $(CHANNEL)/final/final.def
 $(CHANNEL)/final/final.png: export IMAGE = $(CHANNEL)/final/final.png
 $(CHANNEL)/final/final.png: $(CHANNEL)/final/final.odb flow/channel/picture.py
 	@$(call picture_run,flow/channel/picture.py,$(CHANNEL)/final/picture.log)
+
+# Spare groups of the final channel: names, content, ties, distance and
+# area, with as many groups as the floorplan laid
+SPARE_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+SPARE_LIBS = $(filter %_RVT_TT_nldm_211120.lib.gz %_RVT_TT_nldm_220122.lib.gz %_RVT_TT_nldm_220123.lib,$(TYPICAL_LIBS))
+spare_groups = $$(sed -n 's/^FIGURE spare_groups //p' $1/floorplan/floorplan.log)
+
+check-spares-channel: $(CHANNEL)/final/final.odb
+	python3 scripts/check_spares.py --level channel --def $(CHANNEL)/final/final.def --lef $(SPARE_LEFS) \
+	  --expect-groups $(call spare_groups,$(CHANNEL)) --lib $(SPARE_LIBS)
 
 # Whole sign-off of the channel
 signoff-channel: $(CHANNEL)/synth/netlist.v $(CHANNEL)/final/final.odb $(CHANNEL)/final/final.gds

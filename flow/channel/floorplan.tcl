@@ -116,6 +116,62 @@ source flow/channel/pdn.tcl
 # Swap in the scan flops
 source flow/channel/scan_swap.tcl
 
+# Cover the rows with the fewest tiles whose half-diagonal stays within
+# the spare distance aim, less the margin for legalizing
+source flow/common/spares.tcl
+set spare_aims [read_spare_targets $spare_targets channel]
+set reach [expr {([dict get $spare_aims distance_um] - $spare_distance_margin) * $dbu}]
+set rows_box {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {![llength $rows_box]} { set rows_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+    lassign $rows_box x1 y1 x2 y2
+    set rows_box [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
+        [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
+}
+lassign $rows_box rows_x1 rows_y1 rows_x2 rows_y2
+set rows_width [expr {double($rows_x2 - $rows_x1)}]
+set rows_height [expr {double($rows_y2 - $rows_y1)}]
+set tiles ""
+for {set columns 1} {$columns <= ceil($rows_width / $reach) + 1} {incr columns} {
+    set half_width [expr {$rows_width / $columns / 2}]
+    if {$half_width >= $reach} continue
+    set count [expr {int(ceil($rows_height / (2 * sqrt($reach ** 2 - $half_width ** 2))))}]
+    if {$tiles eq "" || $columns * $count < [lindex $tiles 0] * [lindex $tiles 1]} { set tiles [list $columns $count] }
+}
+lassign $tiles columns count
+figure spare_tiles "$columns x $count"
+
+# Put a group at the free sites nearest each tile's middle, inside the
+# tile, with flops in the share of groups that the aims ask
+find_free_rows
+set tile_width [expr {$rows_width / $columns}]
+set tile_height [expr {$rows_height / $count}]
+set flop_share [dict get $spare_aims flop_group_share]
+set groups 0
+for {set row 0} {$row < $count} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+        set x1 [expr {int($rows_x1 + $column * $tile_width)}]
+        set y1 [expr {int($rows_y1 + $row * $tile_height)}]
+        set x2 [expr {int($rows_x1 + ($column + 1) * $tile_width)}]
+        set y2 [expr {int($rows_y1 + ($row + 1) * $tile_height)}]
+        set flops [expr {ceil(($groups + 1) * $flop_share) > ceil($groups * $flop_share)}]
+        set placed [add_spare_group $groups [dict get $spare_aims kinds] $flops $spare_group_lines \
+            [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] [list $x1 $y1 $x2 $y2]]
+        if {$placed eq ""} {
+            puts "spares: tile $column $row holds no free room"
+            continue
+        }
+        lassign $placed prefix distance cells
+        puts [format "spares: %s of %d cells, %.2f um from the middle of tile %d %d" $prefix $cells [expr {$distance / $dbu}] $column $row]
+        incr groups
+    }
+}
+global_connect
+keep_spares
+figure spare_groups $groups
+report_spares $spare_aims
+
 # Report the starting utilization
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set used 0.0

@@ -1,10 +1,11 @@
 # Scan chains by location
 
-# Collect the scan flops with their places from the first placement
+# Collect the scan flops with their places from the first placement. The
+# spare flops stay off the chains, tied to their groups.
 set block [ord::get_db_block]
 set flops {}
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_g* [$inst getName]]} continue
     lassign [$inst getLocation] x y
     lappend flops [list $inst $x $y]
 }

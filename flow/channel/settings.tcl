@@ -12,6 +12,11 @@ set macro_column_height 130.8
 set macro_halo 1.5
 set macro_pin_halo 3.0
 set tap_distance 25
+# Spare groups take their content and distance aims from the spare
+# check's targets, and keep a margin of that distance for legalizing
+set spare_targets scripts/spare_targets.toml
+set spare_distance_margin 2.0
+set spare_group_lines 2
 
 # Pins
 set pin_layer_north_south M5

@@ -17,13 +17,14 @@ CLUSTER_CHANNEL_LIBS := $(CHANNEL)/views/tdma_channel_slow.lib
 endif
 
 CLUSTER_FLOW := flow/common/grid.tcl flow/common/stage.tcl flow/cluster/settings.tcl flow/cluster/common.tcl tools/pnr_hooks.tcl
-CLUSTER_FLOORPLAN_SCRIPTS := $(CLUSTER_FLOW) flow/cluster/floorplan.tcl flow/cluster/pins.tcl flow/cluster/pdn.tcl flow/channel/scan_swap.tcl
+CLUSTER_FLOORPLAN_SCRIPTS := $(CLUSTER_FLOW) flow/cluster/floorplan.tcl flow/cluster/pins.tcl flow/cluster/pdn.tcl flow/channel/scan_swap.tcl \
+  flow/common/spares.tcl scripts/spare_targets.toml
 CLUSTER_PLACE_SCRIPTS := $(CLUSTER_FLOW) flow/cluster/place.tcl flow/cluster/scan_stitch.tcl
 
 ALL_TARGETS += views-cluster
 SIGNOFF_TARGETS += signoff-cluster
 .PHONY: floorplan-cluster place-cluster bumps-cluster check-cluster ir-cluster cts-cluster shift-cluster grt-cluster route-cluster eco-cluster final-cluster \
-  gds-cluster views-cluster picture-cluster signoff-cluster
+  gds-cluster views-cluster picture-cluster signoff-cluster check-spares-cluster
 
 floorplan-cluster: $(CLUSTER)/floorplan/floorplan.odb $(CLUSTER)/floorplan/floorplan.png
 place-cluster: $(CLUSTER)/place/place.odb $(CLUSTER)/place/place.png
@@ -133,6 +134,11 @@ check-cluster: $(CLUSTER)/place/place.odb
 	python3 scripts/check_strip.py --channel-def $(CHANNEL)/place/place.def --channel-netlist $(CHANNEL)/synth/netlist.v \
 	  --cluster-def $(CLUSTER)/place/place.def --lef $(CLUSTER_CHECK_LEFS)
 	python3 flow/cluster/bump_map.py --def $(CLUSTER)/floorplan/floorplan.def --settings flow/cluster/settings.tcl --check signoff/cluster.toml
+
+# Spare groups of the final top, as in the channel
+check-spares-cluster: $(CLUSTER)/final/final.odb
+	python3 scripts/check_spares.py --level cluster --def $(CLUSTER)/final/final.def --lef $(SPARE_LEFS) $(CLUSTER_CHANNEL_LEF) \
+	  --expect-groups $(call spare_groups,$(CLUSTER)) --lib $(SPARE_LIBS)
 
 # GDS: the kit's cell drawings and the routed channel merged into the
 # final DEF. The SRAMs have no drawing in the kit and stay empty cells.

@@ -36,11 +36,12 @@ proc clock_root {net} {
 }
 
 # The top's own scan flops by domain, with their places from the first
-# global placement. The channels' chains pass through the channels.
+# global placement. The channels' chains pass through the channels, and
+# the spare flops, whose clocks are tied, join no chain.
 set core_flops {}
 set ring_flops {}
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_g* [$inst getName]]} continue
     lassign [$inst getLocation] x y
     if {[clock_root [[$inst findITerm CLK] getNet]] eq "ring_clk"} {
         lappend ring_flops [list $inst $x $y]

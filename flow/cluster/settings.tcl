@@ -11,6 +11,11 @@ set channel_count 8
 set channel_pitch 134.784
 set edge_channel 12.0
 set tap_distance 25
+# Spare groups take their content and distance aims from the spare
+# check's targets, and keep a margin of that distance for legalizing
+set spare_targets scripts/spare_targets.toml
+set spare_distance_margin 2.0
+set spare_group_lines 2
 
 # Bumps
 set bump_pitch 50.0

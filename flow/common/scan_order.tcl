@@ -18,7 +18,7 @@ proc clock_tree_nets {} {
     set block [ord::get_db_block]
     set pending {}
     foreach inst [$block getInsts] {
-        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_g* [$inst getName]]} continue
         set net [[$inst findITerm CLK] getNet]
         lappend scan_tree_flops([$net getName]) $inst
         lappend pending $net

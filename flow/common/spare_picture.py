@@ -62,8 +62,9 @@ picture.frame("die", die, ring / 4)
 # Add the title and the legend
 size = ring * 2.2
 picture.text("title", title, die.left, die.top + 6 * ring, size, "left")
-entries = [("cell", "standard cells"), ("block", "SRAMs and partitions"), ("group", "spare group and its number"),
-           ("used", "spares used by the metal-only ECO")]
+entries = [("cell", "standard cells"), ("block", "SRAMs and partitions"), ("group", "spare group and its number")]
+if used:
+    entries.append(("used", "spares used by a metal-only fix"))
 bottom = picture.legend(entries, die.left, die.bottom - 2 * ring, die.width(), size * 0.9, "text")
 
 view = pya.DBox(die.left - ring, bottom - ring, die.right + ring, die.top + 9 * ring)
