@@ -96,6 +96,16 @@ define picture_run
 timeout 600 $(KLAYOUT) -zz -r $1 > $2 2>&1 || { tail -20 $2; echo "picture failed, log in $2"; exit 1; }
 endef
 
+# extract_run: DEF, SPEF, log, LEFs of hardened blocks. OpenROAD extracts
+# the routed wires, because the router's own extraction gives via cuts no
+# resistance whatever the technology says.
+define extract_run
+mkdir -p $(dir $2) && \
+DEF_FILE=$1 SPEF_FILE=$2 BLOCK_LEFS='$(strip $4)' timeout 1800 $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/common/extract.tcl > $3 2>&1 \
+  || { tail -20 $3; echo "extraction of $1 failed, log in $3"; exit 1; }; \
+grep -E '^DONE' $3
+endef
+
 # remap_run: Verilog of a cut cone, its top, output netlist, log. The cone
 # is built from the cells of REMAP_CELLS alone, in REMAP_LIBS.
 define remap_run
