@@ -6,6 +6,9 @@ FLAT_CORNERS := slow fast
 FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)-$(corner)))
 FLAT_TIMEOUT ?= 1800
 
+# Speed grade of the constraints: 1ghz or 900mhz
+FLAT_GRADE ?= 1ghz
+
 # Skew shares of the 100 ps target over both levels
 FLAT_SKEW_PS := 100
 FLAT_SKEW_CHANNEL_PS := 40
@@ -40,7 +43,7 @@ FLAT_TOP_WIRES := $(FLAT)/cluster_$(FLAT_CLUSTER_STAGE).spef
 endif
 
 # Runs of each stage in a folder of their own
-FLAT_RUN_DIR := $(FLAT)/$(FLAT_CLUSTER_STAGE)
+FLAT_RUN_DIR := $(FLAT)/$(FLAT_CLUSTER_STAGE)-$(FLAT_GRADE)
 
 flat_mode = $(word 1,$(subst -, ,$1))
 flat_corner = $(word 2,$(subst -, ,$1))
@@ -68,7 +71,7 @@ flat: flat-timing flat-skew
 # the run fails.
 define flat_run
 mkdir -p $(dir $3) && rm -f $(basename $3).csv && status=0 && \
-FLAT_MODE=$(call flat_mode,$2) FLAT_CORNER=$(call flat_corner,$2) FLAT_CLUSTER_STAGE=$(FLAT_CLUSTER_STAGE) \
+SPEED_GRADE=$(FLAT_GRADE) FLAT_MODE=$(call flat_mode,$2) FLAT_CORNER=$(call flat_corner,$2) FLAT_CLUSTER_STAGE=$(FLAT_CLUSTER_STAGE) \
 FLAT_CLOCK=$(call flat_clock,$(call flat_mode,$2)) FLAT_OUT=$(dir $3) \
 FLAT_LIBS='$(strip $(call flat_libs,$(call flat_corner,$2)))' FLAT_SDC=constraints/cluster_$(call flat_mode,$2).sdc \
 CHANNEL_NETLIST=$4 CHANNEL_SPEFS='$(strip $5)' \
@@ -94,7 +97,8 @@ $(FLAT_TOP_WIRES): $(wildcard $(CLUSTER_FLAT_DEF)) scripts/flat_top_wires.tcl co
 	timeout $(FLAT_TIMEOUT) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/flat_top_wires.tcl > $(basename $@).log 2>&1 \
 	  || { tail -20 $(basename $@).log; echo "FAIL estimate of the top's wires, log in $(basename $@).log"; exit 1; }
 
-FLAT_INPUTS := scripts/flat_design.tcl scripts/flat_timing.tcl scripts/flat_skew.tcl $(FLAT_SEQ_LIBS) $(FLAT_TOP_WIRES)
+FLAT_INPUTS := scripts/flat_design.tcl scripts/flat_timing.tcl scripts/flat_skew.tcl $(FLAT_SEQ_LIBS) $(FLAT_TOP_WIRES) \
+  $(if $(filter final,$(FLAT_CLUSTER_STAGE)),$(CLUSTER_WIRES))
 
 $(FLAT_RUN_DIR)/%/timing.csv: $(FLAT_INPUTS) FORCE
 	@echo "flat timing $* on the cluster's $(FLAT_CLUSTER_STAGE) stage"
@@ -103,6 +107,16 @@ $(FLAT_RUN_DIR)/%/timing.csv: $(FLAT_INPUTS) FORCE
 $(FLAT_RUN_DIR)/%/skew.csv: $(FLAT_INPUTS) FORCE
 	@echo "flat skew $* on the cluster's $(FLAT_CLUSTER_STAGE) stage"
 	@$(call flat_run,scripts/flat_skew.tcl,$*,$(@D)/skew.log,$(CHANNEL_FLAT_NETLIST),$(call channel_flat_spefs,$(call flat_corner,$*)))
+
+# Time spent outside the channels at each of their ports, at SS, from
+# which the channel's port budgets of each grade are derived
+.PHONY: flat-budgets
+flat-budgets: $(FLAT_RUN_DIR)/func-slow/budgets.csv
+	@column -s, -t $<
+
+$(FLAT_RUN_DIR)/func-slow/budgets.csv: $(FLAT_INPUTS) FORCE
+	@echo "time outside the channels on the cluster's $(FLAT_CLUSTER_STAGE) stage"
+	@$(call flat_run,scripts/flat_budgets.tcl,func-slow,$(@D)/budgets.log,$(CHANNEL_FLAT_NETLIST),$(call channel_flat_spefs,slow))
 
 # Collect the runs and fail on any FAIL line
 flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT_RUN_DIR)/$(run)/timing.csv)

@@ -67,8 +67,8 @@ $(CHANNEL_VIEWS)/handoff.done: $(CHANNEL)/handoff.key
 # Cluster: the abstract with its supply on the M9 straps under the bumps,
 # timing models over the channel's own of each corner, the scan chains
 # through the channels, the constraints and a note on the parasitics
-$(CLUSTER)/handoff.key: $(CLUSTER)/final/final.odb $(CHANNEL_VIEWS)/handoff.done FORCE
-	@$(call content_key,$@,$(CLUSTER)/final/final.def $(CLUSTER)/final/final.spef $(CHANNEL_VIEWS)/tdma_channel.lef $(CHANNEL_VIEWS)/tdma_channel_scan.rpt $(foreach corner,$(HANDOFF_CORNERS),$(CHANNEL_VIEWS)/tdma_channel_$(call corner_code,$(corner)).lib) constraints/integration/cluster_func.sdc constraints/integration/cluster_shift.sdc $(HANDOFF_SCRIPTS) flow/cluster/handoff.tcl $(CLUSTER_FLOW),$(PNR_VERSION))
+$(CLUSTER)/handoff.key: $(CLUSTER)/final/final.odb $(CLUSTER_WIRES) $(CHANNEL_VIEWS)/handoff.done FORCE
+	@$(call content_key,$@,$(CLUSTER)/final/final.def $(CLUSTER)/final/wires.spef $(CHANNEL_VIEWS)/tdma_channel.lef $(CHANNEL_VIEWS)/tdma_channel_scan.rpt $(foreach corner,$(HANDOFF_CORNERS),$(CHANNEL_VIEWS)/tdma_channel_$(call corner_code,$(corner)).lib) constraints/integration/cluster_func.sdc constraints/integration/cluster_shift.sdc $(HANDOFF_SCRIPTS) flow/cluster/handoff.tcl $(CLUSTER_FLOW),$(PNR_VERSION))
 
 $(CLUSTER_VIEWS)/handoff.done: export IN_DB = $(CLUSTER)/final/final.odb
 $(CLUSTER_VIEWS)/handoff.done: export OUT_DIR = $(CLUSTER_VIEWS)/modes

@@ -14,10 +14,12 @@ gds = "build/channel/final/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/channel_func.sdc", "constraints/channel_drivers.sdc"]
+vars = { SPEED_GRADE = "900mhz" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/channel_shift.sdc", "constraints/channel_drivers.sdc"]
+vars = { SPEED_GRADE = "900mhz" }
 
 # SRAMs
 [[macro]]
@@ -35,28 +37,75 @@ top = "tdma_channel_tb"
 files = ["tb/tdma_channel_tb.sv"]
 plusargs = ["+test=partition"]
 
-# Port budgets of the channel inside the strip
+# Port budgets: the time that the top spends outside the channel on each
+# port, measured on the routed cluster. Only the scratchpad ports reach
+# the cluster's pins with no top register between, so only they follow
+# the grade.
 [[timing.port]]
 name = "rd_*"
 modes = ["func"]
-input_ns = [0.0, 0.260]
+input_ns = [0.0, 0.760]
 
 [[timing.port]]
 name = "ar_*"
 modes = ["func"]
-input_ns = [0.0, 0.200]
-output_ns = [0.0, 0.200]
+input_ns = [0.0, 0.620]
+output_ns = [0.0, 0.680]
 
 [[timing.port]]
 name = "sp_*"
 modes = ["func"]
-input_ns = [0.0, 0.525]
-output_ns = [0.0, 0.555]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.670]
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.200]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = "tr_*"
+modes = ["func"]
+input_ns = [0.0, 0.580]
+output_ns = [0.0, 0.690]
+
+[[timing.port]]
+name = "inv_*"
+modes = ["func"]
+input_ns = [0.0, 0.580]
+output_ns = [0.0, 0.690]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["func"]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.650]
+
+[[timing.port]]
+name = "ev_*"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.650]
+
+[[timing.port]]
+name = "bist_run"
+modes = ["func"]
+input_ns = [0.0, 0.260]
+
+[[timing.port]]
+name = "bist_done"
+modes = ["func"]
+output_ns = [0.0, 0.410]
+
+[[timing.port]]
+name = "bist_fail*"
+modes = ["func"]
+output_ns = [0.0, 0.410]
+
+[[timing.port]]
+name = "idle"
+modes = ["func"]
+output_ns = [0.0, 0.410]
 
 # Every pin in shift mode, a fifth of the scan_clk period outside
 [[timing.port]]
@@ -65,7 +114,8 @@ modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
-# North edge: translation, invalidation, registers, events, memory test
+# The channel number, tied in the top, and the scan ports, quiet in this
+# mode, keep an ordinary north-edge budget
 [[timing.port]]
 name = "*"
 modes = ["func"]

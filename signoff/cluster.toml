@@ -16,10 +16,12 @@ gds = "$stream"
 [[mode]]
 name = "func"
 sdc = ["constraints/cluster_func.sdc"]
+vars = { SPEED_GRADE = "900mhz" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/cluster_shift.sdc"]
+vars = { SPEED_GRADE = "900mhz" }
 
 # SRAMs inside the channels
 [[macro]]
@@ -30,9 +32,11 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
 
-# Hardened channel, placed eight times
+# Hardened channel, placed eight times, with the channel's sign-off of the
+# same grade, since both grades judge the same channel GDS
 [[macro]]
 name = "tdma_channel"
+report = "build/signoff/channel/report.json"
 lef = "build/channel/views/tdma_channel.lef"
 gds = "build/channel/final/final.gds"
 lib = { slow = "build/channel/views/tdma_channel_slow.lib", typical = "build/channel/views/tdma_channel_typical.lib", fast = "build/channel/views/tdma_channel_fast.lib" }

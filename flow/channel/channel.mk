@@ -17,8 +17,8 @@ CHANNEL_PLACE_SCRIPTS := $(CHANNEL_FLOW) flow/channel/place.tcl flow/channel/sca
 CHANNEL_STAGE_FLOW := $(CHANNEL_FLOW) flow/channel/common.tcl flow/channel/checks.tcl flow/common/scan_order.tcl
 
 ALL_TARGETS += views-channel gds-channel equiv-channel congestion-channel
-SIGNOFF_TARGETS += signoff-channel
-.PHONY: synth-channel floorplan-channel place-channel cts-channel grt-channel route-channel eco-channel final-channel gds-channel signoff-channel views-channel equiv-channel congestion-channel synth-channel-sweep
+SIGNOFF_TARGETS += signoff-channel signoff-channel_1ghz
+.PHONY: synth-channel floorplan-channel place-channel cts-channel grt-channel route-channel eco-channel final-channel gds-channel signoff-channel signoff-channel_1ghz views-channel equiv-channel congestion-channel synth-channel-sweep
 .PHONY: check-spares-channel
 
 synth-channel: $(CHANNEL)/synth/netlist.v
@@ -153,9 +153,9 @@ check-spares-channel: $(CHANNEL)/final/final.odb
 	python3 scripts/check_spares.py --level channel --def $(CHANNEL)/final/final.def --lef $(SPARE_LEFS) \
 	  --expect-groups $(call spare_groups,$(CHANNEL)) --lib $(SPARE_LIBS)
 
-# Whole sign-off of the channel
-signoff-channel: $(CHANNEL)/synth/netlist.v $(CHANNEL)/final/final.odb $(CHANNEL)/final/final.gds
-	signoff run signoff/channel.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/channel
+# Whole sign-off of the channel at each grade, on the same layout
+signoff-channel signoff-channel_1ghz: signoff-%: $(CHANNEL)/synth/netlist.v $(CHANNEL)/final/final.odb $(CHANNEL)/final/final.gds
+	signoff run signoff/$*.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*
 
 # Global route of the placed channel, for its congestion only
 $(CHANNEL)/congestion.key: $(CHANNEL)/place/place.odb FORCE
@@ -168,15 +168,22 @@ $(CHANNEL)/congestion/congestion.rpt: $(CHANNEL)/congestion.key
 	@$(call pnr_run,flow/channel/congestion.tcl,$(CHANNEL)/congestion/congestion.log)
 	@touch $@
 
+# Routed wires with every via cut's resistance, for the views, the flat
+# checks and hand-off
+$(CHANNEL)/final/wires.spef: $(CHANNEL)/final/final.odb flow/common/extract.tcl
+	@echo "extraction of the routed channel"
+	@$(call extract_run,$(CHANNEL)/final/final.def,$@,$(CHANNEL)/final/extract.log,)
+
 # Abstract, timing views, parasitics and netlists of the routed channel,
 # one corner a session, from the SDC without the driving cells
 CHANNEL_CORNERS := slow typical fast
-$(CHANNEL)/views.key: $(CHANNEL)/final/final.odb FORCE
-	@$(call content_key,$@,$(CHANNEL)/final/final.def $(CHANNEL_SDC) flow/channel/views.tcl $(CHANNEL_FLOW),$(PNR_VERSION))
+$(CHANNEL)/views.key: $(CHANNEL)/final/final.odb $(CHANNEL)/final/wires.spef FORCE
+	@$(call content_key,$@,$(CHANNEL)/final/final.def $(CHANNEL)/final/wires.spef $(CHANNEL_SDC) flow/channel/views.tcl $(CHANNEL_FLOW),$(PNR_VERSION))
 
 $(CHANNEL)/views/tdma_channel.lef: export IN_DB = $(CHANNEL)/final/final.odb
 $(CHANNEL)/views/tdma_channel.lef: export SDC_FILES = $(CHANNEL_SDC)
 $(CHANNEL)/views/tdma_channel.lef: export OUT_DIR = $(CHANNEL)/views
+$(CHANNEL)/views/tdma_channel.lef: export WIRES_SPEF = $(CHANNEL)/final/wires.spef
 $(CHANNEL)/views/tdma_channel.lef: $(CHANNEL)/views.key
 	@for corner in $(CHANNEL_CORNERS); do \
 	  echo "timing view of the channel at the $$corner corner"; \

@@ -36,14 +36,16 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set rows [expr {int(ceil($macro_column_height / $row_height))}]
 set core_height [expr {$rows * $row_height}]
-set core_width [expr {($cell_area + $macro_area) / ($utilization * $core_height)}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set core_width [expr {$die_width - 2 * $core_margin_x}]
+if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6} {
+    error "floorplan: core width $core_width um is not a whole number of sites"
+}
 figure core_width_um [format %.3f $core_width]
+figure start_utilization_pct [format %.1f [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 figure core_height_um [format %.3f $core_height]
 
 # Keep a narrow margin round the core, so that the edge rails' vias stay
 # inside the die
-set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 set core_top [expr {$core_margin_y + $core_height}]
 set core_right [expr {$core_margin_x + $core_width}]

@@ -3,7 +3,9 @@
 # Floorplan
 set site asap7sc7p5t
 set row_height 0.27
-set utilization 0.54
+# Outline of release 1.3, kept so that the chip's floorplan takes every
+# later base unchanged. Synthesis at 54% utilization gave this width.
+set die_width 123.066
 # The core's south edge lies on both the row grid (0.27 um) and the M4
 # pitch (0.048 um) that keeps the SRAM pins on track, so 2.16 um in y
 set core_margin_x 0.54

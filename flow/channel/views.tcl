@@ -14,9 +14,9 @@ set ::clock_tree_built 1
 read_constraints [env_setting SDC_FILES]
 set_propagated_clock [all_clocks]
 
-# Extract the routed wires
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $out/tdma_channel_$corner.spef
+# Read the routed wires, extracted with the via cuts' resistance. The kit
+# has one set of extraction rules, so every corner's file is the same.
+file copy -force [env_setting WIRES_SPEF] $out/tdma_channel_$corner.spef
 read_spef $out/tdma_channel_$corner.spef
 
 write_timing_model -library_name tdma_channel_$corner $out/tdma_channel_$corner.lib

@@ -22,9 +22,9 @@ CLUSTER_FLOORPLAN_SCRIPTS := $(CLUSTER_FLOW) flow/cluster/floorplan.tcl flow/clu
 CLUSTER_PLACE_SCRIPTS := $(CLUSTER_FLOW) flow/cluster/place.tcl flow/cluster/scan_stitch.tcl
 
 ALL_TARGETS += views-cluster
-SIGNOFF_TARGETS += signoff-cluster
+SIGNOFF_TARGETS += signoff-cluster signoff-cluster_1ghz
 .PHONY: floorplan-cluster place-cluster bumps-cluster check-cluster ir-cluster cts-cluster shift-cluster grt-cluster route-cluster eco-cluster final-cluster \
-  gds-cluster views-cluster picture-cluster signoff-cluster check-spares-cluster
+  gds-cluster views-cluster picture-cluster signoff-cluster signoff-cluster_1ghz check-spares-cluster
 
 floorplan-cluster: $(CLUSTER)/floorplan/floorplan.odb $(CLUSTER)/floorplan/floorplan.png
 place-cluster: $(CLUSTER)/place/place.odb $(CLUSTER)/place/place.png
@@ -35,7 +35,8 @@ shift-cluster: $(CLUSTER)/shift/shift.odb
 grt-cluster: $(CLUSTER)/grt/grt.odb
 route-cluster: $(CLUSTER)/route/route.odb
 eco-cluster: $(CLUSTER)/eco/eco.odb
-final-cluster: $(CLUSTER)/final/final.odb
+CLUSTER_WIRES := $(foreach corner,slow typical fast,$(CLUSTER)/final/final_$(corner).spef)
+final-cluster: $(CLUSTER)/final/final.odb $(CLUSTER_WIRES)
 gds-cluster: $(CLUSTER)/final/final.gds
 views-cluster: $(CLUSTER)/views/tdma_cluster.gds
 picture-cluster: pictures
@@ -156,14 +157,26 @@ $(CLUSTER)/final/final.gds: $(CLUSTER)/final/final.odb $(CHANNEL)/views/tdma_cha
 	@$(call picture_run,flow/cluster/gds.py,$(CLUSTER)/final/gds.log)
 	@grep -E '^(FIGURE|CHECK)' $(CLUSTER)/final/gds.log
 
+# Routed wires with every via cut's resistance, one file for each corner's
+# name, since the kit has one set of extraction rules
+$(CLUSTER)/final/wires.spef: $(CLUSTER)/final/final.odb $(CLUSTER_CHANNEL_LEF) flow/common/extract.tcl
+	@echo "extraction of the routed cluster"
+	@$(call extract_run,$(CLUSTER)/final/final.def,$@,$(CLUSTER)/final/extract.log,$(CLUSTER_CHANNEL_LEF))
+
+$(CLUSTER)/final/final_%.spef: $(CLUSTER)/final/wires.spef
+	cp $< $@
+
 # Hand-off views of the routed top: GDS, netlist with its scan chains,
 # netlist with supplies and the parasitics of each corner
 CLUSTER_VIEW_FILES := final.v final_pg.v final_slow.spef final_typical.spef final_fast.spef
-$(CLUSTER)/views/tdma_cluster.gds: $(CLUSTER)/final/final.gds
+$(CLUSTER)/views/tdma_cluster.gds: $(CLUSTER)/final/final.gds $(CLUSTER_WIRES)
 	@mkdir -p $(@D)
 	for file in $(CLUSTER_VIEW_FILES); do cp $(CLUSTER)/final/$$file $(@D)/$${file/final/tdma_cluster}; done
 	cp $< $@
 
-# Whole sign-off of the cluster, once the channel's views are built
-signoff-cluster: $(CLUSTER_NETLIST) $(CLUSTER)/final/final.odb $(CLUSTER)/final/final.gds
-	signoff run signoff/cluster.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cluster
+# Whole sign-off of the cluster at each grade, after the channel's of the
+# same grade, whose report its levels check and power read
+signoff-cluster: signoff-channel
+signoff-cluster_1ghz: signoff-channel_1ghz
+signoff-cluster signoff-cluster_1ghz: signoff-%: $(CLUSTER_NETLIST) $(CLUSTER)/final/final.odb $(CLUSTER)/final/final.gds
+	signoff run signoff/$*.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*

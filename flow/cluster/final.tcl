@@ -46,13 +46,11 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical $out/final.v
 write_verilog -include_pwr_gnd $out/final_pg.v
 
-# Extract the routed wires once for each corner's file. The kit has one
-# set of extraction rules, so the files differ only by name.
+# Extract the routed wires for the timing below. The files of each corner
+# for hand-off and the flat checks are extracted apart, with the via cuts'
+# resistance.
 extract_wires $out/final.spef
 follow_tree_references
-foreach corner {slow typical fast} {
-    file copy -force $out/final.spef $out/final_$corner.spef
-}
 
 # Time the extracted layout at both corners
 report_tree final clk $out

@@ -1,5 +1,9 @@
 # ASAP7 views for both levels
 
+# Speed grade that synthesis and layout close at. Both grades are signed
+# off on the same layouts, and the 900 MHz grade's checks set their own.
+export SPEED_GRADE := 1ghz
+
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR := $(PLATFORM_DIR)/lef
