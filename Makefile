@@ -65,12 +65,15 @@ all: $(ALL_TARGETS)
 signoff: $(SIGNOFF_TARGETS) checks
 	$(MAKE) --no-print-directory layout-sums-check
 
-# The project's own checks, on the final netlists and layouts of both levels
+# The project's own checks, on the final netlists and layouts of both
+# levels, and those that time them at each speed grade. The reports read
+# the sign-off runs of their grade.
 checks: final-channel final-cluster
-	$(MAKE) verify flat check-cluster slvt-final check-spares-channel check-spares-cluster \
+	$(MAKE) verify check-cluster slvt-final check-spares-channel check-spares-cluster \
 	  CHANNEL_VERIFY_NETLIST=$(BUILD)/channel/final/final.v \
-	  CLUSTER_VERIFY_NETLIST=$(BUILD)/cluster/final/final.v \
-	  FLAT_CLUSTER_STAGE=final
+	  CLUSTER_VERIFY_NETLIST=$(BUILD)/cluster/final/final.v
+	$(MAKE) flat reports FLAT_CLUSTER_STAGE=final FLAT_GRADE=1ghz REPORTS_GRADE=1ghz
+	$(MAKE) flat reports FLAT_CLUSTER_STAGE=final FLAT_GRADE=900mhz REPORTS_GRADE=900mhz
 
 slvt-final:
 	python3 scripts/check_slvt.py $(BUILD)/channel/final/final.v --top tdma_channel \

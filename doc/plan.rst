@@ -1377,3 +1377,170 @@ paths too.
 The spares serve no function of release 1.3 beyond the fix. They are the
 means by which a later fix reaches the function without new base masks, and
 the sign-off configurations of the spare bases give that as their reason.
+
+Release 2.0: a 1.0 GHz grade on a new base
+-------------------------------------------
+
+Release 2.0 is the same cluster at 1.0 GHz, in the same slot of the die, with
+release 1.3's outline, pin positions and pin order, so that a chip's floorplan
+and bump map take it unchanged. A new clock target needs new base masks, so
+2.0 is a new base closed from synthesis and not an ECO. It carries release
+1.3's function, with the tile skip and both status bits in ``rtl/`` and the
+testbench as released in 1.3. Release 1.x's ECO stages, patches and
+configurations left the tree with the fold, because they act on release 1.1's
+and 1.2's databases. Each 1.x release is rebuilt from its own commit (README).
+The cone comparison and the mapping onto spare kinds stay in ``flow/eco`` for
+a later fix on 2.0.
+
+Speed grades
+~~~~~~~~~~~~
+
+One layout of each level is signed off at both grades. Parts that miss the
+faster bin ship as the 900 MHz grade from the same masks.
+
+=================================== ============================== ==============================
+Item                                900 MHz grade                  1.0 GHz grade
+=================================== ============================== ==============================
+``clk`` at SS 0.63 V 100 C, 5% OCV  1.111 ns                       1.000 ns
+Uncertainty                         33 ps setup, 10 ps hold        the same
+``ring_clk``, ``scan_clk``          5.0 ns, 10.0 ns                the same
+External delay, AXI / scratchpad /  555 / 445 / 610 ps             500 / 400 / 549 ps
+IOMMU
+Test access outputs                 555 ps                         500 ps
+Ring                                2.0 ns                         2.0 ns
+SRAM power (256x128 / 64x256)       4 / 2 mW                       4.444 / 2.222 mW
+Sign-off configurations             ``channel``, ``cluster``       ``channel_1ghz``, ``cluster_1ghz``
+Design files, bench period          ``channel.json``,              ``channel_1ghz.json``,
+                                    ``cluster.json``, 1.111 ns     ``cluster_1ghz.json``, 1.0 ns
+=================================== ============================== ==============================
+
+Every other target is the same at both grades: 100 ps of skew over both
+levels, 25% SLVT at each level, 3% static drop per rail at 1.25 times the
+workload, the cycle rules (one-cycle cursor step, a beat landed within five
+cycles, four cycles a line, every cycle a beat on each port), the outlines
+of 16,650 and 173,700 um2 and the cell ceilings of 52,000 and 30,000. The
+neighbours run on the same clock, so each external delay keeps its share of
+the period (AXI 50%, scratchpad 40%, IOMMU 55%). An SRAM's power follows its
+access rate, so the faster grade scales the specification's figures by
+1.111.
+
+The constraints pick the grade from ``SPEED_GRADE`` (``900mhz`` or
+``1ghz``). Synthesis and layout close at ``1ghz``, and each sign-off
+configuration sets its own grade in its modes. Each cluster configuration
+names its own grade's channel report in the channel's macro and runs after
+it, because both channel runs judge the same GDS, and the levels check and
+each copy's power would otherwise take whichever ran last (*Design review*,
+G1).
+
+Port budgets of the channel
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.x gave the channel budgets estimated before the top was placed
+(200 ps on the north edge). The routed top spends far more than that on many
+ports, and far less inside the channel, so the flat path closed while the
+split was wrong. At 1.0 GHz the split decides which level must be fixed, so
+every budget of both grades is now the top's measured side of the path:
+``make flat-budgets`` reads both levels flat at SS and, for each channel
+pin, takes the arrival after the channel's mean clock arrival (inputs) or the
+period left after the required time (outputs), the worst of the eight copies.
+The figures below come from release 1.3's routed layouts at 900 MHz (run
+059), rounded up to 10 ps. Only the scratchpad pins reach a cluster pin with
+no top register between, so only they lose the external delay's 45 ps at 1.0
+GHz (*Design review*, G2).
+
+============================================= ====== ============ ============ ============
+Pins                                          Dir    Measured     900 MHz      1.0 GHz
+============================================= ====== ============ ============ ============
+``rst_n``                                     in     294.8        300          300
+``ar_valid``, ``ar_addr``, ``ar_tag``         out    672.7        680          680
+``ar_ready``                                  in     613.7        620          620
+``rd_*``                                      in     751.2        760          760
+``sp_valid``, ``sp_data``, ``sp_strb``        out    662.9        670          620
+``sp_ready``                                  in     594.3        600          550
+``tr_req_*``, ``inv_done``                    out    686.7        690          690
+``tr_rsp_*``, ``tr_req_ready``, ``inv_*``     in     571.1        580          580
+``reg_req_*``                                 in     594.2        600          600
+``reg_rsp_*``                                 out    643.3        650          650
+``ev_*``                                      out    644.0        650          650
+``ev_ready``                                  in     295.1        300          300
+``bist_run``                                  in     251.9        260          260
+``bist_done``, ``bist_fail``, ``idle``        out    408.4        410          410
+``chan_id``, ``scan_*`` in functional mode    in/out tied, quiet  200          200
+============================================= ====== ============ ============ ============
+
+A channel path then closes when the channel's side fits the period less the
+budget, the 33 ps of uncertainty and the capture register's setup. The
+``sp_ready`` budget of 550 ps leaves the channel about 415 ps to the pop of its
+output queue, and ``bist_run``'s 260 ps leaves about 705 ps, against about 810
+ps in release 1.3: both are closure items of the channel.
+
+IOMMU invalidation register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The invalidation inputs used 478 ps of the 451 ps that the IOMMU leaves at
+1.0 GHz, and their registers already stood beside the west-edge pins, so
+placement could gain nothing. ``iommu_inv_valid``, ``iommu_inv_vpn`` and
+``iommu_inv_all`` now go straight into a register at the port, and the
+arbiter sends the registered invalidation one cycle later. The ordering
+against responses is given in *Interface* (IOMMU port) and was checked in the
+reference model and the message model before the RTL was written. The
+registers have no reset, because ``iommu_inv_ready`` is 0 from the raw reset
+pin, so nothing is taken into them until the port opens.
+
+Spare groups in the base
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare groups of release 1.3 (content, ties and names in Release 1.3,
+Spare groups) are placed in the floorplan stage of both levels, after the
+macros, taps and grid and before global placement, and are fixed there, so
+placement, the clock tree and repair work round them. The channel covers its
+rows with the fewest tiles whose half-diagonal is within 23 um (the 25 um aim
+less 2 um for legalizing), 3 by 5, and puts one group with flops near each
+tile's middle. The top puts a group at the middle of every channel, gap and
+end along both stripes (about 67 um apart) and one halfway up each gap and
+end, 43 groups with flops in every other one. The floorplan stage fails if
+any row site lies beyond the aim, and ``scripts/check_spares.py`` judges the
+final layouts.
+
+Wires for timing and hand-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's flow extracted its wires without any via resistance, because
+the kit's technology LEF gives none, and the top's clock read up to 5 ps
+early on each buffer (run 057). The router's own extraction takes no via
+resistance from the technology or the database, so the routed layouts of
+2.0 are extracted again by OpenROAD with each cut's resistance from the
+kit's RC script (17.2 ohm on V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7,
+6.3 on V8 and V9). Those wires feed the channel's views, the flat checks and
+hand-off. The flow's own repair still sees cuts without resistance, so it
+closes with the margin of Closure below.
+
+Power at 1.0 GHz
+~~~~~~~~~~~~~~~~
+
+Dynamic power and the SRAMs' power rise with the clock, about 11%, so the
+drop at 1.25 times the workload is expected near 1.9% of the 3% over both
+levels (about 1.3% of the top's 1.9% share and 0.36% of the channel's 0.5%),
+before any added leakage. These are estimates from release 1.3's figures
+until the 2.0 layouts are judged.
+
+Closure
+~~~~~~~
+
+Both levels close in this order, and each fix comes from the paths, the
+congestion map and the layout picture of a placed or globally routed run.
+
+1. Constraints and flow settings of both grades, with the budgets above.
+   Nothing is carried over from 900 MHz untested.
+2. SLVT where the worst paths need it (cap 25% at each level).
+3. Registers that face a pin stand at it: the AXI read responses', the
+   scratchpad readies' and the invalidation's, and the read-data buses'
+   repeaters are spaced for 1.0 ns.
+4. RTL, with the specification and reference model changed first, only where
+   2 and 3 can't close a path, with a reason from a placed report. The
+   cursor step stays one cycle, and the locked testbench must pass
+   unchanged.
+
+Detailed routing starts only when placed timing at SS at 1.0 ns, with scan
+flops, clock gates, OCV and uncertainty in, is within 5% of the period (50
+ps). The hold aim stays release 1.3's, at least +5 ps at FF at each level.

@@ -11,11 +11,19 @@ REPORTS_SCENES := $(foreach mode,$(REPORTS_MODES),$(foreach corner,$(REPORTS_COR
 REPORTS_VOLTS := 0.7
 REPORTS_SCALE := 1.25
 
-# Given power of each SRAM on top of its Liberty's, as sign-off adds it
-REPORTS_MACRO_POWER := fakeram_256x128 0.004 fakeram7_64x256 0.002
+# Speed grade: its sign-off runs, limits and constraints. The reports of
+# each grade go to a folder of their own.
+REPORTS_GRADE ?= 1ghz
+REPORTS_SUFFIX := $(if $(filter 1ghz,$(REPORTS_GRADE)),_1ghz,$(if $(filter 900mhz,$(REPORTS_GRADE)),,$(error REPORTS_GRADE is neither 900mhz nor 1ghz)))
 
-report_dir = $(BUILD)/$1/reports
-report_signoff = $(BUILD)/signoff/$1
+# Given power of each SRAM on top of its Liberty's, as sign-off adds it.
+# The specification's figures are at 900 MHz, and follow the access rate.
+REPORTS_MACRO_POWER_900mhz := fakeram_256x128 0.004 fakeram7_64x256 0.002
+REPORTS_MACRO_POWER_1ghz := fakeram_256x128 0.004444 fakeram7_64x256 0.002222
+REPORTS_MACRO_POWER := $(REPORTS_MACRO_POWER_$(REPORTS_GRADE))
+
+report_dir = $(BUILD)/$1/reports-$(REPORTS_GRADE)
+report_signoff = $(BUILD)/signoff/$1$(REPORTS_SUFFIX)
 report_mode = $(word 1,$(subst -, ,$1))
 report_corner = $(word 2,$(subst -, ,$1))
 report_clock = $(if $(filter shift,$1),scan_clk,clk)
@@ -59,7 +67,7 @@ $(call report_dir,$1)/inputs.key: FORCE
 # One router session for each mode and corner
 $(call report_dir,$1)/timing/%/paths.csv: $(call report_dir,$1)/inputs.key
 	@echo "timing report of $1, $$*"
-	@export REPORT_TOP=$(REPORTS_TOP_$1) REPORT_MODE=$$(call report_mode,$$*) REPORT_CORNER=$$(call report_corner,$$*) \
+	@export SPEED_GRADE=$(REPORTS_GRADE) REPORT_TOP=$(REPORTS_TOP_$1) REPORT_MODE=$$(call report_mode,$$*) REPORT_CORNER=$$(call report_corner,$$*) \
 	  REPORT_CLOCK=$$(call report_clock,$$(call report_mode,$$*)) REPORT_NETLIST=$(BUILD)/$1/final/final.v \
 	  REPORT_LIBS='$$(strip $$(call report_corner_libs,$$(call report_corner,$$*)) $(MACRO_LIBS) $$(call REPORTS_VIEWS_$1,$$(call report_corner,$$*)))' \
 	  REPORT_SDC='$$(REPORTS_SDC_$1_$$(call report_mode,$$*))' REPORT_SPEF=$$(call report_spef,$1,$$(call report_corner,$$*)) \
@@ -100,7 +108,7 @@ $(CHANNEL_REPORTS)/ir/power.txt: $(CHANNEL_REPORTS)/inputs.key
 $(CHANNEL_REPORTS)/ir.rpt: $(CHANNEL_REPORTS)/ir/power.txt
 	python3 scripts/report_ir.py summary --level channel --dir $(CHANNEL_REPORTS)/ir --out $(CHANNEL_REPORTS) \
 	  --def $(CHANNEL)/final/final.def --feed "$(REPORTS_FEED_channel)" --volts $(REPORTS_VOLTS) --scale $(REPORTS_SCALE) \
-	  --limits signoff/channel.limits.toml --signoff $(call report_signoff,channel)/report.json --width 600
+	  --limits signoff/channel$(REPORTS_SUFFIX).limits.toml --signoff $(call report_signoff,channel)/report.json --width 600
 
 # Drop of the cluster, fed at the sign-off's feed points on the bumps, with
 # every channel copy drawing the channel's own total
@@ -119,15 +127,15 @@ $(CLUSTER_REPORTS)/ir/power.txt: export REPORT_OUT = $(CLUSTER_REPORTS)/ir
 $(CLUSTER_REPORTS)/ir/power.txt: $(CLUSTER_REPORTS)/inputs.key $(CHANNEL_REPORTS)/ir/power.txt
 	@mkdir -p $(CLUSTER_REPORTS)/ir
 	python3 flow/cluster/bump_map.py --def $(CLUSTER)/final/final.def --settings flow/cluster/settings.tcl \
-	  --csv $(CLUSTER_REPORTS)/ir/bumps.csv --check signoff/cluster.toml
-	python3 scripts/report_ir.py sources --config signoff/cluster.toml --prefix $(CLUSTER_REPORTS)/ir/feed --volts $(REPORTS_VOLTS)
+	  --csv $(CLUSTER_REPORTS)/ir/bumps.csv --check signoff/cluster$(REPORTS_SUFFIX).toml
+	python3 scripts/report_ir.py sources --config signoff/cluster$(REPORTS_SUFFIX).toml --prefix $(CLUSTER_REPORTS)/ir/feed --volts $(REPORTS_VOLTS)
 	@echo "drop analysis of the cluster"
 	@$(call pnr_run,scripts/report_ir.tcl,$(CLUSTER_REPORTS)/ir/ir.log)
 
 $(CLUSTER_REPORTS)/ir.rpt: $(CLUSTER_REPORTS)/ir/power.txt $(CHANNEL_REPORTS)/ir.rpt
 	python3 scripts/report_ir.py summary --level cluster --dir $(CLUSTER_REPORTS)/ir --out $(CLUSTER_REPORTS) \
 	  --def $(CLUSTER)/final/final.def --feed "$(REPORTS_FEED_cluster)" --volts $(REPORTS_VOLTS) --scale $(REPORTS_SCALE) \
-	  --limits signoff/cluster.limits.toml --signoff $(call report_signoff,cluster)/report.json --bumps $(CLUSTER_REPORTS)/ir/bumps.csv --channel $(CHANNEL_REPORTS)/ir.csv --width 1600
+	  --limits signoff/cluster$(REPORTS_SUFFIX).limits.toml --signoff $(call report_signoff,cluster)/report.json --bumps $(CLUSTER_REPORTS)/ir/bumps.csv --channel $(CHANNEL_REPORTS)/ir.csv --width 1600
 
 reports-channel: $(CHANNEL_REPORTS)/ir.rpt $(CHANNEL_REPORTS)/timing.rpt
 reports-cluster: $(CLUSTER_REPORTS)/ir.rpt $(CLUSTER_REPORTS)/timing.rpt
@@ -167,14 +175,14 @@ reports-bad: $(CHANNEL_REPORTS)/ir.rpt $(CHANNEL_REPORTS)/timing.rpt
 	@cp $(CHANNEL_REPORTS)/ir/* $(REPORTS_BAD)/ir/
 	@cp $(REPORTS_BAD)/ir/voltage_VDD_workload.csv $(REPORTS_BAD)/ir/voltage_VDD_scaled.csv
 	@! python3 scripts/report_ir.py summary --level channel --dir $(REPORTS_BAD)/ir --out $(REPORTS_BAD) \
-	  --def $(CHANNEL)/final/final.def --feed pins --limits signoff/channel.limits.toml \
+	  --def $(CHANNEL)/final/final.def --feed pins --limits signoff/channel$(REPORTS_SUFFIX).limits.toml \
 	  --signoff $(call report_signoff,channel)/report.json > $(REPORTS_BAD)/scaled.log
 	@grep -q '^FAIL drop report: VDD: the scaled analysis gives 1.0000 times' $(REPORTS_BAD)/scaled.log
 	@echo "reports-bad: a missing current file"
 	@cp $(CHANNEL_REPORTS)/ir/voltage_VDD_scaled.csv $(REPORTS_BAD)/ir/
 	@rm $(REPORTS_BAD)/ir/current_VSS_scaled.csv
 	@! python3 scripts/report_ir.py summary --level channel --dir $(REPORTS_BAD)/ir --out $(REPORTS_BAD) \
-	  --def $(CHANNEL)/final/final.def --feed pins --limits signoff/channel.limits.toml \
+	  --def $(CHANNEL)/final/final.def --feed pins --limits signoff/channel$(REPORTS_SUFFIX).limits.toml \
 	  --signoff $(call report_signoff,channel)/report.json > $(REPORTS_BAD)/missing.log
 	@grep -q '^FAIL drop report: missing or empty input .*current_VSS_scaled.csv' $(REPORTS_BAD)/missing.log
 	@echo "reports-bad: an interface limit that the constraints do not hold"

@@ -135,4 +135,4 @@ stage = "layout"
 reason = "the chains are stitched after the first global placement, and the RTL ties each scan output low"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,period_ns=1.0"

@@ -133,7 +133,7 @@ reason = "scan inputs carry data only in shift mode, which times them on scan_cl
 # on the bump's own rail's M9 strap inside its 20 um pad, as written by
 # flow/cluster/bump_map.py from the floorplan.
 [power]
-workload = "test=workload"
+workload = "test=workload,period_ns=1.0"
 
 [power.sources]
 VDD = [
