@@ -856,3 +856,150 @@ was written. Rows R6-1 to R6-10 come from that review.
      - The ``status_bits`` scenarios, run at the end of the ``registers``
        run, cover them.
      - The ``status_bits`` scenarios of the ``registers`` run.
+
+Release 2.0
+-----------
+
+The release 2.0 section of the plan (the cluster at 1.0 GHz on a new base,
+with one layout of each level signed off at both grades) was reviewed against
+its budgets before the work began, and rows G1 to G3 come from that review.
+None of their covers has run yet, because no release 2.0 layout has been
+signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 7 31 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - ``channel`` and ``channel_1ghz`` judge the same channel GDS. A cluster
+       configuration whose channel ``[[macro]]`` names no report takes the
+       newest report on that GDS, so ``cluster`` can read the open 1.0 GHz
+       channel run and fail its levels item while only the faster grade is
+       open, and ``cluster_1ghz`` can read the 900 MHz run and count each
+       copy at 23.0 mW instead of about 24.5 mW (11.6 mW low over eight).
+     - High
+     - Each cluster configuration names its own grade's channel report and
+       runs after that channel's sign-off.
+     - The levels item and the power figure of both cluster configurations
+       in the release run, each citing its own channel report.
+   * - G2
+     - The top spends 157 ps of ``sp6_ready`` (port gate, wires and
+       shift-mode hold padding) and the channel 480 ps. A channel budget
+       scaled from 900 MHz passes the channel with +40 ps while the top
+       misses by 37 ps on the same path (637 of 600 ps), and placement
+       can't help because the top has no register on it. The IOMMU
+       invalidation, whose registers already stand at their pins, misses in
+       the same way, and the channel's ``bist_run`` input goes to about
+       -10 ps.
+     - High
+     - Every partition budget of both grades is derived from the top's
+       measured side of the path. The channel's ``sp_ready`` budget is about
+       440 ps, and cutting about 40 ps from its pop path is a channel closure
+       item. A register on the IOMMU invalidation at its port is planned from
+       the start, with the specification's ordering checked against it (rows
+       R7-1 to R7-4).
+     - The interface budget report of both levels at 1.0 GHz and a flat
+       timing run across both levels at 1.0 ns, with the worst
+       ``sp*_ready``, ``iommu_inv*`` and ``bist_run`` paths listed.
+   * - G3
+     - The specification's 4 mW and 2 mW per SRAM hold at 900 MHz, and the
+       SRAMs are 10 of the channel's 23.0 mW. With the locked 1.0 GHz
+       channel limits keeping them, sign-off counts the channel at about
+       24.5 mW instead of 25.6 mW, so the faster grade's power and drop come
+       out about 4% low.
+     - Medium
+     - The locked 1.0 GHz channel limits give 4.444 mW and 2.222 mW, scaled
+       by 1.111, with the reason in a comment.
+     - The 1.0 GHz channel sign-off's power figure and the drop at 1.25
+       times the 1.0 ns workload.
+
+Release 2.0 invalidation register
+---------------------------------
+
+The register on the IOMMU invalidation at its port (row G2) changed the
+specification and the reference model before the RTL. The change was then
+reviewed by one reviewer who had no part in it, who worked the port's cycles
+through the RTL and simulated them. Rows R7-1 to R7-4 come from that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 7 31 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R7-1
+     - With every channel idle and an invalidation accepted in cycle ``t``,
+       channel 7 takes it in ``t + 9``, and its ``inv_done`` is low from
+       ``t + 10`` for its four settle cycles even with empty staging. It is
+       high again in ``t + 14`` and reaches the west end through eight chain
+       registers in ``t + 22``, so ``iommu_inv_done`` comes in ``t + 23``
+       and ``iommu_inv_ready`` rises in ``t + 24``. The specification gave
+       ``t + 21`` from the arbiter's wait of 18 cycles, which never sets the
+       minimum, and the testbench's faults run prints 23 cycles.
+     - Medium
+     - The specification gives ``t + 23``, with ready back in ``t + 24``,
+       and derives it once from the channel's settle time. The channel ports
+       state that ``inv_done`` stays low for at least four cycles. The
+       reference model's ``INV_DONE_CYCLES`` is 23, and its tests follow.
+     - ``invalidation_timing`` of ``make verify-iommu-port`` on the cluster
+       RTL, built from the reference model and seen to fail against the
+       model with 21 cycles (``make verify-iommu-port-bad``), and the
+       model's self-test.
+   * - R7-2
+     - The new ordering table of the interface was a simple table whose
+       wrapped first column started a new row on every continuation line,
+       so it rendered as six broken rows.
+     - Low
+     - It is a list table. The interface renders with no docutils warning.
+     - A docutils build of the interface with warnings as errors, and its
+       tables read back row by row.
+   * - R7-3
+     - Five IOMMU ports (``iommu_req_vpn``, ``iommu_req_chan``,
+       ``iommu_rsp_chan``, ``iommu_rsp_ppn`` and ``iommu_inv_vpn``) were
+       indented into the description column and rendered inside the row
+       above them.
+     - Low
+     - They stand in the first column. The same fault hid
+       ``ring_in_data`` and ``ring_out_data`` in the ring's table and three
+       register ports in the channel's, and a wrapped offset split the
+       ``DESC0`` to ``DESC7`` row. All are fixed.
+     - The interface's tables read back row by row from docutils.
+   * - R7-4
+     - *Models* still gave the message model's size before the port
+       register, described neither the register nor ``INV_WAITS_FOR_PORT``
+       and ``PLAIN_INVALIDATIONS``, and had no test for the counterexample
+       with ``INV_WAITS_FOR_PORT`` false. There a plain invalidation is taken
+       while an answer from the old table waits behind it and completes
+       while the answer still waits, a remap's invalidation is then taken
+       and sent ahead of the old answer, and a line issues with the old
+       page. It also said that no line issued after an invalidation was
+       accepted uses the old page, which the model allows until the channel
+       takes the invalidation (``t + 2 + c``).
+     - Low
+     - *Models* gives the new figures, the register, both switches and the
+       counterexample, which is now the case
+       ``invalidation_behind_response``, and states the old-page rule from
+       the channel's taking of the invalidation.
+     - ``invalidation_behind_response`` of ``make verify-iommu-port``, with
+       responses in every cycle from ``t + 1`` until after
+       ``iommu_inv_done`` and a second invalidation offered, which must be
+       taken two cycles after the first cycle without a response and reach
+       every channel after every waiting response. It was seen to fail
+       against the model with 21 cycles and against an expectation that put
+       the invalidation ahead of the last response. The message model, with
+       no error and with the counterexample when the switch is false.
+
+The review also found three unclear passages of the interface, now
+reworded: the ready row of the timing table, which said that ready returns
+in the cycle after ``iommu_inv_done`` even while responses wait, the reset
+rule, which did not hold for the invalidation port's registers, and the
+first line that a skip leaves unread after an invalidation, which is the
+first line not issued by cycle ``t + 2 + c``.

@@ -31,7 +31,12 @@ Port           Dir Description
 ============== === ===========================================================
 
 Each reset must be held low for at least two cycles of its own clock. Both are
-synchronized inside the cluster, and every flip-flop uses a synchronous reset.
+synchronized inside the cluster, and every flip-flop with a reset uses a
+synchronous one. The registers of the invalidation port (``iommu_inv_valid``,
+``iommu_inv_vpn``, ``iommu_inv_all`` and the cluster's own ``iommu_inv_ready``)
+have no reset and load from the pins in every cycle. They need none, because
+``iommu_inv_ready`` is 0 from the pin while ``rst_n`` is low, so nothing that
+they hold counts as an accepted invalidation.
 A reset ends, for the ports behind it, when they accept transfers again. The
 ring node takes flits again from the third or fourth ``ring_clk`` edge after
 ``ring_rst_n`` rises (the pin is asynchronous to the clock), and a flit before
@@ -169,25 +174,25 @@ order. The merge is a chain with rotating priority at each channel, which
 lets no channel starve but favours the western channels when all miss at
 once.
 
-=================== === ===========================================================
-Port                Dir Description
-=================== === ===========================================================
-``iommu_req_valid`` out Translation request valid
-``iommu_req_ready`` in  Request accepted when both are 1
-                        ``iommu_req_vpn[35:0]`` out Virtual page number, VA[47:12]
-                        ``iommu_req_chan[2:0]`` out Requesting channel
-``iommu_rsp_valid`` in  Response valid, at most one per request
-``iommu_rsp_ready`` out 1 whenever the cluster is out of reset
-                        ``iommu_rsp_chan[2:0]`` in  Channel of the request answered
-                        ``iommu_rsp_ppn[35:0]`` in  Physical page number, PA[47:12]
-``iommu_rsp_huge``  in  1 for a 2 MB page: PA is ``{ppn[35:9], VA[20:0]}``
-``iommu_rsp_fault`` in  1 if the page is not mapped; ``ppn`` is then unused
-``iommu_inv_valid`` in  Invalidation valid
-``iommu_inv_ready`` out Invalidation accepted when both are 1
-                        ``iommu_inv_vpn[35:0]`` in  Page to invalidate
-``iommu_inv_all``   in  1 invalidates every entry, ``vpn`` unused
-``iommu_inv_done``  out One-cycle pulse when the accepted invalidation is complete
-=================== === ===========================================================
+======================= === ==========================================================
+Port                    Dir Description
+======================= === ==========================================================
+``iommu_req_valid``     out Translation request valid
+``iommu_req_ready``     in  Request accepted when both are 1
+``iommu_req_vpn[35:0]`` out Virtual page number, VA[47:12]
+``iommu_req_chan[2:0]`` out Requesting channel
+``iommu_rsp_valid``     in  Response valid, at most one per request
+``iommu_rsp_ready``     out 1 whenever the cluster is out of reset
+``iommu_rsp_chan[2:0]`` in  Channel of the request answered
+``iommu_rsp_ppn[35:0]`` in  Physical page number, PA[47:12]
+``iommu_rsp_huge``      in  1 for a 2 MB page: PA is ``{ppn[35:9], VA[20:0]}``
+``iommu_rsp_fault``     in  1 if the page is not mapped; ``ppn`` is then unused
+``iommu_inv_valid``     in  Invalidation valid
+``iommu_inv_ready``     out Invalidation accepted when both are 1
+``iommu_inv_vpn[35:0]`` in  Page to invalidate
+``iommu_inv_all``       in  1 invalidates every entry, ``vpn`` unused
+``iommu_inv_done``      out One-cycle pulse when the accepted invalidation is complete
+======================= === ==========================================================
 
 Each channel has at most one request outstanding, so responses may come in any
 order across channels. The IOMMU must answer every request that it accepts,
@@ -202,15 +207,25 @@ acts on an invalidation from the cycle after its acceptance. For an
 invalidation accepted in cycle ``t`` (valid and ready both 1 at the clock edge
 that ends the cycle):
 
-======================== ===============================================================
-Signal or effect         Cycle
-======================== ===============================================================
-Reaches channel ``c``    ``t + 2 + c``, with or without a response in cycle ``t``
-``iommu_inv_ready``      0 from ``t + 1`` up to and including the cycle of
-                         ``iommu_inv_done``, and 1 again in the cycle after it
-``iommu_inv_done``       ``t + 21`` at the earliest, later while a channel still has
-                         lines to retire
-======================== ===============================================================
+=========================== ============================================================
+Signal or effect            Cycle
+=========================== ============================================================
+Reaches channel ``c``       ``t + 2 + c``, with or without a response in cycle ``t``
+``iommu_inv_done``          ``t + 23`` at the earliest, later while a channel still has
+                            lines to retire
+``iommu_inv_ready``         0 from ``t + 1`` up to and including the cycle of
+                            ``iommu_inv_done``, and 1 again in the cycle after it
+                            (``t + 24`` at the earliest) unless responses still
+                            wait (see below)
+=========================== ============================================================
+
+The earliest ``iommu_inv_done`` is set by the channels, not by the top. The
+invalidation reaches channel 7 in cycle ``t + 9``, and its ``inv_done`` is low
+from ``t + 10`` for at least four cycles, even with empty staging (see Channel
+partition ports). It is 1 again in ``t + 14``, and eight chain registers carry
+it back to the west end, where the top sees every channel done in ``t + 22``
+and gives ``iommu_inv_done`` in the cycle after. This is 2 + 7 + 1 + 4 + 8 + 1
+= 23 cycles from acceptance.
 
 At most one invalidation is in progress, so a second one that you offer
 waits until ``iommu_inv_ready`` rises again. ``iommu_inv_done`` is given once
@@ -223,23 +238,30 @@ old translation up to cycle ``t + 2 + c``. No line issued after
 The cluster applies responses and invalidations in the order in which it
 accepted them, one word per cycle:
 
-================================================ ===============================================
-Case                                             Outcome
-================================================ ===============================================
-A response and an invalidation accepted in the   The response fills its entry, and the
-same cycle                                       invalidation then removes it if it matches.
-A response accepted in a later cycle, including  It takes effect after the invalidation, so its
-the answer to a request that was outstanding     entry stays. The IOMMU must therefore give such
-when the invalidation was accepted               an answer from its updated tables.
-A response accepted in cycle ``t + 1``           It waits one cycle in the cluster, and so does
-                                                 each response accepted in the cycles that
-                                                 follow, until a cycle brings none.
-================================================ ===============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - A response and an invalidation accepted in the same cycle
+     - The response fills its entry, and the invalidation then removes it if
+       it matches.
+   * - A response accepted in a later cycle, including the answer to a
+       request that was outstanding when the invalidation was accepted
+     - It takes effect after the invalidation, so its entry stays. The IOMMU
+       must therefore give such an answer from its updated tables.
+   * - A response accepted in cycle ``t + 1``
+     - It waits one cycle in the cluster, and so does each response accepted
+       in the cycles that follow, until a cycle brings none.
 
 Responses never change order among themselves, and ``iommu_rsp_ready`` stays 1
-while they wait. If a response is accepted in every cycle from ``t + 1`` to the
-cycle before ``iommu_inv_done``, ``iommu_inv_ready`` rises only two cycles
-after the first cycle without one.
+while they wait. ``iommu_inv_ready`` stays 0 while a response waits, so an
+invalidation is never taken ahead of one. If a response is accepted in every
+cycle from ``t + 1`` until at least the cycle before ``iommu_inv_done``,
+``iommu_inv_ready`` therefore rises two cycles after the first cycle without a
+response, however long after ``iommu_inv_done`` that is, and every channel
+sees each waiting response before the next invalidation.
 
 Release 1.3 took the invalidation straight from the pins. Compared with it,
 an invalidation with no response in its cycle reaches the channels and gives
@@ -252,14 +274,14 @@ Register ring
 The ring is a chain of nodes on ``ring_clk`` with no back-pressure. Each ring
 cycle a node takes one flit in and passes one flit on.
 
-================== === ================================
-Port               Dir Description
-================== === ================================
-``ring_in_valid``  in  Flit valid
-                       ``ring_in_data[63:0]`` in   Flit
-``ring_out_valid`` out Flit valid
-                       ``ring_out_data[63:0]`` out Flit
-================== === ================================
+======================= === ===========
+Port                    Dir Description
+======================= === ===========
+``ring_in_valid``       in  Flit valid
+``ring_in_data[63:0]``  in  Flit
+``ring_out_valid``      out Flit valid
+``ring_out_data[63:0]`` out Flit
+======================= === ===========
 
 ============ ========================================================================
 Flit field   Meaning
@@ -360,26 +382,26 @@ Channel registers
 
 Channel ``c`` is at ``0x0000 + 0x1000*c``.
 
-============ =============== ===== ==============================================================
-Offset       Name            Type  Fields
-============ =============== ===== ==============================================================
-``0x000`` to ``DESC0`` to    RW    Descriptor assembly words 0 to 7 (bits ``[32w+31:32w]``
-``0x01C``    ``DESC7``             of the descriptor)
-``0x020``    ``PUSH``        W     Writes the assembled descriptor into the queue. An error
-                                   response, and no effect, if the queue is full or BIST runs
-``0x024``    ``STATUS``      R     ``[6:0]`` descriptors queued, including the active one;
-                                   ``[8]`` active; ``[9]`` waiting on a fault;
-                                   ``[10]`` idle; ``[11]`` event held (release 1.3);
-                                   ``[21:16]`` index of the next push
-``0x028``    ``RESUME``      W     ``[0]`` skip, ``[21:16]`` descriptor index of a skip. With
-                                   ``[0]`` at 0, retries the faulting span. With ``[0]`` at 1,
-                                   abandons the rest of the faulting tile (release 1.2), and
-                                   a retry must therefore write ``[0]`` as 0. No effect
-                                   unless waiting on a fault
-``0x02C``    ``FAULT_VA_LO`` R     Faulting VA[31:0] of the last fault
-``0x030``    ``FAULT_VA_HI`` R     ``[15:0]`` faulting VA[47:32]
-``0x034``    ``LINES``       R     Lines retired since reset, wrapping
-============ =============== ===== ==============================================================
+====================== ====================== ===== ==============================================================
+Offset                 Name                   Type  Fields
+====================== ====================== ===== ==============================================================
+``0x000`` to ``0x01C`` ``DESC0`` to ``DESC7`` RW    Descriptor assembly words 0 to 7 (bits ``[32w+31:32w]``
+                                                    of the descriptor)
+``0x020``              ``PUSH``               W     Writes the assembled descriptor into the queue. An error
+                                                    response, and no effect, if the queue is full or BIST runs
+``0x024``              ``STATUS``             R     ``[6:0]`` descriptors queued, including the active one;
+                                                    ``[8]`` active; ``[9]`` waiting on a fault;
+                                                    ``[10]`` idle; ``[11]`` event held (release 1.3);
+                                                    ``[21:16]`` index of the next push
+``0x028``              ``RESUME``             W     ``[0]`` skip, ``[21:16]`` descriptor index of a skip. With
+                                                    ``[0]`` at 0, retries the faulting span. With ``[0]`` at 1,
+                                                    abandons the rest of the faulting tile (release 1.2), and
+                                                    a retry must therefore write ``[0]`` as 0. No effect
+                                                    unless waiting on a fault
+``0x02C``              ``FAULT_VA_LO``        R     Faulting VA[31:0] of the last fault
+``0x030``              ``FAULT_VA_HI``        R     ``[15:0]`` faulting VA[47:32]
+``0x034``              ``LINES``              R     Lines retired since reset, wrapping
+====================== ====================== ===== ==============================================================
 
 The descriptor index of a push is its queue position, counted from 0 after a
 core reset or a BIST run and wrapping at 64. ``DESC0`` to ``DESC7`` keep their
@@ -501,9 +523,10 @@ port takes them. Their lines that have not issued when the skip is carried out
 are not fetched either. An invalidation clears the translated spans, and no
 lookup runs while the channel waits on a fault, so after an invalidation
 during the wait no line ahead of the faulting span issues until the skip, and
-the first line that is not fetched is then the first line not issued before
-the invalidation reached the channel. You can tell how far a tile got from the
-strobes that reach the scratchpad.
+the first line that is not fetched is then the first line that channel ``c``
+had not issued by cycle ``t + 2 + c``, in which an invalidation accepted in
+cycle ``t`` reaches it (see IOMMU port). You can tell how far a tile got from
+the strobes that reach the scratchpad.
 
 Every other write of ``RESUME`` with bit 0 at 1 has no effect and gets an OK
 response: one whose index names another descriptor, and one while
@@ -561,62 +584,64 @@ ports, all on ``clk``, are listed for integration and for the channel's own
 constraints. Each valid and ready pair follows the usual handshake. Ports
 without a ready are accepted in every cycle.
 
-==================== === ==================================================================
-Port                 Dir Description
-==================== === ==================================================================
-``clk``              in  Clock, from the top's clock mux
-``rst_n``            in  Registered copy of the synchronized core reset, active low
-``chan_id[2:0]``     in  Channel number, tied by the top
-``test_mode``        in  Test mode, for the clock gates' test enable
-``scan_en``          in  Scan enable
-``scan_in[1:0]``     in  Scan chain inputs
-``scan_out[1:0]``    out Scan chain outputs
-``ar_valid``         out Line request valid (south edge)
-``ar_ready``         in  Line request accepted
-``ar_addr[47:6]``    out Physical line address
-``ar_tag[6:0]``      out Line tag
-``rd_valid``         in  Read beat for this channel (south edge)
-``rd_tag[6:0]``      in  Line tag of the beat
-``rd_last``          in  1 on beat 1 of the line
-``rd_err``           in  1 if the beat's ``rresp`` was not OKAY
-``rd_data[255:0]``   in  Beat data
-``sp_valid``         out Scratchpad beat valid (north edge)
-``sp_ready``         in  Scratchpad beat accepted
-``sp_data[255:0]``   out Scratchpad beat data
-``sp_strb[31:0]``    out Scratchpad byte enables
-``tr_req_valid``     out Translation request valid (north edge)
-``tr_req_ready``     in  Translation request accepted
-``tr_req_vpn[35:0]`` out Virtual page number
-``tr_rsp_valid``     in  Broadcast response valid
-``tr_rsp_chan[2:0]`` in  Channel answered; a channel takes only its own
-``tr_rsp_ppn[35:0]`` in  Physical page number
-``tr_rsp_huge``      in  2 MB page
-``tr_rsp_fault``     in  Fault
-``inv_valid``        in  Broadcast invalidation, one cycle
-``inv_vpn[35:0]``    in  Page to invalidate
-``inv_all``          in  Invalidate every entry
-``inv_done``         out Entries removed and every line issued before ``inv_valid`` retired
-``reg_req_valid``    in  Register access for this channel, one cycle (north edge)
-``reg_req_write``    in  1 write, 0 read
-                         ``reg_req_addr[11:2]`` in    Register offset
-                         ``reg_req_wdata[31:0]`` in   Write data
-``reg_rsp_valid``    out Response, one cycle, 2 cycles after the request
-``reg_rsp_err``      out Error response
-                         ``reg_rsp_rdata[31:0]`` out  Read data
-``ev_valid``         out Event valid (north edge)
-``ev_ready``         in  Event accepted by the top's queue
-``ev_kind[1:0]``     out Event kind
-``ev_desc[5:0]``     out Descriptor index
-``ev_va[47:0]``      out Event VA
-``bist_run``         in  1 for the whole BIST run; the channel tests its macros
-``bist_done``        out The channel's run has ended
-``bist_fail[2:0]``   out Failed macros, as in the top's ``BIST`` register
-``idle``             out No queued descriptor and no line in flight
-==================== === ==================================================================
+======================= === ==================================================================
+Port                    Dir Description
+======================= === ==================================================================
+``clk``                 in  Clock, from the top's clock mux
+``rst_n``               in  Registered copy of the synchronized core reset, active low
+``chan_id[2:0]``        in  Channel number, tied by the top
+``test_mode``           in  Test mode, for the clock gates' test enable
+``scan_en``             in  Scan enable
+``scan_in[1:0]``        in  Scan chain inputs
+``scan_out[1:0]``       out Scan chain outputs
+``ar_valid``            out Line request valid (south edge)
+``ar_ready``            in  Line request accepted
+``ar_addr[47:6]``       out Physical line address
+``ar_tag[6:0]``         out Line tag
+``rd_valid``            in  Read beat for this channel (south edge)
+``rd_tag[6:0]``         in  Line tag of the beat
+``rd_last``             in  1 on beat 1 of the line
+``rd_err``              in  1 if the beat's ``rresp`` was not OKAY
+``rd_data[255:0]``      in  Beat data
+``sp_valid``            out Scratchpad beat valid (north edge)
+``sp_ready``            in  Scratchpad beat accepted
+``sp_data[255:0]``      out Scratchpad beat data
+``sp_strb[31:0]``       out Scratchpad byte enables
+``tr_req_valid``        out Translation request valid (north edge)
+``tr_req_ready``        in  Translation request accepted
+``tr_req_vpn[35:0]``    out Virtual page number
+``tr_rsp_valid``        in  Broadcast response valid
+``tr_rsp_chan[2:0]``    in  Channel answered; a channel takes only its own
+``tr_rsp_ppn[35:0]``    in  Physical page number
+``tr_rsp_huge``         in  2 MB page
+``tr_rsp_fault``        in  Fault
+``inv_valid``           in  Broadcast invalidation, one cycle
+``inv_vpn[35:0]``       in  Page to invalidate
+``inv_all``             in  Invalidate every entry
+``inv_done``            out Entries removed and every line issued before ``inv_valid`` retired
+``reg_req_valid``       in  Register access for this channel, one cycle (north edge)
+``reg_req_write``       in  1 write, 0 read
+``reg_req_addr[11:2]``  in  Register offset
+``reg_req_wdata[31:0]`` in  Write data
+``reg_rsp_valid``       out Response, one cycle, 2 cycles after the request
+``reg_rsp_err``         out Error response
+``reg_rsp_rdata[31:0]`` out Read data
+``ev_valid``            out Event valid (north edge)
+``ev_ready``            in  Event accepted by the top's queue
+``ev_kind[1:0]``        out Event kind
+``ev_desc[5:0]``        out Descriptor index
+``ev_va[47:0]``         out Event VA
+``bist_run``            in  1 for the whole BIST run; the channel tests its macros
+``bist_done``           out The channel's run has ended
+``bist_fail[2:0]``      out Failed macros, as in the top's ``BIST`` register
+``idle``                out No queued descriptor and no line in flight
+======================= === ==================================================================
 
 ``inv_done`` is a level: 1 when no invalidation is pending in the channel. It
 falls in the cycle after ``inv_valid`` and rises again once the channel's
-entries are removed and every line that it had issued has retired. The channel
-issues no line while it is low. ``bist_done`` is a level that falls when
+entries are removed and every line that it had issued has retired. It stays low
+for at least four cycles, even with empty staging, because the last line
+issued before ``inv_valid`` can take three cycles to show in the staging. The
+channel issues no line while it is low. ``bist_done`` is a level that falls when
 ``bist_run`` rises and rises when the channel's march has ended.
 

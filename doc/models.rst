@@ -11,7 +11,7 @@ the throughput rule of *Interface* (Throughput).
 You run the reference model's self-test with ``make model-test`` (plain
 Python 3.11, standard library only) and the protocol models with
 ``make model``. The second needs the ``rumur`` package (Debian's ``rumur``)
-and a C compiler. It is not part of CI and takes about two and a half
+and a C compiler. It is not part of CI and takes about three and a half
 minutes with four threads. Each model runs under a five-minute time-out, and
 the target fails on an error, a failed property or the time-out.
 
@@ -102,6 +102,19 @@ queue takes a held event only when you call ``take``, which accepts any
 channel that ``takers`` lists and serves them round-robin when none is named,
 and a start of the memory test while a channel is busy is refused where the
 cluster would keep it pending.
+
+``IommuPort`` models the IOMMU port of release 2.0 cycle by cycle. Each
+``step`` takes the response offered in that cycle, and the invalidation if
+``iommu_inv_ready`` is 1, and sends one word a cycle toward the channels in the
+order taken. ``PortWord.arrival`` gives the cycle in which a word reaches a
+channel, and ``INV_DONE_CYCLES`` the earliest ``iommu_inv_done`` after an
+acceptance. The ``drain`` argument delays it, as lines still to retire do.
+``tlb_after`` gives a channel's micro-TLB entries after a sequence of words.
+The port testbench (``tests/top/iommu_port_tb.sv``) runs the cases
+``invalidation_timing`` and ``invalidation_behind_response`` of
+``tests/cases/`` on the cluster RTL and compares ``iommu_inv_ready`` and
+``iommu_inv_done`` in every cycle, and every word at every channel, with
+this model (``make verify-iommu-port``).
 
 The self-test was seen to fail on each of ten broken rules, each put into a
 copy of the model: unfetched lines taking no tag, strobes cleared on the
@@ -265,13 +278,15 @@ It checks:
 Model       States     Rules fired    Time
 =========== ========== ============== =======
 staging     1,513,488  6,222,896      118 s
-messages    1,487,422  5,640,384      13 s
+messages    5,108,414  20,816,497     91 s
 =========== ========== ============== =======
 
 Before the skip was added the staging model had 1,167,696 states and took
 86 s, and the message model had 1,604,804. The message model now keeps the
 last register request only for ``RESET_BOTH_SIDES`` at false, where it is
 read, which is why it has fewer states with the skip than it had without.
+The IOMMU port's register and the plain invalidation then took it from
+1,487,422 states to 5,108,414.
 
 The staging model leaves out:
 
@@ -307,14 +322,24 @@ by mapping the page and writing ``RESUME`` or by a skip that names the
 descriptor index of the event. Page 1 starts unmapped, so the first
 descriptor faults, and the second faults as well if the first was skipped.
 The IOMMU answers from its tables at the time of the answer, and once remaps
-page 0 and sends an invalidation. The memory returns lines in any order, and one of them
-may return an error. The ring may be reset twice and the core once. A core
-reset first resets the far sides and gates the ports, then empties the
-channel and the top, and answers ring accesses with an error until it ends.
+page 0 and sends an invalidation. Before the remap it may also send a plain
+invalidation of page 0 with its tables unchanged (``PLAIN_INVALIDATIONS`` at
+1). The memory returns lines in any order, and one of them may return an
+error. The ring may be reset twice and the core once. A core reset first
+resets the far sides and gates the ports, then empties the channel and the
+top, and answers ring accesses with an error until it ends.
+
+The IOMMU port holds an accepted invalidation in a register until it goes
+onto the broadcast path, and an answer that the IOMMU gives while the
+register is full waits behind it at the port, as in the RTL. The plain
+invalidation lets such an answer, taken from the old table, still wait at the
+port when the remap's invalidation comes. ``INV_WAITS_FOR_PORT`` keeps the
+port from taking an invalidation while an answer waits there, as
+``iommu_inv_ready`` does.
 
 It has 3 tags, 2 translate-ahead entries, 2 event entries, sequence numbers
 modulo 4, and a broadcast path of 2 messages from the IOMMU port to the
-channel. It explores 1,487,422 states in about 15 seconds.
+channel. Its size and run time are in the table above.
 
 A skip, like a read error, stops the walk and drops the queued spans. The
 lines in flight land and retire, and the rest of the tile then retires
@@ -326,18 +351,23 @@ Any message that its receiver does not expect is an error: a read response
 for a tag with no line in flight, a translation response that was not asked
 for or that names another page, a second invalidation before the first is
 done, an ``inv_done`` with none outstanding, and a register response with no
-access waiting. It also checks that no line issued after an invalidation was
-accepted uses the old page, that lines retire once and in order, that a lost
-push is never repeated after it landed, that a skip abandons only a tile
-that software named in a skip and a skipped event names only such a tile,
-and that from every state software can still finish its descriptors.
+access waiting. It also checks that no line that the channel issues after it
+has taken the invalidation uses the old page, and that no line in flight
+holds the old page once the channel has signalled the invalidation done. A
+line may use the old page until the channel takes the invalidation, which in
+the RTL is cycle ``t + 2 + c`` for channel ``c`` (*Interface*, IOMMU port).
+The model further checks that lines retire once and in order, that a lost
+push is never repeated after it landed, that a skip abandons only a tile that
+software named in a skip and a skipped event names only such a tile, and that
+from every state software can still finish its descriptors.
 
 It leaves out a second channel (response filtering by channel and arbitration
 fairness), more than one register access in flight, the ring's flit timing
 and its drop of a fifth request, the queue SRAM's push and pop collision,
-BIST, and the beats of a line, which the staging model covers. It looks up
-only the span at the head of the queue, so no span ahead of a fault is left
-to issue at a skip, and the reference model covers that case. Software drops
+BIST, the beats of a line (which the staging model covers) and the port's
+cycle timing (which ``IommuPort`` gives). It looks up only the span at the
+head of the queue, so no span ahead of a fault is left to issue at a skip,
+and the reference model covers that case. Software drops
 an access that was lost in a core reset, a skip included, and never repeats
 it.
 
@@ -379,11 +409,19 @@ or is held by an RTL assertion that every testbench run checks.
      - A stuck state once the first line has been taken
      - every testbench run
    * - Queued spans keep their translation (``RETRANSLATE_ON_INVALIDATE``)
-     - A line uses the old page after the invalidation was accepted
+     - A line uses the old page after the channel took the invalidation
      - ``translate_ahead_invalidate``
    * - Invalidation overtakes a response (``BROADCAST_IN_ORDER``)
      - The micro-TLB keeps the old page
      - ``response_before_invalidate``
+   * - The port takes an invalidation while an answer waits behind its
+       register (``INV_WAITS_FOR_PORT``)
+     - A plain invalidation is taken while an answer from the old table waits
+       behind it, and completes while the answer still waits. The remap's
+       invalidation is then taken and sent ahead of the old answer, and a
+       line issues with the old page
+     - ``invalidation_behind_response`` in ``make verify-iommu-port``, and
+       the arbiter's RTL assertion on the invalidation port
    * - Lost push judged by the queue count (``CHECK_PUSH_INDEX``)
      - The descriptor is pushed twice when the active one finishes meanwhile
      - ``lost_push_status``

@@ -497,10 +497,11 @@ setup for the same hold.
 Resets
 ~~~~~~
 
-Both resets are synchronized in the top, and every flop has a synchronous
-reset, because ASAP7 has no scan flop with an asynchronous one. Each reset
-must be held low for at least two cycles of its own clock (2.2 ns for
-``rst_n``, 10 ns for ``ring_rst_n``).
+Both resets are synchronized in the top, and every flop with a reset has a
+synchronous one, because ASAP7 has no scan flop with an asynchronous one. The
+registers of the IOMMU invalidation port need no reset (*Interface*, Clocks
+and resets). Each reset must be held low for at least two cycles of its own
+clock (2.2 ns for ``rst_n``, 10 ns for ``ring_rst_n``).
 
 The synchronized core reset drives no logic itself. It feeds a tree of two
 registers: one copy for each half of the strip, and from it one copy for each

@@ -788,7 +788,7 @@ class EventPath:
 # IOMMU port
 
 # Earliest iommu_inv_done after the invalidation's acceptance, with every channel idle
-INV_DONE_CYCLES = 21
+INV_DONE_CYCLES = 23
 
 
 @dataclass(frozen=True)

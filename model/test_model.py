@@ -576,16 +576,16 @@ def test_iommu_port():
     check("invalidation leaves in the cycle after it was taken", sent_cycle(port, invalidation) == 6)
     check("channel c sees it 2 + c cycles after acceptance",
           [port.words[0].arrival(channel) for channel in range(8)] == list(range(7, 15)))
-    check("inv_done 21 cycles after acceptance", done == [26], f"{done}")
+    check("inv_done 23 cycles after acceptance", done == [28], f"{done}")
     check("inv_ready low from the cycle after acceptance until inv_done",
-          [cycle.cycle for cycle in trace if not cycle.inv_ready] == list(range(6, 27)))
+          [cycle.cycle for cycle in trace if not cycle.inv_ready] == list(range(6, 29)))
 
     # Lines still to retire hold inv_done and inv_ready back
     port = model.IommuPort()
     port.step(invalidation=invalidation, drain=40)
     trace = [port.step() for _ in range(70)]
-    check("lines to retire delay inv_done", [cycle.cycle for cycle in trace if cycle.inv_done] == [61]
-          and [cycle.cycle for cycle in trace if cycle.inv_ready][0] == 62)
+    check("lines to retire delay inv_done", [cycle.cycle for cycle in trace if cycle.inv_done] == [63]
+          and [cycle.cycle for cycle in trace if cycle.inv_ready][0] == 64)
 
     # Response and invalidation taken together
     port = port_run({5: (old, invalidation)})
@@ -594,8 +594,8 @@ def test_iommu_port():
     check("its entry is removed", model.tlb_after(port.words) == {})
     port = port_run({5: (other, invalidation)})
     check("an entry of another page stays", model.tlb_after(port.words) == {0x41: (0x333, False)})
-    check("together, inv_done is still 21 cycles after",
-          [cycle.cycle for cycle in port.trace if cycle.inv_done] == [26])
+    check("together, inv_done is still 23 cycles after",
+          [cycle.cycle for cycle in port.trace if cycle.inv_done] == [28])
 
     # Response taken in the cycle after, and later
     port = port_run({5: (None, invalidation), 6: (new, None)})
@@ -617,7 +617,7 @@ def test_iommu_port():
     second = model.Invalidation(all=True)
     port = port_run({5: (None, invalidation), 6: (None, second)})
     taken = [cycle.cycle for cycle in port.trace if second in cycle.accepted]
-    check("second invalidation taken in the cycle after inv_done", taken == [27], f"{taken}")
+    check("second invalidation taken in the cycle after inv_done", taken == [29], f"{taken}")
 
     # Responses in every cycle behind an invalidation
     offers = {5: (old, invalidation)}
@@ -633,6 +633,24 @@ def test_iommu_port():
     taken = [cycle.cycle for cycle in port.trace if second in cycle.accepted]
     check("inv_ready rises two cycles after the first cycle without a response", taken == [38],
           f"{taken}")
+
+    # Responses from the cycle after a lone invalidation until past its inv_done
+    offers = {5: (None, invalidation)}
+    for cycle in range(6, 36):
+        offers[cycle] = (model.Response(chan=cycle % 8, vpn=0x100 + cycle, ppn=cycle), None)
+    offers[6] = (offers[6][0], second)
+    port = port_run(offers, 80)
+    done = [cycle.cycle for cycle in port.trace if cycle.inv_done]
+    taken = [cycle.cycle for cycle in port.trace if second in cycle.accepted]
+    check("first inv_done while a response still waits", done[0] == 28
+          and any(word.accepted < 28 <= word.sent for word in port.words
+                  if isinstance(word.message, model.Response)), f"{done}")
+    check("second invalidation taken two cycles after the first cycle without a response",
+          taken == [38], f"{taken}")
+    second_sent = sent_cycle(port, second)
+    check("every response taken before it leaves ahead of it",
+          all(word.sent < second_sent for word in port.words
+              if isinstance(word.message, model.Response)))
 
 
 def test_directed_cases():

@@ -19,11 +19,12 @@ CLUSTER_STITCH_LOG ?= $(BUILD)/cluster/place/place.log
 .PHONY: verify-scan-channel verify-xprop-channel verify-bist-channel
 .PHONY: verify-xprop-cluster-rtl verify-scan-cluster verify-xprop-cluster verify-bist-cluster
 .PHONY: verify-scan-channel-bad verify-xprop-cluster-rtl-bad verify-bist-channel-bad
+.PHONY: verify-iommu-port verify-iommu-port-case verify-iommu-port-bad
 
 verify: verify-channel verify-cluster verify-bad
 verify-channel: verify-scan-channel verify-xprop-channel verify-bist-channel
-verify-cluster: verify-xprop-cluster-rtl verify-scan-cluster verify-xprop-cluster verify-bist-cluster
-verify-bad: verify-scan-channel-bad verify-xprop-cluster-rtl-bad verify-bist-channel-bad
+verify-cluster: verify-xprop-cluster-rtl verify-iommu-port verify-scan-cluster verify-xprop-cluster verify-bist-cluster
+verify-bad: verify-scan-channel-bad verify-xprop-cluster-rtl-bad verify-bist-channel-bad verify-iommu-port-bad
 
 # Scan shift through every chain of SCAN_NETLIST: the chains traced in
 # the netlist, then shifted in the simulator. SCAN_BLOCKS lists hardened
@@ -168,3 +169,39 @@ verify-bist-channel-bad: $(CHANNEL_VERIFY_NETLIST)
 	else \
 	  echo "PASS BIST check fails on a stuck SRAM cell"; \
 	fi
+
+# IOMMU port of the cluster RTL against the reference model. Each case file
+# gives the offers, and the model gives the port's outputs in every cycle and
+# every word's arrival at each channel. IOMMU_PORT_MODEL_ARGS changes the
+# model for the bad runs.
+IOMMU_PORT_CASES := invalidation_timing invalidation_behind_response
+
+verify-iommu-port-case:
+	@echo "IOMMU port case $(IOMMU_PORT_CASE) on the cluster RTL"
+	@rm -rf $(IOMMU_PORT_DIR) && mkdir -p $(IOMMU_PORT_DIR)
+	@python3 tests/top/iommu_port_case.py tests/cases/$(IOMMU_PORT_CASE).json --out $(IOMMU_PORT_DIR)/iommu_port_case.svh \
+	  $(IOMMU_PORT_MODEL_ARGS)
+	@{ echo "+incdir+$(IOMMU_PORT_DIR)"; printf '%s\n' $(CLUSTER_RTL) $(VERIFY_RTL_MODELS) tests/top/iommu_port_tb.sv; } \
+	  > $(IOMMU_PORT_DIR)/sim.f
+	@echo "simulation, log in $(IOMMU_PORT_DIR)/sim-1.log"
+	@$(call sim_run,$(IOMMU_PORT_DIR)/sim.f,iommu_port_tb,1,,$(IOMMU_PORT_DIR)) > /dev/null
+	@grep -E '^(FAIL|iommu port:) ' $(IOMMU_PORT_DIR)/sim-1.log || true
+	@if grep -qx 'IOMMU PORT PASS' $(IOMMU_PORT_DIR)/sim-1.log; then echo "IOMMU PORT PASS $(IOMMU_PORT_CASE)"; \
+	else echo "IOMMU PORT FAIL $(IOMMU_PORT_CASE)"; exit 1; fi
+
+verify-iommu-port:
+	@for case in $(IOMMU_PORT_CASES); do \
+	  $(MAKE) --no-print-directory verify-iommu-port-case IOMMU_PORT_CASE=$$case IOMMU_PORT_DIR=$(VERIFY)/iommu-port-$$case || exit 1; \
+	done
+
+# The figure first given for the port register, inv_done 21 cycles after
+# acceptance, must fail every case
+verify-iommu-port-bad:
+	@for case in $(IOMMU_PORT_CASES); do \
+	  if $(MAKE) --no-print-directory verify-iommu-port-case IOMMU_PORT_CASE=$$case IOMMU_PORT_DIR=$(VERIFY)/iommu-port-bad-$$case \
+	      IOMMU_PORT_MODEL_ARGS="--inv-done-cycles 21"; then \
+	    echo "FAIL IOMMU port check passed $$case against a model with inv_done 21 cycles after acceptance"; exit 1; \
+	  else \
+	    echo "PASS IOMMU port check fails $$case against a model with inv_done 21 cycles after acceptance"; \
+	  fi; \
+	done
