@@ -278,7 +278,22 @@ module tdma_top_tr_arbiter (
     else $error("iommu port: request dropped or changed before ready");
   assert property (@(posedge clk) disable iff (!rst_n_pin) iommu_inv_done |=> !iommu_inv_done)
     else $error("iommu port: inv_done longer than one cycle");
-  assert property (@(posedge clk) disable iff (!rst_n) inv_taken |-> !skid_valid && !inv_busy)
+
+  // Arm the ordering check once the reset has acted
+  // The flag feeds the assertion alone. It starts at 0 so that a run from a
+  // random start state, where the synchronized reset may read high before
+  // the pin's reset has reached it, is not judged before the first reset.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) inv_taken |-> !skid_valid && !inv_busy)
     else $error("iommu port: invalidation taken behind a waiting response or another invalidation");
 
 endmodule
