@@ -59,11 +59,11 @@ all: $(ALL_TARGETS)
 # Every level to GDS, then its whole sign-off. Each level's include adds
 # its sign-off target to SIGNOFF_TARGETS. After a change that moves the
 # recorded figures, SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-# The run ends by comparing every release's final layout with the
-# checksums of the last release run, which make layout-sums renews.
+# The run ends by comparing both levels' final layouts with the checksums
+# of the last release run, or, with --record, by writing them anew.
 .PHONY: signoff checks slvt-final
 signoff: $(SIGNOFF_TARGETS) checks
-	$(MAKE) --no-print-directory layout-sums-check
+	$(MAKE) --no-print-directory $(if $(findstring --record,$(SIGNOFF_FLAGS)),layout-sums,layout-sums-check)
 
 # The project's own checks, on the final netlists and layouts of both
 # levels, and those that time them at each speed grade. The reports read

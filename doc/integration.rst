@@ -11,6 +11,43 @@ floorplan, clocking and power grid are derived in *Plan*. Each figure below
 names the run that measured it.
 
 
+Release 2.0
+-----------
+
+Release 2.0 is a faster part on new base masks: the same cluster, closed at
+1.0 GHz and signed off at two speed grades on the same layouts. It drops
+into release 1.3's slot. The outline, every pin's position, layer and order,
+and the bump map are release 1.3's, and the scan chains, the register map
+and the test access are unchanged. Parts that miss the faster bin ship as
+the 900 MHz grade from the same masks.
+
+================================== ======================================================
+Item                               Release 2.0 against release 1.3
+================================== ======================================================
+Outline, pins, pin order, bumps    unchanged, compared with release 1.3's *Pin order*
+                                   by ``make pin-order-check``
+``clk``                            1.000 ns (1.0 GHz grade) or 1.111 ns (900 MHz grade)
+External delays, 1.0 GHz grade     AXI 500, scratchpad 400, IOMMU 549 ps (Port budgets)
+``iommu_inv_*``                    taken into a register at the port, one cycle later
+                                   than in release 1.3
+Layouts and views                  new at both levels: take every view of 2.0 together
+================================== ======================================================
+
+The invalidation register is the one change that software and the IOMMU
+can see. An invalidation accepted in cycle ``t`` reaches channel ``c`` in
+cycle ``t + 2 + c`` and ``iommu_inv_done`` comes at ``t + 23`` at the
+earliest, one cycle later than in release 1.3. The ordering rule is
+unchanged: an invalidation takes effect after every response that the
+cluster accepted in the same or an earlier cycle and before every later one
+(*Interface*, IOMMU port). An IOMMU that already waits for
+``iommu_inv_done`` before it sends the next invalidation, and answers every
+request from its updated tables, needs no change.
+
+Each grade has its own constraints. The hand-off views hold the SDC of each
+mode at each grade, written by the timer from ``constraints/integration``
+with ``SPEED_GRADE`` at ``1ghz`` or ``900mhz``. The timing models, netlists,
+SPEF, abstract and GDS are the same for both grades.
+
 Release 1.3
 -----------
 
@@ -302,18 +339,18 @@ Each budget is the share of the cycle outside the cluster at the slow corner,
 in both directions. Your side may take up to the budget and must take no less
 than 0 ps, counted from the cluster's reference register. The cluster is
 timed with a ``BUFx4_ASAP7_75t_R`` driving each input and 5 fF on each
-output. All budgets were met in the sign-off of run 052.
+output. At 1.0 GHz each budget keeps its 900 MHz share of the period.
 
-============================= ============ ============ =====
-Ports                         Clock        Outside (ps) Mode
-============================= ============ ============ =====
-``axi0_*``, ``axi1_*``        ``clk``      555          func
-``sp0_*`` to ``sp7_*``        ``clk``      445          func
-``iommu_*``                   ``clk``      610          func
-``ring_in_*``, ``ring_out_*`` ``ring_clk`` 2,000        func
-``bist_done``, ``bist_fail``  ``clk``      555          func
-Every pin                     ``scan_clk`` 2,000        shift
-============================= ============ ============ =====
+============================= ============ ============== ============== =====
+Ports                         Clock        900 MHz (ps)   1.0 GHz (ps)   Mode
+============================= ============ ============== ============== =====
+``axi0_*``, ``axi1_*``        ``clk``      555            500            func
+``sp0_*`` to ``sp7_*``        ``clk``      445            400            func
+``iommu_*``                   ``clk``      610            549            func
+``ring_in_*``, ``ring_out_*`` ``ring_clk`` 2,000          2,000          func
+``bist_done``, ``bist_fail``  ``clk``      555            500            func
+Every pin                     ``scan_clk`` 2,000          2,000          shift
+============================= ============ ============== ============== =====
 
 ``rst_n``, ``ring_rst_n`` and ``bist_start`` need no timed path on your side,
 because inside the cluster they reach only synchronizers and, for ``rst_n``,
@@ -427,9 +464,10 @@ Step                        Cluster                            Channel
 Floorplan and bump plan     LEF, *Pin order*, bump map
 Routing the die             LEF
 Timing by block             Liberty at SS, TT and FF,
-                            SDC of each mode for the budgets
+                            SDC of each mode and grade
 Flat timing                 Netlist without supplies, SPEF     Netlist without supplies, SPEF
                             of each corner, SDC of each mode   of each corner, read once for each
+                            and grade
                                                                of ``u_chan0`` to ``u_chan7``
 Power and drop              Netlist with supplies              Netlist with supplies
 Stream-out and DRC          GDS, with the channels merged

@@ -2,8 +2,9 @@
 
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
+HANDOFF_GRADES := 900mhz 1ghz
 corner_code = $(if $(filter slow,$1),ss,$(if $(filter typical,$1),tt,ff))
-HANDOFF_SCRIPTS := flow/common/stage.tcl flow/common/scan_view.tcl scripts/liberty.py
+HANDOFF_SCRIPTS := scripts/views.mk flow/common/stage.tcl flow/common/scan_view.tcl scripts/liberty.py
 CHANNEL_VIEWS := $(CHANNEL)/views
 CLUSTER_VIEWS := $(CLUSTER)/views
 VIEWS_SCRATCH := $(BUILD)/h3
@@ -33,8 +34,10 @@ define views_readme
   echo "tdma_$1.v              netlist with the scan chains, without fill, decap and taps"; \
   echo "tdma_$1_pg.v           netlist with every cell and its supply pins"; \
   echo "tdma_$1_slow.spef      parasitics for SS, and _typical and _fast for TT and FF"; \
-  echo "tdma_$1_func.sdc       constraints of the functional mode"; \
-  echo "tdma_$1_shift.sdc      constraints of the shift mode"; \
+  echo "tdma_$1_func_1ghz.sdc  constraints of the functional mode, 1.0 GHz grade"; \
+  echo "tdma_$1_func_900mhz.sdc  the same, 900 MHz grade"; \
+  echo "tdma_$1_shift_1ghz.sdc constraints of the shift mode (the same at both grades)"; \
+  echo "tdma_$1_shift_900mhz.sdc  the same"; \
   echo "tdma_$1_scan.def       scan chains in DEF SCANCHAINS form"; \
   echo "tdma_$1_scan.rpt       chain lengths, ends, lockup latches and shift settings"; \
   echo; echo "$3"; } > $2/README
@@ -57,10 +60,12 @@ $(CHANNEL_VIEWS)/handoff.done: $(CHANNEL)/handoff.key
 	done; done
 	@$(foreach corner,$(HANDOFF_CORNERS),$(call merge_modes,channel,$(corner)) && ) true
 	cp $(CHANNEL_VIEWS)/modes/tdma_channel_scan.def $(CHANNEL_VIEWS)/modes/tdma_channel_scan.rpt $(CHANNEL_VIEWS)/
-	@for mode in $(HANDOFF_MODES); do \
-	  { echo "# tdma_channel, $$mode mode: a copy of constraints/integration/channel_$$mode.sdc"; cat constraints/integration/channel_$$mode.sdc; } \
-	    > $(CHANNEL_VIEWS)/tdma_channel_$$mode.sdc; \
-	done
+	@rm -f $(CHANNEL_VIEWS)/tdma_channel_*.sdc
+	@for grade in $(HANDOFF_GRADES); do for mode in $(HANDOFF_MODES); do \
+	  { echo "# tdma_channel, $$mode mode, $$grade grade: constraints/integration/channel_$$mode.sdc with its grade set"; \
+	    echo "set ::env(SPEED_GRADE) $$grade"; cat constraints/integration/channel_$$mode.sdc; } \
+	    > $(CHANNEL_VIEWS)/tdma_channel_$${mode}_$$grade.sdc; \
+	done; done
 	@$(call views_readme,channel,$(CHANNEL_VIEWS),Each SPEF file was extracted from the final layout with the kit's one set of extraction rules$(,) so the three differ only in rounding and one extraction stands for all three corners.)
 	touch $@
 
@@ -84,10 +89,12 @@ $(CLUSTER_VIEWS)/handoff.done: $(CLUSTER)/handoff.key $(CLUSTER_VIEWS)/tdma_clus
 	done; done
 	@$(foreach corner,$(HANDOFF_CORNERS),$(call merge_modes,cluster,$(corner)) && ) true
 	cp $(CLUSTER_VIEWS)/modes/tdma_cluster.lef $(CLUSTER_VIEWS)/modes/tdma_cluster_scan.def $(CLUSTER_VIEWS)/modes/tdma_cluster_scan.rpt $(CLUSTER_VIEWS)/
-	@for mode in $(HANDOFF_MODES); do \
-	  { echo "# tdma_cluster, $$mode mode: a copy of constraints/integration/cluster_$$mode.sdc"; cat constraints/integration/cluster_$$mode.sdc; } \
-	    > $(CLUSTER_VIEWS)/tdma_cluster_$$mode.sdc; \
-	done
+	@rm -f $(CLUSTER_VIEWS)/tdma_cluster_*.sdc
+	@for grade in $(HANDOFF_GRADES); do for mode in $(HANDOFF_MODES); do \
+	  { echo "# tdma_cluster, $$mode mode, $$grade grade: constraints/integration/cluster_$$mode.sdc with its grade set"; \
+	    echo "set ::env(SPEED_GRADE) $$grade"; cat constraints/integration/cluster_$$mode.sdc; } \
+	    > $(CLUSTER_VIEWS)/tdma_cluster_$${mode}_$$grade.sdc; \
+	done; done
 	@$(call views_readme,cluster,$(CLUSTER_VIEWS),The three SPEF files are copies of one extraction of the final layout$(,) made with the kit's one set of extraction rules$(,) which stands for all three corners. The channels are not in them: read each channel's own SPEF for u_chan0 to u_chan7.)
 	touch $@
 
