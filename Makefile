@@ -48,6 +48,7 @@ $(CLUSTER_SYNTH)/netlist.v: $(BUILD)/cluster/synth.key
 	@$(call synth_run,tdma_cluster,$(BUILD)/cluster/rtl.f,$(CLUSTER_SYNTH_SDC),$(CLUSTER_SYNTH),tdma_channel)
 
 -include flow/cluster/cluster.mk
+include flow/eco/eco.mk
 -include model/model.mk
 -include tb/bench.mk
 include tests/verify.mk

@@ -624,7 +624,8 @@ to it.
      - A scripted step reads release 1.1's top database with the channel's
        new views and writes the ECO's own final database. The frozen start
        names release 1.1's.
-     - The cluster ECO sign-off report, frozen items listed as passed.
+     - The cluster ECO sign-off report, frozen items listed as passed
+       (runs 053 and 054).
    * - E4
      - The frozen check counts every net with a changed shape, and the
        router also moves neighbouring nets and clock wires, so a bound
@@ -746,7 +747,8 @@ was written. Rows R6-1 to R6-10 come from that review.
      - The cut cone is mapped again by synthesis onto the spare kinds alone,
        and the spares that each region needs are counted from that mapping.
      - The mapping report of the ECO runs (gates by kind and the group each
-       one takes) and cells added 0 in both eco2 frozen reports.
+       one takes) and cells added 0 in the frozen reports of both ECO
+       sign-offs (runs 055 and 056).
    * - S2
      - The top's cells lie in two stripes along the 1,090 um strip and in
        the gaps, so groups reaching 25 um would need about 46 for the
@@ -768,13 +770,14 @@ was written. Rows R6-1 to R6-10 come from that review.
        bases except the spare cells (the top's netlist) and the spare flops,
        which the clock-tree check counts as new sinks. The eco2 tables carry
        no except.
-     - The frozen checks of all four release 1.3 configurations.
+     - The frozen checks of all four release 1.3 sign-offs (run 056).
    * - S4
      - With the tie nets routed before the fill goes back, a decap placed
        beside a group lands on a tie wire on M1, and drc fails.
      - Medium
      - The fill goes back before the tie nets are routed.
-     - drc and the router's marker count of both spare-base sign-offs.
+     - drc and the router's marker count of both spare-base sign-offs
+       (runs 055 and 056).
    * - S5
      - With 16 events queued and every channel idle, the memory test starts
        and leaves the event queue as it is, so ``EVT_INFO[14]`` reads 1
@@ -800,7 +803,8 @@ was written. Rows R6-1 to R6-10 come from that review.
        stage routes, so a +15 ps aim read from the flow has 0.2 ps left.
      - Medium
      - The aims are read from sign-off.
-     - The slack check of the spare-base and eco2 sign-offs.
+     - The slack check of the spare-base and ECO sign-offs of release 1.3
+       (run 056).
    * - R6-3
      - "Until the cycle the queue takes it" can be read as the grant or as
        the event's arrival, which comes up to 8 cycles later.

@@ -277,10 +277,30 @@ From release 2.0 on, the floorplan stage of each level lays its spare
 groups after the macros, taps, power grid and scan swap, and before any
 placement, so that every later stage places, clocks and routes around
 them. The steps are in ``flow/common/spares.tcl``, and each level's
-floorplan script says where the groups go. A group holds the cells of
-release 1.3 (see Spare cells and metal-only fixes, below), under the same
-names, and the flow reads its content and the distance aims from
-``scripts/spare_targets.toml``, the file that the spare check reads too.
+floorplan script says where the groups go. The flow reads the groups'
+content and the distance aims from ``scripts/spare_targets.toml``, the file
+that the spare check reads too.
+
+Every group holds the cells of the table below, as release 1.3's groups
+did and under the same names (``spare_gNN_KIND_I``). Every input is tied
+by the group's own tie cells (NAND2 inputs high, all others low), and every
+output is open.
+
+======== ========================= ===== ======================================================================
+Kind     Cell                      Count Use
+======== ========================= ===== ======================================================================
+tielo    ``TIELOx1_ASAP7_75t_R``   1     constant 0, ties the group
+tiehi    ``TIEHIx1_ASAP7_75t_R``   1     constant 1, ties the NAND2s
+nand2    ``NAND2x1_ASAP7_75t_R``   2     any function, with an inverter
+nor2     ``NOR2x1_ASAP7_75t_R``    2     any function, with an inverter
+inv      ``INVx1_ASAP7_75t_R``     2     polarity, multiplexer select
+buf      ``BUFx2_ASAP7_75t_R``     1     hold repair, a long wire
+aoi22    ``AOI22x1_ASAP7_75t_R``   1     one read multiplexer bit
+oai22    ``OAI22x1_ASAP7_75t_R``   1     one and-or term
+xor2     ``XOR2x1_ASAP7_75t_R``    1     compare or counter bit
+ao22     ``AO22x1_ASAP7_75t_R``    1     two-input multiplexer
+flop     ``SDFHx1_ASAP7_75t_R``    2     a new register bit, in every channel group and every other top group
+======== ========================= ===== ======================================================================
 
 Each group is set down as two abutting lines on free sites, its middle as
 near its point as the rows allow, and its cells are locked (``FIXED`` in
@@ -452,25 +472,23 @@ clock-to-output. The timing views are written from ``channel_func.sdc``
 alone, because a view written with the driving cells would count the
 driver's delay into every arc.
 
-=============================== =================================================
-File                            Contents
-=============================== =================================================
-``tdma_channel.lef``            abstract: outline, pins, and every layer up to M6
-                                blocked over the die
-``tdma_channel_slow.lib``       timing model at SS, with the clock tree's
-``tdma_channel_typical.lib``    insertion delay, at TT and at FF
-``tdma_channel_fast.lib``
-``tdma_channel_slow.spef``      extracted parasitics of the routed channel, one
-``tdma_channel_typical.spef``   file a corner
-``tdma_channel_fast.spef``
-``tdma_channel.v``              final netlist with the scan chains, without fill,
-                                decap and tap cells
-``tdma_channel_pg.v``           final netlist with every cell and its supply pins
-``tdma_channel_scan.chains``    order of each scan chain: chain, position, flop,
-                                and whether the flop's SI sees ``scan_in``
-                                inverted
-``tdma_channel.gds``            the layout, a copy of ``final/final.gds``
-=============================== =================================================
+=================================================== =================================================
+File                                                Contents
+=================================================== =================================================
+``tdma_channel.lef``                                abstract: outline, pins, and every layer up to M6
+                                                    blocked over the die
+``tdma_channel_slow.lib``, ``_typical``, ``_fast``  timing model at SS, TT and FF, with the clock
+                                                    tree's insertion delay
+``tdma_channel_slow.spef``, ``_typical``, ``_fast`` extracted parasitics of the routed channel, one
+                                                    file a corner
+``tdma_channel.v``                                  final netlist with the scan chains, without fill,
+                                                    decap and tap cells
+``tdma_channel_pg.v``                               final netlist with every cell and its supply pins
+``tdma_channel_scan.chains``                        order of each scan chain: chain, position, flop,
+                                                    and whether the flop's SI sees ``scan_in``
+                                                    inverted
+``tdma_channel.gds``                                the layout, a copy of ``final/final.gds``
+=================================================== =================================================
 
 The kit has no drawing of the SRAMs, so they stay empty cells in the GDS
 and are read as their LEF abstracts.
@@ -606,170 +624,6 @@ global routes (run 049). Release 1.0's tree, estimated on M5 and routed
 on M4 to M7, read 62.7 ps at the top in func mode at SS (run 037).
 
 
-Functional ECO (release 1.2)
-----------------------------
-
-Release 1.2 is made on release 1.1's databases, which make rebuilds from
-the frozen RTL and scripts. ``flow/eco1/eco1.mk`` holds its stages, which
-you can run one by one:
-
-========================== ==============================================================
-Target                     Result
-========================== ==============================================================
-``eco1-src``               ``build/eco1/src``: copies of ``rtl/`` and ``tb/`` with
-                           ``eco/rtl.patch`` and ``eco/tb.patch`` applied
-``synth-eco1-channel``     the patched channel synthesized with release 1.1's script
-``cones-eco1-channel``     ``build/eco1/channel/cones/edits.txt``: the gates, flops and
-                           reconnections that turn the routed netlist into the patched one
-``eco-eco1-channel``       the ECO on the routed channel, with sign-off's extracted wires
-                           of release 1.1 as its start
-``final-eco1-channel``     the final checks, database, netlist and timing of the patched
-                           channel, as for release 1.1
-``views-eco1-channel``     the channel's abstract and timing views for the top
-``final-eco1-cluster``     release 1.1's top database with the new channel views, written
-                           as the ECO's own
-``signoff-eco1-channel``,  sign-off of ``signoff/channel_eco1.toml`` and
-``signoff-eco1-cluster``   ``signoff/cluster_eco1.toml``
-``checks-eco1``            the own checks on the ECO'd netlists
-``views-eco1``,            the hand-off views, pictures and pin order of release 1.2
-``pictures-eco1``,
-``pin-order-eco1``
-========================== ==============================================================
-
-The cone comparison (``flow/eco1/cones.py``) reads both netlists with the
-cells' functions from Liberty. It compares every flop's data input, every
-clock gate's enable and every SRAM input of the patched netlist with the
-routed one's, first on random words and then in the SAT solver (z3), with
-the flops, ports and SRAM outputs of both as shared inputs and the scan
-inputs held at 0. The fan-in cone of each point that changed, and of each
-new flop, is copied from the patched netlist and cut at every net that the
-solver proves equal to one of the layout's, taken from the cone's inputs
-up so that each proof stays local. The edit list names the new gates
-``eco1_`` plus their synthesized names, and the registers keep theirs.
-
-The ECO stage (``flow/eco1/channel_eco.tcl``) copies the cells, reconnects
-the changed data inputs and removes the gates that fed only the old logic.
-New cells start at the middle of the pins they connect to and are
-legalized with every start cell locked, and the stage fails if a start
-cell moved. A new flop is the scan twin of its synthesized cell, takes the
-clock leaf and scan enable of the nearest flop of its clock, and is
-stitched into that flop's chain right after it, so its shift path is as
-short as its neighbours'. The fill goes back by position, the touched
-nets lose their wires, and the router routes them within the existing
-wiring.
-
-
-Spare cells and metal-only fixes (release 1.3)
-----------------------------------------------
-
-Release 1.3 adds spare groups to release 1.2's routed databases, which make
-rebuilds, and makes its change by metal alone through them.
-``flow/eco2/eco2.mk`` and ``flow/eco2/checks.mk`` hold its stages:
-
-========================== ==============================================================
-Target                     Result
-========================== ==============================================================
-``spares-channel``,        ``flow/eco2/spares.tcl`` on the routed level: groups created
-``spares-cluster``         and placed with every start cell locked, fill back, tie nets
-                           routed
-``base-channel``,          the final checks, database, netlist, GDS and the channel's
-``base-cluster``,          views of each spare base
-``views-base-channel``
-``check-spares``,          the spare check on both bases, and on the channel's base with
-``check-spares-bad``       group 7 taken out, where it must fail
-``eco2-src``               ``build/eco2/src``: ``rtl/`` and ``tb/`` with release 1.2's and
-                           release 1.3's patches
-``synth-eco2-channel``,    both patched levels synthesized with release 1.1's script
-``synth-eco2-cluster``
-``cones-eco2-channel``,    the changed points, the patch through each point's old data
-``cones-eco2-cluster``     net, and its mapping onto the spare kinds
-``eco-eco2-channel``,      the metal-only ECO, then the final checks, GDS and views
-``final-eco2-channel``,
-``eco-eco2-cluster``,
-``final-eco2-cluster``
-``signoff-spares-*``,      sign-off of the four release 1.3 configurations
-``signoff-eco2-*``
-``checks-eco2``            the spare checks and the own checks on the ECO's netlists
-========================== ==============================================================
-
-Where the groups are
-~~~~~~~~~~~~~~~~~~~~
-
-Every group has the cells of the table below, named ``spare_gNN_KIND_I``,
-with every input on the group's tie nets ``spare_gNN_lo`` and
-``spare_gNN_hi`` (NAND2 inputs high, all others low) and every output open.
-The spares are dont_touch, so that no repair takes them.
-
-======== ========================= ===== ======================================================================
-Kind     Cell                      Count Use
-======== ========================= ===== ======================================================================
-tielo    ``TIELOx1_ASAP7_75t_R``   1     constant 0, ties the group
-tiehi    ``TIEHIx1_ASAP7_75t_R``   1     constant 1, ties the NAND2s
-nand2    ``NAND2x1_ASAP7_75t_R``   2     any function, with an inverter
-nor2     ``NOR2x1_ASAP7_75t_R``    2     any function, with an inverter
-inv      ``INVx1_ASAP7_75t_R``     2     polarity, multiplexer select
-buf      ``BUFx2_ASAP7_75t_R``     1     hold repair, a long wire
-aoi22    ``AOI22x1_ASAP7_75t_R``   1     one read multiplexer bit
-oai22    ``OAI22x1_ASAP7_75t_R``   1     one and-or term
-xor2     ``XOR2x1_ASAP7_75t_R``    1     compare or counter bit
-ao22     ``AO22x1_ASAP7_75t_R``    1     two-input multiplexer
-flop     ``SDFHx1_ASAP7_75t_R``    2     a new register bit, in every channel group and every other top group
-======== ========================= ===== ======================================================================
-
-The channel has 15 groups, one in each square of a 4 by 4 grid over the die
-that holds cells, at the point of its cells nearest the square's middle.
-The top has 43: 17 along each stripe, at the middle of every gap, end and
-partition, and one halfway up each of the 9 gaps and ends. The
-spare check (``scripts/check_spares.py``) lists each group's middle and the
-cells farthest from them. To see the groups, look at
-``doc/images/cluster_spares.png`` and ``doc/images/channel_spares.png``.
-
-How a later fix is made
-~~~~~~~~~~~~~~~~~~~~~~~
-
-Write the RTL change as a patch in ``eco/`` after release 1.3's, add it to
-the patch list of a new stage folder, and synthesize the patched level. The
-cone comparison (``flow/eco1/cones.py`` with ``--fresh-solver``) gives the
-changed points against the spare base's netlist with its spares left out.
-``flow/eco2/patch.py`` then looks for each point's new function as its old
-data net joined by one gate (OR, AND with a complement, or XOR) to a product
-of at most three of the base's nets, proves the join in the SAT solver, and
-starts from the far end of any buffers and inverters before the point, so
-that the patch takes the place of their delay. A change that no such join
-gives needs the point's whole cut cone instead, which this script does not
-write. Synthesis maps the patch onto the spare kinds alone
-(``tools/remap.tcl``), and ``flow/eco2/metal_eco.tcl`` gives each gate the
-nearest free spare of its kind, gates with the most placed neighbours
-first, moves the spares' inputs off their tie nets and the point's data
-input onto the patch, and routes the touched nets alone. Nothing is added,
-removed, moved or resized. The old buffers before the point stay in place,
-unloaded. A hold shortfall takes a spare buffer in series, and a fix that
-needs a flop takes a spare flop, whose clock pin joins the nearest leaf of
-its clock and whose scan pins are stitched beside it by metal; the clock
-tree's except of that fix must name it. The scan check takes a
-``spare_g*_flop_*`` cell that is on no chain as an unused spare and
-requires each of its inputs tied low, and the hand-off scan views count a
-flop whose scan enable is on a ``spare_g*_lo`` net as unused. A used spare
-flop therefore passes both once it is stitched and its scan enable is on
-the level's scan enable.
-
-The frozen tables of ``signoff/channel_eco2.toml`` and
-``signoff/cluster_eco2.toml`` show what a metal-only fix keeps:
-
-================ ======================================================== ==========================
-Kept             Meaning                                                  Except
-================ ======================================================== ==========================
-``base_layers``  every cell in its place, fill included                   none
-``placement``    no start cell moved or removed                           none
-``clock_tree``   the tree's cells, places and sinks                       a used spare flop only
-ports, pins,     as the base                                              none
-pin order,
-outline
-================ ======================================================== ==========================
-
-Goals: cells added, removed, moved and resized 0, and nets rerouted at most
-twice the trial's count.
-
 Sign-off
 --------
 
@@ -797,8 +651,197 @@ sign-off traces the GDS's metal and vias to the cells' pins instead. On
 the channel the DRC deck ran on 37 of the die's 182 windows.
 
 ``make checks`` runs the project's own checks on the final netlists of both
-levels. On these layouts the scan shift through all 18 chains, the
+levels, and then the flat checks and the drop and timing reports once at
+each speed grade, each grade reading its own sign-off runs. On these layouts the scan shift through all 18 chains, the
 four-state reset check, memory BIST with good and stuck SRAM cells, the
 SLVT share, flat timing and flat skew in both modes at SS and FF pass
 (run 052). The project's own scripts do not check the typical corner or crosstalk, and
 their skew figures leave out the clock pins of the SRAMs and clock gates.
+
+Fixes by ECO
+------------
+
+A logic fix to a released layout is made as an ECO on the routed databases
+that make rebuilds from the release's frozen RTL and scripts. You write the
+RTL change and any testbench change as patches in ``eco/``, which make
+applies to a copy of ``rtl/`` and ``tb/``, and synthesize the patched level
+with the release's own synthesis settings. The fix gets a sign-off
+configuration of its own with the same locked limits, a ``[frozen]`` table
+and its own goals.
+
+Releases 1.2 and 1.3 were made this way, on release 1.1's and release
+1.2's layouts (runs 053 to 056). Their stages, patches and configurations
+act on those older databases and are not in the current tree. Each of
+these releases is rebuilt from its own commit, 89d8d07 for release 1.2 and
+e0a206d for release 1.3.
+
+The ECO tools stay in ``flow/eco/``, and no make target runs them yet, so a
+fix on release 2.0 adds its own stage rules that call them. The cone
+comparison and the patch writer read routed databases, which CI's flow does
+not build, so they are not part of CI. A fix can take one of two forms:
+
+- A functional ECO adds and removes cells, so the base layers change
+  around them (release 1.2, runs 053 and 054).
+- A metal-only fix connects spare cells that the floorplan has already
+  placed (see Spare cells), so only metal and via masks change (release
+  1.3, runs 055 and 056).
+
+Finding the changed logic
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cone comparison (``flow/eco/cones.py``) reads the patched level's
+synthesized netlist (``--patched``) and the netlist of the routed database
+(``--layout``), with every cell's function taken from Liberty (``--lib``,
+once for each file, the channel's timing view included at the top). Its
+points are the data input of every flop, the enable of every clock gate,
+the inputs of every macro and every output port. Inputs that functional
+mode holds are given with ``--hold`` (``scan_en=0`` and ``test_mode=0``),
+and output ports that only the layout has are left out with ``--ignore``
+(``scan_out*``).
+
+Each point is compared first on random words and then in the SAT solver
+(z3), with the flops, ports and macro outputs of both netlists as shared
+inputs. The fan-in cone of each changed point, and of each new flop, is
+copied from the patched netlist and cut at every net that the solver
+proves equal to one of the layout's. The nets are taken from the cone's
+inputs up, so each proof stays local. The comparison stops if an output
+port changed or if a flop feeds the patch without a match in the layout.
+
+The edit list (``--out``) holds one line for each edit:
+
+================ ==============================================================
+Line             Meaning
+================ ==============================================================
+``flop``         a new register with its name, master, output and data
+                 nets, and the layout's flop of the same clock whose name
+                 shares the longest prefix with it
+``cell``         a copied gate, named ``eco1_`` plus its synthesized name,
+                 with its pin connections
+``reconnect``    a changed point's instance and pin, and its new net
+================ ==============================================================
+
+For a fix on release 2.0, run the comparison with ``--fresh-solver``, as
+release 1.3 did. It then starts a new solver for the words of the cones
+after the point proofs, because a solver that had answered 10,775 point
+proofs hung for over 20 minutes on a query that a new solver answered at
+once (run 055).
+
+Functional ECO
+~~~~~~~~~~~~~~
+
+The stage on the routed database copies the cells of the edit list,
+reconnects the changed data inputs and removes the gates that fed only the
+old logic. New cells start at the middle of the pins that they connect to
+and are legalized with every start cell locked, and the stage fails if a
+start cell moved. A new flop is the scan twin of its synthesized cell,
+takes the clock leaf and scan enable of the nearest flop of its clock, and
+is stitched into that flop's chain right after it, so its shift path is as
+short as its neighbours'. The fill goes back by position, the touched nets
+lose their wires, and the router routes them within the existing wiring.
+Release 1.2's stage script is in that release's commit. It added 29 cells,
+removed 6, moved none and rerouted 110 nets in the channel, and the top's
+cells and wires did not change (run 053).
+
+Metal-only fix
+~~~~~~~~~~~~~~
+
+A metal-only fix takes a new function for each changed point from the
+base's own nets and builds it from spare cells. The steps are:
+
+1. ``flow/eco/remap.py base`` writes the base's final netlist without its
+   spare cells, and the cone comparison reads that netlist as the layout.
+2. ``flow/eco/patch.py`` reads the same two netlists and the comparison's
+   edit list. For each ``reconnect`` point it starts from the far end of
+   the buffers and inverters that drive only the point, hold buffers
+   included, so that the patch takes the place of their delay. It proves
+   whether the new function contains the old one (an OR), lies inside it
+   (an AND with the complement) or neither (an XOR), and looks for the
+   difference as a product of one to three of the base's nets or their
+   complements. Each product is proved in the solver, and each
+   counterexample is added to the words.
+3. Synthesis maps the patch onto the spare kinds alone
+   (``tools/remap.tcl``). The calling rule sets ``REMAP_CELLS`` to the
+   gate kinds of the groups and ``REMAP_LIBS`` to the slow RVT Liberty, as
+   release 1.3 did.
+4. ``flow/eco/remap.py gates`` turns the mapped netlist into the gate list
+   of the router's stage, one ``gate`` line for each mapped cell with its
+   kind and its nets in the base's names, followed by the ``reconnect``
+   lines. New nets between the gates take the prefix given with
+   ``--prefix``.
+5. The router's stage gives each gate a spare and routes the touched nets
+   alone, as described below.
+
+The patch writer writes three files: the patch as a Verilog module over the
+base's nets (``--verilog``, named by ``--module``), the base's net behind
+each of the module's ports (``--names``), and each point's new net
+``eco2_d0``, ``eco2_d1`` and so on (``--reconnects``). It stops on a
+``flop`` line of the edit list. It also stops when no product of three nets
+gives the difference, because the point then needs its whole cut cone,
+which it does not write. ``remap.py gates`` stops on a mapped cell that is
+no spare kind, and on an assignment, which no spare can make.
+
+The router's stage takes a spare as free while every input is on its
+group's tie nets. It gives each gate the nearest free spare of its kind,
+gates with the most placed neighbours first, so that a gate between two new
+gates follows them. The spares' inputs then leave their tie nets, and the
+point's data input moves onto the patch. Only the touched nets are routed
+again. Nothing is added, removed, moved or resized, and the stage fails if
+any cell's master, place or orientation changed. The old buffers before the
+point stay in place, unloaded. A hold shortfall takes a spare buffer in
+series. Release 1.3's stage script is in that release's commit. It used 3
+spare gates at each level and rerouted 9 nets in the channel and 75 at the
+top (runs 055 and 056).
+
+A fix that needs a new register takes a spare flop, which the patch writer
+does not handle yet. Its clock pin joins the nearest leaf of its clock, its
+scan pins are stitched beside it by metal, and the clock tree's except of
+that fix must name it. The scan check takes a ``spare_g*_flop_*`` cell
+that is on no chain as an unused spare and requires each of its inputs tied
+low, and the hand-off scan views count a flop whose scan enable is on a
+``spare_g*_lo`` net as unused. A used spare flop therefore passes both once
+it is stitched and its scan enable is on the level's scan enable.
+
+After the fix, run the spare check (``scripts/check_spares.py``) with
+``--allow-used``, which counts a spare whose inputs left the tie nets as
+used and lists it. ``make check-spares-channel`` and ``make
+check-spares-cluster`` run it without that option, for the base, and fail
+on a used spare. ``make pictures`` marks the used spares in the spare
+pictures.
+
+Frozen items and goals
+~~~~~~~~~~~~~~~~~~~~~~
+
+The frozen check compares the fix's final DEF with the DEF of the database
+before it. Sign-off can't read the router's database files, so every
+configuration gives its layouts as DEF.
+
+=================================== ======================================= ============================ ============================
+Frozen item                         Meaning                                 Excepted, functional ECO     Excepted, metal-only fix
+=================================== ======================================= ============================ ============================
+``base_layers``                     every cell in its place, fill included  not frozen                   none
+``placement``                       no start cell moved or removed          the gates that the ECO       none
+                                                                            removes
+``clock_tree``                      the tree's cells, places and sinks      the new flops, which join a  a used spare flop
+                                                                            leaf as sinks
+ports, pins, pin order, outline     as the start                            none                         none
+=================================== ======================================= ============================ ============================
+
+Fill and decap are not compared under placement, so the fill that a
+functional ECO takes out for its new cells needs no except. Base layers
+compare every cell with fill included, so a metal-only fix may not touch
+fill either. A cell resized on its own site counts as resized and is no
+placement change. A net counts as rerouted when its wires change, and a
+net that only gains or loses a pin does not. An except that matches no
+change fails the check, so every except list is taken from a trial's
+frozen report. The check also stops
+with an error when the final DEF has the same content as the start DEF,
+whatever its path. In release 1.2 the top's layout did not change, so its
+stage named the ECO in a comment line of the DEF (run 053).
+
+No start cell may move in either kind of fix. A functional ECO's bounds on
+cells added and nets rerouted are twice the trial's, for repair cells and
+the router's moves, and the removed gates are listed by name (58 added, 6
+removed and 220 nets rerouted in release 1.2's channel, from a trial of
+29, 6 and 110). A metal-only fix adds, removes, moves and resizes no cell,
+and reroutes at most twice the trial's nets (18 and 150 in release 1.3,
+from 9 and 75).

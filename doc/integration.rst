@@ -63,8 +63,8 @@ needs no change.
 ================================== ======================================================
 Item                               Release 1.3 against release 1.2
 ================================== ======================================================
-Ports, pin order, outline, bumps   unchanged (the frozen checks of all four release 1.3
-                                   configurations)
+Ports, pin order, outline, bumps   unchanged (the frozen checks of release 1.3's
+                                   sign-off in run 056)
 Cells                              225 spare cells in each channel (15 groups) and 605
                                    at the top (43 groups), every start cell in place
                                    (run 055)
@@ -77,10 +77,10 @@ Channel abstract                   byte for byte release 1.1's
 
 Take every hand-off view of release 1.3 together, because the channel's
 Liberty, netlists, SPEF and GDS changed with its layout, and the top's
-netlist holds the spare cells. A later logic fix of either level can be
-made on release 1.3's layouts by changing metal and via masks only, as long
-as it fits the spares near its logic (*Implementation*, Spare cells and
-metal-only fixes).
+netlist holds the spare cells. Release 2.0 places the same spare groups in
+its base, so a later logic fix of either level can be made on its layouts by
+changing metal and via masks only, as long as it fits the spares near its
+logic (*Implementation*, Fixes by ECO).
 
 Release 1.2
 -----------
@@ -295,30 +295,31 @@ outside test mode.
 Resets
 ------
 
-Each domain has one active-low reset, synchronized inside the cluster. Every
-register has a synchronous reset, so its clock must run while the reset is
-low, for at least two cycles of that clock: 2.2 ns for ``rst_n`` and 10 ns
-for ``ring_rst_n``. Either reset may be asserted at any time, alone or with
+Each domain has one active-low reset, synchronized inside the cluster.
+Every register with a reset takes it synchronously, so each clock must run
+while its reset is low, for at least two cycles of that clock (2.2 ns for
+``rst_n`` and 10 ns for ``ring_rst_n``). The registers of the IOMMU
+invalidation port have no reset. They need none, because
+``iommu_inv_ready`` is 0, straight from the pin, while ``rst_n`` is low, so
+nothing that they hold is taken as an invalidation (*Interface*, Clocks and
+resets). Either reset may be asserted at any time, alone or with
 the other. At power-up, start every clock with both resets low, hold them
 for those cycles and release them in either order. Reset the far sides of the
 AXI, IOMMU and scratchpad ports with the same ``rst_n``.
 
-=========================== ================================= =================================
-Port                        While its reset is low            After the reset rises
-=========================== ================================= =================================
-``axiN_arvalid``,           0, from the pin                   0 until the port opens, 5 ``clk``
-``axiN_rready``                                               cycles after ``rst_n`` rises
-``iommu_req_valid``,        0, from the pin                   As the AXI ports
-``iommu_rsp_ready``,
-``iommu_inv_ready``,
-``iommu_inv_done``
-``spN_valid``               0, from the pin                   As the AXI ports
-``ring_out_valid``          0 while ``ring_rst_n`` is low,    Flits are taken again from the
-                            and the ring input is ignored     third or fourth ``ring_clk`` edge
-``bist_done``,              0                                 0 until the next memory test ends
-``bist_fail``
-``scan_out[17:0]``          Known after one edge of its clock Known
-=========================== ================================= =================================
+============================================ ================================= =================================
+Port                                         While its reset is low            After the reset rises
+============================================ ================================= =================================
+``axiN_arvalid``, ``axiN_rready``            0, from the pin                   0 until the port opens, 5 ``clk``
+                                                                               cycles after ``rst_n`` rises
+``iommu_req_valid``, ``iommu_rsp_ready``     0, from the pin                   As the AXI ports
+``iommu_inv_ready``, ``iommu_inv_done``      0, from the pin                   As the AXI ports
+``spN_valid``                                0, from the pin                   As the AXI ports
+``ring_out_valid``                           0 while ``ring_rst_n`` is low,    Flits are taken again from the
+                                             and the ring input is ignored     third or fourth ``ring_clk`` edge
+``bist_done``, ``bist_fail``                 0                                 0 until the next memory test ends
+``scan_out[17:0]``                           Known after one edge of its clock Known
+============================================ ================================= =================================
 
 A core reset alone empties the queues, staging, micro-TLBs, the event queue
 and any invalidation in progress, while the ring keeps moving. Until at most
@@ -467,8 +468,7 @@ Timing by block             Liberty at SS, TT and FF,
                             SDC of each mode and grade
 Flat timing                 Netlist without supplies, SPEF     Netlist without supplies, SPEF
                             of each corner, SDC of each mode   of each corner, read once for each
-                            and grade
-                                                               of ``u_chan0`` to ``u_chan7``
+                            and grade                          of ``u_chan0`` to ``u_chan7``
 Power and drop              Netlist with supplies              Netlist with supplies
 Stream-out and DRC          GDS, with the channels merged
 LVS                         GDS, netlist with supplies         Netlist with supplies

@@ -128,9 +128,9 @@ VDD  4.35 mV           3.12 mV       7.47 mV, 1.07%    10.53 mV, 1.50%   3%
 VSS  6.21 mV           2.49 mV       8.69 mV, 1.24%    11.73 mV, 1.68%   3%
 ==== ================= ============= ================= ================= =====
 
-On release 1.3's layouts (run 056, ``make reports-eco2``) the figures are
-the same, but 2.48 mV inside the channel on VSS, and sign-off reads 1.07%
-and 1.17% at the top.
+On release 1.3's layouts (run 056, with the reports of that release's
+commit) the figures are the same, but 2.48 mV inside the channel on VSS,
+and sign-off reads 1.07% and 1.17% at the top.
 
 Both rails meet the requirement of 3%. The cluster's own figures at the
 workload are 1.20% and 1.34%, within the top's share of 1.9%, where
@@ -151,13 +151,14 @@ beside the channels.
    :width: 700
    :alt: VSS drop of the cluster at 1.25 times the workload
 
-The maps show the worst drop in each pixel at 1.25 times the workload, from
-no drop (blue) to the worst (red), with the scale bar in percent of the
-0.7 V supply (release 1.3, run 056, ``make report-images-eco2``, which copies
-the maps of ``make reports-eco2``; release 1.1's maps look the same). Each channel copy is filled
-with the drop at its worst supply pin. The hot spots lie in the south
-channel under the two AXI ports, between channels 1 and 2 and between
-channels 5 and 6, where the ports' read-data registers stand.
+The maps show the worst drop in each pixel at 1.25 times the workload,
+from no drop (blue) to the worst (red), with the scale bar in percent of
+the 0.7 V supply. They are release 1.3's maps of run 056, copied from the
+reports of that release's commit, and release 1.1's look the same. Each
+channel copy is filled with the drop at its worst supply pin. The hot
+spots lie in the south channel under the two AXI ports, between channels 1
+and 2 and between channels 5 and 6, where the ports' read-data registers
+stand.
 
 .. image:: images/ir_channel_VDD.png
    :width: 340

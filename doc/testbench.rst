@@ -353,16 +353,14 @@ proof of that does not finish (Netlist verification, section Mutants).
 Release 1.2
 -----------
 
-Release 1.2 adds the skip of a faulting tile (*Interface*, Skipping a faulting
-tile) as an ECO. The bench in ``tb/`` stays as release 1.1 froze it, and its
-changes are the patch ``eco/tb.patch``. ``make eco1-src`` copies ``rtl/`` and
-``tb/`` to ``build/eco1/src/`` and applies the RTL's patch and then this one.
-``make bench-eco1`` runs the partition bench and every run of
-``designs/cluster_eco1.json`` on those copies in the simulator, and the
-sign-off command builds the same files with Verilator. The design file lists
-the eleven runs above and the skip run.
+Release 1.2 added the skip of a faulting tile (*Interface*, Skipping a
+faulting tile) as an ECO, with its testbench changes as a patch to release
+1.1's bench. Both the RTL change and the bench changes are now part of
+``rtl/`` and ``tb/``. ``make bench`` runs the partition bench and every run
+of ``designs/cluster.json``, which lists the eleven runs above and the skip
+run, and the sign-off command builds the same files with Verilator.
 
-The patch teaches the scoreboard the skip as follows:
+The bench handles the skip as follows:
 
 - The bench marks a tile skipped before it writes the skip, because the
   tile's unfetched lines may retire before the write's response is back. A
@@ -392,76 +390,76 @@ it starts and ends each one. The memories fail any line that is read twice,
 except while the event queue is being filled and on port 0 in the lost
 response scenario, which reads two lines again by design.
 
-=================== =========================================================================
-Scenario            What it does and checks
-=================== =========================================================================
-lines in flight     Channel 2 faults at line 40 of a 96-line row, at a memory latency of 300
-                    to 400 cycles. Once lines 0 to 39 have been requested, the faulting page
-                    is mapped and the skip is written, and lines must still be in flight at
-                    its response. Lines 0 to 39 must arrive with their data and 40 to 95
-                    with strobes 0, with ``STATUS[9]`` at 0 after the write, a skipped event
-                    and no translation request. A 20-line tile, a tile that faults on its
-                    first line (all 12 lines blank, base bits ``[5:0]`` set) and a 16-line
-                    tile follow. The first tags of the two complete tiles must come 96 and
-                    32 lines on, and ``LINES`` must count every line
-invalidation        Channel 5 reads 14 rows of 16 lines, each row on its own 4 KB page, with
-during the wait     row 9's page unmapped and its scratchpad stalled, so that issue stops at
-                    the staging limit (127 lines) with the spans ahead of row 9 translated.
-                    An invalidation of an unused page during the wait clears them. No line
-                    may be requested after it, and after the skip exactly the 127 lines
-                    requested before it arrive with data and the other 97 blank, with no
-                    translation request
-staging full        The same without the invalidation. The lines that had not been issued
-                    when the skip was carried out are not fetched either
-read error before   Channel 6 reads an 8-line row whose lines 2 to 7 lie on an unmapped page,
-                    as in the staging model's case ``staging_skip_after_error``. Lines 0 and 1
-                    return after the fault event, line 1 with an error on beat 0, and the
-                    skip follows. Line 0 must arrive with its data and lines 1 to 7 blank,
-                    the tile must end with a read-error event, and the next tile's first tag
-                    must come 8 lines on
-read error after    Channel 7 skips with all 64 lines ahead of its fault in flight, and the
-                    error on beat 1 of line 50 lands after the skip's response. Lines 50 to
-                    79 must be blank, the tile must end with a read-error event, and the
-                    next tile's first tag must come 80 lines on
-other descriptors   While channel 4 waits on a fault, skips naming the queued next
-                    descriptor, the index before and the index with bit 5 flipped each get
-                    an OK response and leave ``STATUS[9]`` at 1, with no event, no beat from
-                    the faulting span on and no translation for 200 cycles. A ``RESUME`` of
-                    ``0xFFFFFFFE`` with the page still unmapped must then bring a second
-                    fault at the same VA, and one with the index in bits ``[21:16]`` and bit 0
-                    at 0 with the page mapped must complete both tiles with all their data
-no fault            Skips naming the next and the last index on idle channel 1 leave its
-                    ``STATUS`` as it was, and a skip naming the active descriptor while it
-                    streams 128 lines leaves its data and completion as they were
-fault event held    With 16 events queued, channel 1 faults, is resumed with its page still
-back                unmapped and faults again. The second fault event can't enter the
-                    channel's event register, so ``STATUS[9]`` must stay 0 and a skip must
-                    have no effect. Once one event has been popped, ``STATUS[9]`` rises, the
-                    skip works and the events come out in order (both faults, then the
-                    skipped event)
-event queue full    With 16 events queued, channel 3 skips its faulting tile. After the
-                    tile's last beat its next descriptor must not start (no line or
-                    translation request in 200 cycles) until two pops have let in the
-                    fault event and then the skipped event
-response lost       As in the message model's case ``repeated_skip``, channel 0 is pushed one
-                    8-line row twice, with lines 2 to 7 on an unmapped page. The skip of the
-                    first is sent, and a three-cycle ring reset falls 0 to 12 ring cycles
-                    later, until one reset loses the response of a skip that was carried
-                    out. Once the second has faulted, the repeated skip must get an OK
-                    response and leave it waiting (``STATUS[9]`` at 1, no event, no beat
-                    from line 2 on and no translation in 200 cycles). Mapped and retried,
-                    the second must then read all 8 lines and complete
-ring reset          A 20-cycle ring reset while channel 2 sends the blank lines of a 160-line
-                    skipped tile, which must go on during the reset. Of four ``ID`` reads
-                    sent in the first four ring cycles after it, the first must be lost, and
-                    the fourth may be refused but not lost. The tile must end with its
-                    skipped event
-core reset          A four-cycle core reset while channel 3 sends the blank lines of a
-                    skipped tile and channel 4 streams. A ``STATUS`` read of channel 3 sent
-                    in the first ring cycle after it must get an error or the reset value.
-                    The ports must stay quiet, ``LINES`` and the event queue must be empty,
-                    and channel 3 must then skip its descriptor 0 with event number 0
-=================== =========================================================================
+============================ =========================================================================
+Scenario                     What it does and checks
+============================ =========================================================================
+lines in flight              Channel 2 faults at line 40 of a 96-line row, at a memory latency of 300
+                             to 400 cycles. Once lines 0 to 39 have been requested, the faulting page
+                             is mapped and the skip is written, and lines must still be in flight at
+                             its response. Lines 0 to 39 must arrive with their data and 40 to 95
+                             with strobes 0, with ``STATUS[9]`` at 0 after the write, a skipped event
+                             and no translation request. A 20-line tile, a tile that faults on its
+                             first line (all 12 lines blank, base bits ``[5:0]`` set) and a 16-line
+                             tile follow. The first tags of the two complete tiles must come 96 and
+                             32 lines on, and ``LINES`` must count every line
+invalidation during the wait Channel 5 reads 14 rows of 16 lines, each row on its own 4 KB page, with
+                             row 9's page unmapped and its scratchpad stalled, so that issue stops at
+                             the staging limit (127 lines) with the spans ahead of row 9 translated.
+                             An invalidation of an unused page during the wait clears them. No line
+                             may be requested after it, and after the skip exactly the 127 lines
+                             requested before it arrive with data and the other 97 blank, with no
+                             translation request
+staging full                 The same without the invalidation. The lines that had not been issued
+                             when the skip was carried out are not fetched either
+read error before            Channel 6 reads an 8-line row whose lines 2 to 7 lie on an unmapped page,
+                             as in the staging model's case ``staging_skip_after_error``. Lines 0 and 1
+                             return after the fault event, line 1 with an error on beat 0, and the
+                             skip follows. Line 0 must arrive with its data and lines 1 to 7 blank,
+                             the tile must end with a read-error event, and the next tile's first tag
+                             must come 8 lines on
+read error after             Channel 7 skips with all 64 lines ahead of its fault in flight, and the
+                             error on beat 1 of line 50 lands after the skip's response. Lines 50 to
+                             79 must be blank, the tile must end with a read-error event, and the
+                             next tile's first tag must come 80 lines on
+other descriptors            While channel 4 waits on a fault, skips naming the queued next
+                             descriptor, the index before and the index with bit 5 flipped each get
+                             an OK response and leave ``STATUS[9]`` at 1, with no event, no beat from
+                             the faulting span on and no translation for 200 cycles. A ``RESUME`` of
+                             ``0xFFFFFFFE`` with the page still unmapped must then bring a second
+                             fault at the same VA, and one with the index in bits ``[21:16]`` and bit 0
+                             at 0 with the page mapped must complete both tiles with all their data
+no fault                     Skips naming the next and the last index on idle channel 1 leave its
+                             ``STATUS`` as it was, and a skip naming the active descriptor while it
+                             streams 128 lines leaves its data and completion as they were
+fault event held back        With 16 events queued, channel 1 faults, is resumed with its page still
+                             unmapped and faults again. The second fault event can't enter the
+                             channel's event register, so ``STATUS[9]`` must stay 0 and a skip must
+                             have no effect. Once one event has been popped, ``STATUS[9]`` rises, the
+                             skip works and the events come out in order (both faults, then the
+                             skipped event)
+event queue full             With 16 events queued, channel 3 skips its faulting tile. After the
+                             tile's last beat its next descriptor must not start (no line or
+                             translation request in 200 cycles) until two pops have let in the
+                             fault event and then the skipped event
+response lost                As in the message model's case ``repeated_skip``, channel 0 is pushed one
+                             8-line row twice, with lines 2 to 7 on an unmapped page. The skip of the
+                             first is sent, and a three-cycle ring reset falls 0 to 12 ring cycles
+                             later, until one reset loses the response of a skip that was carried
+                             out. Once the second has faulted, the repeated skip must get an OK
+                             response and leave it waiting (``STATUS[9]`` at 1, no event, no beat
+                             from line 2 on and no translation in 200 cycles). Mapped and retried,
+                             the second must then read all 8 lines and complete
+ring reset                   A 20-cycle ring reset while channel 2 sends the blank lines of a 160-line
+                             skipped tile, which must go on during the reset. Of four ``ID`` reads
+                             sent in the first four ring cycles after it, the first must be lost, and
+                             the fourth may be refused but not lost. The tile must end with its
+                             skipped event
+core reset                   A four-cycle core reset while channel 3 sends the blank lines of a
+                             skipped tile and channel 4 streams. A ``STATUS`` read of channel 3 sent
+                             in the first ring cycle after it must get an error or the reset value.
+                             The ports must stay quiet, ``LINES`` and the event queue must be empty,
+                             and channel 3 must then skip its descriptor 0 with event number 0
+============================ =========================================================================
 
 Two rules of *Interface*, Skipping a faulting tile, carry most of the run's
 checks. The lines of a skipped tile that are fetched are exactly those
@@ -471,7 +469,7 @@ that waits behind an earlier event of the same channel has not entered the
 channel's event register, so ``STATUS[9]`` is 0 and a skip then has no
 effect.
 
-The patch also adds a part to the partition bench, from the staging model's
+Release 1.2 also added a part to the partition bench, from the staging model's
 case ``staging_skip_error_same_cycle``, because only the channel's own ports
 can place an error beat in a chosen cycle against the skip. The channel reads
 an 8-line row at ``0x14F80`` whose lines 2 to 7 lie on unmapped page
@@ -487,11 +485,11 @@ read-error event. At the end ``STATUS`` must show an idle channel and
 Measured with seed 1 at 1.111 ns, one run at a time on one core, the skip
 run takes 21,954 core cycles and 4.1 seconds in the two-state build. The
 twelve runs took 32.7 seconds together on a machine with a load of about 3,
-where the other eleven took 28.6 seconds. On the patched copies
-every run of release 1.1 passes with the cycles and figures of its own
-Results, and the partition bench passes in 4,737 cycles.
+where the other eleven took 28.6 seconds. On release 1.2's RTL and bench,
+every run of release 1.1 passed with the cycles and figures of its own
+Results, and the partition bench passed in 4,737 cycles.
 
-The skip run was seen to fail on three copies of the patched RTL, each
+The skip run was seen to fail on three copies of release 1.2's RTL, each
 broken at the channels' ports in the cluster: with bit 0 of every
 ``RESUME`` write cleared, so that a skip is a retry (failed when line 40 of
 channel 2's skipped tile was requested), with a skipped event reported as
@@ -505,19 +503,16 @@ the second tile. Both the skip run and the partition bench fail on release
 Release 1.3
 -----------
 
-Release 1.3 adds ``STATUS[11]`` and ``EVT_INFO[14]`` (*Interface*, Top
-registers) by a metal-only ECO. Its testbench change is the patch
-``eco/tb2.patch``, applied after ``eco/tb.patch``. ``make eco2-src`` copies
-``rtl/`` and ``tb/`` to ``build/eco2/src/`` and applies release 1.2's
-patches and then release 1.3's, and ``make bench-eco2`` runs the partition
-bench and every run of ``designs/cluster_eco2.json``, the twelve runs of
-release 1.2. The sign-off command takes at most twelve runs from a design
-file, so the new checks run at the end of the ``registers`` run: once the
-register checks have finished with their own end-of-run checks, a core
-reset of 24 cycles brings the cluster back to its state after start-up,
-which is checked (every channel idle and quiet for 200 cycles, the event
-queue empty), and the ``status_bits`` scenarios follow. ``+test=status_bits``
-runs them alone.
+Release 1.3 added ``STATUS[11]`` and ``EVT_INFO[14]`` (*Interface*, Top
+registers) by a metal-only ECO, with its testbench change as a second patch
+after release 1.2's. Both are now part of ``rtl/`` and ``tb/``, and ``make
+bench`` runs the new checks within the twelve runs above. The sign-off
+command takes at most twelve runs from a design file, so the new checks run
+at the end of the ``registers`` run: once the register checks have finished
+with their own end-of-run checks, a core reset of 24 cycles brings the
+cluster back to its state after start-up, which is checked (every channel
+idle and quiet for 200 cycles, the event queue empty), and the
+``status_bits`` scenarios follow. ``+test=status_bits`` runs them alone.
 
 Every ``STATUS`` and ``EVT_INFO`` read of the ``status_bits`` scenarios, about
 1,850 of them, must have no unknown bit and no bit outside the listed
@@ -556,17 +551,18 @@ memory test         16 events queued with every channel idle, and BIST started. 
                     during and after. After one pop, ``[14]`` must read 0
 =================== =========================================================================
 
-Alone, the scenarios fail on release 1.2's RTL with 134 errors, every one
-on the new bits, and pass on release 1.3's in 31,639 core cycles with seed 1
+Alone, the scenarios fail on release 1.2's RTL with 134 errors, every one on
+the new bits, and pass on release 1.3's in 31,639 core cycles with seed 1
 (seeds 2 to 9 pass too). The ``registers`` run with them passes on release
-1.3's RTL in 69,528 core cycles and fails on release 1.2's with the same
-134 errors, none of them in the register checks or the reset. It takes
-34.4 s in a Verilator build at ``-O0``. Every other run of release 1.2
-passes on the patched copies with its own cycle counts. The scenarios were seen to fail on copies of the patched RTL
-with ``[14]`` set at 15 events, with ``STATUS[11]`` set while waiting on a
-fault, and with ``STATUS[11]`` one cycle late (6 of 8 seeds, seed 1
-included). It does not catch ``[14]`` counting an event that is granted but
-still on its way, or ``[14]`` one cycle late: register accesses come at
-least about 5 cycles apart, and the grant reaches a channel about as fast as
-a register access, so no read can pin either with a rule that the
-specification states. These two stay listed in *Verification*.
+1.3's RTL in 69,528 core cycles and fails on release 1.2's with the same 134
+errors, none of them in the register checks or the reset. It takes 34.4 s in
+a Verilator build at ``-O0``. Every other run of release 1.2 passed on
+release 1.3's RTL and bench with its own cycle counts. The scenarios were
+seen to fail on copies of release 1.3's RTL with ``[14]`` set at 15 events,
+with ``STATUS[11]`` set while waiting on a fault, and with ``STATUS[11]``
+one cycle late (6 of 8 seeds, seed 1 included). It does not catch ``[14]``
+counting an event that is granted but still on its way, or ``[14]`` one
+cycle late: register accesses come at least about 5 cycles apart, and the
+grant reaches a channel about as fast as a register access, so no read can
+pin either with a rule that the specification states. These two stay listed
+in *Verification*.

@@ -26,27 +26,46 @@ channel's netlist inside each of its eight copies. Outputs go under
 ``build/verify/``, one folder a check, with the simulator's log in
 ``sim-1.log``.
 
-=============================== ==================================================
-Target                          Work
-=============================== ==================================================
-``verify-scan-channel``         traces and shifts both scan chains of the channel
-``verify-xprop-cluster-rtl``    control outputs of the cluster RTL after reset
-``verify-xprop-channel``        control outputs of the channel netlist after reset
-``verify-bist-channel``         memory BIST of the channel netlist, good SRAMs and
-                                one stuck cell in each macro
-``verify-scan-cluster``         traces and shifts all 18 chains of the cluster
-``verify-xprop-cluster``        control outputs of the cluster netlist after reset
-``verify-bist-cluster``         memory BIST of the cluster netlist, good SRAMs and
-                                one stuck cell
-``verify-channel``              the three checks of the channel
-``verify-cluster``              the four checks of the cluster
-``verify-bad``                  every check on its bad input, which must fail
-``verify``                      all of the above
-=============================== ==================================================
+================================ =====================================================
+Target                           Work
+================================ =====================================================
+``verify-scan-channel``          traces and shifts both scan chains of the channel
+``verify-xprop-channel``         control outputs of the channel netlist after reset
+``verify-bist-channel``          memory BIST of the channel netlist, good SRAMs and
+                                 one stuck cell in each macro
+``verify-xprop-cluster-rtl``     control outputs of the cluster RTL after reset
+``verify-iommu-port``            IOMMU port of the cluster RTL against the
+                                 reference model, both cases (see IOMMU port)
+``verify-scan-cluster``          traces and shifts all 18 chains of the cluster
+``verify-xprop-cluster``         control outputs of the cluster netlist after reset
+``verify-bist-cluster``          memory BIST of the cluster netlist, good SRAMs and
+                                 one stuck cell
+``verify-scan-channel-bad``      the channel's scan check on a cut and on a swapped
+                                 chain, each of which must fail
+``verify-xprop-cluster-rtl-bad`` the reset check on an RTL copy with a reset
+                                 removed, which must fail
+``verify-bist-channel-bad``      the channel's BIST check on a stuck cell judged as
+                                 good, which must fail
+``verify-iommu-port-bad``        both IOMMU port cases against a model with
+                                 ``iommu_inv_done`` 21 cycles after acceptance,
+                                 each of which must fail
+``verify-channel``               the three checks of the channel
+``verify-cluster``               the five checks of the cluster
+``verify-bad``                   the four checks on their bad inputs
+``verify``                       all of the above
+``checks``                       the final layouts of both levels, then ``verify`` on
+                                 their netlists, ``check-cluster``, the SLVT share of
+                                 both final netlists, ``check-spares-channel`` and
+                                 ``check-spares-cluster``, and last ``flat`` and
+                                 ``reports`` once at each speed grade (``1ghz`` and
+                                 ``900mhz``), each grade reading its own sign-off runs
+================================ =====================================================
 
 The rules are in ``tests/verify.mk``, the harnesses in ``tests/scan/``,
-``tests/xprop/`` and ``tests/bist/``, and the helpers that read a netlist in
-``tests/common/``. The simulator runs in four states throughout.
+``tests/xprop/``, ``tests/bist/`` and ``tests/top/``, and the helpers that
+read a netlist in ``tests/common/``. The simulator runs in four states
+throughout. ``make checks`` is the Makefile's own rule, and ``make
+signoff`` runs it after the sign-offs.
 
 Cell models
 ~~~~~~~~~~~
@@ -102,12 +121,12 @@ handshakes. It then samples the control outputs on each falling edge of
 ============ ====================================================================
 Level        Control outputs
 ============ ====================================================================
-Cluster RTL  ``axi0_arvalid``, ``axi0_rready``, ``axi1_arvalid``, ``axi1_rready``,
+Cluster      ``axi0_arvalid``, ``axi0_rready``, ``axi1_arvalid``, ``axi1_rready``,
              ``sp0_valid`` to ``sp7_valid``, ``iommu_req_valid``,
              ``iommu_rsp_ready``, ``iommu_inv_ready``, ``iommu_inv_done``,
              ``ring_out_valid``, ``bist_done``, ``bist_fail``, ``scan_out``
 Channel      ``ar_valid``, ``sp_valid``, ``tr_req_valid``, ``inv_done``,
-netlist      ``reg_rsp_valid``, ``reg_rsp_err``, ``ev_valid``, ``bist_done``,
+             ``reg_rsp_valid``, ``reg_rsp_err``, ``ev_valid``, ``bist_done``,
              ``bist_fail``, ``idle``, ``scan_out``
 ============ ====================================================================
 
@@ -142,6 +161,20 @@ high      the same cell of the high staging     100
 The cluster runs the good case and a case with the same cell stuck in the
 high staging half of channel 5, which must give ``bist_fail`` 1.
 
+IOMMU port
+----------
+
+``make verify-iommu-port`` runs the port testbench
+(``tests/top/iommu_port_tb.sv``) on the cluster RTL with the cases
+``invalidation_timing`` and ``invalidation_behind_response`` of
+``tests/cases/``. Each case gives the responses and invalidations offered
+in each cycle. The reference model's port model then gives
+``iommu_inv_ready`` and ``iommu_inv_done`` in every cycle and each word's
+arrival at every channel (*Models*, Reference model), and the testbench
+compares the RTL with them. ``make verify-iommu-port-bad`` runs both cases
+against the model with ``iommu_inv_done`` 21 cycles after acceptance, the
+figure first given for the port register, and passes only if both fail.
+
 Bad inputs
 ----------
 
@@ -158,6 +191,8 @@ Control outputs                  an RTL copy without the reset of the top's ``bi
                                  (``tdma_top_test_ctrl.sv``)
 Memory BIST                      the low staging half with word 200, bit 5 stuck at 0, judged
                                  as if the SRAMs were good
+IOMMU port                       both cases against the model with ``iommu_inv_done`` 21
+                                 cycles after acceptance
 ================================ ==============================================================
 
 Results
@@ -207,7 +242,9 @@ corner under its own path (``read_spef -path``). Paths inside a channel and
 paths through its pins are then timed with the channel's routed wires and
 the top's wires together. Each mode (``cluster_func.sdc`` and
 ``cluster_shift.sdc``) is timed at each corner (SS with the slow SPEF, FF
-with the fast one) in a session of its own.
+with the fast one) in a session of its own, with the constraints of the
+speed grade that ``FLAT_GRADE`` names (``1ghz`` by default, or
+``900mhz``).
 
 ================ =========================================== =============================================
 Level            Netlist                                     Wires
@@ -252,9 +289,11 @@ condition, which make writes into ``build/flat/liberty/``.
 Each run prints a ``PASS`` or ``FAIL`` line for setup and for hold (worst
 slack at least 0, with the TNS), and the three worst paths into and out of
 the channels for each check. Full reports go into
-``build/flat/MODE-CORNER/``. You run all four with ``make flat-timing``,
-which collects ``build/flat/timing.csv`` and fails on any ``FAIL`` line or
-any run that does not finish. Each run takes three to eight minutes.
+``build/flat/STAGE-GRADE/MODE-CORNER/`` (for example
+``build/flat/final-1ghz/func-slow/``). You run all four with ``make
+flat-timing``, which collects ``timing.csv`` in the stage and grade's folder
+and fails on any ``FAIL`` line or any run that does not finish. Each run
+takes three to eight minutes.
 
 Clock skew over both levels
 ---------------------------
@@ -285,7 +324,7 @@ the top's tree must balance, and the insertion delay inside the channel
 (mean, least and most). On the placed top the top and between-level parts
 can't be measured, and their lines fail with ``not measured``. You run all
 four modes and corners with ``make flat-skew``, which collects
-``build/flat/skew.csv``.
+``skew.csv`` beside ``timing.csv``.
 
 Flat results
 ~~~~~~~~~~~~
@@ -493,134 +532,33 @@ a lockup latch, while the plan keeps chain 16 to the core domain.
 Release 1.2
 -----------
 
-Release 1.2 is a functional ECO on release 1.1's routed databases (Plan,
-section Release 1.2: skipping a faulting tile). Each level has a sign-off
-configuration of its own, ``signoff/channel_eco1.toml`` and
-``signoff/cluster_eco1.toml``. Each includes the same locked limits as
-release 1.1 and repeats every other setting of release 1.1's
-configuration, except for the files below.
+Release 1.2 was a functional ECO on release 1.1's routed databases (Plan,
+section Release 1.2: skipping a faulting tile). Each level had a sign-off
+configuration of its own with release 1.1's locked limits, a frozen table
+against release 1.1's final DEF of that level and its own goals
+(*Implementation*, Fixes by ECO). The project's own checks ran on the ECO's
+netlists and layouts as on release 1.1's: the scan shift, the control
+outputs after reset (with the patched cluster RTL), memory BIST, the bad
+inputs, flat timing and skew with the ECO's channel views in all eight
+copies, the SLVT share, and the drop at 1.25 times the workload with the
+activity of the ECO's own sign-offs. These stages, configurations and
+checks act on release 1.1's databases, so they stay in release 1.2's own
+commit (89d8d07), from which that release is rebuilt.
 
-=================== ============================================ ============================================
-Setting             Channel                                      Cluster
-=================== ============================================ ============================================
-Design file         ``designs/channel_eco1.json``, on the        ``designs/cluster_eco1.json``, on the same
-                    patched copies in ``build/eco1/src/``        copies
-Synthesized netlist ``build/eco1/channel/synth/netlist.v``, of   ``build/cluster/synth/netlist.v``, because
-                    the patched RTL                              the top's RTL does not change
-Layout              ``build/eco1/channel/final/final.def`` and   ``build/eco1/cluster/final/final.def`` and
-                    ``final.gds``                                ``final.gds``
-Partition bench     ``build/eco1/src/tb/tdma_channel_tb.sv``     none
-Channel             none                                         views in ``build/eco1/channel/views/``, GDS
-                                                                 ``build/eco1/channel/final/final.gds``, run
-                                                                 ``build/signoff/channel_eco1``
-=================== ============================================ ============================================
+The channel kept its ports, pins, pin order, outline, placement and clock
+tree, with the two new flops (``u_staging.skip_seen`` and
+``u_events.done_skip``) excepted as new clock sinks and the 6 gates whose
+only load was the replaced logic excepted as removed. The top kept its
+ports, netlist, placement, clock tree, pins, pin order, outline, and its
+wires, vias and fill on M1 to M9, because only the channel's views changed.
+The channel's goals allowed 58 cells added, 6 removed and 220 nets
+rerouted, twice the trial's 29 and 110 (run 053), and no cell moved. The
+top's goals were 0.
 
-You run the whole sign-offs with ``make signoff-eco1-channel`` and ``make
-signoff-eco1-cluster``, which write ``build/signoff/channel_eco1`` and
-``build/signoff/cluster_eco1``. Run the channel first, because the
-cluster's levels check reads the channel's run. ``make signoff`` runs both
-after release 1.1's sign-offs, and then the own checks below. Both
-configurations give the layout as DEF, because sign-off can't read the
-router's database files.
-
-Frozen items
-~~~~~~~~~~~~
-
-The frozen check compares each level's final DEF with release 1.1's final
-DEF of that level.
-
-======== ============================================= ================================= ==================================
-Level    Kept                                          Excepted                          Reason
-======== ============================================= ================================= ==================================
-Channel  ports, pins, pin order, outline, placement,   ``u_staging.skip_seen*``,         The two new flops join a clock
-         clock tree                                    ``u_events.done_skip*`` and the   leaf as new sinks, and gates whose
-                                                       gates that the ECO removes        only load was the replaced logic
-                                                                                         are removed with it.
-Cluster  ports, netlist, placement, clock tree, pins,  none                              Only the channel's views change.
-         pin order, outline, and the wires, vias and
-         fill on M1 to M9 and V1 to V8
-======== ============================================= ================================= ==================================
-
-Fill and decap cells are not compared, so the fill that is taken out where
-the new cells go needs no entry. An entry that matches no change fails the
-check, so the list of removed gates must be taken from the ECO's own
-report. A cell resized on its own site counts in ``cells_resized`` and is
-no placement change. A net counts as rerouted when its wires change, and a
-net that only gains or loses a pin does not. Note that the check stops
-with an error when the final DEF has the same content as the start DEF,
-whatever its path.
-
-Goals
-~~~~~
-
-================= ============================== =======
-Figure            Channel                        Cluster
-================= ============================== =======
-``cells_moved``   0                              0
-``cells_added``   58                             0
-``cells_removed`` 6                              0
-``nets_rerouted`` 220                            0
-================= ============================== =======
-
-No start cell may move at either level. The trial ECO of run 053 added
-29 cells, removed 6 and rerouted 110 nets, neighbouring nets and clock
-leaves included, and the channel's bounds allow twice that, for repair
-cells and the router's moves. The 6 removed gates are listed by name. The
-top's cells and wires do not change, so its bounds are 0.
-
-Own checks
-~~~~~~~~~~
-
-``make checks-eco1`` runs the checks of ``make checks`` on the ECO's
-netlists and layouts. Outputs go under ``build/eco1/``.
-
-======================== ====================================================== ==============================
-Check                    Inputs                                                 Output
-======================== ====================================================== ==============================
-Scan shift, 18 chains    the channel's ``build/eco1/channel/final/final.v``     ``build/eco1/verify/``
-                         with the lengths in ``chains.log`` beside it, and the
-                         cluster's ``build/eco1/cluster/final/final.v``
-Control outputs          both netlists above, and the patched cluster RTL       ``build/eco1/verify/``
-Memory BIST              both netlists above                                    ``build/eco1/verify/``
-Bad inputs               scan cut and swap, a stuck SRAM cell and an RTL copy   ``build/eco1/verify/``
-                         without a reset, each made from the ECO's files
-Flat timing and skew     the channel views in ``build/eco1/channel/views/``     ``build/eco1/flat/final/``
-                         in all eight copies, and the cluster's netlist and
-                         SPEF in ``build/eco1/cluster/final/``
-SLVT share               both netlists above                                    printed
-Drop at 1.25 times the   both final DEFs, with the wires and the workload's     ``build/eco1/channel/reports/``
-workload                 activity from ``build/signoff/channel_eco1`` and       and ``cluster/reports/``
-                         ``cluster_eco1``
-======================== ====================================================== ==============================
-
-The top's scan chains 16 and 17 are not touched, so the cluster's scan
-check takes their lengths from release 1.1's placement log
-(``build/cluster/place/place.log``). No other input is release 1.1's, and a
-missing input fails its check. You can point each check at other files
-with ``ECO1_CHANNEL_NETLIST``, ``ECO1_CLUSTER_NETLIST``,
-``ECO1_CHANNEL_STITCH_LOG``, ``ECO1_CLUSTER_STITCH_LOG``,
-``ECO1_CHANNEL_VIEWS``, ``ECO1_CLUSTER_FINAL``, ``ECO1_CHANNEL_SIGNOFF``,
-``ECO1_CLUSTER_SIGNOFF``, ``ECO1_VERIFY`` and ``ECO1_FLAT``. The drop
-reports take every layout path from one build folder
-(``ECO1_REPORTS_BUILD``) and the bumps' feed points from release 1.1's
-cluster configuration, so ``make checks-eco1`` first fails if the feed
-points of the two cluster configurations differ.
-
-The workload's activity comes from the sign-off's power check, which runs
-the patched testbench's workload run on the ECO's netlist. The floorplan
-checks of ``make check-cluster`` are not repeated, because they read the
-placed databases, which the ECO does not change, and the frozen check
-holds the pins, outline and placement of both levels.
-
-CI runs the ECO's front end on every landing. It applies the patches,
-synthesizes the patched channel, checks its SLVT share and its constraints
-(an early sign-off run on the synthesized netlist), and runs ``make
-bench-eco1`` and ``signoff run --only lock,design,bench`` with both
-configurations. The cone comparison is not in CI, because it reads
-release 1.1's routed channel, which CI's flow does not build.
-
-Results
-~~~~~~~
+CI ran the ECO's front end on every landing. It applied the patches,
+synthesized the patched channel, checked its SLVT share and its
+constraints, and ran the patched bench and ``signoff run --only
+lock,design,bench`` with both configurations.
 
 Run 053 judged the ECO on the rebuilt release 1.1 database, and run 054
 repeated all of it from a clean checkout. The figures below are run 054's.
@@ -628,12 +566,12 @@ repeated all of it from a clean checkout. The figures below are run 054's.
 ======================================== ======= =====================================================
 Check                                    Result  Figures
 ======================================== ======= =====================================================
-``channel_eco1`` sign-off                pass    frozen 7 of 7, goals 5 of 5 (29 added, 6 removed,
+Channel sign-off                         pass    frozen 7 of 7, goals 5 of 5 (29 added, 6 removed,
                                                  0 moved, 110 nets rerouted), setup +0.089 ns,
                                                  hold +0.010 ns, equiv and rtl against the patched
                                                  RTL, coverage 99.4% lines and 99.3% branches,
                                                  mutants 30 of 30 and 19 of 20
-``cluster_eco1`` sign-off                pass    frozen 24 of 24, 0 cells added and 0 nets rerouted,
+Cluster sign-off                         pass    frozen 24 of 24, 0 cells added and 0 nets rerouted,
                                                  levels reads the channel's run, setup +21.3 ps,
                                                  hold +13.0 ps, drop 1.05% VDD and 1.17% VSS
 ``--release`` of both                    pass    channel 30 passed, cluster 31 passed
@@ -659,77 +597,46 @@ still meets its hold with the new views (+13.0 ps at FF, as before).
 Release 1.3
 -----------
 
-Release 1.3 adds spare groups to release 1.2's routed databases and makes
+Release 1.3 added spare groups to release 1.2's routed databases and made
 ``STATUS[11]`` and ``EVT_INFO[14]`` by a metal-only ECO through them (Plan,
-section Release 1.3). It has four sign-off configurations, each with the
-same locked limits files and the other settings of release 1.2's:
+section Release 1.3). It had four sign-off configurations with the same
+locked limits and the other settings of release 1.2's: one for each
+level's spare base, judged against release 1.2's final layout of that
+level, and one for each level's ECO, judged against its spare base. Like
+release 1.2's, they stay in the release's own commit (e0a206d), from which
+release 1.3 is rebuilt.
 
-======================= ================================= ================================= ==========================================
-Configuration           Design and synthesized netlist    Layout                            Frozen start
-======================= ================================= ================================= ==========================================
-``channel_spares``      release 1.2's                     ``build/eco2/channel/base/``      release 1.2's final channel
-``cluster_spares``      release 1.2's (the top's RTL is   ``build/eco2/cluster/base/``,     release 1.2's final top
-                        release 1.1's)                    with the channel's spare base
-``channel_eco2``        ``designs/channel_eco2.json``,    ``build/eco2/channel/final/``     the channel's spare base
-                        ``build/eco2/channel/synth/``
-``cluster_eco2``        ``designs/cluster_eco2.json``,    ``build/eco2/cluster/final/``,    the top's spare base
-                        ``build/eco2/cluster/synth/``     with the release 1.3 channel
-======================= ================================= ================================= ==========================================
+The spare bases kept ports, pins, pin order, outline, placement and clock
+tree, and the top kept its netlist too. The spare flops were excepted from
+the clock tree and the top's spare cells from the netlist, and the goals
+were no cell moved and 225 (channel) and 605 (top) cells added. The check counts each spare flop
+as a new clock-tree sink, although its clock pin is on its group's tie-low
+net, as the trial's frozen report showed (run 055). The ECOs kept the base
+layers as well, with no except, and their goals were no cell added,
+removed, moved or resized and at most 18 (channel) and 150 (top) nets
+rerouted, twice the trial's 9 and 75.
 
-You run them with ``make signoff-spares-channel``, ``signoff-spares-cluster``,
-``signoff-eco2-channel`` and ``signoff-eco2-cluster``, each level's channel
-first, because the cluster's levels check reads the channel's run.
+The own checks of release 1.2 ran again on release 1.3's netlists and
+layouts, with the spare checks:
 
-Frozen items and goals
-~~~~~~~~~~~~~~~~~~~~~~
+================================= ======================================================================
+Check                             What it judges
+================================= ======================================================================
+Spare groups                      each group complete, every spare input tied to its group's own tie
+                                  cells, every output open, every cell within 25 um (channel) or 40 um
+                                  (top) of a group, spare area within 2%, and the spares' leakage at TT
+Spare check, bad input            the channel's base with group 7 taken out, which must fail
+Spares used                       the same on the ECO's layouts, listing the used spares
+Scan shift, 18 chains             as for release 1.2, with every unused spare flop off the chains and
+                                  its clock, scan enable, scan input and data tied low
+Control outputs, BIST, bad inputs as for release 1.2, on release 1.3's netlists and cluster RTL
+Flat timing and skew              the release 1.3 channel views in all eight copies and the top's final
+                                  netlist
+SLVT share, drop                  as for release 1.2, with the activity of the ECOs' own sign-offs
+================================= ======================================================================
 
-================== ============================================ ================================ ==================================
-Configuration      Kept                                         Excepted                         Goals
-================== ============================================ ================================ ==================================
-``channel_spares`` ports, pins, pin order, outline, placement,  ``spare_g*_flop_*`` (clock tree) cells moved 0, cells added 225
-                   clock tree
-``cluster_spares`` the same and the netlist                     ``spare_g*`` (netlist, clock     cells moved 0, cells added 605
-                                                                tree)
-``channel_eco2``   base layers, ports, pins, pin order,         none                             cells added, removed, moved and
-                   outline, placement, clock tree                                                resized 0, nets rerouted at most 18
-``cluster_eco2``   the same                                     none                             the same, nets rerouted at most 150
-================== ============================================ ================================ ==================================
-
-The check counts each spare flop as a new clock-tree sink, although its
-clock pin is on its group's tie-low net, so both spare bases except them,
-as their trial's frozen report showed (run 055). Fill is not compared in
-the spare bases, but base layers, which the ECO configurations keep,
-compare every cell with fill included, so the metal-only ECO may not touch
-fill either. The bounds on rerouted nets are twice the trial's 9 and 75.
-
-Own checks
-~~~~~~~~~~
-
-``make checks-eco2`` runs the checks of ``make checks-eco1`` on release
-1.3's netlists and layouts, under ``build/eco2/``, and the spare checks:
-
-======================== ==============================================================================
-Check                    What it judges
-======================== ==============================================================================
-Spare groups             ``check-spares``: each group complete, every spare input tied to its group's
-                         own tie cells, every output open, every cell within 25 um (channel) or 40 um
-                         (top) of a group, spare area within 2%, and the spares' leakage at TT
-Spare check, bad input   ``check-spares-bad``: the channel's base with group 7 taken out must fail
-Spares used              ``check-spares-eco2``: the same on the ECO's layouts, listing the used spares
-Scan shift, 18 chains    as for release 1.2; unused spare flops must stay off the chains with their
-                         clock, scan enable, scan input and data tied low
-Control outputs, BIST,   as for release 1.2, on release 1.3's netlists and the patched cluster RTL
-bad inputs
-Flat timing and skew     the release 1.3 channel views in all eight copies and the top's final netlist
-SLVT share, drop         as for release 1.2, with the activity of ``channel_eco2`` and ``cluster_eco2``
-======================== ==============================================================================
-
-The chains are release 1.2's, so the scan check takes the channel's
-lengths from release 1.2's ECO log and the top's from release 1.1's
-placement log.
-
-Results
-~~~~~~~
+The chains are release 1.2's, so the scan check took the channel's lengths
+from release 1.2's ECO log and the top's from release 1.1's placement log.
 
 Run 055 judged release 1.3 on the build that make made from release 1.2's
 layouts, and run 056 repeated all of it from a clean checkout. The figures
@@ -738,26 +645,26 @@ below are run 056's, and equal run 055's.
 ======================================== ======= =====================================================
 Check                                    Result  Figures
 ======================================== ======= =====================================================
-``channel_spares`` sign-off              pass    frozen 7 of 7 (30 spare flops excepted from the clock
+Channel spare base sign-off              pass    frozen 7 of 7 (30 spare flops excepted from the clock
                                                  tree), goals 0 moved and 225 added, setup +0.089 ns,
                                                  hold +0.010 ns, power 23.036 mW
-``cluster_spares`` sign-off              pass    frozen 8 of 8 (605 spare cells excepted from the
+Cluster spare base sign-off              pass    frozen 8 of 8 (605 spare cells excepted from the
                                                  netlist, 46 flops from the clock tree), goals 0 moved
                                                  and 605 added, setup +21.3 ps, hold +13.0 ps,
                                                  power 199.76 mW
-``channel_eco2`` sign-off                pass    frozen 7 of 7 with no except, goals 0 added, removed,
+Channel ECO sign-off                     pass    frozen 7 of 7 with no except, goals 0 added, removed,
                                                  moved and resized, 9 nets rerouted of 18, setup
                                                  +0.089 ns, hold +0.010 ns, equiv and rtl against the
                                                  patched RTL, coverage 99.4% lines and 99.3%
                                                  branches, mutants 30 of 30 and 19 of 20 (mutant 94
                                                  survives, as in release 1.2)
-``cluster_eco2`` sign-off                pass    frozen 7 of 7 with no except, goals 0 added, removed,
+Cluster ECO sign-off                     pass    frozen 7 of 7 with no except, goals 0 added, removed,
                                                  moved and resized, 75 nets rerouted of 150, levels
-                                                 reads ``channel_eco2``'s run, setup +21.3 ps, hold
+                                                 reads the channel ECO's run, setup +21.3 ps, hold
                                                  +13.0 ps, drop 1.07% VDD and 1.17% VSS, mutants 30
                                                  of 30 and 20 of 20
-``--release`` of both                    pass    ``channel_eco2`` 30 passed, ``cluster_eco2`` 31
-                                                 passed, each comparing its record
+``--release`` of both ECOs               pass    channel 30 passed, cluster 31 passed, each comparing
+                                                 its record
 Spare groups                             pass    channel 15 groups and 225 cells, farthest cell
                                                  22.70 um, 0.533%, leakage 13.7 nW at TT; top 43 groups
                                                  and 605 cells, farthest 37.01 um, 1.624%, 33.8 nW
@@ -776,7 +683,7 @@ Flat skew over both levels               pass    57.9 / 45.4 ps in func and shif
 SLVT share                               pass    0.5% channel, 1.3% top
 Drop at 1.25 times the workload          pass    both levels 1.50% VDD and 1.68% VSS against 3%, as
                                                  in release 1.2
-Hand-off views (``views-eco2``)          pass    read-back checks and self-test, both view netlists
+Hand-off views                           pass    read-back checks and self-test, both view netlists
                                                  EQUIVALENT
 CI steps of release 1.3                  pass    21 steps in 17 minutes from a fresh clone of 0ea9660
 ======================================== ======= =====================================================
@@ -786,15 +693,15 @@ counting an event that the queue has granted but not yet stored, and the
 bit one cycle late. Register accesses come at least about five cycles
 apart, and a grant reaches the queue about as fast as an access, so no read
 pins either case with a rule that the specification states (*Testbench*,
-Release 1.3). The cone comparison and the patch search are not in CI,
+Release 1.3). The cone comparison and the patch search were not in CI,
 because they read the routed spare bases, which CI's flow does not build.
 The channel's mutant 94 still changes no output, as in release 1.2.
 
-The flat runs time the wires that the router extracted, whose via cuts
-have no resistance, since the kit's technology LEF gives none. Sign-off's
-extraction gives each cut 17.2 to 6.3 ohm. ``make flat-eco2-signoff-wires``
-repeats the flat runs on the wires that sign-off extracted at both levels
-(run 057, not part of ``make signoff``). Every check passes there too:
+The flat runs of release 1.3 timed the wires that the router extracted,
+whose via cuts have no resistance, since the kit's technology LEF gives
+none. Sign-off's extraction gives each cut 17.2 to 6.3 ohm. Run 057
+repeated release 1.3's flat runs on the wires that sign-off extracted at
+both levels, outside ``make signoff``. Every check passes there too:
 worst hold +9.7 ps in func and +9.0 ps in shift at FF, worst setup
 +32.9 ps in func at SS, skew over both levels 59.3 / 53.9 ps at SS / FF.
 The top's own spread in shift mode at FF reads 42.8 ps there, over the

@@ -9,21 +9,13 @@ writes them from the final layouts into ``build/channel/views/`` and
 ``build/cluster/views/``. When a layout is replaced, the same command writes
 them again from the new one.
 
-Release 1.2's views come from the ECO'd layouts. ``make views-eco1`` writes
-them, with the same rules, into ``build/eco1/channel/views/`` and
-``build/eco1/cluster/views/`` and then runs the read-back checks and their
-self-test there. Take these, not release 1.1's, for release 1.2: the
+The views of releases 1.2 and 1.3 came from the layouts after their ECOs,
+written by the same rules and read back by the same checks, and each of
+those releases is rebuilt with its views from its own commit. In both, the
 channel's Liberty, netlists, SPEF and GDS changed with its layout, and the
-cluster's netlist, SPEF and GDS carry the new channel. The channel's
-abstract is release 1.1's byte for byte.
-
-Release 1.3's views come from the layouts after its metal-only ECO.
-``make views-eco2`` writes them into ``build/eco2/channel/views/`` and
-``build/eco2/cluster/views/`` and runs the same read-back checks and
-self-test there. Both levels' netlists now hold the spare cells, and the
-channel's Liberty, SPEF and GDS changed with its layout. The channel's
-abstract is still release 1.1's byte for byte, because spare cells add no
-pin and no blockage.
+cluster's netlist, SPEF and GDS carried the new channel. Release 1.3's
+netlists also held the spare cells. The channel's abstract stayed release
+1.1's byte for byte, because neither ECO added a pin or a blockage.
 
 Files
 -----
@@ -184,11 +176,12 @@ build the self-test also ran, and every broken view failed its check.
 Check                               Compares                                           Result
 =================================== ================================================== ============================
 Abstract against the DEF            outline, pin count, directions, layers and          pass at both levels
-(``scripts/check_lef.py``)          shapes, supply shapes, obstructions, shapes
-                                    beyond the outline
+                                    shapes, supply shapes, obstructions, shapes
+                                    beyond the outline (``scripts/check_lef.py``)
 Liberty against the router's timer  clock insertion delays and the arcs of a few        pass at every corner and
-(``scripts/check_liberty.tcl``)     ports, within 3 ps, on the routed layout with its   mode of both levels, within
+                                    ports, within 3 ps, on the routed layout with its   mode of both levels, within
                                     SPEF, and setup and hold arcs on every input        2.2 ps
+                                    (``scripts/check_liberty.tcl``)
 View netlist by equivalence         the netlist with its chains against the RTL         proved at both levels
                                     reference of synthesis, ``scan_en`` at 0
 =================================== ================================================== ============================

@@ -5,7 +5,7 @@ import argparse
 import sys
 from pathlib import Path
 
-sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "eco1"))
+sys.path.insert(0, str(Path(__file__).resolve().parent))
 from cones import Evaluator, Patterns, Solver, function_class, read_liberty, read_netlist  # noqa: E402
 
 # Literals tried for the difference term, most specific first

@@ -6,7 +6,7 @@ import re
 import sys
 from pathlib import Path
 
-sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "eco1"))
+sys.path.insert(0, str(Path(__file__).resolve().parent))
 from cones import read_netlist  # noqa: E402
 
 # Spare kinds by master, without the flavour
