@@ -1196,7 +1196,7 @@ Frozen items and goals
 ======== ================================================================== ==============================
 Level    Frozen (compared with release 1.1's database)                      Excepted, with the reason
 ======== ================================================================== ==============================
-Channel  ports, pins, pin order, outline, placement, clock tree              new flops as clock sinks;
+Channel  ports, pins, pin order, outline, placement, clock tree             new flops as clock sinks;
                                                                             fill cells taken out where the
                                                                             new cells go; gates whose only
                                                                             load was the changed logic
@@ -1405,8 +1405,7 @@ Item                                900 MHz grade                  1.0 GHz grade
 ``clk`` at SS 0.63 V 100 C, 5% OCV  1.111 ns                       1.000 ns
 Uncertainty                         33 ps setup, 10 ps hold        the same
 ``ring_clk``, ``scan_clk``          5.0 ns, 10.0 ns                the same
-External delay, AXI / scratchpad /  555 / 445 / 610 ps             500 / 400 / 549 ps
-IOMMU
+AXI / scratchpad / IOMMU delay      555 / 445 / 610 ps             500 / 400 / 549 ps
 Test access outputs                 555 ps                         500 ps
 Ring                                2.0 ns                         2.0 ns
 SRAM power (256x128 / 64x256)       4 / 2 mW                       4.444 / 2.222 mW
