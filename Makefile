@@ -70,7 +70,7 @@ signoff: $(SIGNOFF_TARGETS) checks
 # levels, and those that time them at each speed grade. The reports read
 # the sign-off runs of their grade.
 checks: final-channel final-cluster
-	$(MAKE) verify check-cluster slvt-final check-spares-channel check-spares-cluster \
+	$(MAKE) verify check-cluster slvt-final check-spares-channel check-spares-cluster pin-order-check \
 	  CHANNEL_VERIFY_NETLIST=$(BUILD)/channel/final/final.v \
 	  CLUSTER_VERIFY_NETLIST=$(BUILD)/cluster/final/final.v
 	$(MAKE) flat reports FLAT_CLUSTER_STAGE=final FLAT_GRADE=1ghz REPORTS_GRADE=1ghz
