@@ -624,6 +624,70 @@ global routes (run 049). Release 1.0's tree, estimated on M5 and routed
 on M4 to M7, read 62.7 ps at the top in func mode at SS (run 037).
 
 
+Closing 1.0 GHz (release 2.0)
+-----------------------------
+
+Release 2.0 was closed from synthesis at 1.0 GHz in one pass of the flow
+(run 060), in the order of *Plan*, Release 2.0, Closure. Each step below
+gives what it changed and what it gained.
+
+Constraints. Every channel budget is now the top's measured side of its
+path (run 059), and only the scratchpad budgets differ between the grades.
+The flow reads the 1.0 GHz constraints (``SPEED_GRADE`` at ``1ghz`` in
+``flow/common/platform.mk``), so synthesis, placement and every repair aim
+at 1.000 ns with release 1.x's margins (10 ps of setup and 5 ps of hold in
+the channel's repair after the tree), which held at 1.0 GHz without change.
+
+Synthesis. At 1.000 ns the channel synthesizes to 24,389 cells (24,361 at
+1.111 ns) with 2.7% SLVT before layout, against 0.4%, and the top's own
+logic to 14,957 cells (14,843), the invalidation register's 39 flops
+included. Synthesis takes SLVT cells where its estimate of the layout
+finds a path late, and the layout's repair gives most of them back: 0.4%
+in the routed channel and 2.3% in the routed top, far under the 25% cap.
+No SLVT was forced by hand.
+
+Outline and pins. The channel's floorplan now takes release 1.3's outline
+(123.066 by 135.270 um) instead of sizing the core from the cell area,
+which at 1.0 GHz would have grown the die by 0.1 um. Synthesis at 54% would
+give this width, so the channel starts at 54.0%. The pins are placed by the
+same script on the same outline and come out where release 1.3's were.
+
+Invalidation register. The ``iommu_inv_*`` inputs go straight into flops,
+so the 27 ps that release 1.3's logic would have missed by at 1.0 GHz are
+gone (*Plan*, Release 2.0, IOMMU invalidation register).
+
+Spares. The spare groups now stand in the floorplan (Spare cells), and the
+placer, the tree and repair work round them.
+
+Placement and routing. The channel placed at +67 ps with ideal clocks,
+well inside the plan's 5% (50 ps) gate for detailed routing, and ended at
++20.6 ps on the router's wires. The top placed at -14.6 ps with ideal
+clocks, also inside the gate: the worst paths were the event queue's grant
+(17 gates from ``u_events.in_flight`` to ``ev_ready``) and ``bist_done``,
+whose register lies 470 ps of buffered wire from its pin. Both closed in
+the clock tree stage's repair (+8.5 ps) and the top ended at +11.8 ps on
+the router's wires. The registers behind the AXI read responses, the
+scratchpad readies and the invalidations needed no move, and the read-data
+buses kept release 1.x's repeaters: flat timing of both levels at 1.0 ns
+shows +22.8 ps of setup at SS, with ``sp_ready`` into the channels' output
+queues the worst crossing at +29.3 ps, and +11.7 ps of hold at FF.
+
+Clock. The top's tree is the tree builder's, as in release 1.x. The skew
+over both levels is 80.3 ps at SS and 52.3 ps at FF in both modes, under
+the 100 ps target. The top's own spread is 61.7 ps at SS, over its 40 ps
+share: the clock to the AXI port 0 stage registers (``u_axi0.u_stage0``)
+runs through seven single-load buffers that the tree builder put in to
+match the channels' insertion, and its routed wires in the crowded south
+stripe under port 0 added about 45 ps after the tree stage (465 to 477 ps
+of top insertion at the tree stage, 461 to 522 ps routed). The stripe under
+port 0 had 215 edges over capacity at placement against 38 in release 1.3,
+from the 1.0 GHz buffering of the read-data bus and the spare groups in the
+stripe. It routed with no marker.
+
+Extraction. The channel's views, the flat checks and hand-off read wires
+that OpenROAD extracted with every via cut's resistance (Wires, in *Plan*,
+Release 2.0), while the router's own repair still takes cuts as shorts.
+
 Sign-off
 --------
 
