@@ -7,7 +7,9 @@ them. Both levels are signed off alone. ``make reports`` reads the final
 layout of each level together with what the level's sign-off extracted and
 simulated on that same layout, and writes the static drop of each rail,
 the worst paths, the budget of every interface and the clock insertion of
-each level into ``build/<level>/reports/``. The skew over both levels comes
+each level into ``build/<level>/reports-<grade>/``, at the speed grade of
+``REPORTS_GRADE`` (``1ghz``, the default, or ``900mhz``), from that grade's
+sign-off runs. The skew over both levels comes
 from the flat timing runs (*Netlist verification*, Flat timing). Every
 figure on this page comes from run 052.
 
@@ -44,7 +46,7 @@ session runs with four threads, one at a time. The rules are in
 ``scripts/reports.mk``.
 
 ================================== ===========================================================
-File in ``build/<level>/reports/`` Contents
+File in ``reports-<grade>/``       Contents
 ================================== ===========================================================
 ``ir.rpt``, ``ir.csv``             drop of each rail at the workload and at 1.25 times it
 ``ir_worst.rpt``                   the 20 worst instances of each rail that draw current

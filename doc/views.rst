@@ -36,7 +36,7 @@ Netlist             ``<top>.v``                                     Final netlis
                                                                     fill, decap and tap cells
 Netlist             ``<top>_pg.v``                                  Final netlist with every cell and its supply pins
 SPEF                ``<top>_slow.spef``, ``_typical``, ``_fast``    Parasitics of the routed level (see Parasitics)
-SDC                 ``<top>_func.sdc``, ``<top>_shift.sdc``         Constraints of each mode
+SDC                 ``<top>_<mode>_<grade>.sdc``                    Constraints of each mode and grade
 Scan                ``<top>_scan.def``, ``<top>_scan.rpt``          Chain order in DEF ``SCANCHAINS`` form, and each
                                                                     chain's length, ends, lockup latches and the
                                                                     shift settings
@@ -98,8 +98,10 @@ modes, so they have no arcs. They change only between tests.
 Constraints
 -----------
 
-The SDC files are copies of ``constraints/integration/<level>_func.sdc``
-and ``<level>_shift.sdc``. They give the clocks, the port budgets, the case
+Each SDC file is a copy of ``constraints/integration/<level>_func.sdc`` or
+``<level>_shift.sdc`` whose first line sets ``SPEED_GRADE`` to its grade
+(``1ghz`` or ``900mhz``), so ``tdma_cluster_func_1ghz.sdc`` holds the
+1.0 GHz grade's clock and budgets. They give the clocks, the port budgets, the case
 analysis of each mode and the exceptions with their reasons. The budgets
 count from the mean clock arrival at the level's registers, which the
 sign-off helper ``at_mean_arrival`` finds, so the files source

@@ -186,13 +186,13 @@ reports-bad: $(CHANNEL_REPORTS)/ir.rpt $(CHANNEL_REPORTS)/timing.rpt
 	  --signoff $(call report_signoff,channel)/report.json > $(REPORTS_BAD)/missing.log
 	@grep -q '^FAIL drop report: missing or empty input .*current_VSS_scaled.csv' $(REPORTS_BAD)/missing.log
 	@echo "reports-bad: an interface limit that the constraints do not hold"
-	@sed 's/{read data} in  clk 260/{read data} in  clk 250/' scripts/report_interfaces.tcl > $(REPORTS_BAD)/interfaces.tcl
+	@sed 's/{read data}   in  clk 760 /{read data}   in  clk 750 /' scripts/report_interfaces.tcl > $(REPORTS_BAD)/interfaces.tcl
 	@! cmp -s $(REPORTS_BAD)/interfaces.tcl scripts/report_interfaces.tcl
-	@! ( export REPORT_TOP=tdma_channel REPORT_MODE=func REPORT_CORNER=slow REPORT_CLOCK=clk REPORT_NETLIST=$(CHANNEL)/final/final.v \
+	@! ( export SPEED_GRADE=$(REPORTS_GRADE) REPORT_TOP=tdma_channel REPORT_MODE=func REPORT_CORNER=slow REPORT_CLOCK=clk REPORT_NETLIST=$(CHANNEL)/final/final.v \
 	  REPORT_LIBS='$(strip $(SLOW_LIBS) $(MACRO_LIBS))' REPORT_SDC='$(REPORTS_SDC_channel_func)' \
 	  REPORT_SPEF=$(call report_spef,channel,slow) REPORT_INTERFACES=$(REPORTS_BAD)/interfaces.tcl REPORT_OUT=$(REPORTS_BAD)/timing; \
 	  $(call pnr_run,scripts/report_timing.tcl,$(REPORTS_BAD)/timing/timing.log) ) > /dev/null
-	@grep -q '^FAIL interface read data in has 260.0 ps outside, its limit is 250 ps' $(REPORTS_BAD)/timing/timing.log
+	@grep -q '^FAIL interface read data in has 760.0 ps outside, its limit is 750 ps' $(REPORTS_BAD)/timing/timing.log
 	@echo "reports-bad: a missing scene"
 	@! python3 scripts/report_timing.py --level channel --dir $(CHANNEL_REPORTS)/timing --scenes $(REPORTS_SCENES) func-none \
 	  --signoff $(call report_signoff,channel)/report.json --out $(REPORTS_BAD) > $(REPORTS_BAD)/scene.log

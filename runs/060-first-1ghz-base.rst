@@ -1,0 +1,81 @@
+060: the first 1.0 GHz base, signed off at both grades
+=====================================================
+
+The first release 2.0 base: both levels synthesized, placed, clocked and
+routed at 1.0 GHz from a build of this checkout with ``make`` at 8 threads,
+with the folded RTL, the invalidation register, the spare groups in the
+floorplan, the measured channel budgets and the extraction with via
+resistance. The four sign-offs then ran one after the other with
+``--record`` (``make signoff-cluster_1ghz signoff-cluster``), and the own
+checks ran at both grades beside them. This is not the release run, which
+builds from a fresh clone.
+
+Flow
+----
+
+The channel took about 3 minutes from synthesis to its views and the top
+about 11 minutes to GDS. Both met the plan's gate for detailed routing at
+placement.
+
+====================================== ================ ================= =================
+Figure                                 Channel 1.3      Channel 2.0       Top 1.3 / 2.0
+                                       (900 MHz)        (1.0 GHz)         (900 MHz / 1 GHz)
+====================================== ================ ================= =================
+Synthesized cells                      24,361           24,389            14,843 / 14,957
+SLVT after synthesis                   0.4%             2.7%              0.6% / 0.9%
+Worst setup slack at placement         +106 ps          +67 ps            +45.9 / -14.6 ps
+Worst setup slack after the tree       +85.3 ps         +28.6 ps          +8.9 / +8.5 ps
+Overflowing edges at placement         n/a              n/a               38 / 215
+Worst setup slack, final (router)      +83.0 ps         +20.6 ps          +15.2 / +11.8 ps
+Worst hold slack, final (router)       +9.5 ps          +11.8 ps          +13.0 / +12.9 ps
+Placed cells, final                    28,798           29,036            34,107 / 38,337
+SLVT, final                            0.5%             0.4%              1.3% / 2.3%
+====================================== ================ ================= =================
+
+The top's placed misses were the event queue's grant (17 gates from
+``u_events.in_flight`` to ``ev_ready``) and ``bist_done``'s 470 ps of wire
+to its pin, both closed by the tree stage's repair. The south stripe under
+port 0 overflowed at placement and routed with no marker.
+
+Own checks
+----------
+
+Scan shift through all 18 chains, the four-state reset checks, memory BIST
+good and stuck, the IOMMU port cases, the floorplan, strip and spare checks,
+the SLVT share and the pin order against release 1.3's table all pass. The
+spare check reads the farthest channel cell 21.80 um from a group and the
+farthest top cell 37.04 um, and the spares take 0.534% and 1.532% of the
+cell area.
+
+Flat timing over both levels on wires with via resistance::
+
+   func-slow: PASS setup func slow: worst slack +22.8 ps      (1.0 GHz)
+   func-slow: PASS setup func slow: worst slack +77.8 ps      (900 MHz)
+   func-fast: PASS hold func fast: worst slack +11.7 ps
+   shift-fast: FAIL hold shift fast: worst slack -5.9 ps, TNS -10.8 ps
+   func-slow: PASS skew over both levels func slow: 80.3 ps (limit 100)
+   func-fast: PASS skew over both levels func fast: 52.3 ps (limit 100)
+   func-slow: OVER skew in the top func slow: 61.7 ps (share 40)
+
+The hold miss is the same at both grades: ``iommu_rsp_ppn[0]`` and ``[6]``
+into the translation arbiter's ``skid_word`` and ``word_data`` registers in
+shift mode at FF. An input's budget counts from the mean clock arrival at
+the registers, which the flat check takes over both levels (459.6 ps) and
+the top alone over its own flops. The arbiter's registers are clocked
+90 ps after that mean, behind the tree builder's delay buffers, and the
+via resistance of the clock's climb to M6 and M7 read them 30 ps later
+again than the router's wires did. The top's own sign-off, which takes its
+own mean, passes the same paths. Two repairs were tried on a copy of the
+top's routed database, both on wires extracted with via resistance and with
+the shift inputs' hold tightened by 15 ps for the repair alone: the
+router's hold repair inserted 558 buffers for 8 endpoints and lost 2.5 ps
+of setup, and delay cells at the 7 failing data pins alone brought the same
+inputs' functional paths into ``word_data`` to -19.4 ps of setup. Neither
+was kept, and the miss stands in ``signoff/pending``.
+
+The top's own spread over its 40 ps share comes from the AXI port 0 stage's
+skid registers, whose clock runs through seven single-load buffers of the
+tree builder and whose routed wires in the crowded stripe under port 0 added
+about 45 ps after the tree stage.
+
+Not run: the release run from a fresh clone, and ``signoff run --release``.
