@@ -277,16 +277,14 @@ cluster's clock pin earlier than your own registers on its ports by the
 insertion delay of that mode and corner. Any difference comes out of the
 budget of the ports on that clock.
 
-The skew over both levels is 57.9 ps at SS in both modes, within the
-100 ps target (run 052). The top's own spread is 38.2 ps at SS in both
-modes, and 28.2 ps in functional mode and 39.6 ps in shift mode at FF, so
-it stays within the 40 ps that *Plan* gives it. The two levels' mean
-arrivals lie 13.2 ps apart at SS, more than the 10 ps that *Plan* (Core
-clock tree) aims at, and this offset is still open. These figures time the
-router's extraction, which gives the via cuts no resistance. On the wires
-that sign-off extracts, release 1.3's skew over both levels is 59.3 ps at
-SS and 53.9 ps at FF, the top's own spread in shift mode at FF is 42.8 ps,
-and the levels' offset is 15.6 ps at SS (run 057).
+The figures above are release 1.1's. On release 2.0's layouts (run 060) the
+channel's insertion from its ``clk`` pin is 186 ps at SS, 136 ps at TT and
+109 ps at FF (177 to 195 ps at SS), and the skew over both levels is 80.3 ps
+at SS and 52.3 ps at FF in both modes, within the 100 ps target. The top's
+own spread is 61.7 ps at SS, over the 40 ps that *Plan* gives it, and the
+two levels' mean arrivals lie 16.1 ps apart at SS against the 10 ps that
+*Plan* (Core clock tree) aims at; both stay open. These figures time wires
+extracted with every via cut's resistance, as sign-off's are.
 
 ``ring_clk`` needs no phase relation to ``clk``. ``scan_clk`` may be stopped
 outside test mode.

@@ -1,14 +1,15 @@
-060: the first 1.0 GHz base, signed off at both grades
-=====================================================
+060: the first 1.0 GHz base
+===========================
 
 The first release 2.0 base: both levels synthesized, placed, clocked and
 routed at 1.0 GHz from a build of this checkout with ``make`` at 8 threads,
 with the folded RTL, the invalidation register, the spare groups in the
 floorplan, the measured channel budgets and the extraction with via
-resistance. The four sign-offs then ran one after the other with
-``--record`` (``make signoff-cluster_1ghz signoff-cluster``), and the own
-checks ran at both grades beside them. This is not the release run, which
-builds from a fresh clone.
+resistance. The sign-offs then ran one after the other with ``--record``
+(``make signoff-cluster_1ghz``, then ``make signoff-channel``), and the own
+checks ran at both grades beside them. The 900 MHz channel sign-off ran
+after the 1.0 GHz pair, and the 900 MHz cluster sign-off was not run. This
+is not the release run, which builds from a fresh clone.
 
 Flow
 ----
@@ -36,6 +37,39 @@ The top's placed misses were the event queue's grant (17 gates from
 ``u_events.in_flight`` to ``ev_ready``) and ``bist_done``'s 470 ps of wire
 to its pin, both closed by the tree stage's repair. The south stripe under
 port 0 overflowed at placement and routed with no marker.
+
+Sign-off
+--------
+
+Both 1.0 GHz sign-offs pass on these layouts::
+
+   SIGNOFF PASS channel_1ghz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cluster_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+=============================== ====================== ======================
+Figure                          Channel, 1.0 GHz       Cluster, 1.0 GHz
+=============================== ====================== ======================
+Setup slack, SS                 +22.0 ps               +11.6 ps
+Hold slack, FF                  +11.1 ps               +12.6 ps func, +3.0 ps
+                                                       shift
+Static drop at the workload     0.36% (0.5%)           1.18% (1.9%)
+Power at the 1.0 ns workload    25.5 mW                221.5 mW
+Leakage                         0.40 mW                0.02 mW of its own
+Mutants caught, all / control   100% / 95%             100% / 100%
+=============================== ====================== ======================
+
+Release 1.3 read +89 / +9.6 ps in the channel and +21.3 / +13.0 ps at the top
+at 900 MHz, with 23.0 mW and 199.7 mW. The top's +3.0 ps of hold is the
+shift-mode input path of the flat miss below, under the +5 ps aim. The first
+1.0 GHz channel sign-off failed its gate simulations, 24 of 24, on the
+arbiter's new ordering assertion, judged from an all-ones start before the
+synchronized reset had acted; the assertion is now armed by the reset, as
+the channel's are, and the netlist is unchanged. Its power and drop items
+failed too, because the configuration named the workload run without its
+period; both were fixed before the sign-offs above.
+
+The DRC deck took most of the cluster's run: 352 windows at four threads,
+about two hours.
 
 Own checks
 ----------

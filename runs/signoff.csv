@@ -17,6 +17,24 @@ channel,setup_slack_ns,0.089229
 channel,synth_cells,24361
 channel,timed_endpoints,40690
 channel,wire_length_um,218623
+channel_1ghz,bench_cycles,13356
+channel_1ghz,bench_issue_cycles_per_line,4
+channel_1ghz,bench_port0_beat_pct,100
+channel_1ghz,bench_port1_beat_pct,100
+channel_1ghz,bench_steady_end_ns,11158.2
+channel_1ghz,bench_steady_start_ns,1491.2
+channel_1ghz,cell_area_um2,5435.83
+channel_1ghz,core_area_um2,13386
+channel_1ghz,die_area_um2,16647.1
+channel_1ghz,excepted_endpoints,0
+channel_1ghz,exceptions,4
+channel_1ghz,hold_slack_ns,0.011099
+channel_1ghz,period_ns,1
+channel_1ghz,power_mw,25.4989
+channel_1ghz,setup_slack_ns,0.022049
+channel_1ghz,synth_cells,24389
+channel_1ghz,timed_endpoints,40698
+channel_1ghz,wire_length_um,213946
 channel_eco1,bench_cycles,13358
 channel_eco1,bench_issue_cycles_per_line,4
 channel_eco1,bench_port0_beat_pct,100
@@ -90,6 +108,25 @@ cluster,setup_slack_ns,0.021288
 cluster,synth_cells,14843
 cluster,timed_endpoints,32150
 cluster,wire_length_um,769194
+cluster_1ghz,bench_cycles,13356
+cluster_1ghz,bench_issue_cycles_per_line,4
+cluster_1ghz,bench_port0_beat_pct,100
+cluster_1ghz,bench_port1_beat_pct,100
+cluster_1ghz,bench_steady_end_ns,11158.2
+cluster_1ghz,bench_steady_start_ns,1491.2
+cluster_1ghz,cell_area_um2,4471.31
+cluster_1ghz,core_area_um2,173427
+cluster_1ghz,die_area_um2,173693
+cluster_1ghz,excepted_endpoints,1674
+cluster_1ghz,exceptions,16
+cluster_1ghz,hold_slack_ns,0.002964
+cluster_1ghz,max_delays_ns,8
+cluster_1ghz,period_ns,1
+cluster_1ghz,power_mw,221.455
+cluster_1ghz,setup_slack_ns,0.011554
+cluster_1ghz,synth_cells,14957
+cluster_1ghz,timed_endpoints,32306
+cluster_1ghz,wire_length_um,780264
 cluster_eco1,bench_cycles,13358
 cluster_eco1,bench_issue_cycles_per_line,4
 cluster_eco1,bench_port0_beat_pct,100

@@ -73,7 +73,7 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,result
 045-clean-signoff,both,make signoff from a clean checkout of fe882a6,0.014,0.000,0.004,,0,,pass: SIGNOFF PASS channel and cluster and every own check in 1 h 12 min
 046-clock-and-chains,both,chains ordered along the tree and the top clock on M6 and M7 (flow only),0.004,0.000,0.010,,0,,open: top spread 23.7/25.7/33.4/25.7 ps within 40; drop not judged (channels drew no power)
 047-clean-signoff-closure,both,make signoff from a clean checkout of the run 046 flow with --record,0.005,0.000,0.009,,,,fail: SIGNOFF PASS channel; cluster VSS drop 2.02% over 1.9%
-048-release,both,make signoff from a clean checkout of 9a57fd9 and --release at both levels,0.014,0.000,0.004,,0,,pass: SIGNOFF PASS channel and cluster, both --release, every own check; release 1.0
+048-release,both,make signoff from a clean checkout of 9a57fd9 and --release at both levels,0.014,0.000,0.004,,0,,pass: SIGNOFF PASS channel and cluster with both --release and every own check; release 1.0
 049-clock-trunk,cluster,core clock trunk drawn from the floorplan in three variants (tree stage and global route only),-0.042,,,,,,fail: taps balanced on estimates but the AXI port columns 60 to 80 ps late at global route; not taken
 050-top-grid-m8,cluster,M8 at half pitch with VSS first over the lowest rows,,,,254,0,,pass: drop 1.22% VDD 1.33% VSS at sign-off (from 1.75 / 2.02%)
 051-hold-at-causes,cluster,delay cells for hold; constraints read again on the wires; scan clock branches as chains of clock buffers,0.018,0.000,0.012,,0,,pass: top 34146 cells and 7125 hold cells; sign-off slack ir clocks electrical pass
@@ -84,3 +84,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,result
 056-release-1-3,both,make signoff from a clean checkout of e0a206d with --record (releases 1.1 and 1.2 rebuilt then spares and metal-only ECO) and --release of both release 1.3 ECO configurations,0.021,0.000,0.010,,0,,pass: SIGNOFF PASS on all eight configurations with the lock check; 9 and 75 nets rerouted; release 1.3
 057-clock-on-two-extractions,cluster,release 1.3 top clock timed on sign-off's and the router's extraction (make clock-compare-eco2) and flat checks on sign-off's wires (make flat-eco2-signoff-wires),0.033,0.000,0.009,,,,pass: flat checks pass on both; top spread shift FF 42.8 ps on sign-off's wires against 39.5 ps; cause: via cuts without resistance in the router's extraction
 058-layouts-rebuilt,both,make layouts-check from a clean checkout of 4bc75bd (all releases to final layouts without sign-off),,,,,,,pass: all eight final DEFs equal to run 056's byte for byte
+059-budgets-and-extraction,cluster,channel port budgets measured flat on release 1.3's routed layouts (make flat-budgets) and via resistance tried in the router's extraction,,,,,,,pass: budgets measured (sp_ready 594.3 ps outside at 900 MHz); the router's extraction takes no via resistance whatever its inputs; OpenROAD's does
+060-first-1ghz-base,both,release 2.0 base at 1.0 GHz from a build of the checkout (both levels to GDS then sign-offs with --record at 1.0 GHz and own checks at both grades),0.022,0.000,0.011,134,0,,open: channel_1ghz SIGNOFF PASS; flat hold in shift mode at FF -5.9 ps; 900 MHz sign-offs not run
