@@ -692,34 +692,38 @@ Sign-off
 --------
 
 ``make signoff-channel`` and ``make signoff-cluster`` run the installed
-sign-off on each level's synthesized netlist, final DEF and GDS, in the
-functional and shift modes, and write the reports into
-``build/signoff/<level>/``. The main figures are kept in
-``runs/signoff.csv``. Both final layouts of release 1.1 pass:
+sign-off at 900 MHz, and ``make signoff-channel_1ghz`` and
+``make signoff-cluster_1ghz`` at 1.0 GHz, on each level's synthesized
+netlist, final DEF and GDS, in the functional and shift modes, and write
+the reports into ``build/signoff/<configuration>/``. Each cluster target
+runs the channel's of its grade first. The main figures are kept in
+``runs/signoff.csv``. The first 2.0 base passes at 1.0 GHz:
 
 =========================== ====================== ======================
-Figure                      Channel (run 052)      Cluster (run 052)
+Figure                      Channel (run 060)      Cluster (run 060)
 =========================== ====================== ======================
-Verdict                     PASS, 28 groups passed PASS, 29 groups passed
-Setup slack, SS             +0.089 ns              +0.021 ns
-Hold slack, both modes      +0.010 ns              +0.013 ns
-Static IR drop (limit)      0.32% (0.5%)           1.05% VDD, 1.17% VSS
-                                                   (1.9%)
-Power at the workload       23.0 mW                199.7 mW
+Verdict at 1.0 GHz          PASS, 28 groups passed PASS, 29 groups passed
+Setup slack, SS             +22.0 ps               +11.6 ps
+Hold slack, both modes      +11.1 ps               +3.0 ps
+Static IR drop (limit)      0.36% (0.5%)           1.18% (1.9%)
+Power at the workload       25.5 mW                221.5 mW
 DRC and LVS                 pass                   pass
 =========================== ====================== ======================
 
 The paths that touch the SRAMs, the power and the drop are estimates,
 because the SRAMs have a typical view only. The kit has no LVS deck, and
-sign-off traces the GDS's metal and vias to the cells' pins instead. On
-the channel the DRC deck ran on 37 of the die's 182 windows.
+sign-off traces the GDS's metal and vias to the cells' pins instead. The
+DRC deck ran on 352 windows of the cluster, about two hours at four
+threads.
 
 ``make checks`` runs the project's own checks on the final netlists of both
 levels, and then the flat checks and the drop and timing reports once at
-each speed grade, each grade reading its own sign-off runs. On these layouts the scan shift through all 18 chains, the
-four-state reset check, memory BIST with good and stuck SRAM cells, the
-SLVT share, flat timing and flat skew in both modes at SS and FF pass
-(run 052). The project's own scripts do not check the typical corner or crosstalk, and
+each speed grade, each grade reading its own sign-off runs. On these
+layouts the scan shift through all 18 chains, the four-state reset check,
+memory BIST with good and stuck SRAM cells, the SLVT share, the spare and
+pin checks, flat setup and flat skew in both modes pass, and flat hold in
+shift mode at FF misses by 5.9 ps (run 060, ``signoff/pending``). The
+project's own scripts do not check the typical corner or crosstalk, and
 their skew figures leave out the clock pins of the SRAMs and clock gates.
 
 Fixes by ECO

@@ -71,6 +71,33 @@ period; both were fixed before the sign-offs above.
 The DRC deck took most of the cluster's run: 352 windows at four threads,
 about two hours.
 
+Before and after
+----------------
+
+Release 1.3 at 900 MHz (run 056, run 057 for the spread on sign-off's wires)
+against this base at 1.0 GHz. Sign-off figures where sign-off measures them,
+else the project's own checks on wires with via resistance.
+
+==================================== ============================ ============================
+Figure                               Release 1.3, 900 MHz         Release 2.0, 1.0 GHz
+==================================== ============================ ============================
+Channel setup / hold (sign-off)      +89 / +9.6 ps                +22.0 / +11.1 ps
+Top setup / hold (sign-off)          +21.3 / +13.0 ps             +11.6 / +3.0 ps
+Flat setup / hold over both levels   +32.9 / +9.0 ps              +22.8 / -5.9 ps
+Channel interfaces, least margin     n/a (200 ps estimates)       +7.8 ps (``bist_run``)
+SLVT, channel / top                  0.5% / 1.3%                  0.4% / 2.3%
+Cells placed, channel / top          29,046 / 34,712               29,036 / 38,337
+Cells placed, cluster                267,080                      270,625 (plan 223,000)
+Power, channel / cluster             23.0 / 199.7 mW              25.5 / 221.5 mW
+Leakage, channel                     n/a                          0.40 mW
+Drop at the workload, channel / top  0.32% / 1.17%                0.36% / 1.18%
+Drop of both levels at 1.25 times    1.50% VDD / 1.68% VSS        1.50% VDD / 1.66% VSS
+Channel insertion at SS              184 ps                       186 ps
+Top's own spread, SS / FF shift      36.8 / 42.8 ps               61.7 / 42.1 ps
+Skew over both levels, SS / FF       59.3 / 53.9 ps               80.3 / 52.3 ps
+Levels' mean arrivals apart, SS      15.6 ps                      16.1 ps
+==================================== ============================ ============================
+
 Own checks
 ----------
 
