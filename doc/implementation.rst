@@ -65,8 +65,9 @@ The SDC files are in ps and fF and are arranged by clock and interface.
 ============================== ================================================
 File                           Contents
 ============================== ================================================
-``channel_func.sdc``           ``clk`` at 1111 ps, port budgets, ``test_mode``
-                               and ``scan_en`` held at 0
+``channel_func.sdc``           ``clk`` at 1000 or 1111 ps by ``SPEED_GRADE``,
+                               port budgets, ``test_mode`` and ``scan_en`` held
+                               at 0
 ``channel_shift.sdc``          ``scan_clk`` at 10000 ps on the ``clk`` port,
                                ``test_mode`` and ``scan_en`` held at 1
 ``channel_drivers.sdc``        a BUFx4_ASAP7_75t_R driving every input

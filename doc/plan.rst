@@ -1052,16 +1052,12 @@ Budgets
 Port budgets of the channel
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The channel's input and output delays are derived from the top's paths. For
-each group of pins, the top's part is its own cell delay plus its wire delay
-between the channel pin and the top's register or cluster pin, over the
-distances of the floorplan above, and where the path continues to a cluster
-port, the cluster's budget is added. *Implementation* (Port budgets) gives
-each budget and its derivation: 200 ps for the request and north-edge chain
-pins, 260 ps for ``rd_*``, 555 ps out and 525 ps in for the scratchpad pins,
-and 2.0 ns for every pin in shift mode. They are estimates until a routed top
-gives the real paths.
-
+Release 1.x derived the channel's input and output delays from estimates of
+the top's paths over the distances of the floorplan: 200 ps for the request
+and north-edge chain pins, 260 ps for ``rd_*``, 555 ps out and 525 ps in for
+the scratchpad pins, and 2.0 ns for every pin in shift mode. From release
+2.0 each budget is the top's measured side of its path, at each grade
+(Release 2.0, Port budgets of the channel).
 
 Verification
 ------------
