@@ -139,4 +139,9 @@ skid registers, whose clock runs through seven single-load buffers of the
 tree builder and whose routed wires in the crowded stripe under port 0 added
 about 45 ps after the tree stage.
 
+``make clock-compare`` timed the top's clock on sign-off's extracted wires
+and on the flow's (OpenROAD's, with via resistance) in shift mode at FF and
+in func mode at SS: the 5,212 top flops arrive at the same time on both, to
+0.0 ps, where release 1.3's flow read them 5 to 35 ps early (run 057).
+
 Not run: the release run from a fresh clone, and ``signoff run --release``.
