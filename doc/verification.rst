@@ -726,6 +726,7 @@ IOMMU port against the model             pass    both cases, and both fail again
                                                  100% and 95% of the control logic
 1.0 GHz cluster sign-off                 pass    29 passed, setup +11.6 ps, hold +3.0 ps, mutants
                                                  100% and 100%
+900 MHz channel sign-off                 pass    28 passed, setup +112.3 ps, hold +11.1 ps
 Scan shift                               pass    18 of 18 chains, spare flops off the chains
 Control outputs after reset              pass    both netlists and the cluster RTL
 Memory BIST                              pass    good and stuck cells, both levels

@@ -58,6 +58,12 @@ Leakage                         0.40 mW                0.02 mW of its own
 Mutants caught, all / control   100% / 95%             100% / 100%
 =============================== ====================== ======================
 
+The 900 MHz channel sign-off on the same layout passes too (``SIGNOFF PASS
+channel: 28 passed``), with +112.3 ps of setup, +11.1 ps of hold, 0.32% of
+drop and 23.0 mW. The 900 MHz cluster sign-off was not run: the 1.0 GHz
+cluster run took 2 hours 5 minutes at four threads, most of it in the DRC
+deck's 352 windows.
+
 Release 1.3 read +89 / +9.6 ps in the channel and +21.3 / +13.0 ps at the top
 at 900 MHz, with 23.0 mW and 199.7 mW. The top's +3.0 ps of hold is the
 shift-mode input path of the flat miss below, under the +5 ps aim. The first

@@ -5,18 +5,18 @@ channel,bench_port0_beat_pct,100
 channel,bench_port1_beat_pct,100
 channel,bench_steady_end_ns,12399
 channel,bench_steady_start_ns,1635.6
-channel,cell_area_um2,5410.24
+channel,cell_area_um2,5435.83
 channel,core_area_um2,13386
 channel,die_area_um2,16647.1
 channel,excepted_endpoints,0
 channel,exceptions,4
-channel,hold_slack_ns,0.009649
+channel,hold_slack_ns,0.011099
 channel,period_ns,1.111
-channel,power_mw,23.0319
-channel,setup_slack_ns,0.089229
-channel,synth_cells,24361
-channel,timed_endpoints,40690
-channel,wire_length_um,218623
+channel,power_mw,22.9883
+channel,setup_slack_ns,0.112252
+channel,synth_cells,24389
+channel,timed_endpoints,40698
+channel,wire_length_um,213946
 channel_1ghz,bench_cycles,13356
 channel_1ghz,bench_issue_cycles_per_line,4
 channel_1ghz,bench_port0_beat_pct,100

@@ -85,4 +85,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,result
 057-clock-on-two-extractions,cluster,release 1.3 top clock timed on sign-off's and the router's extraction (make clock-compare-eco2) and flat checks on sign-off's wires (make flat-eco2-signoff-wires),0.033,0.000,0.009,,,,pass: flat checks pass on both; top spread shift FF 42.8 ps on sign-off's wires against 39.5 ps; cause: via cuts without resistance in the router's extraction
 058-layouts-rebuilt,both,make layouts-check from a clean checkout of 4bc75bd (all releases to final layouts without sign-off),,,,,,,pass: all eight final DEFs equal to run 056's byte for byte
 059-budgets-and-extraction,cluster,channel port budgets measured flat on release 1.3's routed layouts (make flat-budgets) and via resistance tried in the router's extraction,,,,,,,pass: budgets measured (sp_ready 594.3 ps outside at 900 MHz); the router's extraction takes no via resistance whatever its inputs; OpenROAD's does
-060-first-1ghz-base,both,release 2.0 base at 1.0 GHz from a build of the checkout (both levels to GDS then sign-offs with --record at 1.0 GHz and own checks at both grades),0.022,0.000,0.011,134,0,,open: channel_1ghz SIGNOFF PASS; flat hold in shift mode at FF -5.9 ps; 900 MHz sign-offs not run
+060-first-1ghz-base,both,release 2.0 base at 1.0 GHz from a build of the checkout (both levels to GDS then sign-offs with --record at 1.0 GHz and own checks at both grades),0.022,0.000,0.011,134,0,,open: SIGNOFF PASS channel_1ghz and cluster_1ghz and channel at 900 MHz; cluster at 900 MHz not run; flat hold in shift mode at FF -5.9 ps
