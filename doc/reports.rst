@@ -155,8 +155,9 @@ beside the channels.
 
 The maps show the worst drop in each pixel at 1.25 times the workload,
 from no drop (blue) to the worst (red), with the scale bar in percent of
-the 0.7 V supply. They are release 1.3's maps of run 056, copied from the
-reports of that release's commit, and release 1.1's look the same. Each
+the 0.7 V supply. They are the maps of release 2.0's first base at 1.0 GHz
+(run 060, ``make report-images``), where both levels at 1.25 times the
+workload drop 1.50% on VDD and 1.66% on VSS against 3%. Each
 channel copy is filled with the drop at its worst supply pin. The hot
 spots lie in the south channel under the two AXI ports, between channels 1
 and 2 and between channels 5 and 6, where the ports' read-data registers

@@ -91,6 +91,7 @@ Channel setup / hold (sign-off)      +89 / +9.6 ps                +22.0 / +11.1 
 Top setup / hold (sign-off)          +21.3 / +13.0 ps             +11.6 / +3.0 ps
 Flat setup / hold over both levels   +32.9 / +9.0 ps              +22.8 / -5.9 ps
 Channel interfaces, least margin     n/a (200 ps estimates)       +7.8 ps (``bist_run``)
+Top inputs: AXI, scratchpad, IOMMU   +32.9, +28.8, +22.7 ps       +11.2, +19.8, +16.3 ps
 SLVT, channel / top                  0.5% / 1.3%                  0.4% / 2.3%
 Cells placed, channel / top          29,046 / 34,712               29,036 / 38,337
 Cells placed, cluster                267,080                      270,625 (plan 223,000)
