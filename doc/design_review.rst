@@ -353,7 +353,7 @@ and low where an estimate or margin may not hold.
        is acknowledged and then lost, or lands during the march.
      - Medium
      - None to the RTL: once every channel looks idle, the BIST control holds
-       channel register accesses for 28 cycles, longer than the idle chain's
+       channel register accesses for 30 cycles, longer than the idle chain's
        and ``bist_run``'s round trip, before it raises ``bist_run``. The plan
        now states it.
      - ``bist`` run, with a BIST started just as a push reaches an idle

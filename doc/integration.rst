@@ -313,9 +313,13 @@ Port                                         While its reset is low            A
 ``iommu_req_valid``, ``iommu_rsp_ready``     0, from the pin                   As the AXI ports
 ``iommu_inv_ready``, ``iommu_inv_done``      0, from the pin                   As the AXI ports
 ``spN_valid``                                0, from the pin                   As the AXI ports
-``ring_out_valid``                           0 while ``ring_rst_n`` is low,    Flits are taken again from the
-                                             and the ring input is ignored     third or fourth ``ring_clk`` edge
-``bist_done``, ``bist_fail``                 0                                 0 until the next memory test ends
+``ring_out_valid``                           0 from the third or fourth        Flits are taken again from the
+                                             ``ring_clk`` edge after           third or fourth ``ring_clk`` edge
+                                             ``ring_rst_n`` falls, and the
+                                             ring input is ignored from the
+                                             edge after that
+``bist_done``, ``bist_fail``                 0 from the fifth or sixth ``clk`` 0 until the next memory test ends
+                                             edge after ``rst_n`` falls
 ``scan_out[17:0]``                           Known after one edge of its clock Known
 ============================================ ================================= =================================
 
@@ -374,7 +378,8 @@ What your side must hold
      - At most four requests outstanding to the cluster's node. A request
        beyond four is dropped with no response and not executed, and a
        request lost in a ring reset gets no response, so software must
-       repeat a request after a time-out.
+       repeat a request after a time-out, longer than the bound of
+       *Interface* (Register ring).
    * - IOMMU
      - Answer every accepted request exactly once, with the channel number
        of the request. Responses to different channels may come in any
@@ -387,7 +392,7 @@ What your side must hold
    * - AXI memory
      - Return both beats of every line, in order. Lines of different IDs may
        return in any order and interleave. For the stated rate, keep the
-       round trips of the lines and their spread within the bounds of
+       memory's own latency and its spread within the bounds of
        *Interface* (Throughput).
    * - Scratchpad
      - Take each tile as the exact sequence of beats that its descriptor
@@ -441,8 +446,8 @@ The longest chain takes 4,787 ``scan_clk`` cycles to load, 47.9 us at
 Memory test
 ~~~~~~~~~~~
 
-The memory test runs in functional mode on ``clk``. Raise ``bist_start``
-while every channel is idle. A start while a channel is busy waits until all
+The memory test runs in functional mode on ``clk``. Raise ``bist_start`` as
+*Interface* (Test access) describes, while every channel is idle. A start while a channel is busy waits until all
 are idle. ``bist_done`` rises about 1,600 ``clk`` cycles after the start
 (1,624 in the test of the final netlist, run 052), with ``bist_fail`` set if
 any of the 24 macros failed, and the ``BIST`` register tells which. The run

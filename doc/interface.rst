@@ -62,16 +62,21 @@ Core reset alone
 
 Ring reset alone
    The ring node and the ring side of the asynchronous FIFOs return to their
-   reset state and ``ring_out_valid`` is 0. DMA traffic continues, and queued
-   events stay queued. A register access that the ring head had accepted and
-   not yet answered is lost with no response, and software repeats it after
-   its time-out. A reset of either domain resets both sides of every FIFO of
-   the ring head: each side stays in reset until the other side has
-   acknowledged the reset, so the pointers never restart on one side alone,
-   however short the pulse. Once the node takes flits again, the ring head
-   finishes this reset round with the core side. Until the round has ended,
-   at most ten ring cycles after ``ring_rst_n`` rises, an access to a core
-   register that the node takes is answered with an error and has no effect.
+   reset state. DMA traffic continues, and queued events stay queued. A
+   register access that the ring head had accepted and not yet answered is
+   lost with no response, and software repeats it after its time-out.
+   ``ring_out_valid`` is 0 from the third or fourth ``ring_clk`` edge after
+   ``ring_rst_n`` falls, and the ring input is ignored from the edge after
+   that. Until then the node works as before (at power-up, from whatever
+   state its registers start in), and a request that it takes is lost as
+   above, though it may still run. A reset of either domain
+   resets both sides of every FIFO of the ring head: each side stays in reset
+   until the other side has acknowledged the reset, so the pointers never
+   restart on one side alone, however short the pulse. Once the node takes
+   flits again, the ring head finishes this reset round with the core side.
+   Until the round has ended, at most ten ring cycles after ``ring_rst_n``
+   rises, an access to a core register that the node takes is answered with an
+   error and has no effect.
 
 An access that was lost in a ring reset is safe to repeat. Reads have no side
 effect. A descriptor push is the only write that is not idempotent, and the
@@ -99,7 +104,11 @@ Port               Dir Description
                        ``c``. Chains 16 and 17 are the top's own.
 ``scan_out[17:0]`` out Chain outputs, in the same order.
 ``bist_start``     in  Rising edge, synchronized into ``clk``, starts the
-                       memory BIST of all 24 macros.
+                       memory BIST of all 24 macros. Hold it low for at
+                       least two ``clk`` cycles and then high for at least
+                       two. Raise it only after the core ports have opened
+                       after a reset, because an edge before that may be
+                       lost.
 ``bist_done``      out 1 once the BIST run has ended, until the next start or
                        a core reset.
 ``bist_fail``      out 1 with ``bist_done`` if any macro failed.
@@ -111,7 +120,9 @@ in flight). A start while a channel is busy waits until all are idle. During
 the run the channels refuse descriptor pushes with an error. The run writes and
 reads every word of each macro with a march of four passes (write 0, read 0 and
 write 1 ascending, read 1 and write 0 descending, read 0), on every bit at
-once. It takes about 1,700 cycles and leaves every descriptor queue empty.
+once. It takes about 1,600 cycles (1,624 from the rising edge of
+``bist_start`` with every channel idle) and leaves every descriptor queue
+empty.
 
 AXI4 read ports
 ---------------
@@ -254,6 +265,17 @@ accepted them, one word per cycle:
    * - A response accepted in cycle ``t + 1``
      - It waits one cycle in the cluster, and so does each response accepted
        in the cycles that follow, until a cycle brings none.
+   * - A fault answer accepted after cycle ``t``, to a request of channel
+       ``c`` accepted on ``iommu_req_*`` in cycle ``t + 7 + 2c`` or earlier
+     - The channel distrusts it and posts no fault event. It looks the span
+       up again, so one more request for the page follows. For a request
+       accepted in cycle ``t + 8 + 2c`` or later, either this or a fault
+       event is correct, because a request can wait in the merge chain for
+       any time while ``iommu_req_ready`` is low, so the ports do not show
+       whether its channel raised it before the invalidation reached the
+       channel in cycle ``t + 2 + c``. A
+       fault answer accepted in cycle ``t`` or earlier is not affected by
+       this invalidation.
 
 Responses never change order among themselves, and ``iommu_rsp_ready`` stays 1
 while they wait. ``iommu_inv_ready`` stays 0 while a response waits, so an
@@ -303,6 +325,16 @@ at most four requests outstanding to one node. A request that reaches the node
 while four of its requests are still unanswered is dropped with no response
 and not executed.
 
+A request's response leaves the node at most 48 ring cycles after the request
+reaches it, on a ring with no other traffic and ``clk`` at 900 MHz (43 at
+1.0 GHz). The bound counts the request behind three others to the node, every
+one a channel register access (21 ``clk`` cycles on the register bus for
+channel 7), each held once for 30 ``clk`` cycles while a memory test starts,
+and every synchronizer crossing at three edges of its clock. Each flit that
+the node passes on while the response waits adds one ring cycle. Set the
+time-out after which software repeats a request above this bound, so that a
+request that is still live is never repeated.
+
 Responses leave the node in request order. An access to an unmapped address,
 a write to a read-only register, a read of a write-only register and any access
 to a core register while the core is in reset are answered with the error bit
@@ -313,8 +345,9 @@ Registers
 
 The register bus behind the ring head is on ``clk`` and executes one access at
 a time, in ring order. Address bits ``[15:12]`` select the target: 0 to 7 a
-channel, 8 the top. Registers are 32 bits wide and word aligned. A field that
-is not listed reads 0 and ignores writes.
+channel, 8 the top. Registers are 32 bits wide and word aligned, and address
+bits ``[1:0]`` are ignored. A field that is not listed reads 0 and ignores
+writes.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -329,7 +362,8 @@ Address     Name          Type  Fields
 ``0x8008``  ``EVT_VA_LO`` R     Event VA[31:0]
 ``0x800C``  ``EVT_VA_HI`` R     ``[15:0]`` event VA[47:32]
 ``0x8010``  ``EVT_POP``   W     ``[7:0]`` sequence number of the event to remove
-``0x8014``  ``BIST``      R     ``[0]`` done, ``[1]`` fail, ``[2]`` running,
+``0x8014``  ``BIST``      R     ``[0]`` done, ``[1]`` fail, ``[2]`` running (from the start
+                                until done, the wait for idle channels included),
                                 ``[31:8]`` failed macros, bit ``3c+m`` for macro ``m`` of channel
                                 ``c`` (0 the queue, 1 and 2 the staging halves)
 =========== ============= ===== ==============================================================
@@ -387,27 +421,33 @@ Offset                 Name                   Type  Fields
 ====================== ====================== ===== ==============================================================
 ``0x000`` to ``0x01C`` ``DESC0`` to ``DESC7`` RW    Descriptor assembly words 0 to 7 (bits ``[32w+31:32w]``
                                                     of the descriptor)
-``0x020``              ``PUSH``               W     Writes the assembled descriptor into the queue. An error
+``0x020``              ``PUSH``               W     Writes the assembled descriptor into the queue, which holds
+                                                    64 descriptors, the active one included. An error
                                                     response, and no effect, if the queue is full or BIST runs
 ``0x024``              ``STATUS``             R     ``[6:0]`` descriptors queued, including the active one;
                                                     ``[8]`` active; ``[9]`` waiting on a fault;
                                                     ``[10]`` idle; ``[11]`` event held (release 1.3);
-                                                    ``[21:16]`` index of the next push
+                                                    ``[21:16]`` index of the next push. A descriptor stays
+                                                    counted in ``[6:0]`` and active in ``[8]`` until the
+                                                    top's queue grants its event, and both change with
+                                                    ``[11]``
 ``0x028``              ``RESUME``             W     ``[0]`` skip, ``[21:16]`` descriptor index of a skip. With
                                                     ``[0]`` at 0, retries the faulting span. With ``[0]`` at 1,
                                                     abandons the rest of the faulting tile (release 1.2), and
                                                     a retry must therefore write ``[0]`` as 0. No effect
                                                     unless waiting on a fault
-``0x02C``              ``FAULT_VA_LO``        R     Faulting VA[31:0] of the last fault
-``0x030``              ``FAULT_VA_HI``        R     ``[15:0]`` faulting VA[47:32]
+``0x02C``              ``FAULT_VA_LO``        R     VA[31:0] of the start of the last faulting span, as in the
+                                                    fault event
+``0x030``              ``FAULT_VA_HI``        R     ``[15:0]`` VA[47:32] of the same
 ``0x034``              ``LINES``              R     Lines retired since reset, wrapping
 ====================== ====================== ===== ==============================================================
 
 The descriptor index of a push is its queue position, counted from 0 after a
-core reset or a BIST run and wrapping at 64. ``DESC0`` to ``DESC7`` keep their
-contents after a push, so one descriptor can be pushed again, and a core reset
-clears them, while a BIST run leaves them. ``LINES`` counts every line that
-retires, zero-strobe lines included. ``FAULT_VA`` is captured when the fault
+core reset or a BIST run and wrapping at 64. ``STATUS[21:16]`` reads 0 from
+the start of the channels' march in a BIST run. ``DESC0`` to ``DESC7`` keep
+their contents after a push, so one descriptor can be pushed again, and a core
+reset clears them, while a BIST run leaves them. ``LINES`` counts every line
+that retires, zero-strobe lines included. ``FAULT_VA`` is captured when the fault
 answer arrives. A channel
 answers on the register bus two cycles after the request. Pushes and the channel's own pops of the queue
 meet on the queue SRAM. A push wins, and the start of the next descriptor waits
@@ -429,10 +469,11 @@ Bits           Field
 ``[255:208]``  ``stride3``: VA step between cubes
 ============== ========================================================================
 
-Strides are added modulo 2^48, so a two's-complement stride walks backwards.
-Their bits ``[5:0]`` are ignored. The row with indices ``(i1, i2, i3)`` starts
-at ``base + i1*stride1 + i2*stride2 + i3*stride3``. Rows are walked with ``i1``
-fastest, then ``i2``, then ``i3``.
+Strides are added modulo 2^48, so a two's-complement stride walks backwards,
+and line addresses wrap modulo 2^48 as well. Their bits ``[5:0]`` are ignored.
+The row with indices ``(i1, i2, i3)`` starts at ``base + i1*stride1 +
+i2*stride2 + i3*stride3``. Rows are walked with ``i1`` fastest, then ``i2``,
+then ``i3``.
 
 Tile layout
 ~~~~~~~~~~~
@@ -564,16 +605,20 @@ Throughput
 
 A channel issues one line every four cycles within a descriptor
 (``FIGURE issue_cycles_per_line`` at most 4.0) when all of these hold: its
-spans hit the micro-TLB, no line's round trip (from its request being accepted
-at the port to its last beat) exceeds 440 cycles, the round trips of the lines
-in flight differ by at most 80 cycles, its port is offered at most one beat per
-cycle, and its scratchpad port deasserts ``ready`` for at most 8 cycles in any
-32. Wider reordering costs rate, because the single-port staging then carries
-most lines through the SRAM (4.03 cycles per line with round trips spread
-evenly over 120 to 480 cycles in the reference model's cycle model). A
-descriptor starts once its predecessor's event has entered the top's queue, so
-each descriptor boundary costs about one round trip. With all eight channels
-streaming, each port carries one beat in every cycle of the steady window
+spans hit the micro-TLB, the memory's own latency is at most 440 cycles and
+differs by at most 80 cycles between the lines in flight, its port is offered
+at most one beat per cycle, and its scratchpad port deasserts ``ready`` for at
+most 8 cycles in any 32. The memory's latency runs from its acceptance of a
+line's request to the cycle in which it first offers the line's beats, and
+the time that a beat then waits for the port's read channel is not counted.
+Note that the round trips seen at the port are longer, near 1,000 cycles with
+all eight channels streaming. A wider spread costs rate, because the
+single-port staging then carries most lines through the SRAM (4.03 cycles per
+line with round trips spread evenly over 120 to 480 cycles in the reference
+model's cycle model). A descriptor starts once its predecessor's event has
+entered the top's queue, so each descriptor boundary costs about one round
+trip. With all eight channels streaming and the memory's latency within the
+same bounds, each port carries one beat in every cycle of the steady window
 (``FIGURE port0_beat_pct`` and ``port1_beat_pct`` at 100).
 
 Channel partition ports
@@ -623,7 +668,8 @@ Port                    Dir Description
 ``reg_req_write``       in  1 write, 0 read
 ``reg_req_addr[11:2]``  in  Register offset
 ``reg_req_wdata[31:0]`` in  Write data
-``reg_rsp_valid``       out Response, one cycle, 2 cycles after the request
+``reg_rsp_valid``       out Response, one cycle, 2 cycles after the request. A write is carried
+                            out in the cycle after ``reg_req_valid``
 ``reg_rsp_err``         out Error response
 ``reg_rsp_rdata[31:0]`` out Read data
 ``ev_valid``            out Event valid (north edge)
@@ -634,8 +680,20 @@ Port                    Dir Description
 ``bist_run``            in  1 for the whole BIST run; the channel tests its macros
 ``bist_done``           out The channel's run has ended
 ``bist_fail[2:0]``      out Failed macros, as in the top's ``BIST`` register
-``idle``                out No queued descriptor and no line in flight
+``idle``                out No queued descriptor and no line in flight. A register, so 0 while
+                            ``rst_n`` is low and in the first cycle after, then one cycle behind
+                            the state
 ======================= === ==================================================================
+
+A fault answer on ``tr_rsp_*`` is posted as a fault event unless an
+invalidation overtook its request. With ``inv_valid`` in cycle ``i``, a fault
+answer in cycle ``i`` or later to a request that ``tr_req_valid`` offered in
+cycle ``i + 1`` or earlier posts no event, and the span is looked up again.
+Such requests include every one accepted on ``tr_req_*`` by cycle ``i + 4``.
+A request that is first offered later is offered in cycle ``i + 5`` at the
+earliest, and a fault in its answer is posted. A fault answer before cycle
+``i`` is posted. An answer without a fault always fills its entry, except
+that one in cycle ``i`` is removed again if the invalidation names its page.
 
 ``inv_done`` is a level: 1 when no invalidation is pending in the channel. It
 falls in the cycle after ``inv_valid`` and rises again once the channel's

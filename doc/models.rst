@@ -183,9 +183,10 @@ in 32. Even with ``sp_ready`` always 1 it is 4.03, because the backlog behind
 a late head keeps lines held for longer than the 512 cycles that 128 slots
 cover. The rate recovers (4.005) once the longest round trip is 440 cycles.
 
-The throughput rule of *Interface* was set from these figures: a longest
-round trip of 440 cycles, with the round trips of the lines in flight within
-80 cycles of each other. At those bounds, with ``sp_ready`` low for 8
+The throughput rule of *Interface* was set from these figures: a memory
+latency of at most 440 cycles, within 80 cycles between the lines in flight
+(with one channel on its port, as here, latency and round trip are the
+same). At those bounds, with ``sp_ready`` low for 8
 consecutive cycles in every 32, the model gives 4.011 cycles per line with its
 two-beat output queue and 4.000 with six beats, the RTL's five entries and
 its read register (worst of seeds 1 to 3, ``StagingSim(round_trip=440,
@@ -545,7 +546,7 @@ another, the RTL's choice is given, because it is the design of record.
   requests when ``rst_n`` falls, as the far sides that share the reset do.
 
 *Interface* (Throughput) now settles the two points that the models left to
-it. The rule bounds the longest round trip and the spread of round trips
-(see Staging throughput), and it holds within a descriptor, because the next
+it. The rule bounds the memory's own latency and its spread (see Staging
+throughput), and it holds within a descriptor, because the next
 descriptor starts only once the last one's event has been acknowledged, which
 costs about one round trip at each descriptor boundary.

@@ -557,7 +557,9 @@ routed top, the copy of channel 2 reaches its pin with 173 ps to spare
    * - ``ring_rst_n``
      - Keep running. DMA continues and events stay queued.
      - Reset. An access accepted and not yet answered is lost.
-     - ``ring_out_valid`` is 0, and the ring input is ignored.
+     - ``ring_out_valid`` is 0 from the third or fourth ``ring_clk`` edge
+       after ``ring_rst_n`` falls, and the ring input is ignored from the edge
+       after that.
 
 A reset of either domain resets both sides of every ring-head FIFO, in a round
 that the ring side runs. Each reset is latched until a round has covered it,
@@ -647,10 +649,13 @@ held longer than the tags cover. The reference model's cycle model
   every 32, the rate is 4.011 with a two-beat output queue and 4.000 with
   the six beats of the built queue (its five entries and the read register).
 
-*Interface* (Throughput) therefore states the rule at a longest round trip
-of 440 cycles, with the round trips of the lines in flight within 80 cycles
-of each other. The cycle model lets any landing line take a bypass entry,
-where the RTL admits only lines within 16 tags of the retire head, so the
+*Interface* (Throughput) therefore states the rule as the memory's own
+latency, at most 440 cycles and within 80 cycles between the lines in flight,
+counted from the memory's acceptance of a request to its first offer of the
+line's beats, so that the time a beat waits for the port's read channel is
+not counted. The round trips at the port are longer once channels share it.
+The cycle model lets any landing line take a bypass entry, where the RTL
+admits only lines within 16 tags of the retire head, so the
 RTL's own rate under these bounds rests on the testbench's rate runs.
 
 A descriptor starts only once the previous one's event has been
@@ -674,8 +679,8 @@ falls, and no line is lost.
    * - Issue cycles per line, one channel
      - 4.0 at most
      - Within a descriptor, under the conditions of *Interface*
-       (Throughput): spans that hit the micro-TLB, round trips and their
-       spread within its bounds, at most one beat per cycle offered to the
+       (Throughput): spans that hit the micro-TLB, the memory's own latency
+       and its spread within its bounds, at most one beat per cycle offered to the
        channel's port, and the scratchpad's ``ready`` within its bound
    * - Issue cycles per line, two channels on each port
      - 4.0 at most
@@ -683,9 +688,9 @@ falls, and no line is lost.
        port
    * - Beats per cycle at each port, all eight streaming
      - 100%
-     - All eight channels streaming on micro-TLB hits, memory accepting every
-       request and returning every line within the same bounds, and the
-       scratchpads as above, over the steady window
+     - All eight channels streaming on micro-TLB hits, the memory's own
+       latency within the same bounds, and the scratchpads as above, over
+       the steady window
 
 With all eight streaming each port is offered two beats per cycle, so each
 channel gets one line every eight cycles. The tile layout, alignment and beat

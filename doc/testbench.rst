@@ -251,11 +251,12 @@ only binds once the first lines are in flight. The pairs, short_rows and
 backpressure runs measure each channel in the same way.
 
 The memory's latency is counted from the request's acceptance to the beat's
-selection, and two lines due in the same cycle delay one of them. Each rate
-run therefore prints the longest return that it saw, from acceptance to the
-last beat. It must stay within the 440 cycles under which the Interface page
-promises one line every four cycles, or the run fails. The latency ranges
-also keep the spread of round trips within 80 cycles.
+selection, as in *Interface* (Throughput), and two lines due in the same
+cycle delay one of them. Each rate run therefore prints the longest return
+that it saw, from acceptance to the last beat, and fails if it exceeds 440
+cycles, so that even the port's wait stays within the latency bound under
+which one line every four cycles is promised. The latency ranges keep the
+spread within 80 cycles.
 
 Interpretations
 ---------------
