@@ -680,9 +680,9 @@ Port                    Dir Description
 ``bist_run``            in  1 for the whole BIST run; the channel tests its macros
 ``bist_done``           out The channel's run has ended
 ``bist_fail[2:0]``      out Failed macros, as in the top's ``BIST`` register
-``idle``                out No queued descriptor and no line in flight. A register, so 0 while
-                            ``rst_n`` is low and in the first cycle after, then one cycle behind
-                            the state
+``idle``                out No queued descriptor and no line in flight. A register, so 0 from
+                            the first ``clk`` edge at which ``rst_n`` is low until the first
+                            cycle after ``rst_n`` rises, then one cycle behind the state
 ======================= === ==================================================================
 
 A fault answer on ``tr_rsp_*`` is posted as a fault event unless an
