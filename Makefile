@@ -51,6 +51,7 @@ $(CLUSTER_SYNTH)/netlist.v: $(BUILD)/cluster/synth.key
 include flow/eco/eco.mk
 -include model/model.mk
 -include tb/bench.mk
+-include tb/ring_edge.mk
 include tests/verify.mk
 include scripts/flat.mk
 -include scripts/views.mk scripts/reports.mk scripts/pictures.mk scripts/pins.mk scripts/cells.mk scripts/layouts.mk

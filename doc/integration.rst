@@ -313,11 +313,10 @@ Port                                         While its reset is low            A
 ``iommu_req_valid``, ``iommu_rsp_ready``     0, from the pin                   As the AXI ports
 ``iommu_inv_ready``, ``iommu_inv_done``      0, from the pin                   As the AXI ports
 ``spN_valid``                                0, from the pin                   As the AXI ports
-``ring_out_valid``                           0 from the third or fourth        Flits are taken again from the
-                                             ``ring_clk`` edge after           third or fourth ``ring_clk`` edge
-                                             ``ring_rst_n`` falls, and the
-                                             ring input is ignored from the
-                                             edge after that
+``ring_out_valid``                           0, and the ring input is ignored, Flits are taken again from the
+                                             from the third or fourth          third or fourth ``ring_clk`` edge
+                                             ``ring_clk`` edge after
+                                             ``ring_rst_n`` falls
 ``bist_done``, ``bist_fail``                 0 from the fifth or sixth ``clk`` 0 until the next memory test ends
                                              edge after ``rst_n`` falls
 ``scan_out[17:0]``                           Known after one edge of its clock Known

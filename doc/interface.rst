@@ -65,11 +65,11 @@ Ring reset alone
    reset state. DMA traffic continues, and queued events stay queued. A
    register access that the ring head had accepted and not yet answered is
    lost with no response, and software repeats it after its time-out.
-   ``ring_out_valid`` is 0 from the third or fourth ``ring_clk`` edge after
-   ``ring_rst_n`` falls, and the ring input is ignored from the edge after
-   that. Until then the node works as before (at power-up, from whatever
-   state its registers start in), and a request that it takes is lost as
-   above, though it may still run. A reset of either domain
+   ``ring_out_valid`` is 0, and the ring input is ignored, from the third or
+   fourth ``ring_clk`` edge after ``ring_rst_n`` falls. Until then the node
+   works as before (at power-up, from whatever state its registers start
+   in), and a request that it takes is lost as above, though it may still
+   run. A reset of either domain
    resets both sides of every FIFO of the ring head: each side stays in reset
    until the other side has acknowledged the reset, so the pointers never
    restart on one side alone, however short the pulse. Once the node takes

@@ -557,9 +557,8 @@ routed top, the copy of channel 2 reaches its pin with 173 ps to spare
    * - ``ring_rst_n``
      - Keep running. DMA continues and events stay queued.
      - Reset. An access accepted and not yet answered is lost.
-     - ``ring_out_valid`` is 0 from the third or fourth ``ring_clk`` edge
-       after ``ring_rst_n`` falls, and the ring input is ignored from the edge
-       after that.
+     - ``ring_out_valid`` is 0, and the ring input is ignored, from the third
+       or fourth ``ring_clk`` edge after ``ring_rst_n`` falls.
 
 A reset of either domain resets both sides of every ring-head FIFO, in a round
 that the ring side runs. Each reset is latched until a round has covered it,

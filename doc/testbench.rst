@@ -233,6 +233,51 @@ the simulator (``make bench`` runs it too). The channel's sign-off
 configuration names it as an extra bench, so that the channel's mutants are
 graded on it as well as on the cluster's runs. It runs 3,057 cycles.
 
+Ring reset edge bench
+---------------------
+
+A ring reset takes effect in the node at the third ``ring_clk`` edge after
+``ring_rst_n`` falls (*Interface*, Ring reset alone), and a request sampled
+at that edge must be ignored. The cluster's testbench does not aim a request at that
+edge. The ring reset edge bench (``tdma_ring_edge_tb``) places a request on it in every trial. It
+drives and samples the ring at the falling edge of ``ring_clk`` and counts
+ring cycles from the cycle in which the pin falls (F).
+
+Each trial writes a value A to ``DESC0`` of one channel and checks the
+response. It then sends a write of another value V to the same register so
+that it is sampled at edge F + 3, holds the reset low until cycle F + 7,
+and reads ``DESC0`` at the first edge ten ring cycles after the rise. The
+read must answer A, and the write of V must get no response. The flits
+around the write prove the edge. A flit for another node sampled at F + 2
+must come out one cycle later, and ``ring_out_valid`` must be 0 after
+F + 3. In most trials a read of ``ID`` sent 50 ring cycles before the fall
+waits in the node behind flits for other nodes, so a node still at work
+would have sent its response in the free slot after F + 3. That response
+must never come, since the reset loses it. Trials without a waiting
+response are tied to an earlier trial with the same fall time, because the
+reset edge depends only on where the pin falls in the ring cycle. Flits
+sent while the pin is low must be dropped, and flits from the fourth edge
+after the rise must pass.
+
+================ ===========================================================================
+Trials           What they vary
+================ ===========================================================================
+1 to 9           channels 0, 3 and 7, falls 1.0, 2.5 and 4.0 ns into the ring cycle,
+                 and the ``clk`` rise at 0.1 to 0.9 of its period after the request
+                 edge, set by stretching one low phase of ``clk``
+control          the write sampled one edge earlier, at F + 2, where the node still
+                 works as before: the waiting response must leave in the write's slot,
+                 and ``DESC0`` may read A or V
+================ ===========================================================================
+
+``tb/ring_edge.f`` lists its files, and ``make bench-ring-edge`` runs it at
+both ``clk`` periods (1.111 and 1.0 ns, ``+period_ns``). ``make bench`` runs it
+too. ``make bench-ring-edge-bad`` runs it on an RTL copy whose node accepts a
+request without the reset term, and passes only if the bench fails. Continuous
+integration runs both. The simulator gives no setup time, so every fall in the bench is taken
+at the third edge. The fourth-edge case, a fall that misses setup to the
+first edge, is not simulated.
+
 Figures
 -------
 

@@ -50,8 +50,11 @@ module tdma_top_ring_node (
   logic [63:0]       response;
 
   // Take requests for this node, pass every other flit
+  // A request sampled at the edge on which the node's reset takes effect is ignored, as a
+  // passing flit is. The ring head's open flag still reads open at that edge, so without
+  // the reset term the request would enter the request FIFO and run with no response.
   assign take = ring_in_valid && !ring_in_data[63] && ring_in_data[60:59] == node_id;
-  assign accept = take && order_count != 3'd4;
+  assign accept = take && order_count != 3'd4 && rst_n;
   assign pass = ring_in_valid && !take;
 
   // Forward core accesses, answer the rest here with an error

@@ -56,6 +56,11 @@ step selftest bash scripts/selftest.sh
 step selftest-pin-order make pin-order-selftest
 step selftest-cell-table make cell-table-selftest
 
+# Ring reset edge bench, and the same bench on a ring node that takes a
+# request at the reset edge, which must fail
+step bench-ring-edge make bench-ring-edge THREADS=$THREADS
+step bench-ring-edge-bad make bench-ring-edge-bad THREADS=$THREADS
+
 # Channel through global placement at 1.0 GHz, then equivalence with the RTL
 step ci-flow make ci-flow THREADS=$THREADS
 
