@@ -630,7 +630,10 @@ Closing 1.0 GHz (release 2.0)
 
 Release 2.0 was closed from synthesis at 1.0 GHz in one pass of the flow
 (run 060), in the order of *Plan*, Release 2.0, Closure. Each step below
-gives what it changed and what it gained.
+gives what it changed and what it gained. After a change to the ring node,
+the top was laid out again with the same scripts and settings (run 061),
+and the channel kept run 060's layout. Figures of the top below are run
+061's where they describe the present layout.
 
 Constraints. Every channel budget is now the top's measured side of its
 path (run 059), and only the scratchpad budgets differ between the grades.
@@ -667,23 +670,24 @@ clocks, also inside the gate: the worst paths were the event queue's grant
 (17 gates from ``u_events.in_flight`` to ``ev_ready``) and ``bist_done``,
 whose register lies 470 ps of buffered wire from its pin. Both closed in
 the clock tree stage's repair (+8.5 ps) and the top ended at +11.8 ps on
-the router's wires. The registers behind the AXI read responses, the
+the router's wires. Run 061's top placed at +43.5 ps and ended at +14.5 ps. The registers behind the AXI read responses, the
 scratchpad readies and the invalidations needed no move, and the read-data
 buses kept release 1.x's repeaters: flat timing of both levels at 1.0 ns
-shows +22.8 ps of setup at SS, with ``sp_ready`` into the channels' output
-queues the worst crossing at +29.3 ps, and +11.7 ps of hold at FF.
+shows +27.0 ps of setup at SS, with ``sp_ready`` into the channels' output
+queues the worst crossing at +28.2 ps, and +11.7 ps of hold at FF (run
+061).
 
 Clock. The top's tree is the tree builder's, as in release 1.x. The skew
-over both levels is 80.3 ps at SS and 52.3 ps at FF in both modes, under
-the 100 ps target. The top's own spread is 61.7 ps at SS, over its 40 ps
-share: the clock to the AXI port 0 stage registers (``u_axi0.u_stage0``)
-runs through seven single-load buffers that the tree builder put in to
-match the channels' insertion, and its routed wires in the crowded south
-stripe under port 0 added about 45 ps after the tree stage (465 to 477 ps
-of top insertion at the tree stage, 461 to 522 ps routed). The stripe under
-port 0 had 215 edges over capacity at placement against 38 in release 1.3,
-from the 1.0 GHz buffering of the read-data bus and the spare groups in the
-stripe. It routed with no marker.
+over both levels is at most 51.4 ps at SS and 59.9 ps at FF, under the
+100 ps target (run 061). The top's own spread is 36.4 ps at SS in func
+mode, within its 40 ps share, and 51.4 ps at SS and 59.9 ps at FF in shift
+mode, over it, where the ring tree joins ``scan_clk`` and the ring head's
+FIFO registers are the earliest top flops. On run 060's layout the spread
+was 61.7 ps at SS in both modes: the clock to the AXI port 0 stage
+registers (``u_axi0.u_stage0``) ran through seven single-load buffers that
+the tree builder put in to match the channels' insertion, in the crowded
+south stripe under port 0 (215 edges over capacity at placement against 38
+in release 1.3, and 310 in run 061). Both layouts routed with no marker.
 
 Extraction. The channel's views, the flat checks and hand-off read wires
 that OpenROAD extracted with every via cut's resistance (Wires, in *Plan*,
@@ -698,32 +702,34 @@ sign-off at 900 MHz, and ``make signoff-channel_1ghz`` and
 netlist, final DEF and GDS, in the functional and shift modes, and write
 the reports into ``build/signoff/<configuration>/``. Each cluster target
 runs the channel's of its grade first. The main figures are kept in
-``runs/signoff.csv``. The first 2.0 base passes at 1.0 GHz:
+``runs/signoff.csv``. Release 2.0's layouts pass at 1.0 GHz:
 
 =========================== ====================== ======================
-Figure                      Channel (run 060)      Cluster (run 060)
+Figure                      Channel (run 061)      Cluster (run 061)
 =========================== ====================== ======================
-Verdict at 1.0 GHz          PASS, 28 groups passed PASS, 29 groups passed
-Setup slack, SS             +22.0 ps               +11.6 ps
-Hold slack, both modes      +11.1 ps               +3.0 ps
-Static IR drop (limit)      0.36% (0.5%)           1.18% (1.9%)
-Power at the workload       25.5 mW                221.5 mW
+Verdict at 1.0 GHz          PASS, 29 groups passed PASS, 29 groups passed
+Setup slack, SS             +22.0 ps               +16.7 ps
+Hold slack, both modes      +11.1 ps               +10.2 ps
+Static IR drop (limit)      0.36% (0.5%)           1.27% (1.9%)
+Power at the workload       25.5 mW                221.7 mW
 DRC and LVS                 pass                   pass
 =========================== ====================== ======================
 
 The paths that touch the SRAMs, the power and the drop are estimates,
 because the SRAMs have a typical view only. The kit has no LVS deck, and
 sign-off traces the GDS's metal and vias to the cells' pins instead. The
-DRC deck ran on 352 windows of the cluster, about two hours at four
-threads.
+DRC deck runs on 352 windows of the cluster. At eight jobs the whole
+cluster sign-off took about 27 minutes (run 061), and two hours at four
+(run 060).
 
 ``make checks`` runs the project's own checks on the final netlists of both
 levels, and then the flat checks and the drop and timing reports once at
 each speed grade, each grade reading its own sign-off runs. On these
 layouts the scan shift through all 18 chains, the four-state reset check,
 memory BIST with good and stuck SRAM cells, the SLVT share, the spare and
-pin checks, flat setup and flat skew in both modes pass, and flat hold in
-shift mode at FF misses by 5.9 ps (run 060, ``signoff/pending``). The
+pin checks, flat setup, flat hold and flat skew in both modes pass (run
+061), flat hold in shift mode at FF with +1.9 ps, under the plan's +5 ps
+aim. The
 project's own scripts do not check the typical corner or crosstalk, and
 their skew figures leave out the clock pins of the SRAMs and clock gates.
 

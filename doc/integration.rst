@@ -277,13 +277,14 @@ cluster's clock pin earlier than your own registers on its ports by the
 insertion delay of that mode and corner. Any difference comes out of the
 budget of the ports on that clock.
 
-The figures above are release 1.1's. On release 2.0's layouts (run 060) the
+The figures above are release 1.1's. On release 2.0's layouts (run 061) the
 channel's insertion from its ``clk`` pin is 186 ps at SS, 136 ps at TT and
-109 ps at FF (177 to 195 ps at SS), and the skew over both levels is 80.3 ps
-at SS and 52.3 ps at FF in both modes, within the 100 ps target. The top's
-own spread is 61.7 ps at SS, over the 40 ps that *Plan* gives it, and the
-two levels' mean arrivals lie 16.1 ps apart at SS against the 10 ps that
-*Plan* (Core clock tree) aims at; both stay open. These figures time wires
+109 ps at FF (177 to 195 ps at SS), and the skew over both levels is at most
+51.4 ps at SS and 59.9 ps at FF, within the 100 ps target. The top's own
+spread is 36.4 ps at SS and 39.3 ps at FF in func mode, within the 40 ps
+that *Plan* gives it, and 51.4 and 59.9 ps in shift mode, over it. The two
+levels' mean arrivals lie 15.9 ps apart at SS against the 10 ps that *Plan*
+(Core clock tree) aims at. Both misses stay open. These figures time wires
 extracted with every via cut's resistance, as sign-off's are.
 
 ``ring_clk`` needs no phase relation to ``clk``. ``scan_clk`` may be stopped

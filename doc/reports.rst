@@ -10,8 +10,8 @@ the worst paths, the budget of every interface and the clock insertion of
 each level into ``build/<level>/reports-<grade>/``, at the speed grade of
 ``REPORTS_GRADE`` (``1ghz``, the default, or ``900mhz``), from that grade's
 sign-off runs. The skew over both levels comes
-from the flat timing runs (*Netlist verification*, Flat timing). Every
-figure on this page comes from run 052.
+from the flat timing runs (*Netlist verification*, Flat timing). The
+results below come from run 061 at 1.0 GHz.
 
 
 Running the reports
@@ -113,10 +113,10 @@ added.
 ======= ==== =================== ===================== ======= ===================
 Level   Rail At the workload     At 1.25 times it      Limit   Sign-off
 ======= ==== =================== ===================== ======= ===================
-Channel VDD  2.50 mV, 0.357%     3.12 mV, 0.446%       0.5%    0.32%
-Channel VSS  1.99 mV, 0.284%     2.49 mV, 0.355%       0.5%    0.27%
-Cluster VDD  8.42 mV, 1.203%     10.53 mV, 1.504%      1.9%    1.05%
-Cluster VSS  9.38 mV, 1.341%     11.73 mV, 1.676%      1.9%    1.17%
+Channel VDD  2.77 mV, 0.396%     3.46 mV, 0.495%       0.5%    0.36%
+Channel VSS  2.15 mV, 0.307%     2.69 mV, 0.384%       0.5%    0.30%
+Cluster VDD  9.56 mV, 1.366%     11.95 mV, 1.707%      1.9%    1.12%
+Cluster VSS  10.42 mV, 1.488%    13.02 mV, 1.860%      1.9%    1.27%
 ======= ==== =================== ===================== ======= ===================
 
 Both levels together at 1.25 times the workload, the drop at a channel's
@@ -126,24 +126,22 @@ the top's cells have the top's drop alone:
 ==== ================= ============= ================= ================= =====
 Rail Channel pins      Inside        Channel flops     Top cells         Limit
 ==== ================= ============= ================= ================= =====
-VDD  4.35 mV           3.12 mV       7.47 mV, 1.07%    10.53 mV, 1.50%   3%
-VSS  6.21 mV           2.49 mV       8.69 mV, 1.24%    11.73 mV, 1.68%   3%
+VDD  4.82 mV           3.46 mV       8.28 mV, 1.18%    11.95 mV, 1.71%   3%
+VSS  6.78 mV           2.69 mV       9.47 mV, 1.35%    13.02 mV, 1.86%   3%
 ==== ================= ============= ================= ================= =====
 
-On release 1.3's layouts (run 056, with the reports of that release's
-commit) the figures are the same, but 2.48 mV inside the channel on VSS,
-and sign-off reads 1.07% and 1.17% at the top.
-
 Both rails meet the requirement of 3%. The cluster's own figures at the
-workload are 1.20% and 1.34%, within the top's share of 1.9%, where
-sign-off reads 1.05% and 1.17% on the same layout. This analysis reads 5
-to 15% more drop than sign-off's on both levels, with the worst drop of
-the cluster on each rail at the same cell as sign-off's, a buffer of the
-core clock tree beside AXI port 0 (``clkbuf_leaf_107__06654_`` on VDD,
-``clkbuf_4_1__f__06654_`` on VSS). The top therefore keeps at least 0.56
-points of its share. The channels' pins stay well inside it, because the
-worst top cells lie in the south channel under the AXI ports and not
-beside the channels.
+workload are 1.37% and 1.49%, within the top's share of 1.9%, where
+sign-off reads 1.12% and 1.27% on the same layout. This analysis reads 10
+to 22% more drop than sign-off's on both levels. The worst drop of the
+cluster lies at buffers of the core clock tree: in this analysis at the
+strip's west end on VDD (``clkbuf_10_7__f__06693_``) and in the south
+channel under AXI port 1 on VSS (``clkbuf_leaf_176__06693_``), and in
+sign-off's in the south channel under AXI port 0
+(``clkbuf_9_1_0__06693_`` on VDD, ``load_slew14382`` beside it on VSS).
+The top therefore keeps at least 0.41 points of its share. The channels'
+pins stay well inside it, because the worst top cells do not lie beside the
+channels.
 
 .. image:: images/ir_cluster_VDD.png
    :width: 700
@@ -155,13 +153,13 @@ beside the channels.
 
 The maps show the worst drop in each pixel at 1.25 times the workload,
 from no drop (blue) to the worst (red), with the scale bar in percent of
-the 0.7 V supply. They are the maps of release 2.0's first base at 1.0 GHz
-(run 060, ``make report-images``), where both levels at 1.25 times the
-workload drop 1.50% on VDD and 1.66% on VSS against 3%. Each
+the 0.7 V supply. They are the maps of release 2.0's layouts at 1.0 GHz
+(run 061, ``make report-images``), where both levels at 1.25 times the
+workload drop 1.71% on VDD and 1.86% on VSS against 3%. Each
 channel copy is filled with the drop at its worst supply pin. The hot
-spots lie in the south channel under the two AXI ports, between channels 1
-and 2 and between channels 5 and 6, where the ports' read-data registers
-stand.
+spots lie in the south channel under the two AXI ports, below channels 2
+and 6, where the ports' read-data registers stand, and on VDD at one clock
+buffer at the strip's west end.
 
 .. image:: images/ir_channel_VDD.png
    :width: 340

@@ -711,36 +711,42 @@ SS. Both stay open in ``signoff/pending``.
 Release 2.0
 -----------
 
-Release 2.0's RTL is release 1.3's with the IOMMU invalidation register,
-and its testbench is release 1.3's, unchanged. Run 060 ran every check on
-the first 2.0 base, built from this checkout; the release run from a fresh
-clone has not been made.
+Release 2.0's RTL is release 1.3's with the IOMMU invalidation register
+and the ring node's reset term in its accept, and its testbench is release
+1.3's with the ring reset edge bench added. Run 061 ran every check on
+release 2.0's layouts, built from this checkout (the top laid out again,
+the channel's layout from run 060); the release run from a fresh clone has
+not been made.
 
 ======================================== ======= =====================================================
 Check                                    Result  Detail
 ======================================== ======= =====================================================
 Testbench at 1.111 ns and at 1.0 ns      pass    12 runs each and the partition bench, on the RTL
                                                  and, in sign-off, on both levels' netlists
+Ring reset edge bench                    pass    nine trials and a control at both periods, and it
+                                                 fails on the RTL without the node's reset term
 IOMMU port against the model             pass    both cases, and both fail against the old 21 cycles
-1.0 GHz channel sign-off                 pass    28 passed, setup +22.0 ps, hold +11.1 ps, mutants
+1.0 GHz channel sign-off                 pass    29 passed, setup +22.0 ps, hold +11.1 ps, mutants
                                                  100% and 95% of the control logic
-1.0 GHz cluster sign-off                 pass    29 passed, setup +11.6 ps, hold +3.0 ps, mutants
+1.0 GHz cluster sign-off                 pass    29 passed, setup +16.7 ps, hold +10.2 ps, mutants
                                                  100% and 100%
-900 MHz channel sign-off                 pass    28 passed, setup +112.3 ps, hold +11.1 ps
+900 MHz channel sign-off                 pass    29 passed, setup +112.3 ps, hold +11.1 ps
+900 MHz cluster sign-off                 pass    29 passed, setup +72.5 ps, hold +10.2 ps, mutants
+                                                 100% and 100%
 Scan shift                               pass    18 of 18 chains, spare flops off the chains
 Control outputs after reset              pass    both netlists and the cluster RTL
 Memory BIST                              pass    good and stuck cells, both levels
-Spare groups                             pass    farthest cell 21.80 / 37.04 um, 0.534% / 1.532%
+Spare groups                             pass    farthest cell 21.80 / 37.01 um, 0.534% / 1.558%
 Pins and pin order                       pass    both layouts equal to release 1.3's table
-Flat setup, SS                           pass    +22.8 ps at 1.0 GHz, +77.8 ps at 900 MHz
-Flat hold, FF                            fail    func +11.7 ps, shift -5.9 ps (*Plan*, Release 2.0,
-                                                 and ``signoff/pending``)
-Flat skew over both levels               pass    80.3 / 52.3 ps at SS / FF in both modes
-SLVT share                               pass    0.4% channel, 2.3% top
+Flat setup, SS                           pass    +27.0 ps at 1.0 GHz, +85.3 ps at 900 MHz
+Flat hold, FF                            pass    func +11.7 ps, shift +1.9 ps, under the plan's
+                                                 +5 ps aim
+Flat skew over both levels               pass    at most 51.4 / 59.9 ps at SS / FF
+SLVT share                               pass    0.4% channel, 2.2% top
 CI from a fresh clone of 1fa1c11         pass    17 steps in 20 minutes on 11 cores beside a running
                                                  sign-off
 ======================================== ======= =====================================================
 
-The drop of both levels at 1.25 times the 1.0 GHz workload is 1.50% on VDD
-and 1.66% on VSS against 3% (``make reports``). The 900 MHz cluster
-sign-off and the 900 MHz reports were not run on these layouts.
+The drop of both levels at 1.25 times the 1.0 GHz workload is 1.71% on VDD
+and 1.86% on VSS against 3% (``make reports``), and at 900 MHz 1.54% and
+1.67% (``make reports REPORTS_GRADE=900mhz``).

@@ -95,38 +95,38 @@ cluster,bench_port0_beat_pct,100
 cluster,bench_port1_beat_pct,100
 cluster,bench_steady_end_ns,12399
 cluster,bench_steady_start_ns,1635.6
-cluster,cell_area_um2,4197.86
+cluster,cell_area_um2,4395.48
 cluster,core_area_um2,173427
 cluster,die_area_um2,173693
-cluster,excepted_endpoints,1768
+cluster,excepted_endpoints,1674
 cluster,exceptions,16
-cluster,hold_slack_ns,0.013014
+cluster,hold_slack_ns,0.010237
 cluster,max_delays_ns,8.333
 cluster,period_ns,1.111
-cluster,power_mw,199.724
-cluster,setup_slack_ns,0.021288
-cluster,synth_cells,14843
-cluster,timed_endpoints,32150
-cluster,wire_length_um,769194
+cluster,power_mw,199.87
+cluster,setup_slack_ns,0.072521
+cluster,synth_cells,14946
+cluster,timed_endpoints,32306
+cluster,wire_length_um,782630
 cluster_1ghz,bench_cycles,13356
 cluster_1ghz,bench_issue_cycles_per_line,4
 cluster_1ghz,bench_port0_beat_pct,100
 cluster_1ghz,bench_port1_beat_pct,100
 cluster_1ghz,bench_steady_end_ns,11158.2
 cluster_1ghz,bench_steady_start_ns,1491.2
-cluster_1ghz,cell_area_um2,4471.31
+cluster_1ghz,cell_area_um2,4395.48
 cluster_1ghz,core_area_um2,173427
 cluster_1ghz,die_area_um2,173693
 cluster_1ghz,excepted_endpoints,1674
 cluster_1ghz,exceptions,16
-cluster_1ghz,hold_slack_ns,0.002964
+cluster_1ghz,hold_slack_ns,0.010237
 cluster_1ghz,max_delays_ns,8
 cluster_1ghz,period_ns,1
-cluster_1ghz,power_mw,221.455
-cluster_1ghz,setup_slack_ns,0.011554
-cluster_1ghz,synth_cells,14957
+cluster_1ghz,power_mw,221.683
+cluster_1ghz,setup_slack_ns,0.016674
+cluster_1ghz,synth_cells,14946
 cluster_1ghz,timed_endpoints,32306
-cluster_1ghz,wire_length_um,780264
+cluster_1ghz,wire_length_um,782630
 cluster_eco1,bench_cycles,13358
 cluster_eco1,bench_issue_cycles_per_line,4
 cluster_eco1,bench_port0_beat_pct,100
