@@ -62,7 +62,8 @@ all: $(ALL_TARGETS)
 # its sign-off target to SIGNOFF_TARGETS. After a change that moves the
 # recorded figures, SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 # The run ends by comparing both levels' final layouts with the checksums
-# of the last release run, or, with --record, by writing them anew.
+# in runs/layouts.sha256, or, with --record, by writing them anew. A commit
+# that changes either final layout must carry its new checksums.
 .PHONY: signoff checks slvt-final
 signoff: $(SIGNOFF_TARGETS) checks
 	$(MAKE) --no-print-directory $(if $(findstring --record,$(SIGNOFF_FLAGS)),layout-sums,layout-sums-check)

@@ -13,7 +13,7 @@ layouts-check: layouts
 
 layout-sums:
 	@echo "checksums of the final layouts of both levels into $(LAYOUT_SUMS)"
-	@{ echo "# Final DEF of each release, written by make layout-sums"; \
+	@{ echo "# Final DEF of both levels, written by make layout-sums"; \
 	  (cd $(BUILD) && sha256sum $(LAYOUT_DEFS)); } > $(LAYOUT_SUMS).new && mv $(LAYOUT_SUMS).new $(LAYOUT_SUMS)
 
 layout-sums-check:
