@@ -87,3 +87,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,result
 059-budgets-and-extraction,cluster,channel port budgets measured flat on release 1.3's routed layouts (make flat-budgets) and via resistance tried in the router's extraction,,,,,,,pass: budgets measured (sp_ready 594.3 ps outside at 900 MHz); the router's extraction takes no via resistance whatever its inputs; OpenROAD's does
 060-first-1ghz-base,both,release 2.0 base at 1.0 GHz from a build of the checkout (both levels to GDS then sign-offs with --record at 1.0 GHz and own checks at both grades),0.022,0.000,0.011,134,0,,open: SIGNOFF PASS channel_1ghz and cluster_1ghz and channel at 900 MHz; cluster at 900 MHz not run; flat hold in shift mode at FF -5.9 ps
 061-ring-reset-edge,both,top laid out again after the ring node mend (make final-cluster from the checkout; channel layout of run 060) then all four sign-offs (cluster with --record) and own checks at both grades,0.017,0.000,0.010,310,0,,pass: SIGNOFF PASS channel_1ghz cluster_1ghz channel cluster; flat checks pass at both grades (shift hold at FF +1.9 ps); top spread in shift mode 51.4 / 59.9 ps over its 40 ps share
+062-clean-checkout,both,make signoff from a fresh clone of ef51d5a into an empty build folder (both levels to GDS then the four sign-offs and the own checks at both grades then the layout comparison),0.017,0.000,0.010,310,0,,pass: SIGNOFF PASS channel channel_1ghz cluster cluster_1ghz; own checks pass; both final DEF match runs/layouts.sha256
